@@ -1,0 +1,390 @@
+Interface specification
+=======================
+
+This document gives everything that is seen at the ports of ``cta_top``, at
+the pins of the partition ``cta_meas`` and in the registers, fully enough to
+verify the block from. Where two requests can meet on one address or
+resource, the outcome is given, or the order is stated to be free.
+
+Ports of cta_top
+----------------
+
+=================  ====  =====  ========  ===================================================
+port               dir   width  clock     function
+=================  ====  =====  ========  ===================================================
+clk_core           in    1      \-        core clock, 125 MHz
+core_rst_n         in    1      async     core reset, active low, released on clk_core
+fe_i               in    12     clk_core  sample I, two's complement
+fe_q               in    12     clk_core  sample Q, two's complement
+fe_gain            in    4      clk_core  gain step of the sample
+fe_valid           in    1      clk_core  sample strobe, at least 4 cycles apart
+fe_gain_hold       out   1      clk_core  1 while a window is being captured
+hclk               in    1      \-        AHB-Lite clock, 100 MHz
+hresetn            in    1      hclk      AHB-Lite reset, active low, released on hclk
+hsel               in    1      hclk      AHB-Lite slave select
+haddr              in    16     hclk      byte address
+htrans             in    2      hclk      transfer type; bit 0 (SEQ against NONSEQ) is not used
+hwrite             in    1      hclk      write
+hsize              in    3      hclk      transfer size; only 3'b010 (word) is accepted
+hwdata             in    32     hclk      write data
+hready             in    1      hclk      bus ready
+hrdata             out   32     hclk      read data
+hreadyout          out   1      hclk      slave ready
+hresp              out   1      hclk      1 for ERROR
+irq                out   1      hclk      interrupt, level, active high
+pwr_req            out   1      hclk      1 requests VDD_SW on
+pwr_ack            in    1      async     1 when VDD_SW is up; synchronized to hclk
+gnss_pps           in    1      async     GNSS pulse per second, rising edge
+tck                in    1      \-        test clock, 25 MHz
+trst_n             in    1      async     TAP reset, active low
+tms                in    1      tck       TAP mode select
+tdi                in    1      tck       TAP data in
+tdo                out   1      tck       TAP data out, changes on the falling edge of tck
+test_mode          in    1      static    1 during scan test
+scan_en            in    1      static    1 while the chains shift
+scan_in            in    20     shift     chain inputs; [15:0] enter the partition
+scan_out           out   20     shift     chain outputs; [15:0] come from the partition
+=================  ====  =====  ========  ===================================================
+
+``tdo`` is driven at all times: in states other than Shift-IR and Shift-DR it
+holds the last bit shifted out.
+
+Sample timing
+-------------
+
+A strobe is one clk_core cycle with ``fe_valid`` high, and ``fe_i``,
+``fe_q`` and ``fe_gain`` are valid in that cycle only. Strobes are at least 4
+cycles apart. Sample time ``k`` is the number of strobes since the release of
+the core reset. The partition pin ``time_count`` carries sample time
+delay-matched to the partition's own registered strobe: if strobe ``k`` is at
+the ``fe_valid`` port in cycle ``c``, ``time_count`` equals ``k mod 2^42`` in
+cycle ``c + 2`` at the partition pin, and holds it until cycle ``c + 2 +
+4``.
+
+GNSS pulse timing
+-----------------
+
+``gnss_pps`` is asynchronous. Let ``e0`` be the first rising clk_core edge at
+which the pulse is sampled high. The time base captures the 64-bit sample
+time ``S`` and the count ``k`` of clk_core cycles since the last strobe (0 to
+7, saturating) at edge ``e0 + 3``, so the capture registers hold them 4
+cycles after ``e0``, a fixed latency within the required 5 cycles. ``k``
+counts from 0 in the cycle after a strobe's cycle at the time base's input
+register. The pulse time sent to the partition is
+``time_pps = (64 S + min(16 k, 63)) mod 2^48``. A pulse shorter than 2
+clk_core cycles may be missed; a second rising edge within 4 cycles of the
+first is ignored.
+
+Partition pins
+--------------
+
+All pins are on clk_core except the bridge request, which is synchronized in
+the partition. Every output is clamped in cta_iso while ``iso_n`` is 0; the
+clamp column gives the value then seen by the top.
+
+=============  ====  =====  =====  ==========================================================
+pin            dir   width  clamp  function
+=============  ====  =====  =====  ==========================================================
+clk_core       in    1      \-     core clock
+meas_rst_n     in    1      \-     partition reset, active low, asynchronous assert
+fe_i           in    12     \-     from the top's port buffers
+fe_q           in    12     \-     from the top's port buffers
+fe_gain        in    4      \-     from the top's port buffers
+fe_valid       in    1      \-     from the top's port buffer
+fe_gain_hold   out   1      0      gain hold toward the fe_gain_hold port
+time_count     in    42     \-     sample time, delay-matched (see Sample timing)
+time_pps       in    48     \-     GNSS pulse time in 1/64 sample
+br_req         in    1      \-     bridge request level (hclk side, synchronized inside)
+br_write       in    1      \-     bridge write, held while br_req is 1
+br_addr        in    12     \-     bridge word address, held while br_req is 1
+br_wdata       in    32     \-     bridge write data, held while br_req is 1
+br_ack         out   1      0      bridge acknowledge level
+br_err         out   1      0      with br_ack: the access was refused
+br_rdata       out   32     0      read data, valid while br_ack is 1
+br_stop        in    1      \-     stop request level, from cta_power through cta_iso's clock
+stat_idle      out   1      0      1 while stopped: no search, no update, no bridge access
+stat_flags     out   6      0      sticky measurement flags (register FLAGS)
+stat_busy      out   1      0      a command is queued or running
+res_we         out   1      0      result record write strobe
+res_addr       out   8      0      record address (cell number)
+res_data       out   64     0      record, low word in [31:0]
+bist_start     in    1      \-     MBIST start level from cta_mbist
+bist_done      out   1      0      MBIST of the 14 partition SRAMs has ended
+bist_fail      out   14     1      one bit a macro: win[0:3], rep[0:7], ctx[0:1] in bits 0 to 13
+scan_en        in    1      \-     scan shift enable
+scan_mode      in    1      \-     test_mode from the port
+scan_in        in    16     \-     chain inputs
+scan_out       out   16     0      chain outputs
+=============  ====  =====  =====  ==========================================================
+
+``bist_fail`` clamps to 1 so that an unpowered partition can never report a
+passing test.
+
+Register map
+------------
+
+The AHB-Lite slave takes word accesses only. A transfer with ``hsize`` other
+than word, with ``haddr[1:0]`` not zero, or to an address that no row below
+names gets a two-cycle ERROR response and has no effect. Reserved bits read 0
+and ignore writes. Addresses are byte addresses.
+
+============  ==============  ===========================================================
+address       region          served by
+============  ==============  ===========================================================
+0x0000-0x00FF always-on regs  cta_regs, zero wait states except TIME_LO and PPS_LO
+0x1000-0x10FF measurement     the partition through the bridge (wait states)
+0x2000-0x27FF results         cta_results (wait states)
+0x4000-0x5FFF replica memory  the partition through the bridge (wait states)
+============  ==============  ===========================================================
+
+Always-on registers
+~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ====  ====================================================================
+offset   name          acc   fields
+=======  ============  ====  ====================================================================
+0x00     ID            RO    0x43544131
+0x04     CTRL          RW    [0] MEAS_ON: 1 requests the domain on, 0 requests it off;
+                             reset 0
+0x08     STATUS        RO    [2:0] power state (below); [3] MBIST running; [4] MBIST done;
+                             [5] MBIST passed; [6] core reset active (synchronized)
+0x0C     IRQ_STATUS    W1C   [0] record written; [1] window captured; [2] gain over-range;
+                             [3] late window start; [4] command refused; [5] power state
+                             reached ON or OFF; [6] MBIST done
+0x10     IRQ_MASK      RW    same bits; irq = OR of (IRQ_STATUS AND IRQ_MASK); reset 0
+0x14     TIME_LO       RO    sample time [31:0]; the read takes a new snapshot of the 64-bit
+                             time (wait states until it arrives)
+0x18     TIME_HI       RO    sample time [63:32] of the last snapshot
+0x1C     PPS_LO        RO    sample time S of the last GNSS pulse [31:0]; takes a snapshot of
+                             S and k (wait states)
+0x20     PPS_HI        RO    S [63:32] of the last snapshot
+0x24     PPS_PHASE     RO    [2:0] k of the last snapshot; [8] a pulse has been captured since
+                             the core reset
+0x28     BIST_RESULT   RO    [15:0] fail bit a macro: win[0:3], rep[0:7], ctx[0:1], res[0:1]
+0x2C     LAST_RECORD   RO    [7:0] cell of the last record written
+=======  ============  ====  ====================================================================
+
+IRQ_STATUS bits 1 to 4 are the partition's FLAGS synchronized to hclk; they
+set the always-on bit on a rising edge of the synchronized flag. Bit 0 is set
+by each record write and bit 5 by each arrival in state ON or OFF.
+
+Power states: 0 OFF, 1 POWER_UP (``pwr_req`` 1, waiting for ``pwr_ack``),
+2 RESET (``meas_rst_n`` held low), 3 RELEASE (waiting for the partition's
+reset synchronizer, then releasing isolation), 4 ON, 5 STOP (stop requested,
+waiting for ``stat_idle``), 6 ISOLATE (isolation on, then ``meas_rst_n``
+low), 7 POWER_DOWN (``pwr_req`` 0, waiting for ``pwr_ack`` to fall).
+
+Measurement registers
+~~~~~~~~~~~~~~~~~~~~~
+
+These are in the partition and reached through the bridge at 0x1000 plus the
+offset. The bridge word address is ``{1'b0, offset[12:2]}`` for these and
+``{1'b1, haddr[12:2]}`` for the replica memory.
+
+=======  ============  ====  ====================================================================
+offset   name          acc   fields
+=======  ============  ====  ====================================================================
+0x00     MSTATUS       RO    [0] search running; [1] capture armed; [2] capture running;
+                             [3] window complete; [7:4] queue level (0 to 8); [15:8] window
+                             generation
+0x04     FLAGS         W1C   [0] window captured; [1] gain over-range in the window; [2] late
+                             window start; [3] command refused; [4] record written (also
+                             res_we); [5] queue empty after a command ended
+0x08     WIN_START_LO  RW    start time [31:0]
+0x0C     WIN_START_HI  RW    start time [41:32] in [9:0]
+0x10     WIN_CTRL      RW    [0] ARM: writing 1 arms a capture and increments the window
+                             generation; reads 1 until the capture starts. Writing 0 has no
+                             effect
+0x14     WIN_TIME_LO   RO    window time [31:0] (sample time of position 0)
+0x18     WIN_TIME_HI   RO    window time [41:32] in [9:0]
+0x1C     WIN_COUNT     RO    [12:0] samples written in the current window (0 to 4096)
+0x20     CMD           WO    [7:0] cell, [10:8] replica, [23:12] offset. Writing pushes a
+                             command; reads 0
+0x24     REP_CTRL      RW    [0] ACTIVE half (0 A, 1 B); [1] LOADED_A; [2] LOADED_B
+0x28     NORM_SHIFT    RW    [4:0], reset 12; values above 20 are taken as 20
+0x2C     DRIFT_SHIFT   RW    [4:0], reset 8
+0x30     CTX_SEL       RW    [7:0] cell whose context CTX_DATA reads
+0x40     CTX_DATA0..7  RO    the context of cell CTX_SEL: 0x40 + 4w for word w; words 0 and 1
+                             are u_ctx[0] at 2c (low, high), 2 and 3 u_ctx[1] at 2c, 4 and 5
+                             u_ctx[0] at 2c+1, 6 and 7 u_ctx[1] at 2c+1
+0x80     GAIN0[0..15]  RW    [15:0] K0[g] at 0x80 + 4g; reset values in the specification
+0xC0     GAIN1[0..15]  RW    [15:0] K1[g] at 0xC0 + 4g
+=======  ============  ====  ====================================================================
+
+The partition's reset clears every measurement register to its reset value,
+the command queue, the context-valid bits and the loaded bits.
+
+Replica memory
+~~~~~~~~~~~~~~
+
+Word ``w`` of replica ``r`` in half ``h`` is at
+``0x4000 + 0x1000 h + 0x200 r + 4 w`` (``w`` 0 to 127), and holds samples
+``2w`` (bits [15:0]) and ``2w + 1`` (bits [31:16]). Reads and writes of the
+inactive half are performed. A write to a half clears its LOADED bit.
+Software sets the bit in REP_CTRL when the half is complete.
+
+Commands
+~~~~~~~~
+
+A command is refused, with FLAGS[3] set and nothing queued, when its offset
+is above 3793 or the queue is full. A queued command starts as the
+specification's Scheduling section says. Its record is written to address
+``cell`` when its update ends, in command order.
+
+Results
+~~~~~~~
+
+Record ``c`` is at ``0x2000 + 8c`` (low word) and ``0x2004 + 8c`` (high
+word).
+
+======  ========  ===================================================================
+word    bits      field
+======  ========  ===================================================================
+low     [24:0]    frame phase, 1/64 sample, 0 to 19,660,799
+low     [31:25]   SFN offset, frames since the GNSS pulse, mod 128
+high    [24:0]    time error, 1/64 sample, two's complement
+high    [25]      0
+high    [26]      first update (acquisition)
+high    [27]      peak at lag 0 or 47
+high    [28]      flat top (zero denominator)
+high    [29]      gain over-range in the window
+high    [30]      residual saturated
+high    [31]      0
+======  ========  ===================================================================
+
+A read of a low word reads both macros in one port-B cycle and keeps the
+high word and the record number in a holding register. A read of the high
+word of the same record returns the held word. A high-word read of any other
+record, or with nothing held, gets ERROR, and software repeats the pair
+(second review, case 6). The holding register is cleared by ``hresetn`` and
+by MBIST.
+
+Port B never reads the record that port A is writing. If the tracker writes
+record ``c`` while a low-word read of ``c`` is granted, the write waits in a
+one-record buffer until the read has ended, so a read returns either the
+whole old record or the whole new one (design-review finding R10). Records
+are unknown after power-up and after MBIST.
+
+Accesses that meet
+------------------
+
+=======================================  ===========================================================
+case                                     outcome
+=======================================  ===========================================================
+write to the replica half that is        ERROR, not performed; the search is unaffected
+active
+read of the active replica half          ERROR
+ACTIVE changed while a search runs       the running search finishes on the old half; the next
+                                         search uses the new half
+result read of the record being written  the whole old or whole new record (see Results)
+CMD written with the queue full          refused (FLAGS[3]); the queue is unchanged
+capture armed while searches of the      the capture waits for the reservation to end, then starts at
+current window are queued or running     the next strobe with FLAGS[2] set; WIN_TIME is the actual
+                                         start
+command whose span is not yet captured   waits at the head of the queue; later commands wait behind it
+second ARM before the capture starts     the start time is replaced and the generation increments
+                                         again; commands of the skipped generation are dropped
+                                         with FLAGS[3] when they reach the head
+AHB access to 0x1000 or 0x4000 regions   ERROR, from the stop request of a power-down or MBIST
+while the domain is off, stopping,       until the domain is ON again, and while the core reset is
+powering up, in reset or under MBIST     active
+AHB access to results during MBIST       ERROR
+MBIST requested during traffic           accepted; the stop handshake finishes the current update
+                                         and bridge transfer first (see MBIST)
+MBIST requested with the domain off      the domain is powered up first, then tested, then powered
+                                         down again
+CTRL.MEAS_ON written 0 during MBIST      the power-down waits until MBIST has ended
+CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then
+sequence runs                            served
+CTX_DATA read during an update of that   either word before or after the update; the order is free
+cell
+=======================================  ===========================================================
+
+Power sequence
+--------------
+
+cta_power runs on hclk. From OFF, with MEAS_ON at 1 or an MBIST request, it
+first waits until isolation is acknowledged on and ``pwr_ack`` is 0 (second
+review, case 5), then raises ``pwr_req`` and waits for ``pwr_ack`` (state
+POWER_UP), holds ``meas_rst_n`` low for 16 hclk cycles with clk_core running
+(RESET), releases it and waits 8 hclk cycles for the partition's reset
+synchronizer, then requests isolation off and waits for its acknowledge
+(RELEASE), and enters ON.
+
+From ON, with MEAS_ON at 0 and no MBIST running, it raises ``br_stop``
+(synchronized into clk_core through cta_iso's clock) and waits for the
+synchronized ``stat_idle`` (STOP). The partition finishes its current update
+and bridge transfer, takes no new command, and reports idle. cta_power then
+requests isolation on and waits for its acknowledge (ISOLATE), drives
+``meas_rst_n`` low, drops ``pwr_req`` and waits for ``pwr_ack`` to fall
+(POWER_DOWN), and enters OFF. Queued commands are lost.
+
+After ``hresetn`` the sequencer starts in ISOLATE, so a domain that was on is
+isolated, reset and powered down in order before any new power-up.
+
+While ``test_mode`` is 1, ``pwr_req`` is forced to 1, ``meas_rst_n`` and the
+core reset to their inactive levels and ``iso_n`` to 1 by always-on gates
+after their registers (second review, case 1).
+
+Resets alone
+------------
+
+=============  ===========  ======================================================================
+reset          min length   what it does alone
+=============  ===========  ======================================================================
+core_rst_n     16 clk_core  resets the time base (sample time restarts at 0), results port A side,
+                            cta_iso (isolation on) and, through the partition's reset, the whole
+                            partition: context-valid bits and queue cleared (second review, case
+                            3). The hclk side sees the synchronized core reset, answers bridge and
+                            results accesses with ERROR until it has ended, and aborts a waiting
+                            transfer with ERROR. After the release, isolation stays on for 8
+                            clk_core cycles, then follows cta_power's request again
+hresetn        4 hclk       resets the AHB slave, registers (CTRL.MEAS_ON = 0) and the power
+                            sequencer, which starts in ISOLATE and powers the domain down. A
+                            bridge or results handshake in flight is dropped: the clk_core side
+                            sees the request fall and returns to idle, and a write already
+                            taken by the partition is performed. The first transfer after the
+                            release is served
+trst_n         2 tck        resets the TAP to Test-Logic-Reset with IDCODE selected. An MBIST
+                            request that the TAP holds is withdrawn; a test already running
+                            finishes
+meas_rst_n     16 hclk      from cta_power only; resets the partition as above
+=============  ===========  ======================================================================
+
+Every port refuses transfers while the logic behind it is in reset: AHB
+transfers are not taken while ``hresetn`` is low, and the TAP stays in
+Test-Logic-Reset while ``trst_n`` is low.
+
+Test access port
+----------------
+
+The TAP has the 16-state controller of IEEE 1149.1, a 4-bit instruction
+register that captures 4'b0101 in Capture-IR, and these instructions:
+
+===========  ======  ===========  ===============================================================
+name         code    data reg     function
+===========  ======  ===========  ===============================================================
+IDCODE       0001    32 bits      captures 0x1C7A1001; selected by Test-Logic-Reset
+MBIST_START  1000    1 bit        entering Run-Test/Idle with this instruction requests MBIST
+MBIST_STAT   1001    18 bits      captures {passed, done, fail[15:0]}
+BYPASS       1111    1 bit        bypass; every other code also selects bypass
+===========  ======  ===========  ===============================================================
+
+Instruction and data registers shift from ``tdi`` toward ``tdo``, least
+significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
+The block has no boundary register, so EXTEST and SAMPLE/PRELOAD are not
+implemented.
+
+MBIST
+-----
+
+An MBIST request from the TAP is synchronized to hclk. cta_power powers the
+domain up if it is off, then stops it as for a power-down (STOP), answers
+results and replica accesses with ERROR, and starts the engines. The
+memories' functional enables are held low for two cycles before and after
+each change of ``BIST_EN``. The clk_core engines test the 14 partition SRAMs
+and port A of u_res[0:1]; then the hclk engine tests port B of u_res[0:1].
+Done and the 16 fail bits go to BIST_RESULT and STATUS and to the TAP's
+MBIST_STAT. The partition then resumes with its context-valid and loaded
+bits cleared, or is powered down again if MEAS_ON is 0. A test takes about
+4 x 10 x 512 clk_core cycles for the largest macros.

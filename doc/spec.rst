@@ -1,0 +1,406 @@
+Cell timing analyzer specification
+==================================
+
+The cell timing analyzer measures the frame timing of up to 256 cellular
+cells against GNSS time in a drive-test scanner. It captures 4,096-sample
+windows of the front end's 30.72 Msps complex stream, correlates a cell's
+256-sample replica over 48 lags, interpolates the correlation peak to 1/64
+sample and tracks each cell's position and drift with a two-state Kalman
+filter. Software reads one 64-bit record for each cell over AHB-Lite. The
+board switches the measurement supply off between drive-test sessions, while
+the always-on domain keeps sample time, GNSS time and the results.
+
+The block is built in IHP SG13G2 at 125 MHz. Ports and registers, with every
+outcome that software or a neighbouring block can observe, are in the
+interface specification (doc/interface.rst). The design-review table is in
+doc/design_review.rst.
+
+Levels and power domains
+------------------------
+
+=========  ===========  ============  =============  =====================  =================
+level      top module   domain        supplies       clocks                 SRAMs
+=========  ===========  ============  =============  =====================  =================
+cta_top    cta_top      always-on     VDD_AON, VSS   clk_core, hclk, tck    u_res[0:1]
+cta_meas   cta_meas     switched      VDD_SW, VSS    clk_core               u_win[0:3],
+                                                                            u_rep[0:7],
+                                                                            u_ctx[0:1]
+=========  ===========  ============  =============  =====================  =================
+
+``cta_meas`` is instantiated once in ``cta_top`` as ``u_meas``, with no
+parameter override, and is hardened as a partition with its own floorplan,
+grid, clock tree and sign-off. Its outline is the switched domain's region.
+The top holds everything that must survive a power-down: the time base, the
+results memory, the AHB-Lite slave, the power sequencer, the TAP, the
+isolation clamps and every port buffer. Partition modules are named
+``meas_*`` and top modules ``cta_*``.
+
+Units
+-----
+
+============  ========  =========  ==============================================================
+unit          level     clock      function
+============  ========  =========  ==============================================================
+meas_capture  cta_meas  clk_core   pin registers for the samples, window fill, gain-step check,
+                                   gain hold
+meas_window   cta_meas  clk_core   window SRAM wrappers, search read and capture write arbitration
+meas_replica  cta_meas  clk_core   replica SRAM wrappers, bridge load port, active-half read
+meas_search   cta_meas  clk_core   LANES complex multiply-accumulate lanes, delay line, replica
+                                   broadcast, dump chain, pass sequencing
+meas_peak     cta_meas  clk_core   magnitude, peak select, parabolic interpolation
+meas_tracker  cta_meas  clk_core   Kalman filter, time-shared multiplier, context SRAMs, records
+meas_sched    cta_meas  clk_core   command queue, span, window and replica checks
+meas_regs     cta_meas  clk_core   bridge endpoint, measurement registers, status flags
+meas_mbist    cta_meas  clk_core   March engine for the 14 partition SRAMs
+cta_ahb       cta_top   hclk       AHB-Lite slave and address decode
+cta_regs      cta_top   hclk       always-on registers and interrupt
+cta_bridge    cta_top   hclk       hclk side of the measurement bridge
+cta_timebase  cta_top   clk_core   64-bit sample counter, GNSS pulse capture, time snapshot
+cta_results   cta_top   both       results SRAM wrappers, read exclusion, high-word holding
+cta_mbist     cta_top   both       MBIST control, port A engine (clk_core), port B engine (hclk)
+cta_power     cta_top   hclk       power sequencer and MBIST arbitration
+cta_iso       cta_top   clk_core   isolation enable register and per-bit clamps
+cta_tap       cta_top   tck        IEEE 1149.1 TAP controller, instruction and data registers
+============  ========  =========  ==============================================================
+
+SRAM macros, clock gates, synchronizers and clamps are reached only through
+wrapper modules (``*_sram_*``, ``cta_clock_gate``, ``cta_sync``,
+``cta_clamp_and``, ``cta_clamp_or``), so that a technology change touches only
+the wrappers.
+
+Clocks
+------
+
+========  ====  ======  ============================================================
+clock     edge  period  registers
+========  ====  ======  ============================================================
+clk_core  west  8 ns    the partition, time base, results port A, MBIST engines, cta_iso
+hclk      south 10 ns   AHB slave, registers, bridge, power sequencer, results port B
+tck       north 40 ns   TAP controller and its registers
+========  ====  ======  ============================================================
+
+The three clocks are asynchronous to each other. Every crossing uses a
+two-flop synchronizer (``cta_sync``) on a level, with held data qualified by
+the synchronized level. Handshakes between clocks are four-phase: a request
+level rises only while its acknowledge is low, the acknowledge follows the
+request, and the request falls only after the acknowledge has risen. A reset
+of either side drives its level low, so the other side returns to idle
+without help.
+
+The modes are ``func_on`` (domain on), ``func_off`` (domain off: the
+partition's timing arcs are disabled and the clamps held active by case
+analysis) and ``shift``, in which each of the 20 scan chains shifts on its own
+clock port at 40 ns with ``test_mode`` and ``scan_en`` at 1. The partition has
+``func_on`` and ``shift``.
+
+Resets
+------
+
+``core_rst_n`` (clk_core), ``hresetn`` (hclk) and ``trst_n`` (tck) are the
+block's resets.
+
+* ``core_rst_n`` is asserted asynchronously and released through a
+  synchronizer on clk_core. It resets the time base, results port A side,
+  cta_iso (isolation on), the clk_core MBIST logic and, through an always-on
+  AND gate with the power sequencer's reset, the partition.
+* ``hresetn`` is used as it comes, because AHB-Lite releases it synchronously
+  to hclk. The first transfer after its release is therefore accepted.
+* ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 defines.
+* ``meas_rst_n`` at the partition pin is ``core reset released`` AND
+  ``power sequencer's reset released``. The partition synchronizes its
+  release to clk_core.
+
+While ``test_mode`` is 1, every internally generated reset, the isolation
+enable and ``pwr_req`` are held inactive by always-on gates after their
+registers, so that scan shift can neither reset, clamp nor switch off any
+part of the design.
+
+Minimum reset lengths, what each reset alone does and which accesses are
+refused meanwhile are given in the interface specification.
+
+Sample capture
+--------------
+
+Each front-end sample is a 12-bit I, a 12-bit Q and a 4-bit gain step,
+qualified by a ``fe_valid`` strobe at about one strobe in 4.07 clk_core
+cycles (never closer than 4 cycles). The partition registers the samples and
+the strobe together at its west pins.
+
+Sample time is the number of strobes since ``core_rst_n`` was released. The
+time base counts strobes in a 64-bit counter, and the partition receives the
+low 42 bits (``time_count``) delay-matched to its own registered strobe, so
+that it knows the time of every sample it stores.
+
+A capture is armed by software with a start time. The first strobe whose
+sample time is equal to or later than the start time, with no search
+reserving the window (see Scheduling), starts the capture. The window then
+receives 4,096 consecutive samples at window positions 0 to 4095, and the
+actual sample time of position 0 is kept as the window time. A window word
+holds two samples: position ``s`` is in macro ``u_win[s[11:10]]`` at address
+``s[9:1]``, in bits [31:0] for even ``s`` and [63:32] for odd ``s``. A stored
+sample is ``{1'b0, gain[2:0], i[11:0], q[11:0]}``: a gain step above 7 is
+stored as 7 and sets the window's gain over-range flag. ``fe_gain_hold`` is 1
+from the strobe that starts a capture to the strobe of its last sample, so
+that the front end keeps its gain over the window.
+
+Correlation
+-----------
+
+A command names a cell ``c`` (0 to 255), a replica ``r`` (0 to 7 within the
+active replica half) and an offset ``o`` (0 to 3793) in the window. The
+search correlates the replica with the window at 48 lags:
+
+.. math::
+
+   A_L = \sum_{n=0}^{255} \left( x_{o+L+n}\,\overline{c_n} \right) \ll g_{o+L+n},
+   \qquad L = 0 \ldots 47
+
+where ``x = i + jq`` is a stored sample, ``g`` its stored gain step and
+``c_n = a_n + j b_n`` the replica sample with 8-bit signed ``a`` and ``b``. In
+integers, each lane forms ``P_I = (i a + q b) << g`` and
+``P_Q = (q a - i b) << g``. Each product sum is a 21-bit signed value and each
+shifted product a 28-bit signed value. The accumulators are 36 bits, signed,
+and cannot overflow (256 terms of at most 2^27 in magnitude).
+
+With ``LANES`` lanes, the search takes ``ceil(48 / LANES)`` passes. In pass
+``p``, lane ``k`` accumulates lag ``L = LANES p + k``. Before each pass the
+delay line is preloaded with the ``LANES - 1`` samples that its upper lags
+need, then one window sample enters the delay line and one replica sample is
+broadcast to every lane in each of 256 cycles. The delay line has one
+register a lane and the broadcast reaches every lane with one latency, so
+lane ``k`` holds ``x[o + LANES p + k + n]`` when the replica holds ``c[n]``.
+An added register in either path must be matched in the other and in the lag
+numbering (design-review finding R9).
+
+The accumulate stage of a lane is ``acc <= clear ? product : acc + product``
+for I and Q, closed in one clk_core cycle: a 36-bit adder and the clear mux,
+with nothing else in the loop. At the end of a pass each lane copies its
+accumulators into a dump register, and the dump registers shift toward the
+peak unit during the next pass.
+
+Peak select and interpolation
+-----------------------------
+
+For each lag, ``y_I = sat16(A_I >>> NORM_SHIFT)`` and likewise ``y_Q``, with
+``NORM_SHIFT`` from its register (0 to 20), arithmetic shift and saturation
+to the signed 16-bit range. The magnitude is ``M_L = y_I^2 + y_Q^2`` (32 bits,
+unsigned). The peak ``L0`` is the lowest lag of the largest magnitude.
+
+With ``m = M_{L0-1}``, ``z = M_{L0}`` and ``p = M_{L0+1}``, the numerator is
+``N = p - m`` and the denominator ``D = 2 (2z - m - p)``, both exact. The
+fraction is ``F = sign(N) * floor(64 |N| / D)`` in 1/64 sample, from a
+restoring division. Because ``z`` is the largest of the three,
+``|F| <= 32``. If ``L0`` is 0 or 47, ``F = 0`` and the edge flag is set. If
+``D = 0``, ``F = 0`` and the flat flag is set (design-review finding R11).
+
+Tracking
+--------
+
+Times inside the tracker are in 1/64 sample, modulo 2^48. The measurement of
+a cell is
+
+``z = 64 (W + o + L0) + F  (mod 2^48)``
+
+where ``W`` is the window time (its low 42 bits). Each cell has a 256-bit
+context (see Memories) with the position estimate ``x0`` (48 bits), the drift
+``x1`` (signed 32 bits, in 2^-32 sample per sample), the update count ``n``
+(8 bits, saturating at 255) and the time of the last update ``t`` (32 bits,
+in samples).
+
+A cell whose context-valid bit is clear is acquired: ``x0 = z``, ``x1 = 0``,
+``n = 1``, ``t = z[37:6]``, residual 0, and the first-update flag is set. Its
+old context is not read (design-review finding R3).
+
+Otherwise, with ``g = min(n, 15)`` and the gain registers ``K0[g]`` and
+``K1[g]`` (unsigned, 2^-16 units):
+
+1. ``dt = (z[37:6] - t) mod 2^32``, unsigned.
+2. ``x0p = (x0 + ((x1 * dt) >>> 26)) mod 2^48``, with the exact signed
+   64-bit product and an arithmetic shift.
+3. ``r = (z - x0p) mod 2^48`` as a signed 48-bit value, and
+   ``rs = sat32(r)``. Saturation sets the residual flag.
+4. ``x0 = (x0p + ((K0[g] * rs) >>> 16)) mod 2^48``.
+5. ``x1 = sat32(x1 + ((K1[g] * rs) >>> DRIFT_SHIFT))``.
+6. ``n = min(n + 1, 255)``, ``t = z[37:6]``.
+
+The gains are the filter's gain schedule. Their reset values are those of a
+filter with no process noise (a least-squares line fit over the last ``n +
+1`` measurements): ``K0[g] = min(65535, round(65536 * 2(2m - 1) / (m(m + 1))))``
+and ``K1[g] = min(65535, round(65536 * 6 / (m(m + 1))))`` with ``m = g + 1``,
+for ``g`` from 1 to 15, and ``K0[0] = K1[0] = 65535``. ``DRIFT_SHIFT`` resets
+to 8, which suits an update interval near 2^18 samples. Software may write
+other gains for its own noise model.
+
+All multiplications share one multiplier, which is pipelined. The tracker's
+schedule waits for each product's latency before a dependent operation, and
+the accumulate behind the multiplier closes in one cycle, like a lane's.
+
+Frame timing
+------------
+
+From the updated position and the GNSS pulse time ``T`` (``time_pps``, in
+1/64 sample), the tracker forms ``d = (x0 - T) mod 2^48`` as a signed 48-bit
+value and divides it by the frame length ``Fr = 307,200 * 64 = 19,660,800``
+with a floor division: ``q = floor(d / Fr)`` and ``ph = d - q Fr`` with
+``0 <= ph < Fr``. The frame phase is ``ph``, the SFN offset is
+``q mod 128`` and the time error is ``ph`` if ``ph < Fr / 2``, else
+``ph - Fr``.
+
+The GNSS pulse time is ``T = 64 S + min(16 k, 63) (mod 2^48)``, where ``S``
+is the sample time and ``k`` the number of clk_core cycles since the last
+strobe when the pulse edge is captured.
+
+Each update writes the cell's record into the results memory at address
+``c``: the low word ``{sfn[6:0], ph[24:0]}`` and the high word
+``{1'b0, sat, over, flat, edge, first, 1'b0, te[24:0]}`` (see the interface
+specification).
+
+Scheduling
+----------
+
+Commands enter an 8-entry queue and run in order. The command at the head
+starts only when all of these hold:
+
+* the active replica half is marked loaded;
+* the window capture has started, and its span ``o`` to ``o + 302`` has been
+  written (the capture's count of written samples exceeds ``o + 302``);
+* the command belongs to the current window. Each command carries the window
+  generation that was current when it was written; a command written after a
+  capture was armed belongs to that new capture.
+
+A running search reserves the window until its last pass has been read. An
+armed capture does not start while the search runs or while a command of the
+current window waits in the queue, because the new capture would overwrite
+samples that those searches still read (second review, case 2). Its start
+time is then the first strobe after the reservation ends, and the late-start
+flag is set.
+
+Peak select, interpolation, the Kalman update and the context swap of one
+command run beside the search of the next, each within one update slot. At
+24 lanes a slot is 576 cycles: two passes of 23 preload and 256 accumulate
+cycles (558), and 18 idle cycles.
+
+Memories
+--------
+
+==========  ===============================  ==============================================
+instances   macro                            contents
+==========  ===============================  ==============================================
+u_win[0:3]  RM_IHPSG13_1P_512x64_c2_bm_bist  4,096-sample window, two samples a word
+u_rep[0:7]  RM_IHPSG13_1P_256x32_c2_bm_bist  16 replicas, 2 samples a word, 128 words a
+                                             replica, 2 replicas a macro; half A is
+                                             u_rep[0:3], half B u_rep[4:7]
+u_ctx[0:1]  RM_IHPSG13_1P_512x64_c2_bm_bist  256-bit cell contexts at addresses 2c and 2c+1
+u_res[0:1]  RM_IHPSG13_2P_256x32_c2_bm_bist  256 records; low word in u_res[0], high word in
+                                             u_res[1], at address c
+==========  ===============================  ==============================================
+
+A replica sample is ``{a[7:0], b[7:0]}`` (I in the upper byte); sample ``2w``
+of a replica is in bits [15:0] of its word ``w`` and sample ``2w + 1`` in bits
+[31:16]. Replica ``r`` of a half is in macro ``r[2:1]`` of that half, at
+addresses ``128 r[0]`` to ``128 r[0] + 127``.
+
+A cell's context is four 64-bit words:
+
+=======================  =====================================================
+word                     fields
+=======================  =====================================================
+u_ctx[0], address 2c     [47:0] x0, [55:48] n, [63:56] zero
+u_ctx[1], address 2c     [31:0] x1, [63:32] t
+u_ctx[0], address 2c+1   [31:0] last residual rs, [63:32] peak magnitude
+u_ctx[1], address 2c+1   [47:0] last measurement z, [53:48] L0, [60:54] F,
+                         [63:61] zero
+=======================  =====================================================
+
+The first two words are the filter's state. The last two are kept for
+software's diagnosis and are read over the bridge.
+
+At the slow corner the 512x64's clock-to-output is 6.42 ns, the 256x32's
+5.13 ns and the two-port macro's 5.25 ns, so every SRAM output is registered
+in a flop beside the macro's pins with no logic between, and a macro's clock
+must not arrive later than that flop's. ``A_DLY`` and ``B_DLY`` are tied to
+1. Memory contents are unknown after power-up and after MBIST. Context-valid
+bits (256 flops) and the replica halves' loaded bits are cleared by the
+partition's reset and by MBIST.
+
+The two-port results macro has no conflict handling. cta_results keeps port
+B off the record that port A is writing by a four-phase handshake across the
+two clocks (see the interface specification for the read rules).
+
+Power domain and isolation
+--------------------------
+
+The supplies are VDD_AON, VDD_SW and a shared VSS. VDD_SW is switched on the
+board by a load switch that ``pwr_req`` commands and ``pwr_ack`` confirms, so
+the design has no switch cell. Every output of ``u_meas`` is clamped in the
+top by an AND cell (clamp to 0) or an OR cell (clamp to 1) on the always-on
+enable ``iso_n``, one cell a bit, in cta_iso beside the partition's pin. The
+clamp values are listed with the partition's pins in the interface
+specification. The UPF (flow/upf/cta_top.upf) describes both domains and the
+isolation strategy.
+
+``iso_n`` is a clk_core register in cta_iso. It is set and cleared by a
+synchronized request from cta_power and acknowledged back, so it changes only
+while the partition's outputs are still. The power sequence is in the
+interface specification, with the order of MBIST and power requests.
+
+Test
+----
+
+Every flop is on one of 20 scan chains: 16 in cta_meas on clk_core and 4 in
+cta_top (one on clk_core, two on hclk, one on tck). A chain holds flops of one
+clock and one power domain and never ends on a synchronizer's first stage.
+The partition's scan outputs pass through clamps like its other outputs.
+Clock gates are ``sg13g2_slgcp_1`` behind ``cta_clock_gate``, with the test
+enable on ``scan_en``.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions and the MBIST sequence are in the interface specification. One
+MBIST request tests all 16 SRAMs through their BIST ports: a March C-
+algorithm on the 14 partition SRAMs and on port A of both results SRAMs from
+clk_core engines, then on port B of both results SRAMs from an hclk engine,
+because port B's read data is timed only from its own clock.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.5:1 at 62% starting utilization of cells
+and macros over the core. The partition owns the west edge apart from a
+40 um always-on channel, with channels of the same width along its north and
+east sides. These channels hold the port buffers, the ``fe_gain_hold`` clamp
+and the feedthrough buffers of the north pins. An always-on strip along the
+south holds the top's logic and the two results SRAMs, below the tracker's
+result pins.
+
+Inside the partition the replica macros form two rows along the north edge
+(half A with pins down, half B mirrored with pins up, sharing one channel of
+read registers), the context macros sit at the north-east, and the window
+macros form a stack along the west edge with the ``fe_`` pins between the two
+window pairs. The lane array fills the centre in lag order, with the delay
+line entering from the window port at the west and the replica broadcast
+root at its centre. Peak, tracker and the result pins are at the east and
+south-east.
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, horizontal
+Metal5 straps (over every SRAM, crossing its Metal4 supply pins) and
+vertical TopMetal1 straps at one pitch across the die. TopMetal2 belongs to
+the chip. The chip grid lands fixed taps on the TopMetal1 straps: VDD_SW has
+four near the centres of the partition's quadrants, VSS six (one beside each
+VDD_SW tap and two in the strip near a quarter and three quarters of the
+die's width), and VDD_AON six along the strip's centre line near
+``x = (2k + 1) / 12`` of the die's width. Each tap is snapped to the nearest
+strap of its own net.
+
+Budgets
+-------
+
+======================  ===============================  ======================================
+budget                  figure                           derivation
+======================  ===============================  ======================================
+west input or output    2.55 ns less derate              8 - 5.2 - 0.25
+AHB path                5.25 ns                          10 - 4.5 - 0.25
+512x64 read path        about 0.6 ns                     8 - 6.42 - 5% derate - 0.25 - setup
+GNSS pulse to capture   4 clk_core cycles, fixed         synchronizer 2, edge 1, capture 1
+update slot             576 cycles at 24 lanes           2 x (23 + 256) + 18
+static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.6% at peak
+======================  ===============================  ======================================
