@@ -138,8 +138,9 @@ receives 4,096 consecutive samples at window positions 0 to 4095, and the
 actual sample time of position 0 is kept as the window time. A window word
 holds two samples: position ``s`` is in macro ``u_win[s[11:10]]`` at address
 ``s[9:1]``, in bits [31:0] for even ``s`` and [63:32] for odd ``s``. A stored
-sample is ``{1'b0, gain[2:0], i[11:0], q[11:0]}``: a gain step above 7 is
-stored as 7 and sets the window's gain over-range flag. ``fe_gain_hold`` is 1
+sample is ``{over, gain[2:0], i[11:0], q[11:0]}``: a gain step above 7 is
+stored as 7 with ``over`` set, and also sets the window's gain over-range
+flag (FLAGS[1]). ``fe_gain_hold`` is 1
 from the strobe that starts a capture to the strobe of its last sample, so
 that the front end keeps its gain over the window.
 
@@ -190,8 +191,12 @@ With ``m = M_{L0-1}``, ``z = M_{L0}`` and ``p = M_{L0+1}``, the numerator is
 ``N = p - m`` and the denominator ``D = 2 (2z - m - p)``, both exact. The
 fraction is ``F = sign(N) * floor(64 |N| / D)`` in 1/64 sample, from a
 restoring division. Because ``z`` is the largest of the three,
-``|F| <= 32``. If ``L0`` is 0 or 47, ``F = 0`` and the edge flag is set. If
-``D = 0``, ``F = 0`` and the flat flag is set (design-review finding R11).
+``|F| <= 32``. If ``L0`` is 0 or 47, ``F = 0`` and only the edge flag is set.
+Because ``L0`` is the lowest lag of the largest magnitude, ``m < z`` and ``D``
+is never zero at an interior peak. A flat top (``p = z``) therefore gives
+``F = 32``, halfway between the two equal lags, and sets the flat flag
+(design-review finding R11). The divider still returns ``F = 0`` for
+``D = 0``, so no input can make it run away.
 
 Tracking
 --------
@@ -238,8 +243,10 @@ the accumulate behind the multiplier closes in one cycle, like a lane's.
 Frame timing
 ------------
 
-From the updated position and the GNSS pulse time ``T`` (``time_pps``, in
-1/64 sample), the tracker forms ``d = (x0 - T) mod 2^48`` as a signed 48-bit
+From the updated position (``z`` at acquisition) and the GNSS pulse time
+``T`` (``time_pps``, in 1/64 sample, as it stands when the update's frame
+timing is computed, and 0 before the first pulse after the core reset), the
+tracker forms ``d = (x0 - T) mod 2^48`` as a signed 48-bit
 value and divides it by the frame length ``Fr = 307,200 * 64 = 19,660,800``
 with a floor division: ``q = floor(d / Fr)`` and ``ph = d - q Fr`` with
 ``0 <= ph < Fr``. The frame phase is ``ph``, the SFN offset is
@@ -249,6 +256,11 @@ with a floor division: ``q = floor(d / Fr)`` and ``ph = d - q Fr`` with
 The GNSS pulse time is ``T = 64 S + min(16 k, 63) (mod 2^48)``, where ``S``
 is the sample time and ``k`` the number of clk_core cycles since the last
 strobe when the pulse edge is captured.
+
+The record's gain over-range bit is set when any sample of the command's
+span (``o`` to ``o + 302``, exactly the samples that enter the delay line
+over all passes) was stored with ``over`` set. The residual flag is that of
+this update and is 0 at acquisition. Saturation of ``x1`` sets no flag.
 
 Each update writes the cell's record into the results memory at address
 ``c``: the low word ``{sfn[6:0], ph[24:0]}`` and the high word
@@ -264,9 +276,12 @@ starts only when all of these hold:
 * the active replica half is marked loaded;
 * the window capture has started, and its span ``o`` to ``o + 302`` has been
   written (the capture's count of written samples exceeds ``o + 302``);
-* the command belongs to the current window. Each command carries the window
-  generation that was current when it was written; a command written after a
-  capture was armed belongs to that new capture.
+* the command belongs to the window in memory. Each command carries the
+  generation of the latest ARM before it was written, and the window in
+  memory carries the generation of the ARM that started its capture. A head
+  command of a newer generation waits for its capture. A head command of an
+  older generation than the window in memory, whose window was replaced
+  before its capture started, is dropped with the refused flag.
 
 A running search reserves the window until its last pass has been read. An
 armed capture does not start while the search runs or while a command of the
