@@ -248,7 +248,7 @@ high    [26]      first update (acquisition)
 high    [27]      peak at lag 0 or 47
 high    [28]      flat top (zero denominator)
 high    [29]      gain over-range in the window
-high    [30]      residual saturated
+high    [30]      drift saturated
 high    [31]      0
 ======  ========  ===================================================================
 

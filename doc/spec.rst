@@ -222,10 +222,14 @@ Otherwise, with ``g = min(n, 15)`` and the gain registers ``K0[g]`` and
 1. ``dt = (z[37:6] - t) mod 2^32``, unsigned.
 2. ``x0p = (x0 + ((x1 * dt) >>> 26)) mod 2^48``, with the exact signed
    64-bit product and an arithmetic shift.
-3. ``r = (z - x0p) mod 2^48`` as a signed 48-bit value, and
-   ``rs = sat32(r)``. Saturation sets the residual flag.
-4. ``x0 = (x0p + ((K0[g] * rs) >>> 16)) mod 2^48``.
-5. ``x1 = sat32(x1 + ((K1[g] * rs) >>> DRIFT_SHIFT))``.
+3. ``r`` is ``(z - x0p) mod 2^48``, taken as a signed 48-bit value and
+   reduced modulo the frame length ``Fr`` (see Frame timing) into
+   ``-Fr/2 <= r < Fr/2``. The cell repeats its sync signal every frame, so
+   only the position within the frame is predicted.
+4. ``x0 = (z - r + ((K0[g] * r) >>> 16)) mod 2^48``. ``z - r`` is the
+   prediction moved by whole frames to the frame of the measurement.
+5. ``x1 = sat32(x1 + ((K1[g] * r) >>> DRIFT_SHIFT))``. Saturation sets the
+   drift flag.
 6. ``n = min(n + 1, 255)``, ``t = z[37:6]``.
 
 The gains are the filter's gain schedule. Their reset values are those of a
@@ -259,12 +263,12 @@ strobe when the pulse edge is captured.
 
 The record's gain over-range bit is set when any sample of the command's
 span (``o`` to ``o + 302``, exactly the samples that enter the delay line
-over all passes) was stored with ``over`` set. The residual flag is that of
-this update and is 0 at acquisition. Saturation of ``x1`` sets no flag.
+over all passes) was stored with ``over`` set. The drift flag is that of
+this update and is 0 at acquisition.
 
 Each update writes the cell's record into the results memory at address
 ``c``: the low word ``{sfn[6:0], ph[24:0]}`` and the high word
-``{1'b0, sat, over, flat, edge, first, 1'b0, te[24:0]}`` (see the interface
+``{1'b0, drift, over, flat, edge, first, 1'b0, te[24:0]}`` (see the interface
 specification).
 
 Scheduling
@@ -322,7 +326,7 @@ word                     fields
 =======================  =====================================================
 u_ctx[0], address 2c     [47:0] x0, [55:48] n, [63:56] zero
 u_ctx[1], address 2c     [31:0] x1, [63:32] t
-u_ctx[0], address 2c+1   [31:0] last residual rs, [63:32] peak magnitude
+u_ctx[0], address 2c+1   [31:0] last residual r, [63:32] peak magnitude
 u_ctx[1], address 2c+1   [47:0] last measurement z, [53:48] L0, [60:54] F,
                          [63:61] zero
 =======================  =====================================================

@@ -269,23 +269,28 @@ def acquire(z: int) -> Context:
     return Context(x0=z, x1=0, n=1, t=sample_part(z), residual=0)
 
 
+def fold_to_frame(value: int) -> int:
+    """Return a signed 48-bit value reduced modulo the frame length into [-Fr/2, Fr/2)."""
+    phase = signed(value, TRACK_BITS) % FRAME_LENGTH
+    return phase if phase < FRAME_LENGTH // 2 else phase - FRAME_LENGTH
+
+
 def kalman_update(context: Context, z: int, gain0: Sequence[int], gain1: Sequence[int],
                   drift_shift: int) -> Tuple[Context, bool]:
-    """Return the updated filter state and the residual saturation flag."""
+    """Return the updated filter state and the drift saturation flag."""
     g = min(context.n, 15)
 
     # predict
     dt = wrap(sample_part(z) - context.t, 32)
     x0_predicted = wrap(context.x0 + ((context.x1 * dt) >> 26), TRACK_BITS)
 
-    # correct
-    residual = signed(z - x0_predicted, TRACK_BITS)
-    residual_saturated, saturated = saturate(residual, 32)
-    x0 = wrap(x0_predicted + ((gain0[g] * residual_saturated) >> 16), TRACK_BITS)
-    x1 = saturate(context.x1 + ((gain1[g] * residual_saturated) >> drift_shift), 32)[0]
+    # correct within the frame of the measurement
+    residual = fold_to_frame(z - x0_predicted)
+    x0 = wrap(z - residual + ((gain0[g] * residual) >> 16), TRACK_BITS)
+    x1, saturated = saturate(context.x1 + ((gain1[g] * residual) >> drift_shift), 32)
 
     n = min(context.n + 1, 255)
-    updated = Context(x0=x0, x1=x1, n=n, t=sample_part(z), residual=residual_saturated)
+    updated = Context(x0=x0, x1=x1, n=n, t=sample_part(z), residual=residual)
     return updated, saturated
 
 
@@ -309,7 +314,7 @@ class Tracker:
         self.contexts = [Context() for _ in range(CELLS)]
 
     def update(self, cell: int, z: int, peak: Peak) -> Tuple[Context, bool, bool]:
-        """Return the new context, the first-update flag and the residual flag."""
+        """Return the new context, the first-update flag and the drift flag."""
         first = not self.valid[cell]
         if first:
             context, saturated = acquire(z), False

@@ -190,28 +190,32 @@ def test_position_wraps_modulo_two_to_the_48():
     assert (updated.residual, updated.x0, updated.x1, saturated) == (128, 27, 32767, False)
 
 
-def test_residual_saturates_positive():
+def test_residual_folds_into_the_frame():
     gain0, gain1 = cta.reset_gains()
-    updated, saturated = cta.kalman_update(state(n=1), 1 << 40, gain0, gain1, 8)
-    assert saturated
-    assert updated.residual == (1 << 31) - 1
-    assert updated.x0 == (1 << 31) - (1 << 15) - 1
-    assert updated.x1 == (1 << 31) - 1
+    frame = cta.FRAME_LENGTH
+    updated, saturated = cta.kalman_update(state(n=1), frame + 100, gain0, gain1, 8)
+    assert (updated.residual, updated.x0, updated.x1, saturated) == (100, frame + 99, 25599, False)
 
 
-def test_residual_saturates_negative():
+def test_negative_residual_folds_into_the_frame():
     gain0, gain1 = cta.reset_gains()
-    updated, saturated = cta.kalman_update(state(n=1), (1 << 48) - (1 << 40), gain0, gain1, 8)
-    assert saturated
-    assert updated.residual == -(1 << 31)
-    assert updated.x0 == (1 << 48) - 65535 * (1 << 15)
-    assert updated.x1 == -(1 << 31)
+    z = (1 << 48) - cta.FRAME_LENGTH - 5
+    updated, _ = cta.kalman_update(state(n=1), z, gain0, gain1, 8)
+    assert (updated.residual, updated.x0) == (-5, z)
 
 
-def test_residual_limit_is_exact():
+def test_half_frame_folds_to_the_negative_side():
     gain0, gain1 = cta.reset_gains()
-    assert not cta.kalman_update(state(n=1), (1 << 31) - 1, gain0, gain1, 8)[1]
-    assert cta.kalman_update(state(n=1), 1 << 31, gain0, gain1, 8)[1]
+    half = cta.FRAME_LENGTH // 2
+    assert cta.kalman_update(state(n=1), half, gain0, gain1, 8)[0].residual == -half
+    assert cta.kalman_update(state(n=1), half - 1, gain0, gain1, 8)[0].residual == half - 1
+
+
+def test_drift_saturation_sets_the_flag():
+    gain0, gain1 = cta.reset_gains()
+    updated, saturated = cta.kalman_update(state(x1=(1 << 31) - 10, n=1), 1000, gain0, gain1, 8)
+    assert saturated and updated.x1 == (1 << 31) - 1
+    assert not cta.kalman_update(state(n=1), 1000, gain0, gain1, 8)[1]
 
 
 def test_update_count_saturates():
