@@ -319,8 +319,11 @@ requests isolation on and waits for its acknowledge (ISOLATE), drives
 ``meas_rst_n`` low, drops ``pwr_req`` and waits for ``pwr_ack`` to fall
 (POWER_DOWN), and enters OFF. Queued commands are lost.
 
-After ``hresetn`` the sequencer starts in ISOLATE, so a domain that was on is
-isolated, reset and powered down in order before any new power-up.
+After ``hresetn`` the sequencer starts in ISOLATE with ``pwr_req`` already
+0, so a domain that was on is isolated, reset and powered down before any
+new power-up. Isolation is on within about 8 hclk cycles of the reset's
+release, so the board's load switch must take longer than 1 us to remove
+VDD_SW after ``pwr_req`` falls (see the integration notes).
 
 While ``test_mode`` is 1, ``pwr_req`` is forced to 1, ``meas_rst_n`` and the
 core reset to their inactive levels and ``iso_n`` to 1 by always-on gates

@@ -1,0 +1,146 @@
+// AHB-Lite slave and address decode
+
+module cta_ahb (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hsel,
+  input  logic [15:0] haddr,
+  input  logic        htrans_active,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  // data phase toward the units
+  output logic        register_access,
+  output logic        time_start,
+  output logic        bridge_start,
+  output logic        results_start,
+  output logic        write,
+  output logic        replica,
+  output logic [12:2] address,
+  // unit answers
+  input  logic [31:0] register_rdata,
+  input  logic        time_done,
+  input  logic        time_error,
+  input  logic [31:0] time_rdata,
+  input  logic        bridge_done,
+  input  logic        bridge_error,
+  input  logic [31:0] bridge_rdata,
+  input  logic        results_done,
+  input  logic        results_error,
+  input  logic [31:0] results_rdata
+);
+
+  // Bit 0 marks a wait state and bit 1 the ERROR response
+  typedef enum logic [1:0] {
+    READY        = 2'b00,
+    WAIT         = 2'b01,
+    ERROR_FIRST  = 2'b11,
+    ERROR_SECOND = 2'b10
+  } ahb_state_t;
+
+  ahb_state_t  state_q;
+  logic        transfer;
+  logic        in_registers;
+  logic        in_measurement;
+  logic        in_results;
+  logic        in_replica;
+  logic        refused;
+  logic        slow_register;
+  logic        unit_done;
+  logic        unit_error;
+  logic        register_access_q;
+  logic        time_start_q;
+  logic        bridge_start_q;
+  logic        results_start_q;
+  logic        write_q;
+  logic        replica_q;
+  logic [12:2] address_q;
+  logic [31:0] rdata_q;
+
+  // Decode the address phase
+  assign transfer       = hsel & htrans_active & hready;
+  assign in_registers   = haddr[15:8] == 8'h00;
+  assign in_measurement = haddr[15:8] == 8'h10;
+  assign in_results     = haddr[15:11] == 5'b00100;
+  assign in_replica     = haddr[15:13] == 3'b010;
+  assign refused        = hsize != 3'b010 | haddr[1:0] != 2'b00 | ~(in_registers | in_measurement | in_results | in_replica);
+  assign slow_register  = ~hwrite & (haddr[7:2] == 6'h05 | haddr[7:2] == 6'h07);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      register_access_q <= 1'b0;
+      time_start_q      <= 1'b0;
+      bridge_start_q    <= 1'b0;
+      results_start_q   <= 1'b0;
+      write_q           <= 1'b0;
+      replica_q         <= 1'b0;
+      address_q         <= '0;
+    end else begin
+      register_access_q <= transfer & ~refused & in_registers & ~slow_register;
+      time_start_q      <= transfer & ~refused & in_registers & slow_register;
+      bridge_start_q    <= transfer & ~refused & (in_measurement | in_replica);
+      results_start_q   <= transfer & ~refused & in_results;
+      if (transfer) begin
+        write_q   <= hwrite;
+        replica_q <= in_replica;
+        address_q <= haddr[12:2];
+      end
+    end
+  end
+
+  // Answer with zero wait states, wait states or a two-cycle ERROR
+  assign unit_done  = time_done | bridge_done | results_done;
+  assign unit_error = (time_done & time_error) | (bridge_done & bridge_error) | (results_done & results_error);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      state_q <= READY;
+    end else begin
+      case (state_q)
+        READY, ERROR_SECOND: begin
+          if (!transfer) begin
+            state_q <= READY;
+          end else if (refused) begin
+            state_q <= ERROR_FIRST;
+          end else if (in_registers & ~slow_register) begin
+            state_q <= READY;
+          end else begin
+            state_q <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (unit_done) begin
+            state_q <= unit_error ? ERROR_FIRST : READY;
+          end
+        end
+        default: begin
+          state_q <= ERROR_SECOND;
+        end
+      endcase
+    end
+  end
+
+  // Hold the read data of a waited transfer for its last cycle
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      rdata_q <= '0;
+    end else if (unit_done) begin
+      rdata_q <= ({32{time_done}} & time_rdata) | ({32{bridge_done}} & bridge_rdata) | ({32{results_done}} & results_rdata);
+    end
+  end
+
+  assign hreadyout       = ~state_q[0];
+  assign hresp           = state_q[1];
+  assign hrdata          = register_access_q ? register_rdata : rdata_q;
+  assign register_access = register_access_q;
+  assign time_start      = time_start_q;
+  assign bridge_start    = bridge_start_q;
+  assign results_start   = results_start_q;
+  assign write           = write_q;
+  assign replica         = replica_q;
+  assign address         = address_q;
+
+endmodule
