@@ -66,7 +66,7 @@ def stored_sample(word: int) -> Tuple[int, bool]:
     i, q, gain = split_fe_word(word)
     over = gain > 7
     stored_gain = 7 if over else gain
-    return (int(over) << 31) | (stored_gain << 24) | (wrap(i, 12) << 12) | wrap(q, 12), over
+    return (int(over) << 27) | (stored_gain << 24) | (wrap(i, 12) << 12) | wrap(q, 12), over
 
 
 def split_stored(word: int) -> Tuple[int, int, int]:
@@ -113,7 +113,7 @@ def capture(samples: Sequence[int], start: int) -> Window:
 def span_over(window: Window, offset: int) -> bool:
     """Return whether any sample that enters the delay line for this offset was over range."""
     span = window.stored[offset:offset + LAGS + REPLICA_LENGTH - 1]
-    return any(sample >> 31 for sample in span)
+    return any((sample >> 27) & 1 for sample in span)
 
 
 # Replica memory

@@ -37,7 +37,7 @@ def state(**fields):
 # Capture
 
 def test_stored_sample_clamps_gain_and_flags_over_range():
-    assert cta.stored_sample(cta.fe_word(-1, 5, 12)) == (0x87FFF005, True)
+    assert cta.stored_sample(cta.fe_word(-1, 5, 12)) == (0xFFFF005, True)
     assert cta.stored_sample(cta.fe_word(-2048, 2047, 7)) == (0x78007FF, False)
 
 
