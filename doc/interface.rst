@@ -389,5 +389,6 @@ each change of ``BIST_EN``. The clk_core engines test the 14 partition SRAMs
 and port A of u_res[0:1]; then the hclk engine tests port B of u_res[0:1].
 Done and the 16 fail bits go to BIST_RESULT and STATUS and to the TAP's
 MBIST_STAT. The partition then resumes with its context-valid and loaded
-bits cleared, or is powered down again if MEAS_ON is 0. A test takes about
-4 x 10 x 512 clk_core cycles for the largest macros.
+bits cleared, or is powered down again if MEAS_ON is 0. The March C- test of
+the partition takes about 10 x 512 clk_core cycles, and the window, replica
+and context contents are unknown afterwards.

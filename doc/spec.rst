@@ -167,7 +167,10 @@ With ``LANES`` lanes, the search takes ``ceil(48 / LANES)`` passes. In pass
 ``p``, lane ``k`` accumulates lag ``L = LANES p + k``. Before each pass the
 delay line is preloaded with the ``LANES - 1`` samples that its upper lags
 need, then one window sample enters the delay line and one replica sample is
-broadcast to every lane in each of 256 cycles. The delay line has one
+broadcast to every lane in each of 256 cycles. A pass reads
+``LANES / 2 + 128`` window words at one word every other cycle, so it takes
+``LANES + 256`` cycles, and the one sample that this adds in front leaves the
+delay line before the first product. The delay line has one
 register a lane and the broadcast reaches every lane with one latency, so
 lane ``k`` holds ``x[o + LANES p + k + n]`` when the replica holds ``c[n]``.
 An added register in either path must be matched in the other and in the lag
@@ -295,9 +298,10 @@ time is then the first strobe after the reservation ends, and the late-start
 flag is set.
 
 Peak select, interpolation, the Kalman update and the context swap of one
-command run beside the search of the next, each within one update slot. At
-24 lanes a slot is 576 cycles: two passes of 23 preload and 256 accumulate
-cycles (558), and 18 idle cycles.
+command run beside the search of the next, each within one update slot of
+``256 x passes + 64`` cycles. At 24 lanes a slot is 576 cycles: two passes of
+24 preload and 256 accumulate cycles (560), and 16 idle cycles, in which the
+next command is accepted.
 
 Memories
 --------
@@ -420,6 +424,6 @@ west input or output    2.55 ns less derate              8 - 5.2 - 0.25
 AHB path                5.25 ns                          10 - 4.5 - 0.25
 512x64 read path        about 0.6 ns                     8 - 6.42 - 5% derate - 0.25 - setup
 GNSS pulse to capture   4 clk_core cycles, fixed         synchronizer 2, edge 1, capture 1
-update slot             576 cycles at 24 lanes           2 x (23 + 256) + 18
+update slot             576 cycles at 24 lanes           2 x (24 + 256) + 16
 static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.6% at peak
 ======================  ===============================  ======================================

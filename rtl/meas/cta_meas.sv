@@ -77,7 +77,6 @@ module cta_meas #(
   logic         capture_running;
   logic         window_complete;
   logic         capture_start;
-  logic         over;
   logic         flag_captured;
   logic         flag_over;
   logic         flag_late;
@@ -102,7 +101,6 @@ module cta_meas #(
   logic         job_half;
   logic [11:0]  job_offset;
   logic [41:0]  job_wtime;
-  logic         job_over;
   logic         win_rd_en;
   logic [10:0]  win_rd_addr;
   logic [63:0]  win_rd_data;
@@ -222,7 +220,6 @@ module cta_meas #(
     .capture_running (capture_running),
     .window_complete (window_complete),
     .capture_start   (capture_start),
-    .over            (over),
     .gain_hold       (fe_gain_hold),
     .flag_captured   (flag_captured),
     .flag_over       (flag_over),
@@ -291,7 +288,6 @@ module cta_meas #(
     .window_complete  (window_complete),
     .win_count        (win_count),
     .win_time         (win_time),
-    .over             (over),
     .capture_allowed  (capture_allowed),
     .generation       (generation),
     .rep_active       (rep_active),
@@ -304,7 +300,6 @@ module cta_meas #(
     .job_half         (job_half),
     .job_offset       (job_offset),
     .job_wtime        (job_wtime),
-    .job_over         (job_over),
     .res_we           (tracker_res_we),
     .tracker_busy     (tracker_busy),
     .stop             (stop_q),
@@ -329,7 +324,6 @@ module cta_meas #(
     .job_half     (job_half),
     .job_offset   (job_offset),
     .job_wtime    (job_wtime),
-    .job_over     (job_over),
     .search_ready (search_ready),
     .search_busy  (search_busy),
     .win_rd_en    (win_rd_en),

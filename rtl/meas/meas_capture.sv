@@ -30,7 +30,6 @@ module meas_capture (
   output logic        capture_running,
   output logic        window_complete,
   output logic        capture_start,
-  output logic        over,
   output logic        gain_hold,
   output logic        flag_captured,
   output logic        flag_over,
@@ -63,7 +62,6 @@ module meas_capture (
   logic [11:0] position_q;
   logic [12:0] count_q;
   logic [41:0] win_time_q;
-  logic        over_q;
   logic        hold_q;
   logic [27:0] even_q;
   logic        wr_pending_q;
@@ -144,7 +142,6 @@ module meas_capture (
       position_q <= '0;
       count_q <= '0;
       win_time_q <= '0;
-      over_q <= 1'b0;
       hold_q <= 1'b0;
     end else if (bist_active) begin
       receiving_q <= 1'b0;
@@ -152,7 +149,6 @@ module meas_capture (
       complete_q <= 1'b0;
       position_q <= '0;
       count_q <= '0;
-      over_q <= 1'b0;
       hold_q <= 1'b0;
     end else if (start_now) begin
       receiving_q <= 1'b1;
@@ -161,14 +157,10 @@ module meas_capture (
       position_q <= 12'd1;
       count_q <= '0;
       win_time_q <= pin_time_q;
-      over_q <= sample_over_q;
       hold_q <= 1'b1;
     end else begin
       if (store_now) begin
         position_q <= position_q + 12'd1;
-        if (sample_over_q) begin
-          over_q <= 1'b1;
-        end
         if (position_q == LAST_POSITION) begin
           receiving_q <= 1'b0;
           hold_q <= 1'b0;
@@ -229,7 +221,6 @@ module meas_capture (
   assign capture_running = running_q;
   assign window_complete = complete_q;
   assign capture_start = start_now;
-  assign over = over_q;
   assign gain_hold = hold_q;
   assign flag_captured = flag_captured_q;
   assign flag_over = flag_over_q;

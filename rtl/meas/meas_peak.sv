@@ -132,11 +132,18 @@ module meas_peak (
       cell_q <= '0;
       offset_q <= '0;
       wtime_q <= '0;
-      over_q <= 1'b0;
     end else if (dump_valid && dump_first) begin
       cell_q <= dump_cell;
       offset_q <= dump_offset;
       wtime_q <= dump_wtime;
+    end
+  end
+
+  // Take the span's over-range bit with the last lag, once every pass has been read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_q <= 1'b0;
+    end else if (dump_valid && dump_last) begin
       over_q <= dump_over;
     end
   end

@@ -19,7 +19,6 @@ module meas_sched (
   input  logic        window_complete,
   input  logic [12:0] win_count,
   input  logic [41:0] win_time,
-  input  logic        over,
   output logic        capture_allowed,
   output logic [7:0]  generation,
 
@@ -36,7 +35,6 @@ module meas_sched (
   output logic        job_half,
   output logic [11:0] job_offset,
   output logic [41:0] job_wtime,
-  output logic        job_over,
 
   // update and stop
   input  logic        res_we,
@@ -204,7 +202,6 @@ module meas_sched (
   assign job_half = rep_active;
   assign job_offset = offset_q[0];
   assign job_wtime = win_time;
-  assign job_over = over;
   assign search_running = issued_q || search_busy;
   assign flag_dropped = dropped_q;
   assign flag_queue_empty = queue_empty_q;

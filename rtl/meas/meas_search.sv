@@ -14,12 +14,11 @@ module meas_search #(
   input  logic        job_half,
   input  logic [11:0] job_offset,
   input  logic [41:0] job_wtime,
-  input  logic        job_over,
   output logic        search_ready,
   output logic        search_busy,
 
   // window read port
-  // Bits 31:27 and 63:59 of a window word are always zero and are not read.
+  // Bits 31:28 and 63:60 of a window word are always zero and are not read.
   output logic        win_rd_en,
   output logic [10:0] win_rd_addr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -83,7 +82,8 @@ module meas_search #(
     .job_half     (job_half),
     .job_offset   (job_offset),
     .job_wtime    (job_wtime),
-    .job_over     (job_over),
+    .win_over_low (win_rd_data[27]),
+    .win_over_high(win_rd_data[59]),
     .search_ready (search_ready),
     .search_busy  (search_busy),
     .win_rd_en    (win_rd_en),

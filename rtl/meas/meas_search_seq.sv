@@ -13,7 +13,8 @@ module meas_search_seq #(
   input  logic        job_half,
   input  logic [11:0] job_offset,
   input  logic [41:0] job_wtime,
-  input  logic        job_over,
+  input  logic        win_over_low,
+  input  logic        win_over_high,
   output logic        search_ready,
   output logic        search_busy,
 
@@ -83,7 +84,6 @@ module meas_search_seq #(
   logic        half_q;
   logic [11:0] offset_q;
   logic [41:0] wtime_q;
-  logic        over_q;
 
   logic        accept;
   logic        pass_end;
@@ -127,6 +127,10 @@ module meas_search_seq #(
   logic [11:0] dump_offset_q;
   logic [41:0] dump_wtime_q;
   logic        dump_over_q;
+  logic [11:0] word_position;
+  logic [1:0]  in_span_d1_q;
+  logic [1:0]  in_span_d2_q;
+  logic        span_over_q;
 
   // Accept a job while idle or in the tail of a slot
   assign search_ready = (state_q == IDLE) || ((state_q == TAIL) && !pending_q);
@@ -139,14 +143,12 @@ module meas_search_seq #(
       half_q <= 1'b0;
       offset_q <= '0;
       wtime_q <= '0;
-      over_q <= 1'b0;
     end else if (accept) begin
       cell_q <= job_cell;
       replica_q <= job_replica;
       half_q <= job_half;
       offset_q <= job_offset;
       wtime_q <= job_wtime;
-      over_q <= job_over;
     end
   end
 
@@ -313,7 +315,35 @@ module meas_search_seq #(
       dump_cell_q <= cell_q;
       dump_offset_q <= offset_q;
       dump_wtime_q <= wtime_q;
-      dump_over_q <= over_q;
+      dump_over_q <= span_over_q;
+    end else if (last_pipe_q[DUMP_DELAY-1]) begin
+      dump_over_q <= span_over_q;
+    end
+  end
+
+  // Collect the gain over-range bits of the span
+  // Only samples o to o + 302 count, because the first word of a pass can
+  // carry one sample below the span.
+  assign word_position = {win_addr_q, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_span_d1_q <= '0;
+      in_span_d2_q <= '0;
+    end else begin
+      in_span_d1_q[0] <= win_en_q && (word_position >= offset_q) && (word_position <= offset_q + 12'd302);
+      in_span_d1_q[1] <= win_en_q && ((word_position | 12'd1) >= offset_q) && ((word_position | 12'd1) <= offset_q + 12'd302);
+      in_span_d2_q <= in_span_d1_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_over_q <= 1'b0;
+    end else if (launch) begin
+      span_over_q <= 1'b0;
+    end else if (window_d2_q) begin
+      span_over_q <= span_over_q | (in_span_d2_q[0] & win_over_low) | (in_span_d2_q[1] & win_over_high);
     end
   end
 
