@@ -1,0 +1,26 @@
+# Team tools
+
+# Executables
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+# Versions, part of every stage's key
+TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version 2>&1 | head -1) $(shell $(PNR_EXE) -version 2>&1 | head -1)
+
+# Threads of every tool run
+TOOL_THREADS := 4
+
+# Synthesis runs tools/synth.tcl on the variables that flow/flow.mk exports
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+
+# The stock flow runs its steps in the place-and-route tool
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+
+# Single scripts in the place-and-route tool
+PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
+
+# Equivalence runs tools/equiv.sh on the variables that flow/flow.mk exports
+EQUIV_CMD = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv.sh
+EQUIV_BUDGET := 1800
