@@ -1,0 +1,76 @@
+# Cell timing analyzer
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+LEVELS := cta_meas cta_top
+
+.PHONY: all test ci model cases bench mutants functional synth place early \
+	floorplan-check equiv signoff clean
+
+all: place
+
+# Checks that CI runs on every landing
+test: model cases bench
+
+ci: model cases bench mutants place early floorplan-check equiv
+
+# Reference model and its cases
+model:
+	@echo "model: unit tests"
+	$(PYTHON) -m pytest -q model/test_model.py
+
+cases:
+	@echo "model: regenerate the test cases and compare"
+	$(PYTHON) model/gen_cases.py --check
+
+# Lock, design description and testbench at both levels
+bench:
+	@for level in $(LEVELS); do \
+	  echo "signoff: lock, design and bench of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    --out build/signoff/$$level.bench; \
+	done
+
+# Mutants of the RTL against the testbench
+mutants:
+	@echo "signoff: mutants of cta_top"
+	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES) --only mutants \
+	  --out build/signoff/cta_top.mutants
+
+# Layout through placement at both levels
+synth: $(addprefix synth-,$(LEVELS))
+
+place: $(addprefix place-,$(LEVELS))
+
+# Constraints and taps of each placed level
+early: place
+	@for level in $(LEVELS); do \
+	  echo "signoff: early checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) \
+	    --early build/$$level/placed.def; \
+	done
+
+# Floorplan and scan targets of the placed levels
+floorplan-check: place
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py $$level; \
+	done
+
+# Equivalence of the last netlist of each level with its RTL
+equiv: place
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level equiv; \
+	done
+
+# Full sign-off of both levels, partition first
+signoff: place
+	$(SIGNOFF) run signoff/cta_meas.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES)
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/cta_meas build/cta_top build/signoff

@@ -1,0 +1,70 @@
+# Flow settings by stage
+
+# Platform
+export PLATFORM := ihp-sg13g2
+export FLOW_HOME ?= /opt/orfs/flow
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_VIEWS := $(KIT_LIBS)/sg13g2_sram
+
+# SRAM macros of both levels
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners
+# The flow repairs both corners. The SRAMs' fast view is characterized at
+# -55 C, the cells' at -40 C, which is the nearest the kit offers.
+export CORNERS := slow fast
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LEVEL_LEFS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS) $(LEVEL_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS) $(LEVEL_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS) $(LEVEL_TYP_LIBS)
+export ADDITIONAL_LIBS = $(SRAM_TYP_LIBS) $(LEVEL_TYP_LIBS)
+
+# Cells
+# Clock gates are only instantiated, and scan flops enter by the scan swap.
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_DONT_USE = $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+
+# Synthesis
+SYNTH_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+SYNTH_TECH_LEF = $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# The constraints read the sign-off command's port budget helper
+SDC_HELPER_DIR := /opt/signoff
+
+# Floorplan
+export REMOVE_ABC_BUFFERS := 1
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export TAPCELL_TCL = flow/rows.tcl
+# Halos are drawn as hard blockages by each level's macro script, so the
+# stock macro step adds none of its own.
+export MACRO_PLACE_HALO := 0 0
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+
+# Placement
+export PLACE_DENSITY := 0.70
+export IO_PLACER_H := Metal3
+export IO_PLACER_V := Metal4
+export GPL_TIMING_DRIVEN := 1
+export GPL_ROUTABILITY_DRIVEN := 1
+
+# Clock tree
+# Leaves obey the cells' fanout limit of 8. Timing repair moves to
+# POST_CTS_TCL, which reads the constraints again with the tree built, so
+# that port budgets count from the real clock arrival.
+export CTS_CLUSTER_SIZE := 8
+export SKIP_CTS_REPAIR_TIMING := 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need
+export HOLD_SLACK_MARGIN := 0.1
+
+# Routing and finishing
+# Decap cells break the kit's Metal1 spacing rule, so fill uses plain fillers.
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,31 @@
+# Measurement partition
+
+include flow/common.mk
+
+export DESIGN_NAME := cta_meas
+export DESIGN_NICKNAME := cta_meas
+
+# Sources and constraints
+LEVEL_RTL ?= $(sort $(wildcard rtl/meas/*.sv))
+LEVEL_INCLUDES ?= rtl/meas
+LEVEL_BLACKBOXES :=
+export LEVEL_SDC ?= constraints/cta_meas/flow.sdc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/cta_meas/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/cta_meas/macros.tcl
+export PDN_TCL = flow/cta_meas/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan.tcl
+export PRE_IO_PLACEMENT_TCL = flow/cta_meas/pins.tcl
+
+# Scan
+# Sixteen chains on clk_core, on scan_in[15:0] and scan_out[15:0].
+export SCAN_CHAINS := clk_core:0-15
+
+# Equivalence
+EQUIV_CLOCKS := clk_core
+EQUIV_CONSTANTS := scan_en=0 scan_mode=0
+EQUIV_REMOVE_PORTS := scan_out

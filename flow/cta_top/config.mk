@@ -1,0 +1,42 @@
+# Top level
+
+include flow/common.mk
+
+export DESIGN_NAME := cta_top
+export DESIGN_NICKNAME := cta_top
+
+# Sources and constraints
+# The partition stays a black box here and enters layout by its abstract.
+LEVEL_RTL ?= $(sort $(wildcard rtl/top/*.sv)) rtl/meas/cta_meas.sv
+LEVEL_INCLUDES ?= rtl/top
+LEVEL_BLACKBOXES := cta_meas
+export LEVEL_SDC ?= constraints/cta_top/flow.sdc
+
+# Partition views
+PARTITION_VIEWS := build/cta_meas/views
+LEVEL_LEFS := $(PARTITION_VIEWS)/cta_meas.lef
+LEVEL_SLOW_LIBS := $(PARTITION_VIEWS)/cta_meas_slow.lib
+LEVEL_FAST_LIBS := $(PARTITION_VIEWS)/cta_meas_fast.lib
+LEVEL_TYP_LIBS := $(PARTITION_VIEWS)/cta_meas_typ.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/cta_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/cta_top/macros.tcl
+export PDN_TCL = flow/cta_top/pdn.tcl
+export POST_PDN_TCL = flow/cta_top/partition_supply.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan.tcl
+export PRE_IO_PLACEMENT_TCL = flow/cta_top/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/cta_top/clamps.tcl
+
+# Scan
+# Chain 16 on clk_core, 17 and 18 on hclk, 19 on tck. Chains 0 to 15 are
+# the partition's own.
+export SCAN_CHAINS := clk_core:16 hclk:17-18 tck:19
+
+# Equivalence
+EQUIV_CLOCKS := clk_core hclk tck
+EQUIV_CONSTANTS := scan_en=0 test_mode=0
+EQUIV_REMOVE_PORTS := scan_out

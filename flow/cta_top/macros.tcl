@@ -1,0 +1,61 @@
+# Top macro and clamp placement
+
+set channel 40.0
+set strip 230.0
+set pin_halo 40.0
+set side_halo 20.0
+set site_width 0.48
+set row_height 3.78
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Partition in the corner left by the west channel and the south strip
+# The corner lies on the row and site grid, as the outline step sized it.
+set partition [$block findInst u_meas]
+set partition_x [expr {$core_x + ceil(($channel - $core_x) / $site_width) * $site_width}]
+set partition_y [expr {$core_y + ceil(($strip - $core_y) / $row_height) * $row_height}]
+place_macro -macro_name u_meas -location [list $partition_x $partition_y] -orientation R0 -exact
+$partition setPlacementStatus FIRM
+set partition_box [$partition getBBox]
+puts [format "macros: u_meas R0 at %.2f %.2f" [microns [$partition_box xMin]] [microns [$partition_box yMin]]]
+
+# Results SRAMs at the east end of the strip
+# Their pins face up, below the partition's result pins, with the band
+# between their pin halo and the partition holding the result registers.
+set results {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_res\W*(\d+)} [$inst getName] -> index]} {
+    dict set results $index $inst
+  }
+}
+if {[dict size $results] != 2} {
+  error "macros: found [dict size $results] results SRAMs, expected 2"
+}
+set res_width [microns [[[dict get $results 0] getMaster] getWidth]]
+set res_height [microns [[[dict get $results 0] getMaster] getHeight]]
+set res_y $side_halo
+set res_east [microns [$partition_box xMax]]
+if {$res_y + $res_height + $pin_halo > [microns [$partition_box yMin]]} {
+  error "macros: the results SRAMs and their pin halo do not fit below the partition"
+}
+foreach index {1 0} {
+  set inst [dict get $results $index]
+  set x [expr {$res_east - $res_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $res_y] -orientation MX
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($side_halo * $dbu)}] [expr {[$box yMin] - round($side_halo * $dbu)}] \
+    [expr {[$box xMax] + round($side_halo * $dbu)}] [expr {[$box yMax] + round($pin_halo * $dbu)}]
+  puts [format "macros: %-36s MX at %.2f %.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
+  set res_east [expr {[microns [$box xMin]] - 2 * $side_halo}]
+}

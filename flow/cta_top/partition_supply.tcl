@@ -1,0 +1,82 @@
+# Partition supply joins
+
+# Join the top's VSS straps to the partition's VSS pins in TopMetal1
+# The grid stops each strap short of the partition's outline, so a bridge
+# closes the gap wherever a partition VSS strap meets its south edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partition [$block findInst u_meas]
+set partition_box [$partition getBBox]
+set layer [[$block getTech] findLayer TopMetal1]
+set ground [$block findNet VSS]
+set overlap [expr {round(2.0 * $dbu)}]
+
+# Collect the top's own VSS strap pieces on TopMetal1 below the partition
+set pieces {}
+foreach swire [$ground getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] eq $layer && [$box yMax] <= [$partition_box yMin]} {
+      lappend pieces $box
+    }
+  }
+}
+
+set bridge [odb::dbSWire_create $ground ROUTED]
+set joins 0
+foreach mpin [[[$partition getMaster] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[$box getTechLayer] ne $layer || [$box yMin] != 0} {
+      continue
+    }
+    set left [expr {[$partition_box xMin] + [$box xMin]}]
+    set right [expr {[$partition_box xMin] + [$box xMax]}]
+    set reach {}
+    foreach piece $pieces {
+      if {[$piece xMin] <= $left && [$piece xMax] >= $right} {
+        if {$reach eq {} || [$piece yMax] > $reach} {
+          set reach [$piece yMax]
+        }
+      }
+    }
+    if {$reach eq {}} {
+      continue
+    }
+    odb::dbSBox_create $bridge $layer $left [expr {$reach - $overlap}] $right \
+      [expr {[$partition_box yMin] + $overlap}] STRIPE
+    incr joins
+  }
+}
+puts "supply: $joins VSS straps joined to the partition"
+if {$joins == 0} {
+  error "supply: no VSS strap of the top meets the partition"
+}
+
+# Make the partition's VDD_SW straps the top's VDD_SW pins
+# The chip grid lands the switched supply's taps on these straps, so the
+# top repeats their shapes on TopMetal1 and marks them as its pins.
+set switched [$block findNet VDD_SW]
+set terminal [$block findBTerm VDD_SW]
+if {$terminal eq "NULL"} {
+  set terminal [odb::dbBTerm_create $switched VDD_SW]
+}
+$terminal setSigType POWER
+$terminal setIoType INOUT
+set copy [odb::dbSWire_create $switched ROUTED]
+set straps 0
+foreach mpin [[[$partition getMaster] findMTerm VDD_SW] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[$box getTechLayer] ne $layer || [$box dy] < [$box dx]} {
+      continue
+    }
+    set left [expr {[$partition_box xMin] + [$box xMin]}]
+    set bottom [expr {[$partition_box yMin] + [$box yMin]}]
+    set right [expr {[$partition_box xMin] + [$box xMax]}]
+    set top [expr {[$partition_box yMin] + [$box yMax]}]
+    odb::dbSBox_create $copy $layer $left $bottom $right $top STRIPE
+    set pin [odb::dbBPin_create $terminal]
+    odb::dbBox_create $pin $layer $left $bottom $right $top
+    $pin setPlacementStatus FIRM
+    incr straps
+  }
+}
+puts "supply: $straps partition VDD_SW straps made pins of the top"

@@ -1,0 +1,103 @@
+# Top pin placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set partition [$block findInst u_meas]
+
+# Ports of the block whose names begin with a prefix, buses in bit order
+proc ports_with_prefix {prefix} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match "${prefix}*" $name] && [$bterm getSigType] eq "SIGNAL"} {
+      lappend names $name
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spread ports evenly along one stretch of an edge
+# West and east pins are on Metal3, north and south pins on Metal4.
+proc spread_pins {names edge from to} {
+  set count [llength $names]
+  if {$count == 0} {
+    error "pins: no ports for the stretch $edge $from-$to"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set step [expr {($to - $from) / $count}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    switch $edge {
+      west  { set layer Metal3; set location [list 0 $position] }
+      east  { set layer Metal3; set location [list [expr {double([$die xMax]) / $dbu}] $position] }
+      south { set layer Metal4; set location [list $position 0] }
+      north { set layer Metal4; set location [list $position [expr {double([$die yMax]) / $dbu}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+  puts [format "pins: %3d on the %s edge from %.1f to %.1f um" $count $edge $from $to]
+}
+
+# Centre of a partition pin in the top's coordinates
+proc partition_pin {name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[[[ord::get_db_block] findInst u_meas] findITerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# West: samples, clock and core reset, level with the partition's fe_ pins
+set low 1e9
+set high -1e9
+foreach pin [list {fe_i[0]} {fe_q[11]} {fe_gain[0]} fe_valid fe_gain_hold clk_core] {
+  lassign [partition_pin $pin] x y
+  set low [expr {min($low, $y)}]
+  set high [expr {max($high, $y)}]
+}
+set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core] [ports_with_prefix core_rst_n]]
+spread_pins $west_pins west [expr {$low - 10}] [expr {$high + 10}]
+
+# South: AHB-Lite, interrupt and power handshake, below the bus logic in the strip
+set south_pins {}
+foreach prefix {hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hrdata hresp irq pwr_} {
+  lappend south_pins {*}[ports_with_prefix $prefix]
+}
+spread_pins [lsort -unique $south_pins] south [expr {0.18 * $die_width}] [expr {0.46 * $die_width}]
+
+# North: the partition's scan ports straight above its own pins
+for {set k 0} {$k < 16} {incr k} {
+  foreach prefix {scan_in scan_out} {
+    set name "$prefix\[$k\]"
+    lassign [partition_pin $name] x y
+    place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+  }
+}
+lassign [partition_pin scan_en] x y
+place_pin -pin_name scan_en -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+lassign [partition_pin scan_mode] x y
+place_pin -pin_name test_mode -layer Metal4 -location [list [expr {$x + 2}] $die_height] -force_to_die_boundary
+puts "pins:  34 on the north edge above the partition's scan pins"
+
+# North-east: the top's own chains, the TAP and the GNSS pulse
+set north_east {}
+for {set k 16} {$k < 20} {incr k} {
+  lappend north_east "scan_in\[$k\]" "scan_out\[$k\]"
+}
+lappend north_east gnss_pps tck tms tdi tdo trst_n
+spread_pins $north_east north [expr {0.90 * $die_width}] [expr {0.98 * $die_width}]
+
+# Check that every port has its place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "pins: ports without a place: $unplaced"
+}

@@ -1,0 +1,161 @@
+# Layout flow targets
+
+# Each level runs in a make of its own, so that its config.mk can name
+# the stock flow's variables without clashing with the other level.
+FLOW_LEVELS := cta_meas cta_top
+
+ifeq ($(LEVEL),)
+
+FLOW_STAGES := synth floorplan place abstract image equiv
+FLOW_TARGETS := $(foreach stage,$(FLOW_STAGES),$(addprefix $(stage)-,$(FLOW_LEVELS)))
+
+.PHONY: $(FLOW_TARGETS)
+
+$(FLOW_TARGETS):
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(lastword $(subst -, ,$@)) $(firstword $(subst -, ,$@))
+
+# Keep the stages of a level in order, also when make runs jobs side by side
+$(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): synth-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval place-$(level): floorplan-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval abstract-$(level) equiv-$(level): place-$(level)))
+
+# The top places the partition by its abstract
+floorplan-cta_top: abstract-cta_meas
+
+else
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place abstract image equiv FORCE
+
+BUILD := build/$(LEVEL)
+SYNTH_DIR := $(BUILD)/synth
+RESULTS := $(BUILD)/results
+NETLIST := $(BUILD)/synth.v
+
+# Stock flow in this level's folders
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(LEVEL)/config.mk $(ORFS_TOOL_VARS) WORK_HOME=$(BUILD) \
+	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports \
+	OBJECTS_DIR=$(BUILD)/objects
+
+# Write a key file only when its content changes
+# A stage is redone when the key of its inputs changes, never on dates alone.
+define write_key
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(LEVEL) $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_SETTINGS = $(DESIGN_NAME) | $(LEVEL_BLACKBOXES) | $(LEVEL_INCLUDES) | $(SYNTH_DONT_USE) | $(SDC_HELPER_DIR) | \
+	$(SYNTH_CLOCK_GATE) | $(TOOL_THREADS) | $(SYNTH_CMD) | $(TOOL_VERSIONS)
+SYNTH_INPUTS = $(LEVEL_RTL) $(LEVEL_SDC) $(wildcard $(SDC_HELPER_DIR)/sdc.tcl) $(SYNTH_LIBS) $(SYNTH_TECH_LEF) tools/synth.tcl
+
+$(BUILD)/synth.key: FORCE
+	$(call write_key,sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_SETTINGS)')
+
+$(NETLIST): $(BUILD)/synth.key
+	@echo "flow: synthesizing $(DESIGN_NAME)"
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
+	SYNTH_SOURCES="$(LEVEL_RTL)" SYNTH_INCLUDES="$(LEVEL_INCLUDES)" \
+	SYNTH_BLACKBOXES="$(LEVEL_BLACKBOXES)" SYNTH_SDC=$(LEVEL_SDC) SYNTH_SDC_DIRS="$(SDC_HELPER_DIR)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# Floorplan: netlist to database, outline, macros, rows and grid
+FLOORPLAN_FILES = flow/common.mk flow/$(LEVEL)/config.mk flow/tracks.tcl flow/fastroute.tcl flow/rows.tcl \
+	flow/scan.tcl $(PRE_FLOORPLAN_TCL) $(MACRO_PLACEMENT_TCL) $(PDN_TCL) $(POST_PDN_TCL) \
+	$(LEVEL_LEFS) $(LEVEL_SLOW_LIBS) $(LEVEL_FAST_LIBS)
+
+$(BUILD)/floorplan.key: $(NETLIST) FORCE
+	$(call write_key,sha256sum $(NETLIST) $(LEVEL_SDC) $(FLOORPLAN_FILES); echo '$(ORFS_TOOL_VARS) $(TOOL_VERSIONS) $(FLOW_HOME)')
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.key
+	@echo "flow: floorplan of $(DESIGN_NAME)"
+	@rm -f $@
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LEVEL_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+	ODB_FILE=$(BUILD)/floorplan.odb DEF_FILE=$(BUILD)/floorplan.def $(PNR_CMD) flow/write_def.tcl
+	touch $@
+
+floorplan: $(BUILD)/floorplan.done
+
+# Placement: first placement, scan stitch, pins, placement, repair
+PLACE_FILES = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL)
+
+$(BUILD)/place.key: $(BUILD)/floorplan.done FORCE
+	$(call write_key,cat $(BUILD)/floorplan.key; sha256sum $(PLACE_FILES))
+
+$(BUILD)/place.done: $(BUILD)/place.key
+	@echo "flow: placement of $(DESIGN_NAME)"
+	@rm -f $@
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	ODB_FILE=$(BUILD)/placed.odb DEF_FILE=$(BUILD)/placed.def $(PNR_CMD) flow/write_def.tcl
+	touch $@
+
+place: $(BUILD)/place.done
+
+# Abstract views of a level, one session a corner, copied to views/
+# The latest database counts, so the top can start from a placed partition.
+# The views are written from a copy of its constraints without the driving
+# cells, which name the slow library and would enter every arc.
+ABSTRACT_SOURCE ?= $(basename $(notdir $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))))
+ABSTRACT_DIR := $(BUILD)/abstract
+VIEWS_DIR := $(BUILD)/views
+ABSTRACT_CORNERS := slow fast typ
+
+$(BUILD)/abstract.done: $(BUILD)/place.done
+	@rm -f $@
+	rm -rf $(ABSTRACT_DIR)
+	mkdir -p $(ABSTRACT_DIR)
+	cp $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/
+	grep -v '^set_driving_cell' $(RESULTS)/$(ABSTRACT_SOURCE).sdc > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).sdc
+	$(foreach corner,$(ABSTRACT_CORNERS),$(ORFS) RESULTS_DIR=$(ABSTRACT_DIR) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
+	mkdir -p $(VIEWS_DIR)
+	cp $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS_DIR)/
+	touch $@
+
+abstract: $(BUILD)/abstract.done
+
+# Equivalence of the placed netlist with the RTL
+# Scan is held off and the scan outputs are left out on both sides.
+EQUIV_DIR := $(BUILD)/equiv
+
+$(BUILD)/equiv.done: $(BUILD)/place.done
+	@rm -f $@
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	ODB_FILE=$(BUILD)/placed.odb NETLIST_FILE=$(EQUIV_DIR)/placed.v REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	$(PNR_CMD) flow/write_netlist.tcl
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_TOP=$(DESIGN_NAME) EQUIV_NETLIST=$(EQUIV_DIR)/placed.v \
+	EQUIV_SOURCES="$(LEVEL_RTL)" EQUIV_INCLUDES="$(LEVEL_INCLUDES)" EQUIV_BLACKBOXES="$(LEVEL_BLACKBOXES)" \
+	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_THREADS=$(TOOL_THREADS) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CMD)
+	touch $@
+
+equiv: $(BUILD)/equiv.done
+
+# Picture of the latest database, from its DEF
+IMAGE_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/placed.def))))
+
+image:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=$(BUILD)/$(IMAGE_STAGE).png \
+	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	openroad -exit -no_init -threads $(TOOL_THREADS) flow/image.tcl
+
+endif

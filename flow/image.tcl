@@ -1,0 +1,18 @@
+# Layout picture
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Show cells, macros, halos and pins, without the supply grid
+set options {}
+foreach {control value} {
+  Nets/Power false
+  Nets/Ground false
+  Blockages/Placement true
+  Misc/Instances/Names true
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image {*}$options -width 2400 $::env(IMAGE_FILE)

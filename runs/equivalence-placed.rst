@@ -1,0 +1,42 @@
+Equivalence of the placed netlists
+==================================
+
+Run: partition synthesis key ``8035ddbe335b``, placement key
+``813af65290ab``; top synthesis key ``9776228abe08``, placement key
+``1fe0036e7942``; made by ``make equiv`` after ``make place``.
+
+The netlist that each level's placement leaves (scan flip-flops, stitched
+chains, the buffers and sizes of repair) was proved equal to the level's
+RTL, with ``scan_en`` and the test mode held at 0 and the scan outputs
+taken off both sides. The synthesis stages guide the proof. The SRAMs, and
+at the top the partition, are compared at their pins.
+
+::
+
+    equiv: cta_meas PASS
+    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
+      assuming inputs held at constants: scan_en=0, scan_mode=0; ...
+      boxes, compared at their pins alone: 14
+    equiv: cta_top PASS
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
+      scan_en=0, test_mode=0; ... control_rule: off ...; boxes, compared at
+      their pins alone: 3
+
+=============  ========  ==========  =============================
+level          boxes     wall time   verdict
+=============  ========  ==========  =============================
+cta_meas       14        57 s        EQUIVALENT
+cta_top        3         10 s        EQUIVALENT
+cta_meas with  14        about 90 s  NOT-EQUIVALENT (exit 1)
+one AND2 made
+an OR2
+=============  ========  ==========  =============================
+
+The last row is the check seen to fail: in a copy of the partition's job,
+one ``sg13g2_and2_1`` of the placed netlist was changed to
+``sg13g2_or2_1``, and the checker found the difference.
+
+What this leaves out: at the top the three clocks turn the control rule
+off, so glitches and crossings are left to the crossing checks. The scan
+path itself is not proved here; the chains are traced on the placed
+database, and their shift is for the scan simulation.
