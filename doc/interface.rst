@@ -103,7 +103,7 @@ br_err         out   1      0      with br_ack: the access was refused
 br_rdata       out   32     0      read data, valid while br_ack is 1
 br_stop        in    1      \-     stop request level, from cta_power through cta_iso's clock
 stat_idle      out   1      0      1 while stopped: no search, no update, no bridge access
-stat_flags     out   6      0      sticky measurement flags (register FLAGS)
+stat_flags     out   5      0      FLAGS[5] and FLAGS[3:0], in that order
 stat_busy      out   1      0      a command is queued or running
 res_we         out   1      0      result record write strobe
 res_addr       out   8      0      record address (cell number)
@@ -147,10 +147,11 @@ offset   name          acc   fields
 0x04     CTRL          RW    [0] MEAS_ON: 1 requests the domain on, 0 requests it off;
                              reset 0
 0x08     STATUS        RO    [2:0] power state (below); [3] MBIST running; [4] MBIST done;
-                             [5] MBIST passed; [6] core reset active (synchronized)
+                             [5] MBIST passed; [6] core reset active (synchronized);
+                             [7] a command is queued or running (synchronized)
 0x0C     IRQ_STATUS    W1C   [0] record written; [1] window captured; [2] gain over-range;
                              [3] late window start; [4] command refused; [5] power state
-                             reached ON or OFF; [6] MBIST done
+                             reached ON or OFF; [6] MBIST done; [7] command queue drained
 0x10     IRQ_MASK      RW    same bits; irq = OR of (IRQ_STATUS AND IRQ_MASK); reset 0
 0x14     TIME_LO       RO    sample time [31:0]; the read takes a new snapshot of the 64-bit
                              time (wait states until it arrives)
@@ -164,8 +165,9 @@ offset   name          acc   fields
 0x2C     LAST_RECORD   RO    [7:0] cell of the last record written
 =======  ============  ====  ====================================================================
 
-IRQ_STATUS bits 1 to 4 are the partition's FLAGS synchronized to hclk; they
-set the always-on bit on a rising edge of the synchronized flag. Bit 0 is set
+IRQ_STATUS bits 1 to 4 and 7 are the partition's FLAGS[3:0] and FLAGS[5]
+synchronized to hclk; they set the always-on bit on a rising edge of the
+synchronized flag. Bit 0 is set
 by each record write and bit 5 by each arrival in state ON or OFF.
 
 Power states: 0 OFF, 1 POWER_UP (``pwr_req`` 1, waiting for ``pwr_ack``),

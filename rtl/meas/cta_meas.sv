@@ -29,7 +29,7 @@ module cta_meas #(
 
   // status
   output logic         stat_idle,
-  output logic [5:0]   stat_flags,
+  output logic [4:0]   stat_flags,
   output logic         stat_busy,
 
   // result records
@@ -50,6 +50,8 @@ module cta_meas #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
+
+  logic [5:0]   meas_flags;
 
   logic         clk;
   logic         rst_sync;
@@ -463,7 +465,7 @@ module cta_meas #(
     .gain1_flat       (gain1_flat),
     .bist_active      (bist_active),
     .bist_clear       (bist_clear_valid),
-    .flags            (stat_flags)
+    .flags            (meas_flags)
   );
 
   // Test the memories
@@ -510,5 +512,8 @@ module cta_meas #(
   assign res_data = res_data_q;
 
   assign scan_out = '0;
+
+  // Send every flag but record written, which the top takes from its own write port
+  assign stat_flags = {meas_flags[5], meas_flags[3:0]};
 
 endmodule

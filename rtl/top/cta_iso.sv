@@ -15,7 +15,7 @@ module cta_iso (
   input  logic        meas_br_err,
   input  logic [31:0] meas_br_rdata,
   input  logic        meas_stat_idle,
-  input  logic [5:0]  meas_stat_flags,
+  input  logic [4:0]  meas_stat_flags,
   input  logic        meas_stat_busy,
   input  logic        meas_res_we,
   input  logic [7:0]  meas_res_addr,
@@ -29,7 +29,7 @@ module cta_iso (
   output logic        br_err,
   output logic [31:0] br_rdata,
   output logic        stat_idle,
-  output logic [5:0]  stat_flags,
+  output logic [4:0]  stat_flags,
   output logic        stat_busy,
   output logic        res_we,
   output logic [7:0]  res_addr,
@@ -108,7 +108,7 @@ module cta_iso (
     .data_out (stat_idle)
   );
 
-  cta_clamp_and u_clamp_stat_flags [5:0] (
+  cta_clamp_and u_clamp_stat_flags [4:0] (
     .data_in  (meas_stat_flags),
     .iso_n    (iso_n),
     .data_out (stat_flags)

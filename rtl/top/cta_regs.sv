@@ -7,7 +7,7 @@ module cta_regs (
   input  logic        access,
   input  logic        write,
   input  logic [7:2]  address,
-  input  logic [6:0]  wdata,
+  input  logic [7:0]  wdata,
   output logic [31:0] rdata,
   // status
   input  logic [2:0]  power_state,
@@ -23,7 +23,8 @@ module cta_regs (
   input  logic        core_rst_n,
   output logic        core_reset_active,
   // interrupt causes
-  input  logic [3:0]  stat_flags,
+  input  logic [4:0]  stat_flags,
+  input  logic        stat_busy,
   input  logic        record_written,
   input  logic        power_reached,
   input  logic        mbist_finished,
@@ -35,13 +36,14 @@ module cta_regs (
   localparam logic [31:0] ID_VALUE = 32'h43544131;
 
   logic       core_released;
-  logic [3:0] flags;
-  logic [3:0] flags_q;
-  logic [6:0] irq_set;
-  logic [6:0] irq_clear;
+  logic [4:0] flags;
+  logic [4:0] flags_q;
+  logic       busy;
+  logic [7:0] irq_set;
+  logic [7:0] irq_clear;
   logic       meas_on_q;
-  logic [6:0] irq_status_q;
-  logic [6:0] irq_mask_q;
+  logic [7:0] irq_status_q;
+  logic [7:0] irq_mask_q;
   logic       irq_q;
 
   // Bring the core reset state and the partition flags to hclk
@@ -56,7 +58,7 @@ module cta_regs (
   );
 
   cta_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_flags_sync (
     .clk      (hclk),
     .rst_n    (hresetn),
@@ -64,11 +66,18 @@ module cta_regs (
     .data_out (flags)
   );
 
+  cta_sync u_busy_sync (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (stat_busy),
+    .data_out (busy)
+  );
+
   assign core_reset_active = ~core_released;
 
   // Collect interrupt causes
-  assign irq_set   = {mbist_finished, power_reached, flags & ~flags_q, record_written};
-  assign irq_clear = (access & write & address == 6'h03) ? wdata : 7'h00;
+  assign irq_set   = {flags[4] & ~flags_q[4], mbist_finished, power_reached, flags[3:0] & ~flags_q[3:0], record_written};
+  assign irq_clear = (access & write & address == 6'h03) ? wdata : 8'h00;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -102,9 +111,9 @@ module cta_regs (
     case (address)
       6'h00:   rdata = ID_VALUE;
       6'h01:   rdata = {31'b0, meas_on_q};
-      6'h02:   rdata = {25'b0, core_reset_active, mbist_passed, mbist_done, mbist_running, power_state};
-      6'h03:   rdata = {25'b0, irq_status_q};
-      6'h04:   rdata = {25'b0, irq_mask_q};
+      6'h02:   rdata = {24'b0, busy, core_reset_active, mbist_passed, mbist_done, mbist_running, power_state};
+      6'h03:   rdata = {24'b0, irq_status_q};
+      6'h04:   rdata = {24'b0, irq_mask_q};
       6'h06:   rdata = time_high;
       6'h08:   rdata = pps_high;
       6'h09:   rdata = {23'b0, pps_seen, 5'b0, pps_cycles};

@@ -50,7 +50,7 @@ module cta_top (
   logic        meas_br_err;
   logic [31:0] meas_br_rdata;
   logic        meas_stat_idle;
-  logic [5:0]  meas_stat_flags;
+  logic [4:0]  meas_stat_flags;
   logic        meas_stat_busy;
   logic        meas_res_we;
   logic [7:0]  meas_res_addr;
@@ -63,7 +63,7 @@ module cta_top (
   logic [31:0] br_rdata;
   logic        stat_idle;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]  stat_flags;
+  logic [4:0]  stat_flags;
   logic        stat_busy;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        res_we;
@@ -269,7 +269,7 @@ module cta_top (
     .access            (register_access),
     .write             (access_write),
     .address           (access_address[7:2]),
-    .wdata             (hwdata[6:0]),
+    .wdata             (hwdata[7:0]),
     .rdata             (register_rdata),
     .power_state       (power_state),
     .mbist_running     (mbist_running),
@@ -283,7 +283,8 @@ module cta_top (
     .last_record       (last_record),
     .core_rst_n        (core_sync_rst_n),
     .core_reset_active (core_reset_active),
-    .stat_flags        (stat_flags[3:0]),
+    .stat_flags        (stat_flags),
+    .stat_busy         (stat_busy),
     .record_written    (record_written),
     .power_reached     (power_reached),
     .mbist_finished    (mbist_finished),
