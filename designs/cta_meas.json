@@ -1,0 +1,95 @@
+{
+  "top": "cta_meas",
+  "files": [
+    "rtl/meas/cta_meas.sv",
+    "rtl/meas/meas_capture.sv",
+    "rtl/meas/meas_clock_gate.sv",
+    "rtl/meas/meas_lane.sv",
+    "rtl/meas/meas_mbist.sv",
+    "rtl/meas/meas_peak.sv",
+    "rtl/meas/meas_regs.sv",
+    "rtl/meas/meas_replica.sv",
+    "rtl/meas/meas_sched.sv",
+    "rtl/meas/meas_search.sv",
+    "rtl/meas/meas_search_seq.sv",
+    "rtl/meas/meas_sram_256x32.sv",
+    "rtl/meas/meas_sram_512x64.sv",
+    "rtl/meas/meas_sync.sv",
+    "rtl/meas/meas_tracker.sv",
+    "rtl/meas/meas_tracker_div.sv",
+    "rtl/meas/meas_tracker_mult.sv",
+    "rtl/meas/meas_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8,
+      "target_ns": 8
+    }
+  ],
+  "reset": {
+    "port": "meas_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "cta_tb",
+    "files": [
+      "rtl/top/cta_ahb.sv",
+      "rtl/top/cta_bridge.sv",
+      "rtl/top/cta_clamp_and.sv",
+      "rtl/top/cta_clamp_or.sv",
+      "rtl/top/cta_clock_gate.sv",
+      "rtl/top/cta_iso.sv",
+      "rtl/top/cta_march.sv",
+      "rtl/top/cta_mbist.sv",
+      "rtl/top/cta_power.sv",
+      "rtl/top/cta_regs.sv",
+      "rtl/top/cta_reset_sync.sv",
+      "rtl/top/cta_results.sv",
+      "rtl/top/cta_sram_2p_256x32.sv",
+      "rtl/top/cta_sync.sv",
+      "rtl/top/cta_tap.sv",
+      "rtl/top/cta_timebase.sv",
+      "rtl/top/cta_top.sv",
+      "tb/cta_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_meas",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=power",
+      "+test=replica",
+      "+test=results",
+      "+test=gnss",
+      "+test=mbist",
+      "+test=window",
+      "+test=peaks"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/cta_meas/config.mk",
+    "sdc": [
+      "constraints/cta_meas/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

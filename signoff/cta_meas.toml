@@ -1,0 +1,106 @@
+# Measurement partition sign-off
+include = "signoff/cta_meas.limits.toml"
+design = "designs/cta_meas.json"
+
+[files]
+synth = "build/cta_meas/synth.v"
+def = "build/cta_meas/final.def"
+gds = "build/cta_meas/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func_on"
+sdc = ["constraints/cta_meas/func_on.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cta_meas/shift.sdc"]
+
+# Pin budgets
+# Every pin is registered on both sides of the boundary, so a path between
+# the levels gives each side half of the 7.75 ns left after uncertainty.
+# The fe_ pins see the west budget less the top's port buffer, channel and
+# clamp, and the scan pins the top's scan budget plus its feedthrough.
+
+[[timing.port]]
+name = "fe_*"
+input_ns = [0.0, 5.55]
+output_ns = [0.0, 5.70]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_on"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.5]
+output_ns = [0.0, 10.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SRAM macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Crossings into clk_core
+
+[[crossing]]
+scheme = "reset"
+from = ["meas_rst_n"]
+modes = ["func_on"]
+reason = "the partition reset is asserted asynchronously and released through the reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["meas_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronized reset inactive in shift, so the raw reset reaches the flops only through the test-mode gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["br_req"]
+reason = "bridge request level from the hclk side of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["br_write", "br_addr", "br_wdata"]
+reason = "bridge command held by the hclk side while br_req is 1, taken only after the synchronized request rises"
+
+# Scan and test controls
+# The chains are stitched after synthesis, so functional comparison holds
+# the shift controls low and leaves the chain ports out.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, and the test controls are low in functional operation"
+
+# Supply taps
+# NOT SET YET: the coordinates wait for the final floorplan. The sources are
+# the chip grid's fixed taps on this level's TopMetal1 straps, each snapped to
+# the nearest strap of its own net. Fill in x and y in um, then enable the two lines below.
+#   VDD_SW: one tap near the centre of each quadrant of the partition (4)
+#   VSS:    one tap beside each VDD_SW tap (4)
+[power]
+mode = "func_on"
+# sources.VDD_SW = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
+# sources.VSS = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]

@@ -1,0 +1,226 @@
+# Top level sign-off
+include = "signoff/cta_top.limits.toml"
+design = "design.json"
+
+# Partition views, which -D meas_views=FOLDER can point at an earlier build
+[vars]
+meas_views = "build/cta_meas/views"
+
+[files]
+synth = "build/cta_top/synth.v"
+def = "build/cta_top/final.def"
+gds = "build/cta_top/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func_on"
+sdc = ["constraints/cta_top/func_on.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/cta_top/func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cta_top/shift.sdc"]
+
+# Port budgets outside their own modes
+# The functional ports keep their functional budgets in shift, and the
+# scan ports a quarter of the functional period in the functional modes,
+# so that every port is timed in every mode.
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = ["h*", "irq", "pwr_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SRAM macros of both levels
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Measurement partition
+
+[[macro]]
+name = "cta_meas"
+lef = "$meas_views/cta_meas.lef"
+gds = "$meas_views/cta_meas.gds"
+lib = { slow = "$meas_views/cta_meas_slow.lib", typical = "$meas_views/cta_meas_typ.lib", fast = "$meas_views/cta_meas_fast.lib" }
+
+# Asynchronous inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func_on", "func_off"]
+reason = "the core reset is asserted asynchronously and released through the reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized core reset inactive in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset acts asynchronously on the TAP as IEEE 1149.1 defines, and tms is held high while it is released, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gnss_pps"]
+reason = "GNSS pulse from outside, into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ack"]
+reason = "load switch acknowledge from outside, into a two-flop synchronizer on hclk"
+
+# Handshakes between the clocks
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.release_q", "u_power.stop_q"]
+reason = "isolation release and stop request levels of the power sequencer, each into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_iso.iso_n_q"]
+to = ["u_power.u_released_sync.stage1_q"]
+reason = "isolation acknowledge level back to the power sequencer, into a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_iso.iso_n_q"]
+to = ["u_bridge.u_ack_sync.stage1_q", "u_power.u_idle_sync.stage1_q", "u_regs.u_flags_sync.stage1_q", "u_regs.u_busy_sync.stage1_q"]
+gated_by = ["u_meas.br_ack", "u_meas.stat_idle", "u_meas.stat_flags", "u_meas.stat_busy"]
+reason = "isolation enable through the clamps of partition levels that enter two-flop synchronizers on hclk; it changes only while the partition is idle and these levels are still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_iso.iso_n_q"]
+to = ["u_ahb.rdata_q", "u_ahb.state_q"]
+reason = "isolation enable through the clamps of the bridge read data and error, which hclk takes only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_meas.br_ack", "u_meas.stat_idle", "u_meas.stat_flags", "u_meas.stat_busy"]
+gated_by = ["u_iso.iso_n_q"]
+reason = "partition levels through their clamps into two-flop synchronizers on hclk; the isolation enable changes only while the partition is idle and these levels are still"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2_q"]
+reason = "synchronized core reset, read on hclk as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_results.grant_q", "u_results.read_req_q", "u_results.report_ack_q", "u_results.report_req_q"]
+reason = "four-phase handshakes of the results memory between port A (clk_core) and port B (hclk), each level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.snap_request_q", "u_timebase.snap_ack_q"]
+reason = "four-phase handshake of the time snapshot, each level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request_q", "u_mbist.acknowledge_q", "u_mbist.done_q", "u_mbist.core_go_q", "u_mbist.core_ack_q"]
+reason = "MBIST request, acknowledge and done levels between tck, hclk and clk_core, each into a two-flop synchronizer"
+
+# Data held under a synchronized level
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_meas.br_err", "u_meas.br_rdata"]
+reason = "bridge read data and error, held by the partition while br_ack is 1 and taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_timebase.snap_data_q", "u_timebase.snap_cycles_q", "u_timebase.snap_seen_q", "u_timebase.snap_select_pps_q"]
+reason = "time snapshot and its select, held through the snapshot handshake and taken after the synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_results.read_record_q", "u_results.report_addr_q"]
+reason = "record numbers held through the results handshakes and used after the synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail_q", "u_mbist.u_port_a.fail_q", "u_mbist.passed_q", "u_mbist.result_q"]
+reason = "MBIST fail bits and verdict, held once the engines have ended and taken after the synchronized done or acknowledge"
+
+# Into the partition
+
+[[crossing]]
+scheme = "other"
+from = ["u_bridge.req_q", "u_bridge.write_q", "u_bridge.addr_q", "u_bridge.wdata_q"]
+reason = "bridge request level and its held command, synchronized and qualified inside the partition, whose own sign-off checks that crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["u_power.meas_rst_n_q"]
+reason = "partition reset from the power sequencer, asserted asynchronously and released through the partition's own reset synchronizer"
+
+# Supply taps
+# NOT SET YET: the coordinates wait for the final floorplan. The sources are
+# the chip grid's fixed taps on this level's TopMetal1 straps, each snapped to
+# the nearest strap of its own net. Fill in x and y in um, then enable the lines below.
+#   VDD_AON: six along the always-on strip's centre line, near x = (2k + 1) / 12 of the die width
+#   VSS:     six, one beside each VDD_SW tap and two in the strip near 1/4 and 3/4 of the die width
+#   VDD_SW:  four, near the centres of the partition's quadrants, on its TopMetal1 supply pins
+[power]
+mode = "func_on"
+# sources.VDD_AON = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
+# sources.VSS = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
+# sources.VDD_SW = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
+
+# Scan and test controls
+# The chains are stitched after synthesis, so functional comparison holds
+# the shift controls low and leaves the chain ports out.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, and the test controls are low in functional operation"
+
+# Unread inputs
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
