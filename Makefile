@@ -7,15 +7,15 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
-.PHONY: all test ci model cases bench mutants functional synth place early \
+.PHONY: all test ci model cases bench mutants synth place final early \
 	floorplan-check equiv signoff clean
 
-all: place
+all: final
 
 # Checks that CI runs on every landing
 test: model cases bench
 
-ci: model cases bench mutants place early floorplan-check equiv
+ci: model cases bench mutants final early floorplan-check equiv
 
 # Reference model and its cases
 model:
@@ -45,6 +45,9 @@ synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
 
+# Routed layout, GDS and hand-off views of both levels
+final: $(addprefix final-,$(LEVELS)) abstract-cta_top
+
 # Constraints and taps of each placed level
 early: place
 	@for level in $(LEVELS); do \
@@ -56,7 +59,7 @@ early: place
 # Floorplan and scan targets of the placed levels
 floorplan-check: place
 	@for level in $(LEVELS); do \
-	  $(PYTHON) scripts/check_floorplan.py $$level; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level check; \
 	done
 
 # Equivalence of the last netlist of each level with its RTL
@@ -66,7 +69,7 @@ equiv: place
 	done
 
 # Full sign-off of both levels, partition first
-signoff: place
+signoff: final
 	$(SIGNOFF) run signoff/cta_meas.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES)
 

@@ -12,6 +12,7 @@ SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
 SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib)
 SRAM_TYP_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
 # Corners
 # The flow repairs both corners. The SRAMs' fast view is characterized at
@@ -22,6 +23,7 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS) $(LEVEL_SLOW_LIBS)
 export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS) $(LEVEL_FAST_LIBS)
 export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS) $(LEVEL_TYP_LIBS)
 export ADDITIONAL_LIBS = $(SRAM_TYP_LIBS) $(LEVEL_TYP_LIBS)
+export ADDITIONAL_GDS = $(SRAM_GDS) $(LEVEL_GDS)
 
 # Cells
 # Clock gates are only instantiated, and scan flops enter by the scan swap.
@@ -55,16 +57,35 @@ export GPL_TIMING_DRIVEN := 1
 export GPL_ROUTABILITY_DRIVEN := 1
 
 # Clock tree
-# Leaves obey the cells' fanout limit of 8. Timing repair moves to
-# POST_CTS_TCL, which reads the constraints again with the tree built, so
-# that port budgets count from the real clock arrival.
+# Leaves obey the cells' fanout limit of 8. The tree's skew is bounded, so
+# that the builder does not trade it for slack on a few paths. Timing
+# repair moves to POST_CTS_TCL, which reads the constraints again with the
+# tree built, so that port budgets count from the real clock arrival.
 export CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW := 0.15
 export SKIP_CTS_REPAIR_TIMING := 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need
 export HOLD_SLACK_MARGIN := 0.1
 
-# Routing and finishing
+# Global route
+export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
+
+# Routing
+# Diodes on the global routes repair antennas, and a few rounds after the
+# detailed route catch what the wires change.
+export MAX_REPAIR_ANTENNAS_ITER_GRT := 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT := 5
+export OR_SEED := 1
+
+# Finishing
 # Decap cells break the kit's Metal1 spacing rule, so fill uses plain fillers.
+# No metal density fill is drawn, since the chip's own fill covers it.
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL := 0
+
+# The stock final report's drop analysis feeds every strap, which tells
+# nothing about the chip grid's few taps, so it is left to sign-off.
+export PWR_NETS_VOLTAGES :=
+export GND_NETS_VOLTAGES :=

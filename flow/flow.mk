@@ -6,7 +6,7 @@ FLOW_LEVELS := cta_meas cta_top
 
 ifeq ($(LEVEL),)
 
-FLOW_STAGES := synth floorplan place abstract image equiv
+FLOW_STAGES := synth floorplan place cts grt route eco final abstract image equiv check
 FLOW_TARGETS := $(foreach stage,$(FLOW_STAGES),$(addprefix $(stage)-,$(FLOW_LEVELS)))
 
 .PHONY: $(FLOW_TARGETS)
@@ -17,9 +17,14 @@ $(FLOW_TARGETS):
 # Keep the stages of a level in order, also when make runs jobs side by side
 $(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): synth-$(level)))
 $(foreach level,$(FLOW_LEVELS),$(eval place-$(level): floorplan-$(level)))
-$(foreach level,$(FLOW_LEVELS),$(eval abstract-$(level) equiv-$(level): place-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval cts-$(level) equiv-$(level) check-$(level): place-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval grt-$(level): cts-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval route-$(level): grt-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval eco-$(level): route-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval final-$(level): eco-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval abstract-$(level): final-$(level)))
 
-# The top places the partition by its abstract
+# The top places the partition by the views of its final layout
 floorplan-cta_top: abstract-cta_meas
 
 else
@@ -30,7 +35,7 @@ include flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place abstract image equiv FORCE
+.PHONY: synth floorplan place cts grt route eco final abstract image equiv check FORCE
 
 BUILD := build/$(LEVEL)
 SYNTH_DIR := $(BUILD)/synth
@@ -109,24 +114,127 @@ $(BUILD)/place.done: $(BUILD)/place.key
 
 place: $(BUILD)/place.done
 
-# Abstract views of a level, one session a corner, copied to views/
-# The latest database counts, so the top can start from a placed partition.
-# The views are written from a copy of its constraints without the driving
-# cells, which name the slow library and would enter every arc.
-ABSTRACT_SOURCE ?= $(basename $(notdir $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))))
+# Clock tree and the timing repair after it
+CTS_FILES = $(POST_CTS_TCL) flow/sram_clocks.tcl flow/corners.tcl
+
+$(BUILD)/cts.key: $(BUILD)/place.done FORCE
+	$(call write_key,cat $(BUILD)/place.key; sha256sum $(CTS_FILES); echo '$(CTS_ARGS)')
+
+$(BUILD)/cts.done: $(BUILD)/cts.key
+	@echo "flow: clock tree of $(DESIGN_NAME)"
+	@rm -f $@
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	ODB_FILE=$(BUILD)/cts.odb DEF_FILE=$(BUILD)/cts.def $(PNR_CMD) flow/write_def.tcl
+	touch $@
+
+cts: $(BUILD)/cts.done
+
+# Global route with repair, antennas and guides
+GRT_FILES = $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/corners.tcl
+
+$(BUILD)/grt.key: $(BUILD)/cts.done FORCE
+	$(call write_key,cat $(BUILD)/cts.key; sha256sum $(GRT_FILES))
+
+$(BUILD)/grt.done: $(BUILD)/grt.key
+	@echo "flow: global route of $(DESIGN_NAME)"
+	@rm -f $@
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
+	ODB_FILE=$(BUILD)/grt.odb DEF_FILE=$(BUILD)/grt.def $(PNR_CMD) flow/write_def.tcl
+	touch $@
+
+grt: $(BUILD)/grt.done
+
+# Detailed route
+$(BUILD)/route.key: $(BUILD)/grt.done FORCE
+	$(call write_key,cat $(BUILD)/grt.key; sha256sum $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) /dev/null)
+
+$(BUILD)/route.done: $(BUILD)/route.key
+	@echo "flow: detailed route of $(DESIGN_NAME)"
+	@rm -f $@
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(BUILD)/route.odb
+	ODB_FILE=$(BUILD)/route.odb DEF_FILE=$(BUILD)/route.def $(PNR_CMD) flow/write_def.tcl
+	touch $@
+
+route: $(BUILD)/route.done
+
+# Timing repair on the routed database
+# The script runs in the stock flow's environment, which loads the
+# libraries of both corners, and writes 5_4_eco.odb beside the route.
+$(BUILD)/eco.key: $(BUILD)/route.done FORCE
+	$(call write_key,cat $(BUILD)/route.key; sha256sum flow/eco.tcl flow/sram_clocks.tcl flow/corners.tcl)
+
+$(BUILD)/eco.done: $(BUILD)/eco.key
+	@echo "flow: routed timing repair of $(DESIGN_NAME)"
+	@rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(BUILD)/eco.odb
+	cp $(RESULTS)/5_4_eco.sdc $(BUILD)/eco.sdc
+	ODB_FILE=$(BUILD)/eco.odb DEF_FILE=$(BUILD)/eco.def $(PNR_CMD) flow/write_def.tcl
+	touch $@
+
+eco: $(BUILD)/eco.done
+
+# Fill, final database, netlist, parasitics and the merged GDS
+# The stock finishing steps run in a folder of their own, on the repaired
+# database under the name that they expect, so that the route's results
+# stay as they were.
+FINISH := $(BUILD)/finish
+
+$(BUILD)/final.key: $(BUILD)/eco.done FORCE
+	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) /dev/null)
+
+$(BUILD)/final.done: $(BUILD)/final.key
+	@echo "flow: finishing $(DESIGN_NAME)"
+	@rm -f $@
+	rm -rf $(FINISH)
+	mkdir -p $(FINISH)
+	cp $(BUILD)/eco.odb $(FINISH)/5_2_route.odb
+	cp $(BUILD)/eco.sdc $(FINISH)/5_1_grt.sdc
+	$(ORFS) RESULTS_DIR=$(FINISH) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) RESULTS_DIR=$(FINISH) do-gds
+	cp $(FINISH)/6_final.odb $(BUILD)/final.odb
+	cp $(FINISH)/6_final.def $(BUILD)/final.def
+	cp $(FINISH)/6_final.v $(BUILD)/final.v
+	cp $(FINISH)/6_final.sdc $(BUILD)/final.sdc
+	cp $(FINISH)/6_final.gds $(BUILD)/final.gds
+	touch $@
+
+final: $(BUILD)/final.done
+
+# Hand-off views of a level, one session a corner, copied to views/
+# The views are written from a copy of the final constraints without the
+# driving cells, which name the slow library and would enter every arc.
+ABSTRACT_SOURCE := 6_final
 ABSTRACT_DIR := $(BUILD)/abstract
 VIEWS_DIR := $(BUILD)/views
 ABSTRACT_CORNERS := slow fast typ
 
-$(BUILD)/abstract.done: $(BUILD)/place.done
+# Wire capacitance of each corner against the extraction, as sign-off
+# scales it
+WIRE_CAP_SCALE_slow := 1.12
+WIRE_CAP_SCALE_fast := 0.88
+
+$(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk
+	@echo "flow: views of $(DESIGN_NAME)"
 	@rm -f $@
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
-	cp $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/
-	grep -v '^set_driving_cell' $(RESULTS)/$(ABSTRACT_SOURCE).sdc > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).sdc
-	$(foreach corner,$(ABSTRACT_CORNERS),$(ORFS) RESULTS_DIR=$(ABSTRACT_DIR) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
+	cp $(FINISH)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/
+	grep -v '^set_driving_cell' $(FINISH)/$(ABSTRACT_SOURCE).sdc > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	  case $$corner in slow) scale=$(WIRE_CAP_SCALE_slow) ;; fast) scale=$(WIRE_CAP_SCALE_fast) ;; *) scale=1 ;; esac; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(FINISH)/$(ABSTRACT_SOURCE).spef > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).spef; \
+	  $(ORFS) RESULTS_DIR=$(ABSTRACT_DIR) LOG_DIR=$(ABSTRACT_DIR) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	done
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS_DIR)/
+	cp $(BUILD)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(BUILD)/final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(FINISH)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	touch $@
 
 abstract: $(BUILD)/abstract.done
@@ -151,11 +259,19 @@ $(BUILD)/equiv.done: $(BUILD)/place.done
 equiv: $(BUILD)/equiv.done
 
 # Picture of the latest database, from its DEF
-IMAGE_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(BUILD)/floorplan.def $(BUILD)/placed.def))))
+IMAGE_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(addprefix $(BUILD)/,\
+	floorplan.def placed.def cts.def grt.def route.def eco.def final.def)))))
 
 image:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=$(BUILD)/$(IMAGE_STAGE).png \
 	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -threads $(TOOL_THREADS) flow/image.tcl
+
+# Floorplan and scan targets of the placed level
+check: $(BUILD)/place.done
+	LEVEL=$(LEVEL) DEF_FILE=$(BUILD)/placed.def SCAN_CHAINS="$(CHECK_CHAINS)" \
+	ROUTING_LAYERS="$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" \
+	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	openroad -exit -no_init -threads $(TOOL_THREADS) scripts/check_floorplan.tcl
 
 endif

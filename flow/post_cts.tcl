@@ -6,7 +6,28 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock the SRAMs ahead of their read registers
+# Where a port's clock leads its registers by less than 100 ps, the
+# registers are clocked later by a buffer, a round at a time. Routed wires
+# moved one lead by 190 ps from the placement's estimate, and the routed
+# repair mends what this margin leaves.
+source flow/sram_clocks.tcl
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  if {[sram_clocks::count_below 0.1] == 0} {
+    break
+  }
+  sram_clocks::delay_registers 0.1 sg13g2_buf_2
+}
+detailed_placement
+
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Check the SRAM clocks on the repaired tree
+estimate_parasitics -placement
+sram_clocks::check
+source flow/corners.tcl
+report_corners "clock tree"

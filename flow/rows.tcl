@@ -1,7 +1,10 @@
 # Row cutting
 
-# Cut the rows under the macros
-cut_rows
+# Cut the rows under the macros and their 20 um side halos
+# Rails in a halo feed no cell, and where a TopMetal1 strap crosses a
+# macro's edge their via stacks stood against the TopMetal1 vias of the
+# macro's own straps (TopVia1 spacing).
+cut_rows -halo_width_x 20.0 -halo_width_y 20.0
 
 # Remove row pieces that lie wholly inside the macro halos
 # No cell can stand there, and their rails would float between the

@@ -61,6 +61,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The results SRAM is the top's, but the bench that tests the partition
+# where it stands simulates the whole block.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Crossings into clk_core
 
 [[crossing]]

@@ -29,3 +29,6 @@ export SCAN_CHAINS := clk_core:0-15
 EQUIV_CLOCKS := clk_core
 EQUIV_CONSTANTS := scan_en=0 scan_mode=0
 EQUIV_REMOVE_PORTS := scan_out
+
+# Floorplan check
+CHECK_CHAINS := $(shell seq 0 15)

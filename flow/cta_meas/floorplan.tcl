@@ -59,7 +59,15 @@ foreach prefix {u_rep u_ctx u_win} {
 lassign $sizes(u_rep) rep_width rep_height
 set ctx_width [lindex $sizes(u_ctx) 0]
 set win_height [lindex $sizes(u_win) 1]
-set least_width [expr {2 * 60.0 + 4 * $rep_width + $ctx_width + 4 * 40.0 - 2 * $margin_x}]
+# The north row keeps a routing channel of 20 um between the halos of
+# neighbouring replica SRAMs, twice that between the replica and context
+# SRAMs, and one east of the context SRAMs, because the read bands between
+# the facing rows reach the logic below only through these gaps. Each
+# macro may also move up to a track pitch (0.48 um) outward when its pins
+# are snapped to the tracks.
+set north_channel 20.0
+set least_width [expr {2 * 60.0 + 4 * $rep_width + $ctx_width + 4 * 40.0 + 6 * $north_channel + 6 * 0.48 \
+  - 2 * $margin_x}]
 set least_height [expr {2 * 60.0 + 2 * $rep_height + 120.0 + 40.0 + 4 * $win_height + 3 * 120.0 - 2 * $margin_y}]
 if {$core_width < $least_width} {
   puts [format "floorplan: the north SRAM row sets the width, %.0f um" $least_width]

@@ -46,10 +46,12 @@ proc spread_pins {names edge from to} {
 # Find the capture channel between the window pairs
 # It is the widest vertical gap in the window stack along the west.
 set window_boxes {}
+set window_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match "*u_win*" [$inst getName]]} {
     set box [$inst getBBox]
     lappend window_boxes [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set window_east [expr {max($window_east, double([$box xMax]) / $dbu)}]
   }
 }
 set window_boxes [lsort -real -index 0 $window_boxes]
@@ -74,11 +76,23 @@ spread_pins $west_pins west [expr {$capture_low + 20}] [expr {$capture_high - 20
 # South: time base, bridge, status and MBIST, then result records
 # The order follows the always-on strip below: time base at the west,
 # bridge, power control and MBIST in the middle, results SRAMs at the east.
-spread_pins [ports_with_prefix time_] south [expr {0.05 * $die_width}] [expr {0.30 * $die_width}]
+# The top places its two results SRAMs side by side under the east end of
+# this edge, and the result pins stand over them. The other pins start
+# 40 um east of the window stack, since below the stack only its inset is
+# left for wires, and end where the results SRAMs begin.
+set results_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set results_width [expr {2.0 * [$results_master getWidth] / $dbu + 40.0}]
+set results_from [expr {$die_width - $results_width + 40.0}]
 set control_pins [concat [ports_with_prefix meas_rst_n] [ports_with_prefix br_] \
   [ports_with_prefix stat_] [ports_with_prefix bist_]]
-spread_pins $control_pins south [expr {0.33 * $die_width}] [expr {0.62 * $die_width}]
-spread_pins [ports_with_prefix res_] south [expr {0.66 * $die_width}] [expr {0.95 * $die_width}]
+set time_pins [ports_with_prefix time_]
+set south_from [expr {$window_east + 40.0}]
+set south_to [expr {$results_from - 40.0}]
+set time_to [expr {$south_from + ($south_to - $south_from) * [llength $time_pins] / \
+  double([llength $time_pins] + [llength $control_pins])}]
+spread_pins $time_pins south $south_from $time_to
+spread_pins $control_pins south [expr {$time_to + 5.0}] $south_to
+spread_pins [ports_with_prefix res_] south $results_from [expr {0.95 * $die_width}]
 
 # North: scan, each chain's ports over its stripe of the partition
 set chains [llength [ports_with_prefix scan_in]]

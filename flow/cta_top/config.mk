@@ -18,6 +18,7 @@ LEVEL_LEFS := $(PARTITION_VIEWS)/cta_meas.lef
 LEVEL_SLOW_LIBS := $(PARTITION_VIEWS)/cta_meas_slow.lib
 LEVEL_FAST_LIBS := $(PARTITION_VIEWS)/cta_meas_fast.lib
 LEVEL_TYP_LIBS := $(PARTITION_VIEWS)/cta_meas_typ.lib
+LEVEL_GDS := $(PARTITION_VIEWS)/cta_meas.gds
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = flow/cta_top/floorplan.tcl
@@ -31,6 +32,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = flow/cta_top/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/cta_top/clamps.tcl
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/cta_top/diodes.tcl
+
 # Scan
 # Chain 16 on clk_core, 17 and 18 on hclk, 19 on tck. Chains 0 to 15 are
 # the partition's own.
@@ -40,3 +44,6 @@ export SCAN_CHAINS := clk_core:16 hclk:17-18 tck:19
 EQUIV_CLOCKS := clk_core hclk tck
 EQUIV_CONSTANTS := scan_en=0 test_mode=0
 EQUIV_REMOVE_PORTS := scan_out
+
+# Floorplan check
+CHECK_CHAINS := 16 17 18 19

@@ -47,12 +47,26 @@ set res_east [microns [$partition_box xMax]]
 if {$res_y + $res_height + $pin_halo > [microns [$partition_box yMin]]} {
   error "macros: the results SRAMs and their pin halo do not fit below the partition"
 }
+# The placer snaps the pins onto the routing tracks. A macro that snapped
+# east, into the gap on its east side, is placed again one track further
+# west.
 foreach index {1 0} {
   set inst [dict get $results $index]
-  set x [expr {$res_east - $res_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $res_y] -orientation MX
+  set want_x [expr {$res_east - $res_width}]
+  set x $want_x
+  for {set try 0} {$try < 4} {incr try} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $res_y] -orientation MX
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] <= $want_x + 0.001} {
+      break
+    }
+    set x [expr {$x - $site_width}]
+  }
+  if {[microns [$box xMin]] > $want_x + 0.001} {
+    error "macros: [$inst getName] snapped east of [format %.2f $want_x] um"
+  }
   $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($side_halo * $dbu)}] [expr {[$box yMin] - round($side_halo * $dbu)}] \
     [expr {[$box xMax] + round($side_halo * $dbu)}] [expr {[$box yMax] + round($pin_halo * $dbu)}]

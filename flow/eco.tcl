@@ -1,0 +1,154 @@
+# Timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires and time them
+# Sign-off scales the extracted capacitance by corner (1.12 slow, 0.88 fast),
+# so each corner reads its own scaled copy, or the slow corner reads
+# 0.4 ns optimistic on long nets.
+proc extract_routes {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set corner_spef $::env(OBJECTS_DIR)/5_4_eco_$corner.spef
+    set in [open $spef]
+    set out [open $corner_spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$corner in $::env(CORNERS)} {
+      read_spef -corner $corner $corner_spef
+    }
+  }
+}
+
+# Record each cell's master, place and nets
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $states
+}
+
+source flow/corners.tcl
+source flow/sram_clocks.tcl
+extract_routes
+
+# Repair where setup misses or hold is under 50 ps at any corner
+# The limit is half the margin that repair keeps, so that hold still holds
+# under the sign-off parasitics and derates.
+lassign [report_corners routed] setup hold
+set missed [expr {$setup < 0 || $hold < 0.05}]
+set late_srams [sram_clocks::count_below 0.02]
+if {!$missed && $late_srams == 0} {
+  puts "eco: timing met on the routed database, nothing to repair"
+} else {
+  # Delay the registers of late SRAM ports and repair on the extracted wires
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  if {$late_srams > 0} {
+    sram_clocks::delay_registers 0.02 sg13g2_buf_2
+  }
+  repair_timing_helper
+
+  # Legalize only what changed
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "eco: [llength $changed] cells added, resized or moved"
+
+  # Take the wires off every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set after [cell_states]
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      foreach net_name [lindex $state 2] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  set unwired 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "eco: wires of $unwired nets taken off for routing again"
+
+  # Route the changed nets again
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+
+  # Repair antennas that the new wires break
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  global_connect
+
+  extract_routes
+  report_corners repaired
+}
+
+# Check the SRAM clocks on the extracted tree
+sram_clocks::check
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -1,0 +1,4 @@
+# Report after global route
+
+source flow/corners.tcl
+report_corners "global route"
