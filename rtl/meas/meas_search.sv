@@ -63,8 +63,8 @@ module meas_search #(
   logic        root_first_q;
   logic        root_last_q;
   logic [15:0] group_replica_q [GROUPS];
-  logic        group_first_q [GROUPS];
-  logic        group_last_q [GROUPS];
+  logic [GROUPS-1:0] group_first_q;
+  logic [GROUPS-1:0] group_last_q;
 
   logic [26:0] line [LANES+1];
   logic [35:0] chain_i [LANES+1];
