@@ -62,8 +62,8 @@ floorplan-check: place
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level check; \
 	done
 
-# Equivalence of the last netlist of each level with its RTL
-equiv: place
+# Equivalence of the routed netlist of each level with its RTL
+equiv: final
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level equiv; \
 	done

@@ -13,7 +13,7 @@ cta_top   func_off     always-on paths only, clamps active             ``func_of
 cta_top   shift        scan shift, every clock at 40 ns                ``shift.sdc``
 cta_meas  func_on      every path                                      ``func_on.sdc``
 cta_meas  shift        scan shift, clk_core at 40 ns                   ``shift.sdc``
-both      (flow)       functional, test controls left free             ``flow.sdc``
+both      (flow)       functional, shift enable left free              ``flow.sdc``
 ========  ===========  ==============================================  ==================
 
 Every file names ports and leaf pins only, because sign-off reads each
@@ -59,7 +59,7 @@ north, TAP     tms, tdi, tdo                              tck       10 ns       
 north, scan    scan_in, scan_out                          chain     10 ns        shift
 north, scan    scan_in, scan_out                          chain     2 ns         func, flow
 north, scan    scan_en                                    clk_core  2 ns         flow
-north, scan    test_mode                                  clk_core  0 ns         flow
+north, scan    test_mode                                  held 0    none         flow
 =============  =========================================  ========  ===========  ============
 
 Every minimum delay is 0 ns. The specification gives the functional ports
@@ -73,10 +73,9 @@ modes. The sign-off configuration lists both as port budgets of its own.
 rising edge, so its path inside the block has half a period less the 10 ns
 output delay. Scan chains 0 to 16 run on clk_core, chains 17 and 18 on hclk
 and chain 19 on tck, and each chain's ports are timed against its own clock.
-``test_mode`` is static while the clocks run, so the flow gives it no launch
-delay. Its paths through the isolation enable to every clamp and on to
-``fe_gain_hold`` are then held to what the isolation register's own paths
-need.
+``test_mode`` is static while the clocks run. The top's flow file holds it
+at 0, since otherwise the layout repairs its paths to ``pwr_req`` and the
+clamps, which no sign-off mode has.
 
 Partition budgets
 -----------------
@@ -157,6 +156,8 @@ held at 1. With test mode at 1 the internal resets, the isolation enable and
 chains shift.
 
 The flow files hold the functional constraints of each level without the case
-analysis on ``scan_en`` and ``test_mode``. Synthesis and layout then time the
-shift paths between flops at the functional period and repair their hold,
-which the shift mode at sign-off relies on.
+analysis on ``scan_en``. Synthesis and layout then time the shift paths
+between flops at the functional period and repair their hold, which the shift
+mode at sign-off relies on. At the top, ``scan_en`` is timed against clk_core
+only and false-pathed to hclk and tck, because the hclk and tck chains shift
+at the test clock, where the shift mode holds the enable.

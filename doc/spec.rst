@@ -389,9 +389,11 @@ Floorplan
 
 The die is a rectangle of about 1.5:1 at 62% starting utilization of cells
 and macros over the core. The partition owns the west edge apart from a
-40 um always-on channel, with channels of the same width along its north and
-east sides. These channels hold the port buffers, the ``fe_gain_hold`` clamp
-and the feedthrough buffers of the north pins. An always-on strip along the
+60 um always-on channel, with channels of the same width along its north and
+east sides. Rows stop 20 um short of every macro, so each channel keeps five
+rows of always-on cells beside the partition's pins, inside the supply ring.
+These rows hold the clamps of the partition's north and west outputs, the
+port buffers and the feedthrough buffers of the north pins. An always-on strip along the
 south holds the top's logic and the two results SRAMs, below the tracker's
 result pins.
 

@@ -66,8 +66,11 @@ CTS_MAX_SKEW := 0.15
 export SKIP_CTS_REPAIR_TIMING := 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
-# Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need
+# Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need.
+# Keep 0.1 ns of setup too, because the routed repair read up to 70 ps
+# better than sign-off on the partition.
 export HOLD_SLACK_MARGIN := 0.1
+export SETUP_SLACK_MARGIN := 0.1
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl

@@ -56,7 +56,9 @@ extract_routes
 # The limit is half the margin that repair keeps, so that hold still holds
 # under the sign-off parasitics and derates.
 lassign [report_corners routed] setup hold
-set missed [expr {$setup < 0 || $hold < 0.05}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance limits broken on the extracted wires"
+set missed [expr {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < 0.05 || $electrical > 0}]
 set late_srams [sram_clocks::count_below 0.02]
 if {!$missed && $late_srams == 0} {
   puts "eco: timing met on the routed database, nothing to repair"
@@ -68,7 +70,14 @@ if {!$missed && $late_srams == 0} {
   if {$late_srams > 0} {
     sram_clocks::delay_registers 0.02 sg13g2_buf_2
   }
+  # Buffer and size for the limits first, with 10% in hand for the
+  # sign-off's own extraction
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing_helper
+
+  # Mend the limits again where hold repair put a weak delay cell on a
+  # long wire
+  repair_design -slew_margin 10 -cap_margin 10
 
   # Legalize only what changed
   set changed {}
@@ -141,6 +150,8 @@ if {!$missed && $late_srams == 0} {
 
   extract_routes
   report_corners repaired
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $electrical slew and capacitance limits broken after repair"
 }
 
 # Check the SRAM clocks on the extracted tree

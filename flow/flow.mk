@@ -17,7 +17,8 @@ $(FLOW_TARGETS):
 # Keep the stages of a level in order, also when make runs jobs side by side
 $(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): synth-$(level)))
 $(foreach level,$(FLOW_LEVELS),$(eval place-$(level): floorplan-$(level)))
-$(foreach level,$(FLOW_LEVELS),$(eval cts-$(level) equiv-$(level) check-$(level): place-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval cts-$(level) check-$(level): place-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval equiv-$(level): final-$(level)))
 $(foreach level,$(FLOW_LEVELS),$(eval grt-$(level): cts-$(level)))
 $(foreach level,$(FLOW_LEVELS),$(eval route-$(level): grt-$(level)))
 $(foreach level,$(FLOW_LEVELS),$(eval eco-$(level): route-$(level)))
@@ -239,17 +240,17 @@ $(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk
 
 abstract: $(BUILD)/abstract.done
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
 # Scan is held off and the scan outputs are left out on both sides.
 EQUIV_DIR := $(BUILD)/equiv
 
-$(BUILD)/equiv.done: $(BUILD)/place.done
+$(BUILD)/equiv.done: $(BUILD)/final.done
 	@rm -f $@
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
-	ODB_FILE=$(BUILD)/placed.odb NETLIST_FILE=$(EQUIV_DIR)/placed.v REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	ODB_FILE=$(BUILD)/final.odb NETLIST_FILE=$(EQUIV_DIR)/final.v REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	$(PNR_CMD) flow/write_netlist.tcl
-	EQUIV_DIR=$(EQUIV_DIR) EQUIV_TOP=$(DESIGN_NAME) EQUIV_NETLIST=$(EQUIV_DIR)/placed.v \
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_TOP=$(DESIGN_NAME) EQUIV_NETLIST=$(EQUIV_DIR)/final.v \
 	EQUIV_SOURCES="$(LEVEL_RTL)" EQUIV_INCLUDES="$(LEVEL_INCLUDES)" EQUIV_BLACKBOXES="$(LEVEL_BLACKBOXES)" \
 	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_THREADS=$(TOOL_THREADS) \

@@ -99,13 +99,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and the test controls are low in functional operation"
 
-# Supply taps
-# NOT SET YET: the coordinates wait for the final floorplan. The sources are
-# the chip grid's fixed taps on this level's TopMetal1 straps, each snapped to
-# the nearest strap of its own net. Fill in x and y in um, then enable the two lines below.
-#   VDD_SW: one tap near the centre of each quadrant of the partition (4)
-#   VSS:    one tap beside each VDD_SW tap (4)
+# Chip taps on the partition's TopMetal1 straps
+# The chip grid lands VDD_SW near the centre of each quadrant and VSS beside
+# it, each on the nearest strap of its own net (strap pitch 50.4 um), so
+# the drop is read from these points only.
 [power]
 mode = "func_on"
-# sources.VDD_SW = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
-# sources.VSS = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
+sources.VDD_SW = [["TopMetal1", 703.08, 419.58], ["TopMetal1", 2164.68, 419.58], ["TopMetal1", 703.08, 1258.74], ["TopMetal1", 2164.68, 1258.74]]
+sources.VSS = [["TopMetal1", 728.28, 419.58], ["TopMetal1", 2139.48, 419.58], ["TopMetal1", 728.28, 1258.74], ["TopMetal1", 2139.48, 1258.74]]

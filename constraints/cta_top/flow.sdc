@@ -65,12 +65,15 @@ set_output_delay {*}$tap_arrival -max 2.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$tap_arrival -min 0.0 [get_ports {scan_out[19]}]
 
 # Test controls
-# The controls stay free, so that the shift paths between flops are timed and repaired for hold.
-# Test mode is static while the clocks run, so it gets no launch delay.
+# The shift enable stays free, so that the shift paths between flops are timed and repaired for hold.
 set_input_delay {*}$core_arrival -max 2.0 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
-set_input_delay {*}$core_arrival -max 0.0 [get_ports test_mode]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports test_mode]
+# Hold test mode low here, because it is static in operation and the layout
+# would otherwise repair paths that no sign-off mode has.
+set_case_analysis 0 [get_ports test_mode]
+# Time the shift enable against clk_core only. The hclk and tck chains
+# shift at the test clock, which the shift mode times with the enable held.
+set_false_path -from [get_ports scan_en] -to [get_clocks {hclk tck}]
 
 # Asynchronous inputs
 set async_inputs [get_ports {gnss_pps pwr_ack core_rst_n trst_n}]

@@ -74,10 +74,11 @@ foreach iterm [$partition getITerms] {
 
 # Settle the clamps on free sites and keep them there
 detailed_placement
+# Keep them in place but let repair size them and buffer their outputs,
+# since a clamp drives the wire to the die's port
 foreach clamp $moved {
   $clamp setPlacementStatus FIRM
 }
-set_dont_touch [lmap clamp $moved {get_cells [$clamp getName]}]
 puts "clamps: $clamps clamps placed beside the partition's pins"
 if {[llength $unread] > 0} {
   puts "clamps: partition outputs that the top leaves unread: $unread"

@@ -2,8 +2,8 @@
 
 # The die is the partition with an always-on channel on its west, north
 # and east sides and the always-on strip along its south side.
-set channel 40.0
-set strip 230.0
+set channel $::env(TOP_CHANNEL)
+set strip $::env(TOP_STRIP)
 
 # Leave room outside the rows for the supply ring
 set margin_x 20.16

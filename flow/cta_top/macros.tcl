@@ -1,7 +1,7 @@
 # Top macro and clamp placement
 
-set channel 40.0
-set strip 230.0
+set channel $::env(TOP_CHANNEL)
+set strip $::env(TOP_STRIP)
 set pin_halo 40.0
 set side_halo 20.0
 set site_width 0.48
@@ -69,7 +69,15 @@ foreach index {1 0} {
   $inst setPlacementStatus FIRM
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($side_halo * $dbu)}] [expr {[$box yMin] - round($side_halo * $dbu)}] \
-    [expr {[$box xMax] + round($side_halo * $dbu)}] [expr {[$box yMax] + round($pin_halo * $dbu)}]
+    [expr {[$box xMax] + round($side_halo * $dbu)}] [expr {[$box yMax] + round($side_halo * $dbu)}]
+
+  # Keep the rest of the pin halo free of placed logic but open to repair
+  # A hard blockage there pushed the buffers of the SRAM outputs 300 um
+  # away, past the outputs' 64 fF limit.
+  set pin_band [odb::dbBlockage_create $block \
+    [$box xMin] [expr {[$box yMax] + round($side_halo * $dbu)}] \
+    [$box xMax] [expr {[$box yMax] + round($pin_halo * $dbu)}]]
+  $pin_band setSoft
   puts [format "macros: %-36s MX at %.2f %.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
   set res_east [expr {[microns [$box xMin]] - 2 * $side_halo}]
 }
