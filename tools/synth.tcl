@@ -22,6 +22,11 @@ foreach dir $::env(SYNTH_INCLUDES) {
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $module
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend read_options -parameter $parameter
+  }
+}
 read_rtl {*}$read_options {*}$::env(SYNTH_SOURCES)
 
 # Keep every register of the RTL under its own name
