@@ -36,7 +36,7 @@ include flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final abstract image equiv check FORCE
+.PHONY: synth floorplan place cts grt route eco final abstract image equiv check unit-cells FORCE
 
 BUILD := build/$(LEVEL)
 SYNTH_DIR := $(BUILD)/synth
@@ -258,6 +258,12 @@ $(BUILD)/equiv.done: $(BUILD)/final.done
 	touch $@
 
 equiv: $(BUILD)/equiv.done
+
+# Cell count of each unit and of the partition at 24, 16 and 12 lanes
+unit-cells:
+	SYNTH_EXE=$(SYNTH_EXE) TOOL_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) bash tools/unit_cells.sh
 
 # Picture of the latest database, from its DEF
 IMAGE_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(addprefix $(BUILD)/,\
