@@ -10,7 +10,9 @@ The top synthesized to 3,658 cells, 1,003 of them registers. Its die is
 the partition with 40 um channels on the west, north and east and the
 230 um always-on strip on the south: 2,812.80 x 1,950.48 um, 1.44:1. The
 results SRAMs sit at the east end of the strip with their pins up. The 144
-clamps stand beside the partition pins that they clamp, and four chains
+clamps were meant to stand beside the partition pins that they clamp, but
+the 17 on the north and west pins were legalized into the strip, because
+the channels had no rows (see the record of the top's channels). Four chains
 (16 on clk_core with 563 flip-flops, 17 and 18 on hclk with 195 each, 19
 on tck with 50) were stitched and traced to their ports.
 

@@ -11,23 +11,14 @@ RTL, with ``scan_en`` and the test mode held at 0 and the scan outputs
 taken off both sides. The synthesis stages guide the proof. The SRAMs, and
 at the top the partition, are compared at their pins.
 
-::
-
-    equiv: cta_meas PASS
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-      assuming inputs held at constants: scan_en=0, scan_mode=0; ...
-      boxes, compared at their pins alone: 14
-    equiv: cta_top PASS
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
-      scan_en=0, test_mode=0; ... control_rule: off ...; boxes, compared at
-      their pins alone: 3
+The checker's verdict lines are kept in tools/logs/equivalence-placed.txt.
 
 =============  ========  ==========  =============================
 level          boxes     wall time   verdict
 =============  ========  ==========  =============================
-cta_meas       14        57 s        EQUIVALENT
-cta_top        3         10 s        EQUIVALENT
-cta_meas with  14        about 90 s  NOT-EQUIVALENT (exit 1)
+cta_meas       14        57 s        proved equal
+cta_top        3         10 s        proved equal
+cta_meas with  14        about 90 s  found different (exit 1)
 one AND2 made
 an OR2
 =============  ========  ==========  =============================
