@@ -66,6 +66,9 @@ CTS_MAX_SKEW := 0.15
 export SKIP_CTS_REPAIR_TIMING := 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
+# Buffer that clocks an SRAM's read registers later than the SRAM
+export SRAM_CLOCK_DELAY_CELL ?= sg13g2_buf_2
+
 # Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need.
 # Keep 0.1 ns of setup too, because the routed repair read up to 70 ps
 # better than sign-off on the partition.

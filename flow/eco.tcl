@@ -68,7 +68,7 @@ if {!$missed && $late_srams == 0} {
   remove_fillers
   global_route -start_incremental
   if {$late_srams > 0} {
-    sram_clocks::delay_registers 0.02 sg13g2_buf_2
+    sram_clocks::delay_registers 0.02 $::env(SRAM_CLOCK_DELAY_CELL)
   }
   # Buffer and size for the limits first, with 10% in hand for the
   # sign-off's own extraction

@@ -17,7 +17,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {[sram_clocks::count_below 0.1] == 0} {
     break
   }
-  sram_clocks::delay_registers 0.1 sg13g2_buf_2
+  sram_clocks::delay_registers 0.1 $::env(SRAM_CLOCK_DELAY_CELL)
 }
 detailed_placement
 
