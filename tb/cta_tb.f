@@ -1,0 +1,2 @@
++incdir+tb
+tb/cta_tb.sv

@@ -1,0 +1,1431 @@
+// Runs
+
+    // Helpers shared by the runs
+
+    // The sample time must follow the strobes driven since the core reset
+    task check_sample_time(input string when);
+      longint earlier;
+      longint later;
+      logic [31:0] low;
+      logic [31:0] high;
+      earlier = stream_time;
+      reg_read(REG_TIME_LO, low);
+      later = stream_time;
+      reg_read(REG_TIME_HI, high);
+      if ({high, low} + 2 < earlier || {high, low} > later + 1)
+        fail($sformatf("TIME reads %0d %s, while %0d to %0d strobes had been driven", {high, low}, when, earlier, later));
+    endtask
+
+    // PPS_LO takes the snapshot that PPS_PHASE reports
+    task expect_no_pulse(input string when);
+      longint count;
+      int     cycles;
+      bit     captured;
+      read_pulse_capture(count, cycles, captured);
+      if (captured)
+        fail($sformatf("PPS_PHASE[8] reads 1 %s, no pulse since the core reset", when));
+    endtask
+
+    task wait_core_reset_seen(input bit active, input int timeout_hclk);
+      logic [31:0] status;
+      longint start;
+      start = hclk_cycle;
+      reg_read(REG_STATUS, status);
+      while (status[6] !== active) begin
+        if (hclk_cycle - start > timeout_hclk)
+          abort_run($sformatf("STATUS[6] did not become %0d within %0d hclk cycles", active, timeout_hclk));
+        @(posedge hclk);
+        reg_read(REG_STATUS, status);
+      end
+    endtask
+
+    // After a core reset the domain stays ON and the partition starts from its reset values
+    task recover_from_core_reset();
+      wait_core_reset_seen(1'b0, 400);
+      wait_power_state(STATE_ON, 2000, "after the core reset");
+      repeat (8)
+        @(posedge hclk);
+      reg_expect(REG_NORM_SHIFT, 32'd12, 32'hFFFF_FFFF, "NORM_SHIFT after the core reset");
+      reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after the core reset");
+      reg_expect(REG_MSTATUS, 32'h0, 32'hF3, "MSTATUS after the core reset");
+    endtask
+
+    // A record written before must read back unchanged
+    task check_known_record(input int cell_index, input string when);
+      logic [63:0] record;
+      bit error_low;
+      bit error_high;
+      read_record(cell_index, record, error_low, error_high);
+      if (error_low || error_high)
+        fail($sformatf("record of cell %0d %s answered ERROR", cell_index, when));
+      else if (record !== shadow[cell_index])
+        fail($sformatf("record of cell %0d %s reads 0x%016h, 0x%016h was written", cell_index, when, record, shadow[cell_index]));
+    endtask
+
+    function int first_known_cell();
+      for (int c = 0; c < 256; c++)
+        if (shadow_known[c])
+          return c;
+      return -1;
+    endfunction
+
+    task check_irq_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+      reg_expect(REG_IRQ_STATUS, expected, mask, what);
+    endtask
+
+    // A test has ended when STATUS shows done and no longer running
+    task wait_mbist_done(input int timeout_hclk, output logic [31:0] status);
+      longint start;
+      start = hclk_cycle;
+      reg_read(REG_STATUS, status);
+      while (status[4] !== 1'b1 || status[3] !== 1'b0) begin
+        if (hclk_cycle - start > timeout_hclk)
+          abort_run($sformatf("MBIST not done after %0d hclk cycles (STATUS 0x%08h)", timeout_hclk, status));
+        repeat (32)
+          @(posedge hclk);
+        reg_read(REG_STATUS, status);
+      end
+    endtask
+
+    task wait_mbist_running(input int timeout_hclk);
+      logic [31:0] status;
+      longint start;
+      start = hclk_cycle;
+      reg_read(REG_STATUS, status);
+      while (status[3] !== 1'b1) begin
+        if (hclk_cycle - start > timeout_hclk)
+          abort_run($sformatf("MBIST did not start within %0d hclk cycles (STATUS 0x%08h)", timeout_hclk, status));
+        repeat (2)
+          @(posedge hclk);
+        reg_read(REG_STATUS, status);
+      end
+      progress("MBIST running");
+    endtask
+
+    task check_mbist_passed(input string when);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [17:0] tap_status;
+      reg_read(REG_STATUS, status);
+      reg_read(REG_BIST_RESULT, result);
+      tap_read_mbist_stat(tap_status);
+      if (status[5:4] !== 2'b11)
+        fail($sformatf("MBIST %s: STATUS done %0d passed %0d", when, status[4], status[5]));
+      if (result[15:0] !== 16'h0)
+        fail($sformatf("MBIST %s: BIST_RESULT fail bits 0x%04h", when, result[15:0]));
+      if (tap_status !== {2'b11, 16'h0})
+        fail($sformatf("MBIST %s: MBIST_STAT shifts out passed %0d done %0d fail 0x%04h", when, tap_status[17],
+                       tap_status[16], tap_status[15:0]));
+      check_irq_status(32'h40, 32'h40, $sformatf("IRQ_STATUS MBIST done bit %s", when));
+      reg_write(REG_IRQ_STATUS, 32'h40);
+      progress($sformatf("MBIST %s: all 16 SRAMs passed", when));
+    endtask
+
+    // workload: sustained load with every record checked, and the update rate
+
+    task report_update_cycles();
+      longint total;
+      int     count;
+      longint shortest;
+      longint longest;
+      longint ready;
+      longint span_end;
+      int     figure;
+      total = 0;
+      count = 0;
+      shortest = 64'h7FFF_FFFF;
+      longest = 0;
+      for (int n = 3; n < session_length; n++) begin
+        // Steady when command n could start as soon as the search before it ended
+        if (session_cmd[n] / case_commands_per_window != session_cmd[n - 3] / case_commands_per_window)
+          continue;
+        span_end = session_wtime[n] + command_offset(session_cmd[n]) + 302;
+        ready = strobe_cycle[int'(span_end % RING)];
+        if (push_cycle[n] > ready)
+          ready = push_cycle[n];
+        if (ready >= record_cycle[n - 3])
+          continue;
+        total += record_cycle[n] - record_cycle[n - 1];
+        count++;
+        if (record_cycle[n] - record_cycle[n - 1] < shortest)
+          shortest = record_cycle[n] - record_cycle[n - 1];
+        if (record_cycle[n] - record_cycle[n - 1] > longest)
+          longest = record_cycle[n] - record_cycle[n - 1];
+      end
+      if (count < 8) begin
+        fail($sformatf("only %0d steady-state record intervals, too few to measure the update rate", count));
+        return;
+      end
+      figure = int'((total + count / 2) / count);
+      progress($sformatf("update rate over %0d steady intervals: mean %0d, shortest %0d, longest %0d clk_core cycles",
+                         count, figure, shortest, longest));
+      $display("FIGURE update_cycles %0d", figure);
+      if (figure > 576)
+        fail($sformatf("%0d clk_core cycles per cell update in steady state, the limit at 24 lanes is 576", figure));
+    endtask
+
+    task test_workload();
+      watchdog_cycles = 600000;
+      start_up();
+      bring_up_case("workload");
+      session_check_context = 1'b1;
+      session_begin(0, case_window_count - 1, session_shift);
+      for (int w = 0; w < case_window_count; w++) begin
+        session_window(w);
+        session_wait_window(w);
+      end
+      session_end();
+      session_check_context = 1'b0;
+      check_irq_status(32'h02, 32'h12, "IRQ_STATUS after the workload (window captured, no command refused)");
+      report_update_cycles();
+    endtask
+
+    // resets: each reset alone and all together, at their minimum lengths
+
+    // All three resets at once, with an AHB write and IDCODE on the first cycle after each
+    task resets_together(input string when);
+      logic [31:0] mask;
+      progress($sformatf("all resets together at minimum length %s", when));
+      fork
+        core_reset(16);
+        begin
+          ahb_seize();
+          @(posedge hclk);
+          #(drive_ns);
+          hresetn = 1'b0;
+          ahb_drive_idle();
+          repeat (4)
+            @(posedge hclk);
+          #(drive_ns);
+          hresetn = 1'b1;
+          mask = 32'($urandom_range(1, 127));
+          ahb_ops.delete();
+          ahb_ops.push_back(ahb_make(1'b1, REG_IRQ_MASK, mask));
+          ahb_ops.push_back(ahb_make(1'b0, REG_IRQ_MASK, 32'h0));
+          ahb_execute(1'b1);
+          if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[1].rdata !== mask)
+            fail($sformatf("first transfer after hresetn %s: write error %0d, IRQ_MASK reads 0x%08h, 0x%08h written",
+                           when, ahb_ops[0].error, ahb_ops[1].rdata, mask));
+          ahb_unseize();
+          reg_write(REG_IRQ_MASK, 32'h0);
+        end
+        begin
+          tap_reset_pin(2);
+          tap_check_idcode($sformatf("on the first tck after trst_n %s", when));
+        end
+      join
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL.MEAS_ON after hresetn");
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      wait_power_state(STATE_OFF, 4000, "after the resets");
+      expect_no_pulse("after the core reset");
+      stream_gate = stream_time + 40;
+      wait_stream(stream_time + 30, 4000, "strobes after the resets");
+      check_sample_time("after the resets");
+    endtask
+
+    // A bridge read that the core reset meets, then an access on the first hclk cycle after it
+    task core_reset_in_traffic(input int length, input string when);
+      bit          error;
+      logic [31:0] data;
+      logic [31:0] status;
+      progress($sformatf("core_rst_n alone for %0d cycles %s", length, when));
+      tolerate_errors = 1'b1;
+      session_stop_push = 1'b1;
+      fork
+        begin
+          ahb_read(REG_MSTATUS, data, error);
+        end
+        begin
+          repeat (3)
+            @(posedge hclk);
+          core_reset(length);
+        end
+      join_none
+      repeat (2)
+        @(posedge hclk);
+      ahb_seize();
+      while (core_rst_n !== 1'b0)
+        @(posedge clk_core);
+
+      // Accesses while the synchronized core reset is seen must be refused
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_NORM_SHIFT, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, record_address(0), 32'h0));
+      ahb_ops[2].allow_x = 1'b1;
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_execute(1'b0);
+      if (ahb_ops[0].rdata[6] === 1'b1 && ahb_ops[3].rdata[6] === 1'b1 && core_rst_n === 1'b0 &&
+          (!ahb_ops[1].error || !ahb_ops[2].error))
+        fail($sformatf("%s: during the core reset a bridge read answered %s and a results read %s, expected ERROR", when,
+                       ahb_ops[1].error ? "ERROR" : "OKAY", ahb_ops[2].error ? "ERROR" : "OKAY"));
+
+      // First hclk cycle after the release: ERROR or performed, never lost
+      while (core_rst_n !== 1'b1)
+        @(posedge clk_core);
+      @(posedge hclk);
+      #(drive_ns);
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b1, REG_NORM_SHIFT, 32'd7));
+      ahb_execute(1'b1);
+      error = ahb_ops[0].error;
+      ahb_unseize();
+      recover_from_core_reset_after_write(error);
+      tolerate_errors = 1'b0;
+      check_sample_time($sformatf("after the core reset %s", when));
+      expect_no_pulse("after the core reset");
+    endtask
+
+    task recover_from_core_reset_after_write(input bit write_refused);
+      wait_core_reset_seen(1'b0, 400);
+      wait_power_state(STATE_ON, 2000, "after the core reset");
+      repeat (8)
+        @(posedge hclk);
+      reg_expect(REG_NORM_SHIFT, write_refused ? 32'd12 : 32'd7, 32'hFFFF_FFFF,
+                 $sformatf("NORM_SHIFT after a write on the first cycle after the core reset (%s)",
+                           write_refused ? "ERROR" : "OKAY"));
+      reg_write(REG_NORM_SHIFT, 32'd12);
+      reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after the core reset");
+      reg_expect(REG_MSTATUS, 32'h0, 32'hF3, "MSTATUS after the core reset");
+    endtask
+
+    // hresetn alone while another transfer is in flight, then the first transfer after it
+    task ahb_reset_in_traffic(input int delay, input logic [15:0] victim, input int probe_cell,
+                                        input string when);
+      logic [31:0] mask;
+      logic [31:0] data;
+      bit          error;
+      tolerate_errors = 1'b1;
+      fork
+        ahb_read(victim, data, error);
+      join_none
+      repeat (delay + 2)
+        @(posedge hclk);
+      #(drive_ns);
+      ahb_hold_off = 1'b1;
+      hresetn = 1'b0;
+      fork
+        begin
+          while (ahb_busy)
+            @(posedge hclk);
+          ahb_busy = 1'b1;
+        end
+        repeat (4)
+          @(posedge hclk);
+      join
+      #(drive_ns);
+      hresetn = 1'b1;
+      mask = 32'($urandom_range(1, 127));
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b1, REG_IRQ_MASK, mask));
+      ahb_ops.push_back(ahb_make(1'b0, REG_IRQ_MASK, 32'h0));
+      if (probe_cell >= 0) begin
+        ahb_ops.push_back(ahb_make(1'b0, record_address(probe_cell) + 16'h4, 32'h0));
+        ahb_ops[2].allow_x = 1'b1;
+      end
+      ahb_execute(1'b1);
+      if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[1].rdata !== mask)
+        fail($sformatf("first transfer after hresetn %s: write error %0d, IRQ_MASK reads 0x%08h, 0x%08h written", when,
+                       ahb_ops[0].error, ahb_ops[1].rdata, mask));
+      if (probe_cell >= 0 && !ahb_ops[2].error)
+        fail($sformatf("high word of cell %0d right after hresetn %s answered OKAY, the holding register must be empty",
+                       probe_cell, when));
+      ahb_unseize();
+      tolerate_errors = 1'b0;
+      reg_write(REG_IRQ_MASK, 32'h0);
+      reg_expect(REG_CTRL, 32'h0, 32'h1, $sformatf("CTRL.MEAS_ON after hresetn %s", when));
+    endtask
+
+    task test_resets();
+      int          cell_index;
+      logic [63:0] record;
+      logic [31:0] data;
+      bit          error_low;
+      bit          error_high;
+      bit          error;
+      watchdog_cycles = 600000;
+
+      // From the random start state, all resets at their minimum lengths
+      progress("resets from the start state at minimum length");
+      fork
+        begin
+          repeat (16)
+            @(posedge clk_core);
+          #(drive_ns);
+          core_rst_n = 1'b1;
+        end
+        begin
+          ahb_seize();
+          repeat (4)
+            @(posedge hclk);
+          #(drive_ns);
+          hresetn = 1'b1;
+          ahb_judged = 1'b1;
+          ahb_ops.delete();
+          ahb_ops.push_back(ahb_make(1'b1, REG_IRQ_MASK, 32'h55));
+          ahb_ops.push_back(ahb_make(1'b0, REG_IRQ_MASK, 32'h0));
+          ahb_ops.push_back(ahb_make(1'b0, REG_ID, 32'h0));
+          ahb_execute(1'b1);
+          if (ahb_ops[0].error || ahb_ops[1].rdata !== 32'h55 || ahb_ops[2].rdata !== ID_VALUE)
+            fail($sformatf("first transfers after hresetn: write error %0d, IRQ_MASK 0x%08h, ID 0x%08h",
+                           ahb_ops[0].error, ahb_ops[1].rdata, ahb_ops[2].rdata));
+          ahb_unseize();
+          reg_write(REG_IRQ_MASK, 32'h0);
+        end
+        begin
+          repeat (2)
+            @(posedge tck);
+          @(negedge tck);
+          trst_n = 1'b1;
+          tms = 1'b0;
+          tap_judged = 1'b1;
+          tap_check_idcode("on the first tck after trst_n");
+        end
+      join
+      core_judged = 1'b1;
+      wait_power_state(STATE_OFF, 4000, "after the first resets");
+      stream_gate = 40;
+      wait_stream(30, 4000, "strobes after the resets");
+      check_sample_time("after the first resets");
+
+      // Traffic: the workload case, window 0 and part of window 1
+      bring_up_case("workload");
+      session_begin(0, 1, session_shift);
+      session_window(0);
+      session_wait_window(0);
+      session_errors_allowed = 1'b1;
+      fork
+        session_window(1);
+      join_none
+      wait_records(case_commands_per_window + 3, 150000, "window 1 before the core reset");
+
+      // core_rst_n alone in mid-traffic; the cells must be acquired again (second review, case 3)
+      core_reset_in_traffic(16, "in mid-traffic");
+      session_stop_push = 1'b1;
+      session_end();
+      session_errors_allowed = 1'b0;
+      cell_index = first_known_cell();
+      check_known_record(cell_index, "after the core reset");
+      core_reset_in_traffic(60, "with the domain idle");
+      session_prepare();
+      session_begin(0, 1, session_shift);
+      session_window(0);
+
+      // trst_n alone in the middle of a scan while the window runs
+      fork
+        begin
+          tap_step(1'b1);
+          tap_step(1'b0);
+          tap_step(1'b0);
+          for (int i = 0; i < 12; i++)
+            tap_step(1'b0);
+          progress("trst_n alone in the middle of a DR scan");
+          tap_reset_pin(2);
+          tap_check_idcode("on the first tck after trst_n in mid-scan");
+        end
+      join
+      session_wait_window(0);
+      progress("window 0 acquired again after the core reset");
+
+      // hresetn alone in mid-traffic: records stay, the holding register is cleared
+      session_errors_allowed = 1'b1;
+      fork
+        session_window(1);
+      join_none
+      wait_records(case_commands_per_window + 2, 150000, "window 1 before hresetn");
+      progress("hresetn alone in mid-traffic");
+      ahb_reset_in_traffic(1, REG_MSTATUS, cell_index, "in mid-traffic");
+      session_end();
+      session_errors_allowed = 1'b0;
+      check_known_record(cell_index, "after hresetn");
+      wait_power_state(STATE_OFF, 4000, "after hresetn");
+
+      // hresetn in each hclk cycle of a bridge transfer
+      for (int delay = 0; delay < 12; delay++) begin
+        power_on();
+        ahb_reset_in_traffic(delay, REG_NORM_SHIFT, -1, $sformatf("%0d cycles into a bridge read", delay));
+        wait_power_state(STATE_OFF, 4000, "after hresetn in a bridge read");
+      end
+      progress("hresetn swept across a bridge read");
+
+      // hresetn in each hclk cycle of a results read
+      for (int delay = 0; delay < 8; delay++) begin
+        ahb_reset_in_traffic(delay, record_address(cell_index), cell_index, $sformatf("%0d cycles into a results read", delay));
+        check_known_record(cell_index, "after hresetn in a results read");
+      end
+      progress("hresetn swept across a results read");
+
+      // core_rst_n in each clk_core cycle of a bridge write and of a results read
+      power_on();
+      for (int delay = 0; delay < 24; delay++) begin
+        tolerate_errors = 1'b1;
+        fork
+          ahb_write(REG_NORM_SHIFT, 32'd5, error);
+          begin
+            @(posedge hclk);
+            repeat (delay)
+              @(posedge clk_core);
+            core_reset(16);
+          end
+        join
+        tolerate_errors = 1'b0;
+        recover_from_core_reset();
+      end
+      progress("core_rst_n swept across a bridge write");
+      for (int delay = 0; delay < 16; delay++) begin
+        tolerate_errors = 1'b1;
+        fork
+          begin
+            ahb_read(record_address(cell_index), data, error);
+            if (!error && data !== shadow[cell_index][31:0])
+              fail($sformatf("results read met by the core reset %0d cycles in returned 0x%08h, 0x%08h was written",
+                             delay, data, shadow[cell_index][31:0]));
+          end
+          begin
+            @(posedge hclk);
+            repeat (delay)
+              @(posedge clk_core);
+            core_reset(16);
+          end
+        join
+        tolerate_errors = 1'b0;
+        wait_core_reset_seen(1'b0, 400);
+        check_known_record(cell_index, "after the core reset in a results read");
+      end
+      progress("core_rst_n swept across a results read");
+
+      // All three together at minimum length in the middle of a run
+      resets_together("in mid-run");
+    endtask
+
+    task read_all_records(output logic [63:0] values [0:255]);
+      bit error_low;
+      bit error_high;
+      for (int c = 0; c < 256; c++) begin
+        read_record(c, values[c], error_low, error_high, 1'b1);
+        if (error_low || error_high)
+          fail($sformatf("record of cell %0d answered ERROR", c));
+      end
+    endtask
+
+    // Every bridge access is refused unless the domain is ON before and after it
+    task check_refusal_while(input string what);
+      int          earlier;
+      int          later;
+      logic [31:0] data;
+      bit          error_meas;
+      bit          error_replica;
+      read_power_state(earlier);
+      ahb_read(REG_MSTATUS, data, error_meas);
+      ahb_single(1'b0, replica_address(1, 0, 0), 32'h0, HSIZE_WORD, data, error_replica, 1'b1);
+      read_power_state(later);
+      if (earlier != STATE_ON && later != STATE_ON && (!error_meas || !error_replica))
+        fail($sformatf("%s, power state %0d: measurement read %s, replica read %s, expected ERROR", what, earlier,
+                       error_meas ? "ERROR" : "OKAY", error_replica ? "ERROR" : "OKAY"));
+    endtask
+
+    // Power-down requested at an offset from the next record write, with the domain ON
+    task power_down_near_record(input int offset);
+      logic [63:0] after_values [0:255];
+      longint      interval;
+      longint      target;
+      session_prepare();
+      session_begin(0, 0, session_shift);
+      session_errors_allowed = 1'b1;
+      fork
+        session_window(0);
+      join_none
+      wait_records(6, 150000, "window 0 before the power-down");
+      interval = record_cycle[5] - record_cycle[4];
+      target = record_cycle[5] + interval + offset;
+      while (core_cycle < target)
+        @(posedge clk_core);
+      session_stop_push = 1'b1;
+      reg_write(REG_CTRL, 32'h0);
+      wait_power_state(STATE_OFF, 20000, $sformatf("power-down %0d cycles from a record write", offset));
+      repeat (50)
+        @(posedge hclk);
+      session_end();
+      session_errors_allowed = 1'b0;
+      progress($sformatf("power-down requested %0d clk_core cycles from the predicted record write: %0d records written",
+                         offset, recorded));
+      if (recorded < 6 || recorded > 9)
+        fail($sformatf("%0d records written around a power-down %0d cycles from a record, 6 to 9 expected", recorded, offset));
+
+      // Records written whole, or not touched
+      read_all_records(after_values);
+      for (int c = 0; c < 256; c++)
+        if ((shadow_known[c] && after_values[c] !== shadow[c]) || (!shadow_known[c] && after_values[c] !== snapshot[c]))
+          fail($sformatf("record of cell %0d reads 0x%016h after a power-down %0d cycles from a record write", c,
+                         after_values[c], offset));
+      power_on();
+    endtask
+
+    task test_power();
+      int          power_down_offsets [9] = '{-300, -150, -40, -20, -10, 0, 10, 20, 150};
+      logic [63:0] after_values [0:255];
+      logic [31:0] data;
+      int          written;
+      int          state;
+      longint      start;
+      bit          was_on;
+      watchdog_cycles = 700000;
+      start_up();
+
+      // Accesses with the domain off
+      check_refusal_while("domain off after reset");
+      bring_up_case("workload");
+      session_begin(0, 1, session_shift);
+      session_window(0);
+      session_wait_window(0);
+      read_all_records(snapshot);
+
+      // Power-down in mid-update, with a bridge read right behind the CTRL write
+      session_errors_allowed = 1'b1;
+      fork
+        session_window(1);
+      join_none
+      wait_records(case_commands_per_window + 3, 150000, "window 1 before the power-down");
+      repeat (200)
+        @(posedge clk_core);
+      progress("power-down in mid-update and mid-bridge transfer");
+      session_stop_push = 1'b1;
+      ahb_acquire();
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b1, REG_CTRL, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_MSTATUS, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b1, REG_NORM_SHIFT, 32'd3));
+      ahb_execute(1'b0);
+      ahb_release();
+      if (ahb_ops[0].error)
+        fail("CTRL write for the power-down answered ERROR");
+      progress($sformatf("bridge accesses behind the power-down request answered %s and %s",
+                         ahb_ops[1].error ? "ERROR" : "OKAY", ahb_ops[2].error ? "ERROR" : "OKAY"));
+      start = hclk_cycle;
+      read_power_state(state);
+      while (state != STATE_OFF) begin
+        check_refusal_while("during the power-down");
+        read_power_state(state);
+        if (hclk_cycle - start > 20000)
+          abort_run("power-down did not reach OFF");
+      end
+      repeat (50)
+        @(posedge hclk);
+      session_end();
+      session_errors_allowed = 1'b0;
+      written = recorded - case_commands_per_window;
+      progress($sformatf("%0d records of window 1 written before the domain stopped", written));
+      if (written < 3 || written > 6)
+        fail($sformatf("%0d records of window 1 written, 3 before the power-down request and at most the updates in progress expected",
+                       written));
+      reg_read(REG_LAST_RECORD, data);
+      if (recorded > 0 && data[7:0] !== 8'(command_cell(session_cmd[recorded - 1])))
+        fail($sformatf("LAST_RECORD reads cell %0d, the last record checked was cell %0d", data[7:0],
+                       command_cell(session_cmd[recorded - 1])));
+
+      // Every record: changed only by a checked update, and whole
+      read_all_records(after_values);
+      for (int c = 0; c < 256; c++) begin
+        if (shadow_known[c] && after_values[c] !== shadow[c])
+          fail($sformatf("record of cell %0d reads 0x%016h after the power-down, 0x%016h was the last update", c,
+                         after_values[c], shadow[c]));
+        if (!shadow_known[c] && after_values[c] !== snapshot[c])
+          fail($sformatf("record of cell %0d, never updated in this run, changed from 0x%016h to 0x%016h", c, snapshot[c],
+                         after_values[c]));
+      end
+      progress("all 256 records checked after the power-down");
+
+      // Off: always-on registers and results answer, the bridge refuses
+      check_refusal_while("domain off");
+      check_known_record(first_known_cell(), "with the domain off");
+
+      // On again: tracking resumes with acquisition, then updates
+      reg_write(REG_CTRL, 32'h1);
+      read_power_state(state);
+      while (state != STATE_ON) begin
+        check_refusal_while("during the power-up");
+        read_power_state(state);
+      end
+      progress("domain ON again");
+      reg_expect(REG_NORM_SHIFT, 32'd12, 32'hFFFF_FFFF, "NORM_SHIFT after the power-up");
+      reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after the power-up");
+      reg_expect(REG_MSTATUS, 32'h0, 32'hF1, "MSTATUS queue and search after the power-up");
+      session_prepare();
+      run_session(0, 1);
+      progress("tracking resumed: windows 0 and 1 replayed after the power-up");
+
+      // A bridge write in each cycle behind the power-down request
+      for (int gap = 0; gap < 5; gap++) begin
+        ahb_acquire();
+        ahb_ops.delete();
+        ahb_ops.push_back(ahb_make(1'b1, REG_CTRL, 32'h0));
+        for (int i = 0; i < gap; i++) begin
+          ahb_ops.push_back(ahb_make(1'b0, REG_ID, 32'h0));
+          ahb_ops[ahb_ops.size() - 1].other = 1'b1;
+        end
+        ahb_ops.push_back(ahb_make(1'b1, REG_DRIFT_SHIFT, 32'd9));
+        other_slave_waits = 0;
+        ahb_execute(1'b0);
+        other_slave_waits = 2;
+        ahb_release();
+        progress($sformatf("bridge write %0d cycles behind the power-down request answered %s", gap,
+                           ahb_ops[ahb_ops.size() - 1].error ? "ERROR" : "OKAY"));
+        wait_power_state(STATE_OFF, 20000, "power-down with a bridge write behind it");
+        power_on();
+        reg_expect(REG_DRIFT_SHIFT, 32'd8, 32'hFFFF_FFFF, "DRIFT_SHIFT after power cycle");
+      end
+
+      // Power-down requests swept across a record write (design-review finding R2)
+      read_all_records(snapshot);
+      foreach (power_down_offsets[i])
+        power_down_near_record(power_down_offsets[i]);
+
+      // hresetn while ON with a slow switch (second review, case 5)
+      progress("hresetn with the domain ON and a slow pwr_ack");
+      ack_fall_delay = 400;
+      ahb_seize();
+      @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b0;
+      ahb_drive_idle();
+      repeat (4)
+        @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b1, REG_CTRL, 32'h1));
+      ahb_execute(1'b1);
+      ahb_unseize();
+      if (ahb_ops[0].error)
+        fail("CTRL write on the first cycle after hresetn answered ERROR");
+      start = hclk_cycle;
+      while (pwr_req !== 1'b0) begin
+        @(posedge hclk);
+        if (hclk_cycle - start > 2000)
+          abort_run("pwr_req did not fall after hresetn with the domain ON");
+      end
+      start = hclk_cycle;
+      while (pwr_req !== 1'b1) begin
+        @(posedge hclk);
+        if (hclk_cycle - start > 20000)
+          abort_run("pwr_req did not rise again after hresetn with MEAS_ON written 1");
+      end
+      if (pwr_ack !== 1'b0)
+        fail("pwr_req rose again after hresetn while the slow pwr_ack was still 1");
+      else
+        progress($sformatf("pwr_req rose again %0d hclk cycles after falling, once pwr_ack was 0", hclk_cycle - start));
+      wait_power_state(STATE_ON, 20000, "power-up after hresetn");
+      ack_fall_delay = 12;
+      reg_expect(REG_NORM_SHIFT, 32'd12, 32'hFFFF_FFFF, "NORM_SHIFT after hresetn and power-up");
+      if (pwr_req_rises_against_ack == 0)
+        progress("pwr_req waited for pwr_ack to fall");
+
+      // test_mode holds pwr_req at 1 (second review, case 1)
+      power_off();
+      progress("test_mode with the domain OFF");
+      @(posedge hclk);
+      #(drive_ns);
+      test_mode = 1'b1;
+      repeat (2)
+        @(posedge hclk);
+      was_on = 1'b1;
+      fork
+        begin
+          reg_write(REG_CTRL, 32'h1);
+          repeat (300)
+            @(posedge hclk);
+          reg_write(REG_CTRL, 32'h0);
+          repeat (300)
+            @(posedge hclk);
+        end
+        begin
+          repeat (640) begin
+            @(posedge hclk);
+            if (pwr_req !== 1'b1)
+              was_on = 1'b0;
+          end
+        end
+      join
+      if (!was_on)
+        fail("pwr_req left 1 while test_mode was 1");
+      @(posedge hclk);
+      #(drive_ns);
+      test_mode = 1'b0;
+      wait_power_state(STATE_OFF, 20000, "after test_mode");
+      repeat (4)
+        @(posedge hclk);
+      if (pwr_req !== 1'b0)
+        fail("pwr_req not 0 with the domain OFF after test_mode");
+    endtask
+
+    // replica: reload of the inactive half, ERROR on the active half, flip between searches
+
+    task test_replica();
+      int          first_used;
+      logic [31:0] data;
+      bit          error;
+      longint      start;
+      watchdog_cycles = 600000;
+      start_up();
+      load_case("workload");
+      power_on();
+      calibrate_pulse();
+      session_prepare();
+      first_used = 0;
+      while (!case_replica_used[first_used])
+        first_used++;
+
+      // Half A is active: writes and reads refused, nothing written
+      expect_error(1'b1, replica_address(0, first_used, 0), "write to the active half A");
+      expect_error(1'b0, replica_address(0, first_used, 0), "read of the active half A");
+
+      // A write to half B clears LOADED_B
+      reg_write(REG_REP_CTRL, 32'h6);
+      reg_expect(REG_REP_CTRL, 32'h6, 32'h7, "REP_CTRL with both halves marked loaded");
+      reg_write(replica_address(1, 0, 0), 32'h1234_5678);
+      reg_expect(REG_REP_CTRL, 32'h2, 32'h7, "REP_CTRL after a write to half B");
+
+      // Half B takes the case's replicas in reverse slots while window 0 searches half A
+      session_begin(0, 1, session_shift);
+      fork
+        begin
+          wait (recorded >= 2);
+          progress("loading half B during the searches of window 0");
+          write_replicas(1, 1'b0, 1'b1);
+          for (int w = 0; w < 128; w += 9) begin
+            reg_read(replica_address(1, 7 - first_used, w), data);
+            if (data !== case_replicas[128 * first_used + w])
+              fail($sformatf("half B replica %0d word %0d reads 0x%08h, 0x%08h was written", 7 - first_used, w, data,
+                             case_replicas[128 * first_used + w]));
+          end
+          progress("half B loaded and read back");
+        end
+        begin
+          session_window(0);
+          session_wait_window(0);
+        end
+      join
+
+      // Flip to half B while the first search of window 1 runs, with B not yet marked loaded
+      arm_window(window_start(1));
+      stream_gate = GATE_OPEN;
+      push_command(pushed);
+      start = core_cycle;
+      reg_read(REG_MSTATUS, data);
+      while (data[0] !== 1'b1) begin
+        if (core_cycle - start > 100000)
+          abort_run("first search of window 1 never ran");
+        reg_read(REG_MSTATUS, data);
+      end
+      reg_write(REG_REP_CTRL, 32'h3);
+      progress("ACTIVE flipped to half B during a search, LOADED_B clear");
+      for (int r = 0; r < 8; r++)
+        replica_map[r] = 7 - r;
+      fork
+        push_until(2 * case_commands_per_window - 1);
+      join_none
+      wait_records(case_commands_per_window + 1, 20000, "the search that ran on half A");
+      repeat (3000)
+        @(posedge clk_core);
+      if (recorded != case_commands_per_window + 1)
+        fail($sformatf("%0d records of window 1 with LOADED_B clear, only the search already running was expected",
+                       recorded - case_commands_per_window));
+
+      // The refused write left half A untouched; then half A gets noise
+      reg_read(replica_address(0, first_used, 0), data);
+      if (data !== case_replicas[128 * first_used])
+        fail($sformatf("half A replica %0d word 0 reads 0x%08h after a refused write, 0x%08h was loaded", first_used, data,
+                       case_replicas[128 * first_used]));
+      write_replicas(0, 1'b1, 1'b0);
+      reg_write(REG_REP_CTRL, 32'h5);
+      progress("half B marked loaded, half A overwritten with noise");
+      session_wait_window(1);
+      session_end();
+
+      // Half B is active now
+      expect_error(1'b1, replica_address(1, 0, 0), "write to the active half B");
+      expect_error(1'b0, replica_address(1, 0, 0), "read of the active half B");
+      ahb_read(replica_address(0, first_used, 5), data, error);
+      if (error)
+        fail("read of the inactive half A answered ERROR");
+    endtask
+
+    task poll_records();
+      logic [63:0] record;
+      logic [63:0] old_value;
+      logic [63:0] new_value;
+      bit          error_low;
+      bit          error_high;
+      int          n;
+      int          cell_index;
+      int          last_n;
+      bit          saw_old;
+      last_n = -1;
+      saw_old = 1'b0;
+      while (engine_active) begin
+        n = recorded;
+        if (n >= pushed || n >= session_length) begin
+          @(posedge hclk);
+          continue;
+        end
+        cell_index = command_cell(session_cmd[n]);
+        if (!shadow_known[cell_index]) begin
+          @(posedge hclk);
+          continue;
+        end
+        old_value = shadow[cell_index];
+        new_value = case_records[session_cmd[n]];
+        read_record(cell_index, record, error_low, error_high);
+        if (error_low || error_high)
+          fail($sformatf("poll of cell %0d answered ERROR", cell_index));
+        else if (record === new_value) begin
+          polls_new++;
+          if (saw_old && last_n == n)
+            polls_changed++;
+          saw_old = 1'b0;
+        end else if (record === old_value) begin
+          polls_old++;
+          saw_old = 1'b1;
+        end else if (recorded == n)
+          fail($sformatf("poll of cell %0d during update %0d read 0x%016h, neither the old 0x%016h nor the new 0x%016h",
+                         cell_index, session_cmd[n], record, old_value, new_value));
+        last_n = n;
+      end
+    endtask
+
+    function logic [15:0] gain_reset(input int which, input int g);
+      real m;
+      real value;
+      if (g == 0)
+        return 16'hFFFF;
+      m = real'(g + 1);
+      if (which == 0)
+        value = 65536.0 * 2.0 * (2.0 * m - 1.0) / (m * (m + 1.0));
+      else
+        value = 65536.0 * 6.0 / (m * (m + 1.0));
+      if (value > 65535.0)
+        return 16'hFFFF;
+      return 16'($rtoi(value + 0.5));
+    endfunction
+
+    task check_register_map();
+      logic [31:0] data;
+      bit          error;
+      int          irq_high;
+      logic [15:0] unnamed [12];
+      progress("register map");
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after reset");
+      reg_expect(REG_IRQ_MASK, 32'h0, 32'hFFFF_FFFF, "IRQ_MASK after reset");
+      reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFCF, "STATUS with the domain off");
+      reg_write(REG_IRQ_MASK, 32'hFFFF_FFFF);
+      reg_expect(REG_IRQ_MASK, 32'hFF, 32'hFFFF_FFFF, "IRQ_MASK reserved bits");
+      reg_write(REG_IRQ_MASK, 32'h0);
+
+      // Refused addresses, sizes and alignments
+      unnamed = '{16'h0100, 16'h0800, 16'h0FFC, 16'h1100, 16'h1FFC, 16'h2800, 16'h3000, 16'h3FFC, 16'h6000, 16'h8000,
+                  16'hC000, 16'hFFFC};
+      foreach (unnamed[i])
+        expect_error(1'b0, unnamed[i], "address no register names");
+      expect_error(1'b0, 16'h0002, "unaligned address");
+      expect_error(1'b1, 16'h0011, "unaligned address");
+      ahb_single(1'b0, REG_ID, 32'h0, 3'b000, data, error, 1'b1);
+      if (!error)
+        fail("byte read of ID answered OKAY, expected ERROR");
+      ahb_single(1'b1, REG_IRQ_MASK, 32'h3F, 3'b001, data, error, 1'b1);
+      if (!error)
+        fail("halfword write of IRQ_MASK answered OKAY, expected ERROR");
+      reg_expect(REG_IRQ_MASK, 32'h0, 32'hFFFF_FFFF, "IRQ_MASK after a refused halfword write");
+
+      // Transfers to another slave with wait states between transfers to this one
+      ahb_acquire();
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b1, REG_IRQ_MASK, 32'h2A));
+      ahb_ops.push_back(ahb_make(1'b1, REG_CTRL, 32'h0));
+      ahb_ops[1].other = 1'b1;
+      ahb_ops.push_back(ahb_make(1'b0, REG_IRQ_MASK, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_ID, 32'h0));
+      ahb_ops[3].other = 1'b1;
+      ahb_ops.push_back(ahb_make(1'b0, REG_ID, 32'h0));
+      ahb_execute(1'b0);
+      ahb_release();
+      if (ahb_ops[2].rdata !== 32'h2A || ahb_ops[4].rdata !== ID_VALUE || ahb_ops[0].error || ahb_ops[2].error)
+        fail($sformatf("transfers between another slave's: IRQ_MASK 0x%08h, ID 0x%08h", ahb_ops[2].rdata, ahb_ops[4].rdata));
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL after a write addressed to another slave");
+
+      // Interrupt from the power state bit
+      reg_write(REG_IRQ_STATUS, 32'hFF);
+      reg_write(REG_IRQ_MASK, 32'h20);
+      power_on();
+      repeat (4)
+        @(posedge hclk);
+      if (irq !== 1'b1)
+        fail("irq low with IRQ_STATUS[5] set and unmasked");
+      check_irq_status(32'h20, 32'h20, "IRQ_STATUS[5] after the power-up");
+      reg_write(REG_IRQ_STATUS, 32'h0);
+      check_irq_status(32'h20, 32'h20, "IRQ_STATUS[5] after writing 0");
+      reg_write(REG_IRQ_STATUS, 32'h20);
+      repeat (2)
+        @(posedge hclk);
+      irq_high = 0;
+      repeat (32) begin
+        @(posedge hclk);
+        if (irq !== 1'b0)
+          irq_high++;
+      end
+      if (irq_high != 0)
+        fail($sformatf("irq high in %0d of 32 hclk cycles after IRQ_STATUS[5] was cleared", irq_high));
+      check_irq_status(32'h0, 32'h20, "IRQ_STATUS[5] after its clear");
+      check_irq_status(32'h0, 32'h20, "IRQ_STATUS[5] read again after its clear");
+      reg_write(REG_IRQ_MASK, 32'h0);
+
+      // Measurement registers after the power-up
+      reg_expect(REG_MSTATUS, 32'h0, 32'hFFFF_00FF, "MSTATUS after the power-up");
+      reg_expect(REG_FLAGS, 32'h0, 32'h3F, "FLAGS after the power-up");
+      reg_expect(REG_WIN_CTRL, 32'h0, 32'hFFFF_FFFF, "WIN_CTRL after the power-up");
+      reg_expect(REG_REP_CTRL, 32'h0, 32'hFFFF_FFFF, "REP_CTRL after the power-up");
+      reg_expect(REG_NORM_SHIFT, 32'd12, 32'hFFFF_FFFF, "NORM_SHIFT after the power-up");
+      reg_expect(REG_DRIFT_SHIFT, 32'd8, 32'hFFFF_FFFF, "DRIFT_SHIFT after the power-up");
+      reg_expect(REG_CMD, 32'h0, 32'hFFFF_FFFF, "CMD reads 0");
+      for (int g = 0; g < 16; g++) begin
+        reg_expect(REG_GAIN0 + 16'(4 * g), 32'(gain_reset(0, g)), 32'hFFFF_FFFF, $sformatf("GAIN0[%0d] after reset", g));
+        reg_expect(REG_GAIN1 + 16'(4 * g), 32'(gain_reset(1, g)), 32'hFFFF_FFFF, $sformatf("GAIN1[%0d] after reset", g));
+      end
+      reg_write(REG_WIN_START_HI, 32'hFFFF_FFFF);
+      reg_expect(REG_WIN_START_HI, 32'h3FF, 32'hFFFF_FFFF, "WIN_START_HI reserved bits");
+      reg_write(REG_WIN_START_LO, 32'hA5C3_0F96);
+      reg_expect(REG_WIN_START_LO, 32'hA5C3_0F96, 32'hFFFF_FFFF, "WIN_START_LO");
+      reg_write(REG_DRIFT_SHIFT, 32'hFFFF_FFFF);
+      reg_expect(REG_DRIFT_SHIFT, 32'h1F, 32'hFFFF_FFFF, "DRIFT_SHIFT reserved bits");
+      reg_write(REG_DRIFT_SHIFT, 32'd8);
+      reg_write(REG_CTX_SEL, 32'hFFFF_FFFF);
+      reg_expect(REG_CTX_SEL, 32'hFF, 32'hFFFF_FFFF, "CTX_SEL reserved bits");
+      reg_write(REG_GAIN1 + 16'h1C, 32'hFFFF_1234);
+      reg_expect(REG_GAIN1 + 16'h1C, 32'h1234, 32'hFFFF_FFFF, "GAIN1[7]");
+      reg_write(REG_GAIN1 + 16'h1C, 32'(gain_reset(1, 7)));
+      reg_write(REG_GAIN0 + 16'h0C, 32'h0001_8765);
+      reg_expect(REG_GAIN0 + 16'h0C, 32'h8765, 32'hFFFF_FFFF, "GAIN0[3]");
+      reg_write(REG_GAIN0 + 16'h0C, 32'(gain_reset(0, 3)));
+      reg_write(REG_NORM_SHIFT, 32'd25);
+      reg_expect(REG_NORM_SHIFT, 32'd20, 32'hFFFF_FFFF, "NORM_SHIFT after writing 25");
+      reg_write(REG_NORM_SHIFT, 32'd20);
+      reg_expect(REG_NORM_SHIFT, 32'd20, 32'hFFFF_FFFF, "NORM_SHIFT after writing 20");
+      reg_write(REG_NORM_SHIFT, 32'd12);
+
+      // An offset above 3793 is refused
+      reg_write(REG_FLAGS, 32'h3F);
+      reg_write(REG_CMD, {8'h0, 12'd3794, 12'h005});
+      reg_expect(REG_FLAGS, 32'h8, 32'h8, "FLAGS command refused after an offset of 3794");
+      reg_expect(REG_MSTATUS, 32'h0, 32'hF0, "queue level after a refused command");
+      reg_write(REG_FLAGS, 32'h8);
+      reg_expect(REG_FLAGS, 32'h0, 32'h8, "FLAGS command refused after its clear");
+    endtask
+
+    task test_results();
+      int          cell_a;
+      int          cell_b;
+      logic [31:0] data;
+      bit          error;
+      watchdog_cycles = 600000;
+      start_up();
+
+      // The holding register starts empty
+      expect_error(1'b0, 16'h2004, "high word with nothing held after hresetn");
+      check_register_map();
+
+      // Records polled while window 1 updates them
+      load_case("workload");
+      calibrate_pulse();
+      session_prepare();
+      session_begin(0, 1, session_shift);
+      session_window(0);
+      session_wait_window(0);
+      progress("polling records during the updates of window 1");
+      fork
+        poll_records();
+      join_none
+      session_window(1);
+      session_wait_window(1);
+      session_end();
+      progress($sformatf("polls: %0d read the old record, %0d the new one, %0d saw the update land between polls",
+                         polls_old, polls_new, polls_changed));
+      if (polls_old == 0 || polls_new == 0)
+        fail("polling never read both an old and a new record");
+
+      // Low read of another record between a low and high read (second review, case 6)
+      cell_a = command_cell(session_cmd[session_length - 1]);
+      cell_b = -1;
+      for (int c = 0; c < 256; c++)
+        if (shadow_known[c] && c != cell_a)
+          cell_b = c;
+      ahb_read(record_address(cell_a), data, error);
+      if (error || data !== shadow[cell_a][31:0])
+        fail($sformatf("low word of cell %0d reads 0x%08h", cell_a, data));
+      ahb_read(record_address(cell_b), data, error);
+      ahb_read(record_address(cell_b) + 16'h4, data, error);
+      if (error || data !== shadow[cell_b][63:32])
+        fail($sformatf("high word of cell %0d after its low word: error %0d, 0x%08h", cell_b, error, data));
+      expect_error(1'b0, record_address(cell_a) + 16'h4, "high word after another record's low word");
+      ahb_read(record_address(cell_a), data, error);
+      ahb_read(16'h0000, data, error);
+      ahb_read(record_address(cell_a) + 16'h4, data, error);
+      if (error || data !== shadow[cell_a][63:32])
+        fail($sformatf("repeated pair of cell %0d with an ID read between: high word error %0d, 0x%08h", cell_a, error, data));
+      ahb_read(record_address(cell_a), data, error);
+      ahb_read(record_address(cell_b), data, error);
+      expect_error(1'b0, record_address(cell_a) + 16'h4, "high word of the first record after the second's low word");
+      progress("interleaved record reads checked");
+
+      reg_expect(REG_FLAGS, 32'h11, 32'h11, "FLAGS after the windows (window captured, record written)");
+      reg_write(REG_FLAGS, 32'h3F);
+      reg_expect(REG_FLAGS, 32'h0, 32'h3F, "FLAGS after clearing");
+    endtask
+
+    // gnss: pulse-to-capture latency from the PPS registers
+
+    task check_one_pulse(input string what);
+      longint expected_count;
+      longint got_count;
+      int     expected_cycles;
+      int     got_cycles;
+      bit     captured;
+      repeat (12)
+        @(posedge clk_core);
+      expected_pulse_capture(pps_last_rise, expected_count, expected_cycles);
+      read_pulse_capture(got_count, got_cycles, captured);
+      if (!captured || got_count !== expected_count || got_cycles !== expected_cycles)
+        fail($sformatf("%s: captured S %0d k %0d (flag %0d), a capture at e0 + 3 gives S %0d k %0d", what, got_count,
+                       got_cycles, captured, expected_count, expected_cycles));
+    endtask
+
+    task test_gnss();
+      int     spacings [3] = '{4, 5, 12};
+      longint earlier;
+      watchdog_cycles = 200000;
+      start_up();
+      stream_from_case = 1'b0;
+      stream_gate = GATE_OPEN;
+      expect_no_pulse("before any pulse");
+      wait_stream(200, 4000, "strobes");
+      for (int i = 0; i < 3; i++)
+        check_sample_time("while the stream runs");
+
+      // Snapshots back to back: the second waits for the first handshake to close
+      ahb_acquire();
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_LO, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_LO, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_PPS_LO, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_LO, 32'h0));
+      earlier = stream_time;
+      ahb_execute(1'b0);
+      ahb_release();
+      if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[2].error || ahb_ops[3].error ||
+          ahb_ops[1].rdata < ahb_ops[0].rdata || ahb_ops[3].rdata < ahb_ops[1].rdata ||
+          longint'(ahb_ops[3].rdata) > stream_time + 1 || longint'(ahb_ops[0].rdata) + 2 < earlier)
+        fail($sformatf("TIME_LO read back to back gives %0d, %0d and %0d with %0d to %0d strobes driven", ahb_ops[0].rdata,
+                       ahb_ops[1].rdata, ahb_ops[3].rdata, earlier, stream_time));
+
+      // A pulse at every phase of the strobe spacing
+      foreach (spacings[s]) begin
+        stream_mode = 2;
+        stream_spacing = spacings[s];
+        for (int phase = 1; phase <= spacings[s] + 1; phase++) begin
+          repeat (30)
+            core_tick();
+          while (last_strobe_cycle != core_cycle)
+            core_tick();
+          pps_width = 3;
+          pps_rise_cycle = core_cycle + phase;
+          wait (core_cycle > pps_rise_cycle + pps_width);
+          check_one_pulse($sformatf("pulse %0d cycles after a strobe at spacing %0d", phase, spacings[s]));
+        end
+      end
+      progress("pulse swept over every phase of spacings 4, 5 and 12");
+
+      // A second edge within 4 cycles is ignored
+      stream_mode = 0;
+      repeat (40)
+        core_tick();
+      pps_width = 2;
+      pps_rise_cycle = core_cycle + 2;
+      wait (core_cycle > pps_rise_cycle + 2);
+      #(drive_ns + 0.5);
+      gnss_pps = 1'b1;
+      repeat (2)
+        @(posedge clk_core);
+      #(drive_ns + 0.5);
+      gnss_pps = 1'b0;
+      check_one_pulse("pulse with a second edge 3 cycles after the first");
+      pps_width = 3;
+      progress("GNSS capture at e0 + 3 for every pulse, so it is fixed and within 5 cycles");
+
+      // The core reset clears the capture and restarts sample time
+      core_reset(16);
+      wait_core_reset_seen(1'b0, 400);
+      expect_no_pulse("after the core reset");
+      wait_stream(100, 4000, "strobes after the core reset");
+      check_sample_time("after the core reset");
+      repeat (10)
+        core_tick();
+      pps_rise_cycle = core_cycle + 3;
+      wait (core_cycle > pps_rise_cycle + pps_width);
+      check_one_pulse("pulse after the core reset");
+    endtask
+
+    // mbist: TAP instructions and MBIST in every power situation
+
+    task test_mbist();
+      logic [63:0] value;
+      logic [3:0]  captured_ir;
+      logic [31:0] status;
+      logic [31:0] data;
+      bit          error;
+      bit          pwr_req_rose;
+      bit          stayed_on;
+      watchdog_cycles = 900000;
+      start_up();
+
+      // TAP instructions
+      tap_check_idcode("after trst_n");
+      tap_load_ir(IR_IDCODE);
+      tap_check_idcode("with IDCODE loaded");
+      tap_check_bypass(IR_BYPASS);
+      tap_check_bypass(4'b0000);
+      tap_check_bypass(4'b0110);
+      tap_reset_by_tms();
+      tap_check_idcode("after Test-Logic-Reset by TMS");
+      progress("TAP IDCODE and BYPASS checked");
+
+      // Scans that stop in Pause-DR and Pause-IR, and captures with no shift
+      tap_shift_dr_paused(32, 10, 64'hFFFF_FFFF, value);
+      if (value[31:0] !== IDCODE_VALUE)
+        fail($sformatf("IDCODE scan paused after 10 bits reads 0x%08h, expected 0x%08h", value[31:0], IDCODE_VALUE));
+      tap_capture_update(1'b0);
+      tap_check_idcode("after Capture-DR, Exit1-DR and Update-DR with no shift");
+      tap_shift_ir_paused(IR_BYPASS, captured_ir);
+      if (captured_ir !== IR_CAPTURE)
+        fail($sformatf("TAP Capture-IR with a pause shifted out %b, expected %b", captured_ir, IR_CAPTURE));
+      tap_shift_dr(33, {32'h0, 32'hC3A5_5A3C}, value);
+      if (value[0] !== 1'b0 || value[32:1] !== 32'hC3A5_5A3C)
+        fail($sformatf("BYPASS loaded through Pause-IR shifted out 0x%09h", value[32:0]));
+      tap_reset_by_tms();
+      tap_capture_update(1'b1);
+      tap_shift_dr(33, {32'h0, 32'h0F1E_2D3C}, value);
+      if (value[0] !== 1'b0 || value[32:1] !== 32'h0F1E_2D3C)
+        fail($sformatf("the captured instruction 0101 updated with no shift gives 0x%09h, expected bypass", value[32:0]));
+      tap_reset_by_tms();
+      tap_check_idcode("after the pause and no-shift scans");
+      progress("TAP pause states and captures with no shift checked");
+
+      // MBIST with the domain off: powered up, tested, powered down (second review, case 4)
+      progress("MBIST requested with the domain OFF");
+      pwr_req_rose = 1'b0;
+      fork
+        begin
+          tap_request_mbist();
+        end
+        begin
+          repeat (4000) begin
+            @(posedge hclk);
+            if (pwr_req === 1'b1)
+              pwr_req_rose = 1'b1;
+          end
+        end
+      join_any
+      wait_mbist_running(20000);
+      wait_mbist_done(200000, status);
+      if (!pwr_req_rose)
+        fail("pwr_req never rose for MBIST with the domain OFF");
+      check_mbist_passed("with the domain OFF");
+      wait_power_state(STATE_OFF, 20000, "after MBIST with the domain OFF");
+
+      // MBIST during traffic (design-review finding R6), while the last search of the window runs
+      load_case("workload");
+      power_on();
+      calibrate_pulse();
+      session_prepare();
+      session_begin(0, 0, session_shift);
+      session_errors_allowed = 1'b1;
+      fork
+        session_window(0);
+      join_none
+      wait (pushed == case_commands_per_window);
+      reg_read(REG_MSTATUS, data);
+      while (data[7:4] != 0 || data[0] !== 1'b1) begin
+        if (recorded >= case_commands_per_window - 1)
+          abort_run("the last search of the window was missed before MBIST could be requested");
+        reg_read(REG_MSTATUS, data);
+      end
+      progress($sformatf("MBIST requested during traffic, %0d records written so far", recorded));
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      reg_read(REG_STATUS, status);
+      if (status[3] === 1'b1) begin
+        ahb_single(1'b0, record_address(0), 32'h0, HSIZE_WORD, data, error, 1'b1);
+        if (!error)
+          fail("results read during MBIST answered OKAY");
+        ahb_single(1'b0, replica_address(1, 0, 0), 32'h0, HSIZE_WORD, data, error, 1'b1);
+        if (!error)
+          fail("replica read during MBIST answered OKAY");
+        ahb_read(REG_MSTATUS, data, error);
+        if (!error)
+          fail("measurement read during MBIST answered OKAY");
+      end else begin
+        fail("MBIST ended before accesses during it could be tried");
+      end
+      wait_mbist_done(200000, status);
+      session_stop_push = 1'b1;
+      session_end();
+      session_errors_allowed = 1'b0;
+      progress($sformatf("%0d records checked before MBIST, %0d not readable", recorded - records_lost, records_lost));
+      check_mbist_passed("during traffic");
+      wait_power_state(STATE_ON, 20000, "after MBIST during traffic");
+      reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after MBIST");
+      reg_expect(REG_MSTATUS, 32'h0, 32'hF1, "MSTATUS after MBIST (no search, queue empty)");
+      session_prepare();
+      run_session(0, 0);
+      progress("window 0 acquired again after MBIST");
+
+      // Power-down requested and trst_n during MBIST: the test finishes first (second review, case 4)
+      progress("MBIST with a power-down request and trst_n during it");
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      reg_write(REG_CTRL, 32'h0);
+      tap_reset_pin(2);
+      stayed_on = 1'b1;
+      reg_read(REG_STATUS, status);
+      while (status[4] !== 1'b1 || status[3] !== 1'b0) begin
+        if (pwr_req !== 1'b1)
+          stayed_on = 1'b0;
+        repeat (16)
+          @(posedge hclk);
+        reg_read(REG_STATUS, status);
+      end
+      if (!stayed_on)
+        fail("pwr_req fell before MBIST had ended");
+      check_mbist_passed("with a power-down request and trst_n during it");
+      wait_power_state(STATE_OFF, 20000, "power-down after MBIST");
+    endtask
+
+    // window: strobe spacing, late start, second ARM and a full queue
+
+    task test_window();
+      logic [31:0] data;
+      longint      late_start;
+      longint      actual;
+      longint      start;
+      logic [31:0] low;
+      logic [31:0] high;
+      int          last;
+      watchdog_cycles = 700000;
+      start_up();
+
+      // Strobes 4 or 5 cycles apart, samples valid only in the strobe cycle (design-review finding R8)
+      stream_mode = 1;
+      bring_up_case("strobe");
+      run_session(0, case_window_count - 1);
+      progress("strobe case checked at spacings of 4 and 5 cycles");
+
+      // Fresh contexts for the next checks
+      core_reset(24);
+      recover_from_core_reset();
+      session_prepare();
+
+      // Eight commands for a capture that will be re-armed fill the queue; a ninth is refused
+      arm_window(window_start(0) + 3000);
+      for (int j = 0; j < 8; j++)
+        reg_write(REG_CMD, command_word(j));
+      reg_write(REG_FLAGS, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'hFF);
+      reg_write(REG_CMD, command_word(8));
+      reg_expect(REG_FLAGS, 32'h8, 32'h8, "FLAGS command refused with eight commands queued");
+      reg_expect(REG_MSTATUS, 32'h82, 32'hF3, "MSTATUS with eight commands queued and a capture armed");
+      reg_expect(REG_WIN_CTRL, 32'h1, 32'h1, "WIN_CTRL.ARM before the capture starts");
+      repeat (8)
+        @(posedge hclk);
+      check_irq_status(32'h10, 32'h10, "IRQ_STATUS command refused");
+      reg_write(REG_FLAGS, 32'h8);
+
+      // The second ARM replaces the start and drops those eight at the head of the queue
+      progress("second ARM with eight commands of the first queued");
+      session_begin(0, 0, session_shift);
+      arm_window(window_start(0));
+      stream_gate = GATE_OPEN;
+      start = core_cycle;
+      reg_read(REG_MSTATUS, data);
+      while (data[7:4] != 0) begin
+        if (core_cycle - start > 40000)
+          abort_run($sformatf("%0d commands of the skipped capture still queued", data[7:4]));
+        reg_read(REG_MSTATUS, data);
+      end
+      reg_expect(REG_FLAGS, 32'h8, 32'h8, "FLAGS command refused after the skipped capture's commands were dropped");
+
+      // The window's commands, the last four held back until its capture is complete
+      last = case_commands_per_window - 1;
+      push_until(last - 4);
+      check_window_capture(window_start(0), 1'b0);
+
+      // Capture armed while searches of the current window are pending (second review, case 2)
+      reg_write(REG_FLAGS, 32'h4);
+      push_until(last);
+      late_start = stream_time + 20;
+      arm_window(late_start);
+      progress($sformatf("capture armed at %0d with %0d searches of the window pending", late_start,
+                         case_commands_per_window - recorded));
+      wait_records(case_commands_per_window, 100000, "window 0 with a capture waiting");
+      session_end();
+      wait_stream(record_sample[last] + 20, 20000, "the late capture start");
+      reg_read(REG_WIN_TIME_LO, low);
+      reg_read(REG_WIN_TIME_HI, high);
+      actual = {high[9:0], low};
+      progress($sformatf("late capture started at %0d, last search of the old window recorded at %0d", actual,
+                         record_sample[last]));
+      if (actual <= late_start)
+        fail($sformatf("late capture started at %0d, not after the armed start %0d", actual, late_start));
+      if (actual < record_sample[last - 2])
+        fail($sformatf("capture started at %0d while searches of the old window still ran (record at %0d)", actual,
+                       record_sample[last - 2]));
+      if (actual > record_sample[last] + 4)
+        fail($sformatf("capture started at %0d, later than the strobe after the reservation ended (last record at %0d)",
+                       actual, record_sample[last]));
+      reg_expect(REG_FLAGS, 32'h4, 32'h4, "FLAGS late window start");
+      check_irq_status(32'h8, 32'h8, "IRQ_STATUS late window start");
+      check_window_capture(actual, 1'b1);
+      progress("late start checked");
+    endtask
+
+    // peaks: a peak at every lag, flat tops and edge lags (design-review findings R9 and R11)
+
+    task run_peak_case(input string name, input bit first);
+      if (!first) begin
+        core_reset(24);
+        recover_from_core_reset();
+      end
+      load_case(name);
+      session_prepare();
+      session_check_context = 1'b1;
+      run_session(0, case_window_count - 1);
+      session_check_context = 1'b0;
+      progress($sformatf("case %s: every record and peak checked", name));
+    endtask
+
+    task test_peaks();
+      watchdog_cycles = 700000;
+      start_up();
+      power_on();
+      calibrate_pulse();
+      run_peak_case("lags", 1'b1);
+      run_peak_case("flat", 1'b0);
+      run_peak_case("edge", 1'b0);
+
+      // Peaks that the bench finds itself, with every accumulator bit in the magnitude
+      core_reset(24);
+      recover_from_core_reset();
+      make_planted_case();
+      session_prepare();
+      session_check_context = 1'b1;
+      run_session(0, case_window_count - 1);
+      session_check_context = 1'b0;
+      progress("case planted: every record, peak and peak magnitude checked");
+    endtask
