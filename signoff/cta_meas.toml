@@ -105,5 +105,9 @@ reason = "scan chains are stitched in the layout, and the test controls are low 
 # the drop is read from these points only.
 [power]
 mode = "func_on"
+# The window is the workload's steady state, the peak phase, which the
+# testbench marks by its figures.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VDD_SW = [["TopMetal1", 703.08, 419.58], ["TopMetal1", 2164.68, 419.58], ["TopMetal1", 703.08, 1258.74], ["TopMetal1", 2164.68, 1258.74]]
 sources.VSS = [["TopMetal1", 728.28, 419.58], ["TopMetal1", 2139.48, 419.58], ["TopMetal1", 728.28, 1258.74], ["TopMetal1", 2139.48, 1258.74]]

@@ -196,18 +196,22 @@ scheme = "other"
 from = ["u_power.meas_rst_n_q"]
 reason = "partition reset from the power sequencer, asserted asynchronously and released through the partition's own reset synchronizer"
 
-# Supply taps
-# NOT SET YET: the coordinates wait for the final floorplan. The sources are
-# the chip grid's fixed taps on this level's TopMetal1 straps, each snapped to
-# the nearest strap of its own net. Fill in x and y in um, then enable the lines below.
-#   VDD_AON: six along the always-on strip's centre line, near x = (2k + 1) / 12 of the die width
-#   VSS:     six, one beside each VDD_SW tap and two in the strip near 1/4 and 3/4 of the die width
-#   VDD_SW:  four, near the centres of the partition's quadrants, on its TopMetal1 supply pins
+# Chip taps on the TopMetal1 straps
+# VDD_AON lands along the strip's centre line (y = 124.74 um) near
+# x = (2k + 1) / 12 of the die width, VSS beside each VDD_SW tap and twice
+# in the strip near a quarter and three quarters of the width, and VDD_SW
+# near the centres of the partition's quadrants. Each is snapped to the
+# nearest strap of its own net (pitch 50.4 um), for the die of 2996.64 um
+# with the partition at 60.48, 230.58 um.
 [power]
 mode = "func_on"
-# sources.VDD_AON = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
-# sources.VSS = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
-# sources.VDD_SW = [["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y], ["TopMetal1", X, Y]]
+# The window is the workload's steady state, the peak phase, which the
+# testbench marks by its figures.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+sources.VDD_AON = [["TopMetal1", 259.56, 124.74], ["TopMetal1", 763.56, 124.74], ["TopMetal1", 1267.56, 124.74], ["TopMetal1", 1771.56, 124.74], ["TopMetal1", 2225.16, 124.74], ["TopMetal1", 2729.16, 124.74]]
+sources.VSS = [["TopMetal1", 788.76, 650.16], ["TopMetal1", 2199.96, 650.16], ["TopMetal1", 788.76, 1489.32], ["TopMetal1", 2199.96, 1489.32], ["TopMetal1", 738.36, 124.74], ["TopMetal1", 2250.36, 124.74]]
+sources.VDD_SW = [["TopMetal1", 763.56, 650.16], ["TopMetal1", 2225.16, 650.16], ["TopMetal1", 763.56, 1489.32], ["TopMetal1", 2225.16, 1489.32]]
 
 # Scan and test controls
 # The chains are stitched after synthesis, so functional comparison holds

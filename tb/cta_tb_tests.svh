@@ -130,8 +130,12 @@
       longint longest;
       longint ready;
       longint span_end;
+      longint peak_first;
+      longint peak_last;
       int     figure;
       total = 0;
+      peak_first = -1;
+      peak_last = -1;
       count = 0;
       shortest = 64'h7FFF_FFFF;
       longest = 0;
@@ -147,6 +151,9 @@
           continue;
         total += record_cycle[n] - record_cycle[n - 1];
         count++;
+        if (peak_first < 0)
+          peak_first = record_cycle[n - 1];
+        peak_last = record_cycle[n];
         if (record_cycle[n] - record_cycle[n - 1] < shortest)
           shortest = record_cycle[n] - record_cycle[n - 1];
         if (record_cycle[n] - record_cycle[n - 1] > longest)
@@ -160,6 +167,12 @@
       progress($sformatf("update rate over %0d steady intervals: mean %0d, shortest %0d, longest %0d clk_core cycles",
                          count, figure, shortest, longest));
       $display("FIGURE update_cycles %0d", figure);
+
+      // Mark the steady intervals as the peak phase for the power analysis
+      // Every lane correlates there while capture writes the next window and
+      // contexts swap. Cycle k of clk_core rises at (k - 0.5) periods.
+      $display("FIGURE peak_start_ns %0d", longint'((real'(peak_first) - 0.5) * core_period_ns));
+      $display("FIGURE peak_end_ns %0d", longint'((real'(peak_last) - 0.5) * core_period_ns));
       if (figure > 576)
         fail($sformatf("%0d clk_core cycles per cell update in steady state, the limit at 24 lanes is 576", figure));
     endtask
