@@ -8,14 +8,14 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv signoff clean
+	floorplan-check equiv timing own-checks signoff clean
 
 all: final
 
 # Checks that CI runs on every landing
 test: model cases bench
 
-ci: model cases bench mutants final early floorplan-check equiv
+ci: model cases bench mutants final early floorplan-check equiv timing own-checks
 
 # Reference model and its cases
 model:
@@ -26,11 +26,11 @@ cases:
 	@echo "model: regenerate the test cases and compare"
 	$(PYTHON) model/gen_cases.py --check
 
-# Lock, design description and testbench at both levels
+# Lock, design description, testbench and coverage at both levels
 bench:
 	@for level in $(LEVELS); do \
-	  echo "signoff: lock, design and bench of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  echo "signoff: lock, design, bench and coverage of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage \
 	    --out build/signoff/$$level.bench; \
 	done
 
@@ -68,12 +68,30 @@ equiv: final
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level equiv; \
 	done
 
+# Routed timing, limits and clock trees of both levels under sign-off
+# Their parasitics and netlists then feed the flat timing of own-checks.
+timing: final
+	@for level in $(LEVELS); do \
+	  echo "signoff: parasitics, slack, limits and clocks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics,slack,electrical,clocks \
+	    --out build/signoff/$$level.timing; \
+	done
+
+# Own checks of what sign-off does not measure, each also on a bad input
+own-checks: timing
+	$(MAKE) --no-print-directory sta sta-bad \
+	  STA_MEAS_NETLIST=build/signoff/cta_meas.timing/layout/final.v \
+	  STA_MEAS_SPEF=build/signoff/cta_meas.timing/parasitics/typ_1p20V_25C.spef \
+	  STA_TOP_NETLIST=build/signoff/cta_top.timing/layout/final.v \
+	  STA_TOP_SPEF=build/signoff/cta_top.timing/parasitics/typ_1p20V_25C.spef
+
 # Full sign-off of both levels, partition first
 signoff: final
 	$(SIGNOFF) run signoff/cta_meas.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
+include scripts/sta/sta.mk
 
 clean:
-	rm -rf build/cta_meas build/cta_top build/signoff
+	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/cells

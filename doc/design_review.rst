@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second review of the plan followed. Each row gives the failing case, its
 severity, the fix in the design and the test or run that covers it. Runs of
-the testbench are named by their plusargs (see tb/README.rst).
+the testbench are named by their plusargs, as the testbench's guide lists them.
 
 First review
 ------------
@@ -12,12 +12,14 @@ First review
 ====  ========  ==============================================  =============================================  ==========================================
 id    severity  failing case                                    fix                                            covered by
 ====  ========  ==============================================  =============================================  ==========================================
-R1    high      At 24 lanes the second pass starts with the     The delay line is preloaded with LANES - 1     ``test=workload`` checks all 48 lags of
-                wrong samples in the delay line, or the         samples before every pass, and peak, filter    every update through the records and
-                update takes 599 cycles against 576.            and context swap run beside the next search.   prints ``FIGURE update_cycles``
-R2    high      Isolation from an hclk register mid-write       Stop request synchronized into clk_core, idle  ``test=power`` powers down in mid-update and
-                splits a record between clamped and live bits   reported back, then isolation from a clk_core  mid-bridge transfer and checks every
-                and is an unsynchronized crossing.              register in cta_iso; the bridge answers ERROR  record; sign-off crossings at both levels
+R1    high      At 24 lanes the second pass starts with the     The delay line is preloaded with LANES - 1     ``test=workload`` checks the record and
+                wrong samples in the delay line, or the         samples before every pass, and peak, filter    peak of every update and prints ``FIGURE
+                update takes 599 cycles against 576.            and context swap run beside the next search.   update_cycles``; ``test=peaks`` checks all
+                                                                                                               48 lags of a planted case
+R2    high      Isolation from an hclk register mid-write       Stop request synchronized into clk_core, idle  ``test=power`` powers down at nine offsets
+                splits a record between clamped and live bits   reported back, then isolation from a clk_core  round a record write and in mid-bridge
+                and is an unsynchronized crossing.              register in cta_iso; the bridge answers ERROR  transfer and checks all 256 records;
+                                                                                                               sign-off crossings at both levels
                                                                 from the stop request on.
 R3    high      The first context read after power-up returns   A context-valid bit per cell, cleared by the   ``test=power`` (tracking resumes); the
                 unknown data that reaches the record and        partition's reset and by MBIST; an invalid     four-state off, on, off simulation on the
@@ -32,16 +34,17 @@ R6    medium    MBIST started during traffic changes BIST_EN    MBIST starts aft
                 next to a live access.                          handshake, with results and replica accesses   from the TAP on the final netlist
                                                                 answered ERROR and enables held low around
                                                                 each BIST_EN change.
-R7    medium    Port B of the results macros tested from        Port B is tested from an hclk engine after     ``test=mbist``; MBIST on the final netlist
-                clk_core is an untimed crossing.                port A.                                        with a faulty port B that must fail
+R7    medium    Port B of the results macros tested from        Port B is tested from an hclk engine after     ``test=mbist`` (no fault); MBIST on the
+                clk_core is an untimed crossing.                port A.                                        final netlist with a faulty memory that
+                                                                                                               must fail
 R8    medium    Samples registered at c+1 and the strobe at     The partition registers fe_valid beside the    ``test=window`` (strobe spacings 4 and 5,
                 c+3 put the wrong samples in every window.      samples; time_count is delay-matched.          data valid only in the strobe cycle)
-R9    medium    An extra delay-line register per segment        One delay-line register per lane, lanes in     ``test=window`` (a peak planted at every
+R9    medium    An extra delay-line register per segment        One delay-line register per lane, lanes in     ``test=peaks`` (a peak planted at every
                 shifts lags; six lags are never computed.       lag order, equal broadcast latency.            lag, segment and pass boundaries included)
 R10   medium    A record mixed from two updates when the low    A low-word read reads both macros and holds    ``test=results`` (polling during updates)
                 and high words are read across an update.       the high word; port B is kept off the record
                                                                 being written.
-R11   low       A flat top divides by zero.                     Zero denominator or edge lag gives fraction    model unit tests; ``test=window`` (flat top
+R11   low       A flat top divides by zero.                     Zero denominator or edge lag gives fraction    model unit tests; ``test=peaks`` (flat top
                                                                 0 and a flag; the fraction is limited to       and edge lags)
                                                                 32/64.
 R12   medium    23 lanes cost as much time as 16.               LANES is 24, 16 or 12 only.                    the synthesis record in runs/ that sets

@@ -12,8 +12,8 @@ the always-on domain keeps sample time, GNSS time and the results.
 
 The block is built in IHP SG13G2 at 125 MHz. Ports and registers, with every
 outcome that software or a neighbouring block can observe, are in the
-interface specification (doc/interface.rst). The design-review table is in
-doc/design_review.rst.
+interface specification. The findings of the design reviews are in the
+design-review table.
 
 Levels and power domains
 ------------------------
