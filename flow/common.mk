@@ -73,7 +73,7 @@ export SRAM_CLOCK_DELAY_CELL ?= sg13g2_buf_2
 # Keep 0.1 ns of setup too, because the routed repair read up to 70 ps
 # better than sign-off on the partition.
 export HOLD_SLACK_MARGIN := 0.1
-export SETUP_SLACK_MARGIN := 0.1
+export SETUP_SLACK_MARGIN ?= 0.1
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl

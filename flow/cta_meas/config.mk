@@ -1,5 +1,11 @@
 # Measurement partition
 
+# Keep 0.25 ns of setup in hand
+# Timed flat under the top's clock tree, paths inside the partition read
+# up to 0.16 ns worse than the partition alone, since more of their clock
+# paths are derated apart.
+export SETUP_SLACK_MARGIN := 0.25
+
 include flow/common.mk
 
 export DESIGN_NAME := cta_meas
