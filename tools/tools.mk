@@ -29,3 +29,9 @@ PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 # Equivalence runs tools/equiv.sh on the variables that flow/flow.mk exports
 EQUIV_CMD = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) bash tools/equiv.sh
 EQUIV_BUDGET := 1800
+
+# Gate-level and four-state runs of scripts/gate, which fills in {top} and {files}
+SIM_CMD = $(SIM_EXE) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify --top {top} -f {files}
+
+# Testbench runs in the simulator, outside sign-off
+SIM_BENCH_CMD = $(SIM_EXE) sim --threads 1 --build-threads 1 --timescale 1ns/1ps +define+FUNCTIONAL
