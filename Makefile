@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv timing own-checks signoff clean
+	floorplan-check equiv timing own-checks sim signoff clean
 
 all: final
 
@@ -79,11 +79,21 @@ timing: final
 
 # Own checks of what sign-off does not measure, each also on a bad input
 own-checks: timing
+	$(MAKE) --no-print-directory gate gate-bad
 	$(MAKE) --no-print-directory sta sta-bad \
 	  STA_MEAS_NETLIST=build/signoff/cta_meas.timing/layout/final.v \
 	  STA_MEAS_SPEF=build/signoff/cta_meas.timing/parasitics/typ_1p20V_25C.spef \
 	  STA_TOP_NETLIST=build/signoff/cta_top.timing/layout/final.v \
 	  STA_TOP_SPEF=build/signoff/cta_top.timing/parasitics/typ_1p20V_25C.spef
+
+# One testbench run in the simulator: make sim TEST=workload
+TEST ?= workload
+SIM_SEED ?= 1
+sim:
+	@echo "simulator: test $(TEST)"
+	$(SIM_BENCH_CMD) --seed $(SIM_SEED) -f tb/kit.f \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8
 
 # Full sign-off of both levels, partition first
 signoff: final
@@ -92,6 +102,7 @@ signoff: final
 
 include flow/flow.mk
 include scripts/sta/sta.mk
+include scripts/gate/gate.mk
 
 clean:
-	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/cells
+	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells

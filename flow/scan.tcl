@@ -283,13 +283,28 @@ proc scan::connect_chain {chain index} {
     incr position
   }
 
-  # Take the scan output off its constant and onto the last flop
+  # Take the scan output off its constant and onto the last flop, through
+  # an AND with the test mode
+  # The last flop may have no reset, so the gate keeps the output known
+  # (low) in functional operation.
   set old [$output getNet]
   if {$old ne "NULL"} {
     $output disconnect
     scan::remove_dead_ties $old
   }
-  $output connect $net
+  set mode_port [$block findBTerm $::env(SCAN_TEST_PORT)]
+  if {$mode_port eq "NULL" || [$mode_port getNet] eq "NULL"} {
+    error "scan: test mode port $::env(SCAN_TEST_PORT) is missing or unconnected"
+  }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  set last_box [[lindex $chain end] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [$mode_port getNet]
+  set out_net [odb::dbNet_create $block "scan_out_gate_$index"]
+  [$gate findITerm X] connect $out_net
+  $output connect $out_net
 }
 
 # Remove a tie cell that drives nothing once the scan output has left it

@@ -237,7 +237,7 @@ if {$plain_flops > 0} {
   fail "$plain_flops flip-flops are not scan flops"
 }
 
-# Find what a net feeds through buffers and inverters only
+# Find what a net feeds through buffers, inverters and the scan output gate
 # It returns the flops whose scan input it reaches and whether it reaches
 # the given port.
 proc scan_successors {net port} {
@@ -263,7 +263,8 @@ proc scan_successors {net port} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] ||
+                ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]

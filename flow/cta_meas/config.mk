@@ -30,6 +30,7 @@ export PRE_IO_PLACEMENT_TCL = flow/cta_meas/pins.tcl
 # Scan
 # Sixteen chains on clk_core, on scan_in[15:0] and scan_out[15:0].
 export SCAN_CHAINS := clk_core:0-15
+export SCAN_TEST_PORT := scan_mode
 
 # Equivalence
 EQUIV_CLOCKS := clk_core

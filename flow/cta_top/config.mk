@@ -49,6 +49,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/cta_top/diodes.tcl
 # Chain 16 on clk_core, 17 and 18 on hclk, 19 on tck. Chains 0 to 15 are
 # the partition's own.
 export SCAN_CHAINS := clk_core:16 hclk:17-18 tck:19
+export SCAN_TEST_PORT := test_mode
 
 # Equivalence
 EQUIV_CLOCKS := clk_core hclk tck

@@ -1,0 +1,777 @@
+#!/usr/bin/env python3
+# Gate-level and four-state checks
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# Clock port of each chain, as the specification's Test section places them
+CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(17)}, 17: "hclk", 18: "hclk", 19: "tck"}
+MEAS_CHAINS = range(0, 16)
+TOP_CHAINS = range(16, 20)
+SHIFT_MARGIN = 64
+
+# Fail bit of each SRAM in BIST_RESULT and MBIST_STAT
+SRAM_BITS = {
+    **{f"u_window.u_win{k}.u_sram": k for k in range(4)},
+    **{f"u_replica.u_rep{k}.u_sram": 4 + k for k in range(8)},
+    **{f"u_tracker.u_ctx{k}.u_sram": 12 + k for k in range(2)},
+    **{f"u_results.u_res{k}.u_macro": 14 + k for k in range(2)},
+}
+
+
+class CheckFailed(Exception):
+    pass
+
+
+class Check:
+    def __init__(self, name, folder):
+        self.name = name
+        self.folder = folder
+        self.failures = []
+        self.started = time.time()
+        os.makedirs(folder, exist_ok=True)
+
+    def say(self, text):
+        print(f"gate-{self.name}: {text}", flush=True)
+
+    def fail(self, text):
+        self.failures.append(text)
+        self.say(f"FAIL {text}")
+
+    def stop(self, text):
+        self.fail(text)
+        raise CheckFailed(text)
+
+    def need_file(self, path, what):
+        if not path or not os.path.isfile(path):
+            self.stop(f"{what} {path} is missing")
+        return path
+
+    def finish(self):
+        seconds = time.time() - self.started
+        if self.failures:
+            self.say(f"FAIL ({len(self.failures)} failures, {seconds:.0f} s)")
+            return 1
+        self.say(f"PASS ({seconds:.0f} s)")
+        return 0
+
+    # Run the simulator on a file list and return the harness's lines
+    def simulate(self, run, top, files, plusargs, timeout):
+        template = os.environ.get("SIM_CMD", "")
+        if "{top}" not in template or "{files}" not in template:
+            self.stop("SIM_CMD must name the simulator with {top} and {files} in it")
+        file_list = os.path.join(self.folder, f"{run}.f")
+        with open(file_list, "w") as handle:
+            handle.write("\n".join(files) + "\n")
+        command = shlex.split(template.format(top=top, files=file_list)) + list(plusargs)
+        log = os.path.join(self.folder, f"{run}.log")
+        self.say(f"simulating {run} ({len(files)} files, time-out {timeout} s)")
+        with open(log + ".cmd", "w") as handle:
+            handle.write(shlex.join(command) + "\n")
+        began = time.time()
+        try:
+            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                    timeout=timeout, errors="replace")
+        except subprocess.TimeoutExpired as expired:
+            output = expired.stdout or ""
+            if isinstance(output, bytes):
+                output = output.decode(errors="replace")
+            with open(log, "w") as handle:
+                handle.write(output)
+            self.stop(f"{run}: time-out after {timeout} s (log {log})")
+        except OSError as error:
+            self.stop(f"{run}: the simulator cannot start: {error}")
+        with open(log, "w") as handle:
+            handle.write(result.stdout)
+        self.say(f"{run}: simulator ended with exit code {result.returncode} after {time.time() - began:.0f} s")
+        lines = [line for line in result.stdout.splitlines() if line.startswith("GATE ")]
+        for line in lines:
+            if line.startswith("GATE INFO ") or line.startswith("GATE ERROR "):
+                self.say(f"{run}: {line[5:]}")
+        reported = [line for line in result.stdout.splitlines()
+                    if re.match(r"(error|fatal)\b|\S+:\d+: (error|fatal)", line, re.IGNORECASE)]
+        if reported:
+            self.fail(f"{run}: the simulator reported {len(reported)} errors, the first: {reported[0]}")
+        if result.returncode != 0:
+            tail = "\n".join(result.stdout.splitlines()[-15:])
+            self.stop(f"{run}: the simulator exited with {result.returncode} (log {log}):\n{tail}")
+        if not lines or lines[-1] != "GATE DONE":
+            self.stop(f"{run}: the harness did not reach its end (log {log})")
+        return lines
+
+
+def kit_files():
+    pdk_root = os.environ.get("PDK_ROOT", "")
+    cells, srams = netlist.kit_models(pdk_root)
+    return cells, srams
+
+
+def cell_models(check):
+    cells, srams = kit_files()
+    for path in cells + srams:
+        check.need_file(path, "kit model")
+    try:
+        return netlist.read_cell_models(cells + srams)
+    except netlist.NetlistError as error:
+        check.stop(str(error))
+
+
+def read_level(check, path, module_name, directions):
+    check.need_file(path, "netlist")
+    check.say(f"reading {path}")
+    try:
+        modules = netlist.read_netlist(path)
+    except netlist.NetlistError as error:
+        check.stop(str(error))
+    if module_name not in modules:
+        check.stop(f"{path} has no module {module_name}")
+    module = modules[module_name]
+    try:
+        return netlist.Design(module, directions)
+    except netlist.NetlistError as error:
+        check.stop(f"{path}: {error}")
+
+
+# Scan chain report of a level: one line a flop, chain, position and instance
+def read_chain_report(check, path, chains):
+    check.need_file(path, "scan chain report")
+    found = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.fullmatch(r"(\d+) (\d+) (\S+)", line.strip())
+            if not match:
+                check.stop(f"{path}:{number}: cannot read '{line.strip()}'")
+            chain, position, name = int(match.group(1)), int(match.group(2)), match.group(3).replace("\\", "")
+            if chain not in chains:
+                check.stop(f"{path}:{number}: chain {chain} does not belong to this level")
+            flops = found.setdefault(chain, [])
+            if position != len(flops):
+                check.stop(f"{path}:{number}: chain {chain} position {position} out of order")
+            flops.append(name)
+    for chain in chains:
+        if chain not in found:
+            check.stop(f"{path}: chain {chain} is missing")
+    return found
+
+
+# Check the chain flops against the netlist and find each one's clock edge
+def chain_structure(check, design, chains, level):
+    module = design.module
+    scan_flops = {name for name, cell in module.cells.items() if "SCD" in design.directions.get(cell, {})}
+    other_flops = sorted(name for name, cell in module.cells.items()
+                         if cell.startswith(("sg13g2_df", "sg13g2_dl")) and not cell.startswith("sg13g2_dlygate"))
+    if other_flops:
+        check.fail(f"{level}: {len(other_flops)} flip-flops or latches are not scan cells, such as {other_flops[0]}")
+    listed = set()
+    edges = {}
+    for chain, flops in sorted(chains.items()):
+        falling = []
+        for name in flops:
+            if name not in module.instances:
+                check.stop(f"{level}: chain {chain} names {name}, which the netlist lacks")
+            if name not in scan_flops:
+                check.stop(f"{level}: chain {chain} names {name}, a {module.cells[name]} without a scan input")
+            if name in listed:
+                check.stop(f"{level}: {name} is on two chains")
+            listed.add(name)
+            port, inverted = design.clock_source(name)
+            if port != CHAIN_CLOCKS[chain]:
+                check.fail(f"{level}: chain {chain} flop {name} is clocked from {port}, not {CHAIN_CLOCKS[chain]}")
+            falling.append(inverted)
+        edges[chain] = falling
+        check.say(f"{level}: chain {chain:2d} on {CHAIN_CLOCKS[chain]}, {len(flops)} flops"
+                  + (f", {sum(falling)} on the falling edge" if any(falling) else ""))
+    missing = sorted(scan_flops - listed)
+    if missing:
+        check.fail(f"{level}: {len(missing)} scan flops are on no chain, such as {missing[0]}")
+    return edges
+
+
+# Registers whose levels during shift show that test mode keeps resets and clamps off
+MONITORS = {
+    "cta_meas": [("meas", "u_rst_sync.stage1_q"), ("meas", "u_rst_sync.stage2_q")],
+    "cta_top": [("top", "u_core_reset.stage1_q"), ("top", "u_core_reset.stage2_q"),
+                ("top", "u_power.meas_rst_n_q"), ("top", "u_power.pwr_req_q"), ("top", "u_iso.iso_n_q"),
+                ("meas", "u_rst_sync.stage2_q")],
+}
+
+
+def write_scan_include(check, path, level, chains, scopes, monitors):
+    width = 20 if level == "cta_top" else 16
+    first = min(chains)
+    count = len(chains)
+    cycles = max(len(flops) for flops in chains.values()) + SHIFT_MARGIN
+    lines = [f"// Generated by scripts/gate/gate.py for {level}", ""]
+    if level == "cta_top":
+        lines.append("`define GATE_LEVEL_TOP")
+    lines += [f"localparam int WIDTH = {width};", f"localparam int FIRST_CHAIN = {first};",
+              f"localparam int CHAINS = {count};", f"localparam int SHIFT_CYCLES = {cycles};", ""]
+    lines.append("task automatic take_snapshot(output string values [CHAINS]);")
+    for chain in sorted(chains):
+        scope = scopes[chain]
+        lines.append(f"  values[{chain - first}] = {{")
+        items = [f"    bit_text({netlist.reference(scope, name)}.Q)" for name in chains[chain]]
+        lines.append(",\n".join(items))
+        lines.append("  };")
+    lines.append("endtask")
+    lines.append("")
+    lines.append(f"int monitor_zeros [{max(1, len(monitors))}];")
+    lines.append(f"int monitor_ones [{max(1, len(monitors))}];")
+    lines.append("task automatic count_monitors();")
+    for index, (label, ref) in enumerate(monitors):
+        lines.append(f"  if ({ref}.Q === 1'b0) monitor_zeros[{index}]++;")
+        lines.append(f"  if ({ref}.Q === 1'b1) monitor_ones[{index}]++;")
+    lines.append("endtask")
+    lines.append("task automatic report_monitors();")
+    for index, (label, ref) in enumerate(monitors):
+        lines.append(f"  $display(\"GATE MONITOR {label} %0d %0d\", monitor_zeros[{index}], monitor_ones[{index}]);")
+    lines.append("endtask")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return cycles
+
+
+# Shift the harness's input bits through a model of the chain
+def model_chain(bits, falling):
+    state = ["x"] * len(falling)
+    rising = [p for p, edge in enumerate(falling) if not edge]
+    late = [p for p, edge in enumerate(falling) if edge]
+    out = []
+    for bit in bits:
+        out.append(state[-1])
+        old = list(state)
+        for p in rising:
+            state[p] = bit if p == 0 else old[p - 1]
+        old = list(state)
+        for p in late:
+            state[p] = bit if p == 0 else old[p - 1]
+    return "".join(out), "".join(state)
+
+
+def measured_length(bits, out):
+    for lag in range(1, len(bits)):
+        if all(out[k] == bits[k - lag] for k in range(lag, len(bits))):
+            return lag
+    return None
+
+
+def mutate_chain(check, source, target, chains, chain, position):
+    victim = chains[chain][position]
+    skipped = chains[chain][position - 1]
+    source_of_skipped = chains[chain][position - 2]
+    with open(source) as handle:
+        text = handle.read()
+    modules = netlist.read_netlist(source)
+    module = next(iter(modules.values()))
+    q_bits = module.instances[source_of_skipped]["Q"]
+    escaped = "\\" + victim + " "
+    start = text.find(escaped + " (")
+    if start < 0:
+        check.stop(f"mutation: instance {victim} not found in {source}")
+    end = text.find(";", start)
+    statement = text[start:end]
+    mutated, replaced = re.subn(r"\.SCD\([^)]*\)", lambda match: f".SCD({netlist.net_text(q_bits[0])})", statement)
+    if replaced != 1:
+        check.stop(f"mutation: {victim} has no single SCD connection")
+    with open(target, "w") as handle:
+        handle.write(text[:start] + mutated + text[end:])
+    check.say(f"mutation: chain {chain} position {position} ({victim}) now shifts from {source_of_skipped}, "
+              f"so {skipped} drops out of the chain")
+
+
+def new_check(args, name):
+    name += "-bad" if args.bad else ""
+    return Check(name, os.path.join(args.build, name))
+
+
+def run_scan(args):
+    check = new_check(args, f"scan-{args.level}")
+    try:
+        directions, _ = cell_models(check)
+        meas_netlist = args.meas_netlist
+        meas_chains = read_chain_report(check, args.meas_chains, MEAS_CHAINS)
+        if args.bad:
+            mutated = os.path.join(check.folder, "cta_meas_mutated.v")
+            mutate_chain(check, meas_netlist, mutated, meas_chains, 5, 300)
+            meas_netlist = mutated
+        meas = read_level(check, meas_netlist, "cta_meas", directions)
+        edges = chain_structure(check, meas, meas_chains, "cta_meas")
+        chains = dict(meas_chains)
+        scopes = {chain: "dut" for chain in MEAS_CHAINS}
+        files = [meas_netlist]
+        monitors = []
+        if args.level == "cta_top":
+            top_chains = read_chain_report(check, args.top_chains, TOP_CHAINS)
+            directions = dict(directions)
+            directions["cta_meas"] = meas.module.directions
+            top = read_level(check, args.top_netlist, "cta_top", directions)
+            if "u_meas" not in top.module.instances or top.module.cells["u_meas"] != "cta_meas":
+                check.stop("the top netlist has no partition instance u_meas")
+            edges.update(chain_structure(check, top, top_chains, "cta_top"))
+            chains.update(top_chains)
+            scopes = {chain: "dut.u_meas" for chain in MEAS_CHAINS}
+            scopes.update({chain: "dut" for chain in TOP_CHAINS})
+            files = [args.top_netlist, meas_netlist]
+        for side, prefix in MONITORS[args.level]:
+            pool = MEAS_CHAINS if side == "meas" else TOP_CHAINS
+            matches = [(chain, name) for chain in pool for name in chains[chain] if name.startswith(prefix + "$")]
+            if len(matches) != 1:
+                check.stop(f"register {prefix} is on {len(matches)} chain positions, expected one")
+            chain, name = matches[0]
+            label = ("u_meas." if side == "meas" and args.level == "cta_top" else "") + prefix
+            monitors.append((label, netlist.reference(scopes[chain], name)))
+
+        include = os.path.join(check.folder, "gate_scan_chains.svh")
+        cycles = write_scan_include(check, include, args.level, chains, scopes, monitors)
+        check.say(f"{len(chains)} chains, {sum(len(f) for f in chains.values())} flops, {cycles} shift cycles")
+        cells, srams = kit_files()
+        sources = [f"+incdir+{check.folder}", os.path.join(HERE, "gate_scan_tb.sv")] + files + cells + srams
+        lines = check.simulate("shift", "gate_scan_tb", sources, [f"+seed={args.seed}"], args.timeout)
+
+        shifted_in, shifted_out, snapshots, seen = {}, {}, {}, {}
+        for line in lines:
+            fields = line.split()
+            if fields[1] in ("INFO", "DONE"):
+                continue
+            if fields[1] == "SHIFT" and len(fields) == 5 and fields[3] in ("IN", "OUT"):
+                (shifted_in if fields[3] == "IN" else shifted_out)[int(fields[2])] = fields[4]
+            elif fields[1] == "SNAP" and len(fields) == 4:
+                snapshots[int(fields[2])] = fields[3]
+            elif fields[1] == "MONITOR" and len(fields) == 5:
+                seen[fields[2]] = (int(fields[3]), int(fields[4]))
+            else:
+                check.stop(f"cannot read the harness line '{line}'")
+
+        for chain in sorted(chains):
+            flops = chains[chain]
+            if chain not in shifted_in or chain not in shifted_out or chain not in snapshots:
+                check.stop(f"chain {chain}: the harness reported no shift")
+            bits, out, snap = shifted_in[chain], shifted_out[chain], snapshots[chain]
+            if len(bits) != cycles or len(out) != cycles or len(snap) != len(flops):
+                check.stop(f"chain {chain}: the harness reported {len(bits)} cycles and {len(snap)} flops")
+            expected_out, expected_state = model_chain(bits, edges[chain])
+            length = measured_length(bits, out)
+            wrong = [k for k in range(cycles) if expected_out[k] != "x" and out[k] != expected_out[k]]
+            wrong_flops = [p for p in range(len(flops)) if snap[p] != expected_state[p]]
+            if wrong or wrong_flops:
+                detail = []
+                if wrong:
+                    detail.append(f"scan_out differs in {len(wrong)} of {cycles} cycles from cycle {wrong[0]}")
+                if wrong_flops:
+                    p = wrong_flops[0]
+                    detail.append(f"{len(wrong_flops)} flops hold the wrong bit, first at position {p} ({flops[p]})")
+                check.fail(f"chain {chain}: {len(flops)} flops in the report, shift length "
+                           f"{length if length else 'not found'}; " + "; ".join(detail))
+            else:
+                check.say(f"chain {chain:2d}: length {length} as expected for {len(flops)} flops, "
+                          f"{cycles} bits out and every flop's content correct")
+        for label, _ in monitors:
+            if label not in seen:
+                check.stop(f"monitor {label} missing from the harness output")
+            zeros, ones = seen[label]
+            if zeros == 0 or ones == 0:
+                check.fail(f"{label} held {zeros} zeros and {ones} ones while shifting, so the test mode gate "
+                           "behind it was not exercised")
+            else:
+                check.say(f"{label} shifted {zeros} zeros and {ones} ones with no reset or clamp taking effect")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+# Clamp groups by the partition pin that they clamp
+CLAMP_GROUPS = {
+    "fe_gain_hold": "CLAMP_CONTROL", "br_ack": "CLAMP_CONTROL", "stat_idle": "CLAMP_CONTROL",
+    "stat_flags": "CLAMP_CONTROL", "stat_busy": "CLAMP_CONTROL", "res_we": "CLAMP_CONTROL",
+    "bist_done": "CLAMP_CONTROL", "bist_fail": "CLAMP_CONTROL", "res_addr": "CLAMP_RESULT",
+    "res_data": "CLAMP_RESULT", "br_err": "CLAMP_BRIDGE", "br_rdata": "CLAMP_BRIDGE", "scan_out": "CLAMP_SCAN",
+}
+
+SRAM_DEPTHS = {"u_window": 512, "u_tracker": 512, "u_replica": 256, "u_results": 256}
+FAULT_ADDRESS = 37
+FAULT_BIT = 5
+
+
+def rtl_clamps(check, path):
+    check.need_file(path, "isolation RTL")
+    with open(path) as handle:
+        text = handle.read()
+    clamps = []
+    for kind, name, width in re.findall(r"cta_clamp_(and|or)\s+u_clamp_(\w+)\s*(?:\[(\d+):0\])?\s*\(", text):
+        if width:
+            clamps += [(f"u_iso.u_clamp_{name}[{bit}].u_cell", name, kind) for bit in range(int(width) + 1)]
+        else:
+            clamps.append((f"u_iso.u_clamp_{name}.u_cell", name, kind))
+    return clamps
+
+
+def netlist_clamps(design):
+    clamps = []
+    for instance, cell in design.module.cells.items():
+        match = re.fullmatch(r"u_iso\.u_clamp_(\w+?)(\[\d+\])?\.u_cell", instance)
+        if match:
+            kind = "and" if cell.startswith("sg13g2_and2") else "or" if cell.startswith("sg13g2_or2") else cell
+            clamps.append((instance, match.group(1), kind))
+    return sorted(clamps)
+
+
+def sram_reference(scope, instance, netlist_mode):
+    if netlist_mode:
+        return netlist.reference(scope, instance)
+    return f"{scope}.{instance}"
+
+
+def write_top_design(check, path, netlist_mode, clamps, meas):
+    lines = [f"// Generated by scripts/gate/gate.py for the {'netlist' if netlist_mode else 'RTL'}", ""]
+
+    # Partition state
+    lines.append("task automatic make_partition_state_unknown();")
+    toggled = 0
+    if netlist_mode:
+        _, sequential = cell_models(check)
+        for instance, cell in sorted(meas.module.cells.items()):
+            if cell in sequential and not cell.startswith("RM_"):
+                ref = netlist.reference("dut.u_meas", instance)
+                lines.append(f"  {ref}.notifier = ({ref}.notifier !== 1'b1);")
+                toggled += 1
+    for instance, bit in sorted(SRAM_BITS.items(), key=lambda item: item[1]):
+        if instance.startswith("u_results"):
+            continue
+        ref = sram_reference("dut.u_meas", instance, netlist_mode)
+        depth = SRAM_DEPTHS[instance.split(".")[0]]
+        lines.append(f"  for (int a = 0; a < {depth}; a++) {ref}.i_SRAM_1P_behavioral_bm_bist.memory[a] = 'x;")
+        lines.append(f"  {ref}.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x;")
+    lines.append("endtask")
+    lines.append("")
+
+    # Clamp rules
+    if len(clamps) != 146:
+        check.stop(f"found {len(clamps)} clamps, the partition has 146 output bits")
+    lines.append("task automatic check_all_clamps();")
+    by_name = {name: instance for instance, name, kind in clamps if not instance.endswith("].u_cell")}
+    for pin in ("res_we", "br_ack"):
+        if pin not in by_name:
+            check.stop(f"no clamp found for {pin}")
+        lines.append(f"  {pin}_now = {sram_reference('dut', by_name[pin], netlist_mode)}.X === 1'b1;")
+    for instance, name, kind in clamps:
+        if kind not in ("and", "or") or name not in CLAMP_GROUPS:
+            check.stop(f"clamp {instance} is a {kind} on {name}, which the interface specification does not list")
+        ref = sram_reference("dut", instance, netlist_mode)
+        value = "1'b0" if kind == "and" else "1'b1"
+        lines.append(f"  clamp_rule(\"{instance}\", {CLAMP_GROUPS[name]}, {ref}.B, {ref}.X, {value});")
+    lines.append("endtask")
+    lines.append("")
+
+    # SRAM ports
+    ports = []
+    for instance, bit in sorted(SRAM_BITS.items(), key=lambda item: item[1]):
+        short = instance.split(".")[1].replace("u_", "")
+        scope = "dut" if instance.startswith("u_results") else "dut.u_meas"
+        ref = sram_reference(scope, instance, netlist_mode)
+        for side in (("A", "B") if instance.startswith("u_results") else ("A",)):
+            ports.append((f"{short}_{side.lower()}" if instance.startswith("u_results") else short, ref, side,
+                          instance.startswith("u_results")))
+    if len(ports) != 18:
+        check.stop(f"found {len(ports)} SRAM ports, expected 18")
+    lines.append("function automatic string sram_port_name(input int port);")
+    lines.append("  case (port)")
+    for index, (label, _, _, _) in enumerate(ports):
+        lines.append(f"    {index}: return \"{label}\";")
+    lines.append("    default: return \"none\";")
+    lines.append("  endcase")
+    lines.append("endfunction")
+    lines.append("")
+    for index, (label, ref, side, always_on) in enumerate(ports):
+        lines.append(f"always @(negedge {ref}.{side}_CLK) begin")
+        lines.append(f"  sram_port_sample({index}, \"{label}\", 1'b{int(always_on)}, {ref}.{side}_BIST_EN, "
+                     f"{ref}.{side}_MEN, {ref}.{side}_BIST_MEN, {ref}.{side}_BIST_WEN, {ref}.{side}_BIST_REN, "
+                     f"9'({ref}.{side}_BIST_ADDR));")
+        lines.append("end")
+    lines.append("")
+
+    # SRAM faults
+    lines.append("task automatic run_fault(input string fault);")
+    lines.append("  case (fault)")
+    for instance, bit in sorted(SRAM_BITS.items(), key=lambda item: item[1]):
+        short = instance.split(".")[1].replace("u_", "")
+        scope = "dut" if instance.startswith("u_results") else "dut.u_meas"
+        ref = sram_reference(scope, instance, netlist_mode)
+        if instance.startswith("u_results"):
+            array = f"{ref}.i_SRAM_2P_behavioral_bm_bist.mem_arr"
+        else:
+            array = f"{ref}.i_SRAM_1P_behavioral_bm_bist.memory"
+        lines.append(f"    \"{short}\": forever begin")
+        lines.append("      @(negedge clk_core or negedge hclk);")
+        lines.append(f"      {array}[{FAULT_ADDRESS}][{FAULT_BIT}] = 1'b1;")
+        lines.append("    end")
+        if instance.startswith("u_results"):
+            lines.append(f"    \"{short}_port_b\": force {ref}.B_DOUT[{FAULT_BIT}] = 1'b1;")
+    lines.append("    default: error($sformatf(\"unknown fault %s\", fault));")
+    lines.append("  endcase")
+    lines.append("endtask")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    check.say(f"harness include: {len(clamps)} clamps, {toggled} partition state elements made unknown "
+              "when the supply is off, 14 partition SRAMs cleared to unknown")
+
+
+def design_files(check, path):
+    check.need_file(path, "design description")
+    with open(path) as handle:
+        description = json.load(handle)
+    files = description.get("files") or []
+    for name in files:
+        check.need_file(name, "RTL source")
+    return files
+
+
+# Build a harness run of the top on the RTL or the netlists
+def top_sources(check, args, netlist_mode, rtl_override=None):
+    directions, _ = cell_models(check)
+    include_dir = check.folder
+    if netlist_mode:
+        meas = read_level(check, args.meas_netlist, "cta_meas", directions)
+        directions = dict(directions)
+        directions["cta_meas"] = meas.module.directions
+        top = read_level(check, args.top_netlist, "cta_top", directions)
+        clamps = netlist_clamps(top)
+        design = [args.top_netlist, args.meas_netlist]
+    else:
+        meas = None
+        clamps = rtl_clamps(check, "rtl/top/cta_iso.sv")
+        design = design_files(check, args.design)
+        if rtl_override:
+            design = [rtl_override.get(name, name) for name in design]
+    write_top_design(check, os.path.join(include_dir, "gate_top_design.svh"), netlist_mode, clamps, meas)
+    cells, srams = kit_files()
+    return [f"+incdir+{include_dir}", f"+incdir+{HERE}", os.path.join(HERE, "gate_top_tb.sv")] + design + cells + srams
+
+
+def harness_results(check, lines):
+    results = {}
+    pulses = []
+    for line in lines:
+        fields = line.split(" ", 3)
+        if fields[1] in ("INFO", "DONE", "ERROR"):
+            continue
+        if fields[1] == "RESULT" and len(fields) == 4:
+            results[fields[2]] = fields[3]
+        elif fields[1] == "PULSE":
+            values = line.split()[2:]
+            if len(values) != 7:
+                check.stop(f"cannot read the harness line '{line}'")
+            pulses.append(values)
+        else:
+            check.stop(f"cannot read the harness line '{line}'")
+    errors = [line[11:] for line in lines if line.startswith("GATE ERROR ")]
+    if "errors" not in results:
+        check.stop("the harness printed no error count")
+    count = int(results["errors"])
+    if count or errors:
+        check.fail(f"the harness counted {count} errors, the first: {errors[0] if errors else 'none printed'}")
+    return results, pulses
+
+
+def report_scan_out(check, results):
+    if "scan_out_unknown" not in results:
+        check.stop("the harness printed no scan_out counts")
+    counts = [int(value) for value in results["scan_out_unknown"].split()]
+    if len(counts) != 20:
+        check.stop("the harness printed scan_out counts for other than 20 bits")
+    unknown = [bit for bit, count in enumerate(counts) if count]
+    if unknown:
+        check.fail(f"scan_out bits {unknown} were unknown in functional operation for up to {max(counts)} "
+                   "clk_core cycles")
+    else:
+        check.say("scan_out known in every functional clk_core cycle")
+
+
+def run_resets(args):
+    check = new_check(args, "resets")
+    try:
+        sources = top_sources(check, args, netlist_mode=False)
+        plusargs = ["+test=resets", f"+seed={args.seed}"] + (["+bad"] if args.bad else [])
+        if args.bad:
+            check.say("bad input: trst_n is left out of the reset, so the TAP starts unknown")
+        lines = check.simulate("resets", "gate_top_tb", sources, plusargs, args.timeout)
+        results, _ = harness_results(check, lines)
+        report_scan_out(check, results)
+        samples = int(results.get("output_samples", "0"))
+        if samples == 0:
+            check.fail("no output samples were checked")
+        else:
+            check.say(f"fe_gain_hold, hreadyout, hresp, irq, pwr_req and tdo known in all {samples} samples after "
+                      "the resets, and the partition controls and clamps in every clk_core cycle")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+def run_power(args):
+    check = new_check(args, "power")
+    try:
+        sources = top_sources(check, args, netlist_mode=True)
+        plusargs = ["+test=power", f"+seed={args.seed}"] + (["+bad"] if args.bad else [])
+        if args.bad:
+            check.say("bad input: the board drops the partition supply during tracking, with the clamps open")
+        lines = check.simulate("power", "gate_top_tb", sources, plusargs, args.timeout)
+        results, _ = harness_results(check, lines)
+        for key in ("clamp_samples", "clamped_samples", "open_unknown"):
+            if key not in results:
+                check.stop(f"the harness printed no {key}")
+        check.say(f"clamps checked in {results['clamp_samples']} clk_core cycles, "
+                  f"clamp-cell samples while clamping {results['clamped_samples']}")
+        report_scan_out(check, results)
+        groups = results["open_unknown"].split()
+        check.say(f"unknown levels through open clamps, by group (control, result data, bridge data, scan): "
+                  f"{' '.join(groups)} cell samples")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+# Accesses of March C- at each port: w0, then r0 w1, r1 w0, r0 w1, r1 w0, then r0
+def check_sram_traffic(check, run, lines):
+    seen = set()
+    for line in lines:
+        fields = line.split()
+        if len(fields) != 8:
+            check.stop(f"cannot read the harness line '{line}'")
+        name = fields[2]
+        writes, reads, written, read, changes = (int(value) for value in fields[3:])
+        depth = 256 if name.startswith(("rep", "res")) else 512
+        seen.add(name)
+        if (writes, reads, written, read) != (5 * depth, 5 * depth, depth, depth) or changes != 2:
+            check.fail(f"{run}: {name} saw {writes} BIST writes and {reads} reads over {written} and {read} "
+                       f"addresses with {changes} BIST_EN changes, expected {5 * depth} and {5 * depth} over "
+                       f"{depth} addresses with 2 changes")
+    if len(seen) != 18:
+        check.fail(f"{run}: BIST traffic reported for {len(seen)} SRAM ports, expected 18")
+    else:
+        check.say(f"{run}: every one of the 18 SRAM ports saw the full March C- at every address, "
+                  "with no access within two cycles of a BIST_EN change")
+
+
+MBIST_CASES = [("none", None), ("win2", 2), ("rep5", 9), ("ctx1", 13), ("res0", 14), ("res1_port_b", 15)]
+
+
+def run_mbist(args):
+    check = new_check(args, "mbist")
+    try:
+        sources = top_sources(check, args, netlist_mode=True)
+        cases = [("rep5", None)] if args.bad else MBIST_CASES
+        if args.cases:
+            cases = [case for case in cases if case[0] in args.cases.split(",")]
+        if args.bad:
+            check.say("bad input: a stuck bit in u_rep5 while the check expects a passing test")
+        for fault, bit in cases:
+            lines = check.simulate(f"mbist-{fault}", "gate_top_tb", sources,
+                                   ["+test=mbist", f"+fault={fault}", f"+seed={args.seed}"], args.timeout)
+            sram_lines = [line for line in lines if line.startswith("GATE SRAM ")]
+            results, _ = harness_results(check, [line for line in lines if not line.startswith("GATE SRAM ")])
+            if "mbist_fail" not in results or "mbist_passed" not in results:
+                check.stop(f"mbist-{fault}: the harness printed no MBIST result")
+            check_sram_traffic(check, fault, sram_lines)
+            fail_vector = int(results["mbist_fail"], 16)
+            passed = results["mbist_passed"] == "1"
+            expected = 0 if bit is None else 1 << bit
+            if fail_vector != expected or passed != (bit is None):
+                check.fail(f"mbist-{fault}: fail vector 0x{fail_vector:04x} and passed {int(passed)}, "
+                           f"expected 0x{expected:04x} and {int(bit is None)}")
+            else:
+                check.say(f"mbist-{fault}: fail vector 0x{fail_vector:04x}, passed {int(passed)}, as expected")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+# Capture that fires a cycle early when the cycle count is odd, for the bad-input run
+GNSS_MUTATION = ("end else if (pps_edge_q) begin", "end else if (pps_edge_q | (pps_edge & since_q[0])) begin")
+
+
+def run_gnss(args):
+    check = new_check(args, f"gnss-{args.source}")
+    try:
+        override = None
+        if args.bad:
+            if args.source != "rtl":
+                check.stop("the bad input of this check is a mutated RTL time base")
+            original = check.need_file("rtl/top/cta_timebase.sv", "time base RTL")
+            with open(original) as handle:
+                text = handle.read()
+            if text.count(GNSS_MUTATION[0]) != 1:
+                check.stop("the capture line to mutate is not in the time base RTL")
+            mutated = os.path.join(check.folder, "cta_timebase.sv")
+            with open(mutated, "w") as handle:
+                handle.write(text.replace(*GNSS_MUTATION))
+            override = {"rtl/top/cta_timebase.sv": mutated}
+            check.say("bad input: the time base captures a cycle early after an odd count of cycles")
+        sources = top_sources(check, args, netlist_mode=args.source == "netlist", rtl_override=override)
+        lines = check.simulate("gnss", "gate_top_tb", sources, ["+test=gnss", f"+seed={args.seed}"], args.timeout)
+        results, pulses = harness_results(check, lines)
+        if not pulses or int(results.get("pulses", "0")) != len(pulses):
+            check.stop("the harness reported no pulses")
+        latencies = sorted({int(p[2]) for p in pulses})
+        offsets = sorted({int(p[6]) for p in pulses})
+        phases = sorted({p[1] for p in pulses})
+        distances = sorted({int(p[5]) for p in pulses})
+        worst = max(float(p[3]) for p in pulses)
+        check.say(f"{len(pulses)} pulses at {len(phases)} phases of clk_core and k = {distances}")
+        if len(latencies) != 1:
+            check.fail(f"capture at {latencies} rising edges after the first edge that samples the pulse, not fixed")
+        else:
+            check.say(f"capture at rising edge e0 + {latencies[0]} for every pulse")
+        if worst > 5 * 8.0:
+            check.fail(f"pulse to timestamp up to {worst:.2f} ns, over 5 clk_core cycles (40 ns)")
+        else:
+            check.say(f"pulse to timestamp at most {worst:.2f} ns ({worst / 8.0:.2f} clk_core cycles, limit 5)")
+        if len(offsets) != 1:
+            check.fail(f"the timestamp points at the pulse with offsets {offsets} cycles, not one fixed offset")
+        else:
+            check.say(f"timestamp 64 S + min(16 k, 63) marks e0 {offsets[0]:+d} cycles from the strobe of S plus k, "
+                      "for every pulse")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="gate-level and four-state checks")
+    parser.add_argument("--build", default="build/gate")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--bad", action="store_true", help="run on the check's bad input, which must fail")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--meas-netlist", default="build/cta_meas/final.v")
+    parser.add_argument("--meas-chains", default="build/cta_meas/reports/scan_chains.txt")
+    parser.add_argument("--top-netlist", default="build/cta_top/final.v")
+    parser.add_argument("--top-chains", default="build/cta_top/reports/scan_chains.txt")
+    commands = parser.add_subparsers(dest="check", required=True)
+
+    scan = commands.add_parser("scan")
+    scan.add_argument("--level", choices=["cta_meas", "cta_top"], required=True)
+    commands.add_parser("resets")
+    commands.add_parser("power")
+    mbist = commands.add_parser("mbist")
+    mbist.add_argument("--cases", help="run only these fault cases, separated by commas")
+    gnss = commands.add_parser("gnss")
+    gnss.add_argument("--source", choices=["rtl", "netlist"], default="rtl")
+
+    args = parser.parse_args()
+    runs = {"scan": run_scan, "resets": run_resets, "power": run_power, "mbist": run_mbist, "gnss": run_gnss}
+    return runs[args.check](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
