@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv timing own-checks sim signoff clean
+	floorplan-check equiv timing own-checks sim picture signoff clean
 
 all: final
 
@@ -85,6 +85,19 @@ own-checks: timing
 	  STA_MEAS_SPEF=build/signoff/cta_meas.timing/parasitics/typ_1p20V_25C.spef \
 	  STA_TOP_NETLIST=build/signoff/cta_top.timing/layout/final.v \
 	  STA_TOP_SPEF=build/signoff/cta_top.timing/parasitics/typ_1p20V_25C.spef
+
+# Layout pictures of the README, from each level's final DEF
+doc/images/cta_top.png: build/cta_top/final.done flow/image.tcl
+	mkdir -p doc/images
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top image IMAGE_STAGE=final IMAGE_WIDTH=900
+	cp build/cta_top/final.png $@
+
+doc/images/cta_meas.png: build/cta_meas/final.done flow/image.tcl
+	mkdir -p doc/images
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_meas image IMAGE_STAGE=final IMAGE_WIDTH=900
+	cp build/cta_meas/final.png $@
+
+picture: doc/images/cta_top.png doc/images/cta_meas.png
 
 # One testbench run in the simulator: make sim TEST=workload
 TEST ?= workload

@@ -271,8 +271,10 @@ unit-cells:
 IMAGE_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(addprefix $(BUILD)/,\
 	floorplan.def placed.def cts.def grt.def route.def eco.def final.def)))))
 
+IMAGE_WIDTH ?= 2400
+
 image:
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=$(BUILD)/$(IMAGE_STAGE).png \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(IMAGE_STAGE).def IMAGE_FILE=$(BUILD)/$(IMAGE_STAGE).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -threads $(TOOL_THREADS) flow/image.tcl
 

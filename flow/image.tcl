@@ -15,4 +15,8 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image {*}$options -width 2400 $::env(IMAGE_FILE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image {*}$options -width $width $::env(IMAGE_FILE)

@@ -296,15 +296,26 @@ proc scan::connect_chain {chain index} {
   if {$mode_port eq "NULL" || [$mode_port getNet] eq "NULL"} {
     error "scan: test mode port $::env(SCAN_TEST_PORT) is missing or unconnected"
   }
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
   set last_box [[lindex $chain end] getBBox]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_and_$index"]
   $gate setLocation [$last_box xMin] [$last_box yMin]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [$mode_port getNet]
-  set out_net [odb::dbNet_create $block "scan_out_gate_$index"]
-  [$gate findITerm X] connect $out_net
+  set gated_net [odb::dbNet_create $block "scan_chain${index}_gated"]
+  [$gate findITerm X] connect $gated_net
+
+  # Buffer the port, as every output port is
+  # The buffer is kept from buffer removal, and the stock port buffering
+  # passes the port by, because the flow holds the top's test mode at 0.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  set out_net [odb::dbNet_create $block "scan_chain${index}_out"]
+  [$buffer findITerm X] connect $out_net
   $output connect $out_net
+  $buffer setDoNotTouch 1
 }
 
 # Remove a tie cell that drives nothing once the scan output has left it

@@ -264,7 +264,7 @@ proc scan_successors {net port} {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] ||
-                ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
+                ([string match scan_out_and_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
