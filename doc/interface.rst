@@ -67,8 +67,9 @@ GNSS pulse timing
 ``gnss_pps`` is asynchronous. Let ``e0`` be the first rising clk_core edge at
 which the pulse is sampled high. The time base captures the 64-bit sample
 time ``S`` and the count ``k`` of clk_core cycles since the last strobe (0 to
-7, saturating) at edge ``e0 + 3``, so the capture registers hold them 4
-cycles after ``e0``, a fixed latency within the required 5 cycles. ``k``
+7, saturating) at edge ``e0 + 3``. The latency from the pulse to the
+captured time is therefore fixed at 3 cycles after ``e0``, or at most 4
+cycles after the pulse rises, within the required 5 cycles. ``k``
 counts from 0 in the cycle after a strobe's cycle at the time base's input
 register. The pulse time sent to the partition is
 ``time_pps = (64 S + min(16 k, 63)) mod 2^48``. A pulse shorter than 2

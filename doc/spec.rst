@@ -429,3 +429,12 @@ GNSS pulse to capture   4 clk_core cycles, fixed         synchronizer 2, edge 1,
 update slot             576 cycles at 24 lanes           2 x (24 + 256) + 16
 static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.6% at peak
 ======================  ===============================  ======================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a6f93bf``. The runs after it (routing, the
+sign-off of both levels, the gate-level runs and flat timing) called for
+changes in the layout flow only. Any later RTL change needs a reason from
+a report, a review or a failing test, and is named in the commit that
+makes it.

@@ -35,17 +35,22 @@ first 20 um of the halo stays hard and the rest is a soft blockage, which
 keeps global placement out but lets repair buffers in.
 
 =========================  ===========  ===========  ===========  ===========
-sign-off, cta_top          first        clamps free  60 um        pin band
-                           (top-s1)     (top-s2)     (top-s3)     (top-phys1)
+sign-off, cta_top          first        clamps free  60 um        pin band,
+                           (top-s1)     (top-s2)     (top-s3)     buf_8 (top-b)
 =========================  ===========  ===========  ===========  ===========
-setup, slow, func_on       -2.169 ns    +0.193 ns    +0.092 ns    PHYS1_SETUP
-hold, fast                 +0.080 ns    +0.114 ns    +0.089 ns    PHYS1_HOLD
+setup, slow, func_on       -2.169 ns    +0.193 ns    +0.092 ns    +0.333 ns
+hold, fast                 +0.080 ns    +0.114 ns    +0.089 ns    +0.119 ns
 slew and load pins over    not run      2            7            0
 =========================  ===========  ===========  ===========  ===========
 
 In top-s2 the clamps were free but the partition still stood at the old
 40 um channel, because the macro script kept its own copy of the width.
 Both scripts now read it from the level's configuration.
+
+With the pin band, sign-off's clock check failed on eight clock pins of
+the results SRAMs' read registers (185 ps of slew at the typical corner
+against 150 ps), behind the buf_2 that clocks them later than their SRAM.
+A buf_8 there passes the clock, slack and electrical checks (top-b).
 
 The top's timing uses the partition's Liberty views. Flat timing across
 both netlists is a separate check (``scripts/sta``).
