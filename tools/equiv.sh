@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of a layout netlist with the RTL
+# Equivalence of a layout netlist with the RTL, or with an earlier netlist
 set -euo pipefail
 
 # The checker refuses inputs in its working folder and paths through links,
@@ -8,6 +8,16 @@ work=$(realpath -m "$EQUIV_DIR")
 mkdir -p "$work/in"
 cp "$EQUIV_NETLIST" "$work/in/net.v"
 rm -rf "$work/in/stages"
+hints="['in/stages']"
+
+# Take an earlier netlist as the reference, with the macro list of its proof
+# The synthesis stages guide only a proof against the RTL.
+if [ -n "${EQUIV_REFERENCE_NETLIST:-}" ]; then
+  echo "equiv: reference of $EQUIV_TOP is $EQUIV_REFERENCE_NETLIST"
+  cp "$EQUIV_REFERENCE_NETLIST" "$work/in/ref.v"
+  cp "$EQUIV_REFERENCE_BOXES" "$work/in/ref.v.boxes"
+  hints="[]"
+else
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 # Write the reference from the RTL, without the scan outputs
@@ -26,6 +36,7 @@ for port in $EQUIV_REMOVE_PORTS; do
   ref_options+=(--remove-port "$port")
 done
 "$SYNTH_EXE" ref "${ref_options[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIV_SOURCES
+fi
 
 # Write the job
 {
@@ -40,7 +51,7 @@ done
   echo "coarse_cells: true"
   echo "clock: [$(echo $EQUIV_CLOCKS | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
   echo "constants: {$(echo $EQUIV_CONSTANTS | sed 's/ /, /g; s/=/: /g')}"
-  echo "hints: ['in/stages']"
+  echo "hints: $hints"
   echo "threads: $EQUIV_THREADS"
   echo "budget_wall_s: $EQUIV_BUDGET"
   echo "report_json: 'report.json'"
