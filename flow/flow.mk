@@ -243,20 +243,30 @@ $(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk
 abstract: $(BUILD)/abstract.done
 
 # Equivalence of the routed netlist with the RTL
-# Scan is held off and the scan outputs are left out on both sides.
+# The placed netlist is proved equal to the RTL, guided by the synthesis
+# stages, and the routed netlist equal to the placed one. A direct proof of
+# the routed netlist against the RTL found no answer in 30 minutes on a
+# lane multiplier that the routed repair had rebuilt, while the two steps
+# take about a minute. Scan is held off and the scan outputs are left out.
 EQUIV_DIR := $(BUILD)/equiv
+EQUIV_SETTINGS = EQUIV_TOP=$(DESIGN_NAME) EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_THREADS=$(TOOL_THREADS) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET)
 
 $(BUILD)/equiv.done: $(BUILD)/final.done
 	@rm -f $@
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)
-	ODB_FILE=$(BUILD)/final.odb NETLIST_FILE=$(EQUIV_DIR)/final.v REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	mkdir -p $(EQUIV_DIR)/placed $(EQUIV_DIR)/routed
+	ODB_FILE=$(BUILD)/placed.odb NETLIST_FILE=$(EQUIV_DIR)/placed/placed.v REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	$(PNR_CMD) flow/write_netlist.tcl
-	EQUIV_DIR=$(EQUIV_DIR) EQUIV_TOP=$(DESIGN_NAME) EQUIV_NETLIST=$(EQUIV_DIR)/final.v \
+	ODB_FILE=$(BUILD)/final.odb NETLIST_FILE=$(EQUIV_DIR)/routed/final.v REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	$(PNR_CMD) flow/write_netlist.tcl
+	$(EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_DIR)/placed EQUIV_NETLIST=$(EQUIV_DIR)/placed/placed.v \
 	EQUIV_SOURCES="$(LEVEL_RTL)" EQUIV_INCLUDES="$(LEVEL_INCLUDES)" EQUIV_BLACKBOXES="$(LEVEL_BLACKBOXES)" \
-	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
-	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_THREADS=$(TOOL_THREADS) \
-	EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_CMD)
+	EQUIV_STAGES=$(SYNTH_DIR)/stages $(EQUIV_CMD)
+	$(EQUIV_SETTINGS) EQUIV_DIR=$(EQUIV_DIR)/routed EQUIV_NETLIST=$(EQUIV_DIR)/routed/final.v \
+	EQUIV_REFERENCE_NETLIST=$(EQUIV_DIR)/placed/placed.v EQUIV_REFERENCE_BOXES=$(EQUIV_DIR)/placed/in/ref.v.boxes \
+	$(EQUIV_CMD)
 	touch $@
 
 equiv: $(BUILD)/equiv.done
