@@ -80,3 +80,24 @@ foreach mpin [[[$partition getMaster] findMTerm VDD_SW] getMPins] {
   }
 }
 puts "supply: $straps partition VDD_SW straps made pins of the top"
+
+# Repeat the partition's VSS straps on TopMetal1 in the top
+# The chip grid lands the ground taps beside the switched supply's on
+# these straps, so the top carries them as its own wires.
+set copy [odb::dbSWire_create $ground ROUTED]
+set grounds 0
+foreach mpin [[[$partition getMaster] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[$box getTechLayer] ne $layer || [$box dy] < [$box dx]} {
+      continue
+    }
+    odb::dbSBox_create $copy $layer [expr {[$partition_box xMin] + [$box xMin]}] \
+      [expr {[$partition_box yMin] + [$box yMin]}] [expr {[$partition_box xMin] + [$box xMax]}] \
+      [expr {[$partition_box yMin] + [$box yMax]}] STRIPE
+    incr grounds
+  }
+}
+puts "supply: $grounds partition VSS straps repeated in the top"
+if {$grounds == 0} {
+  error "supply: the partition has no upright TopMetal1 VSS straps"
+}
