@@ -228,11 +228,3 @@ reason = "scan chains are stitched in the layout, and the test controls are low 
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
-
-# Layout decks
-# The kit's extra rules are left out here, as the release bars leave them
-# out above 10,000 cells. At this level they ran over an hour in 20 GB
-# and ran out of memory beside the partition's run. The partition's own
-# run checks them on its whole layout.
-[decks]
-extra_rules = false
