@@ -129,14 +129,14 @@ than word, with ``haddr[1:0]`` not zero, or to an address that no row below
 names gets a two-cycle ERROR response and has no effect. Reserved bits read 0
 and ignore writes. Addresses are byte addresses.
 
-============  ==============  ===========================================================
-address       region          served by
-============  ==============  ===========================================================
-0x0000-0x00FF always-on regs  cta_regs, zero wait states except TIME_LO and PPS_LO
-0x1000-0x10FF measurement     the partition through the bridge (wait states)
-0x2000-0x27FF results         cta_results (wait states)
-0x4000-0x5FFF replica memory  the partition through the bridge (wait states)
-============  ==============  ===========================================================
+=============  ==============  ===========================================================
+address        region          served by
+=============  ==============  ===========================================================
+0x0000-0x00FF  always-on regs  cta_regs, zero wait states except TIME_LO and PPS_LO
+0x1000-0x10FF  measurement     the partition through the bridge (wait states)
+0x2000-0x27FF  results         cta_results (wait states)
+0x4000-0x5FFF  replica memory  the partition through the bridge (wait states)
+=============  ==============  ===========================================================
 
 Always-on registers
 ~~~~~~~~~~~~~~~~~~~

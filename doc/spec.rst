@@ -71,13 +71,13 @@ the wrappers.
 Clocks
 ------
 
-========  ====  ======  ============================================================
-clock     edge  period  registers
-========  ====  ======  ============================================================
-clk_core  west  8 ns    the partition, time base, results port A, MBIST engines, cta_iso
-hclk      south 10 ns   AHB slave, registers, bridge, power sequencer, results port B
-tck       north 40 ns   TAP controller and its registers
-========  ====  ======  ============================================================
+========  =====  ======  ============================================================
+clock     edge   period  registers
+========  =====  ======  ============================================================
+clk_core  west   8 ns    the partition, time base, results port A, MBIST engines, cta_iso
+hclk      south  10 ns   AHB slave, registers, bridge, power sequencer, results port B
+tck       north  40 ns   TAP controller and its registers
+========  =====  ======  ============================================================
 
 The three clocks are asynchronous to each other. Every crossing uses a
 two-flop synchronizer (``cta_sync``) on a level, with held data qualified by

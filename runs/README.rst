@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is sign-off's at the slow
+corner for setup and at the fast corner for hold, in ``func_on``, unless the
+row says the flow's. Overflow is the global router's at the end of global
+routing: edges over the capacity after the layer adjustments, and in
+brackets the edges short of real tracks. DRC counts sign-off's markers.
+The sign-off runs' folders are under ``build/signoff/`` with the name in
+the first column.
+
+=====================  ========  ==========  =========  ========  ========  ===============  =====  ================
+run                    level     stage       setup WNS  TNS       hold WNS  overflow         DRC    area
+=====================  ========  ==========  =========  ========  ========  ===============  =====  ================
+placement              cta_meas  placed      0.00 flow  0.00      n/a       n/a              n/a    2,732 x 1,678 um
+placement              cta_top   placed      n/a        n/a       n/a       n/a              n/a    2,813 x 1,950 um
+unit-cells             both      synthesis   n/a        n/a       n/a       n/a              n/a    91,388 cells
+meas-full              cta_meas  sign-off    -0.381     -0.429    +0.094    not kept         0      2,876 x 1,678 um
+meas-s1                cta_meas  routed      -0.021     -0.021    +0.023    not kept         n/a    2,876 x 1,678 um
+meas-s3                cta_meas  routed      +0.086     0         +0.036    not kept         n/a    2,876 x 1,678 um
+top-s1                 cta_top   routed      -2.169     -9.668    +0.080    n/a              n/a    2,957 x 1,950 um
+top-s2                 cta_top   routed      +0.193     0         +0.114    n/a              n/a    2,997 x 1,969 um
+top-s3                 cta_top   routed      +0.092     0         +0.089    n/a              n/a    2,997 x 1,969 um
+top-b                  cta_top   routed      +0.333     0         +0.119    n/a              n/a    2,997 x 1,969 um
+cta_meas               cta_meas  sign-off    +0.345     0         +0.126    565 (0)          0      2,876 x 1,678 um
+cta_top                cta_top   sign-off    +0.546     0         +0.127    247 (0)          0      2,997 x 1,969 um
+=====================  ========  ==========  =========  ========  ========  ===============  =====  ================
+
+Records
+-------
+
+* synthesis-cells.rst: cell count by unit and the lane count
+* cta_meas-grid.rst: the partition's grid against its four taps
+* cta_meas-placement.rst: the partition's floorplan and placement
+* cta_top-placement.rst: the top's placement on the partition's abstract
+* equivalence-placed.rst: equivalence of the placed netlists
+* cta_meas-routed-timing.rst: the partition's routed timing against
+  sign-off (meas-full, meas-s1, meas-s3)
+* cta_top-channels.rst: the top's channels, clamps and the results SRAMs'
+  pins (top-s1 to top-b)
+* scan-outputs.rst: unknown scan outputs in functional operation
+* final.rst: the sign-off of both levels and the own checks
+
+``signoff.csv`` holds the figures of the last full sign-off of each level,
+written by ``signoff run ... --record``, which the check ``record`` holds
+later runs to.
