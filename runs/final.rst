@@ -72,3 +72,10 @@ What stays unchecked: the gate-level runs are zero-delay, so they say
 nothing of timing, and the flat timing takes the flow's netlists with
 sign-off's nominal extraction scaled by corner, which is sign-off's own
 method but not a second extraction.
+
+Repeatability
+-------------
+
+``.ci/run`` on a clean clone of commit ``1d052c4`` rebuilt both levels from
+the committed files, and its GDS files had the same SHA-256 as the signed
+layouts (``565ac5b9...`` for cta_meas, ``e472c9cf...`` for cta_top).
