@@ -110,3 +110,13 @@ load_ff = 20
 [[goal]]
 figure = "bench_update_cycles"
 max = 576
+
+# Outline at the starting utilization of 62%
+# Cells at the start of placement (88,794 of the partition with scan
+# flip-flops, 1.37 mm2, and the top's 0.11 mm2) and the 16 SRAMs (1.49 mm2)
+# fill 2.97 mm2, so the core is 4.80 mm2, 2,682 x 1,788 um at 1.5:1, and
+# the die adds the top's ring margins of about 20 um a side.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4970000
