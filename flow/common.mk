@@ -40,6 +40,15 @@ SDC_HELPER_DIR := /opt/signoff
 
 # Floorplan
 export REMOVE_ABC_BUFFERS := 1
+
+# Always-on area of the top round the partition
+# A side channel is the top's ring margin, five rows and the 7.56 um gap
+# that the rows keep from the partition. The strip holds the results SRAMs
+# with their pin halo and four rows of read registers above it. Both
+# levels read these, since the partition's outline is sized for the die.
+export TOP_CHANNEL := 46.56
+export TOP_NORTH_CHANNEL := 45.36
+export TOP_STRIP := 207.9
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export TAPCELL_TCL = flow/rows.tcl

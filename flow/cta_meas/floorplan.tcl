@@ -2,11 +2,14 @@
 
 # The outline is the switched domain's region. The top adds always-on
 # channels on the west, north and east and the always-on strip along the
-# south, and the die that results is about 1.5:1 at 62% utilization.
-set utilization 0.62
+# south. The partition's cells before scan insertion fill 63.5% of its
+# core, which puts the block, scan flip-flops and the top included, at
+# about 62% of the top's core with the die at about 1.5:1.
+set utilization 0.635
 set die_aspect 1.5
-set channel 40.0
-set strip 230.0
+set channel $::env(TOP_CHANNEL)
+set north_channel $::env(TOP_NORTH_CHANNEL)
+set strip $::env(TOP_STRIP)
 
 # Keep a few sites and rows between the outline and the rows
 set margin_x 10.08
@@ -29,15 +32,18 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # Solve for the core height
-# Width plus both channels is 1.5 times height plus channel and strip.
-set b [expr {$die_aspect * ($channel + $strip) - 2 * $channel}]
+# The die's width (core, margins and both side channels) is 1.5 times its
+# height (core, margins, north channel and strip).
+set die_extra_x [expr {2 * $margin_x + 2 * $channel}]
+set die_extra_y [expr {2 * $margin_y + $north_channel + $strip}]
+set b [expr {$die_aspect * $die_extra_y - $die_extra_x}]
 set core_height [expr {(-$b + sqrt($b * $b + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set core_width [expr {$core_area / $core_height}]
 
 # Keep room for the SRAM rows and stacks
-# Along the north, four replica SRAMs and a context SRAM side by side;
-# along the west, two replica rows and four window SRAMs with their pin
-# bands and the capture channel, each 60 um inside the outline.
+# The replica pairs along the north need four macro widths and three
+# channels between them. The west stack needs the capture area, four
+# window SRAMs with their pin halos and bands, and the replica pairs above.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -57,33 +63,32 @@ foreach prefix {u_rep u_ctx u_win} {
   }
 }
 lassign $sizes(u_rep) rep_width rep_height
-set ctx_width [lindex $sizes(u_ctx) 0]
+lassign $sizes(u_ctx) ctx_width ctx_height
 set win_height [lindex $sizes(u_win) 1]
-# The north row keeps a routing channel of 20 um between the halos of
-# neighbouring replica SRAMs, twice that between the replica and context
-# SRAMs, and one east of the context SRAMs, because the read bands between
-# the facing rows reach the logic below only through these gaps. Each
-# macro may also move up to a track pitch (0.48 um) outward when its pins
-# are snapped to the tracks.
-set north_channel 20.0
-set least_width [expr {2 * 60.0 + 4 * $rep_width + $ctx_width + 4 * 40.0 + 6 * $north_channel + 6 * 0.48 \
-  - 2 * $margin_x}]
-set least_height [expr {2 * 60.0 + 2 * $rep_height + 120.0 + 40.0 + 4 * $win_height + 3 * 120.0 - 2 * $margin_y}]
+set win_width [lindex $sizes(u_win) 0]
+set pin_halo 30.0
+set side_halo 20.0
+set band 40.0
+set rep_channel 60.0
+set capture_height 90.0
+set side_column 40.0
+set least_width [expr {max(4 * $rep_width + 3 * (2 * $side_halo + $rep_channel) + $side_column, \
+  $win_width + $ctx_width + 2 * $side_column + 600.0)}]
+set least_height [expr {2 * $rep_height + 2 * $pin_halo + $band + 2 * $side_halo \
+  + 4 * $win_height + 4 * $pin_halo + 2 * $band + 2 * $side_halo + $side_halo + $capture_height}]
 if {$core_width < $least_width} {
-  puts [format "floorplan: the north SRAM row sets the width, %.0f um" $least_width]
+  puts [format "floorplan: the replica row sets the width, %.0f um" $least_width]
   set core_width $least_width
   set core_height [expr {$core_area / $core_width}]
 }
 if {$core_height < $least_height} {
-  puts [format "floorplan: the west SRAM stack sets the height, %.0f um" $least_height]
+  puts [format "floorplan: the west stack sets the height, %.0f um" $least_height]
   set core_height $least_height
 }
 
-# Snap to whole groups of rows and sites
-# Coarse steps keep the outline, and the top built on it, steady while
-# the netlist changes a little.
-set row_step [expr {10 * 3.78}]
-set site_step [expr {50 * 0.48}]
+# Snap to pairs of rows and groups of ten sites
+set row_step [expr {2 * 3.78}]
+set site_step [expr {10 * 0.48}]
 set core_height [expr {ceil($core_height / $row_step) * $row_step}]
 set core_width [expr {ceil($core_width / $site_step) * $site_step}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -93,7 +98,7 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, d
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 puts [format "floorplan: starting utilization %.1f%%, top die aspect %.2f" \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {($die_width + 2 * $channel) / ($die_height + $channel + $strip)}]]
+  [expr {($die_width + 2 * $channel) / ($die_height + $north_channel + $strip)}]]
 
 # Hand the outline to the stock floorplan step
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]

@@ -2,24 +2,40 @@
 
 # The SRAMs' pins all lie on the bottom edge of their LEF, so R0 faces
 # them down and MX faces them up. Facing rows share one band of logic
-# between their pin halos.
-set inset 60.0
-set pin_halo 40.0
+# between their pin halos. Macros stand on the core's edge where no pin of
+# the partition lies, since a strip of rows outside them would hold no
+# tap and serve no logic.
+set pin_halo 30.0
 set side_halo 20.0
 set band 40.0
 
-# Routing channel between the halos of neighbouring north macros
+# Routing channel between the halos of neighbouring replica pairs
 # The read bands between the facing rows reach the logic below only
-# through the gaps of the north row, which the global route showed full at
-# halos alone. The context pair gets twice the channel on its west side and
-# one on its east side.
-set north_channel 20.0
+# through the gaps of the replica row. Global routing showed the gaps full
+# with a 20 um channel, and the row's length is free.
+set rep_channel 60.0
+
+# Routing columns along the west and east edges
+# The window stack and the context pair keep 40 um from the core's side
+# edges, so that nets can pass them upright there. Standing on the edge,
+# they left only the outline margin, which global routing overfilled.
+set side_column 40.0
+
+# Capture area under the window stack
+# The fe_ pins and the capture logic take the south-west corner, so that
+# the four window bands open east onto the lane array side by side.
+set capture_height 90.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 
 # Find the SRAMs by instance name
 # The index follows the name (u_win[2]) or precedes it in a generate
@@ -75,9 +91,12 @@ proc place_sram {inst x y orientation x_away y_away pin_halo side_halo} {
   $inst setPlacementStatus FIRM
   set bottom [expr {$orientation eq "R0" ? $pin_halo : $side_halo}]
   set top [expr {$orientation eq "MX" ? $pin_halo : $side_halo}]
+  set core [$block getCoreArea]
   odb::dbBlockage_create $block \
-    [expr {[$box xMin] - round($side_halo * $dbu)}] [expr {[$box yMin] - round($bottom * $dbu)}] \
-    [expr {[$box xMax] + round($side_halo * $dbu)}] [expr {[$box yMax] + round($top * $dbu)}]
+    [expr {max([$core xMin], [$box xMin] - round($side_halo * $dbu))}] \
+    [expr {max([$core yMin], [$box yMin] - round($bottom * $dbu))}] \
+    [expr {min([$core xMax], [$box xMax] + round($side_halo * $dbu))}] \
+    [expr {min([$core yMax], [$box yMax] + round($top * $dbu))}]
   puts [format "macros: %-40s %s at %.2f %.2f" [$inst getName] $orientation \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
@@ -98,15 +117,15 @@ set windows [find_srams u_win 4]
 set replicas [find_srams u_rep 8]
 set contexts [find_srams u_ctx 2]
 
-# Replica rows along the north
+# Replica pairs along the north-west
 # Half A (u_rep[0:3]) faces down onto the read registers, and half B
-# (u_rep[4:7]) faces up onto the same band. Each pair starts a full gap
-# east of where the last one ended.
+# (u_rep[4:7]) faces up onto the same band. The row starts over the window
+# stack and each pair starts a full gap east of where the last one ended.
 lassign [macro_size [lindex $replicas 0]] rep_width rep_height
-set rep_gap [expr {2 * $side_halo + $north_channel}]
-set row_a [expr {$die_height - $inset - $rep_height}]
+set rep_gap [expr {2 * $side_halo + $rep_channel}]
+set row_a [expr {$core_top - $rep_height}]
 set row_b [expr {$row_a - 2 * $pin_halo - $band - $rep_height}]
-set x $inset
+set x [expr {$core_left + $side_column}]
 for {set k 0} {$k < 4} {incr k} {
   place_sram [lindex $replicas $k] $x $row_a R0 1 -1 $pin_halo $side_halo
   lassign [box_microns [lindex $replicas $k]] placed_x
@@ -114,38 +133,44 @@ for {set k 0} {$k < 4} {incr k} {
   set replica_east [lindex [box_microns [lindex $replicas $k]] 2]
   set x [expr {$replica_east + $rep_gap}]
 }
+set replica_bottom [lindex [box_microns [lindex $replicas 4]] 1]
 
-# Context pair at the north-east, facing its port band
-lassign [macro_size [lindex $contexts 0]] ctx_width ctx_height
-set ctx_gap [expr {2 * $side_halo + 2 * $north_channel}]
-set ctx_x [expr {$die_width - $inset - $north_channel - $ctx_width}]
-set ctx_top [expr {$die_height - $inset - $ctx_height}]
-if {$ctx_x < $replica_east + $ctx_gap} {
-  error "macros: context SRAMs overlap the replica row by [expr {$replica_east + $ctx_gap - $ctx_x}] um"
-}
-place_sram [lindex $contexts 0] $ctx_x $ctx_top R0 -1 -1 $pin_halo $side_halo
-lassign [box_microns [lindex $contexts 0]] placed_x
-place_sram [lindex $contexts 1] $placed_x [expr {$ctx_top - 2 * $pin_halo - $band - $ctx_height}] MX -1 -1 \
-  $pin_halo $side_halo
-if {[lindex [box_microns [lindex $contexts 0]] 0] < $replica_east + $ctx_gap} {
-  error "macros: context SRAMs snapped to within $ctx_gap um of the replica row"
-}
-
-# Window stack along the west
-# Each pair faces its window port band. The capture logic and the fe_
-# pins sit in the channel between the pairs. Each macro is placed from
-# where its neighbour ended up.
+# Window stack along the west, under the replica row
+# Each pair faces its window port band, and the two pairs stand one halo
+# apart. Each macro is placed from where its neighbour ended up.
 lassign [macro_size [lindex $windows 0]] win_width win_height
-place_sram [lindex $windows 0] $inset $inset MX 1 1 $pin_halo $side_halo
-set win1 [expr {[lindex [box_microns [lindex $windows 0]] 3] + 2 * $pin_halo + $band}]
-place_sram [lindex $windows 1] $inset $win1 R0 1 1 $pin_halo $side_halo
-set win3 [expr {[lindex [box_microns [lindex $replicas 4]] 1] - 2 * $side_halo - $win_height}]
-place_sram [lindex $windows 3] $inset $win3 R0 1 -1 $pin_halo $side_halo
+set win3 [expr {$replica_bottom - 2 * $side_halo - $win_height}]
+place_sram [lindex $windows 3] [expr {$core_left + $side_column}] $win3 R0 1 -1 $pin_halo $side_halo
 set win2 [expr {[lindex [box_microns [lindex $windows 3]] 1] - 2 * $pin_halo - $band - $win_height}]
-place_sram [lindex $windows 2] $inset $win2 MX 1 -1 $pin_halo $side_halo
-set capture [expr {[lindex [box_microns [lindex $windows 2]] 1] - [lindex [box_microns [lindex $windows 1]] 3] \
-  - 2 * $side_halo}]
-if {$capture < $band} {
-  error "macros: capture channel between the window pairs is only $capture um"
+place_sram [lindex $windows 2] [expr {$core_left + $side_column}] $win2 MX 1 -1 $pin_halo $side_halo
+set win1 [expr {[lindex [box_microns [lindex $windows 2]] 1] - 2 * $side_halo - $win_height}]
+place_sram [lindex $windows 1] [expr {$core_left + $side_column}] $win1 R0 1 -1 $pin_halo $side_halo
+set win0 [expr {[lindex [box_microns [lindex $windows 1]] 1] - 2 * $pin_halo - $band - $win_height}]
+place_sram [lindex $windows 0] [expr {$core_left + $side_column}] $win0 MX 1 -1 $pin_halo $side_halo
+set capture [expr {[lindex [box_microns [lindex $windows 0]] 1] - $side_halo - $core_bottom}]
+if {$capture < $capture_height} {
+  error "macros: the capture area under the window stack is only $capture um high"
 }
-puts [format "macros: capture channel %.1f um between the window pairs" $capture]
+puts [format "macros: capture area %.1f um high under the window stack" $capture]
+
+# Context pair in the south-east corner, both facing up
+# Each macro has a band of its own, open to the west: the upper one faces
+# the tracker's logic above it, the lower one the channel between the two.
+# Facing each other, the pair sent all 256 data bits through one mouth,
+# and standing midway up the east edge it walled the peak unit off from
+# the tracker, so that both overfilled global routing.
+lassign [macro_size [lindex $contexts 0]] ctx_width ctx_height
+set ctx_x [expr {$core_right - $side_column - $ctx_width}]
+place_sram [lindex $contexts 1] $ctx_x $core_bottom MX -1 1 $pin_halo $side_halo
+set ctx0 [expr {[lindex [box_microns [lindex $contexts 1]] 3] + $pin_halo + $band + $side_halo}]
+place_sram [lindex $contexts 0] $ctx_x $ctx0 MX -1 1 $pin_halo $side_halo
+if {[lindex [box_microns [lindex $contexts 0]] 3] + $pin_halo > $replica_bottom - 2 * $side_halo} {
+  error "macros: the context pair reaches into the replica row's halo"
+}
+
+# Keep the west routing column free of cells
+# The bands between facing windows would otherwise reach into it.
+set column [expr {round($side_column * $dbu)}]
+set west_top [lindex [box_microns [lindex $replicas 0]] 3]
+odb::dbBlockage_create $block [$core xMin] [expr {round(($capture_height + $core_bottom) * $dbu)}] \
+  [expr {[$core xMin] + $column}] [expr {round($west_top * $dbu)}]

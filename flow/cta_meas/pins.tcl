@@ -43,66 +43,111 @@ proc spread_pins {names edge from to} {
   puts [format "pins: %3d on the %s edge from %.1f to %.1f um" $count $edge $from $to]
 }
 
-# Find the capture channel between the window pairs
-# It is the widest vertical gap in the window stack along the west.
-set window_boxes {}
+# Find the capture area under the window stack
+set capture_low [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set capture_high 1e9
 set window_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match "*u_win*" [$inst getName]]} {
     set box [$inst getBBox]
-    lappend window_boxes [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set capture_high [expr {min($capture_high, double([$box yMin]) / $dbu - 20.0)}]
     set window_east [expr {max($window_east, double([$box xMax]) / $dbu)}]
   }
 }
-set window_boxes [lsort -real -index 0 $window_boxes]
-set capture_low 0
-set capture_high 0
-for {set k 1} {$k < [llength $window_boxes]} {incr k} {
-  set low [lindex $window_boxes [expr {$k - 1}] 1]
-  set high [lindex $window_boxes $k 0]
-  if {$high - $low > $capture_high - $capture_low} {
-    set capture_low $low
-    set capture_high $high
-  }
-}
-if {$capture_high <= $capture_low} {
-  error "pins: no capture channel found between the window SRAMs"
+if {$capture_high < $capture_low + 50.0} {
+  error "pins: no capture area under the window SRAMs"
 }
 
 # West: samples and the core clock, beside the capture logic
 set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core]]
-spread_pins $west_pins west [expr {$capture_low + 20}] [expr {$capture_high - 20}]
+spread_pins $west_pins west [expr {$capture_low + 10}] [expr {$capture_high - 10}]
 
 # South: time base, bridge, status and MBIST, then result records
 # The order follows the always-on strip below: time base at the west,
 # bridge, power control and MBIST in the middle, results SRAMs at the east.
-# The top places its two results SRAMs side by side under the east end of
-# this edge, and the result pins stand over them. The other pins start
-# 40 um east of the window stack, since below the stack only its inset is
-# left for wires, and end where the results SRAMs begin.
-set results_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set results_width [expr {2.0 * [$results_master getWidth] / $dbu + 40.0}]
-set results_from [expr {$die_width - $results_width + 40.0}]
+# The pins start 40 um east of the window stack and end 40 um west of the
+# context pair, since both stand on the south edge. The result pins come
+# last, over the west one of the top's results SRAMs, which stand side by
+# side under the east end of this edge.
+set south_from [expr {$window_east + 40.0}]
+set south_to $die_width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "*u_ctx*" [$inst getName]]} {
+    set south_to [expr {min($south_to, double([[$inst getBBox] xMin]) / $dbu - 40.0)}]
+  }
+}
 set control_pins [concat [ports_with_prefix meas_rst_n] [ports_with_prefix br_] \
   [ports_with_prefix stat_] [ports_with_prefix bist_]]
 set time_pins [ports_with_prefix time_]
-set south_from [expr {$window_east + 40.0}]
-set south_to [expr {$results_from - 40.0}]
-set time_to [expr {$south_from + ($south_to - $south_from) * [llength $time_pins] / \
-  double([llength $time_pins] + [llength $control_pins])}]
+set result_pins [ports_with_prefix res_]
+set pitch [expr {($south_to - $south_from) / double([llength $time_pins] + [llength $control_pins] + [llength $result_pins])}]
+set time_to [expr {$south_from + $pitch * [llength $time_pins]}]
+set control_to [expr {$time_to + $pitch * [llength $control_pins]}]
 spread_pins $time_pins south $south_from $time_to
-spread_pins $control_pins south [expr {$time_to + 5.0}] $south_to
-spread_pins [ports_with_prefix res_] south $results_from [expr {0.95 * $die_width}]
+spread_pins $control_pins south $time_to $control_to
+spread_pins $result_pins south $control_to $south_to
 
-# North: scan, each chain's ports over its stripe of the partition
-set chains [llength [ports_with_prefix scan_in]]
-set stripe [expr {$die_width / $chains}]
-for {set k 0} {$k < $chains} {incr k} {
-  set centre [expr {($k + 0.5) * $stripe}]
-  spread_pins [list "scan_in\[$k\]" "scan_out\[$k\]"] north [expr {$centre - 10}] [expr {$centre + 10}]
+# North: scan, each chain's ports towards its stripe of the partition
+# The replica row stands on the north edge, so the pins keep to the open
+# stretches (the gaps of the row and the logic east of it). Positions
+# along the edge map in order onto the open stretches joined end to end.
+set core [$block getCoreArea]
+set core_top [$core yMax]
+set covered {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] >= $core_top - round(1.0 * $dbu)} {
+    lappend covered [list [expr {double([$box xMin]) / $dbu - 20.0}] [expr {double([$box xMax]) / $dbu + 20.0}]]
+  }
 }
-set centre [expr {$die_width / 2}]
-spread_pins [list scan_en scan_mode] north [expr {$centre + 20}] [expr {$centre + 40}]
+set stretches {}
+set from 20.0
+foreach span [lsort -real -index 0 $covered] {
+  lassign $span low high
+  if {$low > $from + 4.0} {
+    lappend stretches [list $from $low]
+  }
+  set from [expr {max($from, $high)}]
+}
+if {$die_width - 20.0 > $from + 4.0} {
+  lappend stretches [list $from [expr {$die_width - 20.0}]]
+}
+set open_length 0.0
+foreach stretch $stretches {
+  set open_length [expr {$open_length + [lindex $stretch 1] - [lindex $stretch 0]}]
+}
+if {$open_length < 100.0} {
+  error "pins: only $open_length um of the north edge is open for the scan pins"
+}
+
+proc open_position {offset stretches} {
+  foreach stretch $stretches {
+    lassign $stretch low high
+    if {$offset <= $high - $low} {
+      return [expr {$low + $offset}]
+    }
+    set offset [expr {$offset - ($high - $low)}]
+  }
+  return [lindex $stretches end 1]
+}
+
+set north_pins {}
+set chains [llength [ports_with_prefix scan_in]]
+for {set k 0} {$k < $chains} {incr k} {
+  lappend north_pins "scan_in\[$k\]" "scan_out\[$k\]"
+}
+lappend north_pins scan_en scan_mode
+set step [expr {$open_length / [llength $north_pins]}]
+set offset [expr {$step / 2}]
+foreach name $north_pins {
+  place_pin -pin_name $name -layer Metal4 -location [list [open_position $offset $stretches] $die_height] \
+    -force_to_die_boundary
+  set offset [expr {$offset + $step}]
+}
+puts [format "pins: %3d on the north edge over %.0f um of open stretches" [llength $north_pins] $open_length]
 
 # Check that every port has its place
 set unplaced {}

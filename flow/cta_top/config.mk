@@ -21,11 +21,6 @@ LEVEL_TYP_LIBS := $(PARTITION_VIEWS)/cta_meas_typ.lib
 LEVEL_GDS := $(PARTITION_VIEWS)/cta_meas.gds
 
 # Floorplan
-# The always-on channels round the partition and the strip under it. Rows
-# stop 20 um short of the partition, so a 60 um channel keeps five rows
-# beside its pins inside the ring.
-export TOP_CHANNEL := 60.0
-export TOP_STRIP := 230.0
 export PRE_FLOORPLAN_TCL = flow/cta_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/cta_top/macros.tcl

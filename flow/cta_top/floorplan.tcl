@@ -3,6 +3,7 @@
 # The die is the partition with an always-on channel on its west, north
 # and east sides and the always-on strip along its south side.
 set channel $::env(TOP_CHANNEL)
+set north_channel $::env(TOP_NORTH_CHANNEL)
 set strip $::env(TOP_STRIP)
 
 # Leave room outside the rows for the supply ring
@@ -27,7 +28,7 @@ set partition_y [expr {$margin_y + ceil(($strip - $margin_y) / $row_height) * $r
 
 # Size the core to whole sites and rows around it
 set core_width [expr {ceil(($partition_x + $partition_width + $channel - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($partition_y + $partition_height + $channel - 2 * $margin_y) / $row_height) * $row_height}]
+set core_height [expr {ceil(($partition_y + $partition_height + $north_channel - 2 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -41,8 +42,8 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_width * $core_height - $partition_width * $partition_height}]
 puts [format "floorplan: partition %.2f x %.2f um at %.2f %.2f" $partition_width $partition_height $partition_x $partition_y]
-puts [format "floorplan: die %.2f x %.2f um, aspect %.2f, cells %.0f um2 on %.0f um2 beside the partition" \
-  $die_width $die_height [expr {$die_width / $die_height}] $cell_area $free_area]
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2, aspect %.3f, cells %.0f um2 on %.0f um2 beside the partition" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $cell_area $free_area]
 
 # Hand the outline to the stock floorplan step
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
