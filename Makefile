@@ -56,11 +56,13 @@ early: place
 	    --early build/$$level/placed.def; \
 	done
 
-# Floorplan and scan targets of the placed levels
+# Floorplan and scan targets of the placed levels, and the block's outline
+# The outline check also runs once on a widened outline, where it must fail.
 floorplan-check: place
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level check; \
 	done
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top outline-bad
 
 # Equivalence of the routed netlist of each level with its RTL
 equiv: final

@@ -36,7 +36,7 @@ include flow/$(LEVEL)/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final abstract image equiv check unit-cells FORCE
+.PHONY: synth floorplan place cts grt route eco final abstract image equiv check outline-bad unit-cells FORCE
 
 BUILD := build/$(LEVEL)
 SYNTH_DIR := $(BUILD)/synth
@@ -294,5 +294,23 @@ check: $(BUILD)/place.done
 	ROUTING_LAYERS="$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" \
 	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -threads $(TOOL_THREADS) scripts/check_floorplan.tcl
+ifeq ($(LEVEL),cta_top)
+	python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) \
+	  --partition-def build/cta_meas/floorplan.def --top-def $(BUILD)/floorplan.def
+endif
+
+# Starting utilization and aspect of the block, from both floorplans
+OUTLINE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+# The outline check on a bad input: the top's rows and die a third wider
+outline-bad: $(BUILD)/place.done
+	mkdir -p $(BUILD)/outline-bad
+	awk '/^DIEAREA/ {$$7 = int($$7 * 4 / 3)} /^ROW / {$$8 = int($$8 * 4 / 3)} {print}' \
+	  $(BUILD)/floorplan.def > $(BUILD)/outline-bad/floorplan.def
+	! python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) --partition-def build/cta_meas/floorplan.def \
+	  --top-def $(BUILD)/outline-bad/floorplan.def | tee $(BUILD)/outline-bad/check.log
+	grep -q "FAIL starting utilization" $(BUILD)/outline-bad/check.log
+	grep -q "FAIL aspect" $(BUILD)/outline-bad/check.log
+	@echo "outline-bad: the check failed on the widened outline, as it must"
 
 endif

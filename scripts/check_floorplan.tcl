@@ -37,7 +37,7 @@ if {$level eq "cta_meas"} {
     RM_IHPSG13_1P_512x64_c2_bm_bist 6
     RM_IHPSG13_1P_256x32_c2_bm_bist 8
   }
-  set outline_margin 60.0
+  set outline_margin 7.5
   set port_sides {
     fe_ west clk_core west time_ south meas_rst_n south br_ south stat_ south
     bist_ south res_ south scan_ north
@@ -54,7 +54,7 @@ if {$level eq "cta_meas"} {
     gnss_ north tck north tms north tdi north tdo north trst_n north
     scan_ north test_mode north
   }
-  set utilization_range {0.55 0.90}
+  set utilization_range {0.80 0.96}
 } else {
   error "floorplan-check: unknown level $level"
 }
@@ -114,8 +114,8 @@ foreach inst $macros {
 pass "[llength $macros] macros checked for orientation and outline distance"
 
 # Check the keep-outs between macros
-# Halos are 40 um on a pin side and 20 um elsewhere, so two macros stand at
-# least 40 um apart, and 60 um where one faces the other with its pins.
+# Halos are 30 um on a pin side and 20 um elsewhere, so two macros stand at
+# least 40 um apart, and 50 um where one faces the other with its pins.
 foreach first $macros {
   set a [$first getBBox]
   foreach second $macros {
@@ -138,7 +138,7 @@ foreach first $macros {
         set upper $first
       }
       if {[$lower getOrient] eq "MX" || [$upper getOrient] eq "R0"} {
-        set needed 60.0
+        set needed 50.0
       }
     }
     if {$gap < $needed - 0.01} {

@@ -102,12 +102,13 @@ reason = "scan chains are stitched in the layout, and the test controls are low 
 # Chip taps on the partition's TopMetal1 straps
 # The chip grid lands VDD_SW near the centre of each quadrant and VSS beside
 # it, each on the nearest strap of its own net (strap pitch 50.4 um), so
-# the drop is read from these points only.
+# the drop is read from these points only. The sources below are printed
+# by scripts/taps.tcl from the final layout.
 [power]
 mode = "func_on"
 # The window is the workload's steady state, the peak phase, which the
 # testbench marks by its figures.
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD_SW = [["TopMetal1", 703.08, 419.58], ["TopMetal1", 2164.68, 419.58], ["TopMetal1", 703.08, 1258.74], ["TopMetal1", 2164.68, 1258.74]]
-sources.VSS = [["TopMetal1", 728.28, 419.58], ["TopMetal1", 2139.48, 419.58], ["TopMetal1", 728.28, 1258.74], ["TopMetal1", 2139.48, 1258.74]]
+sources.VDD_SW = [["TopMetal1", 652.68, 391.23], ["TopMetal1", 1963.08, 391.23], ["TopMetal1", 652.68, 1173.69], ["TopMetal1", 1963.08, 1173.69]]
+sources.VSS = [["TopMetal1", 627.48, 391.23], ["TopMetal1", 1937.88, 391.23], ["TopMetal1", 627.48, 1173.69], ["TopMetal1", 1937.88, 1173.69]]

@@ -197,21 +197,21 @@ from = ["u_power.meas_rst_n_q"]
 reason = "partition reset from the power sequencer, asserted asynchronously and released through the partition's own reset synchronizer"
 
 # Chip taps on the TopMetal1 straps
-# VDD_AON lands along the strip's centre line (y = 124.74 um) near
-# x = (2k + 1) / 12 of the die width, VSS beside each VDD_SW tap and twice
-# in the strip near a quarter and three quarters of the width, and VDD_SW
-# near the centres of the partition's quadrants. Each is snapped to the
-# nearest strap of its own net (pitch 50.4 um), for the die of 2996.64 um
-# with the partition at 60.48, 230.58 um.
+# VDD_AON lands along the strip's centre line near x = (2k + 1) / 12 of the
+# die width, VSS beside each VDD_SW tap and twice in the strip near a
+# quarter and three quarters of the width, and VDD_SW near the centres of
+# the partition's quadrants. Each is snapped to the nearest strap of its
+# own net (pitch 50.4 um). The sources below are printed by
+# scripts/taps.tcl from the final layout.
 [power]
 mode = "func_on"
 # The window is the workload's steady state, the peak phase, which the
 # testbench marks by its figures.
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD_AON = [["TopMetal1", 259.56, 124.74], ["TopMetal1", 763.56, 124.74], ["TopMetal1", 1267.56, 124.74], ["TopMetal1", 1771.56, 124.74], ["TopMetal1", 2225.16, 124.74], ["TopMetal1", 2729.16, 124.74]]
-sources.VSS = [["TopMetal1", 788.76, 650.16], ["TopMetal1", 2199.96, 650.16], ["TopMetal1", 788.76, 1489.32], ["TopMetal1", 2199.96, 1489.32], ["TopMetal1", 738.36, 124.74], ["TopMetal1", 2250.36, 124.74]]
-sources.VDD_SW = [["TopMetal1", 763.56, 650.16], ["TopMetal1", 2225.16, 650.16], ["TopMetal1", 763.56, 1489.32], ["TopMetal1", 2225.16, 1489.32]]
+sources.VDD_AON = [["TopMetal1", 246.12, 113.40], ["TopMetal1", 699.72, 113.40], ["TopMetal1", 1153.32, 113.40], ["TopMetal1", 1606.92, 113.40], ["TopMetal1", 2060.52, 113.40], ["TopMetal1", 2514.12, 113.40]]
+sources.VSS = [["TopMetal1", 724.92, 599.13], ["TopMetal1", 1984.92, 599.13], ["TopMetal1", 724.92, 1381.59], ["TopMetal1", 1984.92, 1381.59], ["TopMetal1", 674.52, 113.40], ["TopMetal1", 2035.32, 113.40]]
+sources.VDD_SW = [["TopMetal1", 699.72, 599.13], ["TopMetal1", 2010.12, 599.13], ["TopMetal1", 699.72, 1381.59], ["TopMetal1", 2010.12, 1381.59]]
 
 # Scan and test controls
 # The chains are stitched after synthesis, so functional comparison holds

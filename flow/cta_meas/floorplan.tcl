@@ -2,10 +2,10 @@
 
 # The outline is the switched domain's region. The top adds always-on
 # channels on the west, north and east and the always-on strip along the
-# south. The partition's cells before scan insertion fill 63.5% of its
+# south. The partition's cells before scan insertion fill 62.5% of its
 # core, which puts the block, scan flip-flops and the top included, at
 # about 62% of the top's core with the die at about 1.5:1.
-set utilization 0.635
+set utilization 0.625
 set die_aspect 1.5
 set channel $::env(TOP_CHANNEL)
 set north_channel $::env(TOP_NORTH_CHANNEL)

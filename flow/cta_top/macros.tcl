@@ -35,9 +35,12 @@ odb::dbBox_create $partition [expr {round(5.0 * $dbu)}] [expr {round(5.0 * $dbu)
 set partition_box [$partition getBBox]
 puts [format "macros: u_meas R0 at %.2f %.2f" [microns [$partition_box xMin]] [microns [$partition_box yMin]]]
 
-# Results SRAMs at the east end of the strip
-# Their pins face up, below the partition's result pins, with the band
-# between their pin halo and the partition holding the result registers.
+# Results SRAMs at both ends of the strip
+# The partition's south pins stand over the middle of the strip, and the
+# band between an SRAM's pin halo and the partition is too low for the
+# wires of those pins, so the SRAMs stand under the window stack at the
+# west and under the context pair at the east, which have no pins. Their
+# pins face up, with the band above them holding their read registers.
 set results {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {u_res\W*(\d+)} [$inst getName] -> index]} {
@@ -50,28 +53,29 @@ if {[dict size $results] != 2} {
 set res_width [microns [[[dict get $results 0] getMaster] getWidth]]
 set res_height [microns [[[dict get $results 0] getMaster] getHeight]]
 set res_y $side_halo
-set res_east [microns [$partition_box xMax]]
 if {$res_y + $res_height + $pin_halo > [microns [$partition_box yMin]]} {
   error "macros: the results SRAMs and their pin halo do not fit below the partition"
 }
-# The placer snaps the pins onto the routing tracks. A macro that snapped
-# east, into the gap on its east side, is placed again one track further
-# west.
-foreach index {1 0} {
+
+# Place each SRAM flush with one end of the partition
+# The placer snaps the pins onto the routing tracks, so a macro that
+# snapped outward is placed again one track further in.
+foreach {index want_x direction} [list \
+  0 [microns [$partition_box xMin]] 1 \
+  1 [expr {[microns [$partition_box xMax]] - $res_width}] -1] {
   set inst [dict get $results $index]
-  set want_x [expr {$res_east - $res_width}]
   set x $want_x
   for {set try 0} {$try < 4} {incr try} {
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $res_y] -orientation MX
     set box [$inst getBBox]
-    if {[microns [$box xMin]] <= $want_x + 0.001} {
+    if {$direction * ([microns [$box xMin]] - $want_x) >= -0.001} {
       break
     }
-    set x [expr {$x - $site_width}]
+    set x [expr {$x + $direction * $site_width}]
   }
-  if {[microns [$box xMin]] > $want_x + 0.001} {
-    error "macros: [$inst getName] snapped east of [format %.2f $want_x] um"
+  if {$direction * ([microns [$box xMin]] - $want_x) < -0.001} {
+    error "macros: [$inst getName] snapped outward of [format %.2f $want_x] um"
   }
   $inst setPlacementStatus FIRM
   odb::dbBlockage_create $block \
@@ -86,5 +90,4 @@ foreach index {1 0} {
     [$box xMax] [expr {[$box yMax] + round($pin_halo * $dbu)}]]
   $pin_band setSoft
   puts [format "macros: %-36s MX at %.2f %.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
-  set res_east [expr {[microns [$box xMin]] - 2 * $side_halo}]
 }
