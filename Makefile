@@ -116,6 +116,7 @@ signoff: final
 include flow/flow.mk
 include scripts/sta/sta.mk
 include scripts/gate/gate.mk
+include scripts/antenna/antenna.mk
 
 clean:
 	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells
