@@ -116,6 +116,7 @@ signoff: final
 include flow/flow.mk
 include scripts/sta/sta.mk
 include scripts/gate/gate.mk
+include scripts/tm2/tm2.mk
 include scripts/antenna/antenna.mk
 
 clean:
