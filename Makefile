@@ -117,6 +117,12 @@ include flow/flow.mk
 include scripts/sta/sta.mk
 include scripts/gate/gate.mk
 include scripts/tm2/tm2.mk
+
+# Hand-off package in build/handoff and its read-back in build/readback
+# The package takes the layouts and parasitics of the sign-off runs, so
+# that every file in it is what sign-off judged.
+include scripts/handoff/handoff.mk
+
 include scripts/antenna/antenna.mk
 
 clean:

@@ -1,0 +1,130 @@
+# Hand-off package of the block
+
+ifndef TOOL_THREADS
+include tools/tools.mk
+endif
+
+HANDOFF_PYTHON ?= python3 -B
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_TARGET ?= handoff
+HANDOFF_SIGNOFF ?= signoff
+HANDOFF_SIGNOFF_CORES ?= 4
+HANDOFF_STA = openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
+
+# Sign-off runs whose layout and parasitics the package takes
+# The full runs of make signoff serve when their inputs are today's
+# layouts. Otherwise a parasitics run of its own is made for the level.
+HANDOFF_RUN_cta_meas ?= build/signoff/cta_meas
+HANDOFF_RUN_cta_top ?= build/signoff/cta_top
+HANDOFF_OWN_RUNS ?= build/signoff/handoff
+
+# Corners as sign-off names them, and the kit's Liberty of each
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func_on func_off shift
+HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+# The SRAMs' fast view is characterized at -55 C, the nearest to the cells'.
+HANDOFF_SRAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ_1p20V_25C := typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+HANDOFF_SHORT_slow_1p08V_125C := slow
+HANDOFF_SHORT_typ_1p20V_25C := typ
+HANDOFF_SHORT_fast_1p32V_m40C := fast
+handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_CORNER_$(1)).lib)
+HANDOFF_MEAS_VIEWS ?= build/cta_meas/views
+HANDOFF_TECH_LEF := $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Layouts of both levels
+HANDOFF_MEAS_DEF ?= build/cta_meas/final.def
+HANDOFF_MEAS_GDS ?= build/cta_meas/final.gds
+HANDOFF_TOP_DEF ?= build/cta_top/final.def
+HANDOFF_TOP_GDS ?= build/cta_top/final.gds
+HANDOFF_UPF ?= flow/upf/cta_top.upf
+
+.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-readback
+
+handoff:
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_WORK)
+	@$(MAKE) --no-print-directory handoff-runs
+	@$(MAKE) --no-print-directory handoff-sessions
+	@$(HANDOFF_PYTHON) scripts/handoff/package.py assemble --package $(HANDOFF_DIR) --target $(HANDOFF_TARGET) \
+	  --run cta_meas=$$(cat $(HANDOFF_WORK)/run.cta_meas) --run cta_top=$$(cat $(HANDOFF_WORK)/run.cta_top) \
+	  --gds cta_meas=$(HANDOFF_MEAS_GDS) --gds cta_top=$(HANDOFF_TOP_GDS) \
+	  --def cta_meas=$(HANDOFF_MEAS_DEF) --def cta_top=$(HANDOFF_TOP_DEF) \
+	  --upf $(HANDOFF_UPF) --tech-lef $(HANDOFF_TECH_LEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+
+# Find or make the sign-off run of each level
+handoff-runs:
+	@for level in cta_meas cta_top; do \
+	  case $$level in cta_meas) run=$(HANDOFF_RUN_cta_meas) ;; *) run=$(HANDOFF_RUN_cta_top) ;; esac; \
+	  if ! $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run; then \
+	    run=$(HANDOFF_OWN_RUNS)-$$level; \
+	    echo "handoff: sign-off parasitics of $$level into $$run"; \
+	    $(HANDOFF_SIGNOFF) run signoff/$$level.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics --out $$run \
+	      > $(HANDOFF_WORK)/signoff.$$level.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/signoff.$$level.log; exit 1; }; \
+	    $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run || exit 1; \
+	  fi; \
+	  echo $$run > $(HANDOFF_WORK)/run.$$level; \
+	done
+
+# Run one session and stop on its failure
+# $(1): log name, $(2): script, $(3): settings
+handoff_session = log=$(HANDOFF_WORK)/$(1).log; \
+	if ! env $(3) $(HANDOFF_STA) scripts/handoff/$(2).tcl > $$log 2>&1; then \
+	  grep -a "^handoff: \|Error" $$log | tail -n 5; echo "handoff: FAIL session $(1), log $$log"; exit 1; \
+	fi; \
+	grep -a "^handoff: " $$log | grep -v "^handoff: loaded\|^handoff: read " || true
+
+# Settings of the top at one corner, from the sign-off runs
+handoff_block = HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+	HANDOFF_MEAS_LIB=$(HANDOFF_MEAS_VIEWS)/cta_meas_$(HANDOFF_SHORT_$(1)).lib \
+	HANDOFF_TOP_ODB=$$(cat $(HANDOFF_WORK)/run.cta_top)/layout/final.odb \
+	HANDOFF_TOP_SPEF=$$(cat $(HANDOFF_WORK)/run.cta_top)/parasitics/$(1).spef \
+	HANDOFF_TOP_NETLIST=$$(cat $(HANDOFF_WORK)/run.cta_top)/layout/final.v \
+	HANDOFF_MEAS_NETLIST=$$(cat $(HANDOFF_WORK)/run.cta_meas)/layout/final.v \
+	HANDOFF_MEAS_SPEF=$$(cat $(HANDOFF_WORK)/run.cta_meas)/parasitics/$(1).spef
+
+# Constraints of every mode and corner, each read back against its source,
+# then the timing model of every corner and the abstract
+handoff-sessions:
+	@mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/lef
+	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_session,sdc.$(mode).$(corner),constraints,$(call handoff_block,$(corner)) \
+	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_SOURCE_SDC=constraints/cta_top/$(mode).sdc \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/sdc/cta_top_$(mode)_$(HANDOFF_SHORT_$(corner)).sdc); \
+	  $(call handoff_session,ports.source.$(mode).$(corner),ports,$(call handoff_block,$(corner)) HANDOFF_VIEW=block \
+	    HANDOFF_CONSTRAINTS=constraints/cta_top/$(mode).sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports.source.$(mode).$(corner).tsv); \
+	  $(call handoff_session,ports.package.$(mode).$(corner),ports,$(call handoff_block,$(corner)) HANDOFF_VIEW=block \
+	    HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/sdc/cta_top_$(mode)_$(HANDOFF_SHORT_$(corner)).sdc \
+	    HANDOFF_PORTS=$(HANDOFF_WORK)/ports.package.$(mode).$(corner).tsv); \
+	  $(HANDOFF_PYTHON) scripts/handoff/compare_ports.py --tolerance 0.0005 \
+	    --label "constraints $(mode) $(corner)" $(HANDOFF_WORK)/ports.source.$(mode).$(corner).tsv \
+	    $(HANDOFF_WORK)/ports.package.$(mode).$(corner).tsv || exit 1;))
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  grep -v "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
+	    > $(HANDOFF_WORK)/model.$(corner).sdc; \
+	  $(call handoff_session,model.$(corner),model,$(call handoff_block,$(corner)) HANDOFF_CORNER=$(corner) \
+	    HANDOFF_CONSTRAINTS=$(HANDOFF_WORK)/model.$(corner).sdc HANDOFF_ESTIMATES=$(HANDOFF_WORK)/estimates.$(corner).txt \
+	    HANDOFF_LIB=$(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).lib \
+	    $(if $(filter slow%,$(corner)),HANDOFF_LEF=$(HANDOFF_WORK)/cta_top.lef));)
+
+# Isolation check on a copy of the UPF with the fail bits clamped to 0 and
+# one with the scan outputs left out, against the package's netlists: both
+# must fail
+handoff-upf-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@sed 's/-clamp_value 1/-clamp_value 0/' $(HANDOFF_UPF) > $(HANDOFF_WORK)/bad/clamp_value.upf
+	@sed 's# u_meas/scan_out##' $(HANDOFF_UPF) > $(HANDOFF_WORK)/bad/scan_out.upf
+	@for case in clamp_value scan_out; do \
+	  echo "handoff-upf-bad: the isolation check on the bad input $$case"; \
+	  if $(HANDOFF_PYTHON) scripts/handoff/check_upf.py --upf $(HANDOFF_WORK)/bad/$$case.upf \
+	      --top-netlist $(HANDOFF_DIR)/netlist/cta_top.v --meas-netlist $(HANDOFF_DIR)/netlist/cta_meas.v \
+	      --liberty $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $(HANDOFF_WORK)/bad/$$case.log 2>&1; then \
+	    cat $(HANDOFF_WORK)/bad/$$case.log; echo "handoff-upf-bad: FAIL, the check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(HANDOFF_WORK)/bad/$$case.log | head -n 3; \
+	  echo "handoff-upf-bad: PASS, the check failed on the bad input $$case"; \
+	done
