@@ -23,8 +23,9 @@ SUPPLIES = {"VDD_AON": "primary_power", "VDD_SW": "primary_power", "VSS": "prima
 SRAM_GDS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 
 # Repository files that the package is built from
+# The sign-off runs record their own configuration, so it is not listed.
 SOURCES = ("Makefile", "scripts/handoff", "scripts/gate/netlist.py", "constraints/cta_top", "flow/upf",
-           "signoff", "flow/common.mk", "tools/tools.mk")
+           "flow/common.mk", "tools/tools.mk")
 
 
 class PackageError(Exception):
