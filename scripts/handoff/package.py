@@ -171,13 +171,34 @@ def check_gds(top_gds, meas_gds, top_def, meas_def, kit_sram_gds):
         say(f"{name}: all {sum(masters.values())} components of the DEF are in the GDS, {len(masters)} masters")
 
     # The partition inside the top equals its own GDS
+    # A cell that both GDS files of the merge hold (the kit's SRAM cells)
+    # gets each shape twice, so shapes are compared as merged geometry.
     inside = cell_tree(merged, merged.cell("cta_meas"))
     alone = cell_tree(partition, partition.cell("cta_meas"))
-    if inside != alone:
-        differing = sorted(name for name in set(inside) | set(alone) if inside.get(name) != alone.get(name))
-        raise PackageError(f"cta_meas in the top differs from its own GDS in {len(differing)} cells: {' '.join(differing[:8])}")
+    if set(inside) != set(alone):
+        raise PackageError(f"cta_meas in the top has other cells than its own GDS: "
+                           f"{' '.join(sorted(set(inside) ^ set(alone))[:8])}")
+    doubled = []
+    for name in sorted(inside):
+        if inside[name] == alone[name]:
+            continue
+        if inside[name][1] != alone[name][1]:
+            raise PackageError(f"cell {name} places other cells in the top than in the partition's GDS")
+        for layer in partition.layer_indexes():
+            info = partition.get_info(layer)
+            other = merged.find_layer(info.layer, info.datatype)
+            own = db.Region(partition.cell(name).shapes(layer))
+            seen = db.Region(merged.cell(name).shapes(other)) if other is not None else db.Region()
+            if not (own ^ seen).is_empty():
+                raise PackageError(f"cell {name} has other shapes on {info.layer}/{info.datatype} in the top "
+                                   f"than in the partition's GDS")
+        doubled.append(name)
     shapes = sum(sum(entry[0].values()) for entry in alone.values())
     say(f"cta_meas in the top equals its own GDS: {len(alone)} cells, {shapes} shapes")
+    if doubled:
+        say(f"note: {len(doubled)} cells of the kit's SRAMs hold each shape twice in the top's GDS, with the "
+            f"same geometry, because the merge read them from both GDS files")
+    doubled_count = len(doubled)
 
     # Cells without content only where the kit's SRAM layouts have them too
     allowed = set()
@@ -190,6 +211,7 @@ def check_gds(top_gds, meas_gds, top_def, meas_def, kit_sram_gds):
     if strange:
         raise PackageError(f"cells without content in {top_gds}: {' '.join(strange[:10])}")
     say(f"{len(empty)} cells without content, all of them empty in the kit's SRAM layouts too")
+    return doubled_count
 
 
 # Stitch the partition's netlist under the top's and check the pins between them
@@ -391,11 +413,13 @@ def command_assemble(arguments):
     # Layouts
     os.makedirs(os.path.join(package, "gds"), exist_ok=True)
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "gds")
-    check_gds(gds["cta_top"], gds["cta_meas"], defs["cta_top"], defs["cta_meas"],
-              [os.path.join(kit, f"{name}.gds") for name in SRAM_GDS])
+    doubled = check_gds(gds["cta_top"], gds["cta_meas"], defs["cta_top"], defs["cta_meas"],
+                        [os.path.join(kit, f"{name}.gds") for name in SRAM_GDS])
     for level in ("cta_top", "cta_meas"):
         shutil.copyfile(gds[level], os.path.join(package, "gds", f"{level}.gds"))
     notes.append(f"gds/cta_top.gds: {gds['cta_top']}, the routed top with the partition's GDS merged in")
+    if doubled:
+        notes.append(f"  {doubled} cells of the kit's SRAMs in it hold each shape twice, with the same geometry")
     notes.append(f"gds/cta_meas.gds: {gds['cta_meas']}, the routed partition")
 
     # Netlists as sign-off wrote them from the final layouts
