@@ -100,13 +100,15 @@ doc/images/cta_meas.png: build/cta_meas/final.done flow/image.tcl
 picture: doc/images/cta_top.png doc/images/cta_meas.png
 
 # One testbench run in the simulator: make sim TEST=workload
+# Runs that plant SRAM faults take them in PLUSARGS, as design.json lists them.
 TEST ?= workload
 SIM_SEED ?= 1
+PLUSARGS ?=
 sim:
 	@echo "simulator: test $(TEST)"
 	$(SIM_BENCH_CMD) --seed $(SIM_SEED) -f tb/kit.f \
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8
+	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
 
 # Full sign-off of both levels, partition first
 signoff: final

@@ -55,8 +55,12 @@ load_ff = 20
 
 # SRAM macros
 
+# The testbench's own model of the 512x64 macro reads a stuck cell from the
+# run's plusargs, so that MBIST can be seen to fail on the window and
+# context macros. Without the plusargs it behaves as the datasheet says.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/cta_tb_sram_512x64.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
