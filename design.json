@@ -93,7 +93,9 @@
       "+test=gnss",
       "+test=mbist",
       "+test=window",
-      "+test=peaks"
+      "+test=peaks",
+      "+test=drift",
+      "+test=mbist_faults +sram_fault=u_win1,u_ctx0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -291,6 +291,15 @@ module cta_tb;
   int polls_new = 0;
   int polls_changed = 0;
 
+  // drift: the filter state that the bench expects in each context
+
+  bit          track_valid [0:255];
+  logic [47:0] track_position [0:255];
+  logic [31:0] track_drift [0:255];
+  logic [7:0]  track_count [0:255];
+  logic [31:0] track_time [0:255];
+  logic [31:0] track_residual [0:255];
+
   // Bench procedures are class methods, so that each exists once in the compiled model
   class cta_bench;
 
@@ -488,6 +497,8 @@ module cta_tb;
       "mbist":    bench.test_mbist();
       "window":   bench.test_window();
       "peaks":    bench.test_peaks();
+      "mbist_faults": bench.test_mbist_faults();
+      "drift":    bench.test_drift();
       default:    bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

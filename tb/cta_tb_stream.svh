@@ -230,6 +230,166 @@
                          case_window_count, edges, overs));
     endtask
 
+    // Drift case: the filter as the specification defines it
+
+    function longint signed48(input longint value);
+      value = value & MASK_48;
+      if (value >= (64'd1 << 47))
+        value -= (64'd1 << 48);
+      return value;
+    endfunction
+
+    // Floor division by the frame length, as both the residual and the frame timing use it
+    function longint frame_count(input longint distance);
+      if (distance >= 0)
+        return distance / FRAME_LENGTH;
+      return -((-distance + FRAME_LENGTH - 1) / FRAME_LENGTH);
+    endfunction
+
+    // Run one report through the bench's filter and give the record that the update writes
+    function logic [63:0] tracked_record(input int command, input int lag, input int fraction, input bit flat,
+                                         input bit edge_flag, input bit over);
+      int     cell_index;
+      int     g;
+      longint z;
+      longint elapsed;
+      longint predicted;
+      longint distance;
+      longint residual;
+      longint position;
+      longint drift;
+      longint pulse;
+      longint frames;
+      longint phase;
+      longint error;
+      bit     saturated;
+      cell_index = command_cell(command);
+      z = (64 * (longint'(case_windows[command / case_commands_per_window]) + command_offset(command) + lag) + fraction) & MASK_48;
+      if (!track_valid[cell_index]) begin
+        track_valid[cell_index] = 1'b1;
+        track_position[cell_index] = 48'(z);
+        track_drift[cell_index] = '0;
+        track_count[cell_index] = 8'd1;
+        track_time[cell_index] = 32'(z >> 6);
+        track_residual[cell_index] = '0;
+        return acquisition_record(command, lag, fraction, flat, edge_flag, over);
+      end
+
+      // Predict, take the residual within half a frame, and correct both states
+      g = track_count[cell_index] > 8'd15 ? 15 : int'(track_count[cell_index]);
+      elapsed = ((z >> 6) - longint'(track_time[cell_index])) & 64'hFFFF_FFFF;
+      predicted = (longint'(track_position[cell_index]) + ((longint'($signed(track_drift[cell_index])) * elapsed) >>> 26)) & MASK_48;
+      distance = signed48(z - predicted);
+      phase = distance - frame_count(distance) * FRAME_LENGTH;
+      residual = phase < FRAME_LENGTH / 2 ? phase : phase - FRAME_LENGTH;
+      position = (z - residual + ((longint'(gain_reset(0, g)) * residual) >>> 16)) & MASK_48;
+      drift = longint'($signed(track_drift[cell_index])) + ((longint'(gain_reset(1, g)) * residual) >>> case_drift_shift);
+      saturated = 1'b0;
+      if (drift > 64'sd2147483647) begin
+        drift = 64'sd2147483647;
+        saturated = 1'b1;
+      end else if (drift < -64'sd2147483648) begin
+        drift = -64'sd2147483648;
+        saturated = 1'b1;
+      end
+      track_position[cell_index] = 48'(position);
+      track_drift[cell_index] = 32'(drift);
+      track_count[cell_index] = track_count[cell_index] == 8'd255 ? 8'd255 : track_count[cell_index] + 8'd1;
+      track_time[cell_index] = 32'(z >> 6);
+      track_residual[cell_index] = 32'(residual);
+
+      // Frame timing of the new position against the pulse
+      pulse = (64 * case_pps_time + (16 * case_pps_k > 63 ? 63 : 16 * case_pps_k)) & MASK_48;
+      distance = signed48(position - pulse);
+      frames = frame_count(distance);
+      phase = distance - frames * FRAME_LENGTH;
+      error = phase < FRAME_LENGTH / 2 ? phase : phase - FRAME_LENGTH;
+      return {1'b0, saturated, over, flat, edge_flag, 1'b0, 1'b0, 25'(error), 7'(frames), 25'(phase)};
+    endfunction
+
+    // One window in which four cells are measured again far from their prediction, at DRIFT_SHIFT 0.
+    // Cells 20 and 23 saturate downward, 21 upward, 22 stays inside the range with a negative drift,
+    // and the third update of cell 20 predicts from the lower limit. Each measurement plants its
+    // replica away from every other command's span.
+    task make_drift_case();
+      int     plan [9][4] = '{'{20, 0, 3000, 20}, '{20, 1, 2200, 12}, '{20, 0, 3700, 30},
+                             '{21, 1, 600, 8}, '{21, 0, 1100, 40},
+                             '{22, 1, 1790, 10}, '{22, 0, 1470, 30},
+                             '{23, 0, 2500, 20}, '{23, 1, 280, 20}};
+      int     lag;
+      int     fraction;
+      bit     flat;
+      bit     edge_flag;
+      bit     over;
+      longint magnitude;
+      longint start;
+      longint position;
+      int     lows;
+      int     highs;
+      logic [15:0] part;
+      logic [15:0] replica_samples [0:255];
+
+      case_name = "drift";
+      case_window_count = 1;
+      case_commands_per_window = 9;
+      case_pps_time = 100;
+      case_pps_k = 3;
+      case_norm_shift = 0;
+      case_drift_shift = 0;
+      case_sample_count = 256 + 4608;
+
+      foreach (case_replica_used[r])
+        case_replica_used[r] = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        for (int n = 0; n < 256; n++)
+          replica_samples[n] = {8'($signed($urandom_range(0, 2)) - 1), 8'($signed($urandom_range(0, 2)) - 1)};
+        for (int w = 0; w < 128; w++)
+          case_replicas[128 * r + w] = {replica_samples[2 * w + 1], replica_samples[2 * w]};
+        case_replica_used[r] = 1'b1;
+      end
+
+      for (int t = 0; t < case_sample_count; t++)
+        case_samples[t] = {4'($urandom_range(0, 3)), 12'($signed($urandom_range(0, 2)) - 1),
+                           12'($signed($urandom_range(0, 2)) - 1)};
+      start = 256;
+      case_windows[0] = 44'(start);
+      foreach (plan[k]) begin
+        case_commands[k] = {8'(plan[k][0]), 1'b0, 3'(plan[k][1]), 12'(plan[k][2])};
+        for (int n = 0; n < 256; n++) begin
+          position = start + plan[k][2] + plan[k][3] + n;
+          part = {8'(replica_part(plan[k][1], n, 1'b1)), 8'(replica_part(plan[k][1], n, 1'b0))};
+          case_samples[position][23:12] = case_samples[position][23:12] + 12'($signed(part[15:8]));
+          case_samples[position][11:0] = case_samples[position][11:0] + 12'($signed(part[7:0]));
+        end
+      end
+
+      // Peaks from the bench's own correlation, then the filter over the commands in order
+      foreach (track_valid[c])
+        track_valid[c] = 1'b0;
+      lows = 0;
+      highs = 0;
+      foreach (plan[k]) begin
+        expected_peak(k, lag, fraction, flat, edge_flag, magnitude, over);
+        case_peaks[k] = {8'(lag), 8'(fraction), 2'b0, flat, edge_flag};
+        case_magnitudes[k] = 32'(magnitude);
+        case_records[k] = tracked_record(k, lag, fraction, flat, edge_flag, over);
+        if (case_records[k][62] && track_drift[plan[k][0]] == 32'h8000_0000)
+          lows++;
+        if (case_records[k][62] && track_drift[plan[k][0]] == 32'h7FFF_FFFF)
+          highs++;
+        if (lag != plan[k][3])
+          abort_run($sformatf("case drift: command %0d peaks at lag %0d, its replica is planted at lag %0d", k, lag,
+                              plan[k][3]));
+      end
+      if (lows < 2 || highs < 1)
+        abort_run($sformatf("case drift: the filter saturates %0d times downward and %0d times upward, the case needs 2 and 1",
+                            lows, highs));
+      case_has_peaks = 1'b1;
+      case_has_magnitudes = 1'b1;
+      progress($sformatf("case drift: 9 commands on four cells at DRIFT_SHIFT 0, %0d drift saturations downward and %0d upward",
+                         lows, highs));
+    endtask
+
     // Command fields as the case gives them
     function int command_cell(input int n);
       return int'(case_commands[n][23:16]);

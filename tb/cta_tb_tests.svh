@@ -1442,3 +1442,211 @@
       session_check_context = 1'b0;
       progress("case planted: every record, peak and peak magnitude checked");
     endtask
+
+    // mbist_faults: stuck cells planted in the 512x64 macros, and hresetn during MBIST
+
+    // The run names the faulty macros in +sram_fault, which the 512x64 model reads too
+    task planted_fail_bits(output logic [15:0] bits);
+      string list;
+      string name;
+      string names [6] = '{"u_win0", "u_win1", "u_win2", "u_win3", "u_ctx0", "u_ctx1"};
+      int    positions [6] = '{0, 1, 2, 3, 12, 13};
+      int    start;
+      bit    known;
+      bits = '0;
+      if (!$value$plusargs("sram_fault=%s", list))
+        abort_run("this run needs +sram_fault with the 512x64 macros to fault, such as +sram_fault=u_win1,u_ctx0");
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i < list.len() && list.getc(i) != ",")
+          continue;
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        known = 1'b0;
+        foreach (names[m])
+          if (name == names[m]) begin
+            bits[positions[m]] = 1'b1;
+            known = 1'b1;
+          end
+        if (!known)
+          abort_run($sformatf("+sram_fault names %s, which is not a 512x64 macro (u_win0 to u_win3, u_ctx0, u_ctx1)", name));
+      end
+    endtask
+
+    task check_mbist_failed(input logic [15:0] expected, input string when);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [17:0] tap_status;
+      reg_read(REG_STATUS, status);
+      reg_read(REG_BIST_RESULT, result);
+      tap_read_mbist_stat(tap_status);
+      if (status[5:4] !== 2'b01)
+        fail($sformatf("MBIST %s: STATUS done %0d passed %0d, expected done with a fail", when, status[4], status[5]));
+      if (result[15:0] !== expected)
+        fail($sformatf("MBIST %s: BIST_RESULT fail bits 0x%04h, the planted cells give 0x%04h", when, result[15:0], expected));
+      if (tap_status !== {2'b01, expected})
+        fail($sformatf("MBIST %s: MBIST_STAT shifts out passed %0d done %0d fail 0x%04h, expected 0 1 0x%04h", when,
+                       tap_status[17], tap_status[16], tap_status[15:0], expected));
+      check_irq_status(32'h40, 32'h40, $sformatf("IRQ_STATUS MBIST done bit %s", when));
+      reg_write(REG_IRQ_STATUS, 32'h40);
+      progress($sformatf("MBIST %s: fail bits 0x%04h as planted", when, result[15:0]));
+    endtask
+
+    // Apply hresetn at its minimum length, delay hclk cycles after the TAP requests MBIST or, with
+    // after_start, after STATUS first shows it running. A running test is abandoned and the domain
+    // powered down. A request that the TAP still holds, because it has not yet seen the acknowledge,
+    // is served after the power-down as a new test. Returns whether a test ran after the reset.
+    task mbist_reset_during_test(input int delay, input bit after_start, input logic [15:0] expected, output bit repeated);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [17:0] tap_status;
+      int          state;
+      tap_request_mbist();
+      if (after_start)
+        wait_mbist_running(20000);
+      repeat (delay)
+        @(posedge hclk);
+      ahb_seize();
+      @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b0;
+      ahb_drive_idle();
+      repeat (4)
+        @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_BIST_RESULT, 32'h0));
+      ahb_execute(1'b1);
+      ahb_unseize();
+      if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[0].rdata[5:3] !== 3'b000 || ahb_ops[1].rdata[15:0] !== 16'h0)
+        fail($sformatf("first reads after hresetn %0d cycles into MBIST: STATUS 0x%08h, BIST_RESULT 0x%08h, expected no test running, done or passed",
+                       delay, ahb_ops[0].rdata, ahb_ops[1].rdata));
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL.MEAS_ON after hresetn during MBIST");
+
+      // Powered down, then either idle or tested again for the request that the TAP held
+      wait_power_state(STATE_OFF, 20000, "after hresetn during MBIST");
+      repeat (200)
+        @(posedge hclk);
+      reg_read(REG_STATUS, status);
+      read_power_state(state);
+      repeated = status[3] === 1'b1 || status[4] === 1'b1 || state != STATE_OFF;
+      if (repeated) begin
+        wait_mbist_done(200000, status);
+        check_mbist_failed(expected, $sformatf("repeated after hresetn %0d cycles into the first", delay));
+        wait_power_state(STATE_OFF, 20000, "after the repeated MBIST");
+      end else begin
+        reg_read(REG_BIST_RESULT, result);
+        tap_read_mbist_stat(tap_status);
+        if (status[5:3] !== 3'b000 || result[15:0] !== 16'h0 || tap_status !== 18'h0)
+          fail($sformatf("after hresetn %0d cycles into MBIST: STATUS 0x%08h, BIST_RESULT 0x%04h, MBIST_STAT 0x%05h, expected all clear",
+                         delay, status, result[15:0], tap_status));
+        if (pwr_req !== 1'b0)
+          fail($sformatf("pwr_req is %b after hresetn %0d cycles into MBIST, the domain must stay OFF", pwr_req, delay));
+      end
+    endtask
+
+    task test_mbist_faults();
+      logic [15:0] expected;
+      logic [31:0] status;
+      longint      start;
+      longint      length;
+      int          opening;
+      int          points;
+      int          repeats;
+      bit          repeated;
+      watchdog_cycles = 1500000;
+      start_up();
+      planted_fail_bits(expected);
+      progress($sformatf("stuck cells planted in the 512x64 macros of BIST_RESULT bits 0x%04h", expected));
+
+      // MBIST with the domain off finds exactly the planted macros
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      start = hclk_cycle;
+      wait_mbist_done(200000, status);
+      length = hclk_cycle - start;
+      check_mbist_failed(expected, "with the domain OFF");
+      wait_power_state(STATE_OFF, 20000, "after MBIST with the domain OFF");
+
+      // Time the start of a test from the TAP's request with the domain ON
+      power_on();
+      tap_request_mbist();
+      start = hclk_cycle;
+      reg_read(REG_STATUS, status);
+      while (status[3] !== 1'b1) begin
+        if (hclk_cycle - start > 20000)
+          abort_run($sformatf("MBIST did not start within 20000 hclk cycles (STATUS 0x%08h)", status));
+        reg_read(REG_STATUS, status);
+      end
+      opening = int'(hclk_cycle - start);
+      wait_mbist_done(200000, status);
+      check_mbist_failed(expected, "with the domain ON");
+      wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
+      progress($sformatf("MBIST seen running %0d hclk cycles after the TAP's request", opening));
+
+      // hresetn in each cycle around the start of a test, then in the partition's March and in port B's
+      repeats = 0;
+      points = 0;
+      for (int delay = opening - 8; delay <= opening + 8; delay++) begin
+        if (delay < 0)
+          continue;
+        power_on();
+        mbist_reset_during_test(delay, 1'b0, expected, repeated);
+        repeats += repeated;
+        points++;
+      end
+      mbist_reset_during_test(int'(length / 2), 1'b1, expected, repeated);
+      repeats += repeated;
+      mbist_reset_during_test(int'(length * 9 / 10), 1'b1, expected, repeated);
+      repeats += repeated;
+      progress($sformatf("hresetn at %0d points of MBIST: %0d requests served after the reset, the other tests abandoned",
+                         points + 2, repeats));
+      if (repeats == 0 || repeats == points + 2)
+        fail($sformatf("hresetn around the start of MBIST: %0d of %0d points gave a new test, expected some of each outcome",
+                       repeats, points + 2));
+
+      // The engines start afresh: MBIST with the domain ON still finds the planted cells and resumes
+      power_on();
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      wait_mbist_done(200000, status);
+      check_mbist_failed(expected, "with the domain ON after the abandoned tests");
+      wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
+      reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after MBIST");
+      power_off();
+    endtask
+
+    // drift: saturation of the drift estimate downward and upward, and prediction from the limit
+
+    task test_drift();
+      logic [31:0] words [0:7];
+      logic [47:0] position;
+      int          cells [4] = '{20, 21, 22, 23};
+      watchdog_cycles = 300000;
+      start_up();
+      power_on();
+      calibrate_pulse();
+      make_drift_case();
+      session_prepare();
+      session_check_context = 1'b1;
+      run_session(0, 0);
+      session_check_context = 1'b0;
+
+      // Final filter state of each cell against the bench's own filter
+      foreach (cells[i]) begin
+        read_context(cells[i], words);
+        position = (track_position[cells[i]] + 48'(64 * session_shift));
+        if ({words[1][15:0], words[0]} !== position || words[1][23:16] !== track_count[cells[i]] ||
+            words[2] !== track_drift[cells[i]] || words[3] !== track_time[cells[i]] + 32'(session_shift) ||
+            words[4] !== track_residual[cells[i]])
+          fail($sformatf("cell %0d context: x0 0x%012h n %0d x1 0x%08h t 0x%08h r 0x%08h, the filter gives x0 0x%012h n %0d x1 0x%08h t 0x%08h r 0x%08h",
+                         cells[i], {words[1][15:0], words[0]}, words[1][23:16], words[2], words[3], words[4], position,
+                         track_count[cells[i]], track_drift[cells[i]], track_time[cells[i]] + 32'(session_shift),
+                         track_residual[cells[i]]));
+      end
+      if (track_drift[23] !== 32'h8000_0000)
+        fail("case drift: cell 23 must end at the lower drift limit");
+      progress("case drift: every record and the final state of cells 20 to 23 checked, x1 of cell 23 at 0x80000000");
+    endtask
