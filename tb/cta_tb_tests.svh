@@ -163,6 +163,13 @@
         fail($sformatf("only %0d steady-state record intervals, too few to measure the update rate", count));
         return;
       end
+
+      // Searches run one at a time, so no two records are closer than one update slot.
+      // The record times come through the interrupt, which adds up to 6 cycles of jitter.
+      for (int n = 1; n < session_length; n++)
+        if (record_cycle[n] - record_cycle[n - 1] < 570)
+          fail($sformatf("records %0d and %0d written %0d clk_core cycles apart, less than one update slot", n - 1, n,
+                         record_cycle[n] - record_cycle[n - 1]));
       figure = int'((total + count / 2) / count);
       progress($sformatf("update rate over %0d steady intervals: mean %0d, shortest %0d, longest %0d clk_core cycles",
                          count, figure, shortest, longest));
@@ -1114,6 +1121,9 @@
     task test_gnss();
       int     spacings [3] = '{4, 5, 12};
       longint earlier;
+      longint pulse_count;
+      int     pulse_cycles;
+      bit     captured;
       watchdog_cycles = 200000;
       start_up();
       stream_from_case = 1'b0;
@@ -1184,6 +1194,60 @@
       pps_rise_cycle = core_cycle + 3;
       wait (core_cycle > pps_rise_cycle + pps_width);
       check_one_pulse("pulse after the core reset");
+
+      // hresetn in each hclk cycle of a PPS_LO snapshot, with TIME_LO on the first cycle after it
+      read_pulse_capture(pulse_count, pulse_cycles, captured);
+      for (int delay = 0; delay < 12; delay++) begin
+        wait_stream(stream_time + 40, 4000, "strobes between the snapshots");
+        snapshot_reset(delay, pulse_count, pulse_cycles);
+      end
+      progress("hresetn swept across a PPS_LO snapshot, each followed by TIME_LO at once");
+    endtask
+
+    // The select of a snapshot dropped by hresetn must not reach the next one
+    task snapshot_reset(input int delay, input longint pulse_count, input int pulse_cycles);
+      logic [31:0] data;
+      bit          error;
+      longint      earlier;
+      longint      got_count;
+      int          got_cycles;
+      bit          captured;
+      tolerate_errors = 1'b1;
+      fork
+        ahb_read(REG_PPS_LO, data, error);
+      join_none
+      repeat (delay + 2)
+        @(posedge hclk);
+      #(drive_ns);
+      ahb_hold_off = 1'b1;
+      hresetn = 1'b0;
+      fork
+        begin
+          while (ahb_busy)
+            @(posedge hclk);
+          ahb_busy = 1'b1;
+        end
+        repeat (4)
+          @(posedge hclk);
+      join
+      #(drive_ns);
+      hresetn = 1'b1;
+      earlier = stream_time;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_LO, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_HI, 32'h0));
+      ahb_execute(1'b1);
+      ahb_unseize();
+      tolerate_errors = 1'b0;
+      if (ahb_ops[0].error || ahb_ops[1].error || {ahb_ops[1].rdata, ahb_ops[0].rdata} + 2 < earlier ||
+          {ahb_ops[1].rdata, ahb_ops[0].rdata} > stream_time + 1)
+        fail($sformatf("TIME read on the first cycle after hresetn %0d cycles into a PPS_LO snapshot gives %0d (error %0d), %0d to %0d strobes driven, pulse at %0d",
+                       delay, {ahb_ops[1].rdata, ahb_ops[0].rdata}, ahb_ops[0].error | ahb_ops[1].error, earlier, stream_time,
+                       pulse_count));
+      read_pulse_capture(got_count, got_cycles, captured);
+      if (!captured || got_count !== pulse_count || got_cycles !== pulse_cycles)
+        fail($sformatf("PPS after hresetn %0d cycles into a PPS_LO snapshot: S %0d k %0d (flag %0d), expected S %0d k %0d",
+                       delay, got_count, got_cycles, captured, pulse_count, pulse_cycles));
     endtask
 
     // mbist: TAP instructions and MBIST in every power situation
@@ -1273,6 +1337,12 @@
       progress($sformatf("MBIST requested during traffic, %0d records written so far", recorded));
       tap_request_mbist();
       wait_mbist_running(20000);
+
+      // The stop waits for the search in flight, its peak and its update, so its record is the last one
+      reg_read(REG_LAST_RECORD, data);
+      if (data[7:0] !== 8'(command_cell(session_cmd[pushed - 1])))
+        fail($sformatf("LAST_RECORD reads cell %0d once MBIST runs, the search in flight was for cell %0d", data[7:0],
+                       command_cell(session_cmd[pushed - 1])));
       reg_read(REG_STATUS, status);
       if (status[3] === 1'b1) begin
         ahb_single(1'b0, record_address(0), 32'h0, HSIZE_WORD, data, error, 1'b1);
@@ -1291,6 +1361,8 @@
       session_stop_push = 1'b1;
       session_end();
       session_errors_allowed = 1'b0;
+      if (recorded != pushed)
+        fail($sformatf("%0d record writes for %0d commands pushed before MBIST", recorded, pushed));
       progress($sformatf("%0d records checked before MBIST, %0d not readable", recorded - records_lost, records_lost));
       check_mbist_passed("during traffic");
       wait_power_state(STATE_ON, 20000, "after MBIST during traffic");
