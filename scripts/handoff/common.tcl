@@ -41,12 +41,16 @@ proc load_block {} {
   say "loaded cta_top with the partition's view: [llength [get_cells *]] instances"
 }
 
-# Load both routed netlists linked, each with its own parasitics
+# Load the routed netlists linked, each level with its own parasitics
 proc load_flat {} {
+  foreach lef [setting HANDOFF_LEFS] {
+    read_lef [need_file $lef]
+  }
   read_corner_libraries
-  read_verilog [need_file [setting HANDOFF_TOP_NETLIST]]
-  read_verilog [need_file [setting HANDOFF_MEAS_NETLIST]]
-  link_design cta_top
+  foreach netlist [setting HANDOFF_NETLISTS] {
+    read_verilog [need_file $netlist]
+  }
+  link_design -hier cta_top
   set partition [get_cells -quiet u_meas]
   if {[llength $partition] != 1 || ![get_property $partition is_hierarchical]} {
     stop "u_meas is not linked to the partition's netlist"

@@ -71,8 +71,8 @@ handoff-runs:
 	done
 
 # Run one session and stop on its failure
-# $(1): log name, $(2): script, $(3): settings
-handoff_session = log=$(HANDOFF_WORK)/$(1).log; \
+# $(1): log name, $(2): script, $(3): settings, $(4): log folder
+handoff_session = log=$(or $(4),$(HANDOFF_WORK))/$(1).log; \
 	if ! env $(3) $(HANDOFF_STA) scripts/handoff/$(2).tcl > $$log 2>&1; then \
 	  grep -a "^handoff: \|Error" $$log | tail -n 5; echo "handoff: FAIL session $(1), log $$log"; exit 1; \
 	fi; \
@@ -83,8 +83,6 @@ handoff_block = HANDOFF_LIBS="$(call handoff_libs,$(1))" \
 	HANDOFF_MEAS_LIB=$(HANDOFF_MEAS_VIEWS)/cta_meas_$(HANDOFF_SHORT_$(1)).lib \
 	HANDOFF_TOP_ODB=$$(cat $(HANDOFF_WORK)/run.cta_top)/layout/final.odb \
 	HANDOFF_TOP_SPEF=$$(cat $(HANDOFF_WORK)/run.cta_top)/parasitics/$(1).spef \
-	HANDOFF_TOP_NETLIST=$$(cat $(HANDOFF_WORK)/run.cta_top)/layout/final.v \
-	HANDOFF_MEAS_NETLIST=$$(cat $(HANDOFF_WORK)/run.cta_meas)/layout/final.v \
 	HANDOFF_MEAS_SPEF=$$(cat $(HANDOFF_WORK)/run.cta_meas)/parasitics/$(1).spef
 
 # Constraints of every mode and corner, each read back against its source,
@@ -128,3 +126,40 @@ handoff-upf-bad:
 	  grep "FAIL" $(HANDOFF_WORK)/bad/$$case.log | head -n 3; \
 	  echo "handoff-upf-bad: PASS, the check failed on the bad input $$case"; \
 	done
+
+# Read-back of the package as the chip reads it
+# The abstract is placed in a wrapper in a fresh session, and the port
+# slacks of the wrapper (the timing models), of the flat netlist with its
+# parasitics and of the top with the partition's view (as sign-off times
+# it) are compared, each with the package's func_on constraints.
+READBACK_DIR ?= build/readback
+READBACK_SITE ?= CoreSite
+READBACK_KIT_LEFS := $(HANDOFF_TECH_LEF) $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+READBACK_FLAT_LEFS := $(READBACK_KIT_LEFS) $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lef/$(sram).lef)
+
+handoff-readback:
+	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)/flat $(READBACK_DIR)/wrapper $(READBACK_DIR)/signoff
+	@test -s $(HANDOFF_DIR)/manifest.txt || { echo "readback: FAIL no package in $(HANDOFF_DIR)"; exit 1; }
+	@cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS || { echo "readback: FAIL the package differs from its manifest"; exit 1; }
+	@echo "readback: the package's files match its manifest"
+	@$(HANDOFF_PYTHON) scripts/handoff/wrapper.py $(HANDOFF_DIR)/netlist/cta_top.v $(READBACK_DIR)/wrapper.v
+	@$(call handoff_session,abstract,readback,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_KIT_LEFS="$(READBACK_KIT_LEFS)" \
+	  HANDOFF_LIBS="$(call handoff_libs,slow_1p08V_125C)" HANDOFF_WRAPPER=$(READBACK_DIR)/wrapper.v \
+	  HANDOFF_SITE=$(READBACK_SITE),$(READBACK_DIR))
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_session,wrapper.$(corner),ports,HANDOFF_VIEW=wrapper HANDOFF_LIBS="$(call handoff_libs,$(corner))" \
+	    HANDOFF_MODEL_LIB=$(HANDOFF_DIR)/lib/cta_top_$(HANDOFF_SHORT_$(corner)).lib \
+	    HANDOFF_WRAPPER=$(READBACK_DIR)/wrapper.v HANDOFF_WRAPPER_TOP=cta_wrapper \
+	    HANDOFF_LEFS="$(READBACK_KIT_LEFS) $(HANDOFF_DIR)/lef/cta_top.lef" \
+	    HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
+	    HANDOFF_PORTS=$(READBACK_DIR)/wrapper/ports.$(corner).tsv,$(READBACK_DIR)); \
+	  $(call handoff_session,flat.$(corner),ports,HANDOFF_VIEW=flat HANDOFF_LIBS="$(call handoff_libs,$(corner))" \
+	    HANDOFF_NETLISTS=$(HANDOFF_DIR)/netlist/cta_top_flat.v HANDOFF_LEFS="$(READBACK_FLAT_LEFS)" \
+	    HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/spef/cta_top_$(HANDOFF_SHORT_$(corner)).spef \
+	    HANDOFF_MEAS_SPEF=$(HANDOFF_DIR)/spef/cta_meas_$(HANDOFF_SHORT_$(corner)).spef \
+	    HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
+	    HANDOFF_PORTS=$(READBACK_DIR)/flat/ports.$(corner).tsv,$(READBACK_DIR)); \
+	  cp $(HANDOFF_WORK)/ports.package.func_on.$(corner).tsv $(READBACK_DIR)/signoff/ports.$(corner).tsv;)
+	@$(HANDOFF_PYTHON) scripts/handoff/readback.py --lef $(HANDOFF_DIR)/lef/cta_top.lef --def $(HANDOFF_TOP_DEF) \
+	  --views flat=$(READBACK_DIR)/flat wrapper=$(READBACK_DIR)/wrapper signoff=$(READBACK_DIR)/signoff \
+	  --corners $(HANDOFF_CORNERS) --against flat --output $(READBACK_DIR)/summary.txt

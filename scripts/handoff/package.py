@@ -354,13 +354,19 @@ def finish_lib(source, target, corner, estimates, commit, run):
  * The model was written from the routed layout at commit {commit[:12]}, with
  * the parasitics of the sign-off run {run} at this corner, in a session that
  * loaded this corner alone, from the package's func_on constraints of this
- * corner without their driving cells. Those constraints derate cells and
- * nets by 5% early and late, and the arcs hold that derate.
+ * corner without their driving cells. The arcs hold no derate, so apply
+ * your own on-chip variation.
  *
  * Estimates: the {found} pins marked below have arcs that pass through the
  * timing view of the partition cta_meas, an abstract of its routed layout,
  * so their figures are estimates. No SRAM here has a typical view alone.
  * The SRAMs' fast view is characterized at -55 C against the cells' -40 C.
+ *
+ * Each clock-to-output arc carries one delay, the late one, so hold at the
+ * outputs reads optimistic in this model. An asynchronous input (core_rst_n,
+ * trst_n, gnss_pps, pwr_ack) has a setup arc to its clock in place of its
+ * path delay. Time both with the netlists and parasitics (see the run record
+ * "Hand-off read-back" for the figures).
  */
 """
     with open(target, "w") as handle:

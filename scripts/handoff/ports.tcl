@@ -13,6 +13,9 @@ switch -- $view {
     load_flat
   }
   wrapper {
+    foreach lef [setting HANDOFF_LEFS] {
+      read_lef [need_file $lef]
+    }
     read_corner_libraries
     read_liberty [need_file [setting HANDOFF_MODEL_LIB]]
     read_verilog [need_file [setting HANDOFF_WRAPPER]]
