@@ -163,3 +163,17 @@ handoff-readback:
 	@$(HANDOFF_PYTHON) scripts/handoff/readback.py --lef $(HANDOFF_DIR)/lef/cta_top.lef --def $(HANDOFF_TOP_DEF) \
 	  --views flat=$(READBACK_DIR)/flat wrapper=$(READBACK_DIR)/wrapper signoff=$(READBACK_DIR)/signoff \
 	  --corners $(HANDOFF_CORNERS) --against flat --output $(READBACK_DIR)/summary.txt
+
+# Tables of the integration notes that follow the final layout
+INTEGRATION_TABLES := doc/integration_layout.rst
+INTEGRATION_RUN = $(HANDOFF_PYTHON) scripts/handoff/integration_tables.py --top-def $(HANDOFF_TOP_DEF) \
+	--meas-def $(HANDOFF_MEAS_DEF) --config signoff/cta_top.toml --run $(HANDOFF_RUN_cta_top) \
+	--gds $(HANDOFF_TOP_GDS) --output $(INTEGRATION_TABLES)
+
+.PHONY: integration-tables integration-tables-check
+
+integration-tables:
+	@$(INTEGRATION_RUN)
+
+integration-tables-check:
+	@$(INTEGRATION_RUN) --check

@@ -11,20 +11,26 @@ class LayoutError(Exception):
 def read_def(path):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         raise LayoutError(f"DEF {path} is missing or empty")
-    layout = {"unit": None, "die": None, "pins": {}, "instances": {}}
+    layout = {"unit": None, "die": None, "pins": {}, "instances": {}, "wires": {}}
     section = None
     statement = []
+    net = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
+                continue
+            if section == "SPECIALNETS" and words[0] != "END":
+                if words[0] == "-":
+                    net = words[1]
+                special_wire(layout, net, line)
                 continue
             if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
                 layout["unit"] = int(words[3])
             elif words[0] == "DIEAREA":
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 layout["die"] = tuple(numbers[:4])
-            elif words[0] in ("PINS", "COMPONENTS"):
+            elif words[0] in ("PINS", "COMPONENTS", "SPECIALNETS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
@@ -41,9 +47,43 @@ def read_def(path):
         pin["shapes"] = [(layer, *(value / unit for value in box)) for layer, box in pin["shapes"]]
     for instance in layout["instances"].values():
         instance["at"] = tuple(value / unit for value in instance["at"])
+    for shapes in layout["wires"].values():
+        shapes[:] = [(layer, *(value / unit for value in box)) for layer, box in shapes]
     if not layout["pins"]:
         raise LayoutError(f"DEF {path} has no pins")
     return layout
+
+
+# Upright or level TopMetal1 segment of a special net as a rectangle
+# Special wires end at their points, with no extension.
+SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(TopMetal1)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+"
+                     r"\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def special_wire(layout, net, line):
+    match = SEGMENT.search(line)
+    if not match or net is None:
+        return
+    layer, width = match.group(1), int(match.group(2))
+    x1, y1 = int(match.group(3)), int(match.group(4))
+    x2 = x1 if match.group(5) == "*" else int(match.group(5))
+    y2 = y1 if match.group(6) == "*" else int(match.group(6))
+    if x1 != x2 and y1 != y2:
+        raise LayoutError(f"special wire of {net} on {layer} is not upright or level")
+    half = width // 2
+    if x1 == x2:
+        box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+    else:
+        box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+    layout["wires"].setdefault(net, []).append((layer, box))
+
+
+# Every TopMetal1 shape of a supply net: its pins and its special wires
+def supply_shapes(layout, net):
+    shapes = {(shape[0], *(round(value, 3) for value in shape[1:]))
+              for shape in layout["pins"].get(net, {}).get("shapes", []) + layout["wires"].get(net, [])
+              if shape[0] == "TopMetal1"}
+    return sorted(shapes)
 
 
 # One pin with its ports, or one component with its place

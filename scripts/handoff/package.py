@@ -16,6 +16,8 @@ import klayout.db as db
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "gate"))
 from netlist import NetlistError, read_netlist  # noqa: E402
+sys.path.insert(0, HERE)
+from layout import LayoutError, read_def, supply_shapes  # noqa: E402
 
 SHORT = {"slow_1p08V_125C": "slow", "typ_1p20V_25C": "typ", "fast_1p32V_m40C": "fast"}
 VOLTAGE = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
@@ -271,10 +273,25 @@ def tech_spacing(tech_lef, layer):
     return float(spacing.group(1))
 
 
-# Block TopMetal1 except at the supply pins, which the chip's grid lands on
-def finish_lef(source, target, ports, tech_lef):
+# Supply pins with every TopMetal1 shape of their nets, and TopMetal1
+# blocked except at them, which the chip's grid lands on
+def finish_lef(source, target, ports, tech_lef, layout):
     with open(need(source)) as handle:
         text = handle.read()
+    added = 0
+    for supply in SUPPLIES:
+        listed = lef_blocks(text).get(supply, (None, {}))[1].get("TopMetal1", [])
+        known = {tuple(round(value, 3) for value in box) for box in listed}
+        missing = [shape[1:] for shape in supply_shapes(layout, supply) if tuple(shape[1:]) not in known]
+        if not missing:
+            continue
+        port = "    PORT\n      LAYER TopMetal1 ;\n" + "".join(
+            f"        RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;\n" for box in missing) + "    END\n"
+        text, count = re.subn(rf"(^  PIN {supply}\n(?:.*\n)*?)(  END {supply}\n)",
+                              lambda match: match.group(1) + port + match.group(2), text, count=1, flags=re.MULTILINE)
+        if count != 1:
+            raise PackageError(f"{source} has no pin {supply} to extend")
+        added += len(missing)
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.MULTILINE)
     if not size:
         raise PackageError(f"{source} has no SIZE")
@@ -313,8 +330,8 @@ def finish_lef(source, target, ports, tech_lef):
     text = text[:obstruction.start(1)] + body + text[obstruction.end(1):]
     with open(target, "w") as handle:
         handle.write(text)
-    say(f"wrote {target}: {len(pins)} pins, TopMetal1 blocked by {len(boxes)} rectangles "
-        f"{spacing:g} um clear of the supply pins")
+    say(f"wrote {target}: {len(pins)} pins, {added} TopMetal1 supply wires added to their pins, "
+        f"TopMetal1 blocked by {len(boxes)} rectangles {spacing:g} um clear of the supply pins")
     return width, height
 
 
@@ -458,8 +475,9 @@ def command_assemble(arguments):
     top_ports = read_netlist(os.path.join(package, "netlist", "cta_top.v"))["cta_top"]
     ports = [bit for port in top_ports.ports for bit in top_ports.port_bits(port)]
     os.makedirs(os.path.join(package, "lef"), exist_ok=True)
-    finish_lef(os.path.join(work, "cta_top.lef"), os.path.join(package, "lef", "cta_top.lef"), ports, arguments.tech_lef)
-    notes.append("lef/cta_top.lef: abstract of the routed top, supply pins on TopMetal1")
+    finish_lef(os.path.join(work, "cta_top.lef"), os.path.join(package, "lef", "cta_top.lef"), ports, arguments.tech_lef,
+               read_def(defs["cta_top"]))
+    notes.append("lef/cta_top.lef: abstract of the routed top, supply pins with every TopMetal1 shape of their nets")
     os.makedirs(os.path.join(package, "lib"), exist_ok=True)
     for corner in corners:
         short = SHORT[corner]
@@ -511,7 +529,7 @@ def main():
     arguments = parser.parse_args()
     try:
         return command_run(arguments) if arguments.command == "run" else command_assemble(arguments)
-    except (PackageError, OSError, RuntimeError) as error:
+    except (PackageError, LayoutError, OSError, RuntimeError) as error:
         say(f"FAIL {error}")
         return 1
 

@@ -8,7 +8,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 from compare_ports import TableError, read_ports  # noqa: E402
-from layout import LayoutError, read_def  # noqa: E402
+from layout import LayoutError, read_def, supply_shapes  # noqa: E402
 from package import lef_blocks  # noqa: E402
 
 GROUPS = (
@@ -24,7 +24,8 @@ def say(text):
     print(f"readback: {text}", flush=True)
 
 
-# Every pin of the abstract has the layout's shapes
+# Every pin of the abstract has the layout's shapes, a supply pin every
+# TopMetal1 shape of its net
 def compare_pins(lef_path, def_path):
     with open(lef_path) as handle:
         abstract = lef_blocks(handle.read())
@@ -35,6 +36,8 @@ def compare_pins(lef_path, def_path):
             problems.append(f"{name} is not in the abstract")
             continue
         drawn = {(shape[0], *(round(value, 3) for value in shape[1:])) for shape in pin["shapes"]}
+        if pin["use"] in ("POWER", "GROUND"):
+            drawn |= set(supply_shapes(layout, name))
         listed = {(layer, *(round(value, 3) for value in box)) for layer, boxes in abstract[name][1].items() for box in boxes}
         if drawn != listed:
             problems.append(f"{name} has {len(listed)} shapes in the abstract and {len(drawn)} in the layout, "
@@ -71,7 +74,8 @@ def main():
             say(f"FAIL pin {problem}")
         if problems:
             return 1
-        lines.append(f"abstract: all {count} pins have exactly the shapes of the layout's pins")
+        lines.append(f"abstract: all {count} pins have exactly the shapes of the layout's pins, "
+                     f"the supply pins every TopMetal1 shape of their nets")
 
         views = dict(item.split("=", 1) for item in arguments.views)
         tables = {(view, corner): read_ports(os.path.join(folder, f"ports.{corner}.tsv"))
