@@ -15,12 +15,18 @@ STA_MEAS_MODES := func_on shift
 export STA_SDC_DIR ?= constraints
 
 # Libraries of each corner
-# The SRAMs' fast view is characterized at -55 C, the nearest to the cells'.
+# The cells' Liberty is the platform's copy, which the layout flow, the
+# partition's views and sign-off read. The kit's own copy under libs.ref is
+# a later revision with pin capacitance ranges, which reads up to 0.17 ns
+# less setup at the slow corner and 0.06 ns less hold at the fast one. The
+# SRAMs' fast view is characterized at -55 C, the nearest to the cells'.
+FLOW_HOME ?= /opt/orfs/flow
+STA_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 STA_KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STA_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export STA_LIBS_slow := $(STA_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export STA_LIBS_slow := $(STA_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(STA_SRAMS),$(STA_KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-export STA_LIBS_fast := $(STA_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export STA_LIBS_fast := $(STA_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(STA_SRAMS),$(STA_KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # Wire capacitance of each corner against the extraction, as sign-off scales it
