@@ -171,7 +171,9 @@ proc mode_constraints {level mode} {
 # Read a mode's constraints on the built clock tree
 # In the flat netlist the partition is a module, which set_disable_timing
 # refuses, so the mode that switches it off disables every cell inside it.
-proc read_constraints {files} {
+# With references (a dict of clock and reference pin), each file is read
+# from a copy in which every at_mean_arrival call names that pin instead.
+proc read_constraints {files {references {}}} {
   set ::clock_tree_built 1
   rename set_disable_timing set_disable_timing_of_cells
   proc set_disable_timing {args} {
@@ -194,13 +196,63 @@ proc read_constraints {files} {
     }
   }
   foreach file $files {
+    if {[dict size $references]} {
+      set file [pinned_constraints [need_file $file] $references]
+    }
     if {[catch {read_sdc [need_file $file]} message]} {
       stop "constraints $file: $message"
     }
     say "read $file"
   }
+  # Propagate every clock, which at_mean_arrival does as it measures, but a
+  # copy with pinned references no longer asks for
+  set_propagated_clock [all_clocks]
   rename set_disable_timing {}
   rename set_disable_timing_of_cells set_disable_timing
+}
+
+# Copy of a constraint file with its port delays pinned to the given registers
+# The file is written beside the session's results, and a call in a form
+# other than [at_mean_arrival CLOCK] stops the session.
+proc pinned_constraints {file references} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pinned 0
+  while {[regexp -indices {\[at_mean_arrival\s+(\w+)\]} $text call name]} {
+    set clock [string range $text {*}$name]
+    if {![dict exists $references $clock]} {
+      stop "$file: no reference pin was recorded for clock $clock"
+    }
+    set words "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
+    set text [string replace $text {*}$call $words]
+    incr pinned
+  }
+  if {[string first at_mean_arrival $text] >= 0} {
+    stop "$file: unparsed at_mean_arrival call"
+  }
+  set copy [file rootname [setting STA_RESULTS]].[file tail $file]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  say "pinned $pinned port delay references of $file"
+  return $copy
+}
+
+# Reference pin of each clock's port delays, as the constraints just read chose it
+proc port_references {} {
+  set references {}
+  if {[info commands at_mean_arrival] eq ""} {
+    return $references
+  }
+  foreach clock [all_clocks] {
+    set words [at_mean_arrival [get_name $clock]]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+      dict set references [get_name $clock] [get_full_name [lindex $words $at+1]]
+    }
+  }
+  return $references
 }
 
 # Whether a pin lies inside a partition that the mode switches off

@@ -2,16 +2,19 @@
 """Flat timing summary"""
 
 import argparse
+import re
 import sys
 
 from results import SessionError, antenna_cells, number, read_session
 
 VIEWS = ("flat", "views")
+PARTITION = "u_meas"
 
 
 def load(directory, mode, corner, view, antennas):
     records, diodes = read_session(directory, f"{mode}.{corner}.{view}", "flat", antennas)
-    run = {"slack": {}, "unconstrained": None, "pins": {}, "diodes": diodes, "unconstrained_pins": [], "failing": []}
+    run = {"slack": {}, "unconstrained": None, "pins": {}, "diodes": diodes, "unconstrained_pins": [], "failing": [],
+           "paths": {}, "references": {}}
     for record in records:
         kind = record[0]
         if kind == "slack" and len(record) == 6:
@@ -32,6 +35,11 @@ def load(directory, mode, corner, view, antennas):
             run["pins"][(record[1], record[2])] = (number(record[3], "pin slack"), record[4], record[5])
         elif kind == "pin" and len(record) == 4 and record[3] == "none":
             run["pins"][(record[1], record[2])] = None
+        elif kind == "path" and len(record) == 6:
+            run["paths"].setdefault((record[1], record[2]), []).append(
+                (number(record[3], "path slack"), record[4], record[5]))
+        elif kind == "reference" and len(record) == 3:
+            run["references"][record[1]] = record[2]
         elif kind in ("run", "clock", "done"):
             pass
         else:
@@ -39,6 +47,29 @@ def load(directory, mode, corner, view, antennas):
     if set(run["slack"]) != {"max", "min"} or run["unconstrained"] is None:
         raise SessionError(f"{mode}.{corner}.{view}: slack or unconstrained records are missing")
     return run
+
+
+def same_paths(flat, views, side):
+    """Pairs of flat and views slack for each path that the views time through a pin, by pin group"""
+    groups = {}
+    for (pin, path_side), paths in views["paths"].items():
+        if path_side != side:
+            continue
+        flat_paths = flat["paths"].get((pin, side), [])
+        group = re.sub(r"\[\d+\]", "[*]", pin)
+        for slack, start, end in paths:
+            if end == f"{PARTITION}/{pin}":
+                direction = "in"
+                found = [item for item in flat_paths if item[1] == start]
+            else:
+                direction = "out"
+                found = [item for item in flat_paths if item[2] == end]
+            if found:
+                flat_slack, flat_start, flat_end = min(found)
+                groups.setdefault((direction, group), []).append((flat_slack, slack, flat_start, flat_end))
+            else:
+                groups.setdefault((direction, group), []).append((None, slack, start, end))
+    return groups
 
 
 def main():
@@ -122,6 +153,34 @@ def main():
                     mean = sum(item[0] for item in compared) / len(compared)
                     print(f"  views minus flat: mean {mean:+.3f} ns, most optimistic {optimistic[0]:+.3f} ns at "
                           f"{optimistic[1]}, most pessimistic {pessimistic[0]:+.3f} ns at {pessimistic[1]}")
+
+    # The same paths flat and by the views
+    for corner in arguments.corners.split():
+        for mode in arguments.modes.split():
+            flat, views = runs.get((mode, corner, "flat")), runs.get((mode, corner, "views"))
+            if not flat or not views:
+                continue
+            if flat["references"] != views["references"]:
+                failures.append(f"{mode} {corner}: the flat run's port delay references {flat['references']} "
+                                f"differ from the views run's {views['references']}")
+            for clock, pin in sorted(views["references"].items()):
+                print(f"sta-flat: {mode} {corner}: port delays on {clock} count from {pin}")
+            for side, label in (("max", "setup"), ("min", "hold")):
+                groups = same_paths(flat, views, side)
+                if not groups:
+                    continue
+                print(f"sta-flat: {mode} {corner} {label}: the views' paths beside the flat paths with the same start "
+                      f"(into the partition) or end (out of it), by pin group")
+                for (direction, group), pairs in sorted(groups.items()):
+                    matched = [pair for pair in pairs if pair[0] is not None]
+                    if not matched:
+                        print(f"  {direction:3} {group:16} {len(pairs):4} paths by the views, none flat")
+                        continue
+                    worst = min(matched)
+                    differences = [pair[1] - pair[0] for pair in matched]
+                    print(f"  {direction:3} {group:16} {len(matched):4}/{len(pairs):<4} worst flat {worst[0]:7.3f} "
+                          f"views {worst[1]:7.3f}, views minus flat {min(differences):+.3f} to {max(differences):+.3f} ns"
+                          f"  {worst[2]} -> {worst[3]}")
 
     for failure in failures:
         print(f"sta-flat: {failure}")

@@ -57,7 +57,7 @@ STA_LAYOUT_RUNS ?= $(foreach corner,$(STA_CORNERS),\
 STA_SLEW_LEVELS ?= cta_meas cta_top
 
 .PHONY: sta sta-flat sta-lanes sta-layout sta-slew \
-	sta-bad sta-bad-flat sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
+	sta-bad sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
 
 # Run every check, one after another, and fail at the end if any failed
 # $(1): target, $(2): checks
@@ -88,11 +88,14 @@ sta_word = $(word $(1),$(subst ., ,$(2)))
 sta_layouts = --def cta_meas=$(STA_MEAS_DEF) --def cta_top=$(STA_TOP_DEF)
 
 # Flat timing of the top with the partition linked in, against its views
+# The views session of each mode and corner runs first and records the
+# registers that the port delays count from, which the flat session reuses.
 sta-flat:
 	@rm -rf $(STA_BUILD)/flat && mkdir -p $(STA_BUILD)/flat
 	@$(call sta_spef,flat,flat)
-	@$(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_TOP_MODES),$(foreach view,flat views,\
-	  $(call sta_session,flat,$(mode).$(corner).$(view),STA_MODE=$(mode) STA_CORNER=$(corner) STA_VIEW=$(view));)))
+	@$(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_TOP_MODES),$(foreach view,views flat,\
+	  $(call sta_session,flat,$(mode).$(corner).$(view),STA_MODE=$(mode) STA_CORNER=$(corner) STA_VIEW=$(view) \
+	  STA_REFERENCES=$(STA_BUILD)/flat/$(mode).$(corner).references);)))
 	@$(STA_PYTHON) scripts/sta/flat_summary.py $(STA_BUILD)/flat $(sta_layouts) --modes "$(STA_TOP_MODES)" --corners "$(STA_CORNERS)"
 
 # Lane accumulate loop in one cycle, on the partition at the slow corner
@@ -144,7 +147,8 @@ sta-slew:
 STA_BAD := $(STA_BUILD)/bad
 
 sta-bad:
-	@$(call sta_all,sta-bad,sta-bad-flat sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed)
+	@$(call sta_all,sta-bad,sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew \
+	  sta-bad-slew-unparsed)
 
 # $(1): bad case, $(2): check, $(3): settings
 sta_expect_failure = mkdir -p $(STA_BAD); \
@@ -161,6 +165,12 @@ sta-bad-flat:
 	@mkdir -p $(STA_BAD) && printf '%s\n' "set_clock_uncertainty -setup 3.25 [get_clocks clk_core]" \
 	  "set_disable_timing [get_cells u_iso.u_clamp_fe_gain_hold.u_cell]" > $(STA_BAD)/flat.sdc
 	@$(call sta_expect_failure,flat,sta-flat,STA_EXTRA_SDC=$(STA_BAD)/flat.sdc)
+
+# A mean arrival asked for in a form that the flat run cannot pin to the
+# views run's register, which the views run itself reads without complaint
+sta-bad-flat-reference:
+	@mkdir -p $(STA_BAD) && echo 'set unpinned [at_mean_arrival [get_name [get_clocks clk_core]]]' > $(STA_BAD)/flat_reference.sdc
+	@$(call sta_expect_failure,flat_reference,sta-flat,STA_EXTRA_SDC=$(STA_BAD)/flat_reference.sdc)
 
 # Lane accumulators of lane 5 under a two-cycle path
 sta-bad-lanes:
