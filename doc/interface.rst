@@ -297,6 +297,13 @@ MBIST requested during traffic           accepted; the stop handshake finishes t
 MBIST requested with the domain off      the domain is powered up first, then tested, then powered
                                          down again
 CTRL.MEAS_ON written 0 during MBIST      the power-down waits until MBIST has ended
+hresetn while MBIST runs                 the test is abandoned: STATUS[5:3], BIST_RESULT and
+                                         MBIST_STAT read 0 and the domain is powered down as after
+                                         any hresetn. A request that the TAP still holds, because it
+                                         has not yet seen the acknowledge, is served after the
+                                         power-down as a new test
+hresetn during a TIME_LO or PPS_LO read  the snapshot is dropped; the first read after the release
+                                         takes a new snapshot of its own register
 CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then
 sequence runs                            served
 CTX_DATA read during an update of that   either word before or after the update; the order is free
