@@ -215,21 +215,33 @@ ABSTRACT_DIR := $(BUILD)/abstract
 VIEWS_DIR := $(BUILD)/views
 ABSTRACT_CORNERS := slow fast typ
 
+# Parasitics of the views
+# The final layout is extracted again with the technology LEF's via
+# resistances, ten times the platform's, as sign-off extracts it. From the
+# flow's own extraction the partition's views read its clock tree about
+# 70 ps early, and so hold into it that much better than flat timing.
+ABSTRACT_TECH_LEF := $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
+ABSTRACT_RCX_RULES := $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
+ABSTRACT_SPEF := $(ABSTRACT_DIR)/extracted.spef
+
 # Wire capacitance of each corner against the extraction, as sign-off
 # scales it
 WIRE_CAP_SCALE_slow := 1.12
 WIRE_CAP_SCALE_fast := 0.88
 
-$(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk
+$(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk flow/extract.tcl
 	@echo "flow: views of $(DESIGN_NAME)"
 	@rm -f $@
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
 	cp $(FINISH)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/
 	grep -v '^set_driving_cell' $(FINISH)/$(ABSTRACT_SOURCE).sdc > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).sdc
+	ODB_FILE=$(FINISH)/$(ABSTRACT_SOURCE).odb TECH_LEF=$(ABSTRACT_TECH_LEF) RCX_RULES=$(ABSTRACT_RCX_RULES) \
+	SPEF_FILE=$(ABSTRACT_SPEF) $(PNR_CMD) flow/extract.tcl 2>&1 | tee $(ABSTRACT_DIR)/extract.log
+	grep -q '^\*C_UNIT 1 PF$$' $(ABSTRACT_SPEF) || { echo "flow: $(ABSTRACT_SPEF) has no capacitance unit of 1 PF to scale"; exit 1; }
 	for corner in $(ABSTRACT_CORNERS); do \
 	  case $$corner in slow) scale=$(WIRE_CAP_SCALE_slow) ;; fast) scale=$(WIRE_CAP_SCALE_fast) ;; *) scale=1 ;; esac; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(FINISH)/$(ABSTRACT_SOURCE).spef > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).spef; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(ABSTRACT_SPEF) > $(ABSTRACT_DIR)/$(ABSTRACT_SOURCE).spef; \
 	  $(ORFS) RESULTS_DIR=$(ABSTRACT_DIR) LOG_DIR=$(ABSTRACT_DIR) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	done
 	rm -rf $(VIEWS_DIR)
@@ -237,7 +249,7 @@ $(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk
 	cp $(ABSTRACT_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS_DIR)/
 	cp $(BUILD)/final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(BUILD)/final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
-	cp $(FINISH)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	cp $(ABSTRACT_SPEF) $(VIEWS_DIR)/$(DESIGN_NAME).spef
 	touch $@
 
 abstract: $(BUILD)/abstract.done
