@@ -24,6 +24,7 @@ top-s3                 cta_top   routed      +0.092     0         +0.089    n/a 
 top-b                  cta_top   routed      +0.333     0         +0.119    n/a              n/a    2,997 x 1,969 um
 cta_meas               cta_meas  sign-off    +0.345     0         +0.126    565 (0)          0      2,876 x 1,678 um
 cta_top                cta_top   sign-off    +0.546     0         +0.127    247 (0)          0      2,997 x 1,969 um
+hier-top-views         cta_top   slack only  +0.615     0         +0.127    n/a              n/a    2,997 x 1,969 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
@@ -40,6 +41,8 @@ Records
   pins (top-s1 to top-b)
 * scan-outputs.rst: unknown scan outputs in functional operation
 * final.rst: the sign-off of both levels and the own checks
+* hier-flat-timing.rst: flat timing against timing by views, the own
+  checks' Liberty and the views' extraction (hier-top-views)
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level,
 written by ``signoff run ... --record``, which the check ``record`` holds
