@@ -136,7 +136,7 @@ path                                                         check  flat    view
 ``scan_in[11]`` to ``res_data_q[56]/SCD``                    setup  +3.783  +3.696   +3.722   -0.061      boundary net split
 ``u_bridge.wdata_q[4]`` to ``u_regs.acc_wdata_q[4]``         setup  +4.991  +6.842   +6.901   +1.910      crossing bound
 ``u_regs.rdata_q[9]`` to ``u_ahb.rdata_q[9]``                setup  +4.581  +2.500   +2.417   -2.164      crossing bound
-``scan_out[*]`` from the partition                           setup  none    +3.069   +3.069   n/a         case analysis
+``scan_out[*]`` from the partition                           setup  none    +2.750   +2.625   n/a         case analysis
 ===========================================================  =====  ======  =======  =======  ==========  ===================================
 
 Partition paths are named without ``u_meas/``. Over all clk_core paths
