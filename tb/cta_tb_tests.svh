@@ -163,6 +163,13 @@
         fail($sformatf("only %0d steady-state record intervals, too few to measure the update rate", count));
         return;
       end
+
+      // Searches run one at a time, so no two records are closer than one update slot.
+      // The record times come through the interrupt, which adds up to 6 cycles of jitter.
+      for (int n = 1; n < session_length; n++)
+        if (record_cycle[n] - record_cycle[n - 1] < 570)
+          fail($sformatf("records %0d and %0d written %0d clk_core cycles apart, less than one update slot", n - 1, n,
+                         record_cycle[n] - record_cycle[n - 1]));
       figure = int'((total + count / 2) / count);
       progress($sformatf("update rate over %0d steady intervals: mean %0d, shortest %0d, longest %0d clk_core cycles",
                          count, figure, shortest, longest));
@@ -1114,6 +1121,9 @@
     task test_gnss();
       int     spacings [3] = '{4, 5, 12};
       longint earlier;
+      longint pulse_count;
+      int     pulse_cycles;
+      bit     captured;
       watchdog_cycles = 200000;
       start_up();
       stream_from_case = 1'b0;
@@ -1184,6 +1194,60 @@
       pps_rise_cycle = core_cycle + 3;
       wait (core_cycle > pps_rise_cycle + pps_width);
       check_one_pulse("pulse after the core reset");
+
+      // hresetn in each hclk cycle of a PPS_LO snapshot, with TIME_LO on the first cycle after it
+      read_pulse_capture(pulse_count, pulse_cycles, captured);
+      for (int delay = 0; delay < 12; delay++) begin
+        wait_stream(stream_time + 40, 4000, "strobes between the snapshots");
+        snapshot_reset(delay, pulse_count, pulse_cycles);
+      end
+      progress("hresetn swept across a PPS_LO snapshot, each followed by TIME_LO at once");
+    endtask
+
+    // The select of a snapshot dropped by hresetn must not reach the next one
+    task snapshot_reset(input int delay, input longint pulse_count, input int pulse_cycles);
+      logic [31:0] data;
+      bit          error;
+      longint      earlier;
+      longint      got_count;
+      int          got_cycles;
+      bit          captured;
+      tolerate_errors = 1'b1;
+      fork
+        ahb_read(REG_PPS_LO, data, error);
+      join_none
+      repeat (delay + 2)
+        @(posedge hclk);
+      #(drive_ns);
+      ahb_hold_off = 1'b1;
+      hresetn = 1'b0;
+      fork
+        begin
+          while (ahb_busy)
+            @(posedge hclk);
+          ahb_busy = 1'b1;
+        end
+        repeat (4)
+          @(posedge hclk);
+      join
+      #(drive_ns);
+      hresetn = 1'b1;
+      earlier = stream_time;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_LO, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_HI, 32'h0));
+      ahb_execute(1'b1);
+      ahb_unseize();
+      tolerate_errors = 1'b0;
+      if (ahb_ops[0].error || ahb_ops[1].error || {ahb_ops[1].rdata, ahb_ops[0].rdata} + 2 < earlier ||
+          {ahb_ops[1].rdata, ahb_ops[0].rdata} > stream_time + 1)
+        fail($sformatf("TIME read on the first cycle after hresetn %0d cycles into a PPS_LO snapshot gives %0d (error %0d), %0d to %0d strobes driven, pulse at %0d",
+                       delay, {ahb_ops[1].rdata, ahb_ops[0].rdata}, ahb_ops[0].error | ahb_ops[1].error, earlier, stream_time,
+                       pulse_count));
+      read_pulse_capture(got_count, got_cycles, captured);
+      if (!captured || got_count !== pulse_count || got_cycles !== pulse_cycles)
+        fail($sformatf("PPS after hresetn %0d cycles into a PPS_LO snapshot: S %0d k %0d (flag %0d), expected S %0d k %0d",
+                       delay, got_count, got_cycles, captured, pulse_count, pulse_cycles));
     endtask
 
     // mbist: TAP instructions and MBIST in every power situation
@@ -1273,6 +1337,12 @@
       progress($sformatf("MBIST requested during traffic, %0d records written so far", recorded));
       tap_request_mbist();
       wait_mbist_running(20000);
+
+      // The stop waits for the search in flight, its peak and its update, so its record is the last one
+      reg_read(REG_LAST_RECORD, data);
+      if (data[7:0] !== 8'(command_cell(session_cmd[pushed - 1])))
+        fail($sformatf("LAST_RECORD reads cell %0d once MBIST runs, the search in flight was for cell %0d", data[7:0],
+                       command_cell(session_cmd[pushed - 1])));
       reg_read(REG_STATUS, status);
       if (status[3] === 1'b1) begin
         ahb_single(1'b0, record_address(0), 32'h0, HSIZE_WORD, data, error, 1'b1);
@@ -1291,6 +1361,8 @@
       session_stop_push = 1'b1;
       session_end();
       session_errors_allowed = 1'b0;
+      if (recorded != pushed)
+        fail($sformatf("%0d record writes for %0d commands pushed before MBIST", recorded, pushed));
       progress($sformatf("%0d records checked before MBIST, %0d not readable", recorded - records_lost, records_lost));
       check_mbist_passed("during traffic");
       wait_power_state(STATE_ON, 20000, "after MBIST during traffic");
@@ -1441,4 +1513,212 @@
       run_session(0, case_window_count - 1);
       session_check_context = 1'b0;
       progress("case planted: every record, peak and peak magnitude checked");
+    endtask
+
+    // mbist_faults: stuck cells planted in the 512x64 macros, and hresetn during MBIST
+
+    // The run names the faulty macros in +sram_fault, which the 512x64 model reads too
+    task planted_fail_bits(output logic [15:0] bits);
+      string list;
+      string name;
+      string names [6] = '{"u_win0", "u_win1", "u_win2", "u_win3", "u_ctx0", "u_ctx1"};
+      int    positions [6] = '{0, 1, 2, 3, 12, 13};
+      int    start;
+      bit    known;
+      bits = '0;
+      if (!$value$plusargs("sram_fault=%s", list))
+        abort_run("this run needs +sram_fault with the 512x64 macros to fault, such as +sram_fault=u_win1,u_ctx0");
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i < list.len() && list.getc(i) != ",")
+          continue;
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        known = 1'b0;
+        foreach (names[m])
+          if (name == names[m]) begin
+            bits[positions[m]] = 1'b1;
+            known = 1'b1;
+          end
+        if (!known)
+          abort_run($sformatf("+sram_fault names %s, which is not a 512x64 macro (u_win0 to u_win3, u_ctx0, u_ctx1)", name));
+      end
+    endtask
+
+    task check_mbist_failed(input logic [15:0] expected, input string when);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [17:0] tap_status;
+      reg_read(REG_STATUS, status);
+      reg_read(REG_BIST_RESULT, result);
+      tap_read_mbist_stat(tap_status);
+      if (status[5:4] !== 2'b01)
+        fail($sformatf("MBIST %s: STATUS done %0d passed %0d, expected done with a fail", when, status[4], status[5]));
+      if (result[15:0] !== expected)
+        fail($sformatf("MBIST %s: BIST_RESULT fail bits 0x%04h, the planted cells give 0x%04h", when, result[15:0], expected));
+      if (tap_status !== {2'b01, expected})
+        fail($sformatf("MBIST %s: MBIST_STAT shifts out passed %0d done %0d fail 0x%04h, expected 0 1 0x%04h", when,
+                       tap_status[17], tap_status[16], tap_status[15:0], expected));
+      check_irq_status(32'h40, 32'h40, $sformatf("IRQ_STATUS MBIST done bit %s", when));
+      reg_write(REG_IRQ_STATUS, 32'h40);
+      progress($sformatf("MBIST %s: fail bits 0x%04h as planted", when, result[15:0]));
+    endtask
+
+    // Apply hresetn at its minimum length, delay hclk cycles after the TAP requests MBIST or, with
+    // after_start, after STATUS first shows it running. A running test is abandoned and the domain
+    // powered down. A request that the TAP still holds, because it has not yet seen the acknowledge,
+    // is served after the power-down as a new test. Returns whether a test ran after the reset.
+    task mbist_reset_during_test(input int delay, input bit after_start, input logic [15:0] expected, output bit repeated);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [17:0] tap_status;
+      int          state;
+      tap_request_mbist();
+      if (after_start)
+        wait_mbist_running(20000);
+      repeat (delay)
+        @(posedge hclk);
+      ahb_seize();
+      @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b0;
+      ahb_drive_idle();
+      repeat (4)
+        @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_BIST_RESULT, 32'h0));
+      ahb_execute(1'b1);
+      ahb_unseize();
+      if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[0].rdata[5:3] !== 3'b000 || ahb_ops[1].rdata[15:0] !== 16'h0)
+        fail($sformatf("first reads after hresetn %0d cycles into MBIST: STATUS 0x%08h, BIST_RESULT 0x%08h, expected no test running, done or passed",
+                       delay, ahb_ops[0].rdata, ahb_ops[1].rdata));
+      reg_expect(REG_CTRL, 32'h0, 32'h1, "CTRL.MEAS_ON after hresetn during MBIST");
+
+      // Powered down, then either idle or tested again for the request that the TAP held
+      wait_power_state(STATE_OFF, 20000, "after hresetn during MBIST");
+      repeat (200)
+        @(posedge hclk);
+      reg_read(REG_STATUS, status);
+      read_power_state(state);
+      repeated = status[3] === 1'b1 || status[4] === 1'b1 || state != STATE_OFF;
+      if (repeated) begin
+        wait_mbist_done(200000, status);
+        check_mbist_failed(expected, $sformatf("repeated after hresetn %0d cycles into the first", delay));
+        wait_power_state(STATE_OFF, 20000, "after the repeated MBIST");
+      end else begin
+        reg_read(REG_BIST_RESULT, result);
+        tap_read_mbist_stat(tap_status);
+        if (status[5:3] !== 3'b000 || result[15:0] !== 16'h0 || tap_status !== 18'h0)
+          fail($sformatf("after hresetn %0d cycles into MBIST: STATUS 0x%08h, BIST_RESULT 0x%04h, MBIST_STAT 0x%05h, expected all clear",
+                         delay, status, result[15:0], tap_status));
+        if (pwr_req !== 1'b0)
+          fail($sformatf("pwr_req is %b after hresetn %0d cycles into MBIST, the domain must stay OFF", pwr_req, delay));
+      end
+    endtask
+
+    task test_mbist_faults();
+      logic [15:0] expected;
+      logic [31:0] status;
+      longint      start;
+      longint      length;
+      int          opening;
+      int          points;
+      int          repeats;
+      bit          repeated;
+      watchdog_cycles = 1500000;
+      start_up();
+      planted_fail_bits(expected);
+      progress($sformatf("stuck cells planted in the 512x64 macros of BIST_RESULT bits 0x%04h", expected));
+
+      // MBIST with the domain off finds exactly the planted macros
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      start = hclk_cycle;
+      wait_mbist_done(200000, status);
+      length = hclk_cycle - start;
+      check_mbist_failed(expected, "with the domain OFF");
+      wait_power_state(STATE_OFF, 20000, "after MBIST with the domain OFF");
+
+      // Time the start of a test from the TAP's request with the domain ON
+      power_on();
+      tap_request_mbist();
+      start = hclk_cycle;
+      reg_read(REG_STATUS, status);
+      while (status[3] !== 1'b1) begin
+        if (hclk_cycle - start > 20000)
+          abort_run($sformatf("MBIST did not start within 20000 hclk cycles (STATUS 0x%08h)", status));
+        reg_read(REG_STATUS, status);
+      end
+      opening = int'(hclk_cycle - start);
+      wait_mbist_done(200000, status);
+      check_mbist_failed(expected, "with the domain ON");
+      wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
+      progress($sformatf("MBIST seen running %0d hclk cycles after the TAP's request", opening));
+
+      // hresetn in each cycle around the start of a test, then in the partition's March and in port B's
+      repeats = 0;
+      points = 0;
+      for (int delay = opening - 8; delay <= opening + 8; delay++) begin
+        if (delay < 0)
+          continue;
+        power_on();
+        mbist_reset_during_test(delay, 1'b0, expected, repeated);
+        repeats += repeated;
+        points++;
+      end
+      mbist_reset_during_test(int'(length / 2), 1'b1, expected, repeated);
+      repeats += repeated;
+      mbist_reset_during_test(int'(length * 9 / 10), 1'b1, expected, repeated);
+      repeats += repeated;
+      progress($sformatf("hresetn at %0d points of MBIST: %0d requests served after the reset, the other tests abandoned",
+                         points + 2, repeats));
+      if (repeats == 0 || repeats == points + 2)
+        fail($sformatf("hresetn around the start of MBIST: %0d of %0d points gave a new test, expected some of each outcome",
+                       repeats, points + 2));
+
+      // The engines start afresh: MBIST with the domain ON still finds the planted cells and resumes
+      power_on();
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      wait_mbist_done(200000, status);
+      check_mbist_failed(expected, "with the domain ON after the abandoned tests");
+      wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
+      reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after MBIST");
+      power_off();
+    endtask
+
+    // drift: saturation of the drift estimate downward and upward, and prediction from the limit
+
+    task test_drift();
+      logic [31:0] words [0:7];
+      logic [47:0] position;
+      int          cells [4] = '{20, 21, 22, 23};
+      watchdog_cycles = 300000;
+      start_up();
+      power_on();
+      calibrate_pulse();
+      make_drift_case();
+      session_prepare();
+      session_check_context = 1'b1;
+      run_session(0, 0);
+      session_check_context = 1'b0;
+
+      // Final filter state of each cell against the bench's own filter
+      foreach (cells[i]) begin
+        read_context(cells[i], words);
+        position = (track_position[cells[i]] + 48'(64 * session_shift));
+        if ({words[1][15:0], words[0]} !== position || words[1][23:16] !== track_count[cells[i]] ||
+            words[2] !== track_drift[cells[i]] || words[3] !== track_time[cells[i]] + 32'(session_shift) ||
+            words[4] !== track_residual[cells[i]])
+          fail($sformatf("cell %0d context: x0 0x%012h n %0d x1 0x%08h t 0x%08h r 0x%08h, the filter gives x0 0x%012h n %0d x1 0x%08h t 0x%08h r 0x%08h",
+                         cells[i], {words[1][15:0], words[0]}, words[1][23:16], words[2], words[3], words[4], position,
+                         track_count[cells[i]], track_drift[cells[i]], track_time[cells[i]] + 32'(session_shift),
+                         track_residual[cells[i]]));
+      end
+      if (track_drift[23] !== 32'h8000_0000)
+        fail("case drift: cell 23 must end at the lower drift limit");
+      progress("case drift: every record and the final state of cells 20 to 23 checked, x1 of cell 23 at 0x80000000");
     endtask

@@ -15,12 +15,18 @@ STA_MEAS_MODES := func_on shift
 export STA_SDC_DIR ?= constraints
 
 # Libraries of each corner
-# The SRAMs' fast view is characterized at -55 C, the nearest to the cells'.
+# The cells' Liberty is the platform's copy, which the layout flow, the
+# partition's views and sign-off read. The kit's own copy under libs.ref is
+# a later revision with pin capacitance ranges, which reads up to 0.17 ns
+# less setup at the slow corner and 0.06 ns less hold at the fast one. The
+# SRAMs' fast view is characterized at -55 C, the nearest to the cells'.
+FLOW_HOME ?= /opt/orfs/flow
+STA_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 STA_KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STA_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-export STA_LIBS_slow := $(STA_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export STA_LIBS_slow := $(STA_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(STA_SRAMS),$(STA_KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-export STA_LIBS_fast := $(STA_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export STA_LIBS_fast := $(STA_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(STA_SRAMS),$(STA_KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # Wire capacitance of each corner against the extraction, as sign-off scales it
@@ -51,7 +57,7 @@ STA_LAYOUT_RUNS ?= $(foreach corner,$(STA_CORNERS),\
 STA_SLEW_LEVELS ?= cta_meas cta_top
 
 .PHONY: sta sta-flat sta-lanes sta-layout sta-slew \
-	sta-bad sta-bad-flat sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
+	sta-bad sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
 
 # Run every check, one after another, and fail at the end if any failed
 # $(1): target, $(2): checks
@@ -82,11 +88,14 @@ sta_word = $(word $(1),$(subst ., ,$(2)))
 sta_layouts = --def cta_meas=$(STA_MEAS_DEF) --def cta_top=$(STA_TOP_DEF)
 
 # Flat timing of the top with the partition linked in, against its views
+# The views session of each mode and corner runs first and records the
+# registers that the port delays count from, which the flat session reuses.
 sta-flat:
 	@rm -rf $(STA_BUILD)/flat && mkdir -p $(STA_BUILD)/flat
 	@$(call sta_spef,flat,flat)
-	@$(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_TOP_MODES),$(foreach view,flat views,\
-	  $(call sta_session,flat,$(mode).$(corner).$(view),STA_MODE=$(mode) STA_CORNER=$(corner) STA_VIEW=$(view));)))
+	@$(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_TOP_MODES),$(foreach view,views flat,\
+	  $(call sta_session,flat,$(mode).$(corner).$(view),STA_MODE=$(mode) STA_CORNER=$(corner) STA_VIEW=$(view) \
+	  STA_REFERENCES=$(STA_BUILD)/flat/$(mode).$(corner).references);)))
 	@$(STA_PYTHON) scripts/sta/flat_summary.py $(STA_BUILD)/flat $(sta_layouts) --modes "$(STA_TOP_MODES)" --corners "$(STA_CORNERS)"
 
 # Lane accumulate loop in one cycle, on the partition at the slow corner
@@ -138,7 +147,8 @@ sta-slew:
 STA_BAD := $(STA_BUILD)/bad
 
 sta-bad:
-	@$(call sta_all,sta-bad,sta-bad-flat sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed)
+	@$(call sta_all,sta-bad,sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew \
+	  sta-bad-slew-unparsed)
 
 # $(1): bad case, $(2): check, $(3): settings
 sta_expect_failure = mkdir -p $(STA_BAD); \
@@ -155,6 +165,12 @@ sta-bad-flat:
 	@mkdir -p $(STA_BAD) && printf '%s\n' "set_clock_uncertainty -setup 3.25 [get_clocks clk_core]" \
 	  "set_disable_timing [get_cells u_iso.u_clamp_fe_gain_hold.u_cell]" > $(STA_BAD)/flat.sdc
 	@$(call sta_expect_failure,flat,sta-flat,STA_EXTRA_SDC=$(STA_BAD)/flat.sdc)
+
+# A mean arrival asked for in a form that the flat run cannot pin to the
+# views run's register, which the views run itself reads without complaint
+sta-bad-flat-reference:
+	@mkdir -p $(STA_BAD) && echo 'set unpinned [at_mean_arrival [get_name [get_clocks clk_core]]]' > $(STA_BAD)/flat_reference.sdc
+	@$(call sta_expect_failure,flat_reference,sta-flat,STA_EXTRA_SDC=$(STA_BAD)/flat_reference.sdc)
 
 # Lane accumulators of lane 5 under a two-cycle path
 sta-bad-lanes:
