@@ -1,107 +1,302 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``cta_top`` in the scanner
-baseband chip. The ports, registers and reset rules are in the interface
-specification, and the design itself in the specification.
+``cta_top`` is a hard block of the scanner baseband chip with three supplies
+(VDD_AON, VDD_SW and VSS), three asynchronous clocks and pins on its west,
+north and south edges. Its supply-switched partition ``cta_meas`` sits
+inside it as ``u_meas``, so you place one block, connect one set of pins
+and land your TopMetal2 grid on its TopMetal1 straps. These notes give what
+you need for that. The ports, registers and access rules are in the
+interface specification, and the design itself in the specification.
 
-Views
------
+The tables marked as generated come from the final layout by
+``make integration-tables`` and change with the outline.
 
-``make`` builds every view from the repository, partition first. The files
-below are written under ``build/`` and are not kept in the repository.
+Hand-off package
+----------------
 
-==============================  ==================================================
-view                            file
-==============================  ==================================================
-layout                          ``build/cta_top/final.gds``
-abstract                        ``build/cta_top/views/cta_top.lef``
-timing models                   ``build/cta_top/views/cta_top_{slow,typ,fast}.lib``
-netlist                         ``build/cta_top/final.v``
-parasitics                      ``build/cta_top/views/cta_top.spef`` (nominal extraction)
-constraints                     ``constraints/cta_top/{func_on,func_off,shift}.sdc``
-power intent                    ``flow/upf/cta_top.upf``
-partition layout and views      ``build/cta_meas/final.gds``, ``build/cta_meas/views/``
-==============================  ==================================================
+``make handoff`` writes the package to ``build/handoff``. It takes both
+levels' final GDS and, from the sign-off run of each level on the same
+layout, the routed netlists and the parasitics, so every file is what
+sign-off judged. ``manifest.txt`` gives each file's source, its SHA-256,
+the commit and the make target, and ``SHA256SUMS`` can be checked with
+``sha256sum -c``.
 
-The block is not signed off until the README's status table says so. Until
-then the views come from the best routed database, and the open items are
-listed in ``signoff/pending``.
+================================  ============================================================
+file                              contents
+================================  ============================================================
+``gds/cta_top.gds``               the routed block with the partition merged in
+``gds/cta_meas.gds``              the routed partition alone
+``netlist/cta_top.v``,            routed netlists of both levels, without physical-only cells,
+``netlist/cta_meas.v``            and both stitched in ``cta_top_flat.v``
+``upf/cta_top.upf``               both domains, the clamps and the supply states
+``lef/cta_top.lef``               abstract with signal pins, supply pins on TopMetal1 and
+                                  obstructions
+``lib/cta_top_{slow,typ,fast}``   timing models in mode ``func_on``, one corner each
+``spef/LEVEL_{slow,typ,fast}``    sign-off's extraction of each level at each corner
+``sdc/cta_top_MODE_CORNER.sdc``   constraints of ``func_on``, ``func_off`` and ``shift`` with
+                                  plain port delays, one file for each corner
+================================  ============================================================
+
+The package is built only from a clean checkout, and checks what it holds:
+every component of both layouts is in the merged GDS, the partition inside
+it equals its own GDS, every clamp that the UPF names is in the netlist with
+the stated value, the abstract's pins are the layout's, and each
+constraint file gives the same slack at every port as the mode's source
+constraints. The block is not signed off until the README's status table
+says so, and until then the open items stand in ``signoff/pending``.
+
+Outline and pins
+----------------
+
+The partition fills the block apart from an always-on channel on its west,
+north and east sides and the always-on strip along the south, which holds
+the top's logic and the two results SRAMs. Coordinates are in um from the
+block's lower left corner, with the block placed R0.
+
+.. include:: integration_layout.rst
+   :start-after: .. outline-start
+   :end-before: .. outline-end
+
+Every signal pin is a 0.20 by 0.72 um rectangle at the die edge, on Metal3
+on the west edge and on Metal4 on the north and south edges. The east edge
+has no pins. The position is the pin's centre along its edge, y on the west
+edge and x on the others (generated).
+
+.. include:: integration_layout.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
 
 Supplies and taps
 -----------------
 
-The block has three supply nets: VDD_AON (always on), VDD_SW (switched on
-the board) and VSS. Signals route on Metal1 to Metal5. The block's grid
-uses Metal5 and TopMetal1, and its supply pins are its vertical TopMetal1
-straps. TopMetal2 is left to the chip, which must land its fixed taps on
-those straps:
+Signals route on Metal1 to Metal5 inside the block. The block's grid uses
+Metal5 and TopMetal1, and its supply pins are its upright TopMetal1 straps,
+which the abstract lists with every other TopMetal1 shape of their nets
+(generated).
 
-* VDD_SW: four taps, near the centres of the partition's quadrants;
-* VSS: six taps, one beside each VDD_SW tap and two in the always-on strip
-  near a quarter and three quarters of the die's width;
-* VDD_AON: six taps along the strip's centre line, near
-  ``x = (2k + 1) / 12`` of the die's width.
+.. include:: integration_layout.rst
+   :start-after: .. supplies-start
+   :end-before: .. supplies-end
 
-Each tap is snapped to the nearest strap of its own net. The static drop
-analysis of each level is fed at these taps only, and the limits are 1.0%
-for the partition and 0.6% for the top at peak power. The coordinates below
-are in um from the die's lower left corner, on TopMetal1, for the die of
-2,996.64 x 1,969.38 um with the partition at 60.48, 230.58 um. The partition
-alone has the same taps at its own origin.
+Your grid must feed the block at these fixed taps, and at no others,
+because each level's drop analysis was fed there. VDD_SW is tapped near the
+centres of the partition's quadrants, VSS beside each VDD_SW tap and twice
+in the strip, and VDD_AON along the strip's centre line, each on a strap of
+its own net (generated from the sign-off configuration of the top, and
+checked against the layout's straps).
 
-=======  ========================================================================
-net      taps (x, y)
-=======  ========================================================================
-VDD_SW   (763.56, 650.16), (2225.16, 650.16), (763.56, 1489.32), (2225.16, 1489.32)
-VSS      (788.76, 650.16), (2199.96, 650.16), (788.76, 1489.32), (2199.96, 1489.32),
-         (738.36, 124.74), (2250.36, 124.74)
-VDD_AON  (259.56, 124.74), (763.56, 124.74), (1267.56, 124.74), (1771.56, 124.74),
-         (2225.16, 124.74), (2729.16, 124.74)
-=======  ========================================================================
+.. include:: integration_layout.rst
+   :start-after: .. taps-start
+   :end-before: .. taps-end
 
-Where TopMetal2 lines of the chip are wider than 5 um and run side by side
-for more than 50 um, they must stand 5 um apart (the kit's rule TM2.bR).
+The specification allows each rail 2% of static drop at 1.25 times peak
+power, and the drops of the two levels add. The partition takes 1.0% and the
+top 0.6% at peak, which is 1.6% at peak or 2% at 1.25 times peak. The table
+gives what sign-off measured at peak from the taps, and the margin that is
+left of the 2% for the drop of your grid up to the taps (generated).
 
-Power switching
----------------
+.. include:: integration_layout.rst
+   :start-after: .. drop-start
+   :end-before: .. drop-end
 
-The board's load switch is commanded by ``pwr_req`` and confirms by
-``pwr_ack``. ``pwr_ack`` must not rise before VDD_SW is within its
-operating range, and must fall only once the supply is below the retention
-level. A reset of hclk alone drops ``pwr_req`` at once and turns isolation
-on within about 8 hclk cycles, so the switch must take longer than 1 us to
-remove VDD_SW after ``pwr_req`` falls. Every output of the partition is
-clamped in the always-on domain by an AND or OR cell on ``iso_n``, so the
-switched supply may fall at any time once isolation is on.
+TopMetal2 belongs to the chip. The block draws none, so your TopMetal2 may
+use the whole area over it. Where your TopMetal2 lines are wider than 5 um
+and run side by side for more than 50 um, keep them 5 um apart (the kit's
+rule TM2.bR), in power straps and rings too. ``make tm2`` checks the block's
+own GDS against that rule (generated).
 
-Clocks and resets
+.. include:: integration_layout.rst
+   :start-after: .. topmetal2-start
+   :end-before: .. topmetal2-end
+
+Power-up and power-down
+-----------------------
+
+The board switches VDD_SW with a load switch, which the block commands with
+``pwr_req`` and which answers with ``pwr_ack``. Both are levels. ``pwr_ack``
+is synchronized to hclk, so it may change at any time.
+
+Your load switch must:
+
+* raise ``pwr_ack`` only once VDD_SW is within its operating range after
+  ``pwr_req`` rises;
+* keep VDD_SW for at least 1 us after ``pwr_req`` falls, because a reset of
+  hclk alone drops ``pwr_req`` at once and turns isolation on within about
+  8 hclk cycles;
+* lower ``pwr_ack`` only once VDD_SW has been removed.
+
+To power up, software writes CTRL.MEAS_ON to 1. The sequencer waits until
+isolation is on and ``pwr_ack`` is 0, raises ``pwr_req``, waits for
+``pwr_ack``, holds the partition's reset for 16 hclk cycles, waits 8 hclk
+cycles for the partition's reset synchronizer and then releases isolation.
+clk_core must run throughout. To power down, software writes MEAS_ON to 0.
+The partition finishes its current cell update and bridge transfer, then
+isolation goes on, the partition's reset is asserted, ``pwr_req`` falls and
+the sequencer waits for ``pwr_ack`` to fall. STATUS[2:0] gives the state.
+
+While VDD_SW is off or switching, every output of the partition is clamped
+in the always-on domain by an AND cell (clamp 0) or an OR cell (clamp 1) on
+the isolation enable. The clamp values are those of the UPF.
+
+=================  =====  =====  ==================================================
+partition output   width  clamp  seen at the block's ports while the domain is off
+=================  =====  =====  ==================================================
+fe_gain_hold       1      0      ``fe_gain_hold`` is 0
+br_ack, br_err     1, 1   0      AHB accesses to 0x1000 and 0x4000 get ERROR
+br_rdata           32     0
+stat_idle,         1, 5,  0      the synchronized flags and busy bit read 0
+stat_flags,        1
+stat_busy
+res_we, res_addr,  1, 8,  0      no result record is written
+res_data           64
+bist_done          1      0
+bist_fail          14     1      an unpowered partition never reports a passing test
+scan_out           16     0      ``scan_out[15:0]`` are 0
+=================  =====  =====  ==================================================
+
+While ``test_mode`` is 1, ``pwr_req`` is held at 1 and isolation off, so the
+load switch must keep VDD_SW on for the whole scan test.
+
+Resets
+------
+
+Every reset is active low and must be held for its minimum length with its
+clock running. Each can be asserted alone, and the release order is free.
+After power-on, assert all three together.
+
+============  ============  =========  ==================================================
+reset         minimum       assertion  release
+============  ============  =========  ==================================================
+core_rst_n    16 clk_core   any time   any time, synchronized to clk_core inside
+hresetn       4 hclk        any time   synchronously to hclk, as AHB-Lite requires; the
+                                       first transfer after it is served
+trst_n        2 tck         any time   with ``tms`` held at 1, so that the TAP stays in
+                                       Test-Logic-Reset
+============  ============  =========  ==================================================
+
+A reset of the core alone restarts the sample time and turns isolation on.
+A reset of hclk alone powers the switched domain down. What each does alone
+and which accesses are refused meanwhile are in the interface
+specification.
+
+Clocks and timing
 -----------------
 
-==========  =======  ======================================================
-clock       period   note
-==========  =======  ======================================================
-clk_core    8 ns     from the front end's clock; west edge
-hclk        10 ns    the fabric clock, asynchronous to clk_core; south edge
-tck         40 ns    the test clock; north edge
-==========  =======  ======================================================
-
 The three clocks are asynchronous to each other, and every crossing inside
-the block is synchronized. ``core_rst_n`` must be held for 16 clk_core
-cycles, ``hresetn`` for 4 hclk cycles and ``trst_n`` for 2 tck cycles, with
-their clocks running. ``hresetn`` is released synchronously to hclk, as
-AHB-Lite requires.
+the block is synchronized. In ``shift`` every clock runs at 40 ns.
 
-Test
-----
+==========  ==============  ======  ========================================
+clock       port            period  registers
+==========  ==============  ======  ========================================
+clk_core    west, Metal3    8 ns    partition, time base, results port A
+hclk        south, Metal4   10 ns   AHB slave, registers, power sequencer
+tck         north, Metal4   40 ns   TAP controller
+==========  ==============  ======  ========================================
 
-In scan test, drive ``test_mode`` to 1 for the whole test and ``scan_en`` to
-1 while the chains shift. ``test_mode`` keeps the supply request high and
-holds the internal resets and the isolation enable inactive, so the
-switched domain must be powered for scan. The 20 chains shift on their own
-clock ports at 25 MHz: chains 0 to 15 and 16 on clk_core, 17 and 18 on
-hclk, 19 on tck.
+The port budgets below are the specification's. Each delay is external
+to the block and counts from the clock's mean arrival at the block's
+registers, and every minimum delay is 0 ns.
 
-Memory test runs from the TAP: shift MBIST_START into the instruction
-register and pass through Run-Test/Idle, then read MBIST_STAT until its done
-bit is set. The test powers the switched domain up if it is off.
+=============  =============================================  ========  ==============
+interface      ports                                          clock     in and out
+=============  =============================================  ========  ==============
+west           fe_i, fe_q, fe_gain, fe_valid, fe_gain_hold    clk_core  5.2 ns
+south          hresetn, hsel, haddr, htrans, hwrite, hsize,   hclk      4.5 ns
+               hwdata, hready, hrdata, hreadyout, hresp,
+               irq, pwr_req
+north, TAP     tms, tdi, tdo                                  tck       10 ns
+north, scan    scan_in, scan_out                              chain     10 ns in shift,
+                                                                        2 ns otherwise
+asynchronous   gnss_pps, pwr_ack, core_rst_n, trst_n          none      8 ns from the
+                                                                        pin, no hold
+=============  =============================================  ========  ==============
+
+``tdo`` is launched on the falling edge of tck and taken outside on the
+rising edge. Every mode sets a setup uncertainty of 0.25 ns and a hold
+uncertainty of 0.05 ns and derates cell and net delays by 5% early and late.
+Inputs are driven by ``sg13g2_buf_4``, ``fe_gain_hold`` is loaded with
+50 fF and every other output with 20 fF.
+
+The package's constraint files hold plain port delays, so that they source
+nothing. Each value is the budget plus the clock latency of the register
+that the budgets refer to, late for ``-max`` and early for ``-min``, and the
+header of each file names that register and its latency. The mean latency
+at the block's registers is (generated):
+
+.. include:: integration_layout.rst
+   :start-after: .. latency-start
+   :end-before: .. latency-end
+
+Scan test
+---------
+
+The block has 20 scan chains, each of flops of one clock and one power
+domain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and shifts
+on its own clock port (generated).
+
+.. include:: integration_layout.rst
+   :start-after: .. chains-start
+   :end-before: .. chains-end
+
+To test, drive ``test_mode`` to 1 for the whole test, with VDD_SW on. Drive
+``scan_en`` to 1 while the chains shift and to 0 for the capture cycles.
+Shift at 25 MHz (40 ns) on clk_core, hclk and tck, as many cycles as the
+longest chain. ``test_mode`` holds every internal reset and the isolation
+enable inactive, so shifting neither resets nor clamps anything, and the
+clock gates' test enable is ``scan_en``. The partition's chains leave
+through the clamps, which ``test_mode`` keeps open.
+
+Memory test from the TAP
+------------------------
+
+One MBIST request tests all 16 SRAMs through their BIST ports: the 14 SRAMs
+of the partition and port A of the two results SRAMs at clk_core, then
+port B of the results SRAMs at hclk. clk_core, hclk and tck must run.
+
+===========  ======  ========  ====================================================
+instruction  code    data reg  use
+===========  ======  ========  ====================================================
+IDCODE       0001    32 bits   captures 0x1C7A1001; selected after Test-Logic-Reset
+MBIST_START  1000    1 bit     entering Run-Test/Idle with it requests MBIST
+MBIST_STAT   1001    18 bits   captures {passed, done, fail[15:0]}
+BYPASS       1111    1 bit     every other code also selects bypass
+===========  ======  ========  ====================================================
+
+Shift MBIST_START into the instruction register and go through Update-IR to
+Run-Test/Idle. The block powers the switched domain up if it is off, stops
+it, runs the test and powers it down again if CTRL.MEAS_ON is 0. Then load
+MBIST_STAT and capture and shift its 18 bits, least significant bit first,
+until ``done`` is 1. ``fail`` has one bit a macro: win[0:3], rep[0:7],
+ctx[0:1] and res[0:1] in bits 0 to 15, and ``passed`` is 1 only if all are
+0. In the gate-level run ``gate-mbist`` on the final netlists, the done bit
+was read 69 us after Run-Test/Idle was entered, including the power-up and
+power-down. The result is also in BIST_RESULT and STATUS over AHB. During
+the test, AHB accesses to the results and replica memory get ERROR, and
+afterwards the contents of every SRAM are unknown.
+
+What the views leave out
+------------------------
+
+* The timing models hold ``func_on`` only. Time ``func_off`` and ``shift``
+  with the netlists, the parasitics and the package's constraints of those
+  modes.
+* Each clock-to-output arc of a model carries one delay, the late one, so
+  hold at the block's outputs reads optimistic. An asynchronous input has a
+  setup arc to its clock in place of its path delay. Time hold at the
+  outputs and the asynchronous inputs with the netlists and parasitics. The
+  run record "Hand-off read-back" gives the differences.
+* The models' arcs hold no derate, so apply your own on-chip variation.
+* Pins whose arcs pass through the partition (the ``fe_`` pins and
+  ``scan_in[15:0]``, ``scan_out[15:0]``) rest on the partition's own timing
+  view, and their figures are estimates. The models mark them.
+* The models have no power or noise data, and the abstract no antenna data.
+  Protect your nets into the block against antenna faults yourself.
+* The abstract blocks Metal1 to Metal5 over the whole block and TopMetal1
+  everywhere but at the supply shapes.
+* In ``gds/cta_top.gds`` the cells of the kit's SRAMs that both levels use
+  hold each shape twice, with the same geometry, because the GDS merge read
+  them from the partition's GDS and from the kit's.
+* The UPF check covers the domains, the supply states and every clamp. It
+  does not judge level shifting, which the block does not need, or leakage
+  with the domain off.

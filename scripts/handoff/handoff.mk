@@ -168,7 +168,8 @@ handoff-readback:
 INTEGRATION_TABLES := doc/integration_layout.rst
 INTEGRATION_RUN = $(HANDOFF_PYTHON) scripts/handoff/integration_tables.py --top-def $(HANDOFF_TOP_DEF) \
 	--meas-def $(HANDOFF_MEAS_DEF) --config signoff/cta_top.toml --run $(HANDOFF_RUN_cta_top) \
-	--gds $(HANDOFF_TOP_GDS) --output $(INTEGRATION_TABLES)
+	--meas-run $(HANDOFF_RUN_cta_meas) --gds $(HANDOFF_TOP_GDS) --output $(INTEGRATION_TABLES) \
+	--chains build/cta_meas/reports/scan_chains.txt build/cta_top/reports/scan_chains.txt
 
 .PHONY: integration-tables integration-tables-check
 
