@@ -110,10 +110,71 @@ sim:
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
 
-# Full sign-off of both levels, partition first
+# Full sign-off of both levels, then every own check
+# The partition is signed off first, since the top's run reads its report.
+# Every check runs, even after one fails, and the summary at the end lists
+# each with its result. Only SIGNOFF PASS counts as a pass of a level.
+CHECKS_DIR ?= build/checks
+SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
+	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-gnss-rtl gate-gnss-netlist \
+	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top tm2 antenna-strict \
+	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback \
+	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
+	antenna-strict-bad handoff-upf-bad
+
+# Flat timing takes the netlists and parasitics of the full sign-off runs
+SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
+	STA_MEAS_SPEF=build/signoff/cta_meas/parasitics/typ_1p20V_25C.spef \
+	STA_TOP_NETLIST=build/signoff/cta_top/layout/final.v \
+	STA_TOP_SPEF=build/signoff/cta_top/parasitics/typ_1p20V_25C.spef
+
 signoff: final
-	$(SIGNOFF) run signoff/cta_meas.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES)
+	@rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: check $$check"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory check-$$check 2>&1 | tee $(CHECKS_DIR)/$$check.log; \
+	  then result=pass; else result=FAIL; fi; \
+	  printf '%s\t%s\t%s\n' $$check $$result $$(( $$(date +%s) - start )) >> $(CHECKS_DIR)/results.tsv; \
+	  echo "signoff: $$check: $$result"; \
+	done
+	@echo "signoff: summary, logs in $(CHECKS_DIR)"
+	@printf '%-26s %-6s %8s  %s\n' check result seconds "last line"
+	@while IFS=$$'\t' read -r check result seconds; do \
+	  last=$$(grep -v '^make' $(CHECKS_DIR)/$$check.log | tail -n 1 | cut -c1-90); \
+	  printf '%-26s %-6s %8s  %s\n' $$check $$result $$seconds "$$last"; \
+	done < $(CHECKS_DIR)/results.tsv
+	@failed=$$(grep -c $$'\tFAIL\t' $(CHECKS_DIR)/results.tsv || true); \
+	if [ "$$failed" != 0 ]; then echo "signoff: FAIL, $$failed of $(words $(SIGNOFF_CHECKS)) checks failed"; exit 1; fi; \
+	echo "signoff: PASS, all $(words $(SIGNOFF_CHECKS)) checks passed"
+
+# One check of the list
+# These are pattern rules, which make never applies to phony targets, so
+# they are not declared phony.
+
+# Full sign-off run of a level, which passes only on SIGNOFF PASS
+check-signoff-%:
+	@mkdir -p $(CHECKS_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS_DIR)/signoff-$*.run; \
+	tail -n 1 $(CHECKS_DIR)/signoff-$*.run | grep -q "^SIGNOFF PASS"
+
+check-gate-%:
+	@$(MAKE) --no-print-directory gate-$*
+
+check-sta-bad:
+	@$(MAKE) --no-print-directory sta-bad $(SIGNOFF_STA_VARS)
+
+check-sta-%:
+	@$(MAKE) --no-print-directory sta-$* $(SIGNOFF_STA_VARS)
+
+check-floorplan-%:
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* check
+
+check-equiv-%:
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* equiv
+
+check-tm2 check-tm2-bad check-antenna-strict check-antenna-strict-bad check-integration-tables-check \
+check-handoff check-handoff-readback check-handoff-upf-bad:
+	@$(MAKE) --no-print-directory $(patsubst check-%,%,$@)
 
 include flow/flow.mk
 include scripts/sta/sta.mk
