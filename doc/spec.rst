@@ -387,24 +387,59 @@ because port B's read data is timed only from its own clock.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.5:1 at 62% starting utilization of cells
-and macros over the core. The partition owns the west edge apart from a
-60 um always-on channel, with channels of the same width along its north and
-east sides. Rows stop 20 um short of every macro, so each channel keeps five
-rows of always-on cells beside the partition's pins, inside the supply ring.
-These rows hold the clamps of the partition's north and west outputs, the
-port buffers and the feedthrough buffers of the north pins. An always-on strip along the
-south holds the top's logic and the two results SRAMs, below the tracker's
-result pins.
+The die is a rectangle of about 1.5:1 (within 3%) at 62% starting
+utilization (within 1.5 points) of cells and macros over the top's core.
+At the start of placement the partition's cells, scan flip-flops included,
+cover 1.40 mm2 and the top's 0.09 mm2, and the 16 SRAMs 1.49 mm2, so the
+core is about 4.8 mm2. The die is 2,724.96 x 1,821.96 um (4.96 mm2,
+1.50:1), with 20.16 um and 18.9 um of ring margin outside the core at the
+sides and at the top and bottom. The partition is sized for that die: its
+cells before scan insertion fill 62.5% of its core, and its outline
+follows from the top's channels and strip and the 1.5:1 aspect.
 
-Inside the partition the replica macros form two rows along the north edge
-(half A with pins down, half B mirrored with pins up, sharing one channel of
-read registers), the context macros sit at the north-east, and the window
-macros form a stack along the west edge with the ``fe_`` pins between the two
-window pairs. The lane array fills the centre in lag order, with the delay
-line entering from the window port at the west and the replica broadcast
-root at its centre. Peak, tracker and the result pins are at the east and
-south-east.
+The partition (2,631.36 x 1,564.92 um) stands at 47.04, 207.90 um. The
+top keeps an always-on channel along its west, north and east sides and
+an always-on strip along the south. A side channel holds the ring margin,
+about 21 um of rows and a 7.56 um gap, since the rows stop 5 um short of
+the partition and its own rows stop 7.56 um inside its outline. These
+rows hold the clamps of the partition's north and west outputs, the port
+buffers and the feedthrough buffers of the north pins. The strip (207.9
+um) holds the two results SRAMs, each at one end under a stretch of the
+partition's south edge that has no pins, with their pins facing up. Above
+each SRAM a 20 um hard and 10 um soft halo and four rows hold its read
+registers. The top's logic fills the strip between the SRAMs, below the
+partition's south pins. A strip that held the SRAMs side by side at the
+east end left the 567 nets of the partition's time, bridge and status
+pins only a 51 um band above them, and global routing failed there.
+
+Inside the partition the four replica pairs stand along the north edge
+from the north-west corner (half A with pins down, half B mirrored with
+pins up, sharing a 40 um band of read registers), 100 um apart, so that
+each band reaches the lane array through 60 um routing channels. The
+window SRAMs form two facing pairs in a stack along the west edge, above a
+capture area in the south-west corner that holds the ``fe_`` pins and the
+capture logic, and below the replica pairs. The context pair stands in
+the south-east corner, both macros facing up, each with a band open to the
+west. The window stack and the context pair keep 40 um routing columns
+from the core's west and east edges. The lane array fills the centre,
+with the delay line entering from the window bands at the west. Peak and
+tracker lie toward the east, and the result pins stand on the south edge
+west of the context pair. Every
+macro is placed R0 or MX, with a 30 um halo on its pin side and 20 um
+elsewhere. Where the core's edge has no partition pins, the macros stand
+on it. The partition's north edge carries the scan pins over the gaps of
+the replica row and over the logic east of it.
+
+The outline was set in three steps, each judged at global route, and
+runs/outline-62.rst gives their figures. The first arrangement left 1,568
+gcell edges short of tracks in the partition: the capture channel between
+the window pairs carried all 256 window read bits, the context pair sent
+its band through one mouth, and the replica channels were 20 um. The
+second, as above but with both results SRAMs at the east end of the strip,
+left none short in the partition but failed global routing at the top. The
+third moved the SRAMs to the ends of the strip and sized the partition at
+62.5% before scan, so that the block sits at 62% with the die under 4.97
+mm2.
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, horizontal
 Metal5 straps (over every SRAM, crossing its Metal4 supply pins) and
