@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv timing own-checks sim picture signoff clean
+	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean
 
 all: final
 
@@ -129,6 +129,10 @@ SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
 	STA_TOP_SPEF=build/signoff/cta_top/parasitics/typ_1p20V_25C.spef
 
 signoff: final
+	@$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off runs and checks alone, on the layouts as they are
+signoff-checks:
 	@rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: check $$check"; \
@@ -141,7 +145,7 @@ signoff: final
 	@echo "signoff: summary, logs in $(CHECKS_DIR)"
 	@printf '%-26s %-6s %8s  %s\n' check result seconds "last line"
 	@while IFS=$$'\t' read -r check result seconds; do \
-	  last=$$(grep -v '^make' $(CHECKS_DIR)/$$check.log | tail -n 1 | cut -c1-90); \
+	  last=$$({ grep -v '^make' $(CHECKS_DIR)/$$check.log || echo "no output"; } | tail -n 1 | cut -c1-90); \
 	  printf '%-26s %-6s %8s  %s\n' $$check $$result $$seconds "$$last"; \
 	done < $(CHECKS_DIR)/results.tsv
 	@failed=$$(grep -c $$'\tFAIL\t' $(CHECKS_DIR)/results.tsv || true); \
