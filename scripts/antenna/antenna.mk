@@ -25,7 +25,8 @@ ANTENNA_TOP_ARGS = --gds $(ANTENNA_TOP_GDS) --top cta_top --def $(ANTENNA_TOP_DE
 	--partition-def $(ANTENNA_MEAS_DEF)
 ANTENNA_MEAS_ARGS = --gds $(ANTENNA_MEAS_GDS) --top cta_meas --def $(ANTENNA_MEAS_DEF)
 
-.PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top
+.PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top \
+	antenna-kit-bad antenna-strict-top-nodiodes
 
 antenna-strict: antenna-strict-meas antenna-strict-top
 
@@ -41,8 +42,9 @@ antenna-strict-meas:
 	@$(call antenna_check,$@,$(ANTENNA_MEAS_ARGS))
 
 # Same deck on a copy of the partition with a 400 um Metal2 wire on one
-# gate: it must fail (exit code 1) and name that gate. A check that cannot
-# run exits with 2, which fails this target too.
+# gate, whose driver joins it only through Metal3: it must fail (exit code 1)
+# and name that gate. A check that cannot run exits with 2, which fails this
+# target too.
 antenna-strict-bad:
 	@mkdir -p $(ANTENNA_BUILD); status=0; \
 	$(ANTENNA_RUN) --out $(ANTENNA_BUILD)/$@ $(ANTENNA_MEAS_ARGS) --bad 2>&1 | tee $(ANTENNA_BUILD)/$@.txt \
@@ -53,6 +55,14 @@ antenna-strict-bad:
 	  echo "$@: FAIL the check gave exit code $$status on its bad input"; exit 1; \
 	fi
 
-# Kit's own deck on the top, for comparison only
+# Kit's own deck on the top and on the bad copy, for comparison only
 antenna-kit-top:
 	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --deck kit)
+
+antenna-kit-bad:
+	@$(call antenna_check,$@,$(ANTENNA_MEAS_ARGS) --deck kit --bad)
+
+# Top without the diodes that the flow puts at the partition's pins, to
+# show which nets they protect
+antenna-strict-top-nodiodes:
+	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --remove-diodes partition_diode_)

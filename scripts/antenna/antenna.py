@@ -12,8 +12,6 @@ import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
-DECK_NAME = "antenna.drc"
-
 # Edits that turn the kit's deck into the strict one
 # Every gate is judged against the limit without a diode, and the metal of
 # a layer counts unless a diffusion of at least 0.16 um2 (a diode or a
@@ -553,54 +551,104 @@ def write_results(out, markers, gates, nets, split, bar, elapsed):
 
 # Bad input
 
-def make_bad_gds(source, top, path, length, cell_gds):
+def read_layout(source, top):
     import klayout.db as db
     layout = db.Layout()
     layout.read(need_file(source, "GDS"))
     cell = layout.cell(top)
     if cell is None:
         raise CheckError(f"no cell {top} in {source}")
+    return layout, cell
+
+
+def make_bad_gds(source, top, path, length, cell_gds):
+    import klayout.db as db
+    layout, cell = read_layout(source, top)
     kit = db.Layout()
     kit.read(need_file(cell_gds, "cell GDS"))
     if kit.cell("sg13g2_inv_1") is None:
         raise CheckError(f"no sg13g2_inv_1 in {cell_gds} to carry the bad wire")
     inverter = layout.create_cell("antenna_bad_inv_1")
     inverter.copy_tree(kit.cell("sg13g2_inv_1"))
+    input_pin = find_pin(layout, inverter, "A")
+    output_pin = find_pin(layout, inverter, "Y")
 
-    # Place a spare inverter 20 um above the die, clear of every other net
+    # Place a gate and its driver 20 um above the die, clear of every other net
     box = cell.dbbox()
     x = round((box.left + box.right) / 2, 2)
     y = round(box.top + 20.0, 2)
-    cell.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(x, y)))
+    driver_x = round(x + length + 10.0, 2)
+    for place_x in (x, driver_x):
+        cell.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(place_x, y)))
 
-    # Tie a long Metal2 wire to its input with one Via1
-    pin = find_input_pin(layout, inverter)
-    pin_x = x + pin.center().x
-    pin_y = y + pin.center().y
-    metal1 = layout.layer(8, 0)
-    via1 = layout.layer(19, 0)
-    metal2 = layout.layer(10, 0)
-    cell.shapes(via1).insert(db.DBox(pin_x - 0.095, pin_y - 0.095, pin_x + 0.095, pin_y + 0.095))
-    cell.shapes(metal1).insert(db.DBox(pin_x - 0.145, pin_y - 0.145, pin_x + 0.145, pin_y + 0.145))
-    cell.shapes(metal2).insert(db.DBox(pin_x - 0.15, pin_y - 0.15, pin_x + length, pin_y + 0.15))
+    # Run a long Metal2 wire from the gate's input, which reaches the
+    # driver's output only through Metal3
+    metal1, via1, metal2, via2, metal3 = (layout.layer(8, 0), layout.layer(19, 0), layout.layer(10, 0),
+                                          layout.layer(29, 0), layout.layer(30, 0))
+    gate_x, gate_y = x + input_pin.x, y + input_pin.y
+    drive_x, drive_y = driver_x + output_pin.x, y + output_pin.y
+    end_x = gate_x + length
+    for point_x, point_y in ((gate_x, gate_y), (drive_x, drive_y)):
+        add_square(cell, via1, point_x, point_y, 0.095)
+        add_square(cell, metal1, point_x, point_y, 0.145)
+        add_square(cell, metal2, point_x, point_y, 0.15)
+    cell.shapes(metal2).insert(db.DBox(gate_x - 0.15, gate_y - 0.15, end_x + 0.15, gate_y + 0.15))
+    for point_x, point_y in ((end_x, gate_y), (drive_x, drive_y)):
+        add_square(cell, via2, point_x, point_y, 0.095)
+    cell.shapes(metal3).insert(db.DBox(end_x - 0.15, min(gate_y, drive_y) - 0.15,
+                                       end_x + 0.15, max(gate_y, drive_y) + 0.15))
+    cell.shapes(metal3).insert(db.DBox(end_x - 0.15, drive_y - 0.15, drive_x + 0.15, drive_y + 0.15))
     layout.write(path)
-    say(f"bad GDS {path}: sg13g2_inv_1 at ({x}, {y}), Metal2 of {length:g} x 0.3 um on its input")
-    return pin_x, pin_y
+    say(f"bad GDS {path}: sg13g2_inv_1 at ({x}, {y}) with {length:g} um of Metal2 on its input, "
+        f"driven by another at ({driver_x}, {y}) through Metal3")
+    return gate_x, gate_y
 
 
-def find_input_pin(layout, inverter):
+def add_square(cell, layer, x, y, half):
     import klayout.db as db
-    labels = layout.layer(8, 25)
-    pin_layer = layout.layer(8, 2)
-    for shape in inverter.shapes(labels).each():
-        if shape.is_text() and shape.text.string == "A":
-            point = db.DPoint(shape.text.x * layout.dbu, shape.text.y * layout.dbu)
-            for pin in inverter.shapes(pin_layer).each():
-                pin_box = pin.dbbox()
-                if pin_box.contains(point):
-                    return pin_box
-            return db.DBox(point.x - 0.1, point.y - 0.1, point.x + 0.1, point.y + 0.1)
-    raise CheckError("sg13g2_inv_1 has no label A on Metal1")
+    cell.shapes(layer).insert(db.DBox(x - half, y - half, x + half, y + half))
+
+
+def find_pin(layout, cell, name):
+    import klayout.db as db
+    for shape in cell.shapes(layout.layer(8, 25)).each():
+        if shape.is_text() and shape.text.string == name:
+            return db.DPoint(shape.text.x * layout.dbu, shape.text.y * layout.dbu)
+    raise CheckError(f"{cell.name} has no label {name} on Metal1")
+
+
+def remove_diodes(source, top, path, def_path, prefix, macros):
+    layout, cell = read_layout(source, top)
+    design = read_def(def_path)
+    diodes = set()
+    for name, component in design["components"].items():
+        if name.startswith(prefix) and component["x"] is not None:
+            diodes.add((component["master"],) + placement_origin(component, macros, design["units"]))
+    if not diodes:
+        raise CheckError(f"no instance named {prefix}* in {def_path}")
+
+    # Match each diode by its master, origin and orientation
+    removed = 0
+    for instance in list(cell.each_inst()):
+        origin = instance.dtrans.disp
+        turn = instance.dtrans.to_s().split()[0]
+        if (instance.cell.name, round(origin.x, 3), round(origin.y, 3), turn) in diodes:
+            instance.delete()
+            removed += 1
+    if removed != len(diodes):
+        raise CheckError(f"removed {removed} of the {len(diodes)} diodes {prefix}* from the GDS")
+    layout.write(path)
+    say(f"GDS without its {removed} diodes {prefix}*: {path}")
+
+
+def placement_origin(component, macros, units):
+    width, height = macros[component["master"]]["size"]
+    x, y = component["x"] / units, component["y"] / units
+    turns = {"N": ("r0", 0, 0), "FS": ("m0", 0, height), "FN": ("m90", width, 0), "S": ("r180", width, height)}
+    if component["orient"] not in turns:
+        raise CheckError(f"orientation {component['orient']} is not handled")
+    turn, offset_x, offset_y = turns[component["orient"]]
+    return round(x + offset_x, 3), round(y + offset_y, 3), turn
 
 
 # Main
@@ -621,8 +669,10 @@ def main():
     parser.add_argument("--bar", type=float, default=METAL_LIMIT)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=10800)
-    parser.add_argument("--bad", action="store_true", help="check a copy with a long Metal2 wire on one gate")
+    parser.add_argument("--bad", action="store_true",
+                        help="check a copy with a long Metal2 wire on one gate, driven through Metal3")
     parser.add_argument("--bad-length", type=float, default=400.0)
+    parser.add_argument("--remove-diodes", metavar="PREFIX", help="check a copy without these diodes")
     args = parser.parse_args()
 
     # Give KLayout absolute paths, since the deck resolves them from its own folder
@@ -634,6 +684,9 @@ def main():
         if args.bad:
             gds = os.path.join(args.out, "bad.gds")
             bad_point = make_bad_gds(args.gds, args.top, gds, args.bad_length, args.cell_gds)
+        if args.remove_diodes:
+            gds = os.path.join(args.out, "without_diodes.gds")
+            remove_diodes(args.gds, args.top, gds, args.def_path, args.remove_diodes, read_lef(args.lef))
         if args.deck == "strict":
             deck = os.path.join(args.out, "strict.drc")
             write_strict_deck(args.kit_deck, deck)
@@ -677,16 +730,17 @@ def main():
         return 2
 
     if args.bad:
-        hit = [gate for gate in gates if abs(gate["x"] - bad_point[0]) < 5 and abs(gate["y"] - bad_point[1]) < 5]
-        if not hit:
-            say("FAIL the gate under the bad wire was not reported")
-            return 2
-        say(f"the gate under the bad wire is reported, metal ratio {max(gate['metal'] for gate in hit):.0f}")
+        hit = [gate for gate in gates
+               if gate["over"] and abs(gate["x"] - bad_point[0]) < 5 and abs(gate["y"] - bad_point[1]) < 5]
+        if hit:
+            say(f"the gate under the bad wire is reported, metal ratio {max(gate['metal'] for gate in hit):.0f}")
+        else:
+            say("the gate under the bad wire is not reported")
+    bar = "marked by the kit's deck" if args.deck == "kit" else f"at or over the bar ({args.bar:g})"
     if over:
-        say(f"FAIL {len(over)} nets at or over the bar, worst {over[0]['net']} "
-            f"({over[0]['level']}) at {over[0]['metal']:.0f}")
+        say(f"FAIL {len(over)} nets {bar}, worst {over[0]['net']} ({over[0]['level']}) at {over[0]['metal']:.0f}")
         return 1
-    say(f"PASS no net at or over the bar ({args.bar:g})")
+    say(f"PASS no net {bar}")
     return 0
 
 
