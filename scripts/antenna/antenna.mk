@@ -26,7 +26,7 @@ ANTENNA_TOP_ARGS = --gds $(ANTENNA_TOP_GDS) --top cta_top --def $(ANTENNA_TOP_DE
 ANTENNA_MEAS_ARGS = --gds $(ANTENNA_MEAS_GDS) --top cta_meas --def $(ANTENNA_MEAS_DEF)
 
 .PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top \
-	antenna-kit-bad antenna-strict-top-nodiodes
+	antenna-kit-bad antenna-strict-top-nodiodes antenna-strict-top-margin
 
 antenna-strict: antenna-strict-meas antenna-strict-top
 
@@ -61,6 +61,10 @@ antenna-kit-top:
 
 antenna-kit-bad:
 	@$(call antenna_check,$@,$(ANTENNA_MEAS_ARGS) --deck kit --bad)
+
+# Top with every ratio from 75% of the limit marked, to show the margin
+antenna-strict-top-margin:
+	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --report-from 0.75)
 
 # Top without the diodes that the flow puts at the partition's pins, to
 # show which nets they protect

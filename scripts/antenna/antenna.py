@@ -58,9 +58,15 @@ def need_file(path, what):
 
 # Deck
 
-def write_strict_deck(kit_deck, path):
+def write_strict_deck(kit_deck, path, report_from):
     text = open(need_file(kit_deck, "kit deck")).read()
-    for purpose, pattern, replacement in DECK_EDITS:
+    edits = list(DECK_EDITS)
+    if report_from < 1.0:
+        edits += [("metal ratios marked from a share of the limit",
+                   re.escape("drc_rules['Ant_b'].to_f"), f"{METAL_LIMIT * report_from:g}"),
+                  ("via ratios marked from a share of the limit",
+                   re.escape("drc_rules['Ant_d'].to_f"), f"{VIA_LIMIT * report_from:g}")]
+    for purpose, pattern, replacement in edits:
         text, count = re.subn(pattern, lambda match: replacement, text)
         if count != 1:
             raise CheckError(f"deck edit '{purpose}' matched {count} times, not once")
@@ -73,7 +79,7 @@ def write_strict_deck(kit_deck, path):
             raise CheckError(f"the strict deck lacks '{needle}'")
     with open(path, "w") as stream:
         stream.write(text)
-    say(f"strict deck written to {path}, {len(DECK_EDITS) + 1} edits applied")
+    say(f"strict deck written to {path}, {len(edits) + 1} edits applied")
 
 
 def run_klayout(deck, gds, top, report, log, threads, timeout):
@@ -667,6 +673,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cell-gds", required=True)
     parser.add_argument("--bar", type=float, default=METAL_LIMIT)
+    parser.add_argument("--report-from", type=float, default=1.0,
+                        help="mark ratios from this share of the kit's limits, to show the margin")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=10800)
     parser.add_argument("--bad", action="store_true",
@@ -689,7 +697,7 @@ def main():
             remove_diodes(args.gds, args.top, gds, args.def_path, args.remove_diodes, read_lef(args.lef))
         if args.deck == "strict":
             deck = os.path.join(args.out, "strict.drc")
-            write_strict_deck(args.kit_deck, deck)
+            write_strict_deck(args.kit_deck, deck, args.report_from)
         else:
             deck = need_file(args.kit_deck, "kit deck")
             say(f"kit deck {deck}, unchanged")
