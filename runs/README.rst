@@ -41,6 +41,8 @@ Records
   pins (top-s1 to top-b)
 * scan-outputs.rst: unknown scan outputs in functional operation
 * final.rst: the sign-off of both levels and the own checks
+* handoff-readback.rst: the hand-off package's checks and its read-back
+  against flat timing
 * hier-flat-timing.rst: flat timing against timing by views, the own
   checks' Liberty and the views' extraction (hier-top-views)
 
