@@ -43,6 +43,8 @@ Records
 * final.rst: the sign-off of both levels and the own checks
 * handoff-readback.rst: the hand-off package's checks and its read-back
   against flat timing
+* cta_top-mutants.rst: the top's control mutants, the planted SRAM faults
+  and the drift and MBIST abort runs (tbh-bench, tbh-mut, tbh-meas)
 * hier-flat-timing.rst: flat timing against timing by views, the own
   checks' Liberty and the views' extraction (hier-top-views)
 
