@@ -137,6 +137,7 @@ POLYGON_PATTERN = re.compile(r"^polygon: \((.*)\)$")
 
 
 def read_report(path):
+    import klayout.db as db
     try:
         root = ElementTree.parse(need_file(path, "report")).getroot()
     except ElementTree.ParseError as error:
@@ -146,9 +147,15 @@ def read_report(path):
     missing = [rule for rule in RULES if rule not in categories]
     if missing:
         raise CheckError(f"report lacks the rules {', '.join(missing)}")
+    placements = cell_placements(root)
     markers = []
     for item in root.find("items") if root.find("items") is not None else []:
         rule = item.findtext("category", "").strip("'")
+        cell = item.findtext("cell", "")
+        if item.findtext("variant"):
+            cell += ":" + item.findtext("variant")
+        if cell not in placements:
+            raise CheckError(f"report item in unknown cell {cell!r}")
         if rule not in RULES:
             raise CheckError(f"report item of unknown rule {rule!r}")
         polygon = None
@@ -158,7 +165,7 @@ def read_report(path):
             shape = POLYGON_PATTERN.match(text)
             number = VALUE_PATTERN.match(text)
             if shape:
-                polygon = [tuple(float(part) for part in point.split(","))
+                polygon = [db.DPoint(*(float(part) for part in point.split(",")))
                            for point in shape.group(1).split(";")]
             elif number:
                 ratios[number.group(1)] = float(number.group(2))
@@ -166,8 +173,40 @@ def read_report(path):
                 raise CheckError(f"report value does not parse: {text[:80]}")
         if polygon is None:
             raise CheckError(f"report item of {rule} has no polygon")
-        markers.append({"rule": rule, "polygon": polygon, "ratios": ratios})
+
+        # Give every placement of the item's cell a marker in the top's coordinates
+        for placement in placements[cell]:
+            points = [placement * point for point in polygon]
+            markers.append({"rule": rule, "polygon": [(point.x, point.y) for point in points],
+                            "ratios": ratios})
     return markers
+
+
+def cell_placements(root):
+    import klayout.db as db
+    references = {}
+    for cell in root.find("cells") if root.find("cells") is not None else []:
+        name = cell.findtext("name", "")
+        if cell.findtext("variant"):
+            name += ":" + cell.findtext("variant")
+        references[name] = [(ref.findtext("parent", ""), db.DCplxTrans.from_s(ref.findtext("trans", "")))
+                            for ref in cell.iter("ref")]
+    placements = {}
+
+    def place(name, depth=0):
+        if name not in placements:
+            if depth > 50 or name not in references:
+                raise CheckError(f"report cell {name!r} has no placement in the top")
+            if not references[name]:
+                placements[name] = [db.DCplxTrans()]
+            else:
+                placements[name] = [outer * trans for parent, trans in references[name]
+                                    for outer in place(parent, depth + 1)]
+        return placements[name]
+
+    for name in references:
+        place(name)
+    return placements
 
 
 def gate_key(polygon):
@@ -681,6 +720,7 @@ def main():
                         help="check a copy with a long Metal2 wire on one gate, driven through Metal3")
     parser.add_argument("--bad-length", type=float, default=400.0)
     parser.add_argument("--remove-diodes", metavar="PREFIX", help="check a copy without these diodes")
+    parser.add_argument("--reread", action="store_true", help="judge the marker database of the last run again")
     args = parser.parse_args()
 
     # Give KLayout absolute paths, since the deck resolves them from its own folder
@@ -702,8 +742,15 @@ def main():
             deck = need_file(args.kit_deck, "kit deck")
             say(f"kit deck {deck}, unchanged")
         report = os.path.join(args.out, "report.lyrdb")
-        elapsed = run_klayout(os.path.abspath(deck), os.path.abspath(gds), args.top, report,
-                              os.path.join(args.out, "klayout.log"), args.threads, args.timeout)
+        seconds_path = os.path.join(args.out, "deck_seconds.txt")
+        if args.reread:
+            elapsed = float(open(need_file(seconds_path, "deck run time")).read())
+            say(f"reading the marker database of the last run, {report}")
+        else:
+            elapsed = run_klayout(os.path.abspath(deck), os.path.abspath(gds), args.top, report,
+                                  os.path.join(args.out, "klayout.log"), args.threads, args.timeout)
+            with open(seconds_path, "w") as stream:
+                stream.write(f"{elapsed:.0f}\n")
         markers = read_report(report)
         gates = summarize_gates(markers)
         say(f"report read: {len(markers)} markers on {len(gates)} gates")
