@@ -5,6 +5,7 @@ ANTENNA_BUILD ?= build/antenna
 ANTENNA_THREADS ?= 1
 ANTENNA_TIMEOUT ?= 10800
 ANTENNA_BAR ?= 200
+ANTENNA_EXTRA ?=
 ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2
 ANTENNA_KIT_DECK := $(ANTENNA_KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_CELL_GDS := $(ANTENNA_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -20,7 +21,7 @@ ANTENNA_MEAS_DEF ?= build/cta_meas/final.def
 
 ANTENNA_RUN = $(ANTENNA_PYTHON) scripts/antenna/antenna.py --kit-deck $(ANTENNA_KIT_DECK) \
 	--cell-gds $(ANTENNA_CELL_GDS) --lef $(ANTENNA_LEFS) --bar $(ANTENNA_BAR) \
-	--threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
+	--threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) $(ANTENNA_EXTRA)
 ANTENNA_TOP_ARGS = --gds $(ANTENNA_TOP_GDS) --top cta_top --def $(ANTENNA_TOP_DEF) \
 	--partition-def $(ANTENNA_MEAS_DEF)
 ANTENNA_MEAS_ARGS = --gds $(ANTENNA_MEAS_GDS) --top cta_meas --def $(ANTENNA_MEAS_DEF)
