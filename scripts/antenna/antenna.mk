@@ -5,6 +5,7 @@ ANTENNA_BUILD ?= build/antenna
 ANTENNA_THREADS ?= 1
 ANTENNA_TIMEOUT ?= 10800
 ANTENNA_BAR ?= 200
+ANTENNA_EXTRA ?=
 ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2
 ANTENNA_KIT_DECK := $(ANTENNA_KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_CELL_GDS := $(ANTENNA_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -20,12 +21,13 @@ ANTENNA_MEAS_DEF ?= build/cta_meas/final.def
 
 ANTENNA_RUN = $(ANTENNA_PYTHON) scripts/antenna/antenna.py --kit-deck $(ANTENNA_KIT_DECK) \
 	--cell-gds $(ANTENNA_CELL_GDS) --lef $(ANTENNA_LEFS) --bar $(ANTENNA_BAR) \
-	--threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
+	--threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) $(ANTENNA_EXTRA)
 ANTENNA_TOP_ARGS = --gds $(ANTENNA_TOP_GDS) --top cta_top --def $(ANTENNA_TOP_DEF) \
 	--partition-def $(ANTENNA_MEAS_DEF)
 ANTENNA_MEAS_ARGS = --gds $(ANTENNA_MEAS_GDS) --top cta_meas --def $(ANTENNA_MEAS_DEF)
 
-.PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top
+.PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top \
+	antenna-kit-bad antenna-strict-top-nodiodes antenna-strict-top-margin
 
 antenna-strict: antenna-strict-meas antenna-strict-top
 
@@ -41,8 +43,9 @@ antenna-strict-meas:
 	@$(call antenna_check,$@,$(ANTENNA_MEAS_ARGS))
 
 # Same deck on a copy of the partition with a 400 um Metal2 wire on one
-# gate: it must fail (exit code 1) and name that gate. A check that cannot
-# run exits with 2, which fails this target too.
+# gate, whose driver joins it only through Metal3: it must fail (exit code 1)
+# and name that gate. A check that cannot run exits with 2, which fails this
+# target too.
 antenna-strict-bad:
 	@mkdir -p $(ANTENNA_BUILD); status=0; \
 	$(ANTENNA_RUN) --out $(ANTENNA_BUILD)/$@ $(ANTENNA_MEAS_ARGS) --bad 2>&1 | tee $(ANTENNA_BUILD)/$@.txt \
@@ -53,6 +56,18 @@ antenna-strict-bad:
 	  echo "$@: FAIL the check gave exit code $$status on its bad input"; exit 1; \
 	fi
 
-# Kit's own deck on the top, for comparison only
+# Kit's own deck on the top and on the bad copy, for comparison only
 antenna-kit-top:
 	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --deck kit)
+
+antenna-kit-bad:
+	@$(call antenna_check,$@,$(ANTENNA_MEAS_ARGS) --deck kit --bad)
+
+# Top with every ratio from 75% of the limit marked, to show the margin
+antenna-strict-top-margin:
+	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --report-from 0.75)
+
+# Top without the diodes that the flow puts at the partition's pins, to
+# show which nets they protect
+antenna-strict-top-nodiodes:
+	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --remove-diodes partition_diode_)
