@@ -119,10 +119,14 @@ sim:
 CHECKS_DIR ?= build/checks
 SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-gnss-rtl gate-gnss-netlist \
-	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top tm2 antenna-strict \
+	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
-	antenna-strict-bad handoff-upf-bad
+	handoff-upf-bad
+
+# The strict antenna runs take half an hour each on one thread, so they
+# run beside the sign-off runs and are waited for at the end.
+BACKGROUND_CHECKS := antenna-strict-meas antenna-strict-top antenna-strict-bad
 
 # Flat timing takes the netlists and parasitics of the full sign-off runs
 SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
@@ -136,13 +140,27 @@ signoff: final
 # The sign-off runs and checks alone, on the layouts as they are
 signoff-checks:
 	@rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
-	@for check in $(SIGNOFF_CHECKS); do \
+	@for check in $(BACKGROUND_CHECKS); do \
+	  echo "signoff: check $$check started beside the others"; \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory check-$$check > $(CHECKS_DIR)/$$check.log 2>&1; \
+	    then result=pass; else result=FAIL; fi; \
+	    printf '%s\t%s\t%s\n' $$check $$result $$(( $$(date +%s) - start )) > $(CHECKS_DIR)/$$check.result ) & \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: check $$check"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory check-$$check 2>&1 | tee $(CHECKS_DIR)/$$check.log; \
 	  then result=pass; else result=FAIL; fi; \
 	  printf '%s\t%s\t%s\n' $$check $$result $$(( $$(date +%s) - start )) >> $(CHECKS_DIR)/results.tsv; \
 	  echo "signoff: $$check: $$result"; \
+	done; \
+	echo "signoff: waiting for $(BACKGROUND_CHECKS)"; \
+	wait; \
+	for check in $(BACKGROUND_CHECKS); do \
+	  if [ -f $(CHECKS_DIR)/$$check.result ]; then cat $(CHECKS_DIR)/$$check.result >> $(CHECKS_DIR)/results.tsv; \
+	  else printf '%s\tFAIL\t0\n' $$check >> $(CHECKS_DIR)/results.tsv; fi; \
+	  echo "signoff: $$check: $$(cut -f2 $(CHECKS_DIR)/$$check.result 2>/dev/null || echo FAIL)"; \
 	done
 	@echo "signoff: summary, logs in $(CHECKS_DIR)"
 	@printf '%-26s %-6s %8s  %s\n' check result seconds "last line"
@@ -151,8 +169,9 @@ signoff-checks:
 	  printf '%-26s %-6s %8s  %s\n' $$check $$result $$seconds "$$last"; \
 	done < $(CHECKS_DIR)/results.tsv
 	@failed=$$(grep -c $$'\tFAIL\t' $(CHECKS_DIR)/results.tsv || true); \
-	if [ "$$failed" != 0 ]; then echo "signoff: FAIL, $$failed of $(words $(SIGNOFF_CHECKS)) checks failed"; exit 1; fi; \
-	echo "signoff: PASS, all $(words $(SIGNOFF_CHECKS)) checks passed"
+	total=$(words $(SIGNOFF_CHECKS) $(BACKGROUND_CHECKS)); \
+	if [ "$$failed" != 0 ]; then echo "signoff: FAIL, $$failed of $$total checks failed"; exit 1; fi; \
+	echo "signoff: PASS, all $$total checks passed"
 
 # One check of the list
 # These are pattern rules, which make never applies to phony targets, so
@@ -178,7 +197,8 @@ check-floorplan-%:
 check-equiv-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* equiv
 
-check-tm2 check-tm2-bad check-antenna-strict check-antenna-strict-bad check-integration-tables-check \
+check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
+check-integration-tables-check \
 check-handoff check-handoff-readback check-handoff-upf-bad:
 	@$(MAKE) --no-print-directory $(patsubst check-%,%,$@)
 
