@@ -47,6 +47,8 @@ Records
   and the drift and MBIST abort runs (tbh-bench, tbh-mut, tbh-meas)
 * hier-flat-timing.rst: flat timing against timing by views, the own
   checks' Liberty and the views' extraction (hier-top-views)
+* antenna-strict.rst: the strict antenna check of both levels' GDS, its
+  bad input and the partition's edge
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level,
 written by ``signoff run ... --record``, which the check ``record`` holds
