@@ -178,8 +178,11 @@ signoff-checks:
 # they are not declared phony.
 
 # Full sign-off run of a level, which passes only on SIGNOFF PASS
+# SIGNOFF_RUN_ARGS=--release holds both levels to the release bars.
+SIGNOFF_RUN_ARGS ?=
+
 check-signoff-%:
-	@mkdir -p $(CHECKS_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(CHECKS_DIR)/signoff-$*.run; \
+	@mkdir -p $(CHECKS_DIR) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) 2>&1 | tee $(CHECKS_DIR)/signoff-$*.run; \
 	tail -n 1 $(CHECKS_DIR)/signoff-$*.run | grep -q "^SIGNOFF PASS"
 
 check-gate-%:

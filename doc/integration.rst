@@ -290,8 +290,10 @@ What the views leave out
 * Pins whose arcs pass through the partition (the ``fe_`` pins and
   ``scan_in[15:0]``, ``scan_out[15:0]``) rest on the partition's own timing
   view, and their figures are estimates. The models mark them.
-* The models have no power or noise data, and the abstract no antenna data.
-  Protect your nets into the block against antenna faults yourself.
+* The models have no power or noise data. The abstract gives each port its
+  antenna area and ratio, and the block's input ports already reach a ratio
+  of about 200 inside the block, so drive every net into the block from a
+  wire that your driver joins first, or give it a diode.
 * The abstract blocks Metal1 to Metal5 over the whole block and TopMetal1
   everywhere but at the supply shapes.
 * In ``gds/cta_top.gds`` the cells of the kit's SRAMs that both levels use

@@ -6,6 +6,8 @@ corner for setup and at the fast corner for hold, in ``func_on``, unless the
 row says the flow's. Overflow is the global router's at the end of global
 routing: edges over the capacity after the layer adjustments, and in
 brackets the edges short of real tracks. DRC counts sign-off's markers.
+A slack marked fl is the flow's own, after its routed repair or at global
+route.
 The sign-off runs' folders are under ``build/signoff/`` with the name in
 the first column.
 
@@ -25,12 +27,19 @@ top-b                  cta_top   routed      +0.333     0         +0.119    n/a 
 cta_meas               cta_meas  sign-off    +0.345     0         +0.126    565 (0)          0      2,876 x 1,678 um
 cta_top                cta_top   sign-off    +0.546     0         +0.127    247 (0)          0      2,997 x 1,969 um
 hier-top-views         cta_top   slack only  +0.615     0         +0.127    n/a              n/a    2,997 x 1,969 um
+outline-1              cta_meas  GRT         -0.646 fl  n/a       n/a       6,666 (1,568)    n/a    2,612 x 1,550 um
+outline-2              cta_top   GRT         n/a        n/a       n/a       failed           n/a    2,706 x 1,803 um
+outline-3              cta_top   routed      +0.437 fl  0         +0.135 fl 393 (0)          0      2,725 x 1,822 um
+cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113    1,209 (0)        0      2,631 x 1,565 um
+cta_top-62             cta_top   sign-off    +0.188     0         +0.080    420 (3)          0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
 -------
 
 * synthesis-cells.rst: cell count by unit and the lane count
+* outline-62.rst: the 62% outline, its three attempts judged at global
+  route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62)
 * cta_meas-grid.rst: the partition's grid against its four taps
 * cta_meas-placement.rst: the partition's floorplan and placement
 * cta_top-placement.rst: the top's placement on the partition's abstract
