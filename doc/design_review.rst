@@ -77,3 +77,55 @@ S5    medium    After hresetn alone a power-up takes the old    The sequencer st
 S6    medium    An interrupt between the two reads of a         The held high word carries its record number;  ``test=results`` (interleaved low reads)
                 record returns another record's high word.      a high-word read of another record is ERROR.
 ====  ========  ==============================================  =============================================  ==========================================
+
+Floorplan review
+----------------
+
+The 62% outline changed the floorplan of the plan, so it was reviewed in
+the same way once both levels had routed. The figures come from the
+layouts and sign-off runs ``cta_meas-62`` and ``cta_top-62`` and from the
+flat timing on them. The findings are open.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+F1    medium    Neither side channel has a row beside the       Open. Delete the macro step's blockages on     Nothing covers it yet. The floorplan check
+                partition. The row step took the macro step's   the partition before the rows are cut, and     counts no rows in the channels and
+                soft blockages round the partition for halos    let the row step remove only pieces under      measures no distance from a port to its
+                and removed all 832 channel pieces. The         hard halos, so that each side channel keeps    buffer.
+                ``fe_`` port buffers stand in the strip's       its 21.6 um of rows. Then rebuild the top and
+                south-west corner, 104 to 292 um from their     keep every west port buffer and the
+                pins, the clk_core root 324 um and the          fe_gain_hold clamp within 50 um of its pin.
+                fe_gain_hold clamp 52 um, so each west path
+                runs down the channel and back up. fe_valid,
+                with its buffer 286 um away, is the top's
+                worst setup path at +0.188 ns (slow). The
+                record of the top's channels fixed this once
+                with 60 um channels, and it has come back by
+                another route.
+
+F2    low       fe_i[0] is registered 970 um from its pin, in   Open. Start the column's blockage at the top   Nothing covers it yet. Sign-off checks the
+                the band of the upper window pair, with eight   of the capture area, and place the ``fe_``     pin budgets, not where the pin registers
+                more sample bits 878 to 961 um away, and the    pin registers and the fe_gain_hold register    stand.
+                fe_gain_hold register stands 1,021 um from its  beside their pins before global placement, as
+                pin. Only 6 of the 29 ``fe_`` inputs are        the top places its clamps.
+                registered within 50 um. The west routing
+                column is blocked from 90 um above the core,
+                inside the 147 um capture area, which closes
+                the first 40 um beside the pins of fe_q[11:3],
+                fe_valid and clk_core. Sign-off timing still
+                closes: fe_i[5], 934 um from its pin, has
+                +0.200 ns at slow in flat timing.
+
+F3    low       The levels feed the two west VSS taps at        Open. Settle the tie by a fixed rule (the      Nothing covers it yet. Each level's drop
+                different straps. The partition's drop          strap to the west), or take the partition's    analysis takes its sources as given, and
+                analysis takes x = 674.52 um in the top's       taps from the top's less the partition's       no check compares the two levels' taps.
+                coordinates, while the top and the integration  origin, and run the partition's drop analysis
+                notes (Supplies and taps) take 724.92 um. Both  again.
+                straps lie 25.2 um from the VDD_SW strap at
+                699.72 um, and the tap script settles the tie
+                by floating-point rounding, which differs
+                between the two coordinate frames. The
+                partition's VSS drop (0.35%) was measured at
+                taps that the chip does not have.
+====  ========  ==============================================  =============================================  ==========================================
