@@ -54,10 +54,13 @@ proc strap_centres {net_name} {
   return [lsort -real -unique $centres]
 }
 
+# Pick the nearest strap, the western one of two equally near
+# Distances are compared in nanometres, so that a tie breaks the same way
+# in the partition's coordinates and in the top's.
 proc nearest {value centres} {
   set best [lindex $centres 0]
   foreach centre $centres {
-    if {abs($centre - $value) < abs($best - $value)} {
+    if {round(abs($centre - $value) * 1000) < round(abs($best - $value) * 1000)} {
       set best $centre
     }
   }

@@ -214,7 +214,7 @@ mode = "func_on"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD_AON = [["TopMetal1", 246.12, 113.40], ["TopMetal1", 699.72, 113.40], ["TopMetal1", 1153.32, 113.40], ["TopMetal1", 1606.92, 113.40], ["TopMetal1", 2060.52, 113.40], ["TopMetal1", 2514.12, 113.40]]
-sources.VSS = [["TopMetal1", 724.92, 599.13], ["TopMetal1", 1984.92, 599.13], ["TopMetal1", 724.92, 1381.59], ["TopMetal1", 1984.92, 1381.59], ["TopMetal1", 674.52, 113.40], ["TopMetal1", 2035.32, 113.40]]
+sources.VSS = [["TopMetal1", 674.52, 599.13], ["TopMetal1", 1984.92, 599.13], ["TopMetal1", 674.52, 1381.59], ["TopMetal1", 1984.92, 1381.59], ["TopMetal1", 674.52, 113.40], ["TopMetal1", 2035.32, 113.40]]
 sources.VDD_SW = [["TopMetal1", 699.72, 599.13], ["TopMetal1", 2010.12, 599.13], ["TopMetal1", 699.72, 1381.59], ["TopMetal1", 2010.12, 1381.59]]
 
 # Scan and test controls

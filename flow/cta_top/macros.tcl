@@ -25,13 +25,6 @@ set partition_x [expr {$core_x + ceil(($channel - $core_x) / $site_width) * $sit
 set partition_y [expr {$core_y + ceil(($strip - $core_y) / $row_height) * $row_height}]
 place_macro -macro_name u_meas -location [list $partition_x $partition_y] -orientation R0 -exact
 $partition setPlacementStatus FIRM
-
-# Let the rows come to 5 um of the partition
-# The row cutting keeps 20 um from the SRAMs, whose own grids put TopMetal1
-# vias at their edges. The partition's rows stop 7.56 um inside its
-# outline, so rows 5 um outside it keep the vias of both levels apart.
-odb::dbBox_create $partition [expr {round(5.0 * $dbu)}] [expr {round(5.0 * $dbu)}] \
-  [expr {round(5.0 * $dbu)}] [expr {round(5.0 * $dbu)}]
 set partition_box [$partition getBBox]
 puts [format "macros: u_meas R0 at %.2f %.2f" [microns [$partition_box xMin]] [microns [$partition_box yMin]]]
 
