@@ -84,18 +84,19 @@ Floorplan review
 The 62% outline changed the floorplan of the plan, so it was reviewed in
 the same way once both levels had routed. The figures come from the
 layouts and sign-off runs ``cta_meas-62`` and ``cta_top-62`` and from the
-flat timing on them. The findings are open.
+flat timing on them. F1 and F3 are fixed in the layout that sign-off
+passes as ``cta_top-62b``, and F2 is open.
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
 ====  ========  ==============================================  =============================================  ==========================================
-F1    medium    Neither side channel has a row beside the       Open. Delete the macro step's blockages on     Nothing covers it yet. The floorplan check
-                partition. The row step took the macro step's   the partition before the rows are cut, and     counts no rows in the channels and
-                soft blockages round the partition for halos    let the row step remove only pieces under      measures no distance from a port to its
-                and removed all 832 channel pieces. The         hard halos, so that each side channel keeps    buffer.
-                ``fe_`` port buffers stand in the strip's       its 21.6 um of rows. Then rebuild the top and
-                south-west corner, 104 to 292 um from their     keep every west port buffer and the
-                pins, the clk_core root 324 um and the          fe_gain_hold clamp within 50 um of its pin.
+F1    medium    Neither side channel has a row beside the       Fixed. The partition's 5 um row halo is set    Run cta_top-62b: the row step removes no
+                partition. The row step took the macro step's   in the row step, after macro placement, since  row piece, and every first cell of a west
+                soft blockages round the partition for halos    the macro placer turns an instance's halo      port stands within 70 um of its pin
+                and removed all 832 channel pieces. The         into soft blockages. Each side channel keeps   (clk_core root), the ``fe_`` buffers
+                ``fe_`` port buffers stand in the strip's       its rows, and the top was rebuilt.             closer. The floorplan check still counts
+                south-west corner, 104 to 292 um from their                                                    no rows in the channels.
+                pins, the clk_core root 324 um and the
                 fe_gain_hold clamp 52 um, so each west path
                 runs down the channel and back up. fe_valid,
                 with its buffer 286 um away, is the top's
@@ -117,15 +118,15 @@ F2    low       fe_i[0] is registered 970 um from its pin, in   Open. Start the 
                 closes: fe_i[5], 934 um from its pin, has
                 +0.200 ns at slow in flat timing.
 
-F3    low       The levels feed the two west VSS taps at        Open. Settle the tie by a fixed rule (the      Nothing covers it yet. Each level's drop
-                different straps. The partition's drop          strap to the west), or take the partition's    analysis takes its sources as given, and
-                analysis takes x = 674.52 um in the top's       taps from the top's less the partition's       no check compares the two levels' taps.
-                coordinates, while the top and the integration  origin, and run the partition's drop analysis
-                notes (Supplies and taps) take 724.92 um. Both  again.
+F3    low       The levels feed the two west VSS taps at        Fixed. The tap script compares distances in    Run cta_top-62b and the partition's run
+                different straps. The partition's drop          nanometres and takes the western strap of two  cta_meas-62 take the same VSS taps
+                analysis takes x = 674.52 um in the top's       equally near, so both levels take 674.52 um.   (674.52 um in the top's frame). No check
+                coordinates, while the top and the integration  The top's configuration and the integration    compares the two levels' taps.
+                notes (Supplies and taps) take 724.92 um. Both  notes follow.
                 straps lie 25.2 um from the VDD_SW strap at
                 699.72 um, and the tap script settles the tie
                 by floating-point rounding, which differs
                 between the two coordinate frames. The
                 partition's VSS drop (0.35%) was measured at
                 taps that the chip does not have.
-====  ========  ==============================================  =============================================  ==========================================
+====  ==========================================

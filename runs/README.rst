@@ -32,6 +32,7 @@ outline-2              cta_top   GRT         n/a        n/a       n/a       fail
 outline-3              cta_top   routed      +0.437 fl  0         +0.135 fl 393 (0)          0      2,725 x 1,822 um
 cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113    1,209 (0)        0      2,631 x 1,565 um
 cta_top-62             cta_top   sign-off    +0.188     0         +0.080    420 (3)          0      2,725 x 1,822 um
+cta_top-62b            cta_top   sign-off    +0.204     0         +0.124    228 (9)          0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
@@ -39,7 +40,8 @@ Records
 
 * synthesis-cells.rst: cell count by unit and the lane count
 * outline-62.rst: the 62% outline, its three attempts judged at global
-  route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62)
+  route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62,
+  and cta_top-62b with rows in the side channels)
 * cta_meas-grid.rst: the partition's grid against its four taps
 * cta_meas-placement.rst: the partition's floorplan and placement
 * cta_top-placement.rst: the top's placement on the partition's abstract

@@ -3,9 +3,12 @@ Sign-off of both levels and the own checks
 
 Runs: ``signoff run signoff/cta_meas.toml --record`` and then
 ``signoff run signoff/cta_top.toml --record`` on the 62% outline, on the
-layouts that ``make final`` builds at commit ``fc8e90e`` (folders
+layouts that ``make final`` builds at commit ``e4e26d8`` (folders
 ``build/signoff/cta_meas`` and ``build/signoff/cta_top``, named
-``cta_meas-62`` and ``cta_top-62`` in the table of runs). The own checks
+``cta_meas-62`` and ``cta_top-62b`` in the table of runs). The top's
+first run on this outline (``cta_top-62``, setup +0.188 ns, hold +0.080 ns)
+had no rows in its side channels, which the floorplan review found (F1);
+the top was rebuilt with them. The own checks
 ran on the same netlists with sign-off's parasitics. runs/release-1.0.rst
 records the same checks from a clean checkout.
 
@@ -25,12 +28,12 @@ figure                          cta_meas        cta_top
 die                             2,631 x 1,565   2,725 x 1,822 um
 die area                        4.12 mm2        4.96 mm2 (goal 4.97)
 cells after synthesis           88,794          3,708
-instances placed                101,630         6,076
+instances placed                101,630         5,916
 utilization over the core       68.5%           92.3% (partition as a macro)
-setup, slow, worst mode         +0.142 ns       +0.188 ns
-hold, fast, worst mode          +0.113 ns       +0.080 ns
-clock slew, worst pin           104.3 ps        62.5 ps
-port register skew, slow        0.355 ns        0.176 ns
+setup, slow, worst mode         +0.142 ns       +0.204 ns
+hold, fast, worst mode          +0.113 ns       +0.124 ns
+clock slew, worst pin           104.3 ps        58.8 ps
+port register skew, slow        0.355 ns        0.159 ns
 power, workload peak phase      96.5 mW         102.3 mW
 static drop (limit)             0.38% (1.0%)    0.43% (0.6%)
 DRC markers, router markers     0, 0            0, 0
@@ -41,7 +44,7 @@ mutants, all and control draw   90%, 80%        93%, 70%
 The drop is that of the peak phase at its own power. The requirement asks
 for 2% at 1.25 times peak power, and static drop scales with current, so
 the top's 0.43% (VDD_SW, under the partition) stands for 0.54% at 1.25
-times. VDD_AON drops 0.09% and VSS 0.36% at the top.
+times. VDD_AON drops 0.11% and VSS 0.35% at the top.
 
 Own checks
 ----------
@@ -49,7 +52,7 @@ Own checks
 =======================  ============================================
 check                    result
 =======================  ============================================
-flat timing (sta-flat)   func_on setup +0.142 ns slow, hold +0.079 ns
+flat timing (sta-flat)   func_on setup +0.142 ns slow, hold +0.111 ns
                          fast; every mode and corner positive, no
                          unconstrained endpoint
 lane loop (sta-lanes)    31,968 single-cycle paths, worst +0.867 ns

@@ -217,25 +217,25 @@ On the 62% outline
 
 The abstract target with the new extraction ran in ``make final`` on the
 62% outline, and the top was placed, routed and signed off on those views
-(runs ``cta_meas-62`` and ``cta_top-62``). ``make sta`` on the netlists and
+(runs ``cta_meas-62`` and ``cta_top-62b``). ``make sta`` on the netlists and
 parasitics of those runs reads, in func_on:
 
 =========================  ==============  ==============
 figure                     setup, slow     hold, fast
 =========================  ==============  ==============
-flat                       +0.142 ns       +0.079 ns
+flat                       +0.142 ns       +0.111 ns
 partition by sign-off      +0.142 ns       +0.113 ns
-top by sign-off (views)    +0.188 ns       +0.080 ns
-top's own sessions, views  +0.157 ns       +0.079 ns
+top by sign-off (views)    +0.204 ns       +0.124 ns
+top's own sessions, views  +0.202 ns       +0.111 ns
 =========================  ==============  ==============
 
 On the 314 partition pins timed both ways at the slow corner, views minus
-flat averages +0.007 ns for setup and +0.002 ns for hold. The worst setup
-paths (``fe_valid`` and ``fe_*`` into the capture registers) agree within
-6 ps, and the worst hold paths (``res_we`` and ``res_data``) within 9 ps.
+flat averages +0.006 ns for setup and +0.002 ns for hold. The worst setup
+paths (``fe_*`` into the capture registers) agree within 6 ps, and the
+worst hold paths at the fast corner (``fe_i`` into the capture registers)
+within 8 ps.
 Outside the 20 ps band are only the paths that the crossing bounds time
 (``br_wdata``, ``br_rdata``, ``stat_flags``, up to 2.1 ns either way, for the
 reason given above) and the ``time_pps`` nets with a long wire inside the
 partition (hold up to 60 ps optimistic by views, with at least 0.3 ns of
-hold flat). The flat hold at the fast corner is positive in every mode
-(+0.077 ns in func_off).
+hold flat). The flat hold at the fast corner is +0.111 ns in every mode.

@@ -81,3 +81,15 @@ The partition's flow figures are its own repair's, with 0.25 ns of margin;
 sign-off's figures for attempt 3 are in runs/final.rst. The outline check
 (``make floorplan-check``) reads 62.2% and 1.496 on attempt 3, and failed on
 the earlier outline (52.2%) and on its widened bad input.
+
+The floorplan review of this outline found that the top's side channels had
+no rows: the macro placer had turned the partition's 5 um row halo, set in
+the top's macro script, into soft blockages over both channels, and the row
+step removed all 832 channel pieces as if they lay in macro halos. The west
+port buffers then stood in the strip, up to 292 um from their pins. The
+halo is now set in the row step, after macro placement. In the rebuilt top
+(run ``cta_top-62b``) no row piece is removed, every first cell of a west
+port stands within 70 um of its pin, and the top's global route leaves 228
+edges over the adjusted capacity (9 short of tracks), where 420 (3) were
+before. Detailed routing is clean in both. Sign-off setup went from +0.188
+to +0.204 ns and hold from +0.080 to +0.124 ns.

@@ -18,16 +18,16 @@ cta_meas,wire_length_um,5.42418e+06
 cta_top,bench_peak_end_ns,550380
 cta_top,bench_peak_start_ns,176900
 cta_top,bench_update_cycles,576
-cta_top,cell_area_um2,110127
+cta_top,cell_area_um2,108370
 cta_top,core_area_um2,4.78983e+06
 cta_top,die_area_um2,4.96477e+06
-cta_top,excepted_endpoints,1834
+cta_top,excepted_endpoints,1840
 cta_top,exceptions,38
-cta_top,hold_slack_ns,0.080289
+cta_top,hold_slack_ns,0.123865
 cta_top,max_delays_ns,8
 cta_top,period_ns,8
-cta_top,power_mw,102.336
-cta_top,setup_slack_ns,0.188283
+cta_top,power_mw,102.275
+cta_top,setup_slack_ns,0.203904
 cta_top,synth_cells,3708
-cta_top,timed_endpoints,8920
-cta_top,wire_length_um,593020
+cta_top,timed_endpoints,8928
+cta_top,wire_length_um,566601

@@ -63,12 +63,10 @@ set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core]]
 spread_pins $west_pins west [expr {$capture_low + 10}] [expr {$capture_high - 10}]
 
 # South: time base, bridge, status and MBIST, then result records
-# The order follows the always-on strip below: time base at the west,
-# bridge, power control and MBIST in the middle, results SRAMs at the east.
 # The pins start 40 um east of the window stack and end 40 um west of the
-# context pair, since both stand on the south edge. The result pins come
-# last, over the west one of the top's results SRAMs, which stand side by
-# side under the east end of this edge.
+# context pair, since both stand on the south edge. The top's results
+# SRAMs stand under those two, at the ends of its strip, and its logic
+# under the pins.
 set south_from [expr {$window_east + 40.0}]
 set south_to $die_width
 foreach inst [$block getInsts] {

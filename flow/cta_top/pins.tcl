@@ -62,7 +62,7 @@ foreach pin [list {fe_i[0]} {fe_q[11]} {fe_gain[0]} fe_valid fe_gain_hold clk_co
 set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core] [ports_with_prefix core_rst_n]]
 spread_pins $west_pins west [expr {$low - 10}] [expr {$high + 10}]
 
-# South: AHB-Lite, interrupt and power handshake, below the bus logic in the strip
+# South: AHB-Lite, interrupt and power handshake
 set south_pins {}
 foreach prefix {hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hrdata hresp irq pwr_} {
   lappend south_pins {*}[ports_with_prefix $prefix]
