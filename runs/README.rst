@@ -33,12 +33,15 @@ outline-3              cta_top   routed      +0.437 fl  0         +0.135 fl 393 
 cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113    1,209 (0)        0      2,631 x 1,565 um
 cta_top-62             cta_top   sign-off    +0.188     0         +0.080    420 (3)          0      2,725 x 1,822 um
 cta_top-62b            cta_top   sign-off    +0.204     0         +0.124    228 (9)          0      2,725 x 1,822 um
+release-1.0            both      sign-off    +0.142     0         +0.113    as above         0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
 -------
 
 * synthesis-cells.rst: cell count by unit and the lane count
+* release-1.0.rst: make signoff at the release bars from a clean clone
+  of release 1.0
 * outline-62.rst: the 62% outline, its three attempts judged at global
   route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62,
   and cta_top-62b with rows in the side channels)

@@ -141,3 +141,26 @@ which hold no other mode, and the models carry no power or noise data.
 ``make handoff`` took the full sign-off runs, so no parasitics run of its
 own was needed, and that branch ran once, on the top alone, during the
 development of the package (``--only parasitics``, 25 s, PASS).
+
+On the release layout
+---------------------
+
+The release run of commit ``ae0f730`` (runs/release-1.0.rst) built the
+package and read it back on the 62% outline. The worst port slack of each
+group, flat, in the wrapper and by sign-off, in ns:
+
+=========================  =======  =======  ========
+group                      flat     wrapper  sign-off
+=========================  =======  =======  ========
+west setup, slow           +0.358   +0.399   +0.414
+AHB setup, slow            +2.244   +2.395   +2.244
+scan setup, slow           +3.135   +1.617   +1.685
+west hold, fast            +0.143   +0.216   +0.145
+AHB hold, fast             +0.063   +0.087   +0.063
+scan hold, fast            +0.225   +0.289   +0.245
+=========================  =======  =======  ========
+
+The wrapper reads hold up to 73 ps better than flat timing, from the
+models' late clock-to-output arcs and single check values named above,
+and scan setup 1.5 ns worse, from the views' timing of the gated scan
+outputs. Every figure is positive.
