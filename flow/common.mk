@@ -59,7 +59,9 @@ export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 
 # Placement
+# Spare cell clusters join after global placement.
 export PLACE_DENSITY := 0.70
+export POST_GLOBAL_PLACE_TCL = flow/post_gpl.tcl
 export IO_PLACER_H := Metal3
 export IO_PLACER_V := Metal4
 export GPL_TIMING_DRIVEN := 1

@@ -169,8 +169,10 @@ if {[lindex [box_microns [lindex $contexts 0]] 3] + $pin_halo > $replica_bottom 
 }
 
 # Keep the west routing column free of cells
-# The bands between facing windows would otherwise reach into it.
+# The bands between facing windows would otherwise reach into it. The
+# column starts at the top of the capture area, whose west edge holds the
+# front end's pin registers.
 set column [expr {round($side_column * $dbu)}]
 set west_top [lindex [box_microns [lindex $replicas 0]] 3]
-odb::dbBlockage_create $block [$core xMin] [expr {round(($capture_height + $core_bottom) * $dbu)}] \
+odb::dbBlockage_create $block [$core xMin] [expr {round(($capture + $core_bottom) * $dbu)}] \
   [expr {[$core xMin] + $column}] [expr {round($west_top * $dbu)}]

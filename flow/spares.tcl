@@ -1,0 +1,219 @@
+# Spare cell clusters
+
+# Cells of one cluster by role
+# Two-input gates and inverters come at drive 2, so that a spare can drive
+# the longer wire to a fix up to 200 um away. The buffers are the repair's
+# most used drive (buf_1, also the hold buffer) and the tree's leaf drive
+# (buf_4). The flip-flop is the design's register kind before scan.
+set spare_roles {
+  nand2_0 sg13g2_nand2_2
+  nand2_1 sg13g2_nand2_2
+  nor2_0 sg13g2_nor2_2
+  nor2_1 sg13g2_nor2_2
+  inv_0 sg13g2_inv_2
+  inv_1 sg13g2_inv_2
+  mux2 sg13g2_mux2_1
+  aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1
+  xor2 sg13g2_xor2_1
+  buffer_1 sg13g2_buf_1
+  buffer_4 sg13g2_buf_4
+  flop sg13g2_dfrbpq_1
+}
+set tie_master sg13g2_tielo
+set tie_fanout 7
+
+# Reach of a cluster
+# The plan spaces clusters for 180 um, so that legal placement can move a
+# cluster by 20 um and every row point still lies within 200 um of one.
+set reach 180.0
+set sample_step 20.0
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sample the rows
+# Each sample is a point on a row's centre line. A sample inside a hard
+# blockage takes no cluster, but must still lie within reach of one.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc blocked {x y blockages} {
+  foreach box $blockages {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set samples {}
+set sites {}
+set step [expr {round($sample_step * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set xs {}
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+    lappend xs $x
+  }
+  lappend xs [$box xMax]
+  foreach x $xs {
+    lappend samples [list $x $y]
+    if {![blocked $x $y $blockages]} {
+      lappend sites [list $x $y [$box yMin]]
+    }
+  }
+}
+if {[llength $sites] == 0} {
+  error "spares: no free row sites"
+}
+puts "spares: [llength $samples] row samples, [llength $sites] free"
+
+# Find the free site nearest a point
+proc nearest_site {x y sites} {
+  set best {}
+  set best_distance {}
+  foreach site $sites {
+    set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $site
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Plan clusters on a diamond lattice
+# Points (i, j) * reach with i + j even tile the plane with squares turned
+# by 45 degrees, whose Manhattan radius is the reach.
+set core [$block getCoreArea]
+set pitch [expr {round($reach * $dbu)}]
+set centres {}
+for {set i 0} {[$core xMin] + $i * $pitch <= [$core xMax] + $pitch} {incr i} {
+  for {set j [expr {$i % 2}]} {[$core yMin] + $j * $pitch <= [$core yMax] + $pitch} {incr j 2} {
+    set x [expr {[$core xMin] + $pitch / 2 + $i * $pitch}]
+    set y [expr {[$core yMin] + $pitch / 2 + $j * $pitch}]
+    set site [nearest_site $x $y $sites]
+    if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) < $pitch} {
+      lappend centres $site
+    }
+  }
+}
+
+# Add clusters where samples lie out of reach
+# Lattice points that fall in macros or blockages move to the nearest free
+# site, which can leave samples uncovered. A new cluster goes to the free
+# site nearest the first such sample.
+set limit [expr {$reach * $dbu}]
+set distances {}
+foreach sample $samples {
+  lassign $sample x y
+  set nearest 1e18
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+  }
+  lappend distances $nearest
+}
+set added 0
+while 1 {
+  set index -1
+  for {set k 0} {$k < [llength $distances]} {incr k} {
+    if {[lindex $distances $k] > $limit} {
+      set index $k
+      break
+    }
+  }
+  if {$index < 0} {
+    break
+  }
+  lassign [lindex $samples $index] x y
+  set centre [nearest_site $x $y $sites]
+  if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) > $limit} {
+    error "spares: no free site within reach of the row point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  }
+  lappend centres $centre
+  incr added
+  for {set k 0} {$k < [llength $distances]} {incr k} {
+    lassign [lindex $samples $k] sx sy
+    set distance [expr {abs([lindex $centre 0] - $sx) + abs([lindex $centre 1] - $sy)}]
+    if {$distance < [lindex $distances $k]} {
+      lset distances $k $distance
+    }
+  }
+}
+puts "spares: [expr {[llength $centres] - $added}] clusters on the lattice, $added added for coverage"
+
+# Build the clusters
+# Cells stand side by side on the cluster's row, centred on its site, and
+# legal placement settles them. Every input is tied low, which also holds
+# the flip-flop in reset with its clock still. Gates and tie cells are kept
+# from repair, while the flip-flop stays free, since the tree builder stops
+# on a kept register.
+set cluster 0
+set cells 0
+foreach centre $centres {
+  lassign $centre x y row_y
+  set name [format "spare_c%03d" $cluster]
+  set width 0
+  foreach {role master_name} $spare_roles {
+    incr width [[$db findMaster $master_name] getWidth]
+  }
+  set left [expr {$x - $width / 2}]
+  set inputs {}
+  set kept {}
+  foreach {role master_name} $spare_roles {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master "${name}_$role"]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus PLACED
+    if {$role ne "flop"} {
+      lappend kept $inst
+    }
+    incr left [$master getWidth]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        lappend inputs [$inst findITerm [$mterm getName]]
+      }
+    }
+    incr cells
+  }
+
+  set tie [$db findMaster $tie_master]
+  set tie_output {}
+  foreach mterm [$tie getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set tie_output [$mterm getName]
+    }
+  }
+  set count [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
+  for {set k 0} {$k < $count} {incr k} {
+    set inst [odb::dbInst_create $block $tie "${name}_tie_$k"]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus PLACED
+    lappend kept $inst
+    incr left [$tie getWidth]
+    set net [odb::dbNet_create $block "${name}_low_$k"]
+    [$inst findITerm $tie_output] connect $net
+    foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    incr cells
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  incr cluster
+}
+
+# Join the supplies
+global_connect
+puts "spares: $cluster clusters, $cells cells"
