@@ -1,10 +1,14 @@
 # Timing repair after the clock tree
 
 # Read the constraints again with the tree built
-# Port delays then count from the propagated clock arrival.
+# Port delays then count from the propagated clock arrival, at the
+# register that sign-off's rule chooses.
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+source flow/port_reference.tcl
+port_reference::read_constraints $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+port_reference::report
 
 # Clock the SRAMs ahead of their read registers
 # Where a port's clock leads its registers by less than 100 ps, the
