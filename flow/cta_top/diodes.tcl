@@ -1,9 +1,10 @@
-# Partition antenna diodes
+# Antenna diodes
 
 # Put a diode beside each partition input and each gate that a partition
-# output drives. The partition's abstract carries no antenna areas, so the
-# antenna checker cannot see the gates and wires behind its pins, and the
-# top's wires could break the rule there unseen.
+# output drives. The partition's abstract carries the antenna areas of its
+# pins, so the router's repair sees the gates behind them. The diodes stay
+# as margin for a net that crosses the edge, since each level's repair
+# judges only its own wires.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partition [$block findInst u_meas]
@@ -61,7 +62,33 @@ foreach iterm [$partition getITerms] {
   }
 }
 
+# Diode inside the block at every input port
+# The chip's wire to a pin reaches the block's gates with no diode of its
+# own, so each port's net gets one here, just inside the pin.
+set core [$block getCoreArea]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$diode getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode "port_diode_$ports"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ports
+}
+
 # Settle the diodes on free sites and join their supplies
 detailed_placement
 global_connect
-puts "diodes: $inputs at partition inputs, $loads at gates that partition outputs drive"
+puts "diodes: $inputs at partition inputs, $loads at gates that partition outputs drive, $ports at input ports"
