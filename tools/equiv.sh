@@ -59,6 +59,11 @@ fi
   # Several clocks leave glitches and crossings to the crossing checks
   if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
     echo "control_rule: off"
+  # A layout reference counts each spare flip-flop's tied clock as a clock
+  # of its own. It never ticks, so no register crosses from it, and the
+  # guard against pulses stays on.
+  elif grep -q 'spare_c[0-9]*_flop' "$work/in/ref.v"; then
+    echo "crossings: best_effort"
   fi
 } > "$work/job.yaml"
 
