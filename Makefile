@@ -63,6 +63,9 @@ floorplan-check: place
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level check; \
 	done
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top outline-bad
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level spares-bad; \
+	done
 
 # Equivalence of the routed netlist of each level with its RTL
 equiv: final
@@ -119,7 +122,8 @@ sim:
 CHECKS_DIR ?= build/checks
 SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-gnss-rtl gate-gnss-netlist \
-	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top tm2 \
+	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top \
+	spares-bad-cta_meas spares-bad-cta_top outline-bad tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
 	handoff-upf-bad
@@ -196,6 +200,12 @@ check-sta-%:
 
 check-floorplan-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* check
+
+check-spares-bad-%:
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* spares-bad
+
+check-outline-bad:
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top outline-bad
 
 check-equiv-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* equiv

@@ -301,18 +301,22 @@ image:
 	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -threads $(TOOL_THREADS) flow/image.tcl
 
-# Floorplan and scan targets of the placed level
-check: $(BUILD)/place.done
-	LEVEL=$(LEVEL) DEF_FILE=$(BUILD)/placed.def SCAN_CHAINS="$(CHECK_CHAINS)" \
+# Floorplan, scan, spare and pin register targets of the placed level
+CHECK_FLOORPLAN = LEVEL=$(LEVEL) SCAN_CHAINS="$(CHECK_CHAINS)" \
 	ROUTING_LAYERS="$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" \
 	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	openroad -exit -no_init -threads $(TOOL_THREADS) scripts/check_floorplan.tcl
+
+check: $(BUILD)/place.done
+	DEF_FILE=$(BUILD)/placed.def $(CHECK_FLOORPLAN)
 ifeq ($(LEVEL),cta_top)
 	python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) \
-	  --partition-def build/cta_meas/floorplan.def --top-def $(BUILD)/floorplan.def
+	  --partition-def build/cta_meas/floorplan.def --top-def $(BUILD)/floorplan.def \
+	  --partition-placed-def build/cta_meas/placed.def --top-placed-def $(BUILD)/placed.def
 endif
 
-# Starting utilization and aspect of the block, from both floorplans
+# Starting utilization and aspect of the block, from both floorplans and
+# the spares of both placed levels
 OUTLINE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # The outline check on a bad input: the top's rows and die a third wider
@@ -321,9 +325,52 @@ outline-bad: $(BUILD)/place.done
 	awk '/^DIEAREA/ {$$7 = int($$7 * 4 / 3)} /^ROW / {$$8 = int($$8 * 4 / 3)} {print}' \
 	  $(BUILD)/floorplan.def > $(BUILD)/outline-bad/floorplan.def
 	! python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) --partition-def build/cta_meas/floorplan.def \
-	  --top-def $(BUILD)/outline-bad/floorplan.def | tee $(BUILD)/outline-bad/check.log
+	  --top-def $(BUILD)/outline-bad/floorplan.def \
+	  --partition-placed-def build/cta_meas/placed.def --top-placed-def $(BUILD)/placed.def \
+	  | tee $(BUILD)/outline-bad/check.log
 	grep -q "FAIL starting utilization" $(BUILD)/outline-bad/check.log
 	grep -q "FAIL aspect" $(BUILD)/outline-bad/check.log
 	@echo "outline-bad: the check failed on the widened outline, as it must"
+
+# The spare and pin register checks on a bad input
+# A copy of the placed level loses every spare with its tie nets, and in the
+# partition the registers that the check finds behind the fe_ pins move
+# 900 um east. The run on the placed level only names those registers, so
+# its verdict is not used here.
+SPARES_BAD := $(BUILD)/spares-bad
+
+.PHONY: spares-bad
+
+spares-bad: $(BUILD)/place.done
+	rm -rf $(SPARES_BAD)
+	mkdir -p $(SPARES_BAD)
+ifeq ($(LEVEL),cta_meas)
+	DEF_FILE=$(BUILD)/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/placed.log 2>&1 || true
+	sed -n 's/^floorplan-check: \(FAIL \)\{0,1\}fe_[^ ]* register \([^ ]*\) .*/\2/p' \
+	  $(SPARES_BAD)/placed.log > $(SPARES_BAD)/registers.txt
+	test -s $(SPARES_BAD)/registers.txt
+else
+	touch $(SPARES_BAD)/registers.txt
+endif
+	awk 'FILENAME == ARGV[1] {moved[$$1] = 1; next} \
+	  /^UNITS DISTANCE MICRONS/ {shift = 900 * $$4} \
+	  /^COMPONENTS / {section = "components"} \
+	  /^(SPECIALNETS|NETS) / {section = "nets"} \
+	  /^END / {section = ""} \
+	  section != "" && $$1 == "-" {dropped = section == "components" ? $$2 ~ /^spare_c/ : $$2 ~ /^spare_c[0-9]+_low_/} \
+	  dropped {if ($$NF == ";") dropped = 0; next} \
+	  section == "components" && $$2 in moved {for (i = 1; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") $$(i + 2) += shift} \
+	  section == "nets" {gsub(/ \( spare_c[^ ]* [^ ]* \)/, "")} \
+	  {print}' $(SPARES_BAD)/registers.txt $(BUILD)/placed.def > $(SPARES_BAD)/placed.def
+	! grep -q spare_c $(SPARES_BAD)/placed.def
+	! DEF_FILE=$(SPARES_BAD)/placed.def $(CHECK_FLOORPLAN) 2>&1 | tee $(SPARES_BAD)/check.log
+	grep -q "FAIL no spare clusters" $(SPARES_BAD)/check.log
+	grep -q "FAIL none of .* row points" $(SPARES_BAD)/check.log
+ifeq ($(LEVEL),cta_meas)
+	test "$$(grep -c 'FAIL fe_.* register' $(SPARES_BAD)/check.log)" -eq "$$(wc -l < $(SPARES_BAD)/registers.txt)"
+	@echo "spares-bad: the check failed without spares and with the pin registers moved, as it must"
+else
+	@echo "spares-bad: the check failed without spares, as it must"
+endif
 
 endif

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level
+# Floorplan, scan and spare targets of a placed level
 
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL,
 # DEF_FILE, LEF_FILES, ROUTING_LAYERS (min and max) and SCAN_CHAINS in the
@@ -43,6 +43,7 @@ if {$level eq "cta_meas"} {
     bist_ south res_ south scan_ north
   }
   set utilization_range {0.55 0.78}
+  set power_net VDD_SW
 } elseif {$level eq "cta_top"} {
   set expected_macros {
     cta_meas 1
@@ -55,6 +56,7 @@ if {$level eq "cta_meas"} {
     scan_ north test_mode north
   }
   set utilization_range {0.80 0.96}
+  set power_net VDD_AON
 } else {
   error "floorplan-check: unknown level $level"
 }
@@ -227,9 +229,10 @@ foreach inst [$block getInsts] {
     dict set scan_flops [$inst getName] 0
   }
 }
+# Spare flip-flops are tied off and stay outside scan, so they are left out.
 set plain_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_df} [[$inst getMaster] getName]] && ![string match spare_c* [$inst getName]]} {
     incr plain_flops
   }
 }
@@ -329,6 +332,364 @@ if {$unchained > 0} {
   fail "$unchained scan flops are on no chain"
 } else {
   pass "$chained scan flops on [llength $::env(SCAN_CHAINS)] chains"
+}
+
+# Spare cell clusters
+# Every spare is named spare_cNNN_<role>. A role may take any drive of its
+# function, and the tie cells drive the nets spare_cNNN_low_K.
+set spare_roles {
+  nand2_0 {^sg13g2_nand2_\d+$} nand2_1 {^sg13g2_nand2_\d+$}
+  nor2_0 {^sg13g2_nor2_\d+$} nor2_1 {^sg13g2_nor2_\d+$}
+  inv_0 {^sg13g2_inv_\d+$} inv_1 {^sg13g2_inv_\d+$}
+  mux2 {^sg13g2_mux2_\d+$} aoi21 {^sg13g2_a21oi_\d+$} oai21 {^sg13g2_o21ai_\d+$}
+  xor2 {^sg13g2_xor2_\d+$} buffer_1 {^sg13g2_buf_\d+$} buffer_4 {^sg13g2_buf_\d+$}
+  flop {^sg13g2_dfrbpq?_\d+$}
+  tie_0 {^sg13g2_tielo$} tie_1 {^sg13g2_tielo$} tie_2 {^sg13g2_tielo$} tie_3 {^sg13g2_tielo$}
+}
+set spare_reach 200.0
+set spare_spread 40.0
+set row_step 5.0
+
+# Collect the spares by cluster
+set clusters {}
+set standard_cells 0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {fill|decap|tap} [$master getName]]} {
+    continue
+  }
+  incr standard_cells
+  set name [$inst getName]
+  if {![string match spare_c* $name]} {
+    continue
+  }
+  incr spare_cells
+  if {![regexp {^spare_c(\d{3})_(\w+)$} $name -> number role]} {
+    fail "spare $name does not follow spare_cNNN_<role>"
+    continue
+  }
+  dict lappend clusters $number $inst
+}
+set cluster_count [dict size $clusters]
+puts [format "floorplan-check: %s spares %d clusters, %d cells, %.2f%% of %d standard cells (fill, tap and decap not counted)" \
+  $level $cluster_count $spare_cells [expr {$standard_cells > 0 ? 100.0 * $spare_cells / $standard_cells : 0.0}] $standard_cells]
+if {$cluster_count == 0} {
+  fail "no spare clusters on $power_net"
+}
+
+# Check each cluster's roles, spread and placement
+set centres {}
+set widest 0.0
+set misplaced 0
+dict for {number insts} $clusters {
+  set x_min {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {$x_min eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    } else {
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+  }
+  set centre_x [expr {($x_min + $x_max) / 2.0}]
+  set centre_y [expr {($y_min + $y_max) / 2.0}]
+  lappend centres [list $number $centre_x $centre_y]
+
+  foreach {role pattern} $spare_roles {
+    set inst [$block findInst "spare_c${number}_$role"]
+    if {$inst eq "NULL"} {
+      fail "spare cluster c$number has no $role"
+    } elseif {![regexp $pattern [[$inst getMaster] getName]]} {
+      fail "spare [$inst getName] is a [[$inst getMaster] getName], which cannot serve as $role"
+    }
+  }
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) + \
+      abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)) / $dbu}]
+    set widest [expr {max($widest, $distance)}]
+    if {$distance > $spare_spread} {
+      fail [format "spare %s lies %.1f um from its cluster centre, at most %.0f allowed" [$inst getName] $distance $spare_spread]
+      incr misplaced
+    }
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      fail "spare [$inst getName] is not placed"
+      incr misplaced
+    }
+  }
+}
+if {$cluster_count > 0 && $misplaced == 0} {
+  pass [format "spares placed, every one within %.1f um of its cluster centre, at most %.0f allowed" $widest $spare_spread]
+}
+
+# Check that spares connect only to their own tie nets
+# A spare input must sit on a tie net, and a gate or flip-flop output must
+# be open, so that no spare can join a scan chain or the logic.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {^spare_c(\d{3})_low_\d+$} $name -> number]} {
+    continue
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    fail "tie net $name reaches a port"
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match "spare_c${number}_*" [[$iterm getInst] getName]]} {
+      fail "tie net $name reaches [[$iterm getInst] getName], which is no spare of cluster c$number"
+    }
+  }
+}
+set open_outputs 0
+set loose_pins 0
+dict for {number insts} $clusters {
+  foreach inst $insts {
+    set is_tie [string match "*tie*" [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal] && !$is_tie} {
+        if {$net ne "NULL"} {
+          fail "spare output $pin drives [$net getName]"
+          incr loose_pins
+        } else {
+          incr open_outputs
+        }
+      } elseif {$net eq "NULL"} {
+        fail "spare pin $pin is open"
+        incr loose_pins
+      } elseif {![regexp "^spare_c${number}_low_\\d+$" [$net getName]]} {
+        fail "spare pin $pin is on [$net getName], which is no tie net of cluster c$number"
+        incr loose_pins
+      }
+    }
+  }
+}
+if {$cluster_count > 0 && $loose_pins == 0} {
+  pass "$open_outputs spare outputs open and every spare input tied within its cluster"
+}
+
+# Check the spares' supply pins where the DEF connects them
+set supply [$block findNet $power_net]
+if {$supply eq "NULL" || [llength [$supply getITerms]] == 0} {
+  puts "floorplan-check: supply pins of spares not checked, the DEF connects no cell to $power_net"
+} else {
+  set wrong_supply 0
+  dict for {number insts} $clusters {
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? $power_net : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+          fail "spare pin [$inst getName]/[[$iterm getMTerm] getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], expected $wanted"
+          incr wrong_supply
+        }
+      }
+    }
+  }
+  if {$wrong_supply == 0 && $cluster_count > 0} {
+    pass "supply pins of $spare_cells spares on $power_net and VSS"
+  }
+}
+
+# Find the row point farthest from every spare cluster
+# Points lie on each row's centre line at the given step and at both ends.
+# The result is the distance, the point, the nearest cluster and the count
+# of points beyond the reach, all in database units.
+proc farthest_row_point {rows centres step reach} {
+  set worst -1
+  set worst_point {}
+  set beyond 0
+  set points 0
+  foreach row $rows {
+    lassign $row x_min x_max y
+    set nearby {}
+    foreach centre $centres {
+      lassign $centre number centre_x centre_y
+      lappend nearby [list [expr {abs($centre_y - $y)}] $centre_x $number]
+    }
+    set nearby [lsort -real -index 0 $nearby]
+    for {set x $x_min} {1} {set x [expr {min($x + $step, $x_max)}]} {
+      set best Inf
+      set best_number {}
+      foreach entry $nearby {
+        lassign $entry dy centre_x number
+        if {$dy >= $best} {
+          break
+        }
+        set distance [expr {$dy + abs($centre_x - $x)}]
+        if {$distance < $best} {
+          set best $distance
+          set best_number $number
+        }
+      }
+      incr points
+      if {$best > $reach} {
+        incr beyond
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_point [list $x $y $best_number]
+      }
+      if {$x >= $x_max} {
+        break
+      }
+    }
+  }
+  return [list $worst $worst_point $beyond $points]
+}
+
+# Check the spare coverage of every row
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+lassign [farthest_row_point $rows $centres [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
+  worst worst_point beyond points
+lassign $worst_point worst_x worst_y worst_number
+if {[llength $rows] == 0} {
+  fail "the level has no rows to check for spare coverage"
+} elseif {$cluster_count == 0} {
+  fail "none of $points row points lies within [format %.0f $spare_reach] um of a spare cluster"
+} else {
+  set where [format "%.1f um at %.2f, %.2f from cluster c%s" [expr {$worst / $dbu}] \
+    [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] $worst_number]
+  if {$beyond > 0} {
+    fail [format "%d of %d row points lie beyond %.0f um of a spare cluster, the farthest %s" \
+      $beyond $points $spare_reach $where]
+  } else {
+    pass [format "%d row points within %.0f um of a spare cluster, the farthest %s" $points $spare_reach $where]
+  }
+}
+
+# Front-end pin registers
+# The first register behind each fe_ input and the register that drives
+# fe_gain_hold stand beside their pins, reached through buffers and
+# inverters. A register is any cell with a CLK pin.
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]
+}
+
+proc registers_after {net} {
+  set registers {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+      } elseif {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc register_before {net} {
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {![is_repeater $driver]} {
+      return {}
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+if {$level eq "cta_meas"} {
+  set register_reach 100.0
+  set fe_ports 0
+  set fe_worst -1
+  set fe_worst_name {}
+  set fe_bterms {}
+  foreach bterm [$block getBTerms] {
+    if {[string match fe_* [$bterm getName]]} {
+      lappend fe_bterms [list [$bterm getName] $bterm]
+    }
+  }
+  foreach entry [lsort -dictionary -index 0 $fe_bterms] {
+    lassign $entry port bterm
+    incr fe_ports
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      fail "port $port has no net"
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set registers [register_before $net]
+    } else {
+      set registers [registers_after $net]
+    }
+    if {[llength $registers] == 0} {
+      fail "port $port reaches no register through buffers and inverters"
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set line [format "%s register %s %.1f um from its pin" $port [$inst getName] $distance]
+      if {$distance > $register_reach} {
+        fail "$line, at most [format %.0f $register_reach] allowed"
+      } else {
+        puts "floorplan-check: $line"
+      }
+      if {$distance > $fe_worst} {
+        set fe_worst $distance
+        set fe_worst_name "$port register [$inst getName]"
+      }
+    }
+  }
+  if {$fe_ports == 0} {
+    fail "the level has no fe_ ports"
+  } else {
+    puts [format "floorplan-check: farthest front-end register %s, %.1f um from its pin, of %d fe_ ports" \
+      $fe_worst_name $fe_worst $fe_ports]
+  }
 }
 
 # Report the verdict
