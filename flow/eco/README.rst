@@ -1,0 +1,335 @@
+Metal-only ECO
+==============
+
+Both levels carry clusters of spare cells, placed after global placement
+and routed with the rest of the design. A metal-only ECO wires some of
+these spares into the final layout of a level, so that only the metal and
+via layers change and every front-end mask stays exactly as it was. The
+RTL and flow scripts of the frozen design stay as they are, so that make
+still rebuilds the same database. The ECO is a script that runs on that
+database. Any RTL or testbench change goes with it as a patch in ``eco/``,
+which make applies to a copy, and the change has a sign-off configuration
+of its own (see Re-signing below). The Makefile has no ECO
+target, so you add one for the change.
+
+The layout steps below run in the place-and-route tool, which accepts
+OpenROAD's command line and Tcl. tools/README.rst names the tool, and
+``PNR_CMD`` in tools/tools.mk runs a script in it.
+
+Spare cells
+-----------
+
+Each cluster ``spare_cNNN`` holds one cell of every role below, named
+``spare_cNNN_ROLE``, and four tie cells ``spare_cNNN_tie_0`` to
+``spare_cNNN_tie_3`` (sg13g2_tielo). Tie cell K drives the net
+``spare_cNNN_low_K``, which holds up to seven spare inputs low.
+
+========================  ===============  ===============================
+role                      cell             use
+========================  ===============  ===============================
+``nand2_0``, ``nand2_1``  sg13g2_nand2_2   logic, or an inverter with both
+                                           inputs joined
+``nor2_0``, ``nor2_1``    sg13g2_nor2_2    logic
+``inv_0``, ``inv_1``      sg13g2_inv_2     inversion
+``mux2``                  sg13g2_mux2_1    a select
+``aoi21``                 sg13g2_a21oi_1   logic
+``oai21``                 sg13g2_o21ai_1   logic
+``xor2``                  sg13g2_xor2_1    a polarity or parity fix
+``buffer_1``              sg13g2_buf_1     a delay or a short branch
+``buffer_4``              sg13g2_buf_4     a long wire or a large load
+``flop``                  sg13g2_dfrbpq_1  a new register
+========================  ===============  ===============================
+
+The gates, the tie cells and the tie nets are marked do-not-touch, so that
+timing repair leaves them alone. The flip-flop is not marked, and its
+clock, reset and data are all tied low, which holds it in reset with its
+clock still. The partition's spares are on VDD_SW and the top's on
+VDD_AON. The two-input gates and the inverters come at drive 2, so that
+they can drive a wire of up to 200 um, and the clusters are spaced so that
+every row lies within 200 um of one. The integration notes list every
+cluster with its level and place in a generated table under Outline and
+pins.
+
+Starting database
+-----------------
+
+Start from the final database of the level, ``build/LEVEL/final.odb``,
+which is a copy of ``build/LEVEL/finish/6_final.odb``. It holds the filler
+cells and the routed wires that sign-off judged. Do not start from
+``eco.odb`` or ``route.odb``, which predate the fillers. Keep a copy of the
+database as ``start.odb`` in the change's folder, because the sign-off
+configuration of the ECO compares the result with it.
+
+Picking spares
+--------------
+
+Take spares from the level that holds the logic, and so from the logic's
+supply: the partition's logic only from the partition's clusters, the
+top's always-on logic only from the top's. Pick the nearest cluster to the
+pins that the change joins, and prefer spares within 200 um. A spare is
+unused while every input is still on a ``spare_cNNN_low_K`` net, and the
+procedure ``nearest_spare`` below finds the nearest unused one by that
+rule. The clusters hold only tie-low cells, so an input that must be 1 is
+joined to another input of the same gate where the logic allows, or to a
+net that is 1.
+
+A spare flip-flop needs a clock. Join its ``CLK`` to a leaf net of the
+clock tree near the cluster (``clknet_leaf_*``) and its ``RESET_B`` to the
+level's reset net. The register is then outside the scan chains, and the
+clock tree's sinks change, which the sign-off configuration of the ECO
+must name (see Re-signing).
+
+Making the change
+-----------------
+
+The change is a short Tcl script on the database. It locks every instance
+where it stands, frees the spares from their tie nets, connects their pins
+to the design's nets with database commands, takes the wires off the nets
+that it touched, and routes only those again. Nothing is placed,
+legalized or filled. Do not run ``detailed_placement``, a filler step or
+``global_connect``, because the spares are already placed and joined to
+their supply. The example puts a spare ``buffer_1`` ahead of one load of a
+net. Database names keep the backslash before a bus bracket, as the DEF
+shows them.
+
+::
+
+   # Open the final database of the level
+   set level cta_top
+   set change buffer_dout_1
+   read_db build/$level/final.odb
+   set block [ord::get_db_block]
+   file mkdir build/$level/eco_$change
+
+   # Lock every placed instance
+   set placed {}
+   foreach inst [$block getInsts] {
+     if {[$inst getPlacementStatus] eq "PLACED"} {
+       lappend placed $inst
+       $inst setPlacementStatus LOCKED
+     }
+   }
+
+   # Find the nearest unused spare of a role
+   proc nearest_spare {role x y} {
+     set best NULL
+     set best_distance {}
+     foreach inst [[ord::get_db_block] getInsts] {
+       if {![string match "spare_c*_$role" [$inst getName]]} {
+         continue
+       }
+       set unused 1
+       foreach iterm [$inst getITerms] {
+         set net [$iterm getNet]
+         if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_c*_low_* [$net getName]])} {
+           set unused 0
+         }
+       }
+       lassign [$inst getLocation] spare_x spare_y
+       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+       if {$unused && ($best_distance eq {} || $distance < $best_distance)} {
+         set best $inst
+         set best_distance $distance
+       }
+     }
+     return $best
+   }
+
+   global_route -start_incremental
+
+   # Free the spare nearest the load from its tie nets
+   set net [$block findNet {u_results.u_res0.a_dout_q\[1\]}]
+   set load [[$block findInst _3933_] findITerm A]
+   lassign [[$load getInst] getLocation] x y
+   set spare [nearest_spare buffer_1 $x $y]
+   puts "eco: [$spare getName] at [$spare getLocation]"
+   set touched [list $net]
+   $spare setDoNotTouch 0
+   foreach iterm [$spare getITerms] {
+     set tie [$iterm getNet]
+     if {[$iterm isInputSignal] && $tie ne "NULL" && [string match spare_c*_low_* [$tie getName]]} {
+       $tie setDoNotTouch 0
+       $iterm disconnect
+       lappend touched $tie
+     }
+   }
+
+   # Wire the spare in ahead of the load
+   set eco_net [odb::dbNet_create $block eco_${change}_0]
+   [$spare findITerm A] connect $net
+   [$spare findITerm X] connect $eco_net
+   $load disconnect
+   $load connect $eco_net
+   lappend touched $eco_net
+
+   # Mark the spare and its tie nets again
+   $spare setDoNotTouch 1
+   foreach tie [lsort -unique $touched] {
+     if {[string match spare_c*_low_* [$tie getName]]} {
+       $tie setDoNotTouch 1
+     }
+   }
+
+   # Route the touched nets again
+   foreach touched_net [lsort -unique $touched] {
+     if {[$touched_net getWire] ne "NULL"} {
+       odb::dbWire_destroy [$touched_net getWire]
+     }
+   }
+   global_route -end_incremental
+   detailed_route -output_drc build/$level/eco_$change/drc.rpt -or_seed 1
+   check_antennas
+
+   # Give the instances their status back and write the result
+   foreach inst $placed {
+     $inst setPlacementStatus PLACED
+   }
+   write_db build/$level/eco_$change/6_1_fill.odb
+   write_def build/$level/eco_$change/6_1_fill.def
+
+The database refuses to disconnect a pin from a do-not-touch net, which is
+why the script clears the mark first. The router's DRC report must be
+empty and ``check_antennas`` must find no violation. Do not run
+``repair_antennas``, because it places diodes and so changes the front end.
+If a new net breaks an antenna rule, break the net with a spare buffer near
+the gate. Should the detailed route stop on a pin without access on a
+net that the change did not touch, take that net's wire off as well and
+run ``detailed_route`` again.
+
+Keeping the front end
+---------------------
+
+Compare the DEF that the script writes with ``build/LEVEL/final.def``. Only
+the touched nets, the net count and the header may differ. After the GDS
+is merged (next section), every layer but the routing metals and their
+vias must be the same in the old and the new GDS. This KLayout script
+takes the XOR of every other layer of both files, Activ, GatPoly, Cont,
+NWell and pSD among them, and fails on any shape left over. Run it with
+Python 3 and the KLayout module, with the old and the new GDS as its
+arguments. The top takes about 80 s.
+
+::
+
+   import sys
+   import klayout.db as db
+
+   # Layers that a metal-only change may redraw: Metal1 to Metal5 and Via1 to Via4
+   routing = {8, 10, 30, 50, 67, 19, 29, 49, 66}
+
+   def load(path):
+       layout = db.Layout()
+       layout.read(path)
+       return layout
+
+   old = load(sys.argv[1])
+   new = load(sys.argv[2])
+   store = db.DeepShapeStore()
+   layers = {(info.layer, info.datatype) for layout in (old, new) for info in (layout.get_info(i) for i in layout.layer_indexes())}
+   differences = 0
+   for layer, datatype in sorted(layers):
+       if layer in routing:
+           continue
+       regions = []
+       for layout in (old, new):
+           index = layout.find_layer(layer, datatype)
+           if index is None:
+               regions.append(db.Region())
+           else:
+               regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
+       count = (regions[0] ^ regions[1]).count()
+       print(f"xor {layer}/{datatype}: {count}")
+       differences += count
+   print("xor: FAIL" if differences else "xor: PASS", differences)
+   sys.exit(1 if differences else 0)
+
+Rebuilding the views
+--------------------
+
+Copy ``build/LEVEL/final.sdc`` beside the new database as ``6_1_fill.sdc``.
+Then run the stock flow's final report and GDS steps (``do-6_report`` and
+``do-gds``) with ``RESULTS_DIR`` set to the ECO's folder, as the final step
+in flow/flow.mk runs them on ``build/LEVEL/finish``, and zero the GDS dates
+with ``flow/gds_dates.py``. This writes ``6_final.odb``, ``.def``, ``.v``,
+``.spef`` and ``.gds``, which the later steps and the ECO's sign-off read
+in place of ``build/LEVEL/final.*``.
+
+For the partition, build its views again from the new final database, as
+the abstract step of flow/flow.mk does (extraction with flow/extract.tcl,
+then one ``generate_abstract`` session for each corner). The partition's
+LEF blocks every routing layer over its whole outline, so a change that
+keeps the pins leaves the LEF as it was. Compare the two to be sure. If it
+is unchanged, the top keeps its layout, and only its GDS merge, which
+reads the partition's GDS, and its timing, which reads the partition's
+Liberty, are done again. If the LEF changed, the top needs an ECO of its
+own. Rebuild the hand-off package and the integration tables last, so
+that the spare table shows the spares that the change used.
+
+Re-signing
+----------
+
+Sign off the partition first and then the top, each with the ECO's own
+configuration. It includes the level's limits file, so the limits are the
+same, and adds the ECO's own targets and a ``[frozen]`` table that holds
+the layout to its start:
+
+::
+
+   [frozen]
+   start = "build/cta_top/eco_buffer_dout_1/start.odb"
+   keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
+   layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+   reason = "metal-only change on spare cells"
+
+A change that adds a register on a spare flip-flop also changes the clock
+tree's sinks, and names the flip-flop under ``except`` with its reason.
+Prove the new netlist equal to the changed RTL. Sign-off's equivalence
+checks compare it with a synthesis of the patched RTL and with the patched
+RTL itself, as the ECO's configuration names them. The flow's own proof
+goes through the placed netlist, which does not hold the change, so the
+ECO's target proves the new netlist against the patched RTL directly, and
+flow/flow.mk notes that such a proof can run long on the lane
+multipliers. Then run the own checks that the README lists on the new
+layouts (``make sta`` with ``STA_MEAS_ODB``, ``STA_TOP_ODB`` and the other
+settings of scripts/sta/README.rst, ``make gate``, ``make tm2``, the strict
+antenna check and the UPF check of ``make handoff``), and the XOR above.
+
+What was tried
+--------------
+
+The Tcl sequence above ran in the place-and-route tool with four threads,
+on scratch copies of final databases outside the repository. No ECO was
+made in the repository.
+
+* On a copy of release 1.0's top, which has no spares, one SRAM input
+  (``u_results.u_res0.u_macro/B_DIN[11]``) moved from its own tie net to
+  its neighbour's, with the same commands. The router reported no DRC
+  marker, ``check_antennas`` no violation, no instance changed and only
+  the two tie nets got new wires.
+* On copies of both levels of a build with spare clusters (the flow after
+  release 1.0), the script above put a spare ``buffer_1`` ahead of one
+  load, in the top (``spare_c000_buffer_1``, 58 um from the load) and in
+  the partition (``spare_c010_buffer_1``, 64 um from the load). Each run
+  took under 6 s, the router reported no DRC marker, ``check_antennas``
+  found no violation, no instance moved or changed status, and only the
+  three touched nets had new wires. The top's DEF differed from the old
+  one only in those nets, the net count and the header.
+* The GDS merge script of the stock flow, run on release 1.0's final DEF
+  of the top with the same inputs as the final step, rebuilt the release
+  GDS byte for byte once the dates were zeroed. The same merge of both
+  changed tops gave GDS files whose XOR against their start (for the build
+  with spares, a merge of its final DEF by the same script) was empty on
+  every non-routing layer, in about 80 s each. With the spare buffer,
+  Metal2, Metal3 and Metal4 of the top cell differed where the new wires
+  run. The XOR failed, as it must, on a copy of the changed release top
+  with one Activ rectangle added.
+* The database's refusal to disconnect a pin from a do-not-touch net was
+  seen on the top's copy.
+* ``signoff validate`` read a copy of the partition's configuration with
+  the ``[frozen]`` table above and accepted its keys.
+
+Not tried: the stock ``do-6_report`` and ``do-gds`` steps on an ECO folder
+(the merge was run through its script directly), new views of the
+partition, timing of the changed layouts, equivalence, both sign-offs, a
+spare flip-flop joined to the clock tree, an antenna fix, a detailed
+route that stops on an untouched net, and the layer names of the
+``[frozen]`` table in a sign-off run.
