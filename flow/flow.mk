@@ -180,14 +180,17 @@ $(BUILD)/eco.done: $(BUILD)/eco.key
 eco: $(BUILD)/eco.done
 
 # Fill, final database, netlist, parasitics and the merged GDS
-# The GDS's dates are zeroed, so that a rebuild from the same inputs gives
-# the same file and sign-off sees the same layout. The stock finishing steps run in a folder of their own, on the repaired
+# The merge reads a cell once from each GDS that holds it, so SRAM and
+# standard cells shared by several files come out with every shape twice
+# or more. Each cell's repeated shapes and instances are removed. The GDS's
+# dates are zeroed, so that a rebuild from the same inputs gives the same
+# file and sign-off sees the same layout. The stock finishing steps run in a folder of their own, on the repaired
 # database under the name that they expect, so that the route's results
 # stay as they were.
 FINISH := $(BUILD)/finish
 
 $(BUILD)/final.key: $(BUILD)/eco.done FORCE
-	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) flow/gds_dates.py /dev/null)
+	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) flow/gds_clean.py flow/gds_dates.py /dev/null)
 
 $(BUILD)/final.done: $(BUILD)/final.key
 	@echo "flow: finishing $(DESIGN_NAME)"
@@ -203,6 +206,7 @@ $(BUILD)/final.done: $(BUILD)/final.key
 	cp $(FINISH)/6_final.v $(BUILD)/final.v
 	cp $(FINISH)/6_final.sdc $(BUILD)/final.sdc
 	cp $(FINISH)/6_final.gds $(BUILD)/final.gds
+	python3 -B flow/gds_clean.py $(BUILD)/final.gds
 	python3 -B flow/gds_dates.py $(BUILD)/final.gds
 	touch $@
 

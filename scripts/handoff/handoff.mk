@@ -43,7 +43,7 @@ HANDOFF_TOP_DEF ?= build/cta_top/final.def
 HANDOFF_TOP_GDS ?= build/cta_top/final.gds
 HANDOFF_UPF ?= flow/upf/cta_top.upf
 
-.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-readback
+.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-readback
 
 handoff:
 	@rm -rf $(HANDOFF_DIR)
@@ -125,6 +125,25 @@ handoff-upf-bad:
 	  fi; \
 	  grep "FAIL" $(HANDOFF_WORK)/bad/$$case.log | head -n 3; \
 	  echo "handoff-upf-bad: PASS, the check failed on the bad input $$case"; \
+	done
+
+# Repeat check on copies of the package's partition GDS whose top cell holds
+# one wire, one label or one instance twice: each must fail on exactly that
+# one repeat
+handoff-gds-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@$(HANDOFF_PYTHON) scripts/handoff/repeat_gds.py $(HANDOFF_DIR)/gds/cta_meas.gds $(HANDOFF_WORK)/bad
+	@for case in shape label instance; do \
+	  echo "handoff-gds-bad: the repeat check on the bad input $$case"; \
+	  log=$(HANDOFF_WORK)/bad/repeats.$$case.log; \
+	  if $(HANDOFF_PYTHON) scripts/handoff/check_repeats.py $(HANDOFF_WORK)/bad/cta_meas_$$case.gds > $$log 2>&1; then \
+	    cat $$log; echo "handoff-gds-bad: FAIL, the check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep "FAIL cta_meas_" $$log; \
+	  if ! grep -Eq "FAIL cta_meas_$$case.gds: 1 of [0-9]+ cells hold repeats \((shapes 1, instances 0|shapes 0, instances 1)\)" $$log; then \
+	    cat $$log; echo "handoff-gds-bad: FAIL, the check did not find exactly the one repeat of $$case"; exit 1; \
+	  fi; \
+	  echo "handoff-gds-bad: PASS, the check failed on the bad input $$case"; \
 	done
 
 # Read-back of the package as the chip reads it

@@ -173,34 +173,16 @@ def check_gds(top_gds, meas_gds, top_def, meas_def, kit_sram_gds):
         say(f"{name}: all {sum(masters.values())} components of the DEF are in the GDS, {len(masters)} masters")
 
     # The partition inside the top equals its own GDS
-    # A cell that both GDS files of the merge hold (the kit's SRAM cells)
-    # gets each shape twice, so shapes are compared as merged geometry.
     inside = cell_tree(merged, merged.cell("cta_meas"))
     alone = cell_tree(partition, partition.cell("cta_meas"))
     if set(inside) != set(alone):
         raise PackageError(f"cta_meas in the top has other cells than its own GDS: "
                            f"{' '.join(sorted(set(inside) ^ set(alone))[:8])}")
-    doubled = []
     for name in sorted(inside):
-        if inside[name] == alone[name]:
-            continue
-        if inside[name][1] != alone[name][1]:
-            raise PackageError(f"cell {name} places other cells in the top than in the partition's GDS")
-        for layer in partition.layer_indexes():
-            info = partition.get_info(layer)
-            other = merged.find_layer(info.layer, info.datatype)
-            own = db.Region(partition.cell(name).shapes(layer))
-            seen = db.Region(merged.cell(name).shapes(other)) if other is not None else db.Region()
-            if not (own ^ seen).is_empty():
-                raise PackageError(f"cell {name} has other shapes on {info.layer}/{info.datatype} in the top "
-                                   f"than in the partition's GDS")
-        doubled.append(name)
+        if inside[name] != alone[name]:
+            raise PackageError(f"cell {name} holds other shapes or instances in the top than in the partition's GDS")
     shapes = sum(sum(entry[0].values()) for entry in alone.values())
     say(f"cta_meas in the top equals its own GDS: {len(alone)} cells, {shapes} shapes")
-    if doubled:
-        say(f"note: {len(doubled)} cells of the kit's SRAMs hold each shape twice in the top's GDS, with the "
-            f"same geometry, because the merge read them from both GDS files")
-    doubled_count = len(doubled)
 
     # Cells without content only where the kit's SRAM layouts have them too
     allowed = set()
@@ -213,7 +195,6 @@ def check_gds(top_gds, meas_gds, top_def, meas_def, kit_sram_gds):
     if strange:
         raise PackageError(f"cells without content in {top_gds}: {' '.join(strange[:10])}")
     say(f"{len(empty)} cells without content, all of them empty in the kit's SRAM layouts too")
-    return doubled_count
 
 
 # Stitch the partition's netlist under the top's and check the pins between them
@@ -391,6 +372,19 @@ def finish_lib(source, target, corner, estimates, commit, run):
     say(f"wrote {target}: supply pins, {found} pins marked as estimates")
 
 
+# Run a check script of its own, log it and stop on its failure
+def run_check(work, name, arguments, failure):
+    result = subprocess.run([sys.executable, "-B", os.path.join(HERE, f"check_{name}.py"), *arguments],
+                            capture_output=True, text=True)
+    with open(os.path.join(work, f"{name}.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    print(result.stdout.rstrip(), flush=True)
+    if result.returncode:
+        if result.stderr.strip():
+            print(result.stderr.rstrip()[-2000:], flush=True)
+        raise PackageError(failure)
+
+
 def write_manifest(package, commit, target, notes):
     files = []
     for folder, _, names in os.walk(package):
@@ -433,17 +427,20 @@ def command_assemble(arguments):
             raise PackageError(problem)
     notes = []
 
-    # Layouts
+    # Layouts, each cell with every shape and instance once
     os.makedirs(os.path.join(package, "gds"), exist_ok=True)
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "gds")
-    doubled = check_gds(gds["cta_top"], gds["cta_meas"], defs["cta_top"], defs["cta_meas"],
-                        [os.path.join(kit, f"{name}.gds") for name in SRAM_GDS])
+    packaged = {}
     for level in ("cta_top", "cta_meas"):
-        shutil.copyfile(gds[level], os.path.join(package, "gds", f"{level}.gds"))
+        packaged[level] = os.path.join(package, "gds", f"{level}.gds")
+        shutil.copyfile(need(gds[level]), packaged[level])
+    run_check(work, "repeats", [packaged["cta_top"], packaged["cta_meas"]],
+              "a cell of the package's GDS holds a shape or an instance twice")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "gds")
+    check_gds(packaged["cta_top"], packaged["cta_meas"], defs["cta_top"], defs["cta_meas"],
+              [os.path.join(kit, f"{name}.gds") for name in SRAM_GDS])
     notes.append(f"gds/cta_top.gds: {gds['cta_top']}, the routed top with the partition's GDS merged in")
-    if doubled:
-        notes.append(f"  {doubled} cells of the kit's SRAMs in it hold each shape twice, with the same geometry")
     notes.append(f"gds/cta_meas.gds: {gds['cta_meas']}, the routed partition")
+    notes.append("  no cell of either GDS holds a shape or an instance twice")
 
     # Netlists as sign-off wrote them from the final layouts
     os.makedirs(os.path.join(package, "netlist"), exist_ok=True)
@@ -459,16 +456,10 @@ def command_assemble(arguments):
     shutil.copyfile(need(arguments.upf), os.path.join(package, "upf", "cta_top.upf"))
     kit_lib = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib",
                            "sg13g2_stdcell_typ_1p20V_25C.lib")
-    result = subprocess.run([sys.executable, "-B", os.path.join(HERE, "check_upf.py"),
-                             "--upf", os.path.join(package, "upf", "cta_top.upf"),
-                             "--top-netlist", os.path.join(package, "netlist", "cta_top.v"),
-                             "--meas-netlist", os.path.join(package, "netlist", "cta_meas.v"),
-                             "--liberty", kit_lib], capture_output=True, text=True)
-    with open(os.path.join(work, "upf.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    print(result.stdout.rstrip(), flush=True)
-    if result.returncode:
-        raise PackageError("the UPF does not match the netlists")
+    run_check(work, "upf", ["--upf", os.path.join(package, "upf", "cta_top.upf"),
+                            "--top-netlist", os.path.join(package, "netlist", "cta_top.v"),
+                            "--meas-netlist", os.path.join(package, "netlist", "cta_meas.v"),
+                            "--liberty", kit_lib], "the UPF does not match the netlists")
     notes.append(f"upf/cta_top.upf: {arguments.upf}, checked against the netlists")
 
     # Abstract and timing models
