@@ -35,7 +35,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Sample the rows
 # Each sample is a point on a row's centre line. A sample inside a hard
-# blockage takes no cluster, but must still lie within reach of one.
+# blockage or on a row piece narrower than a flip-flop and its neighbours
+# takes no cluster, but must still lie within reach of one. Clusters put
+# on the top's corner pieces (6.7 um) were pulled 80 um apart by legal
+# placement.
+set narrow_row 20.0
 set blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -67,7 +71,7 @@ foreach row [$block getRows] {
   lappend xs [$box xMax]
   foreach x $xs {
     lappend samples [list $x $y]
-    if {![blocked $x $y $blockages]} {
+    if {[$box dx] >= $narrow_row * $dbu && ![blocked $x $y $blockages]} {
       lappend sites [list $x $y [$box yMin]]
     }
   }
