@@ -85,7 +85,8 @@ The 62% outline changed the floorplan of the plan, so it was reviewed in
 the same way once both levels had routed. The figures come from the
 layouts and sign-off runs ``cta_meas-62`` and ``cta_top-62`` and from the
 flat timing on them. F1 and F3 are fixed in the layout that sign-off
-passes as ``cta_top-62b``, and F2 is open.
+passes as ``cta_top-62b``, and F2 in the layouts of release 1.1
+(``cta_meas-111`` and ``cta_top-111``).
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
@@ -105,15 +106,15 @@ F1    medium    Neither side channel has a row beside the       Fixed. The parti
                 with 60 um channels, and it has come back by
                 another route.
 
-F2    low       fe_i[0] is registered 970 um from its pin, in   Open. Start the column's blockage at the top   Nothing covers it yet. Sign-off checks the
-                the band of the upper window pair, with eight   of the capture area, and place the ``fe_``     pin budgets, not where the pin registers
-                more sample bits 878 to 961 um away, and the    pin registers and the fe_gain_hold register    stand.
-                fe_gain_hold register stands 1,021 um from its  beside their pins before global placement, as
-                pin. Only 6 of the 29 ``fe_`` inputs are        the top places its clamps.
-                registered within 50 um. The west routing
-                column is blocked from 90 um above the core,
-                inside the 147 um capture area, which closes
-                the first 40 um beside the pins of fe_q[11:3],
+F2    low       fe_i[0] is registered 970 um from its pin, in   Fixed. The column's blockage starts at the     Run cta_meas-111: the floorplan check puts
+                the band of the upper window pair, with eight   top of the capture area, and the ``fe_`` pin   every ``fe_`` register within 100 um of its
+                more sample bits 878 to 961 um away, and the    registers and the fe_gain_hold register are    pin (34.0 um at most, fe_gain_hold) and
+                fe_gain_hold register stands 1,021 um from its  held beside their pins through global          fails on the 1.0 layout (fe_i[0] at 970
+                pin. Only 6 of the 29 ``fe_`` inputs are        placement, as the top places its clamps. The   um). The west ports keep +0.319 ns of setup
+                registered within 50 um. The west routing       partition was rebuilt.                         at slow and +0.192 ns of hold at fast in
+                column is blocked from 90 um above the core,                                                   flat timing (1.0: +0.358 and +0.143 ns),
+                inside the 147 um capture area, which closes                                                   and sign-off reads +0.372 and +0.189 ns
+                the first 40 um beside the pins of fe_q[11:3],                                                 (1.0: +0.414 and +0.145 ns).
                 fe_valid and clk_core. Sign-off timing still
                 closes: fe_i[5], 934 um from its pin, has
                 +0.200 ns at slow in flat timing.

@@ -418,7 +418,12 @@ pins up, sharing a 40 um band of read registers), 100 um apart, so that
 each band reaches the lane array through 60 um routing channels. The
 window SRAMs form two facing pairs in a stack along the west edge, above a
 capture area in the south-west corner that holds the ``fe_`` pins and the
-capture logic, and below the replica pairs. The context pair stands in
+capture logic, and below the replica pairs. The register of each ``fe_``
+input and the register that drives ``fe_gain_hold`` are held level with
+their pins, 4 um inside the core, through global placement, so that every
+one stands within 100 um of its pin (34 um at most in the layout of
+release 1.1). The west routing column starts at the top of the capture
+area. The context pair stands in
 the south-east corner, both macros facing up, each with a band open to the
 west. The window stack and the context pair keep 40 um routing columns
 from the core's west and east edges. The lane array fills the centre,
@@ -450,6 +455,60 @@ VDD_SW tap and two in the strip near a quarter and three quarters of the
 die's width), and VDD_AON six along the strip's centre line near
 ``x = (2k + 1) / 12`` of the die's width. Each tap is snapped to the nearest
 strap of its own net.
+
+Spare cells
+-----------
+
+Spare cells for metal-only fixes stand in clusters in both levels, each
+cluster on its level's supply: VDD_SW in the partition, VDD_AON in the
+top's strip and channels. Every standard-cell row point lies within 200 um
+(Manhattan) of a cluster of its own domain. A cluster holds these cells:
+
+=======================  ===============  =====  =========================================
+role                     cell             count  reason for the size
+=======================  ===============  =====  =========================================
+NAND2, NOR2              sg13g2_nand2_2,  2, 2   drive 2, for a wire of up to 200 um from
+                         sg13g2_nor2_2           the cluster to the fix
+inverter                 sg13g2_inv_2     2      as the two-input gates
+multiplexer              sg13g2_mux2_1    1      drive 1, as the design's own mux cells
+AND-OR-invert            sg13g2_a21oi_1   1      drive 1, logic beside a stronger gate
+OR-AND-invert            sg13g2_o21ai_1   1      drive 1, logic beside a stronger gate
+XOR2                     sg13g2_xor2_1    1      drive 1, a polarity or parity fix
+buffer                   sg13g2_buf_1     1      the repair's most used buffer, also the
+                                                 hold buffer
+buffer                   sg13g2_buf_4     1      the clock tree's leaf buffer, for a long
+                                                 rerouted net
+flip-flop with reset     sg13g2_dfrbpq_1  1      the design's register before scan
+tie-low                  sg13g2_tielo     4      seven inputs at most on each
+=======================  ===============  =====  =========================================
+
+Every input of a cluster is tied low to one of its own tie cells, which
+also holds the flip-flop in reset with its clock still, and every output
+is left open. The gates and tie cells are kept from timing repair
+(dont_touch). The flip-flop is not, since the clock-tree builder stops on
+a kept register, and its clock pin is tied, not on a tree. No spare joins
+a scan chain, because the chains are stitched before the spares are
+placed. The clusters are placed after global placement on a diamond
+lattice with a reach of 180 um, plus a cluster wherever a row point stays
+out of reach, and legal placement then settles each cluster's cells
+within 40 um of its centre. The spare map in the integration notes lists
+every cluster, and flow/eco/README.rst gives the metal-only ECO steps.
+
+=========  ========  ========  =====  ================================
+level      domain    clusters  cells  share of the placed cells
+=========  ========  ========  =====  ================================
+cta_meas   VDD_SW    113       1,921  1.9%
+cta_top    VDD_AON   51        867    14.8%
+=========  ========  ========  =====  ================================
+
+The top's share is high because its rows are narrow channels round the
+partition and a 208 um strip, which need many clusters for the 200 um
+reach over few cells. The spares add 0.034 mm2, and the block's starting
+utilization is 63.0% with them.
+
+Every input port of the top has an antenna diode (sg13g2_antennanp)
+inside the block beside its pin, so that the chip's wire to a pin cannot
+break the antenna rule at the block's gates.
 
 Budgets
 -------
