@@ -63,11 +63,20 @@ set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core] [port
 spread_pins $west_pins west [expr {$low - 10}] [expr {$high + 10}]
 
 # South: AHB-Lite, interrupt and power handshake
+# The pins start 40 um east of the west results SRAM, over the strip's
+# rows. Standing over the SRAM, a pin's diode and port buffer were pushed
+# 178 um away above it, and the router could join the diode only above the
+# pin's layer, where it does not protect the gates from the chip's wire.
 set south_pins {}
 foreach prefix {hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hrdata hresp irq pwr_} {
   lappend south_pins {*}[ports_with_prefix $prefix]
 }
-spread_pins [lsort -unique $south_pins] south [expr {0.18 * $die_width}] [expr {0.46 * $die_width}]
+set west_sram [$block findInst u_results.u_res0.u_macro]
+if {$west_sram eq "NULL"} {
+  error "pins: no west results SRAM u_results.u_res0.u_macro"
+}
+set south_from [expr {double([[$west_sram getBBox] xMax]) / $dbu + 40.0}]
+spread_pins [lsort -unique $south_pins] south $south_from [expr {$south_from + 0.28 * $die_width}]
 
 # North: the partition's scan ports straight above its own pins
 for {set k 0} {$k < 16} {incr k} {
