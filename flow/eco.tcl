@@ -50,15 +50,22 @@ proc cell_states {} {
 
 source flow/corners.tcl
 source flow/sram_clocks.tcl
+
+# Take the kit's via resistances, as sign-off does
+# With the platform's, the routed repair read the partition's clock tree
+# about 70 ps early and passed an SRAM data input at +0.11 ns of hold that
+# sign-off read at +0.03 ns.
+source flow/cut_resistance.tcl
+set_cut_resistances $::env(TECH_LEF)
 extract_routes
 
-# Repair where setup misses or hold is under 50 ps at any corner
-# The limit is half the margin that repair keeps, so that hold still holds
-# under the sign-off parasitics and derates.
+# Repair where setup or hold is under the margin that repair keeps
+# With the kit's via resistances the extracted slack reads as sign-off's
+# within about 20 ps, so the whole hold margin is kept on the routed wires.
 lassign [report_corners routed] setup hold
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance limits broken on the extracted wires"
-set missed [expr {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < 0.05 || $electrical > 0}]
+set missed [expr {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN) || $electrical > 0}]
 set late_srams [sram_clocks::count_below 0.02]
 if {!$missed && $late_srams == 0} {
   puts "eco: timing met on the routed database, nothing to repair"

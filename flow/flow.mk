@@ -166,7 +166,7 @@ route: $(BUILD)/route.done
 # The script runs in the stock flow's environment, which loads the
 # libraries of both corners, and writes 5_4_eco.odb beside the route.
 $(BUILD)/eco.key: $(BUILD)/route.done FORCE
-	$(call write_key,cat $(BUILD)/route.key; sha256sum flow/eco.tcl flow/sram_clocks.tcl flow/corners.tcl)
+	$(call write_key,cat $(BUILD)/route.key; sha256sum flow/eco.tcl flow/sram_clocks.tcl flow/corners.tcl flow/cut_resistance.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.key
 	@echo "flow: routed timing repair of $(DESIGN_NAME)"
@@ -234,7 +234,7 @@ ABSTRACT_SPEF := $(ABSTRACT_DIR)/extracted.spef
 WIRE_CAP_SCALE_slow := 1.12
 WIRE_CAP_SCALE_fast := 0.88
 
-$(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk flow/extract.tcl
+$(BUILD)/abstract.done: $(BUILD)/final.done flow/flow.mk flow/extract.tcl flow/cut_resistance.tcl
 	@echo "flow: views of $(DESIGN_NAME)"
 	@rm -f $@
 	rm -rf $(ABSTRACT_DIR)
