@@ -130,7 +130,8 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
-BACKGROUND_CHECKS := antenna-strict-meas antenna-strict-top antenna-strict-bad
+BACKGROUND_CHECKS := antenna-strict-meas antenna-strict-top antenna-strict-bad \
+	antenna-strict-top-ports antenna-strict-top-inputs
 
 # Flat timing takes the netlists and parasitics of the full sign-off runs
 SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
@@ -211,6 +212,7 @@ check-equiv-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* equiv
 
 check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
+check-antenna-strict-top-ports check-antenna-strict-top-inputs \
 check-integration-tables-check \
 check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad:
 	@$(MAKE) --no-print-directory $(patsubst check-%,%,$@)

@@ -27,7 +27,8 @@ ANTENNA_TOP_ARGS = --gds $(ANTENNA_TOP_GDS) --top cta_top --def $(ANTENNA_TOP_DE
 ANTENNA_MEAS_ARGS = --gds $(ANTENNA_MEAS_GDS) --top cta_meas --def $(ANTENNA_MEAS_DEF)
 
 .PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top \
-	antenna-kit-bad antenna-strict-top-nodiodes antenna-strict-top-margin
+	antenna-kit-bad antenna-strict-top-nodiodes antenna-strict-top-margin antenna-strict-top-ports \
+	antenna-strict-top-inputs
 
 antenna-strict: antenna-strict-meas antenna-strict-top
 
@@ -71,3 +72,15 @@ antenna-strict-top-margin:
 # show which nets they protect
 antenna-strict-top-nodiodes:
 	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --remove-diodes partition_diode_)
+
+# Top with a chip's wire on every input pin, 2 mm of the pin's own metal
+# run outward from the pin, to show what the ports' diodes allow
+ANTENNA_PORT_PINS ?= all
+ANTENNA_PORT_LENGTH ?= 2000
+antenna-strict-top-ports:
+	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --plant $(foreach pin,$(ANTENNA_PORT_PINS),'$(pin)') \
+	  --plant-length $(ANTENNA_PORT_LENGTH))
+
+# Top as laid out, with the ratio at the gates of every input port
+antenna-strict-top-inputs:
+	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --input-ports)

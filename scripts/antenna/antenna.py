@@ -41,6 +41,19 @@ LAST_LOG_LINE = "Executing rule Ant.i"
 METAL_LIMIT = 200.0
 VIA_LIMIT = 20.0
 
+# Drawing layers of the metals, and a free layer for each to tag port nets
+METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+                "TopMetal1": 126, "TopMetal2": 134}
+DECK_METALS = {"Metal1": "metal1_drw", "Metal2": "metal2_drw", "Metal3": "metal3_drw", "Metal4": "metal4_drw",
+               "Metal5": "metal5_drw", "TopMetal1": "topmetal1_drw", "TopMetal2": "topmetal2_drw"}
+TAG_LAYERS = {name: 250 + index for index, name in enumerate(METAL_LAYERS)}
+
+# Each tag is 0.02 um wide and 0.005 um long for each step of its index,
+# so its area names the port (1e-4 um2 a step)
+TAG_WIDTH = 0.02
+TAG_STEP = 0.005
+TAG_AREA = TAG_WIDTH * TAG_STEP
+
 
 class CheckError(Exception):
     pass
@@ -58,7 +71,7 @@ def need_file(path, what):
 
 # Deck
 
-def write_strict_deck(kit_deck, path, report_from):
+def write_strict_deck(kit_deck, path, report_from, port_tags=False):
     text = open(need_file(kit_deck, "kit deck")).read()
     edits = list(DECK_EDITS)
     if report_from < 1.0:
@@ -66,6 +79,8 @@ def write_strict_deck(kit_deck, path, report_from):
                    re.escape("drc_rules['Ant_b'].to_f"), f"{METAL_LIMIT * report_from:g}"),
                   ("via ratios marked from a share of the limit",
                    re.escape("drc_rules['Ant_d'].to_f"), f"{VIA_LIMIT * report_from:g}")]
+    if port_tags:
+        edits += port_tag_edits()
     for purpose, pattern, replacement in edits:
         text, count = re.subn(pattern, lambda match: replacement, text)
         if count != 1:
@@ -74,12 +89,36 @@ def write_strict_deck(kit_deck, path, report_from):
     text, count = re.subn(SCRIPT_DIR_LINE, f"script_dir = '{deck_folder}'", text, flags=re.MULTILINE)
     if count != 1:
         raise CheckError(f"the deck's script_dir line matched {count} times, not once")
-    for needle in ['"d" => diode', "area(d) > 0.16 ? 0 : area(", "put('has_diode', 0)"]:
+    needles = ['"d" => diode', "area(d) > 0.16 ? 0 : area(", "put('has_diode', 0)"]
+    if port_tags:
+        needles += ["+ diode_presence + port_tags)", "|| value('port') > 0"]
+    for needle in needles:
         if needle not in text:
             raise CheckError(f"the strict deck lacks '{needle}'")
     with open(path, "w") as stream:
         stream.write(text)
     say(f"strict deck written to {path}, {len(edits) + 1} edits applied")
+
+
+def port_tag_edits():
+    # Join each tag layer to its metal only after the last ratio is taken,
+    # so that the tags change no ratio, and mark every tagged gate at any
+    # ratio
+    lines = ["# Port tags"]
+    names = []
+    for metal, layer in TAG_LAYERS.items():
+        name = f"port_tag_{DECK_METALS[metal]}"
+        lines += [f"{name} = get_polygons({layer}, 0)", f"connect({DECK_METALS[metal]}, {name})"]
+        names.append(name)
+    pairs = ", ".join(f"'t{index}' => {name}" for index, name in enumerate(names))
+    total = " + ".join(f"area(t{index})" for index in range(len(names)))
+    lines += [f'port_tags = evaluate_nets(gate, {{ {pairs} }}, "put(\'port\', {total})")', ""]
+    base = "ar_all_layers = (antenna_ratios.values.reduce(:+) + diode_presence).merged_props"
+    return [("tagged port nets evaluated",
+             re.escape(base), "\n".join(lines) + base.replace("+ diode_presence)", "+ diode_presence + port_tags)")),
+            ("tagged gates marked at any ratio",
+             re.escape("value('#{ratio}') >= #{ant_b_ratio})"),
+             "(value('#{ratio}') >= #{ant_b_ratio} || value('port') > 0))")]
 
 
 def run_klayout(deck, gds, top, report, log, threads, timeout):
@@ -234,8 +273,9 @@ def summarize_gates(markers):
         gate["x"] = (min(xs) + max(xs)) / 2
         gate["y"] = (min(ys) + max(ys)) / 2
         gate["first"] = min(gate["rules"], key=rule_order)
-        # Gates in one piece of a net at every layer carry the same ratios
-        gate["piece"] = tuple(round(ratios.get(name, 0.0), 6) for name in METAL_RATIOS + VIA_RATIOS)
+        # Gates in one piece of a net at every layer carry the same ratios,
+        # and the same port tag
+        gate["piece"] = tuple(round(ratios.get(name, 0.0), 6) for name in METAL_RATIOS + VIA_RATIOS + ["port"])
     return list(gates.values())
 
 
@@ -293,7 +333,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "nets": {}, "pin_nets": {}, "die": None, "units": None}
+    design = {"components": {}, "nets": {}, "pin_nets": {}, "ports": {}, "die": None, "units": None}
     section = None
     words_so_far = []
     net = None
@@ -306,15 +346,15 @@ def read_def(path):
                 design["units"] = float(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [float(word) for word in words if re.match(r"^-?\d+$", word)]
-            elif words[0] in ("COMPONENTS", "NETS"):
+            elif words[0] in ("COMPONENTS", "NETS", "PINS"):
                 section = words[0]
             continue
         if words[0] == "END" and words[1:2] == [section]:
             section = None
-        elif section == "COMPONENTS":
+        elif section in ("COMPONENTS", "PINS"):
             words_so_far = words if words[0] == "-" else words_so_far + words
             if words_so_far[-1] == ";":
-                add_component(design, words_so_far)
+                (add_component if section == "COMPONENTS" else add_port)(design, words_so_far)
         elif words[0] == "-":
             net = words[1]
             design["nets"][net] = []
@@ -333,6 +373,33 @@ def add_component(design, words):
                                               "y": float(words[index + 3]), "orient": words[index + 5]}
             return
     design["components"][words[1]] = {"master": words[2], "x": None, "y": None, "orient": None}
+
+
+def add_port(design, words):
+    port = {"net": None, "direction": None, "use": None, "shapes": []}
+    rects = []
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word in ("NET", "DIRECTION", "USE"):
+            port[word.lower()] = words[index + 1]
+            index += 2
+        elif word == "LAYER":
+            numbers = [float(value) for value in words[index + 2:index + 10] if re.match(r"^-?\d+$", value)]
+            if len(numbers) != 4:
+                raise CheckError(f"pin {words[1]}: layer shape does not parse")
+            rects.append((words[index + 1], numbers))
+            index += 2
+        elif word in ("PLACED", "FIXED") and words[index + 1] == "(":
+            x, y, orient = float(words[index + 2]), float(words[index + 3]), words[index + 5]
+            for layer, (x0, y0, x1, y1) in rects:
+                port["shapes"].append({"layer": layer, "rect": (x0, y0, x1, y1), "origin": (x, y),
+                                       "orient": orient})
+            rects = []
+            index += 6
+        else:
+            index += 1
+    design["ports"][words[1]] = port
 
 
 def add_connections(design, net, words):
@@ -594,6 +661,93 @@ def write_results(out, markers, gates, nets, split, bar, elapsed):
     return over
 
 
+# Tagged ports
+
+def name_ports(gates, tags):
+    for gate in gates:
+        value = gate["ratios"].get("port", 0.0)
+        gate["port"] = ""
+        if value <= 0:
+            continue
+        index = round(value / TAG_AREA)
+        if abs(value / TAG_AREA - index) > 0.01 or index not in tags:
+            raise CheckError(f"a gate at ({gate['x']:.2f}, {gate['y']:.2f}) carries the tag area {value:g} um2, "
+                             f"which names no single port")
+        gate["port"] = tags[index]["port"]
+
+
+def gated_ports(tags, designs, top_name, partition_name, partition_instance):
+    # A port needs a reported gate when its net reaches a cell other than a
+    # diode, at the top or across the partition's edge
+    top = designs[top_name]
+    partition = designs.get(partition_name)
+    gated = set()
+    for tag in tags.values():
+        for instance, pin in top["nets"].get(tag["net"], []):
+            if instance == "PIN" or top["components"][instance]["master"] == "sg13g2_antennanp":
+                continue
+            if instance != partition_instance:
+                gated.add(tag["port"])
+            elif partition is None:
+                raise CheckError(f"port {tag['port']} enters the partition, whose DEF was not given")
+            elif any(inner != "PIN" and partition["components"][inner]["master"] != "sg13g2_antennanp"
+                     for inner, _ in partition["nets"].get(partition["pin_nets"].get(pin, ""), [])):
+                gated.add(tag["port"])
+    return gated
+
+
+def report_ports(out, gates, tags, gated, design):
+    rows = []
+    for tag in tags.values():
+        diodes = " ".join(sorted(instance for instance, _ in design["nets"].get(tag["net"], [])
+                                 if design["components"].get(instance, {}).get("master") == "sg13g2_antennanp"))
+        members = [gate for gate in gates if gate["port"] == tag["port"]]
+        if not members:
+            rows.append(dict(tag, gates=0, metal=None, via=None, at_pin=None, pins="", diodes=diodes, over=False))
+            continue
+
+        # Ratio of the pin's own layer, which is 0 once a diode joins by it
+        worst = max(members, key=lambda gate: (gate["metal"], gate["via"]))
+        at_pin = worst["ratios"][METAL_RATIOS[list(METAL_LAYERS).index(tag["layer"])]]
+        rows.append(dict(tag, gates=len(members), metal=worst["metal"], via=worst["via"], at_pin=at_pin,
+                         pins=" ".join(sorted({f"{gate['instance']}/{gate['pin']}" for gate in members})),
+                         diodes=diodes, over=any(gate["over"] for gate in members)))
+    rows.sort(key=lambda row: (row["metal"] is None, -(row["metal"] or 0.0), row["port"]))
+
+    def number(value, digits):
+        return "" if value is None else f"{value:.{digits}f}"
+
+    with open(os.path.join(out, "ports.csv"), "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["port", "layer", "wire_um", "metal_ratio", "via_ratio", "pin_layer_ratio", "gates",
+                         "diodes", "gate_pins"])
+        for row in rows:
+            writer.writerow([row["port"], row["layer"], f"{row['wire']:g}", number(row["metal"], 1),
+                             number(row["via"], 2), number(row["at_pin"], 1), row["gates"], row["diodes"],
+                             row["pins"]])
+    lines = ["tagged ports, worst first: port, layer, planted wire (um), metal ratio, via ratio, "
+             "ratio of the pin's layer, gates, diodes on the top's net"]
+    for row in rows:
+        ratio = "no gate" if row["metal"] is None else f"{row['metal']:8.1f} {row['via']:6.2f} {row['at_pin']:8.1f}"
+        lines.append(f"  {row['port']:14s} {row['layer']:7s} {row['wire']:6g}  {ratio}  {row['gates']:3d}  "
+                     f"{row['diodes'] or '-'}")
+    bare = [row["port"] for row in rows if not row["diodes"]]
+    lines.append(f"tagged ports without a diode on the top's net: {len(bare)} of {len(rows)}")
+    with open(os.path.join(out, "summary.txt"), "a") as stream:
+        stream.write("\n".join(lines) + "\n")
+    for line in lines:
+        say(line)
+
+    # Every port whose net reaches a gate must be reported
+    missing = [row["port"] for row in rows if row["gates"] == 0 and row["port"] in gated]
+    if missing:
+        raise CheckError(f"the deck reported no gate on the ports {', '.join(missing)}")
+    idle = [row["port"] for row in rows if row["gates"] == 0]
+    if idle:
+        say(f"ports whose net reaches no gate in the DEF: {' '.join(idle)}")
+    return rows
+
+
 # Bad input
 
 def read_layout(source, top):
@@ -662,6 +816,94 @@ def find_pin(layout, cell, name):
     raise CheckError(f"{cell.name} has no label {name} on Metal1")
 
 
+def input_ports(design):
+    return sorted(name for name, port in design["ports"].items()
+                  if port["direction"] == "INPUT" and port["use"] in (None, "SIGNAL"))
+
+
+def port_rect(design, name):
+    port = design["ports"].get(name)
+    if port is None:
+        raise CheckError(f"no pin {name} in the DEF")
+    if len(port["shapes"]) != 1 or port["shapes"][0]["orient"] != "N":
+        raise CheckError(f"pin {name} has {len(port['shapes'])} shapes, not one placed N")
+    shape = port["shapes"][0]
+    if shape["layer"] not in METAL_LAYERS:
+        raise CheckError(f"pin {name} is on {shape['layer']}, which has no tag layer")
+    units = design["units"]
+    x, y = shape["origin"]
+    x0, y0, x1, y1 = shape["rect"]
+    return shape["layer"], tuple(round(value) for value in (x + x0, y + y0, x + x1, y + y1)), units
+
+
+def pin_edge(rect, die):
+    edges = [edge for edge, hit in (("west", rect[0] <= die[0]), ("east", rect[2] >= die[2]),
+                                    ("south", rect[1] <= die[1]), ("north", rect[3] >= die[3])) if hit]
+    if len(edges) != 1:
+        raise CheckError(f"pin shape {rect} lies on {len(edges)} edges of the die, not one")
+    return edges[0]
+
+
+def make_port_gds(source, top, path, design, tagged, planted, length):
+    import klayout.db as db
+    layout, cell = read_layout(source, top)
+    if abs(layout.dbu * design["units"] - 1.0) > 1e-9:
+        raise CheckError(f"the GDS's unit {layout.dbu} um does not match the DEF's {design['units']} a micron")
+    for metal, layer in TAG_LAYERS.items():
+        found = layout.find_layer(layer, 0)
+        if found is not None and not cell.begin_shapes_rec(found).at_end():
+            raise CheckError(f"the GDS already holds shapes on layer {layer}/0, the tag layer of {metal}")
+    die = [round(value) for value in design["die"]]
+    step = round(TAG_STEP * design["units"])
+    width = round(TAG_WIDTH * design["units"])
+    tags = {}
+    wires = collections.defaultdict(db.Region)
+
+    # Tag each port inside its pin shape, with an area that names the port
+    for index, name in enumerate(tagged, start=1):
+        metal, rect, units = port_rect(design, name)
+        drawn = layout.layer(METAL_LAYERS[metal], 0)
+        pin = db.Box(*rect)
+        covered = db.Region(cell.begin_shapes_rec_touching(drawn, pin))
+        if not (db.Region(pin) - covered).is_empty():
+            raise CheckError(f"pin {name} is not drawn on {metal} in the GDS")
+        long_side, short_side = max(pin.width(), pin.height()), min(pin.width(), pin.height())
+        if step * index > long_side or width > short_side:
+            raise CheckError(f"the tag of pin {name} does not fit in its {pin.width()} by {pin.height()} shape")
+        center = pin.center()
+        along, across = (step * index, width) if pin.width() >= pin.height() else (width, step * index)
+        tag = db.Box(center.x - along // 2, center.y - across // 2,
+                     center.x - along // 2 + along, center.y - across // 2 + across)
+        cell.shapes(layout.layer(TAG_LAYERS[metal], 0)).insert(tag)
+        tags[index] = {"port": name, "layer": metal, "net": design["ports"][name]["net"], "wire": 0.0}
+
+        # Run the chip's wire outward from the pin, on its layer and as wide
+        if name not in planted:
+            continue
+        reach = round(length * units)
+        edge = pin_edge(rect, die)
+        outside = {"west": db.Box(rect[0] - reach, rect[1], die[0], rect[3]),
+                   "east": db.Box(die[2], rect[1], rect[2] + reach, rect[3]),
+                   "south": db.Box(rect[0], rect[1] - reach, rect[2], die[1]),
+                   "north": db.Box(rect[0], die[3], rect[2], rect[3] + reach)}[edge]
+        probe = outside.moved({"west": -1, "east": 1}.get(edge, 0), {"south": -1, "north": 1}.get(edge, 0))
+        if not db.Region(cell.begin_shapes_rec_touching(drawn, probe)).is_empty():
+            raise CheckError(f"the wire of pin {name} would touch a shape of {metal} outside the die")
+        wire = outside + pin
+        cell.shapes(drawn).insert(wire)
+        wires[metal].insert(wire)
+        tags[index]["wire"] = length
+        wire_width = (pin.height() if edge in ("west", "east") else pin.width()) * layout.dbu
+        say(f"pin {name}: {length:g} um of {metal}, {wire_width:g} um wide, to the {edge} of the die "
+            f"from ({center.x * layout.dbu:.2f}, {center.y * layout.dbu:.2f})")
+    for metal, region in wires.items():
+        if region.merged().count() != region.count():
+            raise CheckError(f"two planted wires on {metal} touch")
+    layout.write(path)
+    say(f"GDS with {len(tags)} tagged pins and {len(planted)} planted wires: {path}")
+    return tags
+
+
 def remove_diodes(source, top, path, def_path, prefix, macros):
     layout, cell = read_layout(source, top)
     design = read_def(def_path)
@@ -720,6 +962,12 @@ def main():
                         help="check a copy with a long Metal2 wire on one gate, driven through Metal3")
     parser.add_argument("--bad-length", type=float, default=400.0)
     parser.add_argument("--remove-diodes", metavar="PREFIX", help="check a copy without these diodes")
+    parser.add_argument("--input-ports", action="store_true",
+                        help="tag every input port of the top and report the ratio at its gates")
+    parser.add_argument("--plant", nargs="+", default=[], metavar="PIN",
+                        help="check a copy with a chip's wire on each of these pins (all: every input pin), "
+                             "run outward on the pin's layer")
+    parser.add_argument("--plant-length", type=float, default=2000.0)
     parser.add_argument("--reread", action="store_true", help="judge the marker database of the last run again")
     args = parser.parse_args()
 
@@ -735,9 +983,23 @@ def main():
         if args.remove_diodes:
             gds = os.path.join(args.out, "without_diodes.gds")
             remove_diodes(args.gds, args.top, gds, args.def_path, args.remove_diodes, read_lef(args.lef))
+        tags = {}
+        tagging = args.input_ports or bool(args.plant)
+        if tagging:
+            if args.bad or args.remove_diodes or args.deck != "strict":
+                raise CheckError("port tags go only with the strict deck on the unchanged layout")
+            top_design = read_def(args.def_path)
+            if args.plant == ["all"]:
+                args.plant = input_ports(top_design)
+            tagged = input_ports(top_design) if args.input_ports else []
+            tagged += [name for name in args.plant if name not in tagged]
+            if len({top_design["ports"].get(name, {}).get("net") for name in tagged}) != len(tagged):
+                raise CheckError("two tagged pins share a net, so a tag's area would name neither")
+            gds = os.path.join(args.out, "ports.gds")
+            tags = make_port_gds(args.gds, args.top, gds, top_design, tagged, args.plant, args.plant_length)
         if args.deck == "strict":
             deck = os.path.join(args.out, "strict.drc")
-            write_strict_deck(args.kit_deck, deck, args.report_from)
+            write_strict_deck(args.kit_deck, deck, args.report_from, tagging)
         else:
             deck = need_file(args.kit_deck, "kit deck")
             say(f"kit deck {deck}, unchanged")
@@ -780,9 +1042,23 @@ def main():
         locate(gates, args.top, top, args.partition_master, partition, args.partition, CellGates(args.cell_gds))
         nets, split = group_nets(gates, designs, args.top, args.partition_master, args.partition)
         over = write_results(args.out, markers, gates, nets, split, args.bar, elapsed)
+        if tagging:
+            name_ports(gates, tags)
+            gated = gated_ports(tags, designs, args.top, args.partition_master, args.partition)
+            ports = report_ports(args.out, gates, tags, gated, top_design)
     except CheckError as error:
         say(f"FAIL the check could not run: {error}")
         return 2
+
+    # Worst tagged port with and without a planted wire
+    if tagging:
+        planted = [row for row in ports if row["wire"] > 0 and row["gates"]]
+        plain = [row for row in ports if row["wire"] == 0 and row["gates"]]
+        for label, rows in (("pins with a planted wire", planted), ("input ports as laid out", plain)):
+            if rows:
+                verdict = "at or over" if any(row["over"] for row in rows) else "under"
+                say(f"{label}: worst {rows[0]['port']} at {rows[0]['metal']:.1f} (via {rows[0]['via']:.2f}), "
+                    f"{verdict} the bar ({args.bar:g})")
 
     if args.bad:
         hit = [gate for gate in gates
