@@ -20,7 +20,8 @@ levels' final GDS and, from the sign-off run of each level on the same
 layout, the routed netlists and the parasitics, so every file is what
 sign-off judged. ``manifest.txt`` gives each file's source, its SHA-256,
 the commit and the make target, and ``SHA256SUMS`` can be checked with
-``sha256sum -c``.
+``sha256sum -c``. Every cell of both GDS files holds each shape and each
+instance once, which ``make handoff`` checks.
 
 ================================  ============================================================
 file                              contents
@@ -66,6 +67,14 @@ edge and x on the others (generated).
 .. include:: integration_layout.rst
    :start-after: .. pins-start
    :end-before: .. pins-end
+
+Spare cells for metal-only fixes stand in clusters over both levels, each
+on its level's supply, so that every row lies within 200 um of a cluster
+(generated).
+
+.. include:: integration_layout.rst
+   :start-after: .. spares-start
+   :end-before: .. spares-end
 
 Supplies and taps
 -----------------
@@ -275,6 +284,22 @@ power-down. The result is also in BIST_RESULT and STATUS over AHB. During
 the test, AHB accesses to the results and replica memory get ERROR, and
 afterwards the contents of every SRAM are unknown.
 
+Antennas at the inputs
+----------------------
+
+Every input port has an antenna diode (``sg13g2_antennanp``) inside the
+block, placed within 25 um of its pin and tied to the port's net. With it,
+your wire to an input pin on the pin's own metal (Metal3 on the west edge,
+Metal4 on the south and north edges) adds nothing to the antenna ratio at
+the block's gates, whatever its length, so the block's pins need no diode
+or layer jump of your own.
+
+What is left at each port is the block's own wiring. The worst input port,
+``haddr[3]``, reaches a cumulative metal ratio of 137.3 against the kit's
+limit of 200 (rule Ant.b), in the run ``antenna-strict-top-inputs`` on the
+final layout. In the run ``antenna-strict-top-ports`` on the same layout,
+2 mm of the pin's metal on every input pin changed the ratio of no port.
+
 What the views leave out
 ------------------------
 
@@ -290,15 +315,12 @@ What the views leave out
 * Pins whose arcs pass through the partition (the ``fe_`` pins and
   ``scan_in[15:0]``, ``scan_out[15:0]``) rest on the partition's own timing
   view, and their figures are estimates. The models mark them.
-* The models have no power or noise data. The abstract gives each port its
-  antenna area and ratio, and the block's input ports already reach a ratio
-  of about 200 inside the block, so drive every net into the block from a
-  wire that your driver joins first, or give it a diode.
+* The models have no power or noise data.
+* The abstract ``lef/cta_top.lef`` carries no antenna areas on its pins.
+  The diodes at the input ports (Antennas at the inputs) protect the
+  block's gates without them.
 * The abstract blocks Metal1 to Metal5 over the whole block and TopMetal1
   everywhere but at the supply shapes.
-* In ``gds/cta_top.gds`` the cells of the kit's SRAMs that both levels use
-  hold each shape twice, with the same geometry, because the GDS merge read
-  them from the partition's GDS and from the kit's.
 * The UPF check covers the domains, the supply states and every clamp. It
   does not judge level shifting, which the block does not need, or leakage
   with the domain off.
