@@ -498,7 +498,7 @@ every cluster, and flow/eco/README.rst gives the metal-only ECO steps.
 level      domain    clusters  cells  share of the placed cells
 =========  ========  ========  =====  ================================
 cta_meas   VDD_SW    113       1,921  1.9%
-cta_top    VDD_AON   51        867    14.8%
+cta_top    VDD_AON   51        867    14.7%
 =========  ========  ========  =====  ================================
 
 The top's share is high because its rows are narrow channels round the

@@ -2,32 +2,32 @@ name,figure,value
 cta_meas,bench_peak_end_ns,550380
 cta_meas,bench_peak_start_ns,176900
 cta_meas,bench_update_cycles,576
-cta_meas,cell_area_um2,1.49765e+06
+cta_meas,cell_area_um2,1.49888e+06
 cta_meas,core_area_um2,4.04684e+06
 cta_meas,die_area_um2,4.11787e+06
 cta_meas,excepted_endpoints,220
 cta_meas,exceptions,8
-cta_meas,hold_slack_ns,0.031787
+cta_meas,hold_slack_ns,0.09917
 cta_meas,max_delays_ns,4
 cta_meas,period_ns,8
-cta_meas,power_mw,96.5472
-cta_meas,setup_slack_ns,0.321625
+cta_meas,power_mw,96.6753
+cta_meas,setup_slack_ns,0.354431
 cta_meas,synth_cells,88794
 cta_meas,timed_endpoints,45073
-cta_meas,wire_length_um,5.44564e+06
+cta_meas,wire_length_um,5.44618e+06
 cta_top,bench_peak_end_ns,550380
 cta_top,bench_peak_start_ns,176900
 cta_top,bench_update_cycles,576
-cta_top,cell_area_um2,118488
+cta_top,cell_area_um2,120082
 cta_top,core_area_um2,4.78983e+06
 cta_top,die_area_um2,4.96477e+06
 cta_top,excepted_endpoints,1858
 cta_top,exceptions,38
-cta_top,hold_slack_ns,0.10205
+cta_top,hold_slack_ns,0.138046
 cta_top,max_delays_ns,8
 cta_top,period_ns,8
-cta_top,power_mw,102.252
-cta_top,setup_slack_ns,0.391746
+cta_top,power_mw,102.578
+cta_top,setup_slack_ns,0.339794
 cta_top,synth_cells,3708
 cta_top,timed_endpoints,8937
-cta_top,wire_length_um,570060
+cta_top,wire_length_um,579099
