@@ -171,6 +171,11 @@ def chain_structure(check, design, chains, level):
     scan_flops = {name for name, cell in module.cells.items() if "SCD" in design.directions.get(cell, {})}
     other_flops = sorted(name for name, cell in module.cells.items()
                          if cell.startswith(("sg13g2_df", "sg13g2_dl")) and not cell.startswith("sg13g2_dlygate"))
+
+    # Leave out the spare flip-flops, which join no chain by design
+    spare_flops = [name for name in other_flops if re.fullmatch(r"spare_c\d+_flop", name.replace("\\", ""))]
+    other_flops = [name for name in other_flops if name not in spare_flops]
+    check.say(f"{level}: {len(spare_flops)} spare flip-flops left out of the chains")
     if other_flops:
         check.fail(f"{level}: {len(other_flops)} flip-flops or latches are not scan cells, such as {other_flops[0]}")
     listed = set()
