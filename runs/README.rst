@@ -9,7 +9,8 @@ brackets the edges short of real tracks. DRC counts sign-off's markers.
 A slack marked fl is the flow's own, after its routed repair or at global
 route.
 The sign-off runs' folders are under ``build/signoff/`` with the name in
-the first column.
+the first column, and those of release 1.1 in ``build/signoff/cta_meas``
+and ``build/signoff/cta_top``, which the later run of each pair reused.
 
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 run                    level     stage       setup WNS  TNS       hold WNS  overflow         DRC    area
@@ -34,6 +35,10 @@ cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113    1,20
 cta_top-62             cta_top   sign-off    +0.188     0         +0.080    420 (3)          0      2,725 x 1,822 um
 cta_top-62b            cta_top   sign-off    +0.204     0         +0.124    228 (9)          0      2,725 x 1,822 um
 release-1.0            both      sign-off    +0.142     0         +0.113    as above         0      2,725 x 1,822 um
+cta_meas-111a          cta_meas  sign-off    +0.322     0         +0.032    1,423 (0)        0      2,631 x 1,565 um
+cta_top-111a           cta_top   sign-off    +0.392     0         +0.102    n/a              0      2,725 x 1,822 um
+cta_meas-111           cta_meas  sign-off    +0.354     0         +0.099    1,423 (0)        0      2,631 x 1,565 um
+cta_top-111            cta_top   sign-off    +0.340     0         +0.138    143 (0)          0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
@@ -42,6 +47,14 @@ Records
 * synthesis-cells.rst: cell count by unit and the lane count
 * release-1.0.rst: make signoff at the release bars from a clean clone
   of release 1.0
+* revision-1.1.rst: the release 1.1 layout revision, spare clusters, the
+  front end's pin registers, the reference register, the clean GDS, the
+  routed repair's extraction and its sign-off (cta_meas-111a and
+  cta_top-111a, then cta_meas-111 and cta_top-111)
+* antenna-ports.rst: the strict antenna check of the top's input ports
+  with a chip's wire planted on every pin, on the 1.0 and 1.1 layouts
+* cta_meas-clock-tree.rst: depth, buffers and delay split of the
+  partition's clock tree on the 1.0 layout
 * outline-62.rst: the 62% outline, its three attempts judged at global
   route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62,
   and cta_top-62b with rows in the side channels)

@@ -117,8 +117,8 @@ The antenna record below gives the runs on the final GDS.
 Routed repair against sign-off
 ------------------------------
 
-The first sign-off of this layout passed with hold at +0.032 ns in the
-partition and +0.056 ns at the top, both at an SRAM data input at the
+The first sign-offs of this layout passed with hold at +0.032 ns in the
+partition and, with the south pins moved, +0.056 ns at the top, both at an SRAM data input at the
 fast corner, where 1.0 had +0.113 and +0.124 ns. The flow's routed repair
 had read the partition's path at +0.11 ns: it extracted with the
 platform's via resistances, a tenth of the kit's, and read the clock tree
@@ -137,9 +137,11 @@ Sign-off
 --------
 
 Both levels were signed off twice with ``--record``. The first pair
-(``cta_meas-111a``, ``cta_top-111a``) passed with the thin hold above,
-and the top's south pins were then moved. The second pair, on the layout
-of this release, passed with every check::
+(``cta_meas-111a``, ``cta_top-111a``) passed, the partition with the thin
+hold above. The top's south pins were then moved, and a run of the top
+alone on that layout passed with +0.056 ns of hold. The second pair, on
+the layout of this release, after the repair's extraction was fixed,
+passed with every check::
 
     SIGNOFF PASS cta_meas: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
     SIGNOFF PASS cta_top: 30 passed; not applicable: frozen, rebuilt, faults, record
