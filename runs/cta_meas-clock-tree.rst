@@ -240,3 +240,24 @@ script stopped, as it must, on a layout whose parasitics did not match
 (release 1.0's ``cts.odb`` with the final extraction: 1,760 drivers partly
 without parasitics), on a clock that the mode does not define (``hclk``)
 and on a port pattern that reaches no register.
+
+On the 1.1 layout
+-----------------
+
+The same script on the partition of release 1.1 (``build/cta_meas/final.odb``
+with the slow extraction of run ``cta_meas-111``) reads nearly the same
+tree. The spares and the pin registers beside the west pins changed
+neither the trunk nor the depth::
+
+    clock_tree: traced 1914 cells and 9947 sinks
+    clock_tree: trunk: 2 cells, 2085 um of wire, first branch clkbuf_leaf_0_clk_core (sg13g2_buf_16) at (1428, 767) um, reached at 0.425 ns
+    clock_tree: cells 1.709 ns (87.4%), wires 0.246 ns (12.6%), 10.45 cells a path
+    clock_tree: all registers: 9919, 1.849 to 2.401 ns, mean 1.955 ns, spread 0.552 ns
+    clock_tree: registers behind delay cells: 640, 1.991 to 2.401 ns, mean 2.156 ns, spread 0.409 ns
+
+The tree was left as it is in this rebuild. Each of the changes above moves
+the partition's clock arrival against the top's tree, which balances to
+the views' latency, or spends the hold margin at the SRAM data inputs,
+which the routed repair had only just brought back to 0.1 ns. The first to
+try in a later rebuild is the clock pin at the middle of the west edge,
+which shortens the trunk by about 0.6 mm at both levels.
