@@ -110,11 +110,16 @@ F2    low       fe_i[0] is registered 970 um from its pin, in   Fixed. The colum
                 the band of the upper window pair, with eight   top of the capture area, and the ``fe_`` pin   every ``fe_`` register within 100 um of its
                 more sample bits 878 to 961 um away, and the    registers and the fe_gain_hold register are    pin (34.0 um at most, fe_gain_hold) and
                 fe_gain_hold register stands 1,021 um from its  held beside their pins through global          fails on the 1.0 layout (fe_i[0] at 970
-                pin. Only 6 of the 29 ``fe_`` inputs are        placement, as the top places its clamps. The   um). The west ports keep +0.319 ns of setup
-                registered within 50 um. The west routing       partition was rebuilt.                         at slow and +0.192 ns of hold at fast in
+                pin. Only 6 of the 29 ``fe_`` inputs are        placement, as the top places its clamps. The   um). The west ports keep +0.256 ns of setup
+                registered within 50 um. The west routing       partition was rebuilt.                         at slow and +0.161 ns of hold at fast in
                 column is blocked from 90 um above the core,                                                   flat timing (1.0: +0.358 and +0.143 ns),
-                inside the 147 um capture area, which closes                                                   and sign-off reads +0.372 and +0.189 ns
-                the first 40 um beside the pins of fe_q[11:3],                                                 (1.0: +0.414 and +0.145 ns).
+                inside the 147 um capture area, which closes                                                   and sign-off reads +0.311 and +0.149 ns
+                the first 40 um beside the pins of fe_q[11:3],                                                 (1.0: +0.414 and +0.145 ns), in the
+                                                                                                               release run of 1.1. Setup fell because the
+                                                                                                               registers, now near the clock pin, are
+                                                                                                               clocked within 6 ps of each other at 1.93
+                                                                                                               ns, where the far ones of 1.0 took up to
+                                                                                                               90 ps more.
                 fe_valid and clk_core. Sign-off timing still
                 closes: fe_i[5], 934 um from its pin, has
                 +0.200 ns at slow in flat timing.

@@ -39,6 +39,7 @@ cta_meas-111a          cta_meas  sign-off    +0.322     0         +0.032    1,42
 cta_top-111a           cta_top   sign-off    +0.392     0         +0.102    n/a              0      2,725 x 1,822 um
 cta_meas-111           cta_meas  sign-off    +0.354     0         +0.099    1,423 (0)        0      2,631 x 1,565 um
 cta_top-111            cta_top   sign-off    +0.340     0         +0.138    143 (0)          0      2,725 x 1,822 um
+release-1.1            both      sign-off    +0.340     0         +0.099    as above         0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
@@ -47,6 +48,8 @@ Records
 * synthesis-cells.rst: cell count by unit and the lane count
 * release-1.0.rst: make signoff at the release bars from a clean clone
   of release 1.0
+* release-1.1.rst: make signoff at the release bars from a clean clone
+  of release 1.1, in the Python environment of .ci/run
 * revision-1.1.rst: the release 1.1 layout revision, spare clusters, the
   front end's pin registers, the reference register, the clean GDS, the
   routed repair's extraction and its sign-off (cta_meas-111a and
