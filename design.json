@@ -95,7 +95,7 @@
       "+test=window",
       "+test=peaks",
       "+test=drift",
-      "+test=mbist_faults +sram_fault=u_win1,u_ctx0"
+      "+test=mbist_faults +sram_fault=u_win1,u_ctx0,u_rep5,u_res0:a,u_res1:b"
     ]
   },
   "spec": "doc/spec.rst",

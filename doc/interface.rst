@@ -302,6 +302,20 @@ hresetn while MBIST runs                 the test is abandoned: STATUS[5:3], BIS
                                          any hresetn. A request that the TAP still holds, because it
                                          has not yet seen the acknowledge, is served after the
                                          power-down as a new test
+core_rst_n while MBIST runs              the test goes on. STATUS[3] stays 1 and the power state
+                                         STOP, and accesses to results, replicas and measurement
+                                         registers are answered ERROR, also in the first cycle
+                                         after the release. A reset before the clk_core part (the
+                                         14 partition SRAMs and port A of u_res[0:1]) has ended
+                                         starts that part again from its first element after the
+                                         release, so the test is longer by the time already spent
+                                         and reports as usual. A reset during port B's part changes
+                                         nothing. A reset in the handover from the clk_core part to
+                                         port B (about 3 clk_core cycles) loses port A's fail bits
+                                         of u_res[0:1] and may set all 14 partition fail bits
+                                         (BIST_RESULT[13:0] = 0x3FFF) whatever the SRAMs hold, so
+                                         MBIST must be requested again after a core reset that met
+                                         a test
 hresetn during a TIME_LO or PPS_LO read  the snapshot is dropped; the first read after the release
                                          takes a new snapshot of its own register
 CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then

@@ -62,13 +62,17 @@ load_ff = 20
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/cta_tb_sram_512x64.sv"]
 
+# The testbench's 256x32 model plants a stuck cell in the replica macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/cta_tb_sram_256x32.sv"]
 
 # The results SRAM is the top's, but the bench that tests the partition
 # where it stands simulates the whole block.
+# The testbench's two-port model plants a stuck bit read by both ports or by one alone
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/cta_tb_sram_2p_256x32.sv"]
 
 # Crossings into clk_core
 

@@ -64,8 +64,10 @@ load_ff = 20
 
 # SRAM macros of both levels
 
+# The testbench's two-port model plants a stuck bit read by both ports or by one alone
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/cta_tb_sram_2p_256x32.sv"]
 
 # The testbench's own model of the 512x64 macro reads a stuck cell from the
 # run's plusargs, so that MBIST can be seen to fail on the window and
@@ -74,8 +76,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/cta_tb_sram_512x64.sv"]
 
+# The testbench's 256x32 model plants a stuck cell in the replica macros
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/cta_tb_sram_256x32.sv"]
 
 # Measurement partition
 

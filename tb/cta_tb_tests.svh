@@ -1391,6 +1391,195 @@
         fail("pwr_req fell before MBIST had ended");
       check_mbist_passed("with a power-down request and trst_n during it");
       wait_power_state(STATE_OFF, 20000, "power-down after MBIST");
+      mbist_core_resets(16'h0, 2'b00, 1'b0);
+    endtask
+
+    // mbist: core_rst_n alone while a test runs
+
+    // Apply core_rst_n at its minimum length, delay clk_core cycles after STATUS first shows a test
+    // running, check STATUS and the refused accesses during it and in the first hclk cycle after
+    // it, and wait for the test to end. Returns the test's length in hclk cycles and its fail bits.
+    task mbist_core_reset_at(input int delay, output longint length, output logic [15:0] fail_bits);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [17:0] tap_status;
+      longint      start;
+      string       when;
+      when = $sformatf("core_rst_n %0d cycles into MBIST", delay);
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      start = hclk_cycle;
+      repeat (delay)
+        @(posedge clk_core);
+      ahb_seize();
+      fork
+        core_reset(16);
+      join_none
+      while (core_rst_n !== 1'b0)
+        @(posedge clk_core);
+
+      // Check STATUS and the refused accesses during the reset
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_MSTATUS, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, record_address(1), 32'h0));
+      ahb_ops[2].allow_x = 1'b1;
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_execute(1'b0);
+      if (ahb_ops[0].error || ahb_ops[3].error)
+        fail($sformatf("%s: a read of STATUS during the reset answered ERROR", when));
+      if (ahb_ops[0].rdata[5:0] !== 6'b001101 || ahb_ops[3].rdata[5:0] !== 6'b001101)
+        fail($sformatf("%s: STATUS reads 0x%02h and 0x%02h during the reset, expected running in STOP (5)", when,
+                       ahb_ops[0].rdata[7:0], ahb_ops[3].rdata[7:0]));
+      if (core_rst_n === 1'b0 && ahb_ops[3].rdata[6] !== 1'b1)
+        fail($sformatf("%s: STATUS[6] reads 0 late in the reset", when));
+      if (!ahb_ops[1].error || !ahb_ops[2].error)
+        fail($sformatf("%s: during the reset a bridge read answered %s and a results read %s, expected ERROR", when,
+                       ahb_ops[1].error ? "ERROR" : "OKAY", ahb_ops[2].error ? "ERROR" : "OKAY"));
+
+      // Access in the first hclk cycle after the release
+      while (core_rst_n !== 1'b1)
+        @(posedge clk_core);
+      @(posedge hclk);
+      #(drive_ns);
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b1, REG_NORM_SHIFT, 32'd7));
+      ahb_ops.push_back(ahb_make(1'b0, record_address(1), 32'h0));
+      ahb_ops[1].allow_x = 1'b1;
+      ahb_ops.push_back(ahb_make(1'b0, REG_STATUS, 32'h0));
+      ahb_execute(1'b1);
+      ahb_unseize();
+      if (!ahb_ops[0].error || !ahb_ops[1].error)
+        fail($sformatf("%s: in the first cycle after the reset a bridge write answered %s and a results read %s, expected ERROR",
+                       when, ahb_ops[0].error ? "ERROR" : "OKAY", ahb_ops[1].error ? "ERROR" : "OKAY"));
+      if (ahb_ops[2].error || ahb_ops[2].rdata[5:0] !== 6'b001101)
+        fail($sformatf("%s: STATUS reads 0x%02h after the reset, expected running in STOP (5)", when, ahb_ops[2].rdata[7:0]));
+      tap_read_mbist_stat(tap_status);
+      reg_read(REG_STATUS, status);
+      if (status[3] === 1'b1 && tap_status !== 18'h0)
+        fail($sformatf("%s: MBIST_STAT shifts out 0x%05h while the test runs, expected 0", when, tap_status));
+
+      // Compare the three reports at the end of the test
+      wait_mbist_done(200000, status);
+      length = hclk_cycle - start;
+      reg_read(REG_BIST_RESULT, result);
+      tap_read_mbist_stat(tap_status);
+      fail_bits = result[15:0];
+      if (status[5] !== (fail_bits == 16'h0) || tap_status !== {status[5], 1'b1, fail_bits})
+        fail($sformatf("%s: STATUS passed %0d, BIST_RESULT 0x%04h and MBIST_STAT 0x%05h disagree", when, status[5],
+                       fail_bits, tap_status));
+      check_irq_status(32'h40, 32'h40, $sformatf("IRQ_STATUS MBIST done bit after %s", when));
+      reg_write(REG_IRQ_STATUS, 32'h40);
+      wait_power_state(STATE_ON, 20000, $sformatf("after %s", when));
+      reg_expect(REG_NORM_SHIFT, 32'd12, 32'hFFFF_FFFF, $sformatf("NORM_SHIFT after a refused write that followed %s", when));
+    endtask
+
+    // A core reset before the end of the clk_core part starts that part again, so the test takes the
+    // cycles already spent once more. One in the handover to port B's March may lose port A's result
+    // of the results macros and set every partition fail bit. One after it changes nothing.
+    task mbist_core_reset_point(input int delay, input longint undisturbed, input logic [15:0] expected,
+                                input logic [1:0] port_b_bits, output bit restarted, output bit handover);
+      longint      length;
+      longint      extension;
+      logic [15:0] fail_bits;
+      mbist_core_reset_at(delay, length, fail_bits);
+      extension = longint'(real'(delay) * core_period_ns / hclk_period_ns);
+      restarted = length > undisturbed + extension / 2 + 64;
+      handover = 1'b0;
+      if (restarted && (length < undisturbed + extension - 64 || length > undisturbed + extension + 96))
+        fail($sformatf("core_rst_n %0d cycles into MBIST: the test took %0d hclk cycles, %0d undisturbed, expected %0d more",
+                       delay, length, undisturbed, extension));
+      if (!restarted && (length < undisturbed - 64 || length > undisturbed + 64))
+        fail($sformatf("core_rst_n %0d cycles into MBIST: the test took %0d hclk cycles, %0d undisturbed", delay, length,
+                       undisturbed));
+      if (fail_bits !== expected) begin
+        handover = !restarted && fail_bits[15:14] === port_b_bits &&
+               (fail_bits[13:0] === expected[13:0] || fail_bits[13:0] === 14'h3FFF);
+        if (!handover)
+          fail($sformatf("core_rst_n %0d cycles into MBIST: fail bits 0x%04h, the planted cells give 0x%04h", delay, fail_bits,
+                         expected));
+      end
+      progress($sformatf("core_rst_n %0d cycles into MBIST: %0d hclk cycles (%0d undisturbed), %s 0x%04h", delay, length,
+                         undisturbed, restarted ? "clk_core part run again, fail bits" : handover ? "reset in the handover, fail bits" : "fail bits",
+                         fail_bits));
+    endtask
+
+    // The expected fail bits are those of the planted cells, and port_b_bits those of the results
+    // macros that port B's March finds. With sweep, every clk_core cycle of the handover to port B is tried.
+    task mbist_core_resets(input logic [15:0] expected, input logic [1:0] port_b_bits, input bit sweep);
+      logic [31:0] status;
+      longint      start;
+      longint      undisturbed;
+      int          low;
+      int          high;
+      int          middle;
+      int          restarts;
+      int          handovers;
+      int          points;
+      bit          restarted;
+      bit          handover;
+      power_on();
+
+      // Length of an undisturbed test
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      start = hclk_cycle;
+      wait_mbist_done(200000, status);
+      undisturbed = hclk_cycle - start;
+      check_mbist_outcome(expected, "before the core resets");
+      wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
+
+      // At the start, in the partition's March and in port B's
+      mbist_core_reset_point(0, undisturbed, expected, port_b_bits, restarted, handover);
+      mbist_core_reset_point(2048, undisturbed, expected, port_b_bits, restarted, handover);
+      if (!restarted)
+        fail("core_rst_n 2048 cycles into MBIST did not start the clk_core part again");
+      mbist_core_reset_point(6720, undisturbed, expected, port_b_bits, restarted, handover);
+      if (restarted || handover)
+        fail("core_rst_n 6720 cycles into MBIST, in port B's March, changed the test");
+
+      // Find the first delay that no longer restarts, then try each cycle around it
+      if (sweep) begin
+        low = 4608;
+        high = 5632;
+        while (high - low > 1) begin
+          middle = (low + high) / 2;
+          mbist_core_reset_point(middle, undisturbed, expected, port_b_bits, restarted, handover);
+          if (restarted)
+            low = middle;
+          else
+            high = middle;
+        end
+        restarts = 0;
+        handovers = 0;
+        points = 0;
+        for (int delay = high - 4; delay <= high + 8; delay++) begin
+          mbist_core_reset_point(delay, undisturbed, expected, port_b_bits, restarted, handover);
+          restarts += restarted;
+          handovers += handover;
+          points++;
+        end
+        progress($sformatf("core_rst_n at %0d cycles around the handover to port B: %0d restarts, %0d in the handover",
+                           points, restarts, handovers));
+        if (restarts == 0 || restarts == points)
+          fail($sformatf("core_rst_n around the handover to port B: %0d of %0d points restarted, expected some of each",
+                         restarts, points));
+      end
+
+      // A later request runs as usual
+      tap_request_mbist();
+      wait_mbist_running(20000);
+      wait_mbist_done(200000, status);
+      check_mbist_outcome(expected, "after the core resets");
+      wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
+      power_off();
+    endtask
+
+    task check_mbist_outcome(input logic [15:0] expected, input string when);
+      if (expected == 16'h0)
+        check_mbist_passed(when);
+      else
+        check_mbist_failed(expected, when);
     endtask
 
     // window: strobe spacing, late start, second ARM and a full queue
@@ -1515,33 +1704,56 @@
       progress("case planted: every record, peak and peak magnitude checked");
     endtask
 
-    // mbist_faults: stuck cells planted in the 512x64 macros, and hresetn during MBIST
+    // mbist_faults: stuck cells planted in every SRAM type, and hresetn during MBIST
 
-    // The run names the faulty macros in +sram_fault, which the 512x64 model reads too
-    task planted_fail_bits(output logic [15:0] bits);
+    // The run names the faulty macros in +sram_fault, which the SRAM models read too
+    // A results macro may carry :a or :b, for a fault that only that port reads. port_b_bits are
+    // the results macros whose fault port B's March can find.
+    task planted_fail_bits(output logic [15:0] bits, output logic [1:0] port_b_bits);
       string list;
+      string entry;
       string name;
-      string names [6] = '{"u_win0", "u_win1", "u_win2", "u_win3", "u_ctx0", "u_ctx1"};
-      int    positions [6] = '{0, 1, 2, 3, 12, 13};
+      string port;
       int    start;
-      bit    known;
+      int    colon;
+      int    position;
       bits = '0;
+      port_b_bits = '0;
       if (!$value$plusargs("sram_fault=%s", list))
-        abort_run("this run needs +sram_fault with the 512x64 macros to fault, such as +sram_fault=u_win1,u_ctx0");
+        abort_run("this run needs +sram_fault with the macros to fault, such as +sram_fault=u_win1,u_ctx0");
       start = 0;
       for (int i = 0; i <= list.len(); i++) begin
         if (i < list.len() && list.getc(i) != ",")
           continue;
-        name = list.substr(start, i - 1);
+        entry = list.substr(start, i - 1);
         start = i + 1;
-        known = 1'b0;
-        foreach (names[m])
-          if (name == names[m]) begin
-            bits[positions[m]] = 1'b1;
-            known = 1'b1;
-          end
-        if (!known)
-          abort_run($sformatf("+sram_fault names %s, which is not a 512x64 macro (u_win0 to u_win3, u_ctx0, u_ctx1)", name));
+        colon = entry.len();
+        for (int c = 0; c < entry.len(); c++)
+          if (entry.getc(c) == ":")
+            colon = c;
+        name = entry.substr(0, colon - 1);
+        port = colon < entry.len() ? entry.substr(colon + 1, entry.len() - 1) : "";
+        position = -1;
+        for (int m = 0; m < 4; m++)
+          if (name == $sformatf("u_win%0d", m))
+            position = m;
+        for (int m = 0; m < 8; m++)
+          if (name == $sformatf("u_rep%0d", m))
+            position = 4 + m;
+        for (int m = 0; m < 2; m++)
+          if (name == $sformatf("u_ctx%0d", m))
+            position = 12 + m;
+        for (int m = 0; m < 2; m++)
+          if (name == $sformatf("u_res%0d", m))
+            position = 14 + m;
+        if (position < 0)
+          abort_run($sformatf("+sram_fault names %s, which is not an SRAM (u_win0 to u_win3, u_rep0 to u_rep7, u_ctx0, u_ctx1, u_res0, u_res1)",
+                              name));
+        if (port != "" && (position < 14 || (port != "a" && port != "b")))
+          abort_run($sformatf("+sram_fault entry %s: only u_res0 and u_res1 take a port, as :a or :b", entry));
+        bits[position] = 1'b1;
+        if (position >= 14 && port != "a")
+          port_b_bits[position - 14] = 1'b1;
       end
     endtask
 
@@ -1621,6 +1833,7 @@
 
     task test_mbist_faults();
       logic [15:0] expected;
+      logic [1:0]  port_b_bits;
       logic [31:0] status;
       longint      start;
       longint      length;
@@ -1630,8 +1843,8 @@
       bit          repeated;
       watchdog_cycles = 1500000;
       start_up();
-      planted_fail_bits(expected);
-      progress($sformatf("stuck cells planted in the 512x64 macros of BIST_RESULT bits 0x%04h", expected));
+      planted_fail_bits(expected, port_b_bits);
+      progress($sformatf("stuck cells planted in the SRAMs of BIST_RESULT bits 0x%04h", expected));
 
       // MBIST with the domain off finds exactly the planted macros
       tap_request_mbist();
@@ -1688,6 +1901,7 @@
       wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
       reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after MBIST");
       power_off();
+      mbist_core_resets(expected, port_b_bits, 1'b1);
     endtask
 
     // drift: saturation of the drift estimate downward and upward, and prediction from the limit
