@@ -34,7 +34,7 @@ hresp              out   1      hclk      1 for ERROR
 irq                out   1      hclk      interrupt, level, active high
 pwr_req            out   1      hclk      1 requests VDD_SW on
 pwr_ack            in    1      async     1 when VDD_SW is up; synchronized to hclk
-gnss_pps           in    1      async     GNSS pulse per second, rising edge
+gnss_pps           in    1      async     GNSS pulse per second, edge set by CTRL.PPS_FALLING
 tck                in    1      \-        test clock, 25 MHz
 trst_n             in    1      async     TAP reset, active low
 tms                in    1      tck       TAP mode select
@@ -64,17 +64,70 @@ cycle ``c + 2`` at the partition pin, and holds it until cycle ``c + 2 +
 GNSS pulse timing
 -----------------
 
-``gnss_pps`` is asynchronous. Let ``e0`` be the first rising clk_core edge at
-which the pulse is sampled high. The time base captures the 64-bit sample
-time ``S`` and the count ``k`` of clk_core cycles since the last strobe (0 to
-7, saturating) at edge ``e0 + 3``. The latency from the pulse to the
-captured time is therefore fixed at 3 cycles after ``e0``, or at most 4
-cycles after the pulse rises, within the required 5 cycles. ``k``
-counts from 0 in the cycle after a strobe's cycle at the time base's input
-register. The pulse time sent to the partition is
-``time_pps = (64 S + min(16 k, 63)) mod 2^48``. A pulse shorter than 2
-clk_core cycles may be missed; a second rising edge within 4 cycles of the
-first is ignored.
+``gnss_pps`` is asynchronous. CTRL.PPS_FALLING selects its active edge: 0
+(the reset value) takes the rising edge, for receivers whose pulse is
+active high, and 1 takes the falling edge, for receivers whose pulse is
+active low. The active level is high for the rising edge and low for the
+falling edge.
+
+Let ``e0`` be the first rising clk_core edge at which the pulse is sampled
+at its active level after it was sampled at its inactive level. The time
+base captures the 64-bit sample time ``S`` and the count ``k`` of clk_core
+cycles since the last strobe (0 to 7, saturating) at edge ``e0 + 3``, for
+either setting. The latency from the pulse's edge to the captured time is
+therefore fixed at 3 cycles after ``e0``: at most 4 cycles after the edge
+when the edge meets the first synchronizer stage's setup time, and at most
+5 cycles in every case, within the required 5 cycles. ``k`` counts from 0
+in the cycle after a strobe's cycle at the time base's input register. The
+pulse time sent to the partition is
+``time_pps = (64 S + min(16 k, 63)) mod 2^48``.
+
+A pulse whose active level lasts less than 2 clk_core cycles may be
+missed. A second edge of the selected kind within 4 cycles of an accepted
+one is ignored.
+
+The pulse level passes a two-stage synchronizer on clk_core, and the edge
+is found by comparing the synchronized level with its copy one cycle
+older. CTRL.PPS_FALLING passes a two-stage synchronizer of its own from
+hclk to clk_core, and its synchronized copy is XORed into both the level
+and the older copy ahead of the comparison. This has three consequences
+that software can rely on:
+
+* A written value takes effect 2 or 3 clk_core edges after the hclk edge
+  that ends the CTRL write's data phase. Let ``c1`` be the first clk_core
+  edge after that hclk edge. The synchronized copy changes at ``c1 + 1``,
+  or at ``c1 + 2`` when the first stage does not take the new value at
+  ``c1``.
+* A change of the setting never makes a capture by itself. With the pulse
+  held high or held low, the level and its older copy are equal, and
+  they stay equal under the XOR.
+* The setting that the synchronized copy holds in the cycle in which the
+  synchronized level differs from its older copy decides whether that
+  edge is taken. If the synchronized copy changes at the same clk_core
+  edge as the synchronized level, the new setting decides: a falling edge
+  of the pulse in that cycle is taken when the setting changes to 1, and
+  a rising edge is taken when it changes to 0.
+
+The resets act on the setting as follows, each at its minimum length in
+Resets alone:
+
+* ``hresetn`` clears CTRL.PPS_FALLING as it is asserted. The synchronized
+  copy follows to 0 within 3 clk_core edges, so before ``hresetn`` can end
+  at its minimum of 4 hclk cycles (40 ns, 5 clk_core periods), while
+  clk_core runs. The time base is not reset. The change of setting makes
+  no capture, and until software writes CTRL again the rising edge is
+  taken.
+* ``core_rst_n`` clears the synchronized copy, the pulse synchronizer, the
+  older copy and the hold-off, and leaves CTRL.PPS_FALLING as it is. After
+  the internal core reset ends, both synchronizers take their inputs at
+  the same clk_core edges, so the synchronized copy returns to
+  CTRL.PPS_FALLING in the cycle in which the synchronized level first
+  shows the pulse. The reset value of the level counts as a low sample.
+  With the rising edge selected, a pulse that is high when the core reset
+  ends is therefore captured with ``e0`` at the first clk_core edge after
+  the internal reset's release, as in release 1.1. With the falling edge
+  selected, a pulse held high or held low across the release makes no
+  capture, and the next falling edge is taken.
 
 Partition pins
 --------------
@@ -146,7 +199,9 @@ offset   name          acc   fields
 =======  ============  ====  ====================================================================
 0x00     ID            RO    0x43544131
 0x04     CTRL          RW    [0] MEAS_ON: 1 requests the domain on, 0 requests it off;
-                             reset 0
+                             [1] PPS_FALLING: 0 captures the GNSS pulse on its rising
+                             edge, 1 on its falling edge; a write sets both bits;
+                             reset 0 by hresetn
 0x08     STATUS        RO    [2:0] power state (below); [3] MBIST running; [4] MBIST done;
                              [5] MBIST passed; [6] core reset active (synchronized);
                              [7] a command is queued or running (synchronized)
@@ -366,7 +421,7 @@ core_rst_n     16 clk_core  resets the time base (sample time restarts at 0), re
                             results accesses with ERROR until it has ended, and aborts a waiting
                             transfer with ERROR. After the release, isolation stays on for 8
                             clk_core cycles, then follows cta_power's request again
-hresetn        4 hclk       resets the AHB slave, registers (CTRL.MEAS_ON = 0) and the power
+hresetn        4 hclk       resets the AHB slave, registers (CTRL = 0) and the power
                             sequencer, which starts in ISOLATE and powers the domain down. A
                             bridge or results handshake in flight is dropped: the clk_core side
                             sees the request fall and returns to idle, and a write already

@@ -55,7 +55,7 @@ meas_mbist    cta_meas  clk_core   March engine for the 14 partition SRAMs
 cta_ahb       cta_top   hclk       AHB-Lite slave and address decode
 cta_regs      cta_top   hclk       always-on registers and interrupt
 cta_bridge    cta_top   hclk       hclk side of the measurement bridge
-cta_timebase  cta_top   clk_core   64-bit sample counter, GNSS pulse capture, time snapshot
+cta_timebase  cta_top   clk_core   64-bit sample counter, GNSS pulse capture on either edge, time snapshot
 cta_results   cta_top   both       results SRAM wrappers, read exclusion, high-word holding
 cta_mbist     cta_top   both       MBIST control, port A engine (clk_core), port B engine (hclk)
 cta_power     cta_top   hclk       power sequencer and MBIST arbitration
@@ -130,6 +130,18 @@ Sample time is the number of strobes since ``core_rst_n`` was released. The
 time base counts strobes in a 64-bit counter, and the partition receives the
 low 42 bits (``time_count``) delay-matched to its own registered strobe, so
 that it knows the time of every sample it stores.
+
+The time base also captures the sample time of each GNSS pulse. The pulse
+is synchronized to clk_core, and its edge is found by comparing the
+synchronized level with its copy one cycle older. CTRL.PPS_FALLING, a
+register bit on hclk, selects the rising edge (0, as in release 1.1) or
+the falling edge (1). Its own two-stage synchronizer brings it to
+clk_core, and the synchronized setting is XORed into both the level and
+the older copy ahead of the comparison, so that a change of setting can
+never form an edge. The capture comes 3 clk_core edges after the first
+edge that samples the pulse at its active level, for either setting. The
+interface specification gives the exact timing, the latency of a written
+setting and the effect of each reset.
 
 A capture is armed by software with a start time. The first strobe whose
 sample time is equal to or later than the start time, with no search
@@ -519,7 +531,7 @@ budget                  figure                           derivation
 west input or output    2.55 ns less derate              8 - 5.2 - 0.25
 AHB path                5.25 ns                          10 - 4.5 - 0.25
 512x64 read path        about 0.6 ns                     8 - 6.42 - 5% derate - 0.25 - setup
-GNSS pulse to capture   4 clk_core cycles, fixed         synchronizer 2, edge 1, capture 1
+GNSS pulse to capture   4 clk_core cycles, fixed         synchronizer 2, edge 1, capture 1, either edge
 update slot             576 cycles at 24 lanes           2 x (24 + 256) + 16
 static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.6% at peak
 ======================  ===============================  ======================================
@@ -527,7 +539,10 @@ static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a6f93bf``. The runs after it (routing, the
+The RTL is frozen at commit ``a6f93bf``. The RTL in rtl/ stays that of
+releases 1.0 and 1.1. Release 1.2 adds CTRL.PPS_FALLING as a metal-only
+change of the top on its spare cells: its RTL, model and testbench changes
+are the patch in eco/pps_edge, which the build applies to a copy. The runs after it (routing, the
 sign-off of both levels, the gate-level runs and flat timing) called for
 changes in the layout flow only. Any later RTL change needs a reason from
 a report, a review or a failing test, and is named in the commit that
