@@ -124,7 +124,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-gnss-rtl gate-gnss-netlist \
 	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top \
 	spares-bad-cta_meas spares-bad-cta_top outline-bad tm2 \
-	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad \
+	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad handoff-lef-bad \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
 	handoff-upf-bad
 
@@ -214,7 +214,7 @@ check-equiv-%:
 check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
 check-antenna-strict-top-ports check-antenna-strict-top-inputs \
 check-integration-tables-check \
-check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad:
+check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad:
 	@$(MAKE) --no-print-directory $(patsubst check-%,%,$@)
 
 include flow/flow.mk

@@ -31,8 +31,8 @@ file                              contents
 ``netlist/cta_top.v``,            routed netlists of both levels, without physical-only cells,
 ``netlist/cta_meas.v``            and both stitched in ``cta_top_flat.v``
 ``upf/cta_top.upf``               both domains, the clamps and the supply states
-``lef/cta_top.lef``               abstract with signal pins, supply pins on TopMetal1 and
-                                  obstructions
+``lef/cta_top.lef``               abstract with signal pins and their antenna areas, supply
+                                  pins on TopMetal1, and obstructions
 ``lib/cta_top_{slow,typ,fast}``   timing models in mode ``func_on``, one corner each
 ``spef/LEVEL_{slow,typ,fast}``    sign-off's extraction of each level at each corner
 ``sdc/cta_top_MODE_CORNER.sdc``   constraints of ``func_on``, ``func_off`` and ``shift`` with
@@ -42,9 +42,9 @@ file                              contents
 The package is built only from a clean checkout, and checks what it holds:
 every component of both layouts is in the merged GDS, the partition inside
 it equals its own GDS, every clamp that the UPF names is in the netlist with
-the stated value, the abstract's pins are the layout's, and each
-constraint file gives the same slack at every port as the mode's source
-constraints. The block is not signed off until the README's status table
+the stated value, the abstract's pins are the layout's and carry the
+antenna figures of the flow's abstract, and each constraint file gives the
+same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
 says so, and until then the open items stand in ``signoff/pending``.
 
 Outline and pins
@@ -300,6 +300,17 @@ limit of 200 (rule Ant.b), in the run ``antenna-strict-top-inputs`` on the
 final layout. In the run ``antenna-strict-top-ports`` on the same layout,
 2 mm of the pin's metal on every input pin changed the ratio of no port.
 
+The abstract ``lef/cta_top.lef`` gives every signal pin the antenna
+figures of the block's side of its net, as the flow's abstract of the
+final layout gives them. Each pin has its diffusion area
+(``ANTENNADIFFAREA``), which is the port diode at an input and the driving
+cell at an output, and each input the gate area that it reaches
+(``ANTENNAGATEAREA``, model ``OXIDE1``). The partial metal, side and cut
+areas of the block's wiring from the pin and the largest cumulative ratios
+inside the block are listed too, each with its layer. ``htrans[0]`` reaches
+only its diode and has no gate area. The supply pins carry no antenna
+figures.
+
 What the views leave out
 ------------------------
 
@@ -316,9 +327,6 @@ What the views leave out
   ``scan_in[15:0]``, ``scan_out[15:0]``) rest on the partition's own timing
   view, and their figures are estimates. The models mark them.
 * The models have no power or noise data.
-* The abstract ``lef/cta_top.lef`` carries no antenna areas on its pins.
-  The diodes at the input ports (Antennas at the inputs) protect the
-  block's gates without them.
 * The abstract blocks Metal1 to Metal5 over the whole block and TopMetal1
   everywhere but at the supply shapes.
 * The UPF check covers the domains, the supply states and every clamp. It

@@ -34,6 +34,7 @@ HANDOFF_SHORT_fast_1p32V_m40C := fast
 handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_CORNER_$(1)).lib)
 HANDOFF_MEAS_VIEWS ?= build/cta_meas/views
+HANDOFF_TOP_VIEWS ?= build/cta_top/views
 HANDOFF_TECH_LEF := $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Layouts of both levels
@@ -43,7 +44,7 @@ HANDOFF_TOP_DEF ?= build/cta_top/final.def
 HANDOFF_TOP_GDS ?= build/cta_top/final.gds
 HANDOFF_UPF ?= flow/upf/cta_top.upf
 
-.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-readback
+.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback
 
 handoff:
 	@rm -rf $(HANDOFF_DIR)
@@ -54,7 +55,8 @@ handoff:
 	  --run cta_meas=$$(cat $(HANDOFF_WORK)/run.cta_meas) --run cta_top=$$(cat $(HANDOFF_WORK)/run.cta_top) \
 	  --gds cta_meas=$(HANDOFF_MEAS_GDS) --gds cta_top=$(HANDOFF_TOP_GDS) \
 	  --def cta_meas=$(HANDOFF_MEAS_DEF) --def cta_top=$(HANDOFF_TOP_DEF) \
-	  --upf $(HANDOFF_UPF) --tech-lef $(HANDOFF_TECH_LEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+	  --upf $(HANDOFF_UPF) --tech-lef $(HANDOFF_TECH_LEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  --flow-lef $(HANDOFF_TOP_VIEWS)/cta_top.lef --flow-gds $(HANDOFF_TOP_VIEWS)/cta_top.gds
 
 # Find or make the sign-off run of each level
 handoff-runs:
@@ -144,6 +146,29 @@ handoff-gds-bad:
 	    cat $$log; echo "handoff-gds-bad: FAIL, the check did not find exactly the one repeat of $$case"; exit 1; \
 	  fi; \
 	  echo "handoff-gds-bad: PASS, the check failed on the bad input $$case"; \
+	done
+
+# Antenna check on a copy of the package's abstract without antenna
+# statements and one with a single gate area changed: both must fail, the
+# first on every signal pin and the second on exactly one
+handoff-lef-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@sed '/^ *ANTENNA/d' $(HANDOFF_DIR)/lef/cta_top.lef > $(HANDOFF_WORK)/bad/cta_top_stripped.lef
+	@sed '0,/ANTENNAGATEAREA [0-9.]*/s//ANTENNAGATEAREA 0.001000/' $(HANDOFF_DIR)/lef/cta_top.lef \
+	  > $(HANDOFF_WORK)/bad/cta_top_figure.lef
+	@for case in stripped figure; do \
+	  echo "handoff-lef-bad: the antenna check on the bad input $$case"; \
+	  log=$(HANDOFF_WORK)/bad/antennas.$$case.log; \
+	  if $(HANDOFF_PYTHON) scripts/handoff/check_antennas.py --lef $(HANDOFF_WORK)/bad/cta_top_$$case.lef \
+	      --reference $(HANDOFF_TOP_VIEWS)/cta_top.lef --netlist $(HANDOFF_DIR)/netlist/cta_top.v > $$log 2>&1; then \
+	    cat $$log; echo "handoff-lef-bad: FAIL, the check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep "FAIL" $$log; \
+	  case $$case in stripped) expected='FAIL ([0-9]+) of \1 signal pins' ;; *) expected='FAIL 1 of [0-9]+ signal pins' ;; esac; \
+	  if ! grep -Eq "$$expected" $$log; then \
+	    cat $$log; echo "handoff-lef-bad: FAIL, the check did not fail on the pins of $$case"; exit 1; \
+	  fi; \
+	  echo "handoff-lef-bad: PASS, the check failed on the bad input $$case"; \
 	done
 
 # Read-back of the package as the chip reads it

@@ -254,9 +254,48 @@ def tech_spacing(tech_lef, layer):
     return float(spacing.group(1))
 
 
+# Antenna statements of every pin in the flow's abstract
+# OpenROAD's write_abstract_lef writes none, while the place-and-route
+# tool's abstract of the same final layout has them, so they are taken from
+# there once its copy of the GDS is shown to be the package's.
+def flow_antennas(flow_lef, flow_gds, top_gds):
+    if sha256(need(flow_gds)) != sha256(need(top_gds)):
+        raise PackageError(f"{flow_lef} is not an abstract of this layout, {flow_gds} differs from {top_gds}")
+    with open(need(flow_lef)) as handle:
+        text = handle.read()
+    statements = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.MULTILINE | re.DOTALL):
+        statements[match.group(1)] = re.findall(r"^ +ANTENNA\w+ [^\n]*;$", match.group(2), re.MULTILINE)
+    return lef_blocks(text), statements
+
+
+# Copy the antenna statements of each signal pin, whose shapes must equal the flow's
+def add_antennas(text, source, flow_lef, flow_pins, statements):
+    pins = lef_blocks(text)
+    if set(pins) != set(flow_pins):
+        raise PackageError(f"the pins of {source} and {flow_lef} differ: "
+                           f"{' '.join(sorted(set(pins) ^ set(flow_pins))[:8])}")
+    added = 0
+    for name, (use, layers) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        if flow_pins[name][1] != layers:
+            raise PackageError(f"pin {name} has other shapes in {source} than in {flow_lef}")
+        lines = statements.get(name, [])
+        if not any(line.split()[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") for line in lines):
+            raise PackageError(f"pin {name} has no antenna gate or diffusion area in {flow_lef}")
+        block = "".join(f"    {' '.join(line.split())}\n" for line in lines)
+        text, count = re.subn(rf"(^  PIN {re.escape(name)}\n(?:    (?:DIRECTION|USE) [^\n]*\n)+)(    PORT\n)",
+                              lambda match: match.group(1) + block + match.group(2), text, count=1, flags=re.MULTILINE)
+        if count != 1:
+            raise PackageError(f"pin {name} of {source} is not DIRECTION and USE followed by PORT")
+        added += 1
+    return text, added
+
+
 # Supply pins with every TopMetal1 shape of their nets, and TopMetal1
 # blocked except at them, which the chip's grid lands on
-def finish_lef(source, target, ports, tech_lef, layout):
+def finish_lef(source, target, ports, tech_lef, layout, flow_lef, flow_pins, statements):
     with open(need(source)) as handle:
         text = handle.read()
     added = 0
@@ -286,6 +325,9 @@ def finish_lef(source, target, ports, tech_lef, layout):
             raise PackageError(f"{source} has no TopMetal1 shape of the supply pin {supply}")
     if "TopMetal2" in text:
         raise PackageError(f"{source} names TopMetal2, which belongs to the chip")
+    if "ANTENNA" in text:
+        raise PackageError(f"{source} already holds antenna statements")
+    text, antennas = add_antennas(text, source, flow_lef, flow_pins, statements)
 
     spacing = tech_spacing(tech_lef, "TopMetal1")
     unit = 1000
@@ -312,7 +354,8 @@ def finish_lef(source, target, ports, tech_lef, layout):
     with open(target, "w") as handle:
         handle.write(text)
     say(f"wrote {target}: {len(pins)} pins, {added} TopMetal1 supply wires added to their pins, "
-        f"TopMetal1 blocked by {len(boxes)} rectangles {spacing:g} um clear of the supply pins")
+        f"TopMetal1 blocked by {len(boxes)} rectangles {spacing:g} um clear of the supply pins, "
+        f"antenna statements on {antennas} signal pins from {flow_lef}")
     return width, height
 
 
@@ -466,9 +509,16 @@ def command_assemble(arguments):
     top_ports = read_netlist(os.path.join(package, "netlist", "cta_top.v"))["cta_top"]
     ports = [bit for port in top_ports.ports for bit in top_ports.port_bits(port)]
     os.makedirs(os.path.join(package, "lef"), exist_ok=True)
-    finish_lef(os.path.join(work, "cta_top.lef"), os.path.join(package, "lef", "cta_top.lef"), ports, arguments.tech_lef,
-               read_def(defs["cta_top"]))
+    flow_pins, statements = flow_antennas(arguments.flow_lef, arguments.flow_gds, gds["cta_top"])
+    packaged_lef = os.path.join(package, "lef", "cta_top.lef")
+    finish_lef(os.path.join(work, "cta_top.lef"), packaged_lef, ports, arguments.tech_lef, read_def(defs["cta_top"]),
+               arguments.flow_lef, flow_pins, statements)
+    run_check(work, "antennas", ["--lef", packaged_lef, "--reference", arguments.flow_lef,
+                                 "--netlist", os.path.join(package, "netlist", "cta_top.v")],
+              "the abstract's antenna statements are missing or differ from the flow's abstract")
     notes.append("lef/cta_top.lef: abstract of the routed top, supply pins with every TopMetal1 shape of their nets")
+    notes.append(f"  antenna statements of every signal pin from {arguments.flow_lef}, the flow's abstract of "
+                 f"the same layout")
     os.makedirs(os.path.join(package, "lib"), exist_ok=True)
     for corner in corners:
         short = SHORT[corner]
@@ -515,6 +565,8 @@ def main():
     assemble.add_argument("--def", dest="def_", action="append", required=True)
     assemble.add_argument("--upf", required=True)
     assemble.add_argument("--tech-lef", required=True)
+    assemble.add_argument("--flow-lef", required=True, help="the flow's abstract of the top")
+    assemble.add_argument("--flow-gds", required=True, help="the GDS that the flow's abstract step copied beside it")
     assemble.add_argument("--corners", required=True)
     assemble.add_argument("--modes", required=True)
     arguments = parser.parse_args()
