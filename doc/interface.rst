@@ -83,8 +83,8 @@ pulse time sent to the partition is
 ``time_pps = (64 S + min(16 k, 63)) mod 2^48``.
 
 A pulse whose active level lasts less than 2 clk_core cycles may be
-missed. A second edge of the selected kind within 4 cycles of an accepted
-one is ignored.
+missed. Any edge within 4 cycles of an accepted one is ignored, whichever
+setting holds then.
 
 The pulse level passes a two-stage synchronizer on clk_core, and the edge
 is found by comparing the synchronized level with its copy one cycle
@@ -97,7 +97,11 @@ that software can rely on:
   that ends the CTRL write's data phase. Let ``c1`` be the first clk_core
   edge after that hclk edge. The synchronized copy changes at ``c1 + 1``,
   or at ``c1 + 2`` when the first stage does not take the new value at
-  ``c1``.
+  ``c1``. This holds while the path from the register to the first stage
+  is shorter than the time from the hclk edge to ``c1``. The constraints
+  bound that path to one clk_core period and the layout holds it to well
+  under 1 ns, so in the worst case the copy changes at ``c1 + 3``. The
+  edges are those of clk_core at the block's pin.
 * A change of the setting never makes a capture by itself. With the pulse
   held high or held low, the level and its older copy are equal, and
   they stay equal under the XOR.
@@ -107,6 +111,20 @@ that software can rely on:
   edge as the synchronized level, the new setting decides: a falling edge
   of the pulse in that cycle is taken when the setting changes to 1, and
   a rising edge is taken when it changes to 0.
+
+PPS_LO, PPS_HI and PPS_PHASE, and ``time_pps`` at the partition, hold the
+last capture until the next accepted edge, which can be up to a second
+later. After writing PPS_FALLING, and after either reset, software must
+wait for a new capture (PPS_PHASE[8] and a new PPS_LO) before it trusts the
+pulse time or the records computed from it. A change of setting between
+the two edges of one pulse can take both of its edges (the first under the
+old setting, the second under the new one, if it comes after the
+hold-off), or neither.
+
+Because a write sets both bits of CTRL, software written for release 1.1
+that writes CTRL clears PPS_FALLING. Write CTRL by read, modify and write.
+Release 1.1 reads CTRL[1] as 0 whatever was written, so writing 1 and
+reading it back tells release 1.2 from 1.1.
 
 The resets act on the setting as follows, each at its minimum length in
 Resets alone:

@@ -80,8 +80,10 @@ tck       north  40 ns   TAP controller and its registers
 ========  =====  ======  ============================================================
 
 The three clocks are asynchronous to each other. Every crossing uses a
-two-flop synchronizer (``cta_sync``) on a level, with held data qualified by
-the synchronized level. Handshakes between clocks are four-phase: a request
+two-flop synchronizer (``cta_sync`` in the RTL) on a level, with held data
+qualified by the synchronized level. Release 1.2's synchronizer of
+CTRL.PPS_FALLING is made of two spare flip-flops and stands in the RTL
+patch as ``cta_sync`` too. Handshakes between clocks are four-phase: a request
 level rises only while its acknowledge is low, the acknowledge follows the
 request, and the request falls only after the acknowledge has risen. A reset
 of either side drives its level low, so the other side returns to idle
@@ -133,7 +135,8 @@ that it knows the time of every sample it stores.
 
 The time base also captures the sample time of each GNSS pulse. The pulse
 is synchronized to clk_core, and its edge is found by comparing the
-synchronized level with its copy one cycle older. CTRL.PPS_FALLING, a
+synchronized level with its copy one cycle older, and an edge is a sample
+at the active level after one at the inactive level. CTRL.PPS_FALLING, a
 register bit on hclk, selects the rising edge (0, as in release 1.1) or
 the falling edge (1). Its own two-stage synchronizer brings it to
 clk_core, and the synchronized setting is XORed into both the level and
@@ -383,7 +386,9 @@ Test
 ----
 
 Every flop is on one of 20 scan chains: 16 in cta_meas on clk_core and 4 in
-cta_top (one on clk_core, two on hclk, one on tck). A chain holds flops of one
+cta_top (one on clk_core, two on hclk, one on tck). In release 1.2 the three
+spare flip-flops that hold CTRL.PPS_FALLING and its synchronizer join chain
+16 (two) and chain 18 (one), each behind a spare multiplexer on ``scan_en``. A chain holds flops of one
 clock and one power domain and never ends on a synchronizer's first stage.
 The partition's scan outputs pass through clamps like its other outputs.
 Clock gates are ``sg13g2_slgcp_1`` behind ``cta_clock_gate``, with the test
@@ -498,9 +503,10 @@ Every input of a cluster is tied low to one of its own tie cells, which
 also holds the flip-flop in reset with its clock still, and every output
 is left open. The gates and tie cells are kept from timing repair
 (dont_touch). The flip-flop is not, since the clock-tree builder stops on
-a kept register, and its clock pin is tied, not on a tree. No spare joins
+a kept register, and its clock pin is tied, not on a tree. No unused spare joins
 a scan chain, because the chains are stitched before the spares are
-placed. The clusters are placed after global placement on a diamond
+placed. A spare flip-flop that an ECO uses joins a chain of its own clock
+behind a spare multiplexer. The clusters are placed after global placement on a diamond
 lattice with a reach of 180 um, plus a cluster wherever a row point stays
 out of reach, and legal placement then settles each cluster's cells
 within 40 um of its centre. The spare map in the integration notes lists
@@ -531,7 +537,8 @@ budget                  figure                           derivation
 west input or output    2.55 ns less derate              8 - 5.2 - 0.25
 AHB path                5.25 ns                          10 - 4.5 - 0.25
 512x64 read path        about 0.6 ns                     8 - 6.42 - 5% derate - 0.25 - setup
-GNSS pulse to capture   4 clk_core cycles, fixed         synchronizer 2, edge 1, capture 1, either edge
+GNSS pulse to capture   e0 + 3, at most 4 clk_core       synchronizer 2, edge 1, capture 1, either edge
+                        cycles after the edge
 update slot             576 cycles at 24 lanes           2 x (24 + 256) + 16
 static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.6% at peak
 ======================  ===============================  ======================================

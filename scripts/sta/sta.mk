@@ -56,7 +56,7 @@ STA_LAYOUT_RUNS ?= $(foreach corner,$(STA_CORNERS),\
 	$(foreach level,cta_top flat,$(foreach mode,$(STA_TOP_MODES),$(level).$(mode).$(corner))))
 STA_SLEW_LEVELS ?= cta_meas cta_top
 
-.PHONY: sta sta-flat sta-lanes sta-layout sta-slew \
+.PHONY: sta sta-flat sta-lanes sta-layout sta-slew sta-eco-paths sta-bad-eco-paths \
 	sta-bad sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
 
 # Run every check, one after another, and fail at the end if any failed
@@ -97,6 +97,19 @@ sta-flat:
 	  $(call sta_session,flat,$(mode).$(corner).$(view),STA_MODE=$(mode) STA_CORNER=$(corner) STA_VIEW=$(view) \
 	  STA_REFERENCES=$(STA_BUILD)/flat/$(mode).$(corner).references);)))
 	@$(STA_PYTHON) scripts/sta/flat_summary.py $(STA_BUILD)/flat $(sta_layouts) --modes "$(STA_TOP_MODES)" --corners "$(STA_CORNERS)"
+
+# Paths through the spares that an ECO of the top used, in every mode at
+# both corners, with the partition as its view
+STA_ECO_SPARES ?= build/cta_top_pps_edge/finish/spares_used.tsv
+STA_ECO_SESSIONS = $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_TOP_MODES),$(mode).$(corner)))
+
+sta-eco-paths:
+	@rm -rf $(STA_BUILD)/eco_paths && mkdir -p $(STA_BUILD)/eco_paths
+	@$(call sta_spef,eco_paths,cta_top)
+	@$(foreach session,$(STA_ECO_SESSIONS),$(call sta_session,eco_paths,$(session),\
+	  STA_MODE=$(call sta_word,1,$(session)) STA_CORNER=$(call sta_word,2,$(session)) STA_ECO_SPARES=$(STA_ECO_SPARES));)
+	@$(STA_PYTHON) scripts/sta/eco_summary.py $(STA_BUILD)/eco_paths --sessions "$(STA_ECO_SESSIONS)" \
+	  --output $(STA_BUILD)/eco_paths/table.tsv
 
 # Lane accumulate loop in one cycle, on the partition at the slow corner
 sta-lanes:
@@ -165,6 +178,12 @@ sta-bad-flat:
 	@mkdir -p $(STA_BAD) && printf '%s\n' "set_clock_uncertainty -setup 3.25 [get_clocks clk_core]" \
 	  "set_disable_timing [get_cells u_iso.u_clamp_fe_gain_hold.u_cell]" > $(STA_BAD)/flat.sdc
 	@$(call sta_expect_failure,flat,sta-flat,STA_EXTRA_SDC=$(STA_BAD)/flat.sdc)
+
+# Paths through the used spares with 1 ns more hold uncertainty on every
+# clock, which no short path meets
+sta-bad-eco-paths:
+	@mkdir -p $(STA_BAD) && echo "set_clock_uncertainty -hold 1.0 [all_clocks]" > $(STA_BAD)/eco_paths.sdc
+	@$(call sta_expect_failure,eco_paths,sta-eco-paths,STA_EXTRA_SDC=$(STA_BAD)/eco_paths.sdc)
 
 # A mean arrival asked for in a form that the flat run cannot pin to the
 # views run's register, which the views run itself reads without complaint
