@@ -1,11 +1,28 @@
-# Floorplan, scan and spare targets of a placed level
+# Floorplan, scan and spare targets of a level
 
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL,
 # DEF_FILE, LEF_FILES, ROUTING_LAYERS (min and max) and SCAN_CHAINS in the
 # environment. Every failed rule prints a FAIL line, and the script exits 1.
+# DEF_STAGE=final judges a final layout, SPARES_USED_ALLOWED=1 accepts the
+# spares that a metal-only change wired in, and SCAN_CHAIN_FILE names a
+# chain list (chain, position, flop on each line) that the traced chains
+# must match.
 
 set level $::env(LEVEL)
 set failures 0
+
+proc setting {name default allowed} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return $default
+  }
+  if {$::env($name) ni $allowed} {
+    error "floorplan-check: $name is $::env($name), expected one of $allowed"
+  }
+  return $::env($name)
+}
+set def_stage [setting DEF_STAGE placed {placed final}]
+set spares_used_allowed [setting SPARES_USED_ALLOWED 0 {0 1}]
+set chain_file [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : ""}]
 
 proc fail {message} {
   global failures
@@ -28,6 +45,9 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 puts [format "floorplan-check: %s die %.1f x %.1f um" $level $die_width $die_height]
+if {$def_stage ne "placed" || $spares_used_allowed} {
+  puts "floorplan-check: $def_stage layout [file tail $::env(DEF_FILE)], used spares [expr {$spares_used_allowed ? "accepted" : "refused"}]"
+}
 
 # Targets of each level
 # Macro counts by master, the distance of every macro from the outline, and
@@ -156,7 +176,10 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set utilization [expr {($core_cells_area + $macro_area) / $core_area}]
 lassign $utilization_range low high
-if {$utilization < $low || $utilization > $high} {
+if {$def_stage eq "final"} {
+  puts [format "floorplan-check: skip utilization %.3f not judged, because the range %.2f to %.2f holds for the placed level and the final layout adds the clock tree and the repair buffers" \
+    $utilization $low $high]
+} elseif {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
 } else {
   pass [format "utilization %.3f within %.2f to %.2f" $utilization $low $high]
@@ -240,6 +263,69 @@ if {$plain_flops > 0} {
   fail "$plain_flops flip-flops are not scan flops"
 }
 
+# Find the scan muxes ahead of used spare flip-flops
+# A spare flip-flop has no scan input, so a change puts a spare mux2 on
+# scan_en ahead of its D. The mux input that shift selects then stands in
+# for SCD. The parity counts the inverters between scan_en and the select.
+set scan_muxes {}
+if {$spares_used_allowed} {
+  set scan_enables {}
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "the level has no scan_en port to find the scan muxes of used spare flip-flops"
+    set pending {}
+  } else {
+    set pending [list [list [$port getNet] 0]]
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    if {[dict exists $scan_enables [$net getName]]} {
+      continue
+    }
+    dict set scan_enables [$net getName] $parity
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]} {
+        continue
+      }
+      set next_parity [expr {[string match sg13g2_inv* $master] ? 1 - $parity : $parity}]
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [list [$out getNet] $next_parity]
+        }
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {![string match spare_c* [$inst getName]] || ![regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+      continue
+    }
+    dict set scan_flops [$inst getName] 0
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$d getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^sg13g2_mux2_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set select [[$driver findITerm S] getNet]
+      if {$select ne "NULL" && [dict exists $scan_enables [$select getName]]} {
+        set shift_input [expr {[dict get $scan_enables [$select getName]] ? "A0" : "A1"}]
+        dict set scan_muxes "[$driver getName]/$shift_input" $inst
+        puts "floorplan-check: used spare [$inst getName] shifts through [$driver getName]/$shift_input on [$select getName]"
+      }
+    }
+  }
+}
+
 # Find what a net feeds through buffers, inverters and the scan output gate
 # It returns the flops whose scan input it reaches and whether it reaches
 # the given port.
@@ -266,6 +352,8 @@ proc scan_successors {net port} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
+      } elseif {[dict exists $::scan_muxes "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        lappend flops [dict get $::scan_muxes "[$inst getName]/[[$iterm getMTerm] getName]"]
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] ||
                 ([string match scan_out_and_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach out [$inst getITerms] {
@@ -280,7 +368,9 @@ proc scan_successors {net port} {
 }
 
 set chained 0
+set traced {}
 foreach chain $::env(SCAN_CHAINS) {
+  dict set traced $chain {}
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
   if {$input eq "NULL" || $output eq "NULL"} {
@@ -311,13 +401,18 @@ foreach chain $::env(SCAN_CHAINS) {
       break
     }
     dict set scan_flops $name 1
+    dict lappend traced $chain $name
     incr length
     set net [[$next findITerm Q] getNet]
   }
+  # A used spare flip-flop keeps its spare name, so its output net tells
+  # the synchronizer stage.
   if {!$reached_output} {
     fail "chain $chain does not reach scan_out\[$chain\] after $length flops"
   } elseif {$length > 0 && [string match "*stage1_q*" $name]} {
     fail "chain $chain ends on the synchronizer stage $name"
+  } elseif {$length > 0 && $spares_used_allowed && [string match "*stage1_q*" [$net getName]]} {
+    fail "chain $chain ends on $name, the synchronizer stage [$net getName]"
   }
   set chained [expr {$chained + $length}]
   puts "floorplan-check: chain $chain holds $length flops"
@@ -326,12 +421,64 @@ set unchained 0
 dict for {name seen} $scan_flops {
   if {!$seen} {
     incr unchained
+    if {[string match spare_c* $name]} {
+      fail "used spare flip-flop $name is on no chain"
+    }
   }
 }
 if {$unchained > 0} {
   fail "$unchained scan flops are on no chain"
 } else {
   pass "$chained scan flops on [llength $::env(SCAN_CHAINS)] chains"
+}
+
+# Compare the traced chains with the chain list
+if {$chain_file ne ""} {
+  set listed {}
+  set unparsed 0
+  if {[catch {open $chain_file} handle]} {
+    fail "chain list $chain_file cannot be read"
+  } else {
+    set line_number 0
+    while {[gets $handle line] >= 0} {
+      incr line_number
+      if {![regexp {^(\d+)\s+(\d+)\s+(\S+)\s*$} $line -> chain position name]} {
+        fail "line $line_number of $chain_file is not chain, position and flop"
+        incr unparsed
+        continue
+      }
+      if {$chain ni $::env(SCAN_CHAINS)} {
+        fail "line $line_number of $chain_file lists chain $chain, which is not a chain of $level"
+        incr unparsed
+        continue
+      }
+      if {![dict exists $listed $chain]} {
+        dict set listed $chain {}
+      }
+      if {$position != [llength [dict get $listed $chain]]} {
+        fail "line $line_number of $chain_file gives position $position out of order"
+        incr unparsed
+      }
+      dict lappend listed $chain $name
+    }
+    close $handle
+    set differing 0
+    foreach chain $::env(SCAN_CHAINS) {
+      set want [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
+      set have [dict get $traced $chain]
+      if {$want eq $have} {
+        continue
+      }
+      incr differing
+      for {set index 0} {[lindex $want $index] eq [lindex $have $index]} {incr index} {}
+      fail [format "chain %s differs from the chain list at position %d, traced %s, listed %s" $chain $index \
+        [expr {$index < [llength $have] ? [lindex $have $index] : "the end"}] \
+        [expr {$index < [llength $want] ? [lindex $want $index] : "the end"}]]
+    }
+    if {$differing == 0 && $unparsed == 0} {
+      pass "[llength $::env(SCAN_CHAINS)] traced chains match $chain_file flop by flop"
+    }
+  }
 }
 
 # Spare cell clusters
@@ -445,34 +592,137 @@ foreach net [$block getNets] {
 }
 set open_outputs 0
 set loose_pins 0
-dict for {number insts} $clusters {
-  foreach inst $insts {
-    set is_tie [string match "*tie*" [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set net [$iterm getNet]
-      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isOutputSignal] && !$is_tie} {
-        if {$net ne "NULL"} {
-          fail "spare output $pin drives [$net getName]"
-          incr loose_pins
-        } else {
-          incr open_outputs
+if {!$spares_used_allowed} {
+  dict for {number insts} $clusters {
+    foreach inst $insts {
+      set is_tie [string match "*tie*" [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
         }
-      } elseif {$net eq "NULL"} {
-        fail "spare pin $pin is open"
-        incr loose_pins
-      } elseif {![regexp "^spare_c${number}_low_\\d+$" [$net getName]]} {
-        fail "spare pin $pin is on [$net getName], which is no tie net of cluster c$number"
-        incr loose_pins
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal] && !$is_tie} {
+          if {$net ne "NULL"} {
+            fail "spare output $pin drives [$net getName]"
+            incr loose_pins
+          } else {
+            incr open_outputs
+          }
+        } elseif {$net eq "NULL"} {
+          fail "spare pin $pin is open"
+          incr loose_pins
+        } elseif {![regexp "^spare_c${number}_low_\\d+$" [$net getName]]} {
+          fail "spare pin $pin is on [$net getName], which is no tie net of cluster c$number"
+          incr loose_pins
+        }
       }
     }
   }
-}
-if {$cluster_count > 0 && $loose_pins == 0} {
-  pass "$open_outputs spare outputs open and every spare input tied within its cluster"
+  if {$cluster_count > 0 && $loose_pins == 0} {
+    pass "$open_outputs spare outputs open and every spare input tied within its cluster"
+  }
+} else {
+  # Sort the spares into used and unused
+  # A used spare has an input on a design net and every connected output
+  # driving a load. Its other inputs may stay on the cluster's tie nets,
+  # which hold them low.
+  set used_spares {}
+  set unused_cells {}
+  dict for {number insts} $clusters {
+    foreach inst $insts {
+      set name [$inst getName]
+      set is_tie [string match "*tie*" [[$inst getMaster] getName]]
+      set held {}
+      set joined {}
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal] && !$is_tie} {
+          if {$net ne "NULL"} {
+            lappend outputs $iterm
+          }
+        } elseif {$net eq "NULL"} {
+          fail "spare pin $pin is open"
+          incr loose_pins
+        } elseif {[regexp "^spare_c${number}_low_\\d+$" [$net getName]]} {
+          lappend held [[$iterm getMTerm] getName]
+        } elseif {$is_tie || [regexp {^spare_c\d{3}_low_\d+$} [$net getName]]} {
+          fail "spare pin $pin is on [$net getName], which is no tie net of cluster c$number"
+          incr loose_pins
+        } else {
+          lappend joined "[[$iterm getMTerm] getName] on [$net getName]"
+        }
+      }
+      if {$is_tie} {
+        dict lappend unused_cells $number $inst
+        continue
+      }
+      if {[llength $joined] == 0 && [llength $outputs] == 0} {
+        incr open_outputs
+        dict lappend unused_cells $number $inst
+        continue
+      }
+      if {[llength $joined] == 0} {
+        fail "spare output $name/[[[lindex $outputs 0] getMTerm] getName] drives [[[lindex $outputs 0] getNet] getName], while every input is still tied"
+        incr loose_pins
+        continue
+      }
+      if {[llength $outputs] == 0} {
+        fail "spare $name is half used, with [join $joined {, }] and its output open"
+        incr loose_pins
+        continue
+      }
+      set drives {}
+      foreach output $outputs {
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {$iterm ne $output && [$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend loads "port [$bterm getName]"
+        }
+        set pin [[$output getMTerm] getName]
+        if {[regexp {^spare_c\d{3}_low_\d+$} [$net getName]]} {
+          fail "spare output $name/$pin drives the tie net [$net getName]"
+          incr loose_pins
+        } elseif {[llength $loads] == 0} {
+          fail "spare output $name/$pin drives [$net getName], which has no load"
+          incr loose_pins
+        } else {
+          set shown [lrange [lsort $loads] 0 3]
+          if {[llength $loads] > 4} {
+            lappend shown "[expr {[llength $loads] - 4}] more"
+          }
+          lappend drives "$pin drives [$net getName] ([llength $loads] loads: [join $shown {, }])"
+        }
+      }
+      if {[llength $drives] == [llength $outputs]} {
+        regexp {^spare_c\d{3}_(\w+)$} $name -> role
+        set line "used spare $name as $role ([[$inst getMaster] getName]), [join $drives {, }]"
+        if {[llength $held] > 0} {
+          append line ", [join $held {, }] held low"
+        }
+        puts "floorplan-check: $line"
+        lappend used_spares $name
+      }
+    }
+  }
+  if {$cluster_count > 0 && $loose_pins == 0} {
+    pass "$open_outputs spare outputs open and every unused spare input tied within its cluster"
+    if {[llength $used_spares] == 0} {
+      pass "no spare used"
+    } else {
+      pass "[llength $used_spares] spares used, each with an input on a design net and its output driving a load"
+    }
+  }
 }
 
 # Check the spares' supply pins where the DEF connects them
@@ -550,26 +800,83 @@ proc farthest_row_point {rows centres step reach} {
 }
 
 # Check the spare coverage of every row
+# After a change only the clusters that still hold an unused spare count,
+# each from the centre of its unused cells.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-lassign [farthest_row_point $rows $centres [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
+set coverage_centres $centres
+set coverage_name "a spare cluster"
+if {$spares_used_allowed} {
+  set coverage_centres {}
+  set coverage_name "a cluster with unused spares"
+  dict for {number insts} $unused_cells {
+    set boxes {}
+    set gates 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![string match "*tie*" [[$inst getMaster] getName]]} {
+        incr gates
+      }
+    }
+    if {$gates == 0} {
+      continue
+    }
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend coverage_centres [list $number [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
+  }
+  puts "floorplan-check: [llength $coverage_centres] of $cluster_count clusters still hold unused spares"
+}
+lassign [farthest_row_point $rows $coverage_centres [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
   worst worst_point beyond points
 lassign $worst_point worst_x worst_y worst_number
 if {[llength $rows] == 0} {
   fail "the level has no rows to check for spare coverage"
-} elseif {$cluster_count == 0} {
-  fail "none of $points row points lies within [format %.0f $spare_reach] um of a spare cluster"
+} elseif {[llength $coverage_centres] == 0} {
+  fail "none of $points row points lies within [format %.0f $spare_reach] um of $coverage_name"
 } else {
   set where [format "%.1f um at %.2f, %.2f from cluster c%s" [expr {$worst / $dbu}] \
     [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] $worst_number]
   if {$beyond > 0} {
-    fail [format "%d of %d row points lie beyond %.0f um of a spare cluster, the farthest %s" \
-      $beyond $points $spare_reach $where]
+    fail [format "%d of %d row points lie beyond %.0f um of %s, the farthest %s" \
+      $beyond $points $spare_reach $coverage_name $where]
   } else {
-    pass [format "%d row points within %.0f um of a spare cluster, the farthest %s" $points $spare_reach $where]
+    pass [format "%d row points within %.0f um of %s, the farthest %s" $points $spare_reach $coverage_name $where]
+  }
+}
+
+# Report the reach of each role's unused spares
+# These figures are printed for the next change and are not judged.
+if {$spares_used_allowed && [llength $rows] > 0} {
+  foreach {role pattern} $spare_roles {
+    if {[string match tie_* $role]} {
+      continue
+    }
+    set spots {}
+    dict for {number insts} $unused_cells {
+      foreach inst $insts {
+        if {[$inst getName] eq "spare_c${number}_$role"} {
+          set box [$inst getBBox]
+          lappend spots [list $number [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+      }
+    }
+    if {[llength $spots] == 0} {
+      puts "floorplan-check: unused $role none left, not judged"
+      continue
+    }
+    lassign [farthest_row_point $rows $spots [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
+      worst worst_point beyond points
+    lassign $worst_point worst_x worst_y worst_number
+    puts [format "floorplan-check: unused %-8s %3d left, the farthest row point %.1f um away at %.2f, %.2f from spare_c%s_%s, %d of %d points beyond %.0f um, not judged" \
+      $role [llength $spots] [expr {$worst / $dbu}] [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] \
+      $worst_number $role $beyond $points $spare_reach]
   }
 }
 

@@ -21,6 +21,7 @@ SPARE_NAME = re.compile(r"spare_c(\d{3})_(\w+)")
 SPARE_ROLES = ("nand2_0", "nand2_1", "nor2_0", "nor2_1", "inv_0", "inv_1", "mux2", "aoi21", "oai21", "xor2",
                "buffer_1", "buffer_4", "flop", "tie_0", "tie_1", "tie_2", "tie_3")
 SPARE_DOMAINS = {"cta_meas": "VDD_SW", "cta_top": "VDD_AON"}
+SPARE_PIN = re.compile(r"\(\s*(spare_c\d{3}_\w+)\s+(\S+)\s*\)")
 
 
 class TableError(Exception):
@@ -86,6 +87,82 @@ def lef_sizes(paths):
     return sizes
 
 
+# Output pins by cell, from LEF
+def lef_outputs(paths):
+    outputs = collections.defaultdict(set)
+    macro = pin = None
+    output_direction = re.compile(r"DIRECTION\s+OUTPUT\b")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and output_direction.match(line.strip()):
+                    outputs[macro].add(pin)
+    return outputs
+
+
+# Net of every spare pin, from the DEF's NETS section
+def spare_pins(path):
+    pins = collections.defaultdict(list)
+    net = None
+    section = False
+    with open(path) as handle:
+        for line in handle:
+            if not section:
+                section = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                return pins
+            words = line.split()
+            if words and words[0] == "-":
+                net = words[1]
+            if "spare_c" in line:
+                for instance, pin in SPARE_PIN.findall(line.split(" + ")[0]):
+                    pins[instance].append((pin, net))
+    raise TableError(f"DEF {path} has no complete NETS section")
+
+
+# Spares that a metal-only change wired into the design
+# A spare is used when a pin of it is on a net other than its cluster's tie
+# nets, and then its output must drive a net.
+def used_spares(layout, pins, outputs):
+    used = {}
+    for name, connections in sorted(pins.items()):
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(2).startswith("tie_"):
+            continue
+        tie = re.compile(rf"spare_c{match.group(1)}_low_\d+")
+        if all(tie.fullmatch(net) for _, net in connections):
+            continue
+        if name not in layout["instances"]:
+            raise TableError(f"spare {name} is on a net but not among the components")
+        master = layout["instances"][name]["master"]
+        driven = [net for pin, net in connections if pin in outputs.get(master, set())]
+        if not driven:
+            raise TableError(f"spare {name} has pins on design nets and no output on a net")
+        used[name] = {"cluster": match.group(1), "role": match.group(2), "master": master, "drives": driven}
+    return used
+
+
+# Purpose of each used spare, from the change's list
+def spare_purposes(path):
+    purposes = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["spare", "cell"] or "purpose" not in header:
+            raise TableError(f"{path} does not begin with the columns spare, cell and purpose")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header) or not SPARE_NAME.fullmatch(fields[0]):
+                raise TableError(f"{path}:{number}: unparsed line {line.strip()}")
+            purposes[fields[0]] = (fields[1], fields[header.index("purpose")])
+    return purposes
+
+
 # Spare clusters of one level with the centre of each cluster's cells
 def spare_clusters(layout, sizes, offset):
     clusters = collections.defaultdict(list)
@@ -132,6 +209,8 @@ def main():
     parser.add_argument("--chains", nargs="+", required=True, help="scan chain reports of both levels")
     parser.add_argument("--gds", required=True, help="the top's final GDS, for its TopMetal2 shapes")
     parser.add_argument("--lef", nargs="+", help="standard-cell LEF for the spare cells' sizes, by default the kit's")
+    parser.add_argument("--spares-used", nargs="+", default=[], metavar="LEVEL=TSV",
+                        help="purpose of each spare that a metal-only change used, as its change listed them")
     parser.add_argument("--output", required=True)
     parser.add_argument("--check", action="store_true", help="fail if the output differs from what would be written")
     arguments = parser.parse_args()
@@ -143,6 +222,12 @@ def main():
             arguments.lef = [os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
                                           "sg13g2_stdcell.lef")]
         sizes = lef_sizes(arguments.lef)
+        purposes = {}
+        for entry in arguments.spares_used:
+            level, _, path = entry.partition("=")
+            if level not in SPARE_DOMAINS or not path:
+                raise TableError(f"--spares-used {entry} is not LEVEL=TSV with a level of {', '.join(SPARE_DOMAINS)}")
+            purposes[level] = spare_purposes(path)
         top = read_def(arguments.top_def)
         meas = read_def(arguments.meas_def)
         if "u_meas" not in top["instances"]:
@@ -155,6 +240,9 @@ def main():
                  f"   {arguments.meas_def}, {arguments.gds}, {arguments.config}, the scan chain reports,",
                  f"   the sign-off runs {arguments.meas_run} and {arguments.run} and the cell LEF.",
                  "   Do not edit: run make integration-tables after a new layout.", ""]
+        if arguments.spares_used:
+            lines[2] = lines[2].removesuffix(".") + ","
+            lines.insert(3, f"   with the used spares' purposes from {', '.join(arguments.spares_used)}.")
 
         # Outline and channels
         rows = [("die", f"{width:.2f} x {height:.2f}", "0.00, 0.00"),
@@ -176,19 +264,40 @@ def main():
         summary = []
         rows = []
         roles = set()
-        for level, layout, offset in (("cta_meas", meas, (x0, y0)), ("cta_top", top, (0.0, 0.0))):
+        used_rows = []
+        outputs = lef_outputs(arguments.lef)
+        for level, layout, path, offset in (("cta_meas", meas, arguments.meas_def, (x0, y0)),
+                                            ("cta_top", top, arguments.top_def, (0.0, 0.0))):
             clusters = spare_clusters(layout, sizes, offset)
             if not clusters:
                 raise TableError(f"the final layout of {level} has no spare cells")
+            used = used_spares(layout, spare_pins(path), outputs)
+            listed = purposes.get(level, {})
+            if used and level not in purposes:
+                raise TableError(f"the final layout of {level} uses {len(used)} spares ({', '.join(used)}), "
+                                 f"and no --spares-used list gives their purpose")
+            if set(used) != set(listed):
+                missing = sorted(set(used) - set(listed)) + sorted(set(listed) - set(used))
+                raise TableError(f"the spares used in the final layout of {level} differ from its spare list "
+                                 f"in {', '.join(missing)}")
+            for name, spare in used.items():
+                if listed[name][0] != spare["master"]:
+                    raise TableError(f"{name} is a {spare['master']}, and its spare list says {listed[name][0]}")
+                used_rows.append((level, spare["cluster"], f"``{name}``", spare["master"].removeprefix("sg13g2_"),
+                                  listed[name][1], ", ".join(f"``{net}``" for net in spare["drives"])))
             cells = sum(len(members) for _, _, _, members in clusters)
             logic = sum(1 for instance in layout["instances"].values() if instance["master"].startswith("sg13g2_")
                         and not re.match(r"sg13g2_(fill|decap|tap|antenna)", instance["master"]))
-            summary.append((level, SPARE_DOMAINS[level], len(clusters), cells, logic, f"{100.0 * cells / logic:.2f}"))
+            summary.append((level, SPARE_DOMAINS[level], len(clusters), cells, logic, f"{100.0 * cells / logic:.2f}",
+                            len(used)))
             for number, centre_x, centre_y, members in clusters:
                 roles.update(role for role, _ in members)
+                taken = [role for role in SPARE_ROLES if any(spare["cluster"] == number and spare["role"] == role
+                                                             for spare in used.values())]
                 rows.append((level, SPARE_DOMAINS[level], number, f"{centre_x:.2f}, {centre_y:.2f}",
-                             cluster_cells(members), f"``spare_c{number}_*``"))
-            say(f"{level}: {len(clusters)} spare clusters, {cells} cells, {100.0 * cells / logic:.2f}% of {logic}")
+                             cluster_cells(members), f"``spare_c{number}_*``", ", ".join(taken)))
+            say(f"{level}: {len(clusters)} spare clusters, {cells} cells, {100.0 * cells / logic:.2f}% of {logic}"
+                + (f", {len(used)} used" if used else ""))
         known = [role for role in SPARE_ROLES if role in roles]
         named = known + sorted(roles - set(known))
         text = (f"Every spare is named ``spare_cNNN_ROLE``, where NNN numbers the cluster within its level and "
@@ -197,9 +306,22 @@ def main():
                 f"location is the centre of the box around its cells, the cells are given by master without the "
                 f"prefix ``sg13g2_``, and the share counts the level's standard cells other than fill, decap and "
                 f"antenna diodes.")
-        lines += section("spares", textwrap.wrap(text, 76) + [""]
-                         + table(("level", "domain", "clusters", "spare cells", "standard cells", "share (%)"), summary)
-                         + [""] + table(("level", "domain", "cluster", "location (um)", "cells", "instances"), rows))
+        summary_header = ("level", "domain", "clusters", "spare cells", "standard cells", "share (%)")
+        map_header = ("level", "domain", "cluster", "location (um)", "cells", "instances")
+        if used_rows:
+            text = text.replace("and every other output is open.",
+                                "and every other output is open, except on the spares that a metal-only change "
+                                "wired into the design. The column used gives their roles, and the last table "
+                                "gives each used spare with its purpose and the nets that its output drives.")
+            summary_header += ("used",)
+            map_header += ("used",)
+            used_table = [""] + table(("level", "cluster", "spare", "cell", "purpose", "output drives"), used_rows)
+        else:
+            summary = [row[:-1] for row in summary]
+            rows = [row[:-1] for row in rows]
+            used_table = []
+        lines += section("spares", textwrap.wrap(text, 76) + [""] + table(summary_header, summary)
+                         + [""] + table(map_header, rows) + used_table)
 
         # Upright supply straps on TopMetal1, which the abstract gives as pins
         rows = []
@@ -233,7 +355,7 @@ def main():
         lines += section("taps", table(("net", "layer", "x (um)", "y (um)"), rows))
 
         # Mean clock arrival at the top's registers, which the port budgets count from
-        problem = check_run("cta_top", arguments.run)
+        problem = check_run("cta_top", arguments.run, arguments.top_def)
         if problem:
             raise TableError(problem)
         with open(os.path.join(arguments.run, "report.json")) as handle:
@@ -250,7 +372,7 @@ def main():
         lines += section("latency", table(("clock", "slow (ns)", "typical (ns)", "fast (ns)"), rows))
 
         # Static drop of each rail at each level, which add up
-        problem = check_run("cta_meas", arguments.meas_run)
+        problem = check_run("cta_meas", arguments.meas_run, getattr(arguments, "meas_def", None))
         if problem:
             raise TableError(problem)
         drops = {}
