@@ -9,8 +9,11 @@ RTL and flow scripts of the frozen design stay as they are, so that make
 still rebuilds the same database. The ECO is a script that runs on that
 database. Any RTL or testbench change goes with it as a patch in ``eco/``,
 which make applies to a copy, and the change has a sign-off configuration
-of its own (see Re-signing below). The Makefile has no ECO
-target, so you add one for the change.
+of its own (see Re-signing below). Release 1.2's change, the GNSS pulse
+edge select of the top, is the worked example: flow/eco/pps_edge.tcl is
+its script, flow/eco/eco.mk its targets, eco/pps_edge its patches and
+signoff/cta_top_pps_edge.toml its sign-off. Copy that pattern for another
+change.
 
 The layout steps below run in the place-and-route tool, which accepts
 OpenROAD's command line and Tcl. tools/README.rst names the tool, and
@@ -73,11 +76,19 @@ rule. The clusters hold only tie-low cells, so an input that must be 1 is
 joined to another input of the same gate where the logic allows, or to a
 net that is 1.
 
-A spare flip-flop needs a clock. Join its ``CLK`` to a leaf net of the
-clock tree near the cluster (``clknet_leaf_*``) and its ``RESET_B`` to the
-level's reset net. The register is then outside the scan chains, and the
-clock tree's sinks change, which the sign-off configuration of the ECO
-must name (see Re-signing).
+A spare flip-flop needs a clock. Join its ``CLK`` to a leaf net of its
+own clock's tree near the cluster (``clknet_leaf_*``) and its ``RESET_B``
+to a reset net of its own domain. Every net, clock leaves among them, must
+stay within the cells' fanout limit of 8, and most register leaves of the
+top's time base already have 8 loads. A leaf that drives a clock gate is
+driven early by the tree, by about the gate's delay, to balance the gated
+registers, so a flip-flop on it launches early and its short paths need
+hold margin: in release 1.2 such a scan link missed hold by 69 ps at the
+fast corner until three spare buffers were put on it. The clock tree's
+sinks change, which the sign-off configuration of the ECO must name (see
+Re-signing). Put the new flip-flop on a scan chain of its own clock,
+behind a spare ``mux2`` on a buffered ``scan_en`` net, and write the new
+chain order beside the result, as flow/eco/pps_edge.tcl does.
 
 Making the change
 -----------------
@@ -202,45 +213,12 @@ Keeping the front end
 Compare the DEF that the script writes with ``build/LEVEL/final.def``. Only
 the touched nets, the net count and the header may differ. After the GDS
 is merged (next section), every layer but the routing metals and their
-vias must be the same in the old and the new GDS. This KLayout script
-takes the XOR of every other layer of both files, Activ, GatPoly, Cont,
-NWell and pSD among them, and fails on any shape left over. Run it with
-Python 3 and the KLayout module, with the old and the new GDS as its
-arguments. The top takes about 80 s.
-
-::
-
-   import sys
-   import klayout.db as db
-
-   # Layers that a metal-only change may redraw: Metal1 to Metal5 and Via1 to Via4
-   routing = {8, 10, 30, 50, 67, 19, 29, 49, 66}
-
-   def load(path):
-       layout = db.Layout()
-       layout.read(path)
-       return layout
-
-   old = load(sys.argv[1])
-   new = load(sys.argv[2])
-   store = db.DeepShapeStore()
-   layers = {(info.layer, info.datatype) for layout in (old, new) for info in (layout.get_info(i) for i in layout.layer_indexes())}
-   differences = 0
-   for layer, datatype in sorted(layers):
-       if layer in routing:
-           continue
-       regions = []
-       for layout in (old, new):
-           index = layout.find_layer(layer, datatype)
-           if index is None:
-               regions.append(db.Region())
-           else:
-               regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
-       count = (regions[0] ^ regions[1]).count()
-       print(f"xor {layer}/{datatype}: {count}")
-       differences += count
-   print("xor: FAIL" if differences else "xor: PASS", differences)
-   sys.exit(1 if differences else 0)
+vias must be the same in the old and the new GDS. flow/eco/xor.py takes
+the XOR of every layer of both files, Activ, GatPoly, Cont, NWell and pSD
+among them, fails on any shape left over on a layer other than Metal1 to
+Metal5 and Via1 to Via4, and writes the figures of every layer to a table.
+``make -f flow/eco/eco.mk xor`` runs it on release 1.2's top in about five
+minutes, and ``xor-bad`` plants one Activ shape, on which it must fail.
 
 Rebuilding the views
 --------------------
@@ -275,10 +253,17 @@ the layout to its start:
 ::
 
    [frozen]
-   start = "build/cta_top/eco_buffer_dout_1/start.odb"
-   keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
-   layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+   start = "build/cta_top/final.def"
+   keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   except = ["spare_c*_flop"]
    reason = "metal-only change on spare cells"
+
+``layers`` names the layers whose wires, vias and fill must stay as they
+were, not those that may change: sign-off fails a ``[frozen]`` table that
+lists Metal2 as soon as the change reroutes one net on it. Sign-off reads
+the start as a DEF, since it cannot read the place-and-route tool's
+database.
 
 A change that adds a register on a spare flip-flop also changes the clock
 tree's sinks, and names the flip-flop under ``except`` with its reason.

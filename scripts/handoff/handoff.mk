@@ -15,8 +15,12 @@ HANDOFF_STA = openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
 # Sign-off runs whose layout and parasitics the package takes
 # The full runs of make signoff serve when their inputs are today's
 # layouts. Otherwise a parasitics run of its own is made for the level.
+# Release 1.2 hands off the top of its metal-only change, whose sign-off
+# configuration is cta_top_pps_edge.
+HANDOFF_TOP_CONFIG ?= cta_top_pps_edge
+HANDOFF_TOP_BUILD ?= build/cta_top_pps_edge
 HANDOFF_RUN_cta_meas ?= build/signoff/cta_meas
-HANDOFF_RUN_cta_top ?= build/signoff/cta_top
+HANDOFF_RUN_cta_top ?= build/signoff/$(HANDOFF_TOP_CONFIG)
 HANDOFF_OWN_RUNS ?= build/signoff/handoff
 
 # Corners as sign-off names them, and the kit's Liberty of each
@@ -34,14 +38,14 @@ HANDOFF_SHORT_fast_1p32V_m40C := fast
 handoff_libs = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_KIT)/sg13g2_sram/lib/$(sram)_$(HANDOFF_SRAM_CORNER_$(1)).lib)
 HANDOFF_MEAS_VIEWS ?= build/cta_meas/views
-HANDOFF_TOP_VIEWS ?= build/cta_top/views
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
 HANDOFF_TECH_LEF := $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Layouts of both levels
 HANDOFF_MEAS_DEF ?= build/cta_meas/final.def
 HANDOFF_MEAS_GDS ?= build/cta_meas/final.gds
-HANDOFF_TOP_DEF ?= build/cta_top/final.def
-HANDOFF_TOP_GDS ?= build/cta_top/final.gds
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/final.gds
 HANDOFF_UPF ?= flow/upf/cta_top.upf
 
 .PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback
@@ -62,12 +66,14 @@ handoff:
 handoff-runs:
 	@for level in cta_meas cta_top; do \
 	  case $$level in cta_meas) run=$(HANDOFF_RUN_cta_meas) ;; *) run=$(HANDOFF_RUN_cta_top) ;; esac; \
-	  if ! $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run; then \
+	  case $$level in cta_meas) layout=$(HANDOFF_MEAS_DEF) ;; *) layout=$(HANDOFF_TOP_DEF) ;; esac; \
+	  if ! $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run --def $$layout; then \
 	    run=$(HANDOFF_OWN_RUNS)-$$level; \
 	    echo "handoff: sign-off parasitics of $$level into $$run"; \
-	    $(HANDOFF_SIGNOFF) run signoff/$$level.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics --out $$run \
+	    case $$level in cta_meas) config=cta_meas ;; *) config=$(HANDOFF_TOP_CONFIG) ;; esac; \
+	    $(HANDOFF_SIGNOFF) run signoff/$$config.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics --out $$run \
 	      > $(HANDOFF_WORK)/signoff.$$level.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/signoff.$$level.log; exit 1; }; \
-	    $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run || exit 1; \
+	    $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run --def $$layout || exit 1; \
 	  fi; \
 	  echo $$run > $(HANDOFF_WORK)/run.$$level; \
 	done
@@ -209,11 +215,15 @@ handoff-readback:
 	  --corners $(HANDOFF_CORNERS) --against flat --output $(READBACK_DIR)/summary.txt
 
 # Tables of the integration notes that follow the final layout
-INTEGRATION_TABLES := doc/integration_layout.rst
+# After a metal-only change, HANDOFF_SPARES_USED names the change's list of
+# used spares as LEVEL=TSV, and HANDOFF_CHAINS its chain list.
+INTEGRATION_TABLES ?= doc/integration_layout.rst
+HANDOFF_CHAINS ?= build/cta_meas/reports/scan_chains.txt $(HANDOFF_TOP_BUILD)/scan_chains.txt
+HANDOFF_SPARES_USED ?= cta_top=$(HANDOFF_TOP_BUILD)/finish/spares_used.tsv
 INTEGRATION_RUN = $(HANDOFF_PYTHON) scripts/handoff/integration_tables.py --top-def $(HANDOFF_TOP_DEF) \
-	--meas-def $(HANDOFF_MEAS_DEF) --config signoff/cta_top.toml --run $(HANDOFF_RUN_cta_top) \
+	--meas-def $(HANDOFF_MEAS_DEF) --config signoff/$(HANDOFF_TOP_CONFIG).toml --run $(HANDOFF_RUN_cta_top) \
 	--meas-run $(HANDOFF_RUN_cta_meas) --gds $(HANDOFF_TOP_GDS) --output $(INTEGRATION_TABLES) \
-	--chains build/cta_meas/reports/scan_chains.txt build/cta_top/reports/scan_chains.txt
+	--chains $(HANDOFF_CHAINS) $(if $(HANDOFF_SPARES_USED),--spares-used $(HANDOFF_SPARES_USED))
 
 .PHONY: integration-tables integration-tables-check
 

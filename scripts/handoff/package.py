@@ -26,7 +26,7 @@ SRAM_GDS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Repository files that the package is built from
 # The sign-off runs record their own configuration, so it is not listed.
-SOURCES = ("Makefile", "scripts/handoff", "scripts/gate/netlist.py", "constraints/cta_top", "flow/upf",
+SOURCES = ("Makefile", "scripts/handoff", "scripts/gate/netlist.py", "constraints/cta_top", "flow/upf", "flow/eco", "eco",
            "flow/common.mk", "tools/tools.mk")
 
 
@@ -63,17 +63,21 @@ def pairs(items, what):
 
 
 # A sign-off run serves when its inputs are today's files and its parasitics passed
-def check_run(level, run):
+# A level's run may be of an ECO of it, whose configuration is named
+# LEVEL_CHANGE and whose layout lies in its own folder.
+def check_run(level, run, layout=None):
+    layout = layout or f"build/{level}/final.def"
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
         return f"{run} has no report.json"
     with open(report_path) as handle:
         report = json.load(handle)
-    if report.get("name") != level:
+    name = report.get("name") or ""
+    if name != level and not name.startswith(f"{level}_"):
         return f"{run} is a run of {report.get('name')}"
     inputs = report.get("inputs", {})
-    if f"build/{level}/final.def" not in inputs:
-        return f"{run} does not list build/{level}/final.def among its inputs"
+    if layout not in inputs:
+        return f"{run} does not list {layout} among its inputs"
     for key, digest in inputs.items():
         if key.startswith("build/"):
             if not os.path.isfile(key) or sha256(key) != digest:
@@ -88,7 +92,7 @@ def check_run(level, run):
 
 
 def command_run(arguments):
-    problem = check_run(arguments.level, arguments.run)
+    problem = check_run(arguments.level, arguments.run, arguments.def_)
     if problem:
         say(f"{arguments.level}: {problem}")
         return 1
@@ -465,7 +469,7 @@ def command_assemble(arguments):
     commit = repository_state()
     say(f"assembling {package} at commit {commit[:12]}")
     for level in ("cta_meas", "cta_top"):
-        problem = check_run(level, runs[level])
+        problem = check_run(level, runs[level], defs[level])
         if problem:
             raise PackageError(problem)
     notes = []
@@ -556,6 +560,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     run = commands.add_parser("run", help="whether a sign-off run is of today's layout")
     run.add_argument("--level", required=True)
+    run.add_argument("--def", dest="def_", help="the level's final DEF, when it is not build/LEVEL/final.def")
     run.add_argument("--run", required=True)
     assemble = commands.add_parser("assemble", help="copy, check and list the package's files")
     assemble.add_argument("--package", required=True)
