@@ -9,7 +9,7 @@ LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
 	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean \
-	eco eco-bench eco-mutants eco-equiv
+	eco eco-model eco-bench eco-mutants eco-equiv
 
 all: final eco
 
@@ -17,9 +17,9 @@ all: final eco
 # The mutants and the ECO's bench run on the patched RTL of release 1.2,
 # and the ECO is applied to the top that CI routes. The own checks run in
 # make signoff.
-test: model cases bench eco-bench
+test: model cases eco-model bench eco-bench
 
-ci: model cases bench eco-bench eco-mutants final eco early floorplan-check equiv eco-equiv timing
+ci: model cases eco-model bench eco-bench eco-mutants final eco early floorplan-check equiv eco-equiv timing
 
 # Reference model and its cases
 model:
@@ -53,6 +53,9 @@ ECO_BUILD := build/cta_top_pps_edge
 
 eco: final
 	$(ECO_MAKE) source synth layout
+
+eco-model:
+	$(ECO_MAKE) model PYTHON=$(PYTHON)
 
 eco-bench:
 	$(ECO_MAKE) source

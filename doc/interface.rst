@@ -94,8 +94,8 @@ and the older copy ahead of the comparison. This has three consequences
 that software can rely on:
 
 * A written value takes effect 2 or 3 clk_core edges after the hclk edge
-  that ends the CTRL write's data phase. Let ``c1`` be the first clk_core
-  edge after that hclk edge. The synchronized copy changes at ``c1 + 1``,
+  that ends the CTRL write's data phase, and 4 at worst. Let ``c1`` be the
+  first clk_core edge after that hclk edge. The synchronized copy changes at ``c1 + 1``,
   or at ``c1 + 2`` when the first stage does not take the new value at
   ``c1``. This holds while the path from the register to the first stage
   is shorter than the time from the hclk edge to ``c1``. The constraints

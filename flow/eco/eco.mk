@@ -9,9 +9,10 @@ include tools/tools.mk
 include flow/cta_top/config.mk
 
 SHELL := /bin/bash
+PYTHON ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: source synth layout views xor xor-bad sim equiv FORCE
+.PHONY: source synth layout views xor xor-bad sim equiv model FORCE
 
 START := build/cta_top
 BUILD := build/cta_top_pps_edge
@@ -168,3 +169,11 @@ equiv: $(BUILD)/final.done synth
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_DIR=$(EQUIV_DIR)/routed EQUIV_NETLIST=$(EQUIV_DIR)/routed/final.v \
 	EQUIV_SOURCES="$(ECO_RTL)" EQUIV_INCLUDES=$(SOURCE)/rtl/top EQUIV_BLACKBOXES="$(LEVEL_BLACKBOXES)" \
 	EQUIV_STAGES=$(BUILD)/synth/stages $(EQUIV_CMD)
+
+# Reference model of the patched copy: its unit tests, and the testbench's
+# generated table of pulse captures against its generator
+model: $(SOURCE)/design.json
+	@echo "model: unit tests of the patched model"
+	cd $(SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	@echo "model: the testbench's table of pulse captures against the patched model"
+	cd $(SOURCE) && $(PYTHON) model/gen_pps_table.py --check
