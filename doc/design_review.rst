@@ -115,14 +115,11 @@ F2    low       fe_i[0] is registered 970 um from its pin, in   Fixed. The colum
                 column is blocked from 90 um above the core,                                                   flat timing (1.0: +0.358 and +0.143 ns),
                 inside the 147 um capture area, which closes                                                   and sign-off reads +0.311 and +0.149 ns
                 the first 40 um beside the pins of fe_q[11:3],                                                 (1.0: +0.414 and +0.145 ns), in the
-                                                                                                               release run of 1.1. Setup fell because the
-                                                                                                               registers, now near the clock pin, are
-                                                                                                               clocked within 6 ps of each other at 1.93
+                fe_valid and clk_core. Sign-off timing still                                                   release run of 1.1. Setup fell because the
+                closes: fe_i[5], 934 um from its pin, has                                                      registers, now near the clock pin, are
+                +0.200 ns at slow in flat timing.                                                              clocked within 6 ps of each other at 1.93
                                                                                                                ns, where the far ones of 1.0 took up to
                                                                                                                90 ps more.
-                fe_valid and clk_core. Sign-off timing still
-                closes: fe_i[5], 934 um from its pin, has
-                +0.200 ns at slow in flat timing.
 
 F3    low       The levels feed the two west VSS taps at        Fixed. The tap script compares distances in    Run cta_top-62b and the partition's run
                 different straps. The partition's drop          nanometres and takes the western strap of two  cta_meas-62 take the same VSS taps
@@ -135,4 +132,112 @@ F3    low       The levels feed the two west VSS taps at        Fixed. The tap s
                 between the two coordinate frames. The
                 partition's VSS drop (0.35%) was measured at
                 taps that the chip does not have.
-====  ==========================================
+====  ========  ==============================================  =============================================  ==========================================
+
+Review of release 1.2's change
+------------------------------
+
+Release 1.2 adds CTRL.PPS_FALLING as a metal-only change of the top, so
+the specification change and the plan of the ECO (spares, chain order,
+clock leaves and resets) were reviewed in the same way, from those two
+alone, before the change was signed off. The figures come from the sign-off
+runs of ``cta_top_pps_edge`` and from ``sta-eco-paths`` on them. E1 is a
+real defect of the plan, found by the first sign-off run as well, and the
+text findings are answered in the specifications.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+E1    high      The synchronizer's flip-flops hang on the       Kept, since every register leaf within 175 um  Sign-off slack, electrical and clocks of
+                clk_core leaf of the snapshot clock gate, the   holds 8 loads, the fanout limit. The first     cta_top_pps_edge; sta-eco-paths times
+                only leaf near the time base with a free load.  sign-off of the change found the short scan    every path through the used spares in
+                The tree drives that leaf early by about the    link from stage 1 into the pulse synchronizer  every mode at both corners (worst new hold
+                gate's delay, so the new flops launch early     at -0.069 ns of hold (fast) and -0.006 ns      +0.111 ns at fast). The snapshot registers
+                against the time base's registers, and the      (slow), launched 0.35 ns early. Three spare    behind the gate are in the same runs.
+                added load and wire move the gate's own clock.  buffers on that link, each from another
+                                                                cluster, now give it +0.177 ns at fast.
+
+E2    medium    The scan order puts stage 2 ahead of stage 1,   Kept. Each new flip-flop is a scan cell        Sign-off crossings of cta_top_pps_edge
+                so a scan mux and about 250 um of wire stand    behind its own spare mux, as every flop of     pass the synchronizer with ``scan_en``
+                between the two synchronizer stages, which      the design is a scan cell, and with stage 1    held at 0; the gate-level scan check of
+                takes resolution time, and the crossing check   first the second mux would take the same net   the ECO shifts through both stages; sta-
+                sees logic between them.                        on both inputs. The path from stage 1 to       eco-paths gives the stage 1 to stage 2
+                                                                stage 2 keeps 6.77 ns of setup slack at the    path.
+                                                                slow corner for the first stage to resolve.
+
+E3    medium    If the write mux stood behind the scan mux, a   The scan mux is the last cell before D, as in  Gate-level scan check of the ECO; the
+                decoded CTRL write during shift would load      every other scan cell. The write mux takes     proof of the ECO's netlist against the
+                hwdata[1] in place of the scan data. The bit's  the select net of CTRL.MEAS_ON's own mux,      patched RTL; sign-off slack and electrical
+                hold loop runs through two mux2_1 cells 200 um  which the script finds from that register and  (slew and capacitance of the drive-1 cells
+                apart.                                          checks.                                        on their wires).
+
+E4    medium    After a change of setting, and after either     Stated in the interface specification (GNSS    ``test=pps_edge`` changes the setting
+                reset, PPS_LO, PPS_HI, PPS_PHASE and time_pps   pulse timing): software waits for a new        between the two edges of pulses 3 to 7
+                hold the old capture until the next accepted    capture after writing PPS_FALLING and after a  cycles long (40 points) and checks each
+                edge, up to a second, and a change between the  reset.                                         outcome against the reference model.
+                two edges of one pulse can take both edges or
+                neither.
+
+E5    medium    The claim that no capture follows a core reset  Both take the synchronized core reset of the   Sign-off slack of cta_top_pps_edge
+                with the falling edge selected needs both       time base, on nets of the same tree, and       (recovery and removal); ``test=pps_edge``
+                synchronizers to leave reset on the same        sign-off times recovery and removal at every   applies core_rst_n alone with CTRL = 3 and
+                clk_core edge.                                  new reset pin.                                 the pulse held high, then low, and checks
+                                                                                                               capture and S against the model.
+
+E6    medium    The read-back could use the wrong CTRL decode,  The script takes the address decode that       ``test=pps_edge`` writes and reads CTRL
+                giving the old bit on a read right after a      MEAS_ON's own write select is built from,      with each bit alone and both; the proof
+                write or leaking the bit into other reads, and  which also feeds its read path, and ORs the    against the patched RTL covers every other
+                it lengthens the hrdata[1] path.                bit into the register read data ahead of the   register; sta-eco-paths: worst new setup
+                                                                select.                                        +2.39 ns, on hrdata[1] at slow.
+
+E7    medium    The new scan cells are plain flip-flops behind  The synchronizer's resets are nets of the      Gate-level scan check of the ECO (chains
+                muxes, their resets must be held inactive in    time base's synchronized core reset, which     16 and 18 with 565 and 199 flops); ECO
+                shift, and the scan check had left spare flip-  test_mode holds inactive, and CTRL's is        floorplan check against the chain list
+                flops out of its count.                         hresetn, held by the tester. The gate-level    that the script writes, with a bad input
+                                                                scan check and the floorplan check accept a    that takes a flop off its chain.
+                                                                plain flop behind a mux on scan_en and
+                                                                require every used spare flop on a chain.
+
+E8    medium    New short paths may miss hold at the fast       See E1 for the one path that missed. The       sta-eco-paths and sign-off slack of
+                corner: CTRL to MEAS_ON's scan input, stage 1   others met without repair.                     cta_top_pps_edge in every mode at both
+                to the pulse synchronizer, stage 2 through the                                                 corners.
+                XORs.
+
+E9    medium    Long new wires on drive-1 spares may break      None did.                                      Sign-off electrical of cta_top_pps_edge
+                slew or capacitance limits.                                                                    (slew, capacitance and fanout).
+
+E10   medium    The new synchronizer is not an instance of the  It is listed as a synchroniser from            Sign-off crossings and constrained of
+                RTL's synchronizer module in the layout, so     ``u_regs.pps_falling_q``, and the constraints  cta_top_pps_edge.
+                the crossing check might not see it, and the 8  bound every hclk to clk_core path to one
+                ns bound might not cover it.                    clk_core period by clock.
+
+E11   low       The text said 2 or 3 edges, which holds only    The interface specification now gives 4 at     ``test=pps_edge`` accepts the first stage
+                while the crossing's path is shorter than the   worst and the reason.                          taking the value at c1 to c1 + 2 and
+                time to the first clk_core edge.                                                               reports c1.
+
+E12   low       The budget row and the interface specification  Aligned to e0 + 3, at most 4 cycles after the  ``test=pps_edge`` and gate-gnss on the ECO
+                gave the latency in different terms.            edge when it meets the first stage's setup     print the latency of both settings.
+                                                                time.
+
+E13   low       The hold-off text read as if it applied to one  Reworded: any edge within 4 cycles of an       ``test=pps_edge`` hold-off cases of both
+                kind of edge only.                              accepted one is ignored, whichever setting     settings.
+                                                                holds then.
+
+E14   low       A write sets both bits of CTRL, so software     The interface specification asks for read,     Specification text only.
+                written for 1.1 clears PPS_FALLING, and         modify and write and gives the write-and-
+                nothing tells 1.2 from 1.1.                     read-back test. The IDCODE is not changed.
+
+E15   low       The specification's scan, synchronizer and      Updated.                                       Specification text only.
+                spare text still described release 1.1.
+
+E16   low       The used spare flip-flops do not carry the      The new registers' output nets take the        Sign-off equiv and rtl of
+                RTL's register names.                           patched RTL's register names.                  cta_top_pps_edge; the project's own proof
+                                                                                                               of the ECO's netlist against the patched
+                                                                                                               RTL.
+
+E17   low       Long new wires reach spare inputs, and a        The router's antenna check finds nothing, and  Sign-off antenna of cta_top_pps_edge; the
+                metal-only change cannot add diodes.            the script stops if it does.                   strict antenna runs on the ECO's GDS.
+
+E18   low       The 1.2 function exists only as a patch, so a   The specification (RTL freeze) names the       Specification text only.
+                synthesis of rtl/ drops it.                     patched copy as release 1.2's RTL.
+====  ========  ==============================================  =============================================  ==========================================

@@ -99,8 +99,8 @@ that software can rely on:
   or at ``c1 + 2`` when the first stage does not take the new value at
   ``c1``. This holds while the path from the register to the first stage
   is shorter than the time from the hclk edge to ``c1``. The constraints
-  bound that path to one clk_core period and the layout holds it to well
-  under 1 ns, so in the worst case the copy changes at ``c1 + 3``. The
+  bound that path to one clk_core period, of which it leaves 6.7 ns unused
+  at the slow corner, so in the worst case the copy changes at ``c1 + 3``. The
   edges are those of clk_core at the block's pin.
 * A change of the setting never makes a capture by itself. With the pulse
   held high or held low, the level and its older copy are equal, and

@@ -40,6 +40,9 @@ cta_top-111a           cta_top   sign-off    +0.392     0         +0.102    n/a 
 cta_meas-111           cta_meas  sign-off    +0.354     0         +0.099    1,423 (0)        0      2,631 x 1,565 um
 cta_top-111            cta_top   sign-off    +0.340     0         +0.138    143 (0)          0      2,725 x 1,822 um
 release-1.1            both      sign-off    +0.340     0         +0.099    as above         0      2,725 x 1,822 um
+eco-pps-edge-1         cta_top   ECO, part   +0.332     0         -0.069    n/a              n/a    2,725 x 1,822 um
+eco-pps-edge-2         cta_top   ECO, part   +0.332     0         +0.111    n/a              0      2,725 x 1,822 um
+cta_top_pps_edge-12    cta_top   ECO         +0.332     0         +0.111    n/a              0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  ========  ===============  =====  ================
 
 Records
@@ -58,6 +61,11 @@ Records
   with a chip's wire planted on every pin, on the 1.0 and 1.1 layouts
 * cta_meas-clock-tree.rst: depth, buffers and delay split of the
   partition's clock tree on the 1.0 layout
+* eco-pps-edge.rst: the metal-only change of release 1.2 on the top's
+  spares, its hold repair with spare buffers, the XOR against 1.1 and its
+  sign-off (eco-pps-edge-1 and -2 in ``build/signoff/eco.layout``, the
+  second over the first, then cta_top_pps_edge-12 in
+  ``build/signoff/cta_top_pps_edge``)
 * outline-62.rst: the 62% outline, its three attempts judged at global
   route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62,
   and cta_top-62b with rows in the side channels)

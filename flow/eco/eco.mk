@@ -12,7 +12,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: source synth layout views xor xor-bad sim equiv model FORCE
+.PHONY: source synth layout views xor xor-bad sim equiv model spares FORCE
 
 START := build/cta_top
 BUILD := build/cta_top_pps_edge
@@ -92,6 +92,11 @@ $(BUILD)/final.done: $(BUILD)/layout.key
 	touch $@
 
 layout: $(BUILD)/final.done
+
+# Distance from each used spare to the farthest pin of the nets it joins
+spares: $(BUILD)/final.done
+	python3 -B flow/eco/spare_report.py --def $(BUILD)/final.def --spares $(FINISH)/spares_used.tsv \
+	  --output $(BUILD)/spares_report.tsv
 
 # Views of the changed top, one session a corner, as the abstract stage of
 # flow/flow.mk writes the 1.1 top's
