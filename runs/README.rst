@@ -12,38 +12,38 @@ The sign-off runs' folders are under ``build/signoff/`` with the name in
 the first column, and those of release 1.1 in ``build/signoff/cta_meas``
 and ``build/signoff/cta_top``, which the later run of each pair reused.
 
-=====================  ========  ==========  =========  ========  ========  ===============  =====  ================
-run                    level     stage       setup WNS  TNS       hold WNS  overflow         DRC    area
-=====================  ========  ==========  =========  ========  ========  ===============  =====  ================
-placement              cta_meas  placed      0.00 flow  0.00      n/a       n/a              n/a    2,732 x 1,678 um
-placement              cta_top   placed      n/a        n/a       n/a       n/a              n/a    2,813 x 1,950 um
-unit-cells             both      synthesis   n/a        n/a       n/a       n/a              n/a    91,388 cells
-meas-full              cta_meas  sign-off    -0.381     -0.429    +0.094    not kept         0      2,876 x 1,678 um
-meas-s1                cta_meas  routed      -0.021     -0.021    +0.023    not kept         n/a    2,876 x 1,678 um
-meas-s3                cta_meas  routed      +0.086     0         +0.036    not kept         n/a    2,876 x 1,678 um
-top-s1                 cta_top   routed      -2.169     -9.668    +0.080    n/a              n/a    2,957 x 1,950 um
-top-s2                 cta_top   routed      +0.193     0         +0.114    n/a              n/a    2,997 x 1,969 um
-top-s3                 cta_top   routed      +0.092     0         +0.089    n/a              n/a    2,997 x 1,969 um
-top-b                  cta_top   routed      +0.333     0         +0.119    n/a              n/a    2,997 x 1,969 um
-cta_meas               cta_meas  sign-off    +0.345     0         +0.126    565 (0)          0      2,876 x 1,678 um
-cta_top                cta_top   sign-off    +0.546     0         +0.127    247 (0)          0      2,997 x 1,969 um
-hier-top-views         cta_top   slack only  +0.615     0         +0.127    n/a              n/a    2,997 x 1,969 um
-outline-1              cta_meas  GRT         -0.646 fl  n/a       n/a       6,666 (1,568)    n/a    2,612 x 1,550 um
-outline-2              cta_top   GRT         n/a        n/a       n/a       failed           n/a    2,706 x 1,803 um
-outline-3              cta_top   routed      +0.437 fl  0         +0.135 fl 393 (0)          0      2,725 x 1,822 um
-cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113    1,209 (0)        0      2,631 x 1,565 um
-cta_top-62             cta_top   sign-off    +0.188     0         +0.080    420 (3)          0      2,725 x 1,822 um
-cta_top-62b            cta_top   sign-off    +0.204     0         +0.124    228 (9)          0      2,725 x 1,822 um
-release-1.0            both      sign-off    +0.142     0         +0.113    as above         0      2,725 x 1,822 um
-cta_meas-111a          cta_meas  sign-off    +0.322     0         +0.032    1,423 (0)        0      2,631 x 1,565 um
-cta_top-111a           cta_top   sign-off    +0.392     0         +0.102    n/a              0      2,725 x 1,822 um
-cta_meas-111           cta_meas  sign-off    +0.354     0         +0.099    1,423 (0)        0      2,631 x 1,565 um
-cta_top-111            cta_top   sign-off    +0.340     0         +0.138    143 (0)          0      2,725 x 1,822 um
-release-1.1            both      sign-off    +0.340     0         +0.099    as above         0      2,725 x 1,822 um
-eco-pps-edge-1         cta_top   ECO, part   +0.332     0         -0.069    n/a              n/a    2,725 x 1,822 um
-eco-pps-edge-2         cta_top   ECO, part   +0.332     0         +0.111    n/a              0      2,725 x 1,822 um
-cta_top_pps_edge-12    cta_top   ECO         +0.332     0         +0.111    n/a              0      2,725 x 1,822 um
-=====================  ========  ==========  =========  ========  ========  ===============  =====  ================
+=====================  ========  ==========  =========  ========  =========  ===============  =====  ================
+run                    level     stage       setup WNS  TNS       hold WNS   overflow         DRC    area
+=====================  ========  ==========  =========  ========  =========  ===============  =====  ================
+placement              cta_meas  placed      0.00 flow  0.00      n/a        n/a              n/a    2,732 x 1,678 um
+placement              cta_top   placed      n/a        n/a       n/a        n/a              n/a    2,813 x 1,950 um
+unit-cells             both      synthesis   n/a        n/a       n/a        n/a              n/a    91,388 cells
+meas-full              cta_meas  sign-off    -0.381     -0.429    +0.094     not kept         0      2,876 x 1,678 um
+meas-s1                cta_meas  routed      -0.021     -0.021    +0.023     not kept         n/a    2,876 x 1,678 um
+meas-s3                cta_meas  routed      +0.086     0         +0.036     not kept         n/a    2,876 x 1,678 um
+top-s1                 cta_top   routed      -2.169     -9.668    +0.080     n/a              n/a    2,957 x 1,950 um
+top-s2                 cta_top   routed      +0.193     0         +0.114     n/a              n/a    2,997 x 1,969 um
+top-s3                 cta_top   routed      +0.092     0         +0.089     n/a              n/a    2,997 x 1,969 um
+top-b                  cta_top   routed      +0.333     0         +0.119     n/a              n/a    2,997 x 1,969 um
+cta_meas               cta_meas  sign-off    +0.345     0         +0.126     565 (0)          0      2,876 x 1,678 um
+cta_top                cta_top   sign-off    +0.546     0         +0.127     247 (0)          0      2,997 x 1,969 um
+hier-top-views         cta_top   slack only  +0.615     0         +0.127     n/a              n/a    2,997 x 1,969 um
+outline-1              cta_meas  GRT         -0.646 fl  n/a       n/a        6,666 (1,568)    n/a    2,612 x 1,550 um
+outline-2              cta_top   GRT         n/a        n/a       n/a        failed           n/a    2,706 x 1,803 um
+outline-3              cta_top   routed      +0.437 fl  0         +0.135 fl  393 (0)          0      2,725 x 1,822 um
+cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113     1,209 (0)        0      2,631 x 1,565 um
+cta_top-62             cta_top   sign-off    +0.188     0         +0.080     420 (3)          0      2,725 x 1,822 um
+cta_top-62b            cta_top   sign-off    +0.204     0         +0.124     228 (9)          0      2,725 x 1,822 um
+release-1.0            both      sign-off    +0.142     0         +0.113     as above         0      2,725 x 1,822 um
+cta_meas-111a          cta_meas  sign-off    +0.322     0         +0.032     1,423 (0)        0      2,631 x 1,565 um
+cta_top-111a           cta_top   sign-off    +0.392     0         +0.102     n/a              0      2,725 x 1,822 um
+cta_meas-111           cta_meas  sign-off    +0.354     0         +0.099     1,423 (0)        0      2,631 x 1,565 um
+cta_top-111            cta_top   sign-off    +0.340     0         +0.138     143 (0)          0      2,725 x 1,822 um
+release-1.1            both      sign-off    +0.340     0         +0.099     as above         0      2,725 x 1,822 um
+eco-pps-edge-1         cta_top   ECO, part   +0.332     0         -0.069     n/a              n/a    2,725 x 1,822 um
+eco-pps-edge-2         cta_top   ECO, part   +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
+cta_top_pps_edge-12    cta_top   ECO         +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
+=====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
 -------
