@@ -47,6 +47,33 @@ antenna figures of the flow's abstract, and each constraint file gives the
 same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
 says so, and until then the open items stand in ``signoff/pending``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds CTRL[1] PPS_FALLING for GNSS receivers whose pulse per
+second is active low: 1 makes the time base capture the pulse on its
+falling edge (interface specification, Always-on registers and GNSS pulse
+timing). It is a metal-only change of release 1.1's top on 14 of its spare
+cells. The outline, the pins and their order, every base layer and the
+partition with its views are exactly those of release 1.1, so a chip
+floorplan made for 1.1 stands, and only Metal1 to Metal5 and Via1 to Via4
+of the top differ.
+
+For the chip you need to know four things:
+
+* A write to CTRL sets both of its bits, so a driver written for 1.1 that
+  writes CTRL clears PPS_FALLING. Write CTRL by read, modify and write.
+* After writing PPS_FALLING, and after either reset, wait for a new
+  capture before you trust the pulse time.
+* Scan chain 16 holds 565 flops and chain 18 holds 199, two and one more
+  than in 1.1, so the scan patterns of those chains must be made again.
+  The table under Scan test gives every chain's length.
+* The timing models and parasitics of the top are those of the changed
+  layout. The new paths' figures are in runs/eco-pps-edge.rst.
+
+The spare map under Outline and pins marks the spares that the change
+used, and its last table gives each one's purpose.
+
 Outline and pins
 ----------------
 
