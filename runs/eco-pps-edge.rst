@@ -179,5 +179,26 @@ DRC):
 * goals: ``cells_added``, ``cells_removed``, ``cells_resized`` and
   ``cells_moved`` 0, ``nets_rerouted`` 44.
 
+No mutant of sign-off's draw falls in the new logic, so seven were made
+by hand in copies of the patched RTL, each run with ``test=pps_edge``,
+``test=gnss`` and ``test=resets`` in the simulator. ``test=pps_edge``
+fails on every one:
+
+==========================================================  ==================================
+mutant                                                      failed checks
+==========================================================  ==================================
+older copy without the XOR                                  40 (pps_edge)
+level without the XOR                                       40 (pps_edge)
+CTRL[1] written from wdata[0]                               40 (pps_edge)
+CTRL[1] read back as 0                                      5 (pps_edge)
+CTRL[1] reset to 1                                          16 (pps_edge), 24 (gnss)
+synchronizer fed with 0                                     40 (pps_edge)
+setting XORed in without the synchronizer                   40 (pps_edge)
+==========================================================  ==================================
+
+This was a one-off probe, not a check of the project, and it covers no
+mutant of the reset nets or of the scan muxes, which the gate-level scan
+check shifts through.
+
 Not done here: ``make signoff``'s own checks on the change, and the
 release run, are in runs/release-1.2.rst.
