@@ -264,6 +264,9 @@ check-eco-xor check-eco-xor-bad check-eco-equiv:
 check-eco-sta-%:
 	@$(MAKE) --no-print-directory sta-$* $(ECO_STA_VARS)
 
+check-eco-gate check-eco-gate-bad:
+	@$(MAKE) --no-print-directory $(patsubst check-eco-gate%,gate-eco%,$@)
+
 check-eco-floorplan:
 	@$(MAKE) --no-print-directory eco-check
 
