@@ -165,31 +165,89 @@ def read_chain_report(check, path, chains):
     return found
 
 
+SPARE_FLOP = re.compile(r"spare_c\d+_flop")
+
+
+# Port bit or instance that a pin's net comes from, for messages
+def source_text(source):
+    origin, inverted = source
+    if origin is None:
+        text = "no driver"
+    elif isinstance(origin, tuple):
+        text = f"{origin[0]}.{origin[1]}"
+    else:
+        text = origin
+    return ("the inverse of " if inverted else "") + text
+
+
+# A spare flip-flop is unused while its data, clock and reset all come from tie-low cells
+def unused_spare(design, name):
+    if not SPARE_FLOP.fullmatch(name):
+        return False
+    for pin in ("D", "CLK", "RESET_B"):
+        bits = design.module.instances[name].get(pin, [])
+        if len(bits) != 1:
+            return False
+        origin, _ = design.logic_source(bits[0])
+        if not isinstance(origin, tuple) or not design.module.cells[origin[0]].startswith("sg13g2_tielo"):
+            return False
+    return True
+
+
+# Scan data input and scan enable of a chain element: the kit's scan flop, or a plain flop behind a mux2
+def scan_pins(design, name):
+    module = design.module
+    if "SCD" in design.directions.get(module.cells[name], {}):
+        return name, "SCD", "SCE"
+    data = module.instances[name].get("D", [])
+    if len(data) != 1:
+        return None
+    origin, inverted = design.logic_source(data[0])
+    if inverted or not isinstance(origin, tuple) or origin[1] != "X":
+        return None
+    if not module.cells[origin[0]].startswith("sg13g2_mux2_"):
+        return None
+    return origin[0], "A1", "S"
+
+
 # Check the chain flops against the netlist and find each one's clock edge
 def chain_structure(check, design, chains, level):
     module = design.module
-    scan_flops = {name for name, cell in module.cells.items() if "SCD" in design.directions.get(cell, {})}
-    other_flops = sorted(name for name, cell in module.cells.items()
-                         if cell.startswith(("sg13g2_df", "sg13g2_dl")) and not cell.startswith("sg13g2_dlygate"))
-
-    # Leave out the spare flip-flops, which join no chain by design
-    spare_flops = [name for name in other_flops if re.fullmatch(r"spare_c\d+_flop", name.replace("\\", ""))]
-    other_flops = [name for name in other_flops if name not in spare_flops]
-    check.say(f"{level}: {len(spare_flops)} spare flip-flops left out of the chains")
-    if other_flops:
-        check.fail(f"{level}: {len(other_flops)} flip-flops or latches are not scan cells, such as {other_flops[0]}")
+    storage = {name for name, cell in module.cells.items()
+               if "SCD" in design.directions.get(cell, {})
+               or (cell.startswith(("sg13g2_df", "sg13g2_dl")) and not cell.startswith("sg13g2_dlygate"))}
     listed = set()
     edges = {}
+    muxed = []
     for chain, flops in sorted(chains.items()):
         falling = []
+        previous = f"scan_in[{chain}]"
         for name in flops:
             if name not in module.instances:
                 check.stop(f"{level}: chain {chain} names {name}, which the netlist lacks")
-            if name not in scan_flops:
-                check.stop(f"{level}: chain {chain} names {name}, a {module.cells[name]} without a scan input")
             if name in listed:
                 check.stop(f"{level}: {name} is on two chains")
             listed.add(name)
+            pins = scan_pins(design, name) if name in storage else None
+            if pins is None:
+                check.stop(f"{level}: chain {chain} names {name}, a {module.cells[name]} that is neither a scan "
+                           "flop nor a flip-flop behind a scan mux")
+            cell, data_pin, enable_pin = pins
+            if cell != name:
+                muxed.append(name)
+
+            # Scan enable straight from scan_en, and scan data from the previous element
+            enable = design.logic_source(module.instances[cell][enable_pin][0])
+            if enable != ("scan_en", False):
+                check.fail(f"{level}: chain {chain} element {name} takes its scan enable ({cell}.{enable_pin}) "
+                           f"from {source_text(enable)}, not scan_en")
+            data = design.logic_source(module.instances[cell][data_pin][0])
+            expected = ((previous, "Q") if previous != f"scan_in[{chain}]" else previous, False)
+            if data != expected:
+                check.fail(f"{level}: chain {chain} element {name} takes its scan data ({cell}.{data_pin}) "
+                           f"from {source_text(data)}, not from {source_text(expected)}")
+            previous = name
+
             port, inverted = design.clock_source(name)
             if port != CHAIN_CLOCKS[chain]:
                 check.fail(f"{level}: chain {chain} flop {name} is clocked from {port}, not {CHAIN_CLOCKS[chain]}")
@@ -197,9 +255,17 @@ def chain_structure(check, design, chains, level):
         edges[chain] = falling
         check.say(f"{level}: chain {chain:2d} on {CHAIN_CLOCKS[chain]}, {len(flops)} flops"
                   + (f", {sum(falling)} on the falling edge" if any(falling) else ""))
-    missing = sorted(scan_flops - listed)
-    if missing:
-        check.fail(f"{level}: {len(missing)} scan flops are on no chain, such as {missing[0]}")
+    if muxed:
+        check.say(f"{level}: {len(muxed)} chain elements are flip-flops behind a scan mux: {', '.join(muxed)}")
+
+    # Leave out the unused spare flip-flops, which join no chain by design
+    off_chain = sorted(storage - listed)
+    spares = [name for name in off_chain if unused_spare(design, name)]
+    others = [name for name in off_chain if name not in spares]
+    check.say(f"{level}: {len(spares)} unused spare flip-flops left out of the chains")
+    if others:
+        check.fail(f"{level}: {len(others)} of the flip-flops and latches are neither on a chain nor unused "
+                   f"spares, such as {others[0]}")
     return edges
 
 
@@ -295,9 +361,57 @@ def mutate_chain(check, source, target, chains, chain, position):
               f"so {skipped} drops out of the chain")
 
 
+# Tie the select of the first scan mux on the top's chains low, so that its flop never shifts
+def mutate_scan_mux(check, source, target, chains):
+    module = netlist.read_netlist(source).get("cta_top")
+    if module is None:
+        check.stop(f"mutation: {source} has no module cta_top")
+    muxes = {bits[0]: name for name, pins in module.instances.items() if module.cells[name].startswith("sg13g2_mux2_")
+             for bits in [pins.get("X", [])] if len(bits) == 1}
+    for chain in sorted(chains):
+        for name in chains[chain]:
+            data = module.instances[name].get("D") or [None]
+            if "SCD" in module.instances[name] or data[0] not in muxes:
+                continue
+            mux = muxes[data[0]]
+            with open(source) as handle:
+                text = handle.read()
+            match = re.search(r"\s" + re.escape(mux) + r"\s*\(", text)
+            if not match:
+                check.stop(f"mutation: instance {mux} not found in {source}")
+            end = text.find(";", match.start())
+            mutated, replaced = re.subn(r"\.S\([^)]*\)", ".S(1'b0)", text[match.start():end])
+            if replaced != 1:
+                check.stop(f"mutation: {mux} has no single S connection")
+            with open(target, "w") as handle:
+                handle.write(text[:match.start()] + mutated + text[end:])
+            check.say(f"mutation: the select of {mux} in front of {name} (chain {chain}) is tied low")
+            return
+    check.stop("mutation: no flip-flop behind a scan mux on the top's chains")
+
+
+# Leave the first spare flip-flop on the top's chains out of a copy of the chain report
+def drop_spare(check, source, target, chains):
+    for chain in sorted(chains):
+        for name in chains[chain]:
+            if SPARE_FLOP.fullmatch(name):
+                with open(target, "w") as handle:
+                    for number, flops in sorted(chains.items()):
+                        kept = [flop for flop in flops if flop != name]
+                        handle.writelines(f"{number} {position} {flop}\n" for position, flop in enumerate(kept))
+                check.say(f"mutation: {name} left out of chain {chain} in a copy of {source}")
+                return target
+    check.stop("mutation: no spare flip-flop on the top's chains")
+
+
+SCAN_BAD_CASES = ("relink", "spare-off-chain", "mux-select")
+
+
 def new_check(args, name):
+    name += f"-{args.bad_case}" if args.bad and args.bad_case else ""
     name += "-bad" if args.bad else ""
-    return Check(name, os.path.join(args.build, name))
+    label = f"{args.tag}-{name}" if args.tag else name
+    return Check(label, os.path.join(args.build, name))
 
 
 def run_scan(args):
@@ -305,11 +419,28 @@ def run_scan(args):
     try:
         directions, _ = cell_models(check)
         meas_netlist = args.meas_netlist
+        top_netlist = args.top_netlist
+        top_chains_report = args.top_chains
         meas_chains = read_chain_report(check, args.meas_chains, MEAS_CHAINS)
-        if args.bad:
+        bad_case = (args.bad_case or "relink") if args.bad else None
+        if bad_case not in (None,) + SCAN_BAD_CASES:
+            check.stop(f"the scan check has no bad input {bad_case}")
+        if bad_case in ("spare-off-chain", "mux-select") and args.level != "cta_top":
+            check.stop(f"the bad input {bad_case} needs the top level")
+        if bad_case == "relink":
             mutated = os.path.join(check.folder, "cta_meas_mutated.v")
             mutate_chain(check, meas_netlist, mutated, meas_chains, 5, 300)
             meas_netlist = mutated
+        elif bad_case == "spare-off-chain":
+            top_chains = read_chain_report(check, top_chains_report, TOP_CHAINS)
+            top_chains_report = drop_spare(check, top_chains_report, os.path.join(check.folder, "scan_chains.txt"),
+                                           top_chains)
+        elif bad_case == "mux-select":
+            check.need_file(top_netlist, "netlist")
+            top_chains = read_chain_report(check, top_chains_report, TOP_CHAINS)
+            mutated = os.path.join(check.folder, "cta_top_mutated.v")
+            mutate_scan_mux(check, top_netlist, mutated, top_chains)
+            top_netlist = mutated
         meas = read_level(check, meas_netlist, "cta_meas", directions)
         edges = chain_structure(check, meas, meas_chains, "cta_meas")
         chains = dict(meas_chains)
@@ -317,17 +448,17 @@ def run_scan(args):
         files = [meas_netlist]
         monitors = []
         if args.level == "cta_top":
-            top_chains = read_chain_report(check, args.top_chains, TOP_CHAINS)
+            top_chains = read_chain_report(check, top_chains_report, TOP_CHAINS)
             directions = dict(directions)
             directions["cta_meas"] = meas.module.directions
-            top = read_level(check, args.top_netlist, "cta_top", directions)
+            top = read_level(check, top_netlist, "cta_top", directions)
             if "u_meas" not in top.module.instances or top.module.cells["u_meas"] != "cta_meas":
                 check.stop("the top netlist has no partition instance u_meas")
             edges.update(chain_structure(check, top, top_chains, "cta_top"))
             chains.update(top_chains)
             scopes = {chain: "dut.u_meas" for chain in MEAS_CHAINS}
             scopes.update({chain: "dut" for chain in TOP_CHAINS})
-            files = [args.top_netlist, meas_netlist]
+            files = [top_netlist, meas_netlist]
         for side, prefix in MONITORS[args.level]:
             pool = MEAS_CHAINS if side == "meas" else TOP_CHAINS
             matches = [(chain, name) for chain in pool for name in chains[chain] if name.startswith(prefix + "$")]
@@ -358,6 +489,7 @@ def run_scan(args):
             else:
                 check.stop(f"cannot read the harness line '{line}'")
 
+        lengths = {}
         for chain in sorted(chains):
             flops = chains[chain]
             if chain not in shifted_in or chain not in shifted_out or chain not in snapshots:
@@ -367,6 +499,7 @@ def run_scan(args):
                 check.stop(f"chain {chain}: the harness reported {len(bits)} cycles and {len(snap)} flops")
             expected_out, expected_state = model_chain(bits, edges[chain])
             length = measured_length(bits, out)
+            lengths[chain] = length
             wrong = [k for k in range(cycles) if expected_out[k] != "x" and out[k] != expected_out[k]]
             wrong_flops = [p for p in range(len(flops)) if snap[p] != expected_state[p]]
             if wrong or wrong_flops:
@@ -381,6 +514,8 @@ def run_scan(args):
             else:
                 check.say(f"chain {chain:2d}: length {length} as expected for {len(flops)} flops, "
                           f"{cycles} bits out and every flop's content correct")
+        check.say("shift lengths by chain: " + ", ".join(f"{chain}: {lengths[chain] or 'none'}"
+                                                          for chain in sorted(lengths)))
         for label, _ in monitors:
             if label not in seen:
                 check.stop(f"monitor {label} missing from the harness output")
@@ -541,6 +676,14 @@ def design_files(check, path):
     return files
 
 
+# One RTL file of the design description, found by its name
+def design_file(check, design, name):
+    matches = [path for path in design if os.path.basename(path) == name]
+    if len(matches) != 1:
+        check.stop(f"the design description lists {len(matches)} files named {name}, expected one")
+    return matches[0]
+
+
 # Build a harness run of the top on the RTL or the netlists
 def top_sources(check, args, netlist_mode, rtl_override=None):
     directions, _ = cell_models(check)
@@ -554,8 +697,8 @@ def top_sources(check, args, netlist_mode, rtl_override=None):
         design = [args.top_netlist, args.meas_netlist]
     else:
         meas = None
-        clamps = rtl_clamps(check, "rtl/top/cta_iso.sv")
         design = design_files(check, args.design)
+        clamps = rtl_clamps(check, design_file(check, design, "cta_iso.sv"))
         if rtl_override:
             design = [rtl_override.get(name, name) for name in design]
     write_top_design(check, os.path.join(include_dir, "gate_top_design.svh"), netlist_mode, clamps, meas)
@@ -574,7 +717,7 @@ def harness_results(check, lines):
             results[fields[2]] = fields[3]
         elif fields[1] == "PULSE":
             values = line.split()[2:]
-            if len(values) != 7:
+            if len(values) != 8:
                 check.stop(f"cannot read the harness line '{line}'")
             pulses.append(values)
         else:
@@ -602,13 +745,47 @@ def report_scan_out(check, results):
         check.say("scan_out known in every functional clk_core cycle")
 
 
+# Copy one RTL file of the design with a single change, for a bad input
+def mutate_rtl(check, args, name, old, new):
+    original = design_file(check, design_files(check, args.design), name)
+    with open(original) as handle:
+        text = handle.read()
+    if len(re.findall(old, text)) != 1:
+        check.stop(f"the line to mutate is not in {original} exactly once")
+    mutated = os.path.join(check.folder, name)
+    with open(mutated, "w") as handle:
+        handle.write(re.sub(old, new, text))
+    return {original: mutated}
+
+
+# Register RTL whose hresetn leaves CTRL.PPS_FALLING as it is, for the bad-input run
+SETTING_KEPT = (r"\n\s*pps_falling_q\s*<=\s*1'b0;", "")
+
+
+def pps_plusargs(check, args):
+    edges = args.edges.split(",")
+    if any(edge not in ("rising", "falling") for edge in edges) or len(set(edges)) != len(edges):
+        check.stop(f"--edges {args.edges} must list rising and falling, each at most once")
+    return ["+pps_setting"] if "falling" in edges else []
+
+
 def run_resets(args):
     check = new_check(args, "resets")
     try:
-        sources = top_sources(check, args, netlist_mode=False)
-        plusargs = ["+test=resets", f"+seed={args.seed}"] + (["+bad"] if args.bad else [])
-        if args.bad:
+        bad_case = (args.bad_case or "trst") if args.bad else None
+        override = None
+        plusargs = ["+test=resets", f"+seed={args.seed}"] + pps_plusargs(check, args)
+        if bad_case == "trst":
             check.say("bad input: trst_n is left out of the reset, so the TAP starts unknown")
+            plusargs.append("+bad")
+        elif bad_case == "setting-kept":
+            if "+pps_setting" not in plusargs:
+                check.stop("the bad input setting-kept needs a design with CTRL.PPS_FALLING (--edges rising,falling)")
+            override = mutate_rtl(check, args, "cta_regs.sv", *SETTING_KEPT)
+            check.say("bad input: hresetn leaves CTRL.PPS_FALLING set in a copy of the register RTL")
+        elif bad_case is not None:
+            check.stop(f"the resets check has no bad input {bad_case}")
+        sources = top_sources(check, args, netlist_mode=False, rtl_override=override)
         lines = check.simulate("resets", "gate_top_tb", sources, plusargs, args.timeout)
         results, _ = harness_results(check, lines)
         report_scan_out(check, results)
@@ -618,6 +795,13 @@ def run_resets(args):
         else:
             check.say(f"fe_gain_hold, hreadyout, hresp, irq, pwr_req and tdo known in all {samples} samples after "
                       "the resets, and the partition controls and clamps in every clk_core cycle")
+        if "+pps_setting" in plusargs:
+            reads = [line for line in lines if line.startswith("GATE INFO ") and "CTRL reads" in line]
+            if len(reads) != 3:
+                check.fail(f"CTRL was read back {len(reads)} times with the expected value, not 3")
+            else:
+                check.say("CTRL.PPS_FALLING kept through core_rst_n alone, cleared by hresetn alone and by "
+                          "the resets together")
     except CheckFailed:
         pass
     return check.finish()
@@ -626,6 +810,8 @@ def run_resets(args):
 def run_power(args):
     check = new_check(args, "power")
     try:
+        if args.bad_case:
+            check.stop(f"the power check has one bad input, not {args.bad_case}")
         sources = top_sources(check, args, netlist_mode=True)
         plusargs = ["+test=power", f"+seed={args.seed}"] + (["+bad"] if args.bad else [])
         if args.bad:
@@ -674,6 +860,8 @@ MBIST_CASES = [("none", None), ("win2", 2), ("rep5", 9), ("ctx1", 13), ("res0", 
 def run_mbist(args):
     check = new_check(args, "mbist")
     try:
+        if args.bad_case:
+            check.stop(f"the mbist check has one bad input, not {args.bad_case}")
         sources = top_sources(check, args, netlist_mode=True)
         cases = [("rep5", None)] if args.bad else MBIST_CASES
         if args.cases:
@@ -702,50 +890,94 @@ def run_mbist(args):
 
 
 # Capture that fires a cycle early when the cycle count is odd, for the bad-input run
-GNSS_MUTATION = ("end else if (pps_edge_q) begin", "end else if (pps_edge_q | (pps_edge & since_q[0])) begin")
+GNSS_MUTATION = (r"end else if \(pps_edge_q\) begin", "end else if (pps_edge_q | (pps_edge & since_q[0])) begin")
+
+# Capture edge after e0 and latency limit of the interface specification's GNSS pulse timing
+GNSS_CAPTURE_EDGE = 3
+GNSS_LIMIT_CYCLES = 5
+CORE_PERIOD_NS = 8.0
+
+GNSS_BAD_CASES = {
+    "early": "the time base captures a cycle early after an odd count of cycles",
+    "unwritten": "CTRL.PPS_FALLING is not written, while the pulses fall",
+    "wrong-edge": "CTRL.PPS_FALLING is written, while the pulses rise",
+    "setting-kept": "hresetn leaves CTRL.PPS_FALLING set in a copy of the register RTL",
+}
 
 
 def run_gnss(args):
     check = new_check(args, f"gnss-{args.source}")
     try:
+        edges = args.edges.split(",")
+        plusargs = ["+test=gnss", f"+seed={args.seed}", f"+edges={args.edges}"] + pps_plusargs(check, args)
         override = None
-        if args.bad:
-            if args.source != "rtl":
-                check.stop("the bad input of this check is a mutated RTL time base")
-            original = check.need_file("rtl/top/cta_timebase.sv", "time base RTL")
-            with open(original) as handle:
-                text = handle.read()
-            if text.count(GNSS_MUTATION[0]) != 1:
-                check.stop("the capture line to mutate is not in the time base RTL")
-            mutated = os.path.join(check.folder, "cta_timebase.sv")
-            with open(mutated, "w") as handle:
-                handle.write(text.replace(*GNSS_MUTATION))
-            override = {"rtl/top/cta_timebase.sv": mutated}
-            check.say("bad input: the time base captures a cycle early after an odd count of cycles")
+        bad_case = (args.bad_case or "early") if args.bad else None
+        if bad_case is not None and bad_case not in GNSS_BAD_CASES:
+            check.stop(f"the GNSS check has no bad input {bad_case}")
+        if bad_case in ("early", "setting-kept") and args.source != "rtl":
+            check.stop(f"the bad input {bad_case} is a mutated RTL")
+        if bad_case == "early":
+            override = mutate_rtl(check, args, "cta_timebase.sv", *GNSS_MUTATION)
+        elif bad_case == "setting-kept":
+            if "falling" not in edges:
+                check.stop("the bad input setting-kept needs the falling edge in --edges")
+            override = mutate_rtl(check, args, "cta_regs.sv", *SETTING_KEPT)
+        elif bad_case is not None:
+            if "falling" not in edges:
+                check.stop(f"the bad input {bad_case} needs the falling edge in --edges")
+            plusargs.append(f"+gnss_bad={bad_case.replace('-', '_')}")
+        if bad_case:
+            check.say(f"bad input: {GNSS_BAD_CASES[bad_case]}")
         sources = top_sources(check, args, netlist_mode=args.source == "netlist", rtl_override=override)
-        lines = check.simulate("gnss", "gate_top_tb", sources, ["+test=gnss", f"+seed={args.seed}"], args.timeout)
+        lines = check.simulate("gnss", "gate_top_tb", sources, plusargs, args.timeout)
         results, pulses = harness_results(check, lines)
-        if not pulses or int(results.get("pulses", "0")) != len(pulses):
-            check.stop("the harness reported no pulses")
-        latencies = sorted({int(p[2]) for p in pulses})
-        offsets = sorted({int(p[6]) for p in pulses})
-        phases = sorted({p[1] for p in pulses})
-        distances = sorted({int(p[5]) for p in pulses})
-        worst = max(float(p[3]) for p in pulses)
-        check.say(f"{len(pulses)} pulses at {len(phases)} phases of clk_core and k = {distances}")
-        if len(latencies) != 1:
-            check.fail(f"capture at {latencies} rising edges after the first edge that samples the pulse, not fixed")
-        else:
-            check.say(f"capture at rising edge e0 + {latencies[0]} for every pulse")
-        if worst > 5 * 8.0:
-            check.fail(f"pulse to timestamp up to {worst:.2f} ns, over 5 clk_core cycles (40 ns)")
-        else:
-            check.say(f"pulse to timestamp at most {worst:.2f} ns ({worst / 8.0:.2f} clk_core cycles, limit 5)")
+        if "captures" not in results:
+            check.stop("the harness printed no capture count")
+
+        # Latency of each setting, and of the rising edge that hresetn alone selects again
+        phases_run = {edge: f"{edge} edge" for edge in edges}
+        if "falling" in edges and edges[-1] == "falling":
+            phases_run["hresetn"] = "rising edge after hresetn alone"
+        unexpected = sorted({p[0] for p in pulses} - set(phases_run))
+        if unexpected:
+            check.stop(f"the harness reported pulses of {', '.join(unexpected)}, which the run does not name")
+        offsets = set()
+        latencies = {}
+        for phase_run, edge in phases_run.items():
+            mine = [p for p in pulses if p[0] == phase_run]
+            if not mine or int(results.get(f"pulses_{phase_run}", "0")) != len(mine):
+                check.stop(f"the harness reported no pulses of the {edge}")
+            captured = sorted({int(p[3]) for p in mine})
+            phases = sorted({p[2] for p in mine})
+            distances = sorted({int(p[6]) for p in mine})
+            times = [float(p[4]) for p in mine]
+            offsets.update(int(p[7]) for p in mine)
+            check.say(f"{edge}: {len(mine)} pulses at {len(phases)} phases of clk_core and k = {distances}")
+            if captured != [GNSS_CAPTURE_EDGE]:
+                check.fail(f"{edge}: capture at rising edges {', '.join(f'e0 + {c}' for c in captured)}, "
+                           f"not fixed at e0 + {GNSS_CAPTURE_EDGE}")
+            else:
+                check.say(f"{edge}: capture at rising edge e0 + {GNSS_CAPTURE_EDGE} for every pulse")
+            limit = GNSS_LIMIT_CYCLES * CORE_PERIOD_NS
+            if max(times) > limit:
+                check.fail(f"{edge}: pulse to timestamp up to {max(times):.2f} ns, over {GNSS_LIMIT_CYCLES} "
+                           f"clk_core cycles ({limit:.0f} ns)")
+            latencies[edge] = (min(times), max(times))
+        for edge, (low, high) in latencies.items():
+            check.say(f"{edge} latency: pulse to timestamp {low:.2f} to {high:.2f} ns "
+                      f"({low / CORE_PERIOD_NS:.2f} to {high / CORE_PERIOD_NS:.2f} clk_core cycles, "
+                      f"limit {GNSS_LIMIT_CYCLES})")
         if len(offsets) != 1:
-            check.fail(f"the timestamp points at the pulse with offsets {offsets} cycles, not one fixed offset")
+            check.fail(f"the timestamp points at the pulse with offsets {sorted(offsets)} cycles, not one fixed offset")
         else:
-            check.say(f"timestamp 64 S + min(16 k, 63) marks e0 {offsets[0]:+d} cycles from the strobe of S plus k, "
+            check.say(f"timestamp 64 S + min(16 k, 63) marks e0 {offsets.pop():+d} cycles from the strobe of S plus k, "
                       "for every pulse")
+        captures = int(results["captures"])
+        if captures != len(pulses):
+            check.fail(f"time_pps changed {captures} times in the run, for {len(pulses)} pulses")
+        else:
+            check.say(f"time_pps changed only at the {captures} pulse captures"
+                      + (", not at a change of setting or of the idle level" if "falling" in edges else ""))
     except CheckFailed:
         pass
     return check.finish()
@@ -762,6 +994,10 @@ def main():
     parser.add_argument("--meas-chains", default="build/cta_meas/reports/scan_chains.txt")
     parser.add_argument("--top-netlist", default="build/cta_top/final.v")
     parser.add_argument("--top-chains", default="build/cta_top/reports/scan_chains.txt")
+    parser.add_argument("--edges", default="rising",
+                        help="GNSS pulse edges that CTRL selects, rising or rising,falling")
+    parser.add_argument("--bad-case", help="bad input of the check, where it has more than one")
+    parser.add_argument("--tag", default="", help="prefix of the check's name in its output lines")
     commands = parser.add_subparsers(dest="check", required=True)
 
     scan = commands.add_parser("scan")

@@ -131,6 +131,7 @@ module gate_top_tb;
   int     errors = 0;
   int     reported = 0;
   bit     bad_input = 1'b0;
+  bit     pps_setting = 1'b0;
   longint core_cycle = 0;
 
   always @(posedge clk_core) begin
@@ -637,6 +638,7 @@ module gate_top_tb;
       test_name = "none";
     end
     bad_input = $test$plusargs("bad");
+    pps_setting = $test$plusargs("pps_setting");
     info($sformatf("test %s%s", test_name, bad_input ? " on its bad input" : ""));
     case (test_name)
       "resets": test_resets();

@@ -1,11 +1,22 @@
 // Tests of the top-level harness
 
+  // CTRL read back against the value that it must hold
+  task automatic check_ctrl(input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    reg_read(REG_CTRL, value);
+    if (value !== expected) error($sformatf("CTRL reads 0x%08h %s, expected 0x%08h", value, when, expected));
+    else info($sformatf("CTRL reads 0x%08h %s", value, when));
+  endtask
+
   // Resets at their minimum lengths, together and alone, with every control output known
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] unused;
+    logic [31:0] ctrl_on;
     bit          failed;
 
+    // Power the domain up with PPS_FALLING set where the design has it, to see what each reset does to it
+    ctrl_on = pps_setting ? 32'h3 : 32'h1;
     resets_together(bad_input, 1'b1);
     check_outputs = 1'b1;
     check_boundary = 1'b1;
@@ -17,7 +28,7 @@
     tap_check_idcode();
 
     // Domain on, one bridge access, then each reset alone in mid-traffic
-    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, ctrl_on);
     wait_power_state(STATE_ON, 20000, "power-up");
     reg_read(REG_MSTATUS, value);
 
@@ -28,6 +39,7 @@
     #2000.0;
     wait_power_state(STATE_ON, 20000, "domain after the core reset");
     reg_read(REG_MSTATUS, value);
+    if (pps_setting) check_ctrl(ctrl_on, "after core_rst_n alone");
 
     fork
       ahb_reset_alone();
@@ -37,6 +49,7 @@
       end
     join
     wait_power_state(STATE_OFF, 20000, "power-down after hresetn");
+    if (pps_setting) check_ctrl(32'h0, "after hresetn alone");
 
     fork
       tap_reset_alone();
@@ -45,13 +58,14 @@
     tap_check_idcode();
 
     // Resets together again with traffic and the domain on
-    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, ctrl_on);
     wait_power_state(STATE_ON, 20000, "second power-up");
     fork
       resets_together(1'b0, 1'b0);
       ahb_transfer(1'b0, REG_MSTATUS, 32'h0, unused, failed);
     join
     wait_power_state(STATE_OFF, 20000, "power-down after the resets");
+    if (pps_setting) check_ctrl(32'h0, "after the resets together");
     #2000.0;
     result("output_samples", $sformatf("%0d", output_samples));
     result("clamp_samples", $sformatf("%0d", clamp_samples));
@@ -224,10 +238,16 @@
     result("mbist_fail", $sformatf("%04h", status[15:0]));
   endtask
 
-  // GNSS pulses at every phase against clk_core and every distance from a strobe
-  longint pps_change_edge;
+  // GNSS pulses of each selected edge at every phase against clk_core and every distance from a strobe
+  // A pulse holds its active level for PPS_ACTIVE_CYCLES, longer than the hold-off, so that a capture
+  // of its trailing edge would be seen as a second change of time_pps.
+  localparam int PPS_ACTIVE_CYCLES = 6;
+
+  longint  pps_change_edge;
   realtime pps_change_time;
   int      pps_changes = 0;
+  int      pps_captures = 0;
+  realtime pps_last_change = -1.0;
 
   always @(dut.u_meas.time_pps) begin
     if (core_rst_n === 1'b1) begin
@@ -236,43 +256,29 @@
         pps_change_time = $realtime;
       end
       pps_changes++;
+      if ($realtime != pps_last_change) pps_captures++;
+      pps_last_change = $realtime;
     end
   end
 
-  task automatic test_gnss();
-    int          pulses;
-    int          phases;
-    longint      first_strobe;
-    int          latency_edges [$];
-    real         worst_ns;
-    int          offsets [$];
+  task automatic gnss_pulses(input string setting, input bit falling_pulses, input int pulses, input int phases);
+    int          measured;
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] phase_word;
     logic [47:0] pps;
 
-    if (!$value$plusargs("pulses=%d", pulses)) pulses = 160;
-    phases = 32;
-    stream_on = 1'b0;
-    resets_together(1'b0, 1'b1);
-    check_outputs = 1'b1;
-    check_boundary = 1'b1;
-    check_clamps = 1'b1;
-    repeat (12) @(posedge clk_core);
-    strobe_edge.delete();
-    stream_on = 1'b1;
-    repeat (40) @(posedge clk_core);
-    worst_ns = 0.0;
-
+    measured = 0;
     for (int i = 0; i < pulses; i++) begin
-      real    phase_ns;
-      longint e0;
-      realtime rise;
+      real     phase_ns;
+      longint  e0;
+      realtime edge_time;
       longint  s;
       int      k;
       int      edges;
+      int      offset;
 
-      // Rise at a phase after a rising edge, a varying number of cycles after a strobe
+      // Edge at a phase after a rising clk_core edge, a varying number of cycles after a strobe
       phase_ns = 8.0 * ((i % phases) + 0.5) / phases;
       wait (strobe_edge.size() > 0 && core_cycle == strobe_edge[$]);
       repeat ((i / phases) % 5) @(posedge clk_core);
@@ -280,20 +286,19 @@
       #(phase_ns);
       e0 = core_cycle + 1;
       pps_changes = 0;
-      rise = $realtime;
-      gnss_pps = 1'b1;
-      repeat (3) @(posedge clk_core);
+      edge_time = $realtime;
+      gnss_pps = !falling_pulses;
+      repeat (PPS_ACTIVE_CYCLES) @(posedge clk_core);
       #1.0;
-      gnss_pps = 1'b0;
-      repeat (6) @(posedge clk_core);
+      gnss_pps = falling_pulses;
+      repeat (8) @(posedge clk_core);
       #1.0;
       if (pps_changes != 1) begin
-        error($sformatf("pulse %0d at phase %.2f ns: time_pps changed %0d times", i, phase_ns, pps_changes));
+        error($sformatf("%s edge pulse %0d at phase %.2f ns: time_pps changed %0d times", setting, i, phase_ns,
+                        pps_changes));
         if (pps_changes == 0) continue;
       end
       edges = int'(pps_change_edge - e0);
-      latency_edges.push_back(edges);
-      if (pps_change_time - rise > worst_ns) worst_ns = pps_change_time - rise;
 
       // Timestamp against the strobes and the cycles since the last one
       pps = dut.u_meas.time_pps;
@@ -309,11 +314,80 @@
         error($sformatf("pulse %0d: sample time %0d outside the %0d strobes sent", i, s, strobe_edge.size()));
         continue;
       end
-      offsets.push_back(int'(e0 - (strobe_edge[s - 1] + k)));
-      $display("GATE PULSE %0d %.3f %0d %.3f %0d %0d %0d", i, phase_ns, edges, pps_change_time - rise, s, k,
-               offsets[$]);
+      offset = int'(e0 - (strobe_edge[s - 1] + k));
+      measured++;
+      $display("GATE PULSE %s %0d %.3f %0d %.3f %0d %0d %0d", setting, i, phase_ns, edges,
+               pps_change_time - edge_time, s, k, offset);
       repeat (8) @(posedge clk_core);
     end
-    result("pulses", $sformatf("%0d", latency_edges.size()));
-    result("worst_ns", $sformatf("%.3f", worst_ns));
+    result($sformatf("pulses_%s", setting), $sformatf("%0d", measured));
+  endtask
+
+  // The run names the settings in +edges, and writes CTRL before each one only where the design has PPS_FALLING
+  task automatic test_gnss();
+    string edge_list;
+    string gnss_bad;
+    string settings [$];
+    int    pulses;
+    int    start;
+
+    if (!$value$plusargs("pulses=%d", pulses)) pulses = 160;
+    if (!$value$plusargs("edges=%s", edge_list)) edge_list = "rising";
+    if (!$value$plusargs("gnss_bad=%s", gnss_bad)) gnss_bad = "none";
+    start = 0;
+    for (int c = 0; c <= edge_list.len(); c++) begin
+      if (c == edge_list.len() || edge_list[c] == ",") begin
+        settings.push_back(edge_list.substr(start, c - 1));
+        start = c + 1;
+      end
+    end
+
+    stream_on = 1'b0;
+    resets_together(1'b0, 1'b1);
+    check_outputs = 1'b1;
+    check_boundary = 1'b1;
+    check_clamps = 1'b1;
+    repeat (12) @(posedge clk_core);
+    strobe_edge.delete();
+    stream_on = 1'b1;
+    repeat (40) @(posedge clk_core);
+
+    foreach (settings[n]) begin
+      bit falling;
+      bit falling_pulses;
+      if (settings[n] != "rising" && settings[n] != "falling") begin
+        error($sformatf("unknown GNSS pulse edge %s", settings[n]));
+        continue;
+      end
+      falling = settings[n] == "falling";
+
+      // Select the edge, then move the pulse to its inactive level
+      if (pps_setting && falling && gnss_bad == "unwritten") begin
+        info("bad input: CTRL.PPS_FALLING is not written");
+      end else if (pps_setting) begin
+        reg_write(REG_CTRL, {30'b0, falling, 1'b0});
+        check_ctrl({30'b0, falling, 1'b0}, $sformatf("after selecting the %s edge", settings[n]));
+      end
+      falling_pulses = falling && gnss_bad != "wrong_edge";
+      if (falling != falling_pulses) info("bad input: rising pulses with the falling edge selected");
+      repeat (8) @(posedge clk_core);
+      #1.0;
+      gnss_pps = falling_pulses;
+      repeat (8) @(posedge clk_core);
+      info($sformatf("%0d pulses of the %s edge", pulses, settings[n]));
+      gnss_pulses(settings[n], falling_pulses, pulses, 32);
+    end
+
+    // Clear the setting by hresetn alone with the pulse held high, then take rising edges without a write
+    if (pps_setting && settings.size() > 0 && settings[settings.size() - 1] == "falling") begin
+      ahb_reset_alone();
+      check_ctrl(32'h0, "after hresetn alone");
+      repeat (8) @(posedge clk_core);
+      #1.0;
+      gnss_pps = 1'b0;
+      repeat (8) @(posedge clk_core);
+      info("32 pulses of the rising edge after hresetn alone");
+      gnss_pulses("hresetn", 1'b0, 32, 32);
+    end
+    result("captures", $sformatf("%0d", pps_captures));
   endtask

@@ -249,6 +249,7 @@ class Design:
         self.module = module
         self.directions = directions
         self.drivers = {}
+        self.inputs = None
         for instance, pins in module.instances.items():
             cell = module.cells[instance]
             if cell not in directions:
@@ -261,11 +262,12 @@ class Design:
                         self.drivers[bit] = (instance, pin)
 
     def input_ports(self):
-        bits = set()
-        for port, direction in self.module.directions.items():
-            if direction == "input":
-                bits.update(self.module.port_bits(port))
-        return bits
+        if self.inputs is None:
+            self.inputs = set()
+            for port, direction in self.module.directions.items():
+                if direction == "input":
+                    self.inputs.update(self.module.port_bits(port))
+        return self.inputs
 
     # Follow a clock pin back to an input port through buffers, inverters and clock gates
     def clock_source(self, instance, pin="CLK"):
@@ -291,6 +293,26 @@ class Design:
                 net = self.module.instances[driver]["CLK"][0]
             else:
                 return None, inverted
+        return None, inverted
+
+    # Follow a net back through buffers and inverters to an input port or to the cell pin that drives it
+    def logic_source(self, net):
+        inputs = self.input_ports()
+        inverted = False
+        for _ in range(64):
+            if net in inputs or net.startswith("1'b"):
+                return net, inverted
+            if net not in self.drivers:
+                return None, inverted
+            driver, pin = self.drivers[net]
+            cell = self.module.cells[driver]
+            if cell.startswith("sg13g2_inv_"):
+                inverted = not inverted
+                net = self.module.instances[driver]["A"][0]
+            elif cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                net = self.module.instances[driver]["A"][0]
+            else:
+                return (driver, pin), inverted
         return None, inverted
 
 
