@@ -302,4 +302,5 @@ include scripts/antenna/antenna.mk
 include scripts/eco_checks.mk
 
 clean:
-	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells
+	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells \
+	  build/cta_top_pps_edge build/gate-eco build/sta-eco build/tm2-eco build/antenna-eco
