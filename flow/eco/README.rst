@@ -278,43 +278,36 @@ layouts (``make sta`` with ``STA_MEAS_ODB``, ``STA_TOP_ODB`` and the other
 settings of scripts/sta/README.rst, ``make gate``, ``make tm2``, the strict
 antenna check and the UPF check of ``make handoff``), and the XOR above.
 
-What was tried
---------------
+What was done
+-------------
 
-The Tcl sequence above ran in the place-and-route tool with four threads,
-on scratch copies of final databases outside the repository. No ECO was
-made in the repository.
+Release 1.2's change, the GNSS pulse edge select of the top, followed this
+procedure in full (runs/eco-pps-edge.rst). flow/eco/pps_edge.tcl wired 14
+spares into a copy of the rebuilt 1.1 top's final database in about a
+minute, the router reported no marker and ``check_antennas`` nothing, and
+the stock ``do-6_report`` and ``do-gds`` steps wrote the views in a folder
+of the same depth as ``build/cta_top``. The XOR of every non-routing layer
+against 1.1 was empty and failed on a planted Activ shape. Two spare
+flip-flops joined a clock leaf that drives a clock gate, which the tree
+drives early, and the first sign-off found one hold miss of 69 ps at the
+fast corner on their scan link, which three spare buffers mended. The
+``[frozen]`` table above, with the spare flip-flops as new sinks, passed in
+the change's sign-off, which gave SIGNOFF PASS.
+
+Earlier, before release 1.1, the Tcl sequence ran on scratch copies of
+final databases outside the repository:
 
 * On a copy of release 1.0's top, which has no spares, one SRAM input
   (``u_results.u_res0.u_macro/B_DIN[11]``) moved from its own tie net to
   its neighbour's, with the same commands. The router reported no DRC
   marker, ``check_antennas`` no violation, no instance changed and only
   the two tie nets got new wires.
-* On copies of both levels of a build with spare clusters (the flow after
-  release 1.0), the script above put a spare ``buffer_1`` ahead of one
-  load, in the top (``spare_c000_buffer_1``, 58 um from the load) and in
-  the partition (``spare_c010_buffer_1``, 64 um from the load). Each run
-  took under 6 s, the router reported no DRC marker, ``check_antennas``
-  found no violation, no instance moved or changed status, and only the
-  three touched nets had new wires. The top's DEF differed from the old
-  one only in those nets, the net count and the header.
-* The GDS merge script of the stock flow, run on release 1.0's final DEF
-  of the top with the same inputs as the final step, rebuilt the release
-  GDS byte for byte once the dates were zeroed. The same merge of both
-  changed tops gave GDS files whose XOR against their start (for the build
-  with spares, a merge of its final DEF by the same script) was empty on
-  every non-routing layer, in about 80 s each. With the spare buffer,
-  Metal2, Metal3 and Metal4 of the top cell differed where the new wires
-  run. The XOR failed, as it must, on a copy of the changed release top
-  with one Activ rectangle added.
+* On copies of both levels of a build with spare clusters, a spare
+  ``buffer_1`` went ahead of one load, in the top and in the partition.
+  Each run took under 6 s, no instance moved or changed status, and only
+  the three touched nets had new wires.
 * The database's refusal to disconnect a pin from a do-not-touch net was
   seen on the top's copy.
-* ``signoff validate`` read a copy of the partition's configuration with
-  the ``[frozen]`` table above and accepted its keys.
 
-Not tried: the stock ``do-6_report`` and ``do-gds`` steps on an ECO folder
-(the merge was run through its script directly), new views of the
-partition, timing of the changed layouts, equivalence, both sign-offs, a
-spare flip-flop joined to the clock tree, an antenna fix, a detailed
-route that stops on an untouched net, and the layer names of the
-``[frozen]`` table in a sign-off run.
+Not tried: a change of the partition and its new views, an antenna fix on
+spares, and a detailed route that stops on an untouched net.
