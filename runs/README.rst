@@ -43,6 +43,7 @@ release-1.1            both      sign-off    +0.340     0         +0.099     as 
 eco-pps-edge-1         cta_top   ECO, part   +0.332     0         -0.069     n/a              n/a    2,725 x 1,822 um
 eco-pps-edge-2         cta_top   ECO, part   +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
 cta_top_pps_edge-12    cta_top   ECO         +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
+release-1.2            all       sign-off    +0.332     0         +0.099     as above         0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -53,6 +54,9 @@ Records
   of release 1.0
 * release-1.1.rst: make signoff at the release bars from a clean clone
   of release 1.1, in the Python environment of .ci/run
+* release-1.2.rst: make signoff at the release bars from a clean clone
+  of release 1.2, three configurations, and the hand-off package compared
+  with one built from the rebuilt 1.1 top
 * revision-1.1.rst: the release 1.1 layout revision, spare clusters, the
   front end's pin registers, the reference register, the clean GDS, the
   routed repair's extraction and its sign-off (cta_meas-111a and
