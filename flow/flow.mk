@@ -180,9 +180,10 @@ $(BUILD)/eco.done: $(BUILD)/eco.key
 eco: $(BUILD)/eco.done
 
 # Fill, final database, netlist, parasitics and the merged GDS
-# The merge reads a cell once from each GDS that holds it, so SRAM and
-# standard cells shared by several files come out with every shape twice
-# or more. Each cell's repeated shapes and instances are removed. The GDS's
+# The level's own cell must hold every shape once in the raw merged GDS,
+# so the repeat check runs on it before any cleaning. The kit's SRAM and
+# standard cells come out of the merge with repeated shapes, which the
+# cleaning then removes from each cell. The GDS's
 # dates are zeroed, so that a rebuild from the same inputs gives the same
 # file and sign-off sees the same layout. The stock finishing steps run in a folder of their own, on the repaired
 # database under the name that they expect, so that the route's results
@@ -190,7 +191,8 @@ eco: $(BUILD)/eco.done
 FINISH := $(BUILD)/finish
 
 $(BUILD)/final.key: $(BUILD)/eco.done FORCE
-	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) flow/gds_clean.py flow/gds_dates.py /dev/null)
+	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) flow/gds_clean.py flow/gds_dates.py \
+	  scripts/handoff/check_repeats.py /dev/null)
 
 $(BUILD)/final.done: $(BUILD)/final.key
 	@echo "flow: finishing $(DESIGN_NAME)"
@@ -205,6 +207,7 @@ $(BUILD)/final.done: $(BUILD)/final.key
 	cp $(FINISH)/6_final.def $(BUILD)/final.def
 	cp $(FINISH)/6_final.v $(BUILD)/final.v
 	cp $(FINISH)/6_final.sdc $(BUILD)/final.sdc
+	python3 -B scripts/handoff/check_repeats.py --cell $(DESIGN_NAME) $(FINISH)/6_final.gds
 	cp $(FINISH)/6_final.gds $(BUILD)/final.gds
 	python3 -B flow/gds_clean.py $(BUILD)/final.gds
 	python3 -B flow/gds_dates.py $(BUILD)/final.gds
@@ -335,6 +338,25 @@ outline-bad: $(BUILD)/place.done
 	grep -q "FAIL starting utilization" $(BUILD)/outline-bad/check.log
 	grep -q "FAIL aspect" $(BUILD)/outline-bad/check.log
 	@echo "outline-bad: the check failed on the widened outline, as it must"
+
+# The raw GDS repeat check on a bad input: copies of the level's raw
+# merged GDS whose own cell holds one shape, one label or one instance
+# twice must each fail
+REPEATS_BAD := $(BUILD)/repeats-bad
+
+.PHONY: repeats-bad
+
+repeats-bad: $(BUILD)/final.done
+	rm -rf $(REPEATS_BAD)
+	mkdir -p $(REPEATS_BAD)
+	python3 -B scripts/handoff/repeat_gds.py $(FINISH)/6_final.gds $(REPEATS_BAD)
+	for case in shape label instance; do \
+	  ! python3 -B scripts/handoff/check_repeats.py --cell $(DESIGN_NAME) $(REPEATS_BAD)/6_final_$$case.gds \
+	    > $(REPEATS_BAD)/$$case.log 2>&1 || { cat $(REPEATS_BAD)/$$case.log; exit 1; }; \
+	  grep -Eq "FAIL 6_final_$$case.gds: 1 of 1 cells hold repeats \((shapes 1, instances 0|shapes 0, instances 1)\)" \
+	    $(REPEATS_BAD)/$$case.log || { cat $(REPEATS_BAD)/$$case.log; exit 1; }; \
+	  echo "repeats-bad: the raw GDS check failed on the repeated $$case, as it must"; \
+	done
 
 # The spare and pin register checks on a bad input
 # A copy of the placed level loses every spare with its tie nets, and in the

@@ -2,7 +2,9 @@
 
 # Join the top's VSS straps to the partition's VSS pins in TopMetal1
 # The grid stops each strap short of the partition's outline, so a bridge
-# closes the gap wherever a partition VSS strap meets its south edge.
+# closes the gap wherever a partition VSS strap meets its south edge. Each
+# strap's pin also holds a flat end box on that edge, which must not be
+# joined a second time.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partition [$block findInst u_meas]
@@ -25,7 +27,7 @@ set bridge [odb::dbSWire_create $ground ROUTED]
 set joins 0
 foreach mpin [[[$partition getMaster] findMTerm VSS] getMPins] {
   foreach box [$mpin getGeometry] {
-    if {[$box getTechLayer] ne $layer || [$box yMin] != 0} {
+    if {[$box getTechLayer] ne $layer || [$box yMin] != 0 || [$box dy] < [$box dx]} {
       continue
     }
     set left [expr {[$partition_box xMin] + [$box xMin]}]

@@ -43,11 +43,13 @@ def surplus(counter):
     return sum(count - 1 for count in counter.values() if count > 1)
 
 
-def count_repeats(layout):
+def count_repeats(layout, names):
     layers = list(layout.layer_indexes())
     totals = [0, 0]
     repeats = {}
     for cell in layout.each_cell():
+        if names and cell.name not in names:
+            continue
         shapes = 0
         for layer in layers:
             counter = collections.Counter(shape_key(shape) for shape in cell.shapes(layer).each())
@@ -61,7 +63,7 @@ def count_repeats(layout):
     return totals, repeats
 
 
-def check(path):
+def check(path, names):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         raise RepeatError(f"missing or empty file {path}")
     layout = db.Layout()
@@ -71,13 +73,17 @@ def check(path):
         raise RepeatError(f"{path} does not read: {error}")
     if layout.cells() == 0:
         raise RepeatError(f"{path} has no cells")
-    (shapes, instances), repeats = count_repeats(layout)
+    missing = sorted(set(names) - {cell.name for cell in layout.each_cell()})
+    if missing:
+        raise RepeatError(f"{path} has no cell {', '.join(missing)}")
+    (shapes, instances), repeats = count_repeats(layout, names)
     name = os.path.basename(path)
+    judged = len(names) if names else layout.cells()
     if not repeats:
-        say(f"{name}: {layout.cells()} cells, {shapes} shapes, {instances} instances, none repeated")
+        say(f"{name}: {judged} cells, {shapes} shapes, {instances} instances, none repeated")
         return True
     repeated = [sum(counts[index] for counts in repeats.values()) for index in (0, 1)]
-    say(f"FAIL {name}: {len(repeats)} of {layout.cells()} cells hold repeats "
+    say(f"FAIL {name}: {len(repeats)} of {judged} cells hold repeats "
         f"(shapes {repeated[0]}, instances {repeated[1]})")
     for cell in sorted(repeats, key=lambda cell: (-sum(repeats[cell]), cell))[:LISTED]:
         say(f"  {cell}: shapes {repeats[cell][0]}, instances {repeats[cell][1]}")
@@ -89,11 +95,13 @@ def check(path):
 def main():
     parser = argparse.ArgumentParser(description="fail on a cell that holds a shape or an instance twice")
     parser.add_argument("gds", nargs="+")
+    parser.add_argument("--cell", action="append", default=[],
+                        help="judge only this cell, which must exist (repeatable)")
     arguments = parser.parse_args()
     passed = True
     try:
         for path in arguments.gds:
-            passed = check(path) and passed
+            passed = check(path, arguments.cell) and passed
     except RepeatError as error:
         say(f"FAIL {error}")
         return 1
