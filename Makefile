@@ -8,18 +8,15 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean \
-	eco eco-model eco-bench eco-mutants eco-equiv
+	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean
 
-all: final eco
+all: final
 
 # Checks that CI runs on every landing
-# The mutants and the ECO's bench run on the patched RTL of release 1.2,
-# and the ECO is applied to the top that CI routes. The own checks run in
-# make signoff.
-test: model cases eco-model bench eco-bench
+# The own checks run in make signoff.
+test: model cases bench
 
-ci: model cases eco-model bench eco-bench eco-mutants final eco early floorplan-check equiv eco-equiv timing
+ci: model cases bench mutants final early floorplan-check equiv timing
 
 # Reference model and its cases
 model:
@@ -43,34 +40,6 @@ mutants:
 	@echo "signoff: mutants of cta_top"
 	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES) --only mutants \
 	  --out build/signoff/cta_top.mutants
-
-# Release 1.2: the GNSS pulse edge ECO of the top
-# The patched RTL and testbench are a copy under build/, and the ECO runs
-# on the rebuilt 1.1 top's final database (flow/eco/README.rst).
-ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco/eco.mk
-ECO_CONFIG := cta_top_pps_edge
-ECO_BUILD := build/cta_top_pps_edge
-
-eco: final
-	$(ECO_MAKE) source synth layout
-
-eco-model:
-	$(ECO_MAKE) model PYTHON=$(PYTHON)
-
-eco-bench:
-	$(ECO_MAKE) source
-	@echo "signoff: lock, design, bench and coverage of $(ECO_CONFIG) on the patched RTL"
-	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage \
-	  --out build/signoff/$(ECO_CONFIG).bench
-
-eco-mutants:
-	$(ECO_MAKE) source
-	@echo "signoff: mutants of $(ECO_CONFIG) on the patched RTL"
-	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --only mutants \
-	  --out build/signoff/$(ECO_CONFIG).mutants
-
-eco-equiv: eco
-	$(ECO_MAKE) equiv
 
 # Layout through placement at both levels
 synth: $(addprefix synth-,$(LEVELS))
@@ -105,11 +74,10 @@ equiv: final
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level equiv; \
 	done
 
-# Routed timing, limits and clock trees of both levels and the ECO under
-# sign-off, which fails on negative slack after the ECO as before it
+# Routed timing, limits and clock trees of both levels under sign-off
 # Their parasitics and netlists then feed the flat timing of own-checks.
-timing: final eco
-	@for level in $(LEVELS) $(ECO_CONFIG); do \
+timing: final
+	@for level in $(LEVELS); do \
 	  echo "signoff: parasitics, slack, limits and clocks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics,slack,electrical,clocks \
 	    --out build/signoff/$$level.timing; \
@@ -148,28 +116,23 @@ sim:
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
 
-# Full sign-off of both levels and of the ECO'd top, then every own check
-# The partition is signed off first, since the tops' runs read its report.
+# Full sign-off of both levels, then every own check
+# The partition is signed off first, since the top's run reads its report.
 # Every check runs, even after one fails, and the summary at the end lists
-# each with its result. Only SIGNOFF PASS counts as a pass of a level. The
-# hand-off package and the integration tables are release 1.2's, from the
-# partition and the ECO'd top.
+# each with its result. Only SIGNOFF PASS counts as a pass of a level.
 CHECKS_DIR ?= build/checks
-SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
+SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-gnss-rtl gate-gnss-netlist \
 	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top \
-	spares-bad-cta_meas spares-bad-cta_top outline-bad tm2 \
+	spares-bad-cta_meas spares-bad-cta_top outline-bad repeats-bad-cta_meas repeats-bad-cta_top tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad handoff-lef-bad \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
-	handoff-upf-bad \
-	eco-xor eco-xor-bad eco-equiv eco-gate eco-gate-bad eco-sta-flat eco-sta-slew eco-sta-eco-paths \
-	eco-sta-bad-eco-paths eco-tm2 eco-floorplan eco-floorplan-bad
+	handoff-upf-bad eco-floorplan eco-floorplan-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
-# The runs of the top read the ECO'd top, which release 1.2 hands off.
 BACKGROUND_CHECKS := antenna-strict-meas antenna-strict-bad \
-	antenna-strict-eco-top antenna-strict-eco-top-ports antenna-strict-eco-top-inputs
+	antenna-strict-top antenna-strict-top-ports antenna-strict-top-inputs
 
 # Flat timing takes the netlists and parasitics of the full sign-off runs
 SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
@@ -177,16 +140,7 @@ SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
 	STA_TOP_NETLIST=build/signoff/cta_top/layout/final.v \
 	STA_TOP_SPEF=build/signoff/cta_top/parasitics/typ_1p20V_25C.spef
 
-# The ECO's own checks read its sign-off run
-ECO_STA_VARS = STA_BUILD=build/sta-eco STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
-	STA_MEAS_SPEF=build/signoff/cta_meas/parasitics/typ_1p20V_25C.spef \
-	STA_TOP_NETLIST=build/signoff/$(ECO_CONFIG)/layout/final.v \
-	STA_TOP_SPEF=build/signoff/$(ECO_CONFIG)/parasitics/typ_1p20V_25C.spef \
-	STA_TOP_ODB=$(ECO_BUILD)/final.odb STA_TOP_DEF=$(ECO_BUILD)/final.def \
-	STA_ECO_SPARES=$(ECO_BUILD)/finish/spares_used.tsv
-
-signoff: final eco
-	$(ECO_MAKE) views
+signoff: final
 	@$(MAKE) --no-print-directory signoff-checks
 
 # The sign-off runs and checks alone, on the layouts as they are
@@ -258,27 +212,14 @@ check-outline-bad:
 check-equiv-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* equiv
 
-check-eco-xor check-eco-xor-bad check-eco-equiv:
-	@$(ECO_MAKE) $(patsubst check-eco-%,%,$@)
-
-check-eco-sta-%:
-	@$(MAKE) --no-print-directory sta-$* $(ECO_STA_VARS)
-
-check-eco-gate check-eco-gate-bad:
-	@$(MAKE) --no-print-directory $(patsubst check-eco-gate%,gate-eco%,$@)
+check-repeats-bad-%:
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* repeats-bad
 
 check-eco-floorplan:
 	@$(MAKE) --no-print-directory eco-check
 
 check-eco-floorplan-bad:
 	@$(MAKE) --no-print-directory eco-check-bad
-
-check-eco-tm2:
-	@$(MAKE) --no-print-directory tm2 TM2_BUILD=build/tm2-eco TM2_TOP_GDS=$(ECO_BUILD)/final.gds
-
-check-antenna-strict-eco-top check-antenna-strict-eco-top-ports check-antenna-strict-eco-top-inputs:
-	@$(MAKE) --no-print-directory $(patsubst check-antenna-strict-eco-%,antenna-strict-%,$@) \
-	  ANTENNA_BUILD=build/antenna-eco ANTENNA_TOP_GDS=$(ECO_BUILD)/final.gds ANTENNA_TOP_DEF=$(ECO_BUILD)/final.def
 
 check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
 check-antenna-strict-top-ports check-antenna-strict-top-inputs \
@@ -298,9 +239,8 @@ include scripts/handoff/handoff.mk
 
 include scripts/antenna/antenna.mk
 
-# Floorplan check of the ECO'd top
+# Floorplan check of a metal-only change on the final top
 include scripts/eco_checks.mk
 
 clean:
-	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells \
-	  build/cta_top_pps_edge build/gate-eco build/sta-eco build/tm2-eco build/antenna-eco
+	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells

@@ -15,10 +15,8 @@ HANDOFF_STA = openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
 # Sign-off runs whose layout and parasitics the package takes
 # The full runs of make signoff serve when their inputs are today's
 # layouts. Otherwise a parasitics run of its own is made for the level.
-# Release 1.2 hands off the top of its metal-only change, whose sign-off
-# configuration is cta_top_pps_edge.
-HANDOFF_TOP_CONFIG ?= cta_top_pps_edge
-HANDOFF_TOP_BUILD ?= build/cta_top_pps_edge
+HANDOFF_TOP_CONFIG ?= cta_top
+HANDOFF_TOP_BUILD ?= build/cta_top
 HANDOFF_RUN_cta_meas ?= build/signoff/cta_meas
 HANDOFF_RUN_cta_top ?= build/signoff/$(HANDOFF_TOP_CONFIG)
 HANDOFF_OWN_RUNS ?= build/signoff/handoff

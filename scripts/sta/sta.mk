@@ -100,7 +100,7 @@ sta-flat:
 
 # Paths through the spares that an ECO of the top used, in every mode at
 # both corners, with the partition as its view
-STA_ECO_SPARES ?= build/cta_top_pps_edge/finish/spares_used.tsv
+STA_ECO_SPARES ?= build/cta_top_eco/finish/spares_used.tsv
 STA_ECO_SESSIONS = $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_TOP_MODES),$(mode).$(corner)))
 
 sta-eco-paths:
