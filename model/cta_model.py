@@ -328,6 +328,94 @@ class Tracker:
         return context, first, saturated
 
 
+# Time base
+
+SAMPLE_COUNT_BITS = 64
+CYCLES_MAX = 7
+HOLD_OFF_CYCLES = 4
+
+
+class Capture(NamedTuple):
+    edge: int
+    sample_time: int
+    cycles: int
+
+
+class TimeInputs(NamedTuple):
+    strobe: int = 0
+    pulse: int = 0
+    setting: int = 0
+    reset: bool = False
+
+
+@dataclass
+class TimeBase:
+    """Strobe count and GNSS pulse capture, one clk_core edge a step.
+
+    A step takes its inputs as that edge samples them: fe_valid at the input register,
+    gnss_pps at the pulse synchronizer and CTRL.PPS_FALLING at the setting synchronizer.
+    reset is the internal core reset, active during the edge.
+    """
+    edge: int = 0
+    strobe: int = 0
+    sample_time: int = 0
+    cycles: int = CYCLES_MAX
+    pulse_first: int = 0
+    level: int = 0
+    older: int = 0
+    setting_first: int = 0
+    setting: int = 0
+    found: int = 0
+    hold_off: int = 0
+    captured: bool = False
+
+    def clear(self) -> None:
+        edge = self.edge
+        for name, value in TimeBase().__dict__.items():
+            setattr(self, name, value)
+        self.edge = edge
+
+    def edge_taken(self) -> bool:
+        """Return whether the current cycle holds an edge of the selected kind that is taken."""
+        active = self.level ^ self.setting
+        before = self.older ^ self.setting
+        return active == 1 and before == 0 and self.hold_off == 0
+
+    def step(self, inputs: TimeInputs) -> Optional[Capture]:
+        edge = self.edge
+        self.edge += 1
+        if inputs.reset:
+            self.clear()
+            return None
+
+        capture = Capture(edge, self.sample_time, self.cycles) if self.found else None
+        taken = self.edge_taken()
+
+        # pulse path
+        self.found = int(taken)
+        self.hold_off = HOLD_OFF_CYCLES if taken else max(self.hold_off - 1, 0)
+        self.older = self.level
+        self.level = self.pulse_first
+        self.pulse_first = inputs.pulse & 1
+        self.setting = self.setting_first
+        self.setting_first = inputs.setting & 1
+
+        # sample count and cycles since the last strobe
+        if self.strobe:
+            self.sample_time = wrap(self.sample_time + 1, SAMPLE_COUNT_BITS)
+            self.cycles = 0
+        else:
+            self.cycles = min(self.cycles + 1, CYCLES_MAX)
+        self.strobe = inputs.strobe & 1
+
+        if capture is not None:
+            self.captured = True
+        return capture
+
+    def run(self, inputs: Sequence[TimeInputs]) -> List[Capture]:
+        return [capture for capture in map(self.step, inputs) if capture is not None]
+
+
 # Frame timing
 
 def pps_time(sample_time: int, cycles: int) -> int:

@@ -224,6 +224,136 @@ def test_update_count_saturates():
     assert updated.n == 255
 
 
+# Time base
+
+def waveform(length, changes, start=0):
+    """Return the value that each edge samples, from {edge: new value}."""
+    values = []
+    value = start
+    for edge in range(length):
+        value = changes.get(edge, value)
+        values.append(value)
+    return values
+
+
+def time_inputs(length, strobes=(), pulse=None, setting=None, reset=(), pulse_start=0, setting_start=0):
+    pulse_levels = waveform(length, pulse or {}, pulse_start)
+    settings = waveform(length, setting or {}, setting_start)
+    return [cta.TimeInputs(int(edge in strobes), pulse_levels[edge], settings[edge], edge in reset)
+            for edge in range(length)]
+
+
+def captures(inputs):
+    """Return the captures after the first 8 edges, in which a pulse that starts high is taken."""
+    return [capture for capture in cta.TimeBase().run(inputs) if capture.edge >= 8]
+
+
+def test_rising_edge_captured_at_e0_plus_3():
+    # strobes sampled at edges 11, 15 and 19 are counted by edge 22, and k is 0 at edge 20
+    inputs = time_inputs(40, strobes=(11, 15, 19, 23), pulse={20: 1, 23: 0})
+    assert captures(inputs) == [cta.Capture(23, 3, 2)]
+
+
+def test_falling_edge_captured_at_e0_plus_3():
+    inputs = time_inputs(60, strobes=(11, 15, 19, 23), pulse={20: 0, 30: 1, 40: 0}, pulse_start=1,
+                         setting_start=1)
+    assert captures(inputs) == [cta.Capture(23, 3, 2), cta.Capture(43, 4, 7)]
+
+
+def test_rising_edge_ignored_with_falling_selected():
+    inputs = time_inputs(40, strobes=(11,), pulse={20: 1}, setting_start=1)
+    assert captures(inputs) == []
+
+
+def test_cycles_saturate_and_count_starts_after_the_strobe():
+    assert captures(time_inputs(40, strobes=(5,), pulse={30: 1})) == [cta.Capture(33, 1, 7)]
+    assert captures(time_inputs(40, strobes=(20,), pulse={20: 1})) == [cta.Capture(23, 1, 1)]
+    assert captures(time_inputs(40, strobes=(21,), pulse={20: 1})) == [cta.Capture(23, 1, 0)]
+    assert captures(time_inputs(40, strobes=(22,), pulse={20: 1})) == [cta.Capture(23, 0, 7)]
+
+
+@pytest.mark.parametrize("level", [0, 1])
+@pytest.mark.parametrize("change", range(10, 20))
+def test_setting_change_with_the_pulse_held_makes_no_capture(level, change):
+    inputs = time_inputs(60, strobes=range(3, 60, 4), setting={change: 1, change + 20: 0},
+                         pulse_start=level)
+    assert captures(inputs) == []
+
+
+def test_new_setting_decides_when_both_change_at_one_edge():
+    # The first stage takes the new setting at edge 20, so the synchronized copy changes at 21.
+    # A pulse edge first sampled at 20 reaches the synchronized level at 21 as well.
+    falling = time_inputs(40, pulse={20: 0}, pulse_start=1, setting={20: 1})
+    assert captures(falling) == [cta.Capture(23, 0, 7)]
+    rising = time_inputs(40, pulse={20: 1}, setting={20: 0}, setting_start=1)
+    assert captures(rising) == [cta.Capture(23, 0, 7)]
+    assert captures(time_inputs(40, pulse={20: 1}, setting={20: 1})) == []
+    assert captures(time_inputs(40, pulse={20: 0}, pulse_start=1, setting={20: 0}, setting_start=1)) == []
+
+
+def test_old_setting_decides_an_edge_one_cycle_earlier():
+    assert captures(time_inputs(40, pulse={19: 0}, pulse_start=1, setting={20: 1})) == []
+    assert captures(time_inputs(40, pulse={19: 1}, setting={20: 1})) == [cta.Capture(22, 0, 7)]
+    assert captures(time_inputs(40, pulse={21: 0}, pulse_start=1, setting={20: 1})) == [cta.Capture(24, 0, 7)]
+
+
+@pytest.mark.parametrize("setting", [0, 1])
+@pytest.mark.parametrize("distance, second", [(3, False), (4, False), (5, True), (6, True)])
+def test_hold_off_of_four_cycles(setting, distance, second):
+    active = 1 - setting
+    pulse = {20: active, 22: setting, 20 + distance: active, 22 + distance: setting}
+    found = captures(time_inputs(50, strobes=range(3, 50, 4), pulse=pulse, pulse_start=setting,
+                                 setting_start=setting))
+    assert [capture.edge for capture in found] == ([23, 23 + distance] if second else [23])
+
+
+def test_ignored_edge_does_not_restart_the_hold_off():
+    pulse = {20: 0, 22: 1, 23: 0, 25: 1, 26: 0, 28: 1}
+    found = captures(time_inputs(50, pulse=pulse, pulse_start=1, setting_start=1))
+    assert [capture.edge for capture in found] == [23, 29]
+
+
+def test_hold_off_holds_across_a_change_of_setting():
+    # The rise at 20 is taken, the setting turns to falling at edge 22, and the fall is an edge
+    # of the new setting that the hold-off ignores up to 4 cycles after 20
+    for distance, expected in ((3, [23]), (4, [23]), (5, [23, 28])):
+        inputs = time_inputs(50, pulse={20: 1, 20 + distance: 0}, setting={21: 1})
+        assert [capture.edge for capture in captures(inputs)] == expected
+
+
+def test_change_between_the_edges_of_one_pulse_takes_both_or_neither():
+    both = time_inputs(50, pulse={20: 1, 26: 0}, setting={21: 1})
+    assert [capture.edge for capture in captures(both)] == [23, 29]
+    neither = time_inputs(50, pulse={20: 1, 26: 0}, setting={21: 0}, setting_start=1)
+    assert captures(neither) == []
+
+
+def test_core_reset_with_rising_edge_and_pulse_high_captures_at_release():
+    inputs = time_inputs(50, strobes=(5, 9), pulse_start=1, reset=range(10, 26))
+    assert captures(inputs) == [cta.Capture(29, 0, 7)]
+
+
+@pytest.mark.parametrize("level", [0, 1])
+def test_core_reset_with_falling_edge_and_pulse_held_makes_no_capture(level):
+    pulse = {40: 1, 45: 0} if level == 0 else {40: 0}
+    inputs = time_inputs(60, pulse=pulse, pulse_start=level, setting_start=1, reset=range(10, 26))
+    assert captures(inputs) == [cta.Capture(48, 0, 7) if level == 0 else cta.Capture(43, 0, 7)]
+
+
+def test_core_reset_clears_count_hold_off_and_capture_flag():
+    time_base = cta.TimeBase()
+    time_base.run(time_inputs(24, strobes=(3, 7), pulse={20: 1}))
+    assert (time_base.sample_time, time_base.captured, time_base.hold_off) == (2, True, 3)
+    time_base.step(cta.TimeInputs(reset=True))
+    assert (time_base.sample_time, time_base.captured, time_base.hold_off, time_base.level) == (0, False, 0, 0)
+
+
+def test_setting_cleared_with_the_pulse_held_then_rising_edge_taken():
+    # hresetn clears CTRL.PPS_FALLING at edge 20 with the pulse high, then the pulse falls and rises
+    inputs = time_inputs(60, pulse={30: 0, 40: 1}, pulse_start=1, setting={20: 0}, setting_start=1)
+    assert captures(inputs) == [cta.Capture(43, 0, 7)]
+
+
 # Frame timing
 
 def test_pps_time():

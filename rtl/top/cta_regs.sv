@@ -30,6 +30,7 @@ module cta_regs (
   input  logic        mbist_finished,
   // control
   output logic        meas_on,
+  output logic        pps_falling,
   output logic        irq
 );
 
@@ -42,6 +43,7 @@ module cta_regs (
   logic [7:0] irq_set;
   logic [7:0] irq_clear;
   logic       meas_on_q;
+  logic       pps_falling_q;
   logic [7:0] irq_status_q;
   logic [7:0] irq_mask_q;
   logic       irq_q;
@@ -94,11 +96,13 @@ module cta_regs (
   // Write CTRL and IRQ_MASK
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      meas_on_q  <= 1'b0;
-      irq_mask_q <= '0;
+      meas_on_q     <= 1'b0;
+      pps_falling_q <= 1'b0;
+      irq_mask_q    <= '0;
     end else if (access & write) begin
       if (address == 6'h01) begin
-        meas_on_q <= wdata[0];
+        meas_on_q     <= wdata[0];
+        pps_falling_q <= wdata[1];
       end
       if (address == 6'h04) begin
         irq_mask_q <= wdata;
@@ -110,7 +114,7 @@ module cta_regs (
   always_comb begin
     case (address)
       6'h00:   rdata = ID_VALUE;
-      6'h01:   rdata = {31'b0, meas_on_q};
+      6'h01:   rdata = {30'b0, pps_falling_q, meas_on_q};
       6'h02:   rdata = {24'b0, busy, core_reset_active, mbist_passed, mbist_done, mbist_running, power_state};
       6'h03:   rdata = {24'b0, irq_status_q};
       6'h04:   rdata = {24'b0, irq_mask_q};
@@ -123,7 +127,8 @@ module cta_regs (
     endcase
   end
 
-  assign meas_on = meas_on_q;
+  assign meas_on     = meas_on_q;
+  assign pps_falling = pps_falling_q;
   assign irq     = irq_q;
 
 endmodule

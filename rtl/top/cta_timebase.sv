@@ -7,6 +7,7 @@ module cta_timebase (
   input  logic        scan_en,
   input  logic        fe_valid,
   input  logic        gnss_pps,
+  input  logic        pps_falling,
   output logic [41:0] time_count,
   output logic [47:0] time_pps,
   // fabric clock side
@@ -30,6 +31,7 @@ module cta_timebase (
   logic [41:0] time_count_q;
 
   logic        pps_level;
+  logic        pps_falling_sync;
   logic        pps_level_q;
   logic [2:0]  holdoff_q;
   logic        pps_edge;
@@ -100,7 +102,7 @@ module cta_timebase (
 
   assign time_count = time_count_q;
 
-  // Synchronize the GNSS pulse and find its rising edge
+  // Synchronize the GNSS pulse and find its selected edge
   cta_sync u_pps_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
@@ -108,7 +110,15 @@ module cta_timebase (
     .data_out (pps_level)
   );
 
-  assign pps_edge = pps_level & ~pps_level_q & (holdoff_q == 3'd0);
+  cta_sync u_pps_falling_sync (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .data_in  (pps_falling),
+    .data_out (pps_falling_sync)
+  );
+
+  // The setting enters both sides of the comparison, so that changing it forms no edge
+  assign pps_edge = (pps_level ^ pps_falling_sync) & ~(pps_level_q ^ pps_falling_sync) & (holdoff_q == 3'd0);
 
   // Ignore a second edge within four cycles of an accepted one
   always_ff @(posedge clk_core or negedge core_rst_n) begin

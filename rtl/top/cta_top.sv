@@ -105,6 +105,7 @@ module cta_top (
   // status and control
   logic        core_reset_active;
   logic        meas_on;
+  logic        pps_falling;
   logic [2:0]  power_state;
   logic        power_reached;
   logic        bridge_busy;
@@ -289,6 +290,7 @@ module cta_top (
     .power_reached     (power_reached),
     .mbist_finished    (mbist_finished),
     .meas_on           (meas_on),
+    .pps_falling       (pps_falling),
     .irq               (irq)
   );
 
@@ -323,6 +325,7 @@ module cta_top (
     .scan_en           (scan_en),
     .fe_valid          (fe_valid),
     .gnss_pps          (gnss_pps),
+    .pps_falling       (pps_falling),
     .time_count        (time_count),
     .time_pps          (time_pps),
     .hclk              (hclk),
