@@ -375,20 +375,14 @@ hresetn while MBIST runs                 the test is abandoned: STATUS[5:3], BIS
                                          any hresetn. A request that the TAP still holds, because it
                                          has not yet seen the acknowledge, is served after the
                                          power-down as a new test
-core_rst_n while MBIST runs              the test goes on. STATUS[3] stays 1 and the power state
-                                         STOP, and accesses to results, replicas and measurement
-                                         registers are answered ERROR, also in the first cycle
-                                         after the release. A reset before the clk_core part (the
-                                         14 partition SRAMs and port A of u_res[0:1]) has ended
-                                         starts that part again from its first element after the
-                                         release, so the test is longer by the time already spent
-                                         and reports as usual. A reset during port B's part changes
-                                         nothing. A reset in the handover from the clk_core part to
-                                         port B (about 3 clk_core cycles) loses port A's fail bits
-                                         of u_res[0:1] and may set all 14 partition fail bits
-                                         (BIST_RESULT[13:0] = 0x3FFF) whatever the SRAMs hold, so
-                                         MBIST must be requested again after a core reset that met
-                                         a test
+core_rst_n while MBIST runs              the test goes on and reports the fail bits that the SRAMs
+                                         give, with none lost and none set falsely, so a test that
+                                         meets a core reset needs no new request. STATUS[3] stays 1
+                                         and the power state STOP, and accesses to results,
+                                         replicas and measurement registers are answered ERROR,
+                                         also in the first cycle after the release. Whether the
+                                         clk_core part is repeated depends on when the reset is
+                                         asserted (see Core reset during MBIST)
 hresetn during a TIME_LO or PPS_LO read  the snapshot is dropped; the first read after the release
                                          takes a new snapshot of its own register
 CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then
@@ -489,3 +483,41 @@ MBIST_STAT. The partition then resumes with its context-valid and loaded
 bits cleared, or is powered down again if MEAS_ON is 0. The March C- test of
 the partition takes about 10 x 512 clk_core cycles, and the window, replica
 and context contents are unknown afterwards.
+
+Core reset during MBIST
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_core part (the 14 partition SRAMs and port A of u_res[0:1]) ends at
+the clk_core edge at which both of its engines have ended. At that edge its
+16 fail bits are copied into a holding register that ``core_rst_n`` does not
+clear, and the part raises its acknowledge to the hclk side. The handover is
+taken at the first rising hclk edge at which the first stage of the
+acknowledge's synchronizer takes the raised level (edge T below).
+BIST_RESULT is loaded from the holding register two hclk cycles after T, and
+STATUS[4] is set 2576 hclk cycles after T. You can find T in a run without a
+reset by counting back 2576 hclk cycles from the edge that sets STATUS[4].
+
+A ``core_rst_n`` that meets the test has one of these outcomes:
+
+=====================================  ==============================================================
+core_rst_n asserted                    outcome
+=====================================  ==============================================================
+before the clk_core part ends          the part starts again from its first element after the
+                                       release and the test reports as usual. It is longer by the
+                                       time already spent in the part, the reset and the restart
+after the clk_core part ends and       the same as above. The reset withdraws the acknowledge before
+before T                               the hclk side has taken it, so the part is repeated
+after T, also during port B's part     nothing changes. The part is not repeated, BIST_RESULT holds
+                                       the fail bits that the part found, and STATUS[4] is set at the
+                                       same hclk edge as without the reset
+=====================================  ==============================================================
+
+In every case BIST_RESULT, STATUS[5:4] and MBIST_STAT report exactly the
+faults that one complete pass of each engine finds. No fail bit is lost and
+none is set that the SRAMs do not give, in particular not by the clamps of
+the partition's fail outputs while the reset holds isolation on. Where the
+part is repeated, its fail bits are those of the repeated pass. At the gate
+level and in silicon, a reset asserted within the setup and hold window of T
+can give either outcome, and both are correct. The reset must be at least 16
+clk_core cycles long (see Resets alone), so that the hclk side has dropped
+its start level before a part whose handover was taken could start again.
