@@ -77,6 +77,7 @@ module cta_mbist (
   logic        bist_start_q;
   logic        bist_done_q;
   logic [13:0] bist_fail_q;
+  logic [1:0]  port_a_fail_q;
   logic        port_a_idle;
   logic        port_a_done;
   logic [1:0]  port_a_fail;
@@ -141,7 +142,7 @@ module cta_mbist (
             state_q     <= TEST_PORT_B;
             core_go_q   <= 1'b0;
             port_b_go_q <= 1'b1;
-            result_q    <= {port_a_fail, bist_fail_q};
+            result_q    <= {port_a_fail_q, bist_fail_q};
           end
         end
         TEST_PORT_B: begin
@@ -198,8 +199,14 @@ module cta_mbist (
     end
   end
 
+  // Hold the fail bits of the clk_core part
+  // These have no reset, so that a core reset in the handover neither clears
+  // them nor loads the clamped fail outputs of the isolated partition.
   always_ff @(posedge clk_core) begin
-    bist_fail_q <= bist_fail;
+    if (core_state_q == CORE_RUN) begin
+      bist_fail_q   <= bist_fail;
+      port_a_fail_q <= port_a_fail;
+    end
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
