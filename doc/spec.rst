@@ -57,7 +57,8 @@ cta_regs      cta_top   hclk       always-on registers and interrupt
 cta_bridge    cta_top   hclk       hclk side of the measurement bridge
 cta_timebase  cta_top   clk_core   64-bit sample counter, GNSS pulse capture on either edge, time snapshot
 cta_results   cta_top   both       results SRAM wrappers, read exclusion, high-word holding
-cta_mbist     cta_top   both       MBIST control, port A engine (clk_core), port B engine (hclk)
+cta_mbist     cta_top   both       MBIST control, port A engine (clk_core), port B engine (hclk),
+                                   clk_core fail bits held through a core reset
 cta_power     cta_top   hclk       power sequencer and MBIST arbitration
 cta_iso       cta_top   clk_core   isolation enable register and per-bit clamps
 cta_tap       cta_top   tck        IEEE 1149.1 TAP controller, instruction and data registers
@@ -546,11 +547,27 @@ static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a6f93bf``. The RTL in rtl/ stays that of
-releases 1.0 and 1.1. Release 1.2 adds CTRL.PPS_FALLING as a metal-only
-change of the top on its spare cells: its RTL, model and testbench changes
-are the patch in eco/pps_edge, which the build applies to a copy. The runs after it (routing, the
-sign-off of both levels, the gate-level runs and flat timing) called for
-changes in the layout flow only. Any later RTL change needs a reason from
-a report, a review or a failing test, and is named in the commit that
-makes it.
+The RTL is frozen at commit ``ab78a9d``. Releases 1.0 and 1.1 were built
+from the RTL frozen at commit ``a6f93bf``, and release 1.2 added
+CTRL.PPS_FALLING to the 1.1 top as a metal-only change on its spare cells.
+Release 1.3 is an all-layer revision with these RTL changes:
+
+=====================  ============  =========================================================
+change                 units         reason
+=====================  ============  =========================================================
+CTRL.PPS_FALLING in    cta_regs,     release 1.2 carried the bit only in its metal-only change
+the source             cta_timebase  of the top. The source now holds it with the same
+                                     behaviour at the ports and registers, and its clk_core
+                                     synchronizer is a ``cta_sync`` whose flops scan insertion
+                                     makes scan cells like every other
+MBIST fail bits held   cta_mbist     a ``core_rst_n`` asserted after the hclk side had taken
+through a core reset                 the clk_core part's acknowledge, and before BIST_RESULT
+                                     was loaded two hclk cycles later, cleared port A's fail
+                                     bits of u_res[0:1] and could load all 14 partition fail
+                                     bits from the clamps (BIST_RESULT[13:0] = 0x3FFF). The
+                                     outcome is now the one given in the interface
+                                     specification, section Core reset during MBIST
+=====================  ============  =========================================================
+
+Any later RTL change needs a reason from a report, a review or a failing
+test, and is named in the commit that makes it.
