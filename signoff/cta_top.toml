@@ -118,6 +118,11 @@ scheme = "synchroniser"
 from = ["pwr_ack"]
 reason = "load switch acknowledge from outside, into a two-flop synchronizer on hclk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.pps_falling_q"]
+reason = "CTRL.PPS_FALLING, a static setting written on hclk, into a two-flop synchronizer on clk_core ahead of the GNSS edge detector"
+
 # Handshakes between the clocks
 
 [[crossing]]
@@ -189,8 +194,8 @@ reason = "record numbers held through the results handshakes and used after the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.bist_fail_q", "u_mbist.u_port_a.fail_q", "u_mbist.passed_q", "u_mbist.result_q"]
-reason = "MBIST fail bits and verdict, held once the engines have ended and taken after the synchronized done or acknowledge"
+from = ["u_mbist.bist_fail_q", "u_mbist.port_a_fail_q", "u_mbist.passed_q", "u_mbist.result_q"]
+reason = "MBIST fail bits, held from the end of the clk_core part until its next start and through a core reset, and the verdict, taken after the synchronized acknowledge or done"
 
 # Into the partition
 
