@@ -41,6 +41,12 @@ HANDOFF_MEAS_VIEWS ?= build/cta_meas/views
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
 HANDOFF_TECH_LEF := $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
+# Tolerance of the clock tree values against sign-off's arrivals, in ns
+# Sign-off reports the rising edge at each register, which is the active
+# edge of every flip-flop here. The falling edge runs through the same tree
+# up to 0.2 ns earlier at the slow corner, so its values get a wider margin.
+HANDOFF_TREE_TOLERANCE ?= 0.05 0.25
+
 # Layouts of both levels
 HANDOFF_MEAS_DEF ?= build/cta_meas/final.def
 HANDOFF_MEAS_GDS ?= build/cta_meas/final.gds
@@ -48,7 +54,8 @@ HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/final.gds
 HANDOFF_UPF ?= flow/upf/cta_top.upf
 
-.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback
+.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback \
+	handoff-clock-tree-bad
 
 handoff:
 	@rm -rf $(HANDOFF_DIR)
@@ -60,7 +67,8 @@ handoff:
 	  --gds cta_meas=$(HANDOFF_MEAS_GDS) --gds cta_top=$(HANDOFF_TOP_GDS) \
 	  --def cta_meas=$(HANDOFF_MEAS_DEF) --def cta_top=$(HANDOFF_TOP_DEF) \
 	  --upf $(HANDOFF_UPF) --tech-lef $(HANDOFF_TECH_LEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
-	  --flow-lef $(HANDOFF_TOP_VIEWS)/cta_top.lef --flow-gds $(HANDOFF_TOP_VIEWS)/cta_top.gds
+	  --flow-lef $(HANDOFF_TOP_VIEWS)/cta_top.lef --flow-gds $(HANDOFF_TOP_VIEWS)/cta_top.gds \
+	  --meas-views $(HANDOFF_MEAS_VIEWS) --tree-tolerance "$(HANDOFF_TREE_TOLERANCE)"
 
 # Find or make the sign-off run of each level
 handoff-runs:
@@ -112,10 +120,19 @@ handoff-sessions:
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  grep -v "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
 	    > $(HANDOFF_WORK)/model.$(corner).sdc; \
+	  grep "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
+	    > $(HANDOFF_WORK)/drivers.$(corner).sdc; \
 	  $(call handoff_session,model.$(corner),model,$(call handoff_block,$(corner)) HANDOFF_CORNER=$(corner) \
 	    HANDOFF_CONSTRAINTS=$(HANDOFF_WORK)/model.$(corner).sdc HANDOFF_ESTIMATES=$(HANDOFF_WORK)/estimates.$(corner).txt \
-	    HANDOFF_LIB=$(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).lib \
-	    $(if $(filter slow%,$(corner)),HANDOFF_LEF=$(HANDOFF_WORK)/cta_top.lef));)
+	    HANDOFF_LIB=$(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).timer.lib \
+	    HANDOFF_DRIVERS=$(HANDOFF_WORK)/drivers.$(corner).sdc HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals.$(corner).tsv \
+	    $(if $(filter slow%,$(corner)),HANDOFF_LEF=$(HANDOFF_WORK)/cta_top.lef)); \
+	  $(HANDOFF_PYTHON) scripts/handoff/clock_tree.py --liberty $(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).timer.lib \
+	    --arrivals $(HANDOFF_WORK)/arrivals.$(corner).tsv \
+	    --partition-liberty $(HANDOFF_MEAS_VIEWS)/cta_meas_$(HANDOFF_SHORT_$(corner)).lib \
+	    --output $(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).lib > $(HANDOFF_WORK)/clock_tree.$(corner).log \
+	    || { cat $(HANDOFF_WORK)/clock_tree.$(corner).log; exit 1; }; \
+	  grep -c " -> " $(HANDOFF_WORK)/clock_tree.$(corner).log | sed 's/^/handoff: clock tree values replaced at $(corner): /';)
 
 # Isolation check on a copy of the UPF with the fail bits clamped to 0 and
 # one with the scan outputs left out, against the package's netlists: both
@@ -176,6 +193,34 @@ handoff-lef-bad:
 	  fi; \
 	  echo "handoff-lef-bad: PASS, the check failed on the bad input $$case"; \
 	done
+
+# Clock tree check on models whose values are the timer's own: by default
+# the package's models before their values were replaced. HANDOFF_BAD_LIBS
+# names another folder of models (cta_top_CORNER.lib), such as that of an
+# earlier package, with its sign-off runs and partition views.
+HANDOFF_BAD_LIBS ?=
+HANDOFF_BAD_TOP_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_top 2>/dev/null)
+HANDOFF_BAD_MEAS_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_meas 2>/dev/null)
+HANDOFF_BAD_MEAS_VIEWS ?= $(HANDOFF_MEAS_VIEWS)
+handoff_bad_lib = $(if $(HANDOFF_BAD_LIBS),$(HANDOFF_BAD_LIBS)/cta_top_$(1).lib,$(HANDOFF_WORK)/cta_top_$(1).timer.lib)
+
+handoff-clock-tree-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@echo "handoff-clock-tree-bad: the clock tree check on $(call handoff_bad_lib,CORNER)"
+	@log=$(HANDOFF_WORK)/bad/clock_tree.log; \
+	if $(HANDOFF_PYTHON) scripts/handoff/check_clock_tree.py \
+	    $(foreach short,slow typ fast,--top-liberty $(short)=$(call handoff_bad_lib,$(short)) \
+	      --meas-liberty $(short)=$(HANDOFF_BAD_MEAS_VIEWS)/cta_meas_$(short).lib) \
+	    --top-run "$(HANDOFF_BAD_TOP_RUN)" --meas-run "$(HANDOFF_BAD_MEAS_RUN)" \
+	    --tolerance-rise $(word 1,$(HANDOFF_TREE_TOLERANCE)) --tolerance-fall $(word 2,$(HANDOFF_TREE_TOLERANCE)) \
+	    > $$log 2>&1; then \
+	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check passed the timer's clock tree values"; exit 1; \
+	fi; \
+	grep "^FAIL" $$log; \
+	if ! grep -q "^FAIL cta_top [a-z]* clk_core min_clock_tree_path" $$log; then \
+	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check did not fail on the min value of clk_core"; exit 1; \
+	fi; \
+	echo "handoff-clock-tree-bad: PASS, the check failed on the timer's clock tree values"
 
 # Read-back of the package as the chip reads it
 # The abstract is placed in a wrapper in a fresh session, and the port

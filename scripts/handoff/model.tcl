@@ -32,6 +32,96 @@ say "$marked ports have arcs through the partition's view"
 write_timing_model -library_name cta_top_$corner [setting HANDOFF_LIB]
 say "wrote [setting HANDOFF_LIB]"
 
+# Clock arrivals for the clock tree values
+# The timer picks the earliest and latest register with the partition's own
+# tree but writes the arrival without it, which at the partition's clock pin
+# is the 1.5 ps wire. The values are measured here and replaced in the model.
+# Arrivals are taken without derates and with the package's driving cells on
+# the ports, as sign-off takes them.
+unset_timing_derate
+read_constraints [setting HANDOFF_DRIVERS]
+set partition [get_cells -filter "ref_name == cta_meas" *]
+if {[llength $partition] != 1} {
+  stop "[llength $partition] instances of cta_meas, not 1"
+}
+set handle [open [setting HANDOFF_ARRIVALS] w]
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set ports [get_property $clock sources]
+  if {[llength $ports] != 1 || [llength [get_ports -quiet [get_full_name $ports]]] != 1} {
+    stop "clock $name does not start at one port"
+  }
+  set period [get_property $clock period]
+  set falling [sta::time_sta_ui [lindex [$clock waveform] 1]]
+  foreach edge {rise fall} {
+    set early [get_property $ports arrival_min_$edge]
+    set late [get_property $ports arrival_max_$edge]
+    set offset [expr {$edge eq "rise" ? 0.0 : $falling}]
+    puts $handle [format "port\t%s\t%s\t%s\t%.6f\t%.6f" $name [get_full_name $ports] $edge \
+      [expr {$early - $offset}] [expr {$late - $offset}]]
+  }
+
+  # Registers of this level, then the partition's clock pin
+  set pins [all_registers -clock $name -edge_triggered -clock_pins]
+  set skipped 0
+  set counted 0
+  set blocks 0
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {$cell eq $partition} {
+      set kind block
+      incr blocks
+    } else {
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      set gating 0
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_property $output clocks]]} {
+          set gating 1
+        }
+      }
+      if {[$master isBlock] || $gating} {
+        incr skipped
+        continue
+      }
+      set kind register
+    }
+    foreach edge {rise fall} {
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        stop "no $edge arrival of $name at [get_full_name $pin]"
+      }
+
+      # Tell the source edge by the half period that the arrival falls in
+      set source rise
+      set offset 0.0
+      if {$late >= $falling} {
+        set source fall
+        set offset $falling
+      }
+      if {$late - $offset >= $period / 2.0 || $early - $offset < 0.0} {
+        stop "the $edge arrival of $name at [get_full_name $pin] ($early, $late) is past half a period"
+      }
+      puts $handle [format "%s\t%s\t%s\t%s\t%s\t%.6f\t%.6f\t%.6f" $kind $name [get_full_name $pin] $edge $source \
+        [expr {$early - $offset}] [expr {$late - $offset}] [get_property $pin slew_max_$edge]]
+    }
+    incr counted
+  }
+  set reached 0
+  foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && [lsearch -exact [lmap item $clocks {get_full_name $item}] $name] >= 0} {
+      incr reached
+    }
+  }
+  if {$reached != $blocks} {
+    stop "clock $name reaches $reached clock pins of the partition, and $blocks are registers"
+  }
+  say "clock $name: arrivals at $counted clock pins, $blocks of them the partition's,\
+    $skipped macro or clock gate pins left out"
+}
+close $handle
+
 if {[info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
   say "wrote $::env(HANDOFF_LEF)"

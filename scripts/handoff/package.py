@@ -407,6 +407,14 @@ def finish_lib(source, target, corner, estimates, commit, run):
  * so their figures are estimates. No SRAM here has a typical view alone.
  * The SRAMs' fast view is characterized at -55 C against the cells' -40 C.
  *
+ * The min and max clock tree path values of each clock pin are the earliest
+ * and latest arrival at its registers, the partition's registers included,
+ * counted from the clock's edge at the input of the constraints' driving
+ * cell on the port (sg13g2_buf_4), as sign-off counts them. They hold no
+ * derate. The values that the timer wrote have been replaced, because it
+ * gives only the wire to the partition's clock pin where that pin is the
+ * earliest or the latest.
+ *
  * Each clock-to-output arc carries one delay, the late one, so hold at the
  * outputs reads optimistic in this model. An asynchronous input (core_rst_n,
  * trst_n, gnss_pps, pwr_ack) has a setup arc to its clock in place of its
@@ -529,6 +537,17 @@ def command_assemble(arguments):
         finish_lib(os.path.join(work, f"cta_top_{short}.lib"), os.path.join(package, "lib", f"cta_top_{short}.lib"),
                    corner, os.path.join(work, f"estimates.{corner}.txt"), commit, runs["cta_top"])
         notes.append(f"lib/cta_top_{short}.lib: timing model at {corner}, mode func_on")
+    rise, fall = arguments.tree_tolerance.split()
+    run_check(work, "clock_tree",
+              [*(f"--top-liberty={SHORT[corner]}={os.path.join(package, 'lib', f'cta_top_{SHORT[corner]}.lib')}"
+                 for corner in corners),
+               *(f"--meas-liberty={SHORT[corner]}={os.path.join(arguments.meas_views, f'cta_meas_{SHORT[corner]}.lib')}"
+                 for corner in corners),
+               "--top-run", runs["cta_top"], "--meas-run", runs["cta_meas"],
+               "--tolerance-rise", rise, "--tolerance-fall", fall],
+              "a clock tree value of a timing model differs from sign-off's clock arrivals")
+    notes.append(f"  clock tree values of every clock pin within {rise} ns (rising edge) and {fall} ns (falling edge) "
+                 f"of sign-off's arrivals, the partition's {arguments.meas_views} too")
 
     # Parasitics as sign-off extracted them
     os.makedirs(os.path.join(package, "spef"), exist_ok=True)
@@ -572,6 +591,8 @@ def main():
     assemble.add_argument("--tech-lef", required=True)
     assemble.add_argument("--flow-lef", required=True, help="the flow's abstract of the top")
     assemble.add_argument("--flow-gds", required=True, help="the GDS that the flow's abstract step copied beside it")
+    assemble.add_argument("--meas-views", required=True, help="the partition's views, whose Liberty is checked too")
+    assemble.add_argument("--tree-tolerance", required=True, help="clock tree tolerances in ns, rising and falling")
     assemble.add_argument("--corners", required=True)
     assemble.add_argument("--modes", required=True)
     arguments = parser.parse_args()
