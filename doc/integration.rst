@@ -264,6 +264,28 @@ at the block's registers is (generated):
    :start-after: .. latency-start
    :end-before: .. latency-end
 
+Balance your clock tree against the min and max clock tree path values of
+the timing models. Each is the earliest or the latest clock arrival at the
+block's registers, those of the partition included, counted from the
+clock's edge at the input of ``sg13g2_buf_4`` driving the clock port, so
+the driver's own delay (about 30 ps at typ) is part of it. SRAM clock pins
+and clock gates are left out. The values hold no derate, and the rising
+edge is the one that the registers capture on.
+
+The models of release 1.2 carry wrong values. Their clk_core min value is
+0.0015 ns at every corner, the wire to the partition's clock pin, and at
+the fast corner the max fall value is 0.0015 ns. If you still use that
+package, take these rising-edge values instead, measured on its layouts
+(``make handoff`` at the commit that corrected the models):
+
+========  ==================  ==================  ==================
+clock     slow, min and max   typ, min and max    fast, min and max
+========  ==================  ==================  ==================
+clk_core  1.892, 2.796 ns     1.225, 1.777 ns     0.837, 1.211 ns
+hclk      0.718, 1.006 ns     0.455, 0.643 ns     0.307, 0.439 ns
+tck       1.225, 1.275 ns     0.771, 0.814 ns     0.516, 0.553 ns
+========  ==================  ==================  ==================
+
 Scan test
 ---------
 
