@@ -161,7 +161,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 	spares-bad-cta_meas spares-bad-cta_top outline-bad tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad handoff-lef-bad \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
-	handoff-upf-bad handoff-clock-tree-bad \
+	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
 	eco-xor eco-xor-bad eco-equiv eco-gate eco-gate-bad eco-sta-flat eco-sta-slew eco-sta-eco-paths \
 	eco-sta-bad-eco-paths eco-tm2 eco-floorplan eco-floorplan-bad
 
@@ -284,7 +284,7 @@ check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check
 check-antenna-strict-top-ports check-antenna-strict-top-inputs \
 check-integration-tables-check \
 check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad \
-check-handoff-clock-tree-bad:
+check-handoff-clock-tree-bad check-handoff-compare check-handoff-compare-bad:
 	@$(MAKE) --no-print-directory $(patsubst check-%,%,$@)
 
 include flow/flow.mk

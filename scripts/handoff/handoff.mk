@@ -222,6 +222,53 @@ handoff-clock-tree-bad:
 	fi; \
 	echo "handoff-clock-tree-bad: PASS, the check failed on the timer's clock tree values"
 
+# Comparison with an earlier package
+# The reference is a package folder or a digest of one. The committed
+# digest of release 1.2 serves a clean checkout. Outline, pins and UPF must
+# be equal, and moves of the port delays are printed.
+HANDOFF_REFERENCE ?= scripts/handoff/reference/release-1.2.json
+HANDOFF_DIGEST ?= $(HANDOFF_WORK)/digest.json
+HANDOFF_COMPARE_LOG ?= build/handoff-compare.log
+
+.PHONY: handoff-compare handoff-digest handoff-compare-bad
+
+handoff-compare:
+	@$(HANDOFF_PYTHON) scripts/handoff/compare_package.py compare $(HANDOFF_DIR) --reference $(HANDOFF_REFERENCE) \
+	  > $(HANDOFF_COMPARE_LOG); status=$$?; cat $(HANDOFF_COMPARE_LOG); exit $$status
+
+handoff-digest:
+	@$(HANDOFF_PYTHON) scripts/handoff/compare_package.py digest $(HANDOFF_DIR) --output $(HANDOFF_DIGEST)
+
+# Comparison of the package with copies of itself in which one signal pin
+# is moved by one track along its edge, or one clamp value of the UPF is
+# changed: each must fail on exactly that difference
+HANDOFF_BAD_PIN ?= clk_core
+
+handoff-compare-bad:
+	@for case in pin upf; do \
+	  copy=$(HANDOFF_WORK)/bad/compare-$$case; \
+	  rm -rf $$copy && mkdir -p $$copy/lef $$copy/upf && cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/manifest.txt $$copy/; \
+	  cp $(HANDOFF_DIR)/lef/cta_top.lef $$copy/lef/ && cp $(HANDOFF_DIR)/upf/cta_top.upf $$copy/upf/; \
+	done
+	@awk -v pin=$(HANDOFF_BAD_PIN) '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" && !moved { $$3 += 0.42; $$5 += 0.42; moved = 1; $$0 = "        " $$0 } { print }' \
+	  $(HANDOFF_DIR)/lef/cta_top.lef > $(HANDOFF_WORK)/bad/compare-pin/lef/cta_top.lef
+	@sed '0,/-clamp_value 1/s//-clamp_value 0/' $(HANDOFF_DIR)/upf/cta_top.upf > $(HANDOFF_WORK)/bad/compare-upf/upf/cta_top.upf
+	@for case in pin upf; do \
+	  echo "handoff-compare-bad: the comparison on the bad input $$case"; \
+	  log=$(HANDOFF_WORK)/bad/compare.$$case.log; \
+	  if $(HANDOFF_PYTHON) scripts/handoff/compare_package.py compare $(HANDOFF_WORK)/bad/compare-$$case \
+	      --reference $(HANDOFF_DIR) > $$log 2>&1; then \
+	    cat $$log; echo "handoff-compare-bad: FAIL, the comparison passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep "^DIFF\|^FAIL" $$log; \
+	  case $$case in pin) expected='^DIFF pin $(HANDOFF_BAD_PIN): .* added$$' ;; *) expected='^DIFF UPF +.*-clamp_value 0' ;; esac; \
+	  if ! grep -q "$$expected" $$log || grep "^DIFF" $$log | grep -qv "^DIFF pin $(HANDOFF_BAD_PIN):\|^DIFF UPF"; then \
+	    cat $$log; echo "handoff-compare-bad: FAIL, the comparison did not find exactly the change of $$case"; exit 1; \
+	  fi; \
+	  echo "handoff-compare-bad: PASS, the comparison failed on the bad input $$case"; \
+	done
+
 # Read-back of the package as the chip reads it
 # The abstract is placed in a wrapper in a fresh session, and the port
 # slacks of the wrapper (the timing models), of the flat netlist with its
