@@ -25,9 +25,9 @@ def read_arrivals(path):
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             try:
-                if fields[0] == "port" and len(fields) == 6:
+                if fields[0] == "clock" and len(fields) == 3:
                     ports[fields[1]] = fields[2]
-                elif fields[0] in ("register", "block") and len(fields) == 8:
+                elif fields[0] in ("register", "block", "macro") and len(fields) == 8:
                     pins.append({"kind": fields[0], "clock": fields[1], "pin": fields[2], "edge": fields[3],
                                  "source": fields[4], "early": float(fields[5]), "late": float(fields[6]),
                                  "slew": float(fields[7])})
@@ -54,6 +54,8 @@ def tree_values(pins, partition):
             found[key] = (value, pin)
 
     for item in pins:
+        if item["kind"] == "macro":
+            continue
         if item["kind"] == "register":
             sense = sense_of(item["source"], item["edge"])
             keep(item["clock"], TREE_TYPES[0], sense, item["edge"], item["early"], item["pin"])
@@ -103,6 +105,11 @@ def command_model(arguments):
             written.add(key)
             print(f"clock_tree: {pin} {kind} {sense} {edge}: {table.values[0]:.5f} -> {value:.5f} ns at {where}",
                   flush=True)
+    macros = [item for item in pins if item["kind"] == "macro" and item["edge"] == "rise"]
+    for clock in sorted({item["clock"] for item in macros}):
+        times = [item for item in macros if item["clock"] == clock]
+        print(f"clock_tree: {clock} reaches {len(times)} SRAM clock pins, left out, from "
+              f"{min(item['early'] for item in times):.5f} to {max(item['late'] for item in times):.5f} ns", flush=True)
     missing = sorted(set(values) - written)
     if missing:
         raise ArrivalError(f"{arguments.liberty} lacks the clock tree values "

@@ -53,37 +53,34 @@ foreach clock [all_clocks] {
   }
   set period [get_property $clock period]
   set falling [sta::time_sta_ui [lindex [$clock waveform] 1]]
-  foreach edge {rise fall} {
-    set early [get_property $ports arrival_min_$edge]
-    set late [get_property $ports arrival_max_$edge]
-    set offset [expr {$edge eq "rise" ? 0.0 : $falling}]
-    puts $handle [format "port\t%s\t%s\t%s\t%.6f\t%.6f" $name [get_full_name $ports] $edge \
-      [expr {$early - $offset}] [expr {$late - $offset}]]
-  }
+  puts $handle [format "clock\t%s\t%s" $name [get_full_name $ports]]
 
-  # Registers of this level, then the partition's clock pin
+  # Registers of this level and the partition's clock pin
+  # SRAM clock pins are written as macros and take no part in the values.
   set pins [all_registers -clock $name -edge_triggered -clock_pins]
-  set skipped 0
+  set gates 0
   set counted 0
   set blocks 0
+  set macros 0
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
     if {$cell eq $partition} {
       set kind block
       incr blocks
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      set kind macro
+      incr macros
     } else {
-      set master [[sta::sta_to_db_inst $cell] getMaster]
-      set gating 0
+      set kind register
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[llength [get_property $output clocks]]} {
-          set gating 1
+          set kind gate
         }
       }
-      if {[$master isBlock] || $gating} {
-        incr skipped
+      if {$kind eq "gate"} {
+        incr gates
         continue
       }
-      set kind register
     }
     foreach edge {rise fall} {
       set early [get_property $pin arrival_min_$edge]
@@ -105,7 +102,9 @@ foreach clock [all_clocks] {
       puts $handle [format "%s\t%s\t%s\t%s\t%s\t%.6f\t%.6f\t%.6f" $kind $name [get_full_name $pin] $edge $source \
         [expr {$early - $offset}] [expr {$late - $offset}] [get_property $pin slew_max_$edge]]
     }
-    incr counted
+    if {$kind ne "macro"} {
+      incr counted
+    }
   }
   set reached 0
   foreach pin [get_pins -of_objects $partition -filter "direction == input"] {
@@ -118,7 +117,7 @@ foreach clock [all_clocks] {
     stop "clock $name reaches $reached clock pins of the partition, and $blocks are registers"
   }
   say "clock $name: arrivals at $counted clock pins, $blocks of them the partition's,\
-    $skipped macro or clock gate pins left out"
+    $macros SRAM clock pins and $gates clock gates left out"
 }
 close $handle
 
