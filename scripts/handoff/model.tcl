@@ -64,6 +64,16 @@ foreach clock [all_clocks] {
   set macros 0
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
+
+    # Take the pin only for its own clock, since a cell with two clock pins
+    # is listed under each clock with both
+    set clocks [lmap item [get_property $pin clocks] {get_full_name $item}]
+    if {[lsearch -exact $clocks $name] < 0} {
+      continue
+    }
+    if {[llength $clocks] != 1} {
+      stop "clock pin [get_full_name $pin] has the clocks $clocks"
+    }
     if {$cell eq $partition} {
       set kind block
       incr blocks
