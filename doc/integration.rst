@@ -267,10 +267,14 @@ at the block's registers is (generated):
 Balance your clock tree against the min and max clock tree path values of
 the timing models. Each is the earliest or the latest clock arrival at the
 block's registers, those of the partition included, counted from the
-clock's edge at the input of ``sg13g2_buf_4`` driving the clock port, so
-the driver's own delay (about 30 ps at typ) is part of it. SRAM clock pins
-and clock gates are left out. The values hold no derate, and the rising
-edge is the one that the registers capture on.
+clock's edge at the input of ``sg13g2_buf_4`` driving the clock port, as
+sign-off counts them. The driver's own delay is part of each value, so take
+it off if your tree drives the pin directly. On the release 1.2 layouts it
+was 50, 32 and 21 ps at slow, typ and fast, read at the partition's
+clock pin, which sits on the port's net. SRAM clock pins are left out, and
+the results SRAMs' clock pins arrived within the registers' range at every
+corner. The values hold no derate, and the rising edge is the one that the
+registers capture on.
 
 The models of release 1.2 carry wrong values. Their clk_core min value is
 0.0015 ns at every corner, the wire to the partition's clock pin, and at

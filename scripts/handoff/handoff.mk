@@ -14,7 +14,8 @@ HANDOFF_STA = openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Sign-off runs whose layout and parasitics the package takes
 # The full runs of make signoff serve when their inputs are today's
-# layouts. Otherwise a parasitics run of its own is made for the level.
+# layouts. Otherwise a run of the parasitics and clocks is made for the
+# level, whose clock arrivals the timing models are checked against.
 # Release 1.2 hands off the top of its metal-only change, whose sign-off
 # configuration is cta_top_pps_edge.
 HANDOFF_TOP_CONFIG ?= cta_top_pps_edge
@@ -77,9 +78,9 @@ handoff-runs:
 	  case $$level in cta_meas) layout=$(HANDOFF_MEAS_DEF) ;; *) layout=$(HANDOFF_TOP_DEF) ;; esac; \
 	  if ! $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run --def $$layout; then \
 	    run=$(HANDOFF_OWN_RUNS)-$$level; \
-	    echo "handoff: sign-off parasitics of $$level into $$run"; \
+	    echo "handoff: sign-off parasitics and clocks of $$level into $$run"; \
 	    case $$level in cta_meas) config=cta_meas ;; *) config=$(HANDOFF_TOP_CONFIG) ;; esac; \
-	    $(HANDOFF_SIGNOFF) run signoff/$$config.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics --out $$run \
+	    $(HANDOFF_SIGNOFF) run signoff/$$config.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics,clocks --out $$run \
 	      > $(HANDOFF_WORK)/signoff.$$level.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/signoff.$$level.log; exit 1; }; \
 	    $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run --def $$layout || exit 1; \
 	  fi; \

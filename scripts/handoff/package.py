@@ -85,7 +85,8 @@ def check_run(level, run, layout=None):
     parasitics = report.get("checks", {}).get("parasitics", {}).get("status")
     if parasitics != "pass":
         return f"the parasitics of {run} are {parasitics}"
-    for name in ["layout/final.odb", "layout/final.v"] + [f"parasitics/{corner}.spef" for corner in SHORT]:
+    for name in (["layout/final.odb", "layout/final.v"] + [f"parasitics/{corner}.spef" for corner in SHORT]
+                 + [f"timing/func_on/{corner}/sta.tsv" for corner in SHORT]):
         if not os.path.isfile(os.path.join(run, name)):
             return f"{run} lacks {name}"
     return None
