@@ -38,6 +38,7 @@ def read_lef(path):
     macro = None
     pin = None
     port = None
+    blockage = False
     with open(need(path)) as handle:
         lines = handle.read().split("\n")
     for number_, raw in enumerate(lines, 1):
@@ -53,6 +54,9 @@ def read_lef(path):
                      "pins": []}
             continue
         if macro is None:
+            continue
+        if blockage:
+            blockage = words != ["END"]
             continue
         if port is not None:
             if keyword == "END":
@@ -94,15 +98,16 @@ def read_lef(path):
                 raise DigestError(f"{where}: unread size {raw.strip()}")
             macro["size"] = [number(words[1], where), number(words[3], where)]
         elif keyword == "OBS":
-            break
+            blockage = True
         elif keyword in ("SYMMETRY", "SITE", "PROPERTY"):
             macro[keyword.lower()] = " ".join(words[1:])
         elif keyword == "END" and words[1:] == [macro["name"]]:
+            macro["ended"] = True
             break
         else:
             raise DigestError(f"{where}: unread line {raw.strip()}")
-    if macro is None or macro["size"] is None or not macro["pins"]:
-        raise DigestError(f"{path} holds no macro with a size and pins")
+    if macro is None or macro["size"] is None or not macro["pins"] or not macro.pop("ended", False):
+        raise DigestError(f"{path} holds no whole macro with a size and pins")
     return macro
 
 
