@@ -127,7 +127,8 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	spares-bad-cta_meas spares-bad-cta_top outline-bad repeats-bad-cta_meas repeats-bad-cta_top tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad handoff-lef-bad \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
-	handoff-upf-bad eco-floorplan eco-floorplan-bad
+	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
+	eco-floorplan eco-floorplan-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
@@ -224,7 +225,8 @@ check-eco-floorplan-bad:
 check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
 check-antenna-strict-top-ports check-antenna-strict-top-inputs \
 check-integration-tables-check \
-check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad:
+check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad \
+check-handoff-clock-tree-bad check-handoff-compare check-handoff-compare-bad:
 	@$(MAKE) --no-print-directory $(patsubst check-%,%,$@)
 
 include flow/flow.mk

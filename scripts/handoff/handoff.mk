@@ -14,7 +14,8 @@ HANDOFF_STA = openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Sign-off runs whose layout and parasitics the package takes
 # The full runs of make signoff serve when their inputs are today's
-# layouts. Otherwise a parasitics run of its own is made for the level.
+# layouts. Otherwise a run of the parasitics and clocks is made for the
+# level, whose clock arrivals the timing models are checked against.
 HANDOFF_TOP_CONFIG ?= cta_top
 HANDOFF_TOP_BUILD ?= build/cta_top
 HANDOFF_RUN_cta_meas ?= build/signoff/cta_meas
@@ -39,6 +40,12 @@ HANDOFF_MEAS_VIEWS ?= build/cta_meas/views
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
 HANDOFF_TECH_LEF := $(HANDOFF_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
+# Tolerance of the clock tree values against sign-off's arrivals, in ns
+# Sign-off reports the rising edge at each register, which is the active
+# edge of every flip-flop here. The falling edge runs through the same tree
+# up to 0.2 ns earlier at the slow corner, so its values get a wider margin.
+HANDOFF_TREE_TOLERANCE ?= 0.05 0.25
+
 # Layouts of both levels
 HANDOFF_MEAS_DEF ?= build/cta_meas/final.def
 HANDOFF_MEAS_GDS ?= build/cta_meas/final.gds
@@ -46,7 +53,8 @@ HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/final.gds
 HANDOFF_UPF ?= flow/upf/cta_top.upf
 
-.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback
+.PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback \
+	handoff-clock-tree-bad
 
 handoff:
 	@rm -rf $(HANDOFF_DIR)
@@ -58,7 +66,8 @@ handoff:
 	  --gds cta_meas=$(HANDOFF_MEAS_GDS) --gds cta_top=$(HANDOFF_TOP_GDS) \
 	  --def cta_meas=$(HANDOFF_MEAS_DEF) --def cta_top=$(HANDOFF_TOP_DEF) \
 	  --upf $(HANDOFF_UPF) --tech-lef $(HANDOFF_TECH_LEF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
-	  --flow-lef $(HANDOFF_TOP_VIEWS)/cta_top.lef --flow-gds $(HANDOFF_TOP_VIEWS)/cta_top.gds
+	  --flow-lef $(HANDOFF_TOP_VIEWS)/cta_top.lef --flow-gds $(HANDOFF_TOP_VIEWS)/cta_top.gds \
+	  --meas-views $(HANDOFF_MEAS_VIEWS) --tree-tolerance "$(HANDOFF_TREE_TOLERANCE)"
 
 # Find or make the sign-off run of each level
 handoff-runs:
@@ -67,9 +76,9 @@ handoff-runs:
 	  case $$level in cta_meas) layout=$(HANDOFF_MEAS_DEF) ;; *) layout=$(HANDOFF_TOP_DEF) ;; esac; \
 	  if ! $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run --def $$layout; then \
 	    run=$(HANDOFF_OWN_RUNS)-$$level; \
-	    echo "handoff: sign-off parasitics of $$level into $$run"; \
+	    echo "handoff: sign-off parasitics and clocks of $$level into $$run"; \
 	    case $$level in cta_meas) config=cta_meas ;; *) config=$(HANDOFF_TOP_CONFIG) ;; esac; \
-	    $(HANDOFF_SIGNOFF) run signoff/$$config.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics --out $$run \
+	    $(HANDOFF_SIGNOFF) run signoff/$$config.toml -j $(HANDOFF_SIGNOFF_CORES) --only parasitics,clocks --out $$run \
 	      > $(HANDOFF_WORK)/signoff.$$level.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/signoff.$$level.log; exit 1; }; \
 	    $(HANDOFF_PYTHON) scripts/handoff/package.py run --level $$level --run $$run --def $$layout || exit 1; \
 	  fi; \
@@ -110,10 +119,19 @@ handoff-sessions:
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  grep -v "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
 	    > $(HANDOFF_WORK)/model.$(corner).sdc; \
+	  grep "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
+	    > $(HANDOFF_WORK)/drivers.$(corner).sdc; \
 	  $(call handoff_session,model.$(corner),model,$(call handoff_block,$(corner)) HANDOFF_CORNER=$(corner) \
 	    HANDOFF_CONSTRAINTS=$(HANDOFF_WORK)/model.$(corner).sdc HANDOFF_ESTIMATES=$(HANDOFF_WORK)/estimates.$(corner).txt \
-	    HANDOFF_LIB=$(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).lib \
-	    $(if $(filter slow%,$(corner)),HANDOFF_LEF=$(HANDOFF_WORK)/cta_top.lef));)
+	    HANDOFF_LIB=$(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).timer.lib \
+	    HANDOFF_DRIVERS=$(HANDOFF_WORK)/drivers.$(corner).sdc HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals.$(corner).tsv \
+	    $(if $(filter slow%,$(corner)),HANDOFF_LEF=$(HANDOFF_WORK)/cta_top.lef)); \
+	  $(HANDOFF_PYTHON) scripts/handoff/clock_tree.py --liberty $(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).timer.lib \
+	    --arrivals $(HANDOFF_WORK)/arrivals.$(corner).tsv \
+	    --partition-liberty $(HANDOFF_MEAS_VIEWS)/cta_meas_$(HANDOFF_SHORT_$(corner)).lib \
+	    --output $(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).lib > $(HANDOFF_WORK)/clock_tree.$(corner).log \
+	    || { cat $(HANDOFF_WORK)/clock_tree.$(corner).log; exit 1; }; \
+	  grep -c " -> " $(HANDOFF_WORK)/clock_tree.$(corner).log | sed 's/^/handoff: clock tree values replaced at $(corner): /';)
 
 # Isolation check on a copy of the UPF with the fail bits clamped to 0 and
 # one with the scan outputs left out, against the package's netlists: both
@@ -173,6 +191,81 @@ handoff-lef-bad:
 	    cat $$log; echo "handoff-lef-bad: FAIL, the check did not fail on the pins of $$case"; exit 1; \
 	  fi; \
 	  echo "handoff-lef-bad: PASS, the check failed on the bad input $$case"; \
+	done
+
+# Clock tree check on models whose values are the timer's own: by default
+# the package's models before their values were replaced. HANDOFF_BAD_LIBS
+# names another folder of models (cta_top_CORNER.lib), such as that of an
+# earlier package, with its sign-off runs and partition views.
+HANDOFF_BAD_LIBS ?=
+HANDOFF_BAD_TOP_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_top 2>/dev/null)
+HANDOFF_BAD_MEAS_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_meas 2>/dev/null)
+HANDOFF_BAD_MEAS_VIEWS ?= $(HANDOFF_MEAS_VIEWS)
+handoff_bad_lib = $(if $(HANDOFF_BAD_LIBS),$(HANDOFF_BAD_LIBS)/cta_top_$(1).lib,$(HANDOFF_WORK)/cta_top_$(1).timer.lib)
+
+handoff-clock-tree-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@echo "handoff-clock-tree-bad: the clock tree check on $(call handoff_bad_lib,CORNER)"
+	@log=$(HANDOFF_WORK)/bad/clock_tree.log; \
+	if $(HANDOFF_PYTHON) scripts/handoff/check_clock_tree.py \
+	    $(foreach short,slow typ fast,--top-liberty $(short)=$(call handoff_bad_lib,$(short)) \
+	      --meas-liberty $(short)=$(HANDOFF_BAD_MEAS_VIEWS)/cta_meas_$(short).lib) \
+	    --top-run "$(HANDOFF_BAD_TOP_RUN)" --meas-run "$(HANDOFF_BAD_MEAS_RUN)" \
+	    --tolerance-rise $(word 1,$(HANDOFF_TREE_TOLERANCE)) --tolerance-fall $(word 2,$(HANDOFF_TREE_TOLERANCE)) \
+	    > $$log 2>&1; then \
+	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check passed the timer's clock tree values"; exit 1; \
+	fi; \
+	grep "^FAIL" $$log; \
+	if ! grep -q "^FAIL cta_top [a-z]* clk_core min_clock_tree_path" $$log; then \
+	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check did not fail on the min value of clk_core"; exit 1; \
+	fi; \
+	echo "handoff-clock-tree-bad: PASS, the check failed on the timer's clock tree values"
+
+# Comparison with an earlier package
+# The reference is a package folder or a digest of one. The committed
+# digest of release 1.2 serves a clean checkout. Outline, pins and UPF must
+# be equal, and moves of the port delays are printed.
+HANDOFF_REFERENCE ?= scripts/handoff/reference/release-1.2.json
+HANDOFF_DIGEST ?= $(HANDOFF_WORK)/digest.json
+HANDOFF_COMPARE_LOG ?= build/handoff-compare.log
+
+.PHONY: handoff-compare handoff-digest handoff-compare-bad
+
+handoff-compare:
+	@$(HANDOFF_PYTHON) scripts/handoff/compare_package.py compare $(HANDOFF_DIR) --reference $(HANDOFF_REFERENCE) \
+	  > $(HANDOFF_COMPARE_LOG); status=$$?; cat $(HANDOFF_COMPARE_LOG); exit $$status
+
+handoff-digest:
+	@$(HANDOFF_PYTHON) scripts/handoff/compare_package.py digest $(HANDOFF_DIR) --output $(HANDOFF_DIGEST)
+
+# Comparison of the package with copies of itself in which one signal pin
+# is moved by one track along its edge, or one clamp value of the UPF is
+# changed: each must fail on exactly that difference
+HANDOFF_BAD_PIN ?= clk_core
+
+handoff-compare-bad:
+	@for case in pin upf; do \
+	  copy=$(HANDOFF_WORK)/bad/compare-$$case; \
+	  rm -rf $$copy && mkdir -p $$copy/lef $$copy/upf && cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/manifest.txt $$copy/; \
+	  cp $(HANDOFF_DIR)/lef/cta_top.lef $$copy/lef/ && cp $(HANDOFF_DIR)/upf/cta_top.upf $$copy/upf/; \
+	done
+	@awk -v pin=$(HANDOFF_BAD_PIN) '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "RECT" && !moved { $$3 += 0.42; $$5 += 0.42; moved = 1; $$0 = "        " $$0 } { print }' \
+	  $(HANDOFF_DIR)/lef/cta_top.lef > $(HANDOFF_WORK)/bad/compare-pin/lef/cta_top.lef
+	@sed '0,/-clamp_value 1/s//-clamp_value 0/' $(HANDOFF_DIR)/upf/cta_top.upf > $(HANDOFF_WORK)/bad/compare-upf/upf/cta_top.upf
+	@for case in pin upf; do \
+	  echo "handoff-compare-bad: the comparison on the bad input $$case"; \
+	  log=$(HANDOFF_WORK)/bad/compare.$$case.log; \
+	  if $(HANDOFF_PYTHON) scripts/handoff/compare_package.py compare $(HANDOFF_WORK)/bad/compare-$$case \
+	      --reference $(HANDOFF_DIR) > $$log 2>&1; then \
+	    cat $$log; echo "handoff-compare-bad: FAIL, the comparison passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep "^DIFF\|^FAIL" $$log; \
+	  case $$case in pin) expected='^DIFF pin $(HANDOFF_BAD_PIN): .* added$$' ;; *) expected='^DIFF UPF +.*-clamp_value 0' ;; esac; \
+	  if ! grep -q "$$expected" $$log || grep "^DIFF" $$log | grep -qv "^DIFF pin $(HANDOFF_BAD_PIN):\|^DIFF UPF"; then \
+	    cat $$log; echo "handoff-compare-bad: FAIL, the comparison did not find exactly the change of $$case"; exit 1; \
+	  fi; \
+	  echo "handoff-compare-bad: PASS, the comparison failed on the bad input $$case"; \
 	done
 
 # Read-back of the package as the chip reads it
