@@ -58,9 +58,22 @@ if {$capture_high < $capture_low + 50.0} {
   error "pins: no capture area under the window SRAMs"
 }
 
-# West: samples and the core clock, beside the capture logic
-set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core]]
-spread_pins $west_pins west [expr {$capture_low + 10}] [expr {$capture_high - 10}]
+# West: samples beside the capture logic
+# The stretch keeps its top place free, where clk_core stood up to release
+# 1.2, so that the fe_ pins and the top's west pins, which lie level with
+# them, keep their positions.
+set fe_pins [ports_with_prefix fe_]
+set west_from [expr {$capture_low + 10}]
+set west_to [expr {$capture_high - 10}]
+set west_step [expr {($west_to - $west_from) / ([llength $fe_pins] + 1)}]
+spread_pins $fe_pins west $west_from [expr {$west_to - $west_step}]
+
+# West: the core clock at the middle of the edge
+# The tree's trunk then runs straight east to the centre of the partition,
+# from where its four quadrants are equally far.
+set clock_y [expr {$die_height / 2}]
+place_pin -pin_name clk_core -layer Metal3 -location [list 0 $clock_y] -force_to_die_boundary
+puts [format "pins:   1 on the west edge at %.1f um (clk_core)" $clock_y]
 
 # South: time base, bridge, status and MBIST, then result records
 # The pins start 40 um east of the window stack and end 40 um west of the

@@ -51,16 +51,37 @@ proc partition_pin {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# West: samples, clock and core reset, level with the partition's fe_ pins
-set low 1e9
-set high -1e9
-foreach pin [list {fe_i[0]} {fe_q[11]} {fe_gain[0]} fe_valid fe_gain_hold clk_core] {
-  lassign [partition_pin $pin] x y
-  set low [expr {min($low, $y)}]
-  set high [expr {max($high, $y)}]
-}
+# West: samples, clock and core reset
+# These pins are fixed in the chip and keep the stretch of release 1.2,
+# which ran from 10 um below the partition's lowest fe_ pin to 10 um above
+# its clock pin, then the highest of the group. The partition's clock pin
+# has since moved up the edge, so the stretch is no longer derived from it.
 set west_pins [concat [ports_with_prefix fe_] [ports_with_prefix clk_core] [ports_with_prefix core_rst_n]]
-spread_pins $west_pins west [expr {$low - 10}] [expr {$high + 10}]
+if {[llength $west_pins] != 32} {
+  error "pins: [llength $west_pins] west pins, where the chip has 32"
+}
+spread_pins $west_pins west 217.64 360.28
+
+# Check the west pins against the chip and the partition
+# The first and last pin must stand where the chip has them, and every
+# fe_ pin within 10 um of the height of the partition's pin that it feeds,
+# so that the port buffers and the partition's pin registers stay close.
+foreach {name expected} {{fe_gain[0]} 219.66 core_rst_n 358.26} {
+  set box [[$block findBTerm $name] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {abs($y - $expected) > 0.001 || [$box xMin] != 0} {
+    error [format "pins: %s at %.3f um, where the chip has it at %.2f um" $name $y $expected]
+  }
+}
+foreach name [ports_with_prefix fe_] {
+  set box [[$block findBTerm $name] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lassign [partition_pin $name] partition_x partition_y
+  if {abs($y - $partition_y) > 10.0} {
+    error [format "pins: %s at %.2f um, %.2f um from the partition's pin" $name $y [expr {$y - $partition_y}]]
+  }
+}
+puts "pins: the west pins stand where the chip has them, level with the partition's fe_ pins"
 
 # South: AHB-Lite, interrupt and power handshake
 # The pins start 40 um east of the west results SRAM, over the strip's
