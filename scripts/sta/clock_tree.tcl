@@ -20,7 +20,13 @@ record run $level $mode $corner $clock_name
 # The Liberty is read after the database, so that the SRAMs and views are
 # found from the macros that the layout places.
 set odb [need_file [setting STA_ODB build/$level/final.odb]]
-set spef [need_file [setting STA_SPEF build/signoff/$level/parasitics/$corner.spef]]
+set estimate [setting STA_ESTIMATE none]
+if {$estimate ni {none placement global_routing}} {
+  stop "STA_ESTIMATE is $estimate, not none, placement or global_routing"
+}
+if {$estimate eq "none"} {
+  set spef [need_file [setting STA_SPEF build/signoff/$level/parasitics/$corner.spef]]
+}
 read_db $odb
 read_liberty [need_file [setting STA_CELL_LIBERTY [setting FLOW_HOME]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]]
 set block [ord::get_db_block]
@@ -37,15 +43,27 @@ foreach master [dict keys $macro_masters] {
     read_liberty [need_file [setting STA_VIEWS build/$master/views]/${master}_slow.lib]
   }
 }
-read_spef $spef
-say "loaded $odb with [llength [$block getInsts]] instances and the parasitics $spef"
-check_annotation
+
+# Annotate the extraction, or estimate the wires of a layout before routing
+# An estimate has no routed wire, so net lengths are then half perimeters.
+if {$estimate eq "none"} {
+  read_spef $spef
+  say "loaded $odb with [llength [$block getInsts]] instances and the parasitics $spef"
+  check_annotation
+} else {
+  source [need_file [setting FLOW_HOME]/platforms/ihp-sg13g2/setRC.tcl]
+  say "loaded $odb with [llength [$block getInsts]] instances, wires estimated from $estimate"
+}
 
 # Read the mode without derates
 # Early and late arrivals are then equal and match the midpoint that the
 # layout check reports as insertion delay.
 read_constraints [mode_constraints $level $mode]
 unset_timing_derate
+if {$estimate ne "none"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$estimate
+}
 set clock [get_clocks -quiet $clock_name]
 if {[llength $clock] != 1} {
   stop "no clock $clock_name in $mode"
@@ -93,6 +111,27 @@ proc wire_layers {net} {
   set lengths {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    if {$::estimate eq "none"} {
+      return $lengths
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set pin_box [$bterm getBBox]
+      lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      lappend ys [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    if {[llength $xs] > 1} {
+      dict set lengths estimate [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+    }
     return $lengths
   }
   set shapes [odb::dbWireShapeItr]
@@ -140,7 +179,7 @@ set parts {trunk_cell trunk_wire gate_cell delay_cell tree_cell tree_wire}
 proc trace {net depth driver driver_time edge totals in_trunk driver_x driver_y} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads $iterm
     }
   }
