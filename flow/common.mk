@@ -74,6 +74,12 @@ export GPL_ROUTABILITY_DRIVEN := 1
 # tree built, so that port budgets count from the real clock arrival.
 export CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.15
+
+# Tree cells
+# Inverters join the buffers, because an inverter stage costs about half a
+# buffer stage and cells carry most of the insertion delay.
+CTS_BUF_LIST := sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
+	sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING := 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
