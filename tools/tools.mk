@@ -19,9 +19,11 @@ SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 
 # Clock tree options of the place-and-route tool
-# They replace the stock options, so the cluster size is given again, and
-# -max_skew bounds the skew that its tree builder may spend on timing.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# They replace the stock options, so the cluster size and cell list are
+# given again, and -max_skew bounds the skew that its tree builder may
+# spend on timing. Without a list the builder keeps to buffers alone.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) \
+	-buf_list {$(CTS_BUF_LIST)}
 
 # Single scripts in the place-and-route tool
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
