@@ -80,6 +80,12 @@ CTS_MAX_SKEW := 0.15
 # buffer stage and cells carry most of the insertion delay.
 CTS_BUF_LIST := sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
 	sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Cells above the leaves
+# Only strong cells drive the tree's inner nets. Left free, the builder put
+# buf_1 and buf_2 on nets of 1 to 2 mm, whose slow edges cost the next
+# cell up to 0.27 ns. The leaves are still sized to their loads.
+CTS_TREE_CELLS := sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING := 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
