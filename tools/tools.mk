@@ -23,7 +23,7 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 # given again, and -max_skew bounds the skew that its tree builder may
 # spend on timing. Without a list the builder keeps to buffers alone.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) \
-	-buf_list {$(CTS_BUF_LIST)}
+	-buf_list {$(CTS_BUF_LIST)} -tree_buf {$(CTS_TREE_CELLS)}
 
 # Single scripts in the place-and-route tool
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
