@@ -74,6 +74,8 @@ export GPL_ROUTABILITY_DRIVEN := 1
 # tree built, so that port budgets count from the real clock arrival.
 export CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.15
+export SKIP_CTS_REPAIR_TIMING := 1
+export POST_CTS_TCL = flow/post_cts.tcl
 
 # Tree cells
 # Inverters join the buffers, because an inverter stage costs about half a
@@ -86,11 +88,13 @@ CTS_BUF_LIST := sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_1
 # buf_1 and buf_2 on nets of 1 to 2 mm, whose slow edges cost the next
 # cell up to 0.27 ns. The leaves are still sized to their loads.
 CTS_TREE_CELLS := sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16
-export SKIP_CTS_REPAIR_TIMING := 1
-export POST_CTS_TCL = flow/post_cts.tcl
 
 # Buffer that clocks an SRAM's read registers later than the SRAM
-export SRAM_CLOCK_DELAY_CELL ?= sg13g2_buf_2
+# A buf_2 left the results SRAMs' read registers at 185 ps of clock slew
+# against 150 ps, and in the partition it came up to 0.24 ns after its
+# leaf, with the latest arrival, the widest port register skew and the
+# slowest clock-pin edge of the level. A buf_8 serves both levels.
+export SRAM_CLOCK_DELAY_CELL := sg13g2_buf_8
 
 # Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need.
 # Keep 0.1 ns of setup too, because the routed repair read up to 70 ps

@@ -32,11 +32,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = flow/cta_top/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/cta_top/clamps.tcl
 
-# Clock tree
-# The results SRAMs' read registers spread along the macros, and a buf_2
-# ahead of them left their clock slew at 185 ps against 150 ps.
-export SRAM_CLOCK_DELAY_CELL := sg13g2_buf_8
-
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/cta_top/diodes.tcl
 
