@@ -95,6 +95,58 @@ analysis) and ``shift``, in which each of the 20 scan chains shifts on its own
 clock port at 40 ns with ``test_mode`` and ``scan_en`` at 1. The partition has
 ``func_on`` and ``shift``.
 
+Clock trees
+-----------
+
+The partition's clk_core pin stands at the middle of its west edge
+(0, 782.5 um), level with the centre of the 2,631 x 1,565 um outline. The
+trunk runs from the pin straight east to the centre, where it splits to
+one driver in each quadrant. The path from the pin through the centre to
+any quadrant driver is the same length, so the trunk is balanced by
+construction:
+
+===================================  ===========  =========================================
+part                                 aim          derivation
+===================================  ===========  =========================================
+pin to centre                        1.32 mm      half the outline's width
+centre to a quadrant driver          1.05 mm      half a quadrant's width and height
+trunk, pin to quadrant drivers       2.37 mm      the two above
+trunk delay                          0.50 ns      2.37 mm at 0.21 ns a mm of buffered trunk
+sinks                                9,947        9,919 registers and 28 SRAM clock pins
+cells on a path below the trunk      4            each quadrant has about 2,490 sinks and
+                                                  a cell drives 8 at most, so 8^3 < 2,490
+                                                  <= 8^4
+cells on a path                      6 to 7       2 in the trunk, 4 below it, and the lane
+                                                  clock gate for the 6,121 lane registers
+insertion delay                      1.3 ns       0.50 + 4 x 0.15 ns, plus 0.19 ns of the
+                                                  lane clock gate that the other branches
+                                                  are balanced against
+spread of the registers' arrivals    0.15 ns      the tree builder's skew bound
+===================================  ===========  =========================================
+
+Any tree needs at least 5 levels of fanout for 9,947 sinks, because
+8^4 = 4,096. The stage delays are those of the slow corner in the
+partition of release 1.1, about 0.15 ns a buffer stage and 0.21 ns a mm
+of buffered trunk. The 640 SRAM read registers stand behind delay cells
+(sg13g2_buf_8) that clock them at least 0.1 ns after their SRAM, so they
+arrive up to about 0.3 ns after the others, and their spread is stated
+apart from the rest.
+
+Sign-off bounds the clock-pin slew at 150 ps at the typical corner and the
+port registers' distance from the mean arrival. The tree aims at the slew
+that the cells' libraries give for the leaves (about 84 ps at the slow
+corner), which keeps both within their limits. The tree is built from
+buffers and inverters, and only sg13g2_buf_8, buf_16, inv_8 and inv_16
+drive its inner nets.
+
+The top's clk_core pin stays where the chip has it, level with the fe_
+pins. From there the top drives its own registers in the strip and the
+partition's pin 640 um up the west channel. The top balances its
+registers against the partition's latest register, the arrival that the
+partition's timing view gives, so a shorter partition tree shortens the
+top's tree by as much. hclk enters at the south edge and reaches only the
+top's registers.
+
 Resets
 ------
 
