@@ -44,6 +44,11 @@ eco-pps-edge-1         cta_top   ECO, part   +0.332     0         -0.069     n/a
 eco-pps-edge-2         cta_top   ECO, part   +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
 cta_top_pps_edge-12    cta_top   ECO         +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
 release-1.2            all       sign-off    +0.332     0         +0.099     as above         0      2,725 x 1,822 um
+cta_meas-pin           cta_meas  slack only  +0.309     0         +0.116     n/a              n/a    2,631 x 1,565 um
+cta_meas-A             cta_meas  slack only  +0.402     0         +0.127     n/a              n/a    2,631 x 1,565 um
+cta_meas-C             cta_meas  slack only  +0.306     0         +0.074     n/a              n/a    2,631 x 1,565 um
+cta_meas-D             cta_meas  slack only  +0.327     0         +0.124     n/a              n/a    2,631 x 1,565 um
+cta_top-D              cta_top   slack only  +0.390     0         +0.132     n/a              n/a    2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -64,7 +69,10 @@ Records
 * antenna-ports.rst: the strict antenna check of the top's input ports
   with a chip's wire planted on every pin, on the 1.0 and 1.1 layouts
 * cta_meas-clock-tree.rst: depth, buffers and delay split of the
-  partition's clock tree on the 1.0 layout
+  partition's clock tree on the 1.0 layout, and for release 1.3 the clock
+  pin at the middle of the west edge, the tree's cell lists and SRAM read
+  delay cell, with the trials, the before-and-after tables of both levels
+  (cta_meas-pin to cta_meas-D, cta_top-D) and the flat check's setup
 * eco-pps-edge.rst: the metal-only change of release 1.2 on the top's
   spares, its hold repair with spare buffers, the XOR against 1.1 and its
   sign-off (eco-pps-edge-1 and -2 in ``build/signoff/eco.layout``, the

@@ -261,3 +261,238 @@ the views' latency, or spends the hold margin at the SRAM data inputs,
 which the routed repair had only just brought back to 0.1 ns. The first to
 try in a later rebuild is the clock pin at the middle of the west edge,
 which shortens the trunk by about 0.6 mm at both levels.
+
+Release 1.3
+-----------
+
+The clock pin and the tree were rebuilt for release 1.3 against the aim in
+the specification (Clock trees): a balanced trunk of 2.37 mm and 0.50 ns
+from a pin at the middle of the west edge to the quadrant drivers, 6 to 7
+cells on a path and about 1.3 ns of insertion delay. The partition's RTL
+is that of release 1.2.
+
+Every layout below is a full flow run of both levels, and every slack,
+skew, slew and power figure comes from sign-off run with
+``--only parasitics,slack,electrical,clocks,power`` in the folder named in
+the table, on the layout of the commit named there. The tree figures are
+``scripts/sta/clock_tree.tcl`` on the same layouts with sign-off's slow
+extraction. The figures before come from the release 1.2 layouts and their
+sign-off folders ``build/signoff/cta_meas`` and ``build/signoff/cta_top``.
+
+Pin
+~~~
+
+``clk_core`` now enters at (0.4, 782.5) um. The ``fe_`` pins keep their
+places, because the partition's stretch keeps free the place where the
+clock pin stood, and the top spreads its 32 west pins over the chip's
+fixed stretch and stops if the first or last pin moves or an ``fe_`` pin
+stands over 10 um from the partition's. All 178 pins of the top's layout
+equal release 1.2's in name, layer, position and orientation, and so does
+the die. A copy of the top's pin script with the stretch's end moved by
+1 um stopped with ``fe_gain[0] at 220.080 um, where the chip has it at
+219.66 um``.
+
+The top's clock still arrives at y = 353.64 um, level with the ``fe_``
+group, so the move shifts about 640 um of trunk from the partition into
+the top's west channel. The partition's pin is reached 0.25 ns after the
+top's pin, against 0.05 ns before. Two pairs of builds that differ only in
+the pin's place compared the two:
+
+===========================  ==========  ===========  ==============
+tree settings                pin         cta_meas     cta_top clk_core
+                                         mean ns      registers mean ns
+===========================  ==========  ===========  ==============
+buffers and inverters        old place   1.839        2.398
+buffers and inverters        mid-west    1.740        2.603
+with strong inner cells      old place   1.768        2.501
+with strong inner cells      mid-west    1.581        2.236
+===========================  ==========  ===========  ==============
+
+These four readings use the views' extraction scaled to slow, which reads
+within 10 ps of sign-off's here. At the partition the middle of the edge
+wins in both pairs by 0.10 to 0.19 ns. At the top the first pair went the
+other way and the second came out 0.27 ns ahead, so the top's figure
+carries a build-to-build variation of about 0.2 ns that the pin alone
+does not explain.
+
+Reading the trace
+~~~~~~~~~~~~~~~~~
+
+With the pin moved and the tree options of release 1.2, the builder
+reported::
+
+    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 83.6 ps at the registers ...
+    [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
+    [WARNING CTS-0946] These families add 10 % to the latency of the tree.
+    [INFO CTS-0901]  Latency 1752.5 - 1853.8 ps, skew 101.4 ps, largest slew at a register 100.1 ps, wire 191016 um
+
+Cells carry 87% of the delay, and the builder had kept to buffers only.
+An inverter stage costs about half a buffer stage, so the list of tree
+cells now holds the inverters too. With them the latest path still had
+these stages (slow corner, sign-off's extraction)::
+
+    6     clkbuf_4_7_0_clk_core      buf_2   (2273, 518)   1166    0.032    0.176    1.019
+    8     clkbuf_6_19_0_clk_core     buf_2   (2468, 265)   2354    0.205    0.266    1.697
+    11    sram_read_clock_11624192   buf_2   (2510, 238)    258    0.002    0.184    2.247
+
+The builder had put weak cells on inner nets of 1 to 2 mm, and the slow
+edges there cost the next cell up to 0.27 ns, so only buf_8, buf_16,
+inv_8 and inv_16 may now drive inner nets (``-tree_buf``). The last line
+is the SRAM read delay cell, a buf_2 that came up to 0.24 ns after its
+leaf and held the latest register, the widest port register skew and the
+slowest clock-pin edge (138 ps at typical in release 1.2). A buf_8 now
+serves in the partition as it already did in the top.
+
+Each idea was judged first with ``scripts/sta/tree_trial.tcl``, which
+builds the tree alone on the placed partition of the pin move, read with
+``STA_ESTIMATE=placement``. Every trial has ``-sink_clustering_size 8
+-max_skew 0.15``. The list is the inverters and buffers of sizes 1 to 16
+(``-buf_list``), and the strong cells are buf_8, buf_16, inv_8 and inv_16.
+Cells count the tree's cells with the lane clock gate, before the SRAM read
+delay cells:
+
+=======================================  ==========  =======  ======  =====  ===========================
+option                                   on top of   mean ns  spread  cells  verdict
+=======================================  ==========  =======  ======  =====  ===========================
+none                                     n/a         1.812    0.089   1,556  release 1.2's options
+-clone_clock_gates                       none        1.812    0.089   1,556  no clone was made
+-max_slew 0.15                           none        1.614    0.102   1,579  148 ps edges at slow, the
+                                                                             gain from the inverters
+                                                                             it then took
+-max_slew 0.15 -no_inverters             none        1.822    0.094   1,542  no gain
+-max_slew 0.12                           none        1.892    0.063   1,908  worse
+-buf_list, inverters only                none        1.666    0.126   1,717  12 to 17 cells deep
+-buf_list, the list                      none        1.637    0.090   1,831  taken
+-distance_between_buffers 2500           the list    1.637    0.090   1,831  no change
+-sink_buffer_max_cap_derate 1.0          the list    1.637    0.090   1,831  no change
+-max_skew 0.25                           the list    1.568    0.112   1,813  builder's skew 249 ps with
+                                                                             the SRAM pins, hold risk
+lane clock gate moved to the centre of   the list    1.679    0.072   1,843  worse
+its registers
+-tree_buf, the strong cells              the list    1.502    0.072   1,592  taken
+-tree_buf buf_16 and inv_16              the list    1.771    0.125   1,590  deeper
+-tree_buf, sizes 4 to 16                 the list    1.604    0.095   1,851  weak cells back on long
+                                                                             nets
+-tree_buf inv_8 and inv_16               the list    1.608    0.080   1,585  1.745 ns at the final
+                                                                             layout, no gain
+=======================================  ==========  =======  ======  =====  ===========================
+
+A trunk
+of the project's own to the quadrants was not built. The lane clock gate
+feeds 6,121 registers spread over the whole partition (x 179 to
+2,615 um, y 13 to 1,548 um), so quadrant taps would leave the gated tree to
+span the partition again behind the one gate, and the builder does not
+balance trees built on separate nets. The builder's own tree already
+splits from a first branch near the centre, (1,247, 866) um, reached at
+0.31 ns.
+
+Partition
+~~~~~~~~~
+
+=================================  =================  ==================  ==================  ==================  ==================
+figure                             release 1.2        pin moved           inverters           inner cells         SRAM delay buf_8
+=================================  =================  ==================  ==================  ==================  ==================
+sign-off folder                    cta_meas           cta_meas-pin        cta_meas-A          cta_meas-C          cta_meas-D
+commit of the layout               65a7b14            445362c             c6d5762             4b286fa             281c7ef
+trunk to the first branch          2,085 um, 0.425    n/a                 1,403 um, 0.295     1,499 um, 0.311     1,517 um, 0.310
+cells on a path                    9 to 14            9 to 11, builder    10 to 12            10 to 13            10 to 13
+mean insertion delay, slow         1.955              1.898               1.732               1.573               1.569
+latest register, slow              2.401              n/a                 2.250               1.922               1.854
+spread of all registers            0.552              0.496               0.548               0.406               0.352
+spread without SRAM read regs      0.275              n/a                 0.195               0.224               0.235
+port register skew, slow           0.281              0.406               0.307               0.261               0.214
+clock-pin slew, typical            138.3 ps           126.8 ps            127.7 ps            125.2 ps            61.9 ps
+clock tree cells                   1,914              n/a                 2,105               1,828               1,828
+of them SRAM read delay cells      328                n/a                 274                 236                 236
+clock power, peak phase            19.77 mW           19.01 mW            18.36 mW            20.17 mW            22.01 mW
+total power, peak phase            96.68 mW           95.82 mW            95.54 mW            97.24 mW            99.27 mW
+setup, slow                        +0.354             +0.309              +0.402              +0.306              +0.327
+hold, fast                         +0.099             +0.116              +0.127              +0.074              +0.124
+=================================  =================  ==================  ==================  ==================  ==================
+
+Times are in ns. The insertion delay and skews are sign-off's figures
+(``clock_latency_ns``, ``clock_skew_ns``, ``port_skew_ns``), the latest
+register, cells on a path and trunk the study's, which read the views'
+extraction scaled to slow for the columns inverters and inner cells and sign-off's for
+the others. The clock tree cells
+count every cell on the clock net, the lane clock gate and the SRAM read
+delay cells included. Power is sign-off's at the typical corner over the
+workload's peak phase (176.9 to 550.4 us of the run), and the clock group
+is exactly the sum of those cells.
+
+The last column is the layout of release 1.3. The mean insertion delay
+fell by 0.386 ns (20%) and the latest register by 0.547 ns, 0.27 ns above
+the aim of the specification, because the builder still spends 10 to 13
+cells where 6 to 7 would do. Levels 6 and 7 drive 1.25 and 1.30 loads a
+cell on nets of 235 to 720 um: they carry the clock out to the regions
+rather than fan it out. The strong inner cells and the buf_8 delay cells
+cost power: the clock group rose by 2.2 mW (11%) and the block by 2.6 mW
+(2.7%), well inside the IR drop budget (0.40% of 1.0% at release 1.2).
+
+In ``cta_meas-C`` hold at fast fell to +0.074 ns at an SRAM data input
+(``u_capture.wr_data_q[32]`` to ``u_window.u_win2.u_sram/A_DIN[36]``). The
+routed repair had reached +0.123 ns by its own estimate and read +0.081 ns
+after routing its 570 hold buffers. With the buf_8 delay cells the same
+input closed at +0.124 ns.
+
+Top
+~~~
+
+================================  =================  ==================
+figure                            release 1.2        release 1.3
+================================  =================  ==================
+sign-off folder                   cta_top            cta_top-D
+clk_core registers, slow          2.542 to 2.774,    2.102 to 2.289,
+                                  mean 2.609         mean 2.151
+sign-off's clk_core latency       2.612              2.153
+cells on a path                   16 to 17           16 to 18
+cells within 50 um of their       8.54, 1.201 ns     9.99, 1.045 ns
+driver, per path
+partition pin reached at          0.051              0.254
+hclk registers, slow              0.728 to 0.995,    0.689 to 0.950,
+                                  mean 0.779         mean 0.732
+clk_core and hclk tree cells      132 and 96         141 and 92
+clock power, peak phase           2.32 mW            2.22 mW
+setup, slow                       +0.340             +0.390
+hold, fast                        +0.138             +0.132
+port register skew, slow          0.216              0.218
+clock-pin slew, typical           66.2 ps            62.3 ps
+================================  =================  ==================
+
+The top's builder balances its registers against the partition's pin
+arrival plus the largest ``max_clock_tree_path`` of the partition's view,
+which is the latest partition register (an SRAM read register), not the
+mean. So the chain east of the top's pin stays: nine single-load buf_8 at
+levels 4 to 12. It now costs 0.86 ns against 1.2 ns, and the top's
+registers came 0.46 ns earlier, which follows the partition's latest
+register (0.55 ns earlier) less the 0.2 ns that the top now spends in its
+west channel. hclk is 4 to 6 cells deep for 397 registers and its spread
+comes from the results SRAMs' port B read registers behind their delay
+cells, so it was left as the builder made it. The worst hold of the top is
+an AHB input (``hwdata[28]``), and the flat check below reads the
+boundary's paths.
+
+Flat
+~~~~
+
+``make sta-flat`` on the layouts of commit 281c7ef passed, with setup
++0.251 ns at slow and hold +0.132 ns at fast (func_on). The worst setup
+path, ``u_tracker.z_q[1]`` to ``u_tracker.position_q[34]``, lies inside the
+partition, and the partition alone with the same extraction reads it at
++0.25 ns too, so the hierarchy does not cost it. Sign-off's extraction
+reads it at +0.328 ns. The flat check takes the flow's final extraction,
+and this path has a 0.85 ns edge at its data pin, where the two
+extractions part by 77 ps. Flat setup is therefore under the 1.1 margin of
++0.30 ns by this check's extraction.
+
+Not checked
+~~~~~~~~~~~
+
+Only the clock tree groups of sign-off were run (parasitics, slack,
+electrical, clocks, power), never a whole run, so routing, antennas, DRC,
+LVS, IR drop and equivalence of these layouts are unjudged here. The
+study reads the slow corner only. The pin-only layout was read at its
+placement estimate, not traced after routing. The comparisons of pin
+places rest on one pair of builds each, and the top's arrival moved by
+0.2 ns between builds of equal settings. The builder's depth above the
+aim was not mended.
