@@ -288,7 +288,10 @@ clock pin stood, and the top spreads its 32 west pins over the chip's
 fixed stretch and stops if the first or last pin moves or an ``fe_`` pin
 stands over 10 um from the partition's. All 178 pins of the top's layout
 equal release 1.2's in name, layer, position and orientation, and so does
-the die. A copy of the top's pin script with the stretch's end moved by
+the die. The top's abstract of commit 281c7ef has the pins, shapes and
+size of release 1.2's flow abstract, supply pins included, and its 178
+signal pins equal those of release 1.2's hand-off LEF. No grid, tap or
+UPF file was changed. A copy of the top's pin script with the stretch's end moved by
 1 um stopped with ``fe_gain[0] at 220.080 um, where the chip has it at
 219.66 um``.
 
