@@ -62,6 +62,8 @@ export MAX_ROUTING_LAYER := Metal5
 # Spare cell clusters join after global placement.
 export PLACE_DENSITY := 0.70
 export POST_GLOBAL_PLACE_TCL = flow/post_gpl.tcl
+# Spares are fixed once legalised, so that no later stage moves them.
+export POST_DETAIL_PLACE_TCL = flow/post_dpl.tcl
 export IO_PLACER_H := Metal3
 export IO_PLACER_V := Metal4
 export GPL_TIMING_DRIVEN := 1

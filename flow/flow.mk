@@ -101,7 +101,7 @@ floorplan: $(BUILD)/floorplan.done
 
 # Placement: first placement, scan stitch, pins, placement, repair
 PLACE_FILES = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) \
-	$(POST_GLOBAL_PLACE_TCL) flow/spares.tcl
+	$(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/spares.tcl
 
 $(BUILD)/place.key: $(BUILD)/floorplan.done FORCE
 	$(call write_key,cat $(BUILD)/floorplan.key; sha256sum $(PLACE_FILES))
