@@ -494,8 +494,15 @@ set spare_roles {
   tie_0 {^sg13g2_tielo$} tie_1 {^sg13g2_tielo$} tie_2 {^sg13g2_tielo$} tie_3 {^sg13g2_tielo$}
 }
 set spare_reach 200.0
-set spare_spread 40.0
 set row_step 5.0
+
+# Spread of a cluster
+# A cluster's cells fill 55.2 um of row, and legal placement among the
+# placed logic spreads them over up to four rows, so their centres lay up
+# to 41.1 um from the cluster's centre in the partition. The limit keeps a
+# cluster usable as one group with 9 um in hand. Reach is judged from each
+# cell itself below, so the spread no longer decides it.
+set spare_spread 50.0
 
 # Collect the spares by cluster
 set clusters {}
@@ -529,6 +536,7 @@ if {$cluster_count == 0} {
 set centres {}
 set widest 0.0
 set misplaced 0
+set movable {}
 dict for {number insts} $clusters {
   set x_min {}
   foreach inst $insts {
@@ -563,14 +571,21 @@ dict for {number insts} $clusters {
       fail [format "spare %s lies %.1f um from its cluster centre, at most %.0f allowed" [$inst getName] $distance $spare_spread]
       incr misplaced
     }
-    if {[$inst getPlacementStatus] eq "NONE"} {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} {
       fail "spare [$inst getName] is not placed"
       incr misplaced
+    } elseif {$status ni {FIRM LOCKED}} {
+      lappend movable "[$inst getName] $status"
     }
   }
 }
+if {[llength $movable] > 0} {
+  fail "[llength $movable] spares are not fixed from placement on, the first [lindex $movable 0]"
+  incr misplaced
+}
 if {$cluster_count > 0 && $misplaced == 0} {
-  pass [format "spares placed, every one within %.1f um of its cluster centre, at most %.0f allowed" $widest $spare_spread]
+  pass [format "spares fixed, every one within %.1f um of its cluster centre, at most %.0f allowed" $widest $spare_spread]
 }
 
 # Check that spares connect only to their own tie nets
@@ -592,10 +607,12 @@ foreach net [$block getNets] {
 }
 set open_outputs 0
 set loose_pins 0
+set unused_cells {}
 if {!$spares_used_allowed} {
   dict for {number insts} $clusters {
     foreach inst $insts {
       set is_tie [string match "*tie*" [[$inst getMaster] getName]]
+      set faults $loose_pins
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
           continue
@@ -617,6 +634,9 @@ if {!$spares_used_allowed} {
           incr loose_pins
         }
       }
+      if {$loose_pins == $faults} {
+        dict lappend unused_cells $number $inst
+      }
     }
   }
   if {$cluster_count > 0 && $loose_pins == 0} {
@@ -628,7 +648,6 @@ if {!$spares_used_allowed} {
   # driving a load. Its other inputs may stay on the cluster's tie nets,
   # which hold them low.
   set used_spares {}
-  set unused_cells {}
   dict for {number insts} $clusters {
     foreach inst $insts {
       set name [$inst getName]
@@ -706,12 +725,14 @@ if {!$spares_used_allowed} {
       }
       if {[llength $drives] == [llength $outputs]} {
         regexp {^spare_c\d{3}_(\w+)$} $name -> role
-        set line "used spare $name as $role ([[$inst getMaster] getName]), [join $drives {, }]"
-        if {[llength $held] > 0} {
-          append line ", [join $held {, }] held low"
-        }
-        puts "floorplan-check: $line"
+        puts "floorplan-check: used spare $name as $role ([[$inst getMaster] getName]), [join $drives {, }]"
         lappend used_spares $name
+      }
+      # A tie left on a used spare holds its output at one value, or its
+      # flip-flop in reset, so every input of a used spare must be wired.
+      if {[llength $held] > 0} {
+        fail "used spare $name still has [join $held {, }] on its cluster's tie net"
+        incr loose_pins
       }
     }
   }
@@ -851,33 +872,56 @@ if {[llength $rows] == 0} {
   }
 }
 
-# Report the reach of each role's unused spares
-# These figures are printed for the next change and are not judged.
-if {$spares_used_allowed && [llength $rows] > 0} {
-  foreach {role pattern} $spare_roles {
-    if {[string match tie_* $role]} {
-      continue
-    }
-    set spots {}
-    dict for {number insts} $unused_cells {
-      foreach inst $insts {
-        if {[$inst getName] eq "spare_c${number}_$role"} {
-          set box [$inst getBBox]
-          lappend spots [list $number [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        }
+# Check the reach of every role
+# Every row point must lie within the reach of an unused spare of each
+# role, measured to the spare cell's own centre. The two NAND2, NOR2 and
+# inverter spares of a cluster serve one role each.
+set reach_roles {
+  nand2 {nand2_0 nand2_1} nor2 {nor2_0 nor2_1} inv {inv_0 inv_1} mux2 mux2
+  aoi21 aoi21 oai21 oai21 xor2 xor2 buffer_1 buffer_1 buffer_4 buffer_4 flop flop
+}
+set role_worst -1
+set role_worst_line {}
+set role_faults 0
+foreach {role members} $reach_roles {
+  set spots {}
+  dict for {number insts} $unused_cells {
+    foreach inst $insts {
+      regexp {^spare_c\d{3}_(\w+)$} [$inst getName] -> member
+      if {$member in $members} {
+        set box [$inst getBBox]
+        lappend spots [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
       }
     }
-    if {[llength $spots] == 0} {
-      puts "floorplan-check: unused $role none left, not judged"
-      continue
-    }
-    lassign [farthest_row_point $rows $spots [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
-      worst worst_point beyond points
-    lassign $worst_point worst_x worst_y worst_number
-    puts [format "floorplan-check: unused %-8s %3d left, the farthest row point %.1f um away at %.2f, %.2f from spare_c%s_%s, %d of %d points beyond %.0f um, not judged" \
-      $role [llength $spots] [expr {$worst / $dbu}] [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] \
-      $worst_number $role $beyond $points $spare_reach]
   }
+  if {[llength $rows] == 0} {
+    break
+  }
+  if {[llength $spots] == 0} {
+    fail "no unused $role spare is left, so no row point lies within [format %.0f $spare_reach] um of one"
+    incr role_faults
+    continue
+  }
+  lassign [farthest_row_point $rows $spots [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
+    worst worst_point beyond points
+  lassign $worst_point worst_x worst_y worst_name
+  set where [format "%.1f um at %.2f, %.2f from %s" [expr {$worst / $dbu}] \
+    [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] $worst_name]
+  if {$beyond > 0} {
+    fail [format "%d of %d row points lie beyond %.0f um of an unused %s, the farthest %s (%d unused)" \
+      $beyond $points $spare_reach $role $where [llength $spots]]
+    incr role_faults
+  } else {
+    pass [format "%d row points within %.0f um of an unused %s, the farthest %s (%d unused)" \
+      $points $spare_reach $role $where [llength $spots]]
+  }
+  if {$worst > $role_worst} {
+    set role_worst $worst
+    set role_worst_line "$role, $where"
+  }
+}
+if {$role_worst >= 0} {
+  puts "floorplan-check: farthest row point of any role $role_worst_line, $role_faults of [expr {[llength $reach_roles] / 2}] roles beyond [format %.0f $spare_reach] um"
 }
 
 # Front-end pin registers
