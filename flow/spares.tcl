@@ -27,6 +27,8 @@ set tie_fanout 7
 # The plan spaces clusters for 180 um, so that legal placement can move a
 # cluster by 20 um and every row point still lies within 200 um of one.
 set reach 180.0
+set single_reach 160.0
+set second_reach 220.0
 set sample_step 20.0
 
 set block [ord::get_db_block]
@@ -114,29 +116,35 @@ for {set i 0} {[$core xMin] + $i * $pitch <= [$core xMax] + $pitch} {incr i} {
 
 # Add clusters where samples lie out of reach
 # Lattice points that fall in macros or blockages move to the nearest free
-# site, which can leave samples uncovered. A new cluster goes to the free
-# site nearest the first such sample.
+# site, which can leave samples uncovered. A row point with no second
+# cluster within 220 um, as at the die's corners, must also lie within
+# 160 um of its one cluster, because that cluster's cells spread up to
+# 40 um from its centre and every role must stay within 200 um. A new
+# cluster goes to the free site nearest the first sample short of either.
 set limit [expr {$reach * $dbu}]
+set single_limit [expr {$single_reach * $dbu}]
+set second_limit [expr {$second_reach * $dbu}]
 set distances {}
+set reaching {}
 foreach sample $samples {
   lassign $sample x y
   set nearest 1e18
+  set count 0
   foreach centre $centres {
-    set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
-  }
-  lappend distances $nearest
-}
-set added 0
-while 1 {
-  set index -1
-  for {set k 0} {$k < [llength $distances]} {incr k} {
-    if {[lindex $distances $k] > $limit} {
-      set index $k
-      break
+    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+    set nearest [expr {min($nearest, $distance)}]
+    if {$distance <= $second_limit} {
+      incr count
     }
   }
-  if {$index < 0} {
-    break
+  lappend distances $nearest
+  lappend reaching $count
+}
+set added 0
+for {set index 0} {$index < [llength $samples]} {incr index} {
+  set nearest [lindex $distances $index]
+  if {$nearest <= $single_limit || ($nearest <= $limit && [lindex $reaching $index] > 1)} {
+    continue
   }
   lassign [lindex $samples $index] x y
   set centre [nearest_site $x $y $sites]
@@ -145,11 +153,14 @@ while 1 {
   }
   lappend centres $centre
   incr added
-  for {set k 0} {$k < [llength $distances]} {incr k} {
+  for {set k 0} {$k < [llength $samples]} {incr k} {
     lassign [lindex $samples $k] sx sy
     set distance [expr {abs([lindex $centre 0] - $sx) + abs([lindex $centre 1] - $sy)}]
     if {$distance < [lindex $distances $k]} {
       lset distances $k $distance
+    }
+    if {$distance <= $second_limit} {
+      lset reaching $k [expr {[lindex $reaching $k] + 1}]
     }
   }
 }
