@@ -608,6 +608,7 @@ foreach net [$block getNets] {
 set open_outputs 0
 set loose_pins 0
 set unused_cells {}
+set used_spares {}
 if {!$spares_used_allowed} {
   dict for {number insts} $clusters {
     foreach inst $insts {
@@ -647,7 +648,6 @@ if {!$spares_used_allowed} {
   # A used spare has an input on a design net and every connected output
   # driving a load. Its other inputs may stay on the cluster's tie nets,
   # which hold them low.
-  set used_spares {}
   dict for {number insts} $clusters {
     foreach inst $insts {
       set name [$inst getName]
@@ -875,7 +875,11 @@ if {[llength $rows] == 0} {
 # Check the reach of every role
 # Every row point must lie within the reach of an unused spare of each
 # role, measured to the spare cell's own centre. The two NAND2, NOR2 and
-# inverter spares of a cluster serve one role each.
+# inverter spares of a cluster serve one role each. Once a change has
+# used spares, the figures are printed and not judged, because a used
+# mux2 or flop leaves the rows round its cluster to the next cluster's,
+# up to 360 um away on the lattice.
+set role_judged [expr {!$spares_used_allowed || [llength $used_spares] == 0}]
 set reach_roles {
   nand2 {nand2_0 nand2_1} nor2 {nor2_0 nor2_1} inv {inv_0 inv_1} mux2 mux2
   aoi21 aoi21 oai21 oai21 xor2 xor2 buffer_1 buffer_1 buffer_4 buffer_4 flop flop
@@ -898,7 +902,11 @@ foreach {role members} $reach_roles {
     break
   }
   if {[llength $spots] == 0} {
-    fail "no unused $role spare is left, so no row point lies within [format %.0f $spare_reach] um of one"
+    if {$role_judged} {
+      fail "no unused $role spare is left, so no row point lies within [format %.0f $spare_reach] um of one"
+    } else {
+      puts "floorplan-check: no unused $role spare is left, not judged after a change"
+    }
     incr role_faults
     continue
   }
@@ -908,8 +916,13 @@ foreach {role members} $reach_roles {
   set where [format "%.1f um at %.2f, %.2f from %s" [expr {$worst / $dbu}] \
     [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] $worst_name]
   if {$beyond > 0} {
-    fail [format "%d of %d row points lie beyond %.0f um of an unused %s, the farthest %s (%d unused)" \
+    set line [format "%d of %d row points lie beyond %.0f um of an unused %s, the farthest %s (%d unused)" \
       $beyond $points $spare_reach $role $where [llength $spots]]
+    if {$role_judged} {
+      fail $line
+    } else {
+      puts "floorplan-check: $line, not judged after a change"
+    }
     incr role_faults
   } else {
     pass [format "%d row points within %.0f um of an unused %s, the farthest %s (%d unused)" \
