@@ -354,8 +354,7 @@ proc scan_successors {net port} {
         lappend flops $inst
       } elseif {[dict exists $::scan_muxes "[$inst getName]/[[$iterm getMTerm] getName]"]} {
         lappend flops [dict get $::scan_muxes "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] ||
-                ([string match scan_out_and_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] || [dict exists $::output_gates [$inst getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -365,6 +364,42 @@ proc scan_successors {net port} {
     }
   }
   return [list $flops $reaches_port]
+}
+
+# Find the AND gate ahead of each scan output port
+# The routed repair renames and remaps that gate (scan_out_and_12 became
+# remap25213 in one partition), so it is found through the buffers behind
+# the port. Its other input is the test mode, which no chain reaches.
+set output_gates {}
+foreach chain $::env(SCAN_CHAINS) {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_and2_* $master]} {
+      dict set output_gates [$driver getName] $chain
+      break
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
 }
 
 set chained 0
