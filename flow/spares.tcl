@@ -167,64 +167,82 @@ for {set index 0} {$index < [llength $samples]} {incr index} {
 puts "spares: [expr {[llength $centres] - $added}] clusters on the lattice, $added added for coverage"
 
 # Build the clusters
-# Cells stand side by side on the cluster's row, centred on its site, and
-# legal placement settles them. Every input is tied low, which also holds
-# the flip-flop in reset with its clock still. Gates and tie cells are kept
-# from repair, while the flip-flop stays free, since the tree builder stops
-# on a kept register.
+# Every input is tied low, which also holds the flip-flop in reset with
+# its clock still. Gates and tie cells are kept from repair, while the
+# flip-flop stays free, since the tree builder stops on a kept register.
+set tie [$db findMaster $tie_master]
+set tie_output {}
+foreach mterm [$tie getMTerms] {
+  if {[$mterm getIoType] eq "OUTPUT"} {
+    set tie_output [$mterm getName]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cluster 0
 set cells 0
 foreach centre $centres {
   lassign $centre x y row_y
   set name [format "spare_c%03d" $cluster]
-  set width 0
-  foreach {role master_name} $spare_roles {
-    incr width [[$db findMaster $master_name] getWidth]
-  }
-  set left [expr {$x - $width / 2}]
+  set members {}
   set inputs {}
   set kept {}
   foreach {role master_name} $spare_roles {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master "${name}_$role"]
-    $inst setLocation $left $row_y
-    $inst setPlacementStatus PLACED
+    lappend members $inst
     if {$role ne "flop"} {
       lappend kept $inst
     }
-    incr left [$master getWidth]
     foreach mterm [$master getMTerms] {
       if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
         lappend inputs [$inst findITerm [$mterm getName]]
       }
     }
-    incr cells
   }
 
-  set tie [$db findMaster $tie_master]
-  set tie_output {}
-  foreach mterm [$tie getMTerms] {
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      set tie_output [$mterm getName]
-    }
-  }
   set count [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set k 0} {$k < $count} {incr k} {
     set inst [odb::dbInst_create $block $tie "${name}_tie_$k"]
-    $inst setLocation $left $row_y
-    $inst setPlacementStatus PLACED
+    lappend members $inst
     lappend kept $inst
-    incr left [$tie getWidth]
     set net [odb::dbNet_create $block "${name}_low_$k"]
     [$inst findITerm $tie_output] connect $net
     foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
     $net setDoNotTouch 1
-    incr cells
   }
   foreach inst $kept {
     $inst setDoNotTouch 1
+  }
+
+  # Stack the cells in three rows round the site
+  # In one row the cluster spanned 55 um, so a role at its end stood
+  # 28 um or more from the centre. Three rows of about 18 um keep every
+  # cell within about 12 um before legal placement settles them.
+  set width 0
+  foreach inst $members {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set stacks {{} {} {}}
+  set stack_widths {0 0 0}
+  set before 0
+  foreach inst $members {
+    set cell_width [[$inst getMaster] getWidth]
+    set stack [expr {min(2, int(3.0 * ($before + $cell_width / 2.0) / $width))}]
+    lset stacks $stack [concat [lindex $stacks $stack] $inst]
+    lset stack_widths $stack [expr {[lindex $stack_widths $stack] + $cell_width}]
+    incr before $cell_width
+  }
+  for {set stack 0} {$stack < 3} {incr stack} {
+    set left [expr {$x - [lindex $stack_widths $stack] / 2}]
+    set bottom [expr {$row_y + ($stack - 1) * $row_height}]
+    foreach inst [lindex $stacks $stack] {
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      incr left [[$inst getMaster] getWidth]
+      incr cells
+    }
   }
   incr cluster
 }
