@@ -1,14 +1,15 @@
 # Floorplan check of a metal-only change
 
-# The change's final layout is judged as a final layout with its used
-# spares accepted, and its chains must match the chain list that the
-# change wrote. Each level runs in a make of flow/flow.mk, which gives the
-# check's command.
+# A change's final layout is judged as a final layout with its used spares
+# accepted, and its chains must match the chain list that the change
+# wrote. Release 1.3 has no change, so the check runs on the top's final
+# layout and the flow's chain list, where no spare may be used. Each level
+# runs in a make of flow/flow.mk, which gives the check's command.
 ECO_LEVEL ?= cta_top
-ECO_BUILD ?= build/cta_top_pps_edge
-ECO_DEF ?= $(ECO_BUILD)/final.def
-ECO_CHAINS ?= $(ECO_BUILD)/scan_chains.txt
-ECO_CHECKS ?= $(ECO_BUILD)/checks
+ECO_LAYOUT ?= build/$(ECO_LEVEL)
+ECO_DEF ?= $(ECO_LAYOUT)/final.def
+ECO_CHAINS ?= $(ECO_LAYOUT)/reports/scan_chains.txt
+ECO_CHECKS ?= $(ECO_LAYOUT)/eco-check
 
 .PHONY: eco-check eco-check-bad
 
@@ -23,6 +24,14 @@ else
 # Run the check on a final DEF and a chain list
 eco_check = DEF_FILE=$(1) SCAN_CHAIN_FILE=$(2) DEF_STAGE=final SPARES_USED_ALLOWED=1 $(CHECK_FLOORPLAN)
 ECO_BAD := $(ECO_CHECKS)/bad
+PLANTED := $(ECO_BAD)/planted
+PLANTED_DEF := $(PLANTED)/final.def
+PLANTED_CHAINS := $(PLANTED)/scan_chains.txt
+
+# Wire three spares into a copy of the layout as a change would
+ECO_PLANT = DEF_FILE=$(ECO_DEF) SCAN_CHAIN_FILE=$(ECO_CHAINS) PLANT_DEF=$(PLANTED_DEF) PLANT_CHAINS=$(PLANTED_CHAINS) \
+	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	openroad -exit -no_init -threads $(TOOL_THREADS) scripts/eco_plant.tcl
 
 # Move one spare pin onto another net: $(1) spare, $(2) pin, $(3) net, $(4) input, $(5) output
 define move_pin
@@ -40,24 +49,40 @@ eco-check: $(ECO_DEF) $(ECO_CHAINS)
 	$(call eco_check,$(ECO_DEF),$(ECO_CHAINS)) 2>&1 | tee $(ECO_CHECKS)/check.log
 
 # Bad inputs of the change's check
-# Each copy of the final layout breaks one rule, and the check must fail on
-# it. The used spares and scan muxes come from the run on the good layout.
+# Three spares are first planted on a copy of the final layout, which the
+# check must accept. Each bad input is a copy of that one with one rule
+# broken, and the check must fail on it. The used spares and the scan mux
+# come from the run on the planted layout.
 eco-check-bad: eco-check
 	rm -rf $(ECO_BAD)
-	mkdir -p $(ECO_BAD)/half-used $(ECO_BAD)/coverage $(ECO_BAD)/scan $(ECO_BAD)/chains
-	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_[a-z0-9_]*\) as .*/\1/p' $(ECO_CHECKS)/check.log > $(ECO_BAD)/used.txt
+	mkdir -p $(PLANTED) $(ECO_BAD)/half-used $(ECO_BAD)/coverage $(ECO_BAD)/scan $(ECO_BAD)/chains $(ECO_BAD)/tied
+
+	@echo "eco-check-bad: a planted change, a spare flip-flop behind a spare mux on a chain and a spare NAND2 ahead of it"
+	$(ECO_PLANT) 2>&1 | tee $(PLANTED)/plant.log
+	$(call eco_check,$(PLANTED_DEF),$(PLANTED_CHAINS)) > $(PLANTED)/check.log 2>&1
+	grep -q "ok   3 spares used" $(PLANTED)/check.log
+	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_[a-z0-9_]*\) as .*/\1/p' $(PLANTED)/check.log > $(ECO_BAD)/used.txt
 	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_flop\) shifts through \([^/]*\)\/.*/\1 \2/p' \
-	  $(ECO_CHECKS)/check.log | head -n 1 > $(ECO_BAD)/scan_mux.txt
-	test -s $(ECO_BAD)/used.txt
+	  $(PLANTED)/check.log | head -n 1 > $(ECO_BAD)/scan_mux.txt
+	test "$$(wc -l < $(ECO_BAD)/used.txt)" -eq 3
 	test -s $(ECO_BAD)/scan_mux.txt
 
 	@echo "eco-check-bad: an unused spare with one input on scan_en and its output open"
 	! grep -qx spare_c000_nand2_0 $(ECO_BAD)/used.txt
-	$(call move_pin,spare_c000_nand2_0,A,scan_en,$(ECO_DEF),$(ECO_BAD)/half-used/final.def)
-	! $(call eco_check,$(ECO_BAD)/half-used/final.def,$(ECO_CHAINS)) > $(ECO_BAD)/half-used/check.log 2>&1
+	$(call move_pin,spare_c000_nand2_0,A,scan_en,$(PLANTED_DEF),$(ECO_BAD)/half-used/final.def)
+	! $(call eco_check,$(ECO_BAD)/half-used/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/half-used/check.log 2>&1
 	grep "FAIL" $(ECO_BAD)/half-used/check.log
 	grep -q "FAIL spare spare_c000_nand2_0 is half used, with A on scan_en and its output open" $(ECO_BAD)/half-used/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/half-used/check.log)" -eq 1
+
+	@echo "eco-check-bad: a used spare NAND2 with its B input back on the cluster's tie"
+	grep '_nand2_0$$' $(ECO_BAD)/used.txt > $(ECO_BAD)/tied/gate.txt
+	sed 's/_nand2_0$$/_low_0/' $(ECO_BAD)/tied/gate.txt > $(ECO_BAD)/tied/tie.txt
+	$(call move_pin,$$(cat $(ECO_BAD)/tied/gate.txt),B,$$(cat $(ECO_BAD)/tied/tie.txt),$(PLANTED_DEF),$(ECO_BAD)/tied/final.def)
+	! $(call eco_check,$(ECO_BAD)/tied/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/tied/check.log 2>&1
+	grep "FAIL" $(ECO_BAD)/tied/check.log
+	grep -q "FAIL used spare $$(cat $(ECO_BAD)/tied/gate.txt) still has B on its cluster's tie net" $(ECO_BAD)/tied/check.log
+	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/tied/check.log)" -eq 1
 
 	@echo "eco-check-bad: the clusters that the change drew from lose their unused spares"
 	sed 's/^spare_c\([0-9]*\)_.*/\1/' $(ECO_BAD)/used.txt | sort -u > $(ECO_BAD)/coverage/clusters.txt
@@ -72,10 +97,10 @@ eco-check-bad: eco-check
 	  section == "nets" && /\(/ {line = ""; \
 	    for (i = 1; i <= NF; i++) {if ($$i == "(" && ($$(i + 1) in dropped)) {i += 3; continue} line = line " " $$i} \
 	    $$0 = "   " line} \
-	  {print}' $(ECO_BAD)/coverage/clusters.txt $(ECO_BAD)/used.txt $(ECO_DEF) > $(ECO_BAD)/coverage/final.def
+	  {print}' $(ECO_BAD)/coverage/clusters.txt $(ECO_BAD)/used.txt $(PLANTED_DEF) > $(ECO_BAD)/coverage/final.def
 	test "$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(ECO_BAD)/coverage/final.def | grep -c ' - spare_c')" -lt \
-	  "$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(ECO_DEF) | grep -c ' - spare_c')"
-	! $(call eco_check,$(ECO_BAD)/coverage/final.def,$(ECO_CHAINS)) > $(ECO_BAD)/coverage/check.log 2>&1
+	  "$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(PLANTED_DEF) | grep -c ' - spare_c')"
+	! $(call eco_check,$(ECO_BAD)/coverage/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/coverage/check.log 2>&1
 	grep "FAIL .* row points\|clusters still hold" $(ECO_BAD)/coverage/check.log
 	grep -q "FAIL .* row points lie beyond 200 um of a cluster with unused spares" $(ECO_BAD)/coverage/check.log
 	test "$$(grep -c '^floorplan-check: used spare .* as ' $(ECO_BAD)/coverage/check.log)" -eq "$$(wc -l < $(ECO_BAD)/used.txt)"
@@ -84,22 +109,22 @@ eco-check-bad: eco-check
 	cut -d ' ' -f 1 $(ECO_BAD)/scan_mux.txt > $(ECO_BAD)/scan/flop.txt
 	cut -d ' ' -f 2 $(ECO_BAD)/scan_mux.txt > $(ECO_BAD)/scan/mux.txt
 	sed 's/_mux2$$/_low_0/' $(ECO_BAD)/scan/mux.txt > $(ECO_BAD)/scan/tie.txt
-	$(call move_pin,$$(cat $(ECO_BAD)/scan/mux.txt),S,$$(cat $(ECO_BAD)/scan/tie.txt),$(ECO_DEF),$(ECO_BAD)/scan/final.def)
-	! $(call eco_check,$(ECO_BAD)/scan/final.def,$(ECO_CHAINS)) > $(ECO_BAD)/scan/check.log 2>&1
+	$(call move_pin,$$(cat $(ECO_BAD)/scan/mux.txt),S,$$(cat $(ECO_BAD)/scan/tie.txt),$(PLANTED_DEF),$(ECO_BAD)/scan/final.def)
+	! $(call eco_check,$(ECO_BAD)/scan/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/scan/check.log 2>&1
 	grep "FAIL" $(ECO_BAD)/scan/check.log
 	grep -q "FAIL used spare flip-flop $$(cat $(ECO_BAD)/scan/flop.txt) is on no chain" $(ECO_BAD)/scan/check.log
 	grep -q "FAIL chain .* does not reach scan_out" $(ECO_BAD)/scan/check.log
-	grep -q "used spare $$(cat $(ECO_BAD)/scan/mux.txt) as mux2 .* S held low" $(ECO_BAD)/scan/check.log
+	grep -q "FAIL used spare $$(cat $(ECO_BAD)/scan/mux.txt) still has S on its cluster's tie net" $(ECO_BAD)/scan/check.log
 	grep -q "FAIL chain .* differs from the chain list" $(ECO_BAD)/scan/check.log
 
 	@echo "eco-check-bad: the chain list with the first two flops of a chain swapped"
-	awk 'NR == 1 {chain = $$1} NR == 2 {exit !($$1 == chain && $$2 == 1)}' $(ECO_CHAINS)
+	awk 'NR == 1 {chain = $$1} NR == 2 {exit !($$1 == chain && $$2 == 1)}' $(PLANTED_CHAINS)
 	awk 'NR == 1 {first = $$3; next} NR == 2 {print $$1, 0, $$3; print $$1, 1, first; next} {print}' \
-	  $(ECO_CHAINS) > $(ECO_BAD)/chains/scan_chains.txt
-	! $(call eco_check,$(ECO_DEF),$(ECO_BAD)/chains/scan_chains.txt) > $(ECO_BAD)/chains/check.log 2>&1
+	  $(PLANTED_CHAINS) > $(ECO_BAD)/chains/scan_chains.txt
+	! $(call eco_check,$(PLANTED_DEF),$(ECO_BAD)/chains/scan_chains.txt) > $(ECO_BAD)/chains/check.log 2>&1
 	grep "FAIL" $(ECO_BAD)/chains/check.log
 	grep -q "FAIL chain [0-9]* differs from the chain list at position 0" $(ECO_BAD)/chains/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/chains/check.log)" -eq 1
-	@echo "eco-check-bad: the check failed on a half-used spare, on lost coverage, on a broken scan mux and on a wrong chain list, as it must"
+	@echo "eco-check-bad: the check accepted the planted change and failed on a half-used spare, on a used spare left on its tie, on lost coverage, on a broken scan mux and on a wrong chain list, as it must"
 
 endif
