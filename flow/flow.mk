@@ -342,18 +342,20 @@ outline-bad: $(BUILD)/place.done
 	grep -q "FAIL aspect" $(BUILD)/outline-bad/check.log
 	@echo "outline-bad: the check failed on the widened outline, as it must"
 
-# The spare and pin register checks on a bad input
+# The spare and pin register checks on bad inputs
 # A copy of the placed level loses every spare with its tie nets, and in the
 # partition the registers that the check finds behind the fe_ pins move
 # 900 um east. The run on the placed level only names those registers, so
-# its verdict is not used here.
+# its verdict is not used here. Three more copies each break one spare
+# rule: every even cluster loses its buffer_1, one spare moves 150 um east
+# and one spare is no longer fixed.
 SPARES_BAD := $(BUILD)/spares-bad
 
 .PHONY: spares-bad
 
 spares-bad: $(BUILD)/place.done
 	rm -rf $(SPARES_BAD)
-	mkdir -p $(SPARES_BAD)
+	mkdir -p $(SPARES_BAD)/role $(SPARES_BAD)/spread $(SPARES_BAD)/status
 ifeq ($(LEVEL),cta_meas)
 	DEF_FILE=$(BUILD)/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/placed.log 2>&1 || true
 	sed -n 's/^floorplan-check: \(FAIL \)\{0,1\}fe_[^ ]* register \([^ ]*\) .*/\2/p' \
@@ -362,6 +364,7 @@ ifeq ($(LEVEL),cta_meas)
 else
 	touch $(SPARES_BAD)/registers.txt
 endif
+	@echo "spares-bad: the placed level without spares"
 	awk 'FILENAME == ARGV[1] {moved[$$1] = 1; next} \
 	  /^UNITS DISTANCE MICRONS/ {shift = 900 * $$4} \
 	  /^COMPONENTS / {section = "components"} \
@@ -376,11 +379,48 @@ endif
 	! DEF_FILE=$(SPARES_BAD)/placed.def $(CHECK_FLOORPLAN) 2>&1 | tee $(SPARES_BAD)/check.log
 	grep -q "FAIL no spare clusters" $(SPARES_BAD)/check.log
 	grep -q "FAIL none of .* row points" $(SPARES_BAD)/check.log
+	test "$$(grep -c 'FAIL no unused .* spare is left' $(SPARES_BAD)/check.log)" -eq 10
 ifeq ($(LEVEL),cta_meas)
 	test "$$(grep -c 'FAIL fe_.* register' $(SPARES_BAD)/check.log)" -eq "$$(wc -l < $(SPARES_BAD)/registers.txt)"
-	@echo "spares-bad: the check failed without spares and with the pin registers moved, as it must"
+endif
+
+	@echo "spares-bad: every even cluster without its buffer_1"
+	awk '/^COMPONENTS / {section = "components"} \
+	  /^NETS / {section = "nets"} \
+	  /^END / {section = ""} \
+	  section == "components" && $$1 == "-" && $$2 ~ /^spare_c[0-9]*[02468]_buffer_1$$/ {skip = 1} \
+	  skip {if ($$NF == ";") skip = 0; next} \
+	  section == "nets" {gsub(/ \( spare_c[0-9]*[02468]_buffer_1 A \)/, "")} \
+	  {print}' $(BUILD)/placed.def > $(SPARES_BAD)/role/placed.def
+	test "$$(grep -c '^ *- spare_c[0-9]*_buffer_1 ' $(SPARES_BAD)/role/placed.def)" -lt \
+	  "$$(grep -c '^ *- spare_c[0-9]*_buffer_1 ' $(BUILD)/placed.def)"
+	! DEF_FILE=$(SPARES_BAD)/role/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/role/check.log 2>&1
+	grep "FAIL .* buffer_1\|of a spare cluster" $(SPARES_BAD)/role/check.log | tail -n 3
+	grep -q "FAIL [0-9]* of [0-9]* row points lie beyond 200 um of an unused buffer_1" $(SPARES_BAD)/role/check.log
+	grep -q "ok   [0-9]* row points within 200 um of a spare cluster" $(SPARES_BAD)/role/check.log
+	test "$$(grep -c 'FAIL .* row points lie beyond' $(SPARES_BAD)/role/check.log)" -eq 1
+
+	@echo "spares-bad: spare_c001_xor2 moved 150 um east"
+	awk '/^UNITS DISTANCE MICRONS/ {shift = 150 * $$4} \
+	  $$1 == "-" && $$2 == "spare_c001_xor2" {for (i = 1; i < NF; i++) if ($$i == "FIXED") $$(i + 2) += shift} \
+	  {print}' $(BUILD)/placed.def > $(SPARES_BAD)/spread/placed.def
+	! cmp -s $(BUILD)/placed.def $(SPARES_BAD)/spread/placed.def
+	! DEF_FILE=$(SPARES_BAD)/spread/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/spread/check.log 2>&1
+	grep "FAIL" $(SPARES_BAD)/spread/check.log | head -n 3
+	grep -q "FAIL spare spare_c001_xor2 lies .* um from its cluster centre, at most 50 allowed" $(SPARES_BAD)/spread/check.log
+
+	@echo "spares-bad: spare_c001_inv_0 placed, not fixed"
+	awk '$$1 == "-" && $$2 == "spare_c001_inv_0" {sub(/ FIXED /, " PLACED ")} {print}' \
+	  $(BUILD)/placed.def > $(SPARES_BAD)/status/placed.def
+	grep -q "^ *- spare_c001_inv_0 .* PLACED " $(SPARES_BAD)/status/placed.def
+	! DEF_FILE=$(SPARES_BAD)/status/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/status/check.log 2>&1
+	grep "FAIL" $(SPARES_BAD)/status/check.log
+	grep -q "FAIL spares not fixed from placement on: 1, the first spare_c001_inv_0 PLACED" $(SPARES_BAD)/status/check.log
+	test "$$(grep -c "floorplan-check: FAIL " $(SPARES_BAD)/status/check.log)" -eq 1
+ifeq ($(LEVEL),cta_meas)
+	@echo "spares-bad: the check failed without spares and with the pin registers moved, without half the buffer_1 spares, on a spread cluster and on a spare not fixed, as it must"
 else
-	@echo "spares-bad: the check failed without spares, as it must"
+	@echo "spares-bad: the check failed without spares, without half the buffer_1 spares, on a spread cluster and on a spare not fixed, as it must"
 endif
 
 endif
