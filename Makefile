@@ -88,11 +88,13 @@ early: place
 	    --early build/$$level/placed.def; \
 	done
 
-# Floorplan and scan targets of the placed levels, and the block's outline
+# Floorplan and scan targets of the placed and final levels, and the
+# block's outline
 # The outline check also runs once on a widened outline, where it must fail.
 floorplan-check: place
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level check; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$$level check-final; \
 	done
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top outline-bad
 	@for level in $(LEVELS); do \
@@ -158,6 +160,7 @@ CHECKS_DIR ?= build/checks
 SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-gnss-rtl gate-gnss-netlist \
 	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top \
+	floorplan-final-cta_meas floorplan-final-cta_top \
 	spares-bad-cta_meas spares-bad-cta_top outline-bad tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad handoff-lef-bad \
 	gate-scan-bad gate-resets-bad gate-power-bad gate-mbist-bad gate-gnss-bad sta-bad tm2-bad \
@@ -248,6 +251,9 @@ check-sta-%:
 
 check-floorplan-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* check
+
+check-floorplan-final-%:
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* check-final
 
 check-spares-bad-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* spares-bad

@@ -616,7 +616,7 @@ dict for {number insts} $clusters {
   }
 }
 if {[llength $movable] > 0} {
-  fail "[llength $movable] spares are not fixed from placement on, the first [lindex $movable 0]"
+  fail "spares not fixed from placement on: [llength $movable], the first [lindex $movable 0]"
   incr misplaced
 }
 if {$cluster_count > 0 && $misplaced == 0} {
