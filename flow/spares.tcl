@@ -62,10 +62,14 @@ proc blocked {x y blockages} {
 
 set samples {}
 set sites {}
+set pieces {}
 set step [expr {round($sample_step * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box dx] >= $narrow_row * $dbu} {
+    lappend pieces [list [$box xMin] [$box xMax] [$box yMin]]
+  }
   set xs {}
   for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
     lappend xs $x
@@ -219,10 +223,36 @@ foreach centre $centres {
   # Stack the cells in three rows round the site
   # In one row the cluster spanned 55 um, so a role at its end stood
   # 28 um or more from the centre. Three rows of about 18 um keep every
-  # cell within about 12 um before legal placement settles them.
+  # cell within about 12 um before legal placement settles them. Next to
+  # a macro's halo the stack moves up or down, so that each of its rows
+  # is a wide row piece under the whole stack.
   set width 0
   foreach inst $members {
     incr width [[$inst getMaster] getWidth]
+  }
+  set half [expr {$width / 6}]
+  set first -1
+  foreach candidate {-1 0 -2} {
+    set whole 1
+    for {set stack 0} {$stack < 3} {incr stack} {
+      set bottom [expr {$row_y + ($candidate + $stack) * $row_height}]
+      set found 0
+      foreach piece $pieces {
+        lassign $piece x_min x_max y_min
+        if {$y_min == $bottom && $x_min <= $x - $half && $x_max >= $x + $half} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        set whole 0
+        break
+      }
+    }
+    if {$whole} {
+      set first $candidate
+      break
+    }
   }
   set stacks {{} {} {}}
   set stack_widths {0 0 0}
@@ -236,7 +266,7 @@ foreach centre $centres {
   }
   for {set stack 0} {$stack < 3} {incr stack} {
     set left [expr {$x - [lindex $stack_widths $stack] / 2}]
-    set bottom [expr {$row_y + ($stack - 1) * $row_height}]
+    set bottom [expr {$row_y + ($first + $stack) * $row_height}]
     foreach inst [lindex $stacks $stack] {
       $inst setLocation $left $bottom
       $inst setPlacementStatus PLACED
