@@ -313,17 +313,17 @@ CHECK_FLOORPLAN = LEVEL=$(LEVEL) SCAN_CHAINS="$(CHECK_CHAINS)" \
 
 check: $(BUILD)/place.done
 	DEF_FILE=$(BUILD)/placed.def $(CHECK_FLOORPLAN)
+ifeq ($(LEVEL),cta_top)
+	python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) \
+	  --partition-def build/cta_meas/floorplan.def --top-def $(BUILD)/floorplan.def \
+	  --partition-placed-def build/cta_meas/placed.def --top-placed-def $(BUILD)/placed.def
+endif
 
 # The same targets on the final layout, where the spares must not have moved
 .PHONY: check-final
 
 check-final: $(BUILD)/final.done
 	DEF_FILE=$(BUILD)/final.def DEF_STAGE=final $(CHECK_FLOORPLAN)
-ifeq ($(LEVEL),cta_top)
-	python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) \
-	  --partition-def build/cta_meas/floorplan.def --top-def $(BUILD)/floorplan.def \
-	  --partition-placed-def build/cta_meas/placed.def --top-placed-def $(BUILD)/placed.def
-endif
 
 # Starting utilization and aspect of the block, from both floorplans and
 # the spares of both placed levels
