@@ -407,7 +407,7 @@ endif
 	! cmp -s $(BUILD)/placed.def $(SPARES_BAD)/spread/placed.def
 	! DEF_FILE=$(SPARES_BAD)/spread/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/spread/check.log 2>&1
 	grep "FAIL" $(SPARES_BAD)/spread/check.log | head -n 3
-	grep -q "FAIL spare spare_c001_xor2 lies .* um from its cluster centre, at most 50 allowed" $(SPARES_BAD)/spread/check.log
+	grep -q "FAIL spare spare_c001_xor2 lies .* um from its cluster centre, at most 40 allowed" $(SPARES_BAD)/spread/check.log
 
 	@echo "spares-bad: spare_c001_inv_0 placed, not fixed"
 	awk '$$1 == "-" && $$2 == "spare_c001_inv_0" {sub(/ FIXED /, " PLACED ")} {print}' \

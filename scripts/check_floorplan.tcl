@@ -531,13 +531,7 @@ set spare_roles {
 set spare_reach 200.0
 set row_step 5.0
 
-# Spread of a cluster
-# A cluster's cells fill 55.2 um of row, and legal placement among the
-# placed logic spreads them over up to four rows, so their centres lay up
-# to 41.1 um from the cluster's centre in the partition. The limit keeps a
-# cluster usable as one group with 9 um in hand. Reach is judged from each
-# cell itself below, so the spread no longer decides it.
-set spare_spread 50.0
+set spare_spread 40.0
 
 # Collect the spares by cluster
 set clusters {}
