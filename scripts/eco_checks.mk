@@ -84,8 +84,15 @@ eco-check-bad: eco-check
 	grep -q "FAIL used spare $$(cat $(ECO_BAD)/tied/gate.txt) still has B on its cluster's tie net" $(ECO_BAD)/tied/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/tied/check.log)" -eq 1
 
-	@echo "eco-check-bad: the clusters that the change drew from lose their unused spares"
-	sed 's/^spare_c\([0-9]*\)_.*/\1/' $(ECO_BAD)/used.txt | sort -u > $(ECO_BAD)/coverage/clusters.txt
+	@echo "eco-check-bad: the clusters that the change drew from, and every cluster within 300 um, lose their unused spares"
+	sed 's/^spare_c\([0-9]*\)_.*/\1/' $(ECO_BAD)/used.txt | sort -u > $(ECO_BAD)/coverage/used_clusters.txt
+	awk 'FILENAME == ARGV[1] {used[$$1] = 1; next} \
+	  /^UNITS DISTANCE MICRONS/ {radius = 300 * $$4} \
+	  $$1 == "-" && $$2 ~ /^spare_c[0-9]+_flop$$/ {for (i = 1; i < NF; i++) if ($$i == "FIXED" || $$i == "PLACED") {number = substr($$2, 8, 3); x[number] = $$(i + 2); y[number] = $$(i + 3)}} \
+	  END {for (a in x) for (b in used) if ((a in used) || \
+	    (x[a] > x[b] ? x[a] - x[b] : x[b] - x[a]) + (y[a] > y[b] ? y[a] - y[b] : y[b] - y[a]) <= radius) {print a; break}}' \
+	  $(ECO_BAD)/coverage/used_clusters.txt $(PLANTED_DEF) | sort -u > $(ECO_BAD)/coverage/clusters.txt
+	test "$$(wc -l < $(ECO_BAD)/coverage/clusters.txt)" -gt "$$(wc -l < $(ECO_BAD)/coverage/used_clusters.txt)"
 	awk 'FILENAME == ARGV[1] {cluster[$$1] = 1; next} \
 	  FILENAME == ARGV[2] {used[$$1] = 1; next} \
 	  /^COMPONENTS / {section = "components"} \
