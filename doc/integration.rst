@@ -96,8 +96,9 @@ edge and x on the others (generated).
    :end-before: .. pins-end
 
 Spare cells for metal-only fixes stand in clusters over both levels, each
-on its level's supply, so that every row lies within 200 um of a cluster
-(generated).
+on its level's supply, so that each row point lies within 200 um of an
+unused spare of every role. The spares are fixed in place, so the map
+below gives their final locations (generated).
 
 .. include:: integration_layout.rst
    :start-after: .. spares-start

@@ -478,51 +478,82 @@ Spare cells
 
 Spare cells for metal-only fixes stand in clusters in both levels, each
 cluster on its level's supply: VDD_SW in the partition, VDD_AON in the
-top's strip and channels. Every standard-cell row point lies within 200 um
-(Manhattan) of a cluster of its own domain. A cluster holds these cells:
+top's strip and channels. A cluster holds these cells:
 
-=======================  ===============  =====  =========================================
-role                     cell             count  reason for the size
-=======================  ===============  =====  =========================================
-NAND2, NOR2              sg13g2_nand2_2,  2, 2   drive 2, for a wire of up to 200 um from
-                         sg13g2_nor2_2           the cluster to the fix
-inverter                 sg13g2_inv_2     2      as the two-input gates
-multiplexer              sg13g2_mux2_1    1      drive 1, as the design's own mux cells
-AND-OR-invert            sg13g2_a21oi_1   1      drive 1, logic beside a stronger gate
-OR-AND-invert            sg13g2_o21ai_1   1      drive 1, logic beside a stronger gate
-XOR2                     sg13g2_xor2_1    1      drive 1, a polarity or parity fix
-buffer                   sg13g2_buf_1     1      the repair's most used buffer, also the
-                                                 hold buffer
-buffer                   sg13g2_buf_4     1      the clock tree's leaf buffer, for a long
-                                                 rerouted net
-flip-flop with reset     sg13g2_dfrbpq_1  1      the design's register before scan
-tie-low                  sg13g2_tielo     4      seven inputs at most on each
-=======================  ===============  =====  =========================================
+=======================  ===============  =====  ===========  =========================================
+function                 cell             count  role         reason for the size
+=======================  ===============  =====  ===========  =========================================
+NAND2, NOR2              sg13g2_nand2_2,  2, 2   nand2, nor2  drive 2, for a wire of up to 200 um from
+                         sg13g2_nor2_2                        the cluster to the fix
+inverter                 sg13g2_inv_2     2      inv          as the two-input gates
+multiplexer              sg13g2_mux2_1    1      mux2         drive 1, as the design's own mux cells
+AND-OR-invert            sg13g2_a21oi_1   1      aoi21        drive 1, logic beside a stronger gate
+OR-AND-invert            sg13g2_o21ai_1   1      oai21        drive 1, logic beside a stronger gate
+XOR2                     sg13g2_xor2_1    1      xor2         drive 1, a polarity or parity fix
+buffer                   sg13g2_buf_1     1      buffer_1     the repair's most used buffer, also the
+                                                              hold buffer
+buffer                   sg13g2_buf_4     1      buffer_4     the clock tree's leaf buffer, for a long
+                                                              rerouted net
+flip-flop with reset     sg13g2_dfrbpq_1  1      flop         the design's register before scan
+tie-low                  sg13g2_tielo     4                   seven inputs at most on each
+=======================  ===============  =====  ===========  =========================================
+
+These rules hold on the placed and on the final layout of each level:
+
+* Each point of the standard-cell rows lies within 200 um (Manhattan) of
+  an unused spare of each of the ten roles, measured to the spare cell's
+  own centre. The two cells of nand2, nor2 and inv count as one role.
+* Each row point lies within 200 um of the centre of a cluster.
+* Each cell of a cluster lies within 40 um of the centre of the
+  cluster's bounding box.
+* The spares are fixed (FIXED in the DEF).
+* The inputs of an unused spare are on tie nets of its own cluster, and
+  its outputs are open.
 
 Every input of a cluster is tied low to one of its own tie cells, which
-also holds the flip-flop in reset with its clock still, and every output
-is left open. The gates and tie cells are kept from timing repair
-(dont_touch). The flip-flop is not, since the clock-tree builder stops on
-a kept register, and its clock pin is tied, not on a tree. No unused spare joins
-a scan chain, because the chains are stitched before the spares are
-placed. A spare flip-flop that an ECO uses joins a chain of its own clock
-behind a spare multiplexer. The clusters are placed after global placement on a diamond
-lattice with a reach of 180 um, plus a cluster wherever a row point stays
-out of reach, and legal placement then settles each cluster's cells
-within 40 um of its centre. The spare map in the integration notes lists
-every cluster, and flow/eco/README.rst gives the metal-only ECO steps.
+also holds the flip-flop in reset with its clock still. The gates and tie
+cells are kept from timing repair (dont_touch). The flip-flop is not,
+since the clock-tree builder stops on a kept register, and its clock pin
+is tied, not on a tree. No unused spare joins a scan chain, because the
+chains are stitched before the spares are placed.
 
-=========  ========  ========  =====  ================================
-level      domain    clusters  cells  share of the placed cells
-=========  ========  ========  =====  ================================
-cta_meas   VDD_SW    113       1,921  1.9%
-cta_top    VDD_AON   51        867    14.7%
-=========  ========  ========  =====  ================================
+The clusters are planned after global placement on a diamond lattice with
+a reach of 180 um. A cluster is added where a row point lies beyond
+180 um of every cluster, and also where a row point has no second cluster
+within 220 um and lies over 160 um from its one, as at the die's corners,
+because the cells of a lone cluster can stand up to 40 um from its centre.
+The cells of a cluster are stacked in three rows of about 18 um round its
+site, moved up or down where a macro's halo cuts a row. Detailed
+placement legalizes them together with the logic, and they are then
+fixed, so that the clock tree, the timing repairs, the antenna diodes and
+the fill leave them where the spare map in the integration notes shows
+them. Movable spares had been shifted by up to 9 um after placement,
+which took one cluster beyond the 40 um spread.
 
-The top's share is high because its rows are narrow channels round the
-partition and a 208 um strip, which need many clusters for the 200 um
-reach over few cells. The spares add 0.034 mm2, and the block's starting
-utilization is 63.0% with them.
+A metal-only change wires spares into the design. Every input of a used
+spare must be on a design net, because a tie left on an input holds the
+spare's output at one value, or holds the flip-flop in reset, and every
+output must drive a load. A spare flip-flop that a change uses joins a
+chain of its own clock behind a spare multiplexer on ``scan_en``. After
+such a change, the rows must still lie within 200 um of a cluster that
+holds unused spares. The reach of each role is then reported and not
+judged, because a used mux2 or flop leaves the rows round its cluster to
+the next cluster's, up to 360 um away on the lattice. The metal-only ECO
+guide gives the steps of a change.
+
+=========  ========  ========  =====  =========================  =======================  ==============
+level      domain    clusters  cells  share of the placed cells  farthest role (um)       widest cluster
+=========  ========  ========  =====  =========================  =======================  ==============
+cta_meas   VDD_SW    119       2,023  2.0%                       191.7 (flop)             29.2 um
+cta_top    VDD_AON   56        952    15.9%                      191.7 (flop)             30.4 um
+=========  ========  ========  =====  =========================  =======================  ==============
+
+The figures are those of ``make floorplan-check`` on the layouts built at
+commit a26fe7c, and the placed and final layouts read the same. The top's
+share is high because its rows are narrow channels round the partition
+and a 208 um strip, which need many clusters for the 200 um reach over
+few cells. The spares add 0.0365 mm2 (0.76% of the core), and the block's
+starting utilization is 63.0% with them.
 
 Every input port of the top has an antenna diode (sg13g2_antennanp)
 inside the block beside its pin, so that the chip's wire to a pin cannot
