@@ -152,7 +152,8 @@ for {set index 0} {$index < [llength $samples]} {incr index} {
   }
   lassign [lindex $samples $index] x y
   set centre [nearest_site $x $y $sites]
-  if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) > $limit} {
+  set site_distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+  if {$nearest > $limit && $site_distance > $limit} {
     error "spares: no free site within reach of the row point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
   }
   lappend centres $centre
