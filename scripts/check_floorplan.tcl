@@ -529,9 +529,8 @@ set spare_roles {
   tie_0 {^sg13g2_tielo$} tie_1 {^sg13g2_tielo$} tie_2 {^sg13g2_tielo$} tie_3 {^sg13g2_tielo$}
 }
 set spare_reach 200.0
-set row_step 5.0
-
 set spare_spread 40.0
+set row_step 5.0
 
 # Collect the spares by cluster
 set clusters {}
@@ -674,9 +673,8 @@ if {!$spares_used_allowed} {
   }
 } else {
   # Sort the spares into used and unused
-  # A used spare has an input on a design net and every connected output
-  # driving a load. Its other inputs may stay on the cluster's tie nets,
-  # which hold them low.
+  # A used spare has its inputs on design nets and every connected output
+  # driving a load.
   dict for {number insts} $clusters {
     foreach inst $insts {
       set name [$inst getName]
