@@ -549,7 +549,7 @@ cta_top    VDD_AON   56        952    15.9%                      191.7 (flop)   
 =========  ========  ========  =====  =========================  =======================  ==============
 
 The figures are those of ``make floorplan-check`` on the layouts built at
-commit a26fe7c, and the placed and final layouts read the same. The top's
+commit 8c27f96, and the placed and final layouts read the same. The top's
 share is high because its rows are narrow channels round the partition
 and a 208 um strip, which need many clusters for the 200 um reach over
 few cells. The spares add 0.0365 mm2 (0.76% of the core), and the block's

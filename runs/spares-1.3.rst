@@ -4,7 +4,7 @@ Spare cells of release 1.3
 Release 1.3 gets fresh spares by the 1.1 roles and domains, and the
 floorplan check now judges the reach of every role on the placed and the
 final layout of both levels. The figures below come from ``make
-floorplan-check`` on the layouts built at commit a26fe7c, and from the
+floorplan-check`` on the layouts built at commit 8c27f96, and from the
 same check run on the final layouts of the release 1.2 tree (the 1.1
 partition, the rebuilt 1.1 top and the ECO'd top).
 
