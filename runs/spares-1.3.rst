@@ -138,7 +138,21 @@ Not checked here
 The reach of each role after a metal-only change is reported and not
 judged. Sign-off and the own checks other than the floorplan and ECO
 checks were not run on these layouts, apart from sign-off's parasitics
-and slack of the top: setup +0.143 ns and hold +0.100 ns, with the worst
-setup path from ``u_iso.iso_n_q`` to ``fe_gain_hold`` through a 0.62 ns
-hold delay cell at the port, against +0.340 ns for the 1.1 top. No spare
-is on that path.
+and slack (``--only parasitics,slack``) on the build of commit a26fe7c,
+whose spares the later build placed the same:
+
+=========  ================  ===============  ===============  ==============
+level      setup, 1.3        hold, 1.3        setup, 1.2 tree  hold, 1.2 tree
+=========  ================  ===============  ===============  ==============
+cta_meas   +0.278 ns         +0.129 ns        +0.354 ns        +0.099 ns
+cta_top    +0.143 ns         +0.100 ns        +0.340 ns        +0.138 ns
+=========  ================  ===============  ===============  ==============
+
+Both setup figures are below the 1.1 margin of +0.30 ns. The RTL and the
+flow are release 1.2's apart from the spares, so the spares' new places
+changed the placement, the tree and the repairs around them. The
+partition's worst path is a lane multiplier path in lane 0 with a
+sg13g2_nor2_1 driving 265 um of wire (1.05 ns), and the top's runs from
+``u_iso.iso_n_q`` to ``fe_gain_hold`` through a 0.62 ns hold delay cell
+that the hold repair put at the port, where release 1.2 had a buf_1. No
+spare is within 60 um of either path, and neither was examined further.
