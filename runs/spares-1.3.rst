@@ -154,5 +154,7 @@ changed the placement, the tree and the repairs around them. The
 partition's worst path is a lane multiplier path in lane 0 with a
 sg13g2_nor2_1 driving 265 um of wire (1.05 ns), and the top's runs from
 ``u_iso.iso_n_q`` to ``fe_gain_hold`` through a 0.62 ns hold delay cell
-that the hold repair put at the port, where release 1.2 had a buf_1. No
-spare is within 60 um of either path, and neither was examined further.
+that the hold repair put at the port, where release 1.2 had a buf_1.
+Spares stand beside both paths, 6.2 um from a cell of the partition's and
+19.2 um from a repeater of the top's, so the spares may have taken these
+margins. Neither path was examined further.
