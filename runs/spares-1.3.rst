@@ -141,17 +141,29 @@ checks were not run on these layouts, apart from sign-off's parasitics
 and slack (``--only parasitics,slack``) on the build of commit a26fe7c,
 whose spares the later build placed the same:
 
-=========  ================  ===============  ===============  ==============
-level      setup, 1.3        hold, 1.3        setup, 1.2 tree  hold, 1.2 tree
-=========  ================  ===============  ===============  ==============
-cta_meas   +0.278 ns         +0.129 ns        +0.354 ns        +0.099 ns
-cta_top    +0.143 ns         +0.100 ns        +0.340 ns        +0.138 ns
-=========  ================  ===============  ===============  ==============
+=================================  =========  =========  =========  =========
+spares                             meas       meas       top        top
+                                   setup      hold       setup      hold
+=================================  =========  =========  =========  =========
+1.2 tree: one row, movable         +0.354 ns  +0.099 ns  +0.340 ns  +0.138 ns
+1.1 rules, one row, fixed          +0.274 ns  +0.116 ns  +0.489 ns  +0.068 ns
+1.3: corner clusters, stacks,      +0.278 ns  +0.129 ns  +0.143 ns  +0.100 ns
+fixed
+=================================  =========  =========  =========  =========
 
-Both setup figures are below the 1.1 margin of +0.30 ns. The RTL and the
-flow are release 1.2's apart from the spares, so the spares' new places
-changed the placement, the tree and the repairs around them. The
-partition's worst path is a lane multiplier path in lane 0 with a
+The second row is a trial build of this tree with release 1.2's spare
+placement and the spares fixed after detailed placement, which was not
+kept. The RTL and the flow are release 1.2's apart from the spares, so
+the differences come from the placement, the tree and the repairs that
+the spares' places and status changed. The partition lost about 0.08 ns
+of setup with either placement once the spares were fixed, and the top
+swung by 0.35 ns between the two fixed placements. Only the 1.2 tree's
+layouts meet the 1.1 margins (setup +0.30 ns, hold +0.09 ns) at both
+levels. The 1.2 figures are those of that tree's sign-off runs cta_meas
+and cta_top.
+
+In the 1.3 layouts the partition's worst path is a lane multiplier path
+in lane 0 with a
 sg13g2_nor2_1 driving 265 um of wire (1.05 ns), and the top's runs from
 ``u_iso.iso_n_q`` to ``fe_gain_hold`` through a 0.62 ns hold delay cell
 that the hold repair put at the port, where release 1.2 had a buf_1.
