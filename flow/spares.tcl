@@ -27,6 +27,8 @@ set tie_fanout 7
 # The plan spaces clusters for 180 um, so that legal placement can move a
 # cluster by 20 um and every row point still lies within 200 um of one.
 set reach 180.0
+set single_reach 160.0
+set second_reach 220.0
 set sample_step 20.0
 
 set block [ord::get_db_block]
@@ -60,10 +62,14 @@ proc blocked {x y blockages} {
 
 set samples {}
 set sites {}
+set pieces {}
 set step [expr {round($sample_step * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box dx] >= $narrow_row * $dbu} {
+    lappend pieces [list [$box xMin] [$box xMax] [$box yMin]]
+  }
   set xs {}
   for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
     lappend xs $x
@@ -114,106 +120,160 @@ for {set i 0} {[$core xMin] + $i * $pitch <= [$core xMax] + $pitch} {incr i} {
 
 # Add clusters where samples lie out of reach
 # Lattice points that fall in macros or blockages move to the nearest free
-# site, which can leave samples uncovered. A new cluster goes to the free
-# site nearest the first such sample.
+# site, which can leave samples uncovered. A row point with no second
+# cluster within 220 um, as at the die's corners, must also lie within
+# 160 um of its one cluster, because that cluster's cells spread up to
+# 40 um from its centre and every role must stay within 200 um. A new
+# cluster goes to the free site nearest the first sample short of either.
 set limit [expr {$reach * $dbu}]
+set single_limit [expr {$single_reach * $dbu}]
+set second_limit [expr {$second_reach * $dbu}]
 set distances {}
+set reaching {}
 foreach sample $samples {
   lassign $sample x y
   set nearest 1e18
+  set count 0
   foreach centre $centres {
-    set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
-  }
-  lappend distances $nearest
-}
-set added 0
-while 1 {
-  set index -1
-  for {set k 0} {$k < [llength $distances]} {incr k} {
-    if {[lindex $distances $k] > $limit} {
-      set index $k
-      break
+    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+    set nearest [expr {min($nearest, $distance)}]
+    if {$distance <= $second_limit} {
+      incr count
     }
   }
-  if {$index < 0} {
-    break
+  lappend distances $nearest
+  lappend reaching $count
+}
+set added 0
+for {set index 0} {$index < [llength $samples]} {incr index} {
+  set nearest [lindex $distances $index]
+  if {$nearest <= $single_limit || ($nearest <= $limit && [lindex $reaching $index] > 1)} {
+    continue
   }
   lassign [lindex $samples $index] x y
   set centre [nearest_site $x $y $sites]
-  if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) > $limit} {
+  set site_distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+  if {$nearest > $limit && $site_distance > $limit} {
     error "spares: no free site within reach of the row point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
   }
   lappend centres $centre
   incr added
-  for {set k 0} {$k < [llength $distances]} {incr k} {
+  for {set k 0} {$k < [llength $samples]} {incr k} {
     lassign [lindex $samples $k] sx sy
     set distance [expr {abs([lindex $centre 0] - $sx) + abs([lindex $centre 1] - $sy)}]
     if {$distance < [lindex $distances $k]} {
       lset distances $k $distance
+    }
+    if {$distance <= $second_limit} {
+      lset reaching $k [expr {[lindex $reaching $k] + 1}]
     }
   }
 }
 puts "spares: [expr {[llength $centres] - $added}] clusters on the lattice, $added added for coverage"
 
 # Build the clusters
-# Cells stand side by side on the cluster's row, centred on its site, and
-# legal placement settles them. Every input is tied low, which also holds
-# the flip-flop in reset with its clock still. Gates and tie cells are kept
-# from repair, while the flip-flop stays free, since the tree builder stops
-# on a kept register.
+# Every input is tied low, which also holds the flip-flop in reset with
+# its clock still. Gates and tie cells are kept from repair, while the
+# flip-flop stays free, since the tree builder stops on a kept register.
+set tie [$db findMaster $tie_master]
+set tie_output {}
+foreach mterm [$tie getMTerms] {
+  if {[$mterm getIoType] eq "OUTPUT"} {
+    set tie_output [$mterm getName]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cluster 0
 set cells 0
 foreach centre $centres {
   lassign $centre x y row_y
   set name [format "spare_c%03d" $cluster]
-  set width 0
-  foreach {role master_name} $spare_roles {
-    incr width [[$db findMaster $master_name] getWidth]
-  }
-  set left [expr {$x - $width / 2}]
+  set members {}
   set inputs {}
   set kept {}
   foreach {role master_name} $spare_roles {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master "${name}_$role"]
-    $inst setLocation $left $row_y
-    $inst setPlacementStatus PLACED
+    lappend members $inst
     if {$role ne "flop"} {
       lappend kept $inst
     }
-    incr left [$master getWidth]
     foreach mterm [$master getMTerms] {
       if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
         lappend inputs [$inst findITerm [$mterm getName]]
       }
     }
-    incr cells
   }
 
-  set tie [$db findMaster $tie_master]
-  set tie_output {}
-  foreach mterm [$tie getMTerms] {
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      set tie_output [$mterm getName]
-    }
-  }
   set count [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set k 0} {$k < $count} {incr k} {
     set inst [odb::dbInst_create $block $tie "${name}_tie_$k"]
-    $inst setLocation $left $row_y
-    $inst setPlacementStatus PLACED
+    lappend members $inst
     lappend kept $inst
-    incr left [$tie getWidth]
     set net [odb::dbNet_create $block "${name}_low_$k"]
     [$inst findITerm $tie_output] connect $net
     foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
     $net setDoNotTouch 1
-    incr cells
   }
   foreach inst $kept {
     $inst setDoNotTouch 1
+  }
+
+  # Stack the cells in three rows round the site
+  # In one row the cluster spanned 55 um, so a role at its end stood
+  # 28 um or more from the centre. Three rows of about 18 um keep every
+  # cell within about 12 um before legal placement settles them. Next to
+  # a macro's halo the stack moves up or down, so that each of its rows
+  # is a wide row piece under the whole stack.
+  set width 0
+  foreach inst $members {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set half [expr {$width / 6}]
+  set first -1
+  foreach candidate {-1 0 -2} {
+    set whole 1
+    for {set stack 0} {$stack < 3} {incr stack} {
+      set bottom [expr {$row_y + ($candidate + $stack) * $row_height}]
+      set found 0
+      foreach piece $pieces {
+        lassign $piece x_min x_max y_min
+        if {$y_min == $bottom && $x_min <= $x - $half && $x_max >= $x + $half} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        set whole 0
+        break
+      }
+    }
+    if {$whole} {
+      set first $candidate
+      break
+    }
+  }
+  set stacks {{} {} {}}
+  set stack_widths {0 0 0}
+  set before 0
+  foreach inst $members {
+    set cell_width [[$inst getMaster] getWidth]
+    set stack [expr {min(2, int(3.0 * ($before + $cell_width / 2.0) / $width))}]
+    lset stacks $stack [concat [lindex $stacks $stack] $inst]
+    lset stack_widths $stack [expr {[lindex $stack_widths $stack] + $cell_width}]
+    incr before $cell_width
+  }
+  for {set stack 0} {$stack < 3} {incr stack} {
+    set left [expr {$x - [lindex $stack_widths $stack] / 2}]
+    set bottom [expr {$row_y + ($first + $stack) * $row_height}]
+    foreach inst [lindex $stacks $stack] {
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      incr left [[$inst getMaster] getWidth]
+      incr cells
+    }
   }
   incr cluster
 }

@@ -354,8 +354,7 @@ proc scan_successors {net port} {
         lappend flops $inst
       } elseif {[dict exists $::scan_muxes "[$inst getName]/[[$iterm getMTerm] getName]"]} {
         lappend flops [dict get $::scan_muxes "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] ||
-                ([string match scan_out_and_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master] || [dict exists $::output_gates [$inst getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -365,6 +364,42 @@ proc scan_successors {net port} {
     }
   }
   return [list $flops $reaches_port]
+}
+
+# Find the AND gate ahead of each scan output port
+# The routed repair renames and remaps that gate (scan_out_and_12 became
+# remap25213 in one partition), so it is found through the buffers behind
+# the port. Its other input is the test mode, which no chain reaches.
+set output_gates {}
+foreach chain $::env(SCAN_CHAINS) {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_and2_* $master]} {
+      dict set output_gates [$driver getName] $chain
+      break
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
 }
 
 set chained 0
@@ -529,6 +564,7 @@ if {$cluster_count == 0} {
 set centres {}
 set widest 0.0
 set misplaced 0
+set movable {}
 dict for {number insts} $clusters {
   set x_min {}
   foreach inst $insts {
@@ -563,14 +599,21 @@ dict for {number insts} $clusters {
       fail [format "spare %s lies %.1f um from its cluster centre, at most %.0f allowed" [$inst getName] $distance $spare_spread]
       incr misplaced
     }
-    if {[$inst getPlacementStatus] eq "NONE"} {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} {
       fail "spare [$inst getName] is not placed"
       incr misplaced
+    } elseif {$status ni {FIRM LOCKED}} {
+      lappend movable "[$inst getName] $status"
     }
   }
 }
+if {[llength $movable] > 0} {
+  fail "spares not fixed from placement on: [llength $movable], the first [lindex $movable 0]"
+  incr misplaced
+}
 if {$cluster_count > 0 && $misplaced == 0} {
-  pass [format "spares placed, every one within %.1f um of its cluster centre, at most %.0f allowed" $widest $spare_spread]
+  pass [format "spares fixed, every one within %.1f um of its cluster centre, at most %.0f allowed" $widest $spare_spread]
 }
 
 # Check that spares connect only to their own tie nets
@@ -592,10 +635,13 @@ foreach net [$block getNets] {
 }
 set open_outputs 0
 set loose_pins 0
+set unused_cells {}
+set used_spares {}
 if {!$spares_used_allowed} {
   dict for {number insts} $clusters {
     foreach inst $insts {
       set is_tie [string match "*tie*" [[$inst getMaster] getName]]
+      set faults $loose_pins
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
           continue
@@ -617,6 +663,9 @@ if {!$spares_used_allowed} {
           incr loose_pins
         }
       }
+      if {$loose_pins == $faults} {
+        dict lappend unused_cells $number $inst
+      }
     }
   }
   if {$cluster_count > 0 && $loose_pins == 0} {
@@ -624,11 +673,8 @@ if {!$spares_used_allowed} {
   }
 } else {
   # Sort the spares into used and unused
-  # A used spare has an input on a design net and every connected output
-  # driving a load. Its other inputs may stay on the cluster's tie nets,
-  # which hold them low.
-  set used_spares {}
-  set unused_cells {}
+  # A used spare has its inputs on design nets and every connected output
+  # driving a load.
   dict for {number insts} $clusters {
     foreach inst $insts {
       set name [$inst getName]
@@ -706,12 +752,14 @@ if {!$spares_used_allowed} {
       }
       if {[llength $drives] == [llength $outputs]} {
         regexp {^spare_c\d{3}_(\w+)$} $name -> role
-        set line "used spare $name as $role ([[$inst getMaster] getName]), [join $drives {, }]"
-        if {[llength $held] > 0} {
-          append line ", [join $held {, }] held low"
-        }
-        puts "floorplan-check: $line"
+        puts "floorplan-check: used spare $name as $role ([[$inst getMaster] getName]), [join $drives {, }]"
         lappend used_spares $name
+      }
+      # A tie left on a used spare holds its output at one value, or its
+      # flip-flop in reset, so every input of a used spare must be wired.
+      if {[llength $held] > 0} {
+        fail "used spare $name still has [join $held {, }] on its cluster's tie net"
+        incr loose_pins
       }
     }
   }
@@ -851,33 +899,69 @@ if {[llength $rows] == 0} {
   }
 }
 
-# Report the reach of each role's unused spares
-# These figures are printed for the next change and are not judged.
-if {$spares_used_allowed && [llength $rows] > 0} {
-  foreach {role pattern} $spare_roles {
-    if {[string match tie_* $role]} {
-      continue
-    }
-    set spots {}
-    dict for {number insts} $unused_cells {
-      foreach inst $insts {
-        if {[$inst getName] eq "spare_c${number}_$role"} {
-          set box [$inst getBBox]
-          lappend spots [list $number [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        }
+# Check the reach of every role
+# Every row point must lie within the reach of an unused spare of each
+# role, measured to the spare cell's own centre. The two NAND2, NOR2 and
+# inverter spares of a cluster serve one role each. Once a change has
+# used spares, the figures are printed and not judged, because a used
+# mux2 or flop leaves the rows round its cluster to the next cluster's,
+# up to 360 um away on the lattice.
+set role_judged [expr {!$spares_used_allowed || [llength $used_spares] == 0}]
+set reach_roles {
+  nand2 {nand2_0 nand2_1} nor2 {nor2_0 nor2_1} inv {inv_0 inv_1} mux2 mux2
+  aoi21 aoi21 oai21 oai21 xor2 xor2 buffer_1 buffer_1 buffer_4 buffer_4 flop flop
+}
+set role_worst -1
+set role_worst_line {}
+set role_faults 0
+foreach {role members} $reach_roles {
+  set spots {}
+  dict for {number insts} $unused_cells {
+    foreach inst $insts {
+      regexp {^spare_c\d{3}_(\w+)$} [$inst getName] -> member
+      if {$member in $members} {
+        set box [$inst getBBox]
+        lappend spots [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
       }
     }
-    if {[llength $spots] == 0} {
-      puts "floorplan-check: unused $role none left, not judged"
-      continue
-    }
-    lassign [farthest_row_point $rows $spots [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
-      worst worst_point beyond points
-    lassign $worst_point worst_x worst_y worst_number
-    puts [format "floorplan-check: unused %-8s %3d left, the farthest row point %.1f um away at %.2f, %.2f from spare_c%s_%s, %d of %d points beyond %.0f um, not judged" \
-      $role [llength $spots] [expr {$worst / $dbu}] [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] \
-      $worst_number $role $beyond $points $spare_reach]
   }
+  if {[llength $rows] == 0} {
+    break
+  }
+  if {[llength $spots] == 0} {
+    if {$role_judged} {
+      fail "no unused $role spare is left, so no row point lies within [format %.0f $spare_reach] um of one"
+    } else {
+      puts "floorplan-check: no unused $role spare is left, not judged after a change"
+    }
+    incr role_faults
+    continue
+  }
+  lassign [farthest_row_point $rows $spots [expr {$row_step * $dbu}] [expr {$spare_reach * $dbu}]] \
+    worst worst_point beyond points
+  lassign $worst_point worst_x worst_y worst_name
+  set where [format "%.1f um at %.2f, %.2f from %s" [expr {$worst / $dbu}] \
+    [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}] $worst_name]
+  if {$beyond > 0} {
+    set line [format "%d of %d row points lie beyond %.0f um of an unused %s, the farthest %s (%d unused)" \
+      $beyond $points $spare_reach $role $where [llength $spots]]
+    if {$role_judged} {
+      fail $line
+    } else {
+      puts "floorplan-check: $line, not judged after a change"
+    }
+    incr role_faults
+  } else {
+    pass [format "%d row points within %.0f um of an unused %s, the farthest %s (%d unused)" \
+      $points $spare_reach $role $where [llength $spots]]
+  }
+  if {$worst > $role_worst} {
+    set role_worst $worst
+    set role_worst_line "$role, $where"
+  }
+}
+if {$role_worst >= 0} {
+  puts "floorplan-check: farthest row point of any role $role_worst_line, $role_faults of [expr {[llength $reach_roles] / 2}] roles beyond [format %.0f $spare_reach] um"
 }
 
 # Front-end pin registers
