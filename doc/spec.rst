@@ -82,9 +82,8 @@ tck       north  40 ns   TAP controller and its registers
 
 The three clocks are asynchronous to each other. Every crossing uses a
 two-flop synchronizer (``cta_sync`` in the RTL) on a level, with held data
-qualified by the synchronized level. Release 1.2's synchronizer of
-CTRL.PPS_FALLING is made of two spare flip-flops and stands in the RTL
-patch as ``cta_sync`` too. Handshakes between clocks are four-phase: a request
+qualified by the synchronized level. CTRL.PPS_FALLING reaches the time
+base through such a synchronizer too. Handshakes between clocks are four-phase: a request
 level rises only while its acknowledge is low, the acknowledge follows the
 request, and the request falls only after the acknowledge has risen. A reset
 of either side drives its level low, so the other side returns to idle
@@ -439,9 +438,7 @@ Test
 ----
 
 Every flop is on one of 20 scan chains: 16 in cta_meas on clk_core and 4 in
-cta_top (one on clk_core, two on hclk, one on tck). In release 1.2 the three
-spare flip-flops that hold CTRL.PPS_FALLING and its synchronizer join chain
-16 (two) and chain 18 (one), each behind a spare multiplexer on ``scan_en``. A chain holds flops of one
+cta_top (one on clk_core, two on hclk, one on tck). A chain holds flops of one
 clock and one power domain and never ends on a synchronizer's first stage.
 The partition's scan outputs pass through clamps like its other outputs.
 Clock gates are ``sg13g2_slgcp_1`` behind ``cta_clock_gate``, with the test
