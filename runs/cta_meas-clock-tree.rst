@@ -380,14 +380,15 @@ its registers
                                                                              layout, no gain
 =======================================  ==========  =======  ======  =====  ===========================
 
-A trunk
-of the project's own to the quadrants was not built. The lane clock gate
+The layout
+of release 1.3 has no trunk of the project's own. The lane clock gate
 feeds 6,121 registers spread over the whole partition (x 179 to
 2,615 um, y 13 to 1,548 um), so quadrant taps would leave the gated tree to
 span the partition again behind the one gate, and the builder does not
 balance trees built on separate nets. The builder's own tree already
 splits from a first branch near the centre, (1,247, 866) um, reached at
-0.31 ns.
+0.31 ns. A trunk with the gate copied into each quadrant was tried later
+and not taken (Own trunk to the quadrants below).
 
 Partition
 ~~~~~~~~~
@@ -488,6 +489,105 @@ and this path has a 0.85 ns edge at its data pin, where the two
 extractions part by 77 ps. Flat setup is therefore under the 1.1 margin of
 +0.30 ns by this check's extraction.
 
+Own trunk to the quadrants
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's structure (Clock trees) was built at the tree stage
+and judged there. A buf_16 beside the pin drives the centre of the core,
+where four quadrant drivers (buf_16) stand, so every trunk path has the
+same length. Each quadrant driver feeds two branches, each of two cells at
+the centre of its sinks. The lane branch is the lane clock gate with a
+buf_16 behind it. The free branch, which takes the quadrant's other
+registers and SRAM clock pins, is a buf_4 in place of the gate's delay and
+a buf_16. The gate keeps its own cell in the south-east and is copied into
+the other quadrants as ``u_search.u_lane_gate.u_cell_sw``, ``_nw`` and
+``_ne``, each on the gate's enable and test enable. The builder then built
+the eight subtrees alone (``-clk_nets``) with the tree options of release
+1.3. The quadrants split the sinks unevenly:
+
+========  ==============  ==========
+quadrant  lane registers  free sinks
+========  ==============  ==========
+sw        1,516           849
+se        674             2,509
+nw        840             329
+ne        3,091           139
+========  ==============  ==========
+
+The script that builds the trunk is ``flow/clock_trunk.tcl`` on the branch
+``trunk-trial`` (commit 85c50e5), where ``scripts/sta/trunk_trial.tcl``
+writes the placed partition with the trunk for ``tree_trial.tcl``. Neither
+branch's flow sources it. Every figure below is
+``scripts/sta/tree_trial.tcl`` followed by ``scripts/sta/clock_tree.tcl``
+with ``STA_ESTIMATE=placement`` on the placed partition of commit 0f972b7.
+That placement is taken to equal the one of the trials under Reading the
+trace, since the tree options of release 1.3 read the same 1.502 ns mean,
+0.072 ns spread and 1,592 cells on it. The first row is that reading, the sixth is the structure
+described above, and the others change one part of it. Latencies are in
+ns at the slow corner, the port spread is that of the 263 registers on
+paths of every port, and the cells are every cell that the study traced,
+the trunk and the gates included:
+
+===============================================  =====  ======  ======  =====  =====  ======  ========  =====
+arrangement                                      mean   latest  spread  lane   free   port    cells on  cells
+                                                                        mean   mean   spread  a path
+===============================================  =====  ======  ======  =====  =====  ======  ========  =====
+tree of release 1.3                              1.502  1.539   0.072   1.498  1.508  0.062   10 to 12  1,592
+gate copied into each quadrant, no trunk         1.618  1.660   0.079   1.619  1.617  0.058   12 to 14  1,749
+trunk, one cell a branch (gate or buf_4)         1.644  1.806   0.302   1.708  1.541  0.243   7 to 11   1,727
+trunk, one cell a branch (gate or buf_16)        1.602  1.817   0.459   1.720  1.412  0.250   6 to 11   1,699
+trunk, gate and buf_16, free buf_16 alone        1.562  1.750   0.455   1.672  1.384  0.322   6 to 8    1,678
+trunk, two cells a branch                        1.604  1.732   0.301   1.658  1.518  0.164   7 to 9    1,694
+gate and buf_4 on the trunk net at the centre    1.552  1.680   0.273   1.583  1.504  0.245   7 to 13   1,722
+as above, with a buf_16 root at each branch      1.671  1.844   0.382   1.728  1.581  0.305   7 to 9    1,686
+trunk of inv_16, one cell a branch (gate/buf_8)  2.456  2.630   0.462   2.557  2.294  0.280   6 to 11   1,728
+===============================================  =====  ======  ======  =====  =====  ======  ========  =====
+
+The trunk brings the depth near the aim, 7 to 9 cells and 8.27 on average
+against 11.59, but the insertion delay rises. The latest register of the
+two-cell arrangement shows why::
+
+    level cell                             master   location um    net um  wire ns  cell ns  out ns
+    1     clk_core_root                    buf_16   (50, 919)         199    0.072    0.159   0.231
+    2     clk_core_ne_driver               buf_16   (1318, 790)      1430    0.150    0.232   0.613
+    3     u_search.u_lane_gate.u_cell_ne   slgcp_1  (2052, 1051)     1314    0.073    0.258   0.944
+    4     clk_core_ne_lane_driver          buf_16   (2055, 1058)       13    0.001    0.179   1.124
+    5     clkbuf_1_2_0_clk_core_ne_lane    buf_16   (2381, 1138)      964    0.020    0.165   1.309
+    6     clkbuf_4_8_0_clk_core_ne_lane    buf_16   (2265, 1058)      697    0.016    0.171   1.496
+    7     clkbuf_6_47__f_clk_core_ne_lane  inv_8    (2287, 1096)      292    0.009    0.125   1.630
+    8     clkbuf_leaf_290_clk_core_ne_lane inv_4    (2281, 1119)      144    0.009    0.094   1.731
+
+Three things cost more than the aim allows:
+
+* The trunk. A buf_16 on a net of 1.1 to 1.4 mm costs 0.23 ns with its
+  wire, so the gates are reached at 0.69 ns, against the aim's 0.50 ns at
+  the quadrant drivers. The builder's own upper levels are inverters at
+  0.05 to 0.09 ns a stage and reach the centre at 0.30 ns. A trunk of
+  inverters cannot stand ahead of the builder, because the tree step's
+  ``repair_clock_inverters`` copies every clock inverter out to its loads.
+  In the last row the root inverter was copied to the centre, 1.35 mm from
+  the pin, with 0.87 ns of wire ahead of it. Legal placement also moved
+  the root buffer to (50, 919) um, north of ``u_window.u_win2.u_sram``,
+  which fills the edge beside the pin, so 199 um of wire lie ahead of it.
+* The gate. sg13g2_slgcp_1 is the library's only clock gate with a test
+  enable, and it costs 0.24 to 0.26 ns into a buf_16, against the 0.19 ns of
+  the aim. Left to drive the subtree itself, it got a buf_2 from the
+  builder (0.21 ns).
+* The balance. The builder built the eight subtrees with 0.33 to 0.64 ns
+  of their own (its ``CTS-0901`` lines), and the north-east lane tree, which
+  holds half of the lane registers, sets the latest register. Delaying the
+  other subtrees to it would bring the mean near 1.7 ns, by estimate.
+
+The trunk was not taken, and no trial layout was routed or put to
+sign-off. No arrangement reached the mean of the tree of release 1.3 at
+the tree stage, and every one with a trunk had 3.8 to 6.4 times its spread
+and 2.6 to 5.2 times its port spread, which the hold margin at the SRAM
+inputs and sign-off's port register skew would have to absorb. The flow,
+the tree options and the layout of release 1.3 are unchanged by the trial.
+The aim of 6 to 7 cells and about 1.3 ns in the specification assumes
+0.15 ns a stage and 0.19 ns for the gate, which the hand-built trunk did
+not give.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -498,4 +598,8 @@ study reads the slow corner only. The pin-only layout was read at its
 placement estimate, not traced after routing. The comparisons of pin
 places rest on one pair of builds each, and the top's arrival moved by
 0.2 ns between builds of equal settings. The builder's depth above the
-aim was not mended.
+aim was not mended. The own trunk was read at the placement estimate of
+the tree stage only, at the slow corner, without the SRAM read delay cells
+or the timing repair of the flow's tree step. Its copies of the lane clock
+gate were never put to equivalence, structure or crossings checks, and
+hold was not read.
