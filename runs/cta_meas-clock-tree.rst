@@ -514,10 +514,9 @@ nw        840             329
 ne        3,091           139
 ========  ==============  ==========
 
-The script that builds the trunk is ``flow/clock_trunk.tcl`` on the branch
-``trunk-trial`` (commit 85c50e5), where ``scripts/sta/trunk_trial.tcl``
-writes the placed partition with the trunk for ``tree_trial.tcl``. Neither
-branch's flow sources it. Every figure below is
+The trunk was placed by a trial script that wrote the placed partition
+with the trunk for ``tree_trial.tcl``. The flow never sourced it, and it
+is not kept in the repository, since the trunk was not taken. Every figure below is
 ``scripts/sta/tree_trial.tcl`` followed by ``scripts/sta/clock_tree.tcl``
 with ``STA_ESTIMATE=placement`` on the placed partition of commit 0f972b7.
 That placement is taken to equal the one of the trials under Reading the
