@@ -241,3 +241,266 @@ E17   low       Long new wires reach spare inputs, and a        The router's ant
 E18   low       The 1.2 function exists only as a patch, so a   The specification (RTL freeze) names the       Specification text only.
                 synthesis of rtl/ drops it.                     patched copy as release 1.2's RTL.
 ====  ========  ==============================================  =============================================  ==========================================
+
+Review of release 1.3
+---------------------
+
+Release 1.3 changes three parts of the plan: the MBIST handover under a
+core reset, CTRL.PPS_FALLING in the source, and the partition's clock pin
+and tree. Each was reviewed in the same way, by working cases through the
+interface specification, the specification, the RTL, the sign-off
+configuration, the testbench's runs and the clock tree record
+(runs/cta_meas-clock-tree.rst, section Release 1.3), on commit
+``0f972b7``. The MBIST figures come from the mbist_faults run
+(``+test=mbist_faults +sram_fault=u_win1,u_ctx0,u_rep5,u_res0:a,u_res1:b``,
+seed 1, run as ``make sim`` runs it) on that commit's RTL, and from the same run with
+release 1.2's cta_mbist in its place. The clock figures are those of the
+record.
+
+V1, V2 and V11 are real faults of the verification and are open. The RTL
+gives the specified outcome in every case that was worked through, and the
+other open rows ask for text or for more test points.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+V1    high      The mbist_faults run does not check the         Open. Every reset point must require exactly   ``test=mbist_faults`` once corrected.
+                specified outcome of a core reset in the        the planted bits, so that an outcome in the    Today it passes on both modules, so it
+                handover. Each reset point accepts a result     handover fails the run, and the guide's        covers neither the fix nor its regression.
+                that differs from the planted cells as "in the  paragraph on the lost result must be replaced
+                handover" when port B's bits match and the 14   by the outcome of the interface specification
+                partition bits are right or all 1. The run on   (Core reset during MBIST). On the release 1.3
+                release 1.2's cta_mbist (the parent of commit   RTL the same run reports 0xD202 at all 26
+                ab78a9d) in place of 1.3's ends in BENCH PASS   points and counts none in the handover, so
+                with BIST_RESULT 0xBFFF at delays 5131 and      the corrected check passes there and fails on
+                5132 and 0x9202 at 5133, where the planted      release 1.2's module.
+                cells give 0xD202. The testbench's guide still
+                says that the interface specification states
+                this loss.
+
+V2    medium    No core reset meets MBIST on the final          Open. gate-mbist needs a core_rst_n at its     None yet.
+                netlist. The gate-level MBIST check requests a  minimum length at one clk_core cycle inside
+                test with the domain off and compares           the handover, with a planted fault of port A
+                MBIST_STAT with BIST_RESULT, and it never       of a results macro and of a partition macro,
+                drives core_rst_n, so the holding register and  and a bad input that must fail on the outcome
+                its clock enable are not simulated in the       of release 1.2.
+                handover after synthesis and scan insertion.
+
+V3    low       A core reset before the clk_core part ends,     The outcomes hold. Open, low: time the MBIST   ``test=mbist_faults`` (26 core reset
+                between its end and T, after T and during port  done interrupt at the irq port against T       points at 16 clk_core cycles), within 64
+                B's March. On the release 1.3 RTL the delays    counted back from an undisturbed test, so      hclk cycles only.
+                2048, 5120 and 5127 to 5130 repeat the part     that the edge claims are checked.
+                (8,342 to 10,810 hclk cycles against 6,688),
+                and 0, 5131 to 5139, 5152 to 5376 and 6720 do
+                not, and every point reports the planted bits.
+                The run sorts the points by the test's length
+                within 64 hclk cycles, so the exact claims of
+                the interface specification (BIST_RESULT
+                loaded at T + 2, STATUS[4] at the same hclk
+                edge as without the reset, 2576 cycles after
+                T) are not checked at the edge.
+
+V4    low       An intermittent fault. A reset after the part   Open, text only. State that only the repeated  Specification text only. The testbench
+                ends and before T discards a complete pass      pass is reported, so a fault that the          plants stuck bits, which every pass finds.
+                that found a fault, and the repeated pass may   discarded pass alone saw is not, and that
+                not find it again. The interface specification  software which must catch intermittent faults
+                says in one paragraph that no fail bit is lost  runs MBIST again after a core reset that met
+                and that a repeated part reports the repeated   a test.
+                pass.
+
+V5    low       bist_fail_q and port_a_fail_q have no reset.    None needed. No unknown or stale bit can       ``test=mbist`` in the simulator's four
+                They are unknown after power-up and after a     reach BIST_RESULT or MBIST_STAT.               states (``make sim``), whose first test
+                scan test, and they keep the last test's bits                                                  after power-up must read passed and 0, and
+                through a power-down of the partition. They                                                    gate-mbist, which starts the final netlist
+                load at every clk_core edge of CORE_RUN, and                                                   from X and fails on an unknown MBIST_STAT
+                CORE_RUN ends only on the partition's done,                                                    bit.
+                which the AND clamp holds at 0 while isolation
+                is on. The last load before the acknowledge is
+                therefore always the partition's own fail
+                register and port A's engine, both reset.
+                result_q, which BIST_RESULT and MBIST_STAT
+                read, is reset by hresetn and loads only at
+                the acknowledge.
+
+V6    low       The partition's clamps while the core reset     None needed.                                   ``test=mbist_faults``: the planted bits at
+                holds isolation on. An asynchronous assertion                                                  every point that repeats the part, among
+                can reach bist_fail_q's data through the OR                                                    them 2048 (in the partition's March) and
+                clamps before its enable falls and load 0x3FFF                                                 5127 to 5130.
+                at one edge. That is possible only in
+                CORE_RUN, whose part is then repeated. After
+                the release CORE_RUN restarts about 3 clk_core
+                cycles later while isolation stays on for 8,
+                and the clamped bits that it loads are
+                replaced before the partition's done passes
+                its clamp. In CORE_HOLD the register does not
+                load.
+
+V7    low       hresetn and core_rst_n together or overlapping  The RTL gives the outcome of hresetn alone.    None.
+                during MBIST. By the RTL the hclk side          Open: add to mbist_faults a core reset that
+                abandons the test (result_q and core_go_q at    starts before hresetn and ends after it, and
+                0) and the clk_core side returns to idle, and   the reverse, expecting the outcome of hresetn
+                a request that the TAP still holds starts a     in the interface specification.
+                new test that waits in TEST_LOCK and at the
+                core side until the core reset ends. No run
+                applies both during MBIST. mbist_faults
+                applies each alone, and ``test=resets``
+                applies them together only outside MBIST.
+
+V8    low       A second MBIST after one that met a core        None needed.                                   ``test=mbist_faults``: every reset point
+                reset. TEST_LOCK waits until the synchronized                                                  starts with a new request after the
+                acknowledge is 0, the core side drops it only                                                  previous test met a reset, and a last
+                when the start level falls, and the                                                            request with no reset reports the planted
+                partition's engine leaves S_DONE on its reset                                                  bits.
+                or on the fall of its start.
+
+V9    low       A core reset inside the setup and hold window   None needed. Both outcomes report the planted  Sign-off crossings of cta_top, which take
+                of T. The first stage of the acknowledge's      bits, as the interface specification allows.   u_mbist.bist_fail_q and port_a_fail_q as
+                synchronizer may resolve either way. Either                                                    data qualified by the synchronized
+                the hclk side takes the acknowledge at T + 2                                                   acknowledge. No run resolves the window.
+                while the holding register is unchanged,
+                because a new CORE_RUN needs the end of a
+                16-cycle reset and the start level, or it does
+                not and the part is repeated.
+
+V10   low       A core reset in the middle of a March drops     None needed. The repeated part starts with     Reasoning only.
+                A_BIST_EN, and the partition's reset its        its w0 element, and the interface
+                BIST_EN, asynchronously in the cycle after an   specification leaves the memories' contents
+                access. This breaks the macros' rule of two     unknown after MBIST.
+                quiet cycles on each side of a BIST_EN change,
+                so the word last touched can be corrupted. The
+                testbench's SRAM models do not check the rule.
+
+V11   high      The testbench has no run of CTRL.PPS_FALLING.   Open. Take the run, its table and its entries  Only gate-gnss-rtl and gate-gnss-netlist
+                The run pps_edge and its table of the model's   in design.json and in the guide into tb/, and  (latency of both settings at 32 phases,
+                captures were removed with release 1.2's        check the table in ``make model`` with         hresetn with the pulse held high) and
+                patches (commit 71bb23a) and were never added   ``gen_pps_table.py --check``. Until then the   gate-resets (CTRL after each reset). The
+                to tb/. design.json lists no                    rows E4, E5, E6 and E11 to E13 of the review   model's unit tests run in ``make model``.
+                ``test=pps_edge``, tb/cta_tb_pps_table.svh,     of release 1.2 are not covered on release
+                which model/gen_pps_table.py writes, does not   1.3.
+                exist, and no file in tb/ writes CTRL[1]. The
+                falling edge, the switching cycle, the
+                hold-off across a change, changes with the
+                pulse held and both resets with the falling
+                edge selected are unchecked on rtl/, and a
+                mutant of the new logic survives every bench
+                run.
+
+V12   low       A setting change in every phase of a pulse      The RTL is right. Both synchronizers take the  Sign-off slack of cta_top (recovery and
+                edge. The level and its older copy differ only  synchronized core reset, and the claim rests   removal) and the model's unit tests. The
+                when the pulse moves, so a change of the        on both releasing at the same edge, which      bench run of these cases is missing (V11).
+                synchronized setting alone never forms an       sign-off's recovery and removal checks must
+                edge. In the switching cycle the new setting    show at every one of their reset pins.
+                decides, and within the hold-off no edge is
+                taken under either setting. With the falling
+                edge selected and the pulse held high through
+                a core reset, a release of u_pps_sync one
+                clk_core edge before u_pps_falling_sync would
+                take the level's first rise as a rising edge
+                and capture a false pulse.
+
+V13   low       The crossing row of u_regs.pps_falling_q calls  Open, text only. The synchronizer is a         Sign-off crossings of cta_top.
+                the setting static, while the interface         two-flop cta_sync on a single level, so the
+                specification (GNSS pulse timing) lets          crossing is safe without the claim. The
+                software change it at any time and defines the  reason should say that the level may change
+                result of a change in every cycle.              at any time.
+
+V14   low       The specification still describes release       Open, text only. Describe the 1.3              Specification text only. The gate-level
+                1.2's implementation. Clocks says that the      synchronizer as a cta_sync, name the chains    scan check shifts through every chain of
+                setting's synchronizer is made of two spare     of its flops, and say in the integration       the final netlist.
+                flip-flops in the RTL patch, and Test that      notes (Scan test) that a core reset follows a
+                three spare flip-flops join chains 16 and 18.   scan test.
+                Neither says which chain holds
+                u_regs.pps_falling_q (hclk) and the two flops
+                of u_timebase.u_pps_falling_sync (clk_core) in
+                release 1.3. After a scan test the level, its
+                older copy and the synchronized setting hold
+                shifted values, so the first functional cycle
+                can take a false edge unless a core reset
+                follows the test.
+
+V15   low       hresetn while the falling edge is selected and  Open, text only. The interface specification   gate-gnss-netlist takes rising edges after
+                an active low pulse is low. The setting         should say that software writes CTRL before    hresetn alone. No run takes the trailing
+                returns to the rising edge with the level       it waits for a new capture after hresetn.      edge of an active low pulse.
+                held, so the pulse's trailing edge is captured
+                about a pulse width after the true one.
+                Software that takes the first capture after
+                the reset without writing CTRL first reads a
+                wrong time.
+
+V16   medium    The clock tree aim is not what the layout       Open. The specification (Clock trees) must     runs/cta_meas-clock-tree.rst, section
+                builds. Its sums are right (2.37 mm, 0.50 ns,   describe the tree as built beside the aim and  Release 1.3 (cta_meas-D, commit 281c7ef).
+                8^3 < 2,490 <= 8^4, about 1.3 ns), but they     say why the aim is missed: one lane clock
+                assume a trunk of the project's own that runs   gate and levels 6 and 7 that drive 1.25 to
+                to the centre and back out to the quadrant      1.30 loads a cell. Reaching the aim needs a
+                drivers, with a gated subtree in each           trunk of the project's own and a lane clock
+                quadrant. The west quadrants' drivers lie       gate for each quadrant, which is an RTL
+                between the pin and the centre, so the trunk    change.
+                is balanced only if it doubles back 1.32 mm.
+                The lane clock gate is one cell for 6,121
+                registers over the whole partition, and the
+                builder does not balance trees on separate
+                nets. cta_meas-D reads a first branch at 1,517
+                um and 0.310 ns, 10 to 13 cells, 1.569 ns mean
+                and 1.854 ns latest, and a spread of 0.235 ns
+                without the SRAM read registers against the
+                0.15 ns that the aim takes from the builder's
+                skew bound.
+
+V17   low       The top balances its clk_core registers         Holds. Balancing against the latest register   ``make sta-flat`` on the layouts of commit
+                against the partition's latest register, an     that is not behind a delay cell would take     281c7ef (setup +0.251 ns at slow inside
+                SRAM read register behind its buf_8 delay       about 0.3 ns out of the chain.                 the partition, hold +0.132 ns at fast) and
+                cell. In the top's frame the partition's                                                       sign-off slack of cta_top-D.
+                registers arrive at 1.756 to 2.108 ns (mean
+                1.823) and the top's at 2.102 to 2.289 ns.
+                Paths from the partition into the top's
+                clk_core registers (bist_fail and bist_done
+                through the clamps, the record writes to the
+                results macros) need up to 0.53 ns more hold
+                delay than balanced trees would, and paths
+                into the partition (time_count, time_pps,
+                br_stop, bist_start) lose as much setup. The
+                top spends nine single-load buf_8 (0.86 ns) on
+                this chain.
+
+V18   low       On-chip variation on the longer top trunk. The  None needed.                                   Sign-off slack of cta_meas-D and cta_top-D
+                640 um run up the west channel (0.20 ns) lies                                                  with 5% OCV, and ``make sta-flat`` on
+                only on the partition's branch and the buf_8                                                   commit 281c7ef.
+                chain only on the top's, so a path between the
+                levels has no more uncommon clock path than
+                when the run was inside the partition. The
+                clock delay that is not shared falls from
+                about 4.6 ns (2.609 + 0.051 + 1.955) to about
+                4.0 ns (2.151 + 0.254 + 1.569), and with it
+                the 5% derate's cost.
+
+V19   medium    The chip sees new clock timing although the     Open. Regenerate the integration tables from   ``make handoff`` (the clock tree values
+                pins are equal. The clk_core latency at slow    the 1.3 layouts and tell the chip team that    against sign-off's arrivals, and the
+                falls from 2.612 to 2.153 ns, so the clock      its clock tree balance and the package's       comparison with the release 1.2 package).
+                tree values of the timing model and every       clk_core port delays change.                   No 1.3 run is recorded.
+                clk_core port delay of the package's
+                constraint files, which add the register's
+                latency to the budget, move by about 0.46 ns.
+                The integration notes still give release 1.2's
+                latency table (2.615, 1.652 and 1.115 ns) and
+                say nothing of release 1.3.
+
+V20   low       The port registers after the pin move. The      None needed. No floorplan check of the         Sign-off clocks of cta_meas-D, the top's
+                ``fe_`` pins and their registers keep their     layouts of commit 281c7ef is recorded.         pin script with the stretch moved by 1 um
+                places, so the 100 um rule is not touched by                                                   (runs/cta_meas-clock-tree.rst, Release
+                the move, but they now sit about 640 um below                                                  1.3), and the floorplan check in CI.
+                the clock pin. Port register skew at slow fell
+                from 0.281 to 0.214 ns and the clock pin slew
+                at typical from 138.3 to 61.9 ps (limit 150
+                ps). The top's 178 pins equal release 1.2's,
+                and its pin script stops when a pin would
+                move.
+
+V21   low       The SRAM read delay cells. The specification    Holds for hold, which sign-off times at every  Sign-off hold of cta_meas-D (+0.124 ns at
+                says that the read registers are clocked at     SRAM data pin. Open, text only: either check   fast, at an SRAM data input).
+                least 0.1 ns after their SRAM, but the flow     the 0.1 ns lead after routing or state the
+                inserts one buf_8 where the lead is below 0.1   lead that the flow keeps.
+                ns after the tree and does not measure again.
+                Its check fails only on a negative lead, and
+                it runs after the tree, not on the routed
+                layout.
+====  ========  ==============================================  =============================================  ==========================================
