@@ -91,6 +91,7 @@
       "+test=replica",
       "+test=results",
       "+test=gnss",
+      "+test=pps_edge",
       "+test=mbist",
       "+test=window",
       "+test=peaks",

@@ -71,6 +71,7 @@
       "+test=replica",
       "+test=results",
       "+test=gnss",
+      "+test=pps_edge",
       "+test=mbist",
       "+test=window",
       "+test=peaks",

@@ -346,6 +346,7 @@ module cta_tb;
     `include "cta_tb_traffic.svh"
     `include "cta_tb_resets.svh"
     `include "cta_tb_tests.svh"
+    `include "cta_tb_pps.svh"
 
   endclass
 
@@ -494,6 +495,7 @@ module cta_tb;
       "replica":  bench.test_replica();
       "results":  bench.test_results();
       "gnss":     bench.test_gnss();
+      "pps_edge": bench.test_pps_edge();
       "mbist":    bench.test_mbist();
       "window":   bench.test_window();
       "peaks":    bench.test_peaks();
