@@ -106,6 +106,8 @@ module cta_tb;
   real    hclk_period_ns = 10.0;
   real    tck_period_ns = 40.0;
   real    drive_ns = 1.0;
+  real    core_reset_ns = -1.0;
+  longint core_reset_cycle = -1;
 
   // Bus
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -123,6 +125,9 @@ module cta_tb;
     bit          error;
     bit          aborted;
     int          wait_states;
+    bit          done;      // the data phase has ended
+    real         address_ns;
+    longint      address_core_cycle;
   } ahb_op_t;
 
   ahb_op_t ahb_ops [$];
@@ -138,6 +143,7 @@ module cta_tb;
   longint  ahb_transfers = 0;
   longint  ahb_errors = 0;
   bit      ahb_request = 1'b0;
+  bit      ahb_batch_stop = 1'b0;
   bit      ahb_start_now = 1'b0;
 
   // Queue of writes run as one pipelined batch

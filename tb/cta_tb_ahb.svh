@@ -89,6 +89,7 @@
               if (ahb_ops[data_op].error)
                 ahb_errors++;
             end
+            ahb_ops[data_op].done = 1'b1;
             data_op = -1;
             waits = 0;
             error_first = 1'b0;
@@ -119,6 +120,8 @@
 
         // Address phase moves to the data phase when the bus is ready
         if (ready && address_op >= 0 && data_op < 0) begin
+          ahb_ops[address_op].address_ns = $realtime;
+          ahb_ops[address_op].address_core_cycle = core_cycle;
           data_op = address_op;
           address_op = -1;
         end
@@ -141,7 +144,7 @@
           other_data_phase = 1'b0;
         end
         if (address_op < 0) begin
-          if (next_op < count) begin
+          if (next_op < count && !ahb_batch_stop) begin
             ahb_drive_address(ahb_ops[next_op]);
             address_op = next_op;
             next_op++;
@@ -171,6 +174,9 @@
       op.error = 1'b0;
       op.aborted = 1'b0;
       op.wait_states = 0;
+      op.done = 1'b0;
+      op.address_ns = 0.0;
+      op.address_core_cycle = 0;
       return op;
     endfunction
 
@@ -248,6 +254,52 @@
       error_low = ahb_ops[0].error;
       error_high = ahb_ops[1].error;
       ahb_release();
+    endtask
+
+    // Read one register in every hclk cycle, up to limit reads, until (data & mask) equals value.
+    // The batch stops at the first match. Returns the address-phase edges of the matching read
+    // and of the read before it (-1 if none), the clk_core cycle at the match, and its data.
+    task watch_register(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value, input int limit,
+                        output real before_ns, output real match_ns, output longint match_core_cycle,
+                        output logic [31:0] data);
+      int index;
+      bit found;
+      index = 0;
+      found = 1'b0;
+      before_ns = -1.0;
+      match_ns = -1.0;
+      match_core_cycle = -1;
+      data = '0;
+      ahb_acquire();
+      ahb_ops.delete();
+      repeat (limit)
+        ahb_ops.push_back(ahb_make(1'b0, addr, 32'h0));
+      ahb_batch_stop = 1'b0;
+      fork
+        ahb_execute(1'b0);
+        while (!found && index < limit && !run_finished) begin
+          @(posedge hclk);
+          #(drive_ns + 0.1);
+          while (!found && index < limit && ahb_ops[index].done) begin
+            if (ahb_ops[index].error)
+              fail($sformatf("read of 0x%04h answered ERROR while it was watched", addr));
+            if ((ahb_ops[index].rdata & mask) === value) begin
+              found = 1'b1;
+              ahb_batch_stop = 1'b1;
+              match_ns = ahb_ops[index].address_ns;
+              match_core_cycle = ahb_ops[index].address_core_cycle;
+              data = ahb_ops[index].rdata;
+            end else begin
+              before_ns = ahb_ops[index].address_ns;
+            end
+            index++;
+          end
+        end
+      join
+      ahb_batch_stop = 1'b0;
+      ahb_release();
+      if (!found)
+        abort_run($sformatf("0x%04h did not read 0x%08h under mask 0x%08h within %0d hclk cycles", addr, value, mask, limit));
     endtask
 
     // Take the bus from every other thread, for a reset or an access at an exact cycle

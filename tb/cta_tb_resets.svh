@@ -4,6 +4,8 @@
       @(posedge clk_core);
       #(core_period_ns / 4.0);
       core_rst_n = 1'b0;
+      core_reset_ns = $realtime;
+      core_reset_cycle = core_cycle;
       pps_target = -1;
       pps_rise_cycle = -1;
       repeat (cycles)

@@ -1391,25 +1391,99 @@
         fail("pwr_req fell before MBIST had ended");
       check_mbist_passed("with a power-down request and trst_n during it");
       wait_power_state(STATE_OFF, 20000, "power-down after MBIST");
-      mbist_core_resets(16'h0, 2'b00, 1'b0);
+      mbist_core_resets(16'h0, 16'h0, 1'b0);
     endtask
 
     // mbist: core_rst_n alone while a test runs
 
-    // Apply core_rst_n at its minimum length, delay clk_core cycles after STATUS first shows a test
-    // running, check STATUS and the refused accesses during it and in the first hclk cycle after
-    // it, and wait for the test to end. Returns the test's length in hclk cycles and its fail bits.
-    task mbist_core_reset_at(input int delay, output longint length, output logic [15:0] fail_bits);
+    // Edges of a test without a reset, in ns after the first read that shows STATUS[3]. A read may
+    // return the value before or after the edge at which it is sampled, so T is known to lie between
+    // two hclk edges, handover_low and handover_high.
+    real mbist_done_ns = 0.0;
+    real mbist_done_before_ns = 0.0;
+    real mbist_handover_low_ns = 0.0;
+    real mbist_handover_high_ns = 0.0;
+
+    task mbist_watch_running(output real running_ns, output longint running_cycle);
+      real         before_ns;
+      logic [31:0] status;
+      watch_register(REG_STATUS, 32'h8, 32'h8, 20000, before_ns, running_ns, running_cycle, status);
+      if (before_ns < 0.0)
+        abort_run("STATUS[3] was already set at the first read after the TAP's request, so the test's start is not seen");
+      progress("MBIST running");
+    endtask
+
+    // Take R (STATUS[3] seen), L (BIST_RESULT loaded with the clk_core part's fail bits) and S
+    // (STATUS[4] set) from a test without a reset. T is 2576 hclk cycles before S, and L two after T.
+    // L is seen only where the part's bits differ from what BIST_RESULT held before the test.
+    task mbist_reference(input logic [15:0] expected, input logic [15:0] part_bits, input bit need_load);
+      real         running_ns;
+      longint      running_cycle;
+      real         load_before_ns;
+      real         load_ns;
+      real         done_before_ns;
+      real         done_ns;
+      longint      cycle;
+      logic [31:0] data;
+      logic [31:0] status;
+      bit          load_seen;
+      real         load_error_ns;
+      reg_read(REG_BIST_RESULT, data);
+      load_seen = data[15:0] !== part_bits;
+      if (need_load && !load_seen)
+        abort_run($sformatf("BIST_RESULT already holds the clk_core part's bits 0x%04h, so their load cannot be seen", part_bits));
+      tap_request_mbist();
+      mbist_watch_running(running_ns, running_cycle);
+      if (load_seen)
+        watch_register(REG_BIST_RESULT, 32'hFFFF, 32'(part_bits), 20000, load_before_ns, load_ns, cycle, data);
+      watch_register(REG_STATUS, 32'h10, 32'h10, 20000, done_before_ns, done_ns, cycle, status);
+      if (done_before_ns < 0.0)
+        abort_run("STATUS[4] was set at the first read of its watch, so its edge is not seen");
+      mbist_done_ns = done_ns - running_ns;
+      mbist_done_before_ns = done_before_ns - running_ns;
+      mbist_handover_low_ns = mbist_done_before_ns - 2576.0 * hclk_period_ns;
+      mbist_handover_high_ns = mbist_done_ns - 2576.0 * hclk_period_ns;
+
+      // BIST_RESULT is loaded two hclk cycles after T, that is 2574 before STATUS[4]
+      if (load_seen) begin
+        load_error_ns = (load_ns - done_ns) + 2574.0 * hclk_period_ns;
+        if (load_error_ns > 0.5 || load_error_ns < -0.5 || load_before_ns < 0.0)
+          fail($sformatf("BIST_RESULT read the clk_core part's bits 0x%04h %0.1f ns before STATUS[4] was seen, expected 2574 hclk cycles",
+                         part_bits, done_ns - load_ns));
+      end
+      wait_mbist_done(200000, status);
+      check_mbist_outcome(expected, "without a core reset");
+      progress($sformatf("T lies %0.1f to %0.1f ns (clk_core cycles %0.1f to %0.1f) after STATUS[3] is seen, STATUS[4] %0.1f ns after it%s",
+                         mbist_handover_low_ns, mbist_handover_high_ns, mbist_handover_low_ns / core_period_ns,
+                         mbist_handover_high_ns / core_period_ns, mbist_done_ns,
+                         load_seen ? $sformatf(", BIST_RESULT reads 0x%04h from two hclk cycles after T", part_bits) : ""));
+    endtask
+
+    // Apply core_rst_n at its minimum length after delay clk_core cycles from the first read that
+    // shows STATUS[3]. Check STATUS and the refused accesses during the reset and in the first hclk
+    // cycle after it, then the outcome for the time of the reset against T: before T the clk_core
+    // part is repeated, after T STATUS[4] is set at the reference's edge, and every report gives
+    // exactly the planted fail bits. A reset between the two candidate edges of T may have either
+    // outcome.
+    task mbist_core_reset_point(input int delay, input logic [15:0] expected, output bit repeated, output bit either);
       logic [31:0] status;
       logic [31:0] result;
       logic [17:0] tap_status;
-      longint      start;
+      real         running_ns;
+      longint      running_cycle;
+      real         reset_ns;
+      real         done_before_ns;
+      real         done_ns;
+      real         shift_ns;
+      real         extension_ns;
+      longint      cycle;
+      bit          before_t;
+      bit          after_t;
+      bit          same_edge;
       string       when;
-      when = $sformatf("core_rst_n %0d cycles into MBIST", delay);
       tap_request_mbist();
-      wait_mbist_running(20000);
-      start = hclk_cycle;
-      repeat (delay)
+      mbist_watch_running(running_ns, running_cycle);
+      while (core_cycle < running_cycle + delay - 1)
         @(posedge clk_core);
       ahb_seize();
       fork
@@ -1417,6 +1491,12 @@
       join_none
       while (core_rst_n !== 1'b0)
         @(posedge clk_core);
+      reset_ns = core_reset_ns - running_ns;
+      before_t = reset_ns < mbist_handover_low_ns;
+      after_t = reset_ns > mbist_handover_high_ns;
+      either = !before_t && !after_t;
+      when = $sformatf("core_rst_n %0d cycles into MBIST (%s%0.1f ns from T's later edge)", core_reset_cycle - running_cycle,
+                       reset_ns < mbist_handover_high_ns ? "" : "+", reset_ns - mbist_handover_high_ns);
 
       // Check STATUS and the refused accesses during the reset
       ahb_ops.delete();
@@ -1459,111 +1539,96 @@
       if (status[3] === 1'b1 && tap_status !== 18'h0)
         fail($sformatf("%s: MBIST_STAT shifts out 0x%05h while the test runs, expected 0", when, tap_status));
 
-      // Compare the three reports at the end of the test
+      // Edge of STATUS[4] against the reference's
+      watch_register(REG_STATUS, 32'h10, 32'h10, 20000, done_before_ns, done_ns, cycle, status);
+      shift_ns = done_ns - running_ns - mbist_done_ns;
+      same_edge = shift_ns < 0.5 && shift_ns > -0.5 && done_before_ns - running_ns - mbist_done_before_ns < 0.5 &&
+                  done_before_ns - running_ns - mbist_done_before_ns > -0.5;
+      repeated = !same_edge && shift_ns > 0.0;
+      if (!same_edge && !repeated)
+        fail($sformatf("%s: STATUS[4] set %0.1f ns before the edge of a test without a reset", when, -shift_ns));
+
+      // A repeated part takes the time already spent in it, the reset and the restart once more
+      extension_ns = reset_ns + 16.0 * core_period_ns;
+      if (repeated && (shift_ns < extension_ns - 64.0 * hclk_period_ns || shift_ns > extension_ns + 96.0 * hclk_period_ns))
+        fail($sformatf("%s: the repeated test ends %0.1f ns later than one without a reset, expected about %0.1f ns", when,
+                       shift_ns, extension_ns));
+      if (before_t && !repeated)
+        fail($sformatf("%s: the reset is before T, so the clk_core part must be repeated, but it was not", when));
+      if (after_t && repeated)
+        fail($sformatf("%s: the reset is after T, so nothing may change, but the clk_core part was repeated", when));
+
+      // The three reports give exactly the planted cells
       wait_mbist_done(200000, status);
-      length = hclk_cycle - start;
       reg_read(REG_BIST_RESULT, result);
       tap_read_mbist_stat(tap_status);
-      fail_bits = result[15:0];
-      if (status[5] !== (fail_bits == 16'h0) || tap_status !== {status[5], 1'b1, fail_bits})
-        fail($sformatf("%s: STATUS passed %0d, BIST_RESULT 0x%04h and MBIST_STAT 0x%05h disagree", when, status[5],
-                       fail_bits, tap_status));
+      if (status[5:4] !== {expected == 16'h0, 1'b1})
+        fail($sformatf("%s: STATUS done %0d passed %0d, the planted cells give done 1 passed %0d", when, status[4], status[5],
+                       expected == 16'h0));
+      if (result[15:0] !== expected)
+        fail($sformatf("%s: BIST_RESULT fail bits 0x%04h, the planted cells give 0x%04h", when, result[15:0], expected));
+      if (tap_status !== {expected == 16'h0, 1'b1, expected})
+        fail($sformatf("%s: MBIST_STAT shifts out 0x%05h, the planted cells give 0x%05h", when, tap_status,
+                       {expected == 16'h0, 1'b1, expected}));
       check_irq_status(32'h40, 32'h40, $sformatf("IRQ_STATUS MBIST done bit after %s", when));
       reg_write(REG_IRQ_STATUS, 32'h40);
       wait_power_state(STATE_ON, 20000, $sformatf("after %s", when));
       reg_expect(REG_NORM_SHIFT, 32'd12, 32'hFFFF_FFFF, $sformatf("NORM_SHIFT after a refused write that followed %s", when));
+      progress($sformatf("%s: %s, fail bits 0x%04h", when,
+                         repeated ? "clk_core part repeated" : same_edge ? "STATUS[4] at the reference's edge" : "neither",
+                         result[15:0]));
     endtask
 
-    // A core reset before the end of the clk_core part starts that part again, so the test takes the
-    // cycles already spent once more. One in the handover to port B's March may lose port A's result
-    // of the results macros and set every partition fail bit. One after it changes nothing.
-    task mbist_core_reset_point(input int delay, input longint undisturbed, input logic [15:0] expected,
-                                input logic [1:0] port_b_bits, output bit restarted, output bit handover);
-      longint      length;
-      longint      extension;
-      logic [15:0] fail_bits;
-      mbist_core_reset_at(delay, length, fail_bits);
-      extension = longint'(real'(delay) * core_period_ns / hclk_period_ns);
-      restarted = length > undisturbed + extension / 2 + 64;
-      handover = 1'b0;
-      if (restarted && (length < undisturbed + extension - 64 || length > undisturbed + extension + 96))
-        fail($sformatf("core_rst_n %0d cycles into MBIST: the test took %0d hclk cycles, %0d undisturbed, expected %0d more",
-                       delay, length, undisturbed, extension));
-      if (!restarted && (length < undisturbed - 64 || length > undisturbed + 64))
-        fail($sformatf("core_rst_n %0d cycles into MBIST: the test took %0d hclk cycles, %0d undisturbed", delay, length,
-                       undisturbed));
-      if (fail_bits !== expected) begin
-        handover = !restarted && fail_bits[15:14] === port_b_bits &&
-               (fail_bits[13:0] === expected[13:0] || fail_bits[13:0] === 14'h3FFF);
-        if (!handover)
-          fail($sformatf("core_rst_n %0d cycles into MBIST: fail bits 0x%04h, the planted cells give 0x%04h", delay, fail_bits,
-                         expected));
-      end
-      progress($sformatf("core_rst_n %0d cycles into MBIST: %0d hclk cycles (%0d undisturbed), %s 0x%04h", delay, length,
-                         undisturbed, restarted ? "clk_core part run again, fail bits" : handover ? "reset in the handover, fail bits" : "fail bits",
-                         fail_bits));
-    endtask
-
-    // The expected fail bits are those of the planted cells, and port_b_bits those of the results
-    // macros that port B's March finds. With sweep, every clk_core cycle of the handover to port B is tried.
-    task mbist_core_resets(input logic [15:0] expected, input logic [1:0] port_b_bits, input bit sweep);
+    // The expected fail bits are those of the planted cells, and part_bits those that the clk_core
+    // part finds. With sweep, core_rst_n is applied in every clk_core cycle from 8 before the
+    // earliest end of the clk_core part to 8 after BIST_RESULT is loaded.
+    task mbist_core_resets(input logic [15:0] expected, input logic [15:0] part_bits, input bit sweep);
       logic [31:0] status;
-      longint      start;
-      longint      undisturbed;
-      int          low;
-      int          high;
-      int          middle;
-      int          restarts;
-      int          handovers;
+      int          first;
+      int          last;
+      int          repeats;
+      int          unchanged;
+      int          eithers;
       int          points;
-      bit          restarted;
-      bit          handover;
+      bit          repeated;
+      bit          either;
       power_on();
-
-      // Length of an undisturbed test
-      tap_request_mbist();
-      wait_mbist_running(20000);
-      start = hclk_cycle;
-      wait_mbist_done(200000, status);
-      undisturbed = hclk_cycle - start;
-      check_mbist_outcome(expected, "before the core resets");
+      mbist_reference(expected, part_bits, sweep);
       wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
 
-      // At the start, in the partition's March and in port B's
-      mbist_core_reset_point(0, undisturbed, expected, port_b_bits, restarted, handover);
-      mbist_core_reset_point(2048, undisturbed, expected, port_b_bits, restarted, handover);
-      if (!restarted)
-        fail("core_rst_n 2048 cycles into MBIST did not start the clk_core part again");
-      mbist_core_reset_point(6720, undisturbed, expected, port_b_bits, restarted, handover);
-      if (restarted || handover)
-        fail("core_rst_n 6720 cycles into MBIST, in port B's March, changed the test");
+      // The part ends at most one hclk cycle before T, and BIST_RESULT is loaded two after it
+      first = int'($floor((mbist_handover_low_ns - hclk_period_ns) / core_period_ns));
+      last = int'($ceil((mbist_handover_high_ns + 2.0 * hclk_period_ns) / core_period_ns));
 
-      // Find the first delay that no longer restarts, then try each cycle around it
+      // At the start, in the middle of the clk_core part and in the middle of port B's
+      mbist_core_reset_point(0, expected, repeated, either);
+      if (!repeated)
+        fail("core_rst_n at the start of MBIST did not repeat the clk_core part");
+      mbist_core_reset_point(first / 2, expected, repeated, either);
+      if (!repeated)
+        fail("core_rst_n in the middle of the clk_core part did not repeat it");
+      mbist_core_reset_point(last + int'(1288.0 * hclk_period_ns / core_period_ns), expected, repeated, either);
+      if (repeated)
+        fail("core_rst_n in the middle of port B's March repeated the clk_core part");
+
+      // Every cycle of the handover and eight either side
       if (sweep) begin
-        low = 4608;
-        high = 5632;
-        while (high - low > 1) begin
-          middle = (low + high) / 2;
-          mbist_core_reset_point(middle, undisturbed, expected, port_b_bits, restarted, handover);
-          if (restarted)
-            low = middle;
-          else
-            high = middle;
-        end
-        restarts = 0;
-        handovers = 0;
+        repeats = 0;
+        unchanged = 0;
+        eithers = 0;
         points = 0;
-        for (int delay = high - 4; delay <= high + 8; delay++) begin
-          mbist_core_reset_point(delay, undisturbed, expected, port_b_bits, restarted, handover);
-          restarts += restarted;
-          handovers += handover;
+        for (int delay = first - 8; delay <= last + 8; delay++) begin
+          mbist_core_reset_point(delay, expected, repeated, either);
+          repeats += repeated;
+          unchanged += !repeated;
+          eithers += either;
           points++;
         end
-        progress($sformatf("core_rst_n at %0d cycles around the handover to port B: %0d restarts, %0d in the handover",
-                           points, restarts, handovers));
-        if (restarts == 0 || restarts == points)
-          fail($sformatf("core_rst_n around the handover to port B: %0d of %0d points restarted, expected some of each",
-                         restarts, points));
+        progress($sformatf("core_rst_n in %0d clk_core cycles around the handover to port B: %0d repeated the clk_core part, %0d changed nothing, %0d between the edges of T",
+                           points, repeats, unchanged, eithers));
+        if (repeats == 0 || unchanged == 0)
+          fail($sformatf("core_rst_n around the handover to port B: %0d of %0d points repeated the clk_core part, expected some of each",
+                         repeats, points));
       end
 
       // A later request runs as usual
@@ -1707,9 +1772,9 @@
     // mbist_faults: stuck cells planted in every SRAM type, and hresetn during MBIST
 
     // The run names the faulty macros in +sram_fault, which the SRAM models read too
-    // A results macro may carry :a or :b, for a fault that only that port reads. port_b_bits are
-    // the results macros whose fault port B's March can find.
-    task planted_fail_bits(output logic [15:0] bits, output logic [1:0] port_b_bits);
+    // A results macro may carry :a or :b, for a fault that only that port reads. part_bits are
+    // the fail bits that the clk_core part finds: the partition's and port A's.
+    task planted_fail_bits(output logic [15:0] bits, output logic [15:0] part_bits);
       string list;
       string entry;
       string name;
@@ -1718,7 +1783,7 @@
       int    colon;
       int    position;
       bits = '0;
-      port_b_bits = '0;
+      part_bits = '0;
       if (!$value$plusargs("sram_fault=%s", list))
         abort_run("this run needs +sram_fault with the macros to fault, such as +sram_fault=u_win1,u_ctx0");
       start = 0;
@@ -1752,8 +1817,8 @@
         if (port != "" && (position < 14 || (port != "a" && port != "b")))
           abort_run($sformatf("+sram_fault entry %s: only u_res0 and u_res1 take a port, as :a or :b", entry));
         bits[position] = 1'b1;
-        if (position >= 14 && port != "a")
-          port_b_bits[position - 14] = 1'b1;
+        if (position < 14 || port != "b")
+          part_bits[position] = 1'b1;
       end
     endtask
 
@@ -1833,7 +1898,7 @@
 
     task test_mbist_faults();
       logic [15:0] expected;
-      logic [1:0]  port_b_bits;
+      logic [15:0] part_bits;
       logic [31:0] status;
       longint      start;
       longint      length;
@@ -1843,7 +1908,7 @@
       bit          repeated;
       watchdog_cycles = 1500000;
       start_up();
-      planted_fail_bits(expected, port_b_bits);
+      planted_fail_bits(expected, part_bits);
       progress($sformatf("stuck cells planted in the SRAMs of BIST_RESULT bits 0x%04h", expected));
 
       // MBIST with the domain off finds exactly the planted macros
@@ -1901,7 +1966,7 @@
       wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
       reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after MBIST");
       power_off();
-      mbist_core_resets(expected, port_b_bits, 1'b1);
+      mbist_core_resets(expected, part_bits, 1'b1);
     endtask
 
     // drift: saturation of the drift estimate downward and upward, and prediction from the limit
