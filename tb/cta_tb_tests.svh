@@ -1483,8 +1483,11 @@
       string       when;
       tap_request_mbist();
       mbist_watch_running(running_ns, running_cycle);
-      while (core_cycle < running_cycle + delay - 1)
+      // Count edges after the cycle counter has moved, so that both simulators start the reset alike
+      while (core_cycle < running_cycle + delay - 1) begin
         @(posedge clk_core);
+        #(drive_ns);
+      end
       ahb_seize();
       fork
         core_reset(16);
