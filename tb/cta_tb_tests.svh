@@ -1119,8 +1119,12 @@
     endtask
 
     task test_gnss();
-      int     spacings [3] = '{4, 5, 12};
-      longint earlier;
+      int          spacings [3] = '{4, 5, 12};
+      logic [31:0] data;
+      logic [31:0] pps_high;
+      logic [31:0] time_high;
+      bit          error;
+      longint      earlier;
       longint pulse_count;
       int     pulse_cycles;
       bit     captured;
@@ -1202,6 +1206,56 @@
         snapshot_reset(delay, pulse_count, pulse_cycles);
       end
       progress("hresetn swept across a PPS_LO snapshot, each followed by TIME_LO at once");
+
+      // Each high word comes from its own kind of snapshot
+      reg_read(REG_PPS_LO, data);
+      reg_read(REG_PPS_HI, pps_high);
+      reg_read(REG_TIME_LO, data);
+      reg_read(REG_TIME_HI, time_high);
+      reg_read(REG_PPS_HI, data);
+      if (data !== pps_high)
+        fail($sformatf("PPS_HI reads 0x%08h after a TIME_LO snapshot, 0x%08h after the PPS_LO snapshot before it", data, pps_high));
+      reg_read(REG_PPS_LO, data);
+      reg_read(REG_TIME_HI, data);
+      if (data !== time_high)
+        fail($sformatf("TIME_HI reads 0x%08h after a PPS_LO snapshot, 0x%08h after the TIME_LO snapshot before it", data, time_high));
+      progress("PPS_HI kept across a TIME_LO snapshot and TIME_HI across a PPS_LO snapshot");
+
+      // Snapshots asked for during a core reset are refused
+      fork
+        core_reset(64);
+      join_none
+      wait_core_reset_seen(1'b1, 400);
+      ahb_single(1'b0, REG_TIME_LO, 32'h0, HSIZE_WORD, data, error, 1'b1);
+      if (!error)
+        fail($sformatf("TIME_LO read during the core reset answered OKAY with 0x%08h, expected ERROR", data));
+      ahb_single(1'b0, REG_PPS_LO, 32'h0, HSIZE_WORD, data, error, 1'b1);
+      if (!error)
+        fail($sformatf("PPS_LO read during the core reset answered OKAY with 0x%08h, expected ERROR", data));
+      if (core_rst_n !== 1'b0)
+        fail("the core reset ended before the snapshots asked for during it had been answered");
+      wait_core_reset_seen(1'b0, 400);
+      progress("TIME_LO and PPS_LO refused during the core reset");
+
+      // core_rst_n in each cycle from a pulse edge to past its capture leaves no capture
+      // The pulse is taken low during the reset, so that the release forms no edge of its own.
+      for (int offset = 0; offset <= 6; offset++) begin
+        wait_stream(stream_time + 40, 4000, "strobes between the pulses");
+        pps_width = 3;
+        pps_rise_cycle = core_cycle + 2;
+        while (core_cycle < pps_rise_cycle + offset - 1)
+          core_tick();
+        fork
+          core_reset(16);
+        join_none
+        repeat (4)
+          core_tick();
+        gnss_pps = 1'b0;
+        wait_core_reset_seen(1'b1, 400);
+        wait_core_reset_seen(1'b0, 400);
+        expect_no_pulse($sformatf("after core_rst_n %0d cycles after the pulse's first clk_core edge", offset + 1));
+      end
+      progress("core_rst_n in each cycle from a pulse edge to past its capture: no capture after the release");
     endtask
 
     // The select of a snapshot dropped by hresetn must not reach the next one
