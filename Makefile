@@ -26,6 +26,8 @@ model:
 cases:
 	@echo "model: regenerate the test cases and compare"
 	$(PYTHON) model/gen_cases.py --check
+	@echo "model: the testbench's table of pulse captures against the model"
+	$(PYTHON) model/gen_pps_table.py --check
 
 # Lock, design description, testbench and coverage at both levels
 bench:
