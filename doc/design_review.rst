@@ -264,19 +264,19 @@ other open rows ask for text or for more test points.
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
 ====  ========  ==============================================  =============================================  ==========================================
-V1    high      The mbist_faults run does not check the         Open. Every reset point must require exactly   ``test=mbist_faults`` once corrected.
-                specified outcome of a core reset in the        the planted bits, so that an outcome in the    Today it passes on both modules, so it
-                handover. Each reset point accepts a result     handover fails the run, and the guide's        covers neither the fix nor its regression.
-                that differs from the planted cells as "in the  paragraph on the lost result must be replaced
-                handover" when port B's bits match and the 14   by the outcome of the interface specification
-                partition bits are right or all 1. The run on   (Core reset during MBIST). On the release 1.3
-                release 1.2's cta_mbist (the parent of commit   RTL the same run reports 0xD202 at all 26
-                ab78a9d) in place of 1.3's ends in BENCH PASS   points and counts none in the handover, so
-                with BIST_RESULT 0xBFFF at delays 5131 and      the corrected check passes there and fails on
-                5132 and 0x9202 at 5133, where the planted      release 1.2's module.
-                cells give 0xD202. The testbench's guide still
-                says that the interface specification states
-                this loss.
+V1    high      The mbist_faults run did not check the          Done. Every reset point now requires exactly   ``test=mbist_faults`` (23 points around
+                specified outcome of a core reset in the        the planted bits (0xD202) in STATUS,           the handover, the middle of both parts and
+                handover. Each reset point accepted a result    BIST_RESULT and MBIST_STAT, and a repeat of    the start of a test).
+                that differs from the planted cells as "in the  the clk_core part before T and none after it,
+                handover" when port B's bits matched and the    with T found from STATUS. The guide gives the
+                14 partition bits were right or all 1. The run  specified outcome. On the RTL before the fix
+                on release 1.2's cta_mbist (the parent of       the run failed at 3 of 23 handover points
+                commit ab78a9d) in place of 1.3's ended in      (0xBFFF, 0xBFFF, 0x9202), and on release
+                BENCH PASS with BIST_RESULT 0xBFFF at delays    1.3's RTL it passes at all of them.
+                5131 and 5132 and 0x9202 at 5133, where the
+                planted cells give 0xD202. The testbench's
+                guide still said that the interface
+                specification states this loss.
 
 V2    medium    No core reset meets MBIST on the final          Open. gate-mbist needs a core_rst_n at its     None yet.
                 netlist. The gate-level MBIST check requests a  minimum length at one clk_core cycle inside
@@ -300,13 +300,13 @@ V3    low       A core reset before the clk_core part ends,     The outcomes hol
                 edge as without the reset, 2576 cycles after
                 T) are not checked at the edge.
 
-V4    low       An intermittent fault. A reset after the part   Open, text only. State that only the repeated  Specification text only. The testbench
-                ends and before T discards a complete pass      pass is reported, so a fault that the          plants stuck bits, which every pass finds.
-                that found a fault, and the repeated pass may   discarded pass alone saw is not, and that
-                not find it again. The interface specification  software which must catch intermittent faults
-                says in one paragraph that no fail bit is lost  runs MBIST again after a core reset that met
-                and that a repeated part reports the repeated   a test.
-                pass.
+V4    low       An intermittent fault. A reset after the part   Done, text only. The interface specification   Specification text only. The testbench
+                ends and before T discards a complete pass      (Core reset during MBIST) now states that      plants stuck bits, which every pass finds.
+                that found a fault, and the repeated pass may   only the repeated pass is reported, so a
+                not find it again. The interface specification  fault that the discarded pass alone saw is
+                says in one paragraph that no fail bit is lost  not, and that software which must catch
+                and that a repeated part reports the repeated   intermittent faults runs MBIST again after a
+                pass.                                           core reset that met a test.
 
 V5    low       bist_fail_q and port_a_fail_q have no reset.    None needed. No unknown or stale bit can       ``test=mbist`` in the simulator's four
                 They are unknown after power-up and after a     reach BIST_RESULT or MBIST_STAT.               states (``make sim``), whose first test
@@ -370,20 +370,19 @@ V10   low       A core reset in the middle of a March drops     None needed. The
                 so the word last touched can be corrupted. The
                 testbench's SRAM models do not check the rule.
 
-V11   high      The testbench has no run of CTRL.PPS_FALLING.   Open. Take the run, its table and its entries  Only gate-gnss-rtl and gate-gnss-netlist
-                The run pps_edge and its table of the model's   in design.json and in the guide into tb/, and  (latency of both settings at 32 phases,
-                captures were removed with release 1.2's        check the table in ``make model`` with         hresetn with the pulse held high) and
-                patches (commit 71bb23a) and were never added   ``gen_pps_table.py --check``. Until then the   gate-resets (CTRL after each reset). The
-                to tb/. design.json lists no                    rows E4, E5, E6 and E11 to E13 of the review   model's unit tests run in ``make model``.
-                ``test=pps_edge``, tb/cta_tb_pps_table.svh,     of release 1.2 are not covered on release
-                which model/gen_pps_table.py writes, does not   1.3.
-                exist, and no file in tb/ writes CTRL[1]. The
-                falling edge, the switching cycle, the
-                hold-off across a change, changes with the
-                pulse held and both resets with the falling
-                edge selected are unchecked on rtl/, and a
-                mutant of the new logic survives every bench
-                run.
+V11   high      The testbench had no run of CTRL.PPS_FALLING.   Done. The run pps_edge, its table and its      ``test=pps_edge`` and ``test=gnss`` at
+                The run pps_edge and its table of the model's   entries stand in tb/ and in the design         both levels, the model's unit tests, and
+                captures had left with release 1.2's patches    descriptions of both levels, and make cases    gate-gnss-rtl, gate-gnss-netlist and
+                (commit 71bb23a) and were not yet in tb/.       checks the table against                       gate-resets.
+                design.json listed no ``test=pps_edge``,        model/gen_pps_table.py, so the rows E4, E5,
+                tb/cta_tb_pps_table.svh, which                  E6 and E11 to E13 are covered again.
+                model/gen_pps_table.py writes, did not exist,
+                and no file in tb/ wrote CTRL[1]. The falling
+                edge, the switching cycle, the hold-off across
+                a change, changes with the pulse held and both
+                resets with the falling edge selected were
+                unchecked on rtl/, and a mutant of the new
+                logic would survive every bench run.
 
 V12   low       A setting change in every phase of a pulse      The RTL is right. Both synchronizers take the  Sign-off slack of cta_top (recovery and
                 edge. The level and its older copy differ only  synchronized core reset, and the claim rests   removal) and the model's unit tests. The
@@ -398,30 +397,30 @@ V12   low       A setting change in every phase of a pulse      The RTL is right
                 take the level's first rise as a rising edge
                 and capture a false pulse.
 
-V13   low       The crossing row of u_regs.pps_falling_q calls  Open, text only. The synchronizer is a         Sign-off crossings of cta_top.
-                the setting static, while the interface         two-flop cta_sync on a single level, so the
-                specification (GNSS pulse timing) lets          crossing is safe without the claim. The
-                software change it at any time and defines the  reason should say that the level may change
-                result of a change in every cycle.              at any time.
+V13   low       The crossing row of u_regs.pps_falling_q calls  Done. The crossing's reason now says that the  Sign-off crossings of cta_top.
+                the setting static, while the interface         level may change at any time. The
+                specification (GNSS pulse timing) lets          synchronizer is a two-flop cta_sync on a
+                software change it at any time and defines the  single level, so the crossing is safe without
+                result of a change in every cycle.              the claim.
 
-V14   low       The specification still describes release       Open, text only. Describe the 1.3              Specification text only. The gate-level
-                1.2's implementation. Clocks says that the      synchronizer as a cta_sync, name the chains    scan check shifts through every chain of
-                setting's synchronizer is made of two spare     of its flops, and say in the integration       the final netlist.
-                flip-flops in the RTL patch, and Test that      notes (Scan test) that a core reset follows a
-                three spare flip-flops join chains 16 and 18.   scan test.
-                Neither says which chain holds
-                u_regs.pps_falling_q (hclk) and the two flops
-                of u_timebase.u_pps_falling_sync (clk_core) in
+V14   low       The specification still describes release       Done, text only. The specification (Clocks,    Specification text only. The gate-level
+                1.2's implementation. Clocks says that the      Test) describes the synchronizer as a          scan check shifts through every chain of
+                setting's synchronizer is made of two spare     cta_sync and names the chains of the new       the final netlist.
+                flip-flops in the RTL patch, and Test that      flops (17 for u_regs.pps_falling_q, 16 for
+                three spare flip-flops join chains 16 and 18.   the synchronizer and the held port A fail
+                Neither says which chain holds                  bits, by location), and the integration notes
+                u_regs.pps_falling_q (hclk) and the two flops   (Scan test) ask for both resets after a scan
+                of u_timebase.u_pps_falling_sync (clk_core) in  test.
                 release 1.3. After a scan test the level, its
                 older copy and the synchronized setting hold
                 shifted values, so the first functional cycle
                 can take a false edge unless a core reset
                 follows the test.
 
-V15   low       hresetn while the falling edge is selected and  Open, text only. The interface specification   gate-gnss-netlist takes rising edges after
-                an active low pulse is low. The setting         should say that software writes CTRL before    hresetn alone. No run takes the trailing
-                returns to the rising edge with the level       it waits for a new capture after hresetn.      edge of an active low pulse.
-                held, so the pulse's trailing edge is captured
+V15   low       hresetn while the falling edge is selected and  Done, text only. The interface specification   gate-gnss-netlist takes rising edges after
+                an active low pulse is low. The setting         (GNSS pulse timing, resets) now says that      hresetn alone. No run takes the trailing
+                returns to the rising edge with the level       software writes CTRL before it waits for the   edge of an active low pulse.
+                held, so the pulse's trailing edge is captured  first capture after hresetn.
                 about a pulse width after the true one.
                 Software that takes the first capture after
                 the reset without writing CTRL first reads a

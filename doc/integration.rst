@@ -308,7 +308,10 @@ Shift at 25 MHz (40 ns) on clk_core, hclk and tck, as many cycles as the
 longest chain. ``test_mode`` holds every internal reset and the isolation
 enable inactive, so shifting neither resets nor clamps anything, and the
 clock gates' test enable is ``scan_en``. The partition's chains leave
-through the clamps, which ``test_mode`` keeps open.
+through the clamps, which ``test_mode`` keeps open. After a scan test, apply
+``core_rst_n`` and ``hresetn`` before functional use, because the flops
+hold shifted values: the GNSS edge detector's level and setting copies,
+for one, could otherwise take a false edge in the first cycle.
 
 Memory test from the TAP
 ------------------------

@@ -134,7 +134,9 @@ Resets alone:
   at its minimum of 4 hclk cycles (40 ns, 5 clk_core periods), while
   clk_core runs. The time base is not reset. The change of setting makes
   no capture, and until software writes CTRL again the rising edge is
-  taken.
+  taken. With an active-low pulse held low across the reset, the pulse's
+  trailing (rising) edge is then captured, so software must write CTRL
+  before it waits for the first capture after ``hresetn``.
 * ``core_rst_n`` clears the synchronized copy, the pulse synchronizer, the
   older copy and the hold-off, and leaves CTRL.PPS_FALLING as it is. After
   the internal core reset ends, both synchronizers take their inputs at
@@ -516,7 +518,10 @@ In every case BIST_RESULT, STATUS[5:4] and MBIST_STAT report exactly the
 faults that one complete pass of each engine finds. No fail bit is lost and
 none is set that the SRAMs do not give, in particular not by the clamps of
 the partition's fail outputs while the reset holds isolation on. Where the
-part is repeated, its fail bits are those of the repeated pass. At the gate
+part is repeated, its fail bits are those of the repeated pass, so an
+intermittent fault that only the discarded pass saw is not reported. If you
+must catch intermittent faults, request MBIST again after a core reset that
+met a test. At the gate
 level and in silicon, a reset asserted within the setup and hold window of T
 can give either outcome, and both are correct. The reset must be at least 16
 clk_core cycles long (see Resets alone), so that the hclk side has dropped

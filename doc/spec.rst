@@ -438,7 +438,10 @@ Test
 ----
 
 Every flop is on one of 20 scan chains: 16 in cta_meas on clk_core and 4 in
-cta_top (one on clk_core, two on hclk, one on tck). A chain holds flops of one
+cta_top (one on clk_core, two on hclk, one on tck). Scan insertion places
+CTRL.PPS_FALLING (hclk) on chain 17 and its clk_core synchronizer and the
+held port A fail bits of MBIST on chain 16, as it places every other flop,
+by location. A chain holds flops of one
 clock and one power domain and never ends on a synchronizer's first stage.
 The partition's scan outputs pass through clamps like its other outputs.
 Clock gates are ``sg13g2_slgcp_1`` behind ``cta_clock_gate``, with the test

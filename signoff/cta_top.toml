@@ -121,7 +121,7 @@ reason = "load switch acknowledge from outside, into a two-flop synchronizer on 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.pps_falling_q"]
-reason = "CTRL.PPS_FALLING, a static setting written on hclk, into a two-flop synchronizer on clk_core ahead of the GNSS edge detector"
+reason = "CTRL.PPS_FALLING, a level written on hclk that software may change at any time, into a two-flop synchronizer on clk_core ahead of the GNSS edge detector"
 
 # Handshakes between the clocks
 
