@@ -39,6 +39,7 @@ class Check:
         self.name = name
         self.folder = folder
         self.failures = []
+        self.stopped = False
         self.started = time.time()
         os.makedirs(folder, exist_ok=True)
 
@@ -51,6 +52,7 @@ class Check:
 
     def stop(self, text):
         self.fail(text)
+        self.stopped = True
         raise CheckFailed(text)
 
     def need_file(self, path, what):
@@ -58,8 +60,12 @@ class Check:
             self.stop(f"{what} {path} is missing")
         return path
 
+    # Exit code 1 for a check that ran and failed, 2 for one that could not run to its end
     def finish(self):
         seconds = time.time() - self.started
+        if self.stopped:
+            self.say(f"FAIL (could not run to its end, {len(self.failures)} failures, {seconds:.0f} s)")
+            return 2
         if self.failures:
             self.say(f"FAIL ({len(self.failures)} failures, {seconds:.0f} s)")
             return 1
@@ -361,57 +367,62 @@ def mutate_chain(check, source, target, chains, chain, position):
               f"so {skipped} drops out of the chain")
 
 
-# Tie the select of the first scan mux on the top's chains low, so that its flop never shifts
-def mutate_scan_mux(check, source, target, chains):
-    module = netlist.read_netlist(source).get("cta_top")
-    if module is None:
-        check.stop(f"mutation: {source} has no module cta_top")
-    muxes = {bits[0]: name for name, pins in module.instances.items() if module.cells[name].startswith("sg13g2_mux2_")
-             for bits in [pins.get("X", [])] if len(bits) == 1}
+# Flop of an RTL register: an instance named after it, or the driver of its net
+def register_instance(check, design, name):
+    module = design.module
+    found = [instance for instance in module.instances
+             if instance == name or instance.startswith(name + "$") or instance.startswith(name + "_reg")]
+    if not found and name in design.drivers:
+        found = [design.drivers[name][0]]
+    if len(found) != 1:
+        check.stop(f"the top netlist has {len(found)} flops for the register {name}, expected one")
+    return found[0]
+
+
+# Register of the scan bad inputs of the top: the first stage of the CTRL.PPS_FALLING synchronizer
+SCAN_BAD_REGISTER = "u_timebase.u_pps_falling_sync.stage1_q"
+
+
+# Tie the scan enable of one chain element low in a copy of the netlist
+def tie_scan_enable(check, source, target, design, name):
+    pins = scan_pins(design, name)
+    if pins is None:
+        check.stop(f"mutation: {name} is no scan cell")
+    cell, _, enable_pin = pins
+    with open(source) as handle:
+        text = handle.read()
+    match = re.search(re.escape(netlist.net_text(cell)) + r"\s*\(", text)
+    if not match:
+        check.stop(f"mutation: instance {cell} not found in {source}")
+    end = text.find(";", match.start())
+    mutated, replaced = re.subn(r"\." + enable_pin + r"\([^)]*\)", f".{enable_pin}(1'b0)", text[match.start():end])
+    if replaced != 1:
+        check.stop(f"mutation: {cell} has no single {enable_pin} connection")
+    with open(target, "w") as handle:
+        handle.write(text[:match.start()] + mutated + text[end:])
+    check.say(f"mutation: the scan enable {cell}.{enable_pin} of {name} is tied low")
+
+
+# Leave one flop out of a copy of the chain report
+def drop_flop(check, source, target, chains, name):
     for chain in sorted(chains):
-        for name in chains[chain]:
-            data = module.instances[name].get("D") or [None]
-            if "SCD" in module.instances[name] or data[0] not in muxes:
-                continue
-            mux = muxes[data[0]]
-            with open(source) as handle:
-                text = handle.read()
-            match = re.search(r"\s" + re.escape(mux) + r"\s*\(", text)
-            if not match:
-                check.stop(f"mutation: instance {mux} not found in {source}")
-            end = text.find(";", match.start())
-            mutated, replaced = re.subn(r"\.S\([^)]*\)", ".S(1'b0)", text[match.start():end])
-            if replaced != 1:
-                check.stop(f"mutation: {mux} has no single S connection")
+        if name in chains[chain]:
             with open(target, "w") as handle:
-                handle.write(text[:match.start()] + mutated + text[end:])
-            check.say(f"mutation: the select of {mux} in front of {name} (chain {chain}) is tied low")
-            return
-    check.stop("mutation: no flip-flop behind a scan mux on the top's chains")
+                for number, flops in sorted(chains.items()):
+                    kept = [flop for flop in flops if flop != name]
+                    handle.writelines(f"{number} {position} {flop}\n" for position, flop in enumerate(kept))
+            check.say(f"mutation: {name} left out of chain {chain} in a copy of {source}")
+            return target
+    check.stop(f"mutation: {name} is on none of the top's chains")
 
 
-# Leave the first spare flip-flop on the top's chains out of a copy of the chain report
-def drop_spare(check, source, target, chains):
-    for chain in sorted(chains):
-        for name in chains[chain]:
-            if SPARE_FLOP.fullmatch(name):
-                with open(target, "w") as handle:
-                    for number, flops in sorted(chains.items()):
-                        kept = [flop for flop in flops if flop != name]
-                        handle.writelines(f"{number} {position} {flop}\n" for position, flop in enumerate(kept))
-                check.say(f"mutation: {name} left out of chain {chain} in a copy of {source}")
-                return target
-    check.stop("mutation: no spare flip-flop on the top's chains")
-
-
-SCAN_BAD_CASES = ("relink", "spare-off-chain", "mux-select")
+SCAN_BAD_CASES = ("relink", "off-chain", "enable")
 
 
 def new_check(args, name):
     name += f"-{args.bad_case}" if args.bad and args.bad_case else ""
     name += "-bad" if args.bad else ""
-    label = f"{args.tag}-{name}" if args.tag else name
-    return Check(label, os.path.join(args.build, name))
+    return Check(name, os.path.join(args.build, name))
 
 
 def run_scan(args):
@@ -425,22 +436,25 @@ def run_scan(args):
         bad_case = (args.bad_case or "relink") if args.bad else None
         if bad_case not in (None,) + SCAN_BAD_CASES:
             check.stop(f"the scan check has no bad input {bad_case}")
-        if bad_case in ("spare-off-chain", "mux-select") and args.level != "cta_top":
+        if bad_case in ("off-chain", "enable") and args.level != "cta_top":
             check.stop(f"the bad input {bad_case} needs the top level")
         if bad_case == "relink":
             mutated = os.path.join(check.folder, "cta_meas_mutated.v")
             mutate_chain(check, meas_netlist, mutated, meas_chains, 5, 300)
             meas_netlist = mutated
-        elif bad_case == "spare-off-chain":
+        elif bad_case in ("off-chain", "enable"):
             top_chains = read_chain_report(check, top_chains_report, TOP_CHAINS)
-            top_chains_report = drop_spare(check, top_chains_report, os.path.join(check.folder, "scan_chains.txt"),
-                                           top_chains)
-        elif bad_case == "mux-select":
-            check.need_file(top_netlist, "netlist")
-            top_chains = read_chain_report(check, top_chains_report, TOP_CHAINS)
-            mutated = os.path.join(check.folder, "cta_top_mutated.v")
-            mutate_scan_mux(check, top_netlist, mutated, top_chains)
-            top_netlist = mutated
+            meas = read_level(check, meas_netlist, "cta_meas", directions)
+            top_directions = dict(directions, cta_meas=meas.module.directions)
+            top = read_level(check, top_netlist, "cta_top", top_directions)
+            victim = register_instance(check, top, SCAN_BAD_REGISTER)
+            if bad_case == "off-chain":
+                top_chains_report = drop_flop(check, top_chains_report, os.path.join(check.folder, "scan_chains.txt"),
+                                              top_chains, victim)
+            else:
+                mutated = os.path.join(check.folder, "cta_top_mutated.v")
+                tie_scan_enable(check, top_netlist, mutated, top, victim)
+                top_netlist = mutated
         meas = read_level(check, meas_netlist, "cta_meas", directions)
         edges = chain_structure(check, meas, meas_chains, "cta_meas")
         chains = dict(meas_chains)
@@ -572,8 +586,44 @@ def sram_reference(scope, instance, netlist_mode):
     return f"{scope}.{instance}"
 
 
-def write_top_design(check, path, netlist_mode, clamps, meas):
+# Registers that the harness watches, by their RTL names
+PROBES = {
+    "PPS_SETTING": "u_regs.pps_falling_q",
+    "PPS_COPY": "u_timebase.u_pps_falling_sync.stage2_q",
+    "PPS_LEVEL": "u_timebase.u_pps_sync.stage2_q",
+    "MBIST_ACK": "u_mbist.core_ack_q",
+    "MBIST_TAKE": "u_mbist.u_core_ack_sync.stage1_q",
+    "MBIST_DONE": "u_mbist.done_q",
+}
+
+# Held fail bits of port A, which only the bad input of the handover check forces
+HOLD_PROBES = {
+    "MBIST_HOLD_A0": "u_mbist.port_a_fail_q[0]",
+    "MBIST_HOLD_A1": "u_mbist.port_a_fail_q[1]",
+}
+
+
+# Output of the flop that holds an RTL register
+def register_output(check, design, name):
+    module = design.module
+    instance = register_instance(check, design, name)
+    if "Q" not in module.instances[instance]:
+        check.stop(f"the flop {instance} of the register {name} has no Q connection")
+    return netlist.reference("dut", instance) + ".Q"
+
+
+def write_top_design(check, path, netlist_mode, clamps, meas, top=None, hold_probes=False):
     lines = [f"// Generated by scripts/gate/gate.py for the {'netlist' if netlist_mode else 'RTL'}", ""]
+
+    # Probes
+    probes = dict(PROBES, **(HOLD_PROBES if hold_probes else {}))
+    for macro, name in probes.items():
+        # Force the whole RTL vector, since a force on a part of a variable does not hold
+        ref = register_output(check, top, name) if netlist_mode else "dut." + re.sub(r"\[\d+\]$", "", name)
+        lines.append(f"`define {macro} {ref}")
+    if hold_probes:
+        lines.append("`define GATE_HOLD_PROBES")
+    lines.append("")
 
     # Partition state
     lines.append("task automatic make_partition_state_unknown();")
@@ -656,6 +706,7 @@ def write_top_design(check, path, netlist_mode, clamps, meas):
         lines.append(f"      {array}[{FAULT_ADDRESS}][{FAULT_BIT}] = 1'b1;")
         lines.append("    end")
         if instance.startswith("u_results"):
+            lines.append(f"    \"{short}_port_a\": force {ref}.A_DOUT[{FAULT_BIT}] = 1'b1;")
             lines.append(f"    \"{short}_port_b\": force {ref}.B_DOUT[{FAULT_BIT}] = 1'b1;")
     lines.append("    default: error($sformatf(\"unknown fault %s\", fault));")
     lines.append("  endcase")
@@ -685,7 +736,7 @@ def design_file(check, design, name):
 
 
 # Build a harness run of the top on the RTL or the netlists
-def top_sources(check, args, netlist_mode, rtl_override=None):
+def top_sources(check, args, netlist_mode, rtl_override=None, hold_probes=False):
     directions, _ = cell_models(check)
     include_dir = check.folder
     if netlist_mode:
@@ -697,29 +748,35 @@ def top_sources(check, args, netlist_mode, rtl_override=None):
         design = [args.top_netlist, args.meas_netlist]
     else:
         meas = None
+        top = None
         design = design_files(check, args.design)
         clamps = rtl_clamps(check, design_file(check, design, "cta_iso.sv"))
         if rtl_override:
             design = [rtl_override.get(name, name) for name in design]
-    write_top_design(check, os.path.join(include_dir, "gate_top_design.svh"), netlist_mode, clamps, meas)
+    write_top_design(check, os.path.join(include_dir, "gate_top_design.svh"), netlist_mode, clamps, meas, top,
+                     hold_probes)
     cells, srams = kit_files()
     return [f"+incdir+{include_dir}", f"+incdir+{HERE}", os.path.join(HERE, "gate_top_tb.sv")] + design + cells + srams
 
 
+# Fields of each record line that the harness prints
+RECORD_FIELDS = {"PULSE": 8, "SWITCH": 9, "RELEASE": 4, "FOLLOW": 2}
+
+
 def harness_results(check, lines):
     results = {}
-    pulses = []
+    records = {kind: [] for kind in RECORD_FIELDS}
     for line in lines:
         fields = line.split(" ", 3)
         if fields[1] in ("INFO", "DONE", "ERROR"):
             continue
         if fields[1] == "RESULT" and len(fields) == 4:
             results[fields[2]] = fields[3]
-        elif fields[1] == "PULSE":
+        elif fields[1] in RECORD_FIELDS:
             values = line.split()[2:]
-            if len(values) != 8:
+            if len(values) != RECORD_FIELDS[fields[1]]:
                 check.stop(f"cannot read the harness line '{line}'")
-            pulses.append(values)
+            records[fields[1]].append(values)
         else:
             check.stop(f"cannot read the harness line '{line}'")
     errors = [line[11:] for line in lines if line.startswith("GATE ERROR ")]
@@ -728,7 +785,7 @@ def harness_results(check, lines):
     count = int(results["errors"])
     if count or errors:
         check.fail(f"the harness counted {count} errors, the first: {errors[0] if errors else 'none printed'}")
-    return results, pulses
+    return results, records
 
 
 def report_scan_out(check, results):
@@ -833,7 +890,8 @@ def run_power(args):
 
 
 # Accesses of March C- at each port: w0, then r0 w1, r1 w0, r0 w1, r1 w0, then r0
-def check_sram_traffic(check, run, lines):
+# A repeated clk_core part runs March C- twice at every port but port B of the results SRAMs
+def check_sram_traffic(check, run, lines, core_passes=1):
     seen = set()
     for line in lines:
         fields = line.split()
@@ -842,16 +900,19 @@ def check_sram_traffic(check, run, lines):
         name = fields[2]
         writes, reads, written, read, changes = (int(value) for value in fields[3:])
         depth = 256 if name.startswith(("rep", "res")) else 512
+        passes = 1 if name.endswith("_b") else core_passes
         seen.add(name)
-        if (writes, reads, written, read) != (5 * depth, 5 * depth, depth, depth) or changes != 2:
+        if (writes, reads, written, read) != (5 * depth * passes, 5 * depth * passes, depth, depth) \
+                or changes != 2 * passes:
             check.fail(f"{run}: {name} saw {writes} BIST writes and {reads} reads over {written} and {read} "
-                       f"addresses with {changes} BIST_EN changes, expected {5 * depth} and {5 * depth} over "
-                       f"{depth} addresses with 2 changes")
+                       f"addresses with {changes} BIST_EN changes, expected {5 * depth * passes} and "
+                       f"{5 * depth * passes} over {depth} addresses with {2 * passes} changes")
     if len(seen) != 18:
         check.fail(f"{run}: BIST traffic reported for {len(seen)} SRAM ports, expected 18")
     else:
-        check.say(f"{run}: every one of the 18 SRAM ports saw the full March C- at every address, "
-                  "with no access within two cycles of a BIST_EN change")
+        check.say(f"{run}: every one of the 18 SRAM ports saw the full March C- at every address"
+                  + (f" ({core_passes} passes of the clk_core part)" if core_passes > 1 else "")
+                  + ", with no access within two cycles of a BIST_EN change")
 
 
 MBIST_CASES = [("none", None), ("win2", 2), ("rep5", 9), ("ctx1", 13), ("res0", 14), ("res1_port_b", 15)]
@@ -889,6 +950,78 @@ def run_mbist(args):
     return check.finish()
 
 
+# Faults of the handover runs, in a partition SRAM, in port A's read data alone and in port B's
+# A stuck bit in the results array would also fail port B's test, which would hide a lost port A bit.
+HANDOVER_FAULTS = [("win2", 2), ("res0_port_a", 14), ("res1_port_b", 15)]
+
+# hclk cycles from the handover edge T to MBIST done, from the interface specification's MBIST section
+HANDOVER_DONE_CYCLES = 2576
+
+# Result load after T, in ns, which a reset after T must precede to be inside the handover
+HANDOVER_LOAD_NS = 20.0
+
+
+def run_mbist_handover(args):
+    check = new_check(args, f"mbist-handover-{args.source}")
+    try:
+        if args.bad_case:
+            check.stop(f"the mbist-handover check has one bad input, not {args.bad_case}")
+        if args.bad:
+            check.say("bad input: the core reset clears port A's held fail bits, forced at their registers' outputs")
+        sources = top_sources(check, args, netlist_mode=args.source == "netlist", hold_probes=args.bad)
+        faults = ",".join(name for name, _ in HANDOVER_FAULTS)
+        expected = sum(1 << bit for _, bit in HANDOVER_FAULTS)
+        for when in ("before", "after"):
+            run = f"handover-{when}"
+            lines = check.simulate(run, "gate_top_tb", sources, ["+test=mbist", f"+fault={faults}",
+                                   f"+handover={when}", f"+seed={args.seed}"] + (["+bad"] if args.bad else []),
+                                   args.timeout)
+            sram_lines = [line for line in lines if line.startswith("GATE SRAM ")]
+            results, _ = harness_results(check, [line for line in lines if not line.startswith("GATE SRAM ")])
+            for key in ("mbist_fail", "mbist_passed", "handover"):
+                if key not in results:
+                    check.stop(f"{run}: the harness printed no {key}")
+            fields = results["handover"].split()
+            if len(fields) != 7 or fields[0] != when:
+                check.stop(f"{run}: cannot read the handover result '{results['handover']}'")
+            acks, takes = int(fields[1]), int(fields[2])
+            reset_at, take_planned, take_seen = (float(value) for value in fields[3:6])
+            done_cycles = int(fields[6])
+            check.say(f"{run}: core_rst_n asserted {reset_at:.1f} ns after the clk_core part ended, T "
+                      f"{take_planned:.1f} ns after it; {acks} part ends, {takes} handovers taken, MBIST done "
+                      f"{done_cycles} hclk cycles after the last")
+
+            # Reset placed inside the handover, and the repeat that the specification gives for its side of T
+            if when == "before":
+                inside = 0.0 < reset_at < take_planned
+                repeats = 2
+            else:
+                inside = take_planned < reset_at < take_planned + HANDOVER_LOAD_NS and take_seen == take_planned
+                repeats = 1
+            if not inside:
+                check.fail(f"{run}: the reset is not {when} T inside the handover (T seen {take_seen:.1f} ns)")
+            if (acks, takes) != (repeats, 1):
+                check.fail(f"{run}: the clk_core part ended {acks} times and was handed over {takes} times, the "
+                           f"specification gives {repeats} and 1")
+            else:
+                check.say(f"{run}: the clk_core part " + ("was repeated" if repeats == 2 else "was not repeated")
+                          + " as specified")
+            if done_cycles != HANDOVER_DONE_CYCLES:
+                check.fail(f"{run}: MBIST done {done_cycles} hclk cycles after T, the specification gives "
+                           f"{HANDOVER_DONE_CYCLES}")
+            check_sram_traffic(check, run, sram_lines, core_passes=repeats)
+            fail_vector = int(results["mbist_fail"], 16)
+            passed = results["mbist_passed"] == "1"
+            if fail_vector != expected or passed:
+                check.fail(f"{run}: fail vector 0x{fail_vector:04x} and passed {int(passed)}, expected "
+                           f"0x{expected:04x} and 0 for the faults {faults}")
+            else:
+                check.say(f"{run}: fail vector 0x{fail_vector:04x}, passed 0, exactly the faults {faults}")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
 # Capture that fires a cycle early when the cycle count is odd, for the bad-input run
 GNSS_MUTATION = (r"end else if \(pps_edge_q\) begin", "end else if (pps_edge_q | (pps_edge & since_q[0])) begin")
 
@@ -903,6 +1036,46 @@ GNSS_BAD_CASES = {
     "wrong-edge": "CTRL.PPS_FALLING is written, while the pulses rise",
     "setting-kept": "hresetn leaves CTRL.PPS_FALLING set in a copy of the register RTL",
 }
+
+
+# Capture edge, latency and timestamp of every pulse of the named runs
+def judge_pulses(check, results, pulses, phases_run):
+    unexpected = sorted({p[0] for p in pulses} - set(phases_run))
+    if unexpected:
+        check.stop(f"the harness reported pulses of {', '.join(unexpected)}, which the run does not name")
+    offsets = set()
+    latencies = {}
+    for phase_run, edge in phases_run.items():
+        mine = [p for p in pulses if p[0] == phase_run]
+        if not mine or int(results.get(f"pulses_{phase_run}", "0")) != len(mine):
+            check.stop(f"the harness reported no pulses of the {edge}")
+        captured = sorted({int(p[3]) for p in mine})
+        phases = sorted({p[2] for p in mine})
+        distances = sorted({int(p[6]) for p in mine})
+        times = [float(p[4]) for p in mine]
+        offsets.update(int(p[7]) for p in mine)
+        check.say(f"{edge}: {len(mine)} pulses at {len(phases)} phases of clk_core and k = {distances}")
+        if captured != [GNSS_CAPTURE_EDGE]:
+            check.fail(f"{edge}: capture at rising edges {', '.join(f'e0 + {c}' for c in captured)}, "
+                       f"not fixed at e0 + {GNSS_CAPTURE_EDGE}")
+        else:
+            check.say(f"{edge}: capture at rising edge e0 + {GNSS_CAPTURE_EDGE} for every pulse")
+        limit = GNSS_LIMIT_CYCLES * CORE_PERIOD_NS
+        if max(times) > limit:
+            check.fail(f"{edge}: pulse to timestamp up to {max(times):.2f} ns, over {GNSS_LIMIT_CYCLES} "
+                       f"clk_core cycles ({limit:.0f} ns)")
+        latencies[edge] = (min(times), max(times))
+    for edge, (low, high) in latencies.items():
+        check.say(f"{edge} latency: pulse to timestamp {low:.2f} to {high:.2f} ns "
+                  f"({low / CORE_PERIOD_NS:.2f} to {high / CORE_PERIOD_NS:.2f} clk_core cycles, "
+                  f"limit {GNSS_LIMIT_CYCLES})")
+    if len(offsets) != 1:
+        check.fail(f"the timestamp points at the pulse with offsets {sorted(offsets)} cycles, not one fixed offset")
+        return None
+    offset = next(iter(offsets))
+    check.say(f"timestamp 64 S + min(16 k, 63) marks e0 {offset:+d} cycles from the strobe of S plus k, "
+              "for every pulse")
+    return offset
 
 
 def run_gnss(args):
@@ -930,7 +1103,8 @@ def run_gnss(args):
             check.say(f"bad input: {GNSS_BAD_CASES[bad_case]}")
         sources = top_sources(check, args, netlist_mode=args.source == "netlist", rtl_override=override)
         lines = check.simulate("gnss", "gate_top_tb", sources, plusargs, args.timeout)
-        results, pulses = harness_results(check, lines)
+        results, records = harness_results(check, lines)
+        pulses = records["PULSE"]
         if "captures" not in results:
             check.stop("the harness printed no capture count")
 
@@ -938,46 +1112,150 @@ def run_gnss(args):
         phases_run = {edge: f"{edge} edge" for edge in edges}
         if "falling" in edges and edges[-1] == "falling":
             phases_run["hresetn"] = "rising edge after hresetn alone"
-        unexpected = sorted({p[0] for p in pulses} - set(phases_run))
-        if unexpected:
-            check.stop(f"the harness reported pulses of {', '.join(unexpected)}, which the run does not name")
-        offsets = set()
-        latencies = {}
-        for phase_run, edge in phases_run.items():
-            mine = [p for p in pulses if p[0] == phase_run]
-            if not mine or int(results.get(f"pulses_{phase_run}", "0")) != len(mine):
-                check.stop(f"the harness reported no pulses of the {edge}")
-            captured = sorted({int(p[3]) for p in mine})
-            phases = sorted({p[2] for p in mine})
-            distances = sorted({int(p[6]) for p in mine})
-            times = [float(p[4]) for p in mine]
-            offsets.update(int(p[7]) for p in mine)
-            check.say(f"{edge}: {len(mine)} pulses at {len(phases)} phases of clk_core and k = {distances}")
-            if captured != [GNSS_CAPTURE_EDGE]:
-                check.fail(f"{edge}: capture at rising edges {', '.join(f'e0 + {c}' for c in captured)}, "
-                           f"not fixed at e0 + {GNSS_CAPTURE_EDGE}")
-            else:
-                check.say(f"{edge}: capture at rising edge e0 + {GNSS_CAPTURE_EDGE} for every pulse")
-            limit = GNSS_LIMIT_CYCLES * CORE_PERIOD_NS
-            if max(times) > limit:
-                check.fail(f"{edge}: pulse to timestamp up to {max(times):.2f} ns, over {GNSS_LIMIT_CYCLES} "
-                           f"clk_core cycles ({limit:.0f} ns)")
-            latencies[edge] = (min(times), max(times))
-        for edge, (low, high) in latencies.items():
-            check.say(f"{edge} latency: pulse to timestamp {low:.2f} to {high:.2f} ns "
-                      f"({low / CORE_PERIOD_NS:.2f} to {high / CORE_PERIOD_NS:.2f} clk_core cycles, "
-                      f"limit {GNSS_LIMIT_CYCLES})")
-        if len(offsets) != 1:
-            check.fail(f"the timestamp points at the pulse with offsets {sorted(offsets)} cycles, not one fixed offset")
-        else:
-            check.say(f"timestamp 64 S + min(16 k, 63) marks e0 {offsets.pop():+d} cycles from the strobe of S plus k, "
-                      "for every pulse")
+        judge_pulses(check, results, pulses, phases_run)
         captures = int(results["captures"])
         if captures != len(pulses):
             check.fail(f"time_pps changed {captures} times in the run, for {len(pulses)} pulses")
         else:
             check.say(f"time_pps changed only at the {captures} pulse captures"
                       + (", not at a change of setting or of the idle level" if "falling" in edges else ""))
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+# Setting in effect when the synchronized level first differs from its older copy, and whether it takes the edge
+def switch_outcome(new_setting, kind, delta):
+    setting = new_setting if delta >= 0 else 1 - new_setting
+    return (kind == "rising") == (setting == 0)
+
+
+def run_pps_switch(args):
+    check = new_check(args, f"pps-switch-{args.source}")
+    try:
+        if args.bad_case:
+            check.stop(f"the pps-switch check has one bad input, not {args.bad_case}")
+        if args.bad:
+            check.say("bad input: the synchronized copy of CTRL.PPS_FALLING keeps the old setting one clk_core "
+                      "cycle longer, forced at its register's output")
+        sources = top_sources(check, args, netlist_mode=args.source == "netlist")
+        plusargs = ["+test=pps_switch", f"+seed={args.seed}"] + (["+bad"] if args.bad else [])
+        lines = check.simulate("pps-switch", "gate_top_tb", sources, plusargs, args.timeout)
+        results, records = harness_results(check, lines)
+        points = records["SWITCH"]
+        if len(points) != 4 * 2 * (2 + 2 * 7):
+            check.stop(f"the harness reported {len(points)} setting changes, expected {4 * 2 * (2 + 2 * 7)}")
+        outcomes = {}
+        together = {}
+        offsets = set()
+        wrong = 0
+        for values in points:
+            new_setting, kind = int(values[0]), values[1]
+            delta, phase, copy_edge, level_edge, changes, capture_edge, offset = (int(v) for v in values[2:])
+            what = (f"setting changed to the {'falling' if new_setting else 'rising'} edge at hclk phase {phase}, "
+                    + (f"pulse held {kind}" if kind in ("low", "high") else f"{kind} pulse edge at e0 = c1 {delta:+d}"))
+            problems = []
+            if copy_edge != 1:
+                problems.append(f"synchronized setting changed at c1 {copy_edge:+d}, not c1 + 1")
+            if kind in ("low", "high"):
+                taken = False
+            else:
+                if level_edge != delta + 1:
+                    problems.append(f"synchronized level changed at c1 {level_edge:+d}, not c1 {delta + 1:+d}")
+                taken = switch_outcome(new_setting, kind, delta)
+                outcomes.setdefault((new_setting, kind, phase), []).append(str(min(changes, 9)))
+                if delta == 0 and copy_edge == level_edge:
+                    together[(new_setting, kind)] = together.get((new_setting, kind), 0) + 1
+            if changes != int(taken):
+                problems.append(f"time_pps changed {changes} times, the specification gives "
+                                f"{'one capture' if taken else 'no capture'}")
+            elif taken and capture_edge != GNSS_CAPTURE_EDGE:
+                problems.append(f"capture at e0 + {capture_edge}, not e0 + {GNSS_CAPTURE_EDGE}")
+            if taken and changes == 1 and offset < 90:
+                offsets.add(offset)
+            if problems:
+                wrong += 1
+                check.fail(f"{what}: " + "; ".join(problems))
+        for (new_setting, kind, phase), found in sorted(outcomes.items()):
+            expected = "".join(str(int(switch_outcome(new_setting, kind, delta))) for delta in range(-3, 4))
+            check.say(f"setting to the {'falling' if new_setting else 'rising'} edge, {kind} pulse edge at "
+                      f"c1 - 3 to c1 + 3, hclk phase {phase}: captures {''.join(found)} (specified {expected})")
+        for new_setting in (0, 1):
+            for kind in ("rising", "falling"):
+                seen = together.get((new_setting, kind), 0)
+                taken = switch_outcome(new_setting, kind, 0)
+                if seen == 0:
+                    check.fail(f"no {kind} pulse edge met the change to the {'falling' if new_setting else 'rising'} "
+                               "edge in the switching cycle")
+                else:
+                    check.say(f"{kind} pulse edge in the switching cycle of a change to the "
+                              f"{'falling' if new_setting else 'rising'} edge: seen {seen} times, "
+                              f"{'taken' if taken else 'not taken'} as specified")
+        if len(offsets) != 1:
+            check.fail(f"the captures with k below 4 point at the pulse with offsets {sorted(offsets)} from the "
+                       "strobe of S plus k, not one")
+        else:
+            check.say(f"timestamp marks e0 {next(iter(offsets)):+d} cycles from the strobe of S plus k, for every "
+                      "capture with k below 4")
+        if not wrong:
+            check.say(f"all {len(points)} setting changes gave the specified outcome, with no capture from a "
+                      "change of setting alone")
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
+RESET_CASES = {
+    "falling_high": ("falling", "high"),
+    "falling_low": ("falling", "low"),
+    "rising_high": ("rising", "high"),
+}
+
+
+def run_pps_reset(args):
+    check = new_check(args, f"pps-reset-{args.source}")
+    try:
+        if args.bad_case:
+            check.stop(f"the pps-reset check has one bad input, not {args.bad_case}")
+        if args.bad:
+            check.say("bad input: core_rst_n clears CTRL.PPS_FALLING, forced at its register's output")
+        sources = top_sources(check, args, netlist_mode=args.source == "netlist")
+        plusargs = ["+test=pps_reset", f"+seed={args.seed}"] + (["+bad"] if args.bad else [])
+        lines = check.simulate("pps-reset", "gate_top_tb", sources, plusargs, args.timeout)
+        results, records = harness_results(check, lines)
+        reads = [line for line in lines if line.startswith("GATE INFO ") and "CTRL reads" in line]
+        if len(reads) != len(RESET_CASES):
+            check.fail(f"CTRL read back as written after {len(reads)} of the {len(RESET_CASES)} core resets")
+        else:
+            check.say(f"CTRL read back as written after all {len(RESET_CASES)} core resets")
+        releases = {values[0]: values[1:] for values in records["RELEASE"]}
+        follows = {values[0]: int(values[1]) for values in records["FOLLOW"]}
+        for label, (edge, level) in RESET_CASES.items():
+            if label not in releases:
+                check.stop(f"the harness reported no release of the core reset with {edge} edge, pulse {level}")
+            changes, sample_time, seen = (int(v) for v in releases[label])
+            capture = edge == "rising" and level == "high"
+            if capture and (changes != 1 or sample_time != 0 or seen != 1):
+                check.fail(f"{edge} edge, pulse held {level}: {changes} captures at the release with S "
+                           f"{sample_time} and PPS_PHASE[8] {seen}, the specification gives one with S 0")
+            elif not capture and (changes != 0 or seen != 0):
+                check.fail(f"{edge} edge, pulse held {level}: {changes} captures at the release and PPS_PHASE[8] "
+                           f"{seen}, the specification gives none")
+            else:
+                check.say(f"{edge} edge, pulse held {level} across the release: "
+                          + ("one capture with S 0" if capture else "no capture"))
+            if (edge == "falling") != (level == "high"):
+                if label not in follows:
+                    check.stop(f"the harness reported no edge of the other kind after the reset ({label})")
+                if follows[label]:
+                    check.fail(f"{edge} edge selected, pulse held {level}: the other edge after the release made "
+                               f"{follows[label]} captures")
+                else:
+                    check.say(f"{edge} edge selected: the {'rising' if edge == 'falling' else 'falling'} edge "
+                              "after the release made no capture")
+        phases_run = {label: f"{edge} edge after core_rst_n with the pulse held {level}"
+                      for label, (edge, level) in RESET_CASES.items()}
+        judge_pulses(check, results, records["PULSE"], phases_run)
     except CheckFailed:
         pass
     return check.finish()
@@ -994,10 +1272,9 @@ def main():
     parser.add_argument("--meas-chains", default="build/cta_meas/reports/scan_chains.txt")
     parser.add_argument("--top-netlist", default="build/cta_top/final.v")
     parser.add_argument("--top-chains", default="build/cta_top/reports/scan_chains.txt")
-    parser.add_argument("--edges", default="rising",
+    parser.add_argument("--edges", default="rising,falling",
                         help="GNSS pulse edges that CTRL selects, rising or rising,falling")
     parser.add_argument("--bad-case", help="bad input of the check, where it has more than one")
-    parser.add_argument("--tag", default="", help="prefix of the check's name in its output lines")
     commands = parser.add_subparsers(dest="check", required=True)
 
     scan = commands.add_parser("scan")
@@ -1008,9 +1285,13 @@ def main():
     mbist.add_argument("--cases", help="run only these fault cases, separated by commas")
     gnss = commands.add_parser("gnss")
     gnss.add_argument("--source", choices=["rtl", "netlist"], default="rtl")
+    for name in ("pps-switch", "pps-reset", "mbist-handover"):
+        command = commands.add_parser(name)
+        command.add_argument("--source", choices=["rtl", "netlist"], default="netlist")
 
     args = parser.parse_args()
-    runs = {"scan": run_scan, "resets": run_resets, "power": run_power, "mbist": run_mbist, "gnss": run_gnss}
+    runs = {"scan": run_scan, "resets": run_resets, "power": run_power, "mbist": run_mbist, "gnss": run_gnss,
+            "pps-switch": run_pps_switch, "pps-reset": run_pps_reset, "mbist-handover": run_mbist_handover}
     return runs[args.check](args)
 
 

@@ -645,6 +645,8 @@ module gate_top_tb;
       "power": test_power();
       "mbist": test_mbist();
       "gnss": test_gnss();
+      "pps_reset": test_pps_reset();
+      "pps_switch": test_pps_switch();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     result("errors", $sformatf("%0d", errors));

@@ -183,14 +183,63 @@
   endtask
 
   // MBIST from the TAP with the domain off, and an optional stuck bit
+  // Handover of the clk_core part to the hclk side: the part's acknowledge rises at its end, the
+  // acknowledge synchronizer's first stage takes it at edge T, and MBIST done follows
+  realtime ack_rises [$];
+  realtime take_rises [$];
+  realtime done_rise = -1.0;
+
+  always @(posedge `MBIST_ACK) ack_rises.push_back($realtime);
+  always @(posedge `MBIST_TAKE) take_rises.push_back($realtime);
+  always @(posedge `MBIST_DONE) if (done_rise < 0.0) done_rise = $realtime;
+
+  // Assert core_rst_n alone once, inside the first handover: halfway from the part's end to T, or
+  // 5 ns after T, before BIST_RESULT is loaded
+  realtime handover_reset = -1.0;
+  realtime handover_take = -1.0;
+
+  task automatic handover_reset_at(input string when);
+    realtime part_end;
+    wait (ack_rises.size() > 0);
+    part_end = ack_rises[0];
+    handover_take = 0.3 + 10.0 * ($floor((part_end - 0.3) / 10.0) + 1);
+    #((when == "before" ? (part_end + handover_take) / 2.0 : handover_take + 5.0) - $realtime);
+    handover_reset = $realtime;
+    core_rst_n = 1'b0;
+    info($sformatf("core_rst_n asserted %.1f ns after the clk_core part ended, %.1f ns %s T", $realtime - part_end,
+                   $realtime > handover_take ? $realtime - handover_take : handover_take - $realtime,
+                   $realtime > handover_take ? "after" : "before"));
+    if (bad_input) begin
+`ifdef GATE_HOLD_PROBES
+      force `MBIST_HOLD_A0 = 1'b0;
+      force `MBIST_HOLD_A1 = 1'b0;
+      info("bad input: the core reset clears the held fail bits of port A");
+`else
+      error("the bad input needs the probes of the held fail bits");
+`endif
+    end
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #1.0;
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] value;
-    string       fault;
+    string       fault_list;
+    string       faults [$];
+    string       handover;
     longint      began;
+    int          start;
 
-    if (!$value$plusargs("fault=%s", fault)) begin
-      fault = "none";
+    if (!$value$plusargs("fault=%s", fault_list)) fault_list = "none";
+    if (!$value$plusargs("handover=%s", handover)) handover = "none";
+    start = 0;
+    for (int c = 0; c <= fault_list.len(); c++) begin
+      if (c == fault_list.len() || fault_list[c] == ",") begin
+        if (fault_list.substr(start, c - 1) != "none") faults.push_back(fault_list.substr(start, c - 1));
+        start = c + 1;
+      end
     end
     resets_together(1'b0, 1'b1);
     check_outputs = 1'b1;
@@ -203,11 +252,19 @@
       port_en[port] = 1'bx;
     end
     check_srams = 1'b1;
-    if (fault != "none") begin
+    foreach (faults[n]) begin
+      automatic string fault = faults[n];
       fork
         run_fault(fault);
       join_none
       info($sformatf("fault %s injected", fault));
+    end
+    if (handover == "before" || handover == "after") begin
+      fork
+        handover_reset_at(handover);
+      join_none
+    end else if (handover != "none") begin
+      error($sformatf("unknown handover case %s", handover));
     end
 
     tap_check_idcode();
@@ -236,6 +293,16 @@
     report_sram_ports();
     result("mbist_passed", $sformatf("%b", status[17]));
     result("mbist_fail", $sformatf("%04h", status[15:0]));
+    if (handover != "none") begin
+      if (handover_reset < 0.0 || take_rises.size() == 0 || done_rise < 0.0) begin
+        error("the handover reset, T or MBIST done was not seen");
+      end else begin
+        result("handover", $sformatf("%s %0d %0d %.1f %.1f %.1f %0d", handover, ack_rises.size(), take_rises.size(),
+                                     handover_reset - ack_rises[0], handover_take - ack_rises[0],
+                                     take_rises[0] - ack_rises[0],
+                                     longint'((done_rise - take_rises[take_rises.size() - 1]) / 10.0)));
+      end
+    end
   endtask
 
   // GNSS pulses of each selected edge at every phase against clk_core and every distance from a strobe
@@ -390,4 +457,225 @@
       gnss_pulses("hresetn", 1'b0, 32, 32);
     end
     result("captures", $sformatf("%0d", pps_captures));
+  endtask
+
+  // Probes of the setting, its synchronized copy and the synchronized pulse level
+  // Each is sampled on the falling clk_core edge, so a change is tied to the rising edge before it.
+  logic   setting_seen = 1'b0;
+  logic   copy_seen = 1'b0;
+  logic   level_seen = 1'b0;
+  longint copy_edge = -1;
+  longint level_edge = -1;
+
+  always @(negedge clk_core) begin
+    if (`PPS_COPY !== copy_seen) begin
+      copy_seen = `PPS_COPY;
+      copy_edge = core_cycle;
+    end
+    if (`PPS_LEVEL !== level_seen) begin
+      level_seen = `PPS_LEVEL;
+      level_edge = core_cycle;
+    end
+  end
+
+  // Clock edges of the harness, which have no jitter: clk_core rising edge n is at 8n ns, and an
+  // hclk falling edge at 5.3 ns plus a multiple of 10 ns
+  function automatic longint core_edge_after(input realtime moment);
+    return longint'($floor(moment / 8.0)) + 1;
+  endfunction
+
+  function automatic realtime core_edge_time(input longint edge_index);
+    return 8.0 * edge_index;
+  endfunction
+
+  function automatic realtime hclk_fall_after(input realtime moment, input int falls);
+    return 5.3 + 10.0 * ($floor((moment - 5.3) / 10.0) + falls);
+  endfunction
+
+  // Write CTRL with its address phase from the hclk falling edge at address_time and zero wait
+  // states, so that the register takes the value at the rising edge 15 ns later
+  task automatic ctrl_write_at(input logic [31:0] value, input realtime address_time);
+    #(address_time - 1.0 - $realtime);
+    @(negedge hclk);
+    if ($realtime != address_time) error($sformatf("CTRL write at %.1f ns, planned at %.1f ns", $realtime, address_time));
+    if (hreadyout !== 1'b1) error($sformatf("CTRL write at %.1f ns: bus not ready", address_time));
+    hsel = 1'b1;
+    haddr = REG_CTRL;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = value;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) error("CTRL write with wait states or an ERROR response");
+    @(posedge hclk);
+    #0.1;
+    if (`PPS_SETTING !== value[1]) error($sformatf("CTRL.PPS_FALLING register is %b after the write of 0x%0h",
+                                                   `PPS_SETTING, value));
+  endtask
+
+  // Drive the pulse just after rising edge e0 - 1, so that the first stage samples it at e0
+  task automatic pulse_at(input longint e0, input logic level);
+    if (core_edge_time(e0 - 1) + 1.0 <= $realtime) error($sformatf("pulse for edge %0d planned too late", e0));
+    #(core_edge_time(e0 - 1) + 1.0 - $realtime);
+    gnss_pps = level;
+  endtask
+
+  // Move the pulse to a level and let any capture that this makes pass
+  task automatic settle_pulse(input logic level);
+    @(posedge clk_core);
+    #1.0;
+    gnss_pps = level;
+    repeat (16) @(posedge clk_core);
+    #1.0;
+  endtask
+
+  // Bad input: the synchronized copy keeps the old setting for one more clk_core cycle
+  logic kept_setting;
+
+  task automatic keep_copy(input longint c1, input logic old_setting);
+    kept_setting = old_setting;
+    #(core_edge_time(c1) + 1.0 - $realtime);
+    force `PPS_COPY = kept_setting;
+    #(core_edge_time(c1 + 1) + 7.5 - $realtime);
+    release `PPS_COPY;
+  endtask
+
+  // Timestamp offset of a capture from the strobe that its S counts, or 99 where k saturates
+  function automatic int capture_offset(input longint e0, input logic [47:0] pps);
+    longint s;
+    int     k;
+    s = longint'(pps[47:6]);
+    if (pps[5:0] == 6'd63 || pps[3:0] != 4'd0) return 99;
+    k = int'(pps[5:4]);
+    if (s < 1 || s > strobe_edge.size()) return 98;
+    return int'(e0 - (strobe_edge[s - 1] + k));
+  endfunction
+
+  // One change of setting, with a pulse edge first sampled at e0 = c1 + delta (rises 1 or 0),
+  // or with the pulse held low (rises -1) or high (rises -2)
+  // The hclk edge that starts the write is chosen by phase, so four phases cover the four
+  // distances from the register's edge to the next clk_core edge.
+  task automatic switch_point(input bit new_setting, input int rises, input int delta, input int phase);
+    realtime address_time;
+    longint  c1;
+    longint  e0;
+    int      offset;
+    string   kind;
+
+    settle_pulse(rises == 0 || rises == -2);
+    reg_write(REG_CTRL, {30'b0, !new_setting, 1'b0});
+    repeat (8) @(posedge clk_core);
+    #1.0;
+    address_time = hclk_fall_after($realtime, 4 + phase);
+    c1 = core_edge_after(address_time + 15.0);
+    e0 = c1 + delta;
+    pps_changes = 0;
+    fork
+      ctrl_write_at({30'b0, new_setting, 1'b0}, address_time);
+      if (rises >= 0) pulse_at(e0, rises == 1);
+      if (bad_input) keep_copy(c1, !new_setting);
+    join
+    repeat (16) @(posedge clk_core);
+    #1.0;
+    offset = pps_changes > 0 ? capture_offset(e0, dut.u_meas.time_pps) : -1;
+    kind = rises == -1 ? "low" : rises == -2 ? "high" : rises == 1 ? "rising" : "falling";
+    $display("GATE SWITCH %0d %s %0d %0d %0d %0d %0d %0d %0d", new_setting, kind, delta, phase,
+             copy_edge - c1, rises < 0 ? -99 : level_edge - c1, pps_changes,
+             pps_changes > 0 ? pps_change_edge - e0 : -1, offset);
+  endtask
+
+  // Setting changes with the pulse held and with a pulse edge from c1 - 3 to c1 + 3
+  task automatic test_pps_switch();
+    stream_on = 1'b0;
+    resets_together(1'b0, 1'b1);
+    check_outputs = 1'b1;
+    check_boundary = 1'b1;
+    check_clamps = 1'b1;
+    repeat (12) @(posedge clk_core);
+    strobe_edge.delete();
+    stream_on = 1'b1;
+    repeat (40) @(posedge clk_core);
+    if (bad_input) info("bad input: the synchronized copy keeps the old setting one clk_core cycle longer");
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int new_setting = 0; new_setting < 2; new_setting++) begin
+        switch_point(new_setting, -1, 0, phase);
+        switch_point(new_setting, -2, 0, phase);
+        for (int rises = 0; rises < 2; rises++) begin
+          for (int delta = -3; delta <= 3; delta++) switch_point(new_setting, rises, delta, phase);
+        end
+      end
+    end
+    result("captures", $sformatf("%0d", pps_captures));
+  endtask
+
+  // core_rst_n alone at its minimum length, with the pulse held across the release and AHB traffic
+  task automatic pps_core_reset(input bit falling, input logic level);
+    logic [31:0] unused;
+    logic [31:0] low;
+    logic [31:0] phase_word;
+    logic [47:0] pps;
+    bit          failed;
+    string       label;
+
+    label = $sformatf("%s_%s", falling ? "falling" : "rising", level ? "high" : "low");
+    reg_write(REG_CTRL, {30'b0, falling, 1'b1});
+    wait_power_state(STATE_ON, 20000, $sformatf("power-up before core_rst_n (%s)", label));
+    settle_pulse(level);
+    stream_on = 1'b0;
+    repeat (8) @(posedge clk_core);
+    pps_changes = 0;
+    info($sformatf("core_rst_n alone with CTRL 0x%0h and the pulse held %s", {falling, 1'b1}, level ? "high" : "low"));
+    fork
+      core_reset_alone();
+      begin
+        while (core_rst_n !== 1'b0) @(posedge hclk);
+        repeat (2) ahb_transfer(1'b0, REG_MSTATUS, 32'h0, unused, failed);
+      end
+      if (bad_input) begin
+        while (core_rst_n !== 1'b0) @(posedge clk_core);
+        force `PPS_SETTING = 1'b0;
+      end
+    join
+    check_ctrl({30'b0, falling, 1'b1}, "after core_rst_n alone");
+
+    // Capture made by the release, with no strobe since it, so S must be 0
+    repeat (24) @(posedge clk_core);
+    #1.0;
+    pps = dut.u_meas.time_pps;
+    reg_read(16'h001C, low);
+    reg_read(16'h0024, phase_word);
+    $display("GATE RELEASE %s %0d %0d %0d", label, pps_changes, pps_changes > 0 ? longint'(pps[47:6]) : -1,
+             phase_word[8]);
+    strobe_edge.delete();
+    stream_on = 1'b1;
+    wait_power_state(STATE_ON, 20000, "domain after the core reset");
+
+    // The other edge first where the held level is the active one, then pulses of the selected edge
+    if (level != falling) begin
+      pps_changes = 0;
+      settle_pulse(falling);
+      $display("GATE FOLLOW %s %0d", label, pps_changes);
+    end
+    repeat (40) @(posedge clk_core);
+    info($sformatf("16 pulses of the %s edge after core_rst_n", falling ? "falling" : "rising"));
+    gnss_pulses(label, falling, 16, 8);
+  endtask
+
+  task automatic test_pps_reset();
+    stream_on = 1'b0;
+    resets_together(1'b0, 1'b1);
+    check_outputs = 1'b1;
+    check_boundary = 1'b1;
+    check_clamps = 1'b1;
+    repeat (12) @(posedge clk_core);
+    strobe_edge.delete();
+    stream_on = 1'b1;
+    repeat (40) @(posedge clk_core);
+    if (bad_input) info("bad input: core_rst_n clears CTRL.PPS_FALLING, planted on the register's output");
+    pps_core_reset(1'b1, 1'b1);
+    pps_core_reset(1'b1, 1'b0);
+    pps_core_reset(1'b0, 1'b1);
   endtask
