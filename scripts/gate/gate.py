@@ -785,6 +785,10 @@ def harness_results(check, lines):
     count = int(results["errors"])
     if count or errors:
         check.fail(f"the harness counted {count} errors, the first: {errors[0] if errors else 'none printed'}")
+
+    # A harness that stopped at its error limit ran and failed, so its missing results are no fault of the check
+    if "error_limit" in results:
+        raise CheckFailed("the harness stopped at its error limit")
     return results, records
 
 

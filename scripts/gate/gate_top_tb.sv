@@ -149,6 +149,7 @@ module gate_top_tb;
     end
     if (errors == ERROR_LIMIT) begin
       $display("GATE INFO %.1f ns: stopped after %0d errors", $realtime, errors);
+      result("error_limit", $sformatf("%0d", errors));
       result("errors", $sformatf("%0d", errors));
       $display("GATE DONE");
       $finish;
