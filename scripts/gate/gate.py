@@ -603,13 +603,13 @@ HOLD_PROBES = {
 }
 
 
-# Output of the flop that holds an RTL register
+# Net that the flop of an RTL register drives from its Q pin
 def register_output(check, design, name):
-    module = design.module
     instance = register_instance(check, design, name)
-    if "Q" not in module.instances[instance]:
-        check.stop(f"the flop {instance} of the register {name} has no Q connection")
-    return netlist.reference("dut", instance) + ".Q"
+    bits = design.module.instances[instance].get("Q", [])
+    if len(bits) != 1:
+        check.stop(f"the flop {instance} of the register {name} has no single Q connection")
+    return "dut." + netlist.net_text(bits[0])
 
 
 def write_top_design(check, path, netlist_mode, clamps, meas, top=None, hold_probes=False):

@@ -533,13 +533,16 @@
   endtask
 
   // Bad input: the synchronized copy keeps the old setting for one more clk_core cycle
+  // The force ends just after edge c1 + 2, so that the edge detector samples the old setting there.
+  // A forced net then takes its driver's value at once, while a forced RTL variable keeps the old
+  // value until its next assignment, one cycle later still.
   logic kept_setting;
 
   task automatic keep_copy(input longint c1, input logic old_setting);
     kept_setting = old_setting;
     #(core_edge_time(c1) + 1.0 - $realtime);
     force `PPS_COPY = kept_setting;
-    #(core_edge_time(c1 + 1) + 7.5 - $realtime);
+    #(core_edge_time(c1 + 2) + 1.0 - $realtime);
     release `PPS_COPY;
   endtask
 
@@ -608,7 +611,6 @@
         end
       end
     end
-    result("captures", $sformatf("%0d", pps_captures));
   endtask
 
   // core_rst_n alone at its minimum length, with the pulse held across the release and AHB traffic
