@@ -961,8 +961,12 @@ HANDOVER_FAULTS = [("win2", 2), ("res0_port_a", 14), ("res1_port_b", 15)]
 # hclk cycles from the handover edge T to MBIST done, from the interface specification's MBIST section
 HANDOVER_DONE_CYCLES = 2576
 
-# Result load after T, in ns, which a reset after T must precede to be inside the handover
+# Result load after T, in ns, which a reset must precede to be inside the handover
 HANDOVER_LOAD_NS = 20.0
+
+# Resets of the handover runs: halfway from the clk_core part's end to T, and just after the first
+# and the second clk_core edge after the part's end
+HANDOVER_RESETS = ("before", "cycle1", "cycle2")
 
 
 def run_mbist_handover(args):
@@ -975,7 +979,8 @@ def run_mbist_handover(args):
         sources = top_sources(check, args, netlist_mode=args.source == "netlist", hold_probes=args.bad)
         faults = ",".join(name for name, _ in HANDOVER_FAULTS)
         expected = sum(1 << bit for _, bit in HANDOVER_FAULTS)
-        for when in ("before", "after"):
+        sides = set()
+        for when in HANDOVER_RESETS:
             run = f"handover-{when}"
             lines = check.simulate(run, "gate_top_tb", sources, ["+test=mbist", f"+fault={faults}",
                                    f"+handover={when}", f"+seed={args.seed}"] + (["+bad"] if args.bad else []),
@@ -996,14 +1001,16 @@ def run_mbist_handover(args):
                       f"{done_cycles} hclk cycles after the last")
 
             # Reset placed inside the handover, and the repeat that the specification gives for its side of T
-            if when == "before":
-                inside = 0.0 < reset_at < take_planned
-                repeats = 2
-            else:
-                inside = take_planned < reset_at < take_planned + HANDOVER_LOAD_NS and take_seen == take_planned
-                repeats = 1
-            if not inside:
-                check.fail(f"{run}: the reset is not {when} T inside the handover (T seen {take_seen:.1f} ns)")
+            before = reset_at < take_planned
+            sides.add(before)
+            repeats = 2 if before else 1
+            if when == "before" and not before:
+                check.fail(f"{run}: the reset came after T")
+            if not 0.0 < reset_at < take_planned + HANDOVER_LOAD_NS:
+                check.fail(f"{run}: the reset at {reset_at:.1f} ns is outside the handover, which ends "
+                           f"{take_planned + HANDOVER_LOAD_NS:.1f} ns after the part's end")
+            if not before and take_seen != take_planned:
+                check.fail(f"{run}: T seen {take_seen:.1f} ns after the part's end, planned {take_planned:.1f} ns")
             if (acks, takes) != (repeats, 1):
                 check.fail(f"{run}: the clk_core part ended {acks} times and was handed over {takes} times, the "
                            f"specification gives {repeats} and 1")
@@ -1021,6 +1028,8 @@ def run_mbist_handover(args):
                            f"0x{expected:04x} and 0 for the faults {faults}")
             else:
                 check.say(f"{run}: fail vector 0x{fail_vector:04x}, passed 0, exactly the faults {faults}")
+        if sides != {True, False}:
+            check.fail("the resets did not fall on both sides of T")
     except CheckFailed:
         pass
     return check.finish()

@@ -194,7 +194,7 @@
   always @(posedge `MBIST_DONE) if (done_rise < 0.0) done_rise = $realtime;
 
   // Assert core_rst_n alone once, inside the first handover: halfway from the part's end to T, or
-  // 5 ns after T, before BIST_RESULT is loaded
+  // just after the first or second clk_core edge that follows the part's end
   realtime handover_reset = -1.0;
   realtime handover_take = -1.0;
 
@@ -203,7 +203,11 @@
     wait (ack_rises.size() > 0);
     part_end = ack_rises[0];
     handover_take = 0.3 + 10.0 * ($floor((part_end - 0.3) / 10.0) + 1);
-    #((when == "before" ? (part_end + handover_take) / 2.0 : handover_take + 5.0) - $realtime);
+    case (when)
+      "before": #((part_end + handover_take) / 2.0 - $realtime);
+      "cycle1": #(part_end + 9.0 - $realtime);
+      default:  #(part_end + 17.0 - $realtime);
+    endcase
     handover_reset = $realtime;
     core_rst_n = 1'b0;
     info($sformatf("core_rst_n asserted %.1f ns after the clk_core part ended, %.1f ns %s T", $realtime - part_end,
@@ -259,7 +263,7 @@
       join_none
       info($sformatf("fault %s injected", fault));
     end
-    if (handover == "before" || handover == "after") begin
+    if (handover == "before" || handover == "cycle1" || handover == "cycle2") begin
       fork
         handover_reset_at(handover);
       join_none
