@@ -550,7 +550,8 @@
     release `PPS_COPY;
   endtask
 
-  // Timestamp offset of a capture from the strobe that its S counts, or 99 where k saturates
+  // Timestamp offset of a capture from the strobe that its S counts, 99 where k saturates and 98
+  // where S counts no strobe that was sent
   function automatic int capture_offset(input longint e0, input logic [47:0] pps);
     longint s;
     int     k;
@@ -588,6 +589,7 @@
     repeat (16) @(posedge clk_core);
     #1.0;
     offset = pps_changes > 0 ? capture_offset(e0, dut.u_meas.time_pps) : -1;
+    if (offset == 98) error($sformatf("capture after the change at c1 %0d: S counts no strobe that was sent", c1));
     kind = rises == -1 ? "low" : rises == -2 ? "high" : rises == 1 ? "rising" : "falling";
     $display("GATE SWITCH %0d %s %0d %0d %0d %0d %0d %0d %0d", new_setting, kind, delta, phase,
              copy_edge - c1, rises < 0 ? -99 : level_edge - c1, pps_changes,
