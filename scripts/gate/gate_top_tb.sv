@@ -149,6 +149,7 @@ module gate_top_tb;
     end
     if (errors == ERROR_LIMIT) begin
       $display("GATE INFO %.1f ns: stopped after %0d errors", $realtime, errors);
+      result("error_limit", $sformatf("%0d", errors));
       result("errors", $sformatf("%0d", errors));
       $display("GATE DONE");
       $finish;
@@ -645,6 +646,8 @@ module gate_top_tb;
       "power": test_power();
       "mbist": test_mbist();
       "gnss": test_gnss();
+      "pps_reset": test_pps_reset();
+      "pps_switch": test_pps_switch();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     result("errors", $sformatf("%0d", errors));
