@@ -426,14 +426,14 @@ V15   low       hresetn while the falling edge is selected and  Done, text only.
                 the reset without writing CTRL first reads a
                 wrong time.
 
-V16   medium    The clock tree aim is not what the layout       Open. The specification (Clock trees) must     runs/cta_meas-clock-tree.rst, section
-                builds. Its sums are right (2.37 mm, 0.50 ns,   describe the tree as built beside the aim and  Release 1.3 (cta_meas-D, commit 281c7ef).
-                8^3 < 2,490 <= 8^4, about 1.3 ns), but they     say why the aim is missed: one lane clock
-                assume a trunk of the project's own that runs   gate and levels 6 and 7 that drive 1.25 to
-                to the centre and back out to the quadrant      1.30 loads a cell. Reaching the aim needs a
-                drivers, with a gated subtree in each           trunk of the project's own and a lane clock
-                quadrant. The west quadrants' drivers lie       gate for each quadrant, which is an RTL
-                between the pin and the centre, so the trunk    change.
+V16   medium    The clock tree aim is not what the layout       Done in the specification (Clock trees),       runs/cta_meas-clock-tree.rst, sections
+                builds. Its sums are right (2.37 mm, 0.50 ns,   which now describes the tree as built beside   Release 1.3 (cta_meas-D, commit 281c7ef)
+                8^3 < 2,490 <= 8^4, about 1.3 ns), but they     the aim and why the aim is missed. A trunk of  and Own trunk to the quadrants.
+                assume a trunk of the project's own that runs   the project's own with the lane clock gate
+                to the centre and back out to the quadrant      copied once a quadrant was tried at the tree
+                drivers, with a gated subtree in each           stage and not taken: 7 to 9 cells but no
+                quadrant. The west quadrants' drivers lie       shorter delay and four to six times the
+                between the pin and the centre, so the trunk    spread.
                 is balanced only if it doubles back 1.32 mm.
                 The lane clock gate is one cell for 6,121
                 registers over the whole partition, and the

@@ -139,6 +139,20 @@ corner), which keeps both within their limits. The tree is built from
 buffers and inverters, and only sg13g2_buf_8, buf_16, inv_8 and inv_16
 drive its inner nets.
 
+The tree of release 1.3 misses the aim on depth. It has its first branch
+near the centre, 1,517 um and 0.31 ns from the pin, and 10 to 13 cells on
+a path, with a mean insertion delay of 1.569 ns at the slow corner, the
+latest register at 1.854 ns and a spread of 0.235 ns without the SRAM read
+registers (runs/cta_meas-clock-tree.rst, Release 1.3). Its middle levels
+drive 1.25 to 1.30 loads a cell, so they carry the clock out to the
+regions rather than fan it out. The aim assumes a gated subtree in each
+quadrant, but the one lane clock gate feeds 6,121 registers over the whole
+partition. A trunk of the project's own to the quadrants with that gate
+copied once a quadrant was built as a trial and was not taken: it cut the
+depth to 7 to 9 cells but not the delay (1.55 ns at best, the gate's
+sg13g2_slgcp_1 taking 0.24 ns and a trunk buffer on 1.1 to 1.4 mm of wire
+0.23 ns) and spread the arrivals four to six times wider.
+
 The top's clk_core pin stays where the chip has it, level with the fe_
 pins. From there the top drives its own registers in the strip and the
 partition's pin 640 um up the west channel. The top balances its
