@@ -10,10 +10,13 @@ still rebuilds the same database. The ECO is a script that runs on that
 database. Any RTL or testbench change goes with it as a patch in ``eco/``,
 which make applies to a copy, and the change has a sign-off configuration
 of its own (see Re-signing below). Release 1.2's change, the GNSS pulse
-edge select of the top, is the worked example: flow/eco/pps_edge.tcl is
-its script, flow/eco/eco.mk its targets, eco/pps_edge its patches and
-signoff/cta_top_pps_edge.toml its sign-off. Copy that pattern for another
-change.
+edge select of the top, is the worked example. Release 1.3 took that
+change into the source, so its script, targets, patches and sign-off
+configuration (flow/eco/pps_edge.tcl, flow/eco/eco.mk, eco/pps_edge and
+signoff/cta_top_pps_edge.toml) are kept only in the history, at commit
+``49eb874``. Copy that pattern for another change. flow/eco/eco.mk now
+holds the XOR and the spare report of the procedure, and the database to
+start from is release 1.3's.
 
 The layout steps below run in the place-and-route tool, which accepts
 OpenROAD's command line and Tcl. tools/README.rst names the tool, and
@@ -48,8 +51,10 @@ timing repair leaves them alone. The flip-flop is not marked, and its
 clock, reset and data are all tied low, which holds it in reset with its
 clock still. The partition's spares are on VDD_SW and the top's on
 VDD_AON. The two-input gates and the inverters come at drive 2, so that
-they can drive a wire of up to 200 um, and the clusters are spaced so that
-every row lies within 200 um of one. The integration notes list every
+they can drive a wire of up to 200 um. Each row point lies within 200 um
+of an unused spare of every role of its domain, the spares are fixed from
+detailed placement on, and the ECO check refuses a used spare with an input
+left on a tie net. The integration notes list every
 cluster with its level and place in a generated table under Outline and
 pins.
 
@@ -88,7 +93,7 @@ fast corner until three spare buffers were put on it. The clock tree's
 sinks change, which the sign-off configuration of the ECO must name (see
 Re-signing). Put the new flip-flop on a scan chain of its own clock,
 behind a spare ``mux2`` on a buffered ``scan_en`` net, and write the new
-chain order beside the result, as flow/eco/pps_edge.tcl does.
+chain order beside the result, as release 1.2's script did.
 
 Making the change
 -----------------
@@ -217,8 +222,10 @@ vias must be the same in the old and the new GDS. flow/eco/xor.py takes
 the XOR of every layer of both files, Activ, GatPoly, Cont, NWell and pSD
 among them, fails on any shape left over on a layer other than Metal1 to
 Metal5 and Via1 to Via4, and writes the figures of every layer to a table.
-``make -f flow/eco/eco.mk xor`` runs it on release 1.2's top in about five
-minutes, and ``xor-bad`` plants one Activ shape, on which it must fail.
+``make -f flow/eco/eco.mk xor ECO_START=build/cta_top
+ECO_BUILD=build/cta_top_CHANGE`` runs it on the two folders' ``final.gds``
+in about five minutes, and ``xor-bad`` plants one Activ shape, on which it
+must fail.
 
 Rebuilding the views
 --------------------
@@ -270,10 +277,10 @@ tree's sinks, and names the flip-flop under ``except`` with its reason.
 Prove the new netlist equal to the changed RTL. Sign-off's equivalence
 checks compare it with a synthesis of the patched RTL and with the patched
 RTL itself, as the ECO's configuration names them. The flow's own proof
-goes through the placed netlist, which does not hold the change, so the
-ECO's target proves the new netlist against the patched RTL directly, and
-flow/flow.mk notes that such a proof can run long on the lane
-multipliers. Then run the own checks that the README lists on the new
+goes through the placed netlist, which does not hold the change, so prove
+the new netlist against the patched RTL directly, as release 1.2's
+``equiv`` target did with the patched synthesis's stages as guides. Such a
+proof can run long on the lane multipliers. Then run the own checks that the README lists on the new
 layouts (``make sta`` with ``STA_MEAS_ODB``, ``STA_TOP_ODB`` and the other
 settings of scripts/sta/README.rst, ``make gate``, ``make tm2``, the strict
 antenna check and the UPF check of ``make handoff``), and the XOR above.
