@@ -309,8 +309,8 @@ handoff-readback:
 # After a metal-only change, HANDOFF_SPARES_USED names the change's list of
 # used spares as LEVEL=TSV, and HANDOFF_CHAINS its chain list.
 INTEGRATION_TABLES ?= doc/integration_layout.rst
-HANDOFF_CHAINS ?= build/cta_meas/reports/scan_chains.txt $(HANDOFF_TOP_BUILD)/scan_chains.txt
-HANDOFF_SPARES_USED ?= cta_top=$(HANDOFF_TOP_BUILD)/finish/spares_used.tsv
+HANDOFF_CHAINS ?= build/cta_meas/reports/scan_chains.txt $(HANDOFF_TOP_BUILD)/reports/scan_chains.txt
+HANDOFF_SPARES_USED ?=
 INTEGRATION_RUN = $(HANDOFF_PYTHON) scripts/handoff/integration_tables.py --top-def $(HANDOFF_TOP_DEF) \
 	--meas-def $(HANDOFF_MEAS_DEF) --config signoff/$(HANDOFF_TOP_CONFIG).toml --run $(HANDOFF_RUN_cta_top) \
 	--meas-run $(HANDOFF_RUN_cta_meas) --gds $(HANDOFF_TOP_GDS) --output $(INTEGRATION_TABLES) \
