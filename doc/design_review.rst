@@ -257,9 +257,10 @@ seed 1, run as ``make sim`` runs it) on that commit's RTL, and from the same run
 release 1.2's cta_mbist in its place. The clock figures are those of the
 record.
 
-V1, V2 and V11 are real faults of the verification and are open. The RTL
-gives the specified outcome in every case that was worked through, and the
-other open rows ask for text or for more test points.
+V1, V2 and V11 were real faults of the verification on that commit. The
+testbench and the gate-level checks now cover them, as the rows say. The
+RTL gives the specified outcome in every case that was worked through, and
+the rows still open ask for more test points.
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
@@ -278,13 +279,18 @@ V1    high      The mbist_faults run did not check the          Done. Every rese
                 guide still said that the interface
                 specification states this loss.
 
-V2    medium    No core reset meets MBIST on the final          Open. gate-mbist needs a core_rst_n at its     None yet.
-                netlist. The gate-level MBIST check requests a  minimum length at one clk_core cycle inside
-                test with the domain off and compares           the handover, with a planted fault of port A
-                MBIST_STAT with BIST_RESULT, and it never       of a results macro and of a partition macro,
-                drives core_rst_n, so the holding register and  and a bad input that must fail on the outcome
-                its clock enable are not simulated in the       of release 1.2.
-                handover after synthesis and scan insertion.
+V2    medium    No core reset meets MBIST on the final          Done. gate-mbist-handover requests a test      gate-mbist-handover and
+                netlist. The gate-level MBIST check requests a  with planted faults of a partition macro and   gate-mbist-handover-bad in make signoff.
+                test with the domain off and compares           of port A of a results macro, and applies
+                MBIST_STAT with BIST_RESULT, and it never       core_rst_n at its minimum length halfway from
+                drives core_rst_n, so the holding register and  the part's end to T and one and two clk_core
+                its clock enable are not simulated in the       cycles after the part's end, on the final
+                handover after synthesis and scan insertion.    netlists. It requires the planted bits
+                                                                (0xC004) and a repeat of the part only before
+                                                                T. gate-mbist-handover-bad forces release
+                                                                1.2's outcome and fails (0x8004), and the
+                                                                check fails on release 1.2's top (0xBFFF,
+                                                                0x8004).
 
 V3    low       A core reset before the clk_core part ends,     The outcomes hold. Open, low: time the MBIST   ``test=mbist_faults`` (26 core reset
                 between its end and T, after T and during port  done interrupt at the irq port against T       points at 16 clk_core cycles), within 64
