@@ -2,19 +2,19 @@ name,figure,value
 cta_meas,bench_peak_end_ns,550380
 cta_meas,bench_peak_start_ns,176900
 cta_meas,bench_update_cycles,576
-cta_meas,cell_area_um2,1.49888e+06
+cta_meas,cell_area_um2,1.48875e+06
 cta_meas,core_area_um2,4.04684e+06
 cta_meas,die_area_um2,4.11787e+06
-cta_meas,excepted_endpoints,220
+cta_meas,excepted_endpoints,212
 cta_meas,exceptions,8
-cta_meas,hold_slack_ns,0.09917
+cta_meas,hold_slack_ns,0.105874
 cta_meas,max_delays_ns,4
 cta_meas,period_ns,8
-cta_meas,power_mw,96.6753
-cta_meas,setup_slack_ns,0.354431
+cta_meas,power_mw,97.5988
+cta_meas,setup_slack_ns,0.399561
 cta_meas,synth_cells,88794
-cta_meas,timed_endpoints,45073
-cta_meas,wire_length_um,5.44618e+06
+cta_meas,timed_endpoints,45069
+cta_meas,wire_length_um,5.42884e+06
 cta_top,bench_peak_end_ns,550380
 cta_top,bench_peak_start_ns,176900
 cta_top,bench_update_cycles,576

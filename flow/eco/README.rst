@@ -288,6 +288,19 @@ antenna check and the UPF check of ``make handoff``), and the XOR above.
 What was done
 -------------
 
+On release 1.3's top (its final database at commit ``565c00d``, copied
+outside the repository), the example script above ran as written, with
+``_4302_`` as the load, since 1.3's synthesis names the cells anew. It took
+``spare_c043_buffer_1``, the router's DRC report was empty,
+``check_antennas`` found no violation, and the written DEF holds the same
+28,837 components with no place or master changed, in under a second. The
+ECO check (``make eco-check``) runs on 1.3's final top with no spare used,
+and ``make eco-check-bad`` plants a change of one spare flip-flop, its scan
+mux and a nand2 (scripts/eco_plant.tcl) on that layout and fails it five
+ways. The GDS merge of a changed database, the XOR, the views, the
+``[frozen]`` sign-off, the proof against patched RTL and the gate-level
+checks of an ECO'd netlist were last run on release 1.2, as below.
+
 Release 1.2's change, the GNSS pulse edge select of the top, followed this
 procedure in full (runs/eco-pps-edge.rst). flow/eco/pps_edge.tcl wired 14
 spares into a copy of the rebuilt 1.1 top's final database in about a
