@@ -288,8 +288,8 @@ antenna check and the UPF check of ``make handoff``), and the XOR above.
 What was done
 -------------
 
-On release 1.3's top (its final database at commit ``565c00d``, copied
-outside the repository), the example script above ran as written, with
+On release 1.3's top (a copy, outside the repository, of the final
+database that the run ``cta_top-13`` signed off), the example script above ran as written, with
 ``_4302_`` as the load, since 1.3's synthesis names the cells anew. It took
 ``spare_c043_buffer_1``, the router's DRC report was empty,
 ``check_antennas`` found no violation, and the written DEF holds the same
