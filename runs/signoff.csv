@@ -18,19 +18,19 @@ cta_meas,wire_length_um,5.42884e+06
 cta_top,bench_peak_end_ns,550380
 cta_top,bench_peak_start_ns,176900
 cta_top,bench_update_cycles,576
-cta_top,cell_area_um2,120082
+cta_top,cell_area_um2,122185
 cta_top,core_area_um2,4.78983e+06
 cta_top,die_area_um2,4.96477e+06
-cta_top,excepted_endpoints,1858
+cta_top,excepted_endpoints,1864
 cta_top,exceptions,38
-cta_top,hold_slack_ns,0.138046
+cta_top,hold_slack_ns,0.143033
 cta_top,max_delays_ns,8
 cta_top,period_ns,8
-cta_top,power_mw,102.578
-cta_top,setup_slack_ns,0.339794
-cta_top,synth_cells,3708
-cta_top,timed_endpoints,8937
-cta_top,wire_length_um,579099
+cta_top,power_mw,103.621
+cta_top,setup_slack_ns,0.604612
+cta_top,synth_cells,3724
+cta_top,timed_endpoints,8986
+cta_top,wire_length_um,583913
 cta_top_pps_edge,bench_peak_end_ns,550380
 cta_top_pps_edge,bench_peak_start_ns,176900
 cta_top_pps_edge,bench_update_cycles,576
