@@ -433,16 +433,16 @@ V15   low       hresetn while the falling edge is selected and  Done, text only.
                 wrong time.
 
 V16   medium    The clock tree aim is not what the layout       Done in the specification (Clock trees),       runs/cta_meas-clock-tree.rst, sections
-                builds. Its sums are right (2.37 mm, 0.50 ns,   which now describes the tree as built beside   Release 1.3 (cta_meas-D, commit 281c7ef)
-                8^3 < 2,490 <= 8^4, about 1.3 ns), but they     the aim and why the aim is missed. A trunk of  and Own trunk to the quadrants.
-                assume a trunk of the project's own that runs   the project's own with the lane clock gate
-                to the centre and back out to the quadrant      copied once a quadrant was tried at the tree
-                drivers, with a gated subtree in each           stage and not taken: 7 to 9 cells but no
-                quadrant. The west quadrants' drivers lie       shorter delay and four to six times the
-                between the pin and the centre, so the trunk    spread.
-                is balanced only if it doubles back 1.32 mm.
-                The lane clock gate is one cell for 6,121
-                registers over the whole partition, and the
+                builds. Its sums are right (2.37 mm, 0.50 ns,   which now describes the tree as built beside   Release 1.3, Own trunk to the quadrants
+                8^3 < 2,490 <= 8^4, about 1.3 ns), but they     the aim and why the aim is missed. The         and Release layout (cta_meas-13).
+                assume a trunk of the project's own that runs   release layout has 13 to 16 cells and 1.881
+                to the centre and back out to the quadrant      ns, because the tree builder takes the fixed
+                drivers, with a gated subtree in each           spares for blockages (10 to 12 cells with
+                quadrant. The west quadrants' drivers lie       them free). A trunk of the project's own with
+                between the pin and the centre, so the trunk    the lane clock gate copied once a quadrant
+                is balanced only if it doubles back 1.32 mm.    was tried at the tree stage and not taken: 7
+                The lane clock gate is one cell for 6,121       to 9 cells but no shorter delay and four to
+                registers over the whole partition, and the     six times the spread.
                 builder does not balance trees on separate
                 nets. cta_meas-D reads a first branch at 1,517
                 um and 0.310 ns, 10 to 13 cells, 1.569 ns mean

@@ -140,11 +140,13 @@ buffers and inverters, and only sg13g2_buf_8, buf_16, inv_8 and inv_16
 drive its inner nets.
 
 The tree of release 1.3 misses the aim on depth. It has its first branch
-near the centre, 1,517 um and 0.31 ns from the pin, and 10 to 13 cells on
-a path, with a mean insertion delay of 1.569 ns at the slow corner, the
-latest register at 1.854 ns and a spread of 0.235 ns without the SRAM read
-registers (runs/cta_meas-clock-tree.rst, Release 1.3). Its middle levels
-drive 1.25 to 1.30 loads a cell, so they carry the clock out to the
+near the centre, 1,468 um and 0.30 ns from the pin, and 13 to 16 cells on
+a path, with a mean insertion delay of 1.881 ns at the slow corner, the
+latest register at 2.268 ns and a spread of 0.247 ns without the SRAM read
+registers (runs/cta_meas-clock-tree.rst, Release layout). The tree builder
+takes the fixed spare cells for blockages, which costs about 0.18 ns, and
+with the spares free the same placement gave 10 to 12 cells. Its middle
+levels drive 1 to 2 loads a cell, so they carry the clock out to the
 regions rather than fan it out. The aim assumes a gated subtree in each
 quadrant, but the one lane clock gate feeds 6,121 registers over the whole
 partition. A trunk of the project's own to the quadrants with that gate

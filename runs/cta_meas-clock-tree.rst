@@ -424,7 +424,8 @@ delay cells included. Power is sign-off's at the typical corner over the
 workload's peak phase (176.9 to 550.4 us of the run), and the clock group
 is exactly the sum of those cells.
 
-The last column is the layout of release 1.3. The mean insertion delay
+The last column is the clock study's final layout, before the spare cells
+of release 1.3 were fixed in place (see Release layout below). The mean insertion delay
 fell by 0.386 ns (20%) and the latest register by 0.547 ns, 0.27 ns above
 the aim of the specification, because the builder still spends 10 to 13
 cells where 6 to 7 would do. Levels 6 and 7 drive 1.25 and 1.30 loads a
@@ -586,6 +587,61 @@ the tree options and the layout of release 1.3 are unchanged by the trial.
 The aim of 6 to 7 cells and about 1.3 ns in the specification assumes
 0.15 ns a stage and 0.19 ns for the gate, which the hand-built trunk did
 not give.
+
+Release layout
+~~~~~~~~~~~~~~
+
+The release layout adds the spare cells of release 1.3 (runs/spares-1.3.rst):
+stacks of three rows, fixed from detailed placement on. On it the builder
+went back to deeper trees. The runs ``cta_meas-13`` and ``cta_top-13``
+signed it off, and ``scripts/sta/clock_tree.tcl`` read it with their slow
+extraction:
+
+================================  ==============  ==============  ==============
+figure                            release 1.2     study, 281c7ef  release 1.3
+================================  ==============  ==============  ==============
+partition cells on a path         9 to 14         10 to 13        13 to 16
+partition mean insertion, slow    1.955           1.569           1.881
+partition latest register         2.401           1.854           2.268
+partition spread                  0.552           0.352           0.463
+partition trunk to first branch   2,085 um,       1,517 um,       1,468 um,
+                                  0.425           0.310           0.297
+partition port register skew      0.281           0.214           0.384
+partition clock-pin slew, typ     138.3 ps        61.9 ps         73.1 ps
+partition clock power, peak       19.77 mW        22.01 mW        20.83 mW
+top clk_core mean insertion       2.612           2.153           2.555
+top clk_core cells on a path      16 to 17        16 to 18        20 to 22
+top hclk mean insertion           0.779           0.732           0.728
+top clock power, peak             2.32 mW         2.22 mW         2.40 mW
+================================  ==============  ==============  ==============
+
+Times are in ns at the slow corner. The tree builder's own lines give the
+cause. On the placed partition of the release layout it reported
+``Path depth 13 - 14`` and ``Latency 1713.7 - 1826.4 ps``. The same
+placement with the spares set free (placed, not fixed) gave ``Path depth
+10 - 12`` and ``Latency 1536.3 - 1651.3 ps``, and with the spares deleted
+``Latency 1535.0 - 1647.9 ps``, both in ``scripts/sta/tree_trial.tcl`` with
+the tree options of release 1.3. The builder takes fixed cells for
+blockages and went round the 119 spare stacks, which cost 0.18 ns on every
+register. The top's tree balances against the partition's latest register
+and so stayed near release 1.2's.
+
+The fix was found after the release build had started. A trial build,
+outside the repository, freed the spares for the tree step only (a
+``PRE_CTS_TCL`` that sets them placed, and ``POST_CTS_TCL`` fixing them
+again before the repair). Its spares stayed within 27.0 um of their
+cluster centres in the partition, and sign-off (``--only
+parasitics,slack,electrical,clocks,power``) read the partition at 1.652 ns
+mean, 0.353 ns spread and 10 to 13 cells, and the top's clk_core at
+2.350 ns. Setup held at +0.369 ns (partition) and +0.928 ns (top), but
+hold at fast fell to +0.049 ns in the partition, below the 1.1 margin, on
+``scan_in[1]`` into the SRAM read register ``u_replica.u_rep0.rdata_q[31]``,
+which its delay cells clock 0.15 ns after the port's reference register.
+The routed repair had read that layout's hold at +0.120 ns before its 247
+hold buffers were routed, so the gap between the repair's estimate and
+sign-off, seen before on ``cta_meas-C``, grew to 71 ps. The next revision
+should take the freed spares together with a hold margin for the routed
+repair that covers that gap, and sign both off.
 
 Not checked
 ~~~~~~~~~~~
