@@ -41,6 +41,61 @@ def read_run(run, mode, corner):
     return clocks, sinks, slews
 
 
+# Arrival of a clock at its own input port, which is the delay of the port's
+# driving cell in sign-off's run: the early and late rising arrivals that
+# its setup and hold reports print on the port's line, within one period
+def port_arrival(run, mode, corner, port, period):
+    times = []
+    for report in ("setup.rpt", "hold.rpt"):
+        path = os.path.join(run, "timing", mode, corner, report)
+        try:
+            handle = open(path)
+        except OSError as error:
+            raise RunError(f"{path} does not open: {error}")
+        with handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) >= 4 and fields[-3:] == ["^", port, "(in)"]:
+                    try:
+                        times.append(float(fields[-4]) % period)
+                    except ValueError:
+                        raise RunError(f"{path}: unparsed line {line.strip()}")
+    if not times:
+        raise RunError(f"{run} at {corner}: no report line gives the arrival at the clock port {port}")
+    return (min(times) + max(times)) / 2
+
+
+def clock_period(run, mode, corner, clock):
+    path = os.path.join(run, "timing", mode, corner, "sta.tsv")
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "clock" and len(fields) > 2 and fields[1] == clock:
+                try:
+                    return float(fields[2])
+                except ValueError:
+                    raise RunError(f"{path}: unparsed line {line.strip()}")
+    raise RunError(f"{path} gives no period of clock {clock}")
+
+
+# Earliest and latest rising arrivals at block clock pins from the package's own session
+def block_arrivals(path):
+    found = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise RunError(f"{path} does not open: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "block" and len(fields) >= 7 and fields[3] == "rise":
+                try:
+                    found[fields[2]] = (float(fields[5]), float(fields[6]))
+                except ValueError:
+                    raise RunError(f"{path}:{number}: unparsed line {line.strip()}")
+    return found
+
+
 def port_clocks(clocks, path):
     found = {}
     for clock, sources in clocks.items():
@@ -110,6 +165,8 @@ def main():
     parser.add_argument("--meas-liberty", action="append", required=True, help="CORNER=PATH of the partition's view")
     parser.add_argument("--top-run", required=True, help="sign-off run of the top")
     parser.add_argument("--meas-run", required=True, help="sign-off run of the partition")
+    parser.add_argument("--top-arrivals", action="append", required=True,
+                        help="CORNER=PATH of the package session's arrivals, with the partition's clock pins")
     parser.add_argument("--partition", default="u_meas", help="instance of the partition in the top")
     parser.add_argument("--mode", default="func_on")
     parser.add_argument("--tolerance-rise", type=float, required=True)
@@ -120,19 +177,25 @@ def main():
     try:
         top_models = pairs(arguments.top_liberty)
         meas_models = pairs(arguments.meas_liberty)
+        top_arrivals = pairs(arguments.top_arrivals)
         for short, corner in CORNERS.items():
             top_clocks, top_sinks, top_slews = read_run(arguments.top_run, arguments.mode, corner)
             meas_clocks, meas_sinks, _ = read_run(arguments.meas_run, arguments.mode, corner)
             top_ports = port_clocks(top_clocks, arguments.top_run)
             meas_ports = port_clocks(meas_clocks, arguments.meas_run)
 
-            # Partition: its registers, its clock pins at the slew that the top gives them
+            # Partition: its registers from its clock pins, at the slew that the top gives them
+            # Sign-off's arrivals count from the input of the port's driving cell, and the
+            # view's values from the pin, so the driver's delay is taken off.
             arrivals = {}
             slews = {}
+            drives = {}
             for port, clock in meas_ports.items():
                 if clock not in meas_sinks:
                     raise RunError(f"{arguments.meas_run} at {corner}: clock {clock} reaches no register")
-                arrivals[port] = (min(meas_sinks[clock]), max(meas_sinks[clock]))
+                drives[port] = port_arrival(arguments.meas_run, arguments.mode, corner, port,
+                                            clock_period(arguments.meas_run, arguments.mode, corner, clock))
+                arrivals[port] = (min(meas_sinks[clock]) - drives[port], max(meas_sinks[clock]) - drives[port])
                 pin = f"{arguments.partition}/{port}"
                 if pin not in top_slews:
                     raise RunError(f"{arguments.top_run} at {corner}: no slew at the partition's clock pin {pin}")
@@ -143,14 +206,24 @@ def main():
             checked += result[1]
 
             # Top: its own registers and the partition's on each clock that reaches both
+            # The partition's registers arrive at its clock pin's arrival in the top
+            # plus their arrivals from that pin.
+            pins = block_arrivals(top_arrivals[short])
             arrivals = {}
             for port, clock in top_ports.items():
-                times = list(top_sinks.get(clock, []))
+                early = list(top_sinks.get(clock, []))
+                late = list(early)
                 if port in meas_ports:
-                    times += meas_sinks[meas_ports[port]]
-                if not times:
+                    pin = f"{arguments.partition}/{port}"
+                    if pin not in pins:
+                        raise RunError(f"{top_arrivals[short]}: no rising arrival at the partition's clock pin {pin}")
+                    pin_early, pin_late = pins[pin]
+                    inner = [time - drives[port] for time in meas_sinks[meas_ports[port]]]
+                    early += [pin_early + time for time in inner]
+                    late += [pin_late + time for time in inner]
+                if not early:
                     raise RunError(f"{arguments.top_run} at {corner}: clock {clock} reaches no register")
-                arrivals[port] = (min(times), max(times))
+                arrivals[port] = (min(early), max(late))
             result = compare(f"cta_top {short}", Library(top_models[short]).clock_trees(), arrivals, {},
                              arguments.tolerance_rise, arguments.tolerance_fall)
             failed += result[0]

@@ -201,6 +201,7 @@ HANDOFF_BAD_LIBS ?=
 HANDOFF_BAD_TOP_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_top 2>/dev/null)
 HANDOFF_BAD_MEAS_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_meas 2>/dev/null)
 HANDOFF_BAD_MEAS_VIEWS ?= $(HANDOFF_MEAS_VIEWS)
+HANDOFF_BAD_ARRIVALS ?= $(HANDOFF_WORK)
 handoff_bad_lib = $(if $(HANDOFF_BAD_LIBS),$(HANDOFF_BAD_LIBS)/cta_top_$(1).lib,$(HANDOFF_WORK)/cta_top_$(1).timer.lib)
 
 handoff-clock-tree-bad:
@@ -210,6 +211,7 @@ handoff-clock-tree-bad:
 	if $(HANDOFF_PYTHON) scripts/handoff/check_clock_tree.py \
 	    $(foreach short,slow typ fast,--top-liberty $(short)=$(call handoff_bad_lib,$(short)) \
 	      --meas-liberty $(short)=$(HANDOFF_BAD_MEAS_VIEWS)/cta_meas_$(short).lib) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--top-arrivals $(HANDOFF_SHORT_$(corner))=$(HANDOFF_BAD_ARRIVALS)/arrivals.$(corner).tsv) \
 	    --top-run "$(HANDOFF_BAD_TOP_RUN)" --meas-run "$(HANDOFF_BAD_MEAS_RUN)" \
 	    --tolerance-rise $(word 1,$(HANDOFF_TREE_TOLERANCE)) --tolerance-fall $(word 2,$(HANDOFF_TREE_TOLERANCE)) \
 	    > $$log 2>&1; then \

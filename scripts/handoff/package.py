@@ -544,6 +544,7 @@ def command_assemble(arguments):
                  for corner in corners),
                *(f"--meas-liberty={SHORT[corner]}={os.path.join(arguments.meas_views, f'cta_meas_{SHORT[corner]}.lib')}"
                  for corner in corners),
+               *(f"--top-arrivals={SHORT[corner]}={os.path.join(work, f'arrivals.{corner}.tsv')}" for corner in corners),
                "--top-run", runs["cta_top"], "--meas-run", runs["cta_meas"],
                "--tolerance-rise", rise, "--tolerance-fall", fall],
               "a clock tree value of a timing model differs from sign-off's clock arrivals")
