@@ -155,7 +155,7 @@ depth to 7 to 9 cells but not the delay (1.55 ns at best, the gate's
 sg13g2_slgcp_1 taking 0.24 ns and a trunk buffer on 1.1 to 1.4 mm of wire
 0.23 ns) and spread the arrivals four to six times wider.
 
-The top's clk_core pin stays where the chip has it, level with the fe_
+The top's clk_core pin stays where the chip has it, level with the ``fe_``
 pins. From there the top drives its own registers in the strip and the
 partition's pin 640 um up the west channel. The top balances its
 registers against the partition's latest register, the arrival that the
