@@ -478,11 +478,11 @@ V18   low       On-chip variation on the longer top trunk. The  None needed.    
                 4.0 ns (2.151 + 0.254 + 1.569), and with it
                 the 5% derate's cost.
 
-V19   medium    The chip sees new clock timing although the     Open. Regenerate the integration tables from   ``make handoff`` (the clock tree values
-                pins are equal. The clk_core latency at slow    the 1.3 layouts and tell the chip team that    against sign-off's arrivals, and the
-                falls from 2.612 to 2.153 ns, so the clock      its clock tree balance and the package's       comparison with the release 1.2 package).
-                tree values of the timing model and every       clk_core port delays change.                   No 1.3 run is recorded.
-                clk_core port delay of the package's
+V19   medium    The chip sees new clock timing although the     Done. The integration tables are generated     ``make handoff`` (the clock tree values
+                pins are equal. The clk_core latency at slow    from the 1.3 layouts, and the integration      against sign-off's arrivals), ``make
+                falls from 2.612 to 2.153 ns, so the clock      notes (Release 1.3) tell the chip team that    handoff-compare`` against release 1.2's
+                tree values of the timing model and every       the clock tree values and the port delays      digest, and integration-tables-check.
+                clk_core port delay of the package's            moved, with the values and moves.
                 constraint files, which add the register's
                 latency to the budget, move by about 0.46 ns.
                 The integration notes still give release 1.2's

@@ -47,32 +47,47 @@ antenna figures of the flow's abstract, and each constraint file gives the
 same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
 says so, and until then the open items stand in ``signoff/pending``.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds CTRL[1] PPS_FALLING for GNSS receivers whose pulse per
-second is active low: 1 makes the time base capture the pulse on its
-falling edge (interface specification, Always-on registers and GNSS pulse
-timing). It is a metal-only change of release 1.1's top on 14 of its spare
-cells. The outline, the pins and their order, every base layer and the
-partition with its views are exactly those of release 1.1, so a chip
-floorplan made for 1.1 stands, and only Metal1 to Metal5 and Via1 to Via4
-of the top differ.
+Release 1.3 is an all-layer revision of release 1.2 with the same function
+at the ports and registers. Its outline, its pins with their layers,
+places and order, its taps and its UPF are exactly those of release 1.2
+(``make handoff-compare`` against the committed digest of the 1.2 package),
+so a chip floorplan made for 1.2 stands. Every layer of the block's GDS is
+new, so rerun your chip's DRC, LVS and timing with the 1.3 package.
 
-For the chip you need to know four things:
+For the chip you need to know these things:
 
-* A write to CTRL sets both of its bits, so a driver written for 1.1 that
-  writes CTRL clears PPS_FALLING. Write CTRL by read, modify and write.
-* After writing PPS_FALLING, and after either reset, wait for a new
-  capture before you trust the pulse time.
-* Scan chain 16 holds 565 flops and chain 18 holds 199, two and one more
-  than in 1.1, so the scan patterns of those chains must be made again.
-  The table under Scan test gives every chain's length.
-* The timing models and parasitics of the top are those of the changed
-  layout. The new paths' figures are in runs/eco-pps-edge.rst.
+* CTRL[1] PPS_FALLING behaves as in release 1.2. It is now an ordinary
+  register of the source and a scan cell of chain 17, and its synchronizer
+  is on chain 16. Write CTRL by read, modify and write, as before.
+* A ``core_rst_n`` during MBIST no longer loses fail bits. The test reports
+  exactly the faults that the SRAMs give, and you need not request MBIST
+  again after such a reset, unless you must catch faults that come and go
+  (interface specification, Core reset during MBIST).
+* The timing models' min and max clock tree path values are now the
+  earliest and latest clock arrivals at the block's registers, the
+  partition's included. Release 1.2's models gave 0.0015 ns as the clk_core
+  min value. Balance your tree against the values below.
+* The clock arrivals changed, so the package's constraint files moved too.
+  At the slow corner the clk_core port delays moved by 0.05 ns (late) and
+  0.08 ns (early), hclk's by 0.04 and 0.06 ns and tck's by 0.29 and
+  0.32 ns, each with its budget kept.
+* The scan chains of the top hold 567, 198, 200 and 50 flops (chains 16 to
+  19), so make every scan pattern again from the 1.3 netlists.
+* The spares are new and none is used. The spare map under Outline and pins
+  gives them, fixed where they stand.
 
-The spare map under Outline and pins marks the spares that the change
-used, and its last table gives each one's purpose.
+The rising-edge clock tree values of the 1.3 models, in ns (min and max):
+
+========  ==================  ==================  ==================
+clock     slow                typ                 fast
+========  ==================  ==================  ==================
+clk_core  1.953, 2.797        1.252, 1.809        0.851, 1.265
+hclk      0.661, 0.961        0.409, 0.613        0.266, 0.416
+tck       0.899, 0.993        0.591, 0.660        0.414, 0.472
+========  ==================  ==================  ==================
 
 Outline and pins
 ----------------
@@ -272,7 +287,7 @@ clock's edge at the input of ``sg13g2_buf_4`` driving the clock port, as
 sign-off counts them. The driver's own delay is part of each value, so take
 it off if your tree drives the pin directly. On the release 1.2 layouts it
 was 50, 32 and 21 ps at slow, typ and fast, read at the partition's
-clock pin, which sits on the port's net. SRAM clock pins are left out, and
+clock pin, which sat on the port's net. SRAM clock pins are left out, and
 the results SRAMs' clock pins arrived within the registers' range at every
 corner. The values hold no derate, and the rising edge is the one that the
 registers capture on.
