@@ -49,6 +49,10 @@ cta_meas-A             cta_meas  slack only  +0.402     0         +0.127     n/a
 cta_meas-C             cta_meas  slack only  +0.306     0         +0.074     n/a              n/a    2,631 x 1,565 um
 cta_meas-D             cta_meas  slack only  +0.327     0         +0.124     n/a              n/a    2,631 x 1,565 um
 cta_top-D              cta_top   slack only  +0.390     0         +0.132     n/a              n/a    2,725 x 1,822 um
+cta_meas-13            cta_meas  sign-off    +0.400     0         +0.106     1,712 (26)       0      2,631 x 1,565 um
+cta_top-13             cta_top   sign-off    +0.605     0         +0.143     246 (0)          0      2,725 x 1,822 um
+meas-fix               cta_meas  slack only  +0.369     0         +0.049     n/a              n/a    2,631 x 1,565 um
+top-fix                cta_top   slack only  +0.928     0         +0.104     n/a              n/a    2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -62,6 +66,9 @@ Records
 * release-1.2.rst: make signoff at the release bars from a clean clone
   of release 1.2, three configurations, and the hand-off package compared
   with one built from the rebuilt 1.1 top
+* revision-1.3.rst: the all-layer revision of release 1.3, its changes with
+  their figures before and after, and its sign-off (cta_meas-13 and
+  cta_top-13)
 * revision-1.1.rst: the release 1.1 layout revision, spare clusters, the
   front end's pin registers, the reference register, the clean GDS, the
   routed repair's extraction and its sign-off (cta_meas-111a and
@@ -72,12 +79,18 @@ Records
   partition's clock tree on the 1.0 layout, and for release 1.3 the clock
   pin at the middle of the west edge, the tree's cell lists and SRAM read
   delay cell, with the trials, the before-and-after tables of both levels
-  (cta_meas-pin to cta_meas-D, cta_top-D) and the flat check's setup
+  (cta_meas-pin to cta_meas-D, cta_top-D), the flat check's setup, the
+  own trunk that was not taken, and the release layout with the trial that
+  freed the spares for the tree step (meas-fix, top-fix, in a build outside
+  the repository)
 * eco-pps-edge.rst: the metal-only change of release 1.2 on the top's
   spares, its hold repair with spare buffers, the XOR against 1.1 and its
   sign-off (eco-pps-edge-1 and -2 in ``build/signoff/eco.layout``, the
   second over the first, then cta_top_pps_edge-12 in
   ``build/signoff/cta_top_pps_edge``)
+* spares-1.3.rst: the spares of release 1.3, where the 1.2 spares moved
+  after placement, the reach of every role before and after, and the ECO
+  check's tie rule
 * outline-62.rst: the 62% outline, its three attempts judged at global
   route (outline-1 to outline-3) and its sign-off (cta_meas-62, cta_top-62,
   and cta_top-62b with rows in the side channels)
