@@ -53,6 +53,7 @@ cta_meas-13            cta_meas  sign-off    +0.400     0         +0.106     1,7
 cta_top-13             cta_top   sign-off    +0.605     0         +0.143     246 (0)          0      2,725 x 1,822 um
 meas-fix               cta_meas  slack only  +0.369     0         +0.049     n/a              n/a    2,631 x 1,565 um
 top-fix                cta_top   slack only  +0.928     0         +0.104     n/a              n/a    2,725 x 1,822 um
+release-1.3            both      sign-off    +0.400     0         +0.106     as above         0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -66,6 +67,8 @@ Records
 * release-1.2.rst: make signoff at the release bars from a clean clone
   of release 1.2, three configurations, and the hand-off package compared
   with one built from the rebuilt 1.1 top
+* release-1.3.rst: make signoff at the release bars from a clean clone
+  of release 1.3, in the Python environment of .ci/run
 * revision-1.3.rst: the all-layer revision of release 1.3, its changes with
   their figures before and after, and its sign-off (cta_meas-13 and
   cta_top-13)
