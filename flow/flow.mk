@@ -117,7 +117,7 @@ $(BUILD)/place.done: $(BUILD)/place.key
 place: $(BUILD)/place.done
 
 # Clock tree and the timing repair after it
-CTS_FILES = $(POST_CTS_TCL) flow/sram_clocks.tcl flow/corners.tcl flow/port_reference.tcl
+CTS_FILES = $(POST_CTS_TCL) flow/sram_clocks.tcl flow/corners.tcl flow/port_reference.tcl $(LEVEL_CTS_FILES)
 
 $(BUILD)/cts.key: $(BUILD)/place.done FORCE
 	$(call write_key,cat $(BUILD)/place.key; sha256sum $(CTS_FILES); echo '$(CTS_ARGS)')

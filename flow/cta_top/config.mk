@@ -32,6 +32,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = flow/cta_top/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/cta_top/clamps.tcl
 
+# Clock tree
+# The top's registers are balanced against the partition's port registers,
+# not its latest register, before the shared repair after the tree runs.
+export POST_CTS_TCL = flow/cta_top/post_cts.tcl
+LEVEL_CTS_FILES := flow/post_cts.tcl
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/cta_top/diodes.tcl
 

@@ -1,0 +1,169 @@
+# Top clock tree balance
+
+# The tree builder balances the top's registers against the latest
+# register inside the partition, which the partition's timing view gives
+# at its clock pin, and fills the gap with single-load buffers. The top's
+# registers need only meet the partition's port registers, which arrive
+# earlier: the west inputs are captured there and the gain-hold output and
+# the scan outputs are launched there, all against budgets that count from
+# the top's mean arrival. Each delay buffer is therefore taken out, deepest
+# first, while the setup slack of those inputs and outputs draws closer
+# and every path into the partition keeps its hold at the fast corner.
+namespace eval tree_balance {
+  variable partition {}
+}
+
+# Find the partition and its signal pins by direction
+proc tree_balance::partition_pins {} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    set ::tree_balance::partition [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isInputSignal]} {
+        lappend inputs $pin
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $pin
+      }
+    }
+  }
+  if {$::tree_balance::partition eq {} || ![llength $inputs] || ![llength $outputs]} {
+    error "tree balance: no partition with signal pins found"
+  }
+  return [list $inputs $outputs]
+}
+
+# Worst slack of the paths that a query finds, in ns
+proc tree_balance::worst {args} {
+  set worst {}
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq {}} {
+    error "tree balance: no path for find_timing_paths $args"
+  }
+  return $worst
+}
+
+# Setup of the west and scan ports through the partition at slow, and hold
+# of every path into the partition at fast
+proc tree_balance::measure {inputs outputs} {
+  estimate_parasitics -placement
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+  }
+  set port_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend port_inputs $port
+    }
+  }
+  set into [tree_balance::worst -from $port_inputs -through $inputs -path_delay max -scenes slow]
+  set out_of [tree_balance::worst -through $outputs -to [all_outputs] -path_delay max -scenes slow]
+  set hold [tree_balance::worst -through $inputs -path_delay min -scenes fast]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [list $into $out_of $hold [expr {$total / $count}]]
+}
+
+# Single-load buffers on clk_core that stand beside their driver
+# Only buffers whose input wire is short are taken, since they add delay
+# and no reach. The deepest comes first.
+proc tree_balance::delay_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*clk_core [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set siblings 0
+    set driver {}
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr siblings
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || $siblings != 1 || $driver eq {}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / [$block getDbUnitsPerMicron]}]
+    if {$distance > 50.0} {
+      continue
+    }
+    lappend found [list [$inst getName] [get_property [get_pins [$inst getName]/A] arrival_max_rise]]
+  }
+  return [lmap entry [lsort -real -decreasing -index 1 $found] {lindex $entry 0}]
+}
+
+# Read the constraints with the tree built
+# Port delays then count from the top's mean arrival, and they follow the
+# registers as buffers go.
+set ::clock_tree_built 1
+source flow/port_reference.tcl
+port_reference::read_constraints $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+lassign [tree_balance::partition_pins] partition_inputs partition_outputs
+lassign [tree_balance::measure $partition_inputs $partition_outputs] into out_of hold registers
+puts [format "tree balance: registers at a mean of %.3f ns, inputs %.3f ns, outputs %.3f ns, hold into %s %.3f ns" \
+  $registers $into $out_of $::tree_balance::partition $hold]
+set candidates [tree_balance::delay_buffers]
+puts "tree balance: [llength $candidates] delay buffers on clk_core"
+
+# Take buffers out while the two sides draw closer and hold keeps
+set removed 0
+set hold_floor [expr {min($hold, $::env(HOLD_SLACK_MARGIN))}]
+foreach name $candidates {
+  if {$out_of <= $into} {
+    break
+  }
+  begin_trial
+  remove_buffers $name
+  lassign [tree_balance::measure $partition_inputs $partition_outputs] next_into next_out_of next_hold next_registers
+  if {abs($next_out_of - $next_into) >= abs($out_of - $into) || $next_hold < $hold_floor} {
+    end_trial -undo
+    puts [format "tree balance: kept %s, which would give inputs %.3f ns, outputs %.3f ns, hold %.3f ns" \
+      $name $next_into $next_out_of $next_hold]
+    break
+  }
+  end_trial -keep
+  lassign [list $next_into $next_out_of $next_hold $next_registers] into out_of hold registers
+  incr removed
+}
+estimate_parasitics -placement
+puts [format "tree balance: %d buffers removed, registers at %.3f ns, inputs %.3f ns, outputs %.3f ns, hold %.3f ns" \
+  $removed $registers $into $out_of $hold]
+
+source flow/post_cts.tcl
