@@ -30,6 +30,21 @@ proc extract_routes {} {
       read_spef -corner $corner $corner_spef
     }
   }
+
+  # Choose the port budgets' reference register again on these wires
+  # The tree step chose it on estimated wires, 40 ps off the routed mean at
+  # the top, where port paths bind. The extraction is read once more,
+  # because constraints read after it time the port loads wrongly.
+  if {[env_var_exists_and_non_empty ROUTED_PORT_REFERENCE]} {
+    set ::clock_tree_built 1
+    source flow/port_reference.tcl
+    port_reference::read_constraints $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_$corner.spef
+    }
+    port_reference::report
+  }
 }
 
 # Record each cell's master, place and nets

@@ -41,6 +41,12 @@ LEVEL_CTS_FILES := flow/post_cts.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/cta_top/diodes.tcl
 
+# Routed repair
+# The west ports' budgets bind at the top, so their reference register is
+# chosen again on the extracted wires.
+export ROUTED_PORT_REFERENCE := 1
+LEVEL_ECO_FILES := flow/port_reference.tcl
+
 # Scan
 # Chain 16 on clk_core, 17 and 18 on hclk, 19 on tck. Chains 0 to 15 are
 # the partition's own.
