@@ -241,3 +241,11 @@ reason = "scan chains are stitched in the layout, and the test controls are low 
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
+
+# Power goal of release 1.4
+# The block drew 103.6 mW at the peak phase in release 1.3, the partition
+# included. The specification's power section derives the aim.
+
+[[goal]]
+figure = "power_mw"
+max = 96.0
