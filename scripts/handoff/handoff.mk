@@ -225,9 +225,9 @@ handoff-clock-tree-bad:
 
 # Comparison with an earlier package
 # The reference is a package folder or a digest of one. The committed
-# digest of release 1.2 serves a clean checkout. Outline, pins and UPF must
+# digest of release 1.3 serves a clean checkout. Outline, pins and UPF must
 # be equal, and moves of the port delays are printed.
-HANDOFF_REFERENCE ?= scripts/handoff/reference/release-1.2.json
+HANDOFF_REFERENCE ?= scripts/handoff/reference/release-1.3.json
 HANDOFF_DIGEST ?= $(HANDOFF_WORK)/digest.json
 HANDOFF_COMPARE_LOG ?= build/handoff-compare.log
 
