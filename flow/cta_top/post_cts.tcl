@@ -11,6 +11,7 @@
 # and every path into the partition keeps its hold at the fast corner.
 namespace eval tree_balance {
   variable partition {}
+  variable sinks {}
 }
 
 # Find the partition and its signal pins by direction
@@ -86,23 +87,54 @@ proc tree_balance::measure {inputs outputs} {
   return [list $into $out_of $hold [expr {$total / $count}]]
 }
 
-# Single-load buffers on clk_core that stand beside their driver
-# Only buffers whose input wire is short are taken, since they add delay
-# and no reach. The deepest comes first.
+# Count the clock sinks below every cell of a clock net
+proc tree_balance::count_sinks {net} {
+  set below 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst isBlock] || [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+      incr below
+      continue
+    }
+    set output {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set output [$other getNet]
+      }
+    }
+    if {$output eq {}} {
+      error "tree balance: [$inst getName] on a clock net is neither a sink nor a cell with an output"
+    }
+    set count [tree_balance::count_sinks $output]
+    dict set ::tree_balance::sinks [$inst getName] $count
+    incr below $count
+  }
+  return $below
+}
+
+# Single-load buffers above most of clk_core's sinks
+# Only buffers that stand beside their driver are taken, since they add
+# delay and no reach. The deepest comes first.
 proc tree_balance::delay_buffers {} {
   set block [ord::get_db_block]
+  set ::tree_balance::sinks [dict create]
+  set total [tree_balance::count_sinks [[$block findBTerm clk_core] getNet]]
   set found {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_*clk_core [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  dict for {name count} $::tree_balance::sinks {
+    set inst [$block findInst $name]
+    if {2 * $count < $total || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
     set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      incr loads [$iterm isInputSignal]
     }
     set siblings 0
     set driver {}
@@ -113,7 +145,7 @@ proc tree_balance::delay_buffers {} {
         set driver [$iterm getInst]
       }
     }
-    if {[llength $loads] != 1 || $siblings != 1 || $driver eq {}} {
+    if {$loads != 1 || $siblings != 1 || $driver eq {}} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -122,7 +154,7 @@ proc tree_balance::delay_buffers {} {
     if {$distance > 50.0} {
       continue
     }
-    lappend found [list [$inst getName] [get_property [get_pins [$inst getName]/A] arrival_max_rise]]
+    lappend found [list $name [get_property [get_pins $name/A] arrival_max_rise]]
   }
   return [lmap entry [lsort -real -decreasing -index 1 $found] {lindex $entry 0}]
 }
