@@ -29,6 +29,7 @@ module cta_timebase (
   logic [63:0] count_q;
   logic [2:0]  since_q;
   logic [41:0] time_count_q;
+  logic        time_count_clk;
 
   logic        pps_level;
   logic        pps_falling_sync;
@@ -40,6 +41,7 @@ module cta_timebase (
   logic [2:0]  pps_cycles_q;
   logic [5:0]  pps_fraction_q;
   logic        pps_seen_q;
+  logic        pps_clk;
 
   logic        snap_request;
   logic        snap_ack_q;
@@ -66,6 +68,10 @@ module cta_timebase (
   logic [31:0] pps_high_q;
   logic [2:0]  pps_cycles_hold_q;
   logic        pps_seen_hold_q;
+  logic        time_high_load;
+  logic        time_high_clk;
+  logic        pps_high_load;
+  logic        pps_high_clk;
 
   // Sample the strobe in the time base's own input flop
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -92,10 +98,17 @@ module cta_timebase (
   end
 
   // Send the time of the latest strobe, two cycles behind the port as the partition expects
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  cta_clock_gate u_time_count_gate (
+    .clk       (clk_core),
+    .enable    (valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (time_count_clk)
+  );
+
+  always_ff @(posedge time_count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       time_count_q <= '0;
-    end else if (valid_q) begin
+    end else begin
       time_count_q <= count_q[41:0];
     end
   end
@@ -138,13 +151,20 @@ module cta_timebase (
   end
 
   // Capture sample time and phase one cycle after the edge
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  cta_clock_gate u_pps_gate (
+    .clk       (clk_core),
+    .enable    (pps_edge_q),
+    .scan_en   (scan_en),
+    .gated_clk (pps_clk)
+  );
+
+  always_ff @(posedge pps_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pps_time_q     <= '0;
       pps_cycles_q   <= '0;
       pps_fraction_q <= '0;
       pps_seen_q     <= 1'b0;
-    end else if (pps_edge_q) begin
+    end else begin
       pps_time_q     <= count_q;
       pps_cycles_q   <= since_q;
       pps_fraction_q <= since_q[2] ? 6'd63 : {since_q[1:0], 4'b0000};
@@ -218,20 +238,40 @@ module cta_timebase (
   end
 
   // Keep the upper words for TIME_HI, PPS_HI and PPS_PHASE
-  always_ff @(posedge hclk or negedge hresetn) begin
+  assign time_high_load = arrive & ~snap_select_pps_q;
+  assign pps_high_load  = arrive & snap_select_pps_q;
+
+  cta_clock_gate u_time_high_gate (
+    .clk       (hclk),
+    .enable    (time_high_load),
+    .scan_en   (scan_en),
+    .gated_clk (time_high_clk)
+  );
+
+  always_ff @(posedge time_high_clk or negedge hresetn) begin
     if (!hresetn) begin
-      time_high_q       <= '0;
+      time_high_q <= '0;
+    end else begin
+      time_high_q <= snap_data_q[63:32];
+    end
+  end
+
+  cta_clock_gate u_pps_high_gate (
+    .clk       (hclk),
+    .enable    (pps_high_load),
+    .scan_en   (scan_en),
+    .gated_clk (pps_high_clk)
+  );
+
+  always_ff @(posedge pps_high_clk or negedge hresetn) begin
+    if (!hresetn) begin
       pps_high_q        <= '0;
       pps_cycles_hold_q <= '0;
       pps_seen_hold_q   <= 1'b0;
-    end else if (arrive) begin
-      if (snap_select_pps_q) begin
-        pps_high_q        <= snap_data_q[63:32];
-        pps_cycles_hold_q <= snap_cycles_q;
-        pps_seen_hold_q   <= snap_seen_q;
-      end else begin
-        time_high_q <= snap_data_q[63:32];
-      end
+    end else begin
+      pps_high_q        <= snap_data_q[63:32];
+      pps_cycles_hold_q <= snap_cycles_q;
+      pps_seen_hold_q   <= snap_seen_q;
     end
   end
 
