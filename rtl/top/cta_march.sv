@@ -3,6 +3,7 @@
 module cta_march (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] read_data0,
   input  logic [31:0] read_data1,
@@ -28,6 +29,8 @@ module cta_march (
   } march_state_t;
 
   march_state_t state_q;
+  logic         active;
+  logic         engine_clk;
   logic [1:0]   wait_q;
   logic [2:0]   element_q;
   logic [7:0]   step_q;
@@ -56,8 +59,20 @@ module cta_march (
   assign step_last    = step_q == 8'hFF & (~has_read | ~has_write | second_q);
   assign element_last = element_q == 3'd5;
 
+  // Stop the engine's clock while it is idle
+  // The access, address and compare registers have no enable, but every path
+  // into idle leaves them at the values that they would load there.
+  assign active = start | state_q != MARCH_IDLE;
+
+  cta_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
   // Sequence the guards around each change of BIST_EN and the March elements
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q   <= MARCH_IDLE;
       wait_q    <= '0;
@@ -137,7 +152,7 @@ module cta_march (
   end
 
   // Issue one access a cycle from registers, with the expected value on reads
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q  <= 1'b0;
       wen_q  <= 1'b0;
@@ -154,7 +169,7 @@ module cta_march (
   end
 
   // Compare read data two cycles after the access, behind the wrappers' output registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_q  <= '0;
       expect_q <= '0;

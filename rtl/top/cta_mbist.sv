@@ -1,6 +1,7 @@
 // MBIST control of the results memory
 
 module cta_mbist (
+  input  logic        scan_en,
   // request from the TAP
   input  logic        tap_request,
   output logic        tap_acknowledge,
@@ -69,6 +70,8 @@ module cta_mbist (
   logic        done_q;
   logic        passed_q;
   logic [15:0] result_q;
+  logic        result_load;
+  logic        result_clk;
 
   // core clock side
   core_state_t core_state_q;
@@ -81,6 +84,7 @@ module cta_mbist (
   logic        port_a_idle;
   logic        port_a_done;
   logic [1:0]  port_a_fail;
+  logic        fail_clk;
 
   // Take the TAP's request level and acknowledge it once the test has started
   cta_sync u_request_sync (
@@ -119,7 +123,6 @@ module cta_mbist (
       finished_q  <= 1'b0;
       done_q      <= 1'b0;
       passed_q    <= 1'b0;
-      result_q    <= '0;
     end else begin
       finished_q <= 1'b0;
       case (state_q)
@@ -142,14 +145,12 @@ module cta_mbist (
             state_q     <= TEST_PORT_B;
             core_go_q   <= 1'b0;
             port_b_go_q <= 1'b1;
-            result_q    <= {port_a_fail_q, bist_fail_q};
           end
         end
         TEST_PORT_B: begin
           if (port_b_done) begin
             state_q     <= TEST_FINISH;
             port_b_go_q <= 1'b0;
-            result_q    <= result_q | {port_b_fail, 14'b0};
           end
         end
         default: begin
@@ -165,10 +166,31 @@ module cta_mbist (
     end
   end
 
+  // Collect the fail bits at the end of each part
+  assign result_load = (state_q == TEST_CORE & core_ack) | (state_q == TEST_PORT_B & port_b_done);
+
+  cta_clock_gate u_result_gate (
+    .clk       (hclk),
+    .enable    (result_load),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      result_q <= '0;
+    end else if (state_q == TEST_CORE) begin
+      result_q <= {port_a_fail_q, bist_fail_q};
+    end else begin
+      result_q <= result_q | {port_b_fail, 14'b0};
+    end
+  end
+
   // Test port B of both macros on the fabric clock
   cta_march u_port_b (
     .clk        (hclk),
     .rst_n      (hresetn),
+    .scan_en    (scan_en),
     .start      (port_b_go_q),
     .read_data0 (res0_b_dout),
     .read_data1 (res1_b_dout),
@@ -202,11 +224,16 @@ module cta_mbist (
   // Hold the fail bits of the clk_core part
   // These have no reset, so that a core reset in the handover neither clears
   // them nor loads the clamped fail outputs of the isolated partition.
-  always_ff @(posedge clk_core) begin
-    if (core_state_q == CORE_RUN) begin
-      bist_fail_q   <= bist_fail;
-      port_a_fail_q <= port_a_fail;
-    end
+  cta_clock_gate u_fail_gate (
+    .clk       (clk_core),
+    .enable    (core_state_q == CORE_RUN),
+    .scan_en   (scan_en),
+    .gated_clk (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    bist_fail_q   <= bist_fail;
+    port_a_fail_q <= port_a_fail;
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -246,6 +273,7 @@ module cta_mbist (
   cta_march u_port_a (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start      (core_state_q != CORE_IDLE),
     .read_data0 (res0_a_dout),
     .read_data1 (res1_a_dout),

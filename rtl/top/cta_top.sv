@@ -384,6 +384,7 @@ module cta_top (
 
   // MBIST
   cta_mbist u_mbist (
+    .scan_en         (scan_en),
     .tap_request     (tap_mbist_request),
     .tap_acknowledge (tap_mbist_acknowledge),
     .hclk            (hclk),
