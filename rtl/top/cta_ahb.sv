@@ -3,6 +3,7 @@
 module cta_ahb (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic        htrans_active,
@@ -58,7 +59,9 @@ module cta_ahb (
   logic        write_q;
   logic        replica_q;
   logic [12:2] address_q;
+  logic        address_clk;
   logic [31:0] rdata_q;
+  logic        rdata_clk;
 
   // Decode the address phase
   assign transfer       = hsel & htrans_active & hready;
@@ -75,19 +78,31 @@ module cta_ahb (
       time_start_q      <= 1'b0;
       bridge_start_q    <= 1'b0;
       results_start_q   <= 1'b0;
-      write_q           <= 1'b0;
-      replica_q         <= 1'b0;
-      address_q         <= '0;
     end else begin
       register_access_q <= transfer & ~refused & in_registers & ~slow_register;
       time_start_q      <= transfer & ~refused & in_registers & slow_register;
       bridge_start_q    <= transfer & ~refused & (in_measurement | in_replica);
       results_start_q   <= transfer & ~refused & in_results;
-      if (transfer) begin
-        write_q   <= hwrite;
-        replica_q <= in_replica;
-        address_q <= haddr[12:2];
-      end
+    end
+  end
+
+  // Keep the address phase of the last transfer
+  cta_clock_gate u_address_gate (
+    .clk       (hclk),
+    .enable    (transfer),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      write_q   <= 1'b0;
+      replica_q <= 1'b0;
+      address_q <= '0;
+    end else begin
+      write_q   <= hwrite;
+      replica_q <= in_replica;
+      address_q <= haddr[12:2];
     end
   end
 
@@ -124,10 +139,17 @@ module cta_ahb (
   end
 
   // Hold the read data of a waited transfer for its last cycle
-  always_ff @(posedge hclk or negedge hresetn) begin
+  cta_clock_gate u_rdata_gate (
+    .clk       (hclk),
+    .enable    (unit_done),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge hresetn) begin
     if (!hresetn) begin
       rdata_q <= '0;
-    end else if (unit_done) begin
+    end else begin
       rdata_q <= ({32{time_done}} & time_rdata) | ({32{bridge_done}} & bridge_rdata) | ({32{results_done}} & results_rdata);
     end
   end

@@ -3,6 +3,7 @@
 module cta_bridge (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   // data phase from the AHB slave
   input  logic        start,
   input  logic        write,
@@ -43,6 +44,7 @@ module cta_bridge (
   logic          write_q;
   logic [11:0]   addr_q;
   logic [31:0]   wdata_q;
+  logic          command_clk;
 
   cta_sync u_ack_sync (
     .clk      (hclk),
@@ -76,12 +78,19 @@ module cta_bridge (
   end
 
   // Hold address and data while the request is high
-  always_ff @(posedge hclk or negedge hresetn) begin
+  cta_clock_gate u_command_gate (
+    .clk       (hclk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge hresetn) begin
     if (!hresetn) begin
       write_q <= 1'b0;
       addr_q  <= '0;
       wdata_q <= '0;
-    end else if (launch) begin
+    end else begin
       write_q <= write;
       addr_q  <= replica ? {1'b1, address[12:2]} : {6'b000000, address[7:2]};
       wdata_q <= wdata;

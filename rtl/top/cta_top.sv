@@ -235,6 +235,7 @@ module cta_top (
   cta_ahb u_ahb (
     .hclk            (hclk),
     .hresetn         (hresetn),
+    .scan_en         (scan_en),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans_active   (htrans[1]),
@@ -298,6 +299,7 @@ module cta_top (
   cta_bridge u_bridge (
     .hclk              (hclk),
     .hresetn           (hresetn),
+    .scan_en           (scan_en),
     .start             (bridge_start),
     .write             (access_write),
     .replica           (access_replica),
