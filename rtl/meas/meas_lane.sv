@@ -2,6 +2,7 @@
 
 module meas_lane (
   input  logic        clk,
+  input  logic        dump_clk,
   input  logic        rst_n,
 
   // delay line, from the lane of the next higher lag
@@ -113,7 +114,7 @@ module meas_lane (
   end
 
   // Copy the pass result or shift the dump chain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dump_clk) begin
     if (copy_q) begin
       dump_i_q <= acc_i_q;
       dump_q_q <= acc_q_q;

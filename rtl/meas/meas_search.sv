@@ -49,6 +49,8 @@ module meas_search #(
 
   logic        lane_clk;
   logic        lane_enable;
+  logic        dump_clk;
+  logic        dump_enable;
   logic        window_low;
   logic        replica_low;
   logic        mark_first;
@@ -92,6 +94,7 @@ module meas_search #(
     .rep_rd_half  (rep_rd_half),
     .rep_rd_addr  (rep_rd_addr),
     .lane_enable  (lane_enable),
+    .dump_enable  (dump_enable),
     .window_low   (window_low),
     .replica_low  (replica_low),
     .mark_first   (mark_first),
@@ -112,6 +115,14 @@ module meas_search #(
     .enable      (lane_enable),
     .test_enable (scan_en),
     .gclk        (lane_clk)
+  );
+
+  // Gate the dump chain clock outside its copy and shift-out cycles
+  meas_clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump_enable),
+    .test_enable (scan_en),
+    .gclk        (dump_clk)
   );
 
   // Split the read words into samples
@@ -170,6 +181,7 @@ module meas_search #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     meas_lane u_lane (
       .clk        (lane_clk),
+      .dump_clk   (dump_clk),
       .rst_n      (rst_n),
       .sample_in  (line[k+1]),
       .sample_out (line[k]),

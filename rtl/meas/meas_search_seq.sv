@@ -27,6 +27,7 @@ module meas_search_seq #(
 
   // lane array control
   output logic        lane_enable,
+  output logic        dump_enable,
   output logic        window_low,
   output logic        replica_low,
   output logic        mark_first,
@@ -303,6 +304,13 @@ module meas_search_seq #(
       dump_last_q <= 1'b0;
     end
   end
+
+  // Clock the dump chain only for the copy and the shift-out
+  // The copy edge comes with the top of the marker pipe. Each valid cycle but
+  // the last then shifts once, so that lane 0 holds the result of lane k in
+  // valid cycle k, counted from 0. At every other edge the chain holds, since
+  // nothing reads it there.
+  assign dump_enable = last_pipe_q[DUMP_DELAY-1] || (dump_valid_q && (burst_q != 5'd0));
 
   // Carry the job fields with the dump of its first pass
   always_ff @(posedge clk or negedge rst_n) begin
