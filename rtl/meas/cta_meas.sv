@@ -417,6 +417,7 @@ module cta_meas #(
   meas_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .br_req           (br_req),
     .br_write         (br_write),
     .br_addr          (br_addr),

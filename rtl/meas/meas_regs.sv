@@ -3,6 +3,7 @@
 module meas_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // bridge pins
   input  logic         br_req,
@@ -171,6 +172,10 @@ module meas_regs (
   logic         cmd_refused;
   logic [31:0]  reg_rdata;
   logic [5:0]   flag_set;
+  logic         access_clk;
+  logic         access_load;
+  logic         config_clk;
+  logic         config_enable;
 
   // Synchronize the request
   meas_sync u_req_sync (
@@ -182,8 +187,17 @@ module meas_regs (
 
   // Take the access from the pins
   // The pins are held while br_req is 1, so they are stable once req_sync rises.
-  always_ff @(posedge clk) begin
-    if ((state_q == S_IDLE) && req_sync && !ack_q) begin
+  assign access_load = (state_q == S_IDLE) && req_sync && !ack_q;
+
+  meas_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (access_load) begin
       acc_write_q <= br_write;
       acc_addr_q <= br_addr;
       acc_wdata_q <= br_wdata;
@@ -276,8 +290,28 @@ module meas_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_q <= '0;
       arm_q <= 1'b0;
+    end else begin
+      arm_q <= reg_write && (word == ADDR_WIN_CTRL) && acc_wdata_q[0];
+    end
+  end
+
+  // Clock the configuration registers in reset and in a register write cycle
+  // The enable takes the reset in, because a reset that is already low when
+  // the clock starts reaches the registers only through a clock edge in the
+  // simulator.
+  assign config_enable = reg_write || !rst_n;
+
+  meas_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= '0;
       norm_q <= 5'd12;
       drift_q <= 5'd8;
       ctx_sel_q <= '0;
@@ -286,7 +320,6 @@ module meas_regs (
         gain1_q[g] <= GAIN1_RESET[g];
       end
     end else begin
-      arm_q <= reg_write && (word == ADDR_WIN_CTRL) && acc_wdata_q[0];
       if (reg_write && (word == ADDR_WIN_START_LO)) begin
         start_q[31:0] <= acc_wdata_q;
       end
