@@ -378,6 +378,7 @@ module cta_meas #(
   meas_tracker u_tracker (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .pk_valid         (pk_valid),
     .pk_cell          (pk_cell),
     .pk_offset        (pk_offset),

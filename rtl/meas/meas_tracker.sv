@@ -3,6 +3,7 @@
 module meas_tracker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pk_valid,
   input  logic [7:0]   pk_cell,
@@ -153,8 +154,25 @@ module meas_tracker (
 
   logic [63:0]  ctx_word;
 
+  logic         report_clk;
+  logic         update_clk;
+  logic         filter_clk;
+  logic         filter_load;
+  logic         result_clk;
+  logic         result_load;
+  logic         result_enable;
+  logic         valid_clk;
+  logic         valid_enable;
+
   // Hold each peak report until its update starts
-  always_ff @(posedge clk) begin
+  meas_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (pk_valid),
+    .test_enable (scan_en),
+    .gclk        (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (pk_valid) begin
       pend_cell_q   <= pk_cell;
       pend_offset_q <= pk_offset;
@@ -194,7 +212,14 @@ module meas_tracker (
                      + {{41{pend_frac_q[6]}}, pend_frac_q};
 
   // Take the report into the update
-  always_ff @(posedge clk) begin
+  meas_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (start_update),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (start_update) begin
       cell_q <= pend_cell_q;
       z_q    <= measurement;
@@ -305,6 +330,7 @@ module meas_tracker (
   meas_tracker_mult u_mult (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .issue     (mul_issue),
     .clear     (mul_clear),
     .shift     (mul_shift),
@@ -319,7 +345,17 @@ module meas_tracker (
   assign gain_product  = acc[47:0];
 
   // Update the state. The term register holds the predicted position, then the drift correction.
-  always_ff @(posedge clk) begin
+  assign filter_load = step_q == STEP_PREDICT | step_q == STEP_RESIDUAL | step_q == STEP_POSITION
+                     | step_q == STEP_DRIFT_TERM | step_q == STEP_DRIFT;
+
+  meas_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (filter_load),
+    .test_enable (scan_en),
+    .gclk        (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
     if (step_q == STEP_PREDICT) begin
       term_q <= old_position + {{10{acc[63]}}, acc[63:26]};
     end
@@ -354,6 +390,7 @@ module meas_tracker (
   meas_tracker_div u_div (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (div_start),
     .position   (div_position),
     .pulse_time (div_reference),
@@ -364,18 +401,32 @@ module meas_tracker (
   );
 
   // Write the record
+  assign result_load = div_done & step_q == STEP_WAIT;
+  assign result_enable = result_load | ~rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_we   <= 1'b0;
+      res_we <= 1'b0;
+    end else begin
+      res_we <= result_load;
+    end
+  end
+
+  meas_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       res_addr <= 8'd0;
       res_data <= 64'd0;
-    end else begin
-      res_we <= div_done & step_q == STEP_WAIT;
-      if (div_done && step_q == STEP_WAIT) begin
-        res_addr <= cell_q;
-        res_data <= {1'b0, saturated_q, over_q, flat_q, edge_q, acquire_q, 1'b0, div_time_error,
-                     div_sfn, div_phase};
-      end
+    end else if (result_load) begin
+      res_addr <= cell_q;
+      res_data <= {1'b0, saturated_q, over_q, flat_q, edge_q, acquire_q, 1'b0, div_time_error,
+                   div_sfn, div_phase};
     end
   end
 
@@ -431,7 +482,16 @@ module meas_tracker (
   );
 
   // Keep the context-valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign valid_enable = bist_clear_valid | write_state | ~rst_n;
+
+  meas_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_valid_q <= '0;
     end else if (bist_clear_valid) begin

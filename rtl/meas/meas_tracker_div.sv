@@ -3,6 +3,7 @@
 module meas_tracker_div (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [47:0] position,
   input  logic [47:0] pulse_time,
@@ -27,6 +28,8 @@ module meas_tracker_div (
   logic [7:0]  trial;
   logic        fits;
   logic [6:0]  frame_remainder;
+  logic        step_clk;
+  logic        step_load;
 
   assign distance = position - pulse_time;
 
@@ -39,7 +42,16 @@ module meas_tracker_div (
   assign trial = {remainder_q, quotient_q[28]};
   assign fits  = trial >= FRAME_UNITS;
 
-  always_ff @(posedge clk) begin
+  assign step_load = start | (count_q != 5'd0);
+
+  meas_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       negative_q  <= distance[47];
       low_q       <= distance[17:0];

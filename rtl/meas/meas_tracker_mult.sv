@@ -3,6 +3,7 @@
 module meas_tracker_mult (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               issue,
   input  logic               clear,
   input  logic [1:0]         shift,
@@ -22,6 +23,7 @@ module meas_tracker_mult (
   logic               clear_p_q;
   logic [1:0]         shift_p_q;
   logic signed [63:0] addend;
+  logic               acc_clk;
 
   // Register operands
   always_ff @(posedge clk) begin
@@ -65,7 +67,14 @@ module meas_tracker_mult (
   end
 
   // Accumulate
-  always_ff @(posedge clk) begin
+  meas_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (issue_p_q),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     if (issue_p_q) begin
       acc <= clear_p_q ? addend : acc + addend;
     end
