@@ -351,6 +351,7 @@ module cta_meas #(
   meas_peak u_peak (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .norm_shift  (norm_shift),
     .dump_valid  (dump_valid),
     .dump_lag    (dump_lag),

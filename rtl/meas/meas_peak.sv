@@ -3,6 +3,7 @@
 module meas_peak (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  norm_shift,
 
   // dump stream from the lanes
@@ -111,6 +112,13 @@ module meas_peak (
   logic [41:0]        wtime_q;
   logic               over_q;
 
+  logic               job_clk;
+  logic               job_enable;
+  logic               select_clk;
+  logic               select_enable;
+  logic               divide_clk;
+  logic               divide_enable;
+
   // Hold the normalizing shift for a whole job
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +135,16 @@ module meas_peak (
   assign shift_amount = dump_first ? shift_live_q : shift_job_q;
 
   // Keep the job fields that come with lag 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign job_enable = (dump_valid && dump_first) || !rst_n;
+
+  meas_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_q <= '0;
       offset_q <= '0;
@@ -245,26 +262,39 @@ module meas_peak (
   // Keep the lowest lag of the largest magnitude and its neighbours
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= c_valid_q && c_last_q;
+    end
+  end
+
+  assign select_enable = c_valid_q || !rst_n;
+
+  meas_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
       prev_mag_q <= '0;
       best_mag_q <= '0;
       below_mag_q <= '0;
       above_mag_q <= '0;
       best_lag_q <= '0;
       need_above_q <= 1'b0;
-      done_q <= 1'b0;
-    end else begin
-      done_q <= c_valid_q && c_last_q;
-      if (c_valid_q) begin
-        prev_mag_q <= c_mag_q;
-        if (c_first_q || (c_mag_q > best_mag_q)) begin
-          best_mag_q <= c_mag_q;
-          best_lag_q <= c_lag_q;
-          below_mag_q <= prev_mag_q;
-          need_above_q <= 1'b1;
-        end else if (need_above_q) begin
-          above_mag_q <= c_mag_q;
-          need_above_q <= 1'b0;
-        end
+    end else if (c_valid_q) begin
+      prev_mag_q <= c_mag_q;
+      if (c_first_q || (c_mag_q > best_mag_q)) begin
+        best_mag_q <= c_mag_q;
+        best_lag_q <= c_lag_q;
+        below_mag_q <= prev_mag_q;
+        need_above_q <= 1'b1;
+      end else if (need_above_q) begin
+        above_mag_q <= c_mag_q;
+        need_above_q <= 1'b0;
       end
     end
   end
@@ -280,6 +310,23 @@ module meas_peak (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= state_q == FINISH;
+    end
+  end
+
+  assign divide_enable = (state_q != IDLE) || done_q || !rst_n;
+
+  meas_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_enable),
+    .test_enable (scan_en),
+    .gclk        (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
       state_q <= IDLE;
       step_q <= '0;
       numerator_q <= '0;
@@ -290,9 +337,7 @@ module meas_peak (
       edge_q <= 1'b0;
       flat_q <= 1'b0;
       frac_q <= '0;
-      valid_q <= 1'b0;
     end else begin
-      valid_q <= 1'b0;
       case (state_q)
         IDLE: begin
           if (done_q) begin
@@ -334,7 +379,6 @@ module meas_peak (
           end else begin
             frac_q <= {1'b0, quotient_q};
           end
-          valid_q <= 1'b1;
           state_q <= IDLE;
         end
         default: begin
