@@ -278,6 +278,7 @@ module cta_meas #(
   meas_sched u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cmd_push         (cmd_push),
     .cmd_cell         (cmd_cell),
     .cmd_replica      (cmd_replica),

@@ -3,6 +3,7 @@
 module meas_sched (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // command push from the registers
   input  logic        cmd_push,
@@ -81,6 +82,10 @@ module meas_sched (
   logic        push;
   logic [3:0]  push_slot;
   logic        current_queued;
+  logic        queue_clk;
+  logic        queue_enable;
+  logic        generation_clk;
+  logic        generation_enable;
 
   // Classify the head command
   assign window_started = capture_running || window_complete;
@@ -98,7 +103,16 @@ module meas_sched (
   assign push = cmd_push && !queue_full;
   assign push_slot = pop ? level_q - 4'd1 : level_q;
 
-  always_ff @(posedge clk) begin
+  assign queue_enable = push || pop;
+
+  meas_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push && (push_slot == e[3:0])) begin
         cell_q[e] <= cmd_cell;
@@ -127,7 +141,16 @@ module meas_sched (
   // Count generations
   // A capture that starts takes the generation current at its start, and an
   // arm in the same cycle belongs to the next capture.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign generation_enable = arm || capture_start || !rst_n;
+
+  meas_clock_gate u_generation_gate (
+    .clk         (clk),
+    .enable      (generation_enable),
+    .test_enable (scan_en),
+    .gclk        (generation_clk)
+  );
+
+  always_ff @(posedge generation_clk or negedge rst_n) begin
     if (!rst_n) begin
       generation_q <= '0;
       window_generation_q <= '0;

@@ -78,6 +78,7 @@ module meas_search #(
   ) u_seq (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .job_start    (job_start),
     .job_cell     (job_cell),
     .job_replica  (job_replica),

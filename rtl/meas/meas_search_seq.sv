@@ -5,6 +5,7 @@ module meas_search_seq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // job from the scheduler
   input  logic        job_start,
@@ -133,11 +134,24 @@ module meas_search_seq #(
   logic [1:0]  in_span_d2_q;
   logic        span_over_q;
 
+  logic        job_clk;
+  logic        job_enable;
+  logic        fields_clk;
+  logic        fields_enable;
+
   // Accept a job while idle or in the tail of a slot
   assign search_ready = (state_q == IDLE) || ((state_q == TAIL) && !pending_q);
   assign accept = job_start && search_ready;
+  assign job_enable = accept || !rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  meas_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_q <= '0;
       replica_q <= '0;
@@ -313,7 +327,16 @@ module meas_search_seq #(
   assign dump_enable = last_pipe_q[DUMP_DELAY-1] || (dump_valid_q && (burst_q != 5'd0));
 
   // Carry the job fields with the dump of its first pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign fields_enable = last_pipe_q[DUMP_DELAY-1] || !rst_n;
+
+  meas_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (fields_enable),
+    .test_enable (scan_en),
+    .gclk        (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_cell_q <= '0;
       dump_offset_q <= '0;
