@@ -203,6 +203,7 @@ module cta_meas #(
   meas_capture u_capture (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fe_i            (fe_i),
     .fe_q            (fe_q),
     .fe_gain         (fe_gain),

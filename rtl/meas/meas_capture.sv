@@ -3,6 +3,7 @@
 module meas_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // front end pins
   input  logic [11:0] fe_i,
@@ -77,6 +78,16 @@ module meas_capture (
   logic        position_odd;
   logic        last_word_taken;
 
+  logic        sample_clk;
+  logic        start_clk;
+  logic        start_enable;
+  logic        time_clk;
+  logic        time_enable;
+  logic        pair_clk;
+  logic        pair_enable;
+  logic        word_clk;
+  logic        word_enable;
+
   // Register the pins
   // Data pins are read only in known strobe cycles, so they need no reset.
   always_ff @(posedge clk) begin
@@ -101,7 +112,14 @@ module meas_capture (
   // Hold the sample until its time arrives
   // time_count reaches the pin two cycles after the strobe, so the sample is
   // held for two cycles and meets its time in pin_time_q at strobe3_q.
-  always_ff @(posedge clk) begin
+  meas_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (pin_valid_q),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (pin_valid_q) begin
       sample_q <= {pin_gain_q[3], (pin_gain_q[3] ? 3'd7 : pin_gain_q[2:0]), pin_i_q, pin_q_q};
       sample_over_q <= pin_gain_q[3];
@@ -121,15 +139,30 @@ module meas_capture (
   // An arm in the cycle of a start belongs to the next capture.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_q <= '0;
       armed_q <= 1'b0;
     end else begin
       if (arm) begin
-        start_q <= start_time;
         armed_q <= 1'b1;
       end else if (start_now) begin
         armed_q <= 1'b0;
       end
+    end
+  end
+
+  assign start_enable = arm || !rst_n;
+
+  meas_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_enable),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= '0;
+    end else if (arm) begin
+      start_q <= start_time;
     end
   end
 
@@ -141,7 +174,6 @@ module meas_capture (
       complete_q <= 1'b0;
       position_q <= '0;
       count_q <= '0;
-      win_time_q <= '0;
       hold_q <= 1'b0;
     end else if (bist_active) begin
       receiving_q <= 1'b0;
@@ -156,7 +188,6 @@ module meas_capture (
       complete_q <= 1'b0;
       position_q <= 12'd1;
       count_q <= '0;
-      win_time_q <= pin_time_q;
       hold_q <= 1'b1;
     end else begin
       if (store_now) begin
@@ -176,12 +207,52 @@ module meas_capture (
     end
   end
 
+  // Keep the time of window position 0
+  // start_now is never true while MBIST runs, so the time loads with the
+  // start alone.
+  assign time_enable = start_now || !rst_n;
+
+  meas_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (time_enable),
+    .test_enable (scan_en),
+    .gclk        (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_time_q <= '0;
+    end else if (start_now) begin
+      win_time_q <= pin_time_q;
+    end
+  end
+
   // Pair samples into window words
-  always_ff @(posedge clk) begin
-    if (start_now || (store_now && !position_odd)) begin
+  assign pair_enable = start_now || (store_now && !position_odd);
+  assign word_enable = store_now && position_odd;
+
+  meas_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  meas_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_enable) begin
       even_q <= sample_q;
     end
-    if (store_now && position_odd) begin
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (word_enable) begin
       wr_addr_q <= position_q[11:1];
       wr_data_q <= {sample_q, even_q};
     end
