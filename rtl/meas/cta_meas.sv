@@ -64,6 +64,8 @@ module cta_meas #(
   logic         res_we_q;
   logic [7:0]   res_addr_q;
   logic [63:0]  res_data_q;
+  logic         record_clk;
+  logic         record_enable;
 
   // capture and window
   logic         arm;
@@ -254,6 +256,7 @@ module cta_meas #(
   meas_replica u_replica (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bist_active  (bist_active),
     .rep_rd_en    (rep_rd_en),
     .rep_rd_half  (rep_rd_half),
@@ -477,6 +480,7 @@ module cta_meas #(
   meas_mbist u_mbist (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .bist_start       (bist_start_q),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
@@ -501,14 +505,27 @@ module cta_meas #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_we_q <= 1'b0;
-      res_addr_q <= '0;
-      res_data_q <= '0;
     end else begin
       res_we_q <= tracker_res_we;
-      if (tracker_res_we) begin
-        res_addr_q <= tracker_res_addr;
-        res_data_q <= tracker_res_data;
-      end
+    end
+  end
+
+  assign record_enable = tracker_res_we || !rst_n;
+
+  meas_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_addr_q <= '0;
+      res_data_q <= '0;
+    end else if (tracker_res_we) begin
+      res_addr_q <= tracker_res_addr;
+      res_data_q <= tracker_res_data;
     end
   end
 

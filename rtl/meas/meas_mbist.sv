@@ -3,6 +3,7 @@
 module meas_mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // control pins
   input  logic         bist_start,
@@ -77,6 +78,8 @@ module meas_mbist (
   logic         addr_last;
   logic         step_addr;
   logic [13:0]  mismatch;
+  logic         sequence_clk;
+  logic         sequence_enable;
 
   // Decode the March C- element
   // Elements 0 to 5 are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
@@ -87,10 +90,28 @@ module meas_mbist (
   assign addr_last = element_down ? (addr_q == 9'd0) : (addr_q == ADDR_TOP);
   assign step_addr = !element_paired || phase_q;
 
+  // Pulse the clear with the start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= (state_q == S_IDLE) && bist_start;
+    end
+  end
+
   // Sequence the test
   // Every BIST_EN change has at least two cycles on each side with no access
   // of either port, because the macros allow none next to a change.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sequence_enable = (state_q != S_IDLE) || bist_start || !rst_n;
+
+  meas_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= S_IDLE;
       wait_q <= '0;
@@ -98,16 +119,13 @@ module meas_mbist (
       addr_q <= '0;
       phase_q <= 1'b0;
       active_q <= 1'b0;
-      clear_q <= 1'b0;
       en_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
-      clear_q <= 1'b0;
       case (state_q)
         S_IDLE: begin
           if (bist_start) begin
             active_q <= 1'b1;
-            clear_q <= 1'b1;
             wait_q <= '0;
             state_q <= S_GUARD_IN;
           end

@@ -3,6 +3,7 @@
 module meas_replica (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         bist_active,
 
   // search read port
@@ -49,6 +50,7 @@ module meas_replica (
   logic [7:0]   macro_addr;
   logic [7:0]   macro_men;
   logic [255:0] macro_rdata;
+  logic         bridge_clk;
 
   // Hold the bridge request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +63,14 @@ module meas_replica (
     end
   end
 
-  always_ff @(posedge clk) begin
+  meas_clock_gate u_bridge_gate (
+    .clk         (clk),
+    .enable      (rep_br_req),
+    .test_enable (scan_en),
+    .gclk        (bridge_clk)
+  );
+
+  always_ff @(posedge bridge_clk) begin
     if (rep_br_req) begin
       bridge_write_q <= rep_br_write;
       bridge_addr_q <= rep_br_addr;
