@@ -65,9 +65,79 @@ cta_tap       cta_top   tck        IEEE 1149.1 TAP controller, instruction and d
 ============  ========  =========  ==============================================================
 
 SRAM macros, clock gates, synchronizers and clamps are reached only through
-wrapper modules (``*_sram_*``, ``cta_clock_gate``, ``cta_sync``,
-``cta_clamp_and``, ``cta_clamp_or``), so that a technology change touches only
-the wrappers.
+wrapper modules (``*_sram_*``, ``cta_clock_gate`` and ``meas_clock_gate``,
+``cta_sync`` and ``meas_sync``, ``cta_clamp_and``, ``cta_clamp_or``), so that a
+technology change touches only the wrappers.
+
+Clock gates
+~~~~~~~~~~~
+
+A register group that loads in few cycles runs on a clock gate of its own.
+The gate's enable is the condition under which the group's block assigns
+it, and the block keeps that condition, so every such register holds the
+same value in every cycle as it would on the free clock. A group with an
+asynchronous reset keeps the reset on its flops. Its gate is also open
+while ``rst_n`` is low, because a reset that is already low when the clock
+starts reaches the flops only through a clock edge in the simulator. The
+lane gate is the exception, since its reset registers all reset to 0. Every
+enable is decoded from clk_core registers of the partition (the reset term
+from the reset synchronizer), so it is settled before the rising edge, and
+``scan_en`` opens every gate in shift.
+
+=================================  ==============================================  =====
+gate                               registers and enable                            flops
+=================================  ==============================================  =====
+``u_search.u_lane_gate``           the lane array, from a job's first read to the  4,393
+                                   end of its last dump
+``u_search.u_dump_gate``           the dump chain, in the copy and shift-out       1,728
+                                   cycles
+``u_search.u_seq.u_job_gate``      the accepted job                                66
+``u_search.u_seq.u_fields_gate``   the job fields of the dump, at the copy         63
+``u_peak.u_job_gate``              the job fields, with lag 0 of a dump            62
+``u_peak.u_select_gate``           the largest magnitude and its neighbours,       135
+                                   while c_valid_q
+``u_peak.u_divide_gate``           the interpolation, from done_q back to IDLE     122
+``u_tracker.u_report_gate``        the held peak report, on pk_valid               110
+``u_tracker.u_update_gate``        the update's fields, on start_update            104
+``u_tracker.u_filter_gate``        the filter results, in the five steps that      161
+                                   write them
+``u_tracker.u_result_gate``        the record, on its write                        72
+``u_tracker.u_valid_gate``         the context-valid bits, on the MBIST clear and  256
+                                   the state write
+``u_tracker.u_mult.u_acc_gate``    the multiplier's accumulator, on issue_p_q      64
+``u_tracker.u_div.u_step_gate``    the division registers, on its start and while  55
+                                   it counts
+``u_regs.u_config_gate``           the configuration and the gain schedules, on a  572
+                                   register write
+``u_regs.u_access_gate``           the bridge access, when a request is taken      45
+``u_sched.u_queue_gate``           the command queue, on a push or a pop           248
+``u_sched.u_generation_gate``      the generation counters, on an arm or a         16
+                                   capture start
+``u_capture.u_sample_gate``        the held sample, on pin_valid_q                 29
+``u_capture.u_start_gate``         the start time, on an arm                       42
+``u_capture.u_time_gate``          the window time, on a capture start             42
+``u_capture.u_pair_gate``          the even sample of a window word                28
+``u_capture.u_word_gate``          the window write word, on an odd sample         67
+``u_replica.u_bridge_gate``        the replica bridge access, on its request       44
+``u_record_gate``                  the result pin registers, on a record write     72
+``u_mbist.u_sequence_gate``        the March sequencer, outside IDLE and on a      21
+                                   start
+=================================  ==============================================  =====
+
+The SRAM read registers (``*_rdata_q``) are not gated, because the layout
+clocks them through delay cells of their own (see Memories).
+
+The dump chain is the one group whose values change. Its registers hold
+where they used to shift, at edges after which nothing reads them. The peak
+unit reads lane 0 (``dump_i``, ``dump_q``) in every cycle, but only a value
+taken while ``dump_valid`` is high passes its first stage. ``dump_valid``
+is high for ``LANES`` cycles after each pass's copy edge, and in valid cycle
+``k`` (counted from 0) lane 0 must hold the result of lane ``k``. The gate
+is therefore open at the copy edge (the top of the sequencer's marker pipe,
+the cycle of the lanes' ``copy_q``) and at the first ``LANES - 1`` valid
+cycles, which shift the chain by one lane each, and closed at the last
+valid cycle and between bursts. The lane clock is open in each of these
+cycles, so the accumulators copied are those of release 1.3.
 
 Clocks
 ------
@@ -460,8 +530,9 @@ held port A fail bits of MBIST on chain 16, as it places every other flop,
 by location. A chain holds flops of one
 clock and one power domain and never ends on a synchronizer's first stage.
 The partition's scan outputs pass through clamps like its other outputs.
-Clock gates are ``sg13g2_slgcp_1`` behind ``cta_clock_gate``, with the test
-enable on ``scan_en``.
+Clock gates are ``sg13g2_slgcp_1`` behind ``cta_clock_gate`` in the top and
+``meas_clock_gate`` in the partition, with the test enable on ``scan_en``, so
+that shift clocks every gated register.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instructions and the MBIST sequence are in the interface specification. One
@@ -667,6 +738,37 @@ through a core reset                 the clk_core part's acknowledge, and before
                                      outcome is now the one given in the interface
                                      specification, section Core reset during MBIST
 =====================  ============  =========================================================
+
+Release 1.4 gates the clocks of the partition's registers that load in few
+cycles (see Clock gates), to cut its power at the workload's peak phase.
+Each reason gives the power of the registers concerned at the peak phase
+in run ``cta_meas-13`` (release 1.3, 97.6 mW in all, 20.83 mW of it in
+the clock tree). Their function at the ports is unchanged, and the abstract
+keeps release 1.3's pins.
+
+=======================  ==================  ==================================================
+change                   units               reason
+=======================  ==================  ==================================================
+dump chain clocked in    meas_search,        the dump registers (1,728 flops) took 7.71 mW,
+its copy and shift-out   meas_lane,          nearly all on their clock pins, while shifting in
+cycles only              meas_search_seq     every cycle of the lane clock
+configuration and        meas_regs           u_regs took 3.54 mW in 670 flops, 2.75 mW of it in
+access registers gated                       the gain schedules, which load only on a register
+                                             write
+tracker registers gated  meas_tracker,       u_tracker took 5.10 mW in 1,044 flops (1.35 mW in
+                         meas_tracker_mult,  the context-valid bits), though it works once a
+                         meas_tracker_div    cell update
+peak unit's job,         meas_peak           u_peak took 2.53 mW in 517 flops, and the 319
+selection and division                       gated load in a few dozen cycles of an update
+registers gated
+command queue and job    meas_sched,         u_sched took 1.25 mW in 277 flops, 1.10 mW of it
+registers gated          meas_search_seq     in the queue, which changes twice an update
+capture registers gated  meas_capture        u_capture took 1.75 mW in 315 flops, and the 208
+                                             gated load at most once in four cycles
+replica bridge, result   meas_replica,       these groups took 0.23, 0.33 and 0.11 mW and load
+pins and MBIST           cta_meas,           only on a bridge access, on a record write or in
+sequencer gated          meas_mbist          MBIST
+=======================  ==================  ==================================================
 
 Any later RTL change needs a reason from a report, a review or a failing
 test, and is named in the commit that makes it.
