@@ -1,0 +1,31 @@
+# Power breakdown tables
+# make -f scripts/power/power.mk breakdown MEAS_RUN=DIR TOP_RUN=DIR
+
+PYTHON ?= python3
+MEAS_RUN ?= build/signoff/cta_meas-13
+TOP_RUN ?= build/signoff/cta_top-13
+RECORD ?= runs/power-1.3.rst
+BAD_DIR ?= build/power-bad
+
+.PHONY: breakdown breakdown-bad
+
+breakdown:
+	$(PYTHON) scripts/power/breakdown.py --level cta_meas --run $(MEAS_RUN) --update $(RECORD)
+	$(PYTHON) scripts/power/breakdown.py --level cta_top --run $(TOP_RUN) --update $(RECORD)
+
+# Cut the partition's instance list short in a copy of its run, which must fail
+breakdown-bad:
+	rm -rf $(BAD_DIR)
+	mkdir -p $(BAD_DIR)
+	for item in $(abspath $(MEAS_RUN))/*; do ln -s $$item $(BAD_DIR)/; done
+	rm $(BAD_DIR)/power
+	mkdir $(BAD_DIR)/power
+	for item in $(abspath $(MEAS_RUN))/power/*; do ln -s $$item $(BAD_DIR)/power/; done
+	rm $(BAD_DIR)/power/instances.tsv
+	head -c 5000000 $(MEAS_RUN)/power/instances.tsv > $(BAD_DIR)/power/instances.tsv
+	@echo "breakdown-bad: running on an instance list cut at 5,000,000 bytes"
+	@if $(PYTHON) scripts/power/breakdown.py --level cta_meas --run $(BAD_DIR) --out $(BAD_DIR)/tables.rst; then \
+	  echo "breakdown-bad: FAIL, the cut-short list was accepted"; exit 1; \
+	else \
+	  echo "breakdown-bad: PASS, the cut-short list was refused"; \
+	fi
