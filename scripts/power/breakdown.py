@@ -133,6 +133,9 @@ class CellLibrary:
     def __init__(self, path):
         progress(f"reading {path}")
         library = parse_liberty(path)
+        if "nom_voltage" not in library.attributes:
+            raise InputError(f"{path}: no nom_voltage")
+        self.volts = float(library.attributes["nom_voltage"])
         self.cells = {}
         for cell in library.find("cell"):
             name = cell.args[0]
@@ -166,21 +169,16 @@ class CellLibrary:
             }
 
     def clock_energy_pj(self, cell, slew=0.1):
-        """Energy of a clock cycle at the clock pin with the data held."""
+        """Energy of one clock cycle at the clock pin of a flip-flop whose data is held."""
         pin = self.cells[cell]["pins"][self.cells[cell]["clocks"][0]]
         energies = []
         for power in pin.find("internal_power"):
-            when = power.attributes.get("when", "")
-            if "!SCE" not in when or "RESET_B" not in when.replace("!RESET_B", ""):
+            terms = {term.strip(" ()") for term in power.attributes.get("when", "").split("*")}
+            if "!SCE" not in terms or "RESET_B" not in terms:
                 continue
-            if not (("D" in when.split("*")[0] and "Q" in when) or "!D" in when):
+            if not ({"D", "Q"} <= terms or {"!D", "!Q"} <= terms):
                 continue
-            terms = [term.strip(" ()") for term in when.split("*")]
-            if ("D" in terms and "Q" in terms) or ("!D" in terms and "!Q" in terms):
-                energy = 0.0
-                for table in power.groups:
-                    energy += table_value(table, slew)
-                energies.append(energy)
+            energies.append(sum(table_value(table, slew) for table in power.groups))
         if not energies:
             raise InputError(f"no held-data clock power in {cell}")
         return sum(energies) / len(energies)
@@ -543,6 +541,7 @@ class Analysis:
         self.report, self.figures, self.power_check = read_report(run)
         libraries, self.spef = read_power_script(run)
         self.library = CellLibrary(libraries[0])
+        self.volts = self.library.volts
         self.macro_libraries = {}
         for path in libraries[1:]:
             library = parse_liberty(path)
@@ -626,6 +625,7 @@ class Analysis:
         self.clock_cells = {}
         self.sink_gate = {}
         self.sink_root = {}
+        self.sink_depth = {}
         clock_pins = []
         for name, (master, pins) in cells.items():
             if self.kind[name] == "spare":
@@ -676,6 +676,7 @@ class Analysis:
                     self.clock_cells.setdefault(cell, set()).add((root, above))
             self.sink_gate[(name, pin)] = gate
             self.sink_root[(name, pin)] = root
+            self.sink_depth[(name, pin)] = sum(len(cells) for cells, _ in segments)
         for cell in self.clock_cells:
             if self.kind[cell] == "logic":
                 self.kind[cell] = "clock tree"
@@ -1144,7 +1145,8 @@ def write_srams(analysis, out):
     for sram in srams:
         rows.append([f"{sram['name']} {sram['port']}", f"{sram['men']:.4f}", span(sram["reads"], 4),
                      span(sram["writes"], 4), f"{sram['read_pj']:.1f} / {sram['write_pj']:.1f}",
-                     span(sram["access_mw"]), fmt(sram["figure_mw"]), fmt(sram["independent_mw"])])
+                     span(sram["access_mw"]), fmt(sram["figure_mw"]) if sram["port"] == "A" else "with A",
+                     fmt(sram["independent_mw"])])
     print(table(["macro, port", "enable", "reads a cycle", "writes a cycle", "pJ read / write",
                  "access mW", "sign-off mW", "independent mW"], rows), file=out)
     print(file=out)
@@ -1174,6 +1176,45 @@ def write_srams(analysis, out):
           "activity-annotated analysis weights them. Sign-off's figure is the macro's whole power.",
           file=out)
     print(file=out)
+
+
+def clock_wire_caps(analysis):
+    """Wire capacitance of each clock net from the typical parasitics, in pF."""
+    path = need_file(analysis.spef)
+    wanted = {net: net.replace("\\", "") for net in analysis.clock_nets}
+    found = {}
+    names = {}
+    section = None
+    progress(f"reading clock net capacitance from {path}")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if section == "map":
+                if line.startswith("*D_NET") or line.startswith("*PORTS"):
+                    section = "nets"
+                elif line.strip():
+                    key, _, name = line.strip().partition(" ")
+                    name = name.replace("\\", "")
+                    if name in wanted:
+                        names[key] = name
+                    continue
+                else:
+                    continue
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                if len(fields) != 3:
+                    raise InputError(f"{path}: malformed net line {line.strip()!r}")
+                name = names.get(fields[1], fields[1].replace("\\", ""))
+                if name in wanted:
+                    found[name] = float(fields[2])
+    if "PIN_CAP NONE" not in open(path).read(2000):
+        raise InputError(f"{path}: the net capacitance may include pins, which the wire share does not expect")
+    missing = [net for net in wanted if net not in found]
+    if missing:
+        raise InputError(f"{path}: no parasitics for {len(missing)} clock nets, e.g. {missing[0]}")
+    return found
 
 
 def write_clock(analysis, out):
@@ -1209,12 +1250,57 @@ def write_clock(analysis, out):
     print(table(["tree", "cells", "masters", "internal mW", "switching mW", "total mW"], rows), file=out)
     print(file=out)
     clock_group = analysis.figures["clock_power_mw"]
+    caps = clock_wire_caps(analysis)
+    wire = 0.0
+    for net, cap in caps.items():
+        activity = analysis.net_activity(net)
+        if activity is None:
+            raise InputError(f"no activity on clock net {net}")
+        wire += 0.5 * cap * 1e-12 * analysis.volts ** 2 * activity[0] * 1e3
     print(f"The clock tree cells add up to {fmt(totals[3])} mW against sign-off's clock group of "
           f"{fmt(clock_group)} mW. Switching power on the clock nets, which the cells that drive them carry, "
-          f"is {fmt(totals[2])} mW, {100 * totals[2] / clock_group:.1f}% of the clock group. It holds the wire "
-          "and the clock pins that the nets load. A cell belongs to the tree when it lies on the way back from "
-          "a clock pin of a register, SRAM or clock gate to a port through buffers, inverters and clock "
-          "gates, and it is listed under the nearest clock gate above it.", file=out)
+          f"is {fmt(totals[2])} mW, {100 * totals[2] / clock_group:.1f}% of the clock group. Of that, the "
+          f"wire alone (the typical parasitics' capacitance of the {len(caps)} nets at {analysis.volts:.2f} V "
+          f"and each net's toggle rate) is {fmt(wire)} mW, {100 * wire / clock_group:.1f}% of the clock "
+          "group, and the rest is the clock pins that the nets load. A cell belongs to the tree when it lies "
+          "on the way back from a clock pin of a register, SRAM or clock gate to a port through buffers, "
+          "inverters and clock gates, and it is listed under the nearest clock gate above it.", file=out)
+    print(file=out)
+
+    # Depth and shape of each tree
+    rows = []
+    sinks = defaultdict(list)
+    for (name, pin), depth in analysis.sink_depth.items():
+        root = analysis.sink_root[(name, pin)]
+        sinks[root].append(depth)
+    chains = defaultdict(lambda: [0, 0.0])
+    delays = defaultdict(lambda: [0, 0.0, defaultdict(int)])
+    for name in analysis.clock_cells:
+        if analysis.kind[name] != "clock tree":
+            continue
+        root = sorted(analysis.clock_cells[name])[0][0]
+        output = list(design.info(name)["outputs"])[0]
+        loads = design.loads.get(design.pin_nets[(name, output)], [])
+        if len(loads) == 1 and loads[0][0] != "port" and analysis.kind.get(loads[0][0]) == "clock tree":
+            chains[root][0] += 1
+            chains[root][1] += analysis.power(name)[3]
+        if name.startswith("sram_read_clock"):
+            delays[root][0] += 1
+            delays[root][1] += analysis.power(name)[3]
+            delays[root][2][analysis.master(name)] += 1
+    for root in sorted(sinks):
+        depths = sinks[root]
+        delay = delays[root]
+        masters = ", ".join(f"{count} {master.replace('sg13g2_', '')}" for master, count in delay[2].items())
+        rows.append([root, str(len(depths)), f"{min(depths)} to {max(depths)}", f"{sum(depths) / len(depths):.1f}",
+                     f"{chains[root][0]} ({fmt(chains[root][1])} mW)",
+                     f"{delay[0]} {masters} ({fmt(delay[1])} mW)" if delay[0] else "none"])
+    print(table(["root", "clock pins", "cells on a path", "mean", "single-load cells", "SRAM read delay cells"],
+                rows), file=out)
+    print(file=out)
+    print("A path counts the tree's buffers, inverters and gates from the port to a clock pin. A single-load "
+          "cell drives nothing but the next cell of the tree, so it adds delay without fanning out. The SRAM "
+          "read delay cells (``sram_read_clock_*``) clock the registers of the SRAM outputs late.", file=out)
     print(file=out)
 
     # Registers behind each gate
