@@ -907,6 +907,9 @@ class Analysis:
             entry["bits"] += 1
             entry["power"] += self.power(name)[3]
             entry["gates"].add(self.flop_gate(name))
+            clock_driver = self.design.drivers.get(self.design.pin_nets[(name, "CLK")], ("", ""))[0]
+            if clock_driver.startswith("sram_read_clock"):
+                entry["delayed"] = True
             q_net = self.design.pin_nets.get((name, "Q"))
             q_activity = self.net_activity(q_net)
             if q_activity is None:
@@ -999,6 +1002,8 @@ def write_tables(analysis, command, out):
             units[unit_of(name, level)]["flops"] += power
             counts[unit_of(name, level)]["flops"] += 1
         elif kind == "macro":
+            if not analysis.master(name).startswith("RM_"):
+                continue
             units[unit_of(name, level)]["macros"] += power
             counts[unit_of(name, level)]["macros"] += 1
         elif kind in ("clock tree", "clock gate"):
@@ -1021,17 +1026,30 @@ def write_tables(analysis, command, out):
     fill = sum(values[4] for name, values in analysis.instances.items() if name not in analysis.kind) * 1e3
     if fill:
         units["fill"]["other"] += fill
+
+    # Sign-off counts a hardened partition with its own run's power
+    partitions = [name for name, kind in analysis.kind.items()
+                  if kind == "macro" and not analysis.master(name).startswith("RM_")]
+    if partitions:
+        own_macros = sum(analysis.power(name)[3] for name, kind in analysis.kind.items()
+                         if kind == "macro" and analysis.master(name).startswith("RM_"))
+        partition_power = figures["macro_power_mw"] - own_macros
+        label = f"{', '.join(partitions)} (partition, from its own run)"
+        units[label]["macros"] += partition_power
+        counts[label]["macros"] += len(partitions)
     rows = []
     total = 0.0
     for unit in sorted(units, key=lambda key: -sum(units[key].values())):
         parts = units[unit]
         value = sum(parts.values())
+        if value < 0.0005 and not any(counts[unit].values()):
+            continue
         total += value
         rows.append([unit, fmt(parts["flops"]), fmt(parts["logic"]), fmt(parts["clock"]), fmt(parts["macros"]),
                      fmt(parts["other"]), fmt(value), str(counts[unit]["flops"]),
                      str(counts[unit]["logic"])])
     print(heading(f"{level}: units", "~"), file=out)
-    print(table(["unit", "flops mW", "logic mW", "clock mW", "SRAM mW", "other mW", "total mW", "flops",
+    print(table(["unit", "flops mW", "logic mW", "clock mW", "macros mW", "other mW", "total mW", "flops",
                  "logic cells"], rows), file=out)
     print(file=out)
     print(f"The rows add up to {fmt(total)} mW. Logic is attributed to the units whose registers, SRAM "
@@ -1385,6 +1403,7 @@ def write_registers(analysis, out):
         print(table(["register", "bits", "mW", "load fraction", "changes, most", "changes, mean", "clock"],
                     rows), file=out)
         print(file=out)
+    write_candidates(analysis, groups, out)
     print("The load fraction of a register with an enable is the duty of its select net, read with the "
           "polarity that the netlist gives it, as a mean over the group's bits, with the range where the bits "
           "differ. Every net in the cone of the flip-flop's D input whose value alone (or, failing that, "
@@ -1392,6 +1411,114 @@ def write_registers(analysis, out):
           "taken. The change fractions are the output toggles a clock cycle. The most of any bit is a lower "
           "bound of the cycles in which the register changes, and the mean a lower bound of each bit's load "
           "fraction.", file=out)
+    print(file=out)
+
+
+def leaf_power(analysis):
+    """Power of the leaf clock cells for each clock pin below them, by gate."""
+    design = analysis.design
+    power = defaultdict(float)
+    sinks = defaultdict(int)
+    driver = {}
+    for name in analysis.clock_cells:
+        if analysis.kind[name] != "clock tree" or name.startswith("sram_read_clock"):
+            continue
+        gate = sorted(analysis.clock_cells[name], key=lambda item: (item[1] is None, str(item)))[0][1]
+        output = list(design.info(name)["outputs"])[0]
+        loads = [load for load, _ in design.loads.get(design.pin_nets[(name, output)], [])
+                 if load != "port" and analysis.kind.get(load) in ("flop", "macro", "clock gate")]
+        if loads:
+            power[gate] += analysis.power(name)[3]
+            sinks[gate] += len(loads)
+            for load in loads:
+                driver[load] = name
+    return {gate: power[gate] / sinks[gate] for gate in power}, driver
+
+
+def write_candidates(analysis, groups, out):
+    level = analysis.level
+    per_sink, driver = leaf_power(analysis)
+    design = analysis.design
+
+    # SRAM read registers are clocked through delay cells of their own
+    delay_power = 0.0
+    delayed = {}
+    for name in analysis.clock_cells:
+        if name.startswith("sram_read_clock"):
+            delay_power += analysis.power(name)[3]
+    macros = {name.rsplit(".", 1)[0]: name for name, kind in analysis.kind.items()
+              if kind == "macro" and analysis.master(name).startswith("RM_")}
+    for name, kind in analysis.kind.items():
+        if kind != "flop":
+            continue
+        net = design.pin_nets[(name, "CLK")]
+        cell = design.drivers.get(net, ("", ""))[0]
+        if cell.startswith("sram_read_clock"):
+            delayed[name] = macros.get(name.rsplit(".", 1)[0])
+    per_delayed = delay_power / len(delayed) if delayed else 0.0
+
+    classes = defaultdict(lambda: defaultdict(lambda: [0, 0.0, 0.0, 0.0]))
+    for name, macro in delayed.items():
+        if macro is None:
+            raise InputError(f"SRAM read register {name} has no macro beside it")
+        port = "B" if f"{macro}.B_MEN" in analysis.activity and ".u_res" in macro and name.split(".")[-1].startswith("b_") else "A"
+        load = analysis.activity[f"{macro}.{port}_MEN"][1]
+        row = classes[unit_of(name, level)]["SRAM read registers, load the macro's enable"]
+        power = analysis.power(name)[3]
+        row[0] += 1
+        row[1] += power
+        row[2] += power * (1.0 - load)
+        row[3] += per_delayed * (1.0 - load)
+    for group, entry in groups.items():
+        gates = [gate for gate in entry["gates"] if gate]
+        changes = entry["changes"]
+        if gates and len(entry["gates"]) == 1 and not entry["enable"] and max(changes) <= 0.05:
+            duty = analysis.duty(design.pin_nets[(gates[0], "GATE")])
+            load = min(1.0, max(changes) / duty) if duty else 1.0
+            row = classes[entry["unit"]][f"behind {gates[0].rsplit('.', 1)[0]}, changes in at most 5% of cycles"]
+            row[0] += entry["bits"]
+            row[1] += entry["power"]
+            row[2] += entry["power"] * (1.0 - load)
+            row[3] += per_sink.get(gates[0], 0.0) * entry["bits"] * (1.0 - load)
+            continue
+        if gates or entry.get("delayed"):
+            continue
+        if entry["enable"] and entry["high"]:
+            load = sum(entry["high"]) / len(entry["high"])
+            if load <= 0.01:
+                kind = "enable, load at most 1%"
+            elif load <= 0.1:
+                kind = "enable, load 1% to 10%"
+            else:
+                continue
+        elif not entry["enable"] and max(changes) <= 0.05:
+            load = max(changes)
+            kind = "no enable, changes in at most 5% of cycles"
+        else:
+            continue
+        row = classes[entry["unit"]][kind]
+        row[0] += entry["bits"]
+        row[1] += entry["power"]
+        row[2] += entry["power"] * (1.0 - load)
+        row[3] += per_sink.get(None, 0.0) * entry["bits"] * (1.0 - load)
+    rows = []
+    totals = [0, 0.0, 0.0, 0.0]
+    for unit in sorted(classes, key=lambda item: -sum(row[2] for row in classes[item].values())):
+        for kind, row in sorted(classes[unit].items()):
+            rows.append([unit, kind, str(row[0]), fmt(row[1]), fmt(row[2]), fmt(row[3])])
+            for index in range(4):
+                totals[index] += row[index]
+    rows.append(["all", "", str(totals[0]), fmt(totals[1]), fmt(totals[2]), fmt(totals[3])])
+    print(heading(f"{level}: registers that load seldom", "^"), file=out)
+    print(table(["unit", "registers", "flops", "mW", "flops' saving mW", "leaf saving mW"], rows), file=out)
+    print(file=out)
+    print(f"A gate enabled at the load fraction would save the flip-flops' power times one less the fraction, "
+          f"and the leaf clock cells' share, {1000 * per_sink.get(None, 0.0):.2f} uW a flip-flop on the ungated "
+          f"tree or {1000 * per_delayed:.2f} uW of SRAM read delay cells for a read register, in the same "
+          "proportion, before the gates' own power. A read register is taken to load in the cycles in which "
+          "its macro is enabled. For registers without an enable the "
+          "fraction is the most that any bit changes, which a new enable can only exceed, so their saving is "
+          "an upper bound.", file=out)
     print(file=out)
 
 
