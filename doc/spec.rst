@@ -450,6 +450,84 @@ synchronized request from cta_power and acknowledged back, so it changes only
 while the partition's outputs are still. The power sequence is in the
 interface specification, with the order of MBIST and power requests.
 
+Power
+-----
+
+The block's power is judged at the peak phase of the workload test, the
+steady part in which every lane correlates while capture writes the next
+window and the tracker swaps contexts. The testbench marks the phase by the
+figures ``peak_start_ns`` and ``peak_end_ns``, and sign-off computes the
+power of each level at the typical corner from the final netlist's activity
+over that window. The top counts the partition with the figure of the
+partition's own run.
+
+Release 1.3 draws the following (runs ``cta_meas-13`` and ``cta_top-13``,
+window 176,900 to 550,380 ns):
+
+=========  ===========  ========  ==========  =============  ======
+level      total        clock     sequential  combinational  macro
+=========  ===========  ========  ==========  =============  ======
+cta_meas   97.6 mW      20.8 mW   52.3 mW     21.4 mW        3.0 mW
+cta_top    103.6 mW     2.4 mW    3.5 mW      0.1 mW         97.6 mW
+=========  ===========  ========  ==========  =============  ======
+
+Clocking sets this figure. In the partition the clock tree draws 20.8 mW
+and the clock pins of the 9,919 flip-flops about 44.6 mW, because a
+flip-flop costs nearly as much holding its value as loading a new one. The
+lane clock gate holds 6,121 flip-flops and is enabled in 80% of the
+window's cycles. The other 3,798 are clocked in every cycle, although most
+of them load in under 10% of the cycles. The run record *Power of release
+1.3 at the peak phase* breaks the figure down by unit, register, SRAM and
+clock tree.
+
+Release 1.4 aims at these figures at the same phase and corner:
+
+* ``cta_top``, with the partition included, at most 96.0 mW, which is
+  7.6 mW below release 1.3.
+* The clock group of ``cta_meas`` at most 17.0 mW, which is 3.8 mW below
+  release 1.3.
+
+The aim is met by four measures of that run record, each of which must
+save at least the share below. The estimates are sign-off's figures of
+release 1.3 scaled by the cycles that each new gate holds, before any
+measure is built.
+
+================================================  ===========  =========  ==========  ==========
+measure                                           estimate     of it      must save   of it
+                                                               clock                  clock
+================================================  ===========  =========  ==========  ==========
+gate each lane's dump registers, which must load  8.1 mW       1.1 mW     3.5 mW      0.8 mW
+in 25 of the 280 cycles of a pass
+gate each SRAM's read registers, ahead of their   5.7 mW       2.6 mW     2.8 mW      2.0 mW
+delay cells, on the registered read
+gate the registers whose enable loads in at most  11.3 to      -0.7 to    1.0 mW      0
+10% of the cycles                                 15.4 mW      3.5 mW
+build the partition's tree at its aim of 6 to 7   1.3 to       1.3 to     1.3 mW      1.3 mW
+cells a path, without single-load cells           2.3 mW       2.3 mW
+total                                                                     8.6 mW      4.1 mW
+================================================  ===========  =========  ==========  ==========
+
+With the shares met, the top draws at most 103.6 - 8.6 = 95.0 mW and the
+partition's clock group 20.8 - 4.1 = 16.7 mW, a margin of 1.0 mW and
+0.3 mW against the aim for whatever else the revision adds, such as repair
+buffers. The third measure must not grow the clock group, so its gates
+must stop at least as much leaf clock power as they draw (about 0.7 mW
+for 110 gates). A shorter top chain, isolated lane multipliers in the
+preload cycles and read enables kept off the macros that are not enabled
+would save another 0.3, at most 1.7 and 0.2 mW and are not counted.
+
+Note that sign-off weights the SRAMs' clock-pin conditions by the product
+of their enables' duties. Counted by access, the partition's SRAMs draw
+about 5.9 mW at the peak phase against the 3.0 mW above, and the aim is
+judged by sign-off's figure.
+
+The workload also has a phase with the domain on and no search, in which
+the testbench loads a replica half over AHB. Sign-off's activity does not
+cover it. From a run of the RTL in the simulator the block draws about
+38 mW there, mostly the ungated clock tree and the clock pins of the
+ungated flip-flops, which the first three measures reduce. No aim is set
+for that phase.
+
 Test
 ----
 
