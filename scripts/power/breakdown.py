@@ -66,6 +66,10 @@ def parse_liberty(path):
         position += 1
         return tokens[position - 1]
 
+    def position_back():
+        nonlocal position
+        position -= 1
+
     def parse_group(kind, args):
         group = Group(kind, args)
         while True:
@@ -97,10 +101,6 @@ def parse_liberty(path):
             else:
                 raise InputError(f"{path}: unexpected {following!r} after {name!r}")
 
-    def position_back():
-        nonlocal position
-        position -= 1
-
     if take() != "library" or take() != "(":
         raise InputError(f"{path}: no library group")
     name = take()
@@ -124,6 +124,8 @@ def table_value(group, slew):
     indices = group.attributes.get("index_1")
     if not indices or len(numbers) == 1:
         return numbers[0]
+    if "index_2" in group.attributes:
+        raise InputError(f"two-dimensional power table in {group.kind}, where one index was expected")
     axis = [float(item) for item in indices[0].split(",")]
     closest = min(range(len(axis)), key=lambda index: abs(axis[index] - slew))
     return numbers[closest]
@@ -1174,7 +1176,6 @@ def write_srams(analysis, out):
             shared.setdefault((sram["ren_source"], sram["wen_source"]), []).append(sram)
     for key, members in shared.items():
         ren, wen = members[0]["ren"], members[0]["wen"]
-        reads_mw = sum(item["ren"] * 0 for item in members)
         scale = members[0]["cycles"] * 1e-9
         total = (ren * members[0]["read_pj"] + wen * members[0]["write_pj"]) * scale
         names = ", ".join(item["name"].rsplit(".", 1)[0] for item in members)

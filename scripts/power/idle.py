@@ -282,8 +282,10 @@ def estimate(analysis, arguments, windows, command, out):
                 power * duty / signoff_duty if signoff_duty else power,
                 f"enable duty {signoff_duty:.3f} at peak, {duty:.3f} idle")
     clock_mw = flop_clock["peak"] * 1e3
+    liberty = analysis.library.clock_energy_pj("sg13g2_sdfrbpq_1") * 1e3
     add("flip-flops, clock pins", clock_mw, flop_clock["idle"] * 1e3,
-        f"{clock_energy * 1e15:.2f} fJ a clock toggle, gated flip-flops by their gate's duty")
+        f"{clock_energy * 1e15:.2f} fJ a clock toggle (the Liberty's held sdfrbpq_1: {liberty:.2f} fJ a cycle), "
+        "gated flip-flops by their gate's duty")
     data_peak = flop_data_peak * 1e3
     rtl_peak = sum(unit_toggles["peak"].values())
     rtl_idle = sum(unit_toggles["idle"].values())

@@ -19,22 +19,9 @@ idle:
 	$(PYTHON) scripts/power/idle.py --level cta_meas --run $(MEAS_RUN) --vcd $(PROBE_DIR)/probe.vcd --update $(RECORD)
 	$(PYTHON) scripts/power/idle.py --level cta_top --run $(TOP_RUN) --vcd $(PROBE_DIR)/probe.vcd --update $(RECORD)
 
-# Cut the partition's instance list short in a copy of its run, which must fail
+# Run the breakdown on spoilt copies of the partition's run, each of which must fail
 breakdown-bad:
-	rm -rf $(BAD_DIR)
-	mkdir -p $(BAD_DIR)
-	for item in $(abspath $(MEAS_RUN))/*; do ln -s $$item $(BAD_DIR)/; done
-	rm $(BAD_DIR)/power
-	mkdir $(BAD_DIR)/power
-	for item in $(abspath $(MEAS_RUN))/power/*; do ln -s $$item $(BAD_DIR)/power/; done
-	rm $(BAD_DIR)/power/instances.tsv
-	head -c 5000000 $(MEAS_RUN)/power/instances.tsv > $(BAD_DIR)/power/instances.tsv
-	@echo "breakdown-bad: running on an instance list cut at 5,000,000 bytes"
-	@if $(PYTHON) scripts/power/breakdown.py --level cta_meas --run $(BAD_DIR) --out $(BAD_DIR)/tables.rst; then \
-	  echo "breakdown-bad: FAIL, the cut-short list was accepted"; exit 1; \
-	else \
-	  echo "breakdown-bad: PASS, the cut-short list was refused"; \
-	fi
+	$(PYTHON) scripts/power/bad_inputs.py --run $(MEAS_RUN) --out $(BAD_DIR)
 
 # Workload run in the simulator with the activity probe, for the idle phase
 include tools/tools.mk
