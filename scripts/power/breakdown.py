@@ -992,7 +992,9 @@ def write_tables(analysis, command, out):
           f"({fmt(parts)} mW).", file=out)
     notes = analysis.power_check.get("notes", [])
     if notes:
-        print("Sign-off notes on this figure: " + "; ".join(notes) + ".", file=out)
+        print("\nSign-off's notes on the figure:\n", file=out)
+        for note in notes:
+            print(f"* {note[0].upper()}{note[1:]}.", file=out)
     print(file=out)
 
     # Units
@@ -1018,7 +1020,8 @@ def write_tables(analysis, command, out):
             owners = analysis.owner.get(name, ["unloaded"])
             for owner in owners:
                 units[owner]["logic"] += power / len(owners)
-            counts[owners[0] if len(owners) == 1 else "shared"]["logic"] += 1
+            if len(owners) == 1:
+                counts[owners[0]]["logic"] += 1
         elif kind == "spare":
             units["spare cells"]["other"] += power
             counts["spare cells"]["other"] += 1

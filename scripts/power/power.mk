@@ -1,5 +1,4 @@
 # Power breakdown tables
-# make -f scripts/power/power.mk breakdown MEAS_RUN=DIR TOP_RUN=DIR
 
 PYTHON ?= python3
 MEAS_RUN ?= build/signoff/cta_meas-13
