@@ -523,8 +523,8 @@ judged by sign-off's figure.
 
 The workload also has a phase with the domain on and no search, in which
 the testbench loads a replica half over AHB. Sign-off's activity does not
-cover it. From a run of the RTL in the simulator the block draws about
-38 mW there, mostly the ungated clock tree and the clock pins of the
+cover it. From a run of the RTL in the simulator (the run record above,
+section The idle phase) the block draws about 38 mW there, mostly the ungated clock tree and the clock pins of the
 ungated flip-flops, which the first three measures reduce. No aim is set
 for that phase.
 
