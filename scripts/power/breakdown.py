@@ -1399,12 +1399,13 @@ def write_registers(analysis, out):
                 load = "not found"
             changes = entry["changes"]
             gates = [gate for gate in entry["gates"] if gate]
+            clock = ", ".join(sorted(gate.rsplit(".", 2)[-2] for gate in gates))
             rows.append([group, str(entry["bits"]), fmt(entry["power"]), load, f"{max(changes):.4f}",
-                         f"{sum(changes) / len(changes):.4f}", "gated" if gates else ""])
+                         f"{sum(changes) / len(changes):.4f}", clock])
         total = sum(entry["power"] for _, entry in entries)
         print(heading(f"{unit} ({fmt(total)} mW in {sum(entry['bits'] for _, entry in entries)} flops)", "^"),
               file=out)
-        print(table(["register", "bits", "mW", "load fraction", "changes, most", "changes, mean", "clock"],
+        print(table(["register", "bits", "mW", "load fraction", "changes, most", "changes, mean", "clock gate"],
                     rows), file=out)
         print(file=out)
     write_candidates(analysis, groups, out)
