@@ -487,8 +487,8 @@ Release 1.4 aims at these figures at the same phase and corner:
 * The clock group of ``cta_meas`` at most 17.0 mW, which is 3.8 mW below
   release 1.3.
 
-The aim is met by four measures of that run record, each of which must
-save at least the share below. The estimates are sign-off's figures of
+The aim is to be met by four measures of that run record, each of which
+must save at least the share below. The estimates are sign-off's figures of
 release 1.3 scaled by the cycles that each new gate holds, before any
 measure is built.
 
@@ -500,7 +500,7 @@ gate each lane's dump registers, which must load  8.1 mW       1.1 mW     3.5 mW
 in 25 of the 280 cycles of a pass
 gate each SRAM's read registers, ahead of their   5.7 mW       2.6 mW     2.8 mW      2.0 mW
 delay cells, on the registered read
-gate the registers whose enable loads in at most  11.3 to      -0.7 to    1.0 mW      0
+gate the registers whose enable loads in at most  11.3 to      -0.7 to    1.0 mW      0 mW
 10% of the cycles                                 15.4 mW      3.5 mW
 build the partition's tree at its aim of 6 to 7   1.3 to       1.3 to     1.3 mW      1.3 mW
 cells a path, without single-load cells           2.3 mW       2.3 mW
@@ -524,9 +524,9 @@ judged by sign-off's figure.
 The workload also has a phase with the domain on and no search, in which
 the testbench loads a replica half over AHB. Sign-off's activity does not
 cover it. From a run of the RTL in the simulator (the run record above,
-section The idle phase) the block draws about 38 mW there, mostly the ungated clock tree and the clock pins of the
-ungated flip-flops, which the first three measures reduce. No aim is set
-for that phase.
+section The idle phase) the block draws about 38 mW there, mostly the
+ungated clock tree and the clock pins of the ungated flip-flops, which the
+first three measures reduce. No aim is set for that phase.
 
 Test
 ----
