@@ -37,6 +37,8 @@ export PRE_GLOBAL_PLACE_TCL = flow/cta_top/clamps.tcl
 # not its latest register, before the shared repair after the tree runs.
 export POST_CTS_TCL = flow/cta_top/post_cts.tcl
 LEVEL_CTS_FILES := flow/post_cts.tcl
+# The buffers that only delay the clock drive a neighbour a few microns away
+export TREE_DELAY_CELL := sg13g2_buf_1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/cta_top/diodes.tcl

@@ -159,6 +159,36 @@ proc tree_balance::delay_buffers {} {
   return [lmap entry [lsort -real -decreasing -index 1 $found] {lindex $entry 0}]
 }
 
+# Size the delay buffers down to the given cell
+# A delay buffer drives only its neighbour, so a small cell serves. Those
+# whose load stands over 50 um away keep the builder's cell.
+proc tree_balance::size_down {names cell} {
+  set block [ord::get_db_block]
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq {}} {
+    error "tree balance: no library cell $cell"
+  }
+  set sized 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set far 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {double(abs($x - $load_x) + abs($y - $load_y)) / [$block getDbUnitsPerMicron] > 50.0} {
+          set far 1
+        }
+      }
+    }
+    if {!$far} {
+      replace_cell [get_cells $name] $master
+      incr sized
+    }
+  }
+  return $sized
+}
+
 # Read the constraints with the tree built
 # Port delays then count from the top's mean arrival, and they follow the
 # registers as buffers go.
@@ -173,6 +203,14 @@ puts [format "tree balance: registers at a mean of %.3f ns, inputs %.3f ns, outp
   $registers $into $out_of $::tree_balance::partition $hold]
 set candidates [tree_balance::delay_buffers]
 puts "tree balance: [llength $candidates] delay buffers on clk_core"
+
+# Give the delay buffers the small cell, then time them again
+# The builder's buf_8 draws about four times the power of a buf_1, and on
+# a few microns of wire both take about 0.095 ns a stage at slow.
+set sized [tree_balance::size_down $candidates $::env(TREE_DELAY_CELL)]
+lassign [tree_balance::measure $partition_inputs $partition_outputs] into out_of hold registers
+puts [format "tree balance: %d delay buffers made %s, registers at a mean of %.3f ns, inputs %.3f ns, outputs %.3f ns, hold %.3f ns" \
+  $sized $::env(TREE_DELAY_CELL) $registers $into $out_of $hold]
 
 # Take buffers out while the two sides draw closer and hold keeps
 set removed 0
