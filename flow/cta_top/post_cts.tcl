@@ -213,6 +213,8 @@ puts [format "tree balance: %d delay buffers made %s, registers at a mean of %.3
   $sized $::env(TREE_DELAY_CELL) $registers $into $out_of $hold]
 
 # Take buffers out while the two sides draw closer and hold keeps
+# A buffer whose removal leaves its driver on a far load can make the
+# registers later, so such a buffer stays and the next one is tried.
 set removed 0
 set hold_floor [expr {min($hold, $::env(HOLD_SLACK_MARGIN))}]
 foreach name $candidates {
@@ -226,7 +228,10 @@ foreach name $candidates {
     end_trial -undo
     puts [format "tree balance: kept %s, which would give inputs %.3f ns, outputs %.3f ns, hold %.3f ns" \
       $name $next_into $next_out_of $next_hold]
-    break
+    if {$next_hold < $hold_floor} {
+      break
+    }
+    continue
   }
   end_trial -keep
   lassign [list $next_into $next_out_of $next_hold $next_registers] into out_of hold registers
