@@ -234,15 +234,15 @@ out, and the top times the same ports against 5.2 ns (Budgets). The split
 holds only where the two means meet, so the top's registers are balanced
 against the partition's port registers and not against its latest register.
 
-==============================  ============  =========================================
-part                            aim           derivation
-==============================  ============  =========================================
-partition's clock pin           0.27 ns       the root cell and 640 um of channel wire
-partition's ``fe_`` registers   pin + 1.99 ns 0.05 ns before the partition's mean
-                                              arrival, which its ``fe_`` budgets count
-                                              from
-top's registers, mean           2.26 ns       equal to the partition's ``fe_`` registers
-==============================  ============  =========================================
+==============================  ==============  =========================================
+part                            aim             derivation
+==============================  ==============  =========================================
+partition's clock pin           0.27 ns         the root cell and 640 um of channel wire
+partition's ``fe_`` registers   pin + 1.99 ns   0.05 ns before the partition's mean
+                                                arrival, which its ``fe_`` budgets count
+                                                from
+top's registers, mean           2.26 ns         equal to the partition's ``fe_`` registers
+==============================  ==============  =========================================
 
 The latencies are those of the slow corner. The partition's latest
 register, an SRAM read register behind its delay cell, arrives 2.33 ns after
@@ -250,13 +250,15 @@ its pin, and its timing view gives that figure to the clock pin. The tree
 builder balances the top against it and makes up the difference with a
 chain of single-load buffers beside the root, which would put the top's
 registers 0.33 ns after the partition's port registers. After the tree the
-top's flow therefore takes those buffers out one at a time, deepest first,
-for as long as the setup slack of the ports into the partition and the
-ports out of it draws closer at the slow corner and hold into the partition
-keeps its margin at the fast corner. In release 1.4 it took out 4 of 12,
-and the top's registers arrive at a mean of 2.195 ns with 17 to 19 cells on
-a path, against 2.586 ns and 21 to 23 cells with the builder's chain
-(run record Top clock tree, runs ``top-r14`` and ``top-r14-old``). The
+top's flow therefore gives those buffers the smallest buffer
+(sg13g2_buf_1), which takes about the same 0.095 ns a stage for a quarter
+of the power, and takes them out one at a time, deepest first, for as long
+as the setup slack of the ports into the partition and the ports out of it
+draws closer at the slow corner and hold into the partition keeps its
+margin at the fast corner. In release 1.4 it took out 5 of 12, and the
+top's registers arrive at a mean of 2.219 ns with 16 to 18 cells on a path,
+against 2.586 ns and 21 to 23 cells with the builder's chain (run record
+Top clock tree, runs ``top-r14b`` and ``top-r14-old``). The
 gap between the partition's port registers and its latest register moves
 from build to build with its SRAM read delay cells, and the top's setup
 followed it while the top was balanced against the latest register.

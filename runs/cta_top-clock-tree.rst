@@ -13,9 +13,11 @@ extraction. Times are at the slow corner unless a corner is named.
 The runs are full flow builds in this checkout. ``top-base`` is the flow
 of release 1.3 rebuilt from its commit, whose GDS equals release 1.3's
 byte for byte, so it stands for the release layout. ``top-t1`` and
-``top-t3`` add the changes below on the RTL of release 1.3. ``top-r14-old``
-and ``top-r14`` are the RTL of release 1.4 with its new clock gates, built
-with the tree step of release 1.3 and with the balance of this record.
+``top-t3`` add the changes below on the RTL of release 1.3. ``top-r14-old``,
+``top-r14`` and ``top-r14b`` are the RTL of release 1.4 with its new clock
+gates, built with the tree step of release 1.3, with the balance alone and
+with the balance and the smaller delay buffers of this record.
+``top-r14b`` is the layout of this revision.
 
 The tree of release 1.3
 -----------------------
@@ -54,44 +56,52 @@ above most of clk_core's sinks, deepest first. A buffer goes while the
 setup slack of the inputs into the partition and of the outputs from it
 draws closer at slow and the hold of every path into the partition keeps
 at least its value before the step or the flow's hold margin (0.1 ns),
-whichever is less, at fast. Then the shared repair after the tree runs as
-before. On the release 1.4 RTL the step printed::
+whichever is less, at fast. Before that, every delay buffer whose load
+stands within 50 um becomes ``TREE_DELAY_CELL`` (sg13g2_buf_1), since it
+drives only its neighbour. On a few microns of wire a buf_1 takes about the
+0.095 ns of the builder's buf_8 and draws about a quarter of its power.
+Then the shared repair after the tree runs as before. On the release 1.4
+RTL the step printed::
 
     tree balance: registers at a mean of 2.709 ns, inputs 0.310 ns, outputs 1.085 ns, hold into u_meas 0.375 ns
     tree balance: 12 delay buffers on clk_core
-    tree balance: kept clkbuf_11_0_0_clk_core, which would give inputs 0.807 ns, outputs 0.636 ns, hold 0.178 ns
-    tree balance: 4 buffers removed, registers at 2.313 ns, inputs 0.708 ns, outputs 0.726 ns, hold 0.217 ns
+    tree balance: 12 delay buffers made sg13g2_buf_1, registers at a mean of 2.813 ns, inputs 0.205 ns, outputs 1.180 ns, hold 0.398 ns
+    tree balance: kept clkbuf_10_0_0_clk_core, which would give inputs 0.786 ns, outputs 0.655 ns, hold 0.175 ns
+    tree balance: 5 buffers removed, registers at 2.324 ns, inputs 0.696 ns, outputs 0.736 ns, hold 0.210 ns
 
 The partition of release 1.4 has its ``fe_`` registers 1.991 ns after its
 pin and its latest register 2.325 ns after it (``build/signoff/cta_meas``),
 and the pin is reached at 0.267 ns, so the aim is 2.26 ns. The balance
-stopped at 2.195 ns, 0.065 ns before the aim, where the estimated slacks of
-the inputs and the outputs met (0.708 and 0.726 ns).
+stopped at 2.219 ns by sign-off's reading, 0.04 ns before the aim, where the
+estimated slacks of the inputs and the outputs met (0.696 and 0.736 ns).
 
-==================================  ===========  ==========  ============  ==========
-figure                              top-base     top-t3      top-r14-old   top-r14
-==================================  ===========  ==========  ============  ==========
-RTL                                 1.3          1.3         1.4           1.4
-delay buffers on clk_core           12           7           12            8
-clk_core arrival, slow              2.555        2.091       2.586         2.195
-clk_core arrival, typical           1.642        1.351       1.647         1.400
-clk_core arrival, fast              1.139        0.938       1.134         0.962
-cells on a path                     20 to 22     15 to 17    21 to 23      17 to 19
-cells on the clk_core tree          137          132         161           157
-clock power at the peak phase       2.404 mW     not run     1.929 mW      1.884 mW
-setup, slow                         +0.605       +0.713      +0.615        +0.903
-hold, fast                          +0.143       +0.141      +0.137        +0.124
-hold into the partition, fast       +0.379       +0.186      +0.372        +0.206
-port register skew, slow            0.204        0.216       0.219         0.223
-==================================  ===========  ==========  ============  ==========
+===============================  ==========  ==========  ===========  ==========  ==========
+figure                           top-base    top-t3      top-r14-old  top-r14     top-r14b
+===============================  ==========  ==========  ===========  ==========  ==========
+RTL                              1.3         1.3         1.4          1.4         1.4
+delay buffers on clk_core        12 buf_8    7 buf_8     12 buf_8     8 buf_8     7 buf_1
+clk_core arrival, slow           2.555       2.091       2.586        2.195       2.219
+clk_core arrival, typical        1.642       1.351       1.647        1.400       1.411
+clk_core arrival, fast           1.139       0.938       1.134        0.962       0.952
+cells on a path                  20 to 22    15 to 17    21 to 23     17 to 19    16 to 18
+cells on the clk_core tree       137         132         161          157         156
+clock power, peak phase (mW)     2.404       not run     1.929        1.884       1.810
+setup, slow                      +0.605      +0.713      +0.615       +0.903      +0.984
+hold, fast                       +0.143      +0.141      +0.137       +0.124      +0.110
+hold into the partition, fast    +0.379      +0.186      +0.372       +0.206      +0.199
+port register skew, slow         0.204       0.216       0.219        0.223       0.223
+===============================  ==========  ==========  ===========  ==========  ==========
 
 The arrivals are sign-off's ``clock_arrival_clk_core_func_on_*`` figures,
 the mean over the top's registers. The cells on the tree are every cell that
 the study traced on clk_core, clock gates and SRAM read delay cells
 included. Clock power is sign-off's ``clock_power_mw`` of the top
-(``top-base-power``, ``top-r14-old-power``, ``top-r14-power``). Most of the
-drop from release 1.3 comes from the RTL's new clock gates, and the balance
-took off a further 0.045 mW (2.3%). Each buf_8 of the chain costs about 0.011 mW.
+(``top-base-power``, ``top-r14-old-power``, ``top-r14-power``,
+``top-r14b-power``). Most of the drop from release 1.3 comes from the RTL's
+new clock gates. The balance took off a further 0.045 mW and the small
+delay buffers 0.074 mW, 0.119 mW (6.2%) together. Each buf_8 of the chain
+costs about 0.011 mW. The worst hold of ``top-r14b`` is a results SRAM
+address input (``u_results.u_res1.u_macro/A_ADDR[7]``), inside the top.
 
 Setup variation
 ---------------
@@ -136,7 +146,9 @@ seed changed, show that the top alone does not cause it. With the tree step
 of release 1.3 its mean stayed within 0.03 ns (2.539 to 2.567 ns) and its
 setup within 0.07 ns (``top-base``, ``top-base-s2``, ``top-base-s3``). With
 the balance, the top's registers no longer follow the partition's latest
-register, and on the RTL of release 1.4 the three placements gave:
+register. On the RTL of release 1.4 the three placements gave, first with
+the balance alone (``top-r14``) and then with the small delay buffers as
+well (``top-r14b``):
 
 ===========  ==========  =======  ========  ========  ==============  ========  =======
 run          clk_core    setup    fe_valid  other     fe_gain_hold    inside    hold,
@@ -146,19 +158,27 @@ top-r14-old  2.586       +0.615   +0.717    +0.674    +0.615          +1.127    
 top-r14      2.195       +0.903   +0.905    +1.087    +0.943          +1.119    +0.124
 top-r14-s2   2.278       +0.861   +0.861    +1.048    +0.993          +1.275    +0.128
 top-r14-s3   2.290       +0.814   +0.815    +0.993    +1.036          +1.057    +0.083
+top-r14b     2.219       +0.984   +1.025    +1.059    +0.984          +1.268    +0.110
+top-r14b-s2  2.256       +0.843   +0.843    +1.072    +0.956          +1.123    +0.132
+top-r14b-s3  2.210       +0.700   +0.700    +1.079    +0.902          +1.004    +0.116
 ===========  ==========  =======  ========  ========  ==============  ========  =======
 
-The west inputs and the gain-hold output now lie within 0.25 ns of each
-other in every placement, and the worst setup moved by 0.09 ns. The input
-buffer of ``fe_valid``, which also drives the time base's own input flop,
-is sized by the repair and stays the worst input by 0.2 to 0.4 ns. On the
-RTL of release 1.3 the same three seeds gave +0.713, +0.619 and +0.844 ns
-(``top-t3``, ``top-fix-s2``, ``top-fix-s3``). The +0.619 ns there is the
-path from the isolation enable register ``u_iso.iso_n_q`` to
-``fe_gain_hold`` through its clamp, which lies inside the top and which the
-balance does not move. The balance bounds the variation at the top to what
-the placement gives these few paths. A partition whose port registers move
-still moves the top's aim, by as much as they move.
+With the small delay buffers the top's mean stays within 0.05 ns over the
+three placements, the ``fe_`` inputs other than ``fe_valid`` within
+0.02 ns and the gain-hold output within 0.08 ns. What still moves is
+``fe_valid``, by 0.33 ns. Its input buffer also drives the time base's own
+input flop, about 150 to 200 fF, and the repair leaves it at whatever size
+meets the setup margin: a buf_16 in ``top-r14b`` (0.146 ns) and a buf_2 in
+``top-r14b-s3`` (0.428 ns, with a 0.49 ns edge that adds to the partition's
+setup at its pin). The top's worst setup is therefore bounded by that one
+path, +0.70 to +1.03 ns over these placements, 0.40 ns above the release bar
+at its worst. On the RTL of release 1.3 the three seeds of the balance
+gave +0.713, +0.619 and +0.844 ns (``top-t3``, ``top-fix-s2``,
+``top-fix-s3``). The +0.619 ns there is the path from the isolation
+enable register ``u_iso.iso_n_q`` to ``fe_gain_hold`` through its clamp,
+which lies inside the top and which the balance does not move. A partition
+whose port registers move still moves the top's aim, by as much as they
+move.
 
 Flow against sign-off
 ---------------------
@@ -179,6 +199,8 @@ slow     top-t3       +0.704, +0.432    +0.717, +0.427    -0.013, +0.005
 fast     top-t3       +1.815, +0.141    +1.816, +0.141    -0.001, +0.000
 slow     top-r14      +0.749, +0.398    +0.905, +0.403    -0.156, -0.005
 fast     top-r14      +1.871, +0.123    +1.883, +0.124    -0.012, -0.001
+slow     top-r14b     +0.787, +0.347    +0.984, +0.363    -0.197, -0.016
+fast     top-r14b     +1.882, +0.113    +1.957, +0.110    -0.075, +0.003
 =======  ===========  ================  ================  ================
 
 The top's own cause in release 1.3 was the port reference. The constraints
@@ -198,22 +220,25 @@ arrival and gives back only the clock path that it shares with the path's
 start. Sign-off takes the register's late arrival. For ``fe_gain_hold``,
 which starts in the partition and shares only the root with the top's
 registers, the difference is most of the 10% spread of the derates over the
-top's insertion delay. In ``top-r14`` the balance made it the flow's worst
-path, read at +0.749 ns against sign-off's +0.943 ns. The second is the
-flow's own extraction, which reads the carry paths of the time base's
-sample counter up to 87 ps worse than sign-off (``count_q[63]`` at
-+1.032 against +1.119 ns). The same session with sign-off's extraction
-reads +1.119 ns. Endpoint by endpoint, the setup slacks under 2 ns of
-``top-r14`` compare as follows, and every hold slack under 0.4 ns at the
-fast corner lies within -27 and +10 ps of sign-off's:
+top's insertion delay. The balance makes it the flow's worst path, in
+``top-r14b`` at +0.787 ns against sign-off's +0.984 ns at slow, and it sets
+the flow's fast setup too. The second is the flow's own extraction, which
+reads the carry paths of the time base's sample counter up to 87 ps worse
+than sign-off (``count_q[63]`` at +1.032 against +1.119 ns in ``top-r14``).
+The same session with sign-off's extraction reads +1.119 ns. Endpoint by
+endpoint, the setup slacks under 2 ns at slow and the hold slacks under
+0.4 ns at fast of ``top-r14b`` compare as follows:
 
-==========================  =========  ===================
-endpoints                   count      flow less sign-off
-==========================  =========  ===================
-inputs into the partition   29         -15 to -12 ps
-registers and SRAM pins     79         -87 to +2 ps
-outputs                     2          -194 to -78 ps
-==========================  =========  ===================
+===========  ==========================  =====  ===================
+check        endpoints                   count  flow less sign-off
+===========  ==========================  =====  ===================
+setup, slow  inputs into the partition   29     -11 to -6 ps
+setup, slow  registers and SRAM pins     78     -84 to +13 ps
+setup, slow  outputs                     4      -197 to -86 ps
+hold, fast   inputs into the partition   82     +4 to +13 ps
+hold, fast   registers and SRAM pins     1807   -17 to +15 ps
+hold, fast   outputs                     36     -30 to -20 ps
+===========  ==========================  =====  ===================
 
 The flow's extraction is shared with the partition and belongs to its
 scripts. The partition's causes and the shared margins are not part of
@@ -233,6 +258,15 @@ What failed on the way
   sign-off read +0.534 ns, as ``top-base-s2`` did without the step. The
   step now counts the sinks below each buffer and takes only those above
   most of them, and the run again in the same folder read +0.619 ns.
+* With the small delay buffers, the first build of the second seed
+  (``top-r14b-s2a``) had a buf_8 as its deepest delay buffer, kept for its
+  load 143 um away. Taking it out left a buf_1 on that load and made the
+  registers later, and the balance stopped with none taken, so sign-off
+  read setup at +0.550 ns. Its hold read +0.046 ns at a results SRAM data
+  input (``u_results.u_res1.u_macro/A_DIN[29]``) inside the top, the gap of
+  the routed repair described below. A buffer that leaves the two sides
+  no closer now stays and the next one is tried, and only a buffer that
+  hold keeps ends the balance. The release layout came out the same.
 * Two seed variants, built only to read the variation, failed checks that
   the release layout passes. ``top-fix-s3`` (1.3 RTL) left the tie net of a
   spare unrouted, and both it and ``top-r14-s3`` ended with hold under the
@@ -245,33 +279,36 @@ What failed on the way
 Hand-off
 --------
 
-``make handoff`` on the layouts of ``top-r14`` and the partition of
-release 1.4 failed its clock tree check on 7 of 60 values, all of them min
+``make handoff`` on the layouts of ``top-r14b`` and the partition of
+release 1.4 failed its clock tree check on 6 of 60 values, all of them min
 values on the rising edge::
 
     FAIL cta_meas slow clk_core min_clock_tree_path positive_unate rise   1.8019 ns, sign-off   1.8940 ns, difference  -0.0921 (at most 0.05)
-    FAIL cta_top slow clk_core min_clock_tree_path positive_unate rise   2.0499 ns, sign-off   2.1389 ns, difference  -0.0890 (at most 0.05)
-    FAIL cta_top slow tck min_clock_tree_path positive_unate rise   0.7855 ns, sign-off   0.8562 ns, difference  -0.0706 (at most 0.05)
-    FAIL clock tree values: 7 of 60 values differ from sign-off's arrivals
+    FAIL cta_top slow clk_core min_clock_tree_path positive_unate rise   2.0487 ns, sign-off   2.1398 ns, difference  -0.0911 (at most 0.05)
+    FAIL cta_top slow tck min_clock_tree_path positive_unate rise   0.7308 ns, sign-off   0.7998 ns, difference  -0.0691 (at most 0.05)
+    FAIL clock tree values: 6 of 60 values differ from sign-off's arrivals
 
 The same check on ``top-r14-old``, which has the tree step of release 1.3,
-failed 6 of the same values (the top's slow clk_core min by -0.0909 ns), so
-the cause lies in the release 1.4 layouts and not in the balance. The
-partition's own view gives a min value 0.092 ns under the earliest
-arrival that sign-off reads in the partition, and the top's clk_core min
-value is the partition's pin plus that figure, since the top's own
-registers arrive later. On tck the top's model takes the least early
-arrival and sign-off the midway between early and late, which lie 0.12 ns
-apart at the TAP's registers (``u_tap.dr_q[0]`` at 0.789 and 0.910 ns in
-the model's session), so the min value falls 0.06 to 0.07 ns under
-sign-off's. Release 1.3 passed the same tck value with 0.045 ns. The
-partition's view was not traced further, and the check and the view were
-left as they are. The top's sign-off runs of the check are in
-``build/signoff/handoff-cta_top`` and ``build/signoff/handoff-old``.
+failed the same 6 values (the top's slow clk_core min by -0.0909 ns), and
+on ``top-r14`` a seventh, the typical tck min by -0.0522 ns, so the cause
+lies in the release 1.4 layouts and not in the balance. The partition's own
+view gives a min value 0.092 ns under the earliest arrival that sign-off
+reads in the partition, and the top's clk_core min value is the partition's
+pin plus that figure, since the top's own registers arrive later. On tck
+the top's model takes the least early arrival and sign-off the midway
+between early and late, which lie 0.12 ns apart at the TAP's registers
+(``u_tap.dr_q[0]`` at 0.789 and 0.910 ns in the model's session of
+``top-r14``), so the min value falls 0.06 to 0.07 ns under sign-off's.
+Release 1.3 passed the same tck value with 0.045 ns. The partition's view
+was not traced further, and the check and the view were left as they are.
+The top's sign-off runs of the check are in
+``build/signoff/handoff-cta_top`` (``top-r14b``) and
+``build/signoff/handoff-old`` (``top-r14-old``).
+
 Because the package stops at that check, ``make handoff-compare`` cannot
-run on it and fails. A copy of the package built only for that comparison, with the check's
-tolerance raised to 0.1 ns in ``build/handoff-diag``, compared equal to
-release 1.3's package::
+run on it and fails. A copy of the package built only for that comparison,
+with the check's tolerance raised to 0.1 ns in ``build/handoff-diag``,
+compared equal to release 1.3's package::
 
     compare: 178 pins with 544 shapes and the outline, the UPF, and 2988 port delays in 9 constraint files
     PASS the abstract's outline and pins and the UPF equal the reference; 156 groups of port delays moved
