@@ -113,3 +113,94 @@ both ports of the results macros keep the PDK's models, so a faulty port B
 No run applies core_rst_n while MBIST runs. The whole draw keeps its two
 survivors, 27 and 30, which its bar allows. Gate-level simulation of the
 new runs was not run here.
+
+Release 1.4: mutants and coverage with the clock gates
+======================================================
+
+Runs: ``top.mutants`` and ``meas.mutants`` (``signoff run
+signoff/cta_top.toml -j 4 --only mutants``, and the same for cta_meas),
+``top.coverage`` and ``meas.coverage`` (``--only
+lock,design,bench,coverage``), ``top.gates`` and ``meas.gates`` (``--only
+mutants`` on the review configurations tb/mutants_gates_top.toml and
+tb/mutants_gates_meas.toml), all on the RTL of commit ``68ba75d`` with the
+gates of both levels and the locked testbench. ``rel13.top.coverage``,
+``rel13.meas.coverage`` and ``rel13.meas.mutants`` repeat the same checks
+on release 1.3's RTL (commit ``f304124``) for the figures before.
+
+Both sign-off draws pass their bars. The partition's whole draw is at the
+bar, 26 of 30, one below release 1.3, because the draw now lands on the
+dump chain's enable (survivor 2, equivalent). Branch coverage falls at both
+levels, because every gated block whose enable is its own load condition
+keeps a hold arm that only ``scan_en`` reaches. These are 20 branches of
+the partition and, at the top, the same 20 and the idle arm of the March
+engines. Without them both levels cover 99.0% of their branches, as
+before.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 498 s                      (meas.mutants)
+    all pass 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent, 1 set aside)
+    control pass 80 % (at least 70), 16 of 20 caught (3 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 400 s                      (top.mutants)
+    all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 2 set aside)
+    control pass 85 % (at least 70), 17 of 20 caught (3 others proved equivalent, 1 set aside)
+    branches 94.406 % (at least 90), 405 of 429 covered                (meas.coverage)
+    branches 96.286 % (at least 90), 726 of 754 covered                (top.coverage)
+
+==============================  ====================  ====================
+figure                          release 1.3           release 1.4
+==============================  ====================  ====================
+partition, whole draw           27 of 30 (90%)        26 of 30 (86.7%)
+partition, control draw         16 of 20 (80%)        16 of 20 (80%)
+top, whole draw                 28 of 30 (93%)        29 of 30 (96.7%)
+top, control draw               14 of 20 (70%)        17 of 20 (85%)
+partition, lines                99.4% (1,013/1,019)   99.4% (1,033/1,039)
+partition, branches             99.0% (410/414)       94.4% (405/429)
+top, lines                      99.4% (1,605/1,615)   99.4% (1,631/1,641)
+top, branches                   99.1% (736/743)       96.3% (726/754)
+bench time in Verilator, top    10.0 s                14.5 s
+runs                            rel13.*, tb-mutants   top.*, meas.*
+==============================  ====================  ====================
+
+The gate reviews fail their borrowed bars (22 of 30 and 24 of 30), which
+is expected of draws that keep out the well-tested datapath. Of the 11
+mutants that they put on a gate, two are caught, both at the top: the
+address gate of the AHB slave opened in every cycle, whose block has no
+condition of its own, and a changed term of BIST_RESULT's enable. Every partition enable mutant widens its enable
+or changes its reset term and is masked by the block's own condition. No
+draw narrows an enable of the partition, so 24 hand-made mutants on copies
+of the RTL were run in the simulator on six gates. Every enable stuck at 0
+or narrowed by a term fails at least one run. The four that no run catches
+(the dump enable stuck at 1 and three inner conditions removed) are
+equivalent. tb/README.rst gives the tables and the argument for every
+survivor.
+
+Seven gaps of the testbench are now listed in tb/pending, each under its
+own key. Three come from survivors of the partition's sign-off draw that
+already survived in release 1.3 and were never argued (K0 bit 4, the
+context read during a report, a capture armed through MBIST). Four come
+from the top's gate review (the upper time word, the pulse fraction across
+a core reset, the March element order and the bridge's abort during a core
+reset).
+
+The first run of the top's gate review (``top.gates.first``) failed three
+of its keep entries, ``the design has 0 instances of this module``, because
+the clamps and the two-port SRAM wrapper exist only inside ``cta_iso`` and
+``cta_results``, which it already keeps. The entries were removed, and the
+repeat gave the same draw.
+
+Not covered
+-----------
+
+The hand-made mutants ran in the simulator only, from seed 1, and not in
+Verilator or on a netlist. The proofs behind "equivalent" are limited to
+about a minute, and on the loaded machine the same change was proved in one
+run and left a survivor in another. The dump enable change (2 in both
+partition draws) was proved in ``meas.gates`` only, and the reset terms of
+two gates and the record's condition (25, 91 and 101 of ``meas.mutants``,
+18, 91 and 101 of ``meas.gates``) in ``meas.mutants`` only, so the
+counts of caught mutants can move by one or two between runs. The hold arms are not excluded from
+coverage, since the exclusions would go into the sign-off configurations.
+The review of release 1.3's new logic (tb/mutants_new_logic.toml), repeated
+as ``top.new13``, now catches 24 of 30 and 16 of 20 (28 and 17 before),
+because its draw now lands on the upper time word and the pulse capture.
