@@ -67,9 +67,13 @@ RTL the step printed::
     tree balance: 12 delay buffers on clk_core
     tree balance: 12 delay buffers made sg13g2_buf_1, registers at a mean of 2.813 ns, inputs 0.205 ns, outputs 1.180 ns, hold 0.398 ns
     tree balance: kept clkbuf_10_0_0_clk_core, which would give inputs 0.786 ns, outputs 0.655 ns, hold 0.175 ns
+    ...
+    tree balance: kept clkbuf_4_0_0_clk_core, which would give inputs 0.791 ns, outputs 0.651 ns, hold 0.174 ns
     tree balance: 5 buffers removed, registers at 2.324 ns, inputs 0.696 ns, outputs 0.736 ns, hold 0.210 ns
 
-The partition of release 1.4 has its ``fe_`` registers 1.991 ns after its
+A buffer whose removal leaves the two sides no closer stays, and the next
+one is tried, because taking out a buffer can leave its driver on a far
+load. A buffer that hold keeps ends the step. The partition of release 1.4 has its ``fe_`` registers 1.991 ns after its
 pin and its latest register 2.325 ns after it (``build/signoff/cta_meas``),
 and the pin is reached at 0.267 ns, so the aim is 2.26 ns. The balance
 stopped at 2.219 ns by sign-off's reading, 0.04 ns before the aim, where the
