@@ -245,12 +245,12 @@ top's registers, mean           2.26 ns         equal to the partition's ``fe_``
 ==============================  ==============  =========================================
 
 The latencies are those of the slow corner. The partition's latest
-register, an SRAM read register behind its delay cell, arrives 2.33 ns after
-its pin, and its timing view gives that figure to the clock pin. The tree
-builder balances the top against it and makes up the difference with a
-chain of single-load buffers beside the root, which would put the top's
-registers 0.33 ns after the partition's port registers. After the tree the
-top's flow therefore gives those buffers the smallest buffer
+register, an SRAM read register behind its delay cell, arrives 2.33 ns
+after its pin, and its timing view gives that figure to the clock pin. The
+tree builder balances the top against it and makes up the difference with a
+chain of single-load buffers side by side in the strip, which would put the
+top's registers 0.33 ns after the partition's port registers. After the
+tree the top's flow therefore gives those buffers the smallest buffer
 (sg13g2_buf_1), which takes about the same 0.095 ns a stage for a quarter
 of the power, and takes them out one at a time, deepest first, for as long
 as the setup slack of the ports into the partition and the ports out of it
@@ -258,10 +258,10 @@ draws closer at the slow corner and hold into the partition keeps its
 margin at the fast corner. In release 1.4 it took out 5 of 12, and the
 top's registers arrive at a mean of 2.219 ns with 16 to 18 cells on a path,
 against 2.586 ns and 21 to 23 cells with the builder's chain (run record
-Top clock tree, runs ``top-r14b`` and ``top-r14-old``). The
-gap between the partition's port registers and its latest register moves
-from build to build with its SRAM read delay cells, and the top's setup
-followed it while the top was balanced against the latest register.
+Top clock tree, runs ``top-r14b`` and ``top-r14-old``). The gap between the
+partition's port registers and its latest register moves from build to
+build with its SRAM read delay cells, and the top's setup followed it while
+the top was balanced against the latest register.
 
 hclk enters at the south edge and reaches only the top's registers.
 

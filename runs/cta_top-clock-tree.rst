@@ -27,7 +27,7 @@ pin plus the latency that the partition's timing view gives it, which is
 the arrival of the partition's latest register (an SRAM read register
 behind its delay cell, 2.268 ns after the pin). The pin is reached at
 0.252 ns from the root, and the builder made up the rest with a chain of
-12 single-load buf_8 beside the root, 1.15 ns in all::
+12 single-load buf_8 side by side in the strip, 1.15 ns in all::
 
     clock_tree: level  4:    1 (buf_8 1), 1.00 loads, 0.144 ns, 1034 um
     clock_tree: level  5:    1 (buf_8 1), 1.00 loads, 0.097 ns, 7 um
