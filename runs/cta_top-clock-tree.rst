@@ -271,6 +271,14 @@ What failed on the way
   the routed repair described below. A buffer that leaves the two sides
   no closer now stays and the next one is tried, and only a buffer that
   hold keeps ends the balance. The release layout came out the same.
+* A trial that gave ``fe_valid``'s port buffer a buf_16 before the balance,
+  to hold that input still (``top-r14e``), made the balance stop after 3
+  buffers at an estimated 2.530 ns, because the strong buffer lifted the
+  estimated inputs while the outputs stayed as pessimistic as the flow's
+  timer reads them. Sign-off then read the top's mean at 2.438 ns and setup
+  at +0.701 ns on ``fe_gain_hold``, against +0.984 ns without the trial, so
+  it was not taken. The balance stops where the flow's estimates of the two
+  sides meet, and those estimates carry the output error described above.
 * Two seed variants, built only to read the variation, failed checks that
   the release layout passes. ``top-fix-s3`` (1.3 RTL) left the tie net of a
   spare unrouted, and both it and ``top-r14-s3`` ended with hold under the
