@@ -315,7 +315,7 @@ Release 1.3 passed the same tck value with 0.045 ns. The partition's view
 was not traced further, and the check and the view were left as they are.
 The top's sign-off runs of the check are in
 ``build/signoff/handoff-cta_top`` (``top-r14b``) and
-``build/signoff/handoff-old`` (``top-r14-old``).
+``build/signoff/handoff-old-cta_top`` (``top-r14-old``).
 
 Because the package stops at that check, ``make handoff-compare`` cannot
 run on it and fails. A copy of the package built only for that comparison,
