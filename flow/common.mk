@@ -77,6 +77,7 @@ export GPL_ROUTABILITY_DRIVEN := 1
 export CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.15
 export SKIP_CTS_REPAIR_TIMING := 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Tree cells

@@ -101,7 +101,7 @@ floorplan: $(BUILD)/floorplan.done
 
 # Placement: first placement, scan stitch, pins, placement, repair
 PLACE_FILES = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) \
-	$(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/spares.tcl
+	$(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/spares.tcl flow/spare_status.tcl
 
 $(BUILD)/place.key: $(BUILD)/floorplan.done FORCE
 	$(call write_key,cat $(BUILD)/floorplan.key; sha256sum $(PLACE_FILES))
@@ -117,7 +117,7 @@ $(BUILD)/place.done: $(BUILD)/place.key
 place: $(BUILD)/place.done
 
 # Clock tree and the timing repair after it
-CTS_FILES = $(POST_CTS_TCL) flow/sram_clocks.tcl flow/corners.tcl flow/port_reference.tcl
+CTS_FILES = $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/spare_status.tcl flow/sram_clocks.tcl flow/corners.tcl flow/port_reference.tcl
 
 $(BUILD)/cts.key: $(BUILD)/place.done FORCE
 	$(call write_key,cat $(BUILD)/place.key; sha256sum $(CTS_FILES); echo '$(CTS_ARGS)')

@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# Fix the spare cells again where the tree's legalisation left them
+source flow/spare_status.tcl
+puts "clock tree: [set_spare_status FIRM] spare cells fixed"
+
 # Read the constraints again with the tree built
 # Port delays then count from the propagated clock arrival, at the
 # register that sign-off's rule chooses.

@@ -22,6 +22,12 @@ read_sdc [need_file $placed.sdc]
 source [setting FLOW_HOME]/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use [setting DONT_USE_CELLS "sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2"]
 
+# Free the spares as the flow's tree step does
+set pre_tree [setting STA_TREE_PRE flow/pre_cts.tcl]
+if {$pre_tree ne "none"} {
+  source [need_file $pre_tree]
+}
+
 # Build the tree and legalize
 # The SRAM read delay cells and the timing repair of the flow's own step
 # are left out, so that trials compare the tree builder's work alone.
