@@ -26,10 +26,29 @@ proc extract_routes {} {
     }
     close $in
     close $out
-    if {$corner in $::env(CORNERS)} {
-      read_spef -corner $corner $corner_spef
-    }
   }
+  read_routes
+}
+
+# Read each corner's scaled parasitics
+proc read_routes {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_$corner.spef
+  }
+}
+
+# Extract, then read the constraints on the extracted tree
+# The port budgets count from a register near the mean clock arrival.
+# The constraints of the tree step name the register that was nearest on
+# the placement's estimate, and the routed tree and the repair's SRAM
+# read delay cells move it. The parasitics are read once more, because
+# the arrivals that the constraints ask for fix each net's reduced model.
+proc time_routes {} {
+  extract_routes
+  port_reference::read_constraints $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  port_reference::report
+  read_routes
 }
 
 # Record each cell's master, place and nets
@@ -50,6 +69,8 @@ proc cell_states {} {
 
 source flow/corners.tcl
 source flow/sram_clocks.tcl
+source flow/port_reference.tcl
+set ::clock_tree_built 1
 
 # Take the kit's via resistances, as sign-off does
 # With the platform's, the routed repair read the partition's clock tree
@@ -57,11 +78,9 @@ source flow/sram_clocks.tcl
 # sign-off read at +0.03 ns.
 source flow/cut_resistance.tcl
 set_cut_resistances $::env(TECH_LEF)
-extract_routes
+time_routes
 
 # Repair where setup or hold is under the margin that repair keeps
-# With the kit's via resistances the extracted slack reads as sign-off's
-# within about 20 ps, so the whole hold margin is kept on the routed wires.
 lassign [report_corners routed] setup hold
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance limits broken on the extracted wires"
@@ -155,7 +174,7 @@ if {!$missed && $late_srams == 0} {
   }
   global_connect
 
-  extract_routes
+  time_routes
   report_corners repaired
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "eco: $electrical slew and capacitance limits broken after repair"

@@ -166,7 +166,8 @@ route: $(BUILD)/route.done
 # The script runs in the stock flow's environment, which loads the
 # libraries of both corners, and writes 5_4_eco.odb beside the route.
 $(BUILD)/eco.key: $(BUILD)/route.done FORCE
-	$(call write_key,cat $(BUILD)/route.key; sha256sum flow/eco.tcl flow/sram_clocks.tcl flow/corners.tcl flow/cut_resistance.tcl)
+	$(call write_key,cat $(BUILD)/route.key; sha256sum flow/eco.tcl flow/sram_clocks.tcl flow/corners.tcl flow/cut_resistance.tcl \
+	  flow/port_reference.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.key
 	@echo "flow: routed timing repair of $(DESIGN_NAME)"

@@ -4,15 +4,7 @@
 source flow/spare_status.tcl
 puts "clock tree: [set_spare_status FIRM] spare cells fixed"
 
-# Read the constraints again with the tree built
-# Port delays then count from the propagated clock arrival, at the
-# register that sign-off's rule chooses.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-source flow/port_reference.tcl
-port_reference::read_constraints $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-port_reference::report
 
 # Clock the SRAMs ahead of their read registers
 # Where a port's clock leads its registers by less than 100 ps, the
@@ -28,6 +20,20 @@ for {set round 0} {$round < 2} {incr round} {
   sram_clocks::delay_registers 0.1 $::env(SRAM_CLOCK_DELAY_CELL)
 }
 detailed_placement
+
+# Read the constraints again with the tree built
+# Port delays then count from the propagated clock arrival, at the
+# register that sign-off's rule chooses. They are read after the SRAM read
+# delay cells, which make their registers later. Read before them, the
+# constraints of release 1.3 kept a window read register behind such a
+# cell as the reference, and every input port read hold 53 ps (slow) and
+# 36 ps (fast) better than sign-off.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source flow/port_reference.tcl
+port_reference::read_constraints $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+port_reference::report
 
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
