@@ -192,7 +192,7 @@ eco: $(BUILD)/eco.done
 FINISH := $(BUILD)/finish
 
 $(BUILD)/final.key: $(BUILD)/eco.done FORCE
-	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) flow/gds_clean.py flow/gds_dates.py \
+	$(call write_key,cat $(BUILD)/eco.key; sha256sum $(ADDITIONAL_GDS) $(PRE_FILLCELL_TCL) flow/gds_clean.py flow/gds_dates.py flow/final_timing.tcl \
 	  scripts/handoff/check_repeats.py /dev/null)
 
 $(BUILD)/final.done: $(BUILD)/final.key
@@ -212,9 +212,45 @@ $(BUILD)/final.done: $(BUILD)/final.key
 	cp $(FINISH)/6_final.gds $(BUILD)/final.gds
 	python3 -B flow/gds_clean.py $(BUILD)/final.gds
 	python3 -B flow/gds_dates.py $(BUILD)/final.gds
+	$(if $(FINAL_TIMING_CORNERS),$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(LEVEL) final-timing)
 	touch $@
 
 final: $(BUILD)/final.done
+
+# Final timing of each corner, one session a corner
+# The place-and-route tool's own extraction reads 2.8% more wire
+# capacitance than the kit's rules give in OpenROAD, and its timer takes
+# the early arrival of an output delay's reference register for setup
+# where OpenROAD takes the late one. On the partition of release 1.3 that
+# read setup 77 ps worse at slow and 62 ps worse at fast than sign-off, so
+# the last report is OpenROAD's, on the final DEF.
+FINAL_TIMING_DIR := $(BUILD)/timing
+STDCELL_LIB_slow := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_LIB_fast := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_LIB_typ := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CORNER_LIBS_slow = $(STDCELL_LIB_slow) $(ADDITIONAL_SLOW_LIBS)
+CORNER_LIBS_fast = $(STDCELL_LIB_fast) $(ADDITIONAL_FAST_LIBS)
+CORNER_LIBS_typ = $(STDCELL_LIB_typ) $(ADDITIONAL_TYP_LIBS)
+WIRE_CAP_SCALE_typ := 1
+
+.PHONY: final-timing final-timing-corners
+
+final-timing:
+	rm -rf $(FINAL_TIMING_DIR)
+	mkdir -p $(FINAL_TIMING_DIR)
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(LEVEL) -j $(words $(FINAL_TIMING_CORNERS)) final-timing-corners
+	grep -h '^timing: final' $(foreach corner,$(FINAL_TIMING_CORNERS),$(FINAL_TIMING_DIR)/$(corner).log) | tee $(FINAL_TIMING_DIR)/summary.txt
+	test "$$(wc -l < $(FINAL_TIMING_DIR)/summary.txt)" -eq $(words $(FINAL_TIMING_CORNERS))
+
+final-timing-corners: $(foreach corner,$(FINAL_TIMING_CORNERS),$(FINAL_TIMING_DIR)/$(corner).log)
+
+$(FINAL_TIMING_DIR)/%.log:
+	TIMING_CORNER=$* LIB_FILES="$(CORNER_LIBS_$*)" WIRE_CAP_SCALE=$(WIRE_CAP_SCALE_$*) \
+	LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	DEF_FILE=$(BUILD)/final.def TECH_LEF=$(ABSTRACT_TECH_LEF) RCX_RULES=$(ABSTRACT_RCX_RULES) \
+	SPEF_FILE=$(FINAL_TIMING_DIR)/$*.spef SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl SDC_FILE=$(LEVEL_SDC) \
+	openroad -exit -no_init -threads $(TOOL_THREADS) flow/final_timing.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
 
 # Hand-off views of a level, one session a corner, copied to views/
 # The views are written from a copy of the final constraints without the

@@ -39,5 +39,8 @@ EQUIV_CLOCKS := clk_core
 EQUIV_CONSTANTS := scan_en=0 scan_mode=0
 EQUIV_REMOVE_PORTS := scan_out
 
+# Final timing
+FINAL_TIMING_CORNERS := slow fast typ
+
 # Floorplan check
 CHECK_CHAINS := $(shell seq 0 15)
