@@ -64,6 +64,8 @@ module cta_meas #(
   logic         res_we_q;
   logic [7:0]   res_addr_q;
   logic [63:0]  res_data_q;
+  logic         record_clk;
+  logic         record_enable;
 
   // capture and window
   logic         arm;
@@ -203,6 +205,7 @@ module cta_meas #(
   meas_capture u_capture (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fe_i            (fe_i),
     .fe_q            (fe_q),
     .fe_gain         (fe_gain),
@@ -253,6 +256,7 @@ module cta_meas #(
   meas_replica u_replica (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bist_active  (bist_active),
     .rep_rd_en    (rep_rd_en),
     .rep_rd_half  (rep_rd_half),
@@ -278,6 +282,7 @@ module cta_meas #(
   meas_sched u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cmd_push         (cmd_push),
     .cmd_cell         (cmd_cell),
     .cmd_replica      (cmd_replica),
@@ -351,6 +356,7 @@ module cta_meas #(
   meas_peak u_peak (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .norm_shift  (norm_shift),
     .dump_valid  (dump_valid),
     .dump_lag    (dump_lag),
@@ -378,6 +384,7 @@ module cta_meas #(
   meas_tracker u_tracker (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .pk_valid         (pk_valid),
     .pk_cell          (pk_cell),
     .pk_offset        (pk_offset),
@@ -417,6 +424,7 @@ module cta_meas #(
   meas_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .br_req           (br_req),
     .br_write         (br_write),
     .br_addr          (br_addr),
@@ -472,6 +480,7 @@ module cta_meas #(
   meas_mbist u_mbist (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .bist_start       (bist_start_q),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
@@ -496,14 +505,27 @@ module cta_meas #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_we_q <= 1'b0;
-      res_addr_q <= '0;
-      res_data_q <= '0;
     end else begin
       res_we_q <= tracker_res_we;
-      if (tracker_res_we) begin
-        res_addr_q <= tracker_res_addr;
-        res_data_q <= tracker_res_data;
-      end
+    end
+  end
+
+  assign record_enable = tracker_res_we || !rst_n;
+
+  meas_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_addr_q <= '0;
+      res_data_q <= '0;
+    end else if (tracker_res_we) begin
+      res_addr_q <= tracker_res_addr;
+      res_data_q <= tracker_res_data;
     end
   end
 
