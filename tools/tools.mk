@@ -22,8 +22,10 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 # They replace the stock options, so the cluster size and cell list are
 # given again, and -max_skew bounds the skew that its tree builder may
 # spend on timing. Without a list the builder keeps to buffers alone.
+# -max_slew sets the leaves' slew aim, which otherwise comes from the
+# libraries' pace (LPN-0154).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) \
-	-buf_list {$(CTS_BUF_LIST)} -tree_buf {$(CTS_TREE_CELLS)}
+	-max_slew $(CTS_MAX_SLEW) -buf_list {$(CTS_BUF_LIST)} -tree_buf {$(CTS_TREE_CELLS)}
 
 # Single scripts in the place-and-route tool
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
