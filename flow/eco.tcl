@@ -99,7 +99,7 @@ if {!$missed && $late_srams == 0} {
   # Buffer and size for the limits first, with 10% in hand for the
   # sign-off's own extraction
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing_helper
+  repair_timing_helper {*}$::env(ROUTED_REPAIR_ARGS)
 
   # Mend the limits again where hold repair put a weak delay cell on a
   # long wire

@@ -167,7 +167,7 @@ route: $(BUILD)/route.done
 # libraries of both corners, and writes 5_4_eco.odb beside the route.
 $(BUILD)/eco.key: $(BUILD)/route.done FORCE
 	$(call write_key,cat $(BUILD)/route.key; sha256sum flow/eco.tcl flow/sram_clocks.tcl flow/corners.tcl flow/cut_resistance.tcl \
-	  flow/port_reference.tcl)
+	  flow/port_reference.tcl; echo '$(ROUTED_REPAIR_ARGS)')
 
 $(BUILD)/eco.done: $(BUILD)/eco.key
 	@echo "flow: routed timing repair of $(DESIGN_NAME)"
