@@ -27,6 +27,13 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) \
 	-max_slew $(CTS_MAX_SLEW) -buf_list {$(CTS_BUF_LIST)} -tree_buf {$(CTS_TREE_CELLS)}
 
+# Options of the routed repair
+# laypnr's hold repair keeps slack in hand at ends that already meet the
+# margin and aims the others past it: on the gated partition it added
+# 1,754 hold buffers for 28 ends under 0.1 ns, took the worst hold to
+# 0.137 ns and gave back 38 ps of the setup that the same round had won.
+export ROUTED_REPAIR_ARGS := -hold_missed_only -hold_beyond 0
+
 # Single scripts in the place-and-route tool
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 
