@@ -1,10 +1,11 @@
 # Measurement partition
 
 # Keep 0.25 ns of setup in hand
-# The repair works towards this margin and stops short of it on the routed
-# database, which leaves the partition's worst paths about 0.14 ns of
-# setup at sign-off as headroom for metal-only changes. Timed flat under
-# the top's tree, its paths read within 14 ps of the partition alone.
+# The routed repair reads setup at slow 56 to 64 ps worse than sign-off,
+# because its extraction holds more wire capacitance, so this margin
+# leaves the partition about 0.31 ns at sign-off, over the release's
+# 0.30 ns. Timed flat under the top's tree, its paths read within 14 ps of
+# the partition alone.
 export SETUP_SLACK_MARGIN := 0.25
 
 include flow/common.mk
