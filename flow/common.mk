@@ -77,12 +77,12 @@ export GPL_ROUTABILITY_DRIVEN := 1
 export CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.15
 
-# Slew aim at the register clock pins, slow corner
+# Leaf slew aim at slow
 # The builder's own aim, 83.6 ps from the libraries' pace, kept more
 # stages on the upper nets than the slew limit asks. Sign-off bounds the
 # clock-pin slew at 150 ps at typical, and the slow corner's edges came out
-# 1.37 to 1.46 times the typical ones, so 0.12 ns at slow leaves over a
-# third of the limit in hand. On the gated placement it took the mean insertion
+# 1.37 to 1.56 times the typical ones, so 0.12 ns at slow keeps the typical
+# edges at 77 to 88 ps. On the gated placement it took the mean insertion
 # delay from 1.867 to 1.695 ns at the tree stage.
 CTS_MAX_SLEW := 0.12
 export SKIP_CTS_REPAIR_TIMING := 1
