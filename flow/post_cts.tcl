@@ -26,8 +26,8 @@ detailed_placement
 # register that sign-off's rule chooses. They are read after the SRAM read
 # delay cells, which make their registers later. Read before them, the
 # constraints of release 1.3 kept a window read register behind such a
-# cell as the reference, and every input port read hold 53 ps (slow) and
-# 36 ps (fast) better than sign-off.
+# cell as the reference, 53 ps (slow) and 36 ps (fast) later than
+# sign-off's, and the input ports read hold 66 and 35 ps better.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source flow/port_reference.tcl
