@@ -169,61 +169,64 @@ Clock trees
 -----------
 
 The partition's clk_core pin stands at the middle of its west edge
-(0, 782.5 um), level with the centre of the 2,631 x 1,565 um outline. The
-trunk runs from the pin straight east to the centre, where it splits to
-one driver in each quadrant. The path from the pin through the centre to
-any quadrant driver is the same length, so the trunk is balanced by
-construction:
+(0, 782.5 um), level with the centre of the 2,631 x 1,565 um outline. Two inverters
+carry the clock to a first branch near the centre, and the tree builder
+balances one tree from there over 9,947 sinks: 9,919 registers and 28 SRAM
+clock pins. The spare cells, fixed from detailed placement on, are free in
+the tree step alone, because the builder routes round fixed cells, which
+cost every register 0.18 ns in release 1.3. The step fixes them again once
+it has legalised. The tree is built from buffers and inverters, and only
+sg13g2_buf_8, buf_16, inv_8 and inv_16 drive its inner nets. Its leaves aim
+at a clock-pin slew of 0.12 ns at the slow corner. Sign-off bounds the
+clock-pin slew at 150 ps at the typical corner, and edges at slow came out
+1.37 to 1.56 times those at typical.
 
-===================================  ===========  =========================================
-part                                 aim          derivation
-===================================  ===========  =========================================
-pin to centre                        1.32 mm      half the outline's width
-centre to a quadrant driver          1.05 mm      half a quadrant's width and height
-trunk, pin to quadrant drivers       2.37 mm      the two above
-trunk delay                          0.50 ns      2.37 mm at 0.21 ns a mm of buffered trunk
-sinks                                9,947        9,919 registers and 28 SRAM clock pins
-cells on a path below the trunk      4            each quadrant has about 2,490 sinks and
-                                                  a cell drives 8 at most, so 8^3 < 2,490
-                                                  <= 8^4
-cells on a path                      6 to 7       2 in the trunk, 4 below it, and the lane
-                                                  clock gate for the 6,121 lane registers
-insertion delay                      1.3 ns       0.50 + 4 x 0.15 ns, plus 0.19 ns of the
-                                                  lane clock gate that the other branches
-                                                  are balanced against
-spread of the registers' arrivals    0.15 ns      the tree builder's skew bound
-===================================  ===========  =========================================
+The tree balances the 27 gated subtrees (see Clock gates) against the
+free registers. The lane gate, which serves 4,393 registers over the
+whole outline, stands at the first branch and sets the depth. The small
+gates stand beside their registers, two or three levels above them. The
+640 SRAM read registers are clocked through delay cells (sg13g2_buf_8) at
+least 0.1 ns after their SRAM, so they arrive up to 0.28 ns after the
+others' mean, and their spread is stated apart from the rest.
 
-Any tree needs at least 5 levels of fanout for 9,947 sinks, because
-8^4 = 4,096. The stage delays are those of the slow corner in the
-partition of release 1.1, about 0.15 ns a buffer stage and 0.21 ns a mm
-of buffered trunk. The 640 SRAM read registers stand behind delay cells
-(sg13g2_buf_8) that clock them at least 0.1 ns after their SRAM, so they
-arrive up to about 0.3 ns after the others, and their spread is stated
-apart from the rest.
+The aim is derived from the stage delays measured at the slow corner on
+the partition of release 1.4:
 
-Sign-off bounds the clock-pin slew at 150 ps at the typical corner and the
-port registers' distance from the mean arrival. The tree aims at the slew
-that the cells' libraries give for the leaves (about 84 ps at the slow
-corner), which keeps both within their limits. The tree is built from
-buffers and inverters, and only sg13g2_buf_8, buf_16, inv_8 and inv_16
-drive its inner nets.
+==============================  ===========  ==========================================
+part                            aim          derivation
+==============================  ===========  ==========================================
+pin to the first branch         3 cells,     1.76 mm over an inv_8, an inv_16 and the
+                                0.48 ns      buf_16 at the branch
+lane clock gate                 1 cell,      sg13g2_slgcp_1, the library's only gate
+                                0.18 ns      with a test enable
+gate's load                     1 cell,      an inv_4, the strongest load the gate
+                                0.14 ns      drives
+below the gate                  6 cells      five levels of fanout, since a cell drives
+                                             8 at most and 8^4 < 4,393 <= 8^5, and one
+                                             to carry the clock 1.1 to 1.2 mm out
+cells on a path                 10 to 11     the lane registers' 11, which the other
+                                             branches match
+insertion delay                 1.7 ns       0.48 + 0.18 + 0.14 + 6 x 0.13 ns of tree
+                                             stages, plus 0.12 ns of wire below the
+                                             first branch
+spread without the SRAM read    0.2 ns       the builder's skew bound of 0.15 ns, and
+registers                                    the small gates' 0.14 to 0.21 ns, which
+                                             it balances coarsely
+==============================  ===========  ==========================================
 
-The tree of release 1.3 misses the aim on depth. It has its first branch
-near the centre, 1,468 um and 0.30 ns from the pin, and 13 to 16 cells on
-a path, with a mean insertion delay of 1.881 ns at the slow corner, the
-latest register at 2.268 ns and a spread of 0.247 ns without the SRAM read
-registers (runs/cta_meas-clock-tree.rst, Release layout). The tree builder
-takes the fixed spare cells for blockages, which costs about 0.18 ns, and
-with the spares free the same placement gave 10 to 12 cells. Its middle
-levels drive 1 to 2 loads a cell, so they carry the clock out to the
-regions rather than fan it out. The aim assumes a gated subtree in each
-quadrant, but the one lane clock gate feeds 6,121 registers over the whole
-partition. A trunk of the project's own to the quadrants with that gate
-copied once a quadrant was built as a trial and was not taken: it cut the
-depth to 7 to 9 cells but not the delay (1.55 ns at best, the gate's
-sg13g2_slgcp_1 taking 0.24 ns and a trunk buffer on 1.1 to 1.4 mm of wire
-0.23 ns) and spread the arrivals four to six times wider.
+The aim of release 1.3, 6 to 7 cells and 1.3 ns, assumed a copy of the
+lane gate in each quadrant under a balanced trunk of the project's own and
+0.15 ns a stage. A trial of that trunk cut the depth to 7 to 9 cells but
+not the delay, because a trunk buffer on 1.1 to 1.4 mm of wire costs
+0.23 ns and the gate 0.24 ns, and it spread the arrivals four to six times
+wider, so the builder's own tree was kept.
+
+The tree of release 1.4 (runs/cta_meas-clock-tree.rst, Release 1.4) has
+10 to 13 cells on a path, 7,179 of the 9,919 registers at 10 or 11. Its
+mean insertion delay is 1.764 ns at slow, the latest register arrives at
+2.036 ns, and the spread is 0.210 ns without the SRAM read registers.
+2,740 registers are 12 or 13 cells deep, and the builder pads the
+shallower branches with cells near their drivers, 2.3 a path.
 
 The top's clk_core pin stays where the chip has it, level with the ``fe_``
 pins. From there the top drives its own registers in the strip and the
