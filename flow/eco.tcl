@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# Take the level's routed setup margin where it sets one
+if {[env_var_exists_and_non_empty ROUTED_SETUP_SLACK_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ROUTED_SETUP_SLACK_MARGIN)
+}
 set block [ord::get_db_block]
 
 # Extract the routed wires and time them

@@ -1,12 +1,14 @@
 # Measurement partition
 
-# Keep 0.25 ns of setup in hand
+# Keep 0.25 ns of setup in hand, 0.3 ns on the routed database
 # The routed repair reads setup at slow 56 to 64 ps worse than sign-off,
-# because its extraction holds more wire capacitance, so this margin
-# leaves the partition about 0.31 ns at sign-off, over the release's
-# 0.30 ns. Timed flat under the top's tree, its paths read within 14 ps of
-# the partition alone.
+# because its extraction holds more wire capacitance. With 0.25 ns it left
+# the gated partition at +0.310 ns by sign-off's reading, 10 ps over the
+# release's 0.30 ns, and with 0.3 ns at +0.338 ns, by sizing alone and with
+# the same hold. The earlier steps keep 0.25 ns. Timed flat under the
+# top's tree, its paths read within 14 ps of the partition alone.
 export SETUP_SLACK_MARGIN := 0.25
+export ROUTED_SETUP_SLACK_MARGIN := 0.3
 
 include flow/common.mk
 
