@@ -224,7 +224,7 @@ wider, so the builder's own tree was kept.
 The tree of release 1.4 (runs/cta_meas-clock-tree.rst, Release 1.4) has
 10 to 13 cells on a path, 7,179 of the 9,919 registers at 10 or 11. Its
 mean insertion delay is 1.764 ns at slow, the latest register arrives at
-2.036 ns, and the spread is 0.210 ns without the SRAM read registers.
+2.031 ns, and the spread is 0.210 ns without the SRAM read registers.
 2,740 registers are 12 or 13 cells deep, and the builder pads the
 shallower branches with cells near their drivers, 2.3 a path.
 
