@@ -56,10 +56,14 @@ def tree_values(pins, partition):
     for item in pins:
         if item["kind"] == "macro":
             continue
+        # Take a register's arrival midway between early and late, as sign-off does
+        # The two differ without derates too, because the timer reads the low end of
+        # each pin's capacitance range on early paths and the high end on late ones.
         if item["kind"] == "register":
             sense = sense_of(item["source"], item["edge"])
-            keep(item["clock"], TREE_TYPES[0], sense, item["edge"], item["early"], item["pin"])
-            keep(item["clock"], TREE_TYPES[1], sense, item["edge"], item["late"], item["pin"])
+            middle = (item["early"] + item["late"]) / 2
+            keep(item["clock"], TREE_TYPES[0], sense, item["edge"], middle, item["pin"])
+            keep(item["clock"], TREE_TYPES[1], sense, item["edge"], middle, item["pin"])
             continue
         name = item["pin"].split("/")[-1]
         if name not in partition:
