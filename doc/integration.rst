@@ -47,47 +47,120 @@ antenna figures of the flow's abstract, and each constraint file gives the
 same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
 says so, and until then the open items stand in ``signoff/pending``.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is an all-layer revision of release 1.2 with the same function
-at the ports and registers. Its outline, its pins with their layers,
-places and order, its taps and its UPF are exactly those of release 1.2
-(``make handoff-compare`` against the committed digest of the 1.2 package),
-so a chip floorplan made for 1.2 stands. Every layer of the block's GDS is
-new, so rerun your chip's DRC, LVS and timing with the 1.3 package.
+Release 1.4 is an all-layer revision of release 1.3 with the same function
+at the ports and registers. Both levels now run their rarely loaded
+register groups on clock gates (``sg13g2_slgcp_1``), 26 in the partition
+and 14 in the top, seven of them on clk_core and seven on hclk. Each gated
+register holds the value that it would hold on the free clock, and
+``scan_en`` opens every gate. The top's clk_core tree is now balanced
+against the partition's port registers instead of its latest register.
+Every layer of the GDS is new, so rerun your chip's DRC, LVS and timing
+with the 1.4 package.
+
+The outline, all 178 pins with their 544 shapes, their layers, places and
+order, and the UPF equal those of release 1.3 (``make handoff-compare``
+against the committed digest of the 1.3 package), so a chip floorplan made
+for 1.3 stands. The taps are unchanged.
 
 For the chip you need to know these things:
 
-* CTRL[1] PPS_FALLING behaves as in release 1.2. It is now an ordinary
-  register of the source and a scan cell of chain 17, and its synchronizer
-  is on chain 16. Write CTRL by read, modify and write, as before.
-* A ``core_rst_n`` during MBIST no longer loses fail bits. The test reports
-  exactly the faults that the SRAMs give, and you need not request MBIST
-  again after such a reset, unless you must catch faults that come and go
-  (interface specification, Core reset during MBIST).
-* The timing models' min and max clock tree path values are now the
-  earliest and latest clock arrivals at the block's registers, the
-  partition's included. Release 1.2's models gave 0.0015 ns as the clk_core
-  min value. Balance your tree against the values below.
-* The clock arrivals changed, so the package's constraint files moved too.
-  At the slow corner the clk_core port delays moved by 0.05 ns (late) and
-  0.08 ns (early), hclk's by 0.04 and 0.06 ns and tck's by 0.29 and
-  0.32 ns, each with its budget kept.
-* The scan chains of the top hold 567, 198, 200 and 50 flops (chains 16 to
-  19), so make every scan pattern again from the 1.3 netlists.
-* The spares are new and none is used. The spare map under Outline and pins
-  gives them, fixed where they stand.
+* The clock latencies moved. The timing models' clock tree values are in
+  the table below, and the constraint files' port delays moved with them
+  (Port delays against release 1.3).
+* The power at the peak phase fell from 97.6 to 71.4 mW on VDD_SW and
+  from 6.0 to 3.6 mW on VDD_AON (Power).
+* The scan chains of the top hold 567, 199, 199 and 50 flops (chains 16 to
+  19), and the gates open in shift. Make every scan pattern again from the
+  1.4 netlists.
+* The spares are placed afresh and none is used. The spare map under
+  Outline and pins gives them, fixed where they stand.
 
-The rising-edge clock tree values of the 1.3 models, in ns (min and max):
+The rising-edge clock tree values of the timing models, min and max, in ns:
 
-========  ==================  ==================  ==================
-clock     slow                typ                 fast
-========  ==================  ==================  ==================
-clk_core  1.953, 2.797        1.252, 1.809        0.851, 1.265
-hclk      0.661, 0.961        0.409, 0.613        0.266, 0.416
-tck       0.899, 0.993        0.591, 0.660        0.414, 0.472
-========  ==================  ==================  ==================
+========  =======  ==================  ==================  ==================
+clock     release  slow                typ                 fast
+========  =======  ==================  ==================  ==================
+clk_core  1.3      1.953, 2.797        1.252, 1.809        0.851, 1.265
+clk_core  1.4      1.914, 2.614        1.229, 1.652        0.839, 1.106
+hclk      1.3      0.661, 0.961        0.409, 0.613        0.266, 0.416
+hclk      1.4      0.736, 0.953        0.456, 0.609        0.297, 0.410
+tck       1.3      0.899, 0.993        0.591, 0.660        0.414, 0.472
+tck       1.4      0.902, 0.922        0.594, 0.603        0.415, 0.421
+========  =======  ==================  ==================  ==================
+
+The 1.4 values come from ``make handoff`` on the final layouts, with the
+sign-off runs ``build/signoff/handoff-cta_meas`` and
+``build/signoff/handoff-cta_top`` (parasitics, clocks, power and drop). The
+clk_core min value is set by the partition's registers and the max value by
+the results SRAMs' read registers in the top. The clk_core max value fell
+by 0.15 ns at slow with the top's balance and by 0.03 ns more with a change
+of method that is part of every move: each register's arrival is now taken
+midway between its early and late arrival, as sign-off takes it, where the
+1.3 values took the earliest early and the latest late arrival. On the 1.4
+layouts the old method gave 0.853 and 0.965 ns for tck at slow, so tck's
+range narrowed mostly by the method, and hclk's and clk_core's by up to
+0.03 ns.
+
+Port delays against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port delay of the constraint files is a budget plus the clock
+latency of the reference register in the file's header. Against release
+1.3 the port delays moved in 156 groups of 2,988, and in every group the
+budget is kept, so each move is the reference latency alone. Inputs move
+with the latency and outputs against it. The table gives the latency of
+``func_on`` (early for ``-min``, late for ``-max``), in ns:
+
+========  ======  ===============  ===============  ===============  ========================================
+clock     corner  1.3 early, late  1.4 early, late  move             cause
+========  ======  ===============  ===============  ===============  ========================================
+clk_core  slow    2.381, 2.723     2.164, 2.516     -0.218, -0.207   the top's registers balanced against the
+clk_core  typ     1.526, 1.757     1.369, 1.594     -0.157, -0.163   partition's port registers, not its
+clk_core  fast    1.047, 1.237     0.924, 1.059     -0.123, -0.177   latest register
+hclk      slow    0.663, 0.783     0.731, 0.880     +0.067, +0.097   the tree now drives seven clock gates
+hclk      typ     0.419, 0.500     0.454, 0.553     +0.035, +0.053   and the registers behind them
+hclk      fast    0.278, 0.334     0.298, 0.367     +0.020, +0.033
+tck       slow    0.858, 1.034     0.816, 1.005     -0.042, -0.029   no gate on tck; the TAP's tree was
+tck       typ     0.565, 0.689     0.533, 0.665     -0.032, -0.024   placed afresh
+tck       fast    0.396, 0.491     0.369, 0.471     -0.028, -0.020
+========  ======  ===============  ===============  ===============  ========================================
+
+``func_off`` and ``shift`` moved by the same figures, apart from clk_core
+in ``func_off``, whose reference register differs (-0.221 and -0.209 ns at
+slow, -0.160 and -0.163 ns at typ, -0.124 and -0.178 ns at fast). The
+reference registers themselves changed too, since each is the register
+nearest the clock's mean arrival.
+
+Power
+~~~~~
+
+The figures are sign-off's power of each level on the workload's peak
+phase at the typical corner, and the idle phase's estimate from the
+simulator's run of the RTL (``scripts/power/idle.py``). The top's run
+counts its own cells only, and every cell of the top is on VDD_AON.
+
+=======  ========================  =========  =========  ==========  ===============================
+rail     level                     peak, 1.3  peak, 1.4  idle, 1.4   run
+=======  ========================  =========  =========  ==========  ===============================
+VDD_SW   cta_meas                  97.6 mW    71.4 mW    14.2 mW     ``build/signoff/handoff-cta_meas``
+VDD_AON  cta_top                   6.0 mW     3.6 mW     3.5 mW      ``build/signoff/handoff-cta_top``
+=======  ========================  =========  =========  ==========  ===============================
+
+The 1.4 figures come from ``signoff run --only parasitics,clocks,power,ir``
+on the final layouts and will be replaced by those of the release's full
+sign-off runs. Of the peak figures, the clock trees draw 13.3 mW in the
+partition and 1.6 mW in the top. The idle phase is the domain on with no
+search, while software loads a replica half. It was estimated from the
+probe run of the 1.4 RTL in the simulator (``make -f scripts/power/power.mk
+probe``, which passed), scaled part by part from sign-off's peak figure.
+In release 1.3 it was 32.3 and 6.0 mW. The lane and dump gates are closed
+then, so the partition draws its ungated tree (6.7 mW) and the clock pins
+of its ungated flip-flops (6.5 mW in all) and little else. The estimate
+is not a measurement of the netlist and cannot see glitches or the logic
+that synthesis added.
 
 Outline and pins
 ----------------
@@ -147,6 +220,16 @@ power, and the drops of the two levels add. The partition takes 1.0% and the
 top 0.6% at peak, which is 1.6% at peak or 2% at 1.25 times peak. The table
 gives what sign-off measured at peak from the taps, and the margin that is
 left of the 2% for the drop of your grid up to the taps (generated).
+
+Note that the runs that made the 1.4 tables
+(``build/signoff/handoff-cta_meas`` and ``build/signoff/handoff-cta_top``,
+with parasitics, clocks, power and drop only) do not count the partition's power in the top. Sign-off counts
+it only from a partition run that passes whole, so the top's VDD_SW column
+reads 0.00% and its VSS column holds the top's own cells alone. In release
+1.3 the full runs gave the top 0.43% on VDD_SW and 0.35% on VSS. Those were drawn
+at 97.6 mW of partition power against 71.4 mW now, so you can take them as
+the top's share of the two rails until the table is written again from
+the full runs.
 
 .. include:: integration_layout.rst
    :start-after: .. drop-start
@@ -284,13 +367,18 @@ Balance your clock tree against the min and max clock tree path values of
 the timing models. Each is the earliest or the latest clock arrival at the
 block's registers, those of the partition included, counted from the
 clock's edge at the input of ``sg13g2_buf_4`` driving the clock port, as
-sign-off counts them. The driver's own delay is part of each value, so take
-it off if your tree drives the pin directly. On the release 1.2 layouts it
-was 50, 32 and 21 ps at slow, typ and fast, read at the partition's
-clock pin, which sat on the port's net. SRAM clock pins are left out, and
-the results SRAMs' clock pins arrived within the registers' range at every
-corner. The values hold no derate, and the rising edge is the one that the
-registers capture on.
+sign-off counts them. Each register's arrival is the midway between its
+early and late arrival, which differ by up to 0.1 ns at slow even without
+derates, because the timer takes each cell input's capacitance range low
+on early paths and high on late ones. The driver's own delay is part of
+each value, so take it off if your tree drives the pin directly. On the
+release 1.2 layouts it was 50, 32 and 21 ps at slow, typ and fast, read at
+the partition's clock pin, which sat on the port's net. SRAM clock pins
+are left out. The results SRAMs' A clock pins arrive within clk_core's
+range at every corner, but the B clock pin of ``u_results.u_res0`` arrives
+before the hclk min value, by 0.043, 0.017 and 0.007 ns at slow, typ and
+fast (0.693 ns at slow). The values hold no derate, and the
+rising edge is the one that the registers capture on.
 
 The models of release 1.2 carry wrong values. Their clk_core min value is
 0.0015 ns at every corner, the wire to the partition's clock pin, and at
