@@ -83,10 +83,74 @@ def tree_values(pins, partition):
     return found
 
 
+# Partition's clock port and the midway arrival of each register from it
+def read_partition_arrivals(path):
+    port = None
+    registers = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ArrivalError(f"{path} does not open: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "port" and len(fields) == 4:
+                    port = (float(fields[2]), float(fields[3]))
+                elif fields[0] == "register" and len(fields) == 4:
+                    registers.append(((float(fields[2]) + float(fields[3])) / 2, fields[1]))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ArrivalError(f"{path}:{number}: unparsed line {line.strip()}")
+    if port is None or not registers:
+        raise ArrivalError(f"{path} lists no clock port or no register")
+    return port, [(time - port[0], name) for time, name in registers]
+
+
+# Shift the partition view's clock tree tables to its registers' arrivals
+# The view writer takes the SRAM clock pins among its registers, so its min
+# value can stand for an SRAM that is clocked before every register. Each
+# table keeps its slope over the slew and is moved to the measured arrival
+# at the slew of the measurement; a falling-edge table moves with its
+# rising one.
+def rewrite_partition(liberty, arrivals, output):
+    (_, slew), registers = read_partition_arrivals(arrivals)
+    earliest = min(registers)
+    latest = max(registers)
+    view = Library(liberty)
+    trees = view.clock_trees()
+    if set(trees) != {"clk_core"}:
+        raise ArrivalError(f"{liberty}: clock tree values on {sorted(trees)}, not on clk_core alone")
+    groups = trees["clk_core"]
+    edits = []
+    for (kind, sense, edge), table in sorted(groups.items()):
+        rising = groups.get((kind, sense, "rise"))
+        if rising is None:
+            raise ArrivalError(f"{liberty}: clk_core has a {kind} {sense} {edge} value and no rising one")
+        target, where = earliest if kind == TREE_TYPES[0] else latest
+        shift = target - rising.at(slew)
+        edits.append((table.start, table.end,
+                      'values("' + ",".join(f"{value + shift:.5f}" for value in table.values) + '")'))
+        print(f"clock_tree: cta_meas clk_core {kind} {sense} {edge}: {table.at(slew):.5f} -> "
+              f"{table.at(slew) + shift:.5f} ns at a slew of {slew:.4f} ns, {where}", flush=True)
+    text = view.text
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    with open(output, "w") as handle:
+        handle.write(text)
+    print(f"clock_tree: wrote {output} from {len(registers)} registers", flush=True)
+    return output
+
+
 # Replace every clock tree value of the model by the measured one
 def command_model(arguments):
     ports, pins = read_arrivals(arguments.arrivals)
-    partition = Library(arguments.partition_liberty).clock_trees()
+    partition_liberty = arguments.partition_liberty
+    if arguments.partition_arrivals:
+        partition_liberty = rewrite_partition(partition_liberty, arguments.partition_arrivals,
+                                              arguments.partition_output)
+    partition = Library(partition_liberty).clock_trees()
     values = tree_values(pins, partition)
     model = Library(arguments.liberty)
     trees = model.clock_trees()
@@ -132,8 +196,12 @@ def main():
     parser.add_argument("--liberty", required=True, help="the model as the timer wrote it")
     parser.add_argument("--arrivals", required=True, help="the session's clock arrivals")
     parser.add_argument("--partition-liberty", required=True, help="the partition's view at the same corner")
+    parser.add_argument("--partition-arrivals", help="arrivals inside the partition, to rewrite its view from")
+    parser.add_argument("--partition-output", help="the rewritten view of the partition")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    if bool(arguments.partition_arrivals) != bool(arguments.partition_output):
+        parser.error("--partition-arrivals and --partition-output go together")
     try:
         return command_model(arguments)
     except (ArrivalError, LibertyError, OSError) as error:

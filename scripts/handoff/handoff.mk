@@ -52,6 +52,7 @@ HANDOFF_MEAS_GDS ?= build/cta_meas/final.gds
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_BUILD)/final.gds
 HANDOFF_UPF ?= flow/upf/cta_top.upf
+HANDOFF_MEAS_SDC ?= constraints/cta_meas/func_on.sdc
 
 .PHONY: handoff handoff-runs handoff-sessions handoff-upf-bad handoff-gds-bad handoff-lef-bad handoff-readback \
 	handoff-clock-tree-bad
@@ -117,6 +118,11 @@ handoff-sessions:
 	    --label "constraints $(mode) $(corner)" $(HANDOFF_WORK)/ports.source.$(mode).$(corner).tsv \
 	    $(HANDOFF_WORK)/ports.package.$(mode).$(corner).tsv || exit 1;))
 	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  grep -v "^set_driving_cell" $(HANDOFF_MEAS_SDC) > $(HANDOFF_WORK)/partition.$(corner).sdc; \
+	  $(call handoff_session,partition.$(corner),partition,HANDOFF_LIBS="$(call handoff_libs,$(corner))" \
+	    HANDOFF_CORNER=$(corner) HANDOFF_MEAS_ODB=$$(cat $(HANDOFF_WORK)/run.cta_meas)/layout/final.odb \
+	    HANDOFF_MEAS_SPEF=$$(cat $(HANDOFF_WORK)/run.cta_meas)/parasitics/$(corner).spef \
+	    HANDOFF_CONSTRAINTS=$(HANDOFF_WORK)/partition.$(corner).sdc HANDOFF_PARTITION_ARRIVALS=$(HANDOFF_WORK)/partition.$(corner).tsv); \
 	  grep -v "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
 	    > $(HANDOFF_WORK)/model.$(corner).sdc; \
 	  grep "^set_driving_cell" $(HANDOFF_DIR)/sdc/cta_top_func_on_$(HANDOFF_SHORT_$(corner)).sdc \
@@ -129,9 +135,12 @@ handoff-sessions:
 	  $(HANDOFF_PYTHON) scripts/handoff/clock_tree.py --liberty $(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).timer.lib \
 	    --arrivals $(HANDOFF_WORK)/arrivals.$(corner).tsv \
 	    --partition-liberty $(HANDOFF_MEAS_VIEWS)/cta_meas_$(HANDOFF_SHORT_$(corner)).lib \
+	    --partition-arrivals $(HANDOFF_WORK)/partition.$(corner).tsv \
+	    --partition-output $(HANDOFF_WORK)/cta_meas_$(HANDOFF_SHORT_$(corner)).lib \
 	    --output $(HANDOFF_WORK)/cta_top_$(HANDOFF_SHORT_$(corner)).lib > $(HANDOFF_WORK)/clock_tree.$(corner).log \
 	    || { cat $(HANDOFF_WORK)/clock_tree.$(corner).log; exit 1; }; \
-	  grep -c " -> " $(HANDOFF_WORK)/clock_tree.$(corner).log | sed 's/^/handoff: clock tree values replaced at $(corner): /';)
+	  grep " -> " $(HANDOFF_WORK)/clock_tree.$(corner).log | grep -vc "cta_meas" | sed 's/^/handoff: clock tree values replaced at $(corner): /'; \
+	  grep -c "cta_meas clk_core" $(HANDOFF_WORK)/clock_tree.$(corner).log | sed 's/^/handoff: partition view values rewritten at $(corner): /';)
 
 # Isolation check on a copy of the UPF with the fail bits clamped to 0 and
 # one with the scan outputs left out, against the package's netlists: both

@@ -26,7 +26,8 @@ SRAM_GDS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Repository files that the package is built from
 # The sign-off runs record their own configuration, so it is not listed.
-SOURCES = ("Makefile", "scripts/handoff", "scripts/gate/netlist.py", "constraints/cta_top", "flow/upf", "flow/eco", "eco",
+SOURCES = ("Makefile", "scripts/handoff", "scripts/gate/netlist.py", "constraints/cta_top", "constraints/cta_meas",
+           "flow/upf", "flow/eco", "eco",
            "flow/common.mk", "tools/tools.mk")
 
 
@@ -542,14 +543,15 @@ def command_assemble(arguments):
     run_check(work, "clock_tree",
               [*(f"--top-liberty={SHORT[corner]}={os.path.join(package, 'lib', f'cta_top_{SHORT[corner]}.lib')}"
                  for corner in corners),
-               *(f"--meas-liberty={SHORT[corner]}={os.path.join(arguments.meas_views, f'cta_meas_{SHORT[corner]}.lib')}"
+               *(f"--meas-liberty={SHORT[corner]}={need(os.path.join(work, f'cta_meas_{SHORT[corner]}.lib'))}"
                  for corner in corners),
                *(f"--top-arrivals={SHORT[corner]}={os.path.join(work, f'arrivals.{corner}.tsv')}" for corner in corners),
                "--top-run", runs["cta_top"], "--meas-run", runs["cta_meas"],
                "--tolerance-rise", rise, "--tolerance-fall", fall],
               "a clock tree value of a timing model differs from sign-off's clock arrivals")
     notes.append(f"  clock tree values of every clock pin within {rise} ns (rising edge) and {fall} ns (falling edge) "
-                 f"of sign-off's arrivals, the partition's {arguments.meas_views} too")
+                 f"of sign-off's arrivals, and those of the partition's view of {arguments.meas_views}, "
+                 f"rewritten from its registers")
 
     # Parasitics as sign-off extracted them
     os.makedirs(os.path.join(package, "spef"), exist_ok=True)
@@ -593,7 +595,7 @@ def main():
     assemble.add_argument("--tech-lef", required=True)
     assemble.add_argument("--flow-lef", required=True, help="the flow's abstract of the top")
     assemble.add_argument("--flow-gds", required=True, help="the GDS that the flow's abstract step copied beside it")
-    assemble.add_argument("--meas-views", required=True, help="the partition's views, whose Liberty is checked too")
+    assemble.add_argument("--meas-views", required=True, help="the partition's views, whose clock tree values are rewritten and checked")
     assemble.add_argument("--tree-tolerance", required=True, help="clock tree tolerances in ns, rising and falling")
     assemble.add_argument("--corners", required=True)
     assemble.add_argument("--modes", required=True)
