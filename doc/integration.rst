@@ -84,7 +84,7 @@ The rising-edge clock tree values of the timing models, min and max, in ns:
 clock     release  slow                typ                 fast
 ========  =======  ==================  ==================  ==================
 clk_core  1.3      1.953, 2.797        1.252, 1.809        0.851, 1.265
-clk_core  1.4      1.914, 2.614        1.229, 1.652        0.839, 1.106
+clk_core  1.4      1.898, 2.614        1.231, 1.652        0.843, 1.106
 hclk      1.3      0.661, 0.961        0.409, 0.613        0.266, 0.416
 hclk      1.4      0.736, 0.953        0.456, 0.609        0.297, 0.410
 tck       1.3      0.899, 0.993        0.591, 0.660        0.414, 0.472
