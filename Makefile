@@ -132,7 +132,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	floorplan-final-cta_meas floorplan-final-cta_top \
 	spares-bad-cta_meas spares-bad-cta_top outline-bad repeats-bad-cta_meas repeats-bad-cta_top tm2 \
 	equiv-cta_meas equiv-cta_top integration-tables-check handoff handoff-readback handoff-gds-bad handoff-lef-bad \
-	gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-resets-bad gate-resets-setting-bad \
+	gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-scan-gate-bad gate-resets-bad gate-resets-setting-bad \
 	gate-power-bad gate-mbist-bad gate-mbist-handover-bad gate-gnss-bad gate-gnss-unwritten-bad \
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \

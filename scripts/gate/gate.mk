@@ -22,7 +22,7 @@ GATE_RUN = SIM_CMD='$(SIM_CMD)' $(GATE_PYTHON) scripts/gate/gate.py --build $(GA
 
 GATE_CHECKS := gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-mbist-handover \
 	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch
-GATE_BAD := gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-resets-bad gate-resets-setting-bad \
+GATE_BAD := gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-scan-gate-bad gate-resets-bad gate-resets-setting-bad \
 	gate-power-bad gate-mbist-bad gate-mbist-handover-bad gate-gnss-bad gate-gnss-unwritten-bad \
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad
 
@@ -99,6 +99,9 @@ gate-scan-top-bad:
 
 gate-scan-enable-bad:
 	@$(call gate_bad,$@,--bad-case enable scan --level cta_top)
+
+gate-scan-gate-bad:
+	@$(call gate_bad,$@,--bad-case gate-enable scan --level cta_meas)
 
 gate-resets-bad:
 	@$(call gate_bad,$@,resets)

@@ -200,6 +200,10 @@ def unused_spare(design, name):
     return True
 
 
+# Integrated clock gates of the kit
+CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
+
+
 # Scan data input and scan enable of a chain element: the kit's scan flop, or a plain flop behind a mux2
 def scan_pins(design, name):
     module = design.module
@@ -263,6 +267,19 @@ def chain_structure(check, design, chains, level):
                   + (f", {sum(falling)} on the falling edge" if any(falling) else ""))
     if muxed:
         check.say(f"{level}: {len(muxed)} chain elements are flip-flops behind a scan mux: {', '.join(muxed)}")
+
+    # Every clock gate opens on scan_en, so that shift clocks its registers and capture follows its enable
+    # A test enable on test_mode would still shift, so only the structure shows it.
+    gates = sorted(name for name, cell in module.cells.items() if cell.startswith(CLOCK_GATES))
+    for name in gates:
+        bits = module.instances[name].get("SCE", [])
+        if len(bits) != 1:
+            check.fail(f"{level}: clock gate {name}, a {module.cells[name]}, has no test enable")
+            continue
+        enable = design.logic_source(bits[0])
+        if enable != ("scan_en", False):
+            check.fail(f"{level}: clock gate {name} takes its test enable from {source_text(enable)}, not scan_en")
+    check.say(f"{level}: {len(gates)} clock gates, each with its test enable checked")
 
     # Leave out the unused spare flip-flops, which join no chain by design
     off_chain = sorted(storage - listed)
@@ -403,6 +420,22 @@ def tie_scan_enable(check, source, target, design, name):
     check.say(f"mutation: the scan enable {cell}.{enable_pin} of {name} is tied low")
 
 
+# Move the test enable of one clock gate onto scan_mode in a copy of the partition netlist
+def move_gate_enable(check, source, target, name):
+    with open(source) as handle:
+        text = handle.read()
+    match = re.search(re.escape(netlist.net_text(name)) + r"\s*\(", text)
+    if not match:
+        check.stop(f"mutation: instance {name} not found in {source}")
+    end = text.find(";", match.start())
+    mutated, replaced = re.subn(r"\.SCE\([^)]*\)", ".SCE(scan_mode)", text[match.start():end])
+    if replaced != 1:
+        check.stop(f"mutation: {name} has no single SCE connection")
+    with open(target, "w") as handle:
+        handle.write(text[:match.start()] + mutated + text[end:])
+    check.say(f"mutation: the test enable of {name} is moved from scan_en to scan_mode")
+
+
 # Leave one flop out of a copy of the chain report
 def drop_flop(check, source, target, chains, name):
     for chain in sorted(chains):
@@ -416,7 +449,10 @@ def drop_flop(check, source, target, chains, name):
     check.stop(f"mutation: {name} is on none of the top's chains")
 
 
-SCAN_BAD_CASES = ("relink", "off-chain", "enable")
+SCAN_BAD_CASES = ("relink", "off-chain", "enable", "gate-enable")
+
+# Clock gate of the gate-enable bad input
+SCAN_BAD_GATE = "u_search.u_dump_gate.u_cell"
 
 
 def new_check(args, name):
@@ -441,6 +477,10 @@ def run_scan(args):
         if bad_case == "relink":
             mutated = os.path.join(check.folder, "cta_meas_mutated.v")
             mutate_chain(check, meas_netlist, mutated, meas_chains, 5, 300)
+            meas_netlist = mutated
+        elif bad_case == "gate-enable":
+            mutated = os.path.join(check.folder, "cta_meas_mutated.v")
+            move_gate_enable(check, meas_netlist, mutated, SCAN_BAD_GATE)
             meas_netlist = mutated
         elif bad_case in ("off-chain", "enable"):
             top_chains = read_chain_report(check, top_chains_report, TOP_CHAINS)
