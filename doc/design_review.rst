@@ -509,3 +509,182 @@ V21   low       The SRAM read delay cells. The specification    Holds for hold, 
                 it runs after the tree, not on the routed
                 layout.
 ====  ========  ==============================================  =============================================  ==========================================
+
+Review of release 1.4
+---------------------
+
+Release 1.4 gates the clocks of the register groups that load in few
+cycles, in both levels, to cut the power of the peak phase. The RTL of
+commit ``68ba75d`` was reviewed by working the cases below through the
+specification (Clock gates, Test, Power), the RTL and the testbench's runs.
+The gate-level and timing figures come from the final layouts of that
+commit built by the flow of release 1.3 (build A), with the gate-level
+checks of this section's commit.
+
+Every run of the testbench passed in the simulator. Each run was also made
+with the changed modules beside their release 1.3 copies (cta_meas whole,
+and cta_ahb, cta_bridge, cta_mbist and cta_timebase), driven by the same
+inputs, and every output of each pair was compared 1 ps after every falling
+edge of its clocks. This lockstep probe is a one-off review run, not a
+check of the project. In the twelve runs no output differed in any cycle
+(70,239 comparisons of the partition in the workload run alone), and with
+a copy whose dump chain shifts one valid cycle too few it reported the
+wrong records, as the testbench did.
+
+W3 was a real fault of the verification, and the scan check now covers it.
+The RTL gave the outcome of release 1.3 at every port in every case that
+was worked through. W2 and W9 ask for text.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+W1    low       A gated group at a reset release (meas_rst_n,   None needed.                                   ``test=resets`` and the other runs, and
+                core_rst_n, hresetn). Worked on the RTL. Every                                                 the resets run from random two-state
+                gated group of the partition with an                                                           starts 1 to 3 of cta_top; the lockstep
+                asynchronous reset has !rst_n in its enable,                                                   probe (no output differs in any cycle of
+                so its gate is open at the release edge, where                                                 the twelve runs); gate-resets on build A.
+                the flops are still held by the reset, and
+                from the next edge on the enable is the
+                group's load condition, decoded from registers
+                at their reset values. A load in the first
+                cycle after a release (a bridge access, an
+                arm, an AHB transfer in the first hclk cycle)
+                opens its gate in that cycle, and a gate that
+                opens without a load changes nothing, because
+                the partition's blocks keep their load
+                conditions. An asynchronous reset acts with
+                its gate closed, in the layout and in the
+                four-state simulator.
+
+W2    low       The top's gated groups have no reset term. Ten  Open, text only. The specification should      ``test=resets`` from random two-state
+                of them have an asynchronous reset (u_ahb's     state the top's rule: a gated group with an    starts 1 to 3 of cta_top, and the lockstep
+                address phase and read data, u_bridge's held    asynchronous reset either resets to 0 or has   probe, both on the RTL of build A.
+                command, both March engines, BIST_RESULT, and   the reset in its enable.
+                the time base's time_count, GNSS capture,
+                TIME_HI and PPS_HI words), but their enables
+                carry no reset term, and most of their blocks
+                no longer test the load condition, so the gate
+                alone decides each load. The Clock gates
+                section of the specification gives the rule
+                for the partition only. They reset in the
+                layout and in the netlist models. In the
+                testbench's runs they reset because the reset
+                pins fall at time 0, and in sign-off's runs
+                from a start of 0, where no pin falls, only
+                because every one of them resets to 0. A group
+                with a reset value other than 0, added later
+                behind such a gate, would keep its start value
+                in a run that starts from 0, as the
+                partition's configuration registers would
+                without their reset term.
+
+W3    medium    The gate-level scan check did not look at the   Done. The structure check now requires SCE     gate-scan-meas and gate-scan-top (26 and
+                clock gates. It follows each chain flop's       from scan_en at every clock gate of both       14 clock gates checked), and the new bad
+                clock through buffers and clock gates to the    netlists. With the test enable of              input gate-scan-gate-bad, all on build A.
+                chain's port, but never read a gate's SCE. A    u_search.u_dump_gate moved to scan_mode in a
+                gate with its test enable on test_mode          copy of the partition netlist, every chain
+                (scan_mode in the partition) is open in shift   still shifts its full length with the right
+                as well, so every chain shifts and holds the    bits, and the check fails on the structure
+                right bits and the check passes, while in       alone.
+                capture that gate stays open and its
+                functional enable is never tested.
+
+W4    low       Scan through the gated groups. In the RTL all   None needed.                                   gate-scan-meas (15 chains of 620 flops and
+                26 gates of the partition and the 14 of the                                                    chain 8 of 619) and gate-scan-top (chains
+                top have SCE on scan_en, and in the final                                                      16 to 19 of 567, 199, 199 and 50 flops),
+                netlists each SCE comes from the scan_en port                                                  every flop holding its predicted bit after
+                through buffers and each gate's clock from the                                                 the shift, on build A.
+                chain's port. In capture scan_mode holds the
+                partition's rst_n high, so the reset terms are
+                0 and every gate follows its functional
+                enable, which is decoded from scan flops. No
+                capture cycle is simulated.
+
+W5    low       MBIST through the gated logic. The SRAM read    None needed.                                   ``test=mbist`` (domain off, during
+                registers are not gated. The window write                                                      traffic, power-down request and trst_n
+                word, the replica bridge registers and the                                                     during the test) and ``test=mbist_faults``
+                result pins are gated, but the BIST ports take                                                 (0xD202 with the domain off and on);
+                over the macros while MBIST runs.                                                              gate-mbist (0x0000 clean, and 0x0004,
+                u_mbist.u_sequence_gate opens on bist_start                                                    0x0200, 0x2000, 0x4000 and 0x8000 for the
+                and stays open outside IDLE, and the clear                                                     stuck bits) and gate-mbist-handover
+                pulse moved to a register on the free clock                                                    (0xC004 in all three runs) on build A; the
+                that pulses in the same cycle. Each March                                                      lockstep probe.
+                engine enters idle only from DONE, after six
+                or more cycles of DRAIN and EXIT with its
+                address and element fixed, or from ENTRY
+                before any access, so its access, address and
+                compare registers already hold what they would
+                load in idle. BIST_RESULT loads at the same
+                two edges as in release 1.3. Requests in the
+                power sequencer's transition states were not
+                run one by one, and cta_power is unchanged.
+
+W6    low       Power-down with the gates closed. The clamps,   None needed.                                   ``test=power`` (nine power-downs around
+                the isolation enable and the power sequencer                                                   record writes, all 256 records checked),
+                are not gated and not changed, and the gated                                                   the lockstep probe in that run, and
+                result pins reset to 0 behind their clamps                                                     gate-power on build A (8,425 clk_core
+                when the partition's reset is asserted. While                                                  cycles, 10,064 partition state elements
+                the partition is held in reset with clk_core                                                   made unknown with the supply, the 26 gate
+                running, the 13 groups with a reset term                                                       latches among them, no unknown through an
+                (1,541 flip-flops) are clocked in every cycle.                                                 open clamp).
+                That lasts 16 hclk cycles at a power-up, from
+                the reset to the fall of pwr_ack at a
+                power-down, and for a core reset, so it costs
+                no measurable power.
+
+W7    low       The dump chain gate, worked cycle by cycle at   None needed.                                   ``test=workload`` (576 cycles an update)
+                24 lanes. Every lane's copy_q and the                                                          and ``test=peaks`` (a peak planted at
+                sequencer's last_pipe_q[4] are five registers                                                  every lag); the lockstep probe, and its
+                behind last_d3_q, so the copy edge is the                                                      bad input with the shift stopped one valid
+                cycle of last_pipe_q[4]. In the last pass the                                                  cycle early (19 failures in the workload
+                marker's replica read is at cycle 276,                                                         run, res_data differing from 167,632 ns).
+                last_d3_q is high at cycle 0 of the tail, the
+                copy edge is at tail cycle 5 and the valid
+                cycles are tail cycles 6 to 29. Valid cycles 0
+                to 22 shift and 23 holds, so lane 0 holds lane
+                k's result in valid cycle k, as in release
+                1.3. The lane enable is registered from the
+                state and from dump_valid_q, so it is high in
+                the copy cycle and in every valid cycle, and
+                dump_enable is never high without it. The
+                chain therefore never moves at an edge at
+                which release 1.3's chain would have held. A
+                job launched back to back at tail cycle 15
+                makes its first copy 285 cycles later, while
+                the earlier burst ends at its cycle 13. A core
+                reset clears the sequencer and the lane
+                controls and closes both gates, and only a
+                copy raises dump_valid again. A power-down
+                waits for the update to end.
+
+W8    low       Gate enables and port registers in the gated    None needed.                                   Sign-off slack and clocks of both levels
+                trees (build A). A late enable or a gate early                                                 on build A (cta_meas +0.315 ns setup at
+                in its tree could miss its gating check, and a                                                 slow and +0.102 ns hold at fast, cta_top
+                gated group at the pins could move the port                                                    +0.615 and +0.137 ns), and the enable pins
+                registers away from the mean arrival. At the                                                   read in the timer on the same parasitics.
+                enable pins the worst setup at slow is +1.568
+                ns in the partition (u_capture.u_pair_gate)
+                and +4.316 ns in the top
+                (u_ahb.u_address_gate, from the AHB inputs),
+                and the worst hold at fast +0.375 and +0.208
+                ns. The result pin registers behind
+                u_record_gate arrive at 2.085 to 2.127 ns at
+                slow, against 2.179 ns for res_we_q and a mean
+                of 2.037 ns. Port skew is 0.288 ns (at most
+                0.5) at an SRAM read register, which is not
+                gated.
+
+W9    low       The power plan counts a measure that the RTL    Open, text only. The Power section should say  Sign-off power of cta_meas on build A
+                does not build. The specification's Power       that the second measure is not built and give  (``--only power``) and the goals of both
+                section rests the aim of release 1.4 on four    the measured figures of the release layouts.   levels at the release run.
+                measures, one of which gates each SRAM's read
+                registers ahead of their delay cells (2.8 mW
+                to save, 2.0 mW of it clock). Its Clock gates
+                section says that the read registers are not
+                gated, and the RTL leaves them on the free
+                clock. The aim holds without that measure: at
+                the peak phase the partition of build A draws
+                72.19 mW, 14.16 mW of it in the clock group
+                (aim 17.0 mW), against 97.6 mW in release 1.3.
+====  ========  ==============================================  =============================================  ==========================================
+
