@@ -567,16 +567,15 @@ W2    low       The top's gated groups have no reset term. Ten  Open, text only.
                 alone decides each load. The Clock gates
                 section of the specification gives the rule
                 for the partition only. They reset in the
-                layout and in the netlist models. In the
-                testbench's runs they reset because the reset
-                pins fall at time 0, and in sign-off's runs
-                from a start of 0, where no pin falls, only
-                because every one of them resets to 0. A group
-                with a reset value other than 0, added later
-                behind such a gate, would keep its start value
-                in a run that starts from 0, as the
-                partition's configuration registers would
-                without their reset term.
+                layout and in the netlist models, and in the
+                RTL runs because the testbench's reset pins
+                fall at time 0 or, in a run that starts from
+                0, because each of them resets to 0. A group
+                with another reset value added behind such a
+                gate would keep its start value in a run whose
+                reset is low from the start, which is why the
+                partition's configuration registers have the
+                reset term.
 
 W3    medium    The gate-level scan check did not look at the   Done. The structure check now requires SCE     gate-scan-meas and gate-scan-top (26 and
                 clock gates. It follows each chain flop's       from scan_en at every clock gate of both       14 clock gates checked), and the new bad
@@ -634,15 +633,15 @@ W6    low       Power-down with the gates closed. The clamps,   None needed.    
 
 W7    low       The dump chain gate, worked cycle by cycle at   None needed.                                   ``test=workload`` (576 cycles an update)
                 24 lanes. Every lane's copy_q and the                                                          and ``test=peaks`` (a peak planted at
-                sequencer's last_pipe_q[4] are five registers                                                  every lag); the lockstep probe, and its
-                behind last_d3_q, so the copy edge is the                                                      bad input with the shift stopped one valid
-                cycle of last_pipe_q[4]. In the last pass the                                                  cycle early (19 failures in the workload
-                marker's replica read is at cycle 276,                                                         run, res_data differing from 167,632 ns).
-                last_d3_q is high at cycle 0 of the tail, the
-                copy edge is at tail cycle 5 and the valid
-                cycles are tail cycles 6 to 29. Valid cycles 0
-                to 22 shift and 23 holds, so lane 0 holds lane
-                k's result in valid cycle k, as in release
+                sequencer's last_pipe_q[4] are five registers                                                  every lag); a probe bound to meas_search
+                behind last_d3_q, so the copy edge is the                                                      in those runs and in ``test=power`` and
+                cycle of last_pipe_q[4]. In the last pass the                                                  ``test=resets`` (876 copies, each with the
+                marker's replica read is at cycle 276,                                                         gate open, 24 dump clock edges each, none
+                last_d3_q is high at cycle 0 of the tail, the                                                  outside the lane enable); the lockstep
+                copy edge is at tail cycle 5 and the valid                                                     probe, and its bad input with the shift
+                cycles are tail cycles 6 to 29. Valid cycles 0                                                 stopped one valid cycle early (19 failures
+                to 22 shift and 23 holds, so lane 0 holds lane                                                 in the workload run, res_data differing
+                k's result in valid cycle k, as in release                                                     from 167,632 ns).
                 1.3. The lane enable is registered from the
                 state and from dump_valid_q, so it is high in
                 the copy cycle and in every valid cycle, and
@@ -687,4 +686,3 @@ W9    low       The power plan counts a measure that the RTL    Open, text only.
                 72.19 mW, 14.16 mW of it in the clock group
                 (aim 17.0 mW), against 97.6 mW in release 1.3.
 ====  ========  ==============================================  =============================================  ==========================================
-
