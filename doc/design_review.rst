@@ -514,12 +514,24 @@ Review of release 1.4
 ---------------------
 
 Release 1.4 gates the clocks of the register groups that load in few
-cycles, in both levels, to cut the power of the peak phase. The RTL of
-commit ``68ba75d`` was reviewed by working the cases below through the
-specification (Clock gates, Test, Power), the RTL and the testbench's runs.
-The gate-level and timing figures come from the final layouts of that
-commit built by the flow of release 1.3 (build A), with the gate-level
-checks of this section's commit.
+cycles, in both levels, to cut the power of the peak phase, and changes the
+flow's clock tree steps. The RTL of commit ``68ba75d`` was reviewed by
+working the cases below through the specification (Clock gates, Test,
+Spare cells, Power), the RTL and the testbench's runs. The flow's changes
+were reviewed at commit ``72590b1`` for the partition's tree step (spares
+freed for the tree builder, the port reference read again, the tree's slew
+aim) and ``ef359ca`` for the top's tree balance, before either joined the
+main line. The figures come from three builds of that RTL:
+
+=======  ===================================================================
+build    layouts
+=======  ===================================================================
+A        both levels by the flow of release 1.3
+P        the partition by the flow of commit ``72590b1``
+T        the top by the flow of commit ``ef359ca``, over build A's partition
+=======  ===================================================================
+
+The gate-level checks are those of this section's commit.
 
 Every run of the testbench passed in the simulator. Each run was also made
 with the changed modules beside their release 1.3 copies (cta_meas whole,
@@ -533,7 +545,9 @@ wrong records, as the testbench did.
 
 W3 was a real fault of the verification, and the scan check now covers it.
 The RTL gave the outcome of release 1.3 at every port in every case that
-was worked through. W2 and W9 ask for text.
+was worked through, and every layout passed the timing, clock and spare
+checks that were run on it. W2, W9 and W10 ask for text, and W12 for the
+top's last timing report.
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
@@ -657,24 +671,33 @@ W7    low       The dump chain gate, worked cycle by cycle at   None needed.    
                 waits for the update to end.
 
 W8    low       Gate enables and port registers in the gated    None needed.                                   Sign-off slack and clocks of both levels
-                trees (build A). A late enable or a gate early                                                 on build A (cta_meas +0.315 ns setup at
-                in its tree could miss its gating check, and a                                                 slow and +0.102 ns hold at fast, cta_top
-                gated group at the pins could move the port                                                    +0.615 and +0.137 ns), and the enable pins
-                registers away from the mean arrival. At the                                                   read in the timer on the same parasitics.
-                enable pins the worst setup at slow is +1.568
-                ns in the partition (u_capture.u_pair_gate)
-                and +4.316 ns in the top
+                trees. A late enable or a gate early in its                                                    on build A (cta_meas +0.315 ns setup at
+                tree could miss its gating check, and a gated                                                  slow and +0.102 ns hold at fast, cta_top
+                group at the pins could move the port                                                          +0.615 and +0.137 ns) and of cta_meas on
+                registers away from the mean arrival. At the                                                   build P; the enable pins read in OpenROAD
+                enable pins the worst setup at slow is +1.568                                                  on the same parasitics; sign-off crossings
+                ns in the partition (u_capture.u_pair_gate,                                                    of both levels and ``make sta-flat`` on
+                +1.260 ns at u_tracker.u_result_gate on build                                                  build A.
+                P) and +4.316 ns in the top
                 (u_ahb.u_address_gate, from the AHB inputs),
-                and the worst hold at fast +0.375 and +0.208
-                ns. The result pin registers behind
-                u_record_gate arrive at 2.085 to 2.127 ns at
-                slow, against 2.179 ns for res_we_q and a mean
-                of 2.037 ns. Port skew is 0.288 ns (at most
-                0.5) at an SRAM read register, which is not
-                gated.
+                and the worst hold at fast +0.375 ns (+0.402
+                ns on build P) and +0.208 ns. The result pin
+                registers behind u_record_gate arrive at 2.085
+                to 2.127 ns at slow, against 2.179 ns for
+                res_we_q and a mean of 2.037 ns (build P:
+                1.862 to 1.913, 1.948 and 1.764 ns), and the
+                bridge access registers behind
+                u_regs.u_access_gate at 1.819 to 1.848 ns on
+                build P. Port skew is 0.288 ns on build A and
+                0.271 ns on build P (at most 0.5), both at an
+                SRAM read register, which is not gated. The
+                top's held bridge command, now behind
+                u_command_gate, is launched 20 to 33 ps before
+                br_req, and the partition takes it at least
+                two clk_core edges after it sees br_req.
 
-W9    low       The power plan counts a measure that the RTL    Open, text only. The Power section should say  Sign-off power of cta_meas on build A
-                does not build. The specification's Power       that the second measure is not built and give  (``--only power``) and the goals of both
+W9    low       The power plan counts a measure that the RTL    Open, text only. The Power section should say  Sign-off power of cta_meas on builds A and
+                does not build. The specification's Power       that the second measure is not built and give  P (``--only power``) and the goals of both
                 section rests the aim of release 1.4 on four    the measured figures of the release layouts.   levels at the release run.
                 measures, one of which gates each SRAM's read
                 registers ahead of their delay cells (2.8 mW
@@ -684,5 +707,70 @@ W9    low       The power plan counts a measure that the RTL    Open, text only.
                 clock. The aim holds without that measure: at
                 the peak phase the partition of build A draws
                 72.19 mW, 14.16 mW of it in the clock group
-                (aim 17.0 mW), against 97.6 mW in release 1.3.
+                (aim 17.0 mW), against 97.6 mW in release 1.3,
+                and build P's draws 71.38 mW with 13.27 mW of
+                clock.
+
+W10   low       Spares freed for the tree builder. The builder  Open, text only. The Spare cells section       ``make -f flow/flow.mk LEVEL=cta_meas
+                routes round fixed cells, so the tree step      should say that the tree step may move the     check-final`` on builds A and P; the spare
+                frees the spares and fixes them again after     spares, that they are fixed from the tree on,  positions of placed.def and final.def
+                the tree's legalisation, which may move them.   and that the spare map comes from the final    compared on both builds (no move on build
+                The specification (Spare cells) still says      layout.                                        A).
+                that the spares are fixed after placement, so
+                that the clock tree leaves them where the
+                spare map shows them. On build P the
+                legalisation moved 39 of the 2,023 spare cells
+                by up to 4.32 um (spare_c048_flop), and every
+                one was fixed again. The final layout keeps
+                the rules with the figures of build A: every
+                spare within 28.3 um of its cluster centre (40
+                allowed) and every row point within 191.9 um
+                of an unused spare of each role (200 allowed).
+                The final check reads each spare's position
+                and status, not its move since placement, so a
+                larger move shows only through these two
+                rules.
+
+W11   low       The port reference register read again after    None needed.                                   Sign-off slack of cta_meas on build P
+                the tree and after routing. The port budgets                                                   against the flow's final timing summary of
+                count from the register nearest the mean clock                                                 the same layout; the reference lines of
+                arrival, and the tree step's SRAM read delay                                                   the routed repair's log on builds P and T.
+                cells and the routed wires move that register.
+                Read before them, the flow times the input
+                ports' hold against a later reference than
+                sign-off's. On build P the flow reads the
+                constraints after the delay cells and on each
+                routed extraction, its references lie within
+                0.4 ps of those that sign-off's rule takes at
+                slow and fast, and its final report in
+                OpenROAD equals sign-off's within 1 ps at
+                every corner (setup +0.310, +1.590 and +1.301
+                ns at slow, fast and typical, hold +0.151,
+                +0.098 and +0.127 ns). In the top of build T
+                the references lie within 8.5 ps of
+                sign-off's.
+
+W12   low       The top's tree balanced against the             None needed for timing. Open: the top's last   Sign-off slack and clocks of cta_top on
+                partition's port registers (build T). Taking    report in the flow should be made as the       build T, ``make sta-flat`` on builds A and
+                out the builder's single-load buffers clocks    partition's is, so that the flow reads the     T, gate-scan-top on build T.
+                the top's clk_core registers earlier, the       top's setup as sign-off does.
+                gated time_count, pulse time, fail bit and
+                record groups among them. That helps the west
+                ports' setup and costs hold on the paths into
+                the partition. The balance took 5 of 12
+                buffers and made the other 7 buf_1. Sign-off's
+                mean clk_core arrival at slow fell from 2.586
+                to 2.219 ns, setup rose from +0.615 to +0.984
+                ns, and hold at fast fell from +0.137 to
+                +0.110 ns. Flat, the worst hold through the
+                partition's pins at fast fell from +0.379 to
+                +0.206 ns (scan_in[2] into a lane register),
+                and the worst setup through them at slow rose
+                from +0.400 to +0.806 ns (fe_gain_hold). The
+                flow's last report of the top reads setup at
+                slow 0.197 ns below sign-off's (+0.787 against
+                +0.984 ns), because the place-and-route tool's
+                timer takes an output budget's reference
+                register at its early arrival and only the
+                partition's last report is made in OpenROAD.
 ====  ========  ==============================================  =============================================  ==========================================
