@@ -566,9 +566,14 @@ W1    low       A gated group at a reset release (meas_rst_n,   None needed.    
                 opens its gate in that cycle, and a gate that
                 opens without a load changes nothing, because
                 the partition's blocks keep their load
-                conditions. An asynchronous reset acts with
-                its gate closed, in the layout and in the
-                four-state simulator.
+                conditions. The assertion is asynchronous and
+                can reach a reset term at any point of the
+                cycle, but it opens the gate only while the
+                group's flops are already held, so a short or
+                late pulse of the gated clock changes nothing.
+                An asynchronous reset acts with its gate
+                closed, in the layout and in the four-state
+                simulator.
 
 W2    low       The top's gated groups have no reset term. Ten  Open, text only. The specification should      ``test=resets`` from random two-state
                 of them have an asynchronous reset (u_ahb's     state the top's rule: a gated group with an    starts 1 to 3 of cta_top, and the lockstep
