@@ -76,7 +76,17 @@ export GPL_ROUTABILITY_DRIVEN := 1
 # tree built, so that port budgets count from the real clock arrival.
 export CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.15
+
+# Leaf slew aim at slow
+# The builder's own aim, 83.6 ps from the libraries' pace, kept more
+# stages on the upper nets than the slew limit asks. Sign-off bounds the
+# clock-pin slew at 150 ps at typical, and the slow corner's edges came out
+# 1.37 to 1.56 times the typical ones, so 0.12 ns at slow keeps the typical
+# edges at 77 to 88 ps. On the gated placement it took the mean insertion
+# delay from 1.867 to 1.695 ns at the tree stage.
+CTS_MAX_SLEW := 0.12
 export SKIP_CTS_REPAIR_TIMING := 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Tree cells
@@ -98,9 +108,12 @@ CTS_TREE_CELLS := sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16
 # slowest clock-pin edge of the level. A buf_8 serves both levels.
 export SRAM_CLOCK_DELAY_CELL := sg13g2_buf_8
 
-# Keep 0.1 ns of hold in hand, which the SRAMs' data and mask pins need.
-# Keep 0.1 ns of setup too, because the routed repair read up to 70 ps
-# better than sign-off on the partition.
+# Keep 0.1 ns of hold in hand
+# The release asks 0.09 ns of hold at fast by sign-off. On two final
+# layouts of the partition the routed repair read the hold of each of the
+# 3,000 worst ends at most 5.8 and 8.9 ps better than sign-off (median
+# under 1 ps), so 0.1 ns keeps the bar. Keep 0.1 ns of setup where a level
+# sets no margin of its own.
 export HOLD_SLACK_MARGIN := 0.1
 export SETUP_SLACK_MARGIN ?= 0.1
 

@@ -1,11 +1,14 @@
 # Measurement partition
 
-# Keep 0.25 ns of setup in hand
-# The repair works towards this margin and stops short of it on the routed
-# database, which leaves the partition's worst paths about 0.14 ns of
-# setup at sign-off as headroom for metal-only changes. Timed flat under
-# the top's tree, its paths read within 14 ps of the partition alone.
+# Keep 0.25 ns of setup in hand, 0.3 ns on the routed database
+# The routed repair reads setup at slow 56 to 64 ps worse than sign-off,
+# because its extraction holds more wire capacitance. With 0.25 ns it left
+# the gated partition at +0.310 ns by sign-off's reading, 10 ps over the
+# release's 0.30 ns, and with 0.3 ns at +0.338 ns, by sizing alone and with
+# the same hold. The earlier steps keep 0.25 ns. Timed flat under the
+# top's tree, its paths read within 14 ps of the partition alone.
 export SETUP_SLACK_MARGIN := 0.25
+export ROUTED_SETUP_SLACK_MARGIN := 0.3
 
 include flow/common.mk
 
@@ -38,6 +41,9 @@ export SCAN_TEST_PORT := scan_mode
 EQUIV_CLOCKS := clk_core
 EQUIV_CONSTANTS := scan_en=0 scan_mode=0
 EQUIV_REMOVE_PORTS := scan_out
+
+# Final timing
+FINAL_TIMING_CORNERS := slow fast typ
 
 # Floorplan check
 CHECK_CHAINS := $(shell seq 0 15)
