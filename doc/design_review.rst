@@ -521,7 +521,8 @@ Spare cells, Power), the RTL and the testbench's runs. The flow's changes
 were reviewed at commit ``72590b1`` for the partition's tree step (spares
 freed for the tree builder, the port reference read again, the tree's slew
 aim) and ``ef359ca`` for the top's tree balance, before either joined the
-main line. The figures come from three builds of that RTL:
+main line, and again as they landed in commit ``41aeeeb``. The figures come
+from four builds of that RTL:
 
 =======  ===================================================================
 build    layouts
@@ -529,6 +530,7 @@ build    layouts
 A        both levels by the flow of release 1.3
 P        the partition by the flow of commit ``72590b1``
 T        the top by the flow of commit ``ef359ca``, over build A's partition
+M        both levels by the flow of commit ``41aeeeb``
 =======  ===================================================================
 
 The gate-level checks are those of this section's commit.
@@ -544,10 +546,12 @@ a copy whose dump chain shifts one valid cycle too few it reported the
 wrong records, as the testbench did.
 
 W3 was a real fault of the verification, and the scan check now covers it.
-The RTL gave the outcome of release 1.3 at every port in every case that
-was worked through, and every layout passed the timing, clock and spare
-checks that were run on it. W2, W9 and W10 ask for text, and W12 for the
-top's last timing report.
+W13 is a real fault of the documents, whose figures of the top's tree were
+measured before the two flow changes were combined. The RTL gave the outcome
+of release 1.3 at every port in every case that was worked through, and
+every layout passed the timing, clock and spare checks that were run on it.
+W2, W9 and W10 ask for text, W12 for the top's last timing report and W13
+for the top's tree to be measured again.
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
@@ -717,11 +721,11 @@ W9    low       The power plan counts a measure that the RTL    Open, text only.
                 clock.
 
 W10   low       Spares freed for the tree builder. The builder  Open, text only. The Spare cells section       ``make -f flow/flow.mk LEVEL=cta_meas
-                routes round fixed cells, so the tree step      should say that the tree step may move the     check-final`` on builds A and P; the spare
-                frees the spares and fixes them again after     spares, that they are fixed from the tree on,  positions of placed.def and final.def
-                the tree's legalisation, which may move them.   and that the spare map comes from the final    compared on both builds (no move on build
-                The specification (Spare cells) still says      layout.                                        A).
-                that the spares are fixed after placement, so
+                routes round fixed cells, so the tree step      should say that the tree step may move the     check-final`` on builds A, P and M and
+                frees the spares and fixes them again after     spares, that they are fixed from the tree on,  ``LEVEL=cta_top`` on builds T and M; the
+                the tree's legalisation, which may move them.   and that the spare map comes from the final    spare positions of placed.def and
+                The specification (Spare cells) still says      layout.                                        final.def compared on every build (no move
+                that the spares are fixed after placement, so                                                  on builds A and T).
                 that the clock tree leaves them where the
                 spare map shows them. On build P the
                 legalisation moved 39 of the 2,023 spare cells
@@ -731,16 +735,20 @@ W10   low       Spares freed for the tree builder. The builder  Open, text only.
                 spare within 28.3 um of its cluster centre (40
                 allowed) and every row point within 191.9 um
                 of an unused spare of each role (200 allowed).
-                The final check reads each spare's position
-                and status, not its move since placement, so a
-                larger move shows only through these two
-                rules.
+                Build M moves the same 39 in the partition,
+                and 11 of the top's 952 by up to 5.28 um
+                (spare_c008_buffer_1), whose spares then lie
+                within 30.4 um of their centres and 180.4 um
+                of every row point. The final check reads each
+                spare's position and status, not its move
+                since placement, so a larger move shows only
+                through these two rules.
 
-W11   low       The port reference register read again after    None needed.                                   Sign-off slack of cta_meas on build P
-                the tree and after routing. The port budgets                                                   against the flow's final timing summary of
-                count from the register nearest the mean clock                                                 the same layout; the reference lines of
-                arrival, and the tree step's SRAM read delay                                                   the routed repair's log on builds P and T.
-                cells and the routed wires move that register.
+W11   low       The port reference register read again after    None needed.                                   Sign-off slack of cta_meas on builds P and
+                the tree and after routing. The port budgets                                                   M against the flow's final timing summary
+                count from the register nearest the mean clock                                                 of the same layouts; the reference lines
+                arrival, and the tree step's SRAM read delay                                                   of the routed repair's log on builds P, T
+                cells and the routed wires move that register.                                                 and M.
                 Read before them, the flow times the input
                 ports' hold against a later reference than
                 sign-off's. On build P the flow reads the
@@ -751,14 +759,16 @@ W11   low       The port reference register read again after    None needed.    
                 OpenROAD equals sign-off's within 1 ps at
                 every corner (setup +0.310, +1.590 and +1.301
                 ns at slow, fast and typical, hold +0.151,
-                +0.098 and +0.127 ns). In the top of build T
-                the references lie within 8.5 ps of
-                sign-off's.
+                +0.098 and +0.127 ns). On build M, with the
+                routed repair's own setup margin, the same
+                holds at +0.338 ns setup at slow. In the top
+                of builds T and M the references lie within
+                8.5 ps of sign-off's.
 
 W12   low       The top's tree balanced against the             None needed for timing. Open: the top's last   Sign-off slack and clocks of cta_top on
-                partition's port registers (build T). Taking    report in the flow should be made as the       build T, ``make sta-flat`` on builds A and
-                out the builder's single-load buffers clocks    partition's is, so that the flow reads the     T, gate-scan-top on build T.
-                the top's clk_core registers earlier, the       top's setup as sign-off does.
+                partition's port registers (build T). Taking    report in the flow should be made as the       builds T and M, ``make sta-flat`` on
+                out the builder's single-load buffers clocks    partition's is, so that the flow reads the     builds A, T and M, gate-scan-top on builds
+                the top's clk_core registers earlier, the       top's setup as sign-off does.                  T and M.
                 gated time_count, pulse time, fail bit and
                 record groups among them. That helps the west
                 ports' setup and costs hold on the paths into
@@ -778,4 +788,33 @@ W12   low       The top's tree balanced against the             None needed for 
                 timer takes an output budget's reference
                 register at its early arrival and only the
                 partition's last report is made in OpenROAD.
+                On build M, where another path is the worst,
+                the two lie 16 ps apart (+0.635 against +0.651
+                ns).
+
+W13   medium    The top's tree figures describe a top that the  Open. The top's tree should be measured again  Sign-off slack and clocks of both levels
+                flow no longer builds. The specification        on the combined flow, and the Clock trees      and ``make sta-flat`` on build M; the
+                (Clock trees) and the top's clock tree record   section and the record should give that        balance's lines in the top's tree step log
+                give the balance over the partition of release  layout's figures, or say why the top's mean    of build M; gate-power and
+                1.3's flow (run top-r14b: 5 of 12 delay         may stay after the aim.                        gate-mbist-handover on build M.
+                buffers taken out, the top's registers at a
+                mean of 2.219 ns, setup +0.984 ns), and that
+                section still puts the partition's latest
+                register 2.33 ns after its pin, where it gives
+                2.031 ns for the new tree a page earlier. On
+                build M, with the partition's new tree step in
+                the flow, the builder leaves 9 delay buffers
+                and the balance takes out 2, because the setup
+                into and out of the partition meet there.
+                Sign-off then reads the top's registers at a
+                mean of 2.340 ns at slow, 0.08 ns after the
+                2.26 ns aim, setup at +0.651 ns in func_on at
+                slow on fe_i[11], below the +0.70 to +1.03 ns
+                that the record gives over three placements
+                and 0.4 ns below its +1.05 to +1.08 ns for the
+                ``fe_`` inputs other than fe_valid, and hold
+                at +0.104 ns at fast. Flat, the worst setup
+                through the partition's pins is +0.644 ns at
+                slow (fe_i[11]) and the worst hold +0.272 ns
+                at fast (scan_in[2]).
 ====  ========  ==============================================  =============================================  ==========================================
