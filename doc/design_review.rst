@@ -811,7 +811,7 @@ W13   medium    The top's tree figures describe a top that the  Open. The top's 
                 2.26 ns aim, setup at +0.651 ns in func_on at
                 slow on fe_i[11], below the +0.70 to +1.03 ns
                 that the record gives over three placements
-                and 0.4 ns below its +1.05 to +1.08 ns for the
+                and 0.4 ns below its +1.06 to +1.08 ns for the
                 ``fe_`` inputs other than fe_valid, and hold
                 at +0.104 ns at fast. Flat, the worst setup
                 through the partition's pins is +0.644 ns at
