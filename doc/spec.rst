@@ -778,10 +778,13 @@ because the cells of a lone cluster can stand up to 40 um from its centre.
 The cells of a cluster are stacked in three rows of about 18 um round its
 site, moved up or down where a macro's halo cuts a row. Detailed
 placement legalizes them together with the logic, and they are then
-fixed, so that the clock tree, the timing repairs, the antenna diodes and
-the fill leave them where the spare map in the integration notes shows
-them. Movable spares had been shifted by up to 9 um after placement,
-which took one cluster beyond the 40 um spread.
+fixed, so that the timing repairs, the antenna diodes and the fill leave
+them where the spare map in the integration notes shows them. The clock
+tree step alone frees them, because the tree builder routes round fixed
+cells, and fixes them again once it has legalized its buffers, which can
+move a spare by a few microns. The reach and spread rules are judged on
+the final layout. Movable spares had been shifted by up to 9 um after
+placement, which took one cluster beyond the 40 um spread.
 
 A metal-only change wires spares into the design. Every input of a used
 spare must be on a design net, because a tie left on an input holds the
