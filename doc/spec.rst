@@ -833,10 +833,11 @@ static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ab78a9d``. Releases 1.0 and 1.1 were built
-from the RTL frozen at commit ``a6f93bf``, and release 1.2 added
-CTRL.PPS_FALLING to the 1.1 top as a metal-only change on its spare cells.
-Release 1.3 is an all-layer revision with these RTL changes:
+The RTL is frozen at commit ``68ba75d``, the last RTL change of release
+1.4. Releases 1.0 and 1.1 were built from the RTL frozen at commit
+``a6f93bf``, release 1.2 added CTRL.PPS_FALLING to the 1.1 top as a
+metal-only change on its spare cells, and release 1.3 (RTL frozen at
+``ab78a9d``) was an all-layer revision with these RTL changes:
 
 =====================  ============  =========================================================
 change                 units         reason
@@ -853,44 +854,15 @@ through a core reset                 the clk_core part's acknowledge, and before
                                      bits from the clamps (BIST_RESULT[13:0] = 0x3FFF). The
                                      outcome is now the one given in the interface
                                      specification, section Core reset during MBIST
-Clock gates on the     cta_timebase  release 1.4, because these registers load in few cycles
-time base's captures                 of the peak phase while each flop's clock pin drew about
-                                     5 uW in every cycle (run cta_top-13, typical corner).
-                                     u_time_count_gate loads ``time_count`` on each strobe
-                                     (42 flops, 0.215 mW in that run). u_pps_gate loads the
-                                     pulse time and phase on an accepted GNSS edge (74 flops,
-                                     0.399 mW). u_time_high_gate loads TIME_HI (32 flops,
-                                     0.138 mW) and u_pps_high_gate PPS_HI and PPS_PHASE
-                                     (36 flops, 0.155 mW) when a snapshot arrives on hclk.
-                                     Each enable is the load condition that the registers had,
-                                     so they hold the same values in every cycle
-Clock gates in MBIST   cta_mbist,    release 1.4, because MBIST is idle in functional
-                       cta_march     operation and its flops drew 0.600 mW in run cta_top-13.
-                                     Each March engine stops its own clock while it is idle
-                                     and not started (u_port_a.u_engine_gate on clk_core,
-                                     36 flops, 0.193 mW, and u_port_b.u_engine_gate on hclk,
-                                     36 flops, 0.155 mW). Its access, address and compare
-                                     registers load in every cycle, but every path into idle
-                                     leaves them at the values that they would load there, so
-                                     holding them changes nothing. u_fail_gate loads the held
-                                     clk_core fail bits only while that part runs (16 flops,
-                                     0.086 mW), and u_result_gate loads BIST_RESULT at the end
-                                     of each part (16 flops, 0.069 mW)
-Clock gates on the     cta_ahb,      release 1.4, for the reason above. u_address_gate loads
-AHB slave's and the    cta_bridge    the address phase on a transfer (13 flops, 0.051 mW in
-bridge's held words                  run cta_top-13), u_rdata_gate the read data when a waited
-                                     transfer ends (32 flops, 0.129 mW), and u_command_gate
-                                     the bridge's write, address and data when its request
-                                     rises (45 flops, 0.161 mW). Each enable is the registers'
-                                     own load condition
 =====================  ============  =========================================================
 
-Release 1.4 gates the clocks of the partition's registers that load in few
-cycles (see Clock gates), to cut its power at the workload's peak phase.
-Each reason gives the power of the registers concerned at the peak phase
-in run ``cta_meas-13`` (release 1.3, 97.6 mW in all, 20.83 mW of it in
-the clock tree). Their function at the ports is unchanged, and the abstract
-keeps release 1.3's pins.
+Release 1.4 is an all-layer revision that gates the clocks of registers
+that load in few cycles of the workload's peak phase (see Clock gates and
+Power). Each reason gives the power of the registers concerned at the peak
+phase in release 1.3 (runs ``cta_meas-13`` and ``cta_top-13``, 97.6 mW in
+the partition with 20.83 mW in its clock tree, and 6.0 mW in the top's own
+logic). The function at the ports is unchanged, and the abstract keeps
+release 1.3's pins. The partition's changes:
 
 =======================  ==================  ==================================================
 change                   units               reason
@@ -915,6 +887,43 @@ replica bridge, result   meas_replica,       these groups took 0.23, 0.33 and 0.
 pins and MBIST           cta_meas,           only on a bridge access, on a record write or in
 sequencer gated          meas_mbist          MBIST
 =======================  ==================  ==================================================
+
+The top's changes:
+
+=====================  ============  =========================================================
+change                 units         reason
+=====================  ============  =========================================================
+Clock gates on the     cta_timebase  because these registers load in few cycles
+time base's captures                 of the peak phase while each flop's clock pin drew about
+                                     5 uW in every cycle (run cta_top-13, typical corner).
+                                     u_time_count_gate loads ``time_count`` on each strobe
+                                     (42 flops, 0.215 mW in that run). u_pps_gate loads the
+                                     pulse time and phase on an accepted GNSS edge (74 flops,
+                                     0.399 mW). u_time_high_gate loads TIME_HI (32 flops,
+                                     0.138 mW) and u_pps_high_gate PPS_HI and PPS_PHASE
+                                     (36 flops, 0.155 mW) when a snapshot arrives on hclk.
+                                     Each enable is the load condition that the registers had,
+                                     so they hold the same values in every cycle
+Clock gates in MBIST   cta_mbist,    because MBIST is idle in functional
+                       cta_march     operation and its flops drew 0.600 mW in run cta_top-13.
+                                     Each March engine stops its own clock while it is idle
+                                     and not started (u_port_a.u_engine_gate on clk_core,
+                                     36 flops, 0.193 mW, and u_port_b.u_engine_gate on hclk,
+                                     36 flops, 0.155 mW). Its access, address and compare
+                                     registers load in every cycle, but every path into idle
+                                     leaves them at the values that they would load there, so
+                                     holding them changes nothing. u_fail_gate loads the held
+                                     clk_core fail bits only while that part runs (16 flops,
+                                     0.086 mW), and u_result_gate loads BIST_RESULT at the end
+                                     of each part (16 flops, 0.069 mW)
+Clock gates on the     cta_ahb,      for the reason above. u_address_gate loads
+AHB slave's and the    cta_bridge    the address phase on a transfer (13 flops, 0.051 mW in
+bridge's held words                  run cta_top-13), u_rdata_gate the read data when a waited
+                                     transfer ends (32 flops, 0.129 mW), and u_command_gate
+                                     the bridge's write, address and data when its request
+                                     rises (45 flops, 0.161 mW). Each enable is the registers'
+                                     own load condition
+=====================  ============  =========================================================
 
 Any later RTL change needs a reason from a report, a review or a failing
 test, and is named in the commit that makes it.
