@@ -550,8 +550,9 @@ W13 is a real fault of the documents, whose figures of the top's tree were
 measured before the two flow changes were combined. The RTL gave the outcome
 of release 1.3 at every port in every case that was worked through, and
 every layout passed the timing, clock and spare checks that were run on it.
-W2, W9 and W10 ask for text, W12 for the top's last timing report and W13
-for the top's tree to be measured again.
+W2 and W9 ask for text, W12 for the top's last timing report and W13 for
+the top's tree to be measured again. W10 was answered in the specification
+during the review.
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
@@ -720,23 +721,23 @@ W9    low       The power plan counts a measure that the RTL    Open, text only.
                 and build P's draws 71.38 mW with 13.27 mW of
                 clock.
 
-W10   low       Spares freed for the tree builder. The builder  Open, text only. The Spare cells section       ``make -f flow/flow.mk LEVEL=cta_meas
-                routes round fixed cells, so the tree step      should say that the tree step may move the     check-final`` on builds A, P and M and
-                frees the spares and fixes them again after     spares, that they are fixed from the tree on,  ``LEVEL=cta_top`` on builds T and M; the
-                the tree's legalisation, which may move them.   and that the spare map comes from the final    spare positions of placed.def and
-                The specification (Spare cells) still says      layout.                                        final.def compared on every build (no move
-                that the spares are fixed after placement, so                                                  on builds A and T).
-                that the clock tree leaves them where the
-                spare map shows them. On build P the
-                legalisation moved 39 of the 2,023 spare cells
-                by up to 4.32 um (spare_c048_flop), and every
-                one was fixed again. The final layout keeps
-                the rules with the figures of build A: every
-                spare within 28.3 um of its cluster centre (40
-                allowed) and every row point within 191.9 um
-                of an unused spare of each role (200 allowed).
-                Build M moves the same 39 in the partition,
-                and 11 of the top's 952 by up to 5.28 um
+W10   low       Spares freed for the tree builder. The builder  Done, text only (commit 8387540). The Spare    ``make -f flow/flow.mk LEVEL=cta_meas
+                routes round fixed cells, so the tree step      cells section now says that the tree step      check-final`` on builds A, P and M and
+                frees the spares and fixes them again after     frees the spares and fixes them again, which   ``LEVEL=cta_top`` on builds T and M; the
+                the tree's legalisation, which may move them.   can move a spare by a few microns, and that    spare positions of placed.def and
+                The specification (Spare cells) said that the   the rules are judged on the final layout.      final.def compared on every build (no move
+                spares are fixed after placement, so that the                                                  on builds A and T).
+                clock tree leaves them where the spare map
+                shows them. On build P the legalisation moved
+                39 of the 2,023 spare cells by up to 4.32 um
+                (spare_c048_flop), and every one was fixed
+                again. The final layout keeps the rules with
+                the figures of build A: every spare within
+                28.3 um of its cluster centre (40 allowed) and
+                every row point within 191.9 um of an unused
+                spare of each role (200 allowed). Build M
+                moves the same 39 in the partition, and 11 of
+                the top's 952 by up to 5.28 um
                 (spare_c008_buffer_1), whose spares then lie
                 within 30.4 um of their centres and 180.4 um
                 of every row point. The final check reads each
