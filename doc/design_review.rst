@@ -509,3 +509,313 @@ V21   low       The SRAM read delay cells. The specification    Holds for hold, 
                 it runs after the tree, not on the routed
                 layout.
 ====  ========  ==============================================  =============================================  ==========================================
+
+Review of release 1.4
+---------------------
+
+Release 1.4 gates the clocks of the register groups that load in few
+cycles, in both levels, to cut the power of the peak phase, and changes the
+flow's clock tree steps. The RTL of commit ``68ba75d`` was reviewed by
+working the cases below through the specification (Clock gates, Test,
+Spare cells, Power), the RTL and the testbench's runs. The flow's changes
+were reviewed at commit ``72590b1`` for the partition's tree step (spares
+freed for the tree builder, the port reference read again, the tree's slew
+aim) and ``ef359ca`` for the top's tree balance, before either joined the
+main line, and again as they landed in commit ``41aeeeb``. The figures come
+from four builds of that RTL:
+
+=======  ===================================================================
+build    layouts
+=======  ===================================================================
+A        both levels by the flow of release 1.3
+P        the partition by the flow of commit ``72590b1``
+T        the top by the flow of commit ``ef359ca``, over build A's partition
+M        both levels by the flow of commit ``41aeeeb``
+=======  ===================================================================
+
+The gate-level checks are those of this section's commit.
+
+Every run of the testbench passed in the simulator. Each run was also made
+with the changed modules beside their release 1.3 copies (cta_meas whole,
+and cta_ahb, cta_bridge, cta_mbist and cta_timebase), driven by the same
+inputs, and every output of each pair was compared 1 ps after every falling
+edge of its clocks. This lockstep probe is a one-off review run, not a
+check of the project. In the twelve runs no output differed in any cycle
+(70,239 comparisons of the partition in the workload run alone), and with
+a copy whose dump chain shifts one valid cycle too few it reported the
+wrong records, as the testbench did.
+
+W3 was a real fault of the verification, and the scan check now covers it.
+W13 is a real fault of the documents, whose figures of the top's tree were
+measured before the two flow changes were combined. The RTL gave the outcome
+of release 1.3 at every port in every case that was worked through, and
+every layout passed the timing, clock and spare checks that were run on it.
+W2 and W9 ask for text, W12 for the top's last timing report and W13 for
+the top's tree to be measured again. W10 was answered in the specification
+during the review.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+W1    low       A gated group at a reset release (meas_rst_n,   None needed.                                   ``test=resets`` and the other runs, and
+                core_rst_n, hresetn). Worked on the RTL. Every                                                 the resets run from random two-state
+                gated group of the partition with an                                                           starts 1 to 3 of cta_top; the lockstep
+                asynchronous reset has !rst_n in its enable,                                                   probe (no output differs in any cycle of
+                so its gate is open at the release edge, where                                                 the twelve runs); gate-resets on build A.
+                the flops are still held by the reset, and
+                from the next edge on the enable is the
+                group's load condition, decoded from registers
+                at their reset values. A load in the first
+                cycle after a release (a bridge access, an
+                arm, an AHB transfer in the first hclk cycle)
+                opens its gate in that cycle, and a gate that
+                opens without a load changes nothing, because
+                the partition's blocks keep their load
+                conditions. The assertion is asynchronous and
+                can reach a reset term at any point of the
+                cycle, but it opens the gate only while the
+                group's flops are already held, so a short or
+                late pulse of the gated clock changes nothing.
+                An asynchronous reset acts with its gate
+                closed, in the layout and in the four-state
+                simulator.
+
+W2    low       The top's gated groups have no reset term. Ten  Open, text only. The specification should      ``test=resets`` from random two-state
+                of them have an asynchronous reset (u_ahb's     state the top's rule: a gated group with an    starts 1 to 3 of cta_top, and the lockstep
+                address phase and read data, u_bridge's held    asynchronous reset either resets to 0 or has   probe, both on the RTL of build A.
+                command, both March engines, BIST_RESULT, and   the reset in its enable.
+                the time base's time_count, GNSS capture,
+                TIME_HI and PPS_HI words), but their enables
+                carry no reset term, and most of their blocks
+                no longer test the load condition, so the gate
+                alone decides each load. The Clock gates
+                section of the specification gives the rule
+                for the partition only. They reset in the
+                layout and in the netlist models, and in the
+                RTL runs because the testbench's reset pins
+                fall at time 0 or, in a run that starts from
+                0, because each of them resets to 0. A group
+                with another reset value added behind such a
+                gate would keep its start value in a run whose
+                reset is low from the start, which is why the
+                partition's configuration registers have the
+                reset term.
+
+W3    medium    The gate-level scan check did not look at the   Done. The structure check now requires SCE     gate-scan-meas and gate-scan-top (26 and
+                clock gates. It follows each chain flop's       from scan_en at every clock gate of both       14 clock gates checked), and the new bad
+                clock through buffers and clock gates to the    netlists. With the test enable of              input gate-scan-gate-bad, all on build A.
+                chain's port, but never read a gate's SCE. A    u_search.u_dump_gate moved to scan_mode in a
+                gate with its test enable on test_mode          copy of the partition netlist, every chain
+                (scan_mode in the partition) is open in shift   still shifts its full length with the right
+                as well, so every chain shifts and holds the    bits, and the check fails on the structure
+                right bits and the check passes, while in       alone.
+                capture that gate stays open and its
+                functional enable is never tested.
+
+W4    low       Scan through the gated groups. In the RTL all   None needed.                                   gate-scan-meas (15 chains of 620 flops and
+                26 gates of the partition and the 14 of the                                                    chain 8 of 619) and gate-scan-top (chains
+                top have SCE on scan_en, and in the final                                                      16 to 19 of 567, 199, 199 and 50 flops),
+                netlists each SCE comes from the scan_en port                                                  every flop holding its predicted bit after
+                through buffers and each gate's clock from the                                                 the shift, on build A.
+                chain's port. In capture scan_mode holds the
+                partition's rst_n high, so the reset terms are
+                0 and every gate follows its functional
+                enable, which is decoded from scan flops. No
+                capture cycle is simulated.
+
+W5    low       MBIST through the gated logic. The SRAM read    None needed.                                   ``test=mbist`` (domain off, during
+                registers are not gated. The window write                                                      traffic, power-down request and trst_n
+                word, the replica bridge registers and the                                                     during the test) and ``test=mbist_faults``
+                result pins are gated, but the BIST ports take                                                 (0xD202 with the domain off and on);
+                over the macros while MBIST runs.                                                              gate-mbist (0x0000 clean, and 0x0004,
+                u_mbist.u_sequence_gate opens on bist_start                                                    0x0200, 0x2000, 0x4000 and 0x8000 for the
+                and stays open outside IDLE, and the clear                                                     stuck bits) and gate-mbist-handover
+                pulse moved to a register on the free clock                                                    (0xC004 in all three runs) on build A; the
+                that pulses in the same cycle. Each March                                                      lockstep probe.
+                engine enters idle only from DONE, after six
+                or more cycles of DRAIN and EXIT with its
+                address and element fixed, or from ENTRY
+                before any access, so its access, address and
+                compare registers already hold what they would
+                load in idle. BIST_RESULT loads at the same
+                two edges as in release 1.3. Requests in the
+                power sequencer's transition states were not
+                run one by one, and cta_power is unchanged.
+
+W6    low       Power-down with the gates closed. The clamps,   None needed.                                   ``test=power`` (nine power-downs around
+                the isolation enable and the power sequencer                                                   record writes, all 256 records checked),
+                are not gated and not changed, and the gated                                                   the lockstep probe in that run, and
+                result pins reset to 0 behind their clamps                                                     gate-power on build A (8,425 clk_core
+                when the partition's reset is asserted. While                                                  cycles, 10,064 partition state elements
+                the partition is held in reset with clk_core                                                   made unknown with the supply, the 26 gate
+                running, the 13 groups with a reset term                                                       latches among them, no unknown through an
+                (1,541 flip-flops) are clocked in every cycle.                                                 open clamp).
+                That lasts 16 hclk cycles at a power-up, from
+                the reset to the fall of pwr_ack at a
+                power-down, and for a core reset, so it costs
+                no measurable power.
+
+W7    low       The dump chain gate, worked cycle by cycle at   None needed.                                   ``test=workload`` (576 cycles an update)
+                24 lanes. Every lane's copy_q and the                                                          and ``test=peaks`` (a peak planted at
+                sequencer's last_pipe_q[4] are five registers                                                  every lag); a probe bound to meas_search
+                behind last_d3_q, so the copy edge is the                                                      in those runs and in ``test=power`` and
+                cycle of last_pipe_q[4]. In the last pass the                                                  ``test=resets`` (876 copies, each with the
+                marker's replica read is at cycle 276,                                                         gate open, 24 dump clock edges each, none
+                last_d3_q is high at cycle 0 of the tail, the                                                  outside the lane enable); the lockstep
+                copy edge is at tail cycle 5 and the valid                                                     probe, and its bad input with the shift
+                cycles are tail cycles 6 to 29. Valid cycles 0                                                 stopped one valid cycle early (19 failures
+                to 22 shift and 23 holds, so lane 0 holds lane                                                 in the workload run, res_data differing
+                k's result in valid cycle k, as in release                                                     from 167,632 ns).
+                1.3. The lane enable is registered from the
+                state and from dump_valid_q, so it is high in
+                the copy cycle and in every valid cycle, and
+                dump_enable is never high without it. The
+                chain therefore never moves at an edge at
+                which release 1.3's chain would have held. A
+                job launched back to back at tail cycle 15
+                makes its first copy 285 cycles later, while
+                the earlier burst ends at its cycle 13. A core
+                reset clears the sequencer and the lane
+                controls and closes both gates, and only a
+                copy raises dump_valid again. A power-down
+                waits for the update to end.
+
+W8    low       Gate enables and port registers in the gated    None needed.                                   Sign-off slack and clocks of both levels
+                trees. A late enable or a gate early in its                                                    on build A (cta_meas +0.315 ns setup at
+                tree could miss its gating check, and a gated                                                  slow and +0.102 ns hold at fast, cta_top
+                group at the pins could move the port                                                          +0.615 and +0.137 ns) and of cta_meas on
+                registers away from the mean arrival. At the                                                   build P; the enable pins read in OpenROAD
+                enable pins the worst setup at slow is +1.568                                                  on the same parasitics; sign-off crossings
+                ns in the partition (u_capture.u_pair_gate,                                                    of both levels and ``make sta-flat`` on
+                +1.260 ns at u_tracker.u_result_gate on build                                                  build A.
+                P) and +4.316 ns in the top
+                (u_ahb.u_address_gate, from the AHB inputs),
+                and the worst hold at fast +0.375 ns (+0.402
+                ns on build P) and +0.208 ns. The result pin
+                registers behind u_record_gate arrive at 2.085
+                to 2.127 ns at slow, against 2.179 ns for
+                res_we_q and a mean of 2.037 ns (build P:
+                1.862 to 1.913, 1.948 and 1.764 ns), and the
+                bridge access registers behind
+                u_regs.u_access_gate at 1.819 to 1.848 ns on
+                build P. Port skew is 0.288 ns on build A and
+                0.271 ns on build P (at most 0.5), both at an
+                SRAM read register, which is not gated. The
+                top's held bridge command, now behind
+                u_command_gate, is launched 20 to 33 ps before
+                br_req, and the partition takes it at least
+                two clk_core edges after it sees br_req.
+
+W9    low       The power plan counts a measure that the RTL    Open, text only. The Power section should say  Sign-off power of cta_meas on builds A and
+                does not build. The specification's Power       that the second measure is not built and give  P (``--only power``) and the goals of both
+                section rests the aim of release 1.4 on four    the measured figures of the release layouts.   levels at the release run.
+                measures, one of which gates each SRAM's read
+                registers ahead of their delay cells (2.8 mW
+                to save, 2.0 mW of it clock). Its Clock gates
+                section says that the read registers are not
+                gated, and the RTL leaves them on the free
+                clock. The aim holds without that measure: at
+                the peak phase the partition of build A draws
+                72.19 mW, 14.16 mW of it in the clock group
+                (aim 17.0 mW), against 97.6 mW in release 1.3,
+                and build P's draws 71.38 mW with 13.27 mW of
+                clock.
+
+W10   low       Spares freed for the tree builder. The builder  Done, text only (commit 8387540). The Spare    ``make -f flow/flow.mk LEVEL=cta_meas
+                routes round fixed cells, so the tree step      cells section now says that the tree step      check-final`` on builds A, P and M and
+                frees the spares and fixes them again after     frees the spares and fixes them again, which   ``LEVEL=cta_top`` on builds T and M; the
+                the tree's legalisation, which may move them.   can move a spare by a few microns, and that    spare positions of placed.def and
+                The specification (Spare cells) said that the   the rules are judged on the final layout.      final.def compared on every build (no move
+                spares are fixed after placement, so that the                                                  on builds A and T).
+                clock tree leaves them where the spare map
+                shows them. On build P the legalisation moved
+                39 of the 2,023 spare cells by up to 4.32 um
+                (spare_c048_flop), and every one was fixed
+                again. The final layout keeps the rules with
+                the figures of build A: every spare within
+                28.3 um of its cluster centre (40 allowed) and
+                every row point within 191.9 um of an unused
+                spare of each role (200 allowed). Build M
+                moves the same 39 in the partition, and 11 of
+                the top's 952 by up to 5.28 um
+                (spare_c008_buffer_1), whose spares then lie
+                within 30.4 um of their centres and 180.4 um
+                of every row point. The final check reads each
+                spare's position and status, not its move
+                since placement, so a larger move shows only
+                through these two rules.
+
+W11   low       The port reference register read again after    None needed.                                   Sign-off slack of cta_meas on builds P and
+                the tree and after routing. The port budgets                                                   M against the flow's final timing summary
+                count from the register nearest the mean clock                                                 of the same layouts; the reference lines
+                arrival, and the tree step's SRAM read delay                                                   of the routed repair's log on builds P, T
+                cells and the routed wires move that register.                                                 and M.
+                Read before them, the flow times the input
+                ports' hold against a later reference than
+                sign-off's. On build P the flow reads the
+                constraints after the delay cells and on each
+                routed extraction, its references lie within
+                0.4 ps of those that sign-off's rule takes at
+                slow and fast, and its final report in
+                OpenROAD equals sign-off's within 1 ps at
+                every corner (setup +0.310, +1.590 and +1.301
+                ns at slow, fast and typical, hold +0.151,
+                +0.098 and +0.127 ns). On build M, with the
+                routed repair's own setup margin, the same
+                holds at +0.338 ns setup at slow. In the top
+                of builds T and M the references lie within
+                8.5 ps of sign-off's.
+
+W12   low       The top's tree balanced against the             None needed for timing. Open: the top's last   Sign-off slack and clocks of cta_top on
+                partition's port registers (build T). Taking    report in the flow should be made as the       builds T and M, ``make sta-flat`` on
+                out the builder's single-load buffers clocks    partition's is, so that the flow reads the     builds A, T and M, gate-scan-top on builds
+                the top's clk_core registers earlier, the       top's setup as sign-off does.                  T and M.
+                gated time_count, pulse time, fail bit and
+                record groups among them. That helps the west
+                ports' setup and costs hold on the paths into
+                the partition. The balance took 5 of 12
+                buffers and made the other 7 buf_1. Sign-off's
+                mean clk_core arrival at slow fell from 2.586
+                to 2.219 ns, setup rose from +0.615 to +0.984
+                ns, and hold at fast fell from +0.137 to
+                +0.110 ns. Flat, the worst hold through the
+                partition's pins at fast fell from +0.379 to
+                +0.206 ns (scan_in[2] into a lane register),
+                and the worst setup through them at slow rose
+                from +0.400 to +0.806 ns (fe_gain_hold). The
+                flow's last report of the top reads setup at
+                slow 0.197 ns below sign-off's (+0.787 against
+                +0.984 ns), because the place-and-route tool's
+                timer takes an output budget's reference
+                register at its early arrival and only the
+                partition's last report is made in OpenROAD.
+                On build M, where another path is the worst,
+                the two lie 16 ps apart (+0.635 against +0.651
+                ns).
+
+W13   medium    The top's tree figures describe a top that the  Open. The top's tree should be measured again  Sign-off slack and clocks of both levels
+                flow no longer builds. The specification        on the combined flow, and the Clock trees      and ``make sta-flat`` on build M; the
+                (Clock trees) and the top's clock tree record   section and the record should give that        balance's lines in the top's tree step log
+                give the balance over the partition of release  layout's figures, or say why the top's mean    of build M; gate-power and
+                1.3's flow (run top-r14b: 5 of 12 delay         may stay after the aim.                        gate-mbist-handover on build M.
+                buffers taken out, the top's registers at a
+                mean of 2.219 ns, setup +0.984 ns), and that
+                section still puts the partition's latest
+                register 2.33 ns after its pin, where it gives
+                2.031 ns for the new tree a page earlier. On
+                build M, with the partition's new tree step in
+                the flow, the builder leaves 9 delay buffers
+                and the balance takes out 2, because the setup
+                into and out of the partition meet there.
+                Sign-off then reads the top's registers at a
+                mean of 2.340 ns at slow, 0.08 ns after the
+                2.26 ns aim, setup at +0.651 ns in func_on at
+                slow on fe_i[11], below the +0.70 to +1.03 ns
+                that the record gives over three placements
+                and 0.4 ns below its +1.06 to +1.08 ns for the
+                ``fe_`` inputs other than fe_valid, and hold
+                at +0.104 ns at fast. Flat, the worst setup
+                through the partition's pins is +0.644 ns at
+                slow (fe_i[11]) and the worst hold +0.272 ns
+                at fast (scan_in[2]).
+====  ========  ==============================================  =============================================  ==========================================
