@@ -123,7 +123,7 @@ clk_core  fast    1.047, 1.237     0.924, 1.059     -0.123, -0.177   latest regi
 hclk      slow    0.663, 0.783     0.731, 0.880     +0.067, +0.097   the tree now drives seven clock gates
 hclk      typ     0.419, 0.500     0.454, 0.553     +0.035, +0.053   and the registers behind them
 hclk      fast    0.278, 0.334     0.298, 0.367     +0.020, +0.033
-tck       slow    0.858, 1.034     0.816, 1.005     -0.042, -0.029   no gate on tck; the TAP's tree was
+tck       slow    0.858, 1.034     0.816, 1.005     -0.042, -0.029   the TAP's tree, which has no gate,
 tck       typ     0.565, 0.689     0.533, 0.665     -0.032, -0.024   placed afresh
 tck       fast    0.396, 0.491     0.369, 0.471     -0.028, -0.020
 ========  ======  ===============  ===============  ===============  ========================================
@@ -142,12 +142,12 @@ phase at the typical corner, and the idle phase's estimate from the
 simulator's run of the RTL (``scripts/power/idle.py``). The top's run
 counts its own cells only, and every cell of the top is on VDD_AON.
 
-=======  ========================  =========  =========  ==========  ===============================
-rail     level                     peak, 1.3  peak, 1.4  idle, 1.4   run
-=======  ========================  =========  =========  ==========  ===============================
-VDD_SW   cta_meas                  97.6 mW    71.4 mW    14.2 mW     ``build/signoff/handoff-cta_meas``
-VDD_AON  cta_top                   6.0 mW     3.6 mW     3.5 mW      ``build/signoff/handoff-cta_top``
-=======  ========================  =========  =========  ==========  ===============================
+=======  ========  =========  =========  ==========  ====================================
+rail     level     peak, 1.3  peak, 1.4  idle, 1.4   run
+=======  ========  =========  =========  ==========  ====================================
+VDD_SW   cta_meas  97.6 mW    71.4 mW    14.2 mW     ``build/signoff/handoff-cta_meas``
+VDD_AON  cta_top   6.0 mW     3.6 mW     3.5 mW      ``build/signoff/handoff-cta_top``
+=======  ========  =========  =========  ==========  ====================================
 
 The 1.4 figures come from ``signoff run --only parasitics,clocks,power,ir``
 on the final layouts and will be replaced by those of the release's full
