@@ -368,7 +368,7 @@ the timing models. Each is the earliest or the latest clock arrival at the
 block's registers, those of the partition included, counted from the
 clock's edge at the input of ``sg13g2_buf_4`` driving the clock port, as
 sign-off counts them. Each register's arrival is the midway between its
-early and late arrival, which differ by up to 0.1 ns at slow even without
+early and late arrival, which differ by up to 0.12 ns at slow even without
 derates, because the timer takes each cell input's capacitance range low
 on early paths and high on late ones. The driver's own delay is part of
 each value, so take it off if your tree drives the pin directly. On the
