@@ -2,35 +2,35 @@ name,figure,value
 cta_meas,bench_peak_end_ns,550380
 cta_meas,bench_peak_start_ns,176900
 cta_meas,bench_update_cycles,576
-cta_meas,cell_area_um2,1.48875e+06
+cta_meas,cell_area_um2,1.48786e+06
 cta_meas,core_area_um2,4.04684e+06
 cta_meas,die_area_um2,4.11787e+06
-cta_meas,excepted_endpoints,212
+cta_meas,excepted_endpoints,228
 cta_meas,exceptions,8
-cta_meas,hold_slack_ns,0.105874
+cta_meas,hold_slack_ns,0.097673
 cta_meas,max_delays_ns,4
 cta_meas,period_ns,8
-cta_meas,power_mw,97.5988
-cta_meas,setup_slack_ns,0.399561
-cta_meas,synth_cells,88794
-cta_meas,timed_endpoints,45069
-cta_meas,wire_length_um,5.42884e+06
+cta_meas,power_mw,71.3717
+cta_meas,setup_slack_ns,0.338131
+cta_meas,synth_cells,88884
+cta_meas,timed_endpoints,45127
+cta_meas,wire_length_um,5.47192e+06
 cta_top,bench_peak_end_ns,550380
 cta_top,bench_peak_start_ns,176900
 cta_top,bench_update_cycles,576
-cta_top,cell_area_um2,122185
+cta_top,cell_area_um2,115227
 cta_top,core_area_um2,4.78983e+06
 cta_top,die_area_um2,4.96477e+06
 cta_top,excepted_endpoints,1864
 cta_top,exceptions,38
-cta_top,hold_slack_ns,0.143033
+cta_top,hold_slack_ns,0.103862
 cta_top,max_delays_ns,8
 cta_top,period_ns,8
-cta_top,power_mw,103.621
-cta_top,setup_slack_ns,0.604612
-cta_top,synth_cells,3724
-cta_top,timed_endpoints,8986
-cta_top,wire_length_um,583913
+cta_top,power_mw,74.9434
+cta_top,setup_slack_ns,0.646267
+cta_top,synth_cells,3076
+cta_top,timed_endpoints,9001
+cta_top,wire_length_um,538373
 cta_top_pps_edge,bench_peak_end_ns,550380
 cta_top_pps_edge,bench_peak_start_ns,176900
 cta_top_pps_edge,bench_update_cycles,576
