@@ -92,8 +92,7 @@ tck       1.4      0.902, 0.922        0.594, 0.603        0.415, 0.421
 ========  =======  ==================  ==================  ==================
 
 The 1.4 values come from ``make handoff`` on the final layouts, with the
-sign-off runs ``build/signoff/handoff-cta_meas`` and
-``build/signoff/handoff-cta_top`` (parasitics, clocks, power and drop). The
+full sign-off runs ``cta_meas-14`` and ``cta_top-14`` of those layouts. The
 clk_core min value is set by the partition's registers and the max value by
 the results SRAMs' read registers in the top. The clk_core max value fell
 by 0.15 ns at slow with the top's balance and by 0.03 ns more with a change
@@ -145,13 +144,12 @@ counts its own cells only, and every cell of the top is on VDD_AON.
 =======  ========  =========  =========  ==========  ====================================
 rail     level     peak, 1.3  peak, 1.4  idle, 1.4   run
 =======  ========  =========  =========  ==========  ====================================
-VDD_SW   cta_meas  97.6 mW    71.4 mW    14.2 mW     ``build/signoff/handoff-cta_meas``
-VDD_AON  cta_top   6.0 mW     3.6 mW     3.5 mW      ``build/signoff/handoff-cta_top``
+VDD_SW   cta_meas  97.6 mW    71.4 mW    14.2 mW     ``cta_meas-14``
+VDD_AON  cta_top   6.0 mW     3.6 mW     3.5 mW      ``cta_top-14``
 =======  ========  =========  =========  ==========  ====================================
 
-The 1.4 figures come from ``signoff run --only parasitics,clocks,power,ir``
-on the final layouts and will be replaced by those of the release's full
-sign-off runs. Of the peak figures, the clock trees draw 13.3 mW in the
+The 1.4 figures come from the full sign-off runs of the release layouts
+(71.372 and 3.572 mW, 74.943 mW for the block). Of the peak figures, the clock trees draw 13.3 mW in the
 partition and 1.6 mW in the top. The idle phase is the domain on with no
 search, while software loads a replica half. It was estimated from the
 probe run of the 1.4 RTL in the simulator (``make -f scripts/power/power.mk
@@ -221,15 +219,10 @@ top 0.6% at peak, which is 1.6% at peak or 2% at 1.25 times peak. The table
 gives what sign-off measured at peak from the taps, and the margin that is
 left of the 2% for the drop of your grid up to the taps (generated).
 
-Note that the runs that made the 1.4 tables
-(``build/signoff/handoff-cta_meas`` and ``build/signoff/handoff-cta_top``,
-with parasitics, clocks, power and drop only) do not count the partition's power in the top. Sign-off counts
-it only from a partition run that passes whole, so the top's VDD_SW column
-reads 0.00% and its VSS column holds the top's own cells alone. In release
-1.3 the full runs gave the top 0.43% on VDD_SW and 0.35% on VSS. Those were drawn
-at 97.6 mW of partition power against 71.4 mW now, so you can take them as
-the top's share of the two rails until the table is written again from
-the full runs.
+The table comes from the full sign-off runs ``cta_meas-14`` and
+``cta_top-14``, in which the top counts the partition's power on its
+VDD_SW and VSS straps. In release 1.3 the top read 0.43% on VDD_SW and
+0.35% on VSS at 97.6 mW of partition power.
 
 .. include:: integration_layout.rst
    :start-after: .. drop-start
