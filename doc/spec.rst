@@ -241,27 +241,35 @@ against the partition's port registers and not against its latest register.
 part                            aim             derivation
 ==============================  ==============  =========================================
 partition's clock pin           0.27 ns         the root cell and 640 um of channel wire
-partition's ``fe_`` registers   pin + 1.99 ns   0.05 ns before the partition's mean
+partition's ``fe_`` registers   pin + 1.78 ns   0.02 ns after the partition's mean
                                                 arrival, which its ``fe_`` budgets count
                                                 from
-top's registers, mean           2.26 ns         equal to the partition's ``fe_`` registers
+top's registers, mean           2.05 ns         equal to the partition's ``fe_`` registers
 ==============================  ==============  =========================================
 
-The latencies are those of the slow corner. The partition's latest
-register, an SRAM read register behind its delay cell, arrives 2.33 ns
-after its pin, and its timing view gives that figure to the clock pin. The
-tree builder balances the top against it and makes up the difference with a
-chain of single-load buffers side by side in the strip, which would put the
-top's registers 0.33 ns after the partition's port registers. After the
+The latencies are those of the slow corner on the release 1.4 layouts
+(runs ``cta_meas-14`` and ``cta_top-14``). The partition's latest
+register, an SRAM read register behind its delay cell, arrives 2.03 ns
+after its pin, and its timing view gives about that figure to the clock
+pin. The tree builder balances the top against it and makes up the
+difference with a chain of single-load buffers side by side in the strip,
+which would put the top's registers about 0.25 ns after the partition's
+port registers. After the
 tree the top's flow therefore gives those buffers the smallest buffer
 (sg13g2_buf_1), which takes about the same 0.095 ns a stage for a quarter
 of the power, and takes them out one at a time, deepest first, for as long
 as the setup slack of the ports into the partition and the ports out of it
 draws closer at the slow corner and hold into the partition keeps its
-margin at the fast corner. In release 1.4 it took out 5 of 12, and the
-top's registers arrive at a mean of 2.219 ns with 16 to 18 cells on a path,
-against 2.586 ns and 21 to 23 cells with the builder's chain (run record
-Top clock tree, runs ``top-r14b`` and ``top-r14-old``). The gap between the
+margin at the fast corner. On the release 1.4 layout the builder left 9
+such buffers, the step took out 2, and the top's registers arrive at a
+mean of 2.340 ns with 15 to 17 cells on a path, against 2.586 ns and 21 to
+23 cells with the builder's chain on the same RTL (run ``cta_top-14``, and
+the run record Top clock tree for the trial layouts). The step stops where
+the flow's estimates of the input and output slacks meet (0.83 and
+0.79 ns), not where the arrivals are equal, because the west ports'
+budgets differ on the two sides of the partition's edge. The mean
+therefore stays 0.29 ns after the 2.05 ns of equal arrivals, and sign-off
+reads the worst setup of the top at +0.646 ns. The gap between the
 partition's port registers and its latest register moves from build to
 build with its SRAM read delay cells, and the top's setup followed it while
 the top was balanced against the latest register.

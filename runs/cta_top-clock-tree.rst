@@ -337,3 +337,48 @@ to ``-random_seed 2`` or ``3``), not a spare setting or the router's seed,
 and three placements a flow are few. The balance reads estimated
 wires after the tree step and before the repair, which put the outputs
 about 0.1 to 0.2 ns worse than sign-off reads them after routing.
+
+Release layout
+--------------
+
+The layout of release 1.4 is not ``top-r14b``. Once the partition's tree
+work had joined the main line, the port reference register is chosen again
+after every routed extraction at both levels, the top's own switch for it
+(``ROUTED_PORT_REFERENCE``) was dropped, and the top was built over the
+final partition, whose ``fe_`` registers arrive at 1.78 ns and its latest
+register at 2.03 ns after its pin. On that placement the tree builder left
+9 delay buffers on clk_core, and the balance took out 2 (the flow's log of
+the tree step)::
+
+    tree balance: registers at a mean of 2.442 ns, inputs 0.748 ns, outputs 0.867 ns, hold into u_meas 0.257 ns
+    tree balance: 9 delay buffers made sg13g2_buf_1, registers at a mean of 2.562 ns, inputs 0.626 ns, outputs 0.976 ns, hold 0.290 ns
+    tree balance: 2 buffers removed, registers at 2.357 ns, inputs 0.832 ns, outputs 0.790 ns, hold 0.211 ns
+
+The figures of the release layout are those of run ``cta_top-14`` (the
+``--record`` run, SIGNOFF PASS) and of ``scripts/sta/clock_tree.tcl`` on it
+(``build/sta/clock_tree/cta_top.release14.txt``):
+
+===============================  ==========  ===========
+figure                           top-base    cta_top-14
+===============================  ==========  ===========
+RTL                              1.3         1.4
+delay buffers on clk_core        12 buf_8    7 buf_1
+clk_core arrival, slow           2.555       2.340
+clk_core arrival, typical        1.642       1.480
+clk_core arrival, fast           1.139       0.990
+cells on a path                  20 to 22    15 to 17
+cells on the clk_core tree       137         147
+clock power, peak phase (mW)     2.404       1.633
+setup, slow                      +0.605      +0.646
+hold, fast                       +0.143      +0.104
+port register skew, slow         0.204       0.179
+===============================  ==========  ===========
+
+The top's registers arrive 0.29 ns after the partition's ``fe_`` registers
+(2.05 ns at the partition's pin plus their latency), because the balance
+stops where the estimated input and output slacks meet, not where the
+arrivals are equal. Setup is +0.646 ns at ``fe_i[11]``, below the 0.70 to
+1.03 ns of the seed study above, and the flow's last report of the top
+read it within 16 ps of sign-off (review row W13). The hand-off's clock
+tree values of this layout pass the package's check, after the package's
+change of method that the hand-off README describes.
