@@ -54,5 +54,11 @@ EQUIV_CLOCKS := clk_core hclk tck
 EQUIV_CONSTANTS := scan_en=0 test_mode=0
 EQUIV_REMOVE_PORTS := scan_out
 
+# Final timing
+# The routed repair's own reading of the release 1.4 top put hold at fast
+# 46 ps under sign-off's, so the last report is OpenROAD's, as at the
+# partition.
+FINAL_TIMING_CORNERS := slow fast typ
+
 # Floorplan check
 CHECK_CHAINS := 16 17 18 19
