@@ -181,7 +181,7 @@ at a clock-pin slew of 0.12 ns at the slow corner. Sign-off bounds the
 clock-pin slew at 150 ps at the typical corner, and edges at slow came out
 1.37 to 1.56 times those at typical.
 
-The tree balances the 27 gated subtrees (see Clock gates) against the
+The tree balances the 26 gated subtrees (see Clock gates) against the
 free registers. The lane gate, which serves 4,393 registers over the
 whole outline, stands at the first branch and sets the depth. The small
 gates stand beside their registers, two or three levels above them. The

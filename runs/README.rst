@@ -54,6 +54,11 @@ cta_top-13             cta_top   sign-off    +0.605     0         +0.143     246
 meas-fix               cta_meas  slack only  +0.369     0         +0.049     n/a              n/a    2,631 x 1,565 um
 top-fix                cta_top   slack only  +0.928     0         +0.104     n/a              n/a    2,725 x 1,822 um
 release-1.3            both      sign-off    +0.400     0         +0.106     as above         0      2,725 x 1,822 um
+meas-g1                cta_meas  power only  n/a        n/a       n/a        n/a              n/a    2,631 x 1,565 um
+meas-g2                cta_meas  slack only  +0.315     0         +0.102     n/a              n/a    2,631 x 1,565 um
+top-r14b               cta_top   slack only  +0.984     0         +0.110     n/a              n/a    2,725 x 1,822 um
+cta_meas-14            cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
+cta_top-14             cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -69,6 +74,20 @@ Records
   with one built from the rebuilt 1.1 top
 * release-1.3.rst: make signoff at the release bars from a clean clone
   of release 1.3, in the Python environment of .ci/run
+* release-1.4.rst: make signoff at the release bars from a clean clone
+  of release 1.4, in the Python environment of .ci/run
+* revision-1.4.rst: the all-layer revision of release 1.4, its power,
+  gates, clock trees and flow against sign-off before and after, and its
+  sign-off (cta_meas-14 and cta_top-14)
+* power-1.3.rst and power-1.4.rst: the peak-phase power of each release
+  by sign-off group, unit, register, SRAM access and clock tree, and the
+  idle phase, with the measures of release 1.4 and their estimates (the
+  partition's first gates, meas-g1 at 78.8 mW and meas-g2 at 72.2 mW with
+  all gates on the flow of release 1.3, are named in the records of their
+  commits)
+* cta_top-clock-tree.rst: the top's clk_core tree balanced against the
+  partition's port registers, the cause of the top's setup variation and
+  the flow against sign-off (top-base to top-r14b, and the release layout)
 * revision-1.3.rst: the all-layer revision of release 1.3, its changes with
   their figures before and after, and its sign-off (cta_meas-13 and
   cta_top-13)
