@@ -34,11 +34,13 @@ setup, cta_meas                  +0.400 ns          +0.338 ns
 hold, cta_meas                   +0.106 ns          +0.098 ns
 setup, cta_top                   +0.605 ns          +0.646 ns
 hold, cta_top                    +0.143 ns          +0.104 ns
-setup, flat                      +0.400 ns          FLAT-SETUP
-hold, flat                       +0.138 ns          FLAT-HOLD
+setup, flat                      +0.400 ns          +0.336 ns
+hold, flat                       +0.138 ns          +0.098 ns
 power of the block               103.6 mW           74.9 mW
 power of cta_meas                97.6 mW            71.4 mW
 power of the top's own cells     6.0 mW             3.6 mW
+idle, partition (estimate)       32.3 mW            14.2 mW
+idle, top (estimate)             6.0 mW             3.5 mW
 static drop, top                 0.43%              0.32%
 static drop, partition           0.40%              0.35%
 cells after synthesis            88,794 and 3,724   88,884 and 3,076
@@ -47,7 +49,10 @@ hold buffers                     945 and 342        449 and 275
 ===============================  =================  =================
 
 The margins of release 1.1 (setup +0.30 ns, hold +0.09 ns) hold at both
-levels and flat. Hold buffers are the cells that the repair names
+levels and flat (``make sta-flat`` on the two runs' netlists and
+extractions, every mode at slow and fast). The idle phase (domain on, no
+search) is estimated from the simulator's run of the RTL, as the power
+records describe. Hold buffers are the cells that the repair names
 ``holdN`` in each final layout, partition first.
 
 Power by group and by unit
