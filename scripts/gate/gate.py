@@ -1076,7 +1076,9 @@ def run_mbist_handover(args):
 
 
 # Capture that fires a cycle early when the cycle count is odd, for the bad-input run
-GNSS_MUTATION = (r"end else if \(pps_edge_q\) begin", "end else if (pps_edge_q | (pps_edge & since_q[0])) begin")
+# The capture registers load whenever their gate opens, so the gate's
+# enable is widened.
+GNSS_MUTATION = (r"\.enable\s+\(pps_edge_q\),", ".enable    (pps_edge_q | (pps_edge & since_q[0])),")
 
 # Capture edge after e0 and latency limit of the interface specification's GNSS pulse timing
 GNSS_CAPTURE_EDGE = 3
