@@ -194,7 +194,12 @@ What failed on the way
 * The disk filled during the integration builds. One sign-off parasitics
   run and one detailed route stopped with it and were repeated.
 * A release run was stopped at its start to add the top's last timing
-  report to the commit.
+  report to the commit. The next, of commit ``e8af07a``, passed 60 of 61
+  checks in 3,096 s, both levels at SIGNOFF PASS at the release bars, and
+  failed gate-gnss-bad: its bad input edits the line of the time base's
+  capture condition, which the clock gate had replaced, so the run could
+  not start. The bad input now widens the capture gate's enable, and the
+  check fails on it with captures at e0 + 2 and e0 + 3, as before.
 
 Not checked here
 ----------------
