@@ -639,9 +639,10 @@ second: the SRAM read registers stay ungated, ahead of their delay cells as
 before. The block draws 74.9 mW at the peak phase and the partition's clock
 group 13.27 mW (runs ``cta_top-14`` and ``cta_meas-14``), so both aims are
 met without it. The dump chain and the low-load groups together took the
-flip-flop group from 52.3 to 33.5 mW and the clock group from 20.8 to
-13.3 mW, more than their estimates, because the leaf cells behind the new
-gates are closed for most of the window. The run record *Power of release
+flip-flop group from 52.3 to 33.5 mW, as estimated, and with the tree the
+clock group from 20.8 to 13.3 mW, 7.6 mW against an estimate of at most
+6.9 mW, because the leaf cells behind the new gates are closed for most of
+the window. The run record *Power of release
 1.4 at the peak phase* gives the same tables as the 1.3 record.
 
 The workload also has a phase with the domain on and no search, in which
