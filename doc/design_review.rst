@@ -550,9 +550,9 @@ W13 is a real fault of the documents, whose figures of the top's tree were
 measured before the two flow changes were combined. The RTL gave the outcome
 of release 1.3 at every port in every case that was worked through, and
 every layout passed the timing, clock and spare checks that were run on it.
-W2 and W9 ask for text, W12 for the top's last timing report and W13 for
-the top's tree to be measured again. W10 was answered in the specification
-during the review.
+W2 and W9 asked for text, W12 for the top's last timing report and W13 for
+the top's tree to be measured again, and each is now done. W10 was answered
+in the specification during the review.
 
 ====  ========  ==============================================  =============================================  ==========================================
 case  severity  failing case                                    fix                                            covered by
@@ -580,11 +580,11 @@ W1    low       A gated group at a reset release (meas_rst_n,   None needed.    
                 closed, in the layout and in the four-state
                 simulator.
 
-W2    low       The top's gated groups have no reset term. Ten  Open, text only. The specification should      ``test=resets`` from random two-state
-                of them have an asynchronous reset (u_ahb's     state the top's rule: a gated group with an    starts 1 to 3 of cta_top, and the lockstep
-                address phase and read data, u_bridge's held    asynchronous reset either resets to 0 or has   probe, both on the RTL of build A.
-                command, both March engines, BIST_RESULT, and   the reset in its enable.
-                the time base's time_count, GNSS capture,
+W2    low       The top's gated groups have no reset term. Ten  Done, text only. The specification (Clock      ``test=resets`` from random two-state
+                of them have an asynchronous reset (u_ahb's     gates) now states the top's rule: a gated      starts 1 to 3 of cta_top, and the lockstep
+                address phase and read data, u_bridge's held    group with an asynchronous reset either        probe, both on the RTL of build A.
+                command, both March engines, BIST_RESULT, and   resets to 0, as every such group of release
+                the time base's time_count, GNSS capture,       1.4 does, or takes the reset into its enable.
                 TIME_HI and PPS_HI words), but their enables
                 carry no reset term, and most of their blocks
                 no longer test the load condition, so the gate
@@ -706,11 +706,11 @@ W8    low       Gate enables and port registers in the gated    None needed.    
                 br_req, and the partition takes it at least
                 two clk_core edges after it sees br_req.
 
-W9    low       The power plan counts a measure that the RTL    Open, text only. The Power section should say  Sign-off power of cta_meas on builds A and
-                does not build. The specification's Power       that the second measure is not built and give  P (``--only power``) and the goals of both
-                section rests the aim of release 1.4 on four    the measured figures of the release layouts.   levels at the release run.
-                measures, one of which gates each SRAM's read
-                registers ahead of their delay cells (2.8 mW
+W9    low       The power plan counts a measure that the RTL    Done, text only. The Power section now says    Sign-off power of cta_meas on builds A and
+                does not build. The specification's Power       that the second measure was not built and      P (``--only power``) and the goals of both
+                section rests the aim of release 1.4 on four    gives the release layouts' figures (74.9 mW    levels at the release run.
+                measures, one of which gates each SRAM's read   for the block, 13.27 mW of partition clock,
+                registers ahead of their delay cells (2.8 mW    runs cta_top-14 and cta_meas-14).
                 to save, 2.0 mW of it clock). Its Clock gates
                 section says that the read registers are not
                 gated, and the RTL leaves them on the free
@@ -766,11 +766,11 @@ W11   low       The port reference register read again after    None needed.    
                 of builds T and M the references lie within
                 8.5 ps of sign-off's.
 
-W12   low       The top's tree balanced against the             None needed for timing. Open: the top's last   Sign-off slack and clocks of cta_top on
-                partition's port registers (build T). Taking    report in the flow should be made as the       builds T and M, ``make sta-flat`` on
-                out the builder's single-load buffers clocks    partition's is, so that the flow reads the     builds A, T and M, gate-scan-top on builds
-                the top's clk_core registers earlier, the       top's setup as sign-off does.                  T and M.
-                gated time_count, pulse time, fail bit and
+W12   low       The top's tree balanced against the             None needed for timing. Done: the top's flow   Sign-off slack and clocks of cta_top on
+                partition's port registers (build T). Taking    now ends with the partition's last report,     builds T and M, ``make sta-flat`` on
+                out the builder's single-load buffers clocks    one session a corner on the final layout,      builds A, T and M, gate-scan-top on builds
+                the top's clk_core registers earlier, the       which reads sign-off's setup and hold at       T and M.
+                gated time_count, pulse time, fail bit and      every corner of the release layout.
                 record groups among them. That helps the west
                 ports' setup and costs hold on the paths into
                 the partition. The balance took 5 of 12
@@ -793,14 +793,14 @@ W12   low       The top's tree balanced against the             None needed for 
                 the two lie 16 ps apart (+0.635 against +0.651
                 ns).
 
-W13   medium    The top's tree figures describe a top that the  Open. The top's tree should be measured again  Sign-off slack and clocks of both levels
-                flow no longer builds. The specification        on the combined flow, and the Clock trees      and ``make sta-flat`` on build M; the
-                (Clock trees) and the top's clock tree record   section and the record should give that        balance's lines in the top's tree step log
-                give the balance over the partition of release  layout's figures, or say why the top's mean    of build M; gate-power and
-                1.3's flow (run top-r14b: 5 of 12 delay         may stay after the aim.                        gate-mbist-handover on build M.
-                buffers taken out, the top's registers at a
-                mean of 2.219 ns, setup +0.984 ns), and that
-                section still puts the partition's latest
+W13   medium    The top's tree figures describe a top that the  Done. The top was measured again on the        Sign-off slack and clocks of both levels
+                flow no longer builds. The specification        release layout (run cta_top-14: 9 delay        and ``make sta-flat`` on build M; the
+                (Clock trees) and the top's clock tree record   buffers left, 2 taken out, mean 2.340 ns, 15   balance's lines in the top's tree step log
+                give the balance over the partition of release  to 17 cells), and the specification (Clock     of build M; gate-power and
+                1.3's flow (run top-r14b: 5 of 12 delay         trees) and the record (Top clock tree,         gate-mbist-handover on build M.
+                buffers taken out, the top's registers at a     Release layout) give those figures, the aim's
+                mean of 2.219 ns, setup +0.984 ns), and that    table on the final partition and why the mean
+                section still puts the partition's latest       stays 0.29 ns after equal arrivals.
                 register 2.33 ns after its pin, where it gives
                 2.031 ns for the new tree a page earlier. On
                 build M, with the partition's new tree step in

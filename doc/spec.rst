@@ -139,6 +139,16 @@ cycles, which shift the chain by one lane each, and closed at the last
 valid cycle and between bursts. The lane clock is open in each of these
 cycles, so the accumulators copied are those of release 1.3.
 
+The top gates 14 groups in the same way (see RTL freeze for the list), on
+clk_core and hclk, each with its own load condition as the enable, but
+most of its gated blocks load on every gated edge rather than testing the
+condition again, and their enables carry no reset term. The top's rule is
+therefore that a gated group with an asynchronous reset either resets to
+0, as every such group of release 1.4 does, or takes the reset into its
+enable as the partition's groups do, because a group with another reset
+value would keep its start value in a simulation whose reset is low from
+the start.
+
 Clocks
 ------
 
