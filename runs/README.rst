@@ -59,6 +59,7 @@ meas-g2                cta_meas  slack only  +0.315     0         +0.102     n/a
 top-r14b               cta_top   slack only  +0.984     0         +0.110     n/a              n/a    2,725 x 1,822 um
 cta_meas-14            cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
 cta_top-14             cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
+release-1.4            both      sign-off    +0.338     0         +0.098     as above         0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
