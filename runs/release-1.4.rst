@@ -124,6 +124,6 @@ Rebuilding release 1.3
 
 Release 1.3 is rebuilt from its commit ``afe73e9`` in a clean clone, as
 its record describes. At the start of this revision, ``make final`` at
-commit ``53ccc5a``, which differs from ``afe73e9`` only in run records, gave
+commit ``53ccc5a``, which differs from ``afe73e9`` only in documents, run records and the layout pictures, gave
 both GDS files of release 1.3 byte for byte (``9f74c39f...`` and
 ``62d2c9b7...``) in 4 minutes 43 seconds.
