@@ -211,6 +211,14 @@ address        region          served by
 0x4000-0x5FFF  replica memory  the partition through the bridge (wait states)
 =============  ==============  ===========================================================
 
+A read without wait states returns the value that the register holds in
+the read's data phase, after the hclk edge that ends the address phase and
+before the edge at which the master samples ``hrdata``. A register that
+changes at the edge ending the address phase is therefore read with its new
+value, so a read right behind a write of the same register returns the
+written value. A status bit set at edge E is seen by a read whose address
+phase ends at E or later.
+
 Always-on registers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -387,6 +395,27 @@ core_rst_n while MBIST runs              the test goes on and reports the fail b
                                          asserted (see Core reset during MBIST)
 hresetn during a TIME_LO or PPS_LO read  the snapshot is dropped; the first read after the release
                                          takes a new snapshot of its own register
+TIME_HI, PPS_HI or PPS_PHASE read after  0, until a TIME_LO read (for TIME_HI) or a PPS_LO read (for
+hresetn and before a snapshot            PPS_HI and PPS_PHASE) takes a snapshot. A fixed value keeps
+                                         a word of an earlier software session from passing for
+                                         a current one, as for every other register that hresetn
+                                         clears. core_rst_n leaves all three as they are
+capture armed whose start time arrives   the arm is kept, and the capture starts at the first strobe
+while MBIST runs                         at which MBIST has ended and no search of the current
+                                         window is queued or running, with FLAGS[2] set and WIN_TIME
+                                         the actual start, as for any late start. An ARM is then
+                                         lost only to the partition's reset or to a second ARM, so
+                                         software that waits for FLAGS[0] after an ARM gets it. If
+                                         the domain is powered down after MBIST, its reset clears
+                                         the arm
+bridge transfer whose acknowledge        the partition's answer: OKAY with the read data, or ERROR
+reaches the hclk side in the cycle in    if the partition refused the access. A transfer still
+which the synchronized core reset rises  waiting for its acknowledge in that cycle ends with ERROR.
+                                         An OKAY therefore always means that the partition
+                                         performed the access, and its read data is valid. The
+                                         core reset then clears the measurement registers, so
+                                         software repeats its set-up after any core reset
+                                         (STATUS[6])
 CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then
 sequence runs                            served
 CTX_DATA read during an update of that   either word before or after the update; the order is free
