@@ -57,25 +57,20 @@ partition at 62.5% of its core before scan, which put the block at 62.2%
 (63.4% before) with the die still under the goal of 4.97 mm2. Both levels
 routed with no violation.
 
-==============================  ================  ===========  ============  ============
-figure                          earlier outline   attempt 1    attempt 2     attempt 3
-==============================  ================  ===========  ============  ============
-die                             2,997 x 1,969 um  n/a          2,706 x      2,725 x
-                                                               1,803 um     1,822 um
-die area                        5.90 mm2          4.88 mm2     4.88 mm2      4.96 mm2
-                                                  (planned)
-aspect                          1.52              1.50         1.50          1.50
-block starting utilization      52.2%             63.4%        63.4%         62.2%
-partition                       2,876 x 1,678 um  2,612 x      2,612 x      2,631 x
-                                                  1,550 um     1,550 um     1,565 um
-partition GRT edges over        565 (0)           6,666        911 (0)       1,209 (0)
-(short of tracks)                                 (1,568)
-partition slow setup at GRT     n/a               -0.646 ns    +0.280 ns     n/a
-partition after routed repair   n/a               n/a          +0.215 ns     +0.130 ns
-(flow, slow setup)
-top GRT edges over (short)      247 (0)           n/a          failed        393 (0)
-top after routed repair (flow)  n/a               n/a          n/a           +0.437 ns
-==============================  ================  ===========  ============  ============
+================================================  ================  ==================  ================  ================
+figure                                            earlier outline   attempt 1           attempt 2         attempt 3
+================================================  ================  ==================  ================  ================
+die                                               2,997 x 1,969 um  n/a                 2,706 x 1,803 um  2,725 x 1,822 um
+die area                                          5.90 mm2          4.88 mm2 (planned)  4.88 mm2          4.96 mm2
+aspect                                            1.52              1.50                1.50              1.50
+block starting utilization                        52.2%             63.4%               63.4%             62.2%
+partition                                         2,876 x 1,678 um  2,612 x 1,550 um    2,612 x 1,550 um  2,631 x 1,565 um
+partition GRT edges over (short of tracks)        565 (0)           6,666 (1,568)       911 (0)           1,209 (0)
+partition slow setup at GRT                       n/a               -0.646 ns           +0.280 ns         n/a
+partition after routed repair (flow, slow setup)  n/a               n/a                 +0.215 ns         +0.130 ns
+top GRT edges over (short)                        247 (0)           n/a                 failed            393 (0)
+top after routed repair (flow)                    n/a               n/a                 n/a               +0.437 ns
+================================================  ================  ==================  ================  ================
 
 The partition's flow figures are its own repair's, with 0.25 ns of margin;
 sign-off's figures for attempt 3 are in runs/final.rst. The outline check
