@@ -198,9 +198,12 @@ Register map
 ------------
 
 The AHB-Lite slave takes word accesses only. A transfer with ``hsize`` other
-than word, with ``haddr[1:0]`` not zero, or to an address that no row below
-names gets a two-cycle ERROR response and has no effect. Reserved bits read 0
-and ignore writes. Addresses are byte addresses.
+than word, with ``haddr[1:0]`` not zero, or outside the four regions below
+gets a two-cycle ERROR response and has no effect, and so does a transfer to
+an offset of the measurement region that no row names. Offsets of the
+always-on region that no row names (0x30 to 0xFC) read 0 and ignore writes,
+as reserved bits do. Writes to the results region are answered OKAY and
+have no effect. Addresses are byte addresses.
 
 =============  ==============  ===========================================================
 address        region          served by
@@ -250,9 +253,29 @@ offset   name          acc   fields
 =======  ============  ====  ====================================================================
 
 IRQ_STATUS bits 1 to 4 and 7 are the partition's FLAGS[3:0] and FLAGS[5]
-synchronized to hclk; they set the always-on bit on a rising edge of the
-synchronized flag. Bit 0 is set
-by each record write and bit 5 by each arrival in state ON or OFF.
+synchronized to hclk. Each sets its always-on bit on a rising edge of the
+synchronized flag. Bit 0 is set by each record write, bit 5 when a
+power-up reaches ON from RELEASE or a power-down reaches OFF, and bit 6 when
+MBIST ends. A return from STOP to ON (after MBIST, or a cancelled
+power-down) sets no bit 5. A cause that sets a bit in the cycle in which a
+write clears it wins, so no event is lost. ``irq`` is registered and follows
+IRQ_STATUS and IRQ_MASK one hclk cycle later, so it falls in the cycle after
+the clearing write's data phase.
+
+LAST_RECORD reads 0 after ``hresetn`` until a record is written. A record
+whose report to hclk is in flight when ``hresetn`` is asserted is reported
+again after the release, so IRQ_STATUS[0] and LAST_RECORD can show a record
+written before the reset.
+
+Interrupt handling
+~~~~~~~~~~~~~~~~~~
+
+A FLAGS bit, like an IRQ_STATUS bit, is kept when its cause sets it in the
+cycle in which a write clears it. The flag then does not fall, and no new
+edge reaches IRQ_STATUS. A flag cleared in one clk_core cycle and set again
+in the next can also stay high for the hclk synchronizer. To lose no event,
+a handler clears the IRQ_STATUS bits it has read, then the FLAGS bits, then
+reads FLAGS again and handles any bit that is still set before it returns.
 
 Power states: 0 OFF, 1 POWER_UP (``pwr_req`` 1, waiting for ``pwr_ack``),
 2 RESET (``meas_rst_n`` held low), 3 RELEASE (waiting for the partition's
@@ -300,6 +323,22 @@ offset   name          acc   fields
 The partition's reset clears every measurement register to its reset value,
 the command queue, the context-valid bits and the loaded bits.
 
+The start time is taken from WIN_START_LO and WIN_START_HI when ARM is
+written. A later write of WIN_START changes only the next ARM, and reads
+back as written. WIN_TIME changes when a capture starts, so software reads
+the WIN_TIME pair after FLAGS[0] of its window, when no capture is armed or
+running. CTX_DATA of a cell without a valid context (after the partition's
+reset or MBIST, and before the cell's first update) reads 0 in all eight
+words.
+
+Each command uses one value of each setting: NORM_SHIFT as held when the
+first pass of its search ends, and DRIFT_SHIFT, GAIN0 and GAIN1 as held
+during its update. The tracker reads each gain in two halves in consecutive
+cycles, so a gain written during an update that uses it gives that update,
+and the context it keeps, a product of neither value. Software must
+therefore write GAIN0, GAIN1, NORM_SHIFT and DRIFT_SHIFT only while
+STATUS[7] reads 0, which is the set-up these registers are made for.
+
 Replica memory
 ~~~~~~~~~~~~~~
 
@@ -309,6 +348,14 @@ Word ``w`` of replica ``r`` in half ``h`` is at
 inactive half are performed. A write to a half clears its LOADED bit.
 Software sets the bit in REP_CTRL when the half is complete.
 
+When ACTIVE is switched, a search that has already started goes on reading
+the old half for up to one update slot (576 clk_core cycles, 4.61 us) after
+the REP_CTRL write has completed, and a write to that half in this time
+changes the replica under the running search. Software must therefore wait
+one update slot after switching ACTIVE before it writes the half that was
+active. The wait costs the reload nothing, since the other half serves the
+searches meanwhile.
+
 Commands
 ~~~~~~~~
 
@@ -316,6 +363,12 @@ A command is refused, with FLAGS[3] set and nothing queued, when its offset
 is above 3793 or the queue is full. A queued command starts as the
 specification's Scheduling section says. Its record is written to address
 ``cell`` when its update ends, in command order.
+
+FLAGS[5] (and IRQ_STATUS[7]) is set at a record write when no command waits
+in the queue, so the last command can still be searching. It tells software
+that the queue can take a new batch. Software that needs every record of a
+batch waits for STATUS[7] to read 0. A queue that empties because its last
+command is dropped as stale sets no FLAGS[5].
 
 Results
 ~~~~~~~
@@ -349,7 +402,10 @@ Port B never reads the record that port A is writing. If the tracker writes
 record ``c`` while a low-word read of ``c`` is granted, the write waits in a
 one-record buffer until the read has ended, so a read returns either the
 whole old record or the whole new one (design-review finding R10). Records
-are unknown after power-up and after MBIST.
+are unknown after power-up and after MBIST. A core reset keeps the records
+already written. A record on its way into the memory when the core reset is
+asserted is lost, or written without its report, so after a core reset
+software trusts the records reported before it.
 
 Accesses that meet
 ------------------
@@ -403,19 +459,43 @@ hresetn and before a snapshot            PPS_HI and PPS_PHASE) takes a snapshot.
 capture armed whose start time arrives   the arm is kept, and the capture starts at the first strobe
 while MBIST runs                         at which MBIST has ended and no search of the current
                                          window is queued or running, with FLAGS[2] set and WIN_TIME
-                                         the actual start, as for any late start. An ARM is then
-                                         lost only to the partition's reset or to a second ARM, so
-                                         software that waits for FLAGS[0] after an ARM gets it. If
-                                         the domain is powered down after MBIST, its reset clears
-                                         the arm
+                                         the actual start, as for any late start. An ARM whose
+                                         start time has not come when MBIST starts is therefore
+                                         never lost to the test, so software that waits for
+                                         FLAGS[0] after it gets it. If the domain is powered down
+                                         after MBIST, its reset clears the arm. A capture that is
+                                         already filling is abandoned (see MBIST)
+ARM written while a capture is filling,  the ARM belongs to the next capture, which replaces the
+or in the cycle in which a capture       filling one when its start time comes: the filling capture
+starts                                   then ends without FLAGS[0]. If the filling capture
+                                         completes first, its FLAGS[0] comes while MSTATUS already
+                                         shows the new generation. Software arms the next capture
+                                         after FLAGS[0] of the current one, so that each FLAGS[0]
+                                         belongs to its last ARM
+CTRL.MEAS_ON written 1 while a           the power-down is cancelled while the sequencer is still
+power-down waits in STOP                 in STOP: it returns to ON without isolation or reset, every
+                                         register, the queue and the contexts are kept, and
+                                         IRQ_STATUS[5] is not set. A power-down that has not yet
+                                         isolated the domain has lost nothing, so the measurement
+                                         goes on without a new set-up. From ISOLATE on, the
+                                         sequence completes as the row above says. Software that
+                                         needs a fresh partition waits for OFF (IRQ_STATUS[5])
+                                         before it writes MEAS_ON 1
+trst_n after an MBIST request has        the request is withdrawn, and a power-up already started
+started a power-up                       for it completes. With MEAS_ON at 0 the domain is then
+                                         powered down again, so IRQ_STATUS[5] is set twice
+TIME_LO or PPS_LO read while the core    ERROR, as for bridge and results accesses. A snapshot whose
+reset is active                          acknowledge reaches the hclk side in the cycle in which the
+                                         synchronized core reset rises is answered OKAY with the
+                                         time from before the reset
 bridge transfer whose acknowledge        the partition's answer: OKAY with the read data, or ERROR
 reaches the hclk side in the cycle in    if the partition refused the access. A transfer still
 which the synchronized core reset rises  waiting for its acknowledge in that cycle ends with ERROR.
                                          An OKAY therefore always means that the partition
                                          performed the access, and its read data is valid. The
                                          core reset then clears the measurement registers, so
-                                         software repeats its set-up after any core reset
-                                         (STATUS[6])
+                                         software repeats its set-up after any core reset (see
+                                         Resets alone)
 CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then
 sequence runs                            served
 CTX_DATA read during an update of that   either word before or after the update; the order is free
@@ -432,6 +512,11 @@ POWER_UP), holds ``meas_rst_n`` low for 16 hclk cycles with clk_core running
 (RESET), releases it and waits 8 hclk cycles for the partition's reset
 synchronizer, then requests isolation off and waits for its acknowledge
 (RELEASE), and enters ON.
+
+``pwr_ack`` is read only in OFF, POWER_UP and POWER_DOWN. The board's load
+switch must keep VDD_SW up while ``pwr_req`` is 1: a supply lost in another
+state is not seen, isolation stays off, and the partition's unpowered
+outputs reach the top (see the integration notes).
 
 From ON, with MEAS_ON at 0 and no MBIST running, it raises ``br_stop``
 (synchronized into clk_core through cta_iso's clock) and waits for the
@@ -480,6 +565,16 @@ Every port refuses transfers while the logic behind it is in reset: AHB
 transfers are not taken while ``hresetn`` is low, and the TAP stays in
 Test-Logic-Reset while ``trst_n`` is low.
 
+The block keeps no lasting record of a core reset. STATUS[6] shows it only
+while it lasts and for its synchronizer's cycles after (about 13 hclk cycles
+at the minimum length), and the power state stays ON. ``core_rst_n`` comes
+from the chip's reset controller, which must let software know of it, for
+example in a reset cause register (see the integration notes). Software
+then repeats its set-up, since the partition lost its ARM, queue, gains,
+shifts, loaded bits and contexts. The sample time restarting from 0 and
+PPS_PHASE[8] reading 0 until the next pulse are traces that the block leaves
+itself.
+
 Test access port
 ----------------
 
@@ -514,6 +609,29 @@ MBIST_STAT. The partition then resumes with its context-valid and loaded
 bits cleared, or is powered down again if MEAS_ON is 0. The March C- test of
 the partition takes about 10 x 512 clk_core cycles, and the window, replica
 and context contents are unknown afterwards.
+
+The stop handshake waits for the current update and bridge transfer, not
+for a window capture. A capture that is filling when the engines start is
+abandoned: MSTATUS[3:1] and WIN_COUNT read 0 afterwards and FLAGS[0] is not
+set. Commands still queued stay in the queue, and the head waits, because
+the window is no longer complete. The next ARM drops them with FLAGS[3].
+After MBIST (IRQ_STATUS[6]) software therefore reloads the replicas, arms a
+new capture unless FLAGS[0] has come for its last ARM, and pushes its
+commands again.
+
+STATUS[5:4], BIST_RESULT and MBIST_STAT keep the previous test's result
+until a requested test starts (STATUS[3]), which can take an update slot, or
+a power-up when the domain is off. At the start, done and passed are
+cleared. MBIST_STAT has no running bit, and for up to 3 tck after the start
+it can combine the previous done with the new passed. A TAP should request
+a test only while none runs, that is before the first test after
+``hresetn`` (done reads 0) or once done reads 1. After a request with done
+at 1 it waits until done reads 0 and then until it reads 1, polling at
+intervals shorter than the test (about 60 us). After the first request it
+waits until done reads 1. A request made while a test runs is served by a
+second test after it, unless it comes while the TAP still sees the
+acknowledge of the request that started the running test (up to about 6 tck
+after the start), in which case it is ignored.
 
 Core reset during MBIST
 ~~~~~~~~~~~~~~~~~~~~~~~
