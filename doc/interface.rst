@@ -627,8 +627,9 @@ it can combine the previous done with the new passed. A TAP should request
 a test only while none runs, that is before the first test after
 ``hresetn`` (done reads 0) or once done reads 1. After a request with done
 at 1 it waits until done reads 0 and then until it reads 1, polling at
-intervals shorter than the test (about 60 us). After the first request it
-waits until done reads 1. A request made while a test runs is served by a
+intervals under 50 us, since done stays 0 for the whole test (about 67 us:
+5,120 clk_core cycles for the partition's March and 2,576 hclk cycles for
+port B). After the first request it waits until done reads 1. A request made while a test runs is served by a
 second test after it, unless it comes while the TAP still sees the
 acknowledge of the request that started the running test (up to about 6 tck
 after the start), in which case it is ignored.
