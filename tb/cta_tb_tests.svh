@@ -426,6 +426,7 @@
       session_errors_allowed = 1'b0;
       cell_index = first_known_cell();
       check_known_record(cell_index, "after the core reset");
+      record_before_pulse();
       core_reset_in_traffic(60, "with the domain idle");
       session_prepare();
       session_begin(0, 1, session_shift);
@@ -513,6 +514,7 @@
         check_known_record(cell_index, "after the core reset in a results read");
       end
       progress("core_rst_n swept across a results read");
+      bridge_core_reset_sweep();
 
       // All three together at minimum length in the middle of a run
       resets_together("in mid-run");
@@ -1256,6 +1258,7 @@
         expect_no_pulse($sformatf("after core_rst_n %0d cycles after the pulse's first clk_core edge", offset + 1));
       end
       progress("core_rst_n in each cycle from a pulse edge to past its capture: no capture after the release");
+      time_words_through_resets();
     endtask
 
     // The select of a snapshot dropped by hresetn must not reach the next one

@@ -1,0 +1,326 @@
+// Pulse time, bridge and time words across resets
+
+    // resets: a record written after core_rst_n and before the next pulse capture
+
+    // Acquisition record of a case command against a pulse time of 0, from the case's peak
+    function logic [63:0] record_without_pulse(input int command, input longint window_time);
+      longint      z;
+      longint      frames;
+      longint      phase;
+      logic [63:0] record;
+      int          lag;
+      int          fraction;
+      lag = int'(case_peaks[command][19:12]);
+      fraction = int'($signed(case_peaks[command][11:4]));
+      z = (64 * (window_time + command_offset(command) + lag) + fraction) & MASK_48;
+      frames = frame_count(signed48(z));
+      phase = signed48(z) - frames * FRAME_LENGTH;
+      record = case_records[command];
+      record[24:0] = 25'(phase);
+      record[31:25] = 7'(frames);
+      record[56:32] = 25'(phase < FRAME_LENGTH / 2 ? phase : phase - FRAME_LENGTH);
+      return record;
+    endfunction
+
+    // The pulse captured before the reset must not reach T, which is 0 until the next capture.
+    // The replica words survive the core reset in their SRAM, so only LOADED_A is set again.
+    task record_before_pulse();
+      int          command;
+      int          cell_index;
+      longint      start;
+      longint      began;
+      logic [63:0] record;
+      logic [63:0] expected;
+      logic [31:0] data;
+      bit          error;
+      bit          error_low;
+      bit          error_high;
+      longint      pulse_count;
+      int          pulse_cycles;
+      bit          captured;
+      // Pick the acquisition of window 0 whose span is written first
+      command = -1;
+      for (int n = 0; n < case_commands_per_window; n++)
+        if (case_records[n][58] === 1'b1 && (command < 0 || command_offset(n) < command_offset(command)))
+          command = n;
+      if (case_pps_k == 0 || !case_has_peaks || command < 0)
+        abort_run($sformatf("case %s: the record before a pulse needs a pulse at nonzero k and an acquisition with its peak",
+                            case_name));
+      cell_index = command_cell(command);
+      progress($sformatf("record of cell %0d after core_rst_n, before any pulse (the pulse before it had k %0d)",
+                         cell_index, case_pps_k));
+
+      // Replay window 0 without its pulse
+      stream_gate = stream_time;
+      session_shift = replay_shift();
+      stream_shift = session_shift;
+      stream_from_case = 1'b1;
+      reg_write(REG_REP_CTRL, 32'h2);
+      reg_write(REG_NORM_SHIFT, 32'(case_norm_shift));
+      reg_write(REG_DRIFT_SHIFT, 32'(case_drift_shift));
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      start = window_start(0);
+      arm_window(start);
+      stream_gate = start + command_offset(command) + 400;
+      ahb_write(REG_CMD, command_word(command), error);
+      if (error)
+        fail($sformatf("CMD write for cell %0d after the core reset answered ERROR", cell_index));
+
+      // Wait for the record write
+      began = hclk_cycle;
+      reg_read(REG_IRQ_STATUS, data);
+      while (data[0] !== 1'b1) begin
+        if (hclk_cycle - began > 20000)
+          abort_run($sformatf("no record of cell %0d within 20000 hclk cycles after the core reset", cell_index));
+        repeat (16)
+          @(posedge hclk);
+        reg_read(REG_IRQ_STATUS, data);
+      end
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      stream_gate = stream_time;
+
+      // No pulse may have been captured, and the record must be the one for T = 0
+      read_pulse_capture(pulse_count, pulse_cycles, captured);
+      if (captured)
+        fail("PPS_PHASE[8] reads 1 before any pulse after the core reset");
+      read_record(cell_index, record, error_low, error_high);
+      expected = record_without_pulse(command, start);
+      if (error_low || error_high)
+        fail($sformatf("record of cell %0d after the core reset answered ERROR", cell_index));
+      else if (record !== expected) begin
+        fail($sformatf("record of cell %0d written after the core reset and before any pulse reads 0x%016h, T = 0 gives 0x%016h",
+                       cell_index, record, expected));
+        $display("    got      %s", describe_record(record));
+        $display("    expected %s", describe_record(expected));
+      end else begin
+        progress($sformatf("record of cell %0d is the one for T = 0: %s", cell_index, describe_record(record)));
+      end
+      shadow[cell_index] = record;
+      shadow_known[cell_index] = 1'b1;
+    endtask
+
+    // resets: a bridge read met by core_rst_n around its acknowledge
+
+    localparam logic [31:0] BRIDGE_PATTERN = 32'hC3A5_5A3C;
+
+    longint clock_phase_ps = -1;
+
+    // Wait for an hclk edge at the same phase against clk_core as the first one taken
+    task align_clocks();
+      longint period_ps;
+      longint core_ps;
+      longint hclk_ps;
+      longint a;
+      longint b;
+      longint t;
+      core_ps = longint'(core_period_ns * 1000.0);
+      hclk_ps = longint'(hclk_period_ns * 1000.0);
+      a = core_ps;
+      b = hclk_ps;
+      while (b != 0) begin
+        t = a % b;
+        a = b;
+        b = t;
+      end
+      period_ps = core_ps / a * hclk_ps;
+      @(posedge hclk);
+      if (clock_phase_ps < 0)
+        clock_phase_ps = longint'($realtime * 1000.0) % period_ps;
+      while (longint'($realtime * 1000.0) % period_ps != clock_phase_ps)
+        @(posedge hclk);
+    endtask
+
+    // One read of WIN_START_LO from an aligned edge, met by core_rst_n after delay clk_core edges (none if negative).
+    // Returns the edge at which the master took the response.
+    task bridge_read_point(input int delay, output bit error, output logic [31:0] data, output real address_ns,
+                           output real end_ns, output real reset_ns);
+      ahb_seize();
+      align_clocks();
+      #(drive_ns);
+      reset_ns = -1.0;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_WIN_START_LO, 32'h0));
+      fork
+        ahb_execute(1'b1);
+        if (delay >= 0) begin
+          repeat (delay)
+            @(posedge clk_core);
+          core_reset(16);
+          reset_ns = core_reset_ns;
+        end
+      join
+      error = ahb_ops[0].error;
+      data = ahb_ops[0].rdata;
+      address_ns = ahb_ops[0].address_ns;
+      end_ns = ahb_ops[0].address_ns + hclk_period_ns * (ahb_ops[0].wait_states + 1);
+      ahb_unseize();
+    endtask
+
+    // Time from core_rst_n to the first read of STATUS that shows bit 6, at one phase
+    task core_reset_latency(input int delay, output real latency_ns);
+      real         before_ns;
+      real         match_ns;
+      longint      match_cycle;
+      logic [31:0] data;
+      align_clocks();
+      fork
+        watch_register(REG_STATUS, 32'h40, 32'h40, 40, before_ns, match_ns, match_cycle, data);
+        begin
+          repeat (delay)
+            @(posedge clk_core);
+          core_reset(16);
+        end
+      join
+      if (before_ns < 0.0 || match_ns - before_ns > hclk_period_ns + 0.01)
+        fail($sformatf("STATUS[6] latency: reads before the match at %0.1f and %0.1f ns are not back to back", before_ns,
+                       match_ns));
+      latency_ns = match_ns - core_reset_ns;
+      recover_from_core_reset();
+    endtask
+
+    task bridge_core_reset_sweep();
+      real         latency [5];
+      real         reference_ns;
+      real         address_ns;
+      real         end_ns;
+      real         reset_ns;
+      real         seen_ns;
+      real         first_okay_ns;
+      real         last_error_ns;
+      logic [31:0] data;
+      bit          error;
+      int          okay_points;
+      int          error_points;
+      bit          passed_end;
+      tolerate_errors = 1'b1;
+
+      // Latency of the synchronized core reset at each phase of clk_core against hclk
+      for (int delay = 5; delay < 10; delay++)
+        core_reset_latency(delay, latency[delay % 5]);
+      progress($sformatf("STATUS[6] seen %0.1f, %0.1f, %0.1f, %0.1f and %0.1f ns after core_rst_n at the five phases",
+                         latency[0], latency[1], latency[2], latency[3], latency[4]));
+
+      // The read without a reset, twice, ends at the same edge
+      reg_write(REG_WIN_START_LO, BRIDGE_PATTERN);
+      bridge_read_point(-1, error, data, address_ns, end_ns, reset_ns);
+      reference_ns = end_ns - address_ns;
+      if (error || data !== BRIDGE_PATTERN)
+        fail($sformatf("bridge read of WIN_START_LO without a reset: error %0d, data 0x%08h, 0x%08h was written", error, data,
+                       BRIDGE_PATTERN));
+      bridge_read_point(-1, error, data, address_ns, end_ns, reset_ns);
+      if (error || data !== BRIDGE_PATTERN || end_ns - address_ns != reference_ns)
+        fail($sformatf("bridge read repeated: error %0d, data 0x%08h, ended %0.1f ns after its address phase, the first %0.1f ns",
+                       error, data, end_ns - address_ns, reference_ns));
+      progress($sformatf("bridge read without a reset: OKAY %0.1f ns after its address phase", reference_ns));
+
+      // core_rst_n in each clk_core cycle from the address phase to past the end
+      okay_points = 0;
+      error_points = 0;
+      first_okay_ns = -1.0;
+      last_error_ns = -1.0;
+      passed_end = 1'b0;
+      for (int delay = 0; delay < 64 && !passed_end; delay++) begin
+        reg_write(REG_WIN_START_LO, BRIDGE_PATTERN);
+        bridge_read_point(delay, error, data, address_ns, end_ns, reset_ns);
+        seen_ns = reset_ns + latency[delay % 5] - address_ns;
+        passed_end = seen_ns > reference_ns + 2.0 * hclk_period_ns;
+        if (error) begin
+          error_points++;
+          last_error_ns = seen_ns;
+          if (seen_ns >= reference_ns)
+            fail($sformatf("bridge read met by core_rst_n %0d cycles in answered ERROR, the synchronized reset rose %0.1f ns after the address phase, after the read ends without it (%0.1f ns)",
+                           delay, seen_ns, reference_ns));
+          if (first_okay_ns >= 0.0)
+            fail($sformatf("bridge read met by core_rst_n %0d cycles in answered ERROR after an earlier reset gave OKAY", delay));
+        end else begin
+          okay_points++;
+          if (first_okay_ns < 0.0)
+            first_okay_ns = seen_ns;
+          if (data !== BRIDGE_PATTERN || end_ns - address_ns != reference_ns)
+            fail($sformatf("bridge read met by core_rst_n %0d cycles in (synchronized reset %0.1f ns after the address phase) answered OKAY with 0x%08h at %0.1f ns, the partition holds 0x%08h and the read ends at %0.1f ns",
+                           delay, seen_ns, data, end_ns - address_ns, BRIDGE_PATTERN, reference_ns));
+        end
+        recover_from_core_reset();
+      end
+      if (!passed_end || okay_points == 0 || error_points == 0)
+        fail($sformatf("the core reset sweep of a bridge read gave %0d OKAY and %0d ERROR points, both must occur", okay_points,
+                       error_points));
+      progress($sformatf("core_rst_n swept across a bridge read: ERROR until the synchronized reset rose %0.1f ns after the address phase, OKAY from %0.1f ns (%0d and %0d points)",
+                         last_error_ns, first_okay_ns, error_points, okay_points));
+      tolerate_errors = 1'b0;
+    endtask
+
+    // gnss: TIME_HI, PPS_HI and PPS_PHASE through hresetn and core_rst_n
+
+    task expect_time_words(input logic [31:0] time_high, input logic [31:0] pps_high, input logic [31:0] phase,
+                           input string when);
+      reg_expect(REG_TIME_HI, time_high, 32'hFFFF_FFFF, $sformatf("TIME_HI %s", when));
+      reg_expect(REG_PPS_HI, pps_high, 32'hFFFF_FFFF, $sformatf("PPS_HI %s", when));
+      reg_expect(REG_PPS_PHASE, phase, 32'hFFFF_FFFF, $sformatf("PPS_PHASE %s", when));
+    endtask
+
+    task time_words_through_resets();
+      logic [31:0] time_high;
+      logic [31:0] pps_high;
+      logic [31:0] phase;
+      logic [31:0] data;
+
+      // A pulse at k = 5, so that PPS_PHASE holds more than its reset value
+      stream_mode = 2;
+      stream_spacing = 12;
+      repeat (30)
+        core_tick();
+      while (last_strobe_cycle != core_cycle)
+        core_tick();
+      pps_width = 3;
+      pps_rise_cycle = core_cycle + 4;
+      wait (core_cycle > pps_rise_cycle + pps_width);
+      check_one_pulse("pulse ahead of the resets of the time words");
+      stream_mode = 0;
+      reg_read(REG_PPS_LO, data);
+      reg_read(REG_PPS_HI, pps_high);
+      reg_read(REG_PPS_PHASE, phase);
+      reg_read(REG_TIME_LO, data);
+      reg_read(REG_TIME_HI, time_high);
+      if (phase !== 32'h105)
+        fail($sformatf("PPS_PHASE reads 0x%08h after a pulse at k 5, expected 0x00000105", phase));
+
+      // hresetn alone: all three read 0 in the first cycles after it, until a snapshot of their own kind
+      ahb_seize();
+      @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b0;
+      ahb_drive_idle();
+      repeat (4)
+        @(posedge hclk);
+      #(drive_ns);
+      hresetn = 1'b1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, REG_TIME_HI, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_PPS_HI, 32'h0));
+      ahb_ops.push_back(ahb_make(1'b0, REG_PPS_PHASE, 32'h0));
+      ahb_execute(1'b1);
+      if (ahb_ops[0].error || ahb_ops[1].error || ahb_ops[2].error || ahb_ops[0].rdata !== 32'h0 ||
+          ahb_ops[1].rdata !== 32'h0 || ahb_ops[2].rdata !== 32'h0)
+        fail($sformatf("first reads after hresetn: TIME_HI 0x%08h, PPS_HI 0x%08h, PPS_PHASE 0x%08h (errors %0d%0d%0d), all must read 0",
+                       ahb_ops[0].rdata, ahb_ops[1].rdata, ahb_ops[2].rdata, ahb_ops[0].error, ahb_ops[1].error,
+                       ahb_ops[2].error));
+      ahb_unseize();
+      reg_read(REG_TIME_LO, data);
+      expect_time_words(time_high, 32'h0, 32'h0, "after hresetn and a TIME_LO snapshot");
+      reg_read(REG_PPS_LO, data);
+      expect_time_words(time_high, pps_high, phase, "after hresetn and both snapshots");
+
+      // core_rst_n alone leaves all three until the next snapshots, which see the restarted time base
+      fork
+        core_reset(16);
+      join_none
+      wait_core_reset_seen(1'b1, 400);
+      expect_time_words(time_high, pps_high, phase, "during core_rst_n");
+      wait_core_reset_seen(1'b0, 400);
+      expect_time_words(time_high, pps_high, phase, "after core_rst_n, before a snapshot");
+      reg_read(REG_PPS_LO, data);
+      reg_read(REG_TIME_LO, data);
+      expect_time_words(32'h0, 32'h0, 32'h0, "after core_rst_n and both snapshots");
+      progress("TIME_HI, PPS_HI and PPS_PHASE read 0 after hresetn until their snapshots, and keep their words through core_rst_n");
+    endtask
