@@ -21,10 +21,11 @@ GATE_RUN = SIM_CMD='$(SIM_CMD)' $(GATE_PYTHON) scripts/gate/gate.py --build $(GA
 	--design $(GATE_DESIGN) --edges $(GATE_EDGES)
 
 GATE_CHECKS := gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-mbist-handover \
-	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch
+	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch gate-time-high-rtl gate-time-high-netlist
 GATE_BAD := gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-scan-gate-bad gate-resets-bad gate-resets-setting-bad \
 	gate-power-bad gate-mbist-bad gate-mbist-handover-bad gate-gnss-bad gate-gnss-unwritten-bad \
-	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad
+	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
+	gate-time-high-unloaded-bad
 
 .PHONY: gate gate-bad gate-scan $(GATE_CHECKS) $(GATE_BAD)
 .NOTPARALLEL: gate gate-bad
@@ -90,6 +91,13 @@ gate-pps-reset:
 gate-pps-switch:
 	@$(call gate_check,$@,pps-switch --source netlist)
 
+# TIME_HI and PPS_HI with the sample counter preset near a carry into its high word
+gate-time-high-rtl:
+	@$(call gate_check,$@,time-high --source rtl)
+
+gate-time-high-netlist:
+	@$(call gate_check,$@,time-high --source netlist)
+
 # Bad inputs
 gate-scan-bad:
 	@$(call gate_bad,$@,scan --level cta_meas)
@@ -135,3 +143,9 @@ gate-pps-reset-bad:
 
 gate-pps-switch-bad:
 	@$(call gate_bad,$@,pps-switch --source netlist)
+
+gate-time-high-bad:
+	@$(call gate_bad,$@,time-high --source rtl)
+
+gate-time-high-unloaded-bad:
+	@$(call gate_bad,$@,--bad-case unloaded time-high --source rtl)
