@@ -488,14 +488,21 @@ TIME_LO or PPS_LO read while the core    ERROR, as for bridge and results access
 reset is active                          acknowledge reaches the hclk side in the cycle in which the
                                          synchronized core reset rises is answered OKAY with the
                                          time from before the reset
-bridge transfer whose acknowledge        the partition's answer: OKAY with the read data, or ERROR
-reaches the hclk side in the cycle in    if the partition refused the access. A transfer still
-which the synchronized core reset rises  waiting for its acknowledge in that cycle ends with ERROR.
-                                         An OKAY therefore always means that the partition
-                                         performed the access, and its read data is valid. The
-                                         core reset then clears the measurement registers, so
-                                         software repeats its set-up after any core reset (see
-                                         Resets alone)
+bridge transfer met by core_rst_n        ERROR if ``core_rst_n`` is asserted before the hclk edge at
+                                         which the hclk side takes the acknowledge, also when the
+                                         acknowledge is already on its way, because isolation
+                                         clamps the partition's read data at once. A transfer whose
+                                         acknowledge is taken before the assertion answers with the
+                                         partition's response (OKAY with the read data, or ERROR if
+                                         the partition refused it). An OKAY therefore always means
+                                         that the partition performed the access and that its read
+                                         data is valid. The core reset then clears the measurement
+                                         registers, so software repeats its set-up after any core
+                                         reset (see Resets alone)
+results read met by the core reset       a read already granted port B completes with OKAY and the
+                                         record's data, since port B and the results memory are
+                                         not reset. A read still waiting for its grant when the
+                                         synchronized core reset rises ends with ERROR
 CTRL.MEAS_ON written while a power       the sequence in progress completes; the new request is then
 sequence runs                            served
 CTX_DATA read during an update of that   either word before or after the update; the order is free

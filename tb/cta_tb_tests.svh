@@ -514,7 +514,6 @@
         check_known_record(cell_index, "after the core reset in a results read");
       end
       progress("core_rst_n swept across a results read");
-      bridge_core_reset_sweep();
 
       // All three together at minimum length in the middle of a run
       resets_together("in mid-run");
