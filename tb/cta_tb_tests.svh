@@ -1,5 +1,7 @@
 // Runs
 
+    `include "cta_tb_meets_meas.svh"
+
     // Helpers shared by the runs
 
     // The sample time must follow the strobes driven since the core reset
@@ -426,6 +428,7 @@
       session_errors_allowed = 1'b0;
       cell_index = first_known_cell();
       check_known_record(cell_index, "after the core reset");
+      meets_records_kept_by_core_reset();
       core_reset_in_traffic(60, "with the domain idle");
       session_prepare();
       session_begin(0, 1, session_shift);
@@ -838,6 +841,7 @@
         reg_read(REG_MSTATUS, data);
       end
       reg_write(REG_REP_CTRL, 32'h3);
+      meets_replica_write_after_switch();
       progress("ACTIVE flipped to half B during a search, LOADED_B clear");
       for (int r = 0; r < 8; r++)
         replica_map[r] = 7 - r;
@@ -1425,6 +1429,7 @@
       session_prepare();
       run_session(0, 0);
       progress("window 0 acquired again after MBIST");
+      meets_capture_across_mbist();
 
       // Power-down requested and trst_n during MBIST: the test finishes first (second review, case 4)
       progress("MBIST with a power-down request and trst_n during it");
@@ -1756,6 +1761,7 @@
         reg_read(REG_MSTATUS, data);
       end
       reg_expect(REG_FLAGS, 32'h8, 32'h8, "FLAGS command refused after the skipped capture's commands were dropped");
+      meets_drop_sets_no_queue_flag();
 
       // The window's commands, the last four held back until its capture is complete
       last = case_commands_per_window - 1;
@@ -1787,8 +1793,11 @@
                        actual, record_sample[last]));
       reg_expect(REG_FLAGS, 32'h4, 32'h4, "FLAGS late window start");
       check_irq_status(32'h8, 32'h8, "IRQ_STATUS late window start");
+      meets_arm_while_filling(actual);
       check_window_capture(actual, 1'b1);
       progress("late start checked");
+      meets_replace_filling_capture();
+      meets_queue_flag_with_last_command();
     endtask
 
     // peaks: a peak at every lag, flat tops and edge lags (design-review findings R9 and R11)
@@ -2038,6 +2047,7 @@
       calibrate_pulse();
       make_drift_case();
       session_prepare();
+      meets_shifts_written_idle();
       session_check_context = 1'b1;
       run_session(0, 0);
       session_check_context = 1'b0;
