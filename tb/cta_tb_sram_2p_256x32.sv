@@ -37,15 +37,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  wire [31:0] B_BIST_BM
 );
 
+  localparam int DEPTH = 256;
+  localparam int WIDTH = 32;
+  localparam int PORTS = 2;
+
   reg  [31:0] memory [0:255];
   reg  [31:0] a_read_q;
   reg  [31:0] b_read_q;
-  reg  [1:0]  faulty;
-  reg  [7:0]  fault_address;
-  reg  [4:0]  fault_bit;
-  reg         fault_value;
-  string      fault_list;
-  int         fault_number;
+  logic [31:0] a_word;
+  logic [31:0] b_word;
 
   wire        a_clock;
   wire        a_enable;
@@ -54,7 +54,6 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   wire [7:0]  a_address;
   wire [31:0] a_data;
   wire [31:0] a_mask;
-  wire [31:0] a_written;
   wire        b_clock;
   wire        b_enable;
   wire        b_write;
@@ -62,72 +61,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   wire [7:0]  b_address;
   wire [31:0] b_data;
   wire [31:0] b_mask;
-  wire [31:0] b_written;
 
-  // Find the ports of this instance that +sram_fault names, as {B, A}
-  // An entry is an instance name, for a stuck cell that both ports read, or the name with
-  // :a or :b, for a stuck bit in the read path of that port alone. A name must be followed
-  // by a non-digit in the path.
-  function automatic [1:0] named_ports(input string path, input string list);
-    string entry;
-    string name;
-    string port;
-    int    start;
-    int    colon;
-    bit    found;
-    named_ports = 2'b00;
-    start = 0;
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i < list.len() && list.getc(i) != ",")
-        continue;
-      entry = list.substr(start, i - 1);
-      start = i + 1;
-      colon = entry.len();
-      for (int c = 0; c < entry.len(); c++)
-        if (entry.getc(c) == ":")
-          colon = c;
-      name = entry.substr(0, colon - 1);
-      port = colon < entry.len() ? entry.substr(colon + 1, entry.len() - 1) : "";
-      if (name.len() == 0)
-        continue;
-      found = 1'b0;
-      for (int p = 0; p + name.len() <= path.len(); p++)
-        if (path.substr(p, p + name.len() - 1) == name &&
-            (p + name.len() == path.len() || path.getc(p + name.len()) < "0" || path.getc(p + name.len()) > "9"))
-          found = 1'b1;
-      if (!found)
-        continue;
-      if (port == "a")
-        named_ports[0] = 1'b1;
-      else if (port == "b")
-        named_ports[1] = 1'b1;
-      else if (port == "")
-        named_ports = 2'b11;
-      else
-        $display("%m: +sram_fault entry %s names no port of this macro, use :a or :b", entry);
-    end
-  endfunction
+`include "tb/cta_tb_sram_faults.svh"
 
-  // Plant the stuck bit, with address and bit taken modulo the depth and width
-  initial begin
-    faulty = 2'b00;
-    fault_address = 8'(165);
-    fault_bit = 5'(37 % 32);
-    fault_value = 1'b1;
-    if ($value$plusargs("sram_fault=%s", fault_list))
-      faulty = named_ports($sformatf("%m"), fault_list);
-    if ($value$plusargs("sram_fault_address=%d", fault_number))
-      fault_address = 8'(fault_number % 256);
-    if ($value$plusargs("sram_fault_bit=%d", fault_number))
-      fault_bit = 5'(fault_number % 32);
-    if ($value$plusargs("sram_fault_value=%d", fault_number))
-      fault_value = fault_number[0];
-    if (faulty == 2'b11)
-      $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_address, fault_value);
-    else if (faulty != 2'b00)
-      $display("%m: bit %0d of word %0d reads %0d on port %s only", fault_bit, fault_address, fault_value,
-               faulty[0] ? "A" : "B");
-  end
+  // Plant the faults, a stuck bit or a decoder fault for one port or both, a coupling fault in the array
+  initial
+    plant_faults($sformatf("%m"));
 
   // Select each port's BIST inputs while its BIST_EN is 1
   assign a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -146,37 +85,34 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
   assign b_mask = B_BIST_EN ? B_BIST_BM : B_BM;
 
-  assign a_written = (memory[a_address] & ~a_mask) | (a_data & a_mask);
-  assign b_written = (memory[b_address] & ~b_mask) | (b_data & b_mask);
-
   // Port A: write the masked bits, and read the old word or, with A_WEN, the new one
   // The macro has no conflict handling, so two writes to one word at one instant leave either.
   always @(posedge a_clock) begin
-    if (a_enable === 1'b1 && a_write === 1'b1) begin
-      memory[a_address] <= a_written;
+    if (a_enable === 1'b1 && (a_write === 1'b1 || a_read === 1'b1) && $isunknown(a_address)) begin
       if (a_read === 1'b1)
-        a_read_q <= stuck(faulty[0], a_address, a_written);
-    end else if (a_enable === 1'b1 && a_read === 1'b1) begin
-      a_read_q <= stuck(faulty[0], a_address, memory[a_address]);
+        a_read_q <= 'x;
+    end else if (a_enable === 1'b1 && (a_write === 1'b1 || a_read === 1'b1)) begin
+      a_word = access(0, a_write === 1'b1, int'(a_address), a_data, a_mask);
+      for (int c = 0; c < change_count[0]; c++)
+        memory[change_word[0][c]] <= change_value[0][c];
+      if (a_read === 1'b1)
+        a_read_q <= a_word;
     end
   end
 
   // Port B: the same on its own clock
   always @(posedge b_clock) begin
-    if (b_enable === 1'b1 && b_write === 1'b1) begin
-      memory[b_address] <= b_written;
+    if (b_enable === 1'b1 && (b_write === 1'b1 || b_read === 1'b1) && $isunknown(b_address)) begin
       if (b_read === 1'b1)
-        b_read_q <= stuck(faulty[1], b_address, b_written);
-    end else if (b_enable === 1'b1 && b_read === 1'b1) begin
-      b_read_q <= stuck(faulty[1], b_address, memory[b_address]);
+        b_read_q <= 'x;
+    end else if (b_enable === 1'b1 && (b_write === 1'b1 || b_read === 1'b1)) begin
+      b_word = access(1, b_write === 1'b1, int'(b_address), b_data, b_mask);
+      for (int c = 0; c < change_count[1]; c++)
+        memory[change_word[1][c]] <= change_value[1][c];
+      if (b_read === 1'b1)
+        b_read_q <= b_word;
     end
   end
-
-  function automatic [31:0] stuck(input bit port_faulty, input [7:0] at, input [31:0] word);
-    stuck = word;
-    if (port_faulty && at == fault_address)
-      stuck[fault_bit] = fault_value;
-  endfunction
 
   assign A_DOUT = a_read_q;
   assign B_DOUT = b_read_q;

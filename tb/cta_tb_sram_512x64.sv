@@ -20,14 +20,13 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire [63:0] A_BIST_BM
 );
 
+  localparam int DEPTH = 512;
+  localparam int WIDTH = 64;
+  localparam int PORTS = 1;
+
   reg  [63:0] memory [0:511];
   reg  [63:0] read_q;
-  reg         faulty;
-  reg  [8:0]  fault_address;
-  reg  [5:0]  fault_bit;
-  reg         fault_value;
-  string      fault_list;
-  int         fault_number;
+  logic [63:0] word;
 
   wire        clock;
   wire        enable;
@@ -36,46 +35,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   wire [8:0]  address;
   wire [63:0] data;
   wire [63:0] mask;
-  wire [63:0] written;
 
-  // Plant a stuck cell when this instance is named in +sram_fault
-  // The list holds instance names such as u_win2 or u_ctx1, separated by commas. Each
-  // named macro reads fault_bit of word fault_address as fault_value, whatever was written.
-  function automatic bit named_here(input string path, input string list);
-    string name;
-    int    start;
-    start = 0;
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list.getc(i) == ",") begin
-        name = list.substr(start, i - 1);
-        start = i + 1;
-        if (name.len() == 0)
-          continue;
-        for (int p = 0; p + name.len() <= path.len(); p++)
-          if (path.substr(p, p + name.len() - 1) == name &&
-              (p + name.len() == path.len() || path.getc(p + name.len()) < "0" || path.getc(p + name.len()) > "9"))
-            return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
+`include "tb/cta_tb_sram_faults.svh"
 
-  initial begin
-    faulty = 1'b0;
-    fault_address = 9'h0A5;
-    fault_bit = 6'd37;
-    fault_value = 1'b1;
-    if ($value$plusargs("sram_fault=%s", fault_list))
-      faulty = named_here($sformatf("%m"), fault_list);
-    if ($value$plusargs("sram_fault_address=%d", fault_number))
-      fault_address = 9'(fault_number);
-    if ($value$plusargs("sram_fault_bit=%d", fault_number))
-      fault_bit = 6'(fault_number);
-    if ($value$plusargs("sram_fault_value=%d", fault_number))
-      fault_value = fault_number[0];
-    if (faulty)
-      $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_address, fault_value);
-  end
+  // Plant the faults that the plusargs name for this instance
+  initial
+    plant_faults($sformatf("%m"));
 
   // Select the BIST port while A_BIST_EN is 1
   assign clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -86,24 +51,19 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   assign data = A_BIST_EN ? A_BIST_DIN : A_DIN;
   assign mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
-  assign written = (memory[address] & ~mask) | (data & mask);
-
   // Write the masked bits, and read the old word or, with A_WEN, the new one
   always @(posedge clock) begin
-    if (enable === 1'b1 && write === 1'b1) begin
-      memory[address] <= written;
+    if (enable === 1'b1 && (write === 1'b1 || read === 1'b1) && $isunknown(address)) begin
       if (read === 1'b1)
-        read_q <= stuck(address, written);
-    end else if (enable === 1'b1 && read === 1'b1) begin
-      read_q <= stuck(address, memory[address]);
+        read_q <= 'x;
+    end else if (enable === 1'b1 && (write === 1'b1 || read === 1'b1)) begin
+      word = access(0, write === 1'b1, int'(address), data, mask);
+      for (int c = 0; c < change_count[0]; c++)
+        memory[change_word[0][c]] <= change_value[0][c];
+      if (read === 1'b1)
+        read_q <= word;
     end
   end
-
-  function automatic [63:0] stuck(input [8:0] at, input [63:0] word);
-    stuck = word;
-    if (faulty && at == fault_address)
-      stuck[fault_bit] = fault_value;
-  endfunction
 
   assign A_DOUT = read_q;
 
