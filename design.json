@@ -96,7 +96,7 @@
       "+test=window",
       "+test=peaks",
       "+test=drift",
-      "+test=mbist_faults +sram_fault=u_win1,u_ctx0,u_rep5,u_res0:a,u_res1:b"
+      "+test=mbist_faults +sram_fault=u_win1,u_ctx0,u_rep5 +sram_coupling=u_win0:rise1:100.40:300.9,u_rep6:rise1:200.12:60.20 +sram_decoder=u_rep2:open:165:164,u_win3:open:90:91,u_res0:a:open:165:164,u_res1:b:open:90:91"
     ]
   },
   "spec": "doc/spec.rst",

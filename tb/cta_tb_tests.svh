@@ -1615,17 +1615,17 @@
       if (after_t && repeated)
         fail($sformatf("%s: the reset is after T, so nothing may change, but the clk_core part was repeated", when));
 
-      // The three reports give exactly the planted cells
+      // The three reports give exactly the planted faults
       wait_mbist_done(200000, status);
       reg_read(REG_BIST_RESULT, result);
       tap_read_mbist_stat(tap_status);
       if (status[5:4] !== {expected == 16'h0, 1'b1})
-        fail($sformatf("%s: STATUS done %0d passed %0d, the planted cells give done 1 passed %0d", when, status[4], status[5],
+        fail($sformatf("%s: STATUS done %0d passed %0d, the planted faults give done 1 passed %0d", when, status[4], status[5],
                        expected == 16'h0));
       if (result[15:0] !== expected)
-        fail($sformatf("%s: BIST_RESULT fail bits 0x%04h, the planted cells give 0x%04h", when, result[15:0], expected));
+        fail($sformatf("%s: BIST_RESULT fail bits 0x%04h, the planted faults give 0x%04h", when, result[15:0], expected));
       if (tap_status !== {expected == 16'h0, 1'b1, expected})
-        fail($sformatf("%s: MBIST_STAT shifts out 0x%05h, the planted cells give 0x%05h", when, tap_status,
+        fail($sformatf("%s: MBIST_STAT shifts out 0x%05h, the planted faults give 0x%05h", when, tap_status,
                        {expected == 16'h0, 1'b1, expected}));
       check_irq_status(32'h40, 32'h40, $sformatf("IRQ_STATUS MBIST done bit after %s", when));
       reg_write(REG_IRQ_STATUS, 32'h40);
@@ -1636,7 +1636,7 @@
                          result[15:0]));
     endtask
 
-    // The expected fail bits are those of the planted cells, and part_bits those that the clk_core
+    // The expected fail bits are those of the planted faults, and part_bits those that the clk_core
     // part finds. With sweep, core_rst_n is applied in every clk_core cycle from 8 before the
     // earliest end of the clk_core part to 8 after BIST_RESULT is loaded.
     task mbist_core_resets(input logic [15:0] expected, input logic [15:0] part_bits, input bit sweep);
@@ -1826,12 +1826,15 @@
       progress("case planted: every record, peak and peak magnitude checked");
     endtask
 
-    // mbist_faults: stuck cells planted in every SRAM type, and hresetn during MBIST
+    // mbist_faults: faults planted in every SRAM type, and hresetn during MBIST
 
-    // The run names the faulty macros in +sram_fault, which the SRAM models read too
-    // A results macro may carry :a or :b, for a fault that only that port reads. part_bits are
-    // the fail bits that the clk_core part finds: the partition's and port A's.
+    // The run names the faulty macros in +sram_fault, +sram_coupling and +sram_decoder, which the
+    // SRAM models read too. An entry is a macro's name and its fields, separated by colons, and a
+    // results macro's port (a or b) follows the name. part_bits are the fail bits that the clk_core
+    // part finds: the partition's and port A's. A coupling fault of a results macro is in the array
+    // that both ports test. Every planted fault must be one that March C- finds.
     task planted_fail_bits(output logic [15:0] bits, output logic [15:0] part_bits);
+      string kinds [3] = '{"sram_fault", "sram_coupling", "sram_decoder"};
       string list;
       string entry;
       string name;
@@ -1839,44 +1842,55 @@
       int    start;
       int    colon;
       int    position;
+      bit    named;
       bits = '0;
       part_bits = '0;
-      if (!$value$plusargs("sram_fault=%s", list))
-        abort_run("this run needs +sram_fault with the macros to fault, such as +sram_fault=u_win1,u_ctx0");
-      start = 0;
-      for (int i = 0; i <= list.len(); i++) begin
-        if (i < list.len() && list.getc(i) != ",")
+      named = 1'b0;
+      foreach (kinds[k]) begin
+        if (!$value$plusargs({kinds[k], "=%s"}, list))
           continue;
-        entry = list.substr(start, i - 1);
-        start = i + 1;
-        colon = entry.len();
-        for (int c = 0; c < entry.len(); c++)
-          if (entry.getc(c) == ":")
-            colon = c;
-        name = entry.substr(0, colon - 1);
-        port = colon < entry.len() ? entry.substr(colon + 1, entry.len() - 1) : "";
-        position = -1;
-        for (int m = 0; m < 4; m++)
-          if (name == $sformatf("u_win%0d", m))
-            position = m;
-        for (int m = 0; m < 8; m++)
-          if (name == $sformatf("u_rep%0d", m))
-            position = 4 + m;
-        for (int m = 0; m < 2; m++)
-          if (name == $sformatf("u_ctx%0d", m))
-            position = 12 + m;
-        for (int m = 0; m < 2; m++)
-          if (name == $sformatf("u_res%0d", m))
-            position = 14 + m;
-        if (position < 0)
-          abort_run($sformatf("+sram_fault names %s, which is not an SRAM (u_win0 to u_win3, u_rep0 to u_rep7, u_ctx0, u_ctx1, u_res0, u_res1)",
-                              name));
-        if (port != "" && (position < 14 || (port != "a" && port != "b")))
-          abort_run($sformatf("+sram_fault entry %s: only u_res0 and u_res1 take a port, as :a or :b", entry));
-        bits[position] = 1'b1;
-        if (position < 14 || port != "b")
-          part_bits[position] = 1'b1;
+        named = 1'b1;
+        start = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+          if (i < list.len() && list.getc(i) != ",")
+            continue;
+          entry = list.substr(start, i - 1);
+          start = i + 1;
+          colon = entry.len();
+          for (int c = entry.len() - 1; c >= 0; c--)
+            if (entry.getc(c) == ":")
+              colon = c;
+          name = entry.substr(0, colon - 1);
+          port = colon + 2 == entry.len() || (colon + 2 < entry.len() && entry.getc(colon + 2) == ":") ?
+                 entry.substr(colon + 1, colon + 1) : "";
+          position = -1;
+          for (int m = 0; m < 4; m++)
+            if (name == $sformatf("u_win%0d", m))
+              position = m;
+          for (int m = 0; m < 8; m++)
+            if (name == $sformatf("u_rep%0d", m))
+              position = 4 + m;
+          for (int m = 0; m < 2; m++)
+            if (name == $sformatf("u_ctx%0d", m))
+              position = 12 + m;
+          for (int m = 0; m < 2; m++)
+            if (name == $sformatf("u_res%0d", m))
+              position = 14 + m;
+          if (position < 0)
+            abort_run($sformatf("+%s names %s, which is not an SRAM (u_win0 to u_win3, u_rep0 to u_rep7, u_ctx0, u_ctx1, u_res0, u_res1)",
+                                kinds[k], name));
+          if (port != "" && (position < 14 || kinds[k] == "sram_coupling" || (port != "a" && port != "b")))
+            abort_run($sformatf("+%s entry %s: only a stuck bit or a decoder fault of u_res0 or u_res1 takes a port, as :a or :b",
+                                kinds[k], entry));
+          if (port == "" && position >= 14 && kinds[k] == "sram_decoder")
+            abort_run($sformatf("+sram_decoder entry %s: a decoder fault of a results macro belongs to port a or b", entry));
+          bits[position] = 1'b1;
+          if (port != "b")
+            part_bits[position] = 1'b1;
+        end
       end
+      if (!named)
+        abort_run("this run needs +sram_fault, +sram_coupling or +sram_decoder with the macros to fault, such as +sram_fault=u_win1,u_ctx0");
     endtask
 
     task check_mbist_failed(input logic [15:0] expected, input string when);
@@ -1889,7 +1903,7 @@
       if (status[5:4] !== 2'b01)
         fail($sformatf("MBIST %s: STATUS done %0d passed %0d, expected done with a fail", when, status[4], status[5]));
       if (result[15:0] !== expected)
-        fail($sformatf("MBIST %s: BIST_RESULT fail bits 0x%04h, the planted cells give 0x%04h", when, result[15:0], expected));
+        fail($sformatf("MBIST %s: BIST_RESULT fail bits 0x%04h, the planted faults give 0x%04h", when, result[15:0], expected));
       if (tap_status !== {2'b01, expected})
         fail($sformatf("MBIST %s: MBIST_STAT shifts out passed %0d done %0d fail 0x%04h, expected 0 1 0x%04h", when,
                        tap_status[17], tap_status[16], tap_status[15:0], expected));
@@ -1966,7 +1980,8 @@
       watchdog_cycles = 1500000;
       start_up();
       planted_fail_bits(expected, part_bits);
-      progress($sformatf("stuck cells planted in the SRAMs of BIST_RESULT bits 0x%04h", expected));
+      progress($sformatf("faults planted in the SRAMs of BIST_RESULT bits 0x%04h, of which the clk_core part finds 0x%04h",
+                         expected, part_bits));
 
       // MBIST with the domain off finds exactly the planted macros
       tap_request_mbist();
@@ -2014,7 +2029,7 @@
         fail($sformatf("hresetn around the start of MBIST: %0d of %0d points gave a new test, expected some of each outcome",
                        repeats, points + 2));
 
-      // The engines start afresh: MBIST with the domain ON still finds the planted cells and resumes
+      // The engines start afresh: MBIST with the domain ON still finds the planted faults and resumes
       power_on();
       tap_request_mbist();
       wait_mbist_running(20000);
