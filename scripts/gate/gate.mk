@@ -67,7 +67,8 @@ gate-resets:
 gate-power:
 	@$(call gate_check,$@,power)
 
-# MBIST from the TAP on the final netlists, clean and with a stuck bit in each kind of SRAM
+# MBIST from the TAP on the final netlists, clean, with a stuck bit in each kind of SRAM, and with
+# coupling and decoder faults that only the right March order finds
 gate-mbist:
 	@$(call gate_check,$@,mbist)
 

@@ -596,6 +596,18 @@ SRAM_DEPTHS = {"u_window": 512, "u_tracker": 512, "u_replica": 256, "u_results":
 FAULT_ADDRESS = 37
 FAULT_BIT = 5
 
+# Faults that March C- finds only with the right order of one element, as the bench's mbist_faults
+# run plants them: a rising aggressor bit that sets a victim bit, as (word, bit) pairs, and a port's
+# decoder whose access to a word right after an access to the other word also reaches the other
+ORDER_FAULTS = {
+    "win0_coupling": ("u_window.u_win0.u_sram", "rise1", (100, 40), (300, 9)),
+    "rep6_coupling": ("u_replica.u_rep6.u_sram", "rise1", (200, 12), (60, 20)),
+    "rep2_decoder": ("u_replica.u_rep2.u_sram", "open", "A", 165, 164),
+    "win3_decoder": ("u_window.u_win3.u_sram", "open", "A", 90, 91),
+    "res0_decoder_a": ("u_results.u_res0.u_macro", "open", "A", 165, 164),
+    "res1_decoder_b": ("u_results.u_res1.u_macro", "open", "B", 90, 91),
+}
+
 
 def rtl_clamps(check, path):
     check.need_file(path, "isolation RTL")
@@ -748,6 +760,10 @@ def write_top_design(check, path, netlist_mode, clamps, meas, top=None, hold_pro
         if instance.startswith("u_results"):
             lines.append(f"    \"{short}_port_a\": force {ref}.A_DOUT[{FAULT_BIT}] = 1'b1;")
             lines.append(f"    \"{short}_port_b\": force {ref}.B_DOUT[{FAULT_BIT}] = 1'b1;")
+    for name, (instance, kind, *fields) in ORDER_FAULTS.items():
+        scope = "dut" if instance.startswith("u_results") else "dut.u_meas"
+        ref = sram_reference(scope, instance, netlist_mode)
+        lines += order_fault_lines(check, name, ref, instance.startswith("u_results"), kind, fields)
     lines.append("    default: error($sformatf(\"unknown fault %s\", fault));")
     lines.append("  endcase")
     lines.append("endtask")
@@ -755,6 +771,57 @@ def write_top_design(check, path, netlist_mode, clamps, meas, top=None, hold_pro
         handle.write("\n".join(lines) + "\n")
     check.say(f"harness include: {len(clamps)} clamps, {toggled} partition state elements made unknown "
               "when the supply is off, 14 partition SRAMs cleared to unknown")
+
+
+# Harness code of one fault of ORDER_FAULTS, acting on the kit model's array and read register
+# A coupling fault watches the aggressor bit on every falling clock edge. A decoder fault takes each
+# access of its port at the falling edge before it, and at the falling edge after it writes the other
+# word too and makes the read register the AND of both words.
+def order_fault_lines(check, name, ref, two_port, kind, fields):
+    core = f"{ref}.i_SRAM_{'2P' if two_port else '1P'}_behavioral_bm_bist"
+    array = f"{core}.{'mem_arr' if two_port else 'memory'}"
+    lines = [f"    \"{name}\": begin"]
+    if kind == "rise1":
+        (word, bit), (victim, victim_bit) = fields
+        lines += [f"      automatic logic aggressor = {array}[{word}][{bit}];",
+                  "      forever begin",
+                  "        @(negedge clk_core or negedge hclk);",
+                  f"        if (aggressor === 1'b0 && {array}[{word}][{bit}] === 1'b1)",
+                  f"          {array}[{victim}][{victim_bit}] = 1'b1;",
+                  f"        aggressor = {array}[{word}][{bit}];",
+                  "      end"]
+    elif kind == "open":
+        port, word, other = fields
+        side = f"{port}_" if two_port else ""
+        read_register = f"{core}.dr_{port.lower()}_r" if two_port else f"{core}.dr_r"
+        lines += ["      automatic int previous = -1;",
+                  "      automatic bit read_both = 1'b0;",
+                  "      automatic bit write_both = 1'b0;",
+                  "      automatic logic [63:0] data;",
+                  "      automatic logic [63:0] mask;",
+                  "      forever begin",
+                  f"        @(negedge {core}.{side}CLK_MUX);",
+                  "        if (write_both)",
+                  f"          {array}[{other}] = ({array}[{other}] & ~mask) | (data & mask);",
+                  "        if (read_both)",
+                  f"          {read_register} = {array}[{word}] & {array}[{other}];",
+                  "        read_both = 1'b0;",
+                  "        write_both = 1'b0;",
+                  f"        if ({core}.{side}MEN_MUX === 1'b1 && ({core}.{side}WEN_MUX === 1'b1 || "
+                  f"{core}.{side}REN_MUX === 1'b1) && !$isunknown({core}.{side}ADDR_MUX)) begin",
+                  f"          read_both = {core}.{side}ADDR_MUX == {word} && previous == {other} && "
+                  f"{core}.{side}REN_MUX === 1'b1;",
+                  f"          write_both = {core}.{side}ADDR_MUX == {word} && previous == {other} && "
+                  f"{core}.{side}WEN_MUX === 1'b1;",
+                  f"          data = {core}.{side}DIN_MUX;",
+                  f"          mask = {core}.{side}BM_MUX;",
+                  f"          previous = {core}.{side}ADDR_MUX;",
+                  "        end",
+                  "      end"]
+    else:
+        check.stop(f"fault {name} has the unknown kind {kind}")
+    lines.append("    end")
+    return lines
 
 
 def design_files(check, path):
@@ -959,7 +1026,10 @@ def check_sram_traffic(check, run, lines, core_passes=1):
                   + ", with no access within two cycles of a BIST_EN change")
 
 
-MBIST_CASES = [("none", None), ("win2", 2), ("rep5", 9), ("ctx1", 13), ("res0", 14), ("res1_port_b", 15)]
+# Fault cases: the faults of one run and the fail bits that they give
+MBIST_CASES = [("none", [], []), ("win2", ["win2"], [2]), ("rep5", ["rep5"], [9]), ("ctx1", ["ctx1"], [13]),
+               ("res0", ["res0"], [14]), ("res1_port_b", ["res1_port_b"], [15]),
+               ("order", list(ORDER_FAULTS), [SRAM_BITS[fault[0]] for fault in ORDER_FAULTS.values()])]
 
 
 def run_mbist(args):
@@ -968,27 +1038,28 @@ def run_mbist(args):
         if args.bad_case:
             check.stop(f"the mbist check has one bad input, not {args.bad_case}")
         sources = top_sources(check, args, netlist_mode=True)
-        cases = [("rep5", None)] if args.bad else MBIST_CASES
+        cases = [("rep5", ["rep5"], [])] if args.bad else MBIST_CASES
         if args.cases:
             cases = [case for case in cases if case[0] in args.cases.split(",")]
         if args.bad:
             check.say("bad input: a stuck bit in u_rep5 while the check expects a passing test")
-        for fault, bit in cases:
-            lines = check.simulate(f"mbist-{fault}", "gate_top_tb", sources,
-                                   ["+test=mbist", f"+fault={fault}", f"+seed={args.seed}"], args.timeout)
+        for case, faults, bits in cases:
+            lines = check.simulate(f"mbist-{case}", "gate_top_tb", sources,
+                                   ["+test=mbist", f"+fault={','.join(faults) or 'none'}", f"+seed={args.seed}"],
+                                   args.timeout)
             sram_lines = [line for line in lines if line.startswith("GATE SRAM ")]
             results, _ = harness_results(check, [line for line in lines if not line.startswith("GATE SRAM ")])
             if "mbist_fail" not in results or "mbist_passed" not in results:
-                check.stop(f"mbist-{fault}: the harness printed no MBIST result")
-            check_sram_traffic(check, fault, sram_lines)
+                check.stop(f"mbist-{case}: the harness printed no MBIST result")
+            check_sram_traffic(check, case, sram_lines)
             fail_vector = int(results["mbist_fail"], 16)
             passed = results["mbist_passed"] == "1"
-            expected = 0 if bit is None else 1 << bit
-            if fail_vector != expected or passed != (bit is None):
-                check.fail(f"mbist-{fault}: fail vector 0x{fail_vector:04x} and passed {int(passed)}, "
-                           f"expected 0x{expected:04x} and {int(bit is None)}")
+            expected = sum(1 << bit for bit in bits)
+            if fail_vector != expected or passed != (not bits):
+                check.fail(f"mbist-{case}: fail vector 0x{fail_vector:04x} and passed {int(passed)}, "
+                           f"expected 0x{expected:04x} and {int(not bits)}")
             else:
-                check.say(f"mbist-{fault}: fail vector 0x{fail_vector:04x}, passed {int(passed)}, as expected")
+                check.say(f"mbist-{case}: fail vector 0x{fail_vector:04x}, passed {int(passed)}, as expected")
     except CheckFailed:
         pass
     return check.finish()
