@@ -398,6 +398,12 @@ record, or with nothing held, gets ERROR, and software repeats the pair
 (second review, case 6). The holding register is cleared by ``hresetn`` and
 by MBIST.
 
+A low-word read is granted port B at the fifth or sixth hclk edge after the
+edge that ends its address phase, depending on the phase of clk_core against
+hclk, and its data phase ends at the fourth hclk edge after the grant. A
+synchronized core reset (STATUS[6]) that rises at the edge of the grant or
+later meets a granted read (see Accesses that meet).
+
 Port B never reads the record that port A is writing. If the tracker writes
 record ``c`` while a low-word read of ``c`` is granted, the write waits in a
 one-record buffer until the read has ended, so a read returns either the
