@@ -1,4 +1,4 @@
-// Pulse time, bridge and time words across resets
+// Pulse time, bridge, results reads and time words across resets
 
     // resets: a record written after core_rst_n and before the next pulse capture
 
@@ -247,6 +247,147 @@
                        error_points));
       progress($sformatf("core_rst_n swept across a bridge read: ERROR until the synchronized reset rose %0.1f ns after the address phase, OKAY from %0.1f ns (%0d and %0d points)",
                          last_error_ns, first_okay_ns, error_points, okay_points));
+      tolerate_errors = 1'b0;
+    endtask
+
+    // resets: a results read met by core_rst_n around its grant
+
+    // One low-word read of a record from an aligned edge plus shift hclk cycles, met by core_rst_n after delay
+    // clk_core edges (none if negative)
+    task results_read_point(input int cell_index, input int shift, input int delay, output bit error,
+                            output logic [31:0] data, output real address_ns, output real end_ns, output real reset_ns);
+      ahb_seize();
+      align_clocks();
+      repeat (shift)
+        @(posedge hclk);
+      #(drive_ns);
+      reset_ns = -1.0;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_make(1'b0, record_address(cell_index), 32'h0));
+      fork
+        ahb_execute(1'b1);
+        if (delay >= 0) begin
+          repeat (delay)
+            @(posedge clk_core);
+          core_reset(16);
+          reset_ns = core_reset_ns;
+        end
+      join
+      error = ahb_ops[0].error;
+      data = ahb_ops[0].rdata;
+      address_ns = ahb_ops[0].address_ns;
+      end_ns = ahb_ops[0].address_ns + hclk_period_ns * (ahb_ops[0].wait_states + 1);
+      ahb_unseize();
+    endtask
+
+    // Position of an instant within the common period of clk_core and hclk
+    function longint clock_phase_of(input real at_ns);
+      longint core_ps;
+      longint hclk_ps;
+      longint a;
+      longint b;
+      longint t;
+      core_ps = longint'(core_period_ns * 1000.0);
+      hclk_ps = longint'(hclk_period_ns * 1000.0);
+      a = core_ps;
+      b = hclk_ps;
+      while (b != 0) begin
+        t = a % b;
+        a = b;
+        b = t;
+      end
+      return longint'(at_ns * 1000.0) % (core_ps / a * hclk_ps);
+    endfunction
+
+    task results_core_reset_sweep(input int cell_index);
+      real         latency [longint];
+      real         measured_ns;
+      real         reference_ns;
+      real         grant_ns;
+      real         address_ns;
+      real         end_ns;
+      real         reset_ns;
+      real         seen_ns;
+      logic [31:0] expected;
+      logic [31:0] data;
+      bit          error;
+      int          okay_points;
+      int          error_points;
+      int          granted_points;
+      bit          passed_end;
+      bit          lengths [int];
+      expected = shadow[cell_index][31:0];
+      tolerate_errors = 1'b1;
+
+      // Require an empty queue, so that no record write is deferred
+      reg_expect(REG_STATUS, 32'h0, 32'h80, "STATUS[7] before the core reset sweep of a results read");
+
+      // Measure the synchronized reset's latency at each phase of clk_core against hclk
+      for (int delay = 5; delay < 10; delay++) begin
+        core_reset_latency(delay, measured_ns);
+        latency[clock_phase_of(core_reset_ns)] = measured_ns;
+      end
+
+      // Read without a reset at every hclk phase, and twice at the sweep's own
+      for (int shift = 0; shift < 5; shift++) begin
+        results_read_point(cell_index, shift % 4, -1, error, data, address_ns, end_ns, reset_ns);
+        if (error || data !== expected)
+          fail($sformatf("results read of cell %0d without a reset: error %0d, data 0x%08h, 0x%08h was written", cell_index,
+                         error, data, expected));
+        if (shift == 0)
+          reference_ns = end_ns - address_ns;
+        lengths[$rtoi((end_ns - address_ns) / hclk_period_ns + 0.5)] = 1'b1;
+      end
+      if (end_ns - address_ns != reference_ns)
+        fail($sformatf("results read repeated ended %0.1f ns after its address phase, the first %0.1f ns", end_ns - address_ns,
+                       reference_ns));
+      foreach (lengths[cycles])
+        progress($sformatf("results read without a reset: %0d hclk cycles from its address phase", cycles));
+      if (core_period_ns != 8.0)
+        progress("results read lengths not checked, they are specified at the 8 ns clk_core period");
+      else if (lengths.num() != 2 || !lengths.exists(9) || !lengths.exists(10))
+        fail("results reads without a reset at the four hclk phases must take 9 and 10 hclk cycles from the address phase");
+      grant_ns = reference_ns - 4.0 * hclk_period_ns;
+      progress($sformatf("results read without a reset: OKAY %0.1f ns after its address phase, grant at %0.1f ns",
+                         reference_ns, grant_ns));
+
+      // Sweep core_rst_n from the address phase to past the end
+      okay_points = 0;
+      error_points = 0;
+      granted_points = 0;
+      passed_end = 1'b0;
+      for (int delay = 0; delay < 64 && !passed_end; delay++) begin
+        results_read_point(cell_index, 0, delay, error, data, address_ns, end_ns, reset_ns);
+        if (!latency.exists(clock_phase_of(reset_ns))) begin
+          fail($sformatf("no STATUS[6] latency measured at the phase of core_rst_n %0d cycles into a results read", delay));
+          break;
+        end
+        seen_ns = reset_ns + latency[clock_phase_of(reset_ns)] - address_ns;
+        passed_end = seen_ns > reference_ns + 2.0 * hclk_period_ns;
+        if (seen_ns >= grant_ns - 0.01) begin
+          if (seen_ns < reference_ns)
+            granted_points++;
+          if (error || data !== expected || end_ns - address_ns != reference_ns)
+            fail($sformatf("results read met by core_rst_n %0d cycles in (synchronized reset %0.1f ns after the address phase, grant at %0.1f ns) answered %s with 0x%08h at %0.1f ns, expected OKAY with 0x%08h at %0.1f ns",
+                           delay, seen_ns, grant_ns, error ? "ERROR" : "OKAY", data, end_ns - address_ns, expected,
+                           reference_ns));
+          else
+            okay_points++;
+        end else begin
+          if (!error)
+            fail($sformatf("results read met by core_rst_n %0d cycles in answered OKAY, the synchronized reset rose %0.1f ns after the address phase, before the grant at %0.1f ns",
+                           delay, seen_ns, grant_ns));
+          else
+            error_points++;
+        end
+        wait_core_reset_seen(1'b0, 400);
+        check_known_record(cell_index, "after the core reset in a results read");
+      end
+      if (!passed_end || granted_points == 0 || error_points == 0)
+        fail($sformatf("the core reset sweep of a results read gave %0d ERROR points, %0d OKAY points and %0d granted in flight",
+                       error_points, okay_points, granted_points));
+      progress($sformatf("core_rst_n swept across a results read: ERROR before the grant at %0.1f ns, OKAY from it (%0d and %0d points, %0d in flight)",
+                         grant_ns, error_points, okay_points, granted_points));
       tolerate_errors = 1'b0;
     endtask
 

@@ -493,27 +493,7 @@
         recover_from_core_reset();
       end
       progress("core_rst_n swept across a bridge write");
-      for (int delay = 0; delay < 16; delay++) begin
-        tolerate_errors = 1'b1;
-        fork
-          begin
-            ahb_read(record_address(cell_index), data, error);
-            if (!error && data !== shadow[cell_index][31:0])
-              fail($sformatf("results read met by the core reset %0d cycles in returned 0x%08h, 0x%08h was written",
-                             delay, data, shadow[cell_index][31:0]));
-          end
-          begin
-            @(posedge hclk);
-            repeat (delay)
-              @(posedge clk_core);
-            core_reset(16);
-          end
-        join
-        tolerate_errors = 1'b0;
-        wait_core_reset_seen(1'b0, 400);
-        check_known_record(cell_index, "after the core reset in a results read");
-      end
-      progress("core_rst_n swept across a results read");
+      results_core_reset_sweep(cell_index);
 
       // All three together at minimum length in the middle of a run
       resets_together("in mid-run");
