@@ -1450,13 +1450,12 @@
 
     // mbist: core_rst_n alone while a test runs
 
-    // Edges of a test without a reset, in ns after the first read that shows STATUS[3]. A read may
-    // return the value before or after the edge at which it is sampled, so T is known to lie between
-    // two hclk edges, handover_low and handover_high.
+    // Edges of a test without a reset, in ns after the first read that shows STATUS[3]. A zero-wait
+    // read returns the value after the edge that ends its address phase, so the first read that
+    // shows a bit has its address phase end at the edge that set it, and T is one hclk edge.
     real mbist_done_ns = 0.0;
     real mbist_done_before_ns = 0.0;
-    real mbist_handover_low_ns = 0.0;
-    real mbist_handover_high_ns = 0.0;
+    real mbist_handover_ns = 0.0;
 
     task mbist_watch_running(output real running_ns, output longint running_cycle);
       real         before_ns;
@@ -1495,8 +1494,7 @@
         abort_run("STATUS[4] was set at the first read of its watch, so its edge is not seen");
       mbist_done_ns = done_ns - running_ns;
       mbist_done_before_ns = done_before_ns - running_ns;
-      mbist_handover_low_ns = mbist_done_before_ns - 2576.0 * hclk_period_ns;
-      mbist_handover_high_ns = mbist_done_ns - 2576.0 * hclk_period_ns;
+      mbist_handover_ns = mbist_done_ns - 2576.0 * hclk_period_ns;
 
       // BIST_RESULT is loaded two hclk cycles after T, that is 2574 before STATUS[4]
       if (load_seen) begin
@@ -1507,9 +1505,8 @@
       end
       wait_mbist_done(200000, status);
       check_mbist_outcome(expected, "without a core reset");
-      progress($sformatf("T lies %0.1f to %0.1f ns (clk_core cycles %0.1f to %0.1f) after STATUS[3] is seen, STATUS[4] %0.1f ns after it%s",
-                         mbist_handover_low_ns, mbist_handover_high_ns, mbist_handover_low_ns / core_period_ns,
-                         mbist_handover_high_ns / core_period_ns, mbist_done_ns,
+      progress($sformatf("T is %0.1f ns (clk_core cycle %0.1f) after STATUS[3] is seen, STATUS[4] %0.1f ns after it%s",
+                         mbist_handover_ns, mbist_handover_ns / core_period_ns, mbist_done_ns,
                          load_seen ? $sformatf(", BIST_RESULT reads 0x%04h from two hclk cycles after T", part_bits) : ""));
     endtask
 
@@ -1517,9 +1514,8 @@
     // shows STATUS[3]. Check STATUS and the refused accesses during the reset and in the first hclk
     // cycle after it, then the outcome for the time of the reset against T: before T the clk_core
     // part is repeated, after T STATUS[4] is set at the reference's edge, and every report gives
-    // exactly the planted fail bits. A reset between the two candidate edges of T may have either
-    // outcome.
-    task mbist_core_reset_point(input int delay, input logic [15:0] expected, output bit repeated, output bit either);
+    // exactly the planted fail bits.
+    task mbist_core_reset_point(input int delay, input logic [15:0] expected, output bit repeated);
       logic [31:0] status;
       logic [31:0] result;
       logic [17:0] tap_status;
@@ -1549,11 +1545,10 @@
       while (core_rst_n !== 1'b0)
         @(posedge clk_core);
       reset_ns = core_reset_ns - running_ns;
-      before_t = reset_ns < mbist_handover_low_ns;
-      after_t = reset_ns > mbist_handover_high_ns;
-      either = !before_t && !after_t;
-      when = $sformatf("core_rst_n %0d cycles into MBIST (%s%0.1f ns from T's later edge)", core_reset_cycle - running_cycle,
-                       reset_ns < mbist_handover_high_ns ? "" : "+", reset_ns - mbist_handover_high_ns);
+      before_t = reset_ns < mbist_handover_ns;
+      after_t = !before_t;
+      when = $sformatf("core_rst_n %0d cycles into MBIST (%s%0.1f ns from T)", core_reset_cycle - running_cycle,
+                       before_t ? "" : "+", reset_ns - mbist_handover_ns);
 
       // Check STATUS and the refused accesses during the reset
       ahb_ops.delete();
@@ -1645,26 +1640,24 @@
       int          last;
       int          repeats;
       int          unchanged;
-      int          eithers;
       int          points;
       bit          repeated;
-      bit          either;
       power_on();
       mbist_reference(expected, part_bits, sweep);
       wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
 
       // The part ends at most one hclk cycle before T, and BIST_RESULT is loaded two after it
-      first = int'($floor((mbist_handover_low_ns - hclk_period_ns) / core_period_ns));
-      last = int'($ceil((mbist_handover_high_ns + 2.0 * hclk_period_ns) / core_period_ns));
+      first = int'($floor((mbist_handover_ns - 2.0 * hclk_period_ns) / core_period_ns));
+      last = int'($ceil((mbist_handover_ns + 2.0 * hclk_period_ns) / core_period_ns));
 
       // At the start, in the middle of the clk_core part and in the middle of port B's
-      mbist_core_reset_point(0, expected, repeated, either);
+      mbist_core_reset_point(0, expected, repeated);
       if (!repeated)
         fail("core_rst_n at the start of MBIST did not repeat the clk_core part");
-      mbist_core_reset_point(first / 2, expected, repeated, either);
+      mbist_core_reset_point(first / 2, expected, repeated);
       if (!repeated)
         fail("core_rst_n in the middle of the clk_core part did not repeat it");
-      mbist_core_reset_point(last + int'(1288.0 * hclk_period_ns / core_period_ns), expected, repeated, either);
+      mbist_core_reset_point(last + int'(1288.0 * hclk_period_ns / core_period_ns), expected, repeated);
       if (repeated)
         fail("core_rst_n in the middle of port B's March repeated the clk_core part");
 
@@ -1672,17 +1665,15 @@
       if (sweep) begin
         repeats = 0;
         unchanged = 0;
-        eithers = 0;
         points = 0;
         for (int delay = first - 8; delay <= last + 8; delay++) begin
-          mbist_core_reset_point(delay, expected, repeated, either);
+          mbist_core_reset_point(delay, expected, repeated);
           repeats += repeated;
           unchanged += !repeated;
-          eithers += either;
           points++;
         end
-        progress($sformatf("core_rst_n in %0d clk_core cycles around the handover to port B: %0d repeated the clk_core part, %0d changed nothing, %0d between the edges of T",
-                           points, repeats, unchanged, eithers));
+        progress($sformatf("core_rst_n in %0d clk_core cycles around the handover to port B: %0d repeated the clk_core part, %0d changed nothing",
+                           points, repeats, unchanged));
         if (repeats == 0 || unchanged == 0)
           fail($sformatf("core_rst_n around the handover to port B: %0d of %0d points repeated the clk_core part, expected some of each",
                          repeats, points));
