@@ -353,6 +353,7 @@ module cta_tb;
     `include "cta_tb_resets.svh"
     `include "cta_tb_tests.svh"
     `include "cta_tb_pps.svh"
+    `include "cta_tb_gaps_meas.svh"
 
   endclass
 

@@ -282,8 +282,8 @@
       distance = signed48(z - predicted);
       phase = distance - frame_count(distance) * FRAME_LENGTH;
       residual = phase < FRAME_LENGTH / 2 ? phase : phase - FRAME_LENGTH;
-      position = (z - residual + ((longint'(gain_reset(0, g)) * residual) >>> 16)) & MASK_48;
-      drift = longint'($signed(track_drift[cell_index])) + ((longint'(gain_reset(1, g)) * residual) >>> case_drift_shift);
+      position = (z - residual + ((longint'(gain_in_use(0, g)) * residual) >>> 16)) & MASK_48;
+      drift = longint'($signed(track_drift[cell_index])) + ((longint'(gain_in_use(1, g)) * residual) >>> case_drift_shift);
       saturated = 1'b0;
       if (drift > 64'sd2147483647) begin
         drift = 64'sd2147483647;

@@ -2027,6 +2027,7 @@
       start_up();
       power_on();
       calibrate_pulse();
+      drift_write_gains();
       make_drift_case();
       session_prepare();
       session_check_context = 1'b1;
@@ -2048,4 +2049,5 @@
       if (track_drift[23] !== 32'h8000_0000)
         fail("case drift: cell 23 must end at the lower drift limit");
       progress("case drift: every record and the final state of cells 20 to 23 checked, x1 of cell 23 at 0x80000000");
+      context_reads_at_reports();
     endtask
