@@ -1,4 +1,4 @@
-// Gains and context reads at peak reports
+// Gains, context reads at peak reports, capture across MBIST
 
     // drift: gains written with bit 4 clear
 
@@ -297,4 +297,82 @@
                          REPORT_FIRST_CELL + j, record, error_low, error_high, case_records[2 * j + 1]));
       end
       progress("case reports: every record checked");
+    endtask
+
+    // mbist: a capture armed across MBIST
+
+    // Arm a capture whose start time arrives during the partition's March. The arm is kept, and the
+    // capture starts at the first strobe after STATUS[4] is set, late, with WIN_TIME the actual
+    // start. The bench allows 8 strobes for the end of MBIST to reach the partition.
+    task capture_across_mbist();
+      logic [31:0] status;
+      logic [31:0] flags;
+      logic [31:0] low;
+      logic [31:0] high;
+      real         running_ns;
+      real         before_ns;
+      real         done_ns;
+      longint      running_cycle;
+      longint      done_cycle;
+      longint      handover_cycle;
+      longint      start;
+      longint      first_after;
+      longint      actual;
+      longint      limit;
+      longint      gate;
+      gate = stream_gate;
+      stream_gate = GATE_OPEN;
+      reg_write(REG_FLAGS, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'hFF);
+      start = stream_time + 700;
+      arm_window(start);
+      progress($sformatf("capture armed at sample %0d, then MBIST requested", start));
+      tap_request_mbist();
+      mbist_watch_running(running_ns, running_cycle);
+      watch_register(REG_STATUS, 32'h10, 32'h10, 20000, before_ns, done_ns, done_cycle, status);
+
+      // The start time must arrive in the partition's March, between R and T
+      handover_cycle = done_cycle - longint'(2576.0 * hclk_period_ns / core_period_ns);
+      if (stream_time <= start || strobe_cycle[int'(start % RING)] <= running_cycle ||
+          strobe_cycle[int'(start % RING)] >= handover_cycle)
+        abort_run($sformatf("the start time %0d did not arrive in the partition's March (clk_core %0d to %0d)", start,
+                            running_cycle, handover_cycle));
+      first_after = stream_time;
+      while (first_after > 0 && strobe_cycle[int'((first_after - 1) % RING)] > done_cycle)
+        first_after--;
+      wait_mbist_done(20000, status);
+      check_mbist_passed("with a capture armed across it");
+
+      // The capture follows MBIST and ends with FLAGS[0]
+      limit = first_after + WINDOW_SAMPLES + 64;
+      reg_read(REG_FLAGS, flags);
+      while (flags[0] !== 1'b1 && stream_time < limit) begin
+        repeat (64)
+          @(posedge hclk);
+        reg_read(REG_FLAGS, flags);
+      end
+      if (flags[0] !== 1'b1) begin
+        fail($sformatf("no window captured by sample %0d after MBIST ended at sample %0d, the capture armed at %0d was lost",
+                       limit, first_after, start));
+        stream_gate = gate;
+        return;
+      end
+      reg_read(REG_WIN_TIME_LO, low);
+      reg_read(REG_WIN_TIME_HI, high);
+      actual = {high[9:0], low};
+      progress($sformatf("capture armed at %0d started at %0d, MBIST ended at sample %0d", start, actual, first_after));
+      if (actual < first_after)
+        fail($sformatf("capture armed across MBIST started at sample %0d, %0d samples before STATUS[4] was set (first strobe after it %0d)",
+                       actual, first_after - actual, first_after));
+      if (actual > first_after + 8)
+        fail($sformatf("capture armed across MBIST started at sample %0d, %0d samples after the first strobe after STATUS[4]",
+                       actual, actual - first_after));
+      if (flags[2] !== 1'b1)
+        fail($sformatf("FLAGS 0x%08h after the capture armed across MBIST, expected the late start bit", flags));
+      check_irq_status(32'h8, 32'h8, "IRQ_STATUS late window start after MBIST");
+      reg_expect(REG_WIN_CTRL, 32'h0, 32'h1, "WIN_CTRL.ARM after the capture started");
+      check_window_capture(actual, 1'b1);
+      reg_write(REG_FLAGS, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'hFF);
+      stream_gate = gate;
     endtask
