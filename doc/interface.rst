@@ -463,9 +463,13 @@ hresetn and before a snapshot            PPS_HI and PPS_PHASE) takes a snapshot.
                                          a current one, as for every other register that hresetn
                                          clears. core_rst_n leaves all three as they are
 capture armed whose start time arrives   the arm is kept, and the capture starts at the first strobe
-while MBIST runs                         at which MBIST has ended and no search of the current
-                                         window is queued or running, with FLAGS[2] set and WIN_TIME
-                                         the actual start, as for any late start. An ARM whose
+while MBIST runs                         after the clk_core part of MBIST has ended (see Core reset
+                                         during MBIST) at which no search of the current window is
+                                         queued or running, with FLAGS[2] set and WIN_TIME the
+                                         actual start, as for any late start. STATUS[3] still shows
+                                         port B's part running then. The window memories are free
+                                         from that edge on, so the window starts as close to its
+                                         start time as the test allows. An ARM whose
                                          start time has not come when MBIST starts is therefore
                                          never lost to the test, so software that waits for
                                          FLAGS[0] after it gets it. If the domain is powered down

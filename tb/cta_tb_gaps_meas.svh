@@ -302,8 +302,10 @@
     // mbist: a capture armed across MBIST
 
     // Arm a capture whose start time arrives during the partition's March. The arm is kept, and the
-    // capture starts at the first strobe after STATUS[4] is set, late, with WIN_TIME the actual
-    // start. The bench allows 8 strobes for the end of MBIST to reach the partition.
+    // capture starts, late, at the first strobe after the clk_core part of MBIST has ended, with
+    // WIN_TIME the actual start. The part ends at most 3 clk_core cycles before the handover edge T,
+    // and a strobe starts a capture 3 cycles after it reaches the port, so the bench takes the
+    // first two strobes from T - 8 cycles on.
     task capture_across_mbist();
       logic [31:0] status;
       logic [31:0] flags;
@@ -338,7 +340,7 @@
         abort_run($sformatf("the start time %0d did not arrive in the partition's March (clk_core %0d to %0d)", start,
                             running_cycle, handover_cycle));
       first_after = stream_time;
-      while (first_after > 0 && strobe_cycle[int'((first_after - 1) % RING)] > done_cycle)
+      while (first_after > 0 && strobe_cycle[int'((first_after - 1) % RING)] >= handover_cycle - 8)
         first_after--;
       wait_mbist_done(20000, status);
       check_mbist_passed("with a capture armed across it");
@@ -352,7 +354,7 @@
         reg_read(REG_FLAGS, flags);
       end
       if (flags[0] !== 1'b1) begin
-        fail($sformatf("no window captured by sample %0d after MBIST ended at sample %0d, the capture armed at %0d was lost",
+        fail($sformatf("no window captured by sample %0d after the clk_core part of MBIST ended at sample %0d, the capture armed at %0d was lost",
                        limit, first_after, start));
         stream_gate = gate;
         return;
@@ -360,12 +362,13 @@
       reg_read(REG_WIN_TIME_LO, low);
       reg_read(REG_WIN_TIME_HI, high);
       actual = {high[9:0], low};
-      progress($sformatf("capture armed at %0d started at %0d, MBIST ended at sample %0d", start, actual, first_after));
+      progress($sformatf("capture armed at %0d started at %0d, the clk_core part of MBIST ended by sample %0d", start, actual,
+                         first_after));
       if (actual < first_after)
-        fail($sformatf("capture armed across MBIST started at sample %0d, %0d samples before STATUS[4] was set (first strobe after it %0d)",
+        fail($sformatf("capture armed across MBIST started at sample %0d, %0d samples before the clk_core part ended (first strobe after it %0d)",
                        actual, first_after - actual, first_after));
-      if (actual > first_after + 8)
-        fail($sformatf("capture armed across MBIST started at sample %0d, %0d samples after the first strobe after STATUS[4]",
+      if (actual > first_after + 1)
+        fail($sformatf("capture armed across MBIST started at sample %0d, %0d samples after the first strobe after the clk_core part ended",
                        actual, actual - first_after));
       if (flags[2] !== 1'b1)
         fail($sformatf("FLAGS 0x%08h after the capture armed across MBIST, expected the late start bit", flags));
