@@ -673,6 +673,7 @@
       session_prepare();
       run_session(0, 1);
       progress("tracking resumed: windows 0 and 1 replayed after the power-up");
+      meets_cancelled_power_down();
 
       // A bridge write in each cycle behind the power-down request
       for (int gap = 0; gap < 5; gap++) begin
@@ -1099,6 +1100,7 @@
       reg_expect(REG_FLAGS, 32'h11, 32'h11, "FLAGS after the windows (window captured, record written)");
       reg_write(REG_FLAGS, 32'h3F);
       reg_expect(REG_FLAGS, 32'h0, 32'h3F, "FLAGS after clearing");
+      meets_results();
     endtask
 
     // gnss: pulse-to-capture latency from the PPS registers
@@ -1420,6 +1422,7 @@
       progress($sformatf("%0d records checked before MBIST, %0d not readable", recorded - records_lost, records_lost));
       check_mbist_passed("during traffic");
       wait_power_state(STATE_ON, 20000, "after MBIST during traffic");
+      meets_mbist_return();
       reg_expect(REG_REP_CTRL, 32'h0, 32'h6, "REP_CTRL loaded bits after MBIST");
       reg_expect(REG_MSTATUS, 32'h0, 32'hF1, "MSTATUS after MBIST (no search, queue empty)");
       session_prepare();
@@ -1446,6 +1449,7 @@
       check_mbist_passed("with a power-down request and trst_n during it");
       wait_power_state(STATE_OFF, 20000, "power-down after MBIST");
       mbist_core_resets(16'h0, 16'h0, 1'b0);
+      meets_mbist();
     endtask
 
     // mbist: core_rst_n alone while a test runs
@@ -2058,3 +2062,5 @@
         fail("case drift: cell 23 must end at the lower drift limit");
       progress("case drift: every record and the final state of cells 20 to 23 checked, x1 of cell 23 at 0x80000000");
     endtask
+
+    `include "cta_tb_meets_bus.svh"
