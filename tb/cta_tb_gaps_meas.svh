@@ -245,6 +245,9 @@
           else if (acquisition && data !== valid_word)
             fail($sformatf("report %0d (acquisition of cell %0d): CTX_DATA read of cell %0d at %0d ns reads 0x%08h, expected 0x%08h",
                            report, command_cell(report), REPORT_VALID_CELL, offset, data, valid_word));
+          else if (!acquisition && data !== 32'h0)
+            fail($sformatf("report %0d (update of cell %0d): CTX_DATA read of cell %0d, which has no context, at %0d ns reads 0x%08h, expected 0",
+                           report, command_cell(report), REPORT_INVALID_CELL, offset, data));
 
           // Move the boundary, or count a read that started in the report's cycle
           if (report == 2 && served_at_once)
