@@ -819,3 +819,137 @@ W13   medium    The top's tree figures describe a top that the  Done. The top wa
                 slow (fe_i[11]) and the worst hold +0.272 ns
                 at fast (scan_in[2]).
 ====  ========  ==============================================  =============================================  ==========================================
+
+Review of the interface specification
+-------------------------------------
+
+The interface specification was worked through case by case against the
+RTL of release 1.4, register by register and request against request: AHB
+against the bridge, the TAP against AHB, each reset against traffic and
+MBIST, and power-down against every other request. Twenty meets had no
+outcome, or one that the RTL did not give (I9, I10), and two statements of
+the register map did not hold (I21, I22). Each now has an outcome in the
+specification, chosen for what the chip's software needs, and the design
+gives it. Where that outcome is a rule for software, the rule costs it
+nothing in normal use. I23 is a fault of the design. The run written for
+the outcome that the specification gives a bridge read met by the core
+reset found it.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+I1    high      After ACTIVE is switched during a search, a     Specification (Replica memory): the search     ``test=replica``: the old half rewritten
+                write to the old half lands while the running   reads the old half for up to one update slot   one update slot after the switch, read
+                search still reads it, and its record is wrong  after the switch, and software waits one slot  back, and the search's record against the
+                with no flag.                                   before writing that half. The design agrees.   model
+
+I2    high      A GAIN0 or GAIN1 write between the two halves   Specification (Measurement registers): each    ``test=drift``: GAIN0[1] and GAIN0[2]
+                of a multiply gives an update, and the context  command uses one value, and gains and shifts   written with STATUS[7] at 0 before the
+                it keeps, a product of neither gain.            are written only while STATUS[7] reads 0. The  commands, records and contexts against the
+                                                                design agrees.                                 run's own filter. A write during an update
+                                                                                                               is not made, since its outcome is a
+                                                                                                               product of neither value
+
+I3    high      A FLAGS clear in the cycle of a new set keeps   Specification (Interrupt handling): the set    ``test=results``: the handler's clear
+                the flag high, so no new IRQ_STATUS edge comes  wins, and the handler reads FLAGS again after  swept one hclk cycle at a time across a
+                and that source stays silent.                   clearing. The design agrees.                   record write, at two phases. The meet of a
+                                                                                                               FLAGS[4] clear with its set alone is not
+                                                                                                               seen at the ports (tb/pending ``flags-
+                                                                                                               clear-meet-bit4``)
+
+I4    high      After an MBIST request, STATUS[5:4] and         Specification (MBIST): results are kept until  ``test=mbist``: with a slow power-up,
+                MBIST_STAT show the previous test as done       the start, and the TAP waits for done to read  STATUS[5:4] and MBIST_STAT until the
+                until the new one starts, and MBIST_STAT has    0 and then 1. The design agrees.               start, and the TAP's poll of done 0 then 1
+                no running bit.
+
+I5    high      A capture that is filling when MBIST starts is  Specification (MBIST): the capture is          ``test=mbist``: a capture filling when
+                abandoned without FLAGS[0], which the row for   abandoned, and software re-arms after          MBIST starts, MSTATUS[3:1], WIN_COUNT and
+                an armed capture across MBIST did not allow     IRQ_STATUS[6]. The row for an armed capture    FLAGS[0] afterwards, and a new ARM
+                for.                                            is narrowed to a start time that has not
+                                                                come. The design agrees.
+
+I6    high      FLAGS[5] and IRQ_STATUS[7] come while the last  Specification (Commands): FLAGS[5] means that  ``test=window``: FLAGS[5] and
+                command is still searching, so records read     the queue can take a new batch, and STATUS[7]  IRQ_STATUS[7] at the first of two records
+                then can be old.                                tells that every record is written. The        with STATUS[7] at 1, and none after a drop
+                                                                design agrees.
+
+I7    high      A core reset at its minimum length leaves no    Specification (Resets alone) and integration   None in the block. The integration notes
+                lasting trace, so software does not know that   notes: the chip's reset controller reports     (Resets) ask the chip's reset controller
+                its set-up is lost.                             core resets to software. No change to the      to report core resets
+                                                                block.
+
+I8    medium    An ARM while a capture is filling, or in the    Specification (Accesses that meet): the new    ``test=window``: an ARM while the late
+                cycle of its start, belongs to the next         capture replaces the filling one at its start  capture fills, and a third ARM that
+                capture, and the filling one's FLAGS[0] can     time, and software arms after FLAGS[0]. The    replaces a filling capture
+                come under the new generation.                  design agrees.
+
+I9    medium    MEAS_ON written 1 while a power-down waits in   Specification (Accesses that meet): the        ``test=power``: MEAS_ON 0 then 1 while
+                STOP returns the domain to ON with its state,   power-down is cancelled in STOP, and           STOP waits for an update, the power
+                where the specification said the sequence       completes from ISOLATE on. The design agrees.  states, pwr_req, IRQ_STATUS[5], registers
+                completes.                                                                                     and contexts kept
+
+I10   medium    A return from STOP to ON after MBIST sets no    Specification (Always-on registers): bit 5 is  ``test=mbist``: IRQ_STATUS[5] after MBIST
+                IRQ_STATUS[5], where the specification said     set by a power-up's RELEASE to ON and by OFF,  during traffic returns the domain to ON
+                that every arrival in ON does.                  bit 6 by the end of MBIST. The design agrees.
+
+I11   medium    An IRQ_STATUS clear in the cycle of a new set,  Specification (Always-on registers): the set   ``test=results``: an IRQ_STATUS[5] clear
+                and the cycle in which irq falls, were not      wins, and irq follows one hclk cycle later.    one cycle before, at, and one and two
+                given.                                          The design agrees.                             cycles after its set, with irq after each
+                                                                                                               edge
+
+I12   medium    NORM_SHIFT or DRIFT_SHIFT written while         Specification (Measurement registers): as for  ``test=drift``: NORM_SHIFT 0 and
+                commands run: which command first uses the new  the gains (I2). The design agrees.             DRIFT_SHIFT 0 written with STATUS[7] at 0,
+                value was not given.                                                                           records and contexts against the run's own
+                                                                                                               model
+
+I13   medium    Commands queued when MBIST starts wait at the   Specification (MBIST): the next ARM drops      ``test=mbist``: two commands queued across
+                head, since the window is no longer complete,   them with FLAGS[3], and software pushes them   MBIST, STATUS[7], the queue level, and the
+                and block the queue until the next ARM.         again. The design agrees.                      drop by the next ARM
+
+I14   medium    MBIST_START while a test runs, in the           Specification (MBIST, Accesses that meet): a   ``test=mbist``: a request during a test,
+                acknowledge window of a test's start, or        second test, an ignored request, and a power-  one in the acknowledge window, and trst_n
+                trst_n after a request has started a power-up.  up that completes and powers down again. The   during a power-up for MBIST
+                                                                design agrees.
+
+I15   medium    A core reset meeting a record on its way into   Specification (Results): records already       ``test=resets``: all 256 records before
+                the results memory loses the record or its      written are kept, and software trusts those    and after an idle core reset. A record in
+                report.                                         reported before the reset. The design agrees.  flight is not aimed at
+
+I16   medium    pwr_ack falling while the domain is ON is not   Specification (Power sequence) and             None in the block. The integration notes
+                seen, so an unpowered partition stays           integration notes: the board keeps VDD_SW up   (Power-up and power-down) state the load
+                unclamped.                                      while pwr_req is 1. No change to the block.    switch's rule
+
+I17   low       TIME_LO and PPS_LO reads during a core reset,   Specification (Accesses that meet): ERROR,     ``test=gnss``: TIME_LO and PPS_LO refused
+                and a snapshot meeting the reset, were not      and OKAY for a snapshot whose acknowledge      while STATUS[6] reads 1. The meet of a
+                given.                                          comes first. The design agrees.                snapshot's acknowledge with the reset is
+                                                                                                               not aimed at
+
+I18   low       WIN_START written after ARM, and a WIN_TIME     Specification (Measurement registers): the     ``test=window``: WIN_START rewritten after
+                pair read across a capture start.               start time is taken at ARM, and the pair is    ARM, read back, and WIN_TIME of the armed
+                                                                read after FLAGS[0]. The design agrees.        capture
+
+I19   low       LAST_RECORD after hresetn, and a record report  Specification (Always-on registers): 0 until   ``test=results``: LAST_RECORD on the first
+                repeated after hresetn.                         a record is written, and the report can        transfer after hresetn, after a power-up
+                                                                repeat. The design agrees.                     and after the first record. A repeated
+                                                                                                               report is not aimed at
+
+I20   low       CTX_DATA of a cell without a valid context.     Specification (Measurement registers): all     ``test=mbist``: all eight CTX_DATA words
+                                                                eight words read 0. The design agrees.         of a cell never updated and, after MBIST,
+                                                                                                               of a cell that had a context;
+                                                                                                               ``test=drift``: reads of cell 250 at
+                                                                                                               peak reports
+
+I21   low       Unnamed offsets of the always-on region answer  Specification (Register map): they read 0 and  ``test=results``: offsets 0x30 to 0xFC
+                OKAY with 0, where the register map said        ignore writes, as reserved bits do. The        before and after a write of all ones
+                ERROR.                                          design agrees.
+
+I22   low       Writes to the results region answer OKAY and    Specification (Register map): stated. The      ``test=results``: writes to both words of
+                have no effect, which the register map did not  design agrees.                                 a record and to the region's last word
+                say.
+
+I23   high      A bridge read that core_rst_n meets in its      Specification (Accesses that meet): ERROR      @ECO
+                last two hclk cycles answers OKAY with          when core_rst_n is asserted before the
+                0x00000000: the reset clamps the partition's    acknowledge is taken. Release 1.5's metal-
+                read data at once, while the acknowledge is     only ECO of the top.
+                already in the hclk synchronizer.
+====  ========  ==============================================  =============================================  ==========================================
