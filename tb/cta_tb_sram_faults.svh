@@ -5,7 +5,7 @@
 
   typedef enum int {COUPLE_NONE, COUPLE_RISE0, COUPLE_RISE1, COUPLE_RISE_INVERT, COUPLE_FALL0, COUPLE_FALL1,
                     COUPLE_FALL_INVERT} coupling_t;
-  typedef enum int {DECODE_NONE, DECODE_ALSO, DECODE_INSTEAD, DECODE_OPEN} decoder_t;
+  typedef enum int {DECODE_NONE, DECODE_ALSO, DECODE_INSTEAD, DECODE_OPEN, DECODE_OPEN_OR} decoder_t;
 
   // stuck cell, read through the ports in stuck_ports
   bit [1:0]          stuck_ports;
@@ -195,6 +195,7 @@
           "also": decoder[number] = DECODE_ALSO;
           "instead": decoder[number] = DECODE_INSTEAD;
           "open": decoder[number] = DECODE_OPEN;
+          "open_or": decoder[number] = DECODE_OPEN_OR;
           default: decoder[number] = DECODE_NONE;
         endcase
       end
@@ -206,8 +207,10 @@
         effect = $sformatf("also reaches word %0d", decoded_other[number]);
       else if (decoder[number] == DECODE_INSTEAD)
         effect = $sformatf("reaches word %0d instead", decoded_other[number]);
+      else if (decoder[number] == DECODE_OPEN_OR)
+        effect = $sformatf("right after one to word %0d also reaches it, reading the OR of both", decoded_other[number]);
       if (decoder[number] == DECODE_NONE)
-        $display("%s: +sram_decoder entry %s is not %s with KIND also, instead or open", path, found[e],
+        $display("%s: +sram_decoder entry %s is not %s with KIND also, instead, open or open_or", path, found[e],
                  decoder_form);
       else
         $display("%s: %s to word %0d %s", path, access_name, decoded_address[number], effect);
@@ -255,7 +258,7 @@
   // Perform one access of a port, returning the read word
   // Writes are only queued in change_word and change_value, and the model
   // applies them with nonblocking assignments. Two words that one access
-  // reaches read as their AND.
+  // reaches read as their AND, or as their OR for open_or.
   function automatic logic [WIDTH-1:0] access(input int port, input bit write, input int address,
                                               input logic [WIDTH-1:0] data, input logic [WIDTH-1:0] mask);
     int               first;
@@ -277,7 +280,9 @@
         queue_write(port, second, (pending_word(port, second) & ~mask) | (data & mask));
     end
     word = pending_word(port, first);
-    if (second >= 0)
+    if (second >= 0 && decoder[port] == DECODE_OPEN_OR)
+      word |= pending_word(port, second);
+    else if (second >= 0)
       word &= pending_word(port, second);
     if (stuck_ports[port] && address == stuck_address)
       word[stuck_bit] = stuck_value;
