@@ -128,6 +128,7 @@ CHECKS_DIR ?= build/checks
 SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-mbist-handover \
 	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch gate-time-high-rtl gate-time-high-netlist \
+	gate-mbist-order-rtl gate-mbist-order-netlist \
 	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top \
 	floorplan-final-cta_meas floorplan-final-cta_top \
 	spares-bad-cta_meas spares-bad-cta_top outline-bad repeats-bad-cta_meas repeats-bad-cta_top tm2 \
@@ -135,7 +136,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-scan-gate-bad gate-resets-bad gate-resets-setting-bad \
 	gate-power-bad gate-mbist-bad gate-mbist-handover-bad gate-gnss-bad gate-gnss-unwritten-bad \
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
-	gate-time-high-unloaded-bad sta-bad tm2-bad \
+	gate-time-high-unloaded-bad gate-mbist-order-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
 	eco-floorplan eco-floorplan-bad
 

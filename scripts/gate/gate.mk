@@ -21,11 +21,12 @@ GATE_RUN = SIM_CMD='$(SIM_CMD)' $(GATE_PYTHON) scripts/gate/gate.py --build $(GA
 	--design $(GATE_DESIGN) --edges $(GATE_EDGES)
 
 GATE_CHECKS := gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-mbist-handover \
-	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch gate-time-high-rtl gate-time-high-netlist
+	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch gate-time-high-rtl gate-time-high-netlist \
+	gate-mbist-order-rtl gate-mbist-order-netlist
 GATE_BAD := gate-scan-bad gate-scan-top-bad gate-scan-enable-bad gate-scan-gate-bad gate-resets-bad gate-resets-setting-bad \
 	gate-power-bad gate-mbist-bad gate-mbist-handover-bad gate-gnss-bad gate-gnss-unwritten-bad \
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
-	gate-time-high-unloaded-bad
+	gate-time-high-unloaded-bad gate-mbist-order-bad
 
 .PHONY: gate gate-bad gate-scan $(GATE_CHECKS) $(GATE_BAD)
 .NOTPARALLEL: gate gate-bad
@@ -99,6 +100,13 @@ gate-time-high-rtl:
 gate-time-high-netlist:
 	@$(call gate_check,$@,time-high --source netlist)
 
+# MBIST with one order fault on one port of a results macro a run, for elements 1 to 4 of both ports
+gate-mbist-order-rtl:
+	@$(call gate_check,$@,mbist-order --source rtl)
+
+gate-mbist-order-netlist:
+	@$(call gate_check,$@,mbist-order --source netlist)
+
 # Bad inputs
 gate-scan-bad:
 	@$(call gate_bad,$@,scan --level cta_meas)
@@ -150,3 +158,6 @@ gate-time-high-bad:
 
 gate-time-high-unloaded-bad:
 	@$(call gate_bad,$@,--bad-case unloaded time-high --source rtl)
+
+gate-mbist-order-bad:
+	@$(call gate_bad,$@,mbist-order --source rtl)

@@ -1516,6 +1516,169 @@ def run_time_high(args):
     return check.finish()
 
 
+
+# Order faults of the results macros, one a run: a decoder open fault of one port, which March C- finds
+# only with that port's element in its own direction. Reads of the two words give their OR for
+# elements 1 and 3 and their AND for elements 2 and 4, as the testbench's SRAM models plant them.
+MARCH_ORDER_CASES = [
+    ("a1", "a", 1, "u_res1", "open_or", 40, 39),
+    ("a2", "a", 2, "u_res0", "open", 165, 164),
+    ("a3", "a", 3, "u_res1", "open_or", 200, 201),
+    ("a4", "a", 4, "u_res0", "open", 77, 78),
+    ("b1", "b", 1, "u_res0", "open_or", 131, 130),
+    ("b2", "b", 2, "u_res1", "open", 58, 57),
+    ("b3", "b", 3, "u_res0", "open_or", 12, 13),
+    ("b4", "b", 4, "u_res1", "open", 90, 91),
+]
+
+# BIST_RESULT is loaded with the clk_core part's bits two hclk cycles after T, and STATUS[4] set
+# 2576 cycles after T
+HCLK_NS = 10.0
+PART_LOAD_CYCLES = 2574
+PART_MARGIN_NS = 60.0
+
+# Port and element of the engine that the bad input reverses
+MARCH_BAD_REVERSED = ("b", 1)
+
+REPOSITORY = os.path.dirname(os.path.dirname(HERE))
+TB_SRAM_MODELS = ["tb/cta_tb_sram_256x32.sv", "tb/cta_tb_sram_512x64.sv", "tb/cta_tb_sram_2p_256x32.sv"]
+
+
+# Copy cta_mbist.sv with one port's engine as a second module whose element runs the other way
+def reverse_march_element(check, args, port, element):
+    design = design_files(check, args.design)
+    march = design_file(check, design, "cta_march.sv")
+    control = design_file(check, design, "cta_mbist.sv")
+    with open(march) as handle:
+        engine = handle.read()
+    with open(control) as handle:
+        text = handle.read()
+    direction = r"assign descending\s*=\s*element_q == 3'd3 \| element_q == 3'd4;"
+    if len(re.findall(direction, engine)) != 1 or len(re.findall(r"module cta_march\b", engine)) != 1:
+        check.stop(f"{march} does not give the March directions in one line of one module")
+    engine = re.sub(direction, f"assign descending = (element_q == 3'd3 | element_q == 3'd4) ^ "
+                               f"(element_q == 3'd{element});", engine)
+    engine = re.sub(r"module cta_march\b", "module cta_march_reversed", engine)
+    instance = rf"cta_march u_port_{port}\b"
+    if len(re.findall(instance, text)) != 1:
+        check.stop(f"{control} has no single engine u_port_{port}")
+    text = re.sub(instance, f"cta_march_reversed u_port_{port}", text) + "\n" + engine
+    mutated = os.path.join(check.folder, "cta_mbist.sv")
+    with open(mutated, "w") as handle:
+        handle.write(text)
+    check.say(f"bad input: port {port.upper()}'s engine runs element {element} "
+              f"{'descending' if element in (1, 2) else 'ascending'}, in a copy of the MBIST control RTL")
+    return [mutated if name == control else name for name in design]
+
+
+# Fault that the SRAM model reports at time 0, from the simulator's log
+def planted_fault(check, run, macro, port, kind, word, other):
+    log = os.path.join(check.folder, f"{run}.log")
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    if "+sram_decoder entry" in text:
+        check.stop(f"{run}: an SRAM model could not read the fault (log {log})")
+    said = (f"port {port.upper()}'s access to word {word} right after one to word {other} also reaches it"
+            + (", reading the OR of both" if kind == "open_or" else ""))
+    lines = [line for line in text.splitlines() if said in line]
+    if len(lines) != 1 or not re.search(macro + r"\b", lines[0]) or (kind == "open" and "OR" in lines[0]):
+        check.stop(f"{run}: {len(lines)} SRAM models report the fault of {macro} port {port.upper()} (log {log})")
+    check.say(f"{run}: {lines[0].strip()}")
+
+
+# Value of BIST_RESULT between its load two hclk cycles after T and the end of port B's part
+def part_value(check, run, results, segments):
+    fields = results.get("done_edge", "").split()
+    if len(fields) != 2:
+        check.stop(f"{run}: the harness printed no edge of STATUS[4]")
+    before, seen = (float(field) for field in fields)
+    start = seen - PART_LOAD_CYCLES * HCLK_NS + PART_MARGIN_NS
+    end = before - PART_MARGIN_NS
+    inside = [segment for segment in segments if segment[2] >= start and segment[1] <= end]
+    if not inside or end - start < 1000 * HCLK_NS:
+        check.stop(f"{run}: no BIST_RESULT reads between {start:.1f} and {end:.1f} ns to show the clk_core part")
+    if len(inside) != 1:
+        check.fail(f"{run}: BIST_RESULT changed while port B's part ran: "
+                   + ", ".join(f"0x{value:04x} from {first:.1f} ns" for value, first, _, _ in inside))
+        return None
+    return inside[0][0], inside[0][3], start, end
+
+
+def run_mbist_order(args):
+    check = new_check(args, f"mbist-order-{args.source}")
+    try:
+        if args.bad_case:
+            check.stop(f"the mbist-order check has one bad input, not {args.bad_case}")
+        netlist_mode = args.source == "netlist"
+        if args.bad and netlist_mode:
+            check.stop("the bad input of the mbist-order check is a copy of the RTL, run it with --source rtl")
+        cell_models(check)
+        cells, _ = kit_files()
+        if netlist_mode:
+            design = [check.need_file(args.top_netlist, "netlist"), check.need_file(args.meas_netlist, "netlist")]
+        elif args.bad:
+            design = reverse_march_element(check, args, *MARCH_BAD_REVERSED)
+        else:
+            design = design_files(check, args.design)
+        models = [check.need_file(os.path.join(REPOSITORY, name), "testbench SRAM model") for name in TB_SRAM_MODELS]
+        sources = [f"+incdir+{REPOSITORY}", os.path.join(HERE, "gate_march_tb.sv")] + design + models + cells
+        cases = MARCH_ORDER_CASES
+        if args.cases:
+            cases = [case for case in cases if case[0] in args.cases.split(",")]
+            if not cases:
+                check.stop(f"no case of the mbist-order check is named in {args.cases}")
+        outcomes = []
+        for name, port, element, macro, kind, word, other in cases:
+            run = f"order-{name}"
+            bit = SRAM_BITS[f"u_results.{macro}.u_macro"]
+            expected = 1 << bit
+            part_expected = expected if port == "a" else 0
+            check.say(f"{run}: port {port.upper()}, element {element}: {macro} port {port.upper()} decoder "
+                      f"{kind} {word} after {other}, expected fail bits 0x{expected:04x}, clk_core part "
+                      f"0x{part_expected:04x}")
+            plusarg = f"+sram_decoder={macro}:{port}:{kind}:{word}:{other}"
+            lines = check.simulate(run, "gate_march_tb", sources, [plusarg, f"+seed={args.seed}"], args.timeout)
+            planted_fault(check, run, macro, port, kind, word, other)
+            segments = []
+            for line in lines:
+                fields = line.split()
+                if fields[1] == "SEGMENT":
+                    if len(fields) != 6:
+                        check.stop(f"{run}: cannot read the harness line '{line}'")
+                    segments.append((int(fields[2], 16), float(fields[3]), float(fields[4]), int(fields[5])))
+            results, _ = harness_results(check, [line for line in lines if not line.startswith("GATE SEGMENT ")])
+            for key in ("status", "bist_result", "mbist_stat"):
+                if key not in results:
+                    check.stop(f"{run}: the harness printed no {key}")
+            status = int(results["status"], 16)
+            result = int(results["bist_result"], 16)
+            stat = int(results["mbist_stat"], 16)
+            problems = []
+            if (status >> 3) & 0x7 != 0b010:
+                problems.append(f"STATUS[5:3] {(status >> 3) & 0x7:03b}, expected 010 (failed, done, not running)")
+            if result != expected:
+                problems.append(f"BIST_RESULT 0x{result:08x}, expected 0x{expected:08x}")
+            if stat != (1 << 16) | expected:
+                problems.append(f"MBIST_STAT 0x{stat:05x}, expected 0x{(1 << 16) | expected:05x}")
+            part = part_value(check, run, results, segments)
+            if part is None:
+                problems.append("no single value of BIST_RESULT during port B's part")
+            elif part[0] != part_expected:
+                problems.append(f"BIST_RESULT 0x{part[0]:04x} during port B's part, expected the clk_core "
+                                f"part's 0x{part_expected:04x}")
+            if problems:
+                check.fail(f"{run}: " + "; ".join(problems))
+                outcomes.append(f"{name} FAIL")
+            else:
+                check.say(f"{run}: STATUS 0x{status:08x}, BIST_RESULT 0x{result:04x}, MBIST_STAT 0x{stat:05x}, "
+                          f"and 0x{part[0]:04x} in {part[1]} reads during port B's part, as expected")
+                outcomes.append(f"{name} pass")
+        check.say("cases: " + ", ".join(outcomes))
+    except CheckFailed:
+        pass
+    return check.finish()
+
+
 def main():
     parser = argparse.ArgumentParser(description="gate-level and four-state checks")
     parser.add_argument("--build", default="build/gate")
@@ -1545,11 +1708,14 @@ def main():
         command.add_argument("--source", choices=["rtl", "netlist"], default="netlist")
     time_high = commands.add_parser("time-high")
     time_high.add_argument("--source", choices=["rtl", "netlist"], default="rtl")
+    mbist_order = commands.add_parser("mbist-order")
+    mbist_order.add_argument("--source", choices=["rtl", "netlist"], default="rtl")
+    mbist_order.add_argument("--cases", help="run only these ports and elements, such as a1,b3")
 
     args = parser.parse_args()
     runs = {"scan": run_scan, "resets": run_resets, "power": run_power, "mbist": run_mbist, "gnss": run_gnss,
             "pps-switch": run_pps_switch, "pps-reset": run_pps_reset, "mbist-handover": run_mbist_handover,
-            "time-high": run_time_high}
+            "time-high": run_time_high, "mbist-order": run_mbist_order}
     return runs[args.check](args)
 
 
