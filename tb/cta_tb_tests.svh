@@ -1414,8 +1414,8 @@
       session_prepare();
       run_session(0, 0);
       progress("window 0 acquired again after MBIST");
-      capture_across_mbist();
       meets_capture_across_mbist();
+      capture_across_mbist();
 
       // Power-down requested and trst_n during MBIST: the test finishes first (second review, case 4)
       progress("MBIST with a power-down request and trst_n during it");
