@@ -29,9 +29,13 @@ export STA_LIBS_slow := $(STA_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 export STA_LIBS_fast := $(STA_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(STA_SRAMS),$(STA_KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
+export STA_LIBS_typ := $(STA_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(STA_SRAMS),$(STA_KIT_LIBS)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
 # Wire capacitance of each corner against the extraction, as sign-off scales it
 STA_CAP_SCALE_slow := 1.12
 STA_CAP_SCALE_fast := 0.88
+STA_CAP_SCALE_typ := 1
 
 # Final layouts of both levels
 STA_MEAS_SPEF ?= build/cta_meas/finish/6_final.spef
@@ -45,10 +49,12 @@ export STA_TOP_ODB ?= build/cta_top/final.odb
 export STA_TOP_NETLIST ?= build/cta_top/final.v
 export STA_MEAS_LIB_slow = $(STA_MEAS_VIEWS)/cta_meas_slow.lib
 export STA_MEAS_LIB_fast = $(STA_MEAS_VIEWS)/cta_meas_fast.lib
+export STA_MEAS_LIB_typ = $(STA_MEAS_VIEWS)/cta_meas_typ.lib
 export STA_MEAS_SPEF_slow = $(STA_SPEF_DIR)/cta_meas.slow.spef
 export STA_MEAS_SPEF_fast = $(STA_SPEF_DIR)/cta_meas.fast.spef
 export STA_TOP_SPEF_slow = $(STA_SPEF_DIR)/cta_top.slow.spef
 export STA_TOP_SPEF_fast = $(STA_SPEF_DIR)/cta_top.fast.spef
+export STA_TOP_SPEF_typ = $(STA_SPEF_DIR)/cta_top.typ.spef
 
 # Sessions of the layout table and the levels whose slew limits are read
 STA_LAYOUT_RUNS ?= $(foreach corner,$(STA_CORNERS),\
@@ -56,7 +62,7 @@ STA_LAYOUT_RUNS ?= $(foreach corner,$(STA_CORNERS),\
 	$(foreach level,cta_top flat,$(foreach mode,$(STA_TOP_MODES),$(level).$(mode).$(corner))))
 STA_SLEW_LEVELS ?= cta_meas cta_top
 
-.PHONY: sta sta-flat sta-lanes sta-layout sta-slew sta-eco-paths sta-bad-eco-paths \
+.PHONY: sta sta-flat sta-lanes sta-layout sta-slew sta-eco-paths sta-bad-eco-paths sta-race sta-bad-race \
 	sta-bad sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
 
 # Run every check, one after another, and fail at the end if any failed
@@ -110,6 +116,27 @@ sta-eco-paths:
 	  STA_MODE=$(call sta_word,1,$(session)) STA_CORNER=$(call sta_word,2,$(session)) STA_ECO_SPARES=$(STA_ECO_SPARES));)
 	@$(STA_PYTHON) scripts/sta/eco_summary.py $(STA_BUILD)/eco_paths --sessions "$(STA_ECO_SESSIONS)" \
 	  --output $(STA_BUILD)/eco_paths/table.tsv
+
+# Race of core_rst_n into the AHB slave at every corner
+# The bridge's ERROR must reach the response register ahead of the
+# clamped read data at the read data register, from the stage 2 flop of
+# the core reset's hclk synchronizer that STA_RACE_STAGE names.
+STA_RACE_CORNERS := slow typ fast
+STA_RACE_STAGE ?= spare_c018_flop
+
+sta-race:
+	@rm -rf $(STA_BUILD)/race && mkdir -p $(STA_BUILD)/race
+	@$(foreach corner,$(STA_RACE_CORNERS),$(STA_PYTHON) scripts/sta/scale_spef.py --check sta-race \
+	  --scale $(STA_CAP_SCALE_$(corner)) $(STA_TOP_SPEF) $(STA_SPEF_DIR)/cta_top.$(corner).spef || exit 1;)
+	@$(foreach corner,$(STA_RACE_CORNERS),$(call sta_session,race,func_on.$(corner),\
+	  STA_MODE=func_on STA_CORNER=$(corner) STA_RACE_STAGE=$(STA_RACE_STAGE));)
+	@failed=0; for corner in $(STA_RACE_CORNERS); do \
+	  if [ "$$(cat $(STA_BUILD)/race/func_on.$$corner.log.rc)" != 0 ]; then failed=1; fi; \
+	done; \
+	cat $(STA_BUILD)/race/func_on.*.txt > $(STA_BUILD)/race/table.tsv; \
+	if [ $$failed = 1 ] || [ "$$(wc -l < $(STA_BUILD)/race/table.tsv)" != $(words $(STA_RACE_CORNERS)) ]; then \
+	  echo "race: FAIL, the response does not lead at every corner"; exit 1; fi; \
+	echo "race: PASS, the response leads the clamped read data at $(STA_RACE_CORNERS), table $(STA_BUILD)/race/table.tsv"
 
 # Lane accumulate loop in one cycle, on the partition at the slow corner
 sta-lanes:
@@ -184,6 +211,12 @@ sta-bad-flat:
 sta-bad-eco-paths:
 	@mkdir -p $(STA_BAD) && echo "set_clock_uncertainty -hold 1.0 [all_clocks]" > $(STA_BAD)/eco_paths.sdc
 	@$(call sta_expect_failure,eco_paths,sta-eco-paths,STA_EXTRA_SDC=$(STA_BAD)/eco_paths.sdc)
+
+# The race with 1 pF more on the output of the synchronizer's stage 2,
+# which puts the response behind the clamped read data
+sta-bad-race:
+	@mkdir -p $(STA_BAD) && echo "set_load 1.0 [get_nets u_core_reset_hclk.stage2_q]" > $(STA_BAD)/race.sdc
+	@$(call sta_expect_failure,race,sta-race,STA_EXTRA_SDC=$(STA_BAD)/race.sdc)
 
 # A mean arrival asked for in a form that the flat run cannot pin to the
 # views run's register, which the views run itself reads without complaint
