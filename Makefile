@@ -8,15 +8,18 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean
+	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean \
+	eco eco-bench eco-equiv
 
 all: final
 
 # Checks that CI runs on every landing
-# The own checks run in make signoff.
-test: model cases bench
+# The ECO's bench runs on the patched RTL of the bridge reset change, and
+# the ECO is applied to the top that CI routes. The own checks run in make
+# signoff.
+test: model cases bench eco-bench
 
-ci: model cases bench mutants final early floorplan-check equiv timing
+ci: model cases bench eco-bench mutants final early floorplan-check equiv eco-equiv timing
 
 # Reference model and its cases
 model:
@@ -43,13 +46,32 @@ mutants:
 	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES) --only mutants \
 	  --out build/signoff/cta_top.mutants
 
+# The bridge reset ECO of the 1.4 top
+# The patched RTL and testbench are a copy under build/, and the ECO runs
+# on the top's final database (flow/eco/README.rst).
+ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco/eco.mk
+ECO_CONFIG := cta_top_bridge_reset
+ECO_BUILD := build/cta_top_bridge_reset
+
+eco: $(addprefix final-,$(LEVELS)) abstract-cta_top
+	$(ECO_MAKE) source synth layout
+
+eco-bench:
+	$(ECO_MAKE) source
+	@echo "signoff: lock, design, bench and coverage of $(ECO_CONFIG) on the patched RTL"
+	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage \
+	  --out build/signoff/$(ECO_CONFIG).bench
+
+eco-equiv: eco
+	$(ECO_MAKE) equiv
+
 # Layout through placement at both levels
 synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
 
-# Routed layout, GDS and hand-off views of both levels
-final: $(addprefix final-,$(LEVELS)) abstract-cta_top
+# Routed layout, GDS and hand-off views of both levels, then the ECO'd top
+final: $(addprefix final-,$(LEVELS)) abstract-cta_top eco
 
 # Constraints and taps of each placed level
 early: place
@@ -120,12 +142,12 @@ sim:
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
 
-# Full sign-off of both levels, then every own check
-# The partition is signed off first, since the top's run reads its report.
+# Full sign-off of both levels and of the ECO'd top, then every own check
+# The partition is signed off first, since the tops' runs read its report.
 # Every check runs, even after one fails, and the summary at the end lists
 # each with its result. Only SIGNOFF PASS counts as a pass of a level.
 CHECKS_DIR ?= build/checks
-SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
+SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-mbist-handover \
 	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch gate-time-high-rtl gate-time-high-netlist \
 	sta-flat sta-lanes sta-layout sta-slew floorplan-cta_meas floorplan-cta_top \
@@ -137,7 +159,9 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
 	gate-time-high-unloaded-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
-	eco-floorplan eco-floorplan-bad
+	eco-floorplan eco-floorplan-bad \
+	eco-xor eco-xor-bad eco-equiv eco-gate eco-gate-bad eco-sta-race eco-sta-bad-race \
+	eco-sta-eco-paths eco-sta-bad-eco-paths eco-floorplan-final eco-floorplan-final-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
@@ -149,6 +173,15 @@ SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
 	STA_MEAS_SPEF=build/signoff/cta_meas/parasitics/typ_1p20V_25C.spef \
 	STA_TOP_NETLIST=build/signoff/cta_top/layout/final.v \
 	STA_TOP_SPEF=build/signoff/cta_top/parasitics/typ_1p20V_25C.spef
+
+# The ECO's own checks read its layout and its sign-off run
+ECO_STA_VARS = STA_BUILD=build/sta-eco STA_TOP_NETLIST=build/signoff/$(ECO_CONFIG)/layout/final.v \
+	STA_TOP_SPEF=build/signoff/$(ECO_CONFIG)/parasitics/typ_1p20V_25C.spef \
+	STA_TOP_ODB=$(ECO_BUILD)/final.odb STA_TOP_DEF=$(ECO_BUILD)/final.def \
+	STA_ECO_SPARES=$(ECO_BUILD)/finish/spares_used.tsv
+ECO_GATE_VARS = GATE_BUILD=build/gate-eco GATE_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	GATE_TOP_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt GATE_DESIGN=$(ECO_BUILD)/src/design.json
+ECO_CHECK_VARS = ECO_LAYOUT=$(ECO_BUILD) ECO_CHECKS=$(ECO_BUILD)/eco-check
 
 signoff: final
 	@$(MAKE) --no-print-directory signoff-checks
@@ -228,6 +261,24 @@ check-equiv-%:
 check-repeats-bad-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* repeats-bad
 
+check-eco-xor check-eco-xor-bad check-eco-equiv:
+	@$(ECO_MAKE) $(patsubst check-eco-%,%,$@)
+
+check-eco-gate:
+	@$(MAKE) --no-print-directory gate $(ECO_GATE_VARS)
+
+check-eco-gate-bad:
+	@$(MAKE) --no-print-directory gate-bad $(ECO_GATE_VARS)
+
+check-eco-sta-%:
+	@$(MAKE) --no-print-directory sta-$* $(ECO_STA_VARS)
+
+check-eco-floorplan-final:
+	@$(MAKE) --no-print-directory eco-check $(ECO_CHECK_VARS)
+
+check-eco-floorplan-final-bad:
+	@$(MAKE) --no-print-directory eco-check-bad $(ECO_CHECK_VARS)
+
 check-eco-floorplan:
 	@$(MAKE) --no-print-directory eco-check
 
@@ -257,4 +308,5 @@ include scripts/antenna/antenna.mk
 include scripts/eco_checks.mk
 
 clean:
-	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells
+	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells \
+	  $(ECO_BUILD) build/sta-eco build/gate-eco
