@@ -2,9 +2,10 @@
 
 # A change's final layout is judged as a final layout with its used spares
 # accepted, and its chains must match the chain list that the change
-# wrote. Release 1.3 has no change, so the check runs on the top's final
-# layout and the flow's chain list, where no spare may be used. Each level
-# runs in a make of flow/flow.mk, which gives the check's command.
+# wrote. By default the check runs on the 1.4 top's final layout and the
+# flow's chain list, where no spare is used, and ECO_LAYOUT names a
+# changed layout with its chain list in reports/. Each level runs in a
+# make of flow/flow.mk, which gives the check's command.
 ECO_LEVEL ?= cta_top
 ECO_LAYOUT ?= build/$(ECO_LEVEL)
 ECO_DEF ?= $(ECO_LAYOUT)/final.def
@@ -51,8 +52,9 @@ eco-check: $(ECO_DEF) $(ECO_CHAINS)
 # Bad inputs of the change's check
 # Three spares are first planted on a copy of the final layout, which the
 # check must accept. Each bad input is a copy of that one with one rule
-# broken, and the check must fail on it. The used spares and the scan mux
-# come from the run on the planted layout.
+# broken, and the check must fail on it. The planted spares and their scan
+# mux come from the run on the planted layout, less the spares that the
+# layout already used.
 eco-check-bad: eco-check
 	rm -rf $(ECO_BAD)
 	mkdir -p $(PLANTED) $(ECO_BAD)/half-used $(ECO_BAD)/coverage $(ECO_BAD)/scan $(ECO_BAD)/chains $(ECO_BAD)/tied
@@ -60,10 +62,12 @@ eco-check-bad: eco-check
 	@echo "eco-check-bad: a planted change, a spare flip-flop behind a spare mux on a chain and a spare NAND2 ahead of it"
 	$(ECO_PLANT) 2>&1 | tee $(PLANTED)/plant.log
 	$(call eco_check,$(PLANTED_DEF),$(PLANTED_CHAINS)) > $(PLANTED)/check.log 2>&1
-	grep -q "ok   3 spares used" $(PLANTED)/check.log
-	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_[a-z0-9_]*\) as .*/\1/p' $(PLANTED)/check.log > $(ECO_BAD)/used.txt
+	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_[a-z0-9_]*\) as .*/\1/p' $(ECO_CHECKS)/check.log > $(ECO_BAD)/before.txt
+	grep -q "ok   $$(( $$(wc -l < $(ECO_BAD)/before.txt) + 3 )) spares used" $(PLANTED)/check.log
+	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_[a-z0-9_]*\) as .*/\1/p' $(PLANTED)/check.log \
+	  | { grep -vxF -f $(ECO_BAD)/before.txt || true; } > $(ECO_BAD)/used.txt
 	sed -n 's/^floorplan-check: used spare \(spare_c[0-9]*_flop\) shifts through \([^/]*\)\/.*/\1 \2/p' \
-	  $(PLANTED)/check.log | head -n 1 > $(ECO_BAD)/scan_mux.txt
+	  $(PLANTED)/check.log | { grep -wF -f $(ECO_BAD)/used.txt || true; } | head -n 1 > $(ECO_BAD)/scan_mux.txt
 	test "$$(wc -l < $(ECO_BAD)/used.txt)" -eq 3
 	test -s $(ECO_BAD)/scan_mux.txt
 
@@ -110,7 +114,8 @@ eco-check-bad: eco-check
 	! $(call eco_check,$(ECO_BAD)/coverage/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/coverage/check.log 2>&1
 	grep "FAIL .* row points\|clusters still hold" $(ECO_BAD)/coverage/check.log
 	grep -q "FAIL .* row points lie beyond 200 um of a cluster with unused spares" $(ECO_BAD)/coverage/check.log
-	test "$$(grep -c '^floorplan-check: used spare .* as ' $(ECO_BAD)/coverage/check.log)" -eq "$$(wc -l < $(ECO_BAD)/used.txt)"
+	test "$$(grep -c '^floorplan-check: used spare .* as ' $(ECO_BAD)/coverage/check.log)" -eq \
+	  "$$(cat $(ECO_BAD)/before.txt $(ECO_BAD)/used.txt | wc -l)"
 
 	@echo "eco-check-bad: the scan mux of a used flip-flop with its select held low"
 	cut -d ' ' -f 1 $(ECO_BAD)/scan_mux.txt > $(ECO_BAD)/scan/flop.txt
