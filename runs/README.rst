@@ -60,6 +60,7 @@ top-r14b               cta_top   slack only  +0.984     0         +0.110     n/a
 cta_meas-14            cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
 cta_top-14             cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
 release-1.4            both      sign-off    +0.338     0         +0.098     as above         0      2,725 x 1,822 um
+cta_top_bridge_reset   cta_top   ECO         +0.649     0         +0.104     n/a              0      2,725 x 1,822 um
 =====================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -106,6 +107,9 @@ Records
   own trunk that was not taken, and the release layout with the trial that
   freed the spares for the tree step (meas-fix, top-fix, in a build outside
   the repository)
+* eco-bridge-reset.rst: the metal-only change of the 1.4 top that answers
+  a bridge transfer met by core_rst_n with ERROR, its spares, routing,
+  XOR, race and sign-off (cta_top_bridge_reset)
 * eco-pps-edge.rst: the metal-only change of release 1.2 on the top's
   spares, its hold repair with spare buffers, the XOR against 1.1 and its
   sign-off (eco-pps-edge-1 and -2 in ``build/signoff/eco.layout``, the

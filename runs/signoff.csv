@@ -31,6 +31,22 @@ cta_top,setup_slack_ns,0.646267
 cta_top,synth_cells,3076
 cta_top,timed_endpoints,9001
 cta_top,wire_length_um,538373
+cta_top_bridge_reset,bench_peak_end_ns,550380
+cta_top_bridge_reset,bench_peak_start_ns,176900
+cta_top_bridge_reset,bench_update_cycles,576
+cta_top_bridge_reset,cell_area_um2,115227
+cta_top_bridge_reset,core_area_um2,4.78983e+06
+cta_top_bridge_reset,die_area_um2,4.96477e+06
+cta_top_bridge_reset,excepted_endpoints,1876
+cta_top_bridge_reset,exceptions,38
+cta_top_bridge_reset,hold_slack_ns,0.103795
+cta_top_bridge_reset,max_delays_ns,8
+cta_top_bridge_reset,period_ns,8
+cta_top_bridge_reset,power_mw,74.9627
+cta_top_bridge_reset,setup_slack_ns,0.64894
+cta_top_bridge_reset,synth_cells,3062
+cta_top_bridge_reset,timed_endpoints,9011
+cta_top_bridge_reset,wire_length_um,540362
 cta_top_pps_edge,bench_peak_end_ns,550380
 cta_top_pps_edge,bench_peak_start_ns,176900
 cta_top_pps_edge,bench_update_cycles,576

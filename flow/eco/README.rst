@@ -9,14 +9,13 @@ RTL and flow scripts of the frozen design stay as they are, so that make
 still rebuilds the same database. The ECO is a script that runs on that
 database. Any RTL or testbench change goes with it as a patch in ``eco/``,
 which make applies to a copy, and the change has a sign-off configuration
-of its own (see Re-signing below). Release 1.2's change, the GNSS pulse
-edge select of the top, is the worked example. Release 1.3 took that
-change into the source, so its script, targets, patches and sign-off
-configuration (flow/eco/pps_edge.tcl, flow/eco/eco.mk, eco/pps_edge and
-signoff/cta_top_pps_edge.toml) are kept only in the history, at commit
-``49eb874``. Copy that pattern for another change. flow/eco/eco.mk now
-holds the XOR and the spare report of the procedure, and the database to
-start from is release 1.3's.
+of its own (see Re-signing below). The change now in the tree is the
+bridge reset change of the 1.4 top: flow/eco/bridge_reset.tcl, the
+patches in eco/bridge_reset, flow/eco/eco.mk and
+signoff/cta_top_bridge_reset.toml (runs/eco-bridge-reset.rst). Release
+1.2's change, the GNSS pulse edge select, was the first, and release 1.3
+took it into the source, so its files are kept only in the history, at
+commit ``49eb874``. Copy either pattern for another change.
 
 The layout steps below run in the place-and-route tool, which accepts
 OpenROAD's command line and Tcl. tools/README.rst names the tool, and
@@ -79,7 +78,10 @@ unused while every input is still on a ``spare_cNNN_low_K`` net, and the
 procedure ``nearest_spare`` below finds the nearest unused one by that
 rule. The clusters hold only tie-low cells, so an input that must be 1 is
 joined to another input of the same gate where the logic allows, or to a
-net that is 1.
+net that is 1, such as the output of one of the design's own
+``sg13g2_tiehi`` cells. Do not take the 1 from a spare inverter left on its
+tie net: the ECO check refuses a used spare whose inputs are all still
+tied.
 
 A spare flip-flop needs a clock. Join its ``CLK`` to a leaf net of its
 own clock's tree near the cluster (``clknet_leaf_*``) and its ``RESET_B``
@@ -222,10 +224,10 @@ vias must be the same in the old and the new GDS. flow/eco/xor.py takes
 the XOR of every layer of both files, Activ, GatPoly, Cont, NWell and pSD
 among them, fails on any shape left over on a layer other than Metal1 to
 Metal5 and Via1 to Via4, and writes the figures of every layer to a table.
-``make -f flow/eco/eco.mk xor ECO_START=build/cta_top
-ECO_BUILD=build/cta_top_CHANGE`` runs it on the two folders' ``final.gds``
-in about five minutes, and ``xor-bad`` plants one Activ shape, on which it
-must fail.
+``make -f flow/eco/eco.mk xor`` runs it on ``final.gds`` of
+``build/cta_top`` and ``build/cta_top_bridge_reset`` (``ECO_START`` and
+``ECO_BUILD`` name another pair) in about five minutes, and ``xor-bad``
+plants one Activ shape, on which it must fail.
 
 Rebuilding the views
 --------------------
@@ -287,6 +289,19 @@ antenna check and the UPF check of ``make handoff``), and the XOR above.
 
 What was done
 -------------
+
+The bridge reset change followed this procedure on a copy of the 1.4
+top's final database (runs/eco-bridge-reset.rst). flow/eco/bridge_reset.tcl
+wired six spares of the top's clusters in under a minute: two flip-flops
+that synchronize ``core_rst_n`` to hclk, their two scan muxes, and an
+inverter and an OAI21 that turn the bridge's error on while the
+synchronized copy shows the reset. Both flip-flops hang on one hclk
+register net with room for two loads, behind a register of that net in
+chain 18, so that their scan links have no clock skew, and stage 1 loads
+the 1 of a design tie cell. The router reported no marker,
+``check_antennas`` nothing, and no cell moved. The change's sign-off, with
+the ``[frozen]`` table above and both flip-flops as new hclk sinks, gave
+SIGNOFF PASS without a hold repair.
 
 On release 1.3's top (a copy, outside the repository, of the final
 database that the run ``cta_top-13`` signed off), the example script above ran as written, with
