@@ -184,6 +184,7 @@ ECO_GATE_VARS = GATE_BUILD=build/gate-eco GATE_TOP_NETLIST=$(ECO_BUILD)/final.v 
 ECO_CHECK_VARS = ECO_LAYOUT=$(ECO_BUILD) ECO_CHECKS=$(ECO_BUILD)/eco-check
 
 signoff: final
+	$(ECO_MAKE) views
 	@$(MAKE) --no-print-directory signoff-checks
 
 # The sign-off runs and checks alone, on the layouts as they are
@@ -299,7 +300,11 @@ include scripts/tm2/tm2.mk
 
 # Hand-off package in build/handoff and its read-back in build/readback
 # The package takes the layouts and parasitics of the sign-off runs, so
-# that every file in it is what sign-off judged.
+# that every file in it is what sign-off judged. The top is the ECO'd one,
+# and the integration tables mark the spares that its change used.
+HANDOFF_TOP_CONFIG := $(ECO_CONFIG)
+HANDOFF_TOP_BUILD := $(ECO_BUILD)
+HANDOFF_SPARES_USED := cta_top=$(ECO_BUILD)/finish/spares_used.tsv
 include scripts/handoff/handoff.mk
 
 include scripts/antenna/antenna.mk
