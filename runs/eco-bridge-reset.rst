@@ -208,6 +208,18 @@ with ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved`` 0 and ``nets_rerouted`` 21, DRC and LVS clean, drop
 0.32% on VDD_SW, power 74.96 mW.
 
+Hand-off
+--------
+
+``make -f flow/eco/eco.mk views`` wrote the changed top's abstract and
+timing views, one session a corner. ``make handoff`` then built the
+package from the partition's and the ECO'd top's sign-off runs (PASS,
+with the repeat, UPF, LEF antenna and clock tree value checks), ``make
+handoff-compare`` found the abstract's outline and pins and the UPF equal
+to release 1.3's, and the integration tables were generated again, with
+the six used spares marked. The read-back and the package's bad inputs
+were not run on it.
+
 What failed on the way
 ----------------------
 
