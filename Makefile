@@ -161,7 +161,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 	gate-time-high-unloaded-bad gate-mbist-order-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
 	eco-floorplan eco-floorplan-bad \
-	eco-xor eco-xor-bad eco-equiv eco-gate eco-gate-bad eco-sta-race eco-sta-bad-race \
+	eco-xor eco-xor-bad eco-frozen-bad eco-equiv eco-gate eco-gate-bad eco-sta-race eco-sta-bad-race \
 	eco-sta-eco-paths eco-sta-bad-eco-paths eco-floorplan-final eco-floorplan-final-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
@@ -263,7 +263,7 @@ check-equiv-%:
 check-repeats-bad-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* repeats-bad
 
-check-eco-xor check-eco-xor-bad check-eco-equiv:
+check-eco-xor check-eco-xor-bad check-eco-equiv check-eco-frozen-bad:
 	@$(ECO_MAKE) $(patsubst check-eco-%,%,$@)
 
 check-eco-gate:

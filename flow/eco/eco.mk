@@ -11,7 +11,7 @@ include flow/cta_top/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: source synth layout views timing xor xor-bad spares sim equiv FORCE
+.PHONY: source synth layout views timing xor xor-bad spares sim equiv frozen-bad FORCE
 
 START := build/cta_top
 BUILD := build/cta_top_bridge_reset
@@ -167,6 +167,30 @@ sim: $(SOURCE)/design.json
 	cd $(SOURCE) && $(SIM_BENCH_CMD) --seed $(SIM_SEED) -f tb/kit.f \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|$(SOURCE)/||g') \
 	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
+
+# The patched testbench on the frozen RTL, where the resets run must fail
+# The copy takes the testbench's patch alone, so the run shows the fault
+# that the change mends. A run that passes, or stops without the bridge
+# read's failure, fails the target.
+FROZEN := $(BUILD)/frozen
+TB_PATCHES := $(filter %/tb.patch,$(PATCHES))
+
+frozen-bad: FORCE
+	@echo "eco: the patched testbench on the frozen RTL"
+	rm -rf $(FROZEN)
+	mkdir -p $(FROZEN)
+	cp -r $(COPIED) $(FROZEN)/
+	test -n "$(TB_PATCHES)"
+	for patch in $(TB_PATCHES); do patch -p1 --no-backup-if-mismatch --forward -s -d $(FROZEN) < $$patch; done
+	status=0; \
+	( cd $(FROZEN) && $(SIM_BENCH_CMD) --seed $(SIM_SEED) -f tb/kit.f \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    -f tb/cta_tb.f --top cta_tb +test=resets +period_ns=8 ) > $(FROZEN)/resets.log 2>&1 || status=$$?; \
+	grep -h "BENCH FAIL bridge read met by core_rst_n" $(FROZEN)/resets.log | head -5; \
+	if [ $$status = 0 ] && grep -q "^BENCH PASS" $(FROZEN)/resets.log; then echo "eco: the resets run passed on the frozen RTL"; exit 1; fi; \
+	if ! grep -q "BENCH FAIL bridge read met by core_rst_n" $(FROZEN)/resets.log; then \
+	  echo "eco: the resets run failed on the frozen RTL without the bridge read's failure"; tail -5 $(FROZEN)/resets.log; exit 1; fi; \
+	echo "eco: the resets run fails on the frozen RTL with the bridge read fault, as it must"
 
 # Proof of the changed netlist against the patched RTL
 # The flow's own proof of the top goes through the placed netlist, which
