@@ -167,7 +167,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
 BACKGROUND_CHECKS := antenna-strict-meas antenna-strict-bad \
-	antenna-strict-top antenna-strict-top-ports antenna-strict-top-inputs
+	antenna-strict-top antenna-strict-top-ports antenna-strict-top-inputs antenna-strict-eco-top
 
 # Flat timing takes the netlists and parasitics of the full sign-off runs
 SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
@@ -288,7 +288,7 @@ check-eco-floorplan-bad:
 	@$(MAKE) --no-print-directory eco-check-bad
 
 check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
-check-antenna-strict-top-ports check-antenna-strict-top-inputs \
+check-antenna-strict-top-ports check-antenna-strict-top-inputs check-antenna-strict-eco-top \
 check-integration-tables-check \
 check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad \
 check-handoff-clock-tree-bad check-handoff-compare check-handoff-compare-bad:
