@@ -947,9 +947,10 @@ I22   low       Writes to the results region answer OKAY and    Specification (R
                 have no effect, which the register map did not  design agrees.                                 a record and to the region's last word
                 say.
 
-I23   high      A bridge read that core_rst_n meets in its      Specification (Accesses that meet): ERROR      @ECO
-                last two hclk cycles answers OKAY with          when core_rst_n is asserted before the
-                0x00000000: the reset clamps the partition's    acknowledge is taken. Release 1.5's metal-
-                read data at once, while the acknowledge is     only ECO of the top.
-                already in the hclk synchronizer.
+I23   high      A bridge read that core_rst_n meets in its      Specification (Accesses that meet): ERROR      The ECO's ``test=resets`` (core_rst_n in
+                last two hclk cycles answers OKAY with          when core_rst_n is asserted before the         each clk_core cycle of a bridge read),
+                0x00000000: the reset clamps the partition's    acknowledge is taken. Done by release 1.5's    eco-frozen-bad (the same run fails on the
+                read data at once, while the acknowledge is     metal-only ECO of the top: a second core       frozen RTL), eco-sta-race (ERROR ahead of
+                already in the hclk synchronizer.               reset synchronizer on hclk turns the response  the clamped data at every corner), sign-
+                                                                into ERROR.                                    off of cta_top_bridge_reset
 ====  ========  ==============================================  =============================================  ==========================================

@@ -47,6 +47,63 @@ antenna figures of the flow's abstract, and each constraint file gives the
 same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
 says so, and until then the open items stand in ``signoff/pending``.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps every base layer of release 1.4 and changes only the
+top's metal and via layers, in a metal-only ECO on the top's spare cells.
+Six spares of the top's own clusters are used: two flip-flops, which join
+the top's hclk chain 18 behind their spare scan muxes (201 flops, 199 in
+release 1.4), an inverter and an OAI21. Only Metal1 to Metal5 and Via1 to
+Via4 differ from release 1.4, so rerun your chip's DRC, LVS and timing with
+the 1.5 package, and make the top's scan patterns again for chain 18.
+The partition is the release 1.4 partition, byte for byte. The outline,
+the pins, the taps and the UPF are unchanged (``make handoff-compare``).
+
+The ECO fixes one fault. A bridge read that ``core_rst_n`` met in its last
+two hclk cycles answered OKAY with 0x00000000, because the reset clamps the
+partition's read data at once while the acknowledge is already on its way
+to the hclk side. The read now answers ERROR, so an OKAY always carries the
+partition's data.
+
+The interface specification now gives an outcome wherever two requests
+meet. Most outcomes are what release 1.4 already did. The chip's software
+must follow these rules:
+
+* After switching REP_CTRL.ACTIVE, wait one update slot (576 clk_core
+  cycles, 4.61 us) before writing the half that was active.
+* Write GAIN0, GAIN1, NORM_SHIFT and DRIFT_SHIFT only while STATUS[7]
+  reads 0.
+* In an interrupt handler, clear IRQ_STATUS, then FLAGS, then read FLAGS
+  again and handle any bit still set. A cause that meets its clear wins,
+  and ``irq`` falls one hclk cycle after the clearing write.
+* FLAGS[5] (queue drained) means the queue can take a new batch. Wait for
+  STATUS[7] to read 0 before reading the last records of a batch.
+* Arm the next capture only after FLAGS[0] of the current one. An ARM
+  while a capture fills replaces that capture at the new start time.
+* After MBIST (IRQ_STATUS[6]), reload the replicas, arm again unless
+  FLAGS[0] came for the last ARM, and push the commands again: a capture
+  filling when the test starts is abandoned, queued commands wait until
+  the next ARM drops them, and an armed capture whose start time passes
+  during the test starts late, after the test's clk_core part. A return
+  from STOP to ON after MBIST sets no IRQ_STATUS[5].
+* MEAS_ON written 1 while a power-down waits in STOP cancels it, and the
+  partition keeps its state. Wait for OFF before powering up if you need
+  a fresh partition.
+* From the TAP, request MBIST only while no test runs, then poll
+  MBIST_STAT at intervals under 50 us until done reads 0 and then 1. The
+  previous result stays until the new test starts.
+* TIME_HI, PPS_HI and PPS_PHASE read 0 after ``hresetn`` until a snapshot,
+  and LAST_RECORD reads 0 until a record is written.
+* A zero-wait read returns the register's value in its data phase, so a
+  read right behind a write of the same register returns the written value.
+
+Two rules fall on the chip and the board. ``core_rst_n`` leaves no lasting
+trace in the block, so your reset controller must tell software of a core
+reset, after which software repeats its set-up. The load switch must keep
+VDD_SW up while ``pwr_req`` is 1, because ``pwr_ack`` is read only in OFF,
+POWER_UP and POWER_DOWN.
+
 Release 1.4
 -----------
 
@@ -252,7 +309,10 @@ Your load switch must:
 * keep VDD_SW for at least 1 us after ``pwr_req`` falls, because a reset of
   hclk alone drops ``pwr_req`` at once and turns isolation on within about
   8 hclk cycles;
-* lower ``pwr_ack`` only once VDD_SW has been removed.
+* lower ``pwr_ack`` only once VDD_SW has been removed;
+* keep VDD_SW up for as long as ``pwr_req`` is 1, because ``pwr_ack`` is
+  read only while the sequencer powers up, powers down or is off, and a
+  supply lost in another state leaves isolation off.
 
 To power up, software writes CTRL.MEAS_ON to 1. The sequencer waits until
 isolation is on and ``pwr_ack`` is 0, raises ``pwr_req``, waits for
@@ -307,6 +367,12 @@ A reset of the core alone restarts the sample time and turns isolation on.
 A reset of hclk alone powers the switched domain down. What each does alone
 and which accesses are refused meanwhile are in the interface
 specification.
+
+The block keeps no lasting record of a core reset: STATUS[6] shows it only
+while it lasts and for about 13 hclk cycles after. Your reset controller
+must therefore let software know of every ``core_rst_n`` it asserts, for
+example in a reset cause register, since software must then set the
+partition up again.
 
 Clocks and timing
 -----------------
@@ -429,7 +495,10 @@ Shift MBIST_START into the instruction register and go through Update-IR to
 Run-Test/Idle. The block powers the switched domain up if it is off, stops
 it, runs the test and powers it down again if CTRL.MEAS_ON is 0. Then load
 MBIST_STAT and capture and shift its 18 bits, least significant bit first,
-until ``done`` is 1. ``fail`` has one bit a macro: win[0:3], rep[0:7],
+at intervals under 50 us. The previous test's result stays until the new
+test starts, so after a test has run, wait for ``done`` to read 0 and then
+1; before the first test after ``hresetn``, wait for ``done`` to read 1.
+Request a test only while none runs. ``fail`` has one bit a macro: win[0:3], rep[0:7],
 ctx[0:1] and res[0:1] in bits 0 to 15, and ``passed`` is 1 only if all are
 0. In the gate-level run ``gate-mbist`` on the final netlists, the done bit
 was read 69 us after Run-Test/Idle was entered, including the power-up and
