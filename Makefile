@@ -119,10 +119,10 @@ own-checks: timing
 	  STA_TOP_SPEF=build/signoff/cta_top.timing/parasitics/typ_1p20V_25C.spef
 
 # Layout pictures of the README, from each level's final DEF
-doc/images/cta_top.png: build/cta_top/final.done flow/image.tcl
+doc/images/cta_top.png: build/$(ECO_CONFIG)/final.done flow/image.tcl
 	mkdir -p doc/images
-	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top image IMAGE_STAGE=final IMAGE_WIDTH=900
-	cp build/cta_top/final.png $@
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top BUILD=build/$(ECO_CONFIG) image IMAGE_STAGE=final IMAGE_WIDTH=900
+	cp build/$(ECO_CONFIG)/final.png $@
 
 doc/images/cta_meas.png: build/cta_meas/final.done flow/image.tcl
 	mkdir -p doc/images
