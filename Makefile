@@ -161,7 +161,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 	gate-time-high-unloaded-bad gate-mbist-order-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
 	eco-floorplan eco-floorplan-bad \
-	eco-xor eco-xor-bad eco-frozen-bad eco-equiv eco-gate eco-gate-bad eco-sta-race eco-sta-bad-race \
+	eco-sta-flat eco-xor eco-xor-bad eco-frozen-bad eco-equiv eco-gate eco-gate-bad eco-sta-race eco-sta-bad-race \
 	eco-sta-eco-paths eco-sta-bad-eco-paths eco-floorplan-final eco-floorplan-final-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
@@ -177,6 +177,7 @@ SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
 
 # The ECO's own checks read its layout and its sign-off run
 ECO_STA_VARS = STA_BUILD=build/sta-eco STA_TOP_NETLIST=build/signoff/$(ECO_CONFIG)/layout/final.v \
+	STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v STA_MEAS_SPEF=build/signoff/cta_meas/parasitics/typ_1p20V_25C.spef \
 	STA_TOP_SPEF=build/signoff/$(ECO_CONFIG)/parasitics/typ_1p20V_25C.spef \
 	STA_TOP_ODB=$(ECO_BUILD)/final.odb STA_TOP_DEF=$(ECO_BUILD)/final.def \
 	STA_ECO_SPARES=$(ECO_BUILD)/finish/spares_used.tsv

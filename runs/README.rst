@@ -12,56 +12,59 @@ The sign-off runs' folders are under ``build/signoff/`` with the name in
 the first column, and those of release 1.1 in ``build/signoff/cta_meas``
 and ``build/signoff/cta_top``, which the later run of each pair reused.
 
-=====================  ========  ==========  =========  ========  =========  ===============  =====  ================
-run                    level     stage       setup WNS  TNS       hold WNS   overflow         DRC    area
-=====================  ========  ==========  =========  ========  =========  ===============  =====  ================
-placement              cta_meas  placed      0.00 flow  0.00      n/a        n/a              n/a    2,732 x 1,678 um
-placement              cta_top   placed      n/a        n/a       n/a        n/a              n/a    2,813 x 1,950 um
-unit-cells             both      synthesis   n/a        n/a       n/a        n/a              n/a    91,388 cells
-meas-full              cta_meas  sign-off    -0.381     -0.429    +0.094     not kept         0      2,876 x 1,678 um
-meas-s1                cta_meas  routed      -0.021     -0.021    +0.023     not kept         n/a    2,876 x 1,678 um
-meas-s3                cta_meas  routed      +0.086     0         +0.036     not kept         n/a    2,876 x 1,678 um
-top-s1                 cta_top   routed      -2.169     -9.668    +0.080     n/a              n/a    2,957 x 1,950 um
-top-s2                 cta_top   routed      +0.193     0         +0.114     n/a              n/a    2,997 x 1,969 um
-top-s3                 cta_top   routed      +0.092     0         +0.089     n/a              n/a    2,997 x 1,969 um
-top-b                  cta_top   routed      +0.333     0         +0.119     n/a              n/a    2,997 x 1,969 um
-cta_meas               cta_meas  sign-off    +0.345     0         +0.126     565 (0)          0      2,876 x 1,678 um
-cta_top                cta_top   sign-off    +0.546     0         +0.127     247 (0)          0      2,997 x 1,969 um
-hier-top-views         cta_top   slack only  +0.615     0         +0.127     n/a              n/a    2,997 x 1,969 um
-outline-1              cta_meas  GRT         -0.646 fl  n/a       n/a        6,666 (1,568)    n/a    2,612 x 1,550 um
-outline-2              cta_top   GRT         n/a        n/a       n/a        failed           n/a    2,706 x 1,803 um
-outline-3              cta_top   routed      +0.437 fl  0         +0.135 fl  393 (0)          0      2,725 x 1,822 um
-cta_meas-62            cta_meas  sign-off    +0.142     0         +0.113     1,209 (0)        0      2,631 x 1,565 um
-cta_top-62             cta_top   sign-off    +0.188     0         +0.080     420 (3)          0      2,725 x 1,822 um
-cta_top-62b            cta_top   sign-off    +0.204     0         +0.124     228 (9)          0      2,725 x 1,822 um
-release-1.0            both      sign-off    +0.142     0         +0.113     as above         0      2,725 x 1,822 um
-cta_meas-111a          cta_meas  sign-off    +0.322     0         +0.032     1,423 (0)        0      2,631 x 1,565 um
-cta_top-111a           cta_top   sign-off    +0.392     0         +0.102     n/a              0      2,725 x 1,822 um
-cta_meas-111           cta_meas  sign-off    +0.354     0         +0.099     1,423 (0)        0      2,631 x 1,565 um
-cta_top-111            cta_top   sign-off    +0.340     0         +0.138     143 (0)          0      2,725 x 1,822 um
-release-1.1            both      sign-off    +0.340     0         +0.099     as above         0      2,725 x 1,822 um
-eco-pps-edge-1         cta_top   ECO, part   +0.332     0         -0.069     n/a              n/a    2,725 x 1,822 um
-eco-pps-edge-2         cta_top   ECO, part   +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
-cta_top_pps_edge-12    cta_top   ECO         +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
-release-1.2            all       sign-off    +0.332     0         +0.099     as above         0      2,725 x 1,822 um
-cta_meas-pin           cta_meas  slack only  +0.309     0         +0.116     n/a              n/a    2,631 x 1,565 um
-cta_meas-A             cta_meas  slack only  +0.402     0         +0.127     n/a              n/a    2,631 x 1,565 um
-cta_meas-C             cta_meas  slack only  +0.306     0         +0.074     n/a              n/a    2,631 x 1,565 um
-cta_meas-D             cta_meas  slack only  +0.327     0         +0.124     n/a              n/a    2,631 x 1,565 um
-cta_top-D              cta_top   slack only  +0.390     0         +0.132     n/a              n/a    2,725 x 1,822 um
-cta_meas-13            cta_meas  sign-off    +0.400     0         +0.106     1,712 (26)       0      2,631 x 1,565 um
-cta_top-13             cta_top   sign-off    +0.605     0         +0.143     246 (0)          0      2,725 x 1,822 um
-meas-fix               cta_meas  slack only  +0.369     0         +0.049     n/a              n/a    2,631 x 1,565 um
-top-fix                cta_top   slack only  +0.928     0         +0.104     n/a              n/a    2,725 x 1,822 um
-release-1.3            both      sign-off    +0.400     0         +0.106     as above         0      2,725 x 1,822 um
-meas-g1                cta_meas  power only  n/a        n/a       n/a        n/a              n/a    2,631 x 1,565 um
-meas-g2                cta_meas  slack only  +0.315     0         +0.102     n/a              n/a    2,631 x 1,565 um
-top-r14b               cta_top   slack only  +0.984     0         +0.110     n/a              n/a    2,725 x 1,822 um
-cta_meas-14            cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
-cta_top-14             cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
-release-1.4            both      sign-off    +0.338     0         +0.098     as above         0      2,725 x 1,822 um
-cta_top_bridge_reset   cta_top   ECO         +0.649     0         +0.104     n/a              0      2,725 x 1,822 um
-=====================  ========  ==========  =========  ========  =========  ===============  =====  ================
+========================  ========  ==========  =========  ========  =========  ===============  =====  ================
+run                       level     stage       setup WNS  TNS       hold WNS   overflow         DRC    area
+========================  ========  ==========  =========  ========  =========  ===============  =====  ================
+placement                 cta_meas  placed      0.00 flow  0.00      n/a        n/a              n/a    2,732 x 1,678 um
+placement                 cta_top   placed      n/a        n/a       n/a        n/a              n/a    2,813 x 1,950 um
+unit-cells                both      synthesis   n/a        n/a       n/a        n/a              n/a    91,388 cells
+meas-full                 cta_meas  sign-off    -0.381     -0.429    +0.094     not kept         0      2,876 x 1,678 um
+meas-s1                   cta_meas  routed      -0.021     -0.021    +0.023     not kept         n/a    2,876 x 1,678 um
+meas-s3                   cta_meas  routed      +0.086     0         +0.036     not kept         n/a    2,876 x 1,678 um
+top-s1                    cta_top   routed      -2.169     -9.668    +0.080     n/a              n/a    2,957 x 1,950 um
+top-s2                    cta_top   routed      +0.193     0         +0.114     n/a              n/a    2,997 x 1,969 um
+top-s3                    cta_top   routed      +0.092     0         +0.089     n/a              n/a    2,997 x 1,969 um
+top-b                     cta_top   routed      +0.333     0         +0.119     n/a              n/a    2,997 x 1,969 um
+cta_meas                  cta_meas  sign-off    +0.345     0         +0.126     565 (0)          0      2,876 x 1,678 um
+cta_top                   cta_top   sign-off    +0.546     0         +0.127     247 (0)          0      2,997 x 1,969 um
+hier-top-views            cta_top   slack only  +0.615     0         +0.127     n/a              n/a    2,997 x 1,969 um
+outline-1                 cta_meas  GRT         -0.646 fl  n/a       n/a        6,666 (1,568)    n/a    2,612 x 1,550 um
+outline-2                 cta_top   GRT         n/a        n/a       n/a        failed           n/a    2,706 x 1,803 um
+outline-3                 cta_top   routed      +0.437 fl  0         +0.135 fl  393 (0)          0      2,725 x 1,822 um
+cta_meas-62               cta_meas  sign-off    +0.142     0         +0.113     1,209 (0)        0      2,631 x 1,565 um
+cta_top-62                cta_top   sign-off    +0.188     0         +0.080     420 (3)          0      2,725 x 1,822 um
+cta_top-62b               cta_top   sign-off    +0.204     0         +0.124     228 (9)          0      2,725 x 1,822 um
+release-1.0               both      sign-off    +0.142     0         +0.113     as above         0      2,725 x 1,822 um
+cta_meas-111a             cta_meas  sign-off    +0.322     0         +0.032     1,423 (0)        0      2,631 x 1,565 um
+cta_top-111a              cta_top   sign-off    +0.392     0         +0.102     n/a              0      2,725 x 1,822 um
+cta_meas-111              cta_meas  sign-off    +0.354     0         +0.099     1,423 (0)        0      2,631 x 1,565 um
+cta_top-111               cta_top   sign-off    +0.340     0         +0.138     143 (0)          0      2,725 x 1,822 um
+release-1.1               both      sign-off    +0.340     0         +0.099     as above         0      2,725 x 1,822 um
+eco-pps-edge-1            cta_top   ECO, part   +0.332     0         -0.069     n/a              n/a    2,725 x 1,822 um
+eco-pps-edge-2            cta_top   ECO, part   +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
+cta_top_pps_edge-12       cta_top   ECO         +0.332     0         +0.111     n/a              0      2,725 x 1,822 um
+release-1.2               all       sign-off    +0.332     0         +0.099     as above         0      2,725 x 1,822 um
+cta_meas-pin              cta_meas  slack only  +0.309     0         +0.116     n/a              n/a    2,631 x 1,565 um
+cta_meas-A                cta_meas  slack only  +0.402     0         +0.127     n/a              n/a    2,631 x 1,565 um
+cta_meas-C                cta_meas  slack only  +0.306     0         +0.074     n/a              n/a    2,631 x 1,565 um
+cta_meas-D                cta_meas  slack only  +0.327     0         +0.124     n/a              n/a    2,631 x 1,565 um
+cta_top-D                 cta_top   slack only  +0.390     0         +0.132     n/a              n/a    2,725 x 1,822 um
+cta_meas-13               cta_meas  sign-off    +0.400     0         +0.106     1,712 (26)       0      2,631 x 1,565 um
+cta_top-13                cta_top   sign-off    +0.605     0         +0.143     246 (0)          0      2,725 x 1,822 um
+meas-fix                  cta_meas  slack only  +0.369     0         +0.049     n/a              n/a    2,631 x 1,565 um
+top-fix                   cta_top   slack only  +0.928     0         +0.104     n/a              n/a    2,725 x 1,822 um
+release-1.3               both      sign-off    +0.400     0         +0.106     as above         0      2,725 x 1,822 um
+meas-g1                   cta_meas  power only  n/a        n/a       n/a        n/a              n/a    2,631 x 1,565 um
+meas-g2                   cta_meas  slack only  +0.315     0         +0.102     n/a              n/a    2,631 x 1,565 um
+top-r14b                  cta_top   slack only  +0.984     0         +0.110     n/a              n/a    2,725 x 1,822 um
+cta_meas-14               cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
+cta_top-14                cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
+release-1.4               both      sign-off    +0.338     0         +0.098     as above         0      2,725 x 1,822 um
+cta_top_bridge_reset      cta_top   ECO         +0.649     0         +0.104     n/a              0      2,725 x 1,822 um
+cta_meas-15               cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
+cta_top-15                cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
+cta_top_bridge_reset-15   cta_top   ECO         +0.649     0         +0.104     n/a              0      2,725 x 1,822 um
+========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
 -------
@@ -78,6 +81,12 @@ Records
   of release 1.3, in the Python environment of .ci/run
 * release-1.4.rst: make signoff at the release bars from a clean clone
   of release 1.4, in the Python environment of .ci/run
+* revision-1.5.rst: release 1.5's verification closure, each gap of
+  release 1.4 with its run and mutant, the interface specification's new
+  outcomes, the mutant runs compared, and the ECO (cta_meas-15, cta_top-15
+  and cta_top_bridge_reset-15)
+* eco-bridge-reset.rst: the metal-only ECO of the top for a bridge read met
+  by the core reset (cta_top_bridge_reset)
 * revision-1.4.rst: the all-layer revision of release 1.4, its power,
   gates, clock trees and flow against sign-off before and after, and its
   sign-off (cta_meas-14 and cta_top-14)

@@ -15,34 +15,34 @@ Each row of tb/pending of release 1.4 now has a run. The mutants are
 those of the sign-off draws (``meas``) and of the review draw
 tb/mutants_gates_top.toml (``top.gates``) of release 1.4.
 
-======================  ==================================================  ==================  ==========================
-gap                     run                                                 mutant              outcome
-======================  ==================================================  ==================  ==========================
-tracker-gain-bit4       ``test=drift`` writes GAIN0[1] and GAIN0[2] with    meas 24             caught (26 failed checks)
-                        bit 4 clear before its commands, and its filter
-                        uses them
-context-read-report     ``test=drift`` aims a CTX_DATA read at the cycle    meas 93             equivalent (below)
-                        of each of 32 peak reports, of a cell with a
-                        context at acquisitions and of one without at
-                        updates
-capture-armed-mbist     ``test=mbist`` arms a capture whose start time      meas 96             caught
-                        arrives in the partition's March
-time-high-word          ``test=gnss`` reads TIME_HI, PPS_HI and PPS_PHASE   top.gates 6, 22,    caught by gate-time-high
-                        through both resets; the own check gate-time-high   100                 only
-                        presets the sample counter below a carry on the
-                        RTL and the final netlists
-pulse-fraction-reset    ``test=resets`` writes a record after the core      top.gates 15        caught
-                        reset and before the next pulse, with the pulse
-                        before the reset captured at k 3
-march-address-order     ``test=mbist_faults`` plants coupling and decoder   top.gates 21        caught
-                        faults that only the right order of an element
-                        finds; gate-mbist-order shows every element of
-                        both results ports in eight runs
-bridge-abort-core-reset ``test=resets`` sweeps core_rst_n over a results    top.gates 26        caught (4 failed checks)
-                        read and requires OKAY with the record from the
-                        grant on; the ECO's patch adds the same sweep
-                        over a bridge read
-======================  ==================================================  ==================  ==========================
+=======================  ==================================================  ====================  ==========================
+gap                      run                                                 mutant                outcome
+=======================  ==================================================  ====================  ==========================
+tracker-gain-bit4        ``test=drift`` writes GAIN0[1] and GAIN0[2] with    meas 24               caught (26 failed checks)
+                         bit 4 clear before its commands, and its filter
+                         uses them
+context-read-report      ``test=drift`` aims a CTX_DATA read at the cycle    meas 93               equivalent (below)
+                         of each of 32 peak reports, of a cell with a
+                         context at acquisitions and of one without at
+                         updates
+capture-armed-mbist      ``test=mbist`` arms a capture whose start time      meas 96               caught
+                         arrives in the partition's March
+time-high-word           ``test=gnss`` reads TIME_HI, PPS_HI and PPS_PHASE   top.gates 6, 22, 100  caught by gate-time-high
+                         through both resets; the own check gate-time-high                         only
+                         presets the sample counter below a carry on the
+                         RTL and the final netlists
+pulse-fraction-reset     ``test=resets`` writes a record after the core      top.gates 15          caught
+                         reset and before the next pulse, with the pulse
+                         before the reset captured at k 3
+march-address-order      ``test=mbist_faults`` plants coupling and decoder   top.gates 21          caught
+                         faults that only the right order of an element
+                         finds; gate-mbist-order shows every element of
+                         both results ports in eight runs
+bridge-abort-core-reset  ``test=resets`` sweeps core_rst_n over a results    top.gates 26          caught (4 failed checks);
+                         read and requires OKAY with the record from the                           design fault found
+                         grant on; the ECO's patch adds the same sweep over
+                         a bridge read, which found the fault
+=======================  ==================================================  ====================  ==========================
 
 Two runs found the specification short rather than the design wrong. The
 first form of the armed-capture check waited for the end of the whole test
@@ -123,7 +123,28 @@ ERROR ahead of the clamped read data   n/a                         1.061, 0.668,
 Mutants and coverage
 --------------------
 
-@MUTANTS
+Each level's sign-off draws were run twice at eight threads, one after the
+other with nothing else on the machine (runs ``cta_meas.mut15a`` and
+``.mut15b``, ``cta_top_bridge_reset.mut15a`` and ``.mut15b``), and a third
+time in each level's ``--record`` run beside its other checks. The three
+runs gave the same verdict for every mutant at both levels.
+
+==================  ==================  ==================  ==================
+draw (bar)          cta_meas 1.4        cta_meas 1.5        cta_top 1.5 (ECO)
+==================  ==================  ==================  ==================
+whole (26 of 30)    26                  27, 27, 27          29, 29, 29
+control (14 of 20)  16                  17, 17, 17          17, 17, 17
+==================  ==================  ==================  ==================
+
+The partition's whole draw stands one over its bar, not the two that this
+release aimed at. Its three survivors (meas 2, 9 and 27) change no port in
+any sequence that the ports can produce, as tb/README.rst argues: the dump
+enable's term is redundant, and the two registers without their reset take
+their reset values at the first clock edge of a reset that lasts at least
+16 cycles. A test cannot catch them, and sign-off's proof does not decide
+them in its time (a run with three times the patience, on release 1.4's
+testbench, left them undecided too). The control draw stands three over, and the top's draws three
+and three over. The 1.4 top (``cta_top-15``) gives 29 and 17 as well.
 
 Coverage is that of release 1.4: lines 99.4% at both levels, branches
 94.4% (partition) and 96.3% (top), runs ``meas.cov15`` and ``top.cov15``.
@@ -137,4 +158,22 @@ check (run ``eco.bench15``), against the 40 s that sign-off allows.
 What stays open
 ---------------
 
-@OPEN
+* The partition's whole mutant draw is one over its bar (above).
+* tb/pending keeps two weaknesses of checks: the sign-off bench shows one
+  March element's order a results port, and ``gate-mbist-order`` the rest
+  outside it; the meet of a FLAGS[4] clear with its set shows at no port.
+  TIME_HI's mutants are caught only outside the sign-off bench.
+* A record in flight at a core reset, a snapshot's acknowledge meeting the
+  core reset, and a record report repeated after ``hresetn`` are specified
+  but no run aims at them. A gain written during an update has an outcome
+  (a product of neither value) that no check can compare.
+* The ECO's race is measured by static timing, not by a gate-level
+  simulation with delays. After the ECO the nearest unused mux2 and
+  flip-flop lie up to 268.2 and 253.9 um from some row points of the top,
+  over the 200 um reach rule, which the floorplan check does not judge
+  for roles that a change has used. The ECO's OAI21 takes ``test_mode``
+  from a net 560 um away, which case analysis holds constant.
+* The open items of release 1.4 stand: the partition's tree aim, the top's
+  registers 0.29 ns after the partition's port registers, the branch
+  coverage of the gated blocks' hold arms, the top's gated groups' reset
+  values, the ungated SRAM read registers, and the thin partition hold.
