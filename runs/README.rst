@@ -64,6 +64,7 @@ cta_top_bridge_reset      cta_top   ECO         +0.649     0         +0.104     
 cta_meas-15               cta_meas  sign-off    +0.338     0         +0.098     1,005 (11)       0      2,631 x 1,565 um
 cta_top-15                cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
 cta_top_bridge_reset-15   cta_top   ECO         +0.649     0         +0.104     n/a              0      2,725 x 1,822 um
+release-1.5               all       sign-off    +0.338     0         +0.098     as above         0      2,725 x 1,822 um
 ========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -81,6 +82,9 @@ Records
   of release 1.3, in the Python environment of .ci/run
 * release-1.4.rst: make signoff at the release bars from a clean clone
   of release 1.4, in the Python environment of .ci/run
+* release-1.5.rst: make signoff at the release bars from a clean clone
+  of release 1.5, three configurations with the ECO'd top, in the Python
+  environment of .ci/run
 * revision-1.5.rst: release 1.5's verification closure, each gap of
   release 1.4 with its run and mutant, the interface specification's new
   outcomes, the mutant runs compared, and the ECO (cta_meas-15, cta_top-15
