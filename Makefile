@@ -8,18 +8,15 @@ SIGNOFF_CORES ?= 8
 LEVELS := cta_meas cta_top
 
 .PHONY: all test ci model cases bench mutants synth place final early \
-	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean \
-	eco eco-bench eco-equiv
+	floorplan-check equiv timing own-checks sim picture signoff signoff-checks clean
 
 all: final
 
 # Checks that CI runs on every landing
-# The ECO's bench runs on the patched RTL of the bridge reset change, and
-# the ECO is applied to the top that CI routes. The own checks run in make
-# signoff.
-test: model cases bench eco-bench
+# The own checks run in make signoff.
+test: model cases bench
 
-ci: model cases bench eco-bench mutants final early floorplan-check equiv eco-equiv timing
+ci: model cases bench mutants final early floorplan-check equiv timing
 
 # Reference model and its cases
 model:
@@ -46,32 +43,13 @@ mutants:
 	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES) --only mutants \
 	  --out build/signoff/cta_top.mutants
 
-# The bridge reset ECO of the 1.4 top
-# The patched RTL and testbench are a copy under build/, and the ECO runs
-# on the top's final database (flow/eco/README.rst).
-ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco/eco.mk
-ECO_CONFIG := cta_top_bridge_reset
-ECO_BUILD := build/cta_top_bridge_reset
-
-eco: $(addprefix final-,$(LEVELS)) abstract-cta_top
-	$(ECO_MAKE) source synth layout
-
-eco-bench:
-	$(ECO_MAKE) source
-	@echo "signoff: lock, design, bench and coverage of $(ECO_CONFIG) on the patched RTL"
-	$(SIGNOFF) run signoff/$(ECO_CONFIG).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage \
-	  --out build/signoff/$(ECO_CONFIG).bench
-
-eco-equiv: eco
-	$(ECO_MAKE) equiv
-
 # Layout through placement at both levels
 synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
 
-# Routed layout, GDS and hand-off views of both levels, then the ECO'd top
-final: $(addprefix final-,$(LEVELS)) abstract-cta_top eco
+# Routed layout, GDS and hand-off views of both levels
+final: $(addprefix final-,$(LEVELS)) abstract-cta_top
 
 # Constraints and taps of each placed level
 early: place
@@ -119,10 +97,10 @@ own-checks: timing
 	  STA_TOP_SPEF=build/signoff/cta_top.timing/parasitics/typ_1p20V_25C.spef
 
 # Layout pictures of the README, from each level's final DEF
-doc/images/cta_top.png: build/$(ECO_CONFIG)/final.done flow/image.tcl
+doc/images/cta_top.png: build/cta_top/final.done flow/image.tcl
 	mkdir -p doc/images
-	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top BUILD=build/$(ECO_CONFIG) image IMAGE_STAGE=final IMAGE_WIDTH=900
-	cp build/$(ECO_CONFIG)/final.png $@
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=cta_top image IMAGE_STAGE=final IMAGE_WIDTH=900
+	cp build/cta_top/final.png $@
 
 doc/images/cta_meas.png: build/cta_meas/final.done flow/image.tcl
 	mkdir -p doc/images
@@ -142,12 +120,12 @@ sim:
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
 
-# Full sign-off of both levels and of the ECO'd top, then every own check
-# The partition is signed off first, since the tops' runs read its report.
+# Full sign-off of both levels, then every own check
+# The partition is signed off first, since the top's run reads its report.
 # Every check runs, even after one fails, and the summary at the end lists
 # each with its result. Only SIGNOFF PASS counts as a pass of a level.
 CHECKS_DIR ?= build/checks
-SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
+SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top \
 	gate-scan-meas gate-scan-top gate-resets gate-power gate-mbist gate-mbist-handover \
 	gate-gnss-rtl gate-gnss-netlist gate-pps-reset gate-pps-switch gate-time-high-rtl gate-time-high-netlist \
 	gate-mbist-order-rtl gate-mbist-order-netlist \
@@ -160,14 +138,12 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top signoff-$(ECO_CONFIG) \
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
 	gate-time-high-unloaded-bad gate-mbist-order-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
-	eco-floorplan eco-floorplan-bad \
-	eco-sta-flat eco-xor eco-xor-bad eco-frozen-bad eco-equiv eco-gate eco-gate-bad eco-sta-race eco-sta-bad-race \
-	eco-sta-eco-paths eco-sta-bad-eco-paths eco-floorplan-final eco-floorplan-final-bad
+	sta-race sta-bad-race eco-floorplan eco-floorplan-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
 BACKGROUND_CHECKS := antenna-strict-meas antenna-strict-bad \
-	antenna-strict-top antenna-strict-top-ports antenna-strict-top-inputs antenna-strict-eco-top
+	antenna-strict-top antenna-strict-top-ports antenna-strict-top-inputs
 
 # Flat timing takes the netlists and parasitics of the full sign-off runs
 SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
@@ -175,18 +151,7 @@ SIGNOFF_STA_VARS = STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v \
 	STA_TOP_NETLIST=build/signoff/cta_top/layout/final.v \
 	STA_TOP_SPEF=build/signoff/cta_top/parasitics/typ_1p20V_25C.spef
 
-# The ECO's own checks read its layout and its sign-off run
-ECO_STA_VARS = STA_BUILD=build/sta-eco STA_TOP_NETLIST=build/signoff/$(ECO_CONFIG)/layout/final.v \
-	STA_MEAS_NETLIST=build/signoff/cta_meas/layout/final.v STA_MEAS_SPEF=build/signoff/cta_meas/parasitics/typ_1p20V_25C.spef \
-	STA_TOP_SPEF=build/signoff/$(ECO_CONFIG)/parasitics/typ_1p20V_25C.spef \
-	STA_TOP_ODB=$(ECO_BUILD)/final.odb STA_TOP_DEF=$(ECO_BUILD)/final.def \
-	STA_ECO_SPARES=$(ECO_BUILD)/finish/spares_used.tsv
-ECO_GATE_VARS = GATE_BUILD=build/gate-eco GATE_TOP_NETLIST=$(ECO_BUILD)/final.v \
-	GATE_TOP_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt GATE_DESIGN=$(ECO_BUILD)/src/design.json
-ECO_CHECK_VARS = ECO_LAYOUT=$(ECO_BUILD) ECO_CHECKS=$(ECO_BUILD)/eco-check
-
 signoff: final
-	$(ECO_MAKE) views
 	@$(MAKE) --no-print-directory signoff-checks
 
 # The sign-off runs and checks alone, on the layouts as they are
@@ -264,24 +229,6 @@ check-equiv-%:
 check-repeats-bad-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* repeats-bad
 
-check-eco-xor check-eco-xor-bad check-eco-equiv check-eco-frozen-bad:
-	@$(ECO_MAKE) $(patsubst check-eco-%,%,$@)
-
-check-eco-gate:
-	@$(MAKE) --no-print-directory gate $(ECO_GATE_VARS)
-
-check-eco-gate-bad:
-	@$(MAKE) --no-print-directory gate-bad $(ECO_GATE_VARS)
-
-check-eco-sta-%:
-	@$(MAKE) --no-print-directory sta-$* $(ECO_STA_VARS)
-
-check-eco-floorplan-final:
-	@$(MAKE) --no-print-directory eco-check $(ECO_CHECK_VARS)
-
-check-eco-floorplan-final-bad:
-	@$(MAKE) --no-print-directory eco-check-bad $(ECO_CHECK_VARS)
-
 check-eco-floorplan:
 	@$(MAKE) --no-print-directory eco-check
 
@@ -289,7 +236,7 @@ check-eco-floorplan-bad:
 	@$(MAKE) --no-print-directory eco-check-bad
 
 check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
-check-antenna-strict-top-ports check-antenna-strict-top-inputs check-antenna-strict-eco-top \
+check-antenna-strict-top-ports check-antenna-strict-top-inputs \
 check-integration-tables-check \
 check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad \
 check-handoff-clock-tree-bad check-handoff-compare check-handoff-compare-bad:
@@ -302,11 +249,7 @@ include scripts/tm2/tm2.mk
 
 # Hand-off package in build/handoff and its read-back in build/readback
 # The package takes the layouts and parasitics of the sign-off runs, so
-# that every file in it is what sign-off judged. The top is the ECO'd one,
-# and the integration tables mark the spares that its change used.
-HANDOFF_TOP_CONFIG := $(ECO_CONFIG)
-HANDOFF_TOP_BUILD := $(ECO_BUILD)
-HANDOFF_SPARES_USED := cta_top=$(ECO_BUILD)/finish/spares_used.tsv
+# that every file in it is what sign-off judged.
 include scripts/handoff/handoff.mk
 
 include scripts/antenna/antenna.mk
@@ -315,5 +258,4 @@ include scripts/antenna/antenna.mk
 include scripts/eco_checks.mk
 
 clean:
-	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells \
-	  $(ECO_BUILD) build/sta-eco build/gate-eco
+	rm -rf build/cta_meas build/cta_top build/signoff build/sta build/gate build/cells

@@ -95,13 +95,13 @@ lib = { slow = "$meas_views/cta_meas_slow.lib", typical = "$meas_views/cta_meas_
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func_on", "func_off"]
-reason = "the core reset is asserted asynchronously and released through the reset synchronizer on clk_core"
+reason = "the core reset is asserted asynchronously and released through the reset synchronizers on clk_core and on hclk"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
-reason = "test_mode holds the synchronized core reset inactive in shift"
+reason = "test_mode holds both synchronized copies of the core reset inactive in shift"
 
 [[crossing]]
 scheme = "other"

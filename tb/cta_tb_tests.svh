@@ -497,6 +497,7 @@
       end
       progress("core_rst_n swept across a bridge write");
       results_core_reset_sweep(cell_index);
+      bridge_core_reset_sweep();
 
       // All three together at minimum length in the middle of a run
       resets_together("in mid-run");

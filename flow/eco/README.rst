@@ -9,13 +9,12 @@ RTL and flow scripts of the frozen design stay as they are, so that make
 still rebuilds the same database. The ECO is a script that runs on that
 database. Any RTL or testbench change goes with it as a patch in ``eco/``,
 which make applies to a copy, and the change has a sign-off configuration
-of its own (see Re-signing below). The change now in the tree is the
-bridge reset change of the 1.4 top: flow/eco/bridge_reset.tcl, the
-patches in eco/bridge_reset, flow/eco/eco.mk and
-signoff/cta_top_bridge_reset.toml (runs/eco-bridge-reset.rst). Release
-1.2's change, the GNSS pulse edge select, was the first, and release 1.3
-took it into the source, so its files are kept only in the history, at
-commit ``49eb874``. Copy either pattern for another change.
+of its own (see Re-signing below). Release 1.2's change, the GNSS pulse
+edge select, and release 1.5's, the bridge response under the core reset,
+followed this procedure. Releases 1.3 and 2.0 took them into the source,
+so their scripts, patches and sign-off configurations are kept only in the
+history, at commits ``49eb874`` and ``81a4055``. Copy either pattern for
+another change; flow/eco/eco.mk keeps the XOR and the spare report.
 
 The layout steps below run in the place-and-route tool, which accepts
 OpenROAD's command line and Tcl. tools/README.rst names the tool, and
@@ -225,8 +224,7 @@ the XOR of every layer of both files, Activ, GatPoly, Cont, NWell and pSD
 among them, fails on any shape left over on a layer other than Metal1 to
 Metal5 and Via1 to Via4, and writes the figures of every layer to a table.
 ``make -f flow/eco/eco.mk xor`` runs it on ``final.gds`` of
-``build/cta_top`` and ``build/cta_top_bridge_reset`` (``ECO_START`` and
-``ECO_BUILD`` name another pair) in about five minutes, and ``xor-bad``
+``ECO_START`` and ``ECO_BUILD`` in about five minutes, and ``xor-bad``
 plants one Activ shape, on which it must fail.
 
 Rebuilding the views
@@ -290,9 +288,9 @@ antenna check and the UPF check of ``make handoff``), and the XOR above.
 What was done
 -------------
 
-The bridge reset change followed this procedure on a copy of the 1.4
-top's final database (runs/eco-bridge-reset.rst). flow/eco/bridge_reset.tcl
-wired six spares of the top's clusters in under a minute: two flip-flops
+Release 1.5's bridge reset change followed this procedure on a copy of the 1.4
+top's final database (runs/eco-bridge-reset.rst). Its script, kept at
+commit ``81a4055``, wired six spares of the top's clusters in under a minute: two flip-flops
 that synchronize ``core_rst_n`` to hclk, their two scan muxes, and an
 inverter and an OAI21 that turn the bridge's error on while the
 synchronized copy shows the reset. Both flip-flops hang on one hclk
@@ -317,7 +315,7 @@ ways. The GDS merge of a changed database, the XOR, the views, the
 checks of an ECO'd netlist were last run on release 1.2, as below.
 
 Release 1.2's change, the GNSS pulse edge select of the top, followed this
-procedure in full (runs/eco-pps-edge.rst). flow/eco/pps_edge.tcl wired 14
+procedure in full (runs/eco-pps-edge.rst). Its script wired 14
 spares into a copy of the rebuilt 1.1 top's final database in about a
 minute, the router reported no marker and ``check_antennas`` nothing, and
 the stock ``do-6_report`` and ``do-gds`` steps wrote the views in a folder

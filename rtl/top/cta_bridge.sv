@@ -16,6 +16,7 @@ module cta_bridge (
   // state of the domain
   input  logic        open,
   input  logic        core_reset_active,
+  input  logic        core_hclk_rst_n,
   output logic        busy,
   // partition pins
   output logic        br_req,
@@ -97,8 +98,10 @@ module cta_bridge (
     end
   end
 
+  // Answer ERROR once core_rst_n is asserted, because the clamps then hold
+  // br_rdata at 0 even for an acknowledge already in the synchronizer
   assign done     = refuse | abort | arrive;
-  assign error    = refuse | abort | br_err;
+  assign error    = refuse | abort | br_err | ~core_hclk_rst_n;
   assign rdata    = br_rdata;
   assign busy     = state_q != BRIDGE_IDLE | ack;
   assign br_req   = req_q;

@@ -104,6 +104,7 @@ module cta_top (
 
   // status and control
   logic        core_reset_active;
+  logic        core_hclk_rst_n;
   logic        meas_on;
   logic        pps_falling;
   logic [2:0]  power_state;
@@ -155,6 +156,14 @@ module cta_top (
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (core_sync_rst_n)
+  );
+
+  // Synchronize the core reset to hclk for the bridge's response
+  cta_reset_sync u_core_reset_hclk (
+    .clk        (hclk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_hclk_rst_n)
   );
 
   // Measurement partition
@@ -310,6 +319,7 @@ module cta_top (
     .rdata             (bridge_rdata),
     .open              (bridge_open),
     .core_reset_active (core_reset_active),
+    .core_hclk_rst_n   (core_hclk_rst_n),
     .busy              (bridge_busy),
     .br_req            (br_req),
     .br_write          (br_write),

@@ -28,7 +28,7 @@ ANTENNA_MEAS_ARGS = --gds $(ANTENNA_MEAS_GDS) --top cta_meas --def $(ANTENNA_MEA
 
 .PHONY: antenna-strict antenna-strict-top antenna-strict-meas antenna-strict-bad antenna-kit-top \
 	antenna-kit-bad antenna-strict-top-nodiodes antenna-strict-top-margin antenna-strict-top-ports \
-	antenna-strict-top-inputs antenna-strict-eco-top
+	antenna-strict-top-inputs
 
 antenna-strict: antenna-strict-meas antenna-strict-top
 
@@ -84,10 +84,3 @@ antenna-strict-top-ports:
 # Top as laid out, with the ratio at the gates of every input port
 antenna-strict-top-inputs:
 	@$(call antenna_check,$@,$(ANTENNA_TOP_ARGS) --input-ports)
-
-# Top after the bridge reset ECO, whose 21 rerouted nets change Metal1 to Metal5
-ANTENNA_ECO_GDS ?= build/cta_top_bridge_reset/final.gds
-ANTENNA_ECO_DEF ?= build/cta_top_bridge_reset/final.def
-
-antenna-strict-eco-top:
-	@$(call antenna_check,$@,--gds $(ANTENNA_ECO_GDS) --top cta_top --def $(ANTENNA_ECO_DEF) --partition-def $(ANTENNA_MEAS_DEF))
