@@ -110,15 +110,17 @@ doc/images/cta_meas.png: build/cta_meas/final.done flow/image.tcl
 picture: doc/images/cta_top.png doc/images/cta_meas.png
 
 # One testbench run in the simulator: make sim TEST=workload
+# SIM_PERIOD=8 runs it at the 125 MHz grade's clk_core period.
 # Runs that plant SRAM faults take them in PLUSARGS, as design.json lists them.
 TEST ?= workload
 SIM_SEED ?= 1
+SIM_PERIOD ?= 7.5
 PLUSARGS ?=
 sim:
 	@echo "simulator: test $(TEST)"
 	$(SIM_BENCH_CMD) --seed $(SIM_SEED) -f tb/kit.f \
 	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=8 $(PLUSARGS)
+	  -f tb/cta_tb.f --top cta_tb +test=$(TEST) +period_ns=$(SIM_PERIOD) $(PLUSARGS)
 
 # Full sign-off of both levels, then every own check
 # The partition is signed off first, since the top's run reads its report.

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8,
-      "target_ns": 8
+      "period_ns": 7.5,
+      "target_ns": 7.5
     }
   ],
   "reset": {
@@ -65,18 +65,18 @@
     "seconds": 40,
     "instance": "dut.u_meas",
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=power",
-      "+test=replica",
-      "+test=results",
-      "+test=gnss",
-      "+test=pps_edge",
-      "+test=mbist",
-      "+test=window",
-      "+test=peaks",
-      "+test=drift",
-      "+test=mbist_faults +sram_fault=u_win1,u_ctx0,u_rep5 +sram_coupling=u_win0:rise1:100.40:300.9,u_rep6:rise1:200.12:60.20 +sram_decoder=u_rep2:open:165:164,u_win3:open:90:91,u_res0:a:open:165:164,u_res1:b:open:90:91"
+      "+test=workload +period_ns=7.5",
+      "+test=resets +period_ns=7.5",
+      "+test=power +period_ns=7.5",
+      "+test=replica +period_ns=7.5",
+      "+test=results +period_ns=7.5",
+      "+test=gnss +period_ns=7.5",
+      "+test=pps_edge +period_ns=7.5",
+      "+test=mbist +period_ns=7.5",
+      "+test=window +period_ns=7.5",
+      "+test=peaks +period_ns=7.5",
+      "+test=drift +period_ns=7.5",
+      "+test=mbist_faults +sram_fault=u_win1,u_ctx0,u_rep5 +sram_coupling=u_win0:rise1:100.40:300.9,u_rep6:rise1:200.12:60.20 +sram_decoder=u_rep2:open:165:164,u_win3:open:90:91,u_res0:a:open:165:164,u_res1:b:open:90:91 +period_ns=7.5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,9 +19,12 @@ sdc = ["constraints/cta_meas/shift.sdc"]
 
 # Pin budgets
 # Every pin is registered on both sides of the boundary, so a path between
-# the levels gives each side half of the 7.75 ns left after uncertainty.
-# The fe_ pins see the west budget less the top's port buffer, channel and
-# clamp, and the scan pins the top's scan budget plus its feedthrough.
+# the levels gives each side half of the 7.5 ns clk_core period as the
+# other side's port delay, 3.75 ns, and 3.5 ns of its own after the
+# uncertainty. The shift mode keeps the 4.0 ns of the 8 ns clock, which
+# the entry allows. The fe_ pins see the west budget, an absolute time,
+# less the top's port buffer, channel and clamp, and the scan pins the
+# top's scan budget plus its feedthrough.
 
 [[timing.port]]
 name = "fe_*"
@@ -48,8 +51,8 @@ load_ff = 20
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -1,7 +1,7 @@
 # Measurement partition, synthesis and layout
 
 # Clock
-create_clock -name clk_core -period 8.0 [get_ports clk_core]
+create_clock -name clk_core -period 7.5 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -28,26 +28,26 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports fe_gain_hold]
 
 # Time base
 set time_inputs [get_ports {time_count[*] time_pps[*]}]
-set_input_delay {*}$core_arrival -max 4.0 $time_inputs
+set_input_delay {*}$core_arrival -max 3.75 $time_inputs
 set_input_delay {*}$core_arrival -min 0.0 $time_inputs
 
 # Bridge, clk_core side
-set_input_delay {*}$core_arrival -max 4.0 [get_ports br_stop]
+set_input_delay {*}$core_arrival -max 3.75 [get_ports br_stop]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports br_stop]
 set bridge_outputs [get_ports {br_ack br_err br_rdata[*]}]
-set_output_delay {*}$core_arrival -max 4.0 $bridge_outputs
+set_output_delay {*}$core_arrival -max 3.75 $bridge_outputs
 set_output_delay {*}$core_arrival -min 0.0 $bridge_outputs
 
 # Status and result records
 set record_outputs [get_ports {stat_idle stat_flags[*] stat_busy res_we res_addr[*] res_data[*]}]
-set_output_delay {*}$core_arrival -max 4.0 $record_outputs
+set_output_delay {*}$core_arrival -max 3.75 $record_outputs
 set_output_delay {*}$core_arrival -min 0.0 $record_outputs
 
 # MBIST
-set_input_delay {*}$core_arrival -max 4.0 [get_ports bist_start]
+set_input_delay {*}$core_arrival -max 3.75 [get_ports bist_start]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports bist_start]
 set bist_outputs [get_ports {bist_done bist_fail[*]}]
-set_output_delay {*}$core_arrival -max 4.0 $bist_outputs
+set_output_delay {*}$core_arrival -max 3.75 $bist_outputs
 set_output_delay {*}$core_arrival -min 0.0 $bist_outputs
 
 # Scan chains and test controls
@@ -64,7 +64,7 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
 # Asynchronous inputs
 set async_inputs [get_ports {meas_rst_n br_req br_write br_addr[*] br_wdata[*]}]
 # Bound the reset, the bridge request and its held command to half a clk_core period from the pin.
-# The top bounds the whole crossing to 8 ns and leaves this half to the partition.
-set_max_delay 4.0 -ignore_clock_latency -from $async_inputs
+# The top bounds the whole crossing to one clk_core period, 7.5 ns, and leaves this half to the partition.
+set_max_delay 3.75 -ignore_clock_latency -from $async_inputs
 # Drop their hold check, because they have no launching clock on this side.
 set_false_path -hold -from $async_inputs

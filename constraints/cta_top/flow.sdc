@@ -1,7 +1,7 @@
 # Top level, synthesis and layout
 
 # Clocks
-create_clock -name clk_core -period 8.0 [get_ports clk_core]
+create_clock -name clk_core -period 7.5 [get_ports clk_core]
 create_clock -name hclk -period 10.0 [get_ports hclk]
 create_clock -name tck -period 40.0 [get_ports tck]
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -79,20 +79,20 @@ set_false_path -from [get_ports scan_en] -to [get_clocks {hclk tck}]
 set async_inputs [get_ports {gnss_pps pwr_ack core_rst_n trst_n}]
 # Bound the GNSS pulse, the power acknowledge and the two asynchronous resets to one clk_core period from the pin.
 # Each enters a synchronizer or an asynchronous reset and has no clock of its own.
-set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
 # Drop their hold check, because they have no launching clock.
 set_false_path -hold -from $async_inputs
 
 # Crossings between the asynchronous clocks
 # Bound each crossing to one clk_core period, because it ends in a two-flop synchronizer
 # or carries data held stable while a synchronized level qualifies it.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # Bound the hclk to clk_core crossings (requests, held commands) the same way.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # Bound the tck to hclk crossings (MBIST request, acknowledge) the same way.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks hclk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks hclk]
 # Bound the hclk to tck crossings (MBIST status) the same way.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
 # Drop the hold check of every crossing, because the launching and capturing edges have no fixed phase.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # Drop the hold check from hclk to clk_core for the same reason.
