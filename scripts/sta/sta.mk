@@ -62,7 +62,7 @@ STA_LAYOUT_RUNS ?= $(foreach corner,$(STA_CORNERS),\
 	$(foreach level,cta_top flat,$(foreach mode,$(STA_TOP_MODES),$(level).$(mode).$(corner))))
 STA_SLEW_LEVELS ?= cta_meas cta_top
 
-.PHONY: sta sta-flat sta-lanes sta-layout sta-slew sta-eco-paths sta-bad-eco-paths sta-race sta-bad-race \
+.PHONY: sta sta-flat sta-lanes sta-layout sta-slew sta-endpoints sta-eco-paths sta-bad-eco-paths sta-race sta-bad-race \
 	sta-bad sta-bad-flat sta-bad-flat-reference sta-bad-lanes sta-bad-layout sta-bad-slew sta-bad-slew-unparsed
 
 # Run every check, one after another, and fail at the end if any failed
@@ -137,6 +137,23 @@ sta-race:
 	if [ $$failed = 1 ] || [ "$$(wc -l < $(STA_BUILD)/race/table.tsv)" != $(words $(STA_RACE_CORNERS)) ]; then \
 	  echo "race: FAIL, the response does not lead at every corner"; exit 1; fi; \
 	echo "race: PASS, the response leads the clamped read data at $(STA_RACE_CORNERS), table $(STA_BUILD)/race/table.tsv"
+
+# Failing setup endpoints of both levels at the slow corner, by class
+# The partition is timed alone and the top with the partition's view, in
+# each functional mode. STA_ENDPOINT_MARGIN lists the endpoints below that
+# slack instead of below zero. The classes and their patterns are in
+# endpoint_classes.py, and an endpoint that no class takes fails the check.
+STA_ENDPOINT_SESSIONS ?= cta_meas.func_on.slow cta_top.func_on.slow cta_top.func_off.slow
+STA_ENDPOINT_MARGIN ?= 0.0
+
+sta-endpoints:
+	@rm -rf $(STA_BUILD)/endpoints && mkdir -p $(STA_BUILD)/endpoints
+	@$(call sta_spef,endpoints,$(sort $(foreach session,$(STA_ENDPOINT_SESSIONS),$(call sta_word,1,$(session)))))
+	@$(foreach session,$(STA_ENDPOINT_SESSIONS),$(call sta_session,endpoints,$(session),\
+	  STA_LEVEL=$(subst cta_top,views,$(call sta_word,1,$(session))) STA_MODE=$(call sta_word,2,$(session)) \
+	  STA_CORNER=$(call sta_word,3,$(session)) STA_ENDPOINT_MARGIN=$(STA_ENDPOINT_MARGIN));)
+	@$(STA_PYTHON) scripts/sta/endpoint_classes.py $(STA_BUILD)/endpoints --sessions "$(STA_ENDPOINT_SESSIONS)" \
+	  --output $(STA_BUILD)/endpoints/classes.rst
 
 # Lane accumulate loop in one cycle, on the partition at the slow corner
 sta-lanes:
