@@ -100,7 +100,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.key
 floorplan: $(BUILD)/floorplan.done
 
 # Placement: first placement, scan stitch, pins, placement, repair
-PLACE_FILES = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) \
+PLACE_FILES = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) flow/sram_registers.tcl \
 	$(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/spares.tcl flow/spare_status.tcl
 
 $(BUILD)/place.key: $(BUILD)/floorplan.done FORCE

@@ -28,6 +28,9 @@ export MACRO_PLACEMENT_TCL = flow/cta_meas/macros.tcl
 export PDN_TCL = flow/cta_meas/pdn.tcl
 
 # Placement
+# The SRAM read registers start global placement level with their pins,
+# beyond the pin halo that flow/cta_meas/macros.tcl keeps.
+export SRAM_PIN_HALO := 30.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = flow/cta_meas/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/cta_meas/pin_registers.tcl

@@ -77,3 +77,5 @@ if {[llength $missing] > 0} {
   error "pin registers: no register found behind $missing"
 }
 puts "pin registers: $held held beside their pins"
+
+source flow/sram_registers.tcl
