@@ -108,13 +108,14 @@ CTS_TREE_CELLS := sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16
 # slowest clock-pin edge of the level. A buf_8 serves both levels.
 export SRAM_CLOCK_DELAY_CELL := sg13g2_buf_8
 
-# Keep 0.1 ns of hold in hand
+# Keep 0.11 ns of hold in hand
 # The release asks 0.09 ns of hold at fast by sign-off. On two final
 # layouts of the partition the routed repair read the hold of each of the
 # 3,000 worst ends at most 5.8 and 8.9 ps better than sign-off (median
-# under 1 ps), so 0.1 ns keeps the bar. Keep 0.1 ns of setup where a level
-# sets no margin of its own.
-export HOLD_SLACK_MARGIN := 0.1
+# under 1 ps). At 7.5 ns, 0.1 ns left the SRAM data inputs of the partition
+# at 0.093 ns by the final report, so 0.11 ns keeps the bar with room.
+# Keep 0.1 ns of setup where a level sets no margin of its own.
+export HOLD_SLACK_MARGIN := 0.11
 export SETUP_SLACK_MARGIN ?= 0.1
 
 # Global route

@@ -86,15 +86,21 @@ set_cut_resistances $::env(TECH_LEF)
 time_routes
 
 # Repair where setup or hold is under the margin that repair keeps
+# Each round repairs, legalizes the changed cells and routes their nets
+# again. The new wires move hold by some picoseconds, so at 7.5 ns one
+# round left the partition's SRAM data inputs at 0.087 ns of hold against
+# 0.11 ns. Later rounds run while hold or a limit is still missed, on the
+# few ends that miss.
 lassign [report_corners routed] setup hold
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance limits broken on the extracted wires"
 set missed [expr {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN) || $electrical > 0}]
 set late_srams [sram_clocks::count_below 0.02]
-if {!$missed && $late_srams == 0} {
-  puts "eco: timing met on the routed database, nothing to repair"
-} else {
-  # Delay the registers of late SRAM ports and repair on the extracted wires
+set rounds 3
+set round 0
+while {($missed || $late_srams > 0) && $round < $rounds} {
+  incr round
+  puts "eco: repair round $round"
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
@@ -170,7 +176,7 @@ if {!$missed && $late_srams == 0} {
   detailed_route {*}$route_args
 
   # Repair antennas that the new wires break
-  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  for {set antenna_round 0} {$antenna_round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr antenna_round} {
     if {[check_antennas] == 0} {
       break
     }
@@ -180,9 +186,14 @@ if {!$missed && $late_srams == 0} {
   global_connect
 
   time_routes
-  report_corners repaired
+  lassign [report_corners "repaired $round"] setup hold
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "eco: $electrical slew and capacitance limits broken after repair"
+  puts "eco: $electrical slew and capacitance limits broken after round $round"
+  set missed [expr {$hold < $::env(HOLD_SLACK_MARGIN) || $electrical > 0}]
+  set late_srams [sram_clocks::count_below 0.02]
+}
+if {$round == 0} {
+  puts "eco: timing met on the routed database, nothing to repair"
 }
 
 # Check the SRAM clocks on the extracted tree
