@@ -124,11 +124,12 @@ to_ns = "peak_end_ns"
 sources.VDD_SW = [["TopMetal1", 652.68, 391.23], ["TopMetal1", 1963.08, 391.23], ["TopMetal1", 652.68, 1173.69], ["TopMetal1", 1963.08, 1173.69]]
 sources.VSS = [["TopMetal1", 627.48, 391.23], ["TopMetal1", 1937.88, 391.23], ["TopMetal1", 627.48, 1173.69], ["TopMetal1", 1937.88, 1173.69]]
 
-# Power goals of release 1.4
-# The clock network drew 20.83 mW at the peak phase in release 1.3, and the
-# specification's power section sets the partition's share of the block's
-# aim. The figure is sign-off's, in the [power] window above.
+# Power goal of release 2.0
+# The clock network drew 13.27 mW at the peak phase in release 1.5 at 8 ns.
+# At 7.5 ns the goal is that figure scaled by 8/7.5, plus 5%, as the
+# specification's power section gives it. The figure is sign-off's, in the
+# [power] window above.
 
 [[goal]]
 figure = "clock_power_mw"
-max = 17.0
+max = 14.9

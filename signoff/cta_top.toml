@@ -242,10 +242,11 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
 
-# Power goal of release 1.4
-# The block drew 103.6 mW at the peak phase in release 1.3, the partition
-# included. The specification's power section derives the aim.
+# Power goal of release 2.0
+# The block drew 75.0 mW at the peak phase in release 1.5 at 8 ns, the
+# partition included. At 7.5 ns the goal is that figure scaled by 8/7.5,
+# plus 5%, as the specification's power section gives it.
 
 [[goal]]
 figure = "power_mw"
-max = 96.0
+max = 84.0
