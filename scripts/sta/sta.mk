@@ -122,7 +122,7 @@ sta-eco-paths:
 # clamped read data at the read data register, from the stage 2 flop of
 # the core reset's hclk synchronizer that STA_RACE_STAGE names.
 STA_RACE_CORNERS := slow typ fast
-STA_RACE_STAGE ?= spare_c018_flop
+STA_RACE_STAGE ?= u_core_reset_hclk.stage2_q*
 
 sta-race:
 	@rm -rf $(STA_BUILD)/race && mkdir -p $(STA_BUILD)/race
