@@ -26,17 +26,19 @@ Clocks and common settings
 ========  ==================  ===========  ==============
 clock     port                func modes   shift
 ========  ==================  ===========  ==============
-clk_core  clk_core            8 ns         40 ns
+clk_core  clk_core            7.5 ns       40 ns
 hclk      hclk                10 ns        40 ns
 tck       tck                 40 ns        40 ns
 ========  ==================  ===========  ==============
 
+The functional modes time clk_core at 7.5 ns, the period of the 133 MHz
+grade, and a layout that meets them also serves the 125 MHz grade at 8 ns.
 The three clocks are asynchronous. Every mode sets a setup uncertainty of
-0.25 ns and a hold uncertainty of 0.05 ns, and derates cell and net delays by
-5% early and late. Every input is driven by ``sg13g2_buf_4``. ``fe_gain_hold``
-is loaded with 50 fF and every other output of the top with 20 fF. The
-partition's outputs drive the top's clamps and registers across a channel and
-are loaded with 20 fF.
+0.25 ns and a hold uncertainty of 0.05 ns, and derates cell and net delays
+by 5% early and late. Every input is driven by ``sg13g2_buf_4``.
+``fe_gain_hold`` is loaded with 50 fF and every other output of the top
+with 20 fF. The partition's outputs drive the top's clamps and registers
+across a channel and are loaded with 20 fF.
 
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``). Before the clock tree this is the ideal clock edge.
@@ -65,9 +67,10 @@ north, scan    test_mode                                  held 0    none        
 Every minimum delay is 0 ns. The specification gives the functional ports
 their budgets in the functional modes and the scan ports theirs in shift.
 So that every port is timed in every mode, the functional ports keep their
-budgets in shift, and the scan ports get a quarter of the functional period
-(2 ns, the share that 10 ns is of the 40 ns shift period) in the functional
-modes. The sign-off configuration lists both as port budgets of its own.
+budgets in shift, and the scan ports get 2 ns in the functional modes. That
+is the share that 10 ns is of the 40 ns shift period, a quarter, taken of
+the 8 ns period of the 125 MHz grade and kept at 7.5 ns. The sign-off
+configuration lists both as port budgets of its own.
 
 ``tdo`` is launched on the falling edge of tck and captured outside on the
 rising edge, so its path inside the block has half a period less the 10 ns
@@ -83,42 +86,49 @@ Partition budgets
 Every partition pin is registered beside the pin on the partition's side, and
 every clk_core path between the levels is registered beside the pin on the
 top's side as well. A path between the levels therefore holds two short
-segments, and the 7.75 ns that remain of the 8 ns period after uncertainty
-are split about equally. The partition's input and output delays are 4.0 ns,
-which leaves 8 - 4.0 - 0.25 = 3.75 ns inside the partition and 4.0 ns for the
-segment in the top. A segment needs about 0.9 ns at the slow corner
-(clock to output 0.37 ns, a clamp 0.18 ns, the channel and the setup time),
-and the rest covers hold repair and the difference between the two levels'
-clock trees.
+segments, and the 7.25 ns that remain of the 7.5 ns period after
+uncertainty are split about equally. The partition's input and output
+delays are half the period, 3.75 ns, which leaves 7.5 - 3.75 - 0.25 =
+3.5 ns inside the partition and 3.75 ns for the segment in the top. A
+segment needs about 0.9 ns at the slow corner (clock to output 0.37 ns, a
+clamp 0.18 ns, the channel and the setup time), and the rest covers hold
+repair and the difference between the two levels' clock trees.
 
 The ``fe_`` inputs are not registered in the top. They come straight from
 the port buffers, so the partition's budget is the west budget less the top's
-buffer and channel. The west budget is 8 - 5.2 - 0.25 = 2.55 ns. The port
-buffer takes 0.16 ns at the slow corner with the channel's load and the
-channel wire about 0.1 ns, which with derate and margin is 0.35 ns, so the
-partition sees an input delay of 5.2 + 0.35 = 5.55 ns and keeps 2.20 ns
-from pin to register. ``fe_gain_hold`` passes its clamp (0.18 ns) and port
-buffer (0.19 ns with 50 fF) in the top, 0.50 ns with the channel, derate and
-margin, so its output delay is 5.70 ns and the partition keeps 2.05 ns from
-clock to pin. Scan pins are fed from the north ports through feedthrough
-buffers and leave through clamps, which is given 0.5 ns on top of the top's
-scan budget. The cell delays in this section are estimates, timed with the
-kit's slow Liberty at the stated loads and without wires, until an extracted
-layout gives the real ones.
+buffer and channel. The 5.2 ns of the west ports is an absolute time,
+because the front end's decimator output and the die crossing do not get
+faster with the block's clock, so the west budget is 7.5 - 5.2 - 0.25 =
+2.05 ns (2.55 ns at 8 ns). The port buffer takes 0.16 ns at the slow
+corner with the channel's load and the channel wire about 0.1 ns, which
+with derate and margin is 0.35 ns, so the partition sees an input delay of
+5.2 + 0.35 = 5.55 ns and keeps 7.5 - 5.55 - 0.25 = 1.70 ns from pin to
+register. ``fe_gain_hold`` passes its clamp (0.18 ns) and port buffer
+(0.19 ns with 50 fF) in the top, 0.50 ns with the channel, derate and
+margin, so its output delay is 5.70 ns and the partition keeps
+7.5 - 5.70 - 0.25 = 1.55 ns from clock to pin. Scan pins are fed from the
+north ports through feedthrough buffers and leave through clamps, which is
+given 0.5 ns on top of the top's scan budget. The cell delays in this
+section are estimates, timed with the kit's slow Liberty at the stated
+loads and without wires, until an extracted layout gives the real ones.
 
-=======================================  ========  =========  ===========  ================================
+=======================================  ========  =========  ===========  ==================================
 pins                                     dir       func_on    shift        derivation
-=======================================  ========  =========  ===========  ================================
+=======================================  ========  =========  ===========  ==================================
 fe_i, fe_q, fe_gain, fe_valid            in        5.55 ns    5.55 ns      5.2 + 0.35 (buffer, channel)
 fe_gain_hold                             out       5.70 ns    5.70 ns      5.2 + 0.50 (clamp, buffer)
-time_count, time_pps, br_stop,           in        4.0 ns     4.0 ns       8 - 0.25 split between levels
+time_count, time_pps, br_stop,           in        3.75 ns    4.0 ns       half of 7.5 ns, of 8 ns in shift
 bist_start
-br_ack, br_err, br_rdata, stat\_*,       out       4.0 ns     4.0 ns       8 - 0.25 split between levels
+br_ack, br_err, br_rdata, stat\_*,       out       3.75 ns    4.0 ns       half of 7.5 ns, of 8 ns in shift
 res\_*, bist_done, bist_fail
 scan_in, scan_out                        in, out   2.5 ns     10.5 ns      top's scan budget + 0.5
-meas_rst_n, br_req, br_write, br_addr,   in        4.0 ns     4.0 ns       half of the 8 ns crossing
-br_wdata                                           maximum    maximum      bound
-=======================================  ========  =========  ===========  ================================
+meas_rst_n, br_req, br_write, br_addr,   in        3.75 ns    4.0 ns       half of the 7.5 ns crossing bound,
+br_wdata                                           maximum    maximum      of 8 ns in shift
+=======================================  ========  =========  ===========  ==================================
+
+The partition's shift file keeps the 4.0 ns of the 8 ns clock, as the
+top's shift file keeps its 8 ns bounds (Asynchronous inputs and crossings).
+Both lie far inside the 40 ns shift period.
 
 The flow file gives ``scan_en`` the scan pins' 2.5 ns and ``scan_mode``,
 which follows the static ``test_mode``, 0.5 ns for the top's feedthrough.
@@ -127,19 +137,21 @@ Asynchronous inputs and crossings
 ---------------------------------
 
 ``gnss_pps``, ``pwr_ack``, ``core_rst_n`` and ``trst_n`` have no clock. Each
-is bounded with ``set_max_delay -ignore_clock_latency`` to 8 ns from the port
-and has its hold check removed. Every path between two of the three clocks is
-bounded the same way, clock pair by clock pair. These paths end in a two-flop
-synchronizer, or carry data that is held while a synchronized level
-qualifies it, so only their delay matters, and 8 ns (one clk_core period)
-keeps the held data settled before the level that qualifies it can be seen.
-No path is cut with a full false path or a clock group.
+is bounded with ``set_max_delay -ignore_clock_latency`` to 7.5 ns from the
+port in the functional modes and has its hold check removed. Every path
+between two of the three clocks is bounded the same way, clock pair by clock
+pair. These paths end in a two-flop synchronizer, or carry data that is held
+while a synchronized level qualifies it, so only their delay matters, and
+7.5 ns (one clk_core period) keeps the held data settled before the level
+that qualifies it can be seen. The shift mode keeps its bounds at 8 ns. No
+path is cut with a full false path or a clock group.
 
 In the partition, ``meas_rst_n``, ``br_req`` and the bridge command held
 under it (``br_write``, ``br_addr``, ``br_wdata``) are asynchronous. They are
-bounded to 4.0 ns from the pin to the first register, half of the crossing's
-8 ns. The top's clock-pair bound covers the whole path, from the register in
-the top through the partition's timing view to that first register.
+bounded to 3.75 ns from the pin to the first register, half of the
+crossing's 7.5 ns, and to 4.0 ns in shift. The top's clock-pair bound covers
+the whole path, from the register in the top through the partition's timing
+view to that first register.
 
 Modes
 -----

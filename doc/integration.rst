@@ -47,6 +47,35 @@ antenna figures of the flow's abstract, and each constraint file gives the
 same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
 says so, and until then the open items stand in ``signoff/pending``.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade of the block, with clk_core at 7.5 ns
+(133.3 MHz) at the slow corner. It is an all-layer revision of release 1.5
+with the same function, outline, pins and power domains. A layout closed
+at 7.5 ns serves the 125 MHz part too, which runs clk_core at 8 ns, so one
+package covers both grades.
+Every layer of the GDS is new, so rerun your chip's DRC, LVS and timing
+with the 2.0 package.
+
+For the chip you need to know these things:
+
+* The timing models and the constraint files are written at 7.5 ns in
+  ``func_on`` and ``func_off``. hclk, tck and the shift mode are
+  unchanged. The west ports keep their 5.2 ns, because the front end's
+  decimator output and the die crossing do not get faster, so the block's
+  own share of a west path shrinks from 2.55 to 2.05 ns.
+* The asynchronous inputs and the crossings between clocks are bounded to
+  7.5 ns, one clk_core period.
+* The bridge's ERROR outcome for a transfer that ``core_rst_n`` meets
+  before its acknowledge is taken is now part of the source and of every
+  build, not an ECO. What the ports show is what release 1.5 showed.
+* The new layout stitches the scan chains again, so their lengths follow
+  it. The generated chain table under Scan test gives them. Make every
+  scan pattern again from the 2.0 netlists.
+* After switching REP_CTRL.ACTIVE, wait one update slot of 576 clk_core
+  cycles, which is 4.32 us at 7.5 ns.
+
 Release 1.5
 -----------
 
@@ -383,7 +412,7 @@ the block is synchronized. In ``shift`` every clock runs at 40 ns.
 ==========  ==============  ======  ========================================
 clock       port            period  registers
 ==========  ==============  ======  ========================================
-clk_core    west, Metal3    8 ns    partition, time base, results port A
+clk_core    west, Metal3    7.5 ns  partition, time base, results port A
 hclk        south, Metal4   10 ns   AHB slave, registers, power sequencer
 tck         north, Metal4   40 ns   TAP controller
 ==========  ==============  ======  ========================================
@@ -402,8 +431,9 @@ south          hresetn, hsel, haddr, htrans, hwrite, hsize,   hclk      4.5 ns
 north, TAP     tms, tdi, tdo                                  tck       10 ns
 north, scan    scan_in, scan_out                              chain     10 ns in shift,
                                                                         2 ns otherwise
-asynchronous   gnss_pps, pwr_ack, core_rst_n, trst_n          none      8 ns from the
-                                                                        pin, no hold
+asynchronous   gnss_pps, pwr_ack, core_rst_n, trst_n          none      7.5 ns from the
+                                                                        pin (8 ns in
+                                                                        shift), no hold
 =============  =============================================  ========  ==============
 
 ``tdo`` is launched on the falling edge of tck and taken outside on the

@@ -12,7 +12,8 @@ Ports of cta_top
 =================  ====  =====  ========  ===================================================
 port               dir   width  clock     function
 =================  ====  =====  ========  ===================================================
-clk_core           in    1      \-        core clock, 125 MHz
+clk_core           in    1      \-        core clock, 7.5 ns (133 MHz grade), 8 ns (125 MHz
+                                          grade)
 core_rst_n         in    1      async     core reset, active low, released on clk_core
 fe_i               in    12     clk_core  sample I, two's complement
 fe_q               in    12     clk_core  sample Q, two's complement
@@ -99,9 +100,10 @@ that software can rely on:
   or at ``c1 + 2`` when the first stage does not take the new value at
   ``c1``. This holds while the path from the register to the first stage
   is shorter than the time from the hclk edge to ``c1``. The constraints
-  bound that path to one clk_core period, of which it leaves 6.7 ns unused
-  at the slow corner, so in the worst case the copy changes at ``c1 + 3``. The
-  edges are those of clk_core at the block's pin.
+  bound that path to one clk_core period, so in the worst case the copy
+  changes at ``c1 + 3``. On the layouts of the 8 ns clock the path left
+  6.7 ns of that bound unused at the slow corner. The edges are those of
+  clk_core at the block's pin.
 * A change of the setting never makes a capture by itself. With the pulse
   held high or held low, the level and its older copy are equal, and
   they stay equal under the XOR.
@@ -131,7 +133,7 @@ Resets alone:
 
 * ``hresetn`` clears CTRL.PPS_FALLING as it is asserted. The synchronized
   copy follows to 0 within 3 clk_core edges, so before ``hresetn`` can end
-  at its minimum of 4 hclk cycles (40 ns, 5 clk_core periods), while
+  at its minimum of 4 hclk cycles (40 ns, at least 5 clk_core periods), while
   clk_core runs. The time base is not reset. The change of setting makes
   no capture, and until software writes CTRL again the rising edge is
   taken. With an active-low pulse held low across the reset, the pulse's
@@ -349,9 +351,10 @@ inactive half are performed. A write to a half clears its LOADED bit.
 Software sets the bit in REP_CTRL when the half is complete.
 
 When ACTIVE is switched, a search that has already started goes on reading
-the old half for up to one update slot (576 clk_core cycles, 4.61 us) after
-the REP_CTRL write has completed, and a write to that half in this time
-changes the replica under the running search. Software must therefore wait
+the old half for up to one update slot (576 clk_core cycles, 4.32 us at
+7.5 ns and 4.61 us at 8 ns) after the REP_CTRL write has completed, and a
+write to that half in this time changes the replica under the running
+search. Software must therefore wait
 one update slot after switching ACTIVE before it writes the half that was
 active. The wait costs the reload nothing, since the other half serves the
 searches meanwhile.
@@ -400,9 +403,10 @@ by MBIST.
 
 A low-word read is granted port B at the fifth or sixth hclk edge after the
 edge that ends its address phase, depending on the phase of clk_core against
-hclk, and its data phase ends at the fourth hclk edge after the grant. A
-synchronized core reset (STATUS[6]) that rises at the edge of the grant or
-later meets a granted read (see Accesses that meet).
+hclk, and its data phase ends at the fourth hclk edge after the grant.
+These edge counts are given for the 8 ns clk_core period. A synchronized
+core reset (STATUS[6]) that rises at the edge of the grant or later meets a
+granted read (see Accesses that meet).
 
 Port B never reads the record that port A is writing. If the tracker writes
 record ``c`` while a low-word read of ``c`` is granted, the write waits in a
@@ -644,9 +648,10 @@ it can combine the previous done with the new passed. A TAP should request
 a test only while none runs, that is before the first test after
 ``hresetn`` (done reads 0) or once done reads 1. After a request with done
 at 1 it waits until done reads 0 and then until it reads 1, polling at
-intervals under 50 us, since done stays 0 for the whole test (about 67 us:
-5,120 clk_core cycles for the partition's March and 2,576 hclk cycles for
-port B). After the first request it waits until done reads 1. A request made while a test runs is served by a
+intervals under 50 us, since done stays 0 for the whole test (5,120
+clk_core cycles for the partition's March and 2,576 hclk cycles for port B,
+about 64 us at 7.5 ns and 67 us at 8 ns). After the first request it waits
+until done reads 1. A request made while a test runs is served by a
 second test after it, unless it comes while the TAP still sees the
 acknowledge of the request that started the running test (up to about 6 tck
 after the start), in which case it is ignored.

@@ -10,10 +10,12 @@ filter. Software reads one 64-bit record for each cell over AHB-Lite. The
 board switches the measurement supply off between drive-test sessions, while
 the always-on domain keeps sample time, GNSS time and the results.
 
-The block is built in IHP SG13G2 at 125 MHz. Ports and registers, with every
-outcome that software or a neighbouring block can observe, are in the
-interface specification. The findings of the design reviews are in the
-design-review table.
+The block is built in IHP SG13G2 as a 133 MHz grade, with clk_core at
+7.5 ns at the slow corner (1.08 V, 125 C). A layout closed at 7.5 ns also
+serves the 125 MHz part, which runs clk_core at 8 ns. Ports and registers,
+with every outcome that software or a neighbouring block can observe, are
+in the interface specification. The findings of the design reviews are in
+the design-review table.
 
 Levels and power domains
 ------------------------
@@ -155,7 +157,7 @@ Clocks
 ========  =====  ======  ============================================================
 clock     edge   period  registers
 ========  =====  ======  ============================================================
-clk_core  west   8 ns    the partition, time base, results port A, MBIST engines, cta_iso
+clk_core  west   7.5 ns  the partition, time base, results port A, MBIST engines, cta_iso
 hclk      south  10 ns   AHB slave, registers, bridge, power sequencer, results port B
 tck       north  40 ns   TAP controller and its registers
 ========  =====  ======  ============================================================
@@ -198,6 +200,18 @@ gates stand beside their registers, two or three levels above them. The
 640 SRAM read registers are clocked through delay cells (sg13g2_buf_8) at
 least 0.1 ns after their SRAM, so they arrive up to 0.28 ns after the
 others' mean, and their spread is stated apart from the rest.
+
+At 7.5 ns the 512x64 read path leaves only about 0.1 to 0.2 ns (Budgets),
+so the wire from the macro's pin to its read register must stay short.
+Each read register is therefore held beside its macro's output pin, in the
+first row beyond the pin halo, through global placement, and legal
+placement settles it nearby. Left free, global placement drew the read
+registers of the lower context SRAM up to 320 um north over the upper
+macro, towards the tracker logic that they feed, and that read path missed
+by 0.243 ns. The tree still clocks each SRAM at least 0.1 ns ahead of its
+read registers. Clocking the 512x64 read registers 0.3 ns later was tried
+and rejected, because it moved the register that the port budgets refer to
+and cost the west inputs 0.15 ns.
 
 The aim is derived from the stage delays measured at the slow corner on
 the partition of release 1.4:
@@ -295,7 +309,9 @@ block's resets.
 * ``core_rst_n`` is asserted asynchronously and released through a
   synchronizer on clk_core. It resets the time base, results port A side,
   cta_iso (isolation on), the clk_core MBIST logic and, through an always-on
-  AND gate with the power sequencer's reset, the partition.
+  AND gate with the power sequencer's reset, the partition. A second
+  synchronizer on hclk releases it to the bridge, whose response is ERROR
+  while that copy shows the reset.
 * ``hresetn`` is used as it comes, because AHB-Lite releases it synchronously
   to hclk. The first transfer after its release is therefore accepted.
 * ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 defines.
@@ -655,6 +671,15 @@ clock group from 20.8 to 13.3 mW, 7.6 mW against an estimate of at most
 the window. The run record *Power of release
 1.4 at the peak phase* gives the same tables as the 1.3 record.
 
+Release 2.0 runs the same logic with clk_core at 7.5 ns. Its goals at the
+same phase and corner are release 1.5's figures at 8 ns scaled by 8/7.5,
+plus 5%:
+
+* ``cta_top``, with the partition included, at most 84.0 mW, against
+  75.0 mW in release 1.5.
+* The clock group of ``cta_meas`` at most 14.9 mW, against 13.27 mW in
+  release 1.5.
+
 The workload also has a phase with the domain on and no search, in which
 the testbench loads a replica half over AHB. Sign-off's activity does not
 cover it. From a run of the RTL in the simulator (the run record above,
@@ -850,20 +875,23 @@ Budgets
 ======================  ===============================  ======================================
 budget                  figure                           derivation
 ======================  ===============================  ======================================
-west input or output    2.55 ns less derate              8 - 5.2 - 0.25
+west input or output    2.05 ns less derate              7.5 - 5.2 - 0.25
 AHB path                5.25 ns                          10 - 4.5 - 0.25
-512x64 read path        about 0.6 ns                     8 - 6.42 - 5% derate - 0.25 - setup
+512x64 read path        about 0.1 to 0.2 ns              7.5 - 6.42 x 1.05 - 0.25 - setup
 GNSS pulse to capture   e0 + 3, at most 4 clk_core       synchronizer 2, edge 1, capture 1, either edge
                         cycles after the edge
 update slot             576 cycles at 24 lanes           2 x (24 + 256) + 16
 static IR drop          1.0% cta_meas, 0.6% cta_top      2% at 1.25 x peak is 1.6% at peak
 ======================  ===============================  ======================================
 
+The budgets are those of the 7.5 ns clock. The 125 MHz part has 0.5 ns
+more on every clk_core path.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``68ba75d``, the last RTL change of release
-1.4. Releases 1.0 and 1.1 were built from the RTL frozen at commit
+The RTL is frozen at commit ``41aabee``, the last RTL change of release
+2.0. Releases 1.0 and 1.1 were built from the RTL frozen at commit
 ``a6f93bf``, release 1.2 added CTRL.PPS_FALLING to the 1.1 top as a
 metal-only change on its spare cells, and release 1.3 (RTL frozen at
 ``ab78a9d``) was an all-layer revision with these RTL changes:
@@ -952,6 +980,29 @@ bridge's held words                  run cta_top-13), u_rdata_gate the read data
                                      the bridge's write, address and data when its request
                                      rises (45 flops, 0.161 mW). Each enable is the registers'
                                      own load condition
+=====================  ============  =========================================================
+
+Release 1.5 changed the 1.4 top in a metal-only ECO on its spare cells and
+left the source as it was. Release 2.0 is an all-layer revision of release
+1.5 with clk_core at 7.5 ns and the same function, outline, pins and power
+domains. Its one RTL change takes release 1.5's ECO into the source:
+
+=====================  ============  =========================================================
+change                 units         reason
+=====================  ============  =========================================================
+Bridge answers ERROR   cta_top,      a bridge read that ``core_rst_n`` met in its last two hclk
+during a core reset    cta_bridge    cycles answered OKAY with 0x00000000 in release 1.4,
+                                     because isolation clamps ``br_rdata`` at once while the
+                                     acknowledge is already on its way to the hclk side.
+                                     ``u_core_reset_hclk``, a ``cta_reset_sync`` of
+                                     ``core_rst_n`` on hclk that ``test_mode`` bypasses, now
+                                     turns the bridge's response into ERROR while its output
+                                     shows the reset (``error = refuse | abort | br_err |
+                                     ~core_hclk_rst_n``). A transfer met by ``core_rst_n``
+                                     before the hclk edge that takes the acknowledge ends in
+                                     ERROR, as the interface specification gives in Accesses
+                                     that meet. Release 1.5 built the same logic from spare
+                                     cells, so the outcome at the ports is unchanged
 =====================  ============  =========================================================
 
 Any later RTL change needs a reason from a report, a review or a failing
