@@ -35,14 +35,19 @@ module cta_ahb (
 );
 
   // Bit 0 marks a wait state and bit 1 the ERROR response
-  typedef enum logic [1:0] {
-    READY        = 2'b00,
-    WAIT         = 2'b01,
-    ERROR_FIRST  = 2'b11,
-    ERROR_SECOND = 2'b10
+  // RESPOND ends a waited transfer as READY, or as ERROR_FIRST when
+  // error_q is set.
+  typedef enum logic [2:0] {
+    READY        = 3'b000,
+    WAIT         = 3'b001,
+    ERROR_FIRST  = 3'b011,
+    ERROR_SECOND = 3'b010,
+    RESPOND      = 3'b100
   } ahb_state_t;
 
   ahb_state_t  state_q;
+  logic        error_q;
+  logic        error_now;
   logic        transfer;
   logic        in_registers;
   logic        in_measurement;
@@ -110,13 +115,29 @@ module cta_ahb (
   assign unit_done  = time_done | bridge_done | results_done;
   assign unit_error = (time_done & time_error) | (bridge_done & bridge_error) | (results_done & results_error);
 
+  // Take a unit's error in one flip-flop
+  // The bridge's error follows core_rst_n at once, so it can change at any
+  // time. Taken in the two state bits, it could split them into a wait that
+  // never ends or a one-cycle ERROR.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      error_q <= 1'b0;
+    end else begin
+      error_q <= state_q == WAIT & unit_done & unit_error;
+    end
+  end
+
+  assign error_now = state_q == RESPOND & error_q;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state_q <= READY;
     end else begin
       case (state_q)
-        READY, ERROR_SECOND: begin
-          if (!transfer) begin
+        READY, ERROR_SECOND, RESPOND: begin
+          if (error_now) begin
+            state_q <= ERROR_SECOND;
+          end else if (!transfer) begin
             state_q <= READY;
           end else if (refused) begin
             state_q <= ERROR_FIRST;
@@ -128,7 +149,7 @@ module cta_ahb (
         end
         WAIT: begin
           if (unit_done) begin
-            state_q <= unit_error ? ERROR_FIRST : READY;
+            state_q <= RESPOND;
           end
         end
         default: begin
@@ -154,8 +175,8 @@ module cta_ahb (
     end
   end
 
-  assign hreadyout       = ~state_q[0];
-  assign hresp           = state_q[1];
+  assign hreadyout       = ~state_q[0] & ~error_now;
+  assign hresp           = state_q[1] | error_now;
   assign hrdata          = register_access_q ? register_rdata : rdata_q;
   assign register_access = register_access_q;
   assign time_start      = time_start_q;

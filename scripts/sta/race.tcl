@@ -29,7 +29,7 @@ set reset_port [get_ports core_rst_n]
 unset_path_exceptions -hold -from $reset_port
 set clamps [pins_named u_iso.u_clamp_br_rdata*.u_cell/X "the read data clamps"]
 set read_data [pins_named u_ahb.rdata_q*/D "the read data register"]
-set response [pins_named u_ahb.state_q*/D "the response register"]
+set response [pins_named u_ahb.error_q*/D "the response register"]
 set stage [setting STA_RACE_STAGE]
 set stage_output [pins_named $stage/Q "the hclk stage 2 of the core reset"]
 
