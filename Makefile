@@ -16,7 +16,7 @@ all: final
 # The own checks run in make signoff.
 test: model cases bench
 
-ci: model cases bench mutants final early floorplan-check equiv timing
+ci: model cases bench mutants proof-ahb final early floorplan-check equiv timing
 
 # Reference model and its cases
 model:
@@ -155,7 +155,7 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top grade125-cta_meas grade125-ct
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
 	gate-time-high-unloaded-bad gate-mbist-order-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
-	sta-race sta-bad-race eco-floorplan eco-floorplan-bad
+	sta-race sta-bad-race proof-ahb proof-ahb-bad eco-floorplan eco-floorplan-bad
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
@@ -257,7 +257,7 @@ check-eco-floorplan:
 check-eco-floorplan-bad:
 	@$(MAKE) --no-print-directory eco-check-bad
 
-check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
+check-proof-ahb check-proof-ahb-bad check-tm2 check-tm2-bad check-antenna-strict-meas check-antenna-strict-top check-antenna-strict-bad \
 check-antenna-strict-top-ports check-antenna-strict-top-inputs \
 check-integration-tables-check \
 check-handoff check-handoff-readback check-handoff-upf-bad check-handoff-gds-bad check-handoff-lef-bad \
@@ -275,6 +275,7 @@ include scripts/tm2/tm2.mk
 include scripts/handoff/handoff.mk
 
 include scripts/antenna/antenna.mk
+include scripts/proof/proof.mk
 
 # Floorplan check of a metal-only change on the final top
 include scripts/eco_checks.mk
