@@ -2,7 +2,7 @@
 
 # A change's final layout is judged as a final layout with its used spares
 # accepted, and its chains must match the chain list that the change
-# wrote. By default the check runs on the 1.4 top's final layout and the
+# wrote. By default the check runs on the top's final layout and the
 # flow's chain list, where no spare is used, and ECO_LAYOUT names a
 # changed layout with its chain list in reports/. Each level runs in a
 # make of flow/flow.mk, which gives the check's command.

@@ -27,7 +27,7 @@ sdc = ["constraints/cta_top/shift.sdc"]
 
 # Port budgets outside their own modes
 # The functional ports keep their functional budgets in shift, and the
-# scan ports a quarter of the functional period in the functional modes,
+# scan ports 2 ns, a quarter of the 125 MHz grade's period, in the functional modes,
 # so that every port is timed in every mode.
 
 [[timing.port]]

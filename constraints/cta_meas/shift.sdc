@@ -64,8 +64,8 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous inputs
 set async_inputs [get_ports {meas_rst_n br_req br_write br_addr[*] br_wdata[*]}]
-# Bound the reset, the bridge request and its held command to half a clk_core period from the pin.
-# The top bounds the whole crossing to 8 ns and leaves this half to the partition.
+# Bound the reset, the bridge request and its held command to 4 ns from the pin.
+# The top bounds the whole crossing to 8 ns in shift and leaves this half to the partition.
 set_max_delay 4.0 -ignore_clock_latency -from $async_inputs
 # Drop their hold check, because they have no launching clock on this side.
 set_false_path -hold -from $async_inputs

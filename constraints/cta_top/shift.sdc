@@ -72,14 +72,14 @@ set_output_delay {*}$tap_arrival -min 0.0 [get_ports {scan_out[19]}]
 
 # Asynchronous inputs
 set async_inputs [get_ports {gnss_pps pwr_ack core_rst_n trst_n}]
-# Bound the GNSS pulse, the power acknowledge and the two asynchronous resets to one clk_core period from the pin.
+# Bound the GNSS pulse, the power acknowledge and the two asynchronous resets to 8 ns from the pin, the 125 MHz grade's period.
 # Each enters a synchronizer or an asynchronous reset and has no clock of its own.
 set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
 # Drop their hold check, because they have no launching clock.
 set_false_path -hold -from $async_inputs
 
 # Crossings between the asynchronous clocks
-# Bound each crossing to one clk_core period, because it ends in a two-flop synchronizer
+# Bound each crossing to the 125 MHz grade's 8 ns, because it ends in a two-flop synchronizer
 # or carries data held stable while a synchronized level qualifies it.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # Bound the hclk to clk_core crossings (requests, held commands) the same way.
