@@ -113,7 +113,9 @@ export SRAM_CLOCK_DELAY_CELL := sg13g2_buf_8
 # layouts of the partition the routed repair read the hold of each of the
 # 3,000 worst ends at most 5.8 and 8.9 ps better than sign-off (median
 # under 1 ps). At 7.5 ns, 0.1 ns left the SRAM data inputs of the partition
-# at 0.093 ns by the final report, so 0.11 ns keeps the bar with room.
+# at 0.093 ns by the final report. With 0.11 ns one round of routed repair
+# still left 0.082 ns, and the later rounds of flow/eco.tcl reach the
+# margin (0.108 ns by the final report).
 # Keep 0.1 ns of setup where a level sets no margin of its own.
 export HOLD_SLACK_MARGIN := 0.11
 export SETUP_SLACK_MARGIN ?= 0.1

@@ -89,8 +89,10 @@ time_routes
 # Each round repairs, legalizes the changed cells and routes their nets
 # again. The new wires move hold by some picoseconds, so at 7.5 ns one
 # round left the partition's SRAM data inputs at 0.087 ns of hold against
-# 0.11 ns. Later rounds run while hold or a limit is still missed, on the
-# few ends that miss.
+# 0.11 ns. Later rounds run while hold or a limit is still missed. They
+# repair setup too, where it is under the routed margin, so they also size
+# some cells on the worst setup paths (25 and 6 cells in rounds two and
+# three on that layout).
 lassign [report_corners routed] setup hold
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance limits broken on the extracted wires"
@@ -194,6 +196,8 @@ while {($missed || $late_srams > 0) && $round < $rounds} {
 }
 if {$round == 0} {
   puts "eco: timing met on the routed database, nothing to repair"
+} elseif {$missed} {
+  puts [format "eco: hold %.3f ns or a limit still missed after %d rounds" $hold $round]
 }
 
 # Check the SRAM clocks on the extracted tree

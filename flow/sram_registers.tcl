@@ -46,28 +46,42 @@ proc sram_read_register {net} {
 }
 
 # Place each register in the first free slot of its pin's column
+# The pins face away from the macro's centre, so the side follows the pin.
+# A slot is a register's width along the row, and a register steps one row
+# further out while its slot or the next one is taken. Neighbouring
+# registers can still overlap by part of a width, which legal placement
+# resolves once they are released. Seeded without any overlap, the
+# registers spread over more rows, and the partition ended at +0.100 ns
+# against +0.156 ns at slow after the routed repair.
+set rows [llength [$block getRows]]
 set held 0
+set pins 0
 set taken {}
+set placed {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set facing_up [expr {[$inst getOrient] eq "MX"}]
   foreach iterm [$inst getITerms] {
     if {![string match {*_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    incr pins
     set register [sram_read_register [$iterm getNet]]
     if {$register eq {}} {
-      continue
+      error "sram registers: no register behind [$inst getName]/[[$iterm getMTerm] getName]"
     }
+    if {[dict exists $placed [$register getName]]} {
+      error "sram registers: [$register getName] takes two SRAM outputs"
+    }
+    dict set placed [$register getName] 1
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} {
       error "sram registers: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
     }
     set width [[$register getMaster] getWidth]
-    if {$facing_up} {
+    if {2 * $pin_y > [$box yMin] + [$box yMax]} {
       set row [expr {int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row_height))}]
       set step 1
     } else {
@@ -79,14 +93,16 @@ foreach inst [$block getInsts] {
     while {[dict exists $taken $slot,$row] || [dict exists $taken [expr {$slot + 1}],$row]} {
       incr row $step
     }
+    if {$row < 0 || $row >= $rows} {
+      error "sram registers: no free row for [$register getName] beyond [$inst getName]"
+    }
     dict set taken $slot,$row 1
-    set y [expr {[$core yMin] + $row * $row_height}]
-    $register setLocation $x $y
+    $register setLocation $x [expr {[$core yMin] + $row * $row_height}]
     $register setPlacementStatus LOCKED
     incr held
   }
 }
-puts "sram registers: $held read registers held beside their SRAM pins"
+puts "sram registers: $held read registers held beside their SRAM pins, one for each of $pins connected outputs"
 if {$held == 0} {
   error "sram registers: no SRAM read register found"
 }
