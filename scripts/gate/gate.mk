@@ -14,8 +14,12 @@ GATE_TOP_NETLIST ?= build/cta_top/final.v
 GATE_TOP_CHAINS ?= build/cta_top/reports/scan_chains.txt
 GATE_DESIGN ?= design.json
 GATE_EDGES ?= rising,falling
+
+# clk_core period of every harness but scan shift, in ns
+GATE_CORE_PERIOD ?= 7.5
+
 GATE_RUN = SIM_CMD='$(SIM_CMD)' $(GATE_PYTHON) scripts/gate/gate.py --build $(GATE_BUILD) \
-	--timeout $(GATE_TIMEOUT) --seed $(GATE_SEED) \
+	--timeout $(GATE_TIMEOUT) --seed $(GATE_SEED) --core-period $(GATE_CORE_PERIOD) \
 	--meas-netlist $(GATE_MEAS_NETLIST) --meas-chains $(GATE_MEAS_CHAINS) \
 	--top-netlist $(GATE_TOP_NETLIST) --top-chains $(GATE_TOP_CHAINS) \
 	--design $(GATE_DESIGN) --edges $(GATE_EDGES)

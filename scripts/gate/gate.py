@@ -35,9 +35,10 @@ class CheckFailed(Exception):
 
 
 class Check:
-    def __init__(self, name, folder):
+    def __init__(self, name, folder, core_period_ns):
         self.name = name
         self.folder = folder
+        self.core_period_ns = core_period_ns
         self.failures = []
         self.stopped = False
         self.started = time.time()
@@ -81,6 +82,7 @@ class Check:
         with open(file_list, "w") as handle:
             handle.write("\n".join(files) + "\n")
         command = shlex.split(template.format(top=top, files=file_list)) + list(plusargs)
+        command.append(f"+core_period_ns={self.core_period_ns:g}")
         log = os.path.join(self.folder, f"{run}.log")
         self.say(f"simulating {run} ({len(files)} files, time-out {timeout} s)")
         with open(log + ".cmd", "w") as handle:
@@ -458,7 +460,7 @@ SCAN_BAD_GATE = "u_search.u_dump_gate.u_cell"
 def new_check(args, name):
     name += f"-{args.bad_case}" if args.bad and args.bad_case else ""
     name += "-bad" if args.bad else ""
-    return Check(name, os.path.join(args.build, name))
+    return Check(name, os.path.join(args.build, name), args.core_period)
 
 
 def run_scan(args):
@@ -1154,7 +1156,6 @@ GNSS_MUTATION = (r"\.enable\s+\(pps_edge_q\),", ".enable    (pps_edge_q | (pps_e
 # Capture edge after e0 and latency limit of the interface specification's GNSS pulse timing
 GNSS_CAPTURE_EDGE = 3
 GNSS_LIMIT_CYCLES = 5
-CORE_PERIOD_NS = 8.0
 
 GNSS_BAD_CASES = {
     "early": "the time base captures a cycle early after an odd count of cycles",
@@ -1186,14 +1187,15 @@ def judge_pulses(check, results, pulses, phases_run):
                        f"not fixed at e0 + {GNSS_CAPTURE_EDGE}")
         else:
             check.say(f"{edge}: capture at rising edge e0 + {GNSS_CAPTURE_EDGE} for every pulse")
-        limit = GNSS_LIMIT_CYCLES * CORE_PERIOD_NS
+        limit = GNSS_LIMIT_CYCLES * check.core_period_ns
         if max(times) > limit:
             check.fail(f"{edge}: pulse to timestamp up to {max(times):.2f} ns, over {GNSS_LIMIT_CYCLES} "
-                       f"clk_core cycles ({limit:.0f} ns)")
+                       f"clk_core cycles ({limit:g} ns)")
         latencies[edge] = (min(times), max(times))
     for edge, (low, high) in latencies.items():
+        period = check.core_period_ns
         check.say(f"{edge} latency: pulse to timestamp {low:.2f} to {high:.2f} ns "
-                  f"({low / CORE_PERIOD_NS:.2f} to {high / CORE_PERIOD_NS:.2f} clk_core cycles, "
+                  f"({low / period:.2f} to {high / period:.2f} clk_core cycles of {period:g} ns, "
                   f"limit {GNSS_LIMIT_CYCLES})")
     if len(offsets) != 1:
         check.fail(f"the timestamp points at the pulse with offsets {sorted(offsets)} cycles, not one fixed offset")
@@ -1683,6 +1685,7 @@ def main():
     parser = argparse.ArgumentParser(description="gate-level and four-state checks")
     parser.add_argument("--build", default="build/gate")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--core-period", type=float, required=True, help="clk_core period of the harnesses in ns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--bad", action="store_true", help="run on the check's bad input, which must fail")
     parser.add_argument("--design", default="design.json")
@@ -1713,6 +1716,10 @@ def main():
     mbist_order.add_argument("--cases", help="run only these ports and elements, such as a1,b3")
 
     args = parser.parse_args()
+
+    # Keep every clk_core edge on a multiple of 0.125 ns, which no hclk or tck edge of the harnesses meets
+    if args.core_period <= 0 or args.core_period * 4 != round(args.core_period * 4):
+        parser.error(f"--core-period {args.core_period:g} is not a positive multiple of 0.25 ns")
     runs = {"scan": run_scan, "resets": run_resets, "power": run_power, "mbist": run_mbist, "gnss": run_gnss,
             "pps-switch": run_pps_switch, "pps-reset": run_pps_reset, "mbist-handover": run_mbist_handover,
             "time-high": run_time_high, "mbist-order": run_mbist_order}

@@ -21,16 +21,21 @@ module gate_march_tb;
   localparam real SUPPLY_RISE_NS = 400.0;
   localparam real SUPPLY_FALL_NS = 1200.0;
 
-  // A test takes about 67 us
+  // A test takes about 65 us
   localparam real MBIST_LIMIT_NS = 300_000.0;
 
   logic        clk_core = 1'b0;
   logic        hclk = 1'b0;
   logic        tck = 1'b0;
+  real         core_period_ns;
 
   initial begin
-    #4.0;
-    forever #4.0 clk_core = ~clk_core;
+    string period_text;
+    if (!$value$plusargs("core_period_ns=%s", period_text)) $fatal(1, "the run gives no +core_period_ns");
+    core_period_ns = period_text.atoreal();
+    info($sformatf("clk_core period %.2f ns", core_period_ns));
+    #(core_period_ns / 2.0);
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin

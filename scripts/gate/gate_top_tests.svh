@@ -205,8 +205,8 @@
     handover_take = 0.3 + 10.0 * ($floor((part_end - 0.3) / 10.0) + 1);
     case (when)
       "before": #((part_end + handover_take) / 2.0 - $realtime);
-      "cycle1": #(part_end + 9.0 - $realtime);
-      default:  #(part_end + 17.0 - $realtime);
+      "cycle1": #(part_end + core_period_ns + 1.0 - $realtime);
+      default:  #(part_end + 2.0 * core_period_ns + 1.0 - $realtime);
     endcase
     handover_reset = $realtime;
     core_rst_n = 1'b0;
@@ -350,7 +350,7 @@
       int      offset;
 
       // Edge at a phase after a rising clk_core edge, a varying number of cycles after a strobe
-      phase_ns = 8.0 * ((i % phases) + 0.5) / phases;
+      phase_ns = core_period_ns * ((i % phases) + 0.5) / phases;
       wait (strobe_edge.size() > 0 && core_cycle == strobe_edge[$]);
       repeat ((i / phases) % 5) @(posedge clk_core);
       @(posedge clk_core);
@@ -482,14 +482,14 @@
     end
   end
 
-  // Clock edges of the harness, which have no jitter: clk_core rising edge n is at 8n ns, and an
+  // Clock edges of the harness, which have no jitter: clk_core rising edge n is at n periods, and an
   // hclk falling edge at 5.3 ns plus a multiple of 10 ns
   function automatic longint core_edge_after(input realtime moment);
-    return longint'($floor(moment / 8.0)) + 1;
+    return longint'($floor(moment / core_period_ns)) + 1;
   endfunction
 
   function automatic realtime core_edge_time(input longint edge_index);
-    return 8.0 * edge_index;
+    return core_period_ns * edge_index;
   endfunction
 
   function automatic realtime hclk_fall_after(input realtime moment, input int falls);
@@ -564,8 +564,9 @@
 
   // One change of setting, with a pulse edge first sampled at e0 = c1 + delta (rises 1 or 0),
   // or with the pulse held low (rises -1) or high (rises -2)
-  // The hclk edge that starts the write is chosen by phase, so four phases cover the four
-  // distances from the register's edge to the next clk_core edge.
+  // The hclk edge that starts the write is chosen by phase, so four phases cover every distance
+  // from the register's edge to the next clk_core edge: four at 8 ns, and three at 7.5 ns, where
+  // three hclk periods last four clk_core periods and phase 3 repeats phase 0.
   task automatic switch_point(input bit new_setting, input int rises, input int delta, input int phase);
     realtime address_time;
     longint  c1;
