@@ -81,10 +81,14 @@ CTS_MAX_SKEW := 0.15
 # The builder's own aim, 83.6 ps from the libraries' pace, kept more
 # stages on the upper nets than the slew limit asks. Sign-off bounds the
 # clock-pin slew at 150 ps at typical, and the slow corner's edges came out
-# 1.37 to 1.56 times the typical ones, so 0.12 ns at slow keeps the typical
-# edges at 77 to 88 ps. On the gated placement it took the mean insertion
-# delay from 1.867 to 1.695 ns at the tree stage.
-CTS_MAX_SLEW := 0.12
+# 1.37 to 1.56 times the typical ones. On the gated placement 0.12 ns took
+# the mean insertion delay from 1.867 to 1.695 ns at the tree stage. At
+# 7.5 ns, 0.13 ns took the partition's clock network from 15.17 to
+# 14.44 mW at the peak phase, under the 14.9 mW goal, and its setup from
+# +0.158 to +0.176 ns. At 0.15 ns the clock drew 11.35 mW, but the tree
+# moved the port budgets' reference so far that the front end's inputs
+# missed by 0.04 ns.
+CTS_MAX_SLEW := 0.13
 export SKIP_CTS_REPAIR_TIMING := 1
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
