@@ -947,10 +947,86 @@ I22   low       Writes to the results region answer OKAY and    Specification (R
                 have no effect, which the register map did not  design agrees.                                 a record and to the region's last word
                 say.
 
-I23   high      A bridge read that core_rst_n meets in its      Specification (Accesses that meet): ERROR      The ECO's ``test=resets`` (core_rst_n in
-                last two hclk cycles answers OKAY with          when core_rst_n is asserted before the         each clk_core cycle of a bridge read),
-                0x00000000: the reset clamps the partition's    acknowledge is taken. Done by release 1.5's    eco-frozen-bad (the same run fails on the
-                read data at once, while the acknowledge is     metal-only ECO of the top: a second core       frozen RTL), eco-sta-race (ERROR ahead of
-                already in the hclk synchronizer.               reset synchronizer on hclk turns the response  the clamped data at every corner), sign-
-                                                                into ERROR.                                    off of cta_top_bridge_reset
+I23   high      A bridge read that core_rst_n meets in its      Specification (Accesses that meet): ERROR      Release 1.5: the ECO's ``test=resets``
+                last two hclk cycles answers OKAY with          when core_rst_n is asserted before the         (core_rst_n in each clk_core cycle of a
+                0x00000000: the reset clamps the partition's    acknowledge is taken. Done by release 1.5's    bridge read), eco-frozen-bad, eco-sta-race
+                read data at once, while the acknowledge is     metal-only ECO of the top: a second core       and the sign-off of cta_top_bridge_reset.
+                already in the hclk synchronizer.               reset synchronizer on hclk turns the response  Release 2.0, with the change in the
+                                                                into ERROR. Release 2.0 takes it into the      source: ``test=resets``, sta-race and
+                                                                source.                                        ``cta_top-20``
+====  ========  ==============================================  =============================================  ==========================================
+
+Review of release 2.0
+---------------------
+
+Release 2.0 runs clk_core at 7.5 ns. Its revision was read for mistakes
+as a whole: the RTL change that takes release 1.5's bridge reset ECO into
+the source, the constraints at 7.5 ns, the seeding of the partition's
+SRAM read registers beside their pins, the rounds of the routed repair,
+the hold margin, the power goals, the rows of tb/pending and the runs of
+the testbench at the 125 MHz grade's 8 ns. I23 above is now covered by the
+ordinary runs of the source: ``test=resets`` on the RTL and both netlists,
+sta-race on the 2.0 top, and the sign-off runs ``cta_top-20``.
+
+====  ========  ==============================================  =============================================  ==========================================
+case  severity  failing case                                    fix                                            covered by
+====  ========  ==============================================  =============================================  ==========================================
+S1    high      The four runs that fail at 7.5 ns fail in the   Rows for the gate-level items of each run at   ``cta_meas-20`` and ``cta_top-20``:
+                gate-level runs too, on both netlists, and no   both levels, with the runs' own reasons.       gatesim open on exactly those eight items
+                row of tb/pending named them, so both levels'
+                sign-off failed instead of staying open.
+
+S2    medium    The bridge's error follows core_rst_n at once   The AHB slave takes a unit's error in one      proof-ahb (every output equals release
+                through the hclk synchronizer's clear, and the  flip-flop, error_q: a waited transfer ends in  1.5's slave in every cycle, and its bad
+                AHB slave took it into both bits of its state.  RESPOND, which answers as ERROR_FIRST when     input fails), the testbench at 8 ns (all
+                An assertion at the edge that ends a waited     error_q is set and as READY when not. The      twelve runs) and 7.5 ns, sta-race to
+                transfer could split them into a wait that      outputs are release 1.5's in every cycle.      error_q, the grade125 mutant draw
+                never ends or a one-cycle ERROR.
+
+S3    medium    The race check still named the ECO's spare      STA_RACE_STAGE names u_core_reset_hclk's       sta-race and sta-bad-race on the 2.0 top
+                flip-flop, which the 2.0 netlist ties off, so   stage 2 flip-flop, and the response register
+                it could not run and its bad input failed for   is error_q.
+                that reason.
+
+S4    medium    The gate-level own checks still drove clk_core  GATE_CORE_PERIOD sets the harnesses' period,   make gate and gate-bad on the 2.0
+                at 8 ns, and the GNSS limit was 40 ns.          7.5 ns, and the GNSS limit stays five          netlists
+                                                                clk_core cycles.
+
+S5    low       The seeding of the read registers checks only   Kept, and the comment says so. Seeded without  The layout trial with seeding that never
+                a register's slot and the next, so neighbours   any overlap, the registers spread over more    overlaps (+0.099 ns at slow, window read
+                can overlap by part of a width.                 rows and the partition ended 0.06 ns worse.    registers worst)
+                                                                Legal placement resolves the overlaps.
+
+S6    low       The seeding took the pin side from the          The side follows the pin's place on the        place stage of both 2.0 layouts (640
+                macro's orientation, skipped outputs without a  macro, and an output without a register, a     registers for 640 outputs)
+                register and could step past the last row.      register behind two outputs or a row outside
+                                                                the core stops the stage.
+
+S7    low       The routed repair says nothing when its three   It prints the hold it ends at, and the         the partition's 2.0 layout (rounds two and
+                rounds end short of the margin, and its         comment gives the rounds' setup sizing.        three: 25 and 6 cells)
+                comment said the later rounds touch only the
+                ends that miss hold.
+
+S8    text      The hold margin's comment claimed room that     Reworded with the figures of each step.        none needed
+                one round of repair did not leave.
+
+S9    text      The power goals cited a rule that the           The specification's Power section gives the    none needed
+                specification did not yet state.                2.0 goals.
+
+S10   text      Documents stated 125 MHz, 8 ns budgets, the     The specification, constraints guide,          none needed
+                RTL freeze of 1.4 and a core reset              interface and integration notes give the 7.5
+                synchronized on clk_core only.                  ns figures and the hclk copy.
+
+S11   text      The integration tables, I23 and the README      The tables are generated from the 2.0 layouts  integration-tables-check
+                still named the ECO's spares and runs.          and I23 names the runs of the source.
+
+S12   text      Shift constraints called their 8 ns bounds one  Reworded as the 125 MHz grade's period.        none needed
+                clk_core period, and the scan ports' 2 ns a
+                quarter of the functional period.
+
+S13   text      Rows of tb/pending ran their columns together,  Reworded.                                      none needed
+                and two reasons were loose.
+
+S14   text      The runs that decided the revision had no       runs/README.rst and runs/revision-2.0.rst.     none needed
+                record.
 ====  ========  ==============================================  =============================================  ==========================================

@@ -189,7 +189,9 @@ the tree step alone, because the builder routes round fixed cells, which
 cost every register 0.18 ns in release 1.3. The step fixes them again once
 it has legalised. The tree is built from buffers and inverters, and only
 sg13g2_buf_8, buf_16, inv_8 and inv_16 drive its inner nets. Its leaves aim
-at a clock-pin slew of 0.12 ns at the slow corner. Sign-off bounds the
+at a clock-pin slew of 0.13 ns at the slow corner (0.12 ns until release
+1.5), which took the partition's clock network under the goal of release
+2.0 (Power). Sign-off bounds the
 clock-pin slew at 150 ps at the typical corner, and edges at slow came out
 1.37 to 1.56 times those at typical.
 
@@ -890,7 +892,7 @@ more on every clk_core path.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``41aabee``, the last RTL change of release
+The RTL is frozen at commit ``1739993``, the last RTL change of release
 2.0. Releases 1.0 and 1.1 were built from the RTL frozen at commit
 ``a6f93bf``, release 1.2 added CTRL.PPS_FALLING to the 1.1 top as a
 metal-only change on its spare cells, and release 1.3 (RTL frozen at
@@ -985,7 +987,8 @@ bridge's held words                  run cta_top-13), u_rdata_gate the read data
 Release 1.5 changed the 1.4 top in a metal-only ECO on its spare cells and
 left the source as it was. Release 2.0 is an all-layer revision of release
 1.5 with clk_core at 7.5 ns and the same function, outline, pins and power
-domains. Its one RTL change takes release 1.5's ECO into the source:
+domains. It takes release 1.5's ECO into the source, and the review of the
+revision (design review, S2) changed the AHB slave:
 
 =====================  ============  =========================================================
 change                 units         reason
@@ -1003,6 +1006,14 @@ during a core reset    cta_bridge    cycles answered OKAY with 0x00000000 in rel
                                      ERROR, as the interface specification gives in Accesses
                                      that meet. Release 1.5 built the same logic from spare
                                      cells, so the outcome at the ports is unchanged
+A unit's error taken   cta_ahb       the bridge's error follows ``core_rst_n`` at once through
+in one flip-flop                     the hclk synchronizer's clear, and the slave took it into
+                                     both bits of its state, which an assertion at the edge
+                                     that ends a waited transfer could split into a wait that
+                                     never ends or a one-cycle ERROR. A waited transfer now
+                                     ends in RESPOND, and ``error_q`` alone takes the error.
+                                     The outputs are release 1.5's in every cycle from reset
+                                     (``make proof-ahb``)
 =====================  ============  =========================================================
 
 Any later RTL change needs a reason from a report, a review or a failing
