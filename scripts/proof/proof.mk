@@ -17,7 +17,7 @@ define proof_ahb
 	grep -q '^module cta_ahb_old (' $(1)/ahb_reference.sv
 	cp $(2) $(1)/cta_ahb.sv
 	cp scripts/proof/ahb_gate_model.sv scripts/proof/ahb_miter.sv scripts/proof/ahb.sby $(1)/
-	( cd $(1) && timeout 900 $(PROOF_SBY) -f ahb.sby > sby.log 2>&1 ); echo $$? > $(1)/sby.rc
+	status=0; ( cd $(1) && timeout 900 $(PROOF_SBY) -f ahb.sby > sby.log 2>&1 ) || status=$$?; echo $$status > $(1)/sby.rc
 endef
 
 proof-ahb:
