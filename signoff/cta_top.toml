@@ -146,7 +146,7 @@ reason = "isolation enable through the clamps of partition levels that enter two
 [[crossing]]
 scheme = "qualified"
 from = ["u_iso.iso_n_q"]
-to = ["u_ahb.rdata_q", "u_ahb.state_q", "u_ahb.error_q"]
+to = ["u_ahb.rdata_q", "u_ahb.error_q"]
 reason = "isolation enable through the clamps of the bridge read data and error, which hclk takes only after the synchronized acknowledge"
 
 [[crossing]]

@@ -91,6 +91,25 @@ set row_step [expr {2 * 3.78}]
 set site_step [expr {10 * 0.48}]
 set core_height [expr {ceil($core_height / $row_step) * $row_step}]
 set core_width [expr {ceil($core_width / $site_step) * $site_step}]
+
+# Hold the outline of release 1.3
+# The chip's floorplan holds the partition's outline, pins and taps of
+# release 1.3. Synthesis at 7.5 ns gave more cell area, for which the rule
+# above adds a pair of rows and a group of sites, so the core stays at its
+# released size while the cells fit within 1.5 points of the utilization.
+set released_width 2611.20
+set released_height 1549.80
+set fitted_utilization [expr {($cell_area + $macro_area) / ($released_width * $released_height)}]
+if {$fitted_utilization > $utilization + 0.015} {
+  error [format "floorplan: the cells fill %.1f%% of the released core, over %.1f%%" \
+    [expr {100 * $fitted_utilization}] [expr {100 * ($utilization + 0.015)}]]
+}
+if {abs($core_width - $released_width) > 0.01 || abs($core_height - $released_height) > 0.01} {
+  puts [format "floorplan: the cells ask for a core of %.2f x %.2f um, held at %.2f x %.2f um" \
+    $core_width $core_height $released_width $released_height]
+}
+set core_width $released_width
+set core_height $released_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
