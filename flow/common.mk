@@ -60,7 +60,12 @@ export MAX_ROUTING_LAYER := Metal5
 
 # Placement
 # Spare cell clusters join after global placement.
-export PLACE_DENSITY := 0.70
+# The partition's outline is held at release 1.3's, and at 7.5 ns its cells
+# fill 62.6% of the core. At 0.70 global routing overflowed 1,425 edges and
+# the lane multipliers missed by 0.196 ns after the routed repair; 0.67
+# spread them to 1,237 edges and +0.160 ns, and 0.65 to +0.041 ns, the
+# front end's inputs worst.
+export PLACE_DENSITY := 0.67
 export POST_GLOBAL_PLACE_TCL = flow/post_gpl.tcl
 # Spares are fixed once legalised, so that no later stage moves them.
 export POST_DETAIL_PLACE_TCL = flow/post_dpl.tcl
@@ -122,6 +127,9 @@ export SRAM_CLOCK_DELAY_CELL := sg13g2_buf_8
 # margin (0.108 ns by the final report).
 # Keep 0.1 ns of setup where a level sets no margin of its own.
 export HOLD_SLACK_MARGIN := 0.11
+# Cell that the routed repair puts ahead of an end that its rounds leave
+# under the hold margin
+export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 export SETUP_SLACK_MARGIN ?= 0.1
 
 # Global route

@@ -72,6 +72,26 @@ proc cell_states {} {
   return $states
 }
 
+# Put a delay cell ahead of each data pin whose hold is under the margin
+# The repair's own hold fix left an SRAM data input of the partition at
+# +0.002 ns through three rounds on one layout, so a later round mends the
+# few ends that remain by hand. Returns the number of cells added.
+proc delay_hold_ends {margin cell} {
+  set added 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin is_clock]} {
+      continue
+    }
+    set name "hold_end_[incr ::hold_end_serial]"
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name $name
+    puts [format "eco: %s ahead of %s, hold %.3f ns" $cell [get_full_name $pin] [get_property $path slack]]
+    incr added
+  }
+  return $added
+}
+set ::hold_end_serial 0
+
 source flow/corners.tcl
 source flow/sram_clocks.tcl
 source flow/port_reference.tcl
@@ -108,6 +128,10 @@ while {($missed || $late_srams > 0) && $round < $rounds} {
   global_route -start_incremental
   if {$late_srams > 0} {
     sram_clocks::delay_registers 0.02 $::env(SRAM_CLOCK_DELAY_CELL)
+  }
+  # Delay the data of the ends that a round of repair left under the hold margin
+  if {$round > 1 && $hold < $::env(HOLD_SLACK_MARGIN)} {
+    delay_hold_ends $::env(HOLD_SLACK_MARGIN) $::env(HOLD_DELAY_CELL)
   }
   # Buffer and size for the limits first, with 10% in hand for the
   # sign-off's own extraction
