@@ -35,11 +35,36 @@ def main():
                 return
 
     # Scale the one capacitance unit line in the header
+    # A coupling capacitor is written under each of its two nets. The
+    # extraction writes some with the other net's node first, beside the
+    # antenna diodes of the top's partition pins, which the timer then looks
+    # for in the wrong net and warns about; those lines get their nodes in
+    # the order of the net they stand under.
     os.makedirs(os.path.dirname(arguments.target) or ".", exist_ok=True)
     units = 0
+    turned = 0
+    net = None
+    pins = set()
+    section = ""
     partial = f"{arguments.target}.part"
     with open(arguments.source) as source, open(partial, "w") as target:
         for number, line in enumerate(source, 1):
+            if line.startswith("*D_NET"):
+                net = line.split()[1]
+                pins = set()
+                section = "net"
+            elif line.startswith("*CONN") or line.startswith("*CAP") or line.startswith("*RES") or line.startswith("*END"):
+                section = line.split()[0]
+            elif section == "*CONN" and line.startswith(("*I ", "*P ")):
+                pins.add(line.split()[1])
+            elif section == "*CAP":
+                fields = line.split()
+                if len(fields) == 4:
+                    def own(node):
+                        return node in pins or node.startswith(f"{net}:")
+                    if not own(fields[1]) and own(fields[2]):
+                        line = f"{fields[0]} {fields[2]} {fields[1]} {fields[3]}\n"
+                        turned += 1
             if line.startswith("*C_UNIT"):
                 match = UNIT.match(line)
                 if not match:
@@ -54,7 +79,8 @@ def main():
     os.replace(partial, arguments.target)
     with open(stamp, "w") as handle:
         handle.write(key + "\n")
-    print(f"{arguments.check}: {arguments.target} has the capacitance of {arguments.source} times {arguments.scale}")
+    print(f"{arguments.check}: {arguments.target} has the capacitance of {arguments.source} times {arguments.scale}, "
+          f"{turned} coupling capacitors turned to their net's order")
 
 
 if __name__ == "__main__":
