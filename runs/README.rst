@@ -65,6 +65,23 @@ cta_meas-15               cta_meas  sign-off    +0.338     0         +0.098     
 cta_top-15                cta_top   sign-off    +0.646     0         +0.104     478 (0)          0      2,725 x 1,822 um
 cta_top_bridge_reset-15   cta_top   ECO         +0.649     0         +0.104     n/a              0      2,725 x 1,822 um
 release-1.5               all       sign-off    +0.338     0         +0.098     as above         0      2,725 x 1,822 um
+start-133                 cta_meas  slack only  -0.164     -1.645    +0.098     n/a              n/a    2,631 x 1,565 um
+133-a                     cta_meas  routed      -0.241 fl  n/a       +0.092 fl  927 (26)         n/a    2,636 x 1,572 um
+133-b                     cta_meas  routed      -0.146 fl  n/a       +0.097 fl  1,438 (0)        n/a    2,636 x 1,572 um
+133-c                     cta_meas  routed      +0.157 fl  0         +0.093 fl  825 (0)          n/a    2,636 x 1,572 um
+133-d                     cta_meas  routed      +0.158 fl  0         +0.082 fl  781 (0)          n/a    2,636 x 1,572 um
+133-e                     cta_meas  sign-off    +0.158     0         +0.108     781 (0)          0      2,636 x 1,572 um
+133-f                     cta_meas  routed      +0.099 fl  0         +0.107 fl  763 (8)          n/a    2,636 x 1,572 um
+133-g                     cta_meas  routed      +0.082 fl  0         +0.104 fl  991 (0)          n/a    2,636 x 1,572 um
+133-h                     cta_meas  power only  -0.041 fl  n/a       +0.106 fl  795 (9)          n/a    2,636 x 1,572 um
+133-i                     cta_meas  routed      +0.019 fl  0         +0.105 fl  833 (8)          n/a    2,636 x 1,572 um
+133-j                     cta_meas  power only  +0.176 fl  0         +0.109 fl  731 (0)          n/a    2,636 x 1,572 um
+133-k                     cta_meas  routed      -0.196 fl  n/a       +0.111 fl  1,425 (9)        n/a    2,631 x 1,565 um
+133-l                     cta_meas  routed      +0.041 fl  0         +0.108 fl  1,115 (0)        n/a    2,631 x 1,565 um
+133-m                     cta_meas  routed      +0.160 fl  0         +0.006 fl  1,237 (9)        n/a    2,631 x 1,565 um
+cta_meas-20               cta_meas  sign-off    +0.160     0         +0.107     1,237 (9)        0      2,631 x 1,565 um
+cta_top-20                cta_top   sign-off    +0.534     0         +0.110     635 (221)        0      2,725 x 1,822 um
+release-2.0               both      sign-off    +0.160     0         +0.107     as above         0      2,725 x 1,822 um
 ========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -85,6 +102,14 @@ Records
 * release-1.5.rst: make signoff at the release bars from a clean clone
   of release 1.5, three configurations with the ECO'd top, in the Python
   environment of .ci/run
+* release-2.0.rst: make signoff at the release bars from a clean clone
+  of release 2.0, in the Python environment of .ci/run
+* speed-133-start.rst: release 1.5's layouts timed at 7.5 ns, the failing
+  endpoints by class and the plan for each (start-133)
+* revision-2.0.rst: the 7.5 ns speed grade, each class before and after,
+  the layout runs that decided each change (133-a to 133-n), the AHB
+  slave's change, and the figures against release 1.5 (cta_meas-20 and
+  cta_top-20)
 * revision-1.5.rst: release 1.5's verification closure, each gap of
   release 1.4 with its run and mutant, the interface specification's new
   outcomes, the mutant runs compared, and the ECO (cta_meas-15, cta_top-15

@@ -16,7 +16,27 @@ from ``make sta-endpoints`` with sign-off's parasitics: release 1.5's
 layouts at 7.5 ns, and release 2.0's. The top is timed with the
 partition's view.
 
-@CLASSES@
+==================================================  ==============  ==============  =========  =========
+class                                               partition, 1.5  partition, 2.0  top, 1.5   top, 2.0
+==================================================  ==============  ==============  =========  =========
+west ports                                          +0.163          +0.313          +0.127     +0.464
+partition pins and the crossing                     +0.774          +0.421          over +1.0  over +1.0
+SRAM read registers                                 -0.008 (1)      +0.158          +0.977     +0.852
+SRAM address, enable and data with the MBIST muxes  -0.130 (4)      +0.687          over +1.0  over +1.0
+clock gate enables                                  +0.760          +0.857          over +1.0  over +1.0
+lane multipliers                                    -0.164 (7)      +0.267          over +1.0  over +1.0
+lane accumulators                                   -0.095 (8)      +0.265          over +1.0  over +1.0
+tracker multiplier and filter                       -0.115 (5)      +0.321          over +1.0  over +1.0
+interpolator and peak select                        +0.020          +0.326          over +1.0  over +1.0
+other partition logic                               +0.235          +0.254          n/a        n/a
+the top                                             n/a             n/a             +0.592     +0.855
+==================================================  ==============  ==============  =========  =========
+
+Slacks are in ns, and a count in brackets is the number of failing
+endpoints. The top in ``func_off`` has the same worst slack in every class
+but the west ports (+0.148 ns in release 1.5's layout at 7.5 ns, +0.541 ns
+in release 2.0's). scripts/sta/endpoint_classes.py writes one row for each
+session and class.
 
 No class needed a change of the RTL. On release 1.5's layouts the lane
 multipliers, lane accumulators, tracker filter and the MBIST select into
@@ -57,7 +77,7 @@ run         change against the run above it                    setup      hold  
 133-k       the outline of release 1.3 held                    -0.196 ns  +0.111    1,425 (9)   n/a
 133-l       placement density 0.65                             +0.041 ns  +0.108    1,115 (0)   n/a
 133-m       placement density 0.67                             +0.160 ns  +0.006    1,237 (9)   n/a
-133-n       a delay cell ahead of each end that the rounds     @N_SETUP@  @N_HOLD@  1,237 (9)   @N_CLOCK@
+133-n       a delay cell ahead of each end that the rounds     +0.160 ns  +0.107    1,237 (9)   14.12 mW
             leave under the hold margin
 ==========  =================================================  =========  ========  ==========  ============
 
@@ -127,7 +147,43 @@ The top needed no change of its own: its setup is +0.674 ns and its hold
 Release 2.0 against release 1.5
 -------------------------------
 
-@FIGURES@
+===================================  ==================  ==================
+figure                               release 1.5 (8 ns)  release 2.0 (7.5 ns)
+===================================  ==================  ==================
+setup, cta_meas (slow)               +0.338 ns           +0.160 ns
+hold, cta_meas (fast)                +0.098 ns           +0.107 ns
+setup, cta_top                       +0.649 ns           +0.534 ns
+hold, cta_top                        +0.104 ns           +0.110 ns
+setup, flat                          +0.336 ns           +0.158 ns
+hold, flat                           +0.098 ns           +0.108 ns
+power of the block                   75.0 mW             80.5 mW
+power of cta_meas                    71.4 mW             76.7 mW
+clock network of cta_meas            13.27 mW            14.12 mW
+static drop, worst rail, cta_meas    0.35%               0.34% (VDD_SW)
+static drop, worst rail, cta_top     0.32%               0.12% (VSS)
+cells after synthesis                88,884 and 3,076    90,271 and 3,100
+cell area, cta_meas                  1.488 mm2           1.505 mm2
+starting utilization, cta_meas core  62.4%               62.6%
+hold buffers                         449 and 275         926 and 231
+clock tree cells, cta_meas           1,710               1,861
+SRAM read delay cells, cta_meas      237                 265
+partition mean insertion delay       1.764 ns            1.750 ns
+partition latest register            2.031 ns            2.316 ns
+top clk_core mean insertion delay    2.340 ns            1.965 ns
+===================================  ==================  ==================
+
+Slacks and power are sign-off's (runs ``cta_meas-20`` and ``cta_top-20``
+with ``--record`` on the checks that give them; release 1.5's runs
+``cta_meas-15`` and ``cta_top_bridge_reset-15``). Flat timing is ``make
+sta-flat`` on sign-off's netlists and extractions, every mode at slow and
+fast. Hold buffers are the cells that the repair names ``holdN``, with the
+two delay cells of the routed repair's third round in the partition
+besides; the tree figures are ``make sta-layout``'s at slow. The partition
+holds more hold buffers at 7.5 ns because its margin rose from 0.1 to
+0.11 ns and the repair runs up to three rounds; its latest register is a
+512x64 read register behind a delay cell. The partition's outline, pins
+and taps, and the top's die of 2,724.96 x 1,821.96 um (4.965 mm2), are
+those of release 1.3.
 
 Testbench at 7.5 ns
 -------------------
