@@ -401,12 +401,18 @@ record, or with nothing held, gets ERROR, and software repeats the pair
 (second review, case 6). The holding register is cleared by ``hresetn`` and
 by MBIST.
 
-A low-word read is granted port B at the fifth or sixth hclk edge after the
-edge that ends its address phase, depending on the phase of clk_core against
-hclk, and its data phase ends at the fourth hclk edge after the grant.
-These edge counts are given for the 8 ns clk_core period. A synchronized
-core reset (STATUS[6]) that rises at the edge of the grant or later meets a
-granted read (see Accesses that meet).
+A low-word read's request crosses to clk_core at the first hclk edge after
+the edge that ends its address phase. The partition grants port B at the
+third clk_core edge after that hclk edge, the grant crosses back and is
+taken at the third hclk edge after the clk_core grant, and the data phase
+ends at the fourth hclk edge after that. Each count starts after the edge it
+is counted from, so an edge of the other clock at the same instant is not
+counted. At 7.5 ns and at 8 ns the grant is therefore taken at the fifth or
+sixth hclk edge after the address phase, depending on the phase of clk_core
+against hclk, and the read takes 9 or 10 hclk cycles from the address phase
+to the end of its data phase. A synchronized core reset (STATUS[6]) that
+rises at the edge of the grant or later meets a granted read (see Accesses
+that meet).
 
 Port B never reads the record that port A is writing. If the tracker writes
 record ``c`` while a low-word read of ``c`` is granted, the write waits in a

@@ -133,6 +133,15 @@
       ahb_unseize();
     endtask
 
+    // Write the pattern that the bridge reads return. A write that meets a core reset still in progress is
+    // answered ERROR and leaves the reset value, so the answer is checked here rather than tolerated.
+    task bridge_pattern_write(input string when);
+      bit error;
+      ahb_write(REG_WIN_START_LO, BRIDGE_PATTERN, error);
+      if (error)
+        fail($sformatf("write of 0x%08h to WIN_START_LO %s answered ERROR", BRIDGE_PATTERN, when));
+    endtask
+
     // ERROR exactly when core_rst_n falls before the hclk edge at which the AHB slave takes the acknowledge,
     // which is one cycle before the master sees the OKAY of a read without a reset
     task bridge_core_reset_sweep();
@@ -153,14 +162,14 @@
       tolerate_errors = 1'b1;
 
       // The read without a reset, twice, ends at the same edge
-      reg_write(REG_WIN_START_LO, BRIDGE_PATTERN);
+      bridge_pattern_write("ahead of the bridge read sweep");
       bridge_read_point(-1, error, data, address_ns, end_ns, reset_ns);
       reference_ns = end_ns - address_ns;
       if (error || data !== BRIDGE_PATTERN)
         fail($sformatf("bridge read of WIN_START_LO without a reset: error %0d, data 0x%08h, 0x%08h was written", error, data,
                        BRIDGE_PATTERN));
       bridge_read_point(-1, error, data, address_ns, end_ns, reset_ns);
-      if (error || data !== BRIDGE_PATTERN || end_ns - address_ns != reference_ns)
+      if (error || data !== BRIDGE_PATTERN || !same_ns(end_ns - address_ns, reference_ns))
         fail($sformatf("bridge read repeated: error %0d, data 0x%08h, ended %0.1f ns after its address phase, the first %0.1f ns",
                        error, data, end_ns - address_ns, reference_ns));
       take_ns = reference_ns - hclk_period_ns;
@@ -175,7 +184,7 @@
       last_error_ns = -1.0;
       passed_end = 1'b0;
       for (int delay = 0; delay < 64 && !passed_end; delay++) begin
-        reg_write(REG_WIN_START_LO, BRIDGE_PATTERN);
+        bridge_pattern_write($sformatf("ahead of core_rst_n %0d cycles into a bridge read", delay));
         bridge_read_point(delay, error, data, address_ns, end_ns, reset_ns);
         asserted_ns = reset_ns - address_ns;
         passed_end = asserted_ns > reference_ns + hclk_period_ns;
@@ -200,7 +209,7 @@
         end else begin
           edge_points++;
         end
-        if (!error && (data !== BRIDGE_PATTERN || end_ns - address_ns != reference_ns))
+        if (!error && (data !== BRIDGE_PATTERN || !same_ns(end_ns - address_ns, reference_ns)))
           fail($sformatf("bridge read met by core_rst_n %0d cycles in (asserted %0.1f ns after the address phase) answered OKAY with 0x%08h at %0.1f ns, the partition holds 0x%08h and the read ends at %0.1f ns",
                          delay, asserted_ns, data, end_ns - address_ns, BRIDGE_PATTERN, reference_ns));
         recover_from_core_reset();
@@ -210,6 +219,8 @@
                        error_points));
       progress($sformatf("core_rst_n swept across a bridge read: ERROR up to an assertion %0.1f ns after the address phase, OKAY from %0.1f ns (%0d and %0d points, %0d on the edge)",
                          last_error_ns, first_okay_ns, error_points, okay_points, edge_points));
+      progress($sformatf("SWEEP bridge-core-reset: %0d points, %0d meets on the edge of the acknowledge (%0d ERROR, %0d OKAY)",
+                         error_points + okay_points, edge_points, error_points, okay_points));
       tolerate_errors = 1'b0;
     endtask
 
@@ -218,9 +229,21 @@
 
     longint clock_phase_ps = -1;
 
-    // Wait for an hclk edge at the same phase against clk_core as the first one taken
-    task align_clocks();
-      longint period_ps;
+    // Current time in ps. Verilator 5.046 rounds $realtime to the time unit when it is multiplied directly, so it
+    // is taken into a real variable first.
+    function longint realtime_ps();
+      real now_ns;
+      now_ns = $realtime;
+      return longint'(now_ns * 1000.0);
+    endfunction
+
+    // Compare two spans of time to the picosecond
+    function bit same_ns(input real first_ns, input real second_ns);
+      return longint'(first_ns * 1000.0) == longint'(second_ns * 1000.0);
+    endfunction
+
+    // Common repeat of clk_core and hclk in ps, after which their edges fall at the same phase again
+    function longint core_hclk_repeat_ps();
       longint core_ps;
       longint hclk_ps;
       longint a;
@@ -235,11 +258,17 @@
         a = b;
         b = t;
       end
-      period_ps = core_ps / a * hclk_ps;
+      return core_ps / a * hclk_ps;
+    endfunction
+
+    // Wait for an hclk edge at the same phase against clk_core as the first one taken
+    task align_clocks();
+      longint repeat_ps;
+      repeat_ps = core_hclk_repeat_ps();
       @(posedge hclk);
       if (clock_phase_ps < 0)
-        clock_phase_ps = longint'($realtime * 1000.0) % period_ps;
-      while (longint'($realtime * 1000.0) % period_ps != clock_phase_ps)
+        clock_phase_ps = realtime_ps() % repeat_ps;
+      while (realtime_ps() % repeat_ps != clock_phase_ps)
         @(posedge hclk);
     endtask
 
@@ -250,8 +279,14 @@
       longint      match_cycle;
       logic [31:0] data;
       align_clocks();
+
+      // Start the reads five clk_core edges ahead of the reset, so that 40 of them reach STATUS[6] at any delay
       fork
-        watch_register(REG_STATUS, 32'h40, 32'h40, 40, before_ns, match_ns, match_cycle, data);
+        begin
+          repeat (delay - 5)
+            @(posedge clk_core);
+          watch_register(REG_STATUS, 32'h40, 32'h40, 40, before_ns, match_ns, match_cycle, data);
+        end
         begin
           repeat (delay)
             @(posedge clk_core);
@@ -297,21 +332,32 @@
 
     // Position of an instant within the common period of clk_core and hclk
     function longint clock_phase_of(input real at_ns);
+      return longint'(at_ns * 1000.0) % core_hclk_repeat_ps();
+    endfunction
+
+    // First edge of a clock after an instant, strictly later, from one earlier edge and the period, in ps.
+    // An edge at the same instant samples the value from before it, as the design's flops do.
+    function longint edge_after_ps(input longint edge_ps, input longint period_ps, input longint after_ps);
+      longint next_ps;
+      next_ps = edge_ps + (after_ps - edge_ps) / period_ps * period_ps;
+      while (next_ps <= after_ps)
+        next_ps += period_ps;
+      return next_ps;
+    endfunction
+
+    // Grant and end of a low-word read without a reset, in ps, from the edge that ends its address phase. The
+    // request leaves at the next hclk edge and passes two clk_core stages, the clk_core side grants port B at its
+    // third edge, the grant passes two hclk stages and is taken at the third hclk edge, and the data phase ends
+    // at the fourth hclk edge after that.
+    function void results_read_rule(input longint address_ps, input longint core_edge_ps, input longint hclk_edge_ps,
+                                    output longint core_grant_ps, output longint grant_ps, output longint end_ps);
       longint core_ps;
       longint hclk_ps;
-      longint a;
-      longint b;
-      longint t;
       core_ps = longint'(core_period_ns * 1000.0);
       hclk_ps = longint'(hclk_period_ns * 1000.0);
-      a = core_ps;
-      b = hclk_ps;
-      while (b != 0) begin
-        t = a % b;
-        a = b;
-        b = t;
-      end
-      return longint'(at_ns * 1000.0) % (core_ps / a * hclk_ps);
+      core_grant_ps = edge_after_ps(core_edge_ps, core_ps, address_ps + hclk_ps) + 2 * core_ps;
+      grant_ps = edge_after_ps(hclk_edge_ps, hclk_ps, core_grant_ps) + 2 * hclk_ps;
+      end_ps = grant_ps + 4 * hclk_ps;
     endfunction
 
     task results_core_reset_sweep(input int cell_index);
@@ -323,6 +369,8 @@
       real         end_ns;
       real         reset_ns;
       real         seen_ns;
+      real         shortest_ns;
+      real         longest_ns;
       logic [31:0] expected;
       logic [31:0] data;
       bit          error;
@@ -330,38 +378,87 @@
       int          error_points;
       int          granted_points;
       bit          passed_end;
-      bit          lengths [int];
+      longint      repeat_ps;
+      longint      hclk_ps;
+      longint      core_edge_ps;
+      longint      hclk_edge_ps;
+      longint      address_ps;
+      longint      core_grant_ps;
+      longint      grant_ps;
+      longint      rule_end_ps;
+      int          core_phases;
+      int          hclk_phases;
+      int          cycles;
+      int          rule_cycles;
+      int          length_points;
+      int          mismatches;
+      string       phases [int];
       expected = shadow[cell_index][31:0];
+      repeat_ps = core_hclk_repeat_ps();
+      hclk_ps = longint'(hclk_period_ns * 1000.0);
+      core_phases = int'(repeat_ps / longint'(core_period_ns * 1000.0));
+      hclk_phases = int'(repeat_ps / hclk_ps);
       tolerate_errors = 1'b1;
 
       // Require an empty queue, so that no record write is deferred
       reg_expect(REG_STATUS, 32'h0, 32'h80, "STATUS[7] before the core reset sweep of a results read");
 
-      // Measure the synchronized reset's latency at each phase of clk_core against hclk
-      for (int delay = 5; delay < 10; delay++) begin
+      // Measure the synchronized reset's latency at each clk_core phase of the repeat.
+      // Delays that differ by less than the repeat's clk_core cycles assert the reset at different phases.
+      shortest_ns = real'(repeat_ps);
+      longest_ns = 0.0;
+      for (int delay = 5; delay < 5 + core_phases; delay++) begin
         core_reset_latency(delay, measured_ns);
         latency[clock_phase_of(core_reset_ns)] = measured_ns;
+        if (measured_ns < shortest_ns)
+          shortest_ns = measured_ns;
+        if (measured_ns > longest_ns)
+          longest_ns = measured_ns;
       end
+      if (latency.num() != core_phases)
+        fail($sformatf("STATUS[6] latency measured at %0d phases of core_rst_n, the %0.1f ns repeat has %0d", latency.num(),
+                       real'(repeat_ps) / 1000.0, core_phases));
+      progress($sformatf("SWEEP core-reset-latency: %0d points, one at each clk_core phase of the %0.1f ns repeat, STATUS[6] set %0.1f to %0.1f ns after core_rst_n",
+                         latency.num(), real'(repeat_ps) / 1000.0, shortest_ns, longest_ns));
 
-      // Read without a reset at every hclk phase, and twice at the sweep's own
-      for (int shift = 0; shift < 5; shift++) begin
-        results_read_point(cell_index, shift % 4, -1, error, data, address_ns, end_ns, reset_ns);
+      // Take one edge of each clock for the grant rule
+      @(posedge clk_core);
+      core_edge_ps = realtime_ps();
+      @(posedge hclk);
+      hclk_edge_ps = realtime_ps();
+
+      // Read without a reset at every hclk phase of the repeat, and once more at the sweep's own
+      length_points = 0;
+      mismatches = 0;
+      for (int shift = 0; shift <= hclk_phases; shift++) begin
+        results_read_point(cell_index, shift % hclk_phases, -1, error, data, address_ns, end_ns, reset_ns);
+        address_ps = longint'(address_ns * 1000.0);
+        results_read_rule(address_ps, core_edge_ps, hclk_edge_ps, core_grant_ps, grant_ps, rule_end_ps);
+        cycles = $rtoi((end_ns - address_ns) / hclk_period_ns + 0.5);
+        rule_cycles = int'((rule_end_ps - address_ps) / hclk_ps);
+        length_points++;
         if (error || data !== expected)
           fail($sformatf("results read of cell %0d without a reset: error %0d, data 0x%08h, 0x%08h was written", cell_index,
                          error, data, expected));
+        if (cycles != rule_cycles) begin
+          mismatches++;
+          fail($sformatf("results read without a reset at hclk phase %0d of %0d took %0d hclk cycles from its address phase, the grant rule gives %0d (clk_core grant %0.1f ns and grant at the hclk edge %0.1f ns after the address phase)",
+                         shift % hclk_phases, hclk_phases, cycles, rule_cycles, real'(core_grant_ps - address_ps) / 1000.0,
+                         real'(grant_ps - address_ps) / 1000.0));
+        end
+        if (shift < hclk_phases)
+          phases[cycles] = phases.exists(cycles) ? $sformatf("%s %0d", phases[cycles], shift) : $sformatf("%0d", shift);
         if (shift == 0)
           reference_ns = end_ns - address_ns;
-        lengths[$rtoi((end_ns - address_ns) / hclk_period_ns + 0.5)] = 1'b1;
       end
-      if (end_ns - address_ns != reference_ns)
+      if (!same_ns(end_ns - address_ns, reference_ns))
         fail($sformatf("results read repeated ended %0.1f ns after its address phase, the first %0.1f ns", end_ns - address_ns,
                        reference_ns));
-      foreach (lengths[cycles])
-        progress($sformatf("results read without a reset: %0d hclk cycles from its address phase", cycles));
-      if (core_period_ns != 8.0)
-        progress("results read lengths not checked, they are specified at the 8 ns clk_core period");
-      else if (lengths.num() != 2 || !lengths.exists(9) || !lengths.exists(10))
-        fail("results reads without a reset at the four hclk phases must take 9 and 10 hclk cycles from the address phase");
+      foreach (phases[length])
+        progress($sformatf("results read without a reset: %0d hclk cycles from its address phase at hclk phases %s of %0d",
+                           length, phases[length], hclk_phases));
+      progress($sformatf("SWEEP results-read-lengths: %0d points, %0d lengths unlike the grant rule, at each hclk phase of the %0.1f ns repeat and once more at phase 0",
+                         length_points, mismatches, real'(repeat_ps) / 1000.0));
       grant_ns = reference_ns - 4.0 * hclk_period_ns;
       progress($sformatf("results read without a reset: OKAY %0.1f ns after its address phase, grant at %0.1f ns",
                          reference_ns, grant_ns));
@@ -375,6 +472,7 @@
         results_read_point(cell_index, 0, delay, error, data, address_ns, end_ns, reset_ns);
         if (!latency.exists(clock_phase_of(reset_ns))) begin
           fail($sformatf("no STATUS[6] latency measured at the phase of core_rst_n %0d cycles into a results read", delay));
+          recover_from_core_reset();
           break;
         end
         seen_ns = reset_ns + latency[clock_phase_of(reset_ns)] - address_ns;
@@ -382,7 +480,7 @@
         if (seen_ns >= grant_ns - 0.01) begin
           if (seen_ns < reference_ns)
             granted_points++;
-          if (error || data !== expected || end_ns - address_ns != reference_ns)
+          if (error || data !== expected || !same_ns(end_ns - address_ns, reference_ns))
             fail($sformatf("results read met by core_rst_n %0d cycles in (synchronized reset %0.1f ns after the address phase, grant at %0.1f ns) answered %s with 0x%08h at %0.1f ns, expected OKAY with 0x%08h at %0.1f ns",
                            delay, seen_ns, grant_ns, error ? "ERROR" : "OKAY", data, end_ns - address_ns, expected,
                            reference_ns));
@@ -403,6 +501,8 @@
                        error_points, okay_points, granted_points));
       progress($sformatf("core_rst_n swept across a results read: ERROR before the grant at %0.1f ns, OKAY from it (%0d and %0d points, %0d in flight)",
                          grant_ns, error_points, okay_points, granted_points));
+      progress($sformatf("SWEEP results-core-reset: %0d points, %0d meets of a granted read in flight (%0d ERROR, %0d OKAY)",
+                         error_points + okay_points, granted_points, error_points, okay_points));
       tolerate_errors = 1'b0;
     endtask
 

@@ -2,13 +2,120 @@
 
     // Shared by the meet checks
 
-    // Move to drive time after the next hclk edge whose count is phase modulo 4. The clocks repeat
-    // their relative phase every 4 hclk cycles, so a sequence started there repeats cycle for cycle.
+    // Return the hclk cycles after which clk_core and hclk come back to the same relative phase
+    function int meets_repeat_cycles();
+      longint core_ps;
+      longint divisor;
+      longint remainder;
+      longint step;
+      core_ps = 2 * longint'(core_period_ns * 500.0);
+      divisor = core_ps;
+      remainder = longint'(hclk_period_ns * 1000.0);
+      while (remainder != 0) begin
+        step = divisor % remainder;
+        divisor = remainder;
+        remainder = step;
+      end
+      return int'(core_ps / divisor);
+    endfunction
+
+    // Return the time of at_ns after the last rising clk_core edge in ps. clk_core rises first at
+    // half a period and then every period.
+    function longint meets_core_phase_ps(input real at_ns);
+      longint half_ps;
+      longint offset_ps;
+      half_ps = longint'(core_period_ns * 500.0);
+      offset_ps = longint'(at_ns * 1000.0) - half_ps;
+      return ((offset_ps % (2 * half_ps)) + 2 * half_ps) % (2 * half_ps);
+    endfunction
+
+    // Phases of the meet sweeps, each an hclk count modulo the repeat, with its clk_core phase
+    int     meets_phases [$];
+    longint meets_phase_ps [$];
+    int     meets_phases_in_arc = 0;
+
+    // Choose the fewest hclk phases, evenly spread over the clk_core period, that no arc of
+    // (hclk - clk_core) period holds half of. Stepping the clear by one hclk cycle skips the cycle of
+    // the set only at phases within one such arc, and a clear one cycle ahead of the set looks kept
+    // only at phases within another, where no hclk edge samples the flag's one-cycle low. More phases
+    // then show a kept meet than a set lost to its clear can imitate.
+    task meets_choose_phases();
+      int     repeat_cycles;
+      longint core_ps;
+      longint arc_ps;
+      longint base_cycle;
+      real    base_ns;
+      longint phase_ps [$];
+      int     order [$];
+      longint key;
+      int     slot;
+      int     count;
+      int     chosen;
+      int     in_arc;
+      repeat_cycles = meets_repeat_cycles();
+      core_ps = 2 * longint'(core_period_ns * 500.0);
+      arc_ps = longint'(hclk_period_ns * 1000.0) - core_ps;
+      if (2 * core_ps <= longint'(hclk_period_ns * 1000.0))
+        abort_run($sformatf("the meet sweeps step the clear by one hclk cycle, which needs a clk_core period above %0.2f ns",
+                            hclk_period_ns / 2.0));
+
+      // Take the clk_core phase of every hclk phase in the repeat
+      @(posedge hclk);
+      #(drive_ns);
+      base_ns = $realtime - drive_ns;
+      base_cycle = hclk_cycle;
+      phase_ps.delete();
+      for (int phase = 0; phase < repeat_cycles; phase++)
+        phase_ps.push_back(meets_core_phase_ps(base_ns + real'(((phase - base_cycle) % repeat_cycles + repeat_cycles) %
+                                                                 repeat_cycles) * hclk_period_ns));
+
+      // Order the phases by clk_core phase, starting from phase 0
+      order.delete();
+      for (int phase = 0; phase < repeat_cycles; phase++) begin
+        key = (phase_ps[phase] - phase_ps[0] + core_ps) % core_ps;
+        slot = 0;
+        while (slot < order.size() && (phase_ps[order[slot]] - phase_ps[0] + core_ps) % core_ps < key)
+          slot++;
+        order.insert(slot, phase);
+      end
+
+      // Take the fewest evenly spaced phases that no arc can hold half of
+      chosen = 0;
+      for (count = 1; count <= repeat_cycles && chosen == 0; count++) begin
+        meets_phases.delete();
+        meets_phase_ps.delete();
+        for (int j = 0; j < count; j++) begin
+          meets_phases.push_back(order[(j * repeat_cycles) / count]);
+          meets_phase_ps.push_back(phase_ps[order[(j * repeat_cycles) / count]]);
+        end
+        meets_phases_in_arc = 0;
+        foreach (meets_phase_ps[i]) begin
+          in_arc = 0;
+          foreach (meets_phase_ps[j])
+            if ((meets_phase_ps[j] - meets_phase_ps[i] + core_ps) % core_ps < arc_ps)
+              in_arc++;
+          if (in_arc > meets_phases_in_arc)
+            meets_phases_in_arc = in_arc;
+        end
+        if (count > 2 * meets_phases_in_arc)
+          chosen = count;
+      end
+      if (chosen == 0)
+        abort_run($sformatf("no set of the %0d hclk phases holds more than twice the phases of an arc of %0d ps",
+                            repeat_cycles, arc_ps));
+      progress($sformatf("clk_core and hclk repeat every %0d hclk cycles, %0d phases chosen, at most %0d in an arc of %0d ps",
+                         repeat_cycles, chosen, meets_phases_in_arc, arc_ps));
+    endtask
+
+    // Move to drive time after the next hclk edge whose count is phase modulo the repeat, so that
+    // a sequence started there meets the same clk_core phase
     task meets_align(input int phase);
+      int repeat_cycles;
+      repeat_cycles = meets_repeat_cycles();
       do begin
         @(posedge hclk);
         #(drive_ns);
-      end while (hclk_cycle % 4 != phase);
+      end while (hclk_cycle % repeat_cycles != phase);
     endtask
 
     // Move to drive time after the hclk edge at edge_ns
@@ -154,10 +261,10 @@
 
     // IRQ_STATUS set in the cycle of its clear, and the cycle in which irq falls
 
-    // Power the domain up with the CTRL write's address phase at an edge of phase 0
-    task meets_power_up_aligned(output real edge_ns);
+    // Power the domain up with the CTRL write's address phase at an edge of the given phase
+    task meets_power_up_aligned(input int phase, output real edge_ns);
       ahb_seize();
-      meets_align(0);
+      meets_align(phase);
       edge_ns = $realtime - drive_ns;
       ahb_ops.delete();
       ahb_ops.push_back(ahb_make(1'b1, REG_CTRL, 32'h1));
@@ -167,8 +274,13 @@
         fail("CTRL write for an aligned power-up answered ERROR");
     endtask
 
+    // The power-up crosses to clk_core and back, so the edge that sets IRQ_STATUS[5] moves with the
+    // clk_core phase of the CTRL write. Each phase takes its own reference.
     task meets_irq_clear();
       int          offsets [4] = '{-1, 0, 1, 2};
+      int          phase;
+      int          points;
+      int          meet_points;
       real         write_ns;
       real         before_ns;
       real         set_ns;
@@ -179,70 +291,86 @@
       logic        irq_at [3];
       bit          kept;
       logic        behind;
-      progress("IRQ_STATUS[5] cleared in each hclk cycle around its set at a power-up");
+      meets_choose_phases();
+      progress($sformatf("IRQ_STATUS[5] cleared in each hclk cycle around its set at a power-up, at %0d clock phases",
+                         meets_phases.size()));
+      points = 0;
+      meet_points = 0;
       power_off();
       reg_write(REG_IRQ_STATUS, 32'hFF);
       reg_write(REG_IRQ_MASK, 32'h20);
+      foreach (meets_phases[p]) begin
+        phase = meets_phases[p];
 
-      // Reference: the edge that sets IRQ_STATUS[5] counted from the CTRL write
-      meets_power_up_aligned(write_ns);
-      watch_register(REG_IRQ_STATUS, 32'h20, 32'h20, 2000, before_ns, set_ns, cycle, data);
-      if (before_ns < 0.0 || set_ns - before_ns > hclk_period_ns + 0.5)
-        abort_run("the edge that sets IRQ_STATUS[5] at the power-up was not resolved to one hclk cycle");
-      set_offset_ns = set_ns - write_ns;
-      progress($sformatf("IRQ_STATUS[5] set %0d hclk cycles after the CTRL write's address phase",
-                         longint'(set_offset_ns / hclk_period_ns)));
-      power_off();
-      reg_write(REG_IRQ_STATUS, 32'hFF);
-
-      // The clear's data phase ends d cycles after the set; a read follows in the next cycle
-      foreach (offsets[i]) begin
-        meets_power_up_aligned(write_ns);
-        clear_ns = write_ns + set_offset_ns + offsets[i] * hclk_period_ns;
-        ahb_seize();
-        meets_wait_edge(clear_ns - 2.0 * hclk_period_ns, "clear of IRQ_STATUS[5]");
-        ahb_ops.delete();
-        ahb_ops.push_back(ahb_make(1'b1, REG_IRQ_STATUS, 32'h20));
-        ahb_ops.push_back(ahb_make(1'b0, REG_IRQ_STATUS, 32'h0));
-        fork
-          meets_run_now();
-          begin
-            meets_wait_edge(clear_ns - hclk_period_ns, "irq before the clear");
-            irq_at[0] = irq;
-            meets_wait_edge(clear_ns, "irq at the clear");
-            irq_at[1] = irq;
-            meets_wait_edge(clear_ns + hclk_period_ns, "irq after the clear");
-            irq_at[2] = irq;
-          end
-        join
-        ahb_unseize();
-        behind = ahb_ops[1].rdata[5];
-        if (ahb_ops[0].address_ns < clear_ns - hclk_period_ns - 0.01 || ahb_ops[0].address_ns > clear_ns - hclk_period_ns + 0.01)
-          fail($sformatf("IRQ_STATUS clear at %0d cycles from the set did not start its data phase when aimed", offsets[i]));
-        repeat (4)
-          @(posedge hclk);
-        reg_read(REG_IRQ_STATUS, data);
-        kept = data[5];
-
-        // Set and clear in one cycle: the set wins and the read behind the write sees it
-        if (offsets[i] == 0 && behind !== 1'b1)
-          fail("IRQ_STATUS[5] set at the edge of its clear was lost: the read behind the write shows 0");
-        if (offsets[i] <= 0 && !kept)
-          fail($sformatf("IRQ_STATUS[5] reads 0 after a clear %0d cycles from its set, the set must stay", offsets[i]));
-        if (offsets[i] > 0 && kept)
-          fail($sformatf("IRQ_STATUS[5] reads 1 after a clear %0d cycles after its set", offsets[i]));
-
-        // irq follows IRQ_STATUS one edge later: still high at the clear's edge, low from the next
-        if (offsets[i] == 0 && irq_at[2] !== 1'b1)
-          fail("irq low after the edge that set IRQ_STATUS[5] against its clear, the set must raise it");
-        if (offsets[i] == 2 && (irq_at[0] !== 1'b1 || irq_at[1] !== 1'b1 || irq_at[2] !== 1'b0))
-          fail($sformatf("irq reads %b %b %b after the edges before, at and after the end of the clear's data phase, expected 1 1 0",
-                         irq_at[0], irq_at[1], irq_at[2]));
-        progress($sformatf("clear %0d cycles from the set: IRQ_STATUS[5] %0d, read behind the write %0d, irq %b%b%b", offsets[i],
-                           kept, behind, irq_at[0], irq_at[1], irq_at[2]));
+        // Reference: the edge that sets IRQ_STATUS[5] counted from the CTRL write
+        meets_power_up_aligned(phase, write_ns);
+        watch_register(REG_IRQ_STATUS, 32'h20, 32'h20, 2000, before_ns, set_ns, cycle, data);
+        if (before_ns < 0.0 || set_ns - before_ns > hclk_period_ns + 0.5)
+          abort_run($sformatf("phase %0d: the edge that sets IRQ_STATUS[5] at the power-up was not resolved to one hclk cycle",
+                              phase));
+        set_offset_ns = set_ns - write_ns;
+        progress($sformatf("phase %0d (clk_core phase %0.2f ns): IRQ_STATUS[5] set %0d hclk cycles after the CTRL write's address phase",
+                           phase, real'(meets_phase_ps[p]) / 1000.0, longint'(set_offset_ns / hclk_period_ns)));
         power_off();
         reg_write(REG_IRQ_STATUS, 32'hFF);
+
+        // The clear's data phase ends d cycles after the set; a read follows in the next cycle
+        foreach (offsets[i]) begin
+          meets_power_up_aligned(phase, write_ns);
+          clear_ns = write_ns + set_offset_ns + offsets[i] * hclk_period_ns;
+          ahb_seize();
+          meets_wait_edge(clear_ns - 2.0 * hclk_period_ns, "clear of IRQ_STATUS[5]");
+          ahb_ops.delete();
+          ahb_ops.push_back(ahb_make(1'b1, REG_IRQ_STATUS, 32'h20));
+          ahb_ops.push_back(ahb_make(1'b0, REG_IRQ_STATUS, 32'h0));
+          fork
+            meets_run_now();
+            begin
+              meets_wait_edge(clear_ns - hclk_period_ns, "irq before the clear");
+              irq_at[0] = irq;
+              meets_wait_edge(clear_ns, "irq at the clear");
+              irq_at[1] = irq;
+              meets_wait_edge(clear_ns + hclk_period_ns, "irq after the clear");
+              irq_at[2] = irq;
+            end
+          join
+          ahb_unseize();
+          behind = ahb_ops[1].rdata[5];
+          if (ahb_ops[0].address_ns < clear_ns - hclk_period_ns - 0.01 || ahb_ops[0].address_ns > clear_ns - hclk_period_ns + 0.01)
+            fail($sformatf("phase %0d: IRQ_STATUS clear at %0d cycles from the set did not start its data phase when aimed",
+                           phase, offsets[i]));
+          repeat (4)
+            @(posedge hclk);
+          reg_read(REG_IRQ_STATUS, data);
+          kept = data[5];
+          points++;
+          if (offsets[i] == 0 && behind === 1'b1)
+            meet_points++;
+
+          // Set and clear in one cycle: the set wins and the read behind the write sees it
+          if (offsets[i] == 0 && behind !== 1'b1)
+            fail($sformatf("phase %0d: IRQ_STATUS[5] set at the edge of its clear was lost: the read behind the write shows 0",
+                           phase));
+          if (offsets[i] <= 0 && !kept)
+            fail($sformatf("phase %0d: IRQ_STATUS[5] reads 0 after a clear %0d cycles from its set, the set must stay",
+                           phase, offsets[i]));
+          if (offsets[i] > 0 && kept)
+            fail($sformatf("phase %0d: IRQ_STATUS[5] reads 1 after a clear %0d cycles after its set", phase, offsets[i]));
+
+          // irq follows IRQ_STATUS one edge later: still high at the clear's edge, low from the next
+          if (offsets[i] == 0 && irq_at[2] !== 1'b1)
+            fail($sformatf("phase %0d: irq low after the edge that set IRQ_STATUS[5] against its clear, the set must raise it",
+                           phase));
+          if (offsets[i] == 2 && (irq_at[0] !== 1'b1 || irq_at[1] !== 1'b1 || irq_at[2] !== 1'b0))
+            fail($sformatf("phase %0d: irq reads %b %b %b after the edges before, at and after the end of the clear's data phase, expected 1 1 0",
+                           phase, irq_at[0], irq_at[1], irq_at[2]));
+          progress($sformatf("phase %0d, clear %0d cycles from the set: IRQ_STATUS[5] %0d, read behind the write %0d, irq %b%b%b",
+                             phase, offsets[i], kept, behind, irq_at[0], irq_at[1], irq_at[2]));
+          power_off();
+          reg_write(REG_IRQ_STATUS, 32'hFF);
+        end
       end
+      progress($sformatf("SWEEP irq-power-clear: %0d points, %0d meets", points, meet_points));
       reg_write(REG_IRQ_MASK, 32'h0);
     endtask
 
@@ -252,6 +380,13 @@
     // records come at a fixed distance from that edge.
     task meets_push_pair(input int phase, input logic [31:0] first, input logic [31:0] second, output real edge_ns);
       ahb_seize();
+
+      // Let the last bridge transfer's acknowledge fall first. It returns through synchronizers in
+      // both clocks, and a CMD write that waits for it would reach the partition a cycle late.
+      repeat (8)
+        @(posedge hclk);
+      repeat (8)
+        @(posedge clk_core);
       meets_align(phase);
       edge_ns = $realtime - drive_ns;
       ahb_ops.delete();
@@ -295,7 +430,7 @@
     // FLAGS[4] is set by the record write and FLAGS[5] by the same write when no command waits,
     // which the interface specification does not tie to one cycle, so each bit is judged alone
     task meets_flag_clear();
-      int          phases [2] = '{0, 2};
+      int          phase;
       real         edge_ns;
       real         before_ns;
       real         set_ns;
@@ -309,42 +444,52 @@
       logic [1:0]  was_kept;
       logic [1:0]  was_again;
       bit          rose;
+      bit          last_quiet;
       int          kept_points [2];
       int          cleared_points [2];
+      int          points;
       int          quiet_points;
+      int          quiet_phases;
       int          meet_points;
       string       pattern;
       first = command_word(session_cmd[session_length - 2]);
       second = command_word(session_cmd[session_length - 1]);
-      progress("FLAGS[5:4] cleared in each hclk cycle around a record write, at two clock phases");
+      meets_choose_phases();
+      progress($sformatf("FLAGS[5:4] cleared in each hclk cycle around a record write, at %0d clock phases", meets_phases.size()));
       reg_write(REG_IRQ_MASK, 32'h0);
+      points = 0;
       quiet_points = 0;
+      quiet_phases = 0;
       meet_points = 0;
-      foreach (phases[p]) begin
+      foreach (meets_phases[p]) begin
+        phase = meets_phases[p];
+
         // Reference: the edge at which the second record sets IRQ_STATUS[0]
         reg_write(REG_IRQ_STATUS, 32'hFF);
-        meets_push_pair(phases[p], first, second, edge_ns);
+        meets_push_pair(phase, first, second, edge_ns);
         watch_register(REG_IRQ_STATUS, 32'h1, 32'h1, 4000, before_ns, set_ns, cycle, data);
         reg_write(REG_IRQ_STATUS, 32'h1);
         watch_register(REG_IRQ_STATUS, 32'h1, 32'h1, 4000, before_ns, set_ns, cycle, data);
         meets_wait_not_busy("reference pair");
         offset_ns = set_ns - edge_ns;
 
-        // The bridge takes the clear into the partition about 10 hclk cycles after the handler
+        // The bridge takes the clear into the partition six to seven hclk cycles after the handler
         // starts, and the record reaches IRQ_STATUS[0] a few cycles after its write
         was_kept = 2'b11;
         was_again = 2'b11;
         kept_points = '{0, 0};
         cleared_points = '{0, 0};
+        last_quiet = 1'b0;
         pattern = "";
         for (int step = -13; step <= -6; step++) begin
-          meets_flag_point(phases[p], first, second, offset_ns + step * hclk_period_ns, again, kept, rose);
+          meets_flag_point(phase, first, second, offset_ns + step * hclk_period_ns, again, kept, rose);
+          points++;
           pattern = {pattern, $sformatf(" %b/%b/%0d", again, kept, rose)};
           for (int b = 0; b < 2; b++) begin
             if (kept[b]) begin
               kept_points[b]++;
               if (!was_kept[b])
-                fail($sformatf("phase %0d, step %0d: FLAGS[%0d] kept after a later clear than one that removed it", phases[p],
+                fail($sformatf("phase %0d, step %0d: FLAGS[%0d] kept after a later clear than one that removed it", phase,
                                step, 4 + b));
             end else begin
               cleared_points[b]++;
@@ -353,7 +498,7 @@
 
           // The last point that keeps a flag is the one whose clear met its set
           if (was_kept[0] && !kept[0] && was_again[0] !== 1'b1)
-            fail($sformatf("phase %0d, step %0d: FLAGS[4] kept by the record write but not seen by the read again", phases[p],
+            fail($sformatf("phase %0d, step %0d: FLAGS[4] kept by the record write but not seen by the read again", phase,
                            step - 1));
           if (was_kept[0] && !kept[0])
             meet_points++;
@@ -362,28 +507,37 @@
 
           // A new IRQ_STATUS[7] edge means that FLAGS[5] rose after the clear
           if (rose && !kept[1])
-            fail($sformatf("phase %0d, step %0d: IRQ_STATUS[7] set again but FLAGS[5] reads 0", phases[p], step));
+            fail($sformatf("phase %0d, step %0d: IRQ_STATUS[7] set again but FLAGS[5] reads 0", phase, step));
 
           // A set at or after the clear reaches the handler by the read again or by a new edge
           if (kept[1] && !again[1] && !rose)
             fail($sformatf("phase %0d, step %0d: the record set FLAGS[5] after the clear, but neither the read again nor IRQ_STATUS[7] shows it",
-                           phases[p], step));
+                           phase, step));
 
           // At the meet the flag does not fall, so no new edge comes and only the read again sees it
           if (kept[1] && again[1] && !rose)
             quiet_points++;
+          if (kept[1])
+            last_quiet = again[1] && !rose;
         end
-        progress($sformatf("phase %0d, FLAGS[5:4] read again / after the record / new IRQ_STATUS[7] edge per step:%s",
-                           phases[p], pattern));
+        if (last_quiet)
+          quiet_phases++;
+        progress($sformatf("phase %0d (clk_core phase %0.2f ns), FLAGS[5:4] read again / after the record / new IRQ_STATUS[7] edge per step:%s",
+                           phase, real'(meets_phase_ps[p]) / 1000.0, pattern));
         for (int b = 0; b < 2; b++)
           if (kept_points[b] == 0 || cleared_points[b] == 0)
             fail($sformatf("phase %0d: the sweep did not straddle the set of FLAGS[%0d] (%0d points kept, %0d cleared)",
-                           phases[p], 4 + b, kept_points[b], cleared_points[b]));
+                           phase, 4 + b, kept_points[b], cleared_points[b]));
       end
-      if (quiet_points == 0)
-        fail("no clear met the set of FLAGS[5]: at no point was it kept without a new IRQ_STATUS[7] edge");
-      progress($sformatf("FLAGS[5] kept without a new IRQ_STATUS[7] edge at %0d points, FLAGS[4] kept by its last point in %0d phases",
-                         quiet_points, meet_points));
+
+      // Require the meet at every phase outside one arc
+      if (quiet_phases < meets_phases.size() - meets_phases_in_arc)
+        fail($sformatf("FLAGS[5] kept without a new IRQ_STATUS[7] edge at the last kept point of %0d of %0d phases, expected at least %0d: the clear lands in the cycle of the set at that many phases, and the interface specification keeps a set that meets its clear",
+                       quiet_phases, meets_phases.size(), meets_phases.size() - meets_phases_in_arc));
+      progress($sformatf("FLAGS[5] kept without a new IRQ_STATUS[7] edge at %0d points and at the last kept point of %0d phases, FLAGS[4] kept by its last point in %0d phases",
+                         quiet_points, quiet_phases, meet_points));
+      progress($sformatf("SWEEP flags-clear: %0d points, %0d meets, at the last kept point of %0d of %0d phases (%0d needed)",
+                         points, quiet_points, quiet_phases, meets_phases.size(), meets_phases.size() - meets_phases_in_arc));
       reg_write(REG_IRQ_STATUS, 32'hFF);
       reg_write(REG_FLAGS, 32'h3F);
     endtask
@@ -628,7 +782,9 @@
           end
           if (tap_status !== 18'h0)
             fail($sformatf("MBIST_STAT shifts out 0x%05h once done reads 0, expected 0", tap_status));
-          while (meets_start_ns < 0.0 || $realtime < meets_start_ns + 20000.0)
+
+          // Request again 2,500 clk_core cycles into the test, well inside its clk_core part
+          while (meets_start_ns < 0.0 || $realtime < meets_start_ns + 2500.0 * core_period_ns)
             @(posedge tck);
           if (kept_ns > meets_start_ns)
             fail("MBIST started before MBIST_STAT could be read, so the kept result is not seen");

@@ -1445,10 +1445,14 @@
 
     // Edges of a test without a reset, in ns after the first read that shows STATUS[3]. A zero-wait
     // read returns the value after the edge that ends its address phase, so the first read that
-    // shows a bit has its address phase end at the edge that set it, and T is one hclk edge.
+    // shows a bit has its address phase end at the edge that set it, and T is one hclk edge. The
+    // scalars hold the first reference test, and the arrays one reference for each clk_core phase
+    // of the start.
     real mbist_done_ns = 0.0;
-    real mbist_done_before_ns = 0.0;
     real mbist_handover_ns = 0.0;
+    real mbist_phase_done_ns [int];
+    real mbist_phase_done_before_ns [int];
+    real mbist_phase_handover_ns [int];
 
     task mbist_watch_running(output real running_ns, output longint running_cycle);
       real         before_ns;
@@ -1459,35 +1463,82 @@
       progress("MBIST running");
     endtask
 
+    // The distance from STATUS[3] to T depends on where the clk_core edges fall against the hclk
+    // edge that sets STATUS[3], since the start and the acknowledge cross between the two clocks.
+    // Nothing between them runs on tck. Return that clk_core phase in ps after the last rising
+    // clk_core edge, which rises first at half a period and then every period.
+    function int mbist_start_phase(input real at_ns);
+      longint half_ps;
+      longint at_ps;
+      half_ps = longint'(core_period_ns * 500.0);
+      at_ps = longint'(at_ns * 1000.0);
+      return int'((at_ps - half_ps) % (2 * half_ps));
+    endfunction
+
+    // Count the clk_core phases that hclk edges meet within the repeat of the two clocks
+    function int mbist_phase_count();
+      longint core_ps;
+      longint divisor;
+      longint remainder;
+      longint step;
+      core_ps = 2 * longint'(core_period_ns * 500.0);
+      divisor = core_ps;
+      remainder = longint'(hclk_period_ns * 1000.0);
+      while (remainder != 0) begin
+        step = divisor % remainder;
+        divisor = remainder;
+        remainder = step;
+      end
+      return int'(core_ps / divisor);
+    endfunction
+
     // Take R (STATUS[3] seen), L (BIST_RESULT loaded with the clk_core part's fail bits) and S
     // (STATUS[4] set) from a test without a reset. T is 2576 hclk cycles before S, and L two after T.
     // L is seen only where the part's bits differ from what BIST_RESULT held before the test.
     task mbist_reference(input logic [15:0] expected, input logic [15:0] part_bits, input bit need_load);
       real         running_ns;
       longint      running_cycle;
-      real         load_before_ns;
-      real         load_ns;
-      real         done_before_ns;
-      real         done_ns;
-      longint      cycle;
       logic [31:0] data;
-      logic [31:0] status;
       bit          load_seen;
-      real         load_error_ns;
+      int          phase;
       reg_read(REG_BIST_RESULT, data);
       load_seen = data[15:0] !== part_bits;
       if (need_load && !load_seen)
         abort_run($sformatf("BIST_RESULT already holds the clk_core part's bits 0x%04h, so their load cannot be seen", part_bits));
+      mbist_phase_done_ns.delete();
+      mbist_phase_done_before_ns.delete();
+      mbist_phase_handover_ns.delete();
       tap_request_mbist();
       mbist_watch_running(running_ns, running_cycle);
+      phase = mbist_start_phase(running_ns);
+      mbist_measure_reference(running_ns, phase, expected, part_bits, load_seen);
+      mbist_done_ns = mbist_phase_done_ns[phase];
+      mbist_handover_ns = mbist_phase_handover_ns[phase];
+      progress($sformatf("clk_core and hclk repeat every %0.1f ns, so a test can start at %0d clk_core phases",
+                         real'(mbist_phase_count()) * hclk_period_ns, mbist_phase_count()));
+    endtask
+
+    // Measure the edges of a test that has started without a reset, as the reference of its phase
+    task mbist_measure_reference(input real running_ns, input int phase, input logic [15:0] expected,
+                                 input logic [15:0] part_bits, input bit load_seen);
+      real         load_before_ns;
+      real         load_ns;
+      real         done_before_ns;
+      real         done_ns;
+      real         handover_ns;
+      longint      cycle;
+      logic [31:0] data;
+      logic [31:0] status;
+      real         load_error_ns;
       if (load_seen)
         watch_register(REG_BIST_RESULT, 32'hFFFF, 32'(part_bits), 20000, load_before_ns, load_ns, cycle, data);
       watch_register(REG_STATUS, 32'h10, 32'h10, 20000, done_before_ns, done_ns, cycle, status);
       if (done_before_ns < 0.0)
         abort_run("STATUS[4] was set at the first read of its watch, so its edge is not seen");
-      mbist_done_ns = done_ns - running_ns;
-      mbist_done_before_ns = done_before_ns - running_ns;
-      mbist_handover_ns = mbist_done_ns - 2576.0 * hclk_period_ns;
+      handover_ns = done_ns - running_ns - 2576.0 * hclk_period_ns;
+      mbist_phase_done_ns[phase] = done_ns - running_ns;
+      mbist_phase_done_before_ns[phase] = done_before_ns - running_ns;
+      mbist_phase_handover_ns[phase] = handover_ns;
 
       // BIST_RESULT is loaded two hclk cycles after T, that is 2574 before STATUS[4]
       if (load_seen) begin
@@ -1498,17 +1549,19 @@
       end
       wait_mbist_done(200000, status);
       check_mbist_outcome(expected, "without a core reset");
-      progress($sformatf("T is %0.1f ns (clk_core cycle %0.1f) after STATUS[3] is seen, STATUS[4] %0.1f ns after it%s",
-                         mbist_handover_ns, mbist_handover_ns / core_period_ns, mbist_done_ns,
+      progress($sformatf("start at clk_core phase %0.3f ns: T is %0.1f ns (clk_core cycle %0.1f) after STATUS[3] is seen, STATUS[4] %0.1f ns after it%s",
+                         real'(phase) / 1000.0, handover_ns, handover_ns / core_period_ns, done_ns - running_ns,
                          load_seen ? $sformatf(", BIST_RESULT reads 0x%04h from two hclk cycles after T", part_bits) : ""));
     endtask
 
     // Apply core_rst_n at its minimum length after delay clk_core cycles from the first read that
     // shows STATUS[3]. Check STATUS and the refused accesses during the reset and in the first hclk
-    // cycle after it, then the outcome for the time of the reset against T: before T the clk_core
-    // part is repeated, after T STATUS[4] is set at the reference's edge, and every report gives
-    // exactly the planted fail bits.
-    task mbist_core_reset_point(input int delay, input logic [15:0] expected, output bit repeated);
+    // cycle after it, then the outcome for the time of the reset against T of a test that started
+    // at the same clk_core phase: before T the clk_core part is repeated, after T STATUS[4] is set
+    // at that reference's edge, and every report gives exactly the planted fail bits. A test that
+    // starts at a phase without a reference runs without a reset and becomes its reference.
+    task mbist_core_reset_point(input int delay, input logic [15:0] expected, input logic [15:0] part_bits,
+                                output bit repeated, output bit before_t);
       logic [31:0] status;
       logic [31:0] result;
       logic [17:0] tap_status;
@@ -1519,13 +1572,28 @@
       real         done_ns;
       real         shift_ns;
       real         extension_ns;
+      real         handover_ns;
       longint      cycle;
-      bit          before_t;
+      int          phase;
       bit          after_t;
+      bit          at_t;
       bit          same_edge;
       string       when;
       tap_request_mbist();
       mbist_watch_running(running_ns, running_cycle);
+      phase = mbist_start_phase(running_ns);
+      while (!mbist_phase_handover_ns.exists(phase)) begin
+        progress($sformatf("MBIST started at clk_core phase %0.3f ns, which has no reference yet: no reset in this test",
+                           real'(phase) / 1000.0));
+        reg_read(REG_BIST_RESULT, result);
+        mbist_measure_reference(running_ns, phase, expected, part_bits, result[15:0] !== part_bits);
+        wait_power_state(STATE_ON, 20000, "after a reference test with the domain ON");
+        tap_request_mbist();
+        mbist_watch_running(running_ns, running_cycle);
+        phase = mbist_start_phase(running_ns);
+      end
+      handover_ns = mbist_phase_handover_ns[phase];
+
       // Count edges after the cycle counter has moved, so that both simulators start the reset alike
       while (core_cycle < running_cycle + delay - 1) begin
         @(posedge clk_core);
@@ -1538,10 +1606,13 @@
       while (core_rst_n !== 1'b0)
         @(posedge clk_core);
       reset_ns = core_reset_ns - running_ns;
-      before_t = reset_ns < mbist_handover_ns;
-      after_t = !before_t;
-      when = $sformatf("core_rst_n %0d cycles into MBIST (%s%0.1f ns from T)", core_reset_cycle - running_cycle,
-                       before_t ? "" : "+", reset_ns - mbist_handover_ns);
+
+      // A reset in the same ps as T races the first synchronizer stage, where either outcome is right
+      at_t = reset_ns - handover_ns < 0.0005 && reset_ns - handover_ns > -0.0005;
+      before_t = !at_t && reset_ns < handover_ns;
+      after_t = !at_t && !before_t;
+      when = $sformatf("core_rst_n %0d cycles into MBIST (%s%0.1f ns from T, start at clk_core phase %0.3f ns)",
+                       core_reset_cycle - running_cycle, before_t ? "" : "+", reset_ns - handover_ns, real'(phase) / 1000.0);
 
       // Check STATUS and the refused accesses during the reset
       ahb_ops.delete();
@@ -1584,11 +1655,12 @@
       if (status[3] === 1'b1 && tap_status !== 18'h0)
         fail($sformatf("%s: MBIST_STAT shifts out 0x%05h while the test runs, expected 0", when, tap_status));
 
-      // Edge of STATUS[4] against the reference's
+      // Edge of STATUS[4] against the reference of the same phase
       watch_register(REG_STATUS, 32'h10, 32'h10, 20000, done_before_ns, done_ns, cycle, status);
-      shift_ns = done_ns - running_ns - mbist_done_ns;
-      same_edge = shift_ns < 0.5 && shift_ns > -0.5 && done_before_ns - running_ns - mbist_done_before_ns < 0.5 &&
-                  done_before_ns - running_ns - mbist_done_before_ns > -0.5;
+      shift_ns = done_ns - running_ns - mbist_phase_done_ns[phase];
+      same_edge = shift_ns < 0.5 && shift_ns > -0.5 &&
+                  done_before_ns - running_ns - mbist_phase_done_before_ns[phase] < 0.5 &&
+                  done_before_ns - running_ns - mbist_phase_done_before_ns[phase] > -0.5;
       repeated = !same_edge && shift_ns > 0.0;
       if (!same_edge && !repeated)
         fail($sformatf("%s: STATUS[4] set %0.1f ns before the edge of a test without a reset", when, -shift_ns));
@@ -1602,6 +1674,8 @@
         fail($sformatf("%s: the reset is before T, so the clk_core part must be repeated, but it was not", when));
       if (after_t && repeated)
         fail($sformatf("%s: the reset is after T, so nothing may change, but the clk_core part was repeated", when));
+      if (at_t)
+        before_t = repeated;
 
       // The three reports give exactly the planted faults
       wait_mbist_done(200000, status);
@@ -1626,7 +1700,8 @@
 
     // The expected fail bits are those of the planted faults, and part_bits those that the clk_core
     // part finds. With sweep, core_rst_n is applied in every clk_core cycle from 8 before the
-    // earliest end of the clk_core part to 8 after BIST_RESULT is loaded.
+    // earliest end of the clk_core part to 8 after BIST_RESULT is loaded, as the first reference
+    // places them. Every point is judged against the reference of its own start phase.
     task mbist_core_resets(input logic [15:0] expected, input logic [15:0] part_bits, input bit sweep);
       logic [31:0] status;
       int          first;
@@ -1634,7 +1709,9 @@
       int          repeats;
       int          unchanged;
       int          points;
+      int          before_count;
       bit          repeated;
+      bit          before_t;
       power_on();
       mbist_reference(expected, part_bits, sweep);
       wait_power_state(STATE_ON, 20000, "after MBIST with the domain ON");
@@ -1644,29 +1721,39 @@
       last = int'($ceil((mbist_handover_ns + 2.0 * hclk_period_ns) / core_period_ns));
 
       // At the start, in the middle of the clk_core part and in the middle of port B's
-      mbist_core_reset_point(0, expected, repeated);
+      repeats = 0;
+      mbist_core_reset_point(0, expected, part_bits, repeated, before_t);
+      repeats += repeated;
       if (!repeated)
         fail("core_rst_n at the start of MBIST did not repeat the clk_core part");
-      mbist_core_reset_point(first / 2, expected, repeated);
+      mbist_core_reset_point(first / 2, expected, part_bits, repeated, before_t);
+      repeats += repeated;
       if (!repeated)
         fail("core_rst_n in the middle of the clk_core part did not repeat it");
-      mbist_core_reset_point(last + int'(1288.0 * hclk_period_ns / core_period_ns), expected, repeated);
+      mbist_core_reset_point(last + int'(1288.0 * hclk_period_ns / core_period_ns), expected, part_bits, repeated, before_t);
+      repeats += repeated;
       if (repeated)
         fail("core_rst_n in the middle of port B's March repeated the clk_core part");
+      progress($sformatf("SWEEP mbist_core_resets: 3 points, %0d repeats, %0d unchanged, references for %0d of %0d clk_core phases",
+                         repeats, 3 - repeats, mbist_phase_handover_ns.num(), mbist_phase_count()));
 
       // Every cycle of the handover and eight either side
       if (sweep) begin
         repeats = 0;
         unchanged = 0;
         points = 0;
+        before_count = 0;
         for (int delay = first - 8; delay <= last + 8; delay++) begin
-          mbist_core_reset_point(delay, expected, repeated);
+          mbist_core_reset_point(delay, expected, part_bits, repeated, before_t);
           repeats += repeated;
           unchanged += !repeated;
+          before_count += before_t;
           points++;
         end
         progress($sformatf("core_rst_n in %0d clk_core cycles around the handover to port B: %0d repeated the clk_core part, %0d changed nothing",
                            points, repeats, unchanged));
+        progress($sformatf("SWEEP mbist_handover: %0d points, %0d repeats, %0d unchanged, %0d before their own T, references for %0d of %0d clk_core phases",
+                           points, repeats, unchanged, before_count, mbist_phase_handover_ns.num(), mbist_phase_count()));
         if (repeats == 0 || unchanged == 0)
           fail($sformatf("core_rst_n around the handover to port B: %0d of %0d points repeated the clk_core part, expected some of each",
                          repeats, points));
