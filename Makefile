@@ -30,11 +30,10 @@ cases:
 	$(PYTHON) model/gen_pps_table.py --check
 
 # Lock, design description, testbench and coverage at both levels
-# Four runs of the testbench hold to the 8 ns clock and fail at 7.5 ns,
-# which tb/pending lists, and sign-off measures coverage and mutants only
-# when every run passes. The 125 MHz grade's copies of each level's design
-# description and configuration run the testbench at 8 ns, where every run
-# passes, for those figures.
+# Sign-off runs the testbench at 7.5 ns, the period of design.json. The
+# 125 MHz part uses the same layout, so the 125 MHz grade's copies of each
+# level's design description and configuration run the testbench, coverage,
+# mutants and gate-level runs at 8 ns as well.
 GRADE125 := build/grade125
 
 $(GRADE125)/%_125.toml: signoff/%.toml scripts/grade_design.py design.json designs/cta_meas.json
@@ -155,7 +154,9 @@ SIGNOFF_CHECKS := signoff-cta_meas signoff-cta_top grade125-cta_meas grade125-ct
 	gate-gnss-edge-bad gate-gnss-reset-bad gate-pps-reset-bad gate-pps-switch-bad gate-time-high-bad \
 	gate-time-high-unloaded-bad gate-mbist-order-bad sta-bad tm2-bad \
 	handoff-upf-bad handoff-clock-tree-bad handoff-compare handoff-compare-bad \
-	sta-race sta-bad-race proof-ahb proof-ahb-bad eco-floorplan eco-floorplan-bad
+	sta-race sta-bad-race proof-ahb proof-ahb-bad eco-floorplan eco-floorplan-bad \
+	bench-bad-flags-clear-meet bench-bad-irq-clear-meet bench-bad-context-read-meet bench-bad-mbist-handover \
+	bench-bad-results-read-length
 
 # The strict antenna runs take half an hour each on one thread, so they
 # run beside the sign-off runs and are waited for at the end.
@@ -251,6 +252,9 @@ check-equiv-%:
 check-repeats-bad-%:
 	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$* repeats-bad
 
+check-bench-bad-%:
+	@$(MAKE) --no-print-directory bench-bad-$*
+
 check-eco-floorplan:
 	@$(MAKE) --no-print-directory eco-check
 
@@ -276,6 +280,9 @@ include scripts/handoff/handoff.mk
 
 include scripts/antenna/antenna.mk
 include scripts/proof/proof.mk
+
+# Testbench on faulty copies of the RTL, and the RTL at four periods
+include scripts/bench_bad/bench_bad.mk
 
 # Floorplan check of a metal-only change on the final top
 include scripts/eco_checks.mk
