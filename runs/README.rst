@@ -104,6 +104,9 @@ Records
   environment of .ci/run
 * release-2.0.rst: make signoff at the release bars from a clean clone
   of release 2.0, in the Python environment of .ci/run
+* top-global-route-2.0.rst: the gcell edges short of tracks in the top's
+  global route of release 2.0, their net and cause, and what would remove
+  them in a later layout (cta_top-20)
 * speed-133-start.rst: release 1.5's layouts timed at 7.5 ns, the failing
   endpoints by class and the plan for each (start-133)
 * revision-2.0.rst: the 7.5 ns speed grade, each class before and after,
