@@ -51,11 +51,10 @@ bench: $(foreach level,$(LEVELS),$(GRADE125)/$(level)_125.toml)
 	    --out build/signoff/$${level}_125.bench; \
 	done
 
-# Mutants of the RTL against the testbench, at 8 ns
-mutants: $(GRADE125)/cta_top_125.toml
-	@echo "signoff: mutants of cta_top at the 125 MHz grade's 8 ns"
-	$(SIGNOFF) run $(GRADE125)/cta_top_125.toml -j $(SIGNOFF_CORES) --only mutants \
-	  --out build/signoff/cta_top_125.mutants
+# Mutants of the top's RTL against the testbench, at 7.5 ns
+mutants:
+	@echo "signoff: mutants of cta_top"
+	$(SIGNOFF) run signoff/cta_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/cta_top.mutants
 
 # Layout through placement at both levels
 synth: $(addprefix synth-,$(LEVELS))
