@@ -31,19 +31,3 @@ cta_top,setup_slack_ns,0.534287
 cta_top,synth_cells,3100
 cta_top,timed_endpoints,9035
 cta_top,wire_length_um,553351
-cta_top_pps_edge,bench_peak_end_ns,550380
-cta_top_pps_edge,bench_peak_start_ns,176900
-cta_top_pps_edge,bench_update_cycles,576
-cta_top_pps_edge,cell_area_um2,120082
-cta_top_pps_edge,core_area_um2,4.78983e+06
-cta_top_pps_edge,die_area_um2,4.96477e+06
-cta_top_pps_edge,excepted_endpoints,1862
-cta_top_pps_edge,exceptions,38
-cta_top_pps_edge,hold_slack_ns,0.111047
-cta_top_pps_edge,max_delays_ns,8
-cta_top_pps_edge,period_ns,8
-cta_top_pps_edge,power_mw,102.604
-cta_top_pps_edge,setup_slack_ns,0.332064
-cta_top_pps_edge,synth_cells,3669
-cta_top_pps_edge,timed_endpoints,8953
-cta_top_pps_edge,wire_length_um,582977
