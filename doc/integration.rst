@@ -44,8 +44,19 @@ every component of both layouts is in the merged GDS, the partition inside
 it equals its own GDS, every clamp that the UPF names is in the netlist with
 the stated value, the abstract's pins are the layout's and carry the
 antenna figures of the flow's abstract, and each constraint file gives the
-same slack at every port as the mode's source constraints. The block is not signed off until the README's status table
-says so, and until then the open items stand in ``signoff/pending``.
+same slack at every port as the mode's source constraints. The block is
+signed off when both levels give ``SIGNOFF PASS``, as the README's status
+table records, and the testbench's open items stand in ``tb/pending``.
+
+Release 2.1
+-----------
+
+Release 2.1 is signed off at 7.5 ns and has the layouts of release 2.0,
+byte for byte, so its package holds the same GDS, netlists, views and
+constraints. Only the testbench and its checks changed. The interface
+specification now gives the grant of a results read in clock edges, which
+describes the design as it was. A chip that has integrated the 2.0 package
+needs no new runs.
 
 Release 2.0
 -----------

@@ -80,8 +80,10 @@ start-133                 cta_meas  slack only  -0.164     -1.645    +0.098     
 133-l                     cta_meas  routed      +0.041 fl  0         +0.108 fl  1,115 (0)        n/a    2,631 x 1,565 um
 133-m                     cta_meas  routed      +0.160 fl  0         +0.006 fl  1,237 (9)        n/a    2,631 x 1,565 um
 cta_meas-20               cta_meas  sign-off    +0.160     0         +0.107     1,237 (9)        0      2,631 x 1,565 um
-cta_top-20                cta_top   sign-off    +0.534     0         +0.110     635 (221)        0      2,725 x 1,822 um
+cta_top-20                cta_top   sign-off    +0.534     0         +0.110     466 (0)          0      2,725 x 1,822 um
 release-2.0               both      sign-off    +0.160     0         +0.107     as above         0      2,725 x 1,822 um
+cta_meas-21               cta_meas  sign-off    +0.160     0         +0.107     1,237 (9)        0      2,631 x 1,565 um
+cta_top-21                cta_top   sign-off    +0.534     0         +0.110     466 (0)          0      2,725 x 1,822 um
 ========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -104,6 +106,13 @@ Records
   environment of .ci/run
 * release-2.0.rst: make signoff at the release bars from a clean clone
   of release 2.0, in the Python environment of .ci/run
+* release-2.1.rst: make signoff at the release bars from a clean clone
+  of release 2.1 beside the locked limits, in the Python environment of
+  .ci/run
+* revision-2.1.rst: the testbench's sweeps derived from the clock periods,
+  each cause and change, the points at 8 ns before and after, the runs at
+  four periods, the bad inputs and the mutant draws at 7.5 ns against
+  release 2.0's at 8 ns (cta_meas-21 and cta_top-21)
 * top-global-route-2.0.rst: the gcell edges short of tracks in the top's
   global route of release 2.0, their net and cause, and what would remove
   them in a later layout (cta_top-20)

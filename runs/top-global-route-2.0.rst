@@ -8,7 +8,9 @@ capacity, so the router let the upper layers leave their tracks and routed
 again. The second pass ended its rounds at 221 edges short and closed with
 466 edges over the adjusted capacity, none of them short of tracks. Release
 1.5's top reached no edge short of tracks in one pass. The router's lines
-are in ``tools/logs/top-global-route-2.0.txt``. Run ``cta_top-20``.
+are in ``tools/logs/top-global-route-2.0.txt``. Run ``cta_top-20``, whose
+row in runs/README.rst had taken 635 (221) from the last round's line and
+now gives the final 466 (0).
 
 =================================  ===========  ===========
 global route of the top            release 1.5  release 2.0
