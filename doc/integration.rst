@@ -52,8 +52,10 @@ Release 2.1
 -----------
 
 Release 2.1 is signed off at 7.5 ns and has the layouts of release 2.0,
-byte for byte, so its package holds the same GDS, netlists, views and
-constraints. Only the testbench and its checks changed. The interface
+byte for byte. Its package holds the same GDS, netlists, constraints, UPF
+and abstract. The parasitics differ only in their date line and the top's
+timing models only in the commit that their header names. Only the
+testbench and its checks changed. The interface
 specification now gives the grant of a results read in clock edges, which
 describes the design as it was. A chip that has integrated the 2.0 package
 needs no new runs.

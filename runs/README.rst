@@ -84,6 +84,7 @@ cta_top-20                cta_top   sign-off    +0.534     0         +0.110     
 release-2.0               both      sign-off    +0.160     0         +0.107     as above         0      2,725 x 1,822 um
 cta_meas-21               cta_meas  sign-off    +0.160     0         +0.107     1,237 (9)        0      2,631 x 1,565 um
 cta_top-21                cta_top   sign-off    +0.534     0         +0.110     466 (0)          0      2,725 x 1,822 um
+release-2.1               both      sign-off    +0.160     0         +0.107     as above         0      2,725 x 1,822 um
 ========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
