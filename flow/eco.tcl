@@ -92,6 +92,83 @@ proc delay_hold_ends {margin cell} {
 }
 set ::hold_end_serial 0
 
+# Take hold delay cells off setup paths that the routed hold no longer needs
+# Hold repair before routing puts its delay cells where the estimated
+# wires and tree ask for them. On the partition of release 2.2 the west
+# inputs' registers then kept a 0.65 ns delay cell each, while routed hold
+# at fast stood 0.37 ns above zero, and their setup was the partition's
+# worst. A cell that the hold repair inserted (named hold*) on a path
+# under the setup limit goes, one at a time and the worst setup first, if
+# the worst hold through its output, less its own delay at the hold scene
+# and a tenth more, stays at the hold margin or over. A path's cells go
+# only until its setup reaches the limit. Returns the number removed.
+proc trim_hold_cells {setup_limit hold_margin hold_scene} {
+  set removed 0
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $setup_limit -sort_by_slack] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach end $ends {
+    set path [lindex [find_timing_paths -path_delay max -to $end] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_limit} {
+      continue
+    }
+    # The path's inserted hold cells, the slowest first
+    set cells {}
+    set points [get_property $path points]
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set pin [get_property [lindex $points $i] pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![string match hold* [get_full_name $cell]]} {
+        continue
+      }
+      set delay [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+      lappend cells [list $delay [get_full_name $cell] [get_full_name $pin]]
+    }
+    foreach entry [lsort -real -decreasing -index 0 $cells] {
+      lassign $entry delay name out
+      set hold_path [lindex [find_timing_paths -path_delay min -through [get_pins $out] -scenes $hold_scene] 0]
+      if {$hold_path eq ""} {
+        continue
+      }
+      set hold [get_property $hold_path slack]
+      set hold_points [get_property $hold_path points]
+      set cell_delay {}
+      for {set i 1} {$i < [llength $hold_points]} {incr i} {
+        if {[get_full_name [get_property [lindex $hold_points $i] pin]] eq $out} {
+          set cell_delay [expr {[get_property [lindex $hold_points $i] arrival] - [get_property [lindex $hold_points [expr {$i - 1}]] arrival]}]
+        }
+      }
+      if {$cell_delay eq ""} {
+        error "eco: no hold arrival at $out"
+      }
+      set left [expr {$hold - 1.1 * $cell_delay}]
+      if {$left < $hold_margin} {
+        puts [format "eco: kept %s ahead of %s, hold %.3f ns less %.3f ns" $name [get_full_name $end] $hold $cell_delay]
+        continue
+      }
+      set setup [get_property $path slack]
+      set master [get_property [get_cells $name] ref_name]
+      remove_buffers $name
+      if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "eco: $name was not removed"
+      }
+      incr removed
+      set path [lindex [find_timing_paths -path_delay max -to $end] 0]
+      puts [format "eco: removed %s (%s) ahead of %s, setup %.3f to %.3f ns, hold %.3f ns less %.3f ns" \
+        $name $master [get_full_name $end] $setup [get_property $path slack] $hold $cell_delay]
+      if {[get_property $path slack] >= $setup_limit} {
+        break
+      }
+    }
+  }
+  return $removed
+}
+
 source flow/corners.tcl
 source flow/sram_clocks.tcl
 source flow/port_reference.tcl
@@ -128,6 +205,10 @@ while {($missed || $late_srams > 0) && $round < $rounds} {
   global_route -start_incremental
   if {$late_srams > 0} {
     sram_clocks::delay_registers 0.02 $::env(SRAM_CLOCK_DELAY_CELL)
+  }
+  if {$round == 1 && $setup < $::env(SETUP_SLACK_MARGIN)} {
+    set trimmed [trim_hold_cells $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) fast]
+    puts "eco: $trimmed hold cells taken off setup paths"
   }
   # Delay the data of the ends that a round of repair left under the hold margin
   if {$round > 1 && $hold < $::env(HOLD_SLACK_MARGIN)} {

@@ -103,3 +103,54 @@ puts "supply: $grounds partition VSS straps repeated in the top"
 if {$grounds == 0} {
   error "supply: the partition has no upright TopMetal1 VSS straps"
 }
+
+# Keep the VSS pin shapes north of the partition where the hand-off has them
+# A chip grid lands its TopVia2 cuts on the top's pin shapes. Since
+# release 1.3 the VSS straps north of the partition have begun 1.67 um
+# from its north edge, where a Metal5 strap met them; without that strap
+# the grid stops them 3.28 um from it, as it stops the others. Each such
+# strap and its pin shape are drawn from 1.67 um again, which leaves
+# TopMetal1's spacing of 1.64 um to the end of the partition's VSS strap
+# below. The pin keeps its shapes in their order.
+set north [expr {[$partition_box yMax] + round(1.67 * $dbu)}]
+set halo_top [expr {[$partition_box yMax] + round(5.0 * $dbu)}]
+set ground_pin [$block findBTerm VSS]
+set extension [odb::dbSWire_create $ground ROUTED]
+set extended {}
+foreach swire [$ground getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $layer || [$box dy] < [$box dx]} {
+      continue
+    }
+    if {[$box yMin] > $north && [$box yMin] <= $halo_top &&
+        [$box xMin] >= [$partition_box xMin] && [$box xMax] <= [$partition_box xMax]} {
+      lappend extended [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+  }
+}
+foreach piece $extended {
+  lassign $piece left bottom right
+  odb::dbSBox_create $extension $layer $left $north $right [expr {$bottom + $overlap}] STRIPE
+}
+set reshaped 0
+foreach bpin [$ground_pin getBPins] {
+  set shapes {}
+  foreach box [$bpin getBoxes] {
+    set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lsearch -exact $extended [list [$box xMin] [$box yMin] [$box xMax]]] >= 0 && [$box getTechLayer] eq $layer} {
+      lset shape 2 $north
+      incr reshaped
+    }
+    lappend shapes $shape
+  }
+  foreach box [$bpin getBoxes] {
+    odb::dbBox_destroy $box
+  }
+  foreach shape $shapes {
+    odb::dbBox_create $bpin {*}$shape
+  }
+}
+puts "supply: [llength $extended] VSS straps north of the partition drawn from 1.67 um, $reshaped pin shapes"
+if {[llength $extended] == 0 || $reshaped != [llength $extended]} {
+  error "supply: the VSS straps north of the partition and their pin shapes do not match"
+}
