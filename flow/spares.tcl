@@ -232,6 +232,19 @@ foreach centre $centres {
     incr width [[$inst getMaster] getWidth]
   }
   set half [expr {$width / 6}]
+
+  # Draw a cluster at a row's end inward, so that its stack lies on the row
+  # A site may be a row piece's end point. Centred there, half of each
+  # stack lay off the row, and legal placement pushed the cells into the
+  # narrow piece beside the top's results SRAM, 40.9 um from the cluster's
+  # centre.
+  foreach piece $pieces {
+    lassign $piece x_min x_max y_min
+    if {$y_min == $row_y && $x >= $x_min && $x <= $x_max} {
+      set x [expr {max($x_min + $half, min($x_max - $half, $x))}]
+      break
+    }
+  }
   set first -1
   foreach candidate {-1 0 -2} {
     set whole 1
