@@ -115,7 +115,6 @@ if {$grounds == 0} {
 set north [expr {[$partition_box yMax] + round(1.67 * $dbu)}]
 set halo_top [expr {[$partition_box yMax] + round(5.0 * $dbu)}]
 set ground_pin [$block findBTerm VSS]
-set extension [odb::dbSWire_create $ground ROUTED]
 set extended {}
 foreach swire [$ground getSWires] {
   foreach box [$swire getWires] {
@@ -124,20 +123,30 @@ foreach swire [$ground getSWires] {
     }
     if {[$box yMin] > $north && [$box yMin] <= $halo_top &&
         [$box xMin] >= [$partition_box xMin] && [$box xMax] <= [$partition_box xMax]} {
-      lappend extended [list [$box xMin] [$box yMin] [$box xMax]]
+      lappend extended [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
     }
   }
 }
+# Each strap piece is drawn again as one box from the new end, so that the
+# special wire and the pin shape stay one and the same rectangle
 foreach piece $extended {
-  lassign $piece left bottom right
-  odb::dbSBox_create $extension $layer $left $north $right [expr {$bottom + $overlap}] STRIPE
+  lassign $piece left bottom right top swire
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] == $left && [$box yMin] == $bottom &&
+        [$box xMax] == $right && [$box yMax] == $top} {
+      odb::dbSBox_destroy $box
+      break
+    }
+  }
+  odb::dbSBox_create $swire $layer $left $north $right $top STRIPE
 }
 set reshaped 0
 foreach bpin [$ground_pin getBPins] {
   set shapes {}
   foreach box [$bpin getBoxes] {
     set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[lsearch -exact $extended [list [$box xMin] [$box yMin] [$box xMax]]] >= 0 && [$box getTechLayer] eq $layer} {
+    if {[lsearch -exact [lmap piece $extended {lrange $piece 0 2}] [list [$box xMin] [$box yMin] [$box xMax]]] >= 0 &&
+        [$box getTechLayer] eq $layer} {
       lset shape 2 $north
       incr reshaped
     }
