@@ -71,6 +71,12 @@ For the chip you need to know these things:
   2.5 um at 22.68 um, and the rails join the TopMetal1 straps through via
   stacks two cuts wide (specification, Floorplan). The supply pins are
   the TopMetal1 straps, as before, and the taps are unchanged.
+* The top's mean clock arrivals, from which the constraint files' port
+  budgets count, moved with the new clock trees: clk_core reaches the
+  top's registers at 2.166 ns at slow (release 2.1: 1.965 ns), hclk at
+  0.860 ns (0.839 ns) and tck at 0.779 ns (0.891 ns). The tables below give
+  every corner. The outline, the 178 pins with their 544 shapes and the
+  UPF equal those of release 1.3 (``make handoff-compare``).
 
 Release 2.1
 -----------

@@ -90,6 +90,10 @@ grid-22-2                 cta_meas  routed      -0.765 fl  n/a       +0.105 fl  
 grid-22-3                 cta_meas  routed      +0.130 fl  0         +0.108 fl  20 (0)           3,518  2,631 x 1,565 um
 cta_meas-22               cta_meas  sign-off    +0.047     0         +0.107     562 (0)          0      2,631 x 1,565 um
 cta_top-22                cta_top   sign-off    +0.532     0         +0.117     364 (0)          0      2,725 x 1,822 um
+release-2.2a              both      sign-off    +0.136     0         +0.107     562 (0), 160 (0) 0      2,725 x 1,822 um
+cta_meas.rec              cta_meas  record      +0.157     0         +0.108     538 (0)          n/a    2,631 x 1,565 um
+cta_top.rec               cta_top   record      +0.362     0         +0.109     185 (0)          n/a    2,725 x 1,822 um
+release-2.2               both      sign-off    +0.157     0         +0.108     538 (0), 185 (0) 0      2,725 x 1,822 um
 ========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -120,8 +124,10 @@ Records
   four periods, the bad inputs and the mutant draws at 7.5 ns against
   release 2.0's at 8 ns (cta_meas-21 and cta_top-21)
 * revision-2.2.rst: the pulse time, the crossings' held data and their
-  tests, and the grids without Metal4 in four layout runs (grid-22-1 to
-  grid-22-3, cta_meas-22 and cta_top-22)
+  tests, the grids without Metal4 in four layout runs (grid-22-1 to
+  grid-22-3, cta_meas-22 and cta_top-22), the partition's west input hold
+  cells, the top's VSS pins and spare clusters (cta_meas.rec,
+  cta_top.rec), and the release runs (release-2.2a, release-2.2)
 * top-global-route-2.0.rst: the gcell edges short of tracks in the top's
   global route of release 2.0, their net and cause, and what would remove
   them in a later layout (cta_top-20)

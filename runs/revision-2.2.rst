@@ -119,46 +119,132 @@ The router wrote one patch rectangle of one net twice in run 3, and the raw
 GDS repeat check failed on it. The final DEF now loses a net's repeated
 patches before the merge (flow/def_patches.py).
 
+The partition's setup and the top's VSS pins
+--------------------------------------------
+
+On run 4's layout the partition's worst setup, +0.047 ns at sign-off, was
+the west input ``fe_q[9]`` to its register, and the 25 worst setup ends
+were all west inputs' registers. Each path ran through three cells that the
+hold repairs before routing had left: the input buffer, resized to a delay
+cell, a 0.65 ns delay cell and a buffer. The same paths' hold at fast
+was +0.37 ns at sign-off, so the routed layout needed much less delay than
+those repairs, which worked on estimated wires and tree, had added. The
+routed repair, which resizes only within a cell's footprint, removed none
+of them.
+
+The routed repair now takes a hold cell (one named by the hold repair) off
+a path whose setup is under its margin, when the worst hold through the
+cell's output at fast, less the cell's delay and a tenth more, stays at the
+hold margin of 0.11 ns or over (``trim_hold_cells`` in flow/eco.tcl). The
+first try removed nothing, because the script compared slacks in ns with
+limits in seconds. On the second, each west input kept its delay cell,
+whose 0.24 ns at fast would have left 0.105 ns, and lost its buffer: 28
+cells in all. The flow's final report moved from +0.047 to +0.136 ns of
+slow setup, with fast hold unchanged at +0.107 ns, and the partition's
+worst setup became a window SRAM's read path. The layout's earlier steps
+were not rerun.
+
+The top's 52 VSS straps north of the partition began 1.67 um from its
+north edge in release 1.3's hand-off, where a Metal5 strap of the old grid
+met them, and 3.28 um from it on run 4's grid, as every other strap end at
+the partition does. The top now draws these straps and their pin shapes
+from 1.67 um again (flow/cta_top/partition_supply.tcl), which leaves
+TopMetal1's 1.64 um of spacing to the partition's own VSS strap below,
+and keeps the pin's shapes in their order. The top was laid out again from
+its floorplan on the new partition.
+
+The first release run, ``release-2.2a`` (``make signoff
+SIGNOFF_RUN_ARGS=--release`` in a clean clone of commit ``90d0d4f``), gave
+``SIGNOFF PASS`` at both levels, with +0.136 and +0.580 ns of setup and
++0.107 and +0.111 ns of hold, and failed 7 of its 82 own checks:
+
+* ``floorplan-cta_top``, ``floorplan-final-cta_top``,
+  ``spares-bad-cta_top``, ``eco-floorplan`` and ``eco-floorplan-bad``
+  stopped on one fault of the new top placement::
+
+      floorplan-check: FAIL spare spare_c052_tie_0 lies 40.9 um from its cluster centre, at most 40 allowed
+
+  Cluster 52 covers the top's south-east corner. Its site was the east end
+  of a row above the results SRAM, and its stack was centred there, so
+  half of it lay off the row and legal placement spread the cluster down
+  the 6.7 um piece between the SRAM's blockage and the core's edge, over
+  49 um. A cluster whose site ends a row piece is now drawn inward until
+  its stack lies on the piece (flow/spares.tcl). That moved clusters of
+  both levels, so both were placed again: the partition's flow read
+  +0.157 ns of setup and +0.108 ns of hold, the top's +0.363 and
+  +0.109 ns, and every floorplan check passed.
+* ``handoff-compare`` found 104 VSS shapes more than release 1.3's. The
+  hand-off's abstract adds every TopMetal1 special wire of a supply that
+  is not already a pin shape, and the extension had been drawn as a box of
+  its own beside the unchanged strap piece, so both were added. Each
+  strap piece is now drawn again as one box from its new end, and the
+  final DEF's VSS wires add exactly release 1.3's 104 shapes.
+* ``integration-tables-check`` failed, as it must on new layouts, because
+  the committed tables were those of the first layout of release 2.2.
+  They were written again from the later release run's sign-off runs.
+
 Sign-off
 --------
 
-Both levels give ``SIGNOFF PASS`` in full runs with ``--record``:
+The release run, ``release-2.2``, is ``make signoff
+SIGNOFF_RUN_ARGS=--release`` in a clean clone of commit ``c3e4469`` with
+an empty ``build/``. It built both levels from synthesis with the routed
+repair's trim (3 hold cells off the partition's paths on this placement)
+and the inward spare clusters, and gave:
 
 ::
 
-    SIGNOFF PASS cta_meas: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS cta_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS cta_meas: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cta_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 =================================  ==================  ==================
-figure                             cta_meas-22         cta_top-22
+figure                             cta_meas            cta_top
 =================================  ==================  ==================
-setup, slow                        +0.047 ns           +0.532 ns
-hold, fast                         +0.107 ns           +0.117 ns
-static drop, VDD_SW                0.34%               0.33%
-static drop, VSS                   0.39%               0.27%
-power at the peak phase            75.1 mW             78.8 mW (block)
-clock power of the partition       13.38 mW            n/a
+setup, slow                        +0.157 ns           +0.362 ns
+hold, fast                         +0.108 ns           +0.109 ns
+static drop, VDD_SW                0.32%               0.34%
+static drop, VSS                   0.32%               0.27%
+power at the peak phase            75.7 mW             79.3 mW (block)
+clock power of the partition       14.21 mW            n/a
 lines and branches covered         99.4%, 94.4%        99.4%, 96.3%
 mutants caught                     27 of 30, 17 of 20  29 of 30, 17 of 20
 =================================  ==================  ==================
 
-Release 2.1 read +0.160 and +0.534 ns of setup, +0.107 and +0.110 ns of
-hold, 0.34% of drop on VDD_SW, 76.7 and 80.5 mW and 14.12 mW of clock power.
-Flat timing (``sta-flat``) gives +0.134 ns of setup and +0.107 ns of hold.
-The partition's worst setup path is a west input port's path to its
-register (``fe_q[9]``).
+The record check compared every figure with runs/signoff.csv, which the
+partial record runs ``cta_meas.rec`` and ``cta_top.rec`` had renewed on
+the same layouts in the working checkout. Those runs left power out, and
+the partition's run its wire length too: a partial run of the top counts
+the partition from Liberty alone (3.7 mW for the block). The release run
+read 75.69 and 79.30 mW against the recorded 75.06 and 78.78 mW of the
+first layout.
 
-The own checks of ``make signoff`` ran one by one in the working checkout
-on the same layouts. All passed but ``handoff-compare``: the 52 VSS
-TopMetal1 pin shapes of the top's abstract north of the partition start at
-y = 1776.10 um against release 1.3's 1774.49 um, with the same x and width::
+The first layout of release 2.2 (``cta_meas-22``, ``cta_top-22``) read
++0.047 and +0.532 ns of setup and +0.107 and +0.117 ns of hold, and
+release 2.1 +0.160 and +0.534 ns and +0.107 and +0.110 ns. The
+partition's clock network draws 14.21 mW against 13.38 mW on the first
+layout, under the goal of 14.9 mW.
 
-    DIFF pin VSS: TopMetal1 rect 1019.32 1774.49 1035.32 1815.06 removed
-    DIFF pin VSS: TopMetal1 rect 1019.32 1776.1 1035.32 1815.06 added
+Flat timing (``sta-flat``) gives +0.157 ns of setup and +0.107 ns of
+hold. Of the run's 82 checks, 77 passed, and five failed:
 
-The partition's setup, +0.047 ns, misses the 133 MHz grade's margin of
-+0.10 ns at sign-off, which run 3 (+0.130 ns by the flow) would have met
-but for TV1.a. The margin of +0.09 ns of hold is met at both levels and
-flat. The release run from a clean clone
-was not made: the partition's sign-off run took 95 minutes, most of it in
-DRC, and the release run must follow the record runs.
+* ``integration-tables-check``, because the committed tables were those of
+  release-2.2a's layouts. They were written again from this run's sign-off
+  runs with ``make integration-tables`` into a file outside the clone,
+  committed, and the check was run again in the same clone at that
+  commit.
+* ``handoff``, on one of the 60 clock tree values of the top's timing
+  models against sign-off's arrivals::
+
+      FAIL cta_top slow tck max_clock_tree_path negative_unate rise   0.7670 ns, sign-off   0.8291 ns, difference  -0.0621 (at most 0.05)
+
+  The model gives the same 0.767 ns as the latest and the earliest tck
+  arrival of its falling-edge arc, while the new top's tck tree spreads its
+  50 registers from 0.768 to 0.830 ns (``sta-layout``). In release-2.2a the
+  same check passed. The cause inside the model writer was not traced.
+* ``handoff-readback``, ``handoff-compare`` and ``handoff-compare-bad``,
+  which read the package that ``handoff`` did not write.
+
+The pins were not compared with release 1.3's by ``handoff-compare`` on
+this layout. The top's flow abstract and final DEF give the 107 VSS pin
+shapes and the 104 further VSS wires of release 1.3's digest, read outside
+the own checks.
