@@ -15,6 +15,7 @@ class RunError(Exception):
 
 
 # Clocks, register arrivals and the slews of block clock pins of one sign-off timing run
+# Each sink is a clock pin with its rising arrival.
 def read_run(run, mode, corner):
     path = os.path.join(run, "timing", mode, corner, "sta.tsv")
     clocks = {}
@@ -31,7 +32,7 @@ def read_run(run, mode, corner):
                 if fields[0] == "clock":
                     clocks[fields[1]] = fields[4:]
                 elif fields[0] == "sink":
-                    sinks.setdefault(fields[1], []).append(float(fields[3]))
+                    sinks.setdefault(fields[1], []).append((fields[2], float(fields[3])))
                 elif fields[0] == "register" and len(fields) == 8:
                     slews[fields[1]] = (float(fields[6]), float(fields[7]))
             except (IndexError, ValueError):
@@ -78,9 +79,12 @@ def clock_period(run, mode, corner, clock):
     raise RunError(f"{path} gives no period of clock {clock}")
 
 
-# Earliest and latest rising arrivals at block clock pins from the package's own session
+# Earliest and latest rising arrivals at block clock pins from the package's own session,
+# and the sense of every clock pin: negative_unate where the pin rises on the falling
+# edge of its clock's source, as a flip-flop behind an inverter does
 def block_arrivals(path):
     found = {}
+    senses = {}
     try:
         handle = open(path)
     except OSError as error:
@@ -88,12 +92,23 @@ def block_arrivals(path):
     with handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "block" and len(fields) >= 7 and fields[3] == "rise":
+            if fields[0] == "clock":
+                continue
+            if fields[0] not in ("register", "block", "macro") or len(fields) != 8 \
+                    or fields[3] not in ("rise", "fall") or fields[4] not in ("rise", "fall"):
+                raise RunError(f"{path}:{number}: unparsed line {line.strip()}")
+            if fields[3] != "rise":
+                continue
+            # The timer escapes the brackets of a register's name; sign-off's rows do not
+            senses[fields[2].replace("\\", "")] = "positive_unate" if fields[4] == "rise" else "negative_unate"
+            if fields[0] == "block":
                 try:
                     found[fields[2]] = (float(fields[5]), float(fields[6]))
                 except ValueError:
                     raise RunError(f"{path}:{number}: unparsed line {line.strip()}")
-    return found
+    if not senses:
+        raise RunError(f"{path} lists no clock pin")
+    return found, senses
 
 
 def port_clocks(clocks, path):
@@ -105,7 +120,19 @@ def port_clocks(clocks, path):
     return found
 
 
+# Earliest and latest arrival of each sense: [(pin, time, sense)] -> {sense: (earliest, latest)}
+def by_sense(items):
+    found = {}
+    for _, time, sense in items:
+        low, high = found.get(sense, (time, time))
+        found[sense] = (min(low, time), max(high, time))
+    return found
+
+
 # Compare every clock tree value of one model with the arrivals that it stands for
+# A value of one sense stands for the registers reached that way alone: the
+# earliest and latest of them are its references. arrivals gives each clock
+# pin {sense: (earliest, latest)}.
 def compare(label, trees, arrivals, slews, tolerance_rise, tolerance_fall):
     failed = 0
     checked = 0
@@ -117,7 +144,6 @@ def compare(label, trees, arrivals, slews, tolerance_rise, tolerance_fall):
             print(f"FAIL {label}: clock pin {pin} has no arrivals in sign-off's run")
             failed += 1
             continue
-        earliest, latest = arrivals[pin]
         for kind in TREE_TYPES:
             if not any(key[0] == kind for key in groups):
                 print(f"FAIL {label}: clock pin {pin} has no {kind}")
@@ -125,6 +151,12 @@ def compare(label, trees, arrivals, slews, tolerance_rise, tolerance_fall):
         for (kind, sense, edge), table in sorted(groups.items()):
             slew = slews.get(pin, (0.0, 0.0))[0 if edge == "rise" else 1]
             value = table.at(slew)
+            if sense not in arrivals[pin]:
+                print(f"FAIL {label} {pin} {kind} {sense} {edge}: no register of sign-off's run is reached "
+                      f"that way")
+                failed += 1
+                continue
+            earliest, latest = arrivals[pin][sense]
             reference = earliest if kind == TREE_TYPES[0] else latest
             tolerance = tolerance_rise if edge == "rise" else tolerance_fall
             difference = value - reference
@@ -195,7 +227,9 @@ def main():
                     raise RunError(f"{arguments.meas_run} at {corner}: clock {clock} reaches no register")
                 drives[port] = port_arrival(arguments.meas_run, arguments.mode, corner, port,
                                             clock_period(arguments.meas_run, arguments.mode, corner, clock))
-                arrivals[port] = (min(meas_sinks[clock]) - drives[port], max(meas_sinks[clock]) - drives[port])
+                # Every register of the partition is clocked on the rising edge of its clock port
+                arrivals[port] = by_sense([(name, time - drives[port], "positive_unate")
+                                           for name, time in meas_sinks[clock]])
                 pin = f"{arguments.partition}/{port}"
                 if pin not in top_slews:
                     raise RunError(f"{arguments.top_run} at {corner}: no slew at the partition's clock pin {pin}")
@@ -207,23 +241,32 @@ def main():
 
             # Top: its own registers and the partition's on each clock that reaches both
             # The partition's registers arrive at its clock pin's arrival in the top
-            # plus their arrivals from that pin.
-            pins = block_arrivals(top_arrivals[short])
+            # plus their arrivals from that pin. Each register counts under the sense
+            # in which the package's session reaches its clock pin.
+            pins, senses = block_arrivals(top_arrivals[short])
             arrivals = {}
             for port, clock in top_ports.items():
-                early = list(top_sinks.get(clock, []))
-                late = list(early)
+                early = []
+                late = []
+                for name, time in top_sinks.get(clock, []):
+                    name = name.replace("\\", "")
+                    if name not in senses:
+                        raise RunError(f"{top_arrivals[short]}: no arrival at sign-off's clock pin {name} of {clock}")
+                    early.append((name, time, senses[name]))
+                    late.append((name, time, senses[name]))
                 if port in meas_ports:
                     pin = f"{arguments.partition}/{port}"
                     if pin not in pins:
                         raise RunError(f"{top_arrivals[short]}: no rising arrival at the partition's clock pin {pin}")
                     pin_early, pin_late = pins[pin]
-                    inner = [time - drives[port] for time in meas_sinks[meas_ports[port]]]
-                    early += [pin_early + time for time in inner]
-                    late += [pin_late + time for time in inner]
+                    inner = [(name, time - drives[port]) for name, time in meas_sinks[meas_ports[port]]]
+                    early += [(name, pin_early + time, senses[pin]) for name, time in inner]
+                    late += [(name, pin_late + time, senses[pin]) for name, time in inner]
                 if not early:
                     raise RunError(f"{arguments.top_run} at {corner}: clock {clock} reaches no register")
-                arrivals[port] = (min(early), max(late))
+                lows = by_sense(early)
+                highs = by_sense(late)
+                arrivals[port] = {sense: (lows[sense][0], highs[sense][1]) for sense in lows}
             result = compare(f"cta_top {short}", Library(top_models[short]).clock_trees(), arrivals, {},
                              arguments.tolerance_rise, arguments.tolerance_fall)
             failed += result[0]

@@ -156,7 +156,7 @@ handoff-upf-bad:
 	      --liberty $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $(HANDOFF_WORK)/bad/$$case.log 2>&1; then \
 	    cat $(HANDOFF_WORK)/bad/$$case.log; echo "handoff-upf-bad: FAIL, the check passed the bad input $$case"; exit 1; \
 	  fi; \
-	  grep "FAIL" $(HANDOFF_WORK)/bad/$$case.log | head -n 3; \
+	  grep "FAIL" $(HANDOFF_WORK)/bad/$$case.log | head -n 3 | sed "s/^/handoff-upf-bad: the bad input $$case gave: /"; \
 	  echo "handoff-upf-bad: PASS, the check failed on the bad input $$case"; \
 	done
 
@@ -172,7 +172,7 @@ handoff-gds-bad:
 	  if $(HANDOFF_PYTHON) scripts/handoff/check_repeats.py $(HANDOFF_WORK)/bad/cta_meas_$$case.gds > $$log 2>&1; then \
 	    cat $$log; echo "handoff-gds-bad: FAIL, the check passed the bad input $$case"; exit 1; \
 	  fi; \
-	  grep "FAIL cta_meas_" $$log; \
+	  grep "FAIL cta_meas_" $$log | sed "s/^/handoff-gds-bad: the bad input $$case gave: /"; \
 	  if ! grep -Eq "FAIL cta_meas_$$case.gds: 1 of [0-9]+ cells hold repeats \((shapes 1, instances 0|shapes 0, instances 1)\)" $$log; then \
 	    cat $$log; echo "handoff-gds-bad: FAIL, the check did not find exactly the one repeat of $$case"; exit 1; \
 	  fi; \
@@ -194,7 +194,7 @@ handoff-lef-bad:
 	      --reference $(HANDOFF_TOP_VIEWS)/cta_top.lef --netlist $(HANDOFF_DIR)/netlist/cta_top.v > $$log 2>&1; then \
 	    cat $$log; echo "handoff-lef-bad: FAIL, the check passed the bad input $$case"; exit 1; \
 	  fi; \
-	  grep "FAIL" $$log; \
+	  grep "FAIL" $$log | sed "s/^/handoff-lef-bad: the bad input $$case gave: /"; \
 	  case $$case in stripped) expected='FAIL ([0-9]+) of \1 signal pins' ;; *) expected='FAIL 1 of [0-9]+ signal pins' ;; esac; \
 	  if ! grep -Eq "$$expected" $$log; then \
 	    cat $$log; echo "handoff-lef-bad: FAIL, the check did not fail on the pins of $$case"; exit 1; \
@@ -206,11 +206,18 @@ handoff-lef-bad:
 # the package's models before their values were replaced. HANDOFF_BAD_LIBS
 # names another folder of models (cta_top_CORNER.lib), such as that of an
 # earlier package, with its sign-off runs and partition views.
+# A second case runs the check on the package's own models against a copy
+# of sign-off's top run in which the registers that the session reaches on
+# the clock's falling edge arrive later: it must fail on the negative-unate
+# values at every corner and on no positive-unate value, which shows that
+# each value is held to the registers of its own sense.
 HANDOFF_BAD_LIBS ?=
 HANDOFF_BAD_TOP_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_top 2>/dev/null)
 HANDOFF_BAD_MEAS_RUN ?= $(shell cat $(HANDOFF_WORK)/run.cta_meas 2>/dev/null)
 HANDOFF_BAD_MEAS_VIEWS ?= $(HANDOFF_MEAS_VIEWS)
 HANDOFF_BAD_ARRIVALS ?= $(HANDOFF_WORK)
+# Shift of the falling-edge registers' sign-off arrivals in the second case
+HANDOFF_BAD_SHIFT ?= 0.5
 handoff_bad_lib = $(if $(HANDOFF_BAD_LIBS),$(HANDOFF_BAD_LIBS)/cta_top_$(1).lib,$(HANDOFF_WORK)/cta_top_$(1).timer.lib)
 
 handoff-clock-tree-bad:
@@ -226,11 +233,47 @@ handoff-clock-tree-bad:
 	    > $$log 2>&1; then \
 	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check passed the timer's clock tree values"; exit 1; \
 	fi; \
-	grep "^FAIL" $$log; \
+	grep "^FAIL" $$log | sed "s/^/handoff-clock-tree-bad: the bad input gave: /"; \
 	if ! grep -q "^FAIL cta_top [a-z]* clk_core min_clock_tree_path" $$log; then \
 	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check did not fail on the min value of clk_core"; exit 1; \
 	fi; \
 	echo "handoff-clock-tree-bad: PASS, the check failed on the timer's clock tree values"
+	@echo "handoff-clock-tree-bad: the clock tree check on the package's models against a copy of sign-off's top run" \
+	  "whose registers on the falling clock edge arrive $(HANDOFF_BAD_SHIFT) ns later"
+	@run=$(HANDOFF_WORK)/bad/late-run; log=$(HANDOFF_WORK)/bad/clock_tree_late.log; rm -rf $$run; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $$run/timing/func_on/$$corner; \
+	  awk -F '\t' -v OFS='\t' -v shift=$(HANDOFF_BAD_SHIFT) \
+	    'FILENAME == ARGV[1] { name = $$3; gsub(/\\/, "", name); if ($$4 == "rise" && $$5 == "fall") late[name] = 1; next } \
+	     $$1 == "sink" && ($$3 in late) { $$4 = sprintf("%.6f", $$4 + shift); moved++ } { print } \
+	     END { if (!moved) exit 1 }' \
+	    $(HANDOFF_BAD_ARRIVALS)/arrivals.$$corner.tsv $(HANDOFF_BAD_TOP_RUN)/timing/func_on/$$corner/sta.tsv \
+	    > $$run/timing/func_on/$$corner/sta.tsv \
+	    || { echo "handoff-clock-tree-bad: FAIL, no sign-off arrival on the falling edge at $$corner"; exit 1; }; \
+	done; \
+	if $(HANDOFF_PYTHON) scripts/handoff/check_clock_tree.py \
+	    $(foreach short,slow typ fast,--top-liberty $(short)=$(HANDOFF_DIR)/lib/cta_top_$(short).lib \
+	      --meas-liberty $(short)=$(HANDOFF_WORK)/cta_meas_$(short).lib) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--top-arrivals $(HANDOFF_SHORT_$(corner))=$(HANDOFF_BAD_ARRIVALS)/arrivals.$(corner).tsv) \
+	    --top-run $$run --meas-run "$(HANDOFF_BAD_MEAS_RUN)" \
+	    --tolerance-rise $(word 1,$(HANDOFF_TREE_TOLERANCE)) --tolerance-fall $(word 2,$(HANDOFF_TREE_TOLERANCE)) \
+	    > $$log 2>&1; then \
+	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check passed the moved arrivals"; exit 1; \
+	fi; \
+	grep "^FAIL" $$log | sed "s/^/handoff-clock-tree-bad: the bad input gave: /"; \
+	for short in slow typ fast; do \
+	  for kind in min max; do \
+	    if ! grep -q "^FAIL cta_top $$short [a-z_]* $${kind}_clock_tree_path negative_unate rise " $$log; then \
+	      cat $$log; echo "handoff-clock-tree-bad: FAIL, the check did not fail on the $$kind negative-unate value at $$short"; \
+	      exit 1; \
+	    fi; \
+	  done; \
+	done; \
+	if grep "^FAIL cta_\|^ok" $$log | grep -q "^FAIL.* positive_unate "; then \
+	  cat $$log; echo "handoff-clock-tree-bad: FAIL, the check failed on a positive-unate value, which the move leaves alone"; \
+	  exit 1; \
+	fi; \
+	echo "handoff-clock-tree-bad: PASS, the check failed on the negative-unate values of the moved registers alone"
 
 # Comparison with an earlier package
 # The reference is a package folder or a digest of one. The committed
@@ -271,7 +314,7 @@ handoff-compare-bad:
 	      --reference $(HANDOFF_DIR) > $$log 2>&1; then \
 	    cat $$log; echo "handoff-compare-bad: FAIL, the comparison passed the bad input $$case"; exit 1; \
 	  fi; \
-	  grep "^DIFF\|^FAIL" $$log; \
+	  grep "^DIFF\|^FAIL" $$log | sed "s/^/handoff-compare-bad: the bad input $$case gave: /"; \
 	  case $$case in pin) expected='^DIFF pin $(HANDOFF_BAD_PIN): .* added$$' ;; *) expected='^DIFF UPF +.*-clamp_value 0' ;; esac; \
 	  if ! grep -q "$$expected" $$log || grep "^DIFF" $$log | grep -qv "^DIFF pin $(HANDOFF_BAD_PIN):\|^DIFF UPF"; then \
 	    cat $$log; echo "handoff-compare-bad: FAIL, the comparison did not find exactly the change of $$case"; exit 1; \
