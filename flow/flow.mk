@@ -439,7 +439,8 @@ endif
 	  section == "nets" {gsub(/ \( spare_c[^ ]* [^ ]* \)/, "")} \
 	  {print}' $(SPARES_BAD)/registers.txt $(BUILD)/placed.def > $(SPARES_BAD)/placed.def
 	! grep -q spare_c $(SPARES_BAD)/placed.def
-	! DEF_FILE=$(SPARES_BAD)/placed.def $(CHECK_FLOORPLAN) 2>&1 | tee $(SPARES_BAD)/check.log
+	! DEF_FILE=$(SPARES_BAD)/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/check.log 2>&1
+	grep -m 5 "FAIL" $(SPARES_BAD)/check.log | sed 's/^/spares-bad: the bad input without spares gave: /'
 	grep -q "FAIL no spare clusters" $(SPARES_BAD)/check.log
 	grep -q "FAIL none of .* row points" $(SPARES_BAD)/check.log
 	test "$$(grep -c 'FAIL no unused .* spare is left' $(SPARES_BAD)/check.log)" -eq 10
@@ -458,7 +459,7 @@ endif
 	test "$$(grep -c '^ *- spare_c[0-9]*_buffer_1 ' $(SPARES_BAD)/role/placed.def)" -lt \
 	  "$$(grep -c '^ *- spare_c[0-9]*_buffer_1 ' $(BUILD)/placed.def)"
 	! DEF_FILE=$(SPARES_BAD)/role/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/role/check.log 2>&1
-	grep "FAIL .* buffer_1\|of a spare cluster" $(SPARES_BAD)/role/check.log | tail -n 3
+	grep "FAIL .* buffer_1\|of a spare cluster" $(SPARES_BAD)/role/check.log | tail -n 3 | sed 's/^/spares-bad: the bad input role gave: /'
 	grep -q "FAIL [0-9]* of [0-9]* row points lie beyond 200 um of an unused buffer_1" $(SPARES_BAD)/role/check.log
 	grep -q "ok   [0-9]* row points within 200 um of a spare cluster" $(SPARES_BAD)/role/check.log
 	test "$$(grep -c 'FAIL .* row points lie beyond' $(SPARES_BAD)/role/check.log)" -eq 1
@@ -469,7 +470,7 @@ endif
 	  {print}' $(BUILD)/placed.def > $(SPARES_BAD)/spread/placed.def
 	! cmp -s $(BUILD)/placed.def $(SPARES_BAD)/spread/placed.def
 	! DEF_FILE=$(SPARES_BAD)/spread/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/spread/check.log 2>&1
-	grep "FAIL" $(SPARES_BAD)/spread/check.log | head -n 3
+	grep "FAIL" $(SPARES_BAD)/spread/check.log | head -n 3 | sed 's/^/spares-bad: the bad input spread gave: /'
 	grep -q "FAIL spare spare_c001_xor2 lies .* um from its cluster centre, at most 40 allowed" $(SPARES_BAD)/spread/check.log
 
 	@echo "spares-bad: spare_c001_inv_0 placed, not fixed"
@@ -477,7 +478,7 @@ endif
 	  $(BUILD)/placed.def > $(SPARES_BAD)/status/placed.def
 	grep -q "^ *- spare_c001_inv_0 .* PLACED " $(SPARES_BAD)/status/placed.def
 	! DEF_FILE=$(SPARES_BAD)/status/placed.def $(CHECK_FLOORPLAN) > $(SPARES_BAD)/status/check.log 2>&1
-	grep "FAIL" $(SPARES_BAD)/status/check.log
+	grep "FAIL" $(SPARES_BAD)/status/check.log | sed 's/^/spares-bad: the bad input status gave: /'
 	grep -q "FAIL spares not fixed from placement on: 1, the first spare_c001_inv_0 PLACED" $(SPARES_BAD)/status/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(SPARES_BAD)/status/check.log)" -eq 1
 ifeq ($(LEVEL),cta_meas)

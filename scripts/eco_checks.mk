@@ -75,7 +75,7 @@ eco-check-bad: eco-check
 	! grep -qx spare_c000_nand2_0 $(ECO_BAD)/used.txt
 	$(call move_pin,spare_c000_nand2_0,A,scan_en,$(PLANTED_DEF),$(ECO_BAD)/half-used/final.def)
 	! $(call eco_check,$(ECO_BAD)/half-used/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/half-used/check.log 2>&1
-	grep "FAIL" $(ECO_BAD)/half-used/check.log
+	grep "FAIL" $(ECO_BAD)/half-used/check.log | sed 's/^/eco-check-bad: the bad input half-used gave: /'
 	grep -q "FAIL spare spare_c000_nand2_0 is half used, with A on scan_en and its output open" $(ECO_BAD)/half-used/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/half-used/check.log)" -eq 1
 
@@ -84,7 +84,7 @@ eco-check-bad: eco-check
 	sed 's/_nand2_0$$/_low_0/' $(ECO_BAD)/tied/gate.txt > $(ECO_BAD)/tied/tie.txt
 	$(call move_pin,$$(cat $(ECO_BAD)/tied/gate.txt),B,$$(cat $(ECO_BAD)/tied/tie.txt),$(PLANTED_DEF),$(ECO_BAD)/tied/final.def)
 	! $(call eco_check,$(ECO_BAD)/tied/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/tied/check.log 2>&1
-	grep "FAIL" $(ECO_BAD)/tied/check.log
+	grep "FAIL" $(ECO_BAD)/tied/check.log | sed 's/^/eco-check-bad: the bad input tied gave: /'
 	grep -q "FAIL used spare $$(cat $(ECO_BAD)/tied/gate.txt) still has B on its cluster's tie net" $(ECO_BAD)/tied/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/tied/check.log)" -eq 1
 
@@ -112,7 +112,7 @@ eco-check-bad: eco-check
 	test "$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(ECO_BAD)/coverage/final.def | grep -c ' - spare_c')" -lt \
 	  "$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(PLANTED_DEF) | grep -c ' - spare_c')"
 	! $(call eco_check,$(ECO_BAD)/coverage/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/coverage/check.log 2>&1
-	grep "FAIL .* row points\|clusters still hold" $(ECO_BAD)/coverage/check.log
+	grep "FAIL .* row points\|clusters still hold" $(ECO_BAD)/coverage/check.log | sed 's/^/eco-check-bad: the bad input coverage gave: /'
 	grep -q "FAIL .* row points lie beyond 200 um of a cluster with unused spares" $(ECO_BAD)/coverage/check.log
 	test "$$(grep -c '^floorplan-check: used spare .* as ' $(ECO_BAD)/coverage/check.log)" -eq \
 	  "$$(cat $(ECO_BAD)/before.txt $(ECO_BAD)/used.txt | wc -l)"
@@ -123,7 +123,7 @@ eco-check-bad: eco-check
 	sed 's/_mux2$$/_low_0/' $(ECO_BAD)/scan/mux.txt > $(ECO_BAD)/scan/tie.txt
 	$(call move_pin,$$(cat $(ECO_BAD)/scan/mux.txt),S,$$(cat $(ECO_BAD)/scan/tie.txt),$(PLANTED_DEF),$(ECO_BAD)/scan/final.def)
 	! $(call eco_check,$(ECO_BAD)/scan/final.def,$(PLANTED_CHAINS)) > $(ECO_BAD)/scan/check.log 2>&1
-	grep "FAIL" $(ECO_BAD)/scan/check.log
+	grep "FAIL" $(ECO_BAD)/scan/check.log | sed 's/^/eco-check-bad: the bad input scan gave: /'
 	grep -q "FAIL used spare flip-flop $$(cat $(ECO_BAD)/scan/flop.txt) is on no chain" $(ECO_BAD)/scan/check.log
 	grep -q "FAIL chain .* does not reach scan_out" $(ECO_BAD)/scan/check.log
 	grep -q "FAIL used spare $$(cat $(ECO_BAD)/scan/mux.txt) still has S on its cluster's tie net" $(ECO_BAD)/scan/check.log
@@ -134,7 +134,7 @@ eco-check-bad: eco-check
 	awk 'NR == 1 {first = $$3; next} NR == 2 {print $$1, 0, $$3; print $$1, 1, first; next} {print}' \
 	  $(PLANTED_CHAINS) > $(ECO_BAD)/chains/scan_chains.txt
 	! $(call eco_check,$(PLANTED_DEF),$(ECO_BAD)/chains/scan_chains.txt) > $(ECO_BAD)/chains/check.log 2>&1
-	grep "FAIL" $(ECO_BAD)/chains/check.log
+	grep "FAIL" $(ECO_BAD)/chains/check.log | sed 's/^/eco-check-bad: the bad input chains gave: /'
 	grep -q "FAIL chain [0-9]* differs from the chain list at position 0" $(ECO_BAD)/chains/check.log
 	test "$$(grep -c "floorplan-check: FAIL " $(ECO_BAD)/chains/check.log)" -eq 1
 	@echo "eco-check-bad: the check accepted the planted change and failed on a half-used spare, on a used spare left on its tie, on lost coverage, on a broken scan mux and on a wrong chain list, as it must"

@@ -115,7 +115,7 @@ def main():
         return MISSED
     missing = [pattern for pattern in case["expect"] if not any(re.search(pattern, line) for line in failures)]
     for line in failures[:10]:
-        print(f"bench-bad: {line}")
+        print(f"bench-bad: the bad input gave: {line}")
     if missing:
         for pattern in missing:
             print(f"bench-bad: no failure matches {pattern!r}")

@@ -49,7 +49,7 @@ gate_check = mkdir -p $(GATE_BUILD) && set -o pipefail && $(GATE_RUN) $(2) 2>&1 
 # A check that stops early, on a missing file or probe or an unparsed line, exits with 2, and
 # that is no evidence that the bad input was caught.
 gate_bad = mkdir -p $(GATE_BUILD) && set -o pipefail && status=0 && \
-	{ $(GATE_RUN) --bad $(2) 2>&1 | tee $(GATE_BUILD)/$(1).txt || status=$$?; }; \
+	{ $(GATE_RUN) --bad $(2) 2>&1 | tee $(GATE_BUILD)/$(1).txt | sed 's/^/$(1), on its bad input: /' || status=$$?; }; \
 	if [ $$status = 1 ]; then \
 	  echo "$(1): PASS the check failed on its bad input, as it must"; \
 	elif [ $$status = 0 ]; then \

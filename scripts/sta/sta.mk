@@ -214,7 +214,7 @@ sta_expect_failure = mkdir -p $(STA_BAD); \
 	  > $(STA_BAD)/$(1).log 2>&1; \
 	then tail -n 20 $(STA_BAD)/$(1).log; echo "sta-bad: FAIL, $(2) passed the bad input $(1)"; exit 1; \
 	else grep -a "^sta-" $(STA_BAD)/$(1).log | grep -v ": session \|is up to date\|has the capacitance\|worst paths" \
-	  | tail -n 8 | cut -c1-240 || true; echo "sta-bad: PASS, $(2) failed on the bad input $(1)"; fi
+	  | tail -n 8 | cut -c1-240 | sed 's/^/sta-bad: the bad input $(1) gave: /' || true; echo "sta-bad: PASS, $(2) failed on the bad input $(1)"; fi
 
 # Flat timing with 3 ns more setup uncertainty on clk_core and the clamp of
 # fe_gain_hold disabled, which leaves that output untimed

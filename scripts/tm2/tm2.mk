@@ -26,7 +26,7 @@ tm2_expect_failure = mkdir -p $(TM2_BUILD)/bad; \
 	then cat $(TM2_BUILD)/bad/$(1).log; echo "tm2-bad: FAIL, the check passed the bad input $(1)"; exit 1; \
 	elif ! grep -q "$(3)" $(TM2_BUILD)/bad/$(1).log; \
 	then cat $(TM2_BUILD)/bad/$(1).log; echo "tm2-bad: FAIL, the check failed on $(1) without '$(3)'"; exit 1; \
-	else grep "FAIL\|broken" $(TM2_BUILD)/bad/$(1).log; echo "tm2-bad: PASS, the check failed on the bad input $(1)"; fi
+	else grep "FAIL\|broken" $(TM2_BUILD)/bad/$(1).log | sed 's/^/tm2-bad: the bad input $(1) gave: /'; echo "tm2-bad: PASS, the check failed on the bad input $(1)"; fi
 
 # A copy of the top with two pairs of lines that break the rule and three that do not
 tm2-bad-lines:
