@@ -381,7 +381,8 @@ outline-bad: $(BUILD)/place.done
 	! python3 -B scripts/check_outline.py --lef $(OUTLINE_LEFS) --partition-def build/cta_meas/floorplan.def \
 	  --top-def $(BUILD)/outline-bad/floorplan.def \
 	  --partition-placed-def build/cta_meas/placed.def --top-placed-def $(BUILD)/placed.def \
-	  | tee $(BUILD)/outline-bad/check.log
+	  > $(BUILD)/outline-bad/check.log 2>&1
+	grep "FAIL" $(BUILD)/outline-bad/check.log | sed 's/^/outline-bad: the bad input gave: /'
 	grep -q "FAIL starting utilization" $(BUILD)/outline-bad/check.log
 	grep -q "FAIL aspect" $(BUILD)/outline-bad/check.log
 	@echo "outline-bad: the check failed on the widened outline, as it must"

@@ -49,7 +49,7 @@ antenna-strict-meas:
 # target too.
 antenna-strict-bad:
 	@mkdir -p $(ANTENNA_BUILD); status=0; \
-	$(ANTENNA_RUN) --out $(ANTENNA_BUILD)/$@ $(ANTENNA_MEAS_ARGS) --bad 2>&1 | tee $(ANTENNA_BUILD)/$@.txt \
+	$(ANTENNA_RUN) --out $(ANTENNA_BUILD)/$@ $(ANTENNA_MEAS_ARGS) --bad 2>&1 | tee $(ANTENNA_BUILD)/$@.txt | sed 's/^/$@, on its bad input: /' \
 	  || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "the gate under the bad wire is reported" $(ANTENNA_BUILD)/$@.txt; then \
 	  echo "$@: PASS the check failed on its bad input, as it must"; \

@@ -34,6 +34,6 @@ proof-ahb-bad:
 	  rtl/top/cta_ahb.sv > $(PROOF_BUILD)/ahb-bad-source/cta_ahb.sv
 	@! cmp -s rtl/top/cta_ahb.sv $(PROOF_BUILD)/ahb-bad-source/cta_ahb.sv
 	@$(call proof_ahb,$(PROOF_BUILD)/ahb-bad,$(PROOF_BUILD)/ahb-bad-source/cta_ahb.sv)
-	@tail -n 2 $(PROOF_BUILD)/ahb-bad/sby.log
+	@tail -n 2 $(PROOF_BUILD)/ahb-bad/sby.log | sed 's/^/proof: the bad input gave: /'
 	@grep -q "DONE (FAIL" $(PROOF_BUILD)/ahb-bad/sby.log
 	@echo "proof: PASS, the proof fails on the slave without its error"
