@@ -286,6 +286,7 @@ HANDOFF_COMPARE_LOG ?= build/handoff-compare.log
 .PHONY: handoff-compare handoff-digest handoff-compare-bad
 
 handoff-compare:
+	@test -s $(HANDOFF_DIR)/manifest.txt || { echo "handoff-compare: FAIL no package in $(HANDOFF_DIR)"; exit 1; }
 	@$(HANDOFF_PYTHON) scripts/handoff/compare_package.py compare $(HANDOFF_DIR) --reference $(HANDOFF_REFERENCE) \
 	  > $(HANDOFF_COMPARE_LOG); status=$$?; cat $(HANDOFF_COMPARE_LOG); exit $$status
 
@@ -298,6 +299,7 @@ handoff-digest:
 HANDOFF_BAD_PIN ?= clk_core
 
 handoff-compare-bad:
+	@test -s $(HANDOFF_DIR)/manifest.txt || { echo "handoff-compare-bad: FAIL no package in $(HANDOFF_DIR)"; exit 1; }
 	@for case in pin upf; do \
 	  copy=$(HANDOFF_WORK)/bad/compare-$$case; \
 	  rm -rf $$copy && mkdir -p $$copy/lef $$copy/upf && cp -r $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/manifest.txt $$copy/; \
