@@ -94,6 +94,8 @@ release-2.2a              both      sign-off    +0.136     0         +0.107     
 cta_meas.rec              cta_meas  record      +0.157     0         +0.108     538 (0)          n/a    2,631 x 1,565 um
 cta_top.rec               cta_top   record      +0.362     0         +0.109     185 (0)          n/a    2,725 x 1,822 um
 release-2.2               both      sign-off    +0.157     0         +0.108     538 (0), 185 (0) 0      2,725 x 1,822 um
+release-2.2b              both      sign-off    +0.157     0         +0.108     as release-2.2   0      2,725 x 1,822 um
+release-2.2c              both      sign-off    +0.157     0         +0.108     as release-2.2   0      2,725 x 1,822 um
 ========================  ========  ==========  =========  ========  =========  ===============  =====  ================
 
 Records
@@ -127,7 +129,8 @@ Records
   tests, the grids without Metal4 in four layout runs (grid-22-1 to
   grid-22-3, cta_meas-22 and cta_top-22), the partition's west input hold
   cells, the top's VSS pins and spare clusters (cta_meas.rec,
-  cta_top.rec), and the release runs (release-2.2a, release-2.2)
+  cta_top.rec), the release runs (release-2.2a, release-2.2), and the
+  hand-off check's release runs (release-2.2b, release-2.2c)
 * top-global-route-2.0.rst: the gcell edges short of tracks in the top's
   global route of release 2.0, their net and cause, and what would remove
   them in a later layout (cta_top-20)

@@ -237,14 +237,84 @@ hold. Of the run's 82 checks, 77 passed, and five failed:
 
       FAIL cta_top slow tck max_clock_tree_path negative_unate rise   0.7670 ns, sign-off   0.8291 ns, difference  -0.0621 (at most 0.05)
 
-  The model gives the same 0.767 ns as the latest and the earliest tck
-  arrival of its falling-edge arc, while the new top's tck tree spreads its
-  50 registers from 0.768 to 0.830 ns (``sta-layout``). In release-2.2a the
-  same check passed. The cause inside the model writer was not traced.
+  The value stands for ``u_tap.tdo_q``, the one tck register on the
+  falling edge, which sign-off's run gives at 0.773 ns. The check held it
+  to the latest arrival of every tck register, 0.829 ns, while the new
+  top's tck tree spreads its 50 registers from 0.768 to 0.830 ns
+  (``sta-layout``); in release-2.2a the spread was narrow enough for the
+  check to pass. See The hand-off check below.
 * ``handoff-readback``, ``handoff-compare`` and ``handoff-compare-bad``,
   which read the package that ``handoff`` did not write.
 
-The pins were not compared with release 1.3's by ``handoff-compare`` on
-this layout. The top's flow abstract and final DEF give the 107 VSS pin
+The pins were not compared with release 1.3's by ``handoff-compare`` in
+this run. The top's flow abstract and final DEF give the 107 VSS pin
 shapes and the 104 further VSS wires of release 1.3's digest, read outside
 the own checks.
+
+The hand-off check
+------------------
+
+The run ``release-2.2b`` is ``make signoff SIGNOFF_RUN_ARGS=--release``
+in a clean clone of commit ``c161c24``, release-2.2's layouts and
+documents, with an empty ``build/``. It gave ``SIGNOFF PASS`` at both
+levels with release-2.2's figures (setup +0.157 and +0.362 ns, hold
++0.108 and +0.109 ns, power 75.7 and 79.3 mW, drop 0.32% and 0.34%), and
+78 of its 82 checks passed. ``handoff`` failed on the same value as in
+release-2.2, and ``handoff-readback``, ``handoff-compare`` and
+``handoff-compare-bad`` without a package.
+
+``check_clock_tree.py`` compares each clock tree value of the models with
+sign-off's arrivals. A negative-unate value stands for the registers whose
+clock pin rises on the falling edge of the clock's port. On the top that
+is ``u_tap.tdo_q`` alone, behind an inverter on tck. The check now takes
+each register's sense from the package session's arrivals and holds each
+value to the registers of its sense. A value whose sense no register of
+sign-off's run has fails. On release-2.2b's layouts all 60 values pass,
+the rising edge within 0.011 ns and the falling edge within 0.062 ns; the
+negative-unate tck values stand 0.006 ns under ``u_tap.tdo_q`` at slow.
+``handoff-clock-tree-bad`` has a second bad input: a copy of sign-off's
+top run in which the falling-edge registers arrive 0.5 ns later. On it the
+check failed on the 12 negative-unate tck values (min and max, rising and
+falling, at three corners) and passed the 48 others.
+
+On that package ``handoff-readback`` and ``handoff-compare-bad`` passed,
+and ``handoff-compare`` found the abstract's 178 pins with 544 shapes, the
+outline and the UPF equal to release 1.3's, with 156 groups of port delays
+moved.
+
+The bad-input checks printed their bad inputs' failures as they stand, such
+as ``floorplan-check: FAIL spare spare_c000_nand2_0 is half used`` from
+``eco-floorplan-bad``, and ``spares-bad`` and ``outline-bad`` copied their
+bad inputs' whole output. Each now prints such a line after a prefix that
+names the bad input (``eco-check-bad: the bad input half-used gave:``).
+``handoff-compare`` and ``handoff-compare-bad`` stop with ``FAIL no package
+in DIR`` where no package was written.
+
+Release run release-2.2c
+------------------------
+
+The run ``release-2.2c`` is ``make signoff SIGNOFF_RUN_ARGS=--release``
+in a clean clone of commit ``26c0059``, with an empty ``build/``. Its
+final GDS and DEF of both levels and the partition's timing views are
+byte for byte those of release-2.2b, and it gave:
+
+::
+
+    SIGNOFF PASS cta_meas: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cta_top: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff: PASS, all 82 checks passed
+
+Its sign-off figures are release-2.2's. In ``handoff`` the 60 clock tree
+values passed, the rising edge within 0.011 ns and the falling edge within
+0.062 ns, and the negative-unate tck values at slow read 0.767 ns against
+0.773 ns for ``u_tap.tdo_q``. ``handoff-clock-tree-bad`` failed on 18 of
+60 values with the timer's own models and on the 12 negative-unate tck
+values with the moved arrivals. ``handoff-compare`` found the 178 pins with
+544 shapes, the outline and the UPF equal to release 1.3's, with 156
+groups of port delays moved, and ``handoff-readback`` and
+``handoff-compare-bad`` passed. The run took 2 h 10 min.
+
+The later commit ``d0173c9`` changes only the messages of
+``handoff-compare`` and ``handoff-compare-bad`` where no package was
+written. Each was seen to fail so on an empty folder, and
+``handoff-compare`` to pass on release-2.2b's package.
